@@ -1,0 +1,213 @@
+Aisne-DMC design review
+=======================
+
+The plan was reviewed against the requirements before any design work. The
+review worked concrete cases through the plan, recomputed its budgets from the
+kit's LEF and Liberty files, and kept only faults that it could show with a
+failing case. The plan was then changed to the fix given for each. A second
+review read the changed plan and found five more cases, which are listed
+after the first eleven.
+
+No run of the testbench or the flow has been made yet, so every cover below
+is planned. The status column is updated as each run lands in the run
+records.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 27 8 27 20 14
+
+   * - #
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+     - status
+   * - 1
+     - An APB reset during a commit clears the register bank while the core
+       still sees the request for two more edges, so the core loads
+       defaults (``RATE`` 0 stops every client) or a mix of old and cleared
+       bits.
+     - high
+     - The core stages the set when it sees the request and applies it only
+       if the request is still high three core cycles later.
+     - ``+test=reset_apb``, with the reset in each cycle of the commit
+       handshake
+     - planned, not run yet
+   * - 2
+     - BIST starts while the camera writes. The beat written as BIST_EN
+       rises is lost, a picked WRITE reads stale words, and March data
+       reaches the DRAM. BIST_EN has no timing arc, and scan toggles it in
+       shift.
+     - high
+     - BIST starts only from a quiet core. MEN and BIST_MEN are low for a
+       cycle each side of every BIST_EN change, the buffers are emptied at
+       the end, and ``scan_en`` forces MEN, BIST_MEN and BIST_EN low.
+     - ``+test=bist``, including a start refused with the ports open, and
+       the memory BIST simulation on the final netlist
+     - planned, not run yet
+   * - 3
+     - The safety buffers' scan flip-flops and selects, with the arbiter,
+       sequencer, DFI registers and write select, fill about 76% of the east
+       band before tree and repair cells, against 52% overall.
+     - high
+     - The safety buffers go into the three free slots at the east end of
+       the read rows. The east band widens to about 390 um and the west band
+       narrows to about 220 um.
+     - placement run: density map and utilization check
+     - planned, not run yet
+   * - 4
+     - A WRITE picked only when its ACT is due reaches ``dfi_wrdata`` half a
+       cycle after the PHY wants it, because the data passes the macro,
+       capture, band mouth, select and DFI registers. Chained WRITEs lose a
+       cycle an atom.
+     - medium
+     - The PHY's DFI parameters are fixed, and the sequencer asks for the
+       next pick early enough for the whole write data path and the PHY's
+       write latency.
+     - ``+test=chain``, back-to-back WRITEs and READs from a macro client
+       with no idle data cycle
+     - planned, not run yet
+   * - 5
+     - The safety processor's one-atom buffers allow about one atom per 26
+       cycles, so a large ``RATE`` promises more than it can receive.
+     - medium
+     - The guarantee is the lower of the ``RATE`` share and the buffer
+       turnaround, and ``RATE`` is clamped. Case 13 replaced the idle-bus
+       figure.
+     - ``+test=saf_rate``
+     - planned, not run yet
+   * - 6
+     - The kit's scan flip-flop D checks, clock gate enable checks and macro
+       input checks have no scan-enable condition, so a functional path from
+       group k to group k+1 fails the 5 ns shift step. A chain that ends in a
+       neighbouring group misses its 8 ns scan port budget.
+     - medium
+     - In shift, false paths to those pins, each with the reason that they
+       capture nothing. Chain n starts in group n/4, and each scan port is
+       timed against the clock of the flip-flop that it meets.
+     - shift-mode timing at both corners, and the scan shift simulation on
+       the final netlist with functional logic toggling
+     - planned, not run yet
+   * - 7
+     - A core reset comes after 9 of 16 write beats. After release the
+       client's beat 9 becomes beat 0 of a new atom and every later atom is
+       misaligned. Read data from the PHY arrives with the tag FIFO empty.
+     - medium
+     - ``P_wlast`` on every write port with the drop-and-flag rule. Read
+       data with the tag FIFO empty is dropped. The interface states that
+       requests accepted before a core reset are lost.
+     - ``+test=reset_core`` mid-atom with an access right after release,
+       and ``+test=malformed``
+     - planned, not run yet
+   * - 8
+     - About 6,000 scan flip-flops take 0.38 mm2, and the tree, hold and
+       repair cells added after placement push an outline set from the
+       synthesized area to 53 to 54% utilization.
+     - medium
+     - Cells are budgeted at 0.66 mm2, and the outline is set at RTL freeze
+       from a full run's area after the clock tree and hold repair.
+     - first synthesis count, and the utilization check on a full run
+     - planned, not run yet
+   * - 9
+     - The plan put 1 ns of macro input hold at the fast corner. The Liberty
+       gives 0.9 to 1.4 ns at the slow corner and 0.35 to 0.65 ns at the
+       fast one, and padding to 1 ns at fast would take four delay cells a
+       pin.
+     - medium
+     - Both corners' figures are stated, and about two delay cells per macro
+       input are budgeted.
+     - sign-off hold timing at both corners
+     - planned, not run yet
+   * - 10
+     - After a WRITE, bank 7's auto-precharge ends 51 tCK after the first
+       ACT, so the next ACT after a refresh comes 27.5 cycles after the
+       slot, not 22. Latency bounds counting 22 are 5.5 cycles short.
+     - medium
+     - REFRESH takes up to 28 cycles, and every bound with a refresh counts
+       28.
+     - ``+test=latency`` under adversarial traffic with refresh, and
+       ``+test=model``
+     - planned, not run yet
+   * - 11
+     - The southern band's channel mouth faces the keep-out, leaving a 45 um
+       opening for about 216 nets. The column gaps leave 64 um of width, too
+       little for the platform's 40 um macro halo.
+     - medium
+     - The vertical slack goes below the southern band, so its channel opens
+       above the keep-out. Halos are set explicitly at 10 um or less.
+     - floorplan run: picture and global-route congestion
+     - planned, not run yet
+
+The review found no fault in the DDR2 pattern timing, the credit widths and
+saturation, the idle read latency, the stale head after a pick, the read
+return through the tag FIFO, the pin counts per edge, the channel routing
+capacity, the macro read path at the slow corner, the static IR estimate, the
+chain lengths and the lockup latch rule. Those are the plan's own estimates,
+and the runs measure them.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 27 8 27 20 14
+
+   * - #
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+     - status
+   * - 12
+     - A malformed write atom was dropped but its request was kept. The
+       request then paired with the next atom, so every later write went to
+       the previous request's address.
+     - high
+     - The bad atom's request is retired in order with no DRAM write, and
+       later atoms pair with later requests.
+     - ``+test=malformed``
+     - planned, not run yet
+   * - 13
+     - The safety processor's guaranteed rate was taken from an idle bus.
+       With competing traffic in the opposite direction each of its atoms
+       takes about 38 cycles plus refresh, not 26, so the guarantee and the
+       clamp promised too much.
+     - high
+     - The guarantee and the ``RATE`` clamp are derived from the loaded
+       case, and the specification, section Arbitration, gives the number.
+     - ``+test=saf_rate`` with the camera saturating writes, and
+       ``+test=model`` for the derivation
+     - planned, not run yet
+   * - 14
+     - A commit with ``ENABLE`` = 1 during a BIST run opened the ports while
+       BIST owned the macros.
+     - high
+     - From BIST start until the buffers are empty again every ready is held
+       low and commits are deferred.
+     - ``+test=bist``, with a commit during the run
+     - planned, not run yet
+   * - 15
+     - A commit pending across a core reset waits for the core, and software
+       could rewrite the registers meanwhile, so the core loaded a torn set
+       after release.
+     - high
+     - Writes to committed registers are refused with ``apb_pslverr`` while
+       a commit is pending, and a pending commit completes after the core
+       reset.
+     - ``+test=reset_core`` with a commit pending, ``+test=reset_both`` and
+       ``+test=regs`` for the refused writes
+     - planned, not run yet
+   * - 16
+     - The last shift edge of ``scan_clk3`` comes 5 ns before the aligned
+       capture edge, and no timing mode covers the change of ``scan_en``
+       between them.
+     - medium
+     - The test protocol puts a 20 ns cycle without clock edges between the
+       last shift edge and capture, and ``scan_en`` changes in it. The delay
+       of the ``scan_en`` tree is checked against that window.
+     - scan shift simulation on the final netlist with the pause cycle, and
+       the ``scan_en`` tree delay against the window
+     - planned, not run yet. The tree delay check is not written yet.
