@@ -19,7 +19,7 @@ First review
    :header-rows: 1
    :widths: 4 27 8 27 20 14
 
-   * - #
+   * - item
      - failing case
      - severity
      - fix, or reason for none
@@ -75,7 +75,7 @@ First review
        cycles, so a large ``RATE`` promises more than it can receive.
      - medium
      - The guarantee is the lower of the ``RATE`` share and the buffer
-       turnaround, and ``RATE`` is clamped. Case 13 replaced the idle-bus
+       turnaround, and ``RATE`` is clamped. Item 13 replaced the idle-bus
        figure.
      - ``+test=saf_rate``
      - planned, not run yet
@@ -155,7 +155,7 @@ Second review
    :header-rows: 1
    :widths: 4 27 8 27 20 14
 
-   * - #
+   * - item
      - failing case
      - severity
      - fix, or reason for none
