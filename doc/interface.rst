@@ -517,7 +517,7 @@ second write request, and so on, whatever reads come between. An atom may
 arrive before its request, after it or while it is being accepted.
 ``P_wdata_ready`` is 1 while the write buffer has room for the beat and the
 port is open, so a macro client can send up to 16 atoms ahead of its requests
-and the safety processor one.
+and the safety processor one atom.
 
 ``P_wstrb`` selects the bytes that are written. A byte whose enable is 0 keeps
 its previous content in the DRAM. An atom with every enable at 0 still runs a
@@ -542,7 +542,7 @@ An atom that breaks the rule is malformed.
 In both cases the whole atom is discarded and the client's bit in ``ERROR`` is
 set. The write request paired with the atom is retired in its place in the
 client's order, without any DRAM write, and it uses its queue entry as any
-other request does. A later read of that atom returns its earlier content.
+other request does. A later read of its address returns the earlier content.
 Later atoms pair with later write requests in the normal way. Every beat,
 dropped or not, is taken with a normal handshake.
 
@@ -1037,8 +1037,8 @@ Resets
 ``rst_n`` resets the core and ``apb_presetn`` the register bank. Each is active
 low and asserted asynchronously. Its release is synchronized in its own clock
 domain and takes effect at the second rising edge of that clock after the
-port rises (the release edge). A reset must be at least 60 ns long, alone or together with the
-other, and both clocks must run throughout.
+port rises (the release edge). A reset must be at least 60 ns long, alone
+or together with the other, and both clocks must run throughout.
 
 No port accepts a transfer while the logic behind it is in reset. After the
 core reset the ports stay closed until a commit with ``ENABLE`` = 1 is
