@@ -57,6 +57,7 @@ module dmc_regs_apb #(
   logic        refresh_clk;
   logic        init_wait_clk;
   logic [4:0]  client_clk;
+  logic        in_reset;
   logic        status_clk;
   logic        status_load;
   logic [23:0] status_copy;
@@ -166,10 +167,14 @@ module dmc_regs_apb #(
     end
   end
 
+  // Gated banks are also clocked in reset, so that a simulation that starts
+  // with reset already low, and so sees no reset edge, still resets them.
+  assign in_reset = ~rst_n;
+
   // wide configuration registers
   dmc_clock_gate u_refresh_gate (
     .clk     (clk),
-    .enable  (write_now & sel_refresh),
+    .enable  ((write_now & sel_refresh) | in_reset),
     .scan_en (scan_en),
     .gclk    (refresh_clk)
   );
@@ -184,7 +189,7 @@ module dmc_regs_apb #(
 
   dmc_clock_gate u_init_wait_gate (
     .clk     (clk),
-    .enable  (write_now & sel_init_wait),
+    .enable  ((write_now & sel_init_wait) | in_reset),
     .scan_en (scan_en),
     .gclk    (init_wait_clk)
   );
@@ -203,7 +208,7 @@ module dmc_regs_apb #(
   for (genvar c = 0; c < 5; c++) begin : g_client
     dmc_clock_gate u_client_gate (
       .clk     (clk),
-      .enable  (write_now & sel_client[c]),
+      .enable  ((write_now & sel_client[c]) | in_reset),
       .scan_en (scan_en),
       .gclk    (client_clk[c])
     );
@@ -236,7 +241,7 @@ module dmc_regs_apb #(
 
   dmc_clock_gate u_status_gate (
     .clk     (clk),
-    .enable  (status_load),
+    .enable  (status_load | in_reset),
     .scan_en (scan_en),
     .gclk    (status_clk)
   );

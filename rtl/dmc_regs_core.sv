@@ -43,6 +43,7 @@ module dmc_regs_core (
   logic         apply;
   logic         stage_clk;
   logic         apply_clk;
+  logic         in_reset;
   logic [100:0] stage_set;
   logic [3:0]   stage_ctrl;
 
@@ -105,9 +106,13 @@ module dmc_regs_core (
   assign stage_ctrl = stage_set[100:97];
 
   // applied copy
+  // The bank is also clocked in reset, so that a simulation that starts with
+  // reset already low, and so sees no reset edge, still loads the defaults.
+  assign in_reset = ~rst_n;
+
   dmc_clock_gate u_apply_gate (
     .clk     (clk),
-    .enable  (apply),
+    .enable  (apply | in_reset),
     .scan_en (scan_en),
     .gclk    (apply_clk)
   );
@@ -192,7 +197,7 @@ module dmc_regs_core (
     hold_count != 2'd0 |=> $stable(stage_set));
 
   a_ack_follows_req: assert property (@(posedge clk) disable iff (!rst_n)
-    $rose(commit_ack) |-> commit_req_sync);
+    $rose(commit_ack) |-> $past(apply));
 
   a_status_held: assert property (@(posedge clk) disable iff (!rst_n)
     status_req && $past(status_req) |-> $stable(status_set));
