@@ -33,6 +33,7 @@ module dmc_regs_apb #(
 
   logic        setup;
   logic        access;
+  logic        aligned;
   logic [9:0]  word;
   logic        sel_ctrl;
   logic        sel_commit;
@@ -83,17 +84,18 @@ module dmc_regs_apb #(
   // address decode
   assign setup = apb_psel & ~apb_penable;
   assign access = apb_psel & apb_penable;
+  assign aligned = (apb_paddr[1:0] == 2'b00);
   assign word = apb_paddr[11:2];
-  assign sel_ctrl = (word == 10'h000);
-  assign sel_commit = (word == 10'h001);
-  assign sel_refresh = (word == 10'h002);
-  assign sel_init_wait = (word == 10'h003);
-  assign sel_status = (word == 10'h010);
-  assign sel_error = (word == 10'h011);
-  assign sel_bist_fail = (word == 10'h012);
+  assign sel_ctrl = aligned & (word == 10'h000);
+  assign sel_commit = aligned & (word == 10'h001);
+  assign sel_refresh = aligned & (word == 10'h002);
+  assign sel_init_wait = aligned & (word == 10'h003);
+  assign sel_status = aligned & (word == 10'h010);
+  assign sel_error = aligned & (word == 10'h011);
+  assign sel_bist_fail = aligned & (word == 10'h012);
 
   for (genvar c = 0; c < 5; c++) begin : g_sel_client
-    assign sel_client[c] = (word == 10'(4 + c));
+    assign sel_client[c] = aligned & (word == 10'(4 + c));
   end
 
   assign sel_committed = sel_ctrl | sel_commit | sel_refresh | sel_init_wait | (|sel_client);
