@@ -1,0 +1,57 @@
+export DESIGN_NAME = aisne_dmc
+export DESIGN_NICKNAME = aisne_dmc
+export PLATFORM = ihp-sg13g2
+
+export FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+export DESIGN_HOME := $(abspath $(FLOW_DIR)/..)
+export SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_NAMES = RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist
+
+# constraints: the functional mode, with test_mode and scan_en left free
+export SDC_FILE ?= $(DESIGN_HOME)/constraints/func.sdc
+export FLOW_SDC_FILE = $(SDC_FILE)
+
+# libraries, macros last
+export ADDITIONAL_LEFS = $(foreach name,$(SRAM_NAMES),$(SRAM_DIR)/lef/$(name).lef)
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(foreach name,$(SRAM_NAMES),$(SRAM_DIR)/lib/$(name)_slow_1p08V_125C.lib)
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(foreach name,$(SRAM_NAMES),$(SRAM_DIR)/lib/$(name)_fast_1p32V_m55C.lib)
+export LIB_FILES = $(SLOW_LIB_FILES)
+export GDS_FILES = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds \
+                   $(foreach name,$(SRAM_NAMES),$(SRAM_DIR)/gds/$(name).gds)
+
+# floorplan: core 2,470 x 1,545 um, 10 um to the die edge
+export CORE_AREA = 10 10 2480 1555
+export DIE_AREA = 0 0 2490 1565
+export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
+export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
+export REMOVE_ABC_BUFFERS = 1
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
+export PRE_PDN_TCL = $(FLOW_DIR)/scan_replace.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/supply_pins.tcl
+# halos are the floorplan's own blockages
+export MACRO_PLACE_HALO = 0 0
+
+# placement
+export PLACE_DENSITY = 0.50
+export GPL_TIMING_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place_checks.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_report.tcl
+
+# clock tree
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 0.1
+
+# routing: signals on Metal2 to Metal5, the grid alone above
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# finishing: fill cells only, since decaps break M1.b
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -1,0 +1,365 @@
+#!/usr/bin/env python3
+"""Hold a placed or routed DEF and the flow's settings to the floorplan and scan targets."""
+import argparse
+import re
+import sys
+from pathlib import Path
+
+UTILIZATION_TARGET = 52.0
+UTILIZATION_TOLERANCE = 2.0
+ASPECT_TARGET = 1.6
+ASPECT_TOLERANCE = 0.1
+CHAINS = 16
+CLIENT_PREFIXES = ("saf_", "disp_", "cam_", "adas_", "cpu_")
+NORTH_NAMES = ("apb_", "clk", "rst_n", "test_mode", "scan_")
+SIGNAL_LAYERS = ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5")
+SUPPLY_LAYERS = SIGNAL_LAYERS + ("TopMetal1",)
+SCAN_DATA_PINS = {"SCD"}
+LATCH_MASTERS = ("sg13g2_dllrq",)
+FILL_MASTERS = ("sg13g2_fill_", "sg13g2_decap_")
+
+
+def read_lef_sizes(paths):
+    sizes = {}
+    for path in paths:
+        name = None
+        for line in Path(path).read_text(errors="replace").splitlines():
+            words = line.split()
+            if len(words) >= 2 and words[0] == "MACRO":
+                name = words[1]
+            elif name and len(words) >= 4 and words[0] == "SIZE":
+                sizes[name] = (float(words[1]), float(words[3]))
+    return sizes
+
+
+def statements(text, section):
+    match = re.search(rf"^{section} \d+ ;(.*?)^END {section}", text, re.S | re.M)
+    if not match:
+        return []
+    return [s.strip() for s in re.split(r";\s*\n", match.group(1)) if s.strip().startswith("-")]
+
+
+def read_def(path):
+    text = Path(path).read_text()
+    design = {"units": int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))}
+    numbers = [int(v) for v in re.findall(r"-?\d+", re.search(r"DIEAREA (.*?);", text).group(1))]
+    design["die"] = (min(numbers[0::2]), min(numbers[1::2]), max(numbers[0::2]), max(numbers[1::2]))
+
+    components = {}
+    for statement in statements(text, "COMPONENTS"):
+        words = statement.split()
+        place = re.search(r"\+ (PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\S+)", statement)
+        components[words[1]] = {
+            "master": words[2],
+            "status": place.group(1) if place else "UNPLACED",
+            "xy": (int(place.group(2)), int(place.group(3))) if place else None,
+            "orient": place.group(4) if place else None,
+        }
+    design["components"] = components
+
+    pins = {}
+    for statement in statements(text, "PINS"):
+        name = statement.split()[1]
+        shapes = []
+        for port in re.split(r"\+ PORT", statement):
+            layers = re.findall(r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", port)
+            place = re.search(r"\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\S+)", port)
+            if not layers or not place:
+                continue
+            x, y = int(place.group(1)), int(place.group(2))
+            for layer, x1, y1, x2, y2 in layers:
+                box = rotate((int(x1), int(y1), int(x2), int(y2)), place.group(3))
+                shapes.append((layer, (x + box[0], y + box[1], x + box[2], y + box[3])))
+        pins[name] = {"net": re.search(r"\+ NET (\S+)", statement).group(1), "shapes": shapes}
+    design["pins"] = pins
+
+    design["special"] = wires(statements(text, "SPECIALNETS"), special=True)
+    design["wires"] = wires(statements(text, "NETS"))
+    connections = {}
+    for statement in statements(text, "NETS"):
+        head = statement.split("+")[0]
+        connections[statement.split()[1]] = re.findall(r"\( (\S+) (\S+) \)", head)
+    design["nets"] = connections
+    return design
+
+
+def rotate(box, orient):
+    x1, y1, x2, y2 = box
+    if orient in ("N", "FN", "S", "FS"):
+        if orient in ("S", "FS"):
+            y1, y2 = -y2, -y1
+        if orient in ("S", "FN"):
+            x1, x2 = -x2, -x1
+        return (x1, y1, x2, y2)
+    return (min(y1, -y2), min(x1, -x2), max(y2, -y1), max(x2, -x1))
+
+
+def wires(net_statements, special=False):
+    """Wire rectangles; special wires end flush with their points, others half a width beyond."""
+    shapes = []
+    for statement in net_statements:
+        net = statement.split()[1]
+        for part in re.split(r"\+ (?:ROUTED|FIXED|COVER|SHIELD \S+)|\bNEW\b", statement)[1:]:
+            words = part.split()
+            if not words:
+                continue
+            layer = words[0]
+            rect = re.search(r"RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)", part)
+            if rect:
+                shapes.append((net, layer, tuple(int(v) for v in rect.groups())))
+                continue
+            width = int(words[1]) if len(words) > 1 and words[1].isdigit() else 0
+            points = re.findall(r"\( (-?\d+|\*) (-?\d+|\*)(?: -?\d+)? \)", part)
+            previous = None
+            for x, y in points:
+                x = previous[0] if x == "*" else int(x)
+                y = previous[1] if y == "*" else int(y)
+                if previous:
+                    half = width // 2
+                    along = 0 if special else half
+                    across_x = along if y == previous[1] else half
+                    across_y = along if x == previous[0] else half
+                    shapes.append((net, layer, (min(x, previous[0]) - across_x, min(y, previous[1]) - across_y,
+                                                max(x, previous[0]) + across_x, max(y, previous[1]) + across_y)))
+                previous = (x, y)
+            if previous and len(points) == 1:
+                shapes.append((net, layer, (previous[0], previous[1], previous[0], previous[1])))
+    return shapes
+
+
+def overlaps(a, b):
+    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+def read_settings(config):
+    settings = {}
+    for line in Path(config).read_text().splitlines():
+        match = re.match(r"\s*export\s+(\w+)\s*\??=\s*(.*)", line)
+        if match:
+            settings[match.group(1)] = match.group(2).strip()
+    return settings
+
+
+def trace_chains(design):
+    components = design["components"]
+    pin_nets = {}
+    loads = {}
+    for net, pins in design["nets"].items():
+        for instance, pin in pins:
+            pin_nets[(instance, pin)] = net
+            loads.setdefault(net, []).append((instance, pin))
+    chains = []
+    for index in range(CHAINS):
+        port = f"scan_in[{index}]"
+        net = design["pins"].get(port, {}).get("net")
+        if net is None:
+            return None, f"no port {port}"
+        length, seen = 0, set()
+        while True:
+            if any(instance == "PIN" and pin == f"scan_out[{index}]" for instance, pin in loads.get(net, [])):
+                break
+            steps = [(instance, pin) for instance, pin in loads.get(net, []) if instance != "PIN"
+                     and (pin in SCAN_DATA_PINS or components[instance]["master"].startswith(LATCH_MASTERS))]
+            if len(steps) != 1 or steps[0][0] in seen:
+                return None, f"chain {index} breaks after {length} flops at net {net}"
+            instance = steps[0][0]
+            seen.add(instance)
+            if not components[instance]["master"].startswith(LATCH_MASTERS):
+                length += 1
+            net = pin_nets.get((instance, "Q"))
+            if net is None:
+                return None, f"chain {index} stops at {instance}, whose Q drives nothing"
+        chains.append(length)
+    return chains, None
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--config", required=True, help="the flow's config.mk; pdn.tcl is read beside it")
+    parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--require-chains", action="store_true", help="unstitched chains fail")
+    args = parser.parse_args()
+
+    design = read_def(args.def_file)
+    settings = read_settings(args.config)
+    sizes = read_lef_sizes(args.lef)
+    units = design["units"]
+    results = []
+
+    def report(state, item, detail):
+        results.append((state, item, detail))
+
+    # outline and utilization
+    core = [float(v) for v in settings["CORE_AREA"].split()]
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    aspect = (core[2] - core[0]) / (core[3] - core[1])
+    report("PASS" if abs(aspect - ASPECT_TARGET) <= ASPECT_TOLERANCE else "FAIL", "aspect",
+           f"core {core[2] - core[0]:.0f} x {core[3] - core[1]:.0f} um, {aspect:.2f}:1 "
+           f"(target {ASPECT_TARGET} +- {ASPECT_TOLERANCE})")
+    cell_area = macro_area = 0.0
+    missing = set()
+    for component in design["components"].values():
+        master = component["master"]
+        if master.startswith(FILL_MASTERS):
+            continue
+        if master not in sizes:
+            missing.add(master)
+            continue
+        area = sizes[master][0] * sizes[master][1]
+        if master.startswith("RM_IHPSG13"):
+            macro_area += area
+        else:
+            cell_area += area
+    if missing:
+        report("FAIL", "utilization", f"no LEF size for {sorted(missing)[:5]}")
+    else:
+        utilization = 100.0 * (cell_area + macro_area) / core_area
+        state = "PASS" if abs(utilization - UTILIZATION_TARGET) <= UTILIZATION_TOLERANCE else "FAIL"
+        report(state, "utilization", f"{utilization:.1f}% (cells {cell_area:.0f} um2, macros {macro_area:.0f} um2, "
+               f"core {core_area:.0f} um2; target {UTILIZATION_TARGET} +- {UTILIZATION_TOLERANCE})")
+
+    # southeast keep-out
+    die = design["die"]
+    side = (die[2] - die[0]) // 10
+    keepout = (die[2] - side, die[1], die[2], die[1] + side)
+    inside = []
+    for name, component in design["components"].items():
+        if component["xy"] is None:
+            continue
+        if component["master"] not in sizes:
+            continue
+        width, height = (round(v * units) for v in sizes[component["master"]])
+        if component["orient"] in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        x, y = component["xy"]
+        if overlaps((x, y, x + width, y + height), keepout):
+            inside.append(name)
+    for net, layer, box in design["special"] + design["wires"]:
+        if overlaps(box, keepout):
+            inside.append(f"{net} on {layer}")
+    for name, pin in design["pins"].items():
+        if any(overlaps(box, keepout) for layer, box in pin["shapes"]):
+            inside.append(f"pin {name}")
+    report("FAIL" if inside else "PASS", "keep-out",
+           f"{side / units:.1f} um square at the southeast corner: " + (", ".join(inside[:5]) if inside else "empty"))
+
+    # pin sides
+    wrong = []
+    supply_pins = {}
+    for name, pin in design["pins"].items():
+        if not pin["shapes"]:
+            wrong.append(f"{name} unplaced")
+            continue
+        layer, box = pin["shapes"][0]
+        sides = []
+        for layer, box in pin["shapes"]:
+            if box[0] <= die[0]:
+                sides.append("west")
+            elif box[2] >= die[2]:
+                sides.append("east")
+            elif box[3] >= die[3]:
+                sides.append("north")
+            elif box[1] <= die[1]:
+                sides.append("south")
+            else:
+                sides.append("inside")
+        if name in ("VDD", "VSS"):
+            supply_pins[name] = (sides, [layer for layer, box in pin["shapes"]])
+            continue
+        if name.startswith(CLIENT_PREFIXES):
+            expected = "west"
+        elif name.startswith("dfi_"):
+            expected = "east"
+            if box[1] < keepout[3]:
+                wrong.append(f"{name} beside the keep-out")
+        elif name.startswith(NORTH_NAMES):
+            expected = "north"
+        else:
+            expected = "unknown"
+        if set(sides) != {expected}:
+            wrong.append(f"{name} on {sides[0]}, wanted {expected}")
+    for net in ("VDD", "VSS"):
+        sides, layers = supply_pins.get(net, ([], []))
+        if sides.count("north") != 3 or sides.count("south") != 3 or len(sides) != 6 or set(layers) != {"TopMetal1"}:
+            wrong.append(f"{net} has pins {sides} on {sorted(set(layers))}, wanted three north and three south on TopMetal1")
+    report("FAIL" if wrong else "PASS", "pin sides", "; ".join(wrong[:6]) if wrong else
+           f"{len(design['pins'])} pins: clients west, DFI east above the keep-out, APB, clock, reset and test north, "
+           "supplies three north and three south")
+
+    # macros face their channel
+    rows = {}
+    bad = []
+    for name, component in design["components"].items():
+        if not component["master"].startswith("RM_IHPSG13"):
+            continue
+        buffer = re.split(r"[./]", name.replace("\\", ""))[0]
+        wanted = "N" if buffer.startswith("u_wbuf") else "FS" if buffer.startswith("u_rbuf") else None
+        if component["status"] != "FIXED":
+            bad.append(f"{name} not fixed")
+        if component["orient"] != wanted:
+            bad.append(f"{name} is {component['orient']}, wanted {wanted}")
+        height = round(sizes[component["master"]][1] * units)
+        rows.setdefault(buffer, []).append((component["xy"][1], component["xy"][1] + height))
+    for writer, reader in (("u_wbuf_cpu", "u_rbuf_cpu"), ("u_wbuf_adas", "u_rbuf_adas"), ("u_wbuf_cam", "u_rbuf_disp")):
+        if writer not in rows or reader not in rows:
+            bad.append(f"{writer} or {reader} has no macros")
+            continue
+        channel = (min(y for y, top in rows[writer]) - max(top for y, top in rows[reader])) / units
+        if not 100.0 <= channel <= 200.0:
+            bad.append(f"channel between {writer} and {reader} is {channel:.1f} um")
+    report("FAIL" if bad else "PASS", "macro orientation", "; ".join(bad[:6]) if bad else
+           f"{sum(len(v) for v in rows.values())} macros, write rows' pins down and read rows' pins up across each channel")
+
+    # chains
+    first = design["pins"].get("scan_in[0]", {}).get("net")
+    connected = any(pin in SCAN_DATA_PINS for instance, pin in design["nets"].get(first, []))
+    if not connected:
+        report("FAIL" if args.require_chains else "NOT STITCHED YET", "scan chains",
+               "scan_in[0] reaches no scan flop, so the 16 chains are not judged")
+    else:
+        chains, problem = trace_chains(design)
+        if problem:
+            report("FAIL", "scan chains", problem)
+        else:
+            spread = max(chains) - min(chains)
+            report("PASS" if spread <= 1 else "FAIL", "scan chains",
+                   f"{len(chains)} chains of {min(chains)} to {max(chains)} flops")
+
+    # layers
+    layer_faults = []
+    if settings.get("MAX_ROUTING_LAYER") != "Metal5":
+        layer_faults.append(f"MAX_ROUTING_LAYER is {settings.get('MAX_ROUTING_LAYER')}")
+    fills = settings.get("FILL_CELLS", "")
+    if "decap" in fills:
+        layer_faults.append("FILL_CELLS holds decap cells")
+    pdn = Path(args.config).with_name("pdn.tcl").read_text()
+    if "TopMetal2" in pdn:
+        layer_faults.append("pdn.tcl names TopMetal2")
+    for net, layer, box in design["wires"]:
+        if layer not in SIGNAL_LAYERS and not layer.startswith("Via"):
+            layer_faults.append(f"signal {net} on {layer}")
+            break
+    for net, layer, box in design["special"]:
+        if layer not in SUPPLY_LAYERS and not layer.startswith(("Via", "TopVia1")):
+            layer_faults.append(f"supply {net} on {layer}")
+            break
+    for name, pin in design["pins"].items():
+        for layer, box in pin["shapes"]:
+            allowed = SUPPLY_LAYERS if name in ("VDD", "VSS") else SIGNAL_LAYERS
+            if layer not in allowed:
+                layer_faults.append(f"pin {name} on {layer}")
+    report("FAIL" if layer_faults else "PASS", "layers", "; ".join(layer_faults[:5]) if layer_faults else
+           "signals on Metal1 to Metal5, the grid on Metal5 and TopMetal1, nothing on TopMetal2")
+
+    for state, item, detail in results:
+        print(f"{state:16s} {item:18s} {detail}")
+    failed = [r for r in results if r[0] == "FAIL"]
+    pending = [r for r in results if r[0] not in ("PASS", "FAIL")]
+    print(f"{len(results)} items: {len(results) - len(failed) - len(pending)} pass, {len(pending)} not judged yet, "
+          f"{len(failed)} fail")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
