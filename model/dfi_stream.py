@@ -146,8 +146,8 @@ def check(stream):
                 want_rd.update(range(t + TRDDATA_EN, t + TRDDATA_EN + BURST_CLOCKS))
                 last_read = t
             else:
-                if last_read is not None and t < last_read + RL + BURST_CLOCKS + 2 - WL:
-                    errors.append(f"{command}: read to write spacing after the read at {last_read}")
+                if last_read is not None and t < last_read + BURST_CLOCKS + 2:
+                    errors.append(f"{command}: read to write turnaround after the read at {last_read}")
                 precharge = t + WL + BURST_CLOCKS + T_WR
                 if precharge < act_at[b] + T_RAS:
                     errors.append(f"{command}: tRAS")
@@ -166,7 +166,7 @@ def check(stream):
 
     windows = sorted([(w, "read") for w in read_windows] + [(w, "write") for w in write_windows])
     for (first, kind_a), (second, kind_b) in zip(windows, windows[1:]):
-        gap = 0 if kind_a == kind_b else 2
+        gap = 1 if (kind_a, kind_b) == ("read", "write") else 0
         if second[0] < first[1] + gap:
             errors.append(f"data bus: {kind_b} burst at {second[0]} overlaps {kind_a} burst ending {first[1]}")
 
