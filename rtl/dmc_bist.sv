@@ -75,7 +75,7 @@ module dmc_bist (
     end
   end
 
-  assign quiet = (quiet_count == QUIET_CYCLES);
+  assign quiet = (quiet_count == QUIET_CYCLES) & ~cfg_enable & core_idle & seq_idle;
 
   // march c- elements: up w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0, up r0
   assign has_write = (element != 3'd5);
