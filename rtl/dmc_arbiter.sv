@@ -30,6 +30,8 @@ module dmc_arbiter (
   logic [15:0] spent [5];
   logic [15:0] cap [5];
   logic [15:0] credit_next [5];
+  logic        winner_write;
+  logic [19:0] winner_addr;
 
   // head mirror
   always_ff @(posedge clk or negedge rst_n) begin
@@ -64,6 +66,15 @@ module dmc_arbiter (
           winner_index = 3'(c);
         end
       end
+    end
+  end
+
+  always_comb begin
+    winner_write = 1'b0;
+    winner_addr = '0;
+    for (int c = 0; c < 5; c++) begin
+      winner_write = winner_write | (winner[c] & mirror_write[c]);
+      winner_addr = winner_addr | ({20{winner[c]}} & mirror_addr[c]);
     end
   end
 
@@ -105,14 +116,14 @@ module dmc_arbiter (
       grant <= winner;
       if (winner != 5'd0) begin
         pick_client <= winner_index;
-        pick_write <= mirror_write[winner_index];
+        pick_write <= winner_write;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (winner != 5'd0) begin
-      pick_addr <= mirror_addr[winner_index];
+      pick_addr <= winner_addr;
     end
   end
 

@@ -117,6 +117,7 @@ module dmc_sequencer (
   logic        write_launch;
   logic        refresh_start;
   logic        refresh_expire;
+  logic        refresh_near;
   logic        act_window;
   logic        act_now;
   logic        wra_now;
@@ -214,7 +215,10 @@ module dmc_sequencer (
   assign ref_now = last_refresh && step == REF_STEP;
 
   // refresh timer
+  // Picks stop two cycles before a refresh falls due, so the refresh wins
+  // every pick edge from its due edge on and starts three cycles later.
   assign refresh_expire = st_init_done && refresh_count <= 16'd1;
+  assign refresh_near = st_init_done && refresh_count <= 16'd3;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -434,7 +438,7 @@ module dmc_sequencer (
   end
 
   // pick request and status
-  assign pick_req_next = st_init_done && !refresh_due && !refresh_expire && !picked && !launched && pick_ok;
+  assign pick_req_next = st_init_done && !refresh_due && !refresh_near && !picked && !launched && pick_ok;
 
   assign command_busy = picked || launched || refresh_start || act_window || echo_read[1] || echo_write[2:1] != 2'd0
                         || (last_refresh && step <= REF_STEP);
