@@ -19,7 +19,7 @@ PICK_TO_START = {"R": 2, "W": 3}
 CHAIN_PICK_LEAD = 3
 REFRESH_SLOT = 28
 REF_OFFSET = 10
-REFRESH_DECISION_LEAD = 1
+REFRESH_DECISION_LEAD = 3
 DATA_OFFSET = 4
 
 # port pipeline: head_valid registered at edge h, arbiter mirror at h+1, pick at h+2
