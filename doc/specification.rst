@@ -1,0 +1,1302 @@
+Aisne-DMC specification
+=======================
+
+Aisne-DMC is the single DRAM channel of a mixed-criticality automotive SoC.
+Five clients reach it over valid/ready ports. A credit accumulator per client
+and a static-priority arbiter give each client a programmed share of the DDR2
+data bus and a latency bound, and a pattern sequencer drives a x16 DDR2 PHY
+over DFI at a 1:2 frequency ratio. The block is built flat as ``aisne_dmc`` on
+IHP SG13G2, with a 140 MHz core clock, 15 two-port SRAM macros and full scan
+on four staggered shift clocks.
+
+Every request moves one atom of 128 bytes, 16 beats of 64 bits, which covers
+one burst of eight in each of the eight banks at the same row and column. The
+ports, registers and test protocol as a client, software or the tester sees
+them are specified in the Aisne-DMC interface. This document gives the
+design behind them and the figures that verification checks.
+
+Clients
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 22 10 10 25 25
+
+   * - index
+     - client
+     - prefix
+     - requests
+     - write buffer
+     - read buffer
+   * - 0
+     - safety processor
+     - ``saf_``
+     - R, W
+     - one atom in flip-flops
+     - one atom in flip-flops
+   * - 1
+     - display
+     - ``disp_``
+     - R
+     - none
+     - 2 x 256x32 (16 atoms)
+   * - 2
+     - camera capture
+     - ``cam_``
+     - W
+     - 2 x 256x32 and 256x16 (16 atoms)
+     - none
+   * - 3
+     - ADAS accelerator
+     - ``adas_``
+     - R, W
+     - 2 x 256x32 and 256x16
+     - 2 x 256x32
+   * - 4
+     - CPUs
+     - ``cpu_``
+     - R, W
+     - 2 x 256x32 and 256x16
+     - 2 x 256x32
+
+The index is also the priority, and the lowest index wins. The 256x16 macro
+of a write buffer holds the eight byte masks of each beat. Each request queue
+holds ``QUEUE_DEPTH`` entries in flip-flops (parameter of ``aisne_dmc``,
+default 8, legal 4 to 12).
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 40 10 8
+
+   * - module
+     - instances
+     - function
+     - region
+     - group
+   * - ``dmc_port``
+     - ``u_port_cpu``
+     - request queue, handshakes, write intake, read delivery, head
+       registers
+     - west
+     - 0
+   * - ``dmc_port``
+     - ``u_port_saf``, ``u_port_adas``, ``u_port_cam``, ``u_port_disp``
+     - as above
+     - west
+     - 1
+   * - ``dmc_write_buffer``
+     - ``u_wbuf_cpu``, ``u_wbuf_adas``
+     - write macros, fetch, capture registers, BIST compare
+     - field
+     - 0
+   * - ``dmc_read_buffer``
+     - ``u_rbuf_cpu``, ``u_rbuf_adas``
+     - read macros, reservation, delivery, capture registers, BIST compare
+     - field
+     - 0
+   * - ``dmc_write_buffer``, ``dmc_read_buffer``
+     - ``u_wbuf_cam``, ``u_rbuf_disp``
+     - as above
+     - field
+     - 3
+   * - ``dmc_flop_buffer``
+     - ``u_flop_buffer``
+     - the safety processor's write atom and read atom
+     - east, free slots
+     - 2
+   * - ``dmc_arbiter``
+     - ``u_arbiter``
+     - credits, eligibility, pick
+     - east
+     - 3
+   * - ``dmc_sequencer``
+     - ``u_sequencer``
+     - patterns, chaining, turnarounds, refresh timer, initialization,
+       DFI commands and enables, fetch strobes, read tags
+     - east
+     - 3
+   * - ``dmc_write_select``
+     - ``u_write_select``
+     - band mouth registers, 72-bit select, ``dfi_wrdata`` registers
+     - east
+     - 3
+   * - ``dmc_read_fanout``
+     - ``u_read_fanout``
+     - ``dfi_rddata`` registers, tag FIFO, band mouth registers
+     - east
+     - 3
+   * - ``dmc_regs``
+     - ``u_regs``
+     - APB register bank, commit and status crossings
+     - north
+     - 0 (APB side on ``clk_apb``)
+   * - ``dmc_bist``
+     - ``u_bist``
+     - March C- controller and broadcast
+     - north
+     - 0
+
+The wrappers are ``dmc_sram_256x32``, ``dmc_sram_256x16``, ``dmc_clock_gate``
+(sg13g2_slgcp_1), ``dmc_clock_mux`` (sg13g2_mux2_1), ``dmc_sync`` (two
+flip-flops) and ``dmc_reset_sync``. A macro's CLK and BIST_CLK pins take the
+clock of the buffer that holds it. Each module takes its clocks as ports.
+
+Pipeline
+--------
+
+An edge is a rising edge of ``clk``, and cycle ``t`` is the cycle that
+follows edge ``t``, in which the values registered at edge ``t`` are seen.
+``S`` is the cycle in which ``dfi_*_p0`` carries the ACT to bank 0 of a
+pattern, ``F`` = S + 16 is the end of its 16-cycle slot, and ``P`` is the edge
+at which the arbiter registers the pick.
+
+Request path
+~~~~~~~~~~~~
+
+.. list-table:: Idle read, handshake at edge n
+   :header-rows: 1
+   :widths: 12 60 28
+
+   * - edge
+     - event
+     - unit
+   * - n
+     - handshake, entry written into the queue
+     - ``dmc_port``
+   * - n+1
+     - ``head_valid``, ``head_write`` and ``head_addr`` registered
+     - ``dmc_port``
+   * - n+2
+     - head mirror registered
+     - ``dmc_arbiter``
+   * - n+3
+     - pick and credit update registered (P)
+     - ``dmc_arbiter``
+   * - n+4
+     - first pattern step decoded
+     - ``dmc_sequencer``
+   * - n+5
+     - ACT on the DFI output registers (S)
+     - ``dmc_sequencer``
+
+The idle read latency is therefore 5 cycles against the requirement of 6. A
+port is idle here when the DRAM is initialized, the client holds one atom of
+credit, no other request is pending, no refresh is due and no pattern has run
+for 16 cycles. For a write, ``n`` is the later of the request handshake and
+the handshake of the atom's last beat, and the WRITE starts at n+6 because of
+its longer pick lead.
+
+``head_valid`` includes the buffer condition (write: the whole atom is in the
+write buffer and well formed; read: a whole atom of read buffer is free) and
+the open port. Once 1 it stays 1 until the grant, except at a reset or when
+the port closes. The grant is a registered one-cycle pulse at P. The port pops
+the head, and claims its write atom or reserves its read atom, at P+1, when
+its head outputs change, and the mirror follows at P+2. The next pick comes
+at S+13 at the earliest, which is P+15 or later, so no pick ever sees a stale
+head. The arbiter asserts that no client is granted twice within 3 cycles.
+
+Write data path
+~~~~~~~~~~~~~~~
+
+For a WRITE at S the sequencer registers ``fetch[c]`` and ``fetch_beat`` for
+beat k at edge E0 = S-2+k, one beat per cycle.
+
+.. list-table:: Write beat k
+   :header-rows: 1
+   :widths: 14 58 28
+
+   * - edge
+     - stage
+     - unit
+   * - E0
+     - fetch strobe and beat number
+     - ``dmc_sequencer``
+   * - E0+1
+     - port B address at the macro pins
+     - write buffer
+   * - E0+2
+     - macro read
+     - macro
+   * - E0+3
+     - capture register at DOUT (``wbuf_data``, 72 bits)
+     - write buffer, flop buffer
+   * - E0+4
+     - band mouth register
+     - ``dmc_write_select``
+   * - E0+5
+     - select register
+     - ``dmc_write_select``
+   * - E0+6 = S+4+k
+     - ``dfi_wrdata``, ``dfi_wrdata_mask``, ``dfi_wrdata_en_pN``
+     - ``dmc_write_select``, ``dmc_sequencer``
+
+The macro's clock-to-output of 5.3 ns at the slow corner (estimate, from the
+macro's Liberty model) takes most of a cycle, so the capture register at
+DOUT shares its cycle with nothing else. The flop buffer presents the safety
+beat at E0+3 too, so ``dmc_write_select`` treats every source alike. Beat 15's
+fetch frees the atom's slot.
+
+The first fetch needs the claim, which is registered at P+1, so S-2 >= P+1
+and a WRITE starts at S = P+3 at the earliest. A READ needs only the decode
+cycle and starts at S = P+2. The sequencer requests the next pick so that
+P = F-3 when patterns chain. A WRITE picked then starts exactly at F, and the
+data bus of chained WRITEs has no idle cycle.
+
+Read data path
+~~~~~~~~~~~~~~
+
+.. list-table:: Read beat k of a READ at S
+   :header-rows: 1
+   :widths: 14 58 28
+
+   * - edge or cycle
+     - stage
+     - unit
+   * - cycle S+4+k
+     - ``dfi_rddata_en_pN`` = 1
+     - ``dmc_sequencer``
+   * - cycle S+8+k
+     - ``dfi_rddata_valid`` with the beat (testbench PHY)
+     - PHY
+   * - S+9+k
+     - input register
+     - ``dmc_read_fanout``
+   * - S+10+k
+     - band mouth register (``fill[c]``, ``fill_data``)
+     - ``dmc_read_fanout``
+   * - S+11+k
+     - written into the reserved atom
+     - read buffer, flop buffer
+
+The fanout gives each valid beat to the client at the head of its tag FIFO,
+16 beats to a tag, and drops a beat that finds the FIFO empty, as after a core
+reset. The sequencer pushes one tag for every READ pick, in pick order. The
+RTL takes data whenever ``dfi_rddata_valid`` is 1 and depends on no fixed
+return latency. A macro client's beat is then read through port B, captured
+at DOUT and registered in the port's output register. The safety beat crosses
+the field through two registers to the port, as in `Safety processor`_.
+
+Patterns
+--------
+
+Device and timing
+~~~~~~~~~~~~~~~~~
+
+The device is a 1 Gb x16 DDR2 SDRAM (8 banks, 2 KB page) with DDR2-667 timing,
+run at 280 MHz (tCK 3.571 ns) with CL 5, AL 0, WL 4, BL 8 and sequential
+bursts. Each core cycle is two DRAM clocks, phase p0 the first and p1 the
+second. The minimums below are those of JEDEC Standard JESD79-2, DDR2 SDRAM
+Specification, in its AC timing parameter tables for DDR2-667, its mode
+register definitions and its ODT timing. Every value is rounded up to whole
+clocks at tCK 3.571 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 14 50
+
+   * - parameter
+     - DDR2-667 minimum
+     - used
+     - where the patterns meet it
+   * - CL
+     - 5 (tCK 3 to 8 ns)
+     - 5
+     - read data 5 clocks after RDA
+   * - WL
+     - RL - 1
+     - 4
+     - write data 4 clocks after WRA
+   * - tRCD
+     - 15 ns
+     - 5
+     - RDA 5 clocks and WRA 6 clocks after the bank's ACT
+   * - tRP
+     - 15 ns
+     - 5
+     - bank idle 5 clocks after its auto-precharge begins
+   * - tRPA
+     - tRP + 1 tCK
+     - 6
+     - initialization only (PREA), the RTL waits 8
+   * - tRAS
+     - 45 ns
+     - 13
+     - read auto-precharge held to ACT + 13 (tRAS lockout), write
+       auto-precharge at ACT + 19
+   * - tRC
+     - 60 ns
+     - 17
+     - the same bank is activated again 32 clocks later at the earliest
+   * - tRRD
+     - 10 ns (2 KB page)
+     - 3
+     - ACTs 4 clocks apart
+   * - tFAW
+     - 50 ns (2 KB page)
+     - 14
+     - five ACTs span 16 clocks
+   * - tWR
+     - 15 ns
+     - 5
+     - MRS write recovery 5, write auto-precharge at WRA + 13
+   * - tWTR
+     - 7.5 ns
+     - 3
+     - sets W2R
+   * - tRTP
+     - 7.5 ns
+     - 3
+     - read auto-precharge no earlier than RDA + 5
+   * - tRFC
+     - 127.5 ns (1 Gb)
+     - 36
+     - next ACT 36 clocks after REF
+   * - tREFI
+     - 7.8 us (0 to 85 C)
+     - 2184
+     - refresh interval 1092 core cycles
+   * - tMRD
+     - 2 tCK
+     - 2
+     - initialization, the RTL waits 8
+   * - tAOND, tAOFD
+     - 2 tCK, 2.5 tCK
+     - 2, 2.5
+     - sets R2W
+
+The PHY's DFI parameters are fixed for this block and modelled in the
+testbench. DRAM clocks count from the phase that carries the command.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - parameter
+     - value
+     - consequence
+   * - tphy_wrlat
+     - 2 (WL - 2)
+     - WRA in cycle S+3 p0 puts ``dfi_wrdata_en`` in S+4 p0
+   * - tphy_wrdata
+     - 0
+     - data in the phase of its enable
+   * - trddata_en
+     - 3 (CL - 2)
+     - RDA in cycle S+2 p1 puts ``dfi_rddata_en`` in S+4 p0
+   * - tphy_rdlat
+     - 8 (testbench PHY)
+     - ``dfi_rddata_valid`` 4 cycles after ``dfi_rddata_en``
+
+``tphy_wrlat`` and the write data path fix the pick lead: beat 0 must be on
+``dfi_wrdata`` in S+4, it leaves the sequencer as a fetch at S-2, and the
+fetch needs the claim of P+1.
+
+READ and WRITE
+~~~~~~~~~~~~~~
+
+Both patterns take 16 cycles. Bank b is activated in cycle S+2b, p0. A READ
+issues RDA to bank b in cycle S+2b+2, p1, and a WRITE issues WRA to bank b in
+cycle S+2b+3, p0. Beat k of the atom is on the DFI data bus in cycle S+4+k and
+belongs to bank k/2. The ACT carries the row (``P_req_addr[19:7]``), RDA and
+WRA carry the column {``P_req_addr[6:0]``, 3'b000} with A10 = 1.
+
+.. table:: READ and WRITE, cycle by cycle
+
+   ======  ========  ========  ========  ==========  =====
+   cycle   READ p0   READ p1   WRITE p0  data        ODT
+   ======  ========  ========  ========  ==========  =====
+   S       ACT b0              ACT b0
+   S+1
+   S+2     ACT b1    RDA b0    ACT b1                WRITE
+   S+3                         WRA b0                WRITE
+   S+4     ACT b2    RDA b1    ACT b2    beat 0      WRITE
+   S+5                         WRA b1    beat 1      WRITE
+   S+6     ACT b3    RDA b2    ACT b3    beat 2      WRITE
+   S+7                         WRA b2    beat 3      WRITE
+   S+8     ACT b4    RDA b3    ACT b4    beat 4      WRITE
+   S+9                         WRA b3    beat 5      WRITE
+   S+10    ACT b5    RDA b4    ACT b5    beat 6      WRITE
+   S+11                        WRA b4    beat 7      WRITE
+   S+12    ACT b6    RDA b5    ACT b6    beat 8      WRITE
+   S+13                        WRA b5    beat 9      WRITE
+   S+14    ACT b7    RDA b6    ACT b7    beat 10     WRITE
+   S+15                        WRA b6    beat 11     WRITE
+   S+16              RDA b7              beat 12     WRITE
+   S+17                        WRA b7    beat 13     WRITE
+   S+18                                  beat 14     WRITE
+   S+19                                  beat 15     WRITE
+   S+20                                              WRITE
+   S+21                                              WRITE
+   ======  ========  ========  ========  ==========  =====
+
+``dfi_rddata_en_pN`` (READ) or ``dfi_wrdata_en_pN`` (WRITE) is 1 in both
+phases of each cycle with a beat. ``dfi_odt_pN`` is 1 in both phases of
+cycles S+2 to S+21 of a WRITE, continuously across chained WRITEs, and 0
+otherwise. ``cs_n`` is 0 only with a command, and a phase without one
+deselects.
+
+In DRAM clocks from the ACT to bank b, RDA follows at 5 (tRCD) and its
+auto-precharge would begin at RDA + AL + BL/2 + max(tRTP, 2) - 2 = ACT + 10,
+which the device holds to ACT + 13 for tRAS. The bank is idle at ACT + 18.
+WRA follows at 6, its data occupies ACT + 10 to ACT + 13, and its
+auto-precharge begins at WRA + WL + BL/2 + WR = ACT + 19, past tRAS. The bank
+is idle at ACT + 24. The next pattern activates bank b again at ACT + 32 at
+the earliest, which meets tRP and tRC. ACTs are 4 clocks apart, so tRRD and
+tFAW hold across chained patterns too.
+
+Chaining and turnarounds
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A pattern of the same direction may start at S+16, so chained patterns keep
+the data bus busy in every cycle. A turnaround is inserted only where the gap
+since the previous pattern is shorter than the rule below, and an idle bus
+needs none.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - sequence
+     - next S at least
+     - rule that sets it
+   * - READ, READ
+     - S+16
+     - slot
+   * - WRITE, WRITE
+     - S+16
+     - slot
+   * - READ, WRITE
+     - S+18 (R2W 2)
+     - ODT turn-on after the last read burst
+   * - WRITE, READ
+     - S+20 (W2R 4)
+     - tWTR
+
+R2W. The last RDA (bank 7) is in DRAM clock 33 from the READ's first ACT, so
+its data occupies clocks 38 to 41. JESD79-2 asks for BL/2 + 2 = 6 clocks from
+a read to a write command, which a WRITE at S+17 would meet (its first WRA in
+clock 40). Its ODT, however, rises in cycle S+19, clock 38, and termination
+turns on tAOND = 2 clocks later, in clock 40, while bank 7 still drives the
+bus. A WRITE at S+18 raises ODT in clock 40 and the termination turns on in
+clock 42, after the burst. R2W is therefore 2 cycles.
+
+W2R. The last WRA is in clock 34, and its data ends at clock 34 + WL + BL/2 =
+42. A read command may follow tWTR = 3 clocks later, in clock 45. The next
+READ's first RDA is in clock 2 x (S' - S) + 5, so S' >= S+20 and W2R is 4
+cycles. The WRITE's ODT falls after cycle S+21 and the termination is off by
+clock 46.5, before the READ's data in clock 50.
+
+REFRESH
+~~~~~~~
+
+A refresh occupies 28 cycles from F, the end of the previous pattern's slot,
+or from the cycle in which it starts on an idle bus. REF (bank 0, address 0)
+is in cycle F+10, p0, and the next pattern starts at F+28 at the earliest.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - cycle
+     - event
+   * - F
+     - refresh slot begins, no command
+   * - F+10, p0
+     - REF
+   * - F+28
+     - earliest S of the next pattern, of either direction
+   * - F+25
+     - earliest pick for it (P = F+28-3)
+
+The slot is set by the worst case, a WRITE before it. Its bank 7 write
+auto-precharge begins in clock 47 from the WRITE's first ACT (WRA in clock 34
++ WL + BL/2 + WR) and the bank is idle in clock 52, which is cycle S+26 = F+10,
+p0. The next ACT needs tRFC = 36 clocks after REF, clock 88, which is cycle
+S+44 = F+28. After a READ the banks are idle by clock 46, so the same slot is
+safe. A refresh absorbs any turnaround, since 28 cycles exceed both.
+
+A refresh falls due every ``REFRESH`` core cycles (default 1092, tREFI) and
+is taken at the next pattern boundary, before any pick: the sequencer starts
+it at F when it is due at the pick edge F-3, and on an idle bus at most three
+cycles after it falls due. The timer runs on whether or not a refresh has been taken,
+so one refresh is taken for every interval. Every latency bound that contains
+a refresh counts 28 cycles for it.
+
+INIT
+~~~~
+
+The initialization runs once after a commit with ``CTRL.INIT``, as JESD79-2
+gives it in its power-up and initialization sequence. ``dfi_cke_pN`` is low
+from reset until step 3. Every command is in p0 of its cycle, with the other
+phase deselected. The waits are those of the RTL, which are longer than the
+standard asks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 20 30
+
+   * - step
+     - command
+     - address, bank
+     - wait after it, core cycles (minimum)
+   * - 1
+     - ``dfi_init_start`` until ``dfi_init_complete`` is 1
+     -
+     -
+   * - 2
+     - CKE low, deselect
+     -
+     - ``INIT_WAIT`` (default 28000 = 200 us, 200 us)
+   * - 3
+     - CKE high, deselect
+     -
+     - 56 = 400 ns (400 ns)
+   * - 4
+     - PREA
+     - A10 = 1
+     - 4 (tRPA 6 clocks)
+   * - 5
+     - EMRS2
+     - 0x0000, bank 2
+     - 4 (tMRD 2 clocks)
+   * - 6
+     - EMRS3
+     - 0x0000, bank 3
+     - 4
+   * - 7
+     - EMRS1: DLL enabled, Rtt 75 ohm (A6 = 0, A2 = 1), AL 0
+     - 0x0004, bank 1
+     - 4
+   * - 8
+     - MRS: BL 8, sequential, CL 5, DLL reset, WR 5
+     - 0x0953, bank 0
+     - 4
+   * - 9
+     - PREA
+     - A10 = 1
+     - 4
+   * - 10
+     - REF
+     - 0
+     - 19 (tRFC 36 clocks)
+   * - 11
+     - REF
+     - 0
+     - 19
+   * - 12
+     - MRS as step 8 with A8 = 0
+     - 0x0853, bank 0
+     - 4
+   * - 13
+     - EMRS1 with OCD default (A9..A7 = 111)
+     - 0x0384, bank 1
+     - 4
+   * - 14
+     - EMRS1 with OCD exit (A9..A7 = 000)
+     - 0x0004, bank 1
+     - until 100 cycles after step 8 (200 clocks for the DLL)
+
+``STATUS.INIT_DONE`` is set at the end, and no pick is made before it. The
+refresh timer starts at ``INIT_DONE``.
+
+Arbitration
+-----------
+
+Credits and picks
+~~~~~~~~~~~~~~~~~
+
+Each client has a 16-bit credit in 1/4096 atom, a 9-bit ``RATE`` in 1/4096
+atom a cycle (256 is the whole data bus) and a 4-bit ``BURST`` in atoms. In
+every cycle
+
+   credit <= min(credit + RATE - (picked ? 4096 : 0), BURST x 4096)
+
+and credits are 0 after a core reset. A client is eligible when its mirrored
+``head_valid`` is 1 and its credit is at least 4096. When the sequencer
+requests a pick and no refresh is due, the lowest eligible index is picked,
+and the pick and the winner's credit update are registered at the same edge,
+so the next pick sees the spent credit. The credit fits 16 bits because it
+never exceeds 15 x 4096 + 511.
+
+Bus capacity
+~~~~~~~~~~~~
+
+The worst mix for the bus is strict alternation, one R2W and one W2R for
+every two atoms, 19 cycles an atom on average. Refresh takes 28 cycles in
+every 1092. The largest total of ``RATE`` that the bus can always serve is
+therefore
+
+   floor(4096 x (1092 - 28) / (19 x 1092)) = 210
+
+and every guarantee below holds only while the five ``RATE`` values add up
+to 210 or less. In strict alternation with refresh the data bus is busy
+16/19 x 1064/1092 = 82.1% of the cycles.
+
+Latency bound
+~~~~~~~~~~~~~
+
+Let E be the first pick edge at which client c is eligible. The worst start
+of its pattern was found by searching every sequence of competing picks, idle
+gaps and refreshes (``python3 model/dmc_model.py --figures``). With no
+higher-priority traffic the pattern starts at E+24 at the latest, or E+50
+with a refresh, against E+2 (READ) or E+3 (WRITE) on an idle bus. The worst
+case is a lower-priority pattern picked at E-1 after an idle gap, with a
+turnaround on each side: a READ slot that ends at E+2, a WRITE picked at E-1
+that starts at E+4 after R2W, and the READ of client c at E+24 after W2R.
+
+Every higher-priority atom in the window adds one slot and half a
+turnaround pair, so with N such atoms and M refreshes
+
+   L_c = 24 + 19 N + (N mod 2) + 28 M
+
+   N = sum over j < c of (BURST_j + floor(RATE_j x L_c / 4096))
+
+   M = floor(L_c / REFRESH) + 1
+
+which is iterated from L_c = 0 to its fixed point. The search confirms the
+formula as an upper bound for N up to 2, exactly without refresh. The
+worst-case head-of-queue latency, from the handshake of a request at an
+empty queue (for a write the later of that and its last beat) to its ACT on
+the DFI, is 3 + L_c cycles.
+
+Guaranteed rate
+~~~~~~~~~~~~~~~
+
+While the ``RATE`` total is 210 or less, a backlogged client c receives
+``RATE_c``/4096 atoms a cycle, provided that ``BURST_c`` can hold the credit
+that it earns while it waits, so that none is lost to the cap. The model
+finds the smallest such ``BURST`` by scanning every window W of a backlogged
+interval for the credit earned, ``RATE_c`` x W, less the atoms served, which
+are at least (W - 25 - 28 M(W)) / 19 + 1 - N(W). Roughly, ``BURST_c`` >=
+1 + ``RATE_c`` x L_c / 4096. A client whose ``BURST`` is smaller keeps its
+latency bound but loses the rate guarantee.
+
+Safety processor
+~~~~~~~~~~~~~~~~
+
+The safety processor's one-atom buffers allow it one atom per buffer
+turnaround in each direction, so its guarantee is the lower of its ``RATE``
+share and that turnaround. The register bank clamps its ``RATE`` to
+``SAF_RATE_MAX`` = 47, a localparam of ``dmc_regs``, and ``CLIENT0.RATE``
+reads back clamped.
+
+The read buffer is free for the next reservation once all 16 beats of the
+atom have been delivered to a client that is always ready:
+
+.. list-table:: Safety READ at S, then the next READ
+   :header-rows: 1
+   :widths: 20 80
+
+   * - edge or cycle
+     - event
+   * - S+9+k to S+11+k
+     - beat k through the fanout input, band mouth and flop buffer
+   * - S+12+k, S+13+k
+     - two registers across the field
+   * - cycle S+14+k
+     - beat k on ``saf_rdata`` from the port's output register
+   * - S+30
+     - handshake of beat 15, buffer free
+   * - S+31
+     - ``head_valid`` for the next READ
+   * - S+32
+     - arbiter mirror
+   * - S+33
+     - first possible pick, READ at S+35 on an idle bus
+
+The write buffer is free once beat 15 has been fetched:
+
+.. list-table:: Safety WRITE at S, then the next WRITE
+   :header-rows: 1
+   :widths: 20 80
+
+   * - edge
+     - event
+   * - S+13
+     - fetch of beat 15
+   * - S+14
+     - slot freed in the flop buffer
+   * - S+15, S+16
+     - two registers across the field
+   * - S+17
+     - ``saf_wdata_ready`` = 1
+   * - S+18 to S+33
+     - handshakes of the next atom's 16 beats
+   * - S+34
+     - ``head_valid`` for the next WRITE
+   * - S+35
+     - arbiter mirror
+   * - S+36
+     - first possible pick, WRITE at S+39 on an idle bus
+
+The flop buffer may release its write slot earlier than this, as long as no
+intake overtakes a fetch of the same beat. That only shortens the figures
+below, which are bounds.
+
+Under load the safety processor is eligible again at E = S+33 (read) or S+36
+(write), and the worst competing traffic delays it by the blocking of the
+latency bound. For reads the worst case is a competing READ that starts at
+S+19 after an idle gap, so its slot ends at E+2, then a WRITE picked at E-1
+that starts at S+37 after R2W, and the safety READ at S+57 after W2R. A
+camera WRITE picked in the chained slot after the safety READ gives S+54, and
+a competing pattern in the pick slot at S+31 gives the same.
+
+.. list-table:: Worst time between the S of two safety patterns of one kind
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - direction
+     - idle bus
+     - loaded
+     - loaded, with a refresh
+   * - READ
+     - 35
+     - 57
+     - 83
+   * - WRITE
+     - 39
+     - 60
+     - 86
+
+These come from the exhaustive search of ``python3 model/dmc_model.py
+--figures``. The clamp follows from the worst of them:
+``SAF_RATE_MAX`` = floor(4096 / 86) = 47. At that rate the safety processor
+earns less than one atom of credit per worst turnaround (47 x 86 = 4042), so
+with ``BURST`` of 2 or more it receives its whole ``RATE`` in every load, and
+its latency bound is 3 + 52 = 55 cycles. A ``RATE`` of 47 is 205.6 MB/s.
+
+Testbench settings and figures
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sustained workload run (``test=workload``) uses these settings. They add
+up to 203, within the 210 that the bus can serve, and every ``BURST`` covers
+its client's wait. Rates are in 1/4096 atom a cycle, and 1 is 4.375 MB/s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 10 14 16 18 20
+
+   * - client
+     - ``RATE``
+     - ``BURST``
+     - smallest ``BURST``
+     - guaranteed rate
+     - latency bound, cycles
+     - mix
+   * - ``saf_``
+     - 47
+     - 2
+     - 2
+     - 205.6 MB/s
+     - 55
+     - random reads and writes
+   * - ``disp_``
+     - 56
+     - 3
+     - 3
+     - 245.0 MB/s
+     - 113
+     - reads
+   * - ``cam_``
+     - 48
+     - 4
+     - 4
+     - 210.0 MB/s
+     - 245
+     - writes
+   * - ``adas_``
+     - 32
+     - 7
+     - 7
+     - 140.0 MB/s
+     - 587
+     - random reads and writes
+   * - ``cpu_``
+     - 20
+     - 14
+     - 14
+     - 87.5 MB/s
+     - 2173
+     - random reads and writes
+
+With every client saturating its port and refresh at 1092, the model keeps
+the data bus busy 79.3% of the cycles over 200,000 cycles, against the
+requirement of 75%, and every client receives exactly its ``RATE``. The bus
+load is set by the ``RATE`` total, 203 x 16 / 4096 = 79.3%. With every
+``RATE`` at 511 the same mix keeps the bus 94.0% busy, because the display's
+reads then take most slots and few turnarounds remain. The testbench prints
+the measured figure as ``FIGURE dfi_busy_pct``.
+
+Ordering
+--------
+
+Requests are picked one atom at a time and the DRAM executes them in pick
+order, so every outcome that a client sees follows from the pick order, as
+the interface's table of requests that meet gives it. Inside the block
+requests meet on these resources:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - resource
+     - outcome
+   * - one client's queue
+     - Reads and writes are picked in acceptance order. A head that waits
+       for its buffer holds up the requests behind it.
+   * - the arbiter, two clients eligible at one pick
+     - The lower index is picked. The other stays eligible, with its
+       credit unchanged.
+   * - the pick request and a due refresh
+     - The refresh is taken first, at the next pattern boundary.
+   * - a write atom and its request
+     - Atoms pair with write requests in order, whatever reads come
+       between them.
+   * - a malformed atom
+     - The port drops the beats as the interface gives it (an early
+       ``P_wlast`` itself ends the drop) and marks the atom bad. When its
+       paired request reaches the queue head and the atom is complete, the
+       port pops the request without raising ``head_valid``, so there is no
+       pick, no credit spent and no DRAM write, and the next request becomes
+       the head. The request keeps its place in order.
+   * - a write slot, intake and fetch
+     - A slot is refilled only after its fetch has read it (beat 15's
+       fetch frees it).
+   * - a read atom, fill and delivery
+     - Beats are written and delivered in arrival order into the atom
+       reserved at P+1.
+   * - the tag FIFO and read data
+     - Each valid beat goes to the oldest tag, and a beat with the FIFO
+       empty is dropped.
+   * - a commit and running patterns
+     - The set is applied only in a cycle with ``seq_apply_ok``, so a
+       pattern in progress completes with the old set.
+   * - a commit and a BIST run
+     - The commit waits until ``bist_active`` falls.
+   * - a BIST start and traffic
+     - The start is refused unless the core is quiet.
+   * - a core reset and read data in flight
+     - The data is dropped at the fanout.
+
+Configuration commit
+--------------------
+
+Software writes the committed registers (``CTRL``, ``REFRESH``,
+``INIT_WAIT``, ``CLIENT0`` to ``CLIENT4``) on the APB side and starts a
+commit by writing 1 to ``COMMIT``. The APB side raises a request that crosses
+to the core through ``dmc_sync``, in a four-phase handshake with the
+acknowledge coming back the same way.
+
+The core copies the whole set into a staging copy in the first cycle in which
+it sees the synchronized request. It applies the copy, and acknowledges, only
+when the request has stayed high for three more core cycles, ``seq_apply_ok``
+is 1 and ``bist_active`` is 0. ``seq_apply_ok`` is 1 in cycles without a
+READ, WRITE or REFRESH command step, and in the pick cycle. ``INIT``, ``BIST``
+and ``CLEAR`` act once, as one-cycle pulses, in the cycle in which the set is
+applied.
+
+An APB reset drops the request. The core sees the drop within the three
+cycles and discards its staging copy, which may hold cleared bits, and the
+applied set stays. While a commit is pending, a write to a committed register
+or to ``COMMIT`` is refused with ``apb_pslverr`` = 1 and changes nothing, so
+the set that the core copies cannot be torn. A commit pending at a core reset
+stays pending: the core sees the request again after its reset ends and
+applies the set then, on top of the defaults that the reset restored. A
+commit during a BIST run stays pending until ``bist_active`` falls.
+
+Status returns continuously the other way: the core takes a snapshot and
+hands it to the APB side over its own four-phase handshake.
+
+Resets
+------
+
+``rst_n`` and ``apb_presetn`` are asserted asynchronously and released
+through a ``dmc_reset_sync`` in their own domain, at the second rising edge
+after the port rises. In test mode the raw port replaces the synchronized
+reset, and in shift ``scan_en`` holds it inactive.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * -
+     - core reset alone
+     - APB reset alone
+     - both
+   * - queues, buffers, tags
+     - emptied, requests and undelivered reads lost
+     - kept, traffic goes on
+     - emptied
+   * - credits
+     - 0
+     - kept
+     - 0
+   * - sequencer and DRAM
+     - idle, CKE low, contents lost, INIT needed again
+     - kept
+     - as core reset
+   * - applied configuration
+     - defaults (``ENABLE`` 0, ``RATE`` 0, ``BURST`` 1, ``REFRESH`` 1092,
+       ``INIT_WAIT`` 28000), ports closed
+     - kept
+     - defaults
+   * - register bank
+     - kept
+     - defaults
+     - defaults
+   * - pending commit
+     - completes after the release
+     - dropped, staging copy discarded
+     - dropped
+   * - status, sticky errors, BIST results
+     - cleared in the core, returned again after release
+     - APB copy cleared, refilled by the next snapshot
+     - cleared
+
+No port accepts a transfer while the logic behind it is in reset, and
+``P_req_ready`` and ``P_wdata_ready`` stay 0 until a commit with ``ENABLE`` =
+1 is applied after release.
+
+Each reset must be held low for at least 65 ns with both clocks running. The
+partner of every crossing sits in the other domain and is not reset with it,
+so a reset must last until that partner has seen the reset level through its
+two synchronizer flops and the register that acts on them. That is three
+``apb_pclk`` cycles (60 ns) for the APB side watching the core's acknowledge
+and status request, and three core cycles for the core watching the APB
+request, which the three-cycle staging check then rejects. 65 ns covers the
+three ``apb_pclk`` cycles and is a whole number of core cycles, nine
+(64.3 ns). The testbench uses 65 ns.
+
+Memory BIST
+-----------
+
+``dmc_bist`` runs March C- on all 15 macros at once through their BIST ports,
+on ``clk``, when a commit with ``CTRL.BIST`` is applied. The start is refused,
+setting ``BIST_REFUSED`` and changing nothing else, unless the applied
+``ENABLE`` was already 0 before that commit and every ``port_idle``,
+``fanout_idle`` and ``seq_idle`` is 1. A commit that clears ``ENABLE`` and
+sets ``BIST`` together is therefore refused. Refresh goes on during a run.
+
+``bist_active`` is 1 from the start until every buffer is empty again after
+the run. While it is 1 every port holds its ready outputs and ``head_valid``
+at 0, and commits wait. The broadcast (``bist_en``, ``bist_men``,
+``bist_wen``, ``bist_ren``, ``bist_addr``, ``bist_wdata``, ``bist_cmp``,
+``bist_expect``) is registered in ``dmc_bist`` and again at each buffer before
+the macro pins. MEN and BIST_MEN are 0 in the cycle before and the cycle
+after every change of BIST_EN, as the macros require. Every read element of
+the March reads port A and port B at the same address, and both are compared
+at the buffer, which aligns ``bist_cmp`` to its own read latency. While
+``scan_en`` is 1 every wrapper forces MEN, BIST_MEN and BIST_EN to 0.
+
+The run ends with ``BIST_DONE`` = 1 and ``BIST_FAIL`` holding one sticky bit
+per macro:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - bits
+     - buffer
+     - macros
+   * - 0 to 2
+     - ``u_wbuf_cpu``
+     - low word, high word, enables
+   * - 3 to 5
+     - ``u_wbuf_adas``
+     - low word, high word, enables
+   * - 6 to 8
+     - ``u_wbuf_cam``
+     - low word, high word, enables
+   * - 9, 10
+     - ``u_rbuf_cpu``
+     - low word, high word
+   * - 11, 12
+     - ``u_rbuf_adas``
+     - low word, high word
+   * - 13, 14
+     - ``u_rbuf_disp``
+     - low word, high word
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 15 15 30
+
+   * - clock
+     - port
+     - period
+     - modes
+     - notes
+   * - ``clk``
+     - ``clk``
+     - 7.14 ns
+     - functional
+     - core and DFI
+   * - ``apb_pclk``
+     - ``apb_pclk``
+     - 20 ns
+     - functional
+     - asynchronous to ``clk``
+   * - ``scan_clk0`` to ``scan_clk3``
+     - same names
+     - 20 ns, 50% duty
+     - shift, capture
+     - rising at 0, 5, 10, 15 ns in shift, all at 0 in capture
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 15 15 50
+
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+     - clocks
+   * - functional
+     - 0
+     - 0
+     - ``clk``, ``apb_pclk``
+   * - shift
+     - 1
+     - 1
+     - ``scan_clk0`` to ``scan_clk3``, staggered
+   * - capture
+     - 1
+     - 0
+     - ``scan_clk0`` to ``scan_clk3``, aligned
+
+Each group's clock comes from its own ``dmc_clock_mux`` (A0 the functional
+clock, A1 the scan clock, S ``test_mode``): ``u_clk_mux_g0`` to
+``u_clk_mux_g3`` select between ``clk`` and ``scan_clk0`` to ``scan_clk3``,
+and ``u_clk_mux_apb`` between ``apb_pclk`` and ``scan_clk0``, so the APB side
+is in group 0 in test. The timing budget is 3% of the period for setup
+uncertainty (0.215 ns on ``clk``), 50 ps for hold and 5% OCV, at the slow
+corner (1.08 V, 125 C) for setup and at both corners for hold. Crossings and
+asynchronous inputs carry a ``set_max_delay`` of at most 7.0 ns.
+
+``dmc_clock_gate`` gates register banks that share one enable, such as the
+safety buffer beats, queue entries and configuration copies. Its test enable
+is ``scan_en``, so every gate passes its clock in shift.
+
+Scan
+----
+
+Every flip-flop is a scan flip-flop of the kit (such as sg13g2_sdfrbpq_1)
+and belongs to the group of its clock. The first synthesis count sets the group
+sizes, and instances move between groups if a group holds far more than a
+quarter (the safety buffers alone are 2,176 flip-flops of about 6,000, an
+estimate). The macros are not in any chain, since the BIST tests them.
+
+There are 16 chains, balanced to within one flip-flop (about 375 each,
+estimate). Chain n runs from ``scan_in[n]`` to ``scan_out[n]``, is shifted by
+``scan_clk{n/4}`` and starts in group n/4. A chain may continue into the
+next or previous group (k to k+1 or k-1, never between 0 and 3), and each
+such step has a lockup latch, sg13g2_dllrq_1 with its reset tied inactive,
+clocked by the launching group's clock and transparent while that clock is
+low. Without the latch a step to a later clock 5 ns behind would take the new
+value, so two flip-flops would become one stage. Static timing sees that step
+as a legal 5 ns path, so the scan shift simulation on the final netlist runs
+the four clocks at their real stagger and checks the length and contents of
+every chain. Each scan port is timed against the clock of the flip-flop that
+it meets, with 8 ns for the tester.
+
+The scan flip-flops' D checks, the clock gates' enable checks and the macros'
+input checks carry no scan-enable condition in the kit's Liberty, so static
+timing would hold functional paths between groups to the 5 ns shift steps.
+They capture nothing in shift, so the shift constraints declare false paths
+to those pins, each with that reason, and keep the chain paths, lockup
+latches and scan ports timed. The scan shift simulation, with the functional
+logic toggling, shows that these paths are false.
+
+Shift to capture
+~~~~~~~~~~~~~~~~
+
+In the last shift cycle ``scan_clk3`` rises at 15 ns. If capture followed at
+the next cycle boundary, group 3 would have 5 ns and ``scan_en`` would have
+to fall at every flip-flop in that gap, which no timing mode covers.
+Therefore one cycle of 20 ns in which no scan clock rises lies between the
+last shift edge and the capture edge, and ``scan_en`` changes in it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 14 14 28
+
+   * - cycle
+     - ``scan_clk0``
+     - ``scan_clk1``
+     - ``scan_clk2``
+     - ``scan_clk3``
+     - ``scan_en``
+   * - last shift
+     - 0 ns
+     - 5 ns
+     - 10 ns
+     - 15 ns
+     - 1
+   * - pause
+     - no edge
+     - no edge
+     - no edge
+     - no edge
+     - falls
+   * - capture
+     - 0 ns
+     - 0 ns
+     - 0 ns
+     - 0 ns
+     - 0
+
+The tester changes ``scan_en`` at most 8 ns into the pause, and the capture
+edge follows 20 ns after the pause begins. With 0.6 ns of setup uncertainty
+and up to 0.8 ns of scan-enable setup at a scan flip-flop (slow corner), the
+``scan_en`` tree may take at most 10.5 ns from its port to the last scan
+flip-flop or clock gate. The change comes 5 ns or more after the last shift
+edge, so the tree has no minimum delay. ``scan_en`` rises again after the
+capture edge and before the next shift. The chain definition file for the
+SoC's test team lists each chain's clock, length, order and lockup latches,
+and states this pause.
+
+Floorplan
+---------
+
+The block is a rectangle near 1.6:1 at 52% utilization. The macro field sets
+its width and the bands and channels set its height.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - region
+     - content
+   * - west band, 220 um
+     - the five ports, north to south ``cpu_``, ``adas_``, ``saf_``,
+       ``cam_``, ``disp_``, beside their pins
+   * - macro field
+     - three bands of two macro rows, each row two 256x32 and then the
+       256x16 (write rows) or a free slot (read rows)
+   * - east band, 390 um
+     - arbiter, sequencer, write select, read fanout, DFI registers, and the
+       safety buffers in the three free slots
+   * - north band, 120 um
+     - register bank, BIST controller, clock muxes, test ports
+   * - southeast keep-out
+     - a square a tenth of the die width on a side, no cells and no wires
+       on any layer
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 20 30
+
+   * - band, north to south
+     - upper row, pins facing down
+     - channel
+     - lower row, pins facing up
+   * - CPU
+     - ``u_wbuf_cpu``
+     - 140 um
+     - ``u_rbuf_cpu``
+   * - ADAS
+     - ``u_wbuf_adas``
+     - 140 um
+     - ``u_rbuf_adas``
+   * - camera and display
+     - ``u_wbuf_cam``
+     - 140 um
+     - ``u_rbuf_disp``
+
+The macros (RM_IHPSG13_2P_256x32_c2_bm_bist, 702.83 x 136.97 um, and
+RM_IHPSG13_2P_256x16_c2_bm_bist, 419.95 x 136.97 um) keep their pins on one
+edge and block Metal1 to Metal4, so each pair of rows faces a shared channel,
+which holds the band's capture, staging and BIST compare logic and carries
+its write data east and read data west on Metal3 and Metal5. The write select
+and the read fanout reach each band through a register at the channel's east
+mouth. North-south wiring runs in the west and east bands and in the column
+gaps. Halos are set explicitly at 10 um.
+
+Width. A write row is 2 x 702.83 + 419.95 = 1,825.6 um of macros. With a
+10 um halo at each end and 20 um between neighbours the field is 1,885.6 um,
+and the two bands bring the core to 220 + 1,885.6 + 390 = 2,495.6 um, so the
+core is 2,500 um wide.
+
+Height. Each band is 10 + 136.97 + 140 + 136.97 + 10 = 433.9 um, and the
+north band adds 120 um. The keep-out is a square of 250 um, and the southern
+channel must open into the east band above it with 10 um to spare, so the
+channel's lower edge is 260 um above the south edge and the lower row with
+its halo needs 147 um below that. The space below the southern band is
+therefore 113 um, and the core is 120 + 3 x 433.9 + 113 = 1,535 um tall.
+
+.. list-table:: Outline
+   :header-rows: 1
+   :widths: 40 60
+
+   * - item
+     - value
+   * - core
+     - 2,500 x 1,535 um, 3.84 mm2, 1.63:1
+   * - macros
+     - 12 x 96,268 + 3 x 57,521 um2 = 1.33 mm2
+   * - standard cells
+     - 0.66 mm2 (estimate: about 32,000 instances, of which about 6,000
+       scan flip-flops at 63.5 um2 take 0.38 mm2)
+   * - utilization
+     - 51.8% (estimate)
+   * - keep-out
+     - 250 x 250 um at the southeast corner
+   * - channels
+     - 140 um, about 43% of their routing used at the worst point
+       (estimate, from 40% at 150 um)
+
+The channels are 140 um rather than 150 um so that the outline stays at 52%
+with the southern channel clear of the keep-out. At RTL freeze the outline is
+set again from the cell area of a full run after clock tree synthesis and
+hold repair, since those add cells after placement. Any area gained goes to
+the channels first.
+
+Pins. The client ports are on the west edge on Metal3, the DFI on the east
+edge above the keep-out on Metal3, and APB, ``clk``, ``rst_n`` and the test
+ports on the north edge on Metal2.
+
+Power grid
+~~~~~~~~~~
+
+Signals use Metal1 to Metal5. The grid has Metal1 rails along the rows,
+Metal5 stripes across the core and across the macros' Metal4 supply pins
+(VDDARRAY joined to VDD), and TopMetal1 straps. Each rail has six pins on
+TopMetal1, three at the north edge and three at the south edge, at the
+straps nearest a sixth, a half and five sixths of the width. TopMetal2 is
+left to the chip.
+
+The static IR drop limit is 2% of the supply at 1.25 times the higher of two
+loads, full traffic on all five ports (the workload run's activity) and shift
+at 50% toggle on the staggered clocks. It is checked as 1.6% at the measured
+load, 17.3 mV at 1.08 V. The drop was estimated at about 8 mV before layout
+(estimate). In a chip hierarchy this share covers the block alone.
+
+Reference model
+---------------
+
+``model/dmc_model.py`` steps the arbiter and sequencer cycle by cycle with
+exactly the rules of `Patterns`_ and `Arbitration`_, expands each pattern to
+its DFI commands and checks them against the DDR2 rules above.
+``python3 model/dmc_model.py CASE`` prints the pattern list of a traffic
+case, ``--dfi`` adds the DFI commands and their check, ``--expect FILE``
+writes the expected file, and ``--figures`` prints every figure of this
+document that the model gives. ``python3 -m unittest discover -s model`` runs
+its tests.
+
+A case file holds ``rate C V``, ``burst C V``, ``refresh N`` and
+``req C R|W ADDRHEX`` lines, with ``#`` comments, and ``C`` a client prefix
+without its underscore. Every request is queued, every write atom is in its
+buffer, and every client is ready for read data before the commit that sets
+the case's ``RATE`` and ``BURST``. Credits are 0 until then and all start
+together. The expected file has one line ``S KIND CLIENT ADDRHEX`` per
+pattern, with S counted from the first pattern's S. The replay of
+``tests/cases/model_case.txt`` (48 patterns of all five clients) must
+reproduce ``tests/cases/model_expect.txt`` exactly. Its ``refresh`` of 65535
+keeps refresh out of the replay once it is in force, so the testbench
+commits it and lets one refresh of the old interval pass before the commit
+that starts the case.
