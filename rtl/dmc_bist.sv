@@ -26,12 +26,12 @@ module dmc_bist (
   output logic [14:0] st_bist_fail
 );
 
-  // A start needs the core closed and idle for this many cycles in a row, so
-  // that a handshake taken in the cycle cfg_enable fell has reached port_idle.
+  // a start needs the core closed and idle for this many cycles in a row, so
+  // that a handshake taken in the cycle cfg_enable fell has reached port_idle
   localparam logic [2:0] QUIET_CYCLES = 3'd4;
 
-  // Cycles with BIST_EN still high after the last read, so that every
-  // buffer's compare has reached its bist_fail before the result is taken.
+  // cycles with BIST_EN still high after the last read, so that every
+  // buffer's compare has reached its bist_fail before the result is taken
   localparam logic [3:0] DRAIN_CYCLES = 4'd8;
 
   localparam logic [3:0] LEAVE_CYCLES = 4'd2;

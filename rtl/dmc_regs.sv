@@ -33,7 +33,7 @@ module dmc_regs (
   output logic        cmd_clear
 );
 
-  // Highest RATE the safety processor can use, one atom per buffer turnaround.
+  // highest RATE the safety processor can use, one atom per buffer turnaround
   localparam int SAF_RATE_MAX = 64;
 
   logic         commit_req;

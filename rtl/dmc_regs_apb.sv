@@ -169,8 +169,8 @@ module dmc_regs_apb #(
     end
   end
 
-  // Gated banks are also clocked in reset, so that a simulation that starts
-  // with reset already low, and so sees no reset edge, still resets them.
+  // gated banks are also clocked in reset, so that a simulation that starts
+  // with reset already low, and so sees no reset edge, still resets them
   assign in_reset = ~rst_n;
 
   // wide configuration registers

@@ -67,9 +67,9 @@ module dmc_regs_core (
   );
 
   // commit qualification
-  // The set is staged on the first cycle the request is seen and applied no
+  // the set is staged on the first cycle the request is seen and applied no
   // earlier than three cycles later, so a request that an apb reset dropped
-  // while it was being staged is gone from the synchronizer before the apply.
+  // while it was being staged is gone from the synchronizer before the apply
   assign stage_load = commit_req_sync & ~commit_ack & (hold_count == 2'd0);
   assign apply = commit_req_sync & ~commit_ack & (hold_count == 2'd3) & seq_apply_ok & ~bist_active;
 
@@ -106,8 +106,8 @@ module dmc_regs_core (
   assign stage_ctrl = stage_set[100:97];
 
   // applied copy
-  // The bank is also clocked in reset, so that a simulation that starts with
-  // reset already low, and so sees no reset edge, still loads the defaults.
+  // the bank is also clocked in reset, so that a simulation that starts with
+  // reset already low, and so sees no reset edge, still loads the defaults
   assign in_reset = ~rst_n;
 
   dmc_clock_gate u_apply_gate (
