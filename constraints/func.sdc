@@ -10,6 +10,8 @@ set_clock_uncertainty -hold 0.05 [all_clocks]
 set_case_analysis 0 [get_ports test_mode]
 # scan_en low: scan flip-flops load D and clock gates follow their enables
 set_case_analysis 0 [get_ports scan_en]
+# scan inputs reach only the scan flip-flops' SCD pins, which scan_en low leaves unselected
+set_case_analysis 0 [get_ports scan_in*]
 
 # variation
 set_timing_derate -early 0.95
@@ -53,12 +55,10 @@ set_output_delay {*}$outside -min 0.0 $apb_out
 set_max_delay 7.0 -ignore_clock_latency -from [get_ports {rst_n apb_presetn}]
 set_false_path -hold -from [get_ports {rst_n apb_presetn}]
 
-# scan ports
-# no scan clock runs in functional mode and scan_en deselects every scan input, so the scan ports
-# are static here and get the bound of an asynchronous port, with no hold check
-set_max_delay 7.0 -ignore_clock_latency -from [get_ports scan_in*]
+# scan outputs
+# no scan clock runs in functional mode, so the scan outputs are static and get the bound of an
+# asynchronous port, with no hold check
 set_max_delay 7.0 -ignore_clock_latency -to [get_ports scan_out*]
-set_false_path -hold -from [get_ports scan_in*]
 set_false_path -hold -to [get_ports scan_out*]
 
 # apb_pclk and clk crossings
