@@ -1,0 +1,1616 @@
+`timescale 1ns / 1ps
+
+module tb_aisne_dmc;
+  import tb_aisne_pkg::*;
+
+  // run settings
+  string test_name = "workload";
+  int seed = 1;
+  real period_ns = 7.1428;
+  longint watchdog_cycles = 400000;
+
+  // clocks and resets
+  logic clk = 1'b0;
+  logic apb_pclk = 1'b0;
+  logic rst_n = 1'b1;
+  logic apb_presetn = 1'b1;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic scan_clk0 = 1'b0;
+  logic scan_clk1 = 1'b0;
+  logic scan_clk2 = 1'b0;
+  logic scan_clk3 = 1'b0;
+  logic [15:0] scan_in = '0;
+  logic [15:0] scan_out;
+
+  // client ports
+  logic saf_req_valid, saf_req_ready, saf_req_write;
+  logic [19:0] saf_req_addr;
+  logic saf_wdata_valid, saf_wdata_ready, saf_wlast;
+  logic [63:0] saf_wdata;
+  logic [7:0] saf_wstrb;
+  logic saf_rdata_valid, saf_rdata_ready, saf_rlast;
+  logic [63:0] saf_rdata;
+
+  logic disp_req_valid, disp_req_ready;
+  logic [19:0] disp_req_addr;
+  logic disp_rdata_valid, disp_rdata_ready, disp_rlast;
+  logic [63:0] disp_rdata;
+
+  logic cam_req_valid, cam_req_ready;
+  logic [19:0] cam_req_addr;
+  logic cam_wdata_valid, cam_wdata_ready, cam_wlast;
+  logic [63:0] cam_wdata;
+  logic [7:0] cam_wstrb;
+
+  logic adas_req_valid, adas_req_ready, adas_req_write;
+  logic [19:0] adas_req_addr;
+  logic adas_wdata_valid, adas_wdata_ready, adas_wlast;
+  logic [63:0] adas_wdata;
+  logic [7:0] adas_wstrb;
+  logic adas_rdata_valid, adas_rdata_ready, adas_rlast;
+  logic [63:0] adas_rdata;
+
+  logic cpu_req_valid, cpu_req_ready, cpu_req_write;
+  logic [19:0] cpu_req_addr;
+  logic cpu_wdata_valid, cpu_wdata_ready, cpu_wlast;
+  logic [63:0] cpu_wdata;
+  logic [7:0] cpu_wstrb;
+  logic cpu_rdata_valid, cpu_rdata_ready, cpu_rlast;
+  logic [63:0] cpu_rdata;
+
+  // dfi
+  logic [13:0] dfi_address_p0, dfi_address_p1;
+  logic [2:0] dfi_bank_p0, dfi_bank_p1;
+  logic dfi_ras_n_p0, dfi_ras_n_p1, dfi_cas_n_p0, dfi_cas_n_p1, dfi_we_n_p0, dfi_we_n_p1;
+  logic dfi_cs_n_p0, dfi_cs_n_p1, dfi_cke_p0, dfi_cke_p1, dfi_odt_p0, dfi_odt_p1;
+  logic dfi_wrdata_en_p0, dfi_wrdata_en_p1, dfi_rddata_en_p0, dfi_rddata_en_p1;
+  logic [63:0] dfi_wrdata, dfi_rddata;
+  logic [7:0] dfi_wrdata_mask;
+  logic dfi_rddata_valid, dfi_init_start, dfi_init_complete;
+
+  // apb
+  logic apb_psel, apb_penable, apb_pwrite, apb_pready, apb_pslverr;
+  logic [11:0] apb_paddr;
+  logic [31:0] apb_pwdata, apb_prdata;
+
+  // unused client channels
+  logic unused_req_write_disp, unused_wdata_valid_disp, unused_wlast_disp, unused_rdata_ready_cam;
+  logic [63:0] unused_wdata_disp;
+  logic [7:0] unused_wstrb_disp;
+
+  aisne_dmc dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .saf_req_valid(saf_req_valid),
+    .saf_req_ready(saf_req_ready),
+    .saf_req_write(saf_req_write),
+    .saf_req_addr(saf_req_addr),
+    .saf_wdata_valid(saf_wdata_valid),
+    .saf_wdata_ready(saf_wdata_ready),
+    .saf_wdata(saf_wdata),
+    .saf_wstrb(saf_wstrb),
+    .saf_wlast(saf_wlast),
+    .saf_rdata_valid(saf_rdata_valid),
+    .saf_rdata_ready(saf_rdata_ready),
+    .saf_rdata(saf_rdata),
+    .saf_rlast(saf_rlast),
+    .disp_req_valid(disp_req_valid),
+    .disp_req_ready(disp_req_ready),
+    .disp_req_addr(disp_req_addr),
+    .disp_rdata_valid(disp_rdata_valid),
+    .disp_rdata_ready(disp_rdata_ready),
+    .disp_rdata(disp_rdata),
+    .disp_rlast(disp_rlast),
+    .cam_req_valid(cam_req_valid),
+    .cam_req_ready(cam_req_ready),
+    .cam_req_addr(cam_req_addr),
+    .cam_wdata_valid(cam_wdata_valid),
+    .cam_wdata_ready(cam_wdata_ready),
+    .cam_wdata(cam_wdata),
+    .cam_wstrb(cam_wstrb),
+    .cam_wlast(cam_wlast),
+    .adas_req_valid(adas_req_valid),
+    .adas_req_ready(adas_req_ready),
+    .adas_req_write(adas_req_write),
+    .adas_req_addr(adas_req_addr),
+    .adas_wdata_valid(adas_wdata_valid),
+    .adas_wdata_ready(adas_wdata_ready),
+    .adas_wdata(adas_wdata),
+    .adas_wstrb(adas_wstrb),
+    .adas_wlast(adas_wlast),
+    .adas_rdata_valid(adas_rdata_valid),
+    .adas_rdata_ready(adas_rdata_ready),
+    .adas_rdata(adas_rdata),
+    .adas_rlast(adas_rlast),
+    .cpu_req_valid(cpu_req_valid),
+    .cpu_req_ready(cpu_req_ready),
+    .cpu_req_write(cpu_req_write),
+    .cpu_req_addr(cpu_req_addr),
+    .cpu_wdata_valid(cpu_wdata_valid),
+    .cpu_wdata_ready(cpu_wdata_ready),
+    .cpu_wdata(cpu_wdata),
+    .cpu_wstrb(cpu_wstrb),
+    .cpu_wlast(cpu_wlast),
+    .cpu_rdata_valid(cpu_rdata_valid),
+    .cpu_rdata_ready(cpu_rdata_ready),
+    .cpu_rdata(cpu_rdata),
+    .cpu_rlast(cpu_rlast),
+    .dfi_address_p0(dfi_address_p0),
+    .dfi_address_p1(dfi_address_p1),
+    .dfi_bank_p0(dfi_bank_p0),
+    .dfi_bank_p1(dfi_bank_p1),
+    .dfi_ras_n_p0(dfi_ras_n_p0),
+    .dfi_ras_n_p1(dfi_ras_n_p1),
+    .dfi_cas_n_p0(dfi_cas_n_p0),
+    .dfi_cas_n_p1(dfi_cas_n_p1),
+    .dfi_we_n_p0(dfi_we_n_p0),
+    .dfi_we_n_p1(dfi_we_n_p1),
+    .dfi_cs_n_p0(dfi_cs_n_p0),
+    .dfi_cs_n_p1(dfi_cs_n_p1),
+    .dfi_cke_p0(dfi_cke_p0),
+    .dfi_cke_p1(dfi_cke_p1),
+    .dfi_odt_p0(dfi_odt_p0),
+    .dfi_odt_p1(dfi_odt_p1),
+    .dfi_wrdata_en_p0(dfi_wrdata_en_p0),
+    .dfi_wrdata_en_p1(dfi_wrdata_en_p1),
+    .dfi_wrdata(dfi_wrdata),
+    .dfi_wrdata_mask(dfi_wrdata_mask),
+    .dfi_rddata_en_p0(dfi_rddata_en_p0),
+    .dfi_rddata_en_p1(dfi_rddata_en_p1),
+    .dfi_rddata(dfi_rddata),
+    .dfi_rddata_valid(dfi_rddata_valid),
+    .dfi_init_start(dfi_init_start),
+    .dfi_init_complete(dfi_init_complete),
+    .apb_pclk(apb_pclk),
+    .apb_presetn(apb_presetn),
+    .apb_psel(apb_psel),
+    .apb_penable(apb_penable),
+    .apb_pwrite(apb_pwrite),
+    .apb_paddr(apb_paddr),
+    .apb_pwdata(apb_pwdata),
+    .apb_prdata(apb_prdata),
+    .apb_pready(apb_pready),
+    .apb_pslverr(apb_pslverr),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_clk0(scan_clk0),
+    .scan_clk1(scan_clk1),
+    .scan_clk2(scan_clk2),
+    .scan_clk3(scan_clk3),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  tb_client #(.INDEX(SAF), .HAS_READ(1), .HAS_WRITE(1)) u_saf (
+    .clk(clk), .rst_n(rst_n),
+    .req_valid(saf_req_valid), .req_ready(saf_req_ready), .req_write(saf_req_write), .req_addr(saf_req_addr),
+    .wdata_valid(saf_wdata_valid), .wdata_ready(saf_wdata_ready), .wdata(saf_wdata), .wstrb(saf_wstrb),
+    .wlast(saf_wlast),
+    .rdata_valid(saf_rdata_valid), .rdata_ready(saf_rdata_ready), .rdata(saf_rdata), .rlast(saf_rlast)
+  );
+
+  tb_client #(.INDEX(DISP), .HAS_READ(1), .HAS_WRITE(0)) u_disp (
+    .clk(clk), .rst_n(rst_n),
+    .req_valid(disp_req_valid), .req_ready(disp_req_ready), .req_write(unused_req_write_disp),
+    .req_addr(disp_req_addr),
+    .wdata_valid(unused_wdata_valid_disp), .wdata_ready(1'b0), .wdata(unused_wdata_disp), .wstrb(unused_wstrb_disp),
+    .wlast(unused_wlast_disp),
+    .rdata_valid(disp_rdata_valid), .rdata_ready(disp_rdata_ready), .rdata(disp_rdata), .rlast(disp_rlast)
+  );
+
+  tb_client #(.INDEX(CAM), .HAS_READ(0), .HAS_WRITE(1)) u_cam (
+    .clk(clk), .rst_n(rst_n),
+    .req_valid(cam_req_valid), .req_ready(cam_req_ready), .req_write(), .req_addr(cam_req_addr),
+    .wdata_valid(cam_wdata_valid), .wdata_ready(cam_wdata_ready), .wdata(cam_wdata), .wstrb(cam_wstrb),
+    .wlast(cam_wlast),
+    .rdata_valid(1'b0), .rdata_ready(unused_rdata_ready_cam), .rdata(64'h0), .rlast(1'b0)
+  );
+
+  tb_client #(.INDEX(ADAS), .HAS_READ(1), .HAS_WRITE(1)) u_adas (
+    .clk(clk), .rst_n(rst_n),
+    .req_valid(adas_req_valid), .req_ready(adas_req_ready), .req_write(adas_req_write), .req_addr(adas_req_addr),
+    .wdata_valid(adas_wdata_valid), .wdata_ready(adas_wdata_ready), .wdata(adas_wdata), .wstrb(adas_wstrb),
+    .wlast(adas_wlast),
+    .rdata_valid(adas_rdata_valid), .rdata_ready(adas_rdata_ready), .rdata(adas_rdata), .rlast(adas_rlast)
+  );
+
+  tb_client #(.INDEX(CPU), .HAS_READ(1), .HAS_WRITE(1)) u_cpu (
+    .clk(clk), .rst_n(rst_n),
+    .req_valid(cpu_req_valid), .req_ready(cpu_req_ready), .req_write(cpu_req_write), .req_addr(cpu_req_addr),
+    .wdata_valid(cpu_wdata_valid), .wdata_ready(cpu_wdata_ready), .wdata(cpu_wdata), .wstrb(cpu_wstrb),
+    .wlast(cpu_wlast),
+    .rdata_valid(cpu_rdata_valid), .rdata_ready(cpu_rdata_ready), .rdata(cpu_rdata), .rlast(cpu_rlast)
+  );
+
+  tb_ddr2_phy u_phy (
+    .clk(clk),
+    .rst_n(rst_n),
+    .dfi_address_p0(dfi_address_p0),
+    .dfi_address_p1(dfi_address_p1),
+    .dfi_bank_p0(dfi_bank_p0),
+    .dfi_bank_p1(dfi_bank_p1),
+    .dfi_ras_n_p0(dfi_ras_n_p0),
+    .dfi_ras_n_p1(dfi_ras_n_p1),
+    .dfi_cas_n_p0(dfi_cas_n_p0),
+    .dfi_cas_n_p1(dfi_cas_n_p1),
+    .dfi_we_n_p0(dfi_we_n_p0),
+    .dfi_we_n_p1(dfi_we_n_p1),
+    .dfi_cs_n_p0(dfi_cs_n_p0),
+    .dfi_cs_n_p1(dfi_cs_n_p1),
+    .dfi_cke_p0(dfi_cke_p0),
+    .dfi_cke_p1(dfi_cke_p1),
+    .dfi_odt_p0(dfi_odt_p0),
+    .dfi_odt_p1(dfi_odt_p1),
+    .dfi_wrdata_en_p0(dfi_wrdata_en_p0),
+    .dfi_wrdata_en_p1(dfi_wrdata_en_p1),
+    .dfi_wrdata(dfi_wrdata),
+    .dfi_wrdata_mask(dfi_wrdata_mask),
+    .dfi_rddata_en_p0(dfi_rddata_en_p0),
+    .dfi_rddata_en_p1(dfi_rddata_en_p1),
+    .dfi_rddata(dfi_rddata),
+    .dfi_rddata_valid(dfi_rddata_valid),
+    .dfi_init_start(dfi_init_start),
+    .dfi_init_complete(dfi_init_complete)
+  );
+
+  tb_apb_master u_apb (
+    .pclk(apb_pclk),
+    .psel(apb_psel),
+    .penable(apb_penable),
+    .pwrite(apb_pwrite),
+    .paddr(apb_paddr),
+    .pwdata(apb_pwdata),
+    .prdata(apb_prdata),
+    .pready(apb_pready),
+    .pslverr(apb_pslverr)
+  );
+
+  // bench state
+  int error_count;
+  string first_error = "";
+  longint edge_count;
+  bit checks_armed;
+  bit scoreboard_on;
+  bit expect_closed;
+  pattern_t seen[$];
+  logic [1023:0] reference[logic [19:0]];
+  bit bus_busy[longint];
+  bit log_bus;
+  logic [31:0] committed_ctrl;
+  int unsigned random_state = 1;
+
+  function automatic int random_below(int limit);
+    random_state = random_state * 32'd1664525 + 32'd1013904223;
+    return int'((random_state >> 8) % limit);
+  endfunction
+
+  function automatic void fail(string message);
+    error_count++;
+    if (error_count == 1)
+      first_error = message;
+    $display("BENCH FAIL: %s (cycle %0d)", message, edge_count);
+    $error("%s (cycle %0d)", message, edge_count);
+  endfunction
+
+  function automatic void note(string message);
+    $display("[%0d] %s", edge_count, message);
+  endfunction
+
+  // clocks
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    #3.7;
+    forever #10.0 apb_pclk = ~apb_pclk;
+  end
+
+  always @(posedge clk)
+    edge_count <= edge_count + 1;
+
+  // per-client access, since the client instances differ in parameters
+  function automatic bit client_can_take(int c, pattern_t p);
+    case (c)
+      SAF: return u_saf.can_take(p.write, p.addr, p.data, p.mask);
+      DISP: return u_disp.can_take(p.write, p.addr, p.data, p.mask);
+      CAM: return u_cam.can_take(p.write, p.addr, p.data, p.mask);
+      ADAS: return u_adas.can_take(p.write, p.addr, p.data, p.mask);
+      default: return u_cpu.can_take(p.write, p.addr, p.data, p.mask);
+    endcase
+  endfunction
+
+  function automatic void client_take(int c, int id, pattern_t p);
+    case (c)
+      SAF: u_saf.take(id, p.start, p.data);
+      DISP: u_disp.take(id, p.start, p.data);
+      CAM: u_cam.take(id, p.start, p.data);
+      ADAS: u_adas.take(id, p.start, p.data);
+      default: u_cpu.take(id, p.start, p.data);
+    endcase
+  endfunction
+
+  function automatic bit client_untake(int c, int id);
+    case (c)
+      SAF: return u_saf.untake(id);
+      DISP: return u_disp.untake(id);
+      CAM: return u_cam.untake(id);
+      ADAS: return u_adas.untake(id);
+      default: return u_cpu.untake(id);
+    endcase
+  endfunction
+
+  function automatic int client_outstanding(int c);
+    case (c)
+      SAF: return u_saf.outstanding();
+      DISP: return u_disp.outstanding();
+      CAM: return u_cam.outstanding();
+      ADAS: return u_adas.outstanding();
+      default: return u_cpu.outstanding();
+    endcase
+  endfunction
+
+  function automatic int client_errors();
+    return u_saf.error_count + u_disp.error_count + u_cam.error_count + u_adas.error_count + u_cpu.error_count;
+  endfunction
+
+  function automatic void client_requests(int c, ref request_t list[$]);
+    case (c)
+      SAF: list = u_saf.accepted;
+      DISP: list = u_disp.accepted;
+      CAM: list = u_cam.accepted;
+      ADAS: list = u_adas.accepted;
+      default: list = u_cpu.accepted;
+    endcase
+  endfunction
+
+  function automatic void set_auto(int c, int mode, logic [19:0] base, int span);
+    case (c)
+      SAF: begin u_saf.auto_mode = mode; u_saf.auto_base = base; u_saf.auto_span = span; end
+      DISP: begin u_disp.auto_mode = mode; u_disp.auto_base = base; u_disp.auto_span = span; end
+      CAM: begin u_cam.auto_mode = mode; u_cam.auto_base = base; u_cam.auto_span = span; end
+      ADAS: begin u_adas.auto_mode = mode; u_adas.auto_base = base; u_adas.auto_span = span; end
+      default: begin u_cpu.auto_mode = mode; u_cpu.auto_base = base; u_cpu.auto_span = span; end
+    endcase
+  endfunction
+
+  function automatic void set_backpressure(int c, int req_idle, int wdata_idle, int rready_idle, int stall_pct,
+                                           int stall_max);
+    case (c)
+      SAF: begin
+        u_saf.req_idle_pct = req_idle; u_saf.wdata_idle_pct = wdata_idle; u_saf.rready_idle_pct = rready_idle;
+        u_saf.stall_pct = stall_pct; u_saf.stall_max = stall_max;
+      end
+      DISP: begin
+        u_disp.req_idle_pct = req_idle; u_disp.wdata_idle_pct = wdata_idle; u_disp.rready_idle_pct = rready_idle;
+        u_disp.stall_pct = stall_pct; u_disp.stall_max = stall_max;
+      end
+      CAM: begin
+        u_cam.req_idle_pct = req_idle; u_cam.wdata_idle_pct = wdata_idle; u_cam.rready_idle_pct = rready_idle;
+        u_cam.stall_pct = stall_pct; u_cam.stall_max = stall_max;
+      end
+      ADAS: begin
+        u_adas.req_idle_pct = req_idle; u_adas.wdata_idle_pct = wdata_idle; u_adas.rready_idle_pct = rready_idle;
+        u_adas.stall_pct = stall_pct; u_adas.stall_max = stall_max;
+      end
+      default: begin
+        u_cpu.req_idle_pct = req_idle; u_cpu.wdata_idle_pct = wdata_idle; u_cpu.rready_idle_pct = rready_idle;
+        u_cpu.stall_pct = stall_pct; u_cpu.stall_max = stall_max;
+      end
+    endcase
+  endfunction
+
+  function automatic void push_request(int c, bit write, logic [19:0] addr, int kind = ATOM_GOOD);
+    case (c)
+      SAF: u_saf.push(write, addr, kind);
+      DISP: u_disp.push(write, addr, kind);
+      CAM: u_cam.push(write, addr, kind);
+      ADAS: u_adas.push(write, addr, kind);
+      default: u_cpu.push(write, addr, kind);
+    endcase
+  endfunction
+
+  function automatic void stop_auto();
+    for (int c = 0; c < CLIENTS; c++)
+      set_auto(c, 0, 20'h0, 1);
+  endfunction
+
+  // scoreboard: reference memory
+  function automatic logic [1023:0] reference_atom(logic [19:0] addr);
+    if (!reference.exists(addr))
+      reference[addr] = u_phy.peek_atom(addr);
+    return reference[addr];
+  endfunction
+
+  function automatic bit try_assign(int id);
+    pattern_t p = seen[id];
+    int candidates = 0;
+    int chosen = -1;
+    for (int c = 0; c < CLIENTS; c++)
+      if (client_can_take(c, p)) begin
+        candidates |= 1 << c;
+        if (chosen < 0)
+          chosen = c;
+      end
+    if (chosen < 0)
+      return 0;
+    client_take(chosen, id, p);
+    seen[id].client = chosen;
+    seen[id].candidates = candidates;
+    return 1;
+  endfunction
+
+  // a READ that two clients could own went to the wrong one: move it and retry
+  function automatic bit repair_and_assign(int id);
+    for (int j = id - 1; j >= 0 && j >= id - 64; j--) begin
+      int owner = seen[j].client;
+      if (!seen[j].write && owner >= 0 && $countones(seen[j].candidates) > 1) begin
+        for (int other = 0; other < CLIENTS; other++) begin
+          if (other == owner || !seen[j].candidates[other])
+            continue;
+          if (!client_can_take(other, seen[j]))
+            continue;
+          if (!client_untake(owner, j))
+            continue;
+          client_take(other, j, seen[j]);
+          seen[j].client = other;
+          if (try_assign(id))
+            return 1;
+          void'(client_untake(other, j));
+          client_take(owner, j, seen[j]);
+          seen[j].client = owner;
+        end
+      end
+    end
+    return 0;
+  endfunction
+
+  function automatic void process_pattern(pattern_t p);
+    int id = seen.size();
+    logic [1023:0] expected;
+    seen.push_back(p);
+    if (!try_assign(id) && !repair_and_assign(id)) begin
+      fail($sformatf("%s pattern at cycle %0d address %h is no client's next request (%s, %s, %s, %s, %s)",
+                     p.write ? "WRITE" : "READ", p.start, p.addr, u_saf.describe_next(), u_disp.describe_next(),
+                     u_cam.describe_next(), u_adas.describe_next(), u_cpu.describe_next()));
+      return;
+    end
+    expected = reference_atom(p.addr);
+    if (p.write) begin
+      for (int k = 0; k < 128; k++)
+        if (!p.mask[k])
+          expected[8 * k +: 8] = p.data[8 * k +: 8];
+      reference[p.addr] = expected;
+    end else if (p.data != expected) begin
+      fail($sformatf("READ at cycle %0d address %h returned data that differs from the reference memory", p.start,
+                     p.addr));
+    end
+  endfunction
+
+  always @(negedge clk) begin
+    if (scoreboard_on) begin
+      while (u_phy.done_patterns.size() > 0)
+        process_pattern(u_phy.done_patterns.pop_front());
+      u_saf.check_deliveries();
+      u_disp.check_deliveries();
+      u_adas.check_deliveries();
+      u_cpu.check_deliveries();
+    end else begin
+      u_phy.done_patterns.delete();
+    end
+  end
+
+  // data bus log and busy counter
+  always @(posedge clk)
+    if (log_bus)
+      bus_busy[edge_count - 1] = dfi_wrdata_en_p0 | dfi_rddata_en_p0;
+
+  // no transfer while the core is in reset or the ports are closed
+  always @(posedge clk) begin
+    if (checks_armed && (!rst_n || expect_closed)) begin
+      if ({saf_req_ready, disp_req_ready, cam_req_ready, adas_req_ready, cpu_req_ready} !== 5'b0)
+        fail($sformatf("request ready %b while %s", {cpu_req_ready, adas_req_ready, cam_req_ready, disp_req_ready,
+                                                    saf_req_ready}, rst_n ? "the ports are closed" : "in reset"));
+      if ({saf_wdata_ready, cam_wdata_ready, adas_wdata_ready, cpu_wdata_ready} !== 4'b0)
+        fail($sformatf("write data ready %b while %s", {cpu_wdata_ready, adas_wdata_ready, cam_wdata_ready,
+                                                       saf_wdata_ready}, rst_n ? "the ports are closed" : "in reset"));
+    end
+    if (checks_armed && !rst_n)
+      if ({saf_rdata_valid, disp_rdata_valid, adas_rdata_valid, cpu_rdata_valid} !== 4'b0)
+        fail("read data valid in reset");
+  end
+
+  // watchdog
+  initial begin
+    void'($value$plusargs("watchdog=%d", watchdog_cycles));
+    wait (edge_count >= watchdog_cycles);
+    fail($sformatf("watchdog: run %s still going after %0d cycles", test_name, watchdog_cycles));
+    finish_run();
+  end
+
+  // apb helpers
+  task automatic apb_write(logic [11:0] addr, logic [31:0] data, bit expect_error = 0);
+    logic [31:0] unused;
+    logic error;
+    u_apb.transfer(1, addr, data, unused, error);
+    if (error !== expect_error)
+      fail($sformatf("apb write %h to %h: pslverr %b, expected %b", data, addr, error, expect_error));
+  endtask
+
+  task automatic apb_read(logic [11:0] addr, output logic [31:0] data);
+    logic error;
+    u_apb.transfer(0, addr, 32'h0, data, error);
+    if (error !== 1'b0)
+      fail($sformatf("apb read of %h: pslverr %b", addr, error));
+  endtask
+
+  task automatic apb_expect(logic [11:0] addr, logic [31:0] expected, logic [31:0] mask = 32'hFFFF_FFFF);
+    logic [31:0] data;
+    apb_read(addr, data);
+    if ((data & mask) !== (expected & mask))
+      fail($sformatf("register %h reads %h, expected %h (mask %h)", addr, data, expected, mask));
+  endtask
+
+  task automatic commit(int timeout = 4000);
+    logic [31:0] data;
+    longint start = edge_count;
+    apb_write(REG_COMMIT, 32'h1);
+    do begin
+      apb_read(REG_COMMIT, data);
+      if (edge_count - start > timeout) begin
+        fail("commit still pending after the timeout");
+        return;
+      end
+    end while (data[0]);
+  endtask
+
+  task automatic wait_status(int bit_index, bit value, int timeout, string what);
+    logic [31:0] data;
+    longint start = edge_count;
+    do begin
+      apb_read(REG_STATUS, data);
+      if (edge_count - start > timeout) begin
+        fail($sformatf("%s: STATUS bit %0d not %b after %0d cycles", what, bit_index, value, timeout));
+        return;
+      end
+    end while (data[bit_index] !== value);
+  endtask
+
+  // program the set, commit it, and optionally initialise the dram
+  task automatic configure(int rate[5], int burst[5], int refresh, bit init, int init_wait = 200,
+                           bit enable = 1, logic [31:0] extra_ctrl = 0);
+    for (int c = 0; c < CLIENTS; c++)
+      apb_write(REG_CLIENT0 + 12'(4 * c), {12'h0, 4'(burst[c]), 7'h0, 9'(rate[c])});
+    apb_write(REG_REFRESH, 32'(refresh));
+    apb_write(REG_INIT_WAIT, 32'(init_wait));
+    committed_ctrl = (enable ? CTRL_ENABLE : 0) | (init ? CTRL_INIT : 0) | extra_ctrl;
+    apb_write(REG_CTRL, committed_ctrl);
+    u_phy.init_wait_expect = init_wait;
+    expect_closed = 0;
+    commit();
+    u_phy.expect_refresh(refresh);
+    if (init)
+      wait_status(STATUS_INIT_DONE, 1, init_wait + 3000, "initialisation");
+  endtask
+
+  task automatic wait_cycles(int n);
+    repeat (n) @(posedge clk);
+  endtask
+
+  // all accepted work done, then every pattern owned and the memory as the picks left it
+  task automatic drain(int timeout = 20000);
+    longint start = edge_count;
+    int left;
+    stop_auto();
+    do begin
+      @(posedge clk);
+      left = 0;
+      for (int c = 0; c < CLIENTS; c++)
+        left += client_outstanding(c);
+      if (edge_count - start > timeout) begin
+        for (int c = 0; c < CLIENTS; c++)
+          if (client_outstanding(c) > 0)
+            fail($sformatf("drain: %s has %0d requests not served after %0d cycles", client_name(c),
+                           client_outstanding(c), timeout));
+        return;
+      end
+    end while (left > 0);
+    wait_cycles(40);
+    foreach (reference[addr])
+      if (reference[addr] != u_phy.peek_atom(addr))
+        fail($sformatf("memory at %h differs from the writes in pick order", addr));
+  endtask
+
+  // core reset of the given length; clients are reset with the core
+  task automatic core_reset(real length_ns);
+    rst_n = 1'b0;
+    scoreboard_on = 0;
+    u_saf.flush();
+    u_disp.flush();
+    u_cam.flush();
+    u_adas.flush();
+    u_cpu.flush();
+    reference.delete();
+    expect_closed = 1;
+    #(length_ns);
+    rst_n = 1'b1;
+    scoreboard_on = 1;
+  endtask
+
+  task automatic apb_reset(real length_ns);
+    apb_presetn = 1'b0;
+    #(length_ns);
+    apb_presetn = 1'b1;
+  endtask
+
+  // results
+  task automatic finish_run();
+    int total = error_count + u_phy.error_count + client_errors();
+    $display("FIGURE cycles %0d", edge_count);
+    if (total == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      string reason = first_error != "" ? first_error : u_phy.first_error;
+      $display("BENCH FAIL: %0d errors, first: %s", total, reason);
+    end
+    $finish;
+  endtask
+
+  // tests
+
+  function automatic int count_client_patterns(int c, bit write, longint from, longint to);
+    int n = 0;
+    foreach (seen[i])
+      if (seen[i].client == c && seen[i].write == write && seen[i].start >= from && seen[i].start < to)
+        n++;
+    return n;
+  endfunction
+
+  task automatic start_mixed_traffic();
+    set_auto(SAF, 3, 20'h0_0000, 4096);
+    set_auto(DISP, 1, 20'h1_0000, 4096);
+    set_auto(CAM, 2, 20'h2_0000, 4096);
+    set_auto(ADAS, 3, 20'h3_0000, 4096);
+    set_auto(CPU, 3, 20'h4_0000, 4096);
+  endtask
+
+  task automatic wait_served(int c, int timeout);
+    longint start = edge_count;
+    while (client_outstanding(c) > 0) begin
+      @(posedge clk);
+      if (edge_count - start > timeout) begin
+        fail($sformatf("%s requests not served within %0d cycles", client_name(c), timeout));
+        return;
+      end
+    end
+  endtask
+
+  // sustained mixed load
+  task automatic test_workload();
+    int rate[5] = BENCH_RATE;
+    int burst[5] = BENCH_BURST;
+    request_t list[$];
+    longint busy_start;
+    longint cycles_start;
+    longint busy;
+    longint cycles;
+    int latency;
+    int permille;
+    configure(rate, burst, REFRESH_DEFAULT, 1);
+
+    // idle read
+    wait_cycles(200);
+    u_cpu.push(0, 20'h4_0123);
+    wait_served(CPU, 500);
+    client_requests(CPU, list);
+    latency = int'(list[0].start_edge - list[0].accept_edge);
+    $display("FIGURE read_latency_cycles %0d", latency);
+    if (latency > 6)
+      fail($sformatf("idle read latency %0d cycles, limit 6", latency));
+
+    // all five clients saturate their ports
+    for (int c = 0; c < CLIENTS; c++)
+      set_backpressure(c, 0, 0, 5, 0, 1);
+    start_mixed_traffic();
+    wait_cycles(500);
+    busy_start = u_phy.busy_cycles;
+    cycles_start = u_phy.dfi_cycles;
+    wait_cycles(20000);
+    busy = u_phy.busy_cycles - busy_start;
+    cycles = u_phy.dfi_cycles - cycles_start;
+    permille = int'(busy * 1000 / cycles);
+    $display("FIGURE dfi_busy_pct %0d.%0d", permille / 10, permille % 10);
+    $display("FIGURE load_cycles %0d", cycles);
+    for (int c = 0; c < CLIENTS; c++)
+      $display("FIGURE atoms_%s %0d", client_name(c),
+               count_client_patterns(c, 0, 0, edge_count) + count_client_patterns(c, 1, 0, edge_count));
+    if (permille < 750)
+      fail($sformatf("data bus busy %0d.%0d%%, target 75%%", permille / 10, permille % 10));
+    drain();
+  endtask
+
+  // head-of-queue wait against the reference model's bound for the bench settings, all in one place
+  function automatic int head_wait_bound(int c, bit write);
+    // a write becomes eligible only once its last beat has passed the port's intake and buffer registers, which
+    // the handshake-based bound does not count
+    return BENCH_LATENCY[c] + (write ? 3 : 0);
+  endfunction
+
+  task automatic test_latency();
+    int rate[5] = BENCH_RATE;
+    int burst[5] = BENCH_BURST;
+    longint config_edge;
+    longint end_edge;
+    request_t list[$];
+    configure(rate, burst, REFRESH_DEFAULT, 1);
+    config_edge = edge_count;
+    for (int c = 0; c < CLIENTS; c++)
+      set_backpressure(c, 0, 0, 0, 0, 1);
+    start_mixed_traffic();
+    wait_cycles(6000);
+    drain();
+    end_edge = edge_count;
+
+    for (int c = 0; c < CLIENTS; c++) begin
+      int credit[];
+      bit picked[];
+      int span = int'(end_edge - config_edge) + 1;
+      int worst = 0;
+      int judged = 0;
+      client_requests(c, list);
+      credit = new[span];
+      picked = new[span];
+      foreach (list[i])
+        if (list[i].pattern >= 0 && list[i].start_edge - 3 > config_edge) begin
+          int index;
+          index = int'(list[i].start_edge - 3 - config_edge);
+          picked[index] = 1;
+        end
+      for (int t = 0; t < span; t++) begin
+        int value = (t == 0 ? 0 : credit[t - 1]) + rate[c] - (picked[t] ? 4096 : 0);
+        credit[t] = value > burst[c] * 4096 ? burst[c] * 4096 : value;
+      end
+      foreach (list[i]) begin
+        longint ready_edge;
+        longint eligible;
+        int wait_cycles_head;
+        if (list[i].pattern < 0 || list[i].kind != ATOM_GOOD)
+          continue;
+        ready_edge = list[i].accept_edge;
+        if (i > 0 && list[i - 1].start_edge - 2 > ready_edge)
+          ready_edge = list[i - 1].start_edge - 2;
+        if (list[i].write && list[i].data_edge > ready_edge)
+          ready_edge = list[i].data_edge;
+        // the safety buffers take one atom: the next of a kind waits for the previous one to leave
+        if (c == SAF)
+          for (int j = i - 1; j >= 0; j--)
+            if (list[j].write == list[i].write && list[j].pattern >= 0) begin
+              longint free_edge = list[j].start_edge + (list[i].write ? 33 : 30);
+              if (!list[i].write && list[j].delivered_edge > free_edge)
+                free_edge = list[j].delivered_edge;
+              if (free_edge > ready_edge)
+                ready_edge = free_edge;
+              break;
+            end
+        eligible = ready_edge;
+        while (eligible < end_edge) begin
+          int index;
+          index = int'(eligible - config_edge);
+          if (index >= 0 && credit[index] >= 4096)
+            break;
+          eligible++;
+        end
+        wait_cycles_head = int'(list[i].start_edge - eligible);
+        judged++;
+        if (wait_cycles_head > worst)
+          worst = wait_cycles_head;
+        if (wait_cycles_head > head_wait_bound(c, list[i].write))
+          fail($sformatf("%s %s of %h: head of queue eligible at %0d, ACT at %0d, wait %0d over the bound %0d",
+                         client_name(c), list[i].write ? "write" : "read", list[i].addr, eligible,
+                         list[i].start_edge, wait_cycles_head, head_wait_bound(c, list[i].write)));
+      end
+      $display("FIGURE head_wait_max_%s %0d", client_name(c), worst);
+      if (judged < 10)
+        fail($sformatf("only %0d requests of %s judged", judged, client_name(c)));
+    end
+  endtask
+
+  // every cycle from the first to the last data beat of a chain carries data
+  task automatic check_chain(int c, bit write, longint from, int atoms, string what);
+    longint starts[$];
+    foreach (seen[i])
+      if (seen[i].client == c && seen[i].write == write && seen[i].start >= from)
+        starts.push_back(seen[i].start);
+    if (starts.size() != atoms) begin
+      fail($sformatf("%s: %0d patterns seen, expected %0d", what, starts.size(), atoms));
+      return;
+    end
+    for (int i = 1; i < atoms; i++)
+      if (starts[i] - starts[i - 1] != 16)
+        fail($sformatf("%s: pattern %0d starts %0d cycles after the previous one", what, i, starts[i] - starts[i - 1]));
+    for (longint t = starts[0] + 4; t <= starts[atoms - 1] + 19; t++)
+      if (!bus_busy.exists(t) || !bus_busy[t]) begin
+        fail($sformatf("%s: idle data cycle at %0d", what, t));
+        break;
+      end
+    $display("FIGURE %s_atoms %0d", what, atoms);
+  endtask
+
+  task automatic saf_turnaround(longint from, output int worst, output int total, output int count);
+    longint previous = -1;
+    worst = 0;
+    total = 0;
+    count = 0;
+    foreach (seen[i])
+      if (seen[i].client == SAF && !seen[i].write && seen[i].start >= from) begin
+        if (previous >= 0) begin
+          int interval = int'(seen[i].start - previous);
+          total += interval;
+          count++;
+          if (interval > worst)
+            worst = interval;
+        end
+        previous = seen[i].start;
+      end
+  endtask
+
+  task automatic test_chains();
+    int rate[5] = '{SAF_RATE_MAX, 0, 0, 0, 511};
+    int burst[5] = '{15, 1, 1, 1, 15};
+    longint from;
+    int worst;
+    int total;
+    int count;
+    int refs;
+    configure(rate, burst, REFRESH_DEFAULT, 1);
+    log_bus = 1;
+    for (int c = 0; c < CLIENTS; c++)
+      set_backpressure(c, 0, 0, 0, 0, 1);
+
+    // write chain, data ahead of the requests
+    u_cpu.hold_requests = 1;
+    for (int i = 0; i < 8; i++)
+      u_cpu.push(1, 20'h4_0100 + 20'(i));
+    wait (u_cpu.beats.size() == 0);
+
+    // start right after a refresh, so that none falls inside the chains
+    refs = u_phy.ref_count;
+    wait (u_phy.ref_count > refs);
+    wait_cycles(20);
+    from = edge_count;
+    u_cpu.hold_requests = 0;
+    wait_served(CPU, 2000);
+    check_chain(CPU, 1, from, 8, "cpu_write_chain");
+
+    // read chain
+    wait_cycles(50);
+    from = edge_count;
+    for (int i = 0; i < 8; i++)
+      u_cpu.push(0, 20'h4_0100 + 20'(i));
+    wait_served(CPU, 2000);
+    check_chain(CPU, 0, from, 8, "cpu_read_chain");
+
+    // safety turnaround on an idle bus
+    wait_cycles(1000);
+    from = edge_count;
+    for (int i = 0; i < 6; i++)
+      u_saf.push(0, 20'h0_0200 + 20'(i));
+    wait_served(SAF, 3000);
+    saf_turnaround(from, worst, total, count);
+    $display("FIGURE saf_read_turnaround_idle %0d", worst);
+    if (count != 5)
+      fail($sformatf("saf idle turnaround: %0d intervals seen", count));
+    if (worst > SAF_TURNAROUND_IDLE)
+      fail($sformatf("saf idle turnaround %0d cycles, the specification gives %0d", worst, SAF_TURNAROUND_IDLE));
+
+    // and with the camera saturating writes
+    rate[CAM] = 448;
+    burst[CAM] = 15;
+    rate[CPU] = 0;
+    configure(rate, burst, REFRESH_DEFAULT, 0);
+    wait_cycles(1000);
+    set_auto(CAM, 2, 20'h2_0000, 4096);
+    wait_cycles(300);
+    from = edge_count;
+    for (int i = 0; i < 6; i++)
+      u_saf.push(0, 20'h0_0300 + 20'(i));
+    wait_served(SAF, 3000);
+    saf_turnaround(from, worst, total, count);
+    $display("FIGURE saf_read_turnaround_loaded %0d", worst);
+    if (count != 5)
+      fail($sformatf("saf loaded turnaround: %0d intervals seen", count));
+    if (worst > SAF_TURNAROUND_LOADED)
+      fail($sformatf("saf loaded turnaround %0d cycles, the specification gives %0d", worst, SAF_TURNAROUND_LOADED));
+    drain();
+  endtask
+
+  // ordering, shared addresses and backpressure on every channel
+  task automatic test_ordering();
+    int rate[5] = '{64, 64, 64, 64, 64};
+    int burst[5] = '{4, 4, 4, 4, 4};
+    int shared_writes[2];
+    configure(rate, burst, REFRESH_DEFAULT, 1);
+    for (int c = 0; c < CLIENTS; c++)
+      set_backpressure(c, 30, 30, 40, 5, 300);
+    set_auto(SAF, 3, 20'h5_5550, 2);
+    set_auto(DISP, 1, 20'h1_0000, 64);
+    set_auto(CAM, 2, 20'h2_0000, 64);
+    set_auto(ADAS, 3, 20'h3_0000, 8);
+    set_auto(CPU, 3, 20'h5_5550, 2);
+    wait_cycles(6000);
+    drain(40000);
+    foreach (seen[i])
+      if (seen[i].write && seen[i].addr[19:1] == 19'h2_AAA8)
+        shared_writes[seen[i].client == SAF ? 0 : 1]++;
+    $display("FIGURE shared_writes_saf %0d", shared_writes[0]);
+    $display("FIGURE shared_writes_cpu %0d", shared_writes[1]);
+    if (shared_writes[0] == 0 || shared_writes[1] == 0)
+      fail("the shared addresses did not see writes from both clients");
+  endtask
+
+  // malformed atoms on adas
+  task automatic test_malformed();
+    int rate[5] = '{64, 64, 64, 128, 64};
+    int burst[5] = '{4, 4, 4, 4, 4};
+    configure(rate, burst, REFRESH_DEFAULT, 1);
+    set_backpressure(ADAS, 10, 20, 10, 0, 1);
+
+    // early P_wlast on the first atom
+    for (int i = 0; i < 3; i++)
+      u_adas.push(0, 20'h3_0010 + 20'(i));
+    drain();
+    u_adas.push(1, 20'h3_0010, ATOM_EARLY_LAST);
+    u_adas.push(1, 20'h3_0011);
+    u_adas.push(1, 20'h3_0012);
+    for (int i = 0; i < 3; i++)
+      u_adas.push(0, 20'h3_0010 + 20'(i));
+    drain();
+    apb_expect(REG_ERROR, 32'h0000_0008);
+
+    // missing P_wlast on the first atom
+    u_adas.push(1, 20'h3_0020, ATOM_MISSING_LAST);
+    u_adas.push(1, 20'h3_0021);
+    u_adas.push(1, 20'h3_0022);
+    for (int i = 0; i < 3; i++)
+      u_adas.push(0, 20'h3_0020 + 20'(i));
+    drain();
+    apb_expect(REG_ERROR, 32'h0000_0008);
+    if (count_client_patterns(ADAS, 1, 0, edge_count) != 4)
+      fail($sformatf("adas: %0d WRITE patterns, expected 4", count_client_patterns(ADAS, 1, 0, edge_count)));
+
+    // clear on commit
+    apb_write(REG_CTRL, CTRL_ENABLE | CTRL_CLEAR);
+    commit();
+    wait_cycles(20);
+    apb_expect(REG_ERROR, 32'h0);
+    apb_write(REG_CTRL, CTRL_ENABLE);
+    commit();
+    u_adas.push(1, 20'h3_0030);
+    u_adas.push(0, 20'h3_0030);
+    drain();
+    apb_expect(REG_ERROR, 32'h0);
+  endtask
+
+  // core reset alone, mid-atom and mid-traffic
+  task automatic test_core_reset();
+    int rate[5] = '{64, 64, 64, 64, 64};
+    int burst[5] = '{4, 4, 4, 4, 4};
+    logic [31:0] data;
+    logic error;
+    configure(rate, burst, REFRESH_DEFAULT, 1);
+    for (int iteration = 0; iteration < 3; iteration++) begin
+      longint limit;
+      for (int c = 0; c < CLIENTS; c++)
+        set_backpressure(c, 10, 10, 10, 0, 1);
+      start_mixed_traffic();
+      wait_cycles(300 + random_below(900));
+      limit = edge_count + 500;
+      while (edge_count < limit && !(u_cpu.wdata_valid && u_cpu.wdata_beats % 16 >= 3 && u_cpu.wdata_beats % 16 <= 12))
+        @(posedge clk);
+      #(real'(random_below(7000)) / 1000.0);
+      note($sformatf("core reset %0d, cpu at beat %0d of an atom", iteration, u_cpu.wdata_beats % 16));
+      fork
+        core_reset(60.0);
+        begin
+          #1;
+          u_cpu.push(0, 20'h4_0777);
+          u_cam.push(1, 20'h2_0777);
+        end
+      join
+
+      // apb access in the first cycle after the release
+      u_apb.transfer(0, REG_STATUS, 32'h0, data, error, 1);
+      if (error)
+        fail("STATUS read after core reset gave pslverr");
+      wait_cycles(30);
+      apb_expect(REG_STATUS, 32'h0, 32'h1);
+      if (u_cpu.accepted.size() != 0 || u_cam.accepted.size() != 0)
+        fail("request accepted before the configuration was committed again");
+      configure(rate, burst, REFRESH_DEFAULT, 1);
+      wait_served(CPU, 2000);
+      wait_served(CAM, 2000);
+      start_mixed_traffic();
+      wait_cycles(800);
+      drain();
+    end
+  endtask
+
+  // classify the applied set from the cpu pick spacing and the refresh gaps
+  task automatic observe_set(int offset, ref int outcome[3]);
+    longint from = edge_count;
+    longint starts[$];
+    longint gaps[$];
+    longint spacing;
+    int refs_before = u_phy.ref_edges.size();
+    bit old_refresh;
+    bit new_refresh;
+    bit old_rate;
+    bit new_rate;
+    wait_cycles(750);
+    foreach (seen[i])
+      if (seen[i].client == CPU && seen[i].start >= from + 100)
+        starts.push_back(seen[i].start);
+    for (int i = 1; i < u_phy.ref_edges.size(); i++)
+      if (u_phy.ref_edges[i - 1] >= from + 100)
+        gaps.push_back(u_phy.ref_edges[i] - u_phy.ref_edges[i - 1]);
+    spacing = starts.size() >= 2 ? (starts[$] - starts[0]) / (starts.size() - 1) : 0;
+    old_refresh = gaps.size() > 0 && gaps[$] >= 150 - 30 && gaps[$] <= 150 + 40;
+    new_refresh = gaps.size() > 0 && gaps[$] >= 300 - 30 && gaps[$] <= 300 + 40;
+    old_rate = spacing >= 28 && spacing <= 45;
+    new_rate = spacing >= 75 && spacing <= 100;
+    if (old_refresh && old_rate)
+      outcome[0]++;
+    else if (new_refresh && new_rate)
+      outcome[1]++;
+    else
+      fail($sformatf("apb reset at offset %0d: applied set neither wholly old nor wholly new (refresh gap %0d, cpu pick spacing %0d)",
+                     offset, gaps.size() > 0 ? gaps[$] : -1, spacing));
+  endtask
+
+  task automatic test_apb_reset();
+    int rate[5] = '{0, 0, 0, 0, 128};
+    int burst[5] = '{1, 1, 1, 1, 1};
+    int outcome[3] = '{0, 0, 0};
+    logic [31:0] data;
+    logic error;
+    configure(rate, burst, 150, 1);
+    u_phy.expect_refresh(0);
+    set_backpressure(CPU, 0, 0, 0, 0, 1);
+    set_auto(CPU, 1, 20'h4_0000, 256);
+    wait_cycles(300);
+    for (int offset = 0; offset < 48; offset += 3) begin
+      apb_write(REG_REFRESH, 32'd300);
+      apb_write(REG_CLIENT0 + 12'h10, {12'h0, 4'd1, 7'h0, 9'd48});
+      apb_write(REG_COMMIT, 32'h1);
+      wait_cycles(offset);
+      #(real'(random_below(5000)) / 1000.0);
+      apb_reset(60.0);
+
+      // the first access after the release: a write that either lands or is refused
+      u_apb.transfer(1, REG_INIT_WAIT, 32'd200, data, error, 1);
+      apb_read(REG_INIT_WAIT, data);
+      if (!error && data != 32'd200)
+        fail($sformatf("apb write in the first cycle after apb reset was acknowledged but lost (reads %0d)", data));
+      apb_expect(REG_REFRESH, 32'(REFRESH_DEFAULT));
+      apb_expect(REG_COMMIT, 32'h0, 32'h1);
+      observe_set(offset, outcome);
+
+      // back to the old set
+      apb_write(REG_REFRESH, 32'd150);
+      apb_write(REG_INIT_WAIT, 32'd200);
+      apb_write(REG_CLIENT0 + 12'h10, {12'h0, 4'd1, 7'h0, 9'd128});
+      apb_write(REG_CTRL, CTRL_ENABLE);
+      commit();
+      wait_cycles(350);
+    end
+    $display("FIGURE apb_reset_old_sets %0d", outcome[0]);
+    $display("FIGURE apb_reset_new_sets %0d", outcome[1]);
+
+    // a commit pending across a core reset completes after the release
+    rst_n = 1'b0;
+    scoreboard_on = 0;
+    u_saf.flush();
+    u_disp.flush();
+    u_cam.flush();
+    u_adas.flush();
+    u_cpu.flush();
+    reference.delete();
+    expect_closed = 1;
+    apb_write(REG_CTRL, CTRL_ENABLE | CTRL_INIT);
+    apb_write(REG_COMMIT, 32'h1);
+    apb_expect(REG_COMMIT, 32'h1, 32'h1);
+    apb_expect(REG_STATUS, 32'h10, 32'h10);
+    apb_write(REG_REFRESH, 32'd500, 1);
+    apb_write(REG_CTRL, CTRL_ENABLE, 1);
+    apb_write(REG_INIT_WAIT, 32'd999, 1);
+    apb_write(REG_CLIENT0 + 12'h8, 32'h0003_0011, 1);
+    apb_write(REG_COMMIT, 32'h1, 1);
+    apb_write(12'h100, 32'hFFFF_FFFF, 0);
+    apb_expect(REG_REFRESH, 32'd150);
+    apb_expect(REG_CTRL, CTRL_ENABLE | CTRL_INIT);
+    apb_expect(REG_INIT_WAIT, 32'd200);
+    rst_n = 1'b1;
+    scoreboard_on = 1;
+    u_phy.init_wait_expect = 200;
+    expect_closed = 0;
+    begin
+      longint start = edge_count;
+      do begin
+        apb_read(REG_COMMIT, data);
+        if (edge_count - start > 2000) begin
+          fail("commit pending across a core reset did not complete");
+          break;
+        end
+      end while (data[0]);
+    end
+    wait_status(STATUS_INIT_DONE, 1, 3000, "initialisation after a pending commit");
+    u_phy.expect_refresh(150);
+    set_auto(CPU, 3, 20'h4_0000, 256);
+    wait_cycles(500);
+    drain();
+  endtask
+
+  // both resets at the minimum length, several offsets
+  task automatic test_both_resets();
+    int rate[5] = '{64, 64, 64, 64, 64};
+    int burst[5] = '{4, 4, 4, 4, 4};
+    real offsets[4] = '{0.0, 3.1, 9.7, 17.3};
+    configure(rate, burst, REFRESH_DEFAULT, 1);
+    for (int k = 0; k < 4; k++) begin
+      for (int c = 0; c < CLIENTS; c++)
+        set_backpressure(c, 10, 10, 10, 0, 1);
+      start_mixed_traffic();
+      wait_cycles(300 + random_below(500));
+      #(real'(random_below(7000)) / 1000.0);
+      note($sformatf("both resets, apb %s core by %.1f ns", k % 2 ? "after" : "before", offsets[k]));
+      fork
+        begin
+          if (k % 2)
+            #(offsets[k]);
+          core_reset(60.0);
+        end
+        begin
+          if (!(k % 2))
+            #(offsets[k]);
+          apb_reset(60.0);
+        end
+      join
+      wait_cycles(10);
+      apb_expect(REG_REFRESH, 32'(REFRESH_DEFAULT));
+      apb_expect(REG_CTRL, 32'h0);
+      configure(rate, burst, REFRESH_DEFAULT, 1);
+      start_mixed_traffic();
+      wait_cycles(600);
+      drain();
+    end
+  endtask
+
+  // register bank
+  task automatic test_registers();
+    logic [31:0] data;
+    logic error;
+    logic [11:0] unmapped[6] = '{12'h024, 12'h03C, 12'h04C, 12'h100, 12'h800, 12'hFFC};
+
+    // reset values
+    apb_expect(REG_CTRL, 32'h0);
+    apb_expect(REG_COMMIT, 32'h0);
+    apb_expect(REG_REFRESH, 32'd1092);
+    apb_expect(REG_INIT_WAIT, 32'd28000);
+    for (int c = 0; c < CLIENTS; c++)
+      apb_expect(REG_CLIENT0 + 12'(4 * c), 32'h0001_0000);
+    apb_expect(REG_STATUS, 32'h0, 32'h1F);
+    apb_expect(REG_ERROR, 32'h0);
+    apb_expect(REG_BIST_FAIL, 32'h0);
+
+    // read and write, read-only bits
+    apb_write(REG_REFRESH, 32'hFFFF_FFFF);
+    apb_expect(REG_REFRESH, 32'h0000_FFFF);
+    apb_write(REG_REFRESH, 32'h0000_1234);
+    apb_expect(REG_REFRESH, 32'h0000_1234);
+    apb_write(REG_INIT_WAIT, 32'hFFFF_FFFF);
+    apb_expect(REG_INIT_WAIT, 32'h0000_FFFF);
+    apb_write(REG_INIT_WAIT, 32'h0000_A5C3);
+    apb_expect(REG_INIT_WAIT, 32'h0000_A5C3);
+    apb_write(REG_CTRL, 32'hFFFF_FFF0);
+    apb_expect(REG_CTRL, 32'h0);
+    apb_write(REG_CTRL, 32'h0000_0005);
+    apb_expect(REG_CTRL, 32'h0000_0005);
+    apb_write(REG_CTRL, 32'h0);
+    for (int c = 1; c < CLIENTS; c++) begin
+      apb_write(REG_CLIENT0 + 12'(4 * c), 32'hFFFF_FFFF);
+      apb_expect(REG_CLIENT0 + 12'(4 * c), 32'h000F_01FF);
+      apb_write(REG_CLIENT0 + 12'(4 * c), 32'h0005_00A0 + 32'(c));
+      apb_expect(REG_CLIENT0 + 12'(4 * c), 32'h0005_00A0 + 32'(c));
+    end
+
+    // safety rate clamp
+    apb_write(REG_CLIENT0, 32'hFFFF_FFFF);
+    apb_expect(REG_CLIENT0, {12'h0, 4'hF, 7'h0, 9'(SAF_RATE_MAX)});
+    apb_write(REG_CLIENT0, 32'h0002_0000 + 32'(SAF_RATE_MAX + 1));
+    apb_expect(REG_CLIENT0, 32'h0002_0000 + 32'(SAF_RATE_MAX));
+    apb_write(REG_CLIENT0, 32'h0002_0000 + 32'(SAF_RATE_MAX));
+    apb_expect(REG_CLIENT0, 32'h0002_0000 + 32'(SAF_RATE_MAX));
+    apb_write(REG_CLIENT0, 32'h0003_0000 + 32'(SAF_RATE_MAX / 2 + 1));
+    apb_expect(REG_CLIENT0, 32'h0003_0000 + 32'(SAF_RATE_MAX / 2 + 1));
+
+    // status registers take no writes
+    foreach (unmapped[i]) begin
+      apb_write(unmapped[i], 32'hFFFF_FFFF, 0);
+      apb_expect(unmapped[i], 32'h0);
+    end
+    u_apb.transfer(1, REG_STATUS, 32'hFFFF_FFFF, data, error);
+    u_apb.transfer(1, REG_ERROR, 32'hFFFF_FFFF, data, error);
+    u_apb.transfer(1, REG_BIST_FAIL, 32'hFFFF_FFFF, data, error);
+    apb_expect(REG_STATUS, 32'h0, 32'h1F);
+    apb_expect(REG_ERROR, 32'h0);
+    apb_expect(REG_BIST_FAIL, 32'h0);
+
+    // commit: a zero write starts nothing, a one completes
+    apb_write(REG_COMMIT, 32'h0);
+    apb_expect(REG_COMMIT, 32'h0, 32'h1);
+    commit();
+    apb_expect(REG_STATUS, 32'h0, 32'h10);
+
+    // writes refused while a commit is pending, held by a core reset
+    rst_n = 1'b0;
+    expect_closed = 1;
+    wait_cycles(3);
+    apb_write(REG_COMMIT, 32'h1);
+    apb_expect(REG_COMMIT, 32'h1, 32'h1);
+    apb_expect(REG_STATUS, 32'h10, 32'h10);
+    apb_write(REG_CTRL, 32'h1, 1);
+    apb_write(REG_COMMIT, 32'h1, 1);
+    apb_write(REG_REFRESH, 32'h77, 1);
+    apb_write(REG_INIT_WAIT, 32'h77, 1);
+    for (int c = 0; c < CLIENTS; c++)
+      apb_write(REG_CLIENT0 + 12'(4 * c), 32'h0007_0007, 1);
+    apb_write(12'h100, 32'h1, 0);
+    apb_expect(REG_CTRL, 32'h0);
+    apb_expect(REG_REFRESH, 32'h0000_1234);
+    apb_expect(REG_INIT_WAIT, 32'h0000_A5C3);
+    apb_expect(REG_CLIENT0 + 12'h4, 32'h0005_00A1);
+    wait_cycles(9);
+    rst_n = 1'b1;
+    begin
+      longint start = edge_count;
+      do begin
+        apb_read(REG_COMMIT, data);
+        if (edge_count - start > 1000) begin
+          fail("commit held by a core reset did not complete after the release");
+          break;
+        end
+      end while (data[0]);
+    end
+    apb_write(REG_REFRESH, 32'h0000_0400);
+    apb_expect(REG_REFRESH, 32'h0000_0400);
+
+    // apb reset restores the defaults
+    apb_reset(60.0);
+    wait_cycles(8);
+    apb_expect(REG_REFRESH, 32'd1092);
+    apb_expect(REG_INIT_WAIT, 32'd28000);
+    apb_expect(REG_CLIENT0 + 12'h4, 32'h0001_0000);
+    apb_expect(REG_CLIENT0, 32'h0001_0000);
+    apb_expect(REG_CTRL, 32'h0);
+  endtask
+
+  // memory bist
+  task automatic test_bist();
+    int rate[5] = '{64, 64, 64, 64, 128};
+    int burst[5] = '{4, 4, 4, 4, 4};
+    logic [31:0] data;
+    longint first_busy;
+    longint last_busy;
+    longint ready_edges[$];
+    bit watching;
+    configure(rate, burst, 200, 1);
+
+    // refused while the ports are open
+    apb_write(REG_CTRL, CTRL_ENABLE | CTRL_BIST);
+    commit();
+    wait_status(STATUS_BIST_REFUSED, 1, 500, "bist refused with the ports open");
+    apb_expect(REG_STATUS, 32'h0, 32'h6);
+    apb_write(REG_CTRL, CTRL_ENABLE | CTRL_CLEAR);
+    commit();
+    wait_status(STATUS_BIST_REFUSED, 0, 500, "clear of BIST_REFUSED");
+
+    // refused with traffic pending behind closed ports
+    u_cpu.hold_wdata = 1;
+    u_cpu.push(1, 20'h4_0400);
+    wait (u_cpu.accepted.size() == 1);
+    apb_write(REG_CTRL, 32'h0);
+    commit();
+    apb_write(REG_CTRL, CTRL_BIST);
+    commit();
+    wait_status(STATUS_BIST_REFUSED, 1, 500, "bist refused with a request queued");
+    apb_expect(REG_STATUS, 32'h0, 32'h6);
+    apb_write(REG_CTRL, CTRL_ENABLE | CTRL_CLEAR);
+    commit();
+    u_cpu.hold_wdata = 0;
+    drain();
+
+    // clean run, with a commit deferred until it ends
+    apb_write(REG_CTRL, CTRL_CLEAR);
+    commit();
+    wait_cycles(50);
+    apb_write(REG_CTRL, CTRL_BIST);
+    commit();
+    apb_write(REG_CTRL, CTRL_ENABLE);
+    apb_write(REG_REFRESH, 32'd400);
+    apb_write(REG_COMMIT, 32'h1);
+    u_cpu.push(0, 20'h4_0400);
+    first_busy = -1;
+    last_busy = -1;
+    fork
+      begin
+        longint start = edge_count;
+        do begin
+          apb_read(REG_STATUS, data);
+          if (data[STATUS_BIST_BUSY]) begin
+            if (first_busy < 0)
+              first_busy = edge_count;
+            last_busy = edge_count;
+          end
+          if (edge_count - start > 60000) begin
+            fail("bist did not finish within 60000 cycles");
+            break;
+          end
+        end while (!data[STATUS_BIST_DONE] || data[STATUS_BIST_BUSY]);
+        watching = 0;
+      end
+      begin
+        watching = 1;
+        while (watching) begin
+          @(posedge clk);
+          if ({saf_req_ready, disp_req_ready, cam_req_ready, adas_req_ready, cpu_req_ready, saf_wdata_ready,
+               cam_wdata_ready, adas_wdata_ready, cpu_wdata_ready} != 0)
+            ready_edges.push_back(edge_count);
+        end
+      end
+    join
+    if (first_busy < 0)
+      fail("BIST_BUSY never seen");
+    foreach (ready_edges[i])
+      if (ready_edges[i] >= first_busy && ready_edges[i] <= last_busy - 16) begin
+        fail($sformatf("a ready output high at %0d while BIST was running", ready_edges[i]));
+        break;
+      end
+    $display("FIGURE bist_cycles_seen %0d", last_busy - first_busy);
+    apb_expect(REG_BIST_FAIL, 32'h0);
+    apb_expect(REG_STATUS, 32'h4, 32'hE);
+    begin
+      longint start = edge_count;
+      do begin
+        apb_read(REG_COMMIT, data);
+        if (edge_count - start > 2000) begin
+          fail("commit deferred by bist did not complete");
+          break;
+        end
+      end while (data[0]);
+    end
+    u_phy.expect_refresh(400);
+
+    // traffic after bist
+    for (int c = 0; c < CLIENTS; c++)
+      set_backpressure(c, 10, 10, 10, 0, 1);
+    start_mixed_traffic();
+    wait_cycles(1500);
+    drain();
+  endtask
+
+  // safety rate at the clamp against the saturated camera
+  task automatic test_safety();
+    int rate[5] = '{511, 0, 448, 0, 0};
+    int burst[5] = '{2, 1, 15, 1, 1};
+    longint from;
+    int atoms;
+    int expected;
+    int window = 8000;
+    configure(rate, burst, REFRESH_DEFAULT, 1);
+    apb_expect(REG_CLIENT0, {12'h0, 4'd2, 7'h0, 9'(SAF_RATE_MAX)});
+    set_backpressure(SAF, 0, 0, 0, 0, 1);
+    set_backpressure(CAM, 0, 0, 0, 0, 1);
+    set_auto(CAM, 2, 20'h2_0000, 4096);
+    set_auto(SAF, 1, 20'h0_0000, 4096);
+    wait_cycles(500);
+    from = edge_count;
+    wait_cycles(window);
+    atoms = count_client_patterns(SAF, 0, from, from + window);
+    expected = window * SAF_RATE_MAX / 4096;
+    $display("FIGURE saf_atoms_per_4096_cycles %0d", atoms * 4096 / window);
+    $display("FIGURE saf_rate_setting %0d", SAF_RATE_MAX);
+    $display("FIGURE cam_atoms_in_window %0d", count_client_patterns(CAM, 1, from, from + window));
+    if (atoms < expected - 1)
+      fail($sformatf("safety reads got %0d atoms in %0d cycles, its rate guarantees %0d", atoms, window, expected));
+    if (atoms > expected + 2)
+      fail($sformatf("safety reads got %0d atoms in %0d cycles, more than its clamped rate allows (%0d)", atoms,
+                     window, expected));
+    drain();
+  endtask
+
+  // comparison with the reference model's pattern sequence
+  function automatic int parse_client(string word);
+    int value;
+    for (int c = 0; c < CLIENTS; c++)
+      if (word == client_name(c))
+        return c;
+    if ($sscanf(word, "%d", value) == 1 && value >= 0 && value < CLIENTS)
+      return value;
+    return -1;
+  endfunction
+
+  task automatic test_model();
+    string case_path = "tests/cases/model_case.txt";
+    string expect_path = "tests/cases/model_expect.txt";
+    int case_file;
+    int expect_file;
+    int rate[5] = '{0, 0, 0, 0, 0};
+    int no_rate[5] = '{0, 0, 0, 0, 0};
+    int burst[5] = '{1, 1, 1, 1, 1};
+    int refresh = REFRESH_DEFAULT;
+    int line_number = 0;
+    int request_client[$];
+    bit request_write[$];
+    logic [19:0] request_addr[$];
+    longint from;
+    longint first_start;
+    int expected_start[$];
+    bit expected_write[$];
+    int expected_client[$];
+    logic [19:0] expected_addr[$];
+    int mismatches = 0;
+    int observed = 0;
+    string line;
+    string word;
+    string client_word;
+    string kind_word;
+    int number;
+    int value;
+    logic [19:0] addr;
+    int c;
+
+    case_file = $fopen(case_path, "r");
+    expect_file = $fopen(expect_path, "r");
+    if (case_file == 0 || expect_file == 0) begin
+      fail($sformatf("reference model files missing: %s %s, %s %s", case_path, case_file ? "found" : "not found",
+                     expect_path, expect_file ? "found" : "not found"));
+      return;
+    end
+
+    // case: rates, bursts, refresh, then requests per client in order
+    while ($fgets(line, case_file)) begin
+      line_number++;
+      if ($sscanf(line, "%s", word) != 1 || word.substr(0, 0) == "#")
+        continue;
+      if (word == "rate" || word == "burst") begin
+        if ($sscanf(line, "%s %s %d", word, client_word, value) != 3 || parse_client(client_word) < 0) begin
+          fail($sformatf("%s line %0d not understood: %s", case_path, line_number, line));
+          continue;
+        end
+        if (word == "rate")
+          rate[parse_client(client_word)] = value;
+        else
+          burst[parse_client(client_word)] = value;
+      end else if (word == "refresh") begin
+        if ($sscanf(line, "%s %d", word, refresh) != 2)
+          fail($sformatf("%s line %0d not understood: %s", case_path, line_number, line));
+      end else if (word == "req") begin
+        if ($sscanf(line, "%s %s %s %h", word, client_word, kind_word, addr) != 4 || parse_client(client_word) < 0 ||
+            (kind_word != "R" && kind_word != "W")) begin
+          fail($sformatf("%s line %0d not understood: %s", case_path, line_number, line));
+          continue;
+        end
+        request_client.push_back(parse_client(client_word));
+        request_write.push_back(kind_word == "W");
+        request_addr.push_back(addr);
+      end else begin
+        fail($sformatf("%s line %0d not understood: %s", case_path, line_number, line));
+      end
+    end
+    $fclose(case_file);
+
+    line_number = 0;
+    while ($fgets(line, expect_file)) begin
+      line_number++;
+      if ($sscanf(line, "%s", word) != 1 || word.substr(0, 0) == "#")
+        continue;
+      if ($sscanf(line, "%d %s %s %h", number, kind_word, client_word, addr) != 4 || parse_client(client_word) < 0 ||
+          (kind_word != "R" && kind_word != "W")) begin
+        fail($sformatf("%s line %0d not understood: %s", expect_path, line_number, line));
+        continue;
+      end
+      expected_start.push_back(number);
+      expected_write.push_back(kind_word == "W");
+      expected_client.push_back(parse_client(client_word));
+      expected_addr.push_back(addr);
+    end
+    $fclose(expect_file);
+    if (error_count > 0)
+      return;
+
+    // replay: requests queued and write atoms in their buffers under RATE 0, then the case's rates committed
+    configure(no_rate, burst, refresh, 1);
+    for (c = 0; c < CLIENTS; c++)
+      set_backpressure(c, 0, 0, 0, 0, 1);
+    foreach (request_client[i])
+      push_request(request_client[i], request_write[i], request_addr[i]);
+    wait_cycles(400);
+    from = edge_count;
+    for (c = 0; c < CLIENTS; c++)
+      apb_write(REG_CLIENT0 + 12'(4 * c), {12'h0, 4'(burst[c]), 7'h0, 9'(rate[c])});
+    apb_write(REG_CTRL, CTRL_ENABLE);
+    commit();
+    drain(100000);
+
+    first_start = -1;
+    foreach (seen[i])
+      if (seen[i].start >= from) begin
+        if (first_start < 0)
+          first_start = seen[i].start;
+        if (observed < expected_start.size()) begin
+          if (seen[i].start - first_start != expected_start[observed] || seen[i].write != expected_write[observed] ||
+              seen[i].client != expected_client[observed] || seen[i].addr != expected_addr[observed]) begin
+            mismatches++;
+            if (mismatches <= 8)
+              $display("model mismatch %0d: seen %0d %s %s %h, expected %0d %s %s %h", observed,
+                       seen[i].start - first_start, seen[i].write ? "W" : "R", client_name(seen[i].client),
+                       seen[i].addr, expected_start[observed], expected_write[observed] ? "W" : "R",
+                       client_name(expected_client[observed]), expected_addr[observed]);
+          end
+        end
+        observed++;
+      end
+    $display("FIGURE model_patterns %0d", observed);
+    $display("FIGURE model_mismatches %0d", mismatches);
+    if (observed != expected_start.size())
+      fail($sformatf("model comparison: %0d patterns seen, %0d expected", observed, expected_start.size()));
+    if (mismatches > 0)
+      fail($sformatf("model comparison: %0d patterns differ from the reference model", mismatches));
+  endtask
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    u_saf.rng_state = 32'(seed) * 32'd7919 + 1;
+    u_disp.rng_state = 32'(seed) * 32'd7919 + 2;
+    u_cam.rng_state = 32'(seed) * 32'd7919 + 3;
+    u_adas.rng_state = 32'(seed) * 32'd7919 + 4;
+    u_cpu.rng_state = 32'(seed) * 32'd7919 + 5;
+    random_state = 32'(seed) * 32'd104729 + 17;
+    expect_closed = 1;
+
+    // both resets from time zero, released away from either clock edge
+    #1;
+    rst_n = 1'b0;
+    apb_presetn = 1'b0;
+    #50;
+    checks_armed = 1;
+    u_phy.armed = 1;
+    #51.3;
+    rst_n = 1'b1;
+    #12.9;
+    apb_presetn = 1'b1;
+    wait_cycles(4);
+    scoreboard_on = 1;
+
+    case (test_name)
+      "workload": test_workload();
+      "latency": test_latency();
+      "chains": test_chains();
+      "ordering": test_ordering();
+      "malformed": test_malformed();
+      "core_reset": test_core_reset();
+      "apb_reset": test_apb_reset();
+      "both_resets": test_both_resets();
+      "registers": test_registers();
+      "bist": test_bist();
+      "safety": test_safety();
+      "model": test_model();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
