@@ -1,8 +1,8 @@
 from functools import lru_cache
 
 from dmc_model import (ATOM_CREDIT, CHAIN_PICK_LEAD, HEAD_TO_PICK, NEVER, PICK_TO_START,
-                       REFRESH_DECISION_LEAD, REFRESH_INTERVAL, REFRESH_SLOT, SAF_READ_HEAD,
-                       SAF_WRITE_HEAD, SLOT, START_GAP)
+                       REFRESH_DUE_TO_START, REFRESH_INTERVAL, REFRESH_PICK_STOP, REFRESH_SLOT,
+                       SAF_READ_HEAD, SAF_WRITE_HEAD, SLOT, START_GAP, pattern_start)
 
 # handshake at edge n, head_valid n+1, mirror n+2, pick n+3
 HANDSHAKE_TO_PICK = 1 + HEAD_TO_PICK
@@ -27,10 +27,8 @@ def search(target, eligible, last_start=NEVER, last_kind=None, next_pick=None,
     @lru_cache(maxsize=None)
     def latest(next_pick, last_start, last_kind, refresh_end, refresh_left, higher_left):
         def start_of(kind, edge):
-            start = edge + PICK_TO_START[kind]
-            if last_kind is not None:
-                start = max(start, last_start + START_GAP[(last_kind, kind)])
-            return max(start, refresh_end)
+            earliest = max(edge + PICK_TO_START[kind], refresh_end)
+            return pattern_start(kind, earliest, last_start, last_kind)
 
         first = max(next_pick, eligible)
         result = start_of(target, first)
@@ -44,11 +42,16 @@ def search(target, eligible, last_start=NEVER, last_kind=None, next_pick=None,
 
         if refresh_left:
             slot_end = last_start + SLOT if last_kind is not None else NEVER
+            # a refresh that takes the pick edge fell due two edges later, or at
+            # the first requesting edge, any time before
+            lead = REFRESH_PICK_STOP + REFRESH_DUE_TO_START
             for edge in range(next_pick, first + 1):
-                start = max(slot_end, edge + REFRESH_DECISION_LEAD, refresh_end)
-                end = start + REFRESH_SLOT
-                result = max(result, latest(end - CHAIN_PICK_LEAD, last_start, last_kind,
-                                            end, refresh_left - 1, higher_left))
+                dues = range(edge - 4, edge + lead + 1) if edge == next_pick else [edge + lead]
+                for due_start in dues:
+                    start = max(slot_end, due_start, refresh_end)
+                    end = start + REFRESH_SLOT
+                    result = max(result, latest(end - CHAIN_PICK_LEAD, last_start, last_kind,
+                                                end, refresh_left - 1, higher_left))
 
         if higher_left:
             for kind in "RW":
@@ -60,6 +63,7 @@ def search(target, eligible, last_start=NEVER, last_kind=None, next_pick=None,
     return latest(next_pick, last_start, last_kind, NEVER, refreshes, higher)
 
 
+@lru_cache(maxsize=None)
 def blocking(kind, refresh, higher=0, idle_only=False):
     """Worst cycles from the first pick edge at which a client is eligible to its S."""
     return search(kind, 0, competitors=not idle_only, refreshes=1 if refresh else 0, higher=higher)
@@ -75,6 +79,7 @@ def safety_eligible(kind):
     return head + HEAD_TO_PICK
 
 
+@lru_cache(maxsize=None)
 def safety_turnaround(kind, competitors=True, refresh=True):
     """Worst cycles between the S of two successive safety patterns of one kind."""
     return search(kind, safety_eligible(kind), last_start=0, last_kind=kind,

@@ -111,6 +111,10 @@ def check(stream):
     want_rd = set()
     want_wr = set()
 
+    clocks = [command.clock for command in stream.commands]
+    for clock in sorted({c for c in clocks if clocks.count(c) > 1}):
+        errors.append(f"two commands in DRAM clock {clock}")
+
     for command in stream.commands:
         t = command.clock
         b = command.bank

@@ -10,7 +10,7 @@ DIRECTIONS = {"saf": "RW", "disp": "R", "cam": "W", "adas": "RW", "cpu": "RW"}
 ATOM_CREDIT = 4096
 RATE_LIMIT = 511
 BURST_LIMIT = 15
-SAF_RATE_MAX = 47
+SAF_RATE_MAX = 46
 
 # pattern timing in core cycles
 SLOT = 16
@@ -19,7 +19,10 @@ PICK_TO_START = {"R": 2, "W": 3}
 CHAIN_PICK_LEAD = 3
 REFRESH_SLOT = 28
 REF_OFFSET = 10
-REFRESH_DECISION_LEAD = 3
+# picks stop two edges before a refresh falls due, and the refresh starts
+# no earlier than three cycles after its due edge
+REFRESH_PICK_STOP = 2
+REFRESH_DUE_TO_START = 3
 DATA_OFFSET = 4
 
 # port pipeline: head_valid registered at edge h, arbiter mirror at h+1, pick at h+2
@@ -34,10 +37,20 @@ REFRESH_INTERVAL = 1092
 CORE_MHZ = 140.0
 ATOM_BYTES = 128
 
-BENCH_RATE = (47, 56, 48, 32, 20)
+BENCH_RATE = (46, 56, 48, 32, 20)
 BENCH_BURST = (2, 3, 4, 7, 14)
 
 NEVER = -(10 ** 9)
+
+
+def pattern_start(kind, earliest, last_start, last_kind):
+    if last_kind is None:
+        return earliest
+    start = max(earliest, last_start + START_GAP[(last_kind, kind)])
+    # the old pattern's last WRA sits in p0 of S+17, where the new first ACT would go
+    if kind == last_kind == "W" and start == last_start + SLOT + 1:
+        start += 1
+    return start
 
 
 @dataclass
@@ -115,8 +128,8 @@ class Controller:
         self.bursts = list(bursts)
         self.credit = list(credits) if credits else [0] * len(CLIENTS)
         self.refresh_interval = refresh_interval
-        self.next_refresh = refresh_interval - refresh_phase
-        self.refresh_due = False
+        self.next_due = refresh_interval - 1 - refresh_phase
+        self.pending_due = None
         self.last = None
         self.refresh_end = NEVER
         self.next_pick = NEVER
@@ -130,24 +143,24 @@ class Controller:
         return self.last.start + SLOT
 
     def earliest_start(self, kind, edge):
-        start = edge + PICK_TO_START[kind]
-        if self.last is not None:
-            start = max(start, self.last.start + START_GAP[(self.last.kind, kind)])
-        return max(start, self.refresh_end)
+        earliest = max(edge + PICK_TO_START[kind], self.refresh_end)
+        if self.last is None:
+            return earliest
+        return pattern_start(kind, earliest, self.last.start, self.last.kind)
 
     def step(self, edge, clients):
-        if edge >= self.next_refresh:
-            self.refresh_due = True
-            self.next_refresh += self.refresh_interval
+        if self.pending_due is None and edge >= self.next_due - REFRESH_PICK_STOP:
+            self.pending_due = self.next_due
+            self.next_due += self.refresh_interval
 
         picked = None
         if edge >= self.next_pick:
-            if self.refresh_due:
-                start = max(self.slot_end(), edge + REFRESH_DECISION_LEAD, self.refresh_end)
+            if self.pending_due is not None:
+                start = max(self.slot_end(), self.pending_due + REFRESH_DUE_TO_START, self.refresh_end)
                 self.refreshes.append(Refresh(start, edge))
                 self.refresh_end = start + REFRESH_SLOT
                 self.next_pick = self.refresh_end - CHAIN_PICK_LEAD
-                self.refresh_due = False
+                self.pending_due = None
             else:
                 for client in clients:
                     eligible = client.eligible_from()

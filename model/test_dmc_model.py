@@ -45,7 +45,7 @@ class PatternTiming(unittest.TestCase):
 
     def test_refresh_takes_twenty_eight_cycles(self):
         clients = clients_with(disp=[("R", 0x00100), ("R", 0x00200)])
-        controller = run(clients, [0, 256, 0, 0, 0], [4] * 5, 30)
+        controller = run(clients, [0, 256, 0, 0, 0], [4] * 5, 32)
         first, second = controller.patterns
         refresh = controller.refreshes[0]
         self.assertEqual(refresh.start, first.start + 16)
@@ -53,6 +53,13 @@ class PatternTiming(unittest.TestCase):
         self.assertEqual(second.start - refresh.start, 28)
         stream = dfi_stream.expand(controller.patterns, controller.refreshes[:1])
         self.assertEqual(dfi_stream.check(stream), [])
+
+    def test_write_never_follows_a_write_at_seventeen(self):
+        clients = clients_with(cam=[("W", 0x00100), ("W", 0x00200)])
+        controller = run(clients, [0, 0, 245, 0, 0], [1] * 5, 65535)
+        first, second = controller.patterns
+        self.assertEqual(second.pick, first.pick + 17)
+        self.assertEqual(second.start - first.start, 18)
 
     def test_credit_gates_the_first_pick(self):
         clients = clients_with(cam=[("W", 0x00100)])
@@ -69,6 +76,8 @@ class Ddr2Rules(unittest.TestCase):
         self.assertEqual(self.errors((0, "R"), (18, "W"), (38, "R")), [])
         self.assertNotEqual(self.errors((0, "R"), (17, "W")), [])
         self.assertNotEqual(self.errors((0, "W"), (19, "R")), [])
+        self.assertNotEqual(self.errors((0, "W"), (17, "W")), [])
+        self.assertEqual(self.errors((0, "W"), (18, "W")), [])
 
     def test_refresh_after_write_is_the_shortest_legal(self):
         refresh = dmc_model.Refresh(16, 13)
