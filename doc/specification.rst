@@ -196,7 +196,11 @@ the port closes. The grant is a registered one-cycle pulse at P. The port pops
 the head, and claims its write atom or reserves its read atom, at P+1, when
 its head outputs change, and the mirror follows at P+2. The next pick comes
 at S+13 at the earliest, which is P+15 or later, so no pick ever sees a stale
-head. The arbiter asserts that no client is granted twice within 3 cycles.
+head. The arbiter never picks in the cycle right after its own grant, and it
+asserts that no client is granted twice within 3 cycles. The sequencer holds
+its pick request while it wants a pick, and the pick outputs stay stable until
+the next grant. Because the mirror lags the port by one cycle, a port that
+closes can still be granted up to two cycles later, and it accepts that grant.
 
 Write data path
 ~~~~~~~~~~~~~~~
@@ -274,6 +278,7 @@ Read data path
 The fanout gives each valid beat to the client at the head of its tag FIFO,
 16 beats to a tag, and drops a beat that finds the FIFO empty, as after a core
 reset. The sequencer pushes one tag for every READ pick, in pick order. The
+The tag is registered in cycle S-1 of the READ. The
 RTL takes data whenever ``dfi_rddata_valid`` is 1 and depends on no fixed
 return latency. A macro client's beat is then read through port B, captured
 at DOUT and registered in the port's output register. The safety beat crosses
@@ -466,8 +471,9 @@ needs none.
      - S+16
      - slot
    * - WRITE, WRITE
-     - S+16
-     - slot
+     - S+16, or S+18 and later
+     - slot, and never S+17, where the new first ACT would meet the old last
+       WRA in p0
    * - READ, WRITE
      - S+18 (R2W 2)
      - ODT turn-on after the last read burst
@@ -492,8 +498,8 @@ clock 46.5, before the READ's data in clock 50.
 REFRESH
 ~~~~~~~
 
-A refresh occupies 28 cycles from F, the end of the previous pattern's slot,
-or from the cycle in which it starts on an idle bus. REF (bank 0, address 0)
+A refresh occupies 28 cycles from its start F, which is the end of the
+previous pattern's slot or a later cycle, as below. REF (bank 0, address 0)
 is in cycle F+10, p0, and the next pattern starts at F+28 at the earliest.
 
 .. list-table::
@@ -518,12 +524,18 @@ p0. The next ACT needs tRFC = 36 clocks after REF, clock 88, which is cycle
 S+44 = F+28. After a READ the banks are idle by clock 46, so the same slot is
 safe. A refresh absorbs any turnaround, since 28 cycles exceed both.
 
-A refresh falls due every ``REFRESH`` core cycles (default 1092, tREFI) and
-is taken at the next pattern boundary, before any pick: the sequencer starts
-it at F when it is due at the pick edge F-3, and on an idle bus at most three
-cycles after it falls due. The timer runs on whether or not a refresh has been taken,
-so one refresh is taken for every interval. Every latency bound that contains
-a refresh counts 28 cycles for it.
+A refresh falls due at edges D = d + ``REFRESH`` - 1 + k x ``REFRESH``,
+where d is the edge at which ``INIT_DONE`` rises (``REFRESH`` default 1092,
+tREFI, and 0 acts as 1). A new ``REFRESH`` takes effect at the next due edge.
+The sequencer stops requesting picks two edges before D, so the refresh is
+taken at the next pattern boundary before any pick, and it starts at the later
+of the running pattern's slot end and D+3. The timer runs on whether or not a
+refresh has been taken, so one refresh is taken for every interval.
+
+A refresh can therefore hold the next pattern up to 30 cycles past the slot
+end, but it absorbs the turnaround of at least 2 cycles that would otherwise
+follow, so every bound below counts 28 cycles for each refresh, and the model's
+search confirms them with this timing.
 
 INIT
 ~~~~
@@ -599,8 +611,10 @@ standard asks.
      - 0x0004, bank 1
      - until 100 cycles after step 8 (200 clocks for the DLL)
 
-``STATUS.INIT_DONE`` is set at the end, and no pick is made before it. The
-refresh timer starts at ``INIT_DONE``.
+``dfi_init_start`` falls one edge after ``dfi_init_complete`` is registered,
+and an ``INIT_WAIT`` of 0 acts as 1. ``STATUS.INIT_DONE`` rises exactly 100
+cycles after the MRS of step 8, and no pick is made before it. A second INIT,
+while one runs or after ``INIT_DONE``, is ignored.
 
 Arbitration
 -----------
@@ -641,7 +655,7 @@ Latency bound
 Let E be the first pick edge at which client c is eligible. The worst start
 of its pattern was found by searching every sequence of competing picks, idle
 gaps and refreshes (``python3 model/dmc_model.py --figures``). With no
-higher-priority traffic the pattern starts at E+24 at the latest, or E+50
+higher-priority traffic the pattern starts at E+24 at the latest, or E+52
 with a refresh, against E+2 (READ) or E+3 (WRITE) on an idle bus. The worst
 case is a lower-priority pattern picked at E-1 after an idle gap, with a
 turnaround on each side: a READ slot that ends at E+2, a WRITE picked at E-1
@@ -657,7 +671,8 @@ turnaround pair, so with N such atoms and M refreshes
    M = floor(L_c / REFRESH) + 1
 
 which is iterated from L_c = 0 to its fixed point. The search confirms the
-formula as an upper bound for N up to 2, exactly without refresh. The
+formula as an upper bound for N up to 2, with and without a refresh, and it
+is exact for N = 0 and N = 2. The
 worst-case head-of-queue latency, from the handshake of a request at an
 empty queue (for a write the later of that and its last beat) to its ACT on
 the DFI, is 3 + L_c cycles.
@@ -680,7 +695,7 @@ Safety processor
 The safety processor's one-atom buffers allow it one atom per buffer
 turnaround in each direction, so its guarantee is the lower of its ``RATE``
 share and that turnaround. The register bank clamps its ``RATE`` to
-``SAF_RATE_MAX`` = 47, a localparam of ``dmc_regs``, and ``CLIENT0.RATE``
+``SAF_RATE_MAX`` = 46, a localparam of ``dmc_regs``, and ``CLIENT0.RATE``
 reads back clamped.
 
 The read buffer is free for the next reservation once all 16 beats of the
@@ -755,24 +770,27 @@ a competing pattern in the pick slot at S+31 gives the same.
    * - READ
      - 35
      - 57
-     - 83
+     - 85
    * - WRITE
      - 39
      - 60
-     - 86
+     - 88
 
 These come from the exhaustive search of ``python3 model/dmc_model.py
 --figures``. The clamp follows from the worst of them:
-``SAF_RATE_MAX`` = floor(4096 / 86) = 47. At that rate the safety processor
-earns less than one atom of credit per worst turnaround (47 x 86 = 4042), so
+``SAF_RATE_MAX`` = floor(4096 / 88) = 46. At that rate the safety processor
+earns less than one atom of credit per worst turnaround (46 x 88 = 4048), so
 with ``BURST`` of 2 or more it receives its whole ``RATE`` in every load, and
-its latency bound is 3 + 52 = 55 cycles. A ``RATE`` of 47 is 205.6 MB/s.
+its latency bound is 3 + 52 = 55 cycles. A ``RATE`` of 46 is 201.2 MB/s. The
+worst write case with a refresh is a competing WRITE slot that ends at E+2, a
+READ picked at E-1 that starts at E+6 after W2R, and a refresh due one edge
+before that READ's slot ends, which starts two cycles after it.
 
 Testbench settings and figures
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The sustained workload run (``test=workload``) uses these settings. They add
-up to 203, within the 210 that the bus can serve, and every ``BURST`` covers
+up to 202, within the 210 that the bus can serve, and every ``BURST`` covers
 its client's wait. Rates are in 1/4096 atom a cycle, and 1 is 4.375 MB/s.
 
 .. list-table::
@@ -787,10 +805,10 @@ its client's wait. Rates are in 1/4096 atom a cycle, and 1 is 4.375 MB/s.
      - latency bound, cycles
      - mix
    * - ``saf_``
-     - 47
+     - 46
      - 2
      - 2
-     - 205.6 MB/s
+     - 201.2 MB/s
      - 55
      - random reads and writes
    * - ``disp_``
@@ -819,14 +837,14 @@ its client's wait. Rates are in 1/4096 atom a cycle, and 1 is 4.375 MB/s.
      - 14
      - 14
      - 87.5 MB/s
-     - 2173
+     - 2041
      - random reads and writes
 
 With every client saturating its port and refresh at 1092, the model keeps
-the data bus busy 79.3% of the cycles over 200,000 cycles, against the
+the data bus busy 78.9% of the cycles over 200,000 cycles, against the
 requirement of 75%, and every client receives exactly its ``RATE``. The bus
-load is set by the ``RATE`` total, 203 x 16 / 4096 = 79.3%. With every
-``RATE`` at 511 the same mix keeps the bus 94.0% busy, because the display's
+load is set by the ``RATE`` total, 202 x 16 / 4096 = 78.9%. With every
+``RATE`` at 511 the same mix keeps the bus 94.1% busy, because the display's
 reads then take most slots and few turnarounds remain. The testbench prints
 the measured figure as ``FIGURE dfi_busy_pct``.
 
@@ -893,8 +911,9 @@ acknowledge coming back the same way.
 The core copies the whole set into a staging copy in the first cycle in which
 it sees the synchronized request. It applies the copy, and acknowledges, only
 when the request has stayed high for three more core cycles, ``seq_apply_ok``
-is 1 and ``bist_active`` is 0. ``seq_apply_ok`` is 1 in cycles without a
-READ, WRITE or REFRESH command step, and in the pick cycle. ``INIT``, ``BIST``
+is 1 and ``bist_active`` is 0. ``seq_apply_ok`` is 1 while the sequencer requests a pick, and
+otherwise unless a READ, WRITE or refresh is pending or still issuing
+commands, from its pick or the refresh start to its last RDA, WRA or REF. ``INIT``, ``BIST``
 and ``CLEAR`` act once, as one-cycle pulses, in the cycle in which the set is
 applied.
 
@@ -977,7 +996,9 @@ Memory BIST
 on ``clk``, when a commit with ``CTRL.BIST`` is applied. The start is refused,
 setting ``BIST_REFUSED`` and changing nothing else, unless the applied
 ``ENABLE`` was already 0 before that commit and every ``port_idle``,
-``fanout_idle`` and ``seq_idle`` is 1. A commit that clears ``ENABLE`` and
+``fanout_idle`` and ``seq_idle`` is 1. ``seq_idle`` means no pick pending, no
+INIT running and no command, data enable or ODT activity left, and it stays 1
+through refreshes. A commit that clears ``ENABLE`` and
 sets ``BIST`` together is therefore refused. Refresh goes on during a run.
 
 ``bist_active`` is 1 from the start until every buffer is empty again after
