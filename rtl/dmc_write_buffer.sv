@@ -25,4 +25,228 @@ module dmc_write_buffer (
   output logic [2:0]  bist_fail
 );
 
+  logic        a_write;
+  logic [7:0]  a_addr;
+  logic [71:0] a_data;
+  logic        b_read;
+  logic [7:0]  b_addr;
+  logic [3:0]  read_slot;
+
+  logic        bist_en_pin;
+  logic        bist_men_pin;
+  logic        bist_wen_pin;
+  logic        bist_ren_pin;
+  logic [7:0]  bist_addr_pin;
+  logic        bist_wdata_pin;
+  logic [2:0]  bist_cmp_pipe;
+  logic [2:0]  bist_expect_pipe;
+
+  logic [31:0] a_dout_lo;
+  logic [31:0] a_dout_hi;
+  logic [15:0] a_dout_mask;
+  logic [31:0] b_dout_lo;
+  logic [31:0] b_dout_hi;
+  logic [15:0] b_dout_mask;
+  logic [31:0] a_capture_lo;
+  logic [31:0] a_capture_hi;
+  logic [15:0] a_capture_mask;
+  logic [31:0] b_capture_lo;
+  logic [31:0] b_capture_hi;
+  logic [15:0] b_capture_mask;
+  logic [2:0]  mismatch;
+
+  // port a pins, intake
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      a_write <= 1'b0;
+    end else begin
+      a_write <= intake_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    a_addr <= {intake_slot, intake_beat};
+    a_data <= intake_data;
+  end
+
+  // port b pins, fetch of the oldest claimed atom
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      b_read <= 1'b0;
+      read_slot <= '0;
+      atom_free <= 1'b0;
+    end else begin
+      b_read <= fetch;
+      if (fetch && fetch_beat == 4'd15) begin
+        read_slot <= read_slot + 4'd1;
+      end
+      atom_free <= fetch && fetch_beat == 4'd15;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    b_addr <= {read_slot, fetch_beat};
+  end
+
+  // bist pins
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_en_pin <= 1'b0;
+      bist_men_pin <= 1'b0;
+      bist_wen_pin <= 1'b0;
+      bist_ren_pin <= 1'b0;
+      bist_cmp_pipe <= '0;
+    end else begin
+      bist_en_pin <= bist_en;
+      bist_men_pin <= bist_men;
+      bist_wen_pin <= bist_wen;
+      bist_ren_pin <= bist_ren;
+      bist_cmp_pipe <= {bist_cmp_pipe[1:0], bist_cmp};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    bist_addr_pin <= bist_addr;
+    bist_wdata_pin <= bist_wdata;
+    bist_expect_pipe <= {bist_expect_pipe[1:0], bist_expect};
+  end
+
+  // macros
+  dmc_sram_256x32 u_sram_lo (
+    .clk         (clk),
+    .scan_en     (scan_en),
+    .a_men       (a_write),
+    .a_wen       (a_write),
+    .a_ren       (1'b0),
+    .a_addr      (a_addr),
+    .a_din       (a_data[31:0]),
+    .a_bm        ({32{1'b1}}),
+    .a_dout      (a_dout_lo),
+    .a_bist_en   (bist_en_pin),
+    .a_bist_men  (bist_men_pin),
+    .a_bist_wen  (bist_wen_pin),
+    .a_bist_ren  (bist_ren_pin),
+    .a_bist_addr (bist_addr_pin),
+    .a_bist_din  ({32{bist_wdata_pin}}),
+    .a_bist_bm   ({32{1'b1}}),
+    .b_men       (b_read),
+    .b_wen       (1'b0),
+    .b_ren       (b_read),
+    .b_addr      (b_addr),
+    .b_din       ('0),
+    .b_bm        ('0),
+    .b_dout      (b_dout_lo),
+    .b_bist_en   (bist_en_pin),
+    .b_bist_men  (bist_men_pin),
+    .b_bist_wen  (1'b0),
+    .b_bist_ren  (bist_ren_pin),
+    .b_bist_addr (bist_addr_pin),
+    .b_bist_din  ('0),
+    .b_bist_bm   ('0)
+  );
+
+  dmc_sram_256x32 u_sram_hi (
+    .clk         (clk),
+    .scan_en     (scan_en),
+    .a_men       (a_write),
+    .a_wen       (a_write),
+    .a_ren       (1'b0),
+    .a_addr      (a_addr),
+    .a_din       (a_data[63:32]),
+    .a_bm        ({32{1'b1}}),
+    .a_dout      (a_dout_hi),
+    .a_bist_en   (bist_en_pin),
+    .a_bist_men  (bist_men_pin),
+    .a_bist_wen  (bist_wen_pin),
+    .a_bist_ren  (bist_ren_pin),
+    .a_bist_addr (bist_addr_pin),
+    .a_bist_din  ({32{bist_wdata_pin}}),
+    .a_bist_bm   ({32{1'b1}}),
+    .b_men       (b_read),
+    .b_wen       (1'b0),
+    .b_ren       (b_read),
+    .b_addr      (b_addr),
+    .b_din       ('0),
+    .b_bm        ('0),
+    .b_dout      (b_dout_hi),
+    .b_bist_en   (bist_en_pin),
+    .b_bist_men  (bist_men_pin),
+    .b_bist_wen  (1'b0),
+    .b_bist_ren  (bist_ren_pin),
+    .b_bist_addr (bist_addr_pin),
+    .b_bist_din  ('0),
+    .b_bist_bm   ('0)
+  );
+
+  // byte masks in bits 7:0, the upper byte is written as zero
+  dmc_sram_256x16 u_sram_mask (
+    .clk         (clk),
+    .scan_en     (scan_en),
+    .a_men       (a_write),
+    .a_wen       (a_write),
+    .a_ren       (1'b0),
+    .a_addr      (a_addr),
+    .a_din       ({8'h00, a_data[71:64]}),
+    .a_bm        ({16{1'b1}}),
+    .a_dout      (a_dout_mask),
+    .a_bist_en   (bist_en_pin),
+    .a_bist_men  (bist_men_pin),
+    .a_bist_wen  (bist_wen_pin),
+    .a_bist_ren  (bist_ren_pin),
+    .a_bist_addr (bist_addr_pin),
+    .a_bist_din  ({16{bist_wdata_pin}}),
+    .a_bist_bm   ({16{1'b1}}),
+    .b_men       (b_read),
+    .b_wen       (1'b0),
+    .b_ren       (b_read),
+    .b_addr      (b_addr),
+    .b_din       ('0),
+    .b_bm        ('0),
+    .b_dout      (b_dout_mask),
+    .b_bist_en   (bist_en_pin),
+    .b_bist_men  (bist_men_pin),
+    .b_bist_wen  (1'b0),
+    .b_bist_ren  (bist_ren_pin),
+    .b_bist_addr (bist_addr_pin),
+    .b_bist_din  ('0),
+    .b_bist_bm   ('0)
+  );
+
+  // capture at every dout pin, nothing else in that cycle
+  always_ff @(posedge clk) begin
+    a_capture_lo <= a_dout_lo;
+    a_capture_hi <= a_dout_hi;
+    a_capture_mask <= a_dout_mask;
+    b_capture_lo <= b_dout_lo;
+    b_capture_hi <= b_dout_hi;
+    b_capture_mask <= b_dout_mask;
+  end
+
+  assign wbuf_data = {b_capture_mask[7:0], b_capture_hi, b_capture_lo};
+
+  // bist compare, sticky while bist is active
+  assign mismatch[0] = a_capture_lo != {32{bist_expect_pipe[2]}} || b_capture_lo != {32{bist_expect_pipe[2]}};
+  assign mismatch[1] = a_capture_hi != {32{bist_expect_pipe[2]}} || b_capture_hi != {32{bist_expect_pipe[2]}};
+  assign mismatch[2] = a_capture_mask != {16{bist_expect_pipe[2]}} || b_capture_mask != {16{bist_expect_pipe[2]}};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_fail <= '0;
+    end else if (!bist_active) begin
+      bist_fail <= '0;
+    end else if (bist_cmp_pipe[2]) begin
+      bist_fail <= bist_fail | mismatch;
+    end
+  end
+
+  // fetch beats of one atom come on consecutive cycles
+  a_fetch_in_order: assert property (@(posedge clk) disable iff (!rst_n)
+    !fetch || fetch_beat == 4'd0 || ($past(fetch) && fetch_beat == $past(fetch_beat) + 4'd1));
+
+  a_fetch_whole_atom: assert property (@(posedge clk) disable iff (!rst_n)
+    !$past(fetch) || $past(fetch_beat) == 4'd15 || (fetch && fetch_beat == $past(fetch_beat) + 4'd1));
+
+  a_fetch_outside_bist: assert property (@(posedge clk) disable iff (!rst_n)
+    !(fetch || intake_valid) || !bist_en);
+
 endmodule
