@@ -917,9 +917,11 @@ commands, from its pick or the refresh start to its last RDA, WRA or REF. ``INIT
 and ``CLEAR`` act once, as one-cycle pulses, in the cycle in which the set is
 applied.
 
-An APB reset drops the request. The core sees the drop within the three
-cycles and discards its staging copy, which may hold cleared bits, and the
-applied set stays. While a commit is pending, a write to a committed register
+An APB reset drops the request. A copy staged before the reset can still be
+applied up to two core cycles after the reset asserts, whole and never mixed
+with cleared bits. Otherwise the core sees the drop within the three cycles and
+discards its staging copy, and the applied set stays. ``COMMIT`` reads 1 until
+the core has dropped its acknowledge. While a commit is pending, a write to a committed register
 or to ``COMMIT`` is refused with ``apb_pslverr`` = 1 and changes nothing, so
 the set that the core copies cannot be torn. A commit pending at a core reset
 stays pending: the core sees the request again after its reset ends and
@@ -927,7 +929,8 @@ applies the set then, on top of the defaults that the reset restored. A
 commit during a BIST run stays pending until ``bist_active`` falls.
 
 Status returns continuously the other way: the core takes a snapshot and
-hands it to the APB side over its own four-phase handshake.
+hands it to the APB side over its own four-phase handshake, so a status read
+is at most about 250 ns old.
 
 Resets
 ------
@@ -996,7 +999,8 @@ Memory BIST
 on ``clk``, when a commit with ``CTRL.BIST`` is applied. The start is refused,
 setting ``BIST_REFUSED`` and changing nothing else, unless the applied
 ``ENABLE`` was already 0 before that commit and every ``port_idle``,
-``fanout_idle`` and ``seq_idle`` is 1. ``seq_idle`` means no pick pending, no
+``fanout_idle`` and ``seq_idle`` is 1 in the start cycle and the four cycles
+before it. ``seq_idle`` means no pick pending, no
 INIT running and no command, data enable or ODT activity left, and it stays 1
 through refreshes. A commit that clears ``ENABLE`` and
 sets ``BIST`` together is therefore refused. Refresh goes on during a run.
@@ -1012,8 +1016,11 @@ the March reads port A and port B at the same address, and both are compared
 at the buffer, which aligns ``bist_cmp`` to its own read latency. While
 ``scan_en`` is 1 every wrapper forces MEN, BIST_MEN and BIST_EN to 0.
 
-The run ends with ``BIST_DONE`` = 1 and ``BIST_FAIL`` holding one sticky bit
-per macro:
+A run takes one setup cycle, BIST_EN rising with MEN low, 2,560 March
+cycles, 8 drain cycles, BIST_EN falling and at least 3 more cycles until every
+buffer is idle, about 2,574 cycles (18.4 us) in all. It ends with
+``BIST_DONE`` = 1 and ``BIST_FAIL`` latched with one bit per macro.
+``BIST_REFUSED`` is cleared only by a commit with ``CLEAR``.
 
 .. list-table::
    :header-rows: 1
