@@ -1037,7 +1037,7 @@ Resets
 ``rst_n`` resets the core and ``apb_presetn`` the register bank. Each is active
 low and asserted asynchronously. Its release is synchronized in its own clock
 domain and takes effect at the second rising edge of that clock after the
-port rises (the release edge). A reset must be at least 60 ns long, alone
+port rises (the release edge). A reset must be at least 65 ns long, alone
 or together with the other, and both clocks must run throughout.
 
 No port accepts a transfer while the logic behind it is in reset. After the

@@ -34,7 +34,7 @@ module dmc_regs (
 );
 
   // highest RATE the safety processor can use, one atom per buffer turnaround
-  localparam int SAF_RATE_MAX = 47;
+  localparam int SAF_RATE_MAX = 46;
 
   logic         commit_req;
   logic [100:0] commit_set;
