@@ -317,6 +317,7 @@ module dmc_port #(
     logic issue_now;
     logic issue_read;
     logic [3:0] read_beat;
+    logic [3:0] issue_beat;
     logic release_atom;
     logic fill_seen;
     logic return_valid;
@@ -334,7 +335,9 @@ module dmc_port #(
 
     assign reserve = grant & ~head_entry_write;
     assign read_ready = reserved != HELD_BITS'(SLOTS);
-    assign release_atom = issue_read & (read_beat == 4'd15);
+    // read_beat steps a cycle after each issue, so the beat issued now is one further
+    assign issue_beat = read_beat + 4'(issue_read);
+    assign release_atom = issue_now & (issue_beat == 4'd15);
 
     // occupancy counts beats read from the buffer and not yet in the output register
     assign out_load = (!rdata_valid || rdata_ready) && (prefetch_count != '0 || return_valid);
@@ -448,7 +451,7 @@ module dmc_port #(
       always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
           read_slot <= '0;
-        end else if (release_atom) begin
+        end else if (issue_read && read_beat == 4'd15) begin
           read_slot <= read_slot + 4'd1;
         end
       end
@@ -467,13 +470,13 @@ module dmc_port #(
       !reserve || reserved != HELD_BITS'(SLOTS));
 
     a_fill_reserved_atom: assert property (@(posedge clk) disable iff (!rst_n)
-      !fill_seen || 32'(avail) + 32'(read_beat) + 32'(issue_read) < 32'(reserved) * 16);
+      !fill_seen || 32'(avail) + 32'(issue_beat) < 32'(reserved) * 16);
 
     a_prefetch_room: assert property (@(posedge clk) disable iff (!rst_n)
       !prefetch_push || prefetch_pop || prefetch_count != OCCUPANCY_BITS'(PREFETCH));
 
     a_read_reserved: assert property (@(posedge clk) disable iff (!rst_n)
-      !issue_read || reserved != '0);
+      !issue_now || reserved != '0);
   end else begin : g_no_read
     assign rdata_valid = 1'b0;
     assign rdata = '0;
