@@ -1,0 +1,32 @@
+# aisne_dmc: bench, model, layout and sign-off from a clean checkout
+SHELL := /bin/bash
+CONFIG := signoff/aisne_dmc.toml
+SIGNOFF_OUT := build/signoff
+
+include tools/sim.mk
+include tools/flow.mk
+
+.PHONY: test ci model function early signoff
+
+# the README's test command
+test: ci
+
+ci:
+	@python3 scripts/ci_steps.py \
+		"model" "$(MAKE) --no-print-directory model" \
+		"function" "$(MAKE) --no-print-directory function" \
+		"placement" "$(MAKE) --no-print-directory ci-place" \
+		"early" "$(MAKE) --no-print-directory early"
+
+model:
+	python3 -m unittest discover -s model -p 'test_*.py'
+
+# lock, design, bench and mutants on the RTL
+function:
+	signoff run $(CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
+
+early:
+	signoff run $(CONFIG) --early $(RESULTS)/3_3_place_gp.def --out $(SIGNOFF_OUT)/early
+
+signoff:
+	signoff run $(CONFIG) --out $(SIGNOFF_OUT)/aisne_dmc
