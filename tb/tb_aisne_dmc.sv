@@ -267,18 +267,19 @@ module tb_aisne_dmc;
   );
 
   // bench state
-  int error_count;
+  int error_count = 0;
   string first_error = "";
-  longint edge_count;
-  bit checks_armed;
-  bit scoreboard_on;
-  bit expect_closed;
+  longint edge_count = 0;
+  bit checks_armed = 0;
+  bit scoreboard_on = 0;
+  bit expect_closed = 0;
   pattern_t seen[$];
   logic [1023:0] reference[logic [19:0]];
   bit bus_busy[longint];
-  bit log_bus;
+  bit log_bus = 0;
   logic [31:0] committed_ctrl;
   int unsigned random_state = 1;
+  longint commit_edge = 0;
 
   function automatic int random_below(int limit);
     random_state = random_state * 32'd1664525 + 32'd1013904223;
@@ -472,9 +473,11 @@ module tb_aisne_dmc;
     logic [1023:0] expected;
     seen.push_back(p);
     if (!try_assign(id) && !repair_and_assign(id)) begin
-      fail($sformatf("%s pattern at cycle %0d address %h is no client's next request (%s, %s, %s, %s, %s)",
+      fail($sformatf("%s pattern at cycle %0d address %h is no client's next request (%s, %s, %s, %s, %s)%s%s%s%s",
                      p.write ? "WRITE" : "READ", p.start, p.addr, u_saf.describe_next(), u_disp.describe_next(),
-                     u_cam.describe_next(), u_adas.describe_next(), u_cpu.describe_next()));
+                     u_cam.describe_next(), u_adas.describe_next(), u_cpu.describe_next(),
+                     u_saf.write_difference(p.addr, p.data, p.mask), u_cam.write_difference(p.addr, p.data, p.mask),
+                     u_adas.write_difference(p.addr, p.data, p.mask), u_cpu.write_difference(p.addr, p.data, p.mask)));
       return;
     end
     expected = reference_atom(p.addr);
@@ -507,9 +510,18 @@ module tb_aisne_dmc;
     if (log_bus)
       bus_busy[edge_count - 1] = dfi_wrdata_en_p0 | dfi_rddata_en_p0;
 
-  // no transfer while the core is in reset or the ports are closed
+  // no transfer while the core is in reset or the ports are closed; a reset or a close that starts on a rising
+  // edge is judged from the next edge on
+  bit reset_held = 0;
+  bit closed_held = 0;
+
+  always @(negedge clk) begin
+    reset_held = !rst_n;
+    closed_held = expect_closed;
+  end
+
   always @(posedge clk) begin
-    if (checks_armed && (!rst_n || expect_closed)) begin
+    if (checks_armed && ((!rst_n && reset_held) || (expect_closed && closed_held))) begin
       if ({saf_req_ready, disp_req_ready, cam_req_ready, adas_req_ready, cpu_req_ready} !== 5'b0)
         fail($sformatf("request ready %b while %s", {cpu_req_ready, adas_req_ready, cam_req_ready, disp_req_ready,
                                                     saf_req_ready}, rst_n ? "the ports are closed" : "in reset"));
@@ -517,7 +529,7 @@ module tb_aisne_dmc;
         fail($sformatf("write data ready %b while %s", {cpu_wdata_ready, adas_wdata_ready, cam_wdata_ready,
                                                        saf_wdata_ready}, rst_n ? "the ports are closed" : "in reset"));
     end
-    if (checks_armed && !rst_n)
+    if (checks_armed && !rst_n && reset_held)
       if ({saf_rdata_valid, disp_rdata_valid, adas_rdata_valid, cpu_rdata_valid} !== 4'b0)
         fail("read data valid in reset");
   end
@@ -557,6 +569,7 @@ module tb_aisne_dmc;
     logic [31:0] data;
     longint start = edge_count;
     apb_write(REG_COMMIT, 32'h1);
+    commit_edge = edge_count;
     do begin
       apb_read(REG_COMMIT, data);
       if (edge_count - start > timeout) begin
@@ -745,7 +758,7 @@ module tb_aisne_dmc;
     longint end_edge;
     request_t list[$];
     configure(rate, burst, REFRESH_DEFAULT, 1);
-    config_edge = edge_count;
+    config_edge = commit_edge;
     for (int c = 0; c < CLIENTS; c++)
       set_backpressure(c, 0, 0, 0, 0, 1);
     start_mixed_traffic();
@@ -762,10 +775,12 @@ module tb_aisne_dmc;
       client_requests(c, list);
       credit = new[span];
       picked = new[span];
+      // a READ starts two or three cycles after its pick and a WRITE three: taking the latest pick edge keeps the
+      // credit exact up to the pick, and the next head is judged only from S - 2 on
       foreach (list[i])
         if (list[i].pattern >= 0 && list[i].start_edge - 3 > config_edge) begin
           int index;
-          index = int'(list[i].start_edge - 3 - config_edge);
+          index = int'(list[i].start_edge - (list[i].write ? 3 : 2) - config_edge);
           picked[index] = 1;
         end
       for (int t = 0; t < span; t++) begin
@@ -1012,7 +1027,7 @@ module tb_aisne_dmc;
       #(real'(random_below(7000)) / 1000.0);
       note($sformatf("core reset %0d, cpu at beat %0d of an atom", iteration, u_cpu.wdata_beats % 16));
       fork
-        core_reset(60.0);
+        core_reset(RESET_MIN_NS);
         begin
           #1;
           u_cpu.push(0, 20'h4_0777);
@@ -1086,13 +1101,16 @@ module tb_aisne_dmc;
       apb_write(REG_COMMIT, 32'h1);
       wait_cycles(offset);
       #(real'(random_below(5000)) / 1000.0);
-      apb_reset(60.0);
+      apb_reset(RESET_MIN_NS);
 
-      // the first access after the release: a write that either lands or is refused
+      // a write over the release edge is dropped, the next one in the first cycle after it is taken
+      u_apb.transfer(1, REG_REFRESH, 32'd777, data, error, 1);
+      if (error)
+        fail("apb write across the release edge gave pslverr");
       u_apb.transfer(1, REG_INIT_WAIT, 32'd200, data, error, 1);
-      apb_read(REG_INIT_WAIT, data);
-      if (!error && data != 32'd200)
-        fail($sformatf("apb write in the first cycle after apb reset was acknowledged but lost (reads %0d)", data));
+      if (error)
+        fail("apb write in the first cycle after the release edge gave pslverr");
+      apb_expect(REG_INIT_WAIT, 32'd200);
       apb_expect(REG_REFRESH, 32'(REFRESH_DEFAULT));
       apb_expect(REG_COMMIT, 32'h0, 32'h1);
       observe_set(offset, outcome);
@@ -1169,12 +1187,12 @@ module tb_aisne_dmc;
         begin
           if (k % 2)
             #(offsets[k]);
-          core_reset(60.0);
+          core_reset(RESET_MIN_NS);
         end
         begin
           if (!(k % 2))
             #(offsets[k]);
-          apb_reset(60.0);
+          apb_reset(RESET_MIN_NS);
         end
       join
       wait_cycles(10);
@@ -1287,7 +1305,7 @@ module tb_aisne_dmc;
     apb_expect(REG_REFRESH, 32'h0000_0400);
 
     // apb reset restores the defaults
-    apb_reset(60.0);
+    apb_reset(RESET_MIN_NS);
     wait_cycles(8);
     apb_expect(REG_REFRESH, 32'd1092);
     apb_expect(REG_INIT_WAIT, 32'd28000);

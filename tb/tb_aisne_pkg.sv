@@ -36,16 +36,19 @@ package tb_aisne_pkg;
   // reference values of the register bank
   localparam int REFRESH_DEFAULT = 1092;
   localparam int INIT_WAIT_DEFAULT = 28000;
-  localparam int SAF_RATE_MAX = 47;
+  localparam int SAF_RATE_MAX = 46;
 
   // settings of the loaded runs and the reference model's bounds for them, handshake to ACT
-  localparam int BENCH_RATE[5] = '{47, 56, 48, 32, 20};
+  localparam int BENCH_RATE[5] = '{46, 56, 48, 32, 20};
   localparam int BENCH_BURST[5] = '{2, 3, 4, 7, 14};
-  localparam int BENCH_LATENCY[5] = '{55, 113, 245, 587, 2173};
+  localparam int BENCH_LATENCY[5] = '{55, 113, 245, 587, 2041};
 
   // safety buffer turnaround, pattern start to pattern start, from the reference model
   localparam int SAF_TURNAROUND_IDLE = 35;
-  localparam int SAF_TURNAROUND_LOADED = 83;
+  localparam int SAF_TURNAROUND_LOADED = 85;
+
+  // shortest reset, either port
+  localparam real RESET_MIN_NS = 65.0;
 
   // one accepted request of a client, in its own order
   typedef struct {

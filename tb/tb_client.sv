@@ -31,42 +31,42 @@ module tb_client
   } beat_t;
 
   // traffic knobs, in percent of cycles
-  int req_idle_pct;
-  int wdata_idle_pct;
-  int rready_idle_pct;
-  int stall_pct;
-  int stall_max;
-  int auto_mode;
+  int req_idle_pct = 0;
+  int wdata_idle_pct = 0;
+  int rready_idle_pct = 0;
+  int stall_pct = 0;
+  int stall_max = 0;
+  int auto_mode = 0;
   int auto_write_pct = 50;
   logic [19:0] auto_base;
   int auto_span = 4096;
-  bit hold_requests;
-  bit hold_wdata;
+  bit hold_requests = 0;
+  bit hold_wdata = 0;
 
   request_t to_send[$];
   beat_t beats[$];
   request_t accepted[$];
   longint atom_done_edge[int];
-  int atoms_made;
+  int atoms_made = 0;
 
   // read delivery
   logic [1023:0] read_atom;
-  int read_beat;
+  int read_beat = 0;
   logic [1023:0] delivered_data[$];
   longint delivered_edge[$];
-  longint last_rdata_edge;
-  longint rdata_beats;
-  longint wdata_beats;
+  longint last_rdata_edge = 0;
+  longint rdata_beats = 0;
+  longint wdata_beats = 0;
 
   // reset checks
-  int error_count;
+  int error_count = 0;
 
   int unsigned rng_state = 1;
 
-  longint edge_count;
-  int req_stall;
-  int wdata_stall;
-  int rdata_stall;
+  longint edge_count = 0;
+  int req_stall = 0;
+  int wdata_stall = 0;
+  int rdata_stall = 0;
 
   initial begin
     req_valid = 1'b0;
@@ -194,6 +194,18 @@ module tb_client
         return 0;
     end
     return 1;
+  endfunction
+
+  // public: why a WRITE to the next request's address is not its atom
+  function automatic string write_difference(logic [19:0] addr, logic [1023:0] data, logic [127:0] mask);
+    int i = next_pending();
+    if (i < 0 || !accepted[i].write || accepted[i].addr != addr)
+      return "";
+    for (int k = 0; k < 128; k++)
+      if (mask[k] != !accepted[i].strb[k] || (!mask[k] && data[8 * k +: 8] != accepted[i].data[8 * k +: 8]))
+        return $sformatf("; %s beat %0d byte %0d: dfi data %h mask %b, client data %h strobe %b", client_name(INDEX),
+                         k / 8, k % 8, data[8 * k +: 8], mask[k], accepted[i].data[8 * k +: 8], accepted[i].strb[k]);
+    return "";
   endfunction
 
   function automatic string describe_next();

@@ -65,26 +65,24 @@ module tb_ddr2_phy
   localparam int CMD_BAD = 7;
 
   // bench controls
-  bit armed;
+  bit armed = 0;
   int init_wait_expect = INIT_WAIT_DEFAULT;
   int refresh_expect = REFRESH_DEFAULT;
-  int error_count;
-  string first_error;
+  int error_count = 0;
+  string first_error = "";
 
   // observations for the tests
   pattern_t done_patterns[$];
   longint ref_edges[$];
-  int ref_count;
-  longint busy_cycles;
-  longint dfi_cycles;
-  bit init_seen_done;
-  longint init_start_edge;
-  longint cke_rise_edge;
-  longint last_data_cycle;
-  longint chain_gaps;
+  int ref_count = 0;
+  longint busy_cycles = 0;
+  longint dfi_cycles = 0;
+  bit init_seen_done = 0;
+  longint init_start_edge = 0;
+  longint cke_rise_edge = 0;
 
-  longint edge_count;
-  longint cyc;
+  longint edge_count = 0;
+  longint cyc = 0;
   int seed_word = 32'h1234_5678;
 
   typedef struct {
@@ -109,13 +107,11 @@ module tb_ddr2_phy
   burst_slot_t rd_slots[longint];
   logic [127:0] rd_snapshot[longint];
   live_pattern_t live[int];
-  int next_pattern_id;
-  int current_pattern;
-  longint last_start;
-  bit last_write;
-  bit have_last;
-  longint odt_expect_until;
-  longint odt_expect_from;
+  int next_pattern_id = 0;
+  int current_pattern = 0;
+  longint last_start = 0;
+  bit last_write = 0;
+  bit have_last = 0;
   bit odt_history[longint];
   bit odt_valid[longint];
   longint write_windows_from[$];
@@ -126,20 +122,20 @@ module tb_ddr2_phy
   longint bank_act[8];
   longint bank_idle_at[8];
   logic [12:0] bank_row[8];
-  longint last_act;
+  longint last_act = 0;
   longint act_history[$];
-  longint last_ref;
-  longint last_column;
-  longint last_wra;
-  longint last_rda;
-  longint last_cmd_tick;
-  int last_cmd_kind;
-  longint dll_reset_tick;
+  longint last_ref = 0;
+  longint last_column = 0;
+  longint last_wra = 0;
+  longint last_rda = 0;
+  longint last_cmd_tick = 0;
+  int last_cmd_kind = 0;
+  longint dll_reset_tick = 0;
 
   // initialization tracking
-  int init_state;
-  int init_step;
-  longint init_complete_edge;
+  int init_state = 0;
+  int init_step = 0;
+  longint init_complete_edge = 0;
   int init_kind[11];
   logic [2:0] init_bank[11];
   logic [13:0] init_addr[11];
@@ -618,12 +614,18 @@ module tb_ddr2_phy
     end
   endfunction
 
+  // a reset that falls on a rising edge is judged from the next edge on
+  bit reset_held = 0;
+
+  always @(negedge clk)
+    reset_held = !rst_n;
+
   // sampling
   always @(posedge clk) begin
     edge_count = edge_count + 1;
     cyc = edge_count - 2;
     if (!rst_n) begin
-      if (armed) begin
+      if (armed && reset_held) begin
         if (dfi_cke_p0 !== 1'b0 || dfi_cke_p1 !== 1'b0)
           fail("CKE not low in core reset");
         if (dfi_cs_n_p0 !== 1'b1 || dfi_cs_n_p1 !== 1'b1)
