@@ -492,10 +492,41 @@ module tb_aisne_dmc;
     end
   endfunction
 
+  function automatic bit client_waiting_read(int c, output logic [19:0] addr);
+    case (c)
+      SAF: return u_saf.waiting_read(addr);
+      DISP: return u_disp.waiting_read(addr);
+      ADAS: return u_adas.waiting_read(addr);
+      CPU: return u_cpu.waiting_read(addr);
+      default: return 0;
+    endcase
+  endfunction
+
+  // read data reached a client whose READ went to another client that could own it: move it over
+  function automatic void repair_delivery(int c);
+    logic [19:0] addr;
+    if (!client_waiting_read(c, addr))
+      return;
+    for (int j = seen.size() - 1; j >= 0 && j >= seen.size() - 64; j--) begin
+      int owner = seen[j].client;
+      if (seen[j].write || seen[j].addr != addr || owner == c || owner < 0 || !seen[j].candidates[c])
+        continue;
+      if (!client_can_take(c, seen[j]))
+        continue;
+      if (!client_untake(owner, j))
+        continue;
+      client_take(c, j, seen[j]);
+      seen[j].client = c;
+      return;
+    end
+  endfunction
+
   always @(negedge clk) begin
     if (scoreboard_on) begin
       while (u_phy.done_patterns.size() > 0)
         process_pattern(u_phy.done_patterns.pop_front());
+      for (int c = 0; c < CLIENTS; c++)
+        repair_delivery(c);
       u_saf.check_deliveries();
       u_disp.check_deliveries();
       u_adas.check_deliveries();

@@ -236,6 +236,18 @@ module tb_client
     return 0;
   endfunction
 
+  // public: the read that the next delivered atom belongs to, if it has no READ pattern yet
+  function automatic bit waiting_read(output logic [19:0] addr);
+    if (delivered_data.size() == 0)
+      return 0;
+    foreach (accepted[i])
+      if (!accepted[i].write && !accepted[i].delivered) begin
+        addr = accepted[i].addr;
+        return accepted[i].pattern < 0;
+      end
+    return 0;
+  endfunction
+
   // public: compare delivered read atoms with the data of their READ patterns
   function automatic void check_deliveries();
     while (delivered_data.size() > 0) begin
