@@ -34,7 +34,7 @@ $(SIM_VL_BIN): $(SIM_RTL) $(SIM_BENCH)
 		$(SIM_MODELS) $(SIM_RTL) $(SIM_BENCH) >$(SIM_VL_DIR)/build.log 2>&1 || { tail -30 $(SIM_VL_DIR)/build.log; exit 1; }
 
 # one run: the last line of its log must be BENCH PASS (Verilator's closing report aside)
-bench-verilator-%: $(SIM_VL_BIN)
+$(addprefix bench-verilator-,$(SIM_RUNS)): bench-verilator-%: $(SIM_VL_BIN)
 	mkdir -p $(SIM_BUILD)/logs
 	cd $(SIM_REPO) && $(SIM_VL_BIN) +test=$* +seed=$(SIM_SEED) +period_ns=$(SIM_PERIOD_NS) \
 		>$(SIM_BUILD)/logs/verilator_$*.log 2>&1; \
@@ -43,7 +43,7 @@ bench-verilator-%: $(SIM_VL_BIN)
 
 bench-verilator: $(addprefix bench-verilator-,$(SIM_RUNS))
 
-bench-poppy-%:
+$(addprefix bench-poppy-,$(SIM_RUNS)): bench-poppy-%:
 	mkdir -p $(SIM_BUILD)/logs
 	cd $(SIM_REPO) && poppy sim $(SIM_POPPY_FLAGS) $(SIM_MODELS) $(SIM_RTL) $(SIM_BENCH) \
 		+test=$* +seed=$(SIM_SEED) +period_ns=$(SIM_PERIOD_NS) >$(SIM_BUILD)/logs/poppy_$*.log 2>&1; \
