@@ -775,11 +775,9 @@ module tb_aisne_dmc;
     drain();
   endtask
 
-  // head-of-queue wait against the reference model's bound for the bench settings, all in one place
-  function automatic int head_wait_bound(int c, bit write);
-    // a write becomes eligible only once its last beat has passed the port's intake and buffer registers, which
-    // the handshake-based bound does not count
-    return BENCH_LATENCY[c] + (write ? 3 : 0);
+  // head-of-queue wait against the specification's bound for the bench settings, all in one place
+  function automatic int head_wait_bound(int c);
+    return BENCH_LATENCY[c];
   endfunction
 
   task automatic test_latency();
@@ -806,8 +804,8 @@ module tb_aisne_dmc;
       client_requests(c, list);
       credit = new[span];
       picked = new[span];
-      // a READ starts two or three cycles after its pick and a WRITE three: taking the latest pick edge keeps the
-      // credit exact up to the pick, and the next head is judged only from S - 2 on
+      // a READ starts two or three cycles after its pick and a WRITE three; taking the latest pick edge keeps the
+      // credit exact up to the pick, and the next head is judged only after it
       foreach (list[i])
         if (list[i].pattern >= 0 && list[i].start_edge - 3 > config_edge) begin
           int index;
@@ -825,8 +823,9 @@ module tb_aisne_dmc;
         if (list[i].pattern < 0 || list[i].kind != ATOM_GOOD)
           continue;
         ready_edge = list[i].accept_edge;
-        if (i > 0 && list[i - 1].start_edge - 2 > ready_edge)
-          ready_edge = list[i - 1].start_edge - 2;
+        // the previous head pops the edge after its pick, which is S - 2 for a WRITE and S - 1 or S - 2 for a READ
+        if (i > 0 && list[i - 1].start_edge - (list[i - 1].write ? 2 : 1) > ready_edge)
+          ready_edge = list[i - 1].start_edge - (list[i - 1].write ? 2 : 1);
         if (list[i].write && list[i].data_edge > ready_edge)
           ready_edge = list[i].data_edge;
         // the safety buffers take one atom: the next of a kind waits for the previous one to leave
@@ -852,10 +851,10 @@ module tb_aisne_dmc;
         judged++;
         if (wait_cycles_head > worst)
           worst = wait_cycles_head;
-        if (wait_cycles_head > head_wait_bound(c, list[i].write))
+        if (wait_cycles_head > head_wait_bound(c))
           fail($sformatf("%s %s of %h: head of queue eligible at %0d, ACT at %0d, wait %0d over the bound %0d",
                          client_name(c), list[i].write ? "write" : "read", list[i].addr, eligible,
-                         list[i].start_edge, wait_cycles_head, head_wait_bound(c, list[i].write)));
+                         list[i].start_edge, wait_cycles_head, head_wait_bound(c)));
       end
       $display("FIGURE head_wait_max_%s %0d", client_name(c), worst);
       if (judged < 10)
@@ -1045,18 +1044,36 @@ module tb_aisne_dmc;
     int burst[5] = '{4, 4, 4, 4, 4};
     logic [31:0] data;
     logic error;
+    int in_flight = 0;
     configure(rate, burst, REFRESH_DEFAULT, 1);
-    for (int iteration = 0; iteration < 3; iteration++) begin
+    for (int iteration = 0; iteration < 4; iteration++) begin
       longint limit;
       for (int c = 0; c < CLIENTS; c++)
         set_backpressure(c, 10, 10, 10, 0, 1);
       start_mixed_traffic();
       wait_cycles(300 + random_below(900));
       limit = edge_count + 500;
-      while (edge_count < limit && !(u_cpu.wdata_valid && u_cpu.wdata_beats % 16 >= 3 && u_cpu.wdata_beats % 16 <= 12))
-        @(posedge clk);
+
+      // mid-atom on the cpu write port, inside a READ's data, inside a WRITE's data, anywhere
+      case (iteration)
+        0: begin
+          u_cpu.push(1, 20'h4_0999);
+          while (edge_count < limit && !(u_cpu.wdata_valid && u_cpu.wdata_beats % 16 >= 3 &&
+                                         u_cpu.wdata_beats % 16 <= 12))
+            @(posedge clk);
+        end
+        1: while (edge_count < limit && !dfi_rddata_en_p0)
+             @(posedge clk);
+        2: while (edge_count < limit && !dfi_wrdata_en_p0)
+             @(posedge clk);
+        default: ;
+      endcase
+      if (iteration == 1 || iteration == 2)
+        wait_cycles(random_below(12));
       #(real'(random_below(7000)) / 1000.0);
-      note($sformatf("core reset %0d, cpu at beat %0d of an atom", iteration, u_cpu.wdata_beats % 16));
+      in_flight += u_phy.return_edge.size();
+      note($sformatf("core reset %0d, cpu at beat %0d of an atom, %0d read beats in flight", iteration,
+                     u_cpu.wdata_beats % 16, u_phy.return_edge.size()));
       fork
         core_reset(RESET_MIN_NS);
         begin
@@ -1081,6 +1098,9 @@ module tb_aisne_dmc;
       wait_cycles(800);
       drain();
     end
+    $display("FIGURE core_reset_read_beats_in_flight %0d", in_flight);
+    if (in_flight == 0)
+      fail("no core reset met read data in flight");
   endtask
 
   // classify the applied set from the cpu pick spacing and the refresh gaps
@@ -1126,7 +1146,7 @@ module tb_aisne_dmc;
     set_backpressure(CPU, 0, 0, 0, 0, 1);
     set_auto(CPU, 1, 20'h4_0000, 256);
     wait_cycles(300);
-    for (int offset = 0; offset < 48; offset += 3) begin
+    for (int offset = 0; offset < 48; offset++) begin
       apb_write(REG_REFRESH, 32'd300);
       apb_write(REG_CLIENT0 + 12'h10, {12'h0, 4'd1, 7'h0, 9'd48});
       apb_write(REG_COMMIT, 32'h1);

@@ -38,12 +38,12 @@ package tb_aisne_pkg;
   localparam int INIT_WAIT_DEFAULT = 28000;
   localparam int SAF_RATE_MAX = 46;
 
-  // settings of the loaded runs and the reference model's bounds for them, handshake to ACT
+  // settings of the loaded runs and the specification's latency bounds for them, handshake to ACT
   localparam int BENCH_RATE[5] = '{46, 56, 48, 32, 20};
   localparam int BENCH_BURST[5] = '{2, 3, 4, 7, 14};
   localparam int BENCH_LATENCY[5] = '{55, 113, 245, 587, 2041};
 
-  // safety buffer turnaround, pattern start to pattern start, from the reference model
+  // safety read turnaround, pattern start to pattern start, idle and loaded with a refresh
   localparam int SAF_TURNAROUND_IDLE = 35;
   localparam int SAF_TURNAROUND_LOADED = 85;
 

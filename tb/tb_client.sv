@@ -58,7 +58,7 @@ module tb_client
   longint rdata_beats = 0;
   longint wdata_beats = 0;
 
-  // reset checks
+  // errors
   int error_count = 0;
 
   int unsigned rng_state = 1;
@@ -160,6 +160,8 @@ module tb_client
     delivered_edge.delete();
     read_beat = 0;
     auto_mode = 0;
+    wdata_beats = 0;
+    rdata_beats = 0;
   endfunction
 
   // public: every accepted request done (pattern seen, read delivered)
