@@ -1260,7 +1260,7 @@ module tb_aisne_dmc;
   task automatic test_registers();
     logic [31:0] data;
     logic error;
-    logic [11:0] unmapped[6] = '{12'h024, 12'h03C, 12'h04C, 12'h100, 12'h800, 12'hFFC};
+    logic [11:0] unmapped[9] = '{12'h024, 12'h03C, 12'h04C, 12'h100, 12'h800, 12'hFFC, 12'h001, 12'h00A, 12'h013};
 
     // reset values
     apb_expect(REG_CTRL, 32'h0);
@@ -1304,15 +1304,16 @@ module tb_aisne_dmc;
     apb_write(REG_CLIENT0, 32'h0003_0000 + 32'(SAF_RATE_MAX / 2 + 1));
     apb_expect(REG_CLIENT0, 32'h0003_0000 + 32'(SAF_RATE_MAX / 2 + 1));
 
-    // status registers take no writes
+    // unmapped and unaligned addresses and the status registers take no writes, without an error
     foreach (unmapped[i]) begin
       apb_write(unmapped[i], 32'hFFFF_FFFF, 0);
       apb_expect(unmapped[i], 32'h0);
     end
-    u_apb.transfer(1, REG_STATUS, 32'hFFFF_FFFF, data, error);
-    u_apb.transfer(1, REG_ERROR, 32'hFFFF_FFFF, data, error);
-    u_apb.transfer(1, REG_BIST_FAIL, 32'hFFFF_FFFF, data, error);
-    apb_expect(REG_STATUS, 32'h0, 32'h1F);
+    apb_expect(REG_REFRESH, 32'h0000_1234);
+    apb_write(REG_STATUS, 32'hFFFF_FFFF, 0);
+    apb_write(REG_ERROR, 32'hFFFF_FFFF, 0);
+    apb_write(REG_BIST_FAIL, 32'hFFFF_FFFF, 0);
+    apb_expect(REG_STATUS, 32'h0);
     apb_expect(REG_ERROR, 32'h0);
     apb_expect(REG_BIST_FAIL, 32'h0);
 
