@@ -397,9 +397,10 @@ APB
    * - ``apb_pready``
      - out
      - 1
-     -
-     - 1
-     - Constant 1. No access has wait states.
+     - ``apb_pclk``
+     - 0
+     - 0 while the register bank is in reset, then 1. An access holds its
+       access phase through the reset and completes after the release.
    * - ``apb_pslverr``
      - out
      - 1
@@ -719,7 +720,7 @@ Registers
 ---------
 
 The registers are 32 bits wide at byte addresses on APB, with fields
-little-endian. Every access completes without wait states. Addresses that
+little-endian. Outside reset every access completes without wait states. Addresses that
 are not listed read 0 and ignore writes without an error. Bits that are not
 listed read 0.
 
@@ -1043,10 +1044,10 @@ or together with the other, and both clocks must run throughout.
 No port accepts a transfer while the logic behind it is in reset. After the
 core reset the ports stay closed until a commit with ``ENABLE`` = 1 is
 applied, because the applied configuration returns to its defaults. On APB,
-a transfer whose setup phase begins after the release edge is served
-normally. A transfer that overlaps the release still completes without wait
-states. Its write is taken only if its access phase ends after the release
-edge, and its read returns 0 unless its setup phase ends after it.
+``apb_pready`` is 0 from the assertion of ``apb_presetn`` until the edge after
+the release edge, so a transfer that overlaps the reset waits in its access
+phase and is then served normally: its write is taken and its read returns
+the register's value after the reset.
 
 .. list-table:: Effect of each reset
    :header-rows: 1

@@ -31,7 +31,7 @@ module dmc_regs_apb #(
   logic        status_req_sync;
   logic        pending;
 
-  logic        setup;
+  logic        waiting;
   logic        access;
   logic        aligned;
   logic [9:0]  word;
@@ -82,7 +82,6 @@ module dmc_regs_apb #(
   assign pending = commit_req | commit_ack_sync;
 
   // address decode
-  assign setup = apb_psel & ~apb_penable;
   assign access = apb_psel & apb_penable;
   assign aligned = (apb_paddr[1:0] == 2'b00);
   assign word = apb_paddr[11:2];
@@ -101,8 +100,9 @@ module dmc_regs_apb #(
   assign sel_committed = sel_ctrl | sel_commit | sel_refresh | sel_init_wait | (|sel_client);
   assign refuse = apb_pwrite & pending & sel_committed;
 
-  // the refusal is decided at the end of the setup phase and holds for the access phase
-  assign write_now = access & apb_pwrite & ~apb_pslverr & ~pending;
+  // the refusal is decided in the last cycle before the access completes
+  assign waiting = apb_psel & ~(apb_penable & apb_pready);
+  assign write_now = access & apb_pready & apb_pwrite & ~apb_pslverr & ~pending;
 
   // read mux
   always_comb begin
@@ -138,15 +138,21 @@ module dmc_regs_apb #(
   end
 
   // apb response
-  assign apb_pready = 1'b1;
-
+  // pready is low in reset, so an access waits for the release instead of
+  // completing against registers that cannot take it
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      apb_pready <= 1'b0;
       apb_pslverr <= 1'b0;
       apb_prdata <= '0;
     end else begin
-      apb_pslverr <= setup & refuse;
-      if (setup & ~apb_pwrite) begin
+      apb_pready <= 1'b1;
+      if (waiting) begin
+        apb_pslverr <= refuse;
+      end else begin
+        apb_pslverr <= 1'b0;
+      end
+      if (waiting & ~apb_pwrite) begin
         apb_prdata <= read_data;
       end
     end
