@@ -35,9 +35,9 @@ foreach group {0 1 2 3} {
 }
 
 # functional ports, each against the clock of the group whose registers it meets
-# group 0: cpu client, apb (its clock mux takes scan_clk0 in test mode), test controls
+# group 0: cpu client, apb (its clock mux takes scan_clk0 in test mode)
 set outside [at_mean_arrival scan_clk0]
-set group_in [get_ports {cpu_* apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata* test_mode scan_en} -filter "direction == input"]
+set group_in [get_ports {cpu_* apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*} -filter "direction == input"]
 set group_out [get_ports {cpu_* apb_prdata* apb_pready apb_pslverr} -filter "direction == output"]
 set_input_delay {*}$outside -max 8.0 $group_in
 set_input_delay {*}$outside -min 0.0 $group_in
