@@ -1,6 +1,7 @@
 include = "signoff/aisne_dmc.limits.toml"
 design = "design.json"
 patience = 3
+related_clocks = [["scan_clk0", "scan_clk1", "scan_clk2", "scan_clk3"]]
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/aisne_dmc/base/1_synth.v"
@@ -17,7 +18,52 @@ name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
 workload = "test=workload"
 
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_out*"]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the chains are stitched by location after global placement; functional mode is compared"
+reason = "the flow swaps every flip-flop for its scan twin after the floorplan and stitches the chains after placement, so functional mode is compared"
+
+# clk and apb_pclk, with test_mode and scan_en low
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+# the four scan clocks 5 ns apart, with test_mode and scan_en high
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# the four scan clocks aligned, with test_mode high and scan_en low
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "core reset, asserted at any time and released through u_core_rst_sync on the core clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["apb_presetn"]
+modes = ["func"]
+reason = "register bus reset, asserted at any time and released through u_apb_rst_sync on apb_pclk"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "apb_presetn"]
+modes = ["shift", "capture"]
+reason = "in test mode the raw reset bypasses its synchronizer and is held off in shift; the tester changes it only while the scan clocks are stopped"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.u_apb.commit_req*", "u_regs.u_apb.status_ack*", "u_regs.u_core.commit_ack*", "u_regs.u_core.status_req*"]
+modes = ["func"]
+reason = "four-phase commit and status handshakes between apb_pclk and clk, each through a two-flop dmc_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_apb.ctrl*", "u_regs.u_apb.refresh_interval*", "u_regs.u_apb.init_wait*", "u_regs.u_apb.g_client*", "u_regs.u_core.status_set*"]
+modes = ["func"]
+reason = "configuration and status sets, held from request to acknowledge and loaded through a clock gate that the synchronized request enables"
