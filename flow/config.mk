@@ -22,9 +22,9 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 export GDS_FILES = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds \
                    $(foreach name,$(SRAM_NAMES),$(SRAM_DIR)/gds/$(name).gds)
 
-# floorplan: core 2,470 x 1,545 um, 10 um to the die edge
-export CORE_AREA = 10 10 2480 1555
-export DIE_AREA = 0 0 2490 1565
+# floorplan: core 2,570 x 1,606 um, 10 um to the die edge
+export CORE_AREA = 10 10 2580 1616
+export DIE_AREA = 0 0 2590 1626
 export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
 export REMOVE_ABC_BUFFERS = 1
@@ -36,8 +36,8 @@ export POST_PDN_TCL = $(FLOW_DIR)/supply_pins.tcl
 export MACRO_PLACE_HALO = 0 0
 
 # placement
-export PLACE_DENSITY = 0.50
-export GPL_TIMING_DRIVEN = 0
+export PLACE_DENSITY = 0.65
+export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place_checks.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_report.tcl

@@ -78,7 +78,7 @@ foreach buffer [dict keys $buffers] {
 # three bands of facing rows: the write row's pins face down, the read row's face up
 set west_band 220.0
 set north_band 120.0
-set channel 145.0
+set channel 150.0
 set back_gap 8.0
 set column_gap 20.0
 set halo 5.0

@@ -3,10 +3,4 @@ foreach lef $::env(LEF_FILES) {
 }
 read_def $::env(DEF_FILE)
 
-gui::set_display_controls "Layers/*" visible false
-gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Nets/*" visible false
-gui::set_display_controls "Instances/Physical/*" visible false
-gui::set_display_controls "Misc/Instances/names" visible false
-gui::set_display_controls "Blockages/*" visible true
-save_image -resolution 2.5 $::env(PICTURE)
+save_image -resolution 5.0 $::env(PICTURE)

@@ -2,9 +2,15 @@
 set block [ord::get_db_block]
 set failures {}
 
-# every endpoint constrained
-if { [check_setup -unconstrained_endpoints -no_clock -generated_clocks -loops] } {
-  lappend failures "unconstrained endpoints, unclocked registers, loops or bad generated clocks (check_setup above)"
+# every endpoint constrained; check_setup answers only in its text
+sta::redirect_string_begin
+check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops
+set setup_report [sta::redirect_string_end]
+puts [join [lrange [split $setup_report "\n"] 0 20] "\n"]
+foreach line [split $setup_report "\n"] {
+  if { [regexp {^Warning: There (?:are|is) \d+} $line] } {
+    lappend failures [string range $line 9 end]
+  }
 }
 
 # macros inside the core, on the manufacturing grid, apart from each other and from the keep-out

@@ -7,7 +7,7 @@ report_tns -digits 3
 report_wns -digits 3
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
-report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 > $reports/3_place_paths.rpt
+report_checks -path_delay max -sort_by_slack -group_path_count 10 -endpoint_path_count 1 -fields {slew cap fanout} -digits 3 > $reports/3_place_paths.rpt
 
 proc unit_of { pin } {
   set name [get_full_name $pin]
