@@ -22,7 +22,7 @@ link_design $top
 # clock muxes and gates are instantiated cells; an always-on gate would go without dont_touch
 set_dont_touch [get_cells -hierarchical -filter {ref_name =~ sg13g2_slgcp_1 || ref_name =~ sg13g2_mux2_1}]
 
-read_sdc $::env(SYNTH_SDC)
+read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
 
 synthesize -stages $::env(SYNTH_STAGES)
 
