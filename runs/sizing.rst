@@ -5,13 +5,13 @@ The design was synthesized at the slow corner with the project's synthesis
 script at three queue depths, on the RTL of commit 63d09ca, with every
 register kept. Only the depth differs between the runs.
 
-===========  ================  =========  ==================
-QUEUE_DEPTH  cells, macros in   registers  area incl. macros
-===========  ================  =========  ==================
-4            17,342            8,383      1,825,950 um2
-8            18,179            8,809      1,851,962 um2
-12           19,129            9,232      1,878,143 um2
-===========  ================  =========  ==================
+===========  =================  =========  ==================
+QUEUE_DEPTH  cells with macros  registers  area with macros
+===========  =================  =========  ==================
+4            17,342             8,383      1,825,950 um2
+8            18,179             8,809      1,851,962 um2
+12           19,129             9,232      1,878,143 um2
+===========  =================  =========  ==================
 
 Each step of four entries adds about 900 cells, 425 of them registers, across
 the five request queues. No depth comes near 32,000 cells at synthesis, because
