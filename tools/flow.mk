@@ -16,7 +16,7 @@ SYNTH_DIR := $(FLOW_BUILD)/synth
 # the netlist and the equivalence reference read one copy of the RTL
 SNAPSHOT = $(addprefix $(SYNTH_DIR)/rtl/,$(notdir $(RTL_FILES)))
 NETLIST := $(RESULTS)/1_2_yosys.v
-# layout times shift paths too, so it leaves test_mode and scan_en free
+# layout times shift paths too, so it leaves test_mode and scan_en free and gives them the delays of layout.sdc
 LAYOUT_SDC := $(FLOW_BUILD)/layout.sdc
 LEFS := $(PLATFORM_LIB)/lef/sg13g2_tech.lef $(PLATFORM_LIB)/lef/sg13g2_stdcell.lef $(foreach m,$(SRAMS),$(SRAM_LIB)/lef/$(m).lef)
 CHECK_ARGS = --config $(REPO)/flow/config.mk $(foreach lef,$(LEFS),--lef $(lef))
@@ -33,7 +33,7 @@ OPENROAD = openroad -exit -no_init
 
 synth: $(NETLIST)
 
-$(NETLIST): $(RTL_FILES) $(FLOW_SDC) $(REPO)/tools/synth.tcl
+$(NETLIST): $(RTL_FILES) $(FLOW_SDC) $(REPO)/constraints/layout.sdc $(REPO)/tools/synth.tcl
 	rm -rf $(SYNTH_DIR)/rtl $(RESULTS)/1_synth.* $(RESULTS)/[2-6]_*
 	mkdir -p $(RESULTS) $(REPORTS) $(SYNTH_DIR)/stages $(SYNTH_DIR)/rtl
 	cp $(RTL_FILES) $(SYNTH_DIR)/rtl/
@@ -46,7 +46,7 @@ $(NETLIST): $(RTL_FILES) $(FLOW_SDC) $(REPO)/tools/synth.tcl
 	gatesyn $(REPO)/tools/synth.tcl >$(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -E "FLOW-040|PROOF-001" $(SYNTH_DIR)/synth.log
 	cp $(SYNTH_DIR)/aisne_dmc.v $(NETLIST)
-	sed -E '/set_case_analysis 0 \[get_ports (test_mode|scan_en)\]/d' $(FLOW_SDC) > $(LAYOUT_SDC)
+	sed -E '/set_case_analysis 0 \[get_ports (test_mode|scan_en)\]/d' $(FLOW_SDC) | cat - $(REPO)/constraints/layout.sdc > $(LAYOUT_SDC)
 	cp $(LAYOUT_SDC) $(RESULTS)/1_2_yosys.sdc
 
 floorplan: $(NETLIST)
