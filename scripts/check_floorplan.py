@@ -17,6 +17,7 @@ SUPPLY_LAYERS = SIGNAL_LAYERS + ("TopMetal1",)
 SCAN_DATA_PINS = {"SCD"}
 LATCH_MASTERS = ("sg13g2_dllrq",)
 FILL_MASTERS = ("sg13g2_fill_", "sg13g2_decap_")
+BUFFER_MASTERS = ("sg13g2_buf_", "sg13g2_dlygate")
 
 
 def read_lef_sizes(paths):
@@ -140,14 +141,32 @@ def read_settings(config):
     return settings
 
 
-def trace_chains(design):
+def net_loads(design):
+    """Pins a net reaches, through port, repair and hold buffers."""
     components = design["components"]
     pin_nets = {}
-    loads = {}
+    direct = {}
     for net, pins in design["nets"].items():
         for instance, pin in pins:
             pin_nets[(instance, pin)] = net
-            loads.setdefault(net, []).append((instance, pin))
+            direct.setdefault(net, []).append((instance, pin))
+
+    def reach(net, depth=0):
+        pins = []
+        for instance, pin in direct.get(net, []):
+            if instance != "PIN" and pin == "A" and components[instance]["master"].startswith(BUFFER_MASTERS):
+                if depth < 50 and (instance, "X") in pin_nets:
+                    pins += reach(pin_nets[(instance, "X")], depth + 1)
+            else:
+                pins.append((instance, pin))
+        return pins
+
+    return pin_nets, {net: reach(net) for net in design["nets"]}
+
+
+def trace_chains(design):
+    components = design["components"]
+    pin_nets, loads = net_loads(design)
     chains = []
     for index in range(CHAINS):
         port = f"scan_in[{index}]"
@@ -159,7 +178,7 @@ def trace_chains(design):
             if any(instance == "PIN" and pin == f"scan_out[{index}]" for instance, pin in loads.get(net, [])):
                 break
             steps = [(instance, pin) for instance, pin in loads.get(net, []) if instance != "PIN"
-                     and (pin in SCAN_DATA_PINS or components[instance]["master"].startswith(LATCH_MASTERS))]
+                     and (pin in SCAN_DATA_PINS or (pin == "D" and components[instance]["master"].startswith(LATCH_MASTERS)))]
             if len(steps) != 1 or steps[0][0] in seen:
                 return None, f"chain {index} breaks after {length} flops at net {net}"
             instance = steps[0][0]
@@ -313,7 +332,7 @@ def main():
 
     # chains
     first = design["pins"].get("scan_in[0]", {}).get("net")
-    connected = any(pin in SCAN_DATA_PINS for instance, pin in design["nets"].get(first, []))
+    connected = any(pin in SCAN_DATA_PINS for instance, pin in net_loads(design)[1].get(first, []))
     if not connected:
         report("FAIL" if args.require_chains else "NOT STITCHED YET", "scan chains",
                "scan_in[0] reaches no scan flop, so the 16 chains are not judged")
