@@ -33,7 +33,7 @@ First review
      - high
      - The core stages the set when it sees the request and applies it only
        if the request is still high three core cycles later.
-     - ``+test=reset_apb``, with the reset in each cycle of the commit
+     - ``+test=apb_reset``, with the reset in each cycle of the commit
        handshake
      - planned, not run yet
    * - 2
@@ -67,7 +67,7 @@ First review
      - The PHY's DFI parameters are fixed, and the sequencer asks for the
        next pick early enough for the whole write data path and the PHY's
        write latency.
-     - ``+test=chain``, back-to-back WRITEs and READs from a macro client
+     - ``+test=chains``, back-to-back WRITEs and READs from a macro client
        with no idle data cycle
      - planned, not run yet
    * - 5
@@ -77,7 +77,7 @@ First review
      - The guarantee is the lower of the ``RATE`` share and the buffer
        turnaround, and ``RATE`` is clamped. Item 13 replaced the idle-bus
        figure.
-     - ``+test=saf_rate``
+     - ``+test=safety``
      - planned, not run yet
    * - 6
      - The kit's scan flip-flop D checks, clock gate enable checks and macro
@@ -99,7 +99,7 @@ First review
      - ``P_wlast`` on every write port with the drop-and-flag rule. Read
        data with the tag FIFO empty is dropped. The interface states that
        requests accepted before a core reset are lost.
-     - ``+test=reset_core`` mid-atom with an access right after release,
+     - ``+test=core_reset`` mid-atom with an access right after release,
        and ``+test=malformed``
      - planned, not run yet
    * - 8
@@ -178,7 +178,7 @@ Second review
      - high
      - The guarantee and the ``RATE`` clamp are derived from the loaded
        case, and the specification, section Arbitration, gives the number.
-     - ``+test=saf_rate`` with the camera saturating writes, and
+     - ``+test=safety`` with the camera saturating writes, and
        ``+test=model`` for the derivation
      - planned, not run yet
    * - 14
@@ -197,8 +197,8 @@ Second review
      - Writes to committed registers are refused with ``apb_pslverr`` while
        a commit is pending, and a pending commit completes after the core
        reset.
-     - ``+test=reset_core`` with a commit pending, ``+test=reset_both`` and
-       ``+test=regs`` for the refused writes
+     - ``+test=core_reset`` with a commit pending, ``+test=both_resets`` and
+       ``+test=registers`` for the refused writes
      - planned, not run yet
    * - 16
      - The last shift edge of ``scan_clk3`` comes 5 ns before the aligned
