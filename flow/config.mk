@@ -44,9 +44,11 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place_checks.tcl
 export PRE_RESIZE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_report.tcl
 
-# clock tree
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+# clock tree: leaves drive 8 pins at most, the library's fanout limit, and skew is bounded across all
+# four group trees. no buffer distance: the builder's floor of 40 rows (151 um) gave 26 to 45 levels
+# and 3.6 ns of latency, against 13 to 17 levels and 2.2 ns without it
+export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.25 -no_gate_clones
+export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.1
