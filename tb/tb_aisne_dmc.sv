@@ -565,6 +565,39 @@ module tb_aisne_dmc;
         fail("read data valid in reset");
   end
 
+  // apb_pready is 0 from the assertion of apb_presetn until the edge after the release edge, and 1 otherwise. It is
+  // judged at the falling edge, and a reset change within 0.5 ns of a rising edge leaves the next edges unjudged.
+  int apb_edges_released = 0;
+  int apb_unsure_edges = 4;
+  realtime apb_reset_changed = 0.0;
+  realtime apb_edge_time = 0.0;
+
+  always @(apb_presetn) begin
+    apb_edges_released = 0;
+    apb_reset_changed = $realtime;
+    if ($realtime - apb_edge_time < 0.5)
+      apb_unsure_edges = 4;
+  end
+
+  always @(posedge apb_pclk) begin
+    apb_edge_time = $realtime;
+    if ($realtime - apb_reset_changed < 0.5)
+      apb_unsure_edges = 4;
+    else if (apb_unsure_edges > 0)
+      apb_unsure_edges--;
+    if (apb_presetn === 1'b1)
+      apb_edges_released++;
+  end
+
+  always @(negedge apb_pclk)
+    if (checks_armed && apb_unsure_edges == 0) begin
+      logic expected;
+      expected = apb_presetn === 1'b1 && apb_edges_released >= 3;
+      if (apb_pready !== expected)
+        fail($sformatf("apb_pready %b, expected %b (%0d edges since the release of apb_presetn)", apb_pready,
+                       expected, apb_presetn === 1'b1 ? apb_edges_released : 0));
+    end
+
   // watchdog
   initial begin
     void'($value$plusargs("watchdog=%d", watchdog_cycles));
@@ -1147,22 +1180,47 @@ module tb_aisne_dmc;
     set_auto(CPU, 1, 20'h4_0000, 256);
     wait_cycles(300);
     for (int offset = 0; offset < 48; offset++) begin
+      bit across = offset % 4 < 2;
+      bit write = offset % 2 == 0;
+      realtime released = 0.0;
       apb_write(REG_REFRESH, 32'd300);
       apb_write(REG_CLIENT0 + 12'h10, {12'h0, 4'd1, 7'h0, 9'd48});
       apb_write(REG_COMMIT, 32'h1);
       wait_cycles(offset);
       #(real'(random_below(5000)) / 1000.0);
-      apb_reset(RESET_MIN_NS);
 
-      // a write over the release edge is dropped, the next one in the first cycle after it is taken
-      u_apb.transfer(1, REG_REFRESH, 32'd777, data, error, 1);
+      // a transfer that overlaps the reset, from a setup phase before the assertion or one that starts inside the
+      // reset or between the release and the release edge, waits and is then served against the reset values
+      fork
+        begin
+          if (across) begin
+            @(posedge apb_pclk);
+            #(21.0 + real'(random_below(16000)) / 1000.0);
+          end
+          apb_reset(RESET_MIN_NS);
+          released = $realtime;
+        end
+        begin
+          if (!across)
+            #(1.0 + real'(random_below(74000)) / 1000.0);
+          u_apb.transfer(write, REG_REFRESH, 32'd777, data, error, !across);
+        end
+      join
       if (error)
-        fail("apb write across the release edge gave pslverr");
+        fail($sformatf("apb %s across the reset gave pslverr", write ? "write" : "read"));
+      if (u_apb.done_time < released || u_apb.waits == 0)
+        fail($sformatf("apb %s across the reset completed at %.1f ns after %0d wait states, release at %.1f ns",
+                       write ? "write" : "read", u_apb.done_time, u_apb.waits, released));
+      if (!write && data !== 32'(REFRESH_DEFAULT))
+        fail($sformatf("apb read across the reset returned %h, expected the reset value %h", data,
+                       32'(REFRESH_DEFAULT)));
+
+      // the next transfer, in the cycle after, has no wait state
       u_apb.transfer(1, REG_INIT_WAIT, 32'd200, data, error, 1);
-      if (error)
-        fail("apb write in the first cycle after the release edge gave pslverr");
+      if (error || u_apb.waits != 0)
+        fail($sformatf("apb write after the reset: pslverr %b, %0d wait states", error, u_apb.waits));
       apb_expect(REG_INIT_WAIT, 32'd200);
-      apb_expect(REG_REFRESH, 32'(REFRESH_DEFAULT));
+      apb_expect(REG_REFRESH, write ? 32'd777 : 32'(REFRESH_DEFAULT));
       apb_expect(REG_COMMIT, 32'h0, 32'h1);
       observe_set(offset, outcome);
 
