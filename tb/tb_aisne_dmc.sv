@@ -1069,6 +1069,54 @@ module tb_aisne_dmc;
     u_adas.push(0, 20'h3_0030);
     drain();
     apb_expect(REG_ERROR, 32'h0);
+
+    // full write buffers: sixteen atoms ahead of their requests are taken and the seventeenth waits; the slot of the
+    // first atom is free only once the fetch of its beat 15 has been registered, at S + 13 of its WRITE
+    begin
+      int writers[3] = '{CAM, ADAS, CPU};
+      longint release_edge;
+      longint free_cycle[3] = '{-1, -1, -1};
+      u_cam.hold_requests = 1;
+      u_adas.hold_requests = 1;
+      u_cpu.hold_requests = 1;
+      for (int i = 0; i < 17; i++) begin
+        u_cam.push(1, 20'h2_0040 + 20'(i));
+        u_adas.push(1, 20'h3_0040 + 20'(i));
+        u_cpu.push(1, 20'h4_0040 + 20'(i));
+      end
+      set_backpressure(ADAS, 0, 0, 0, 0, 1);
+      wait_cycles(400);
+      if (u_cam.beats.size() != 16 || u_adas.beats.size() != 16 || u_cpu.beats.size() != 16 ||
+          {cam_wdata_ready, adas_wdata_ready, cpu_wdata_ready} !== 3'b000)
+        fail($sformatf("full write buffers: beats left cam %0d adas %0d cpu %0d (16 each), ready %b",
+                       u_cam.beats.size(), u_adas.beats.size(), u_cpu.beats.size(),
+                       {cam_wdata_ready, adas_wdata_ready, cpu_wdata_ready}));
+      release_edge = edge_count;
+      u_cam.hold_requests = 0;
+      u_adas.hold_requests = 0;
+      u_cpu.hold_requests = 0;
+      while (edge_count < release_edge + 2000 && (free_cycle[0] < 0 || free_cycle[1] < 0 || free_cycle[2] < 0)) begin
+        @(posedge clk);
+        foreach (writers[i])
+          if (free_cycle[i] < 0 && (writers[i] == CAM ? cam_wdata_ready : writers[i] == ADAS ? adas_wdata_ready :
+                                    cpu_wdata_ready))
+            free_cycle[i] = edge_count - 1;
+      end
+      drain();
+      foreach (writers[i]) begin
+        longint first_write = -1;
+        foreach (seen[j])
+          if (first_write < 0 && seen[j].client == writers[i] && seen[j].write && seen[j].start >= release_edge)
+            first_write = seen[j].start;
+        note($sformatf("%s write buffer: first WRITE at %0d, write data ready again in cycle %0d",
+                       client_name(writers[i]), first_write, free_cycle[i]));
+        if (first_write < 0 || free_cycle[i] < 0)
+          fail($sformatf("%s write buffer never freed a slot", client_name(writers[i])));
+        else if (free_cycle[i] < first_write + 13)
+          fail($sformatf("%s write data ready in cycle S + %0d of the first WRITE, before the fetch of its beat 15",
+                         client_name(writers[i]), free_cycle[i] - first_write));
+      end
+    end
   endtask
 
   // core reset alone, mid-atom and mid-traffic
