@@ -8,9 +8,10 @@ SIM_SEED ?= 1
 SIM_RTL ?= $(sort $(wildcard $(SIM_REPO)/rtl/*.sv))
 SIM_BENCH := $(addprefix $(SIM_REPO)/tb/,tb_aisne_pkg.sv tb_client.sv tb_ddr2_phy.sv tb_apb_master.sv tb_aisne_dmc.sv)
 SIM_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
-SIM_MODELS := $(SIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
-	$(SIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x16_c2_bm_bist.v \
-	$(SIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+# the bench's own macro models, which the sign-off takes too, and the kit's cells
+SIM_MACROS := $(addprefix $(SIM_REPO)/tb/models/,tb_sram_2p.sv RM_IHPSG13_2P_256x32_c2_bm_bist.sv \
+	RM_IHPSG13_2P_256x16_c2_bm_bist.sv)
+SIM_MODELS := $(SIM_MACROS) \
 	$(SIM_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
 	$(SIM_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 SIM_RUNS := workload latency chains ordering malformed core_reset apb_reset both_resets registers bist safety model
@@ -28,7 +29,7 @@ bench: bench-verilator
 
 bench-build: $(SIM_VL_BIN)
 
-$(SIM_VL_BIN): $(SIM_RTL) $(SIM_BENCH)
+$(SIM_VL_BIN): $(SIM_RTL) $(SIM_BENCH) $(SIM_MACROS)
 	mkdir -p $(SIM_VL_DIR)
 	verilator $(SIM_VL_FLAGS) -Mdir $(SIM_VL_DIR) -o $(notdir $(SIM_VL_BIN)) \
 		$(SIM_MODELS) $(SIM_RTL) $(SIM_BENCH) >$(SIM_VL_DIR)/build.log 2>&1 || { tail -30 $(SIM_VL_DIR)/build.log; exit 1; }
