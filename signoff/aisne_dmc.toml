@@ -10,9 +10,11 @@ gds = "build/flow/results/ihp-sg13g2/aisne_dmc/base/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.sv", "tb/models/tb_sram_2p.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_2P_256x16_c2_bm_bist.sv", "tb/models/tb_sram_2p.sv"]
 
 [power]
 workload = "test=workload"

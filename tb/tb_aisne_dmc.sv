@@ -1574,6 +1574,35 @@ module tb_aisne_dmc;
     start_mixed_traffic();
     wait_cycles(1500);
     drain();
+
+    // the macro models plant a stuck-at bit in every macro in the second run, then in the macros of BIST_FAIL bits
+    // whose index plus one has bit j set in run 3 + j
+    apb_write(REG_CTRL, 32'h0);
+    commit();
+    for (int session = 2; session <= 6; session++) begin
+      logic [31:0] expected = '0;
+      for (int k = 0; k < 15; k++)
+        expected[k] = session == 2 || ((k + 1) >> (session - 3)) % 2 == 1;
+      apb_write(REG_CTRL, CTRL_BIST);
+      commit();
+      wait_status(STATUS_BIST_BUSY, 1, 500, $sformatf("bist run %0d start", session));
+      apb_expect(REG_BIST_FAIL, 32'h0);
+      begin
+        longint start = edge_count;
+        do begin
+          apb_read(REG_STATUS, data);
+          if (edge_count - start > 6000) begin
+            fail($sformatf("bist run %0d did not finish", session));
+            break;
+          end
+        end while (!data[STATUS_BIST_DONE] || data[STATUS_BIST_BUSY]);
+      end
+      apb_expect(REG_BIST_FAIL, expected);
+      apb_write(REG_CTRL, CTRL_CLEAR);
+      commit();
+      wait_status(STATUS_BIST_DONE, 0, 500, "clear of BIST_DONE");
+      apb_expect(REG_BIST_FAIL, 32'h0);
+    end
   endtask
 
   // safety rate at the clamp against the saturated camera
