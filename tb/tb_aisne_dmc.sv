@@ -10,7 +10,7 @@ module tb_aisne_dmc;
   longint watchdog_cycles = 400000;
 
   // clocks and resets
-  logic clk = 1'b0;
+  logic core_clk = 1'b0;
   logic apb_pclk = 1'b0;
   logic rst_n = 1'b1;
   logic apb_presetn = 1'b1;
@@ -22,6 +22,12 @@ module tb_aisne_dmc;
   logic scan_clk3 = 1'b0;
   logic [15:0] scan_in = '0;
   logic [15:0] scan_out;
+
+  // the bench follows the scan clocks in test mode, which changes only while every clock is low
+  bit functional_clocks = 1;
+  bit scan_clocks = 0;
+  wire clk = test_mode ? scan_clk0 : core_clk;
+  wire apb_bench_clk = test_mode ? scan_clk0 : apb_pclk;
 
   // client ports
   logic saf_req_valid, saf_req_ready, saf_req_write;
@@ -80,7 +86,7 @@ module tb_aisne_dmc;
   logic [7:0] unused_wstrb_disp;
 
   aisne_dmc dut (
-    .clk(clk),
+    .clk(core_clk),
     .rst_n(rst_n),
     .saf_req_valid(saf_req_valid),
     .saf_req_ready(saf_req_ready),
@@ -255,7 +261,7 @@ module tb_aisne_dmc;
   );
 
   tb_apb_master u_apb (
-    .pclk(apb_pclk),
+    .pclk(apb_bench_clk),
     .psel(apb_psel),
     .penable(apb_penable),
     .pwrite(apb_pwrite),
@@ -301,13 +307,31 @@ module tb_aisne_dmc;
   // clocks
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
-    forever #(period_ns / 2.0) clk = ~clk;
+    forever begin
+      #(period_ns / 2.0);
+      if (functional_clocks || core_clk)
+        core_clk = ~core_clk;
+    end
   end
 
   initial begin
     #3.7;
-    forever #10.0 apb_pclk = ~apb_pclk;
+    forever begin
+      #10.0;
+      if (functional_clocks || apb_pclk)
+        apb_pclk = ~apb_pclk;
+    end
   end
+
+  // capture: the four scan clocks aligned, 20 ns
+  initial
+    forever begin
+      wait (scan_clocks);
+      {scan_clk0, scan_clk1, scan_clk2, scan_clk3} = 4'hF;
+      #10.0;
+      {scan_clk0, scan_clk1, scan_clk2, scan_clk3} = 4'h0;
+      #10.0;
+    end
 
   always @(posedge clk)
     edge_count <= edge_count + 1;
@@ -565,7 +589,8 @@ module tb_aisne_dmc;
         fail("read data valid in reset");
   end
 
-  // apb_pready is 0 from the assertion of apb_presetn until the edge after the release edge, and 1 otherwise. It is
+  // apb_pready is 0 from the assertion of apb_presetn until the edge after the release edge, and 1 otherwise; in
+  // test mode the raw reset acts without its synchronizer, so the first edge after the release raises it. It is
   // judged at the falling edge, and a reset change within 0.5 ns of a rising edge leaves the next edges unjudged.
   int apb_edges_released = 0;
   int apb_unsure_edges = 4;
@@ -579,7 +604,7 @@ module tb_aisne_dmc;
       apb_unsure_edges = 4;
   end
 
-  always @(posedge apb_pclk) begin
+  always @(posedge apb_bench_clk) begin
     apb_edge_time = $realtime;
     if ($realtime - apb_reset_changed < 0.5)
       apb_unsure_edges = 4;
@@ -589,10 +614,10 @@ module tb_aisne_dmc;
       apb_edges_released++;
   end
 
-  always @(negedge apb_pclk)
+  always @(negedge apb_bench_clk)
     if (checks_armed && apb_unsure_edges == 0) begin
       logic expected;
-      expected = apb_presetn === 1'b1 && apb_edges_released >= 3;
+      expected = apb_presetn === 1'b1 && apb_edges_released >= (test_mode ? 1 : 3);
       if (apb_pready !== expected)
         fail($sformatf("apb_pready %b, expected %b (%0d edges since the release of apb_presetn)", apb_pready,
                        expected, apb_presetn === 1'b1 ? apb_edges_released : 0));
@@ -1242,7 +1267,7 @@ module tb_aisne_dmc;
       fork
         begin
           if (across) begin
-            @(posedge apb_pclk);
+            @(posedge apb_bench_clk);
             #(21.0 + real'(random_below(16000)) / 1000.0);
           end
           apb_reset(RESET_MIN_NS);
@@ -1364,6 +1389,8 @@ module tb_aisne_dmc;
 
   // register bank
   task automatic test_registers();
+    int rate[5] = '{0, 0, 0, 0, 128};
+    int burst[5] = '{1, 1, 1, 1, 4};
     logic [31:0] data;
     logic error;
     logic [11:0] unmapped[9] = '{12'h024, 12'h03C, 12'h04C, 12'h100, 12'h800, 12'hFFC, 12'h001, 12'h00A, 12'h013};
@@ -1470,6 +1497,38 @@ module tb_aisne_dmc;
     apb_expect(REG_CLIENT0 + 12'h4, 32'h0001_0000);
     apb_expect(REG_CLIENT0, 32'h0001_0000);
     apb_expect(REG_CTRL, 32'h0);
+
+    // capture mode: with clk and apb_pclk stopped, the four aligned scan clocks run every group and the APB side
+    configure(rate, burst, REFRESH_DEFAULT, 1);
+    functional_clocks = 0;
+    #40.0;
+    test_mode = 1'b1;
+    #5.0;
+    scan_clocks = 1;
+    note("capture mode");
+    wait_cycles(4);
+    apb_expect(REG_STATUS, 32'h1, 32'h1F);
+    apb_write(REG_CLIENT0 + 12'h10, 32'h0004_0100);
+    apb_expect(REG_CLIENT0 + 12'h10, 32'h0004_0100);
+    commit();
+    u_cpu.push(1, 20'h4_0321);
+    u_cpu.push(0, 20'h4_0321);
+    u_cpu.push(0, 20'h4_0123);
+    wait_served(CPU, 1000);
+
+    // the raw APB reset acts without its synchronizer; a read inside it waits and returns the reset value
+    fork
+      apb_reset(RESET_MIN_NS);
+      begin
+        #(5.0 + real'(random_below(50000)) / 1000.0);
+        u_apb.transfer(0, REG_INIT_WAIT, 32'h0, data, error, 1);
+      end
+    join
+    if (error || data !== 32'(INIT_WAIT_DEFAULT))
+      fail($sformatf("INIT_WAIT read across the APB reset in capture mode: %h, pslverr %b", data, error));
+    apb_expect(REG_CLIENT0 + 12'h10, 32'h0001_0000);
+    apb_expect(REG_STATUS, 32'h1, 32'h1F);
+    drain();
   endtask
 
   // memory bist
