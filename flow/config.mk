@@ -56,6 +56,7 @@ export HOLD_SLACK_MARGIN = 0.1
 # routing: signals on Metal2 to Metal5, the grid alone above
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl
 
 # finishing: fill cells only, since decaps break M1.b
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
