@@ -9,6 +9,7 @@ CHAINS = 16
 FLOP_MASTERS = ("sg13g2_sdf",)
 LATCH_MASTERS = ("sg13g2_dllrq",)
 BUFFER_MASTERS = ("sg13g2_buf_", "sg13g2_dlygate")
+INVERTER_MASTERS = ("sg13g2_inv_",)
 OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK", "L_HI", "L_LO"}
 CLOCK_INPUTS = {"sg13g2_slgcp": "CLK", "sg13g2_buf_": "A", "sg13g2_inv_": "A"}
 TREES = {"g0": "scan_clk0", "g1": "scan_clk1", "g2": "scan_clk2", "g3": "scan_clk3", "apb": "scan_clk0"}
@@ -86,15 +87,18 @@ def main():
             net = pin_net[(instance, inputs[0])]
         sys.exit(f"clock net {net} leads to no clock mux")
 
-    def scan_loads(net, depth=0):
+    # scan pins a net reaches through repair buffers and inverters, with the number of inversions
+    def scan_loads(net, inversions=0, depth=0):
         loads = []
         for instance, pin in nets.get(net, []):
             if instance == "PIN":
-                loads.append((instance, pin))
+                loads.append((instance, pin, inversions))
             elif pin == "A" and masters[instance].startswith(BUFFER_MASTERS) and depth < 50:
-                loads += scan_loads(pin_net.get((instance, "X")), depth + 1)
+                loads += scan_loads(pin_net.get((instance, "X")), inversions, depth + 1)
+            elif pin == "A" and masters[instance].startswith(INVERTER_MASTERS) and depth < 50:
+                loads += scan_loads(pin_net.get((instance, "Y")), inversions + 1, depth + 1)
             elif pin == "SCD" or (pin == "D" and masters[instance].startswith(LATCH_MASTERS)):
-                loads.append((instance, pin))
+                loads.append((instance, pin, inversions))
         return loads
 
     chains = []
@@ -103,12 +107,17 @@ def main():
         steps = []
         while True:
             loads = scan_loads(net)
-            if ("PIN", f"scan_out[{index}]") in loads:
+            ends = [inversions for instance, pin, inversions in loads if (instance, pin) == ("PIN", f"scan_out[{index}]")]
+            if ends:
+                if ends[0] % 2:
+                    sys.exit(f"chain {index} inverts on its way to scan_out[{index}]")
                 break
-            cells = [(instance, pin) for instance, pin in loads if instance != "PIN"]
+            cells = [(instance, inversions) for instance, pin, inversions in loads if instance != "PIN"]
             if len(cells) != 1 or cells[0][0] in {step[0] for step in steps}:
                 sys.exit(f"chain {index} breaks after {len(steps)} cells at net {net}")
-            instance = cells[0][0]
+            instance, inversions = cells[0]
+            if inversions % 2:
+                sys.exit(f"chain {index} inverts on its way to {instance}")
             clock_pin = "GATE_N" if masters[instance].startswith(LATCH_MASTERS) else "CLK"
             steps.append((instance, clock_tree(pin_net[(instance, clock_pin)]), clock_pin == "GATE_N"))
             net = pin_net.get((instance, "Q"))
