@@ -17,7 +17,7 @@ SUPPLY_LAYERS = SIGNAL_LAYERS + ("TopMetal1",)
 SCAN_DATA_PINS = {"SCD"}
 LATCH_MASTERS = ("sg13g2_dllrq",)
 FILL_MASTERS = ("sg13g2_fill_", "sg13g2_decap_")
-BUFFER_MASTERS = ("sg13g2_buf_", "sg13g2_dlygate")
+BUFFER_MASTERS = ("sg13g2_buf_", "sg13g2_dlygate", "sg13g2_inv_")
 
 
 def read_lef_sizes(paths):
@@ -142,7 +142,7 @@ def read_settings(config):
 
 
 def net_loads(design):
-    """Pins a net reaches, through port, repair and hold buffers."""
+    """Pins a net reaches, through port, repair and hold buffers and inverter pairs."""
     components = design["components"]
     pin_nets = {}
     direct = {}
@@ -155,8 +155,9 @@ def net_loads(design):
         pins = []
         for instance, pin in direct.get(net, []):
             if instance != "PIN" and pin == "A" and components[instance]["master"].startswith(BUFFER_MASTERS):
-                if depth < 50 and (instance, "X") in pin_nets:
-                    pins += reach(pin_nets[(instance, "X")], depth + 1)
+                output = "Y" if components[instance]["master"].startswith("sg13g2_inv_") else "X"
+                if depth < 50 and (instance, output) in pin_nets:
+                    pins += reach(pin_nets[(instance, output)], depth + 1)
             else:
                 pins.append((instance, pin))
         return pins
