@@ -5,3 +5,9 @@ place-03,db9e8e2,detailed placement,0.130,0.000,-0.663,0.0998,,720999,27562
 synth-qd4,63d09ca,synthesis,,,,,,498189,17342
 synth-qd8,63d09ca,synthesis,,,,,,524201,18179
 synth-qd12,63d09ca,synthesis,,,,,,550381,19129
+place-04,e776ea0,detailed placement,0.137,0.000,-0.683,0.0998,,721943,27628
+cts-01,e776ea0,clock tree,0.460,0.000,0.100,,,795429,33975
+cts-02,55037f0,clock tree,0.567,0.000,0.100,,,806653,34700
+cts-03,89d70e0,clock tree,0.569,0.000,0.100,,,777764,31842
+grt-01,89d70e0,global route,0.517,0.000,0.100,4421,,790970,33010
+route-01,3d5e94d,GDS,0.259,0.000,0.036,1455,0,798753,33532
