@@ -1,6 +1,7 @@
 # synthesis with gatesyn, layout with the ORFS flow on laypnr, equivalence with eqcheck
 REPO := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_BUILD ?= $(REPO)/build/flow
+override FLOW_BUILD := $(abspath $(FLOW_BUILD))
 FLOW_SDC ?= $(REPO)/constraints/func.sdc
 FLOW_THREADS ?= 8
 SDC_HELPER_DIR ?= /opt/signoff
@@ -18,6 +19,8 @@ SNAPSHOT = $(addprefix $(SYNTH_DIR)/rtl/,$(notdir $(RTL_FILES)))
 NETLIST := $(RESULTS)/1_2_yosys.v
 # layout times shift paths too, so it leaves test_mode and scan_en free and gives them the delays of layout.sdc
 LAYOUT_SDC := $(FLOW_BUILD)/layout.sdc
+SYNTH_LIB_FILES = $(PLATFORM_LIB)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(foreach m,$(SRAMS),$(SRAM_LIB)/lib/$(m)_slow_1p08V_125C.lib)
+SYNTH_DONT_USE = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
 LEFS := $(PLATFORM_LIB)/lef/sg13g2_tech.lef $(PLATFORM_LIB)/lef/sg13g2_stdcell.lef $(foreach m,$(SRAMS),$(SRAM_LIB)/lef/$(m).lef)
 CHECK_ARGS = --config $(REPO)/flow/config.mk $(foreach lef,$(LEFS),--lef $(lef))
 
@@ -29,30 +32,53 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_BUILD) -f $(FLOW_HOME)/Makefile \
 # laypnr draws no picture, and openroad reads its layouts only as DEF
 OPENROAD = openroad -exit -no_init
 
-.PHONY: synth floorplan place ci-place picture equivalence
+.PHONY: synth floorplan place ci-place picture equivalence FORCE
+
+# steps rerun when the content of their inputs changes, not their dates: each stamp holds the
+# inputs' sha256 and is rewritten only when that differs, so a fresh checkout rebuilds nothing
+SYNTH_STAMP := $(SYNTH_DIR)/inputs.sha256
+SYNTH_INPUTS = $(RTL_FILES) $(FLOW_SDC) $(REPO)/tools/synth.tcl
+LAYOUT_STAMP := $(FLOW_BUILD)/layout.sha256
+LAYOUT_INPUTS = $(FLOW_SDC) $(REPO)/constraints/layout.sdc $(REPO)/flow/config.mk $(sort $(wildcard $(REPO)/flow/*.tcl))
+
+define write_stamp
+	@mkdir -p $(@D)
+	@{ cd $(REPO) && sha256sum $(patsubst $(REPO)/%,%,$(1)) && echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
+endef
+
+$(SYNTH_STAMP): FORCE
+	$(call write_stamp,$(SYNTH_INPUTS),$(SYNTH_LIB_FILES) $(SYNTH_DONT_USE))
+
+$(LAYOUT_STAMP): FORCE
+	$(call write_stamp,$(LAYOUT_INPUTS),$(FLOW_HOME))
 
 synth: $(NETLIST)
 
-$(NETLIST): $(RTL_FILES) $(FLOW_SDC) $(REPO)/constraints/layout.sdc $(REPO)/tools/synth.tcl
-	rm -rf $(SYNTH_DIR)/rtl $(RESULTS)/1_synth.* $(RESULTS)/[2-6]_*
+$(NETLIST): $(SYNTH_STAMP)
+	rm -rf $(SYNTH_DIR)/rtl $(SYNTH_DIR)/stages $(RESULTS)/1_synth.* $(RESULTS)/[2-6]_*
 	mkdir -p $(RESULTS) $(REPORTS) $(SYNTH_DIR)/stages $(SYNTH_DIR)/rtl
 	cp $(RTL_FILES) $(SYNTH_DIR)/rtl/
 	DESIGN_NAME=aisne_dmc SYNTH_OUT=$(SYNTH_DIR)/aisne_dmc.v SYNTH_THREADS=$(FLOW_THREADS) \
-	SYNTH_LIBS="$(PLATFORM_LIB)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(foreach m,$(SRAMS),$(SRAM_LIB)/lib/$(m)_slow_1p08V_125C.lib)" \
+	SYNTH_LIBS="$(SYNTH_LIB_FILES)" \
 	TECH_LEF=$(PLATFORM_LIB)/lef/sg13g2_tech.lef \
 	SYNTH_LEFS="$(PLATFORM_LIB)/lef/sg13g2_stdcell.lef $(foreach m,$(SRAMS),$(SRAM_LIB)/lef/$(m).lef)" \
-	SYNTH_DONT_USE="sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2" \
+	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
 	SYNTH_SOURCES="$(SNAPSHOT)" SYNTH_SDC=$(FLOW_SDC) SYNTH_SDC_DIR=$(SDC_HELPER_DIR) SYNTH_STAGES=$(SYNTH_DIR)/stages SYNTH_REPORTS=$(SYNTH_DIR) \
 	gatesyn $(REPO)/tools/synth.tcl >$(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -E "FLOW-040|PROOF-001" $(SYNTH_DIR)/synth.log
 	cp $(SYNTH_DIR)/aisne_dmc.v $(NETLIST)
-	sed -E '/set_case_analysis 0 \[get_ports (test_mode|scan_en)\]/d' $(FLOW_SDC) | cat - $(REPO)/constraints/layout.sdc > $(LAYOUT_SDC)
-	cp $(LAYOUT_SDC) $(RESULTS)/1_2_yosys.sdc
 
-floorplan: $(NETLIST)
+# the layout's constraints and settings; a change redoes the layout from the netlist
+$(RESULTS)/1_2_yosys.sdc: $(LAYOUT_STAMP) | $(NETLIST)
+	rm -rf $(RESULTS)/1_synth.* $(RESULTS)/[2-6]_*
+	sed -E '/set_case_analysis 0 \[get_ports (test_mode|scan_en)\]/d' $(FLOW_SDC) | cat - $(REPO)/constraints/layout.sdc > $(LAYOUT_SDC)
+	cp $(LAYOUT_SDC) $@
+
+floorplan: $(NETLIST) $(RESULTS)/1_2_yosys.sdc
 	$(ORFS) floorplan
 
-place: $(NETLIST)
+place: $(NETLIST) $(RESULTS)/1_2_yosys.sdc
 	$(ORFS) place
 	head -25 $(REPORTS)/3_place_worst.txt
 	python3 $(REPO)/scripts/check_floorplan.py --def $(RESULTS)/3_place.def $(CHECK_ARGS)
@@ -63,26 +89,35 @@ picture:
 		$(OPENROAD) $(REPO)/flow/picture.tcl
 
 # CI: synthesis, floorplan and global placement, then the netlist against the RTL and the floorplan targets
-ci-place: $(NETLIST)
+ci-place: $(NETLIST) $(RESULTS)/1_2_yosys.sdc
 	$(ORFS) $(RESULTS)/3_3_place_gp.odb
 	! grep -h -E "nothing is named|STA-0(363|366|367|368|473)" $(SYNTH_DIR)/synth.log $(LOGS)/1_synth.log $(LOGS)/2_1_floorplan.log
 	$(MAKE) -f $(REPO)/tools/flow.mk equivalence EQ_NETLIST=$(RESULTS)/3_3_place_gp.v
 	python3 $(REPO)/scripts/check_floorplan.py --def $(RESULTS)/3_3_place_gp.def $(CHECK_ARGS)
 
 # eqcheck refuses links and inputs in its own folder, so it runs in the real build folder with inputs below it
-EQ_DIR = $(realpath $(FLOW_BUILD))/equivalence
+EQ_DIR = $(shell mkdir -p $(FLOW_BUILD) && cd $(FLOW_BUILD) && pwd -P)/equivalence
 EQ_NETLIST ?= $(RESULTS)/3_place.v
 EQ_CLOCKS = clk, apb_pclk, scan_clk0, scan_clk1, scan_clk2, scan_clk3
-EQ_LIBS = $(PLATFORM_LIB)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(foreach m,$(SRAMS),$(SRAM_LIB)/lib/$(m)_slow_1p08V_125C.lib)
+# reads past an end that the RTL holds and that cannot happen, since their pointers wrap first
+EQ_ACCEPTED_X = $(REPO)/tools/equivalence_x.txt
 comma := ,
 space := $(subst ,, )
 
+# the reference writes a read past an end as x, and golden_x: dont_care lets the netlist take any
+# value there; every such read must be one of the accepted list, and no other kind of x may appear.
+# the scan outputs carry the chains once they are stitched, so they are taken off both designs
 equivalence:
 	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
-	gatesyn ref --top aisne_dmc --lib $(PLATFORM_LIB)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-		$(foreach m,$(SRAMS),--lib $(SRAM_LIB)/lib/$(m)_slow_1p08V_125C.lib) \
-		-o $(EQ_DIR)/in/reference.v --findings $(EQ_DIR)/findings.txt $(SNAPSHOT)
-	cp $(EQ_NETLIST) $(EQ_DIR)/in/netlist.v
+	gatesyn ref --top aisne_dmc $(foreach lib,$(SYNTH_LIB_FILES),--lib $(lib)) --remove-port scan_out \
+		-o $(EQ_DIR)/in/reference.v --findings $(EQ_DIR)/findings.txt $(SNAPSHOT) >$(EQ_DIR)/reference.log 2>&1 \
+		|| { tail -20 $(EQ_DIR)/reference.log; exit 1; }
+	sed -nE 's|^warning .*/([^/:]+):[0-9]+: (this read of .* can pass the end of \[[0-9:]+\]).*|\1: \2|p' \
+		$(EQ_DIR)/findings.txt > $(EQ_DIR)/reads_past_end.txt
+	! grep -v -x -F -f $(EQ_ACCEPTED_X) $(EQ_DIR)/reads_past_end.txt
+	! grep -E '^(undriven|full_case|parallel_case|z) ' $(EQ_DIR)/findings.txt
+	perl -0777 -pe 's/(module aisne_dmc\s*\([^)]*?)(?:,\s*scan_out\b|\bscan_out,\s*)/$$1/; s/\boutput\s+\[15:0\]\s+scan_out;/wire [15:0] scan_out;/' \
+		$(EQ_NETLIST) > $(EQ_DIR)/in/netlist.v
 	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
 	printf '%s\n' \
 		"input_paths:" \
@@ -90,9 +125,9 @@ equivalence:
 		"  - ['in/netlist.v', 'in/reference.v.boxes']" \
 		"verilog_design1_top: aisne_dmc" \
 		"verilog_design2_top: aisne_dmc" \
-		"liberty_files: [$(subst $(space),$(comma) ,$(EQ_LIBS))]" \
+		"liberty_files: [$(subst $(space),$(comma) ,$(strip $(SYNTH_LIB_FILES)))]" \
 		"mode: replace" \
-		"golden_x: free" \
+		"golden_x: dont_care" \
 		"coarse_cells: true" \
 		"clock: [$(EQ_CLOCKS)]" \
 		"control_rule: off" \
@@ -101,7 +136,7 @@ equivalence:
 		"reset_cycles: 4" \
 		"hints: ['in/stages']" \
 		"threads: $(FLOW_THREADS)" \
-		"budget_wall_s: 900" \
+		"budget_wall_s: 600" \
 		"report_json: report.json" \
 		"log_file: eqcheck.log" > $(EQ_DIR)/job.yaml
 	cd $(EQ_DIR) && eqcheck --config job.yaml
