@@ -88,12 +88,14 @@ picture:
 		LEF_FILES="$(LEFS)" \
 		$(OPENROAD) $(REPO)/flow/picture.tcl
 
-# CI: synthesis, floorplan and global placement, then the netlist against the RTL and the floorplan targets
+# CI: synthesis and placement with the chains stitched, then the netlist against the RTL and the floorplan
+# targets. the early sign-off reads 3_place.def, since the constraints name the scan ports' paths
 ci-place: $(NETLIST) $(RESULTS)/1_2_yosys.sdc
-	$(ORFS) $(RESULTS)/3_3_place_gp.odb
+	$(ORFS) $(RESULTS)/3_place.odb
 	! grep -h -E "nothing is named|STA-0(363|366|367|368|473)" $(SYNTH_DIR)/synth.log $(LOGS)/1_synth.log $(LOGS)/2_1_floorplan.log
-	$(MAKE) -f $(REPO)/tools/flow.mk equivalence EQ_NETLIST=$(RESULTS)/3_3_place_gp.v
-	python3 $(REPO)/scripts/check_floorplan.py --def $(RESULTS)/3_3_place_gp.def $(CHECK_ARGS)
+	head -25 $(REPORTS)/3_place_worst.txt
+	$(MAKE) -f $(REPO)/tools/flow.mk equivalence EQ_NETLIST=$(RESULTS)/3_place.v
+	python3 $(REPO)/scripts/check_floorplan.py --def $(RESULTS)/3_place.def $(CHECK_ARGS)
 
 # eqcheck refuses links and inputs in its own folder, so it runs in the real build folder with inputs below it
 EQ_DIR = $(shell mkdir -p $(FLOW_BUILD) && cd $(FLOW_BUILD) && pwd -P)/equivalence
