@@ -26,7 +26,7 @@ function:
 	signoff run $(CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
 
 early:
-	signoff run $(CONFIG) --early $(RESULTS)/3_3_place_gp.def --out $(SIGNOFF_OUT)/early
+	signoff run $(CONFIG) --early $(RESULTS)/3_place.def --out $(SIGNOFF_OUT)/early
 
 signoff:
 	signoff run $(CONFIG) --out $(SIGNOFF_OUT)/aisne_dmc
