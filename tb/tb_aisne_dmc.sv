@@ -1027,6 +1027,32 @@ module tb_aisne_dmc;
     if (worst > SAF_TURNAROUND_LOADED)
       fail($sformatf("saf loaded turnaround %0d cycles, the specification gives %0d", worst, SAF_TURNAROUND_LOADED));
     drain();
+
+    // credit cap: after 500 idle cycles at RATE 128 and BURST 15 the cpu holds 15 atoms of credit, and each chained
+    // READ costs a net 2048, so 29 READs chain before the credit falls short (the last meets exactly 4096)
+    rate = '{0, 0, 0, 0, 128};
+    burst = '{1, 1, 1, 1, 15};
+    configure(rate, burst, REFRESH_DEFAULT, 0);
+    refs = u_phy.ref_count;
+    wait (u_phy.ref_count > refs);
+    wait_cycles(500);
+    from = edge_count;
+    for (int i = 0; i < 36; i++)
+      u_cpu.push(0, 20'h4_0200 + 20'(i));
+    wait_served(CPU, 3000);
+    begin
+      longint starts[$];
+      int chained = 1;
+      foreach (seen[i])
+        if (seen[i].client == CPU && !seen[i].write && seen[i].start >= from)
+          starts.push_back(seen[i].start);
+      while (chained < starts.size() && starts[chained] - starts[chained - 1] == 16)
+        chained++;
+      $display("FIGURE cpu_credit_chain_atoms %0d", chained);
+      if (chained != 29)
+        fail($sformatf("cpu credit at BURST 15 carried %0d chained READs, 29 expected", chained));
+    end
+    drain();
   endtask
 
   // ordering, shared addresses and backpressure on every channel
