@@ -1592,6 +1592,21 @@ module tb_aisne_dmc;
     u_cpu.hold_wdata = 0;
     drain();
 
+    // refused with safety write data ahead of its request
+    u_saf.hold_requests = 1;
+    u_saf.push(1, 20'h0_0400);
+    wait (u_saf.beats.size() == 0);
+    apb_write(REG_CTRL, 32'h0);
+    commit();
+    apb_write(REG_CTRL, CTRL_BIST);
+    commit();
+    wait_status(STATUS_BIST_REFUSED, 1, 500, "bist refused with safety write data held");
+    apb_expect(REG_STATUS, 32'h0, 32'h6);
+    apb_write(REG_CTRL, CTRL_ENABLE | CTRL_CLEAR);
+    commit();
+    u_saf.hold_requests = 0;
+    drain();
+
     // clean run, with a commit deferred until it ends
     apb_write(REG_CTRL, CTRL_CLEAR);
     commit();
