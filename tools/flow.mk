@@ -27,7 +27,7 @@ CHECK_ARGS = --config $(REPO)/flow/config.mk $(foreach lef,$(LEFS),--lef $(lef))
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_BUILD) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(REPO)/flow/config.mk WORK_HOME=$(FLOW_BUILD) \
 	OPENROAD_EXE=$(shell command -v laypnr) NUM_CORES=$(FLOW_THREADS) SDC_FILE=$(LAYOUT_SDC) \
-	-o $(NETLIST) -o $(RESULTS)/1_2_yosys.sdc
+	-o $(NETLIST) -o $(RESULTS)/1_2_yosys.sdc $(addprefix -o ,$(LAYOUT_INPUTS))
 
 # laypnr draws no picture, and openroad reads its layouts only as DEF
 OPENROAD = openroad -exit -no_init
@@ -35,7 +35,8 @@ OPENROAD = openroad -exit -no_init
 .PHONY: synth floorplan place ci-place picture equivalence FORCE
 
 # steps rerun when the content of their inputs changes, not their dates: each stamp holds the
-# inputs' sha256 and is rewritten only when that differs, so a fresh checkout rebuilds nothing
+# inputs' sha256 and is rewritten only when that differs, so a fresh checkout rebuilds nothing.
+# the ORFS make is told to ignore the dates of the layout inputs (-o), which the stamp covers
 SYNTH_STAMP := $(SYNTH_DIR)/inputs.sha256
 SYNTH_INPUTS = $(RTL_FILES) $(FLOW_SDC) $(REPO)/tools/synth.tcl
 LAYOUT_STAMP := $(FLOW_BUILD)/layout.sha256
