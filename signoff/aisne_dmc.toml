@@ -4,7 +4,7 @@ patience = 3
 related_clocks = [["scan_clk0", "scan_clk1", "scan_clk2", "scan_clk3"]]
 
 [files]
-synth = "build/flow/results/ihp-sg13g2/aisne_dmc/base/1_synth.v"
+synth = "build/flow/results/ihp-sg13g2/aisne_dmc/base/1_2_yosys.v"
 def = "build/flow/results/ihp-sg13g2/aisne_dmc/base/6_final.def"
 gds = "build/flow/results/ihp-sg13g2/aisne_dmc/base/6_final.gds"
 
