@@ -21,9 +21,9 @@ ci:
 model:
 	python3 -m unittest discover -s model -p 'test_*.py'
 
-# lock, design, bench and mutants on the RTL
+# lock, design, bench, coverage and mutants on the RTL
 function:
-	signoff run $(CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
 
 early:
 	signoff run $(CONFIG) --early $(RESULTS)/3_place.def --out $(SIGNOFF_OUT)/early
