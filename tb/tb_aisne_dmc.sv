@@ -959,6 +959,40 @@ module tb_aisne_dmc;
       end
   endtask
 
+  // the requests wait at the client, and a camera's atoms in its buffer, until the credit is full
+  task automatic credit_chain(int c, bit write, logic [19:0] base);
+    int rate[5] = '{0, 0, 0, 0, 0};
+    int burst[5] = '{1, 1, 1, 1, 1};
+    longint from;
+    longint starts[$];
+    int chained = 1;
+    int refs;
+    rate[c] = 128;
+    burst[c] = 15;
+    configure(rate, burst, REFRESH_DEFAULT, 0);
+    set_backpressure(c, 0, 0, 0, 0, 1);
+    u_cam.hold_requests = 1;
+    u_cpu.hold_requests = 1;
+    for (int i = 0; i < 36; i++)
+      push_request(c, write, base + 20'(i));
+    refs = u_phy.ref_count;
+    wait (u_phy.ref_count > refs);
+    wait_cycles(500);
+    from = edge_count;
+    u_cam.hold_requests = 0;
+    u_cpu.hold_requests = 0;
+    wait_served(c, 3000);
+    foreach (seen[i])
+      if (seen[i].client == c && seen[i].write == write && seen[i].start >= from)
+        starts.push_back(seen[i].start);
+    while (chained < starts.size() && starts[chained] - starts[chained - 1] == 16)
+      chained++;
+    $display("FIGURE %s_credit_chain_atoms %0d", client_name(c), chained);
+    if (chained != 29)
+      fail($sformatf("%s credit at BURST 15 carried %0d chained patterns, 29 expected", client_name(c), chained));
+    drain();
+  endtask
+
   task automatic test_chains();
     int rate[5] = '{SAF_RATE_MAX, 0, 0, 0, 511};
     int burst[5] = '{15, 1, 1, 1, 15};
@@ -1028,30 +1062,10 @@ module tb_aisne_dmc;
       fail($sformatf("saf loaded turnaround %0d cycles, the specification gives %0d", worst, SAF_TURNAROUND_LOADED));
     drain();
 
-    // credit cap: after 500 idle cycles at RATE 128 and BURST 15 the cpu holds 15 atoms of credit, and each chained
-    // READ costs a net 2048, so 29 READs chain before the credit falls short (the last meets exactly 4096)
-    rate = '{0, 0, 0, 0, 128};
-    burst = '{1, 1, 1, 1, 15};
-    configure(rate, burst, REFRESH_DEFAULT, 0);
-    refs = u_phy.ref_count;
-    wait (u_phy.ref_count > refs);
-    wait_cycles(500);
-    from = edge_count;
-    for (int i = 0; i < 36; i++)
-      u_cpu.push(0, 20'h4_0200 + 20'(i));
-    wait_served(CPU, 3000);
-    begin
-      longint starts[$];
-      int chained = 1;
-      foreach (seen[i])
-        if (seen[i].client == CPU && !seen[i].write && seen[i].start >= from)
-          starts.push_back(seen[i].start);
-      while (chained < starts.size() && starts[chained] - starts[chained - 1] == 16)
-        chained++;
-      $display("FIGURE cpu_credit_chain_atoms %0d", chained);
-      if (chained != 29)
-        fail($sformatf("cpu credit at BURST 15 carried %0d chained READs, 29 expected", chained));
-    end
+    // credit cap: after 500 idle cycles at RATE 128 and BURST 15 a client holds 15 atoms of credit, and each chained
+    // atom costs a net 2048, so 29 chain before the credit falls short (the last meets exactly 4096)
+    credit_chain(CPU, 0, 20'h4_0200);
+    credit_chain(CAM, 1, 20'h2_0200);
     drain();
   endtask
 
