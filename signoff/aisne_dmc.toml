@@ -3,10 +3,13 @@ design = "design.json"
 patience = 3
 related_clocks = [["scan_clk0", "scan_clk1", "scan_clk2", "scan_clk3"]]
 
+[vars]
+layout = "build/flow/results/ihp-sg13g2/aisne_dmc/base"
+
 [files]
-synth = "build/flow/results/ihp-sg13g2/aisne_dmc/base/1_2_yosys.v"
-def = "build/flow/results/ihp-sg13g2/aisne_dmc/base/6_final.def"
-gds = "build/flow/results/ihp-sg13g2/aisne_dmc/base/6_final.gds"
+synth = "$layout/1_2_yosys.v"
+def = "$layout/6_final.def"
+gds = "$layout/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
