@@ -72,3 +72,18 @@ scheme = "qualified"
 from = ["u_regs.u_apb.ctrl*", "u_regs.u_apb.refresh_interval*", "u_regs.u_apb.init_wait*", "u_regs.u_apb.g_client*", "u_regs.u_core.status_set*"]
 modes = ["func"]
 reason = "configuration and status sets, held from request to acknowledge and loaded through a clock gate that the synchronized request enables"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one shift clock's group to the next, transparent while the launching clock is low"
+
+[[allow]]
+what = "constant_output"
+names = ["dfi_address_p1[0]", "dfi_address_p1[1]", "dfi_address_p1[2]", "dfi_address_p1[11]", "dfi_address_p1[12]", "dfi_address_p1[13]", "dfi_ras_n_p1", "dfi_we_n_p1"]
+reason = "phase p1 carries only the READ pattern's RDA commands, whose column is a whole burst (A2 to A0 zero) with A11 to A13 zero, and RAS# and WE# high"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "no register has a writable field above bit 19; the bus stays 32 bits wide as APB defines it"
