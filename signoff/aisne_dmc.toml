@@ -20,7 +20,7 @@ name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
 model = ["tb/models/RM_IHPSG13_2P_256x16_c2_bm_bist.sv", "tb/models/tb_sram_2p.sv"]
 
 [power]
-workload = "test=workload"
+workload = "test=workload,seed=1"
 
 [[inserted]]
 hold = { scan_en = 0 }
