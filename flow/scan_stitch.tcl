@@ -193,11 +193,13 @@ set link_length 0
 for { set chain 0 } { $chain < $chain_count } { incr chain } {
   set order [lindex $orders $chain]
   set scan_in [$block findBTerm "scan_in\[$chain\]"]
+  # port buffers are kept once wired: timing repair took some of them out
   set buffer [odb::dbInst_create $block $buffer_master scan_in_buffer_$chain]
   place_near $buffer [port_xy $scan_in]
   [$buffer findITerm A] connect [$scan_in getNet]
   set net [odb::dbNet_create $block scan_in_buffered_$chain]
   [$buffer findITerm X] connect $net
+  $buffer setDoNotTouch 1
   set previous $buffer
   set previous_tree [dict get $tree_of [lindex $order 0]]
   set latches 0
@@ -244,6 +246,7 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
   place_near $buffer [port_xy $scan_out]
   [$buffer findITerm A] connect $net
   [$buffer findITerm X] connect $out_net
+  $buffer setDoNotTouch 1
   utl::info FLW 935 "chain $chain: [llength $order] flops, $latches lockup latches, starts on [dict get $tree_of [lindex $order 0]], ends on $previous_tree"
 }
 global_connect
