@@ -6,7 +6,12 @@ SIGNOFF_OUT := build/signoff
 include tools/sim.mk
 include tools/flow.mk
 
-.PHONY: test ci model function early signoff
+# checks on the routed netlist; a frozen copy can be named instead of the flow's results
+CHECK_NETLIST ?= $(RESULTS)/6_final.v
+CHAIN_FILE ?= build/views/aisne_dmc_chains.txt
+CHECK_DIR ?= build/checks
+
+.PHONY: test ci model function early signoff scan-shift
 
 # the README's test command
 test: ci
@@ -30,3 +35,7 @@ early:
 
 signoff:
 	signoff run $(CONFIG) --out $(SIGNOFF_OUT)/aisne_dmc
+
+scan-shift:
+	python3 scripts/scan_shift.py --netlist $(CHECK_NETLIST) --chains $(CHAIN_FILE) \
+		--build $(CHECK_DIR)/scan_shift --log $(CHECK_DIR)/scan_shift.log
