@@ -10,6 +10,7 @@ include tools/flow.mk
 CHECK_NETLIST ?= $(RESULTS)/6_final.v
 CHAIN_FILE ?= build/views/aisne_dmc_chains.txt
 CHECK_DIR ?= build/checks
+include tools/checks.mk
 
 .PHONY: test ci model function early signoff scan-shift
 
