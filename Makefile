@@ -5,6 +5,7 @@ SIGNOFF_OUT := build/signoff
 
 include tools/sim.mk
 include tools/flow.mk
+include scripts/checks.mk
 
 # checks on the routed netlist; a frozen copy can be named instead of the flow's results
 CHECK_NETLIST ?= $(RESULTS)/6_final.v
