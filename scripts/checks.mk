@@ -1,6 +1,7 @@
 # layout checks that the sign-off does not make, on the live layout unless LAYOUT names another folder
 LAYOUT ?= build/flow/results/ihp-sg13g2/aisne_dmc/base
 CHECKS_OUT ?= build/checks
+SIGNOFF_REPORT ?= build/signoff/aisne_dmc/report.json
 CHECKS_THREADS ?= 4
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
@@ -8,7 +9,7 @@ KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 define openroad_check
 	@mkdir -p $(CHECKS_OUT)/$(1)
 	@echo "openroad scripts/$(1).tcl on $(LAYOUT)"
-	@LAYOUT=$(LAYOUT) OUT=$(CHECKS_OUT)/$(1) \
+	@LAYOUT=$(LAYOUT) OUT=$(CHECKS_OUT)/$(1) SHIFT_SDC=constraints/shift.sdc SIGNOFF_REPORT=$(SIGNOFF_REPORT) \
 	openroad -threads $(CHECKS_THREADS) -exit -no_init scripts/$(1).tcl > $(CHECKS_OUT)/$(1)/run.log 2>&1; \
 	status=$$?; grep -v '^\[' $(CHECKS_OUT)/$(1)/run.log | tail -n +5 | tail -n 20; \
 	if [ $$status -ne 0 ] || ! tail -n 1 $(CHECKS_OUT)/$(1)/run.log | grep -q '^CHECK PASS'; then \
@@ -17,9 +18,12 @@ define openroad_check
 	fi
 endef
 
-.PHONY: checks check-topmetal2 check-topmetal2-case check-scan-enable
+.PHONY: checks check-ir-shift check-topmetal2 check-topmetal2-case check-scan-enable
 
-checks: check-topmetal2 check-scan-enable
+checks: check-ir-shift check-topmetal2 check-scan-enable
+
+check-ir-shift:
+	$(call openroad_check,ir_shift)
 
 check-scan-enable:
 	$(call openroad_check,scan_enable_tree)
