@@ -1292,8 +1292,13 @@ Power grid
 ~~~~~~~~~~
 
 Signals use Metal1 to Metal5. The grid has Metal1 rails along the rows,
-Metal5 stripes across the core and across the macros' Metal4 supply pins
-(VDDARRAY joined to VDD), and TopMetal1 straps. Each rail has six pins on
+joined by via stacks straight to TopMetal1 straps, and Metal5 stripes across
+the macros' Metal4 supply pins (VDDARRAY joined to VDD), which the TopMetal1
+straps cross. The plan also had Metal5 stripes over the standard-cell rows,
+but with them in the core grid the grid generator left the rails' via stacks
+to TopMetal1 unbuilt (PDN-0179), so the rows are fed from TopMetal1 alone.
+The shift-load and sign-off IR figures in the run records are measured on
+this grid. Each rail has six pins on
 TopMetal1, three at the north edge and three at the south edge, at the
 straps nearest a sixth, a half and five sixths of the width. TopMetal2 is
 left to the chip.
