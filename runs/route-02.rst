@@ -43,6 +43,7 @@ Still open: five capture-mode hold misses at the fast corner from the read
 fanout (group 3) into the safety read buffer (group 2), by 12 ps at most,
 because the group trees are balanced in functional mode only; one repair
 inverter (rebuffer12538) 5 fF over its capacitance limit. Sign-off's clock
-checks on this layout had not finished when this was written. Not run: the
+checks pass on this layout (36 of 36), the port skew of scan_clk0 included.
+Not run: the
 kit's DRC and LVS, routing, antenna and IR checks of sign-off, the scan shift
 simulation.
