@@ -3,6 +3,7 @@ SHELL := /bin/bash
 CONFIG := signoff/aisne_dmc.toml
 SIGNOFF_OUT := build/signoff
 
+include bench.mk
 include tools/sim.mk
 include tools/flow.mk
 include scripts/checks.mk
