@@ -1284,6 +1284,14 @@ set again from the cell area of a full run after clock tree synthesis and
 hold repair, since those add cells after placement. Any area gained goes to
 the channels first.
 
+At RTL freeze (the RTL of commit db9e8e2) the layout is built on a core of
+2,570 x 1,606 um (1.60:1, 4.13 mm2) in a die of 2,590 x 1,626 um, with
+150 um channels, 5 um halos, 20 um column gaps and a keep-out of 259 um. The
+routed layout of run route-02 has 802,300 um2 of standard cells after the
+clock tree and hold repair, so cells and macros cover 51.6% of the core. The
+outline that gives exactly 52.0% at 1.6:1 for that area is 2,560 x 1,600 um,
+within 0.8% of the core built, which is kept.
+
 Pins. The client ports are on the west edge on Metal3, the DFI on the east
 edge above the keep-out on Metal3, and APB, ``clk``, ``rst_n`` and the test
 ports on the north edge on Metal2.
