@@ -143,3 +143,33 @@ equivalence:
 		"report_json: report.json" \
 		"log_file: eqcheck.log" > $(EQ_DIR)/job.yaml
 	cd $(EQ_DIR) && eqcheck --config job.yaml
+
+# ECO on the routed layout, as a flow variant of its own that the flow's final report and GDS merge finish
+ECO_VARIANT := eco
+ECO_RESULTS := $(FLOW_BUILD)/results/ihp-sg13g2/aisne_dmc/$(ECO_VARIANT)
+ECO_REPORTS := $(FLOW_BUILD)/reports/ihp-sg13g2/aisne_dmc/$(ECO_VARIANT)
+ECO_ORFS = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT)
+ECO_TIMING := $(ECO_REPORTS)/timing
+TIMING_MODES := func shift capture
+TIMING_CORNERS := slow fast
+
+.PHONY: eco eco-timing
+
+eco:
+	rm -rf $(ECO_RESULTS) $(ECO_REPORTS) $(FLOW_BUILD)/logs/ihp-sg13g2/aisne_dmc/$(ECO_VARIANT) $(FLOW_BUILD)/objects/ihp-sg13g2/aisne_dmc/$(ECO_VARIANT)
+	ECO_INPUT=$(RESULTS) $(ECO_ORFS) run RUN_SCRIPT=$(REPO)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ECO_ORFS) do-6_report do-gds
+	cp $(NETLIST) $(ECO_RESULTS)/
+	mkdir -p $(ECO_RESULTS)/constraints && cp $(foreach mode,$(TIMING_MODES),$(REPO)/constraints/$(mode).sdc) $(ECO_RESULTS)/constraints/
+	$(MAKE) -f $(REPO)/tools/flow.mk eco-timing
+
+# setup, hold and limits of each mode at each corner, one session each, before and after the ECO
+eco-timing:
+	mkdir -p $(ECO_TIMING)
+	for layout in base $(ECO_VARIANT); do for mode in $(TIMING_MODES); do for corner in $(TIMING_CORNERS); do \
+		TIMING_LAYOUT=$(FLOW_BUILD)/results/ihp-sg13g2/aisne_dmc/$$layout TIMING_MODE=$$mode TIMING_CORNER=$$corner \
+		TIMING_REPORT=$(ECO_TIMING)/$${layout}_$${mode}_$$corner \
+		$(ECO_ORFS) run RUN_SCRIPT=$(REPO)/flow/eco_timing.tcl RUN_LOG_NAME_STEM=timing_$${layout}_$${mode}_$$corner >/dev/null || exit 1; \
+	done; done; done
+	cat $(ECO_TIMING)/*.txt
