@@ -12,7 +12,7 @@ set block [ord::get_db_block]
 # capture mode, where the group trees are not balanced
 set ::clock_tree_built 1
 read_sdc $::env(DESIGN_HOME)/constraints/capture.sdc
-source $platform/setRC.tcl
+source $::env(DESIGN_HOME)/flow/cut_resistance.tcl
 extract_parasitics -for_timing -ext_model_file $rules
 report_checks -path_delay min -corner fast -group_path_count 10 -format end > $reports/eco_capture_fast_hold_before.rpt
 
@@ -22,8 +22,8 @@ global_route -start_incremental
 set changed {}
 
 # hold in capture mode
-# the flow's extraction reads the worst of these paths 13 ps better than sign-off does, so every end under
-# 30 ps of hold slack at the fast corner gets a delay cell ahead of its data pin
+# sign-off extracts the fast corner at its own minimum RC, which moves these slacks by up to 10 ps either
+# way, so every end under 30 ps of hold slack gets a delay cell ahead of its data pin
 set hold_margin 0.03
 set ends [find_timing_paths -path_delay min -corner fast -slack_max $hold_margin -group_path_count 100000 -endpoint_path_count 1]
 foreach end $ends {

@@ -7,7 +7,7 @@ foreach lib $::env([string toupper $corner]_LIB_FILES) { read_liberty $lib }
 read_db $::env(TIMING_LAYOUT)/6_final.odb
 set ::clock_tree_built 1
 read_sdc $::env(DESIGN_HOME)/constraints/$mode.sdc
-source $platform/setRC.tcl
+source $::env(DESIGN_HOME)/flow/cut_resistance.tcl
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 
 # worst slack over all path groups, and the count of failing ends
