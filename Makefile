@@ -6,15 +6,17 @@ SIGNOFF_OUT := build/signoff
 include bench.mk
 include tools/sim.mk
 include tools/flow.mk
+# own layout checks judge the final layout, after the ECO
+LAYOUT ?= $(ECO_RESULTS)
 include scripts/checks.mk
 
 # checks on the routed netlist; a frozen copy can be named instead of the flow's results
-CHECK_NETLIST ?= $(RESULTS)/6_final.v
+CHECK_NETLIST ?= $(ECO_RESULTS)/6_final.v
 CHAIN_FILE ?= build/views/aisne_dmc_chains.txt
 CHECK_DIR ?= build/checks
 include tools/checks.mk
 
-.PHONY: test ci model function early signoff scan-shift
+.PHONY: test ci model function early signoff views final-floorplan scan-shift
 
 # the README's test command
 test: ci
@@ -36,8 +38,27 @@ function:
 early:
 	signoff run $(CONFIG) --early $(RESULTS)/3_place.def --out $(SIGNOFF_OUT)/early
 
-signoff:
-	signoff run $(CONFIG) --out $(SIGNOFF_OUT)/aisne_dmc
+# from a clean checkout: the layout, its ECO, the chain definition, the sign-off and the project's own checks
+FINAL := $(ECO_RESULTS)
+OWN_CHECKS := scan-shift reset-x reset-x-rtl checks check-topmetal2-case final-floorplan
+
+signoff: views
+	mkdir -p $(SIGNOFF_OUT)
+	-signoff run $(CONFIG) -D layout=$(FINAL) --out $(SIGNOFF_OUT)/aisne_dmc | tee $(SIGNOFF_OUT)/aisne_dmc.log
+	@python3 scripts/ci_steps.py $(foreach check,$(OWN_CHECKS),"$(check)" "$(MAKE) --no-print-directory $(check)")
+	@tail -1 $(SIGNOFF_OUT)/aisne_dmc.log; grep -q "^SIGNOFF PASS" $(SIGNOFF_OUT)/aisne_dmc.log
+
+views: layout
+	$(MAKE) --no-print-directory eco
+	mkdir -p build/views
+	python3 scripts/write_chains.py --def $(FINAL)/6_final.def --out $(CHAIN_FILE)
+	cp $(FINAL)/6_final.gds build/views/aisne_dmc.gds
+	cp $(FINAL)/6_final.v build/views/aisne_dmc.v
+	cp $(FINAL)/6_final.def build/views/aisne_dmc.def
+	cp $(FINAL)/6_final.sdc build/views/aisne_dmc.sdc
+
+final-floorplan:
+	python3 scripts/check_floorplan.py --def $(FINAL)/6_final.def --require-chains $(CHECK_ARGS)
 
 scan-shift:
 	python3 scripts/scan_shift.py --netlist $(CHECK_NETLIST) --chains $(CHAIN_FILE) \
