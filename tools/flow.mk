@@ -153,7 +153,11 @@ ECO_TIMING := $(ECO_REPORTS)/timing
 TIMING_MODES := func shift capture
 TIMING_CORNERS := slow fast
 
-.PHONY: eco eco-timing
+.PHONY: layout eco eco-timing
+
+# the whole flow to the routed layout and its GDS
+layout: $(NETLIST) $(RESULTS)/1_2_yosys.sdc
+	$(ORFS) finish gds
 
 eco:
 	rm -rf $(ECO_RESULTS) $(ECO_REPORTS) $(FLOW_BUILD)/logs/ihp-sg13g2/aisne_dmc/$(ECO_VARIANT) $(FLOW_BUILD)/objects/ihp-sg13g2/aisne_dmc/$(ECO_VARIANT)
