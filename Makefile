@@ -45,7 +45,7 @@ OWN_CHECKS := scan-shift reset-x reset-x-rtl checks check-topmetal2-case final-f
 signoff: views
 	mkdir -p $(SIGNOFF_OUT)
 	-signoff run $(CONFIG) -D layout=$(FINAL) --out $(SIGNOFF_OUT)/aisne_dmc | tee $(SIGNOFF_OUT)/aisne_dmc.log
-	@python3 scripts/ci_steps.py $(foreach check,$(OWN_CHECKS),"$(check)" "$(MAKE) --no-print-directory $(check)")
+	@python3 scripts/ci_steps.py --keep-going $(foreach check,$(OWN_CHECKS),"$(check)" "$(MAKE) --no-print-directory $(check)")
 	@tail -1 $(SIGNOFF_OUT)/aisne_dmc.log; grep -q "^SIGNOFF PASS" $(SIGNOFF_OUT)/aisne_dmc.log
 
 views: layout

@@ -3,9 +3,10 @@ import subprocess
 import sys
 import time
 
-pairs = sys.argv[1:]
+keep_going = sys.argv[1:2] == ["--keep-going"]
+pairs = sys.argv[2:] if keep_going else sys.argv[1:]
 if len(pairs) % 2:
-    sys.exit("usage: ci_steps.py NAME COMMAND [NAME COMMAND ...]")
+    sys.exit("usage: ci_steps.py [--keep-going] NAME COMMAND [NAME COMMAND ...]")
 
 passed = 0
 failed = 0
@@ -20,7 +21,8 @@ for name, command in zip(pairs[0::2], pairs[1::2]):
     else:
         failed += 1
         print(f"== {name}: failed with exit {result.returncode} after {minutes:.1f} min", flush=True)
-        break
+        if not keep_going:
+            break
 
 skipped = len(pairs) // 2 - passed - failed
 print(f"ci: {passed} passed, {failed} failed" + (f", {skipped} skipped" if skipped else ""))
