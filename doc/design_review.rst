@@ -8,9 +8,8 @@ failing case. The plan was then changed to the fix given for each. A second
 review read the changed plan and found five more cases, which are listed
 after the first eleven.
 
-No run of the testbench or the flow has been made yet, so every cover below
-is planned. The status column is updated as each run lands in the run
-records.
+The status column gives the run record that shows each cover, as of the
+last sign-off run.
 
 First review
 ------------
@@ -35,7 +34,7 @@ First review
        if the request is still high three core cycles later.
      - ``+test=apb_reset``, with the reset in each cycle of the commit
        handshake
-     - planned, not run yet
+     - passes: bench run in the sign-off's bench and gate-level checks (runs/signoff-01.rst)
    * - 2
      - BIST starts while the camera writes. The beat written as BIST_EN
        rises is lost, a picked WRITE reads stale words, and March data
@@ -47,7 +46,7 @@ First review
        the end, and ``scan_en`` forces MEN, BIST_MEN and BIST_EN low.
      - ``+test=bist``, including a start refused with the ports open, and
        the memory BIST simulation on the final netlist
-     - planned, not run yet
+     - passes: bench run on the RTL and on both netlists, with faults planted in all 15 macros (runs/signoff-01.rst)
    * - 3
      - The safety buffers' scan flip-flops and selects, with the arbiter,
        sequencer, DFI registers and write select, fill about 76% of the east
@@ -57,7 +56,7 @@ First review
        the read rows. The east band widens to about 390 um and the west band
        narrows to about 220 um.
      - placement run: density map and utilization check
-     - planned, not run yet
+     - utilization 51.6% on the routed layout (runs/route-02.rst); the local density map was not examined
    * - 4
      - A WRITE picked only when its ACT is due reaches ``dfi_wrdata`` half a
        cycle after the PHY wants it, because the data passes the macro,
@@ -69,7 +68,7 @@ First review
        write latency.
      - ``+test=chains``, back-to-back WRITEs and READs from a macro client
        with no idle data cycle
-     - planned, not run yet
+     - passes (runs/signoff-01.rst)
    * - 5
      - The safety processor's one-atom buffers allow about one atom per 26
        cycles, so a large ``RATE`` promises more than it can receive.
@@ -78,7 +77,7 @@ First review
        turnaround, and ``RATE`` is clamped. Item 13 replaced the idle-bus
        figure.
      - ``+test=safety``
-     - planned, not run yet
+     - passes: 46 atoms per 4,096 cycles at RATE 46 (runs/signoff-01.rst)
    * - 6
      - The kit's scan flip-flop D checks, clock gate enable checks and macro
        input checks have no scan-enable condition, so a functional path from
@@ -90,7 +89,7 @@ First review
        timed against the clock of the flip-flop that it meets.
      - shift-mode timing at both corners, and the scan shift simulation on
        the final netlist with functional logic toggling
-     - planned, not run yet
+     - scan shift simulation passes on the routed netlist; shift-mode timing in runs/signoff-02.rst
    * - 7
      - A core reset comes after 9 of 16 write beats. After release the
        client's beat 9 becomes beat 0 of a new atom and every later atom is
@@ -101,7 +100,7 @@ First review
        requests accepted before a core reset are lost.
      - ``+test=core_reset`` mid-atom with an access right after release,
        and ``+test=malformed``
-     - planned, not run yet
+     - passes (runs/signoff-01.rst)
    * - 8
      - About 6,000 scan flip-flops take 0.38 mm2, and the tree, hold and
        repair cells added after placement push an outline set from the
@@ -110,7 +109,7 @@ First review
      - Cells are budgeted at 0.66 mm2, and the outline is set at RTL freeze
        from a full run's area after the clock tree and hold repair.
      - first synthesis count, and the utilization check on a full run
-     - planned, not run yet
+     - 18,179 cells at synthesis (runs/sizing.rst), 51.6% on the routed layout (runs/route-02.rst)
    * - 9
      - The plan put 1 ns of macro input hold at the fast corner. The Liberty
        gives 0.9 to 1.4 ns at the slow corner and 0.35 to 0.65 ns at the
@@ -120,7 +119,7 @@ First review
      - Both corners' figures are stated, and about two delay cells per macro
        input are budgeted.
      - sign-off hold timing at both corners
-     - planned, not run yet
+     - sign-off hold at both corners in runs/signoff-02.rst
    * - 10
      - After a WRITE, bank 7's auto-precharge ends 51 tCK after the first
        ACT, so the next ACT after a refresh comes 27.5 cycles after the
@@ -130,7 +129,7 @@ First review
        28.
      - ``+test=latency`` under adversarial traffic with refresh, and
        ``+test=model``
-     - planned, not run yet
+     - passes, 0 mismatches against the model (runs/signoff-01.rst)
    * - 11
      - The southern band's channel mouth faces the keep-out, leaving a 45 um
        opening for about 216 nets. The column gaps leave 64 um of width, too
@@ -139,7 +138,7 @@ First review
      - The vertical slack goes below the southern band, so its channel opens
        above the keep-out. Halos are set explicitly at 10 um or less.
      - floorplan run: picture and global-route congestion
-     - planned, not run yet
+     - open: global route ends 1,247 tracks over its reduced capacity at the column gaps, detailed route clean (runs/route-02.rst)
 
 The review found no fault in the DDR2 pattern timing, the credit widths and
 saturation, the idle read latency, the stale head after a pick, the read
@@ -169,7 +168,7 @@ Second review
      - The bad atom's request is retired in order with no DRAM write, and
        later atoms pair with later requests.
      - ``+test=malformed``
-     - planned, not run yet
+     - passes (runs/signoff-01.rst)
    * - 13
      - The safety processor's guaranteed rate was taken from an idle bus.
        With competing traffic in the opposite direction each of its atoms
@@ -180,7 +179,7 @@ Second review
        case, and the specification, section Arbitration, gives the number.
      - ``+test=safety`` with the camera saturating writes, and
        ``+test=model`` for the derivation
-     - planned, not run yet
+     - passes: measured 46 atoms per 4,096 cycles with the camera saturating writes (runs/signoff-01.rst)
    * - 14
      - A commit with ``ENABLE`` = 1 during a BIST run opened the ports while
        BIST owned the macros.
@@ -188,7 +187,7 @@ Second review
      - From BIST start until the buffers are empty again every ready is held
        low and commits are deferred.
      - ``+test=bist``, with a commit during the run
-     - planned, not run yet
+     - passes (runs/signoff-01.rst)
    * - 15
      - A commit pending across a core reset waits for the core, and software
        could rewrite the registers meanwhile, so the core loaded a torn set
@@ -197,9 +196,9 @@ Second review
      - Writes to committed registers are refused with ``apb_pslverr`` while
        a commit is pending, and a pending commit completes after the core
        reset.
-     - ``+test=core_reset`` with a commit pending, ``+test=both_resets`` and
+     - ``+test=apb_reset`` with a commit pending across a core reset, ``+test=both_resets`` and
        ``+test=registers`` for the refused writes
-     - planned, not run yet
+     - passes (runs/signoff-01.rst)
    * - 16
      - The last shift edge of ``scan_clk3`` comes 5 ns before the aligned
        capture edge, and no timing mode covers the change of ``scan_en``
@@ -210,4 +209,4 @@ Second review
        of the ``scan_en`` tree is checked against that window.
      - scan shift simulation on the final netlist with the pause cycle, and
        the ``scan_en`` tree delay against the window
-     - planned, not run yet. The tree delay check is not written yet.
+     - passes: scan shift simulation with the pause cycle on the routed netlist; scan_en tree 8.12 ns against 10.5 ns
