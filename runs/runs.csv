@@ -12,3 +12,4 @@ cts-03,89d70e0,clock tree,0.569,0.000,0.100,,,777764,31842
 grt-01,89d70e0,global route,0.517,0.000,0.100,4421,,790970,33010
 route-01,3d5e94d,GDS,0.259,0.000,0.036,1455,0,798753,33532
 route-02,0ad2800,GDS,0.221,0.000,-0.000,1247,0,802300,33220
+eco-01,9b61384,GDS,0.355,0.000,0.023,,0,803493,33302
