@@ -1,0 +1,154 @@
+set step $::env(VIEW_STEP)
+
+# die outline from the final DEF's header
+proc die_size { def_file } {
+  set stream [open $def_file]
+  while { [gets $stream line] >= 0 } {
+    if { [regexp {^UNITS DISTANCE MICRONS (\d+)} $line -> units] } {
+      continue
+    }
+    if { [regexp {^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $line -> x1 y1 x2 y2] } {
+      close $stream
+      return [list [expr { double($x2 - $x1) / $units }] [expr { double($y2 - $y1) / $units }]]
+    }
+  }
+  close $stream
+  error "no DIEAREA in $def_file"
+}
+
+proc read_text { path } {
+  set stream [open $path]
+  set text [read $stream]
+  close $stream
+  return $text
+}
+
+if { $step eq "abstract" } {
+  foreach lef $::env(VIEW_LEFS) {
+    read_lef $lef
+  }
+  read_def $::env(VIEW_DEF)
+  set block [ord::get_db_block]
+
+  # supply pins on TopMetal1 only, and nothing of the block on TopMetal2
+  foreach net_name {VDD VSS} {
+    set bterm [$block findBTerm $net_name]
+    if { $bterm eq "NULL" } {
+      error "no supply pin $net_name"
+    }
+    set layers [lsort -unique [lmap box [concat {*}[lmap bpin [$bterm getBPins] { $bpin getBoxes }]] { [$box getTechLayer] getName }]]
+    if { $layers ne "TopMetal1" } {
+      error "supply pin $net_name is on $layers, not TopMetal1 alone"
+    }
+  }
+  foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if { ![$box isVia] && [[$box getTechLayer] getName] eq "TopMetal2" } {
+          error "net [$net getName] has a special wire on TopMetal2"
+        }
+      }
+    }
+  }
+
+  write_abstract_lef $::env(VIEW_OUT)
+
+  # the written view: outline, supply pins on TopMetal1, no TopMetal2
+  set text [read_text $::env(VIEW_OUT)]
+  lassign [die_size $::env(VIEW_DEF)] width height
+  if { ![regexp {SIZE ([0-9.]+) BY ([0-9.]+)} $text -> lef_width lef_height]
+       || abs($lef_width - $width) > 0.001 || abs($lef_height - $height) > 0.001 } {
+    error "abstract size differs from the die ($width x $height)"
+  }
+  foreach net_name {VDD VSS} {
+    if { ![regexp "PIN $net_name\\s.*?LAYER TopMetal1\\s.*?END $net_name" $text] } {
+      error "abstract has no TopMetal1 shape in pin $net_name"
+    }
+  }
+  if { [regexp {LAYER TopMetal2\s} $text] } {
+    error "abstract has shapes on TopMetal2"
+  }
+  puts "abstract: [file tail $::env(VIEW_OUT)] $lef_width x $lef_height um"
+}
+
+if { $step eq "timing" } {
+  foreach lef $::env(VIEW_LEFS) {
+    read_lef $lef
+  }
+  foreach lib $::env(VIEW_LIBS) {
+    read_liberty $lib
+  }
+  read_def $::env(VIEW_DEF)
+  read_spef $::env(VIEW_SPEF)
+
+  # the routed tree's latency goes into every arc
+  set ::clock_tree_built 1
+  read_sdc $::env(VIEW_SDC)
+
+  write_timing_model -library_name aisne_dmc_$::env(VIEW_CORNER) -cell_name aisne_dmc $::env(VIEW_OUT)
+  puts "timing model: [file tail $::env(VIEW_OUT)]"
+}
+
+# each view read into a fresh session, against the final DEF's outline and ports
+if { $step eq "readback" } {
+  read_lef [lindex $::env(VIEW_LEFS) 0]
+  read_lef $::env(VIEW_LEF)
+  set master [[ord::get_db] findMaster aisne_dmc]
+  if { $master eq "NULL" } {
+    error "[file tail $::env(VIEW_LEF)] has no macro aisne_dmc"
+  }
+  set width [ord::dbu_to_microns [$master getWidth]]
+  set height [ord::dbu_to_microns [$master getHeight]]
+  lassign [die_size $::env(VIEW_DEF)] die_width die_height
+  if { abs($width - $die_width) > 0.001 || abs($height - $die_height) > 0.001 } {
+    error "LEF size $width x $height differs from the die $die_width x $die_height"
+  }
+  set signal_pins [lmap mterm [$master getMTerms] { expr { [$mterm getSigType] in {POWER GROUND} ? [continue] : [$mterm getName] } }]
+  set supply_pins [lmap mterm [$master getMTerms] { expr { [$mterm getSigType] in {POWER GROUND} ? [$mterm getName] : [continue] } }]
+  puts "lef: [file tail $::env(VIEW_LEF)] SIZE $width BY $height, [llength $signal_pins] signal pins, supply pins $supply_pins"
+
+  # keep-out: a square at the southeast corner, a tenth of the width, free of obstructions and pins
+  set side [expr { [$master getWidth] / 10 }]
+  set shapes [$master getObstructions]
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      lappend shapes {*}[$mpin getGeometry]
+    }
+  }
+  foreach box $shapes {
+    if { [$box xMax] > [$master getWidth] - $side && [$box yMin] < $side } {
+      error "LEF shape at ([ord::dbu_to_microns [$box xMin]], [ord::dbu_to_microns [$box yMin]]) lies in the keep-out"
+    }
+  }
+  puts "lef: [llength $shapes] shapes, none in the [ord::dbu_to_microns $side] um keep-out"
+
+  # the corners come slow to fast, so the clock-to-output of one DFI output at the smallest load must fall
+  set probe dfi_cas_n_p0
+  set previous ""
+  foreach lib $::env(VIEW_LIBS) {
+    read_liberty $lib
+    set library [file rootname [file tail $lib]]
+    set cell [get_lib_cells -quiet $library/aisne_dmc]
+    if { [llength $cell] != 1 } {
+      error "[file tail $lib] has no cell aisne_dmc in a library $library"
+    }
+    set lib_pins [lmap port [get_lib_pins -of_objects $cell] { get_name $port }]
+    set missing [lmap pin $signal_pins { expr { $pin in $lib_pins ? [continue] : $pin } }]
+    if { [llength $missing] } {
+      error "[file tail $lib] lacks [llength $missing] of the LEF's pins, such as [lindex $missing 0]"
+    }
+
+    set text [read_text $lib]
+    set start [string first "pin(\"$probe\")" $text]
+    set end [string first "pin(" $text [expr { $start + 4 }]]
+    set arc {related_pin : "clk";\s+timing_type : rising_edge;\s+cell_rise\(\w+\) \{\s+index_1\([^)]*\);\s+values\("([0-9.]+)}
+    if { $start < 0 || ![regexp $arc [string range $text $start $end] -> delay] } {
+      error "[file tail $lib] has no clock-to-output arc from clk to $probe"
+    }
+    if { $previous ne "" && $delay >= $previous } {
+      error "[file tail $lib] gives $probe $delay ns, not less than the corner before ($previous ns)"
+    }
+    set previous $delay
+    puts "liberty: [file tail $lib], all [llength $signal_pins] signal pins, clk to $probe $delay ns"
+  }
+}
