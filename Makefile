@@ -56,6 +56,26 @@ views: layout
 	cp $(FINAL)/6_final.v build/views/aisne_dmc.v
 	cp $(FINAL)/6_final.def build/views/aisne_dmc.def
 	cp $(FINAL)/6_final.sdc build/views/aisne_dmc.sdc
+	cp $(FINAL)/6_final.spef build/views/aisne_dmc.spef
+# write_timing_model adds an input's driving cell to every arc, so the views are written without it.
+# each corner has a session of its own, since with several loaded every view gets the slow clock-to-output.
+# the SRAMs have no fast view at -40 C: the fast corner takes their -55 C one, the nearest
+	mkdir -p build/views_build
+	sed '/^set_driving_cell/d' $(FLOW_SDC) > build/views_build/func.sdc
+	export VIEW_LEFS="$(LEFS)" VIEW_DEF=$(FINAL)/6_final.def VIEW_SPEF=$(FINAL)/6_final.spef VIEW_SDC=build/views_build/func.sdc; \
+	VIEW_STEP=abstract VIEW_OUT=build/views/aisne_dmc.lef $(OPENROAD) -threads 4 flow/write_views.tcl \
+		> build/views_build/abstract.log || { tail -20 build/views_build/abstract.log; exit 1; }; \
+	for corner in slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C; do \
+		case $$corner in fast_*) macro=fast_1p32V_m55C ;; *) macro=$$corner ;; esac; \
+		VIEW_STEP=timing VIEW_CORNER=$$corner VIEW_OUT=build/views/aisne_dmc_$$corner.lib \
+		VIEW_LIBS="$(PLATFORM_LIB)/lib/sg13g2_stdcell_$$corner.lib $(foreach m,$(SRAMS),$(SRAM_LIB)/lib/$(m)_$$macro.lib)" \
+		$(OPENROAD) -threads 4 flow/write_views.tcl > build/views_build/$$corner.log \
+		|| { tail -20 build/views_build/$$corner.log; exit 1; }; \
+	done; \
+	VIEW_STEP=readback VIEW_LEF=build/views/aisne_dmc.lef \
+	VIEW_LIBS="$(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,build/views/aisne_dmc_$(corner).lib)" \
+	$(OPENROAD) -threads 4 flow/write_views.tcl | tee build/views_build/readback.log | grep -E "^(lef|liberty):"; \
+	exit $${PIPESTATUS[0]}
 
 final-floorplan:
 	python3 scripts/check_floorplan.py --def $(FINAL)/6_final.def --require-chains $(CHECK_ARGS)
