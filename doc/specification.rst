@@ -1288,7 +1288,8 @@ At RTL freeze (the RTL of commit db9e8e2) the layout is built on a core of
 2,570 x 1,606 um (1.60:1, 4.13 mm2) in a die of 2,590 x 1,626 um, with
 150 um channels, 5 um halos, 20 um column gaps and a keep-out of 259 um. The
 routed layout of run route-02 has 802,300 um2 of standard cells after the
-clock tree and hold repair, so cells and macros cover 51.6% of the core. The
+clock tree and hold repair, and after the timing ECO 803,494 um2, so cells and macros cover
+51.7% of the core (sign-off run signoff-02). The
 outline that gives exactly 52.0% at 1.6:1 for that area is 2,560 x 1,600 um,
 within 0.8% of the core built, which is kept.
 

@@ -13,3 +13,5 @@ grt-01,89d70e0,global route,0.517,0.000,0.100,4421,,790970,33010
 route-01,3d5e94d,GDS,0.259,0.000,0.036,1455,0,798753,33532
 route-02,0ad2800,GDS,0.221,0.000,-0.000,1247,0,802300,33220
 eco-01,9b61384,GDS,0.355,0.000,0.023,,0,803493,33302
+signoff-01,db9e8e2,sign-off (route-01; stopped in DRC),-0.110,-0.110,-0.311,1455,not finished,798753,33532
+signoff-02,1d682f9,sign-off (eco-01; DRC not ended),0.173,0.000,0.025,1247,not finished,803494,33302
