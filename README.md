@@ -1,0 +1,121 @@
+# Aisne-DMC
+
+Aisne-DMC is the DDR2 memory controller of a mixed-criticality automotive SoC:
+one channel, five clients (safety processor, display, camera, ADAS
+accelerator, CPUs) on valid/ready ports, credit-controlled static-priority
+arbitration that gives each client a rate and a latency bound, and a pattern
+sequencer that drives a x16 DDR2 PHY over DFI at 1:2. It is one flat block,
+`aisne_dmc`, on IHP SG13G2 at 140 MHz, with 15 two-port SRAM macros and full
+scan in 16 chains on four staggered 50 MHz shift clocks.
+
+![routed layout](runs/layout.png)
+
+The block is **not signed off**. The last whole sign-off run (runs/signoff-02.rst)
+passed every check that reported, in every mode at the slow, typical and fast
+corners, but its DRC had not ended when this was written, and global routing
+still ends over its reduced capacity at the two macro column gaps. Both stand
+in signoff/pending.
+
+## Targets and results
+
+Figures from the sign-off run recorded in runs/signoff-02.rst (layout of run
+eco-01, RTL frozen at commit db9e8e2) unless the row names another run.
+
+| target | specification | measured | run |
+|---|---|---|---|
+| DFI data bus busy, sustained mixed load | at least 75% | 79.4% | bench `+test=workload` |
+| idle read, handshake to first DFI command | at most 6 cycles | 5 cycles | bench `+test=workload` |
+| core clock 140 MHz, setup at the slow corner, 5% OCV, 3% uncertainty | slack 0 or better | +0.173 ns (slow), +2.574 ns (fast) | signoff-02 |
+| hold, slow and fast corners, func, shift and capture | slack 0 or better | +0.025 ns worst (capture, fast); func +0.036, shift +0.036 | signoff-02 |
+| shift mode, four clocks 5 ns apart | setup and hold met | setup +0.995 ns, hold +0.036 ns | signoff-02 |
+| static IR drop, full traffic | at most 1.6% at the load | 0.55% (5.95 mV) at 35.8 mW | signoff-02 |
+| static IR drop, shift at 50% toggle | at most 1.6% at the load | 0.59% (6.37 mV) at 37.9 mW, the higher load | own check `check-ir-shift` on eco-01 |
+| utilization, cells and macros over the core | 52% | 51.7% | signoff-02 |
+| outline | near 1.6:1 | core 2,570 x 1,603 um (1.60:1), die 2,590 x 1,626 um | signoff-02 |
+| instances | about 32,000 | 33,302 (18,179 at synthesis) | eco-01, sizing |
+| scan | 16 balanced chains, four per shift clock | 16 chains of 550 and 551 flip-flops, 8 lockup latches | route-02 |
+| DRC, LVS, antennas | clean | LVS and antennas clean; DRC main, wells and four of six extra-rule runs clean, two not ended | signoff-02 |
+| TopMetal2 | none (the chip's) | 0 shapes | own check `check-topmetal2` |
+
+## Build and test
+
+The block builds from this checkout and the installed tools. `make test` is
+the test command that CI runs: the reference model's unit tests, the sign-off
+command's lock, design, bench, coverage and mutant checks on the RTL, the flow
+through detailed placement with its checks (unconstrained endpoints,
+constraints that match nothing, macro legality, supply connections, the
+floorplan and scan targets) and the equivalence check of that netlist against
+the RTL, and the sign-off command's early constraint check on the placed
+design. It took about 3.5 minutes on a clean clone.
+
+| command | what it does |
+|---|---|
+| `make test` | the CI run above |
+| `make bench-verilator`, `make bench-poppy` | the twelve testbench runs in each simulator |
+| `make place`, `make layout`, `make eco` | placement; the whole flow to GDS; the timing ECO on the routed layout |
+| `make views` | layout, ECO and the hand-off views in build/views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC, scan chain definition) |
+| `make signoff` | from a clean checkout: `make views`, then `signoff run signoff/aisne_dmc.toml` on the final layout, then every own check below |
+
+The project needs the installed `signoff` command, which is its sign-off:
+only its SIGNOFF PASS signs the block off. Synthesis, layout, simulation and
+the equivalence check run on installed tools that tools/README.rst lists, with
+their versions and the step each one runs. The layout uses
+OpenROAD-flow-scripts with the project's own floorplan, grid, scan, clock and
+ECO scripts in flow/, and the constraints by mode are in constraints/.
+
+The project's own checks cover what the sign-off command does not measure.
+Each is a make target, ends with CHECK PASS or CHECK FAIL, and was seen to
+fail once on a bad input.
+
+| target | check |
+|---|---|
+| `scan-shift` | scan shift simulation through all 16 chains of the final netlist at the real clock stagger, with a capture cycle after the pause, each chain's length and contents against the chain definition |
+| `reset-x`, `reset-x-rtl` | four-state simulation from all-X: no control output unknown after the resets |
+| `check-ir-shift` | static IR drop at the shift load (50% toggle, slow corner, fed at the TopMetal1 pins) |
+| `check-scan-enable` | the scan_en tree reaches every scan flip-flop and clock gate within the shift-to-capture pause |
+| `check-topmetal2`, `check-topmetal2-case` | TopMetal2 spacing (the kit's TM2.bR) and shape count; the case must fail |
+| `final-floorplan` | utilization, keep-out, pin sides, macro orientation, chains and routing layers of the final layout |
+| BIST fault detection | inside bench run `+test=bist`, with macro models that plant a fault in every macro |
+
+The SDCs set no clock-path slew limit, so no clock-slew measurement of the
+project's own is needed.
+
+## RTL freeze
+
+The RTL is frozen at commit db9e8e2. Later RTL changes need a reason from a
+report, a review or a failing test. The outline and cell area at freeze are in
+the specification, section Floorplan.
+
+## Documents
+
+- doc/specification.rst: the plan, with the patterns, arbitration figures,
+  resets, scan, floorplan and grid
+- doc/interface.rst: ports, registers and what is seen at them
+- doc/integration.rst: notes for chip integration and the hand-off views
+- doc/design_review.rst: the review findings and what covers each
+- runs/: the table of runs (runs.csv) and a record of each run that decided
+  something
+
+## Open items and known weaknesses
+
+- DRC: the kit deck's extra rules ran over 90 minutes in both whole runs
+  without ending, so DRC has no verdict yet (signoff/pending).
+- Global route ends 1,247 tracks over its reduced capacity at the two 20 um
+  column gaps of the macro field; detailed routing is clean (runs/route-02.rst).
+- `make signoff` was run in parts in this state: a clean clone ran `make views`
+  (layout, ECO, views) to the end, and the sign-off and own checks ran on a
+  copy of the same layout built in the working tree. The whole target has not
+  been run in one piece.
+- Mutants: with the default draw every mutant is caught; with `--seed 2` five
+  survive (core reset bypass timing in capture mode, the status handshake's
+  load phase, two BIST controller details, and a BIST start during INIT) and
+  have no test yet.
+- The grid has no Metal5 stripes over the standard-cell rows (the
+  specification, section Power grid, gives the reason).
+- Clock groups: group 2, the safety buffers in the three free slots of the read
+  rows, is not one contiguous region, and the groups hold 2,174, 2,639, 2,327
+  and 1,670 flip-flops (from the chain definition of signoff-02's layout)
+  rather than a quarter each, so three chains borrow from a neighbouring group
+  across lockup latches.
+- The timing models written by `make views` list VDD and VSS as plain pins, and
+  model the functional mode only.
