@@ -1428,11 +1428,54 @@ module tb_aisne_dmc;
   endtask
 
   // register bank
+  // core reset with an ENABLE commit pending: rising edges from the release of rst_n, made between edges, to the
+  // first edge after which cpu_req_ready is 1
+  task automatic release_to_ready(output int edges);
+    rst_n = 1'b0;
+    scoreboard_on = 0;
+    u_saf.flush();
+    u_disp.flush();
+    u_cam.flush();
+    u_adas.flush();
+    u_cpu.flush();
+    reference.delete();
+    expect_closed = 1;
+    wait_cycles(3);
+    apb_write(REG_CTRL, CTRL_ENABLE);
+    apb_write(REG_COMMIT, 32'h1);
+    wait_cycles(12);
+    @(negedge clk);
+    rst_n = 1'b1;
+    expect_closed = 0;
+    scoreboard_on = 1;
+    edges = 0;
+    do begin
+      @(posedge clk);
+      edges++;
+      @(negedge clk);
+    end while (cpu_req_ready !== 1'b1 && edges < 200);
+    if (edges >= 200)
+      fail("cpu_req_ready not raised by the commit held across a core reset");
+    begin
+      logic [31:0] data;
+      longint start = edge_count;
+      do begin
+        apb_read(REG_COMMIT, data);
+        if (edge_count - start > 1000) begin
+          fail("commit held by a core reset did not complete after the release");
+          break;
+        end
+      end while (data[0]);
+    end
+  endtask
+
   task automatic test_registers();
     int rate[5] = '{0, 0, 0, 0, 128};
     int burst[5] = '{1, 1, 1, 1, 4};
     logic [31:0] data;
     logic error;
+    int functional_edges;
+    int capture_edges;
     logic [11:0] unmapped[9] = '{12'h024, 12'h03C, 12'h04C, 12'h100, 12'h800, 12'hFFC, 12'h001, 12'h00A, 12'h013};
 
     // reset values
@@ -1537,6 +1580,8 @@ module tb_aisne_dmc;
     apb_expect(REG_CLIENT0 + 12'h4, 32'h0001_0000);
     apb_expect(REG_CLIENT0, 32'h0001_0000);
     apb_expect(REG_CTRL, 32'h0);
+    release_to_ready(functional_edges);
+    note($sformatf("functional mode: cpu_req_ready %0d edges after the core reset release", functional_edges));
 
     // capture mode: with clk and apb_pclk stopped, the four aligned scan clocks run every group and the APB side
     configure(rate, burst, REFRESH_DEFAULT, 1);
@@ -1568,6 +1613,13 @@ module tb_aisne_dmc;
       fail($sformatf("INIT_WAIT read across the APB reset in capture mode: %h, pslverr %b", data, error));
     apb_expect(REG_CLIENT0 + 12'h10, 32'h0001_0000);
     apb_expect(REG_STATUS, 32'h1, 32'h1F);
+
+    // the raw core reset acts without its synchronizer, so the ports open two edges earlier than in functional mode
+    release_to_ready(capture_edges);
+    note($sformatf("capture mode: cpu_req_ready %0d edges after the core reset release", capture_edges));
+    if (functional_edges - capture_edges != 2)
+      fail($sformatf("core reset release in capture mode: ports open after %0d edges, %0d in functional mode",
+                     capture_edges, functional_edges));
     drain();
   endtask
 
@@ -1580,7 +1632,21 @@ module tb_aisne_dmc;
     longint last_busy;
     longint ready_edges[$];
     bit watching;
-    configure(rate, burst, 200, 1);
+
+    // refused while the initialization runs, with the ports closed
+    apb_write(REG_INIT_WAIT, 32'd2000);
+    u_phy.init_wait_expect = 2000;
+    apb_write(REG_CTRL, CTRL_INIT);
+    commit();
+    apb_write(REG_CTRL, CTRL_BIST);
+    commit();
+    wait_status(STATUS_BIST_REFUSED, 1, 500, "bist refused during the initialization");
+    apb_expect(REG_STATUS, 32'h0, 32'h7);
+    wait_status(STATUS_INIT_DONE, 1, 5000, "initialisation");
+    apb_write(REG_CTRL, CTRL_CLEAR);
+    commit();
+    wait_status(STATUS_BIST_REFUSED, 0, 500, "clear of BIST_REFUSED");
+    configure(rate, burst, 200, 0);
 
     // refused while the ports are open
     apb_write(REG_CTRL, CTRL_ENABLE | CTRL_BIST);
