@@ -1734,6 +1734,10 @@ module tb_aisne_dmc;
         break;
       end
     $display("FIGURE bist_cycles_seen %0d", last_busy - first_busy);
+
+    // a run lasts at least 2,572 cycles, and the status polling moves either end by much less than 100
+    if (last_busy - first_busy < 2472 || last_busy - first_busy > 2672)
+      fail($sformatf("BIST_BUSY seen for %0d cycles, a March C- run takes about 2572", last_busy - first_busy));
     apb_expect(REG_BIST_FAIL, 32'h0);
     apb_expect(REG_STATUS, 32'h4, 32'hE);
     begin
