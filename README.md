@@ -106,10 +106,14 @@ the specification, section Floorplan.
   (layout, ECO, views) to the end, and the sign-off and own checks ran on a
   copy of the same layout built in the working tree. The whole target has not
   been run in one piece.
-- Mutants: with the default draw every mutant is caught; with `--seed 2` five
-  survive (core reset bypass timing in capture mode, the status handshake's
-  load phase, two BIST controller details, and a BIST start during INIT) and
-  have no test yet.
+- Mutants: with the default draw every mutant is caught. With `--seed 2` six
+  of 50 survive and both bars still pass. Three were shown by reading and by
+  runs with the mutant on to change nothing at the ports (a BIST element code
+  that RUN never reads, a quiet counter that still reaches its value in four
+  cycles, and an idle term that the counter already covers). Three have no test
+  yet: the status copy loaded a cycle early or late (the specification gives
+  only its age, about 250 ns), and two flops that lose their reset, which
+  still take a value during the 65 ns reset.
 - The grid has no Metal5 stripes over the standard-cell rows (the
   specification, section Power grid, gives the reason).
 - Clock groups: group 2, the safety buffers in the three free slots of the read
