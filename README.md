@@ -51,7 +51,7 @@ design. It took about 3.5 minutes on a clean clone.
 | command | what it does |
 |---|---|
 | `make test` | the CI run above |
-| `make bench-verilator`, `make bench-poppy` | the twelve testbench runs in each simulator |
+| `make bench-verilator` | the twelve testbench runs in Verilator; the simulator's targets are listed in tools/README.rst |
 | `make place`, `make layout`, `make eco` | placement; the whole flow to GDS; the timing ECO on the routed layout |
 | `make views` | layout, ECO and the hand-off views in build/views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC, scan chain definition) |
 | `make signoff` | from a clean checkout: `make views`, then `signoff run signoff/aisne_dmc.toml` on the final layout, then every own check below |
