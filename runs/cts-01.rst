@@ -21,16 +21,16 @@ with the muxes locked where placement put them, beside the clock ports
 (``flow/pre_cts.tcl``). Without the lock the muxes moved again and the skew
 passed the bound (2.4 to 2.7 ns, 314 ps).
 
-=====================  ===========  ===========  ===========
-figure                 cts-01       cts-02       cts-03
-=====================  ===========  ===========  ===========
-clock cells            4,266        3,852        2,414
-levels                 26 to 45     26 to 42     13 to 17
-latency (tree's own)   2.41-3.63    3.51-3.78    1.83-2.11
-setup WNS after repair +0.460       +0.567       +0.569
-hold buffers           2,268        3,308        1,972
-instances              33,975       34,700       31,842
-=====================  ===========  ===========  ===========
+=======================  ===========  ===========  ===========
+figure                   cts-01       cts-02       cts-03
+=======================  ===========  ===========  ===========
+clock cells              4,266        3,852        2,414
+levels                   26 to 45     26 to 42     13 to 17
+latency (tree's own)     2.41-3.63    3.51-3.78    1.83-2.11
+setup WNS after repair   +0.460       +0.567       +0.569
+hold buffers             2,268        3,308        1,972
+instances                33,975       34,700       31,842
+=======================  ===========  ===========  ===========
 
 Setup and hold are repaired after the tree against the re-read constraints,
 at both corners, with a hold margin of 0.1 ns. The register arrivals of

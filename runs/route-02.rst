@@ -19,21 +19,21 @@ touched. Timing repair had removed five of the scan_in buffers, which the
 stitching now marks dont_touch once they are wired. The flow was rerun from
 the placement repair.
 
-=====================================  ==============  ==============
-figure                                 route-01        route-02
-=====================================  ==============  ==============
-sign-off setup, func slow              -0.110          met
-sign-off hold, shift and capture       -0.311 (94)     -0.012 (5, capture fast)
-sign-off port skew, scan_clk0          0.641 ns        not over
-scan_in ports without a buffer         5               0
-capacitance over the limit             0               1 (605 fF of 600)
-flow setup WNS slow / fast (extr.)     +0.259 / +2.51  +0.221 / +2.37
-flow hold WNS slow / fast (extr.)      +0.036 / +0.052 +0.090 / -0.000
-overflow at global route, tracks       1,455           1,247
-detailed route violations              0               0
-instances (no fill, no macros)         33,532          33,220
-cell area                              798,753 um2     802,300 um2
-=====================================  ==============  ==============
+==================================  ===============  ========================
+figure                              route-01         route-02
+==================================  ===============  ========================
+sign-off setup, func slow           -0.110           met
+sign-off hold, shift and capture    -0.311 (94)      -0.012 (5, capture fast)
+sign-off port skew, scan_clk0       0.641 ns         not over
+scan_in ports without a buffer      5                0
+capacitance over the limit          0                1 (605 fF of 600)
+flow setup WNS slow / fast (extr.)  +0.259 / +2.51   +0.221 / +2.37
+flow hold WNS slow / fast (extr.)   +0.036 / +0.052  +0.090 / -0.000
+overflow at global route, tracks    1,455            1,247
+detailed route violations           0                0
+instances (no fill, no macros)      33,532           33,220
+cell area                           798,753 um2      802,300 um2
+==================================  ===============  ========================
 
 Register clock arrivals (slow, extracted, functional mode): g0 2.16 to 2.35
 ns, g1 2.03 to 2.22, g2 2.06 to 2.26, g3 2.12 to 2.24, the macros 1.97 to
