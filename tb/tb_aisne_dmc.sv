@@ -1390,6 +1390,25 @@ module tb_aisne_dmc;
     set_auto(CPU, 3, 20'h4_0000, 256);
     wait_cycles(500);
     drain();
+
+    // status copy after an apb reset alone
+    // The core's status request is already waiting at the release, so the APB side takes the copy in the first cycle
+    // in which it sees the request through its two synchronizer flops, at the third edge after the release edge. A
+    // read that starts in the first cycle with apb_pready high still returns 0, and the read that follows it returns
+    // the core's state.
+    wait_cycles(100);
+    @(posedge apb_bench_clk);
+    #5.0;
+    apb_reset(RESET_MIN_NS);
+    repeat (3) @(posedge apb_bench_clk);
+    #1.0;
+    u_apb.transfer(0, REG_STATUS, 32'h0, data, error, 1);
+    if (error || data !== 32'h0)
+      fail($sformatf("STATUS read as apb_pready rises after an apb reset: %h, pslverr %b, expected 0", data, error));
+    u_apb.transfer(0, REG_STATUS, 32'h0, data, error, 1);
+    if (error || data !== 32'h1)
+      fail($sformatf("STATUS read after the first status transfer following an apb reset: %h, pslverr %b, expected 1",
+                     data, error));
   endtask
 
   // both resets at the minimum length, several offsets
