@@ -3,7 +3,8 @@ REPO := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_BUILD ?= $(REPO)/build/flow
 override FLOW_BUILD := $(abspath $(FLOW_BUILD))
 FLOW_SDC ?= $(REPO)/constraints/func.sdc
-FLOW_THREADS ?= 8
+# pinned, since placement and routing results follow the thread count
+FLOW_THREADS ?= 4
 SDC_HELPER_DIR ?= /opt/signoff
 RTL_FILES ?= $(sort $(wildcard $(REPO)/rtl/*.sv))
 
@@ -153,7 +154,12 @@ ECO_TIMING := $(ECO_REPORTS)/timing
 TIMING_MODES := func shift capture
 TIMING_CORNERS := slow fast
 
-.PHONY: layout eco eco-timing
+.PHONY: global-route layout eco eco-timing
+
+# through the clock tree and global route, where floorplan and placement changes are judged
+global-route: $(NETLIST) $(RESULTS)/1_2_yosys.sdc
+	$(ORFS) $(RESULTS)/5_1_grt.odb
+	grep -A9 "Final congestion report" $(LOGS)/5_1_grt.log
 
 # the whole flow to the routed layout and its GDS
 layout: $(NETLIST) $(RESULTS)/1_2_yosys.sdc
