@@ -39,7 +39,9 @@ export MACRO_PLACE_HALO = 0 0
 export PLACE_DENSITY = 0.65
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place_checks.tcl
+# the floorplan buffers the ports itself, to place the buffers in their port's region
+export DONT_BUFFER_PORTS = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
 # scan chains by location, once the cells are placed
 export PRE_RESIZE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_report.tcl

@@ -22,10 +22,20 @@ global_route -start_incremental
 set changed {}
 
 # hold in capture mode
-# sign-off extracts the fast corner at its own minimum RC, which moves these slacks by up to 10 ps either
-# way, so every end under 30 ps of hold slack gets a delay cell ahead of its data pin
-set hold_margin 0.03
-set ends [find_timing_paths -path_delay min -corner fast -slack_max $hold_margin -group_path_count 100000 -endpoint_path_count 1]
+# sign-off extracts the fast corner at its own minimum RC, which read macro input ends up to 28 ps short
+# of this extraction, so every end under 50 ps of hold slack gets a delay cell ahead of its data pin. an
+# input's budget counts from its group's mean clock arrival, which moves with the wires while the
+# register bus tree's delay cells do not: apb_pwdata ends read 47 ps short, so ends fed from a port get 60
+set hold_margin 0.05
+set port_hold_margin 0.06
+set ends {}
+foreach end [find_timing_paths -path_delay min -corner fast -slack_max $port_hold_margin -group_path_count 100000 -endpoint_path_count 1] {
+  set start [get_property [get_property $end startpoint] full_name]
+  set from_port [llength [get_ports -quiet $start]]
+  if { [get_property $end slack] < ($from_port ? $port_hold_margin : $hold_margin) } {
+    lappend ends $end
+  }
+}
 foreach end $ends {
   set pin [get_property $end endpoint]
   utl::info FLW 951 "hold [format %.3f [get_property $end slack]] ns at [get_full_name $pin]"
@@ -64,7 +74,12 @@ foreach net [get_nets *] {
       continue
     }
     utl::info FLW 954 "[get_full_name $inst] $master drives [lindex $check 1] of [lindex $check 0] pF, now [get_name [lindex $larger 0]]"
+    # the chains' dont_touch port buffers may be sized, though never removed
+    set db_inst [$block findInst [get_full_name $inst]]
+    set held [$db_inst isDoNotTouch]
+    $db_inst setDoNotTouch 0
     replace_cell $inst [lindex $larger 0]
+    $db_inst setDoNotTouch $held
     lappend changed [get_full_name $inst]
   }
 }

@@ -76,23 +76,34 @@ foreach buffer [dict keys $buffers] {
 }
 
 # three bands of facing rows: the write row's pins face down, the read row's face up
-set west_band 220.0
+set west_band 300.0
 set north_band 120.0
-set channel 150.0
 set back_gap 8.0
-set column_gap 20.0
 set halo 5.0
+# the ADAS channel also carries the safety port's data to and from the east band, so it is the tallest
 set bands {
-  {u_wbuf_cpu u_rbuf_cpu}
-  {u_wbuf_adas u_rbuf_adas}
-  {u_wbuf_cam u_rbuf_disp}
+  {u_wbuf_cpu u_rbuf_cpu 160.0}
+  {u_wbuf_adas u_rbuf_adas 220.0}
+  {u_wbuf_cam u_rbuf_disp 160.0}
 }
 set field_left [snap [expr { $core_left + $west_band }] $site_width $core_left]
+
+# column gaps of at least 30 um, widened so that a write row spans a whole number of TopMetal1 strap
+# pitches (75.6 um). a strap then runs along each edge of the field over the halo, where there are no
+# rails to stack vias onto, and the field's edges keep all their upright tracks
+set strap_pitch 75.6
+set row_width 0.0
+foreach inst [dict get $buffers u_wbuf_cpu] {
+  set row_width [expr { $row_width + [ord::dbu_to_microns [[$inst getMaster] getWidth]] }]
+}
+set gap_count [expr { [llength [dict get $buffers u_wbuf_cpu]] - 1 }]
+set field_width [expr { ceil(($row_width + 30.0 * $gap_count) / $strap_pitch) * $strap_pitch }]
+set column_gap [expr { ($field_width - $row_width) / $gap_count }]
 set row_top [expr { $core_top - $north_band }]
 set field_right $field_left
 
 foreach band $bands {
-  lassign $band upper lower
+  lassign $band upper lower channel
   foreach buffer [list $upper $lower] orientation {R0 MX} {
     if { ![dict exists $buffers $buffer] } {
       utl::error FLW 901 "no macros found under $buffer"
@@ -209,3 +220,5 @@ foreach bterm [$block getBTerms] {
 if { [llength $unplaced] } {
   utl::error FLW 903 "ports without a side: [lrange $unplaced 0 9]"
 }
+
+source [file join $::env(FLOW_DIR) regions.tcl]

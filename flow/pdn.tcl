@@ -11,7 +11,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Metal5 stripes in this grid left the rails' via stacks unbuilt (PDN-0179), so Metal5 carries supply over the macros only
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width 8.0 -pitch 151.2 -offset 30.0 -extend_to_boundary
+# straps at 75.6 um, one on each edge of the macro field, whose width is a whole number of pitches
+set block [ord::get_db_block]
+set field_left [tcl::mathfunc::min {*}[lmap inst [$block getInsts] {
+  expr { [[$inst getMaster] getType] eq "BLOCK" ? [[$inst getBBox] xMin] : [continue] } }]]
+set strap_offset [expr { fmod([ord::dbu_to_microns [expr { $field_left - [[$block getCoreArea] xMin] }]], 75.6) }]
+add_pdn_stripe -grid core -layer TopMetal1 -width 8.0 -pitch 151.2 -offset $strap_offset -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
 # macros: Metal5 across their upright Metal4 supply pins

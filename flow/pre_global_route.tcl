@@ -1,8 +1,10 @@
-# every north-south wire of the macro field runs on Metal2 and Metal4 through the 20 um column gaps,
-# which hold no cells and so need no tracks kept back for pin access. the layers' cuts therefore apply
-# everywhere but in the columns that hold the gaps
+# every north-south wire of the macro field runs on Metal2 and Metal4 through the column gaps, which
+# hold no cells and so need no tracks kept back for pin access. the layers' cuts therefore apply
+# everywhere but in the columns that hold the gaps, widened by a routing cell on either side, since
+# a cell that straddles a macro edge has lost part of its tracks to the macro already
 set block [ord::get_db_block]
 set die [$block getDieArea]
+set margin [ord::microns_to_dbu 10.0]
 set gaps {}
 set rows [dict create]
 foreach inst [$block getInsts] {
@@ -14,7 +16,7 @@ foreach inst [$block getInsts] {
 dict for {bottom macros} $rows {
   set macros [lsort -integer -index 0 $macros]
   foreach left [lrange $macros 0 end-1] right [lrange $macros 1 end] {
-    lappend gaps [list [lindex $left 1] [lindex $right 0]]
+    lappend gaps [list [expr { [lindex $left 1] - $margin }] [expr { [lindex $right 0] + $margin }]]
   }
 }
 
@@ -37,3 +39,5 @@ foreach {layer cut} {Metal2 0.65 Metal4 0.15} {
     set_global_routing_region_adjustment $region -layer $layer -adjustment $cut
   }
 }
+
+utl::info FLW 951 "[llength $gaps] column gaps"

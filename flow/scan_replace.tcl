@@ -27,8 +27,13 @@ foreach inst [$block getInsts] {
       lappend connections [[$iterm getMTerm] getName] $net
     }
   }
+  set group [$inst getGroup]
   odb::dbInst_destroy $inst
   set scan_flop [odb::dbInst_create $block [$db findMaster [dict get $scan_twins $master_name]] $name]
+  # the flop keeps its unit's placement region
+  if { $group ne "NULL" } {
+    $group addInst $scan_flop
+  }
   foreach {pin net} $connections {
     [$scan_flop findITerm $pin] connect $net
   }

@@ -326,7 +326,7 @@ def main():
             bad.append(f"{writer} or {reader} has no macros")
             continue
         channel = (min(y for y, top in rows[writer]) - max(top for y, top in rows[reader])) / units
-        if not 100.0 <= channel <= 200.0:
+        if not 150.0 <= channel <= 250.0:
             bad.append(f"channel between {writer} and {reader} is {channel:.1f} um")
     report("FAIL" if bad else "PASS", "macro orientation", "; ".join(bad[:6]) if bad else
            f"{sum(len(v) for v in rows.values())} macros, write rows' pins down and read rows' pins up across each channel")

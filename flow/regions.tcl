@@ -1,0 +1,194 @@
+# placement regions of the units, from the macro rows as placed
+# each unit goes where the specification's floorplan puts it, so that the data paths reach the
+# bands through the channel mouths and no bus crosses the field through a column gap. the placer
+# closes a region to every cell outside its group, so cells without a unit's name and the port
+# buffers join the group that they connect to most. the regions steer global placement only and are
+# removed after it
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set die [$block getDieArea]
+set halo [ord::microns_to_dbu 5.0]
+set mouth_width [ord::microns_to_dbu 150.0]
+
+proc row_box { block prefix } {
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getType] eq "BLOCK" && [string match ${prefix}.* [$inst getName]] } {
+      set box [$inst getBBox]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  if { $boxes eq "" } {
+    utl::error FLW 941 "no macros under $prefix"
+  }
+  return [list [tcl::mathfunc::min {*}[lmap box $boxes { lindex $box 0 }]] \
+    [tcl::mathfunc::min {*}[lmap box $boxes { lindex $box 1 }]] \
+    [tcl::mathfunc::max {*}[lmap box $boxes { lindex $box 2 }]] \
+    [tcl::mathfunc::max {*}[lmap box $boxes { lindex $box 3 }]]]
+}
+
+# one region and its group, from a box in database units. the placer bounds a region of several
+# boxes by their outline, so each region is one box
+proc add_region { block name box patterns } {
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region {*}$box
+  set group [odb::dbGroup_create $region $name]
+  set count 0
+  foreach inst [$block getInsts] {
+    if { [$inst getGroup] ne "NULL" || [[$inst getMaster] getType] ne "CORE" } {
+      continue
+    }
+    set inst_name [$inst getName]
+    foreach pattern $patterns {
+      if { [regexp $pattern $inst_name] } {
+        $group addInst $inst
+        incr count
+        break
+      }
+    }
+  }
+  if { $count == 0 } {
+    utl::error FLW 942 "region $name matches no instance"
+  }
+}
+
+# the field and its bands, north to south
+set bands {
+  {cpu u_wbuf_cpu u_rbuf_cpu {cpu}}
+  {adas u_wbuf_adas u_rbuf_adas {adas}}
+  {cam u_wbuf_cam u_rbuf_disp {cam disp}}
+}
+set field_left [$core xMax]
+set field_right [$core xMin]
+set field_top [$core yMin]
+foreach band $bands {
+  lassign $band name write_buffer read_buffer clients
+  lassign [row_box $block $write_buffer] write_x1 write_y1 write_x2 write_y2
+  lassign [row_box $block $read_buffer] read_x1 read_y1 read_x2 read_y2
+  set field_left [expr { min($field_left, $write_x1, $read_x1) }]
+  set field_right [expr { max($field_right, $write_x2, $read_x2) }]
+  set field_top [expr { max($field_top, $write_y2) }]
+
+  # mouth registers at the channel's east end; the channel logic itself follows its macro pins
+  set mouths {}
+  foreach client $clients {
+    lappend mouths "^u_write_select\\.mouth_${client}\\M" "^u_read_fanout\\.fill_data_${client}\\M"
+  }
+  add_region $block mouth_$name \
+    [list [expr { $write_x2 - $mouth_width }] [expr { $read_y2 + $halo }] $write_x2 [expr { $write_y1 - $halo }]] $mouths
+}
+
+# ports beside their pins in the west band, north to south in the order of their pins, each given a
+# share of the band's height by its cell area. the safety port's crossing registers stay free, since
+# they spread along their way east
+set ports {
+  cpu {^u_port_cpu\.}
+  adas {^u_port_adas\.}
+  saf {^u_port_saf\.(?!g_(read|write)\.g_cross\.)}
+  cam {^u_port_cam\.}
+  disp {^u_port_disp\.}
+}
+set port_area [dict create]
+foreach inst [$block getInsts] {
+  foreach {client pattern} $ports {
+    if { [regexp $pattern [$inst getName]] } {
+      dict incr port_area $client [expr { [[$inst getMaster] getWidth] * [[$inst getMaster] getHeight] / 1000 }]
+      break
+    }
+  }
+}
+set total_area [tcl::mathop::+ 0.0 {*}[dict values $port_area]]
+set top [$core yMax]
+foreach {client pattern} $ports {
+  set bottom [expr { $client eq "disp" ? [$core yMin] : round($top - [$core dy] * [dict get $port_area $client] / $total_area) }]
+  add_region $block port_$client \
+    [list [$core xMin] $bottom [expr { $field_left - $halo }] $top] [list $pattern]
+  set top $bottom
+}
+
+# register bank, BIST controller, clock muxes and reset synchronizers by the north pins
+set north_bottom [expr { $field_top + $halo }]
+add_region $block north_band \
+  [list [expr { $field_left - $halo }] $north_bottom [$core xMax] [$core yMax]] \
+  [list {^u_regs\.} {^u_bist\.} {^u_clk_mux_} {^u_(apb|core)_rst_sync\.}]
+
+# arbiter, sequencer, select, fanout and the safety buffers east of the field, above the keep-out.
+# the rows beside the keep-out and in the read rows' free slots stay open to the cells of no region
+set keepout_top [expr { [$die yMin] + [$die dx] / 10 }]
+add_region $block east_band \
+  [list [expr { $field_right + $halo }] $keepout_top [$core xMax] $north_bottom] \
+  [list {^u_arbiter\.} {^u_sequencer\.} {^u_write_select\.} {^u_read_fanout\.} {^u_flop_buffer\.}]
+
+# port buffers now rather than in global placement, so that they join their port's region. they are
+# kept through the placement's buffer removal as dont_touch, which is lifted after it
+set before [lmap inst [$block getInsts] { $inst getName }]
+buffer_ports
+foreach inst [$block getInsts] {
+  if { [$inst getName] ni $before } {
+    set_dont_touch [$inst getName]
+  }
+}
+
+# unnamed cells follow the groups of the cells that they share nets with, over nets of a few pins.
+# cells of units without a region vote for none
+set widest_net 16
+for { set pass 1 } { $pass <= 30 } { incr pass } {
+  set moves {}
+  foreach inst [$block getInsts] {
+    if { [$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] getType] ne "CORE" } {
+      continue
+    }
+    set votes [dict create]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > $widest_net } {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set other_inst [$other getInst]
+        set group [$other_inst getGroup]
+        if { $group ne "NULL" } {
+          dict incr votes [$group getName]
+        } elseif { [string first . [$other_inst getName]] > 0 && [[$other_inst getMaster] getType] eq "CORE" } {
+          dict incr votes ""
+        }
+      }
+    }
+    if { [dict size $votes] } {
+      set ranked [lsort -stride 2 -index 1 -integer -decreasing [lsort -stride 2 $votes]]
+      if { [lindex $ranked 0] ne "" } {
+        lappend moves $inst [lindex $ranked 0]
+      }
+    }
+  }
+  foreach {inst name} $moves {
+    [$block findGroup $name] addInst $inst
+  }
+  if { [llength $moves] == 0 } {
+    break
+  }
+}
+
+# fill of each region before the tree and repairs
+set free_cells 0
+set free_area 0.0
+foreach inst [$block getInsts] {
+  if { [$inst getGroup] eq "NULL" && ![$inst isFixed] && [[$inst getMaster] getType] eq "CORE" } {
+    incr free_cells
+    set free_area [expr { $free_area + [ord::dbu_to_microns [[$inst getMaster] getWidth]] * [ord::dbu_to_microns [[$inst getMaster] getHeight]] }]
+  }
+}
+foreach region [$block getRegions] {
+  set region_area 0.0
+  foreach box [$region getBoundaries] {
+    set region_area [expr { $region_area + [ord::dbu_to_microns [$box getDX]] * [ord::dbu_to_microns [$box getDY]] }]
+  }
+  set cell_area 0.0
+  set group [$block findGroup [$region getName]]
+  foreach inst [$group getInsts] {
+    set cell_area [expr { $cell_area + [ord::dbu_to_microns [[$inst getMaster] getWidth]] * [ord::dbu_to_microns [[$inst getMaster] getHeight]] }]
+  }
+  utl::info FLW 943 "region [$region getName]: [llength [$group getInsts]] cells, [format %.0f $cell_area] of [format %.0f $region_area] um2"
+}
+utl::info FLW 944 "outside the regions: $free_cells cells, [format %.0f $free_area] um2"
