@@ -33,7 +33,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_BUILD) -f $(FLOW_HOME)/Makefile \
 # laypnr draws no picture, and openroad reads its layouts only as DEF
 OPENROAD = openroad -exit -no_init
 
-.PHONY: synth floorplan place ci-place picture equivalence FORCE
+.PHONY: synth floorplan place ci-place picture layout-picture equivalence FORCE
 
 # steps rerun when the content of their inputs changes, not their dates: each stamp holds the
 # inputs' sha256 and is rewritten only when that differs, so a fresh checkout rebuilds nothing.
@@ -87,6 +87,11 @@ place: $(NETLIST) $(RESULTS)/1_2_yosys.sdc
 
 picture:
 	cd $(FLOW_BUILD) && QT_QPA_PLATFORM=offscreen DEF_FILE=$(RESULTS)/3_place.def PICTURE=$(REPO)/runs/placement.png \
+		LEF_FILES="$(LEFS)" \
+		$(OPENROAD) $(REPO)/flow/picture.tcl
+
+layout-picture:
+	cd $(FLOW_BUILD) && QT_QPA_PLATFORM=offscreen DEF_FILE=$(ECO_RESULTS)/6_final.def PICTURE=$(REPO)/runs/layout.png \
 		LEF_FILES="$(LEFS)" \
 		$(OPENROAD) $(REPO)/flow/picture.tcl
 
