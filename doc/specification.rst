@@ -105,7 +105,7 @@ Units
    * - ``dmc_flop_buffer``
      - ``u_flop_buffer``
      - the safety processor's write atom and read atom
-     - east, free slots
+     - east
      - 2
    * - ``dmc_arbiter``
      - ``u_arbiter``
@@ -989,8 +989,8 @@ two synchronizer flops and the register that acts on them. That is three
 ``apb_pclk`` cycles (60 ns) for the APB side watching the core's acknowledge
 and status request, and three core cycles for the core watching the APB
 request, which the three-cycle staging check then rejects. 65 ns covers the
-three ``apb_pclk`` cycles and is a whole number of core cycles, nine
-(64.3 ns). The testbench uses 65 ns.
+three ``apb_pclk`` cycles and at least nine core cycles (64.3 ns). The
+testbench uses 65 ns.
 
 Memory BIST
 -----------
@@ -1200,17 +1200,18 @@ its width and the bands and channels set its height.
 
    * - region
      - content
-   * - west band, 220 um
+   * - west band, 300 um
      - the five ports, north to south ``cpu_``, ``adas_``, ``saf_``,
        ``cam_``, ``disp_``, beside their pins
    * - macro field
      - three bands of two macro rows, each row two 256x32 and then the
        256x16 (write rows) or a free slot (read rows)
-   * - east band, 390 um
-     - arbiter, sequencer, write select, read fanout, DFI registers, and the
-       safety buffers in the three free slots
+   * - east band, 380 um
+     - arbiter, sequencer, write select, read fanout, DFI registers and the
+       safety buffers, above the keep-out
    * - north band, 120 um
-     - register bank, BIST controller, clock muxes, test ports
+     - register bank, BIST controller, clock muxes, reset synchronizers,
+       test ports
    * - southeast keep-out
      - a square a tenth of the die width on a side, no cells and no wires
        on any layer
@@ -1225,15 +1226,15 @@ its width and the bands and channels set its height.
      - lower row, pins facing up
    * - CPU
      - ``u_wbuf_cpu``
-     - 140 um
+     - 160 um
      - ``u_rbuf_cpu``
    * - ADAS
      - ``u_wbuf_adas``
-     - 140 um
+     - 220 um
      - ``u_rbuf_adas``
    * - camera and display
      - ``u_wbuf_cam``
-     - 140 um
+     - 160 um
      - ``u_rbuf_disp``
 
 The macros (RM_IHPSG13_2P_256x32_c2_bm_bist, 702.83 x 136.97 um, and
@@ -1243,19 +1244,30 @@ which holds the band's capture, staging and BIST compare logic and carries
 its write data east and read data west on Metal3 and Metal5. The write select
 and the read fanout reach each band through a register at the channel's east
 mouth. North-south wiring runs in the west and east bands and in the column
-gaps. Halos are set explicitly at 10 um.
+gaps. Halos are 5 um. The ADAS channel is the tallest because the safety
+port's data also crosses the field there, between its port in the west band
+and its buffers in the east band.
 
-Width. A write row is 2 x 702.83 + 419.95 = 1,825.6 um of macros. With a
-10 um halo at each end and 20 um between neighbours the field is 1,885.6 um,
-and the two bands bring the core to 220 + 1,885.6 + 390 = 2,495.6 um, so the
-core is 2,500 um wide.
+Width. A write row is 2 x 702.83 + 419.95 = 1,825.6 um of macros. Its two
+column gaps are at least 30 um, and are widened to 32.2 um so that the field
+is 1,890 um, exactly 25 pitches of the TopMetal1 straps (75.6 um). A strap
+then runs along each edge of the field. Beside the macro rows it lies over
+the halo, where the rows are cut and no rail lies under it, so the upright
+tracks beside the rows, which carry the read fanout and the write select
+between the channel mouths, keep all their tracks there. In the channels and
+the bands the rows run on under the strap and its via stacks take its 8 um
+of Metal2 to Metal4 as elsewhere. The core is 300 + 1,890 + 380 = 2,570 um
+wide.
 
-Height. Each band is 10 + 136.97 + 140 + 136.97 + 10 = 433.9 um, and the
-north band adds 120 um. The keep-out is a square of 250 um, and the southern
-channel must open into the east band above it with 10 um to spare, so the
-channel's lower edge is 260 um above the south edge and the lower row with
-its halo needs 147 um below that. The space below the southern band is
-therefore 113 um, and the core is 120 + 3 x 433.9 + 113 = 1,535 um tall.
+Height. The bands take 136.97 + 160 + 136.97 = 433.9 um (CPU, camera and
+display) and 493.9 um (ADAS), with 8 um between neighbouring bands, and the
+north band 120 um, 1,497.8 um in all from the core's north edge. Each macro
+row is moved down onto the 3.78 um row grid, so the lowest row starts
+107.2 um above the core's south edge (117.18 um in die coordinates). The
+southern channel opens into the east band at any height, since the keep-out
+begins 131 um east of the field, and its lower edge with the halo
+(259.2 um above the die's south edge) also clears the keep-out's top
+(259 um). The core is 1,606 um tall.
 
 .. list-table:: Outline
    :header-rows: 1
@@ -1264,34 +1276,71 @@ therefore 113 um, and the core is 120 + 3 x 433.9 + 113 = 1,535 um tall.
    * - item
      - value
    * - core
-     - 2,500 x 1,535 um, 3.84 mm2, 1.63:1
+     - 2,570 x 1,606 um (2,569.9 x 1,602.7 um of rows), 4.13 mm2, 1.60:1
+   * - die
+     - 2,590 x 1,626 um
    * - macros
-     - 12 x 96,268 + 3 x 57,521 um2 = 1.33 mm2
-   * - standard cells
-     - 0.66 mm2 (estimate: about 32,000 instances, of which about 6,000
-       scan flip-flops at 63.5 um2 take 0.38 mm2)
-   * - utilization
-     - 51.8% (estimate)
+     - 12 x 96,267 + 3 x 57,521 um2 = 1.33 mm2
    * - keep-out
-     - 250 x 250 um at the southeast corner
-   * - channels
-     - 140 um, about 43% of their routing used at the worst point
-       (estimate, from 40% at 150 um)
+     - 259 x 259 um at the southeast corner
 
-The channels are 140 um rather than 150 um so that the outline stays at 52%
-with the southern channel clear of the keep-out. At RTL freeze the outline is
-set again from the cell area of a full run after clock tree synthesis and
-hold repair, since those add cells after placement. Any area gained goes to
-the channels first.
+The outline was set at RTL freeze (the RTL of commit db9e8e2) from the cell
+area of a full run after clock tree synthesis and hold repair, since those
+add cells after placement: 802,300 um2 in run route-02, for 51.6% of the
+core area with the macros, where 2,560 x 1,600 um would give exactly 52.0%
+at 1.6:1. Utilization is counted over the core area (4,127,420 um2)
+throughout. The core
+built is within 0.8% of that outline and is kept. The final layout's cell
+area and utilization are given in the README's table of results, with the
+run that measured them.
 
-At RTL freeze (the RTL of commit db9e8e2) the layout is built on a core of
-2,570 x 1,606 um (1.60:1, 4.13 mm2) in a die of 2,590 x 1,626 um, with
-150 um channels, 5 um halos, 20 um column gaps and a keep-out of 259 um. The
-routed layout of run route-02 has 802,300 um2 of standard cells after the
-clock tree and hold repair, and after the timing ECO 803,494 um2, so cells and macros cover
-51.7% of the core (sign-off run signoff-02). The
-outline that gives exactly 52.0% at 1.6:1 for that area is 2,560 x 1,600 um,
-within 0.8% of the core built, which is kept.
+Placement regions
+~~~~~~~~~~~~~~~~~
+
+Each unit is placed in the region of the table above. Without regions, the
+placer spread the mouth registers, the write select and the safety buffers
+across the field, between the channels that feed them and the DFI pins, and
+their buses crossed the column gaps north and south (run route-03 gives the
+figures). The regions are set after the macros are placed and steer global
+placement only. They are removed after it, so that clock tree, repair and
+hold buffers can go anywhere.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 40 35
+
+   * - region
+     - extent
+     - instances
+   * - ``port_cpu`` to ``port_disp``
+     - the west band, split north to south in the order of the pins, each
+       port's share of the height in proportion to its cell area
+     - ``u_port_*`` but the safety port's crossing registers, which spread
+       along their way east
+   * - ``mouth_cpu``, ``mouth_adas``, ``mouth_cam``
+     - the east 150 um of each channel
+     - the mouth registers of the write select and the read fanout of the
+       band's clients
+   * - ``north_band``
+     - from the halo above the highest row to the core's north edge, and
+       from the west band to the core's east edge
+     - ``u_regs``, ``u_bist``, clock muxes, reset synchronizers
+   * - ``east_band``
+     - from the halo east of the field to the core's east edge, and from
+       the keep-out's top to the north band
+     - ``u_arbiter``, ``u_sequencer``, ``u_write_select``,
+       ``u_read_fanout``, ``u_flop_buffer``
+
+The regions abut and do not overlap, and each is one box, because the
+placer bounds a region of several boxes by its outline.
+
+The placer closes a region to every cell outside its group, so the cells
+without a unit's name (synthesis names them by number) and the port buffers
+join the group of the cells that they share nets with, over nets of at most
+16 pins, and the port buffers are put on in the floorplan step for that
+reason. The channel logic has no region and follows its macro pins. The read
+rows' free slots and the space below the field are left to cells of no
+region.
 
 Pins. The client ports are on the west edge on Metal3, the DFI on the east
 edge above the keep-out on Metal3, and APB, ``clk``, ``rst_n`` and the test
@@ -1307,7 +1356,9 @@ straps cross. The plan also had Metal5 stripes over the standard-cell rows,
 but with them in the core grid the grid generator left the rails' via stacks
 to TopMetal1 unbuilt (PDN-0179), so the rows are fed from TopMetal1 alone.
 The shift-load and sign-off IR figures in the run records are measured on
-this grid. Each rail has six pins on
+this grid. The rows stop at the keep-out and the straps above it end at its
+top edge, so no cell, wire or supply shape enters it, which the floorplan
+check measures on the final layout. Each rail has six pins on
 TopMetal1, three at the north edge and three at the south edge, at the
 straps nearest a sixth, a half and five sixths of the width. TopMetal2 is
 left to the chip.
