@@ -6,7 +6,9 @@ review worked concrete cases through the plan, recomputed its budgets from the
 kit's LEF and Liberty files, and kept only faults that it could show with a
 failing case. The plan was then changed to the fix given for each. A second
 review read the changed plan and found five more cases, which are listed
-after the first eleven.
+after the first eleven. A third review read the floorplan as changed after
+run route-02 (wider west band and column gaps, channels of 160 and 220 um,
+the safety buffers in the east band, placement regions) and found nine.
 
 The status column gives the run record that shows each cover, as of the
 last sign-off run.
@@ -210,3 +212,99 @@ Second review
      - scan shift simulation on the final netlist with the pause cycle, and
        the ``scan_en`` tree delay against the window
      - passes: scan shift simulation with the pause cycle on the routed netlist; scan_en tree 8.12 ns against 10.5 ns
+
+Third review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 27 8 27 20 14
+
+   * - item
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+     - status
+   * - 17
+     - The stack of bands and channels is 1,497.8 um, so without snapping
+       the lowest row starts 108.2 um up, not 107 um, and the southern
+       channel's edge against the keep-out's top decides nothing, since the
+       keep-out begins 131 um east of the field.
+     - low
+     - The specification gives the rows' snap to the 3.78 um grid, the
+       lowest row as built (107.2 um) and the real condition for the
+       channel's opening.
+     - floorplan log (macro field and lowest row) of the final layout
+     - fixed in the specification, section Floorplan
+   * - 18
+     - The strap along each field edge has rails under it wherever the rows
+       run on, in the channels and the bands, so its via stacks still take
+       8 um of Metal2 to Metal4 there.
+     - low
+     - The claim is limited to the macro rows' height, where the halo cuts
+       the rows.
+     - global-route congestion report
+     - fixed in the specification; no overflow beside the macro rows' edges in route-03b (runs/route-03.rst)
+   * - 19
+     - As written, the east band region has no upper edge and overlaps the
+       north band by 380 x 117 um, and a region closed to every other group
+       cannot be shared.
+     - medium
+     - The regions as built abut at the halo above the highest row. The
+       specification now gives every edge.
+     - the flow's region report and placement
+     - fixed in the specification; the placed units lie in their regions (runs/route-03.rst)
+   * - 20
+     - No region ties the safety port's crossing registers to the ADAS
+       channel, so they can take the CPU or southern channel, which were
+       sized without them.
+     - low
+     - None. A trial that put them in a region with the ADAS channel's own
+       logic raised the overflow at the ADAS channel's east mouth from 10
+       to 29 tracks. In route-03b 207 of the crossing's registers lie in the
+       ADAS channel and 48 in the southern channel, which routes with no
+       overflow.
+     - global-route congestion report
+     - open by choice, with the figures of runs/route-03.rst
+   * - 21
+     - The plan did not say that the grid stops at the keep-out: four
+       straps and about 66 rows would cross it.
+     - low
+     - The rows stop at the keep-out and the straps above it end at its top
+       edge, as built. The specification says so.
+     - own check ``final-floorplan`` (cells, wires and supply shapes in the
+       square)
+     - passes on route-03b
+   * - 22
+     - Utilization figures mixed the row area and the core area (51.7% and
+       51.6% for the same cells), and one 256x32 macro is 96,266.6 um2.
+     - low
+     - Every figure is counted over the core area.
+     - own check ``final-floorplan``
+     - fixed in the specification
+   * - 23
+     - The safety buffers alone are 2,176 of about 6,000 flip-flops, 676 more
+       than a quarter, and the plan did not say where group 2's excess goes.
+     - low
+     - None in the RTL, which is frozen. The chains stay balanced because
+       the chains of the smaller groups borrow runs of flip-flops across
+       lockup latches.
+     - chain definition and scan shift simulation
+     - open, listed in the README
+   * - 24
+     - The ADAS channel is in group 0 but touches groups 1 to 3, so group 0
+       capture registers feed group 3 mouth registers across two trees from
+       different muxes, with 50 ps of hold margin.
+     - low
+     - None in the plan. Sign-off times hold in every mode at both corners
+       with the trees as built.
+     - sign-off hold in func, shift and capture
+     - see the latest sign-off record
+   * - 25
+     - 65 ns is 9.1 core cycles, not a whole number of them.
+     - low
+     - The specification says that 65 ns covers three ``apb_pclk`` cycles
+       and at least nine core cycles.
+     - ``+test=core_reset``, ``+test=apb_reset``, ``+test=both_resets``
+     - fixed in the specification
