@@ -15,3 +15,6 @@ route-02,0ad2800,GDS,0.221,0.000,-0.000,1247,0,802300,33220
 eco-01,9b61384,GDS,0.355,0.000,0.023,,0,803493,33302
 signoff-01,db9e8e2,sign-off (route-01; stopped in DRC),-0.110,-0.110,-0.311,1455,not finished,798753,33532
 signoff-02,1d682f9,sign-off (eco-01; DRC not ended),0.173,0.000,0.025,1247,not finished,803494,33302
+grt-02,2d47300 + regions,global route (regions; west band 320 um; gaps 20 um),,,,821,,,
+route-03a,2d47300 + regions,GDS after the ECO (one region per port; gaps 30 um; channels 180 um),0.053,0.000,0.017,28,0,795721,33457
+route-03b,951d711,GDS after the ECO (straps on the field edges; channels 160/220 um; port buffers in regions),0.294,0.000,0.014,10,0,790879,32588
