@@ -67,8 +67,8 @@ arcs.
 
 Every model has the same arcs: the clock tree latency of ``clk`` and
 ``apb_pclk``, 511 setup and 509 hold checks, and 438 clock-to-output arcs.
-The figures below are read from the models, the clock-to-output at a load
-of 1 fF.
+The figures below are read from the models of the final layout (run
+route-03b), the clock-to-output at a load of 1 fF.
 
 .. list-table::
    :header-rows: 1
@@ -77,14 +77,14 @@ of 1 fF.
      - ``clk`` latency, min to max
      - ``clk`` to ``dfi_cas_n_p0``
    * - slow, 1.08 V, 125 C
-     - 1.84 to 2.19 ns
-     - 2.73 ns
+     - 1.54 to 1.86 ns
+     - 2.26 ns
    * - typical, 1.20 V, 25 C
-     - 1.19 to 1.46 ns
-     - 1.75 ns
+     - 1.01 to 1.20 ns
+     - 1.45 ns
    * - fast, 1.32 V, -40 C
-     - 0.82 to 1.04 ns
-     - 1.19 ns
+     - 0.70 to 0.82 ns
+     - 0.99 ns
 
 ``make views`` checks the abstract and the models as it writes them. Before
 the abstract is written, it requires both supply pins on TopMetal1 alone and
