@@ -10,32 +10,34 @@ scan in 16 chains on four staggered 50 MHz shift clocks.
 
 ![routed layout](runs/layout.png)
 
-The block is **not signed off**. The last whole sign-off run (runs/signoff-02.rst)
-passed every check that reported, in every mode at the slow, typical and fast
-corners, but its DRC had not ended when this was written, and global routing
-still ends over its reduced capacity at the two macro column gaps. Both stand
-in signoff/pending.
+The block is **not signed off**. The whole sign-off of the final layout
+(runs/signoff-03.rst), run by `make signoff` from a clean checkout, passed
+every check that reported, in every mode at the slow, typical and fast
+corners. Its DRC had not ended when this was written, and global routing
+still ends 10 tracks over its adjusted capacity. Both stand in
+signoff/pending.
 
 ## Targets and results
 
-Figures from the sign-off run recorded in runs/signoff-02.rst (layout of run
-eco-01, RTL frozen at commit db9e8e2) unless the row names another run.
+Figures from the sign-off run recorded in runs/signoff-03.rst (layout of run
+route-03b, RTL frozen at commit db9e8e2) unless the row names another run.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | DFI data bus busy, sustained mixed load | at least 75% | 79.4% | bench `+test=workload` |
 | idle read, handshake to first DFI command | at most 6 cycles | 5 cycles | bench `+test=workload` |
-| core clock 140 MHz, setup at the slow corner, 5% OCV, 3% uncertainty | slack 0 or better | +0.173 ns (slow), +2.574 ns (fast) | signoff-02 |
-| hold, slow and fast corners, func, shift and capture | slack 0 or better | +0.025 ns worst (capture, fast); func +0.036, shift +0.036 | signoff-02 |
-| shift mode, four clocks 5 ns apart | setup and hold met | setup +0.995 ns, hold +0.036 ns | signoff-02 |
-| static IR drop, full traffic | at most 1.6% at the load | 0.55% (5.95 mV) at 35.8 mW | signoff-02 |
-| static IR drop, shift at 50% toggle | at most 1.6% at the load | 0.59% (6.37 mV) at 37.9 mW, the higher load | own check `check-ir-shift` on eco-01 |
-| utilization, cells and macros over the core | 52% | 51.7% | signoff-02 |
-| outline | near 1.6:1 | core 2,570 x 1,603 um (1.60:1), die 2,590 x 1,626 um | signoff-02 |
-| instances | about 32,000 | 33,302 (18,179 at synthesis) | eco-01, sizing |
-| scan | 16 balanced chains, four per shift clock | 16 chains of 550 and 551 flip-flops, 8 lockup latches | route-02 |
-| DRC, LVS, antennas | clean | LVS and antennas clean; DRC main, wells and four of six extra-rule runs clean, two not ended | signoff-02 |
-| TopMetal2 | none (the chip's) | 0 shapes | own check `check-topmetal2` |
+| core clock 140 MHz, setup at the slow corner, 5% OCV, 3% uncertainty | slack 0 or better | +0.294 ns (slow), +2.341 ns (fast) | signoff-03 |
+| hold, slow and fast corners, func, shift and capture | slack 0 or better | +0.014 ns worst (shift and capture, fast); func +0.033 | signoff-03 |
+| shift mode, four clocks 5 ns apart | setup and hold met | setup +1.114 ns, hold +0.014 ns | signoff-03 |
+| static IR drop, full traffic | at most 1.6% at the load | 0.56% (6.06 mV) at 33.2 mW | signoff-03 |
+| static IR drop, shift at 50% toggle | at most 1.6% at the load | 0.65% (7.05 mV) at 38.4 mW, the higher load | own check `check-ir-shift`, signoff-03 |
+| utilization, cells and macros over the core | 52% | 51.3% | own check `final-floorplan`, signoff-03 |
+| outline | near 1.6:1 | core 2,570 x 1,603 um (1.60:1), die 2,590 x 1,626 um | signoff-03 |
+| instances | about 32,000 | 32,588 (18,213 at synthesis) | signoff-03 |
+| scan | 16 balanced chains, four per shift clock | 16 chains of 550 and 551 flip-flops, 8 lockup latches | signoff-03 |
+| global route | no overflow | 10 tracks over the adjusted capacity, all with free tracks (1,247 in route-02) | route-03b |
+| DRC, LVS, antennas | clean | LVS and antennas clean; DRC see the record | signoff-03 |
+| TopMetal2 | none (the chip's) | 0 shapes | own check `check-topmetal2`, signoff-03 |
 
 ## Build and test
 
@@ -98,28 +100,32 @@ the specification, section Floorplan.
 
 ## Open items and known weaknesses
 
-- DRC: the kit deck's extra rules ran over 90 minutes in both whole runs
-  without ending, so DRC has no verdict yet (signoff/pending).
-- Global route ends 1,247 tracks over its reduced capacity at the two 20 um
-  column gaps of the macro field; detailed routing is clean (runs/route-02.rst).
-- `make signoff` was run in parts in this state: a clean clone ran `make views`
-  (layout, ECO, views) to the end, and the sign-off and own checks ran on a
-  copy of the same layout built in the working tree. The whole target has not
-  been run in one piece.
-- Mutants: with the default draw every mutant is caught. With `--seed 2` six
-  of 50 survive and both bars still pass. Three were shown by reading and by
-  runs with the mutant on to change nothing at the ports (a BIST element code
-  that RUN never reads, a quiet counter that still reaches its value in four
-  cycles, and an idle term that the counter already covers). Three have no test
-  yet: the status copy loaded a cycle early or late (the specification gives
-  only its age, about 250 ns), and two flops that lose their reset, which
-  still take a value during the 65 ns reset.
+- DRC: see runs/signoff-03.rst for the state of the kit deck's runs on the
+  final layout (signoff/pending).
+- Global route ends 10 tracks over its adjusted capacity at the ADAS
+  channel's east mouth and beside the CPU write row's pins, each with free
+  tracks; detailed routing is clean (runs/route-03.rst).
+- Mutants: with the default draw every mutant is caught. With `--seed 2` five
+  of 50 survive and both bars still pass. The status copy loaded a cycle
+  late is now caught by `+test=apb_reset`. Two flops that lose their reset
+  (the APB side's commit acknowledge synchronizer and the ADAS write intake's
+  valid) still take their reset value from their inputs during a 65 ns reset
+  with both clocks running, as the specification requires, so no allowed
+  sequence shows them. Two BIST mutants (an element code set a cycle earlier
+  and a quiet counter that still reaches its value in four cycles) were
+  shown equal at every output by a scratch proof of the BIST controller
+  alone (not kept in the project), and the third (the sequencer-idle term
+  of the BIST start) needs a grant or an initialization start in the cycle
+  before a start that the four quiet cycles rule out.
 - The grid has no Metal5 stripes over the standard-cell rows (the
   specification, section Power grid, gives the reason).
-- Clock groups: group 2, the safety buffers in the three free slots of the read
-  rows, is not one contiguous region, and the groups hold 2,174, 2,639, 2,327
-  and 1,670 flip-flops (from the chain definition of signoff-02's layout)
-  rather than a quarter each, so three chains borrow from a neighbouring group
-  across lockup latches.
+- Clock groups follow the units, not contiguous regions: group 2 (the
+  safety buffers) shares the east band with group 3 (arbiter, sequencer,
+  select, fanout), and group 0 holds the CPU and ADAS channels and the north
+  band, which meet only through the column gaps and the bands. The groups
+  hold 2,174, 2,639, 2,327 and 1,670 flip-flops rather than a quarter each,
+  so four chains (0, 3, 8 and 12 in the chain definition of route-03b) borrow
+  a run of flip-flops from a neighbouring group, entered and left through
+  lockup latches.
 - The timing models written by `make views` list VDD and VSS as plain pins, and
   model the functional mode only.
