@@ -48,7 +48,7 @@ through detailed placement with its checks (unconstrained endpoints,
 constraints that match nothing, macro legality, supply connections, the
 floorplan and scan targets) and the equivalence check of that netlist against
 the RTL, and the sign-off command's early constraint check on the placed
-design. It took about 3.5 minutes on a clean clone.
+design. It took about 3 minutes on a clean clone.
 
 | command | what it does |
 |---|---|
