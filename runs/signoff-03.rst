@@ -80,6 +80,22 @@ final-floorplan         7 of 7: 1.60:1, 51.3%, keep-out empty, pins, macros, cha
 DRC
 ---
 
-The kit deck's main, wells, front and back-end runs and the extra-rule runs
-were still going when this record was written. The record is completed when
-they end.
+DRC had not ended when this record was written. On the final layout every
+run of the kit deck that ended found nothing: the main deck's wells, front
+and back-end runs and five of its six extra-rule parts, the longest of them
+(extra0, well, diffusion, gate, implant and contact rules) after 6,860 s.
+The sixth part holds the latch-up rules LU.c and LU.c1 on the whole layout
+flat, on one core, and was still running after 3.5 hours.
+
+The same deck on the eco-01 layout (a DRC-only run, ``--only drc``, started
+before the floorplan change) ended with no marker in any run, its latch-up
+part after 9,300 s. That run failed only on its pending row, which it no
+longer needed::
+
+  FAIL  drc          3 of 4 items passed, 9526 s
+          fail pending/*: nothing fails under the pending row aisne_dmc:drc: remove the row
+
+A second ``make signoff`` from a clean checkout of the same tree with the DRC
+row removed was started for that reason, so that a clean DRC can end in a
+verdict. The DRC row stays in signoff/pending until one of the two runs on
+the final layout ends.
