@@ -18,4 +18,4 @@ signoff-02,1d682f9,sign-off (eco-01; DRC not ended),0.173,0.000,0.025,1247,not f
 grt-02,2d47300 + regions,global route (regions; west band 320 um; gaps 20 um),,,,821,,,
 route-03a,2d47300 + regions,GDS after the ECO (one region per port; gaps 30 um; channels 180 um),0.053,0.000,0.017,28,0,795721,33457
 route-03b,951d711,GDS after the ECO (straps on the field edges; channels 160/220 um; port buffers in regions),0.294,0.000,0.014,10,0,790879,32588
-signoff-03,8ac9946,sign-off (make signoff from a clean clone; route-03b layout; DRC not ended),0.294,0.000,0.014,10,not finished,790879,32588
+signoff-03,8ac9946,sign-off (make signoff from a clean clone; route-03b layout; FAIL only on a stale pending row and missing record figures),0.294,0.000,0.014,10,0,790879,32588

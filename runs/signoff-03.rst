@@ -12,7 +12,8 @@ runs/signoff.csv. The RTL is that of the freeze, commit db9e8e2.
 Sign-off
 --------
 
-Every check that had reported when this record was written passed: lock,
+Every check but drc and record passed, and those two failed only on the
+open-item list and the record file (see Verdict): lock,
 design, size, structure, equiv, rtl, crossings, placement, macros, grid,
 routing, antenna, power, ir, lvs, parasitics, corners, slack (57 of 57),
 clocks (36 of 36), electrical (28 of 28), sdc, constrained, exceptions,
@@ -26,7 +27,6 @@ bench (20 of 20), coverage, gatesim (24 of 24) and mutants::
   PASS  clocks       36 of 36 items passed, 865 s
   PASS  sdc          37 of 37 items passed, 866 s
 
-DRC had not ended when this record was written (see below).
 
 ===========================  =========  =========  =========
 worst slack, ns              slow       typical    fast
@@ -80,22 +80,41 @@ final-floorplan         7 of 7: 1.60:1, 51.3%, keep-out empty, pins, macros, cha
 DRC
 ---
 
-DRC had not ended when this record was written. On the final layout every
-run of the kit deck that ended found nothing: the main deck's wells, front
-and back-end runs and five of its six extra-rule parts, the longest of them
-(extra0, well, diffusion, gate, implant and contact rules) after 6,860 s.
-The sixth part holds the latch-up rules LU.c and LU.c1 on the whole layout
-flat, on one core, and was still running after 3.5 hours.
+The kit deck ended clean on the final layout: every run, the main deck's
+wells, front and back-end runs and all six extra-rule parts, found nothing.
+The longest were the latch-up part (LU.c, LU.c1, flat on one core) and the
+part with the well, diffusion, gate, implant and contact rules (6,860 s), and
+the check took 13,465 s in all. The same deck had also ended clean on the
+eco-01 layout (``--only drc``, 9,526 s).
 
-The same deck on the eco-01 layout (a DRC-only run, ``--only drc``, started
-before the floorplan change) ended with no marker in any run, its latch-up
-part after 9,300 s. That run failed only on its pending row, which it no
-longer needed::
+Verdict
+-------
 
-  FAIL  drc          3 of 4 items passed, 9526 s
+The run ended ``SIGNOFF FAIL``, with 28 checks passed and two failed, and
+neither failure is a fault of the layout::
+
+  FAIL  drc          3 of 4 items passed, 13465 s
           fail pending/*: nothing fails under the pending row aisne_dmc:drc: remove the row
+  FAIL  record       8 of 9 items passed, 0 s
+          fail listed: 37 figures are not in runs/signoff.csv (--record writes them): bench_apb_reset_new_sets, ...
+  SIGNOFF FAIL aisne_dmc (not signed off): 28 passed; failed: drc, record
 
-A second ``make signoff`` from a clean checkout of the same tree with the DRC
-row removed was started for that reason, so that a clean DRC can end in a
-verdict. The DRC row stays in signoff/pending until one of the two runs on
-the final layout ends.
+The DRC row was removed from signoff/pending once this run showed the deck
+clean. The record had been written from route-03b's placement, slack and
+power alone. A run of ``--only bench --record`` added the bench's 31 figures
+to runs/signoff.csv. The other six (``synth_cells``, ``wire_length_um``,
+``timed_endpoints``, ``exceptions``, ``excepted_endpoints``,
+``max_delays_ns``) need a recording run of the size, routing, constrained and
+exceptions checks, which had not ended when this record was written. Until
+the record holds them, a whole run fails the record check on those six.
+
+The make target's own checks, run after the sign-off on the same layout,
+all passed (the table above). The block is therefore not signed off: no
+run has yet ended ``SIGNOFF PASS``. The next ``make signoff`` from a clean
+checkout, with the six figures recorded, is expected to, since every other
+check passed on this layout and the layout is rebuilt exactly.
+
+A second ``make signoff`` on a clean clone of commit 51143be's tree with the
+DRC row removed was started before this run ended. It compares with the
+record as committed then, so it cannot pass either, and its result is not
+used here.

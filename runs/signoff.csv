@@ -1,4 +1,35 @@
 name,figure,value
+aisne_dmc,bench_apb_reset_new_sets,44
+aisne_dmc,bench_apb_reset_old_sets,4
+aisne_dmc,bench_atoms_adas,164
+aisne_dmc,bench_atoms_cam,242
+aisne_dmc,bench_atoms_cpu,103
+aisne_dmc,bench_atoms_disp,282
+aisne_dmc,bench_atoms_saf,231
+aisne_dmc,bench_bist_cycles_seen,2529
+aisne_dmc,bench_cam_atoms_in_window,364
+aisne_dmc,bench_cam_credit_chain_atoms,29
+aisne_dmc,bench_core_reset_read_beats_in_flight,6
+aisne_dmc,bench_cpu_credit_chain_atoms,29
+aisne_dmc,bench_cpu_read_chain_atoms,8
+aisne_dmc,bench_cpu_write_chain_atoms,8
+aisne_dmc,bench_cycles,23307
+aisne_dmc,bench_dfi_busy_pct,79.4
+aisne_dmc,bench_head_wait_max_adas,269
+aisne_dmc,bench_head_wait_max_cam,94
+aisne_dmc,bench_head_wait_max_cpu,689
+aisne_dmc,bench_head_wait_max_disp,59
+aisne_dmc,bench_head_wait_max_saf,31
+aisne_dmc,bench_load_cycles,20000
+aisne_dmc,bench_model_mismatches,0
+aisne_dmc,bench_model_patterns,48
+aisne_dmc,bench_read_latency_cycles,5
+aisne_dmc,bench_saf_atoms_per_4096_cycles,46
+aisne_dmc,bench_saf_rate_setting,46
+aisne_dmc,bench_saf_read_turnaround_idle,35
+aisne_dmc,bench_saf_read_turnaround_loaded,78
+aisne_dmc,bench_shared_writes_cpu,5
+aisne_dmc,bench_shared_writes_saf,31
 aisne_dmc,cell_area_um2,790879
 aisne_dmc,core_area_um2,4.11886e+06
 aisne_dmc,die_area_um2,4.21134e+06

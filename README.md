@@ -12,12 +12,11 @@ scan in 16 chains on four staggered 50 MHz shift clocks.
 
 The block is **not signed off**. The whole sign-off of the final layout
 (runs/signoff-03.rst), run by `make signoff` from a clean checkout, passed
-every check that reported, in every mode at the slow, typical and fast
-corners. Its DRC had not ended when this was written: every run of the kit
-deck that ended found nothing, and the latch-up rules were still running
-after 3.5 hours (on the earlier eco-01 layout the whole deck ended clean).
-Global routing still ends 10 tracks over its adjusted capacity. Both stand
-in signoff/pending.
+every check in every mode at the slow, typical and fast corners, DRC and LVS
+included, and every own check, but ended SIGNOFF FAIL on two items of
+bookkeeping: a DRC row left in signoff/pending, since removed, and six
+figures missing from the run record (runs/signoff.csv). Global routing still
+ends 10 tracks over its adjusted capacity, which stands in signoff/pending.
 
 ## Targets and results
 
@@ -38,7 +37,7 @@ route-03b, RTL frozen at commit db9e8e2) unless the row names another run.
 | instances | about 32,000 | 32,588 (18,213 at synthesis) | signoff-03 |
 | scan | 16 balanced chains, four per shift clock | 16 chains of 550 and 551 flip-flops, 8 lockup latches | signoff-03 |
 | global route | no overflow | 10 tracks over the adjusted capacity, all with free tracks (1,247 in route-02) | route-03b |
-| DRC, LVS, antennas | clean | LVS and antennas clean; DRC clean in every run that ended, latch-up rules not ended after 3.5 h | signoff-03 |
+| DRC, LVS, antennas | clean | clean, the kit deck's extra rules included | signoff-03 |
 | TopMetal2 | none (the chip's) | 0 shapes | own check `check-topmetal2`, signoff-03 |
 
 ## Build and test
@@ -102,8 +101,9 @@ the specification, section Floorplan.
 
 ## Open items and known weaknesses
 
-- DRC: the kit deck's latch-up rules had not ended on the final layout after
-  3.5 hours; every other run was clean (runs/signoff-03.rst, signoff/pending).
+- Sign-off record: runs/signoff.csv lacks six figures of the size, routing,
+  constrained and exceptions checks, so a whole run fails its record check
+  until a recording run of those checks writes them (runs/signoff-03.rst).
 - Global route ends 10 tracks over its adjusted capacity at the ADAS
   channel's east mouth and beside the CPU write row's pins, each with free
   tracks; detailed routing is clean (runs/route-03.rst).
