@@ -102,19 +102,19 @@ neither failure is a fault of the layout::
 The DRC row was removed from signoff/pending once this run showed the deck
 clean. The record had been written from route-03b's placement, slack and
 power alone. A run of ``--only bench --record`` added the bench's 31 figures
-to runs/signoff.csv. The other six (``synth_cells``, ``wire_length_um``,
+to runs/signoff.csv. A run of ``--only size,routing,constrained,exceptions --record`` on the same
+layout then added the other six (``synth_cells``, ``wire_length_um``,
 ``timed_endpoints``, ``exceptions``, ``excepted_endpoints``,
-``max_delays_ns``) need a recording run of the size, routing, constrained and
-exceptions checks, which had not ended when this record was written. Until
-the record holds them, a whole run fails the record check on those six.
+``max_delays_ns``).
 
 The make target's own checks, run after the sign-off on the same layout,
 all passed (the table above). The block is therefore not signed off: no
 run has yet ended ``SIGNOFF PASS``. The next ``make signoff`` from a clean
-checkout, with the six figures recorded, is expected to, since every other
-check passed on this layout and the layout is rebuilt exactly.
+checkout should, since every other check passed on this layout, the layout is
+rebuilt exactly, and the record now holds every figure; that run was not made
+in this state.
 
 A second ``make signoff`` on a clean clone of commit 51143be's tree with the
-DRC row removed was started before this run ended. It compares with the
-record as committed then, so it cannot pass either, and its result is not
-used here.
+DRC row removed was started before this run ended. It compared with the
+record as committed then, so it could not pass either, and it was stopped
+during its DRC.

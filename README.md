@@ -14,8 +14,9 @@ The block is **not signed off**. The whole sign-off of the final layout
 (runs/signoff-03.rst), run by `make signoff` from a clean checkout, passed
 every check in every mode at the slow, typical and fast corners, DRC and LVS
 included, and every own check, but ended SIGNOFF FAIL on two items of
-bookkeeping: a DRC row left in signoff/pending, since removed, and six
-figures missing from the run record (runs/signoff.csv). Global routing still
+bookkeeping: a DRC row left in signoff/pending and 37 figures missing from
+the run record (runs/signoff.csv), both since mended, so the next whole run
+should pass. Global routing still
 ends 10 tracks over its adjusted capacity, which stands in signoff/pending.
 
 ## Targets and results
@@ -101,9 +102,6 @@ the specification, section Floorplan.
 
 ## Open items and known weaknesses
 
-- Sign-off record: runs/signoff.csv lacks six figures of the size, routing,
-  constrained and exceptions checks, so a whole run fails its record check
-  until a recording run of those checks writes them (runs/signoff-03.rst).
 - Global route ends 10 tracks over its adjusted capacity at the ADAS
   channel's east mouth and beside the CPU write row's pins, each with free
   tracks; detailed routing is clean (runs/route-03.rst).
