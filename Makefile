@@ -12,11 +12,12 @@ include scripts/checks.mk
 
 # checks on the routed netlist; a frozen copy can be named instead of the flow's results
 CHECK_NETLIST ?= $(ECO_RESULTS)/6_final.v
-CHAIN_FILE ?= build/views/aisne_dmc_chains.txt
+VIEWS ?= build/views
+CHAIN_FILE ?= $(VIEWS)/aisne_dmc_chains.txt
 CHECK_DIR ?= build/checks
 include tools/checks.mk
 
-.PHONY: test ci model function early signoff views final-floorplan scan-shift
+.PHONY: test ci model function early signoff views hand-off-views final-floorplan scan-shift
 
 # the README's test command
 test: ci
@@ -50,31 +51,37 @@ signoff: views
 
 views: layout
 	$(MAKE) --no-print-directory eco
-	mkdir -p build/views
+	$(MAKE) --no-print-directory hand-off-views
+
+# the views of a final layout, FINAL=folder for one other than the flow's own
+VIEWS_BUILD ?= build/views_build
+VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+
+hand-off-views:
+	mkdir -p $(VIEWS) $(VIEWS_BUILD)
 	python3 scripts/write_chains.py --def $(FINAL)/6_final.def --out $(CHAIN_FILE)
-	cp $(FINAL)/6_final.gds build/views/aisne_dmc.gds
-	cp $(FINAL)/6_final.v build/views/aisne_dmc.v
-	cp $(FINAL)/6_final.def build/views/aisne_dmc.def
-	cp $(FINAL)/6_final.sdc build/views/aisne_dmc.sdc
-	cp $(FINAL)/6_final.spef build/views/aisne_dmc.spef
+	cp $(FINAL)/6_final.gds $(VIEWS)/aisne_dmc.gds
+	cp $(FINAL)/6_final.v $(VIEWS)/aisne_dmc.v
+	cp $(FINAL)/6_final.def $(VIEWS)/aisne_dmc.def
+	cp $(FINAL)/6_final.sdc $(VIEWS)/aisne_dmc.sdc
+	cp $(FINAL)/6_final.spef $(VIEWS)/aisne_dmc.spef
 # write_timing_model adds an input's driving cell to every arc, so the views are written without it.
 # each corner has a session of its own, since with several loaded every view gets the slow clock-to-output.
 # the SRAMs have no fast view at -40 C: the fast corner takes their -55 C one, the nearest
-	mkdir -p build/views_build
-	sed '/^set_driving_cell/d' $(FLOW_SDC) > build/views_build/func.sdc
-	export VIEW_LEFS="$(LEFS)" VIEW_DEF=$(FINAL)/6_final.def VIEW_SPEF=$(FINAL)/6_final.spef VIEW_SDC=build/views_build/func.sdc; \
-	VIEW_STEP=abstract VIEW_OUT=build/views/aisne_dmc.lef $(OPENROAD) -threads 4 flow/write_views.tcl \
-		> build/views_build/abstract.log || { tail -20 build/views_build/abstract.log; exit 1; }; \
-	for corner in slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C; do \
+	sed '/^set_driving_cell/d' $(FLOW_SDC) > $(VIEWS_BUILD)/func.sdc
+	export VIEW_LEFS="$(LEFS)" VIEW_DEF=$(FINAL)/6_final.def VIEW_SPEF=$(FINAL)/6_final.spef VIEW_SDC=$(VIEWS_BUILD)/func.sdc; \
+	VIEW_STEP=abstract VIEW_OUT=$(VIEWS)/aisne_dmc.lef $(OPENROAD) -threads 4 flow/write_views.tcl \
+		> $(VIEWS_BUILD)/abstract.log || { tail -20 $(VIEWS_BUILD)/abstract.log; exit 1; }; \
+	for corner in $(VIEW_CORNERS); do \
 		case $$corner in fast_*) macro=fast_1p32V_m55C ;; *) macro=$$corner ;; esac; \
-		VIEW_STEP=timing VIEW_CORNER=$$corner VIEW_OUT=build/views/aisne_dmc_$$corner.lib \
+		VIEW_STEP=timing VIEW_CORNER=$$corner VIEW_OUT=$(VIEWS)/aisne_dmc_$$corner.lib \
 		VIEW_LIBS="$(PLATFORM_LIB)/lib/sg13g2_stdcell_$$corner.lib $(foreach m,$(SRAMS),$(SRAM_LIB)/lib/$(m)_$$macro.lib)" \
-		$(OPENROAD) -threads 4 flow/write_views.tcl > build/views_build/$$corner.log \
-		|| { tail -20 build/views_build/$$corner.log; exit 1; }; \
+		$(OPENROAD) -threads 4 flow/write_views.tcl > $(VIEWS_BUILD)/$$corner.log \
+		|| { tail -20 $(VIEWS_BUILD)/$$corner.log; exit 1; }; \
 	done; \
-	VIEW_STEP=readback VIEW_LEF=build/views/aisne_dmc.lef \
-	VIEW_LIBS="$(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,build/views/aisne_dmc_$(corner).lib)" \
-	$(OPENROAD) -threads 4 flow/write_views.tcl | tee build/views_build/readback.log | grep -E "^(lef|liberty):"; \
+	VIEW_STEP=readback VIEW_LEF=$(VIEWS)/aisne_dmc.lef \
+	VIEW_LIBS="$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/aisne_dmc_$(corner).lib)" \
+	$(OPENROAD) -threads 4 flow/write_views.tcl | tee $(VIEWS_BUILD)/readback.log | grep -E "^(lef|liberty):"; \
 	exit $${PIPESTATUS[0]}
 
 final-floorplan:
