@@ -59,6 +59,7 @@ VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
 hand-off-views:
 	mkdir -p $(VIEWS) $(VIEWS_BUILD)
+	rm -f $(VIEWS)/*.lib
 	python3 scripts/write_chains.py --def $(FINAL)/6_final.def --out $(CHAIN_FILE)
 	cp $(FINAL)/6_final.gds $(VIEWS)/aisne_dmc.gds
 	cp $(FINAL)/6_final.v $(VIEWS)/aisne_dmc.v
@@ -66,23 +67,37 @@ hand-off-views:
 	cp $(FINAL)/6_final.sdc $(VIEWS)/aisne_dmc.sdc
 	cp $(FINAL)/6_final.spef $(VIEWS)/aisne_dmc.spef
 # write_timing_model adds an input's driving cell to every arc, so the views are written without it.
-# each corner has a session of its own, since with several loaded every view gets the slow clock-to-output.
-# the SRAMs have no fast view at -40 C: the fast corner takes their -55 C one, the nearest
-	sed '/^set_driving_cell/d' $(FLOW_SDC) > $(VIEWS_BUILD)/func.sdc
-	export VIEW_LEFS="$(LEFS)" VIEW_DEF=$(FINAL)/6_final.def VIEW_SPEF=$(FINAL)/6_final.spef VIEW_SDC=$(VIEWS_BUILD)/func.sdc; \
+# each corner and mode has a session of its own, since with several corners loaded every view gets
+# the slow clock-to-output. the SRAMs have no fast view at -40 C: the fast corner takes their -55 C one.
+# the tool writes VDD and VSS as plain input pins, and liberty_supplies.py makes them supply pins
+	export VIEW_LEFS="$(LEFS)" VIEW_DEF=$(FINAL)/6_final.def VIEW_SPEF=$(FINAL)/6_final.spef; \
 	VIEW_STEP=abstract VIEW_OUT=$(VIEWS)/aisne_dmc.lef $(OPENROAD) -threads 4 flow/write_views.tcl \
 		> $(VIEWS_BUILD)/abstract.log || { tail -20 $(VIEWS_BUILD)/abstract.log; exit 1; }; \
-	for corner in $(VIEW_CORNERS); do \
-		case $$corner in fast_*) macro=fast_1p32V_m55C ;; *) macro=$$corner ;; esac; \
-		VIEW_STEP=timing VIEW_CORNER=$$corner VIEW_OUT=$(VIEWS)/aisne_dmc_$$corner.lib \
-		VIEW_LIBS="$(PLATFORM_LIB)/lib/sg13g2_stdcell_$$corner.lib $(foreach m,$(SRAMS),$(SRAM_LIB)/lib/$(m)_$$macro.lib)" \
-		$(OPENROAD) -threads 4 flow/write_views.tcl > $(VIEWS_BUILD)/$$corner.log \
-		|| { tail -20 $(VIEWS_BUILD)/$$corner.log; exit 1; }; \
+	for mode in $(TIMING_MODES); do \
+		sed '/^set_driving_cell/d' constraints/$$mode.sdc > $(VIEWS_BUILD)/$$mode.sdc; \
+		if grep -n set_driving_cell $(VIEWS_BUILD)/$$mode.sdc; then exit 1; fi; \
+		for corner in $(VIEW_CORNERS); do \
+			case $$corner in \
+				slow_*) macro=$$corner voltage=1.08 ;; \
+				typ_*) macro=$$corner voltage=1.20 ;; \
+				fast_*) macro=fast_1p32V_m55C voltage=1.32 ;; \
+			esac; \
+			model=aisne_dmc_$${mode}_$$corner; \
+			VIEW_STEP=timing VIEW_SDC=$(VIEWS_BUILD)/$$mode.sdc VIEW_LIBRARY=$$model VIEW_OUT=$(VIEWS_BUILD)/$$model.lib \
+			VIEW_LIBS="$(PLATFORM_LIB)/lib/sg13g2_stdcell_$$corner.lib $(foreach m,$(SRAMS),$(SRAM_LIB)/lib/$(m)_$$macro.lib)" \
+			$(OPENROAD) -threads 4 flow/write_views.tcl > $(VIEWS_BUILD)/$$model.log \
+			|| { tail -20 $(VIEWS_BUILD)/$$model.log; exit 1; }; \
+			python3 scripts/liberty_supplies.py $(VIEWS_BUILD)/$$model.lib --voltage $$voltage --out $(VIEWS)/$$model.lib || exit 1; \
+		done; \
 	done; \
-	VIEW_STEP=readback VIEW_LEF=$(VIEWS)/aisne_dmc.lef \
-	VIEW_LIBS="$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/aisne_dmc_$(corner).lib)" \
-	$(OPENROAD) -threads 4 flow/write_views.tcl | tee $(VIEWS_BUILD)/readback.log | grep -E "^(lef|liberty):"; \
-	exit $${PIPESTATUS[0]}
+	for mode in $(TIMING_MODES); do \
+		VIEW_STEP=readback VIEW_LEF=$(VIEWS)/aisne_dmc.lef \
+		VIEW_LIBS="$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/aisne_dmc_$${mode}_$(corner).lib)" \
+		$(OPENROAD) -threads 4 flow/write_views.tcl > $(VIEWS_BUILD)/readback_$$mode.log \
+		|| { tail -20 $(VIEWS_BUILD)/readback_$$mode.log; exit 1; }; \
+		grep -E "^(lef|liberty):" $(VIEWS_BUILD)/readback_$$mode.log; \
+		if grep -E "WARNING|ERROR" $(VIEWS_BUILD)/readback_$$mode.log; then exit 1; fi; \
+	done
 
 final-floorplan:
 	python3 scripts/check_floorplan.py --def $(FINAL)/6_final.def --require-chains $(CHECK_ARGS)

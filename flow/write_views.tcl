@@ -85,7 +85,7 @@ if { $step eq "timing" } {
   set ::clock_tree_built 1
   read_sdc $::env(VIEW_SDC)
 
-  write_timing_model -library_name aisne_dmc_$::env(VIEW_CORNER) -cell_name aisne_dmc $::env(VIEW_OUT)
+  write_timing_model -library_name $::env(VIEW_LIBRARY) -cell_name aisne_dmc $::env(VIEW_OUT)
   puts "timing model: [file tail $::env(VIEW_OUT)]"
 }
 
@@ -122,33 +122,90 @@ if { $step eq "readback" } {
   }
   puts "lef: [llength $shapes] shapes, none in the [ord::dbu_to_microns $side] um keep-out"
 
-  # the corners come slow to fast, so the clock-to-output of one DFI output at the smallest load must fall
-  set probe dfi_cas_n_p0
-  set previous ""
+  # one mode's models, slow to fast, so the clock-to-output of the mode's probe at the smallest load must fall.
+  # a session holds one mode, since models of two modes for one cell clash in the timing tool
+  set probes {
+    func {dfi_cas_n_p0 clk}
+    shift {scan_out[0] scan_clk0}
+    capture {scan_out[0] scan_clk0}
+  }
+  if { [llength $::env(VIEW_LIBS)] < 2 } {
+    error "fewer than two models to compare: $::env(VIEW_LIBS)"
+  }
+  set session_mode ""
+  set previous_voltage 0
+  set previous_delay ""
   foreach lib $::env(VIEW_LIBS) {
+    set name [file tail $lib]
+    set library [file rootname $name]
+    if { ![regexp {^aisne_dmc_([a-z]+)_[a-z]+_(\d+)p(\d+)V_m?\d+C$} $library -> mode volts hundredths] } {
+      error "$name is not named aisne_dmc_<mode>_<corner>.lib"
+    }
+    if { ![dict exists $probes $mode] } {
+      error "$name is of a mode without a probe, $mode"
+    }
+    if { $session_mode ne "" && $mode ne $session_mode } {
+      error "$name is of mode $mode, the models before it of $session_mode"
+    }
+    set session_mode $mode
+    set voltage "$volts.$hundredths"
+    if { $voltage <= $previous_voltage } {
+      error "$name comes after a corner of $previous_voltage V, not slow to fast"
+    }
+    set previous_voltage $voltage
+
     read_liberty $lib
-    set library [file rootname [file tail $lib]]
     set cell [get_lib_cells -quiet $library/aisne_dmc]
     if { [llength $cell] != 1 } {
-      error "[file tail $lib] has no cell aisne_dmc in a library $library"
-    }
-    set lib_pins [lmap port [get_lib_pins -of_objects $cell] { get_name $port }]
-    set missing [lmap pin $signal_pins { expr { $pin in $lib_pins ? [continue] : $pin } }]
-    if { [llength $missing] } {
-      error "[file tail $lib] lacks [llength $missing] of the LEF's pins, such as [lindex $missing 0]"
+      error "$name has no cell aisne_dmc in a library $library"
     }
 
+    # signal pins both ways against the LEF
+    set lib_pins {}
+    foreach port [get_lib_pins -of_objects $cell] {
+      if { ![$port is_bus] && ![$port is_pwr_gnd] } {
+        lappend lib_pins [get_name $port]
+      }
+    }
+    set missing [lmap pin $signal_pins { expr { $pin in $lib_pins ? [continue] : $pin } }]
+    if { [llength $missing] } {
+      error "$name lacks [llength $missing] of the LEF's pins, such as [lindex $missing 0]"
+    }
+    set extra [lmap pin $lib_pins { expr { $pin in $signal_pins ? [continue] : $pin } }]
+    if { [llength $extra] } {
+      error "$name has [llength $extra] signal pins that the LEF lacks, such as [lindex $extra 0]"
+    }
+
+    # supply pins as the timing tool reads them, with the LEF's type and the corner's voltage
     set text [read_text $lib]
+    foreach pin $supply_pins {
+      set port [[lindex $cell 0] find_liberty_port $pin]
+      if { $port eq "NULL" || ![$port is_pwr_gnd] } {
+        error "$name has no supply pin $pin"
+      }
+      set type primary_[string tolower [[$master findMTerm $pin] getSigType]]
+      if { ![regexp [format {pg_pin\("%s"\) \{\s+voltage_name : %s;\s+pg_type : %s;} $pin $pin $type] $text] } {
+        error "$name does not give $pin the voltage name $pin and the type $type"
+      }
+    }
+    if { [string first "voltage_map(VDD, $voltage);" $text] < 0 || [string first "voltage_map(VSS, 0.00);" $text] < 0 } {
+      error "$name has no voltage map of VDD at $voltage V and VSS at 0 V"
+    }
+
+    lassign [dict get $probes $mode] probe clock
     set start [string first "pin(\"$probe\")" $text]
     set end [string first "pin(" $text [expr { $start + 4 }]]
-    set arc {related_pin : "clk";\s+timing_type : rising_edge;\s+cell_rise\(\w+\) \{\s+index_1\([^)]*\);\s+values\("([0-9.]+)}
+    if { $end < 0 } {
+      set end end
+    }
+    set arc [format {timing\(\) \{\s+related_pin : "%s";\s+timing_type : rising_edge;\s+cell_rise\(\w+\) \{\s+index_1\([^)]*\);\s+values\("([0-9.]+)} $clock]
     if { $start < 0 || ![regexp $arc [string range $text $start $end] -> delay] } {
-      error "[file tail $lib] has no clock-to-output arc from clk to $probe"
+      error "$name has no clock-to-output arc from $clock to $probe"
     }
-    if { $previous ne "" && $delay >= $previous } {
-      error "[file tail $lib] gives $probe $delay ns, not less than the corner before ($previous ns)"
+    if { $previous_delay ne "" && $delay >= $previous_delay } {
+      error "$name gives $probe $delay ns, not less than the corner before ($previous_delay ns)"
     }
-    set previous $delay
-    puts "liberty: [file tail $lib], all [llength $signal_pins] signal pins, clk to $probe $delay ns"
+    set previous_delay $delay
+    puts "liberty: $name, all [llength $signal_pins] signal pins, $supply_pins at $voltage V, $clock to $probe $delay ns"
   }
 }
