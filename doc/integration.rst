@@ -14,7 +14,9 @@ Views
 layout, which is the routed layout after its ECO. The GDS, netlist, DEF, SDC
 and SPEF are copies of the final layout's files, and the abstract and the
 timing models are written from its DEF and SPEF. ``make signoff`` runs
-``make views`` before the sign-off.
+``make views`` before the sign-off. ``make hand-off-views FINAL=folder``
+writes the same views from a final layout that is already built, without
+running the layout or the ECO, and ``VIEWS=folder`` puts them elsewhere.
 
 .. list-table::
    :header-rows: 1
@@ -30,9 +32,8 @@ timing models are written from its DEF and SPEF. ``make signoff`` runs
      - ``aisne_dmc.lef``
      - Abstract with the outline, signal pins, supply pins and obstructions.
    * - Liberty
-     - ``aisne_dmc_slow_1p08V_125C.lib``, ``aisne_dmc_typ_1p20V_25C.lib``,
-       ``aisne_dmc_fast_1p32V_m40C.lib``
-     - Timing model of the ports in functional mode, one per corner.
+     - ``aisne_dmc_<mode>_<corner>.lib``, nine files
+     - Timing model of the ports, one per mode and corner.
    * - netlist
      - ``aisne_dmc.v``
      - Verilog netlist of the final layout, scan chains stitched.
@@ -54,48 +55,130 @@ The abstract has the block's full outline. ``VDD`` and ``VSS`` are pins on
 TopMetal1 only, and no pin or obstruction lies on TopMetal2 or in the
 keep-out.
 
-Each timing model is written in an OpenROAD session that holds its corner
-alone, because with several corners loaded every model gets the slow
-corner's clock-to-output. The session reads the DEF, the SPEF and the
-functional constraints without their ``set_driving_cell`` line, since the
-model would otherwise count the input drive into every arc. Clocks are
-propagated through the routed tree, so the arcs include its latency. The
-SRAMs have no fast view at -40 C, and the fast model uses their view at
-1.32 V and -55 C, the nearest. The SPEF is one extraction, which serves
-every corner. The models list ``VDD`` and ``VSS`` as input pins without
-arcs.
+Timing models
+~~~~~~~~~~~~~
 
-Every model has the same arcs: the clock tree latency of ``clk`` and
-``apb_pclk``, 511 setup and 509 hold checks, and 438 clock-to-output arcs.
-The figures below are read from the models of the final layout (run
-route-03b), the clock-to-output at a load of 1 fF.
+There is a timing model for each mode of the sign-off at each of the corners
+``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``, for example
+``aisne_dmc_shift_typ_1p20V_25C.lib``. The library is named as the file,
+without ``.lib``, and holds the cell ``aisne_dmc``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 24 40 24
+
+   * - mode
+     - constraints
+     - clocks
+     - ``test_mode``, ``scan_en``
+   * - ``func``
+     - ``constraints/func.sdc``
+     - ``clk`` and ``apb_pclk``
+     - low, low
+   * - ``shift``
+     - ``constraints/shift.sdc``
+     - ``scan_clk0`` to ``scan_clk3``, rising edges 5 ns apart
+     - high, high
+   * - ``capture``
+     - ``constraints/capture.sdc``
+     - ``scan_clk0`` to ``scan_clk3``, aligned
+     - high, low
+
+Each model holds the case analysis of its mode, so ``test_mode`` and
+``scan_en`` have no arcs in any model. The chip must hold them as the table
+gives. The change of ``scan_en`` between shift and capture falls in the pause
+cycle that the Aisne-DMC interface, section Test mode, describes, and no
+model times it.
+
+Each timing model is written in an OpenROAD session that holds its corner
+and mode alone, because with several corners loaded every model gets the
+slow corner's clock-to-output. The session reads the DEF, the SPEF and the
+mode's constraints without their ``set_driving_cell`` line, since the model
+would otherwise count the input drive into every arc. Clocks are propagated
+through the routed tree, so the arcs include its latency. The SRAMs have no
+fast view at -40 C, and the fast models use their view at 1.32 V and -55 C,
+the nearest. The SPEF is one extraction, which serves every corner.
+
+``VDD`` and ``VSS`` are ``pg_pin`` groups of the types ``primary_power`` and
+``primary_ground``. A ``voltage_map`` puts ``VDD`` at the corner's voltage
+(1.08, 1.20 or 1.32 V) and ``VSS`` at 0 V, and every signal pin names the
+two as its related power and ground pins. The timing tool writes them as
+plain input pins, so ``scripts/liberty_supplies.py`` rewrites each model
+after it is written, and the model's first line names that script.
+
+The models of one mode have the same arcs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - setup checks
+     - hold checks
+     - clock-to-output arcs
+   * - ``func``
+     - 511
+     - 509
+     - 438
+   * - ``shift``
+     - 527
+     - 525
+     - 438
+   * - ``capture``
+     - 530
+     - 525
+     - 438
+
+The figures below are read from the models of the final layout of run
+route-03b, as the signoff-03 run built it. The latency is the clock tree's,
+from the port to the registers, and the clock-to-output is at a load of
+1 fF. The capture models give the same figures as the shift models, to
+within 0.1 ps.
 
 .. list-table::
    :header-rows: 1
 
    * - corner
-     - ``clk`` latency, min to max
+     - ``clk`` latency
      - ``clk`` to ``dfi_cas_n_p0``
+     - ``scan_clk0`` latency, shift
+     - ``scan_clk0`` to ``scan_out[0]``, shift
    * - slow, 1.08 V, 125 C
      - 1.54 to 1.86 ns
      - 2.26 ns
+     - 1.69 to 2.20 ns
+     - 3.22 ns
    * - typical, 1.20 V, 25 C
      - 1.01 to 1.20 ns
      - 1.45 ns
+     - 1.10 to 1.39 ns
+     - 2.07 ns
    * - fast, 1.32 V, -40 C
      - 0.70 to 0.82 ns
      - 0.99 ns
+     - 0.75 to 0.94 ns
+     - 1.41 ns
+
+Checks
+~~~~~~
 
 ``make views`` checks the abstract and the models as it writes them. Before
 the abstract is written, it requires both supply pins on TopMetal1 alone and
 no supply wire on TopMetal2, and the written file must have the die's size.
-The abstract and the three models are then read back in a fresh session.
-The LEF must give ``SIZE 2590 BY 1626``, the die of the final DEF, and no
-obstruction or pin in the keep-out. Each model must read in OpenSTA and
-have every one of the LEF's 993 signal pins, and the clock-to-output of
-``dfi_cas_n_p0`` must fall from the slow to the typical to the fast corner.
-The GDS, netlist, DEF, SDC and SPEF are copied as they are and not checked
-here.
+The constraints of each mode must have no ``set_driving_cell`` left, and each
+model must have been written at its corner's voltage before its supply pins
+are rewritten.
+
+The abstract and the models are then read back, each mode's three models in
+a fresh session of their own, because models of two modes for one cell clash
+in OpenSTA. The LEF must give ``SIZE 2590 BY 1626``, the die of the final
+DEF, and no obstruction or pin in the keep-out. Each model must read in
+OpenSTA without a warning and have exactly the LEF's 993 signal pins. OpenSTA
+must read ``VDD`` and ``VSS`` as supply pins, with the LEF's types and the
+corner's voltage. The clock-to-output of each mode's probe must fall from the
+slow to the typical to the fast corner: ``dfi_cas_n_p0`` from ``clk`` in
+functional mode, and ``scan_out[0]`` from ``scan_clk0`` in shift and
+capture. The GDS, netlist, DEF, SDC and SPEF are copied as they are and not
+checked here.
 
 Pins
 ----
