@@ -57,7 +57,7 @@ design. It took about 3 minutes on a clean clone.
 | `make test` | the CI run above |
 | `make bench-verilator` | the twelve testbench runs in Verilator; the simulator's targets are listed in tools/README.rst |
 | `make place`, `make layout`, `make eco` | placement; the whole flow to GDS; the timing ECO on the routed layout |
-| `make views` | layout, ECO and the hand-off views in build/views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC, scan chain definition) |
+| `make views` | layout, ECO and the hand-off views in build/views (GDS, LEF, Liberty per mode and corner, netlist, SPEF, SDC, scan chain definition); `make hand-off-views FINAL=folder` writes the views alone from a final layout already built |
 | `make signoff` | from a clean checkout: `make views`, then `signoff run signoff/aisne_dmc.toml` on the final layout, then every own check below |
 
 The project needs the installed `signoff` command, which is its sign-off:
@@ -127,5 +127,7 @@ the specification, section Floorplan.
   so four chains (0, 3, 8 and 12 in the chain definition of route-03b) borrow
   a run of flip-flops from a neighbouring group, entered and left through
   lockup latches.
-- The timing models written by `make views` list VDD and VSS as plain pins, and
-  model the functional mode only.
+- The timing models written by `make views`, one per mode and corner, are
+  all written from one parasitic extraction, and the fast ones use the SRAMs'
+  view at -55 C, since the kit has none at -40 C. No model times the change of
+  scan_en between shift and capture, which each mode holds constant.
