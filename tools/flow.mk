@@ -41,7 +41,9 @@ OPENROAD = openroad -exit -no_init
 SYNTH_STAMP := $(SYNTH_DIR)/inputs.sha256
 SYNTH_INPUTS = $(RTL_FILES) $(FLOW_SDC) $(REPO)/tools/synth.tcl
 LAYOUT_STAMP := $(FLOW_BUILD)/layout.sha256
-LAYOUT_INPUTS = $(FLOW_SDC) $(REPO)/constraints/layout.sdc $(REPO)/flow/config.mk $(sort $(wildcard $(REPO)/flow/*.tcl))
+# the view writer reads the finished layout and is no input of it
+LAYOUT_INPUTS = $(FLOW_SDC) $(REPO)/constraints/layout.sdc $(REPO)/flow/config.mk \
+	$(filter-out $(REPO)/flow/write_views.tcl,$(sort $(wildcard $(REPO)/flow/*.tcl)))
 
 define write_stamp
 	@mkdir -p $(@D)
