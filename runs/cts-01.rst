@@ -4,10 +4,10 @@ cts-01: clock tree depth and the buffer distance
 The first tree, built with the stock settings (``CTS_CLUSTER_SIZE`` 8,
 ``CTS_BUF_DISTANCE`` 100), met timing but was 26 to 45 levels deep, with
 4,209 buffers for 8,710 sinks. The tree builder spent skew on timing, and the
-registers lay 1.2 ns apart::
-
-  [WARNING CTS-0916] -distance_between_buffers is taken as 151.2 um. Less would only make the tree deep.
-  [INFO CTS-0901]  Latency 2408.0 - 3631.4 ps, skew 1223.4 ps, largest slew at a register 85.5 ps
+registers lay 1.2 ns apart. It warned that it took a buffer distance of
+151.2 um, because a shorter one would only deepen the tree, and reported a
+latency of 2,408 to 3,631 ps, a skew of 1,223 ps and a largest slew at a
+register of 85.5 ps.
 
 Bounding the skew to 0.25 ns (cts-02, the tree options given on the command line) balanced the groups but left the depth
 at 26 to 42 levels and the latency at 3.5 to 3.8 ns. A path from the port to

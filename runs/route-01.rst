@@ -7,9 +7,8 @@ the cut capacity on 1,441 gcell edges, with free tracks on every one. The
 congestion report put nearly all of it on the vertical layers at x = 929 to 950
 and 1,656 to 1,670 um, the two 20 um column gaps of the macro field, through
 which every north-south wire of the field passes (clock, scan, reset, BIST
-and configuration nets among them)::
-
-  [INFO GRT-9010] 1441 gcell edges exceed the adjusted capacity by 4421 tracks; all have free tracks.
+and configuration nets among them). The router's summary counted 1,441 gcell
+edges over the adjusted capacity by 4,421 tracks, each with free tracks.
 
 A flat Metal2 cut of 0.3 over the whole die only halved it (3,254 tracks), so
 the fault is local. The gaps hold no cells and need no tracks kept back for
