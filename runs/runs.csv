@@ -20,3 +20,4 @@ route-03a,2d47300 + regions,GDS after the ECO (one region per port; gaps 30 um; 
 route-03b,951d711,GDS after the ECO (straps on the field edges; channels 160/220 um; port buffers in regions),0.294,0.000,0.014,10,0,790879,32588
 signoff-03,8ac9946,sign-off (make signoff from a clean clone; route-03b layout; FAIL only on a stale pending row and missing record figures),0.294,0.000,0.014,10,0,790879,32588
 route-04,2577fdc + probe,GDS after the ECO (probe on its own build: mouth cells with another vote to the east band; six-cut rail stacks; not adopted; no sign-off),0.376,0.000,0.047,3,0,,
+signoff-04,2577fdc,sign-off (make signoff from a clean clone; route-03b layout; SIGNOFF PASS; own checks pass),0.294,0.000,0.014,10,0,790879,32588
