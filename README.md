@@ -10,36 +10,34 @@ scan in 16 chains on four staggered 50 MHz shift clocks.
 
 ![routed layout](runs/layout.png)
 
-The block is **not signed off**. The whole sign-off of the final layout
-(runs/signoff-03.rst), run by `make signoff` from a clean checkout, passed
-every check in every mode at the slow, typical and fast corners, DRC and LVS
-included, and every own check, but ended SIGNOFF FAIL on two items of
-bookkeeping: a DRC row left in signoff/pending and 37 figures missing from
-the run record (runs/signoff.csv), both since mended, so the next whole run
-should pass. Global routing still
-ends 10 tracks over its adjusted capacity, which stands in signoff/pending.
+The block is **signed off**. `make signoff`, run from a clean checkout of
+commit 2577fdc, ended SIGNOFF PASS in every mode at the slow, typical and
+fast corners, DRC and LVS included, and every own check passed
+(runs/signoff-04.rst). One target of the layout is still missed: global
+routing ends 10 tracks over its adjusted capacity, with a clean detailed
+route, and stands in signoff/pending under a key of the project's own.
 
 ## Targets and results
 
-Figures from the sign-off run recorded in runs/signoff-03.rst (layout of run
+Figures from the sign-off run recorded in runs/signoff-04.rst (layout of run
 route-03b, RTL frozen at commit db9e8e2) unless the row names another run.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | DFI data bus busy, sustained mixed load | at least 75% | 79.4% | bench `+test=workload` |
 | idle read, handshake to first DFI command | at most 6 cycles | 5 cycles | bench `+test=workload` |
-| core clock 140 MHz, setup at the slow corner, 5% OCV, 3% uncertainty | slack 0 or better | +0.294 ns (slow), +2.341 ns (fast) | signoff-03 |
-| hold, slow and fast corners, func, shift and capture | slack 0 or better | +0.014 ns worst (shift and capture, fast); func +0.033 | signoff-03 |
-| shift mode, four clocks 5 ns apart | setup and hold met | setup +1.114 ns, hold +0.014 ns | signoff-03 |
-| static IR drop, full traffic | at most 1.6% at the load | 0.56% (6.06 mV) at 33.2 mW | signoff-03 |
-| static IR drop, shift at 50% toggle | at most 1.6% at the load | 0.65% (7.05 mV) at 38.4 mW, the higher load | own check `check-ir-shift`, signoff-03 |
-| utilization, cells and macros over the core | 52% | 51.3% | own check `final-floorplan`, signoff-03 |
-| outline | near 1.6:1 | core 2,570 x 1,603 um (1.60:1), die 2,590 x 1,626 um | signoff-03 |
-| instances | about 32,000 | 32,588 (18,213 at synthesis) | signoff-03 |
-| scan | 16 balanced chains, four per shift clock | 16 chains of 550 and 551 flip-flops, 8 lockup latches | signoff-03 |
+| core clock 140 MHz, setup at the slow corner, 5% OCV, 3% uncertainty | slack 0 or better | +0.294 ns (slow), +2.341 ns (fast) | signoff-04 |
+| hold, slow and fast corners, func, shift and capture | slack 0 or better | +0.014 ns worst (shift and capture, fast); func +0.033 | signoff-04 |
+| shift mode, four clocks 5 ns apart | setup and hold met | setup +1.114 ns, hold +0.014 ns | signoff-04 |
+| static IR drop, full traffic | at most 1.6% at the load | 0.56% (6.06 mV) at 33.2 mW | signoff-04 |
+| static IR drop, shift at 50% toggle | at most 1.6% at the load | 0.65% (7.05 mV) at 38.4 mW, the higher load | own check `check-ir-shift`, signoff-04 |
+| utilization, cells and macros over the core | 52% | 51.3% | own check `final-floorplan`, signoff-04 |
+| outline | near 1.6:1 | core 2,570 x 1,603 um (1.60:1), die 2,590 x 1,626 um | signoff-04 |
+| instances | about 32,000 | 32,588 (18,213 at synthesis) | signoff-04 |
+| scan | 16 balanced chains, four per shift clock | 16 chains of 550 and 551 flip-flops, 8 lockup latches | signoff-04 |
 | global route | no overflow | 10 tracks over the adjusted capacity, all with free tracks (1,247 in route-02) | route-03b |
-| DRC, LVS, antennas | clean | clean, the kit deck's extra rules included | signoff-03 |
-| TopMetal2 | none (the chip's) | 0 shapes | own check `check-topmetal2`, signoff-03 |
+| DRC, LVS, antennas | clean | clean, the kit deck's extra rules included | signoff-04 |
+| TopMetal2 | none (the chip's) | 0 shapes | own check `check-topmetal2`, signoff-04 |
 
 ## Build and test
 
@@ -104,7 +102,11 @@ the specification, section Floorplan.
 
 - Global route ends 10 tracks over its adjusted capacity at the ADAS
   channel's east mouth and beside the CPU write row's pins, each with free
-  tracks; detailed routing is clean (runs/route-03.rst).
+  tracks; detailed routing is clean (runs/route-03.rst). The cause is known
+  (runs/route-04.rst): the write select's gates that merge the ADAS and CPU
+  mouths are held in the ADAS mouth, and the TopMetal1 straps' via stacks
+  close the upright tracks of their columns. A change for both gave 3 tracks
+  and has not been through a whole sign-off in this state.
 - Mutants: with the default draw every mutant is caught. With `--seed 2` five
   of 50 survive and both bars still pass. The status copy loaded a cycle
   late is now caught by `+test=apb_reset`. Two flops that lose their reset
