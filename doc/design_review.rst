@@ -36,7 +36,7 @@ First review
        if the request is still high three core cycles later.
      - ``+test=apb_reset``, with the reset in each cycle of the commit
        handshake
-     - passes: bench run in the sign-off's bench and gate-level checks (runs/signoff-03.rst)
+     - passes: bench run in the sign-off's bench and gate-level checks (runs/signoff-04.rst)
    * - 2
      - BIST starts while the camera writes. The beat written as BIST_EN
        rises is lost, a picked WRITE reads stale words, and March data
@@ -48,7 +48,7 @@ First review
        the end, and ``scan_en`` forces MEN, BIST_MEN and BIST_EN low.
      - ``+test=bist``, including a start refused with the ports open, and
        the memory BIST simulation on the final netlist
-     - passes: bench run on the RTL and on both netlists, with faults planted in all 15 macros (runs/signoff-03.rst)
+     - passes: bench run on the RTL and on both netlists, with faults planted in all 15 macros (runs/signoff-04.rst)
    * - 3
      - The safety buffers' scan flip-flops and selects, with the arbiter,
        sequencer, DFI registers and write select, fill about 76% of the east
@@ -61,7 +61,7 @@ First review
      - changed after route-02: the safety buffers are in the east band's
        region, 380 um wide, which they fill to 35% with the rest of the east
        band's units at 44% before the tree (runs/route-03.rst); 51.3% overall
-       (runs/signoff-03.rst)
+       (runs/signoff-04.rst)
    * - 4
      - A WRITE picked only when its ACT is due reaches ``dfi_wrdata`` half a
        cycle after the PHY wants it, because the data passes the macro,
@@ -73,7 +73,7 @@ First review
        write latency.
      - ``+test=chains``, back-to-back WRITEs and READs from a macro client
        with no idle data cycle
-     - passes (runs/signoff-03.rst)
+     - passes (runs/signoff-04.rst)
    * - 5
      - The safety processor's one-atom buffers allow about one atom per 26
        cycles, so a large ``RATE`` promises more than it can receive.
@@ -82,7 +82,7 @@ First review
        turnaround, and ``RATE`` is clamped. Item 13 replaced the idle-bus
        figure.
      - ``+test=safety``
-     - passes: 46 atoms per 4,096 cycles at RATE 46 (runs/signoff-03.rst)
+     - passes: 46 atoms per 4,096 cycles at RATE 46 (runs/signoff-04.rst)
    * - 6
      - The kit's scan flip-flop D checks, clock gate enable checks and macro
        input checks have no scan-enable condition, so a functional path from
@@ -94,7 +94,7 @@ First review
        timed against the clock of the flip-flop that it meets.
      - shift-mode timing at both corners, and the scan shift simulation on
        the final netlist with functional logic toggling
-     - scan shift simulation passes on the routed netlist; shift-mode timing in runs/signoff-03.rst
+     - scan shift simulation passes on the routed netlist; shift-mode timing in runs/signoff-04.rst
    * - 7
      - A core reset comes after 9 of 16 write beats. After release the
        client's beat 9 becomes beat 0 of a new atom and every later atom is
@@ -105,7 +105,7 @@ First review
        requests accepted before a core reset are lost.
      - ``+test=core_reset`` mid-atom with an access right after release,
        and ``+test=malformed``
-     - passes (runs/signoff-03.rst)
+     - passes (runs/signoff-04.rst)
    * - 8
      - About 6,000 scan flip-flops take 0.38 mm2, and the tree, hold and
        repair cells added after placement push an outline set from the
@@ -124,7 +124,7 @@ First review
      - Both corners' figures are stated, and about two delay cells per macro
        input are budgeted.
      - sign-off hold timing at both corners
-     - sign-off hold at both corners in runs/signoff-03.rst
+     - sign-off hold at both corners in runs/signoff-04.rst
    * - 10
      - After a WRITE, bank 7's auto-precharge ends 51 tCK after the first
        ACT, so the next ACT after a refresh comes 27.5 cycles after the
@@ -134,7 +134,7 @@ First review
        28.
      - ``+test=latency`` under adversarial traffic with refresh, and
        ``+test=model``
-     - passes, 0 mismatches against the model (runs/signoff-03.rst)
+     - passes, 0 mismatches against the model (runs/signoff-04.rst)
    * - 11
      - The southern band's channel mouth faces the keep-out, leaving a 45 um
        opening for about 216 nets. The column gaps leave 64 um of width, too
@@ -143,7 +143,7 @@ First review
      - The vertical slack goes below the southern band, so its channel opens
        above the keep-out. Halos are set explicitly at 10 um or less.
      - floorplan run: picture and global-route congestion
-     - open: global route ends 10 tracks over its adjusted capacity, at the ADAS channel's east mouth and beside the CPU write row's pins, down from 1,247 at the column gaps in route-02; detailed route clean (runs/route-03.rst)
+     - open: global route ends 10 tracks over its adjusted capacity, at the ADAS channel's east mouth and beside the CPU write row's pins, down from 1,247 at the column gaps in route-02; detailed route clean (runs/route-03.rst); cause and a change to 3 tracks in runs/route-04.rst
 
 The review found no fault in the DDR2 pattern timing, the credit widths and
 saturation, the idle read latency, the stale head after a pick, the read
@@ -173,7 +173,7 @@ Second review
      - The bad atom's request is retired in order with no DRAM write, and
        later atoms pair with later requests.
      - ``+test=malformed``
-     - passes (runs/signoff-03.rst)
+     - passes (runs/signoff-04.rst)
    * - 13
      - The safety processor's guaranteed rate was taken from an idle bus.
        With competing traffic in the opposite direction each of its atoms
@@ -184,7 +184,7 @@ Second review
        case, and the specification, section Arbitration, gives the number.
      - ``+test=safety`` with the camera saturating writes, and
        ``+test=model`` for the derivation
-     - passes: measured 46 atoms per 4,096 cycles with the camera saturating writes (runs/signoff-03.rst)
+     - passes: measured 46 atoms per 4,096 cycles with the camera saturating writes (runs/signoff-04.rst)
    * - 14
      - A commit with ``ENABLE`` = 1 during a BIST run opened the ports while
        BIST owned the macros.
@@ -192,7 +192,7 @@ Second review
      - From BIST start until the buffers are empty again every ready is held
        low and commits are deferred.
      - ``+test=bist``, with a commit during the run
-     - passes (runs/signoff-03.rst)
+     - passes (runs/signoff-04.rst)
    * - 15
      - A commit pending across a core reset waits for the core, and software
        could rewrite the registers meanwhile, so the core loaded a torn set
@@ -203,7 +203,7 @@ Second review
        reset.
      - ``+test=apb_reset`` with a commit pending across a core reset, ``+test=both_resets`` and
        ``+test=registers`` for the refused writes
-     - passes (runs/signoff-03.rst)
+     - passes (runs/signoff-04.rst)
    * - 16
      - The last shift edge of ``scan_clk3`` comes 5 ns before the aligned
        capture edge, and no timing mode covers the change of ``scan_en``
@@ -214,7 +214,7 @@ Second review
        of the ``scan_en`` tree is checked against that window.
      - scan shift simulation on the final netlist with the pause cycle, and
        the ``scan_en`` tree delay against the window
-     - passes: scan shift simulation with the pause cycle on the routed netlist; scan_en tree 4.64 ns against 10.5 ns (runs/signoff-03.rst)
+     - passes: scan shift simulation with the pause cycle on the routed netlist; scan_en tree 4.64 ns against 10.5 ns (runs/signoff-04.rst)
 
 Third review
 ------------
