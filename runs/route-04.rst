@@ -8,10 +8,12 @@ with the flow at 4 threads. The baseline was rebuilt there from the
 floorplan and from ``4_cts.odb``. Both gave the same ``4_cts.odb`` and the
 same 10 tracks.
 
-The fix is not in the flow. It changes the grid, and a layout with it needs
-a whole sign-off (DRC alone takes close to four hours), while signoff-04 was
-already running on route-03b. It is kept below as it was tried, for the next
-layout run, and it does not reach zero on its own (see Not checked).
+The fix is not in the flow. Commit eafc85a holds it on top of 27fd21a, and
+its whole sign-off (runs/signoff-05.rst) passed every check but the record:
+the overflow fell to 3 tracks, but setup in func at the slow corner fell
+from +0.294 to +0.082 ns on a BIST compare path, and the static IR drop rose
+from 0.56% to 0.72%. The change is kept below as it was tried, for the next
+layout run. It does not reach zero on its own (see Not checked).
 
 Cause
 -----

@@ -21,3 +21,5 @@ route-03b,951d711,GDS after the ECO (straps on the field edges; channels 160/220
 signoff-03,8ac9946,sign-off (make signoff from a clean clone; route-03b layout; FAIL only on a stale pending row and missing record figures),0.294,0.000,0.014,10,0,790879,32588
 route-04,2577fdc + probe,GDS after the ECO (probe on its own build: mouth cells with another vote to the east band; six-cut rail stacks; not adopted; no sign-off),0.376,0.000,0.047,3,0,,
 signoff-04,2577fdc,sign-off (make signoff from a clean clone; route-03b layout; SIGNOFF PASS; own checks pass),0.294,0.000,0.014,10,0,790879,32588
+route-05,eafc85a + probe,GDS after the ECO (probe on its own build: hard corridors of 150 um east and 30 um west of the field; shared macro tie cells; not adopted; no sign-off),0.070,0.000,0.030,0,0,,
+signoff-05,eafc85a,sign-off (make signoff from a clean clone of the route-04 change; FAIL on the record alone: setup and excepted endpoints moved; own checks pass; change not in the flow),0.082,0.000,0.023,3,0,792641,33178

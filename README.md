@@ -105,8 +105,11 @@ the specification, section Floorplan.
   tracks; detailed routing is clean (runs/route-03.rst). The cause is known
   (runs/route-04.rst): the write select's gates that merge the ADAS and CPU
   mouths are held in the ADAS mouth, and the TopMetal1 straps' via stacks
-  close the upright tracks of their columns. A change for both gave 3 tracks
-  and has not been through a whole sign-off in this state.
+  close the upright tracks of their columns. A change for both gave 3 tracks,
+  but its whole sign-off (runs/signoff-05.rst) read setup at +0.082 ns on a
+  BIST compare path and failed the record, so it is not in the flow. A
+  further step that reached 0 and 1 tracks over four placement draws cost
+  setup as well (runs/route-05.rst).
 - Mutants: with the default draw every mutant is caught. With `--seed 2` five
   of 50 survive and both bars still pass. The status copy loaded a cycle
   late is now caught by `+test=apb_reset`. Two flops that lose their reset
