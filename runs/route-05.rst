@@ -119,11 +119,11 @@ shared ties, hard 150 um from y 405 to 1360 um (not kept)      0        0    0  
 the same and the west 30 um (not kept)                         1        1    0    0
 shared ties, hard 150 um over the band's height, west 30 um    1        0    1    0
 (not kept)
-the diff                                                       0        1    0    1
-the diff with a corridor of 100 um (not kept)                  0        1    1    0
-the diff with the corridor ending at the CPU read row (not     1        0    1    0
+the change                                                       0        1    0    1
+the change with a corridor of 100 um (not kept)                  0        1    1    0
+the change with the corridor ending at the CPU read row (not     1        0    1    0
 kept)
-the diff with ties shared only within 2 um (not kept)          2        0    1    0
+the change with ties shared only within 2 um (not kept)          2        0    1    0
 =============================================================  =======  ===  ===  ===
 
 Where the edges over lie, and the margin beside the ADAS write row (upright
@@ -135,43 +135,43 @@ draw      layout    edges over                                          at 17  W
 ========  ========  ==================================================  =====  =======
 default   route-04  x 2203.2 and 2217.6, y 907.2 (strip); x 309.6,      135    +0.457
                     y 1346.4 (CPU write row's pins)
-default   the diff  none                                                49     +0.378
+default   the change  none                                                49     +0.378
 2         route-04  x 2203.2, y 907.2 (strip); x 1735.2, y 907.2,       121    +0.391
                     across, in the ADAS channel's top row; x 1893.6,
                     y 1346.4 (pins)
-2         the diff  x 684.0, y 1339.2, across, in the CPU channel's     42     +0.144
+2         the change  x 684.0, y 1339.2, across, in the CPU channel's     42     +0.144
                     top row
 3         route-04  x 2217.6, y 907.2 (strip)                           147    +0.356
-3         the diff  none                                                76     +0.578
+3         the change  none                                                76     +0.578
 4         route-04  x 2232.0 to 2246.4, y 921.6 and 936.0 (strip);      153    +0.333
                     x 2203.2, y 410.4 (camera write row's corner);
                     x 1094.4, y 1346.4 (pins)
-4         the diff  x 1735.2, y 907.2, across, in the ADAS channel's    59     +0.548
+4         the change  x 1735.2, y 907.2, across, in the ADAS channel's    59     +0.548
                     top row
 ========  ========  ==================================================  =====  =======
 
-The diff differs from the run with the west 30 um and a corridor from y 405
+The change differs from the run with the west 30 um and a corridor from y 405
 to 1360 um only in the corridor's ends (y 410.8 and 1352.0 um). No upright
-edge beside the field's east edge ran over in the diff's draws, nor in any
+edge beside the field's east edge ran over in the change's draws, nor in any
 of the 24 draws with shared ties and a corridor of 100 um or more. Pin rows
 ran over in three of those 24 draws, by one track each (a shared tie and a
 clock net in two, and the lone tie of ``B_DLY`` under a strap, where the
-edge has no track), and in none of the diff's. The two edges left are
+edge has no track), and in none of the change's. The two edges left are
 horizontal, one track over, in the top row of a channel under a write row's
 pins. The ADAS channel's top rows run at a mean of 17 to 19 tracks of 19 to
 23 across the field, in route-04's draws as in these, and its edge at
 x 1735.2 um was also over in route-04's second draw. The CPU channel's top
 row went from a mean of 16.0 to 16.3 tracks in route-04's draws to 17.0 to
-17.5 in the diff's.
+17.5 in the change's.
 
 After global route
 ------------------
 
-The diff's default draw was taken through detailed routing, the flow's final
+The change's default draw was taken through detailed routing, the flow's final
 report and the project's ECO and per-mode timing script, in the same build:
 
 ==============================================  ===========  ===========
-figure                                          route-04     the diff
+figure                                          route-04     the change
 ==============================================  ===========  ===========
 detailed-route violations                       0            0
 detailed-route wire length, um                  4,124,765    4,155,140
@@ -192,7 +192,7 @@ the flow's hold repair put three cells on its end, 0.84 ns at the slow
 corner. With them the path has 0.51 ns of hold slack in func and 0.62 ns in
 shift at the fast corner, of which the cells give 0.32 ns, so those modes
 need none of them. The next path has +0.13 ns. The project's floorplan check
-passed on the diff's final layout. A rough run of the router's own grid
+passed on the change's final layout. A rough run of the router's own grid
 analysis (cut resistances from the technology LEF, a flat input activity,
 its default sources) read the worst drop 3 mV higher on VDD and 6 mV on VSS
 than on route-04's layout.
