@@ -119,11 +119,11 @@ shared ties, hard 150 um from y 405 to 1360 um (not kept)      0        0    0  
 the same and the west 30 um (not kept)                         1        1    0    0
 shared ties, hard 150 um over the band's height, west 30 um    1        0    1    0
 (not kept)
-the change                                                       0        1    0    1
-the change with a corridor of 100 um (not kept)                  0        1    1    0
-the change with the corridor ending at the CPU read row (not     1        0    1    0
+the change                                                     0        1    0    1
+the change with a corridor of 100 um (not kept)                0        1    1    0
+the change with the corridor ending at the CPU read row (not   1        0    1    0
 kept)
-the change with ties shared only within 2 um (not kept)          2        0    1    0
+the change with ties shared only within 2 um (not kept)        2        0    1    0
 =============================================================  =======  ===  ===  ===
 
 Where the edges over lie, and the margin beside the ADAS write row (upright
@@ -135,18 +135,18 @@ draw      layout    edges over                                          at 17  W
 ========  ========  ==================================================  =====  =======
 default   route-04  x 2203.2 and 2217.6, y 907.2 (strip); x 309.6,      135    +0.457
                     y 1346.4 (CPU write row's pins)
-default   the change  none                                                49     +0.378
+default   change    none                                                49     +0.378
 2         route-04  x 2203.2, y 907.2 (strip); x 1735.2, y 907.2,       121    +0.391
                     across, in the ADAS channel's top row; x 1893.6,
                     y 1346.4 (pins)
-2         the change  x 684.0, y 1339.2, across, in the CPU channel's     42     +0.144
+2         change    x 684.0, y 1339.2, across, in the CPU channel's     42     +0.144
                     top row
 3         route-04  x 2217.6, y 907.2 (strip)                           147    +0.356
-3         the change  none                                                76     +0.578
+3         change    none                                                76     +0.578
 4         route-04  x 2232.0 to 2246.4, y 921.6 and 936.0 (strip);      153    +0.333
                     x 2203.2, y 410.4 (camera write row's corner);
                     x 1094.4, y 1346.4 (pins)
-4         the change  x 1735.2, y 907.2, across, in the ADAS channel's    59     +0.548
+4         change    x 1735.2, y 907.2, across, in the ADAS channel's    59     +0.548
                     top row
 ========  ========  ==================================================  =====  =======
 
