@@ -75,3 +75,10 @@ min = 75.0
 [[goal]]
 figure = "bench_read_latency_cycles"
 max = 6.0
+
+# outline, set at RTL freeze: cells of 802,300 um2 after the clock tree and hold repair, and the
+# 15 macros' 1,327,767 um2, at 52% of the core, 1.6:1, with 10 um to the die edge: 4.18 mm2, within 2%
+[[goal]]
+figure = "die_area_um2"
+min = 4096000.0
+max = 4264000.0
