@@ -172,21 +172,46 @@ global-route: $(NETLIST) $(RESULTS)/1_2_yosys.sdc
 layout: $(NETLIST) $(RESULTS)/1_2_yosys.sdc
 	$(ORFS) finish gds
 
+# parasitics of a routed layout as sign-off extracts them: OpenRCX in openroad, which reads the layout as DEF.
+# laypnr's own extraction read 2.5% more capacitance a net, and a path of short nets 83 ps slower
+OPENROAD_EXTRACT := $(shell command -v openroad)
+define extract
+	EXTRACT_LAYOUT=$(1) EXTRACT_OUT=$(1)/parasitics $(ECO_ORFS) run OPENROAD_EXE=$(OPENROAD_EXTRACT) \
+		RUN_SCRIPT=$(REPO)/flow/extract.tcl RUN_LOG_NAME_STEM=extract_$(notdir $(1)) >/dev/null
+	test -s $(1)/parasitics/slow.spef -a -s $(1)/parasitics/fast.spef
+endef
+
+# setup, hold and limits of each mode at each corner, one session each
+define time_layout
+	mkdir -p $(ECO_TIMING)
+	for mode in $(TIMING_MODES); do for corner in $(TIMING_CORNERS); do \
+		report=$(ECO_TIMING)/$(1)_$${mode}_$$corner; rm -f $$report.txt; \
+		TIMING_LAYOUT=$(FLOW_BUILD)/results/ihp-sg13g2/aisne_dmc/$(1) TIMING_MODE=$$mode TIMING_CORNER=$$corner TIMING_REPORT=$$report \
+		$(ECO_ORFS) run RUN_SCRIPT=$(REPO)/flow/eco_timing.tcl RUN_LOG_NAME_STEM=timing_$(1)_$${mode}_$$corner >/dev/null; \
+		test -s $$report.txt || exit 1; \
+	done; done
+endef
+
+# the ECO pads the hold ends that the routed layout's timing lists, in every mode at both corners
 eco:
 	rm -rf $(ECO_RESULTS) $(ECO_REPORTS) $(FLOW_BUILD)/logs/ihp-sg13g2/aisne_dmc/$(ECO_VARIANT) $(FLOW_BUILD)/objects/ihp-sg13g2/aisne_dmc/$(ECO_VARIANT)
-	ECO_INPUT=$(RESULTS) $(ECO_ORFS) run RUN_SCRIPT=$(REPO)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	rm -rf $(RESULTS)/parasitics
+	$(call extract,$(RESULTS))
+	$(call time_layout,base)
+	ECO_INPUT=$(RESULTS) ECO_TIMING=$(ECO_TIMING) $(ECO_ORFS) run RUN_SCRIPT=$(REPO)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ECO_ORFS) do-6_report do-gds
 	cp $(NETLIST) $(ECO_RESULTS)/
 	mkdir -p $(ECO_RESULTS)/constraints && cp $(foreach mode,$(TIMING_MODES),$(REPO)/constraints/$(mode).sdc) $(ECO_RESULTS)/constraints/
-	$(MAKE) -f $(REPO)/tools/flow.mk eco-timing
+	$(call extract,$(ECO_RESULTS))
+	$(call time_layout,$(ECO_VARIANT))
+	cat $(ECO_TIMING)/*.txt
 
-# setup, hold and limits of each mode at each corner, one session each, before and after the ECO
+# both layouts again, extracted afresh
 eco-timing:
-	mkdir -p $(ECO_TIMING)
-	for layout in base $(ECO_VARIANT); do for mode in $(TIMING_MODES); do for corner in $(TIMING_CORNERS); do \
-		TIMING_LAYOUT=$(FLOW_BUILD)/results/ihp-sg13g2/aisne_dmc/$$layout TIMING_MODE=$$mode TIMING_CORNER=$$corner \
-		TIMING_REPORT=$(ECO_TIMING)/$${layout}_$${mode}_$$corner \
-		$(ECO_ORFS) run RUN_SCRIPT=$(REPO)/flow/eco_timing.tcl RUN_LOG_NAME_STEM=timing_$${layout}_$${mode}_$$corner >/dev/null || exit 1; \
-	done; done; done
+	rm -rf $(RESULTS)/parasitics $(ECO_RESULTS)/parasitics
+	$(call extract,$(RESULTS))
+	$(call extract,$(ECO_RESULTS))
+	$(call time_layout,base)
+	$(call time_layout,$(ECO_VARIANT))
 	cat $(ECO_TIMING)/*.txt
