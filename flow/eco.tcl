@@ -1,79 +1,84 @@
 set eco $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
-set platform $::env(PLATFORM_DIR)
-set rules $platform/rcx_patterns.rules
 
-define_corners slow fast
-foreach lib $::env(SLOW_LIB_FILES) { read_liberty -corner slow $lib }
-foreach lib $::env(FAST_LIB_FILES) { read_liberty -corner fast $lib }
+# the slow corner in functional mode, timed as sign-off times it: its parasitics first, since the
+# constraints measure the clock tree for the port delays, and again after the constraints' set_load
+foreach lib $::env(SLOW_LIB_FILES) { read_liberty $lib }
 read_db $::env(ECO_INPUT)/6_final.odb
 set block [ord::get_db_block]
-
-# capture mode, where the group trees are not balanced
+set spef $::env(ECO_INPUT)/parasitics/slow.spef
+read_spef $spef
 set ::clock_tree_built 1
-read_sdc $::env(DESIGN_HOME)/constraints/capture.sdc
-source $::env(DESIGN_HOME)/flow/cut_resistance.tcl
-extract_parasitics -for_timing -ext_model_file $rules
-report_checks -path_delay min -corner fast -group_path_count 10 -format end > $reports/eco_capture_fast_hold_before.rpt
+read_sdc $::env(DESIGN_HOME)/constraints/func.sdc
+foreach clock [all_clocks] {
+  if { ![$clock is_virtual] } {
+    set_propagated_clock $clock
+  }
+}
+read_spef $spef
 
 remove_fillers
 set_routing_layers -signal Metal2-Metal5
 global_route -start_incremental
 set changed {}
 
-# hold in capture mode
-# sign-off extracts the fast corner at its own minimum RC, which read macro input ends up to 28 ps short
-# of this extraction, so every end under 50 ps of hold slack gets a delay cell ahead of its data pin. an
-# input's budget counts from its group's mean clock arrival, which moves with the wires while the
-# register bus tree's delay cells do not: apb_pwdata ends read 47 ps short, so ends fed from a port get 60
-set hold_margin 0.05
-set port_hold_margin 0.06
-set ends {}
-foreach end [find_timing_paths -path_delay min -corner fast -slack_max $port_hold_margin -group_path_count 100000 -endpoint_path_count 1] {
-  set start [get_property [get_property $end startpoint] full_name]
-  set from_port [llength [get_ports -quiet $start]]
-  if { [get_property $end slack] < ($from_port ? $port_hold_margin : $hold_margin) } {
-    lappend ends $end
+# hold in every mode at both corners
+# eco_timing.tcl timed each mode and corner of the routed layout in a session of its own and listed
+# the ends with less than 100 ps of hold slack. that timing reads hold within 1 ps of sign-off's. the
+# margin covers an end that shares its input net with a padded one: init_wait[9] lost 9 ps at slow and
+# 3 ps at fast when refresh_interval[9] got its delay cell
+set hold_margin 0.01
+set worst {}
+foreach list [glob $::env(ECO_TIMING)/base_*.hold] {
+  set file [open $list]
+  foreach line [split [string trim [read $file]] \n] {
+    lassign $line pin slack
+    if { $pin ne "" && $slack < $hold_margin && (![dict exists $worst $pin] || $slack < [dict get $worst $pin]) } {
+      dict set worst $pin $slack
+    }
   }
+  close $file
 }
-foreach end $ends {
-  set pin [get_property $end endpoint]
-  utl::info FLW 951 "hold [format %.3f [get_property $end slack]] ns at [get_full_name $pin]"
+foreach {name slack} [lsort -stride 2 -index 1 -real $worst] {
+  set pin [get_pins -quiet $name]
+  if { [llength $pin] != 1 } {
+    utl::error FLW 958 "hold end $name names [llength $pin] pins"
+  }
+  set setup none
+  foreach path [find_timing_paths -to $pin -path_delay max] {
+    set setup [format %.3f [get_property $path slack]]
+  }
+  utl::info FLW 951 "hold [format %.3f $slack] ns, setup at slow $setup ns at $name"
   set delay_cell [insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins $pin -buffer_name eco_hold -net_name eco_hold]
   lappend changed [get_full_name $delay_cell]
 }
-utl::info FLW 952 "[llength $ends] delay cells for hold"
+utl::info FLW 952 "[dict size $worst] delay cells for hold"
 
-# capacitance
-# sign-off's slow extraction reads about 9% more wire capacitance than the flow's, so a driver loaded
-# past 90% of its limit moves to the next drive strength of its family
-proc capacitance_limit { net } {
-  with_output_to_variable text { report_check_types -max_capacitance -net $net -corner slow -verbose }
-  if { [regexp {max capacitance\s+([0-9.]+)\s+capacitance\s+([0-9.]+)} $text -> limit load] } {
-    return [list $limit $load]
-  }
-  return {}
-}
-foreach net [get_nets *] {
-  if { [get_property $net capacitance] < 0.05 } {
-    continue
-  }
-  set check [capacitance_limit $net]
-  if { $check eq {} || [lindex $check 1] <= 0.9 * [lindex $check 0] } {
-    continue
-  }
-  foreach pin [get_pins -of_objects $net -filter "direction == output"] {
+# capacitance in every mode at both corners, from the same sessions' lists
+# a driver loaded past 90% of its limit moves to the next drive strength of its family, because
+# rerouting the changed nets beside a net raised its capacitance by 9% in eco-01 (206 to 224 fF)
+set capacitance_margin 0.9
+set sized {}
+foreach list [glob $::env(ECO_TIMING)/base_*.capacitance] {
+  set file [open $list]
+  foreach line [split [string trim [read $file]] \n] {
+    lassign $line name load limit
+    if { $name eq "" || $load <= $capacitance_margin * $limit || [dict exists $sized $name] } {
+      continue
+    }
+    dict set sized $name 1
+    set pin [get_pins $name]
     set inst [get_property $pin instance]
     set master [get_property $inst ref_name]
-    if { ![regexp {^(.*_)([0-9]+)$} $master -> family size] } {
-      continue
+    set larger {}
+    if { [regexp {^(.*_)([0-9]+)$} $master -> family size] } {
+      set larger [get_lib_cells -quiet */${family}[expr { 2 * $size }]]
     }
-    set larger [get_lib_cells -quiet */${family}[expr { 2 * $size }]]
     if { [llength $larger] == 0 } {
-      utl::warn FLW 953 "[get_full_name $pin] loaded to $check has no larger $family cell"
+      utl::warn FLW 953 "$name ($master) loaded to $load of $limit pF has no larger cell"
       continue
     }
-    utl::info FLW 954 "[get_full_name $inst] $master drives [lindex $check 1] of [lindex $check 0] pF, now [get_name [lindex $larger 0]]"
+    utl::info FLW 954 "[get_full_name $inst] $master drives $load of $limit pF, now [get_name [lindex $larger 0]]"
     # the chains' dont_touch port buffers may be sized, though never removed
     set db_inst [$block findInst [get_full_name $inst]]
     set held [$db_inst isDoNotTouch]
@@ -82,6 +87,7 @@ foreach net [get_nets *] {
     $db_inst setDoNotTouch $held
     lappend changed [get_full_name $inst]
   }
+  close $file
 }
 write_db $eco/eco_1_edit.odb
 
