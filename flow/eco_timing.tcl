@@ -3,7 +3,13 @@ set corner $::env(TIMING_CORNER)
 set report $::env(TIMING_REPORT)
 set spef $::env(TIMING_LAYOUT)/parasitics/$corner.spef
 
-foreach lib $::env([string toupper $corner]_LIB_FILES) { read_liberty $lib }
+# the typical corner takes the slow corner's files at 1.2 V and 25 C
+if { $corner eq "typical" } {
+  set libs [string map {slow_1p08V_125C typ_1p20V_25C} $::env(SLOW_LIB_FILES)]
+} else {
+  set libs $::env([string toupper $corner]_LIB_FILES)
+}
+foreach lib $libs { read_liberty $lib }
 read_db $::env(TIMING_LAYOUT)/6_final.odb
 
 # the constraints measure the clock tree's mean arrival for the port delays, so the parasitics come

@@ -13,12 +13,12 @@ extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 file mkdir $out
 write_spef $out/nominal.spef
 
-# corners: wire capacitance 12% over nominal at slow and 12% under at fast, resistance as extracted.
-# the scale goes into the capacitance unit, so every value of the nominal file stays as written
+# corners: wire capacitance 12% over nominal at slow, as extracted at typical and 12% under at fast,
+# resistance as extracted. the scale goes into the capacitance unit, so every value stays as written
 set nominal [open $out/nominal.spef]
 set text [read $nominal]
 close $nominal
-foreach {corner scale} {slow 1.12 fast 0.88} {
+foreach {corner scale} {slow 1.12 typical 1 fast 0.88} {
   if { [regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" scaled] != 1 } {
     utl::error FLW 961 "$out/nominal.spef has no capacitance unit of 1 PF"
   }
