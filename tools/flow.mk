@@ -159,7 +159,7 @@ ECO_REPORTS := $(FLOW_BUILD)/reports/ihp-sg13g2/aisne_dmc/$(ECO_VARIANT)
 ECO_ORFS = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT)
 ECO_TIMING := $(ECO_REPORTS)/timing
 TIMING_MODES := func shift capture
-TIMING_CORNERS := slow fast
+TIMING_CORNERS := slow typical fast
 
 .PHONY: global-route layout eco eco-timing
 
@@ -178,7 +178,7 @@ OPENROAD_EXTRACT := $(shell command -v openroad)
 define extract
 	EXTRACT_LAYOUT=$(1) EXTRACT_OUT=$(1)/parasitics $(ECO_ORFS) run OPENROAD_EXE=$(OPENROAD_EXTRACT) \
 		RUN_SCRIPT=$(REPO)/flow/extract.tcl RUN_LOG_NAME_STEM=extract_$(notdir $(1)) >/dev/null
-	test -s $(1)/parasitics/slow.spef -a -s $(1)/parasitics/fast.spef
+	test -s $(1)/parasitics/slow.spef -a -s $(1)/parasitics/typical.spef -a -s $(1)/parasitics/fast.spef
 endef
 
 # setup, hold and limits of each mode at each corner, one session each
