@@ -58,36 +58,39 @@ utl::info FLW 952 "[dict size $worst] delay cells for hold"
 # a driver loaded past 90% of its limit moves to the next drive strength of its family, because
 # rerouting the changed nets beside a net raised its capacitance by 9% in eco-01 (206 to 224 fF)
 set capacitance_margin 0.9
-set sized {}
+set loaded {}
 foreach list [glob $::env(ECO_TIMING)/base_*.capacitance] {
   set file [open $list]
   foreach line [split [string trim [read $file]] \n] {
     lassign $line name load limit
-    if { $name eq "" || $load <= $capacitance_margin * $limit || [dict exists $sized $name] } {
-      continue
+    if { $name ne "" && $load > $capacitance_margin * $limit && (![dict exists $loaded $name] || $load / $limit > [dict get $loaded $name ratio]) } {
+      dict set loaded $name [dict create load $load limit $limit ratio [expr { $load / $limit }]]
     }
-    dict set sized $name 1
-    set pin [get_pins $name]
-    set inst [get_property $pin instance]
-    set master [get_property $inst ref_name]
-    set larger {}
-    if { [regexp {^(.*_)([0-9]+)$} $master -> family size] } {
-      set larger [get_lib_cells -quiet */${family}[expr { 2 * $size }]]
-    }
-    if { [llength $larger] == 0 } {
-      utl::warn FLW 953 "$name ($master) loaded to $load of $limit pF has no larger cell"
-      continue
-    }
-    utl::info FLW 954 "[get_full_name $inst] $master drives $load of $limit pF, now [get_name [lindex $larger 0]]"
-    # the chains' dont_touch port buffers may be sized, though never removed
-    set db_inst [$block findInst [get_full_name $inst]]
-    set held [$db_inst isDoNotTouch]
-    $db_inst setDoNotTouch 0
-    replace_cell $inst [lindex $larger 0]
-    $db_inst setDoNotTouch $held
-    lappend changed [get_full_name $inst]
   }
   close $file
+}
+dict for {name check} $loaded {
+  set load [dict get $check load]
+  set limit [dict get $check limit]
+  set pin [get_pins $name]
+  set inst [get_property $pin instance]
+  set master [get_property $inst ref_name]
+  set larger {}
+  if { [regexp {^(.*_)([0-9]+)$} $master -> family size] } {
+    set larger [get_lib_cells -quiet */${family}[expr { 2 * $size }]]
+  }
+  if { [llength $larger] == 0 } {
+    utl::warn FLW 953 "$name ($master) loaded to $load of $limit pF has no larger cell"
+    continue
+  }
+  utl::info FLW 954 "[get_full_name $inst] $master drives $load of $limit pF, now [get_name [lindex $larger 0]]"
+  # the chains' dont_touch port buffers may be sized, though never removed
+  set db_inst [$block findInst [get_full_name $inst]]
+  set held [$db_inst isDoNotTouch]
+  $db_inst setDoNotTouch 0
+  replace_cell $inst [lindex $larger 0]
+  $db_inst setDoNotTouch $held
+  lappend changed [get_full_name $inst]
 }
 write_db $eco/eco_1_edit.odb
 
