@@ -23,3 +23,4 @@ route-04,2577fdc + probe,GDS after the ECO (probe on its own build: mouth cells 
 signoff-04,2577fdc,sign-off (make signoff from a clean clone; route-03b layout; SIGNOFF PASS; own checks pass),0.294,0.000,0.014,10,0,790879,32588
 route-05,eafc85a + probe,GDS after the ECO (probe on its own build: hard corridors of 150 um east and 30 um west of the field; shared macro tie cells; not adopted; no sign-off),0.070,0.000,0.030,0,0,,
 signoff-05,eafc85a,sign-off (make signoff from a clean clone of the route-04 change; FAIL on the record alone: setup and excepted endpoints moved; own checks pass; change not in the flow),0.082,0.000,0.023,3,0,792641,33178
+timing-01,006f93d,GDS after the ECO (ECO and its timing reports timed as sign-off times them; figures from sign-off's slack group only),0.294,0.000,0.011,10,0,790864,32587
