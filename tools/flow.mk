@@ -41,9 +41,10 @@ OPENROAD = openroad -exit -no_init
 SYNTH_STAMP := $(SYNTH_DIR)/inputs.sha256
 SYNTH_INPUTS = $(RTL_FILES) $(FLOW_SDC) $(REPO)/tools/synth.tcl
 LAYOUT_STAMP := $(FLOW_BUILD)/layout.sha256
-# the view writer reads the finished layout and is no input of it
+# the view writer and the ECO's scripts read the finished layout and are no input of it
+AFTER_LAYOUT = $(addprefix $(REPO)/flow/,write_views.tcl eco.tcl eco_timing.tcl extract.tcl cut_resistance.tcl)
 LAYOUT_INPUTS = $(FLOW_SDC) $(REPO)/constraints/layout.sdc $(REPO)/flow/config.mk \
-	$(filter-out $(REPO)/flow/write_views.tcl,$(sort $(wildcard $(REPO)/flow/*.tcl)))
+	$(filter-out $(AFTER_LAYOUT),$(sort $(wildcard $(REPO)/flow/*.tcl)))
 
 define write_stamp
 	@mkdir -p $(@D)
