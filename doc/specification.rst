@@ -1013,13 +1013,19 @@ at 0, and commits wait. The broadcast (``bist_en``, ``bist_men``,
 the macro pins. MEN and BIST_MEN are 0 in the cycle before and the cycle
 after every change of BIST_EN, as the macros require. Every read element of
 the March reads port A and port B at the same address, and both are compared
-at the buffer, which aligns ``bist_cmp`` to its own read latency. While
+at the buffer, which aligns ``bist_cmp`` to its own read latency. The compare
+takes two register stages. The first registers a mismatch bit for every 16-bit
+slice of each port's captured word, and the second ORs a macro's slices into
+its sticky bit of ``bist_fail``. While
 ``scan_en`` is 1 every wrapper forces MEN, BIST_MEN and BIST_EN to 0.
 
 A run takes one setup cycle, BIST_EN rising with MEN low, 2,560 March
 cycles, 8 drain cycles, BIST_EN falling and at least 3 more cycles until every
 buffer is idle, about 2,574 cycles (18.4 us) in all. It ends with
-``BIST_DONE`` = 1 and ``BIST_FAIL`` latched with one bit per macro.
+``BIST_DONE`` = 1 and ``BIST_FAIL`` latched with one bit per macro. The
+compare of the last read sets its bit of ``bist_fail`` at the end of the fifth
+drain cycle, so the 8 drain cycles cover the two-stage compare and neither the
+run length nor any timing seen at the registers depends on it.
 ``BIST_REFUSED`` is cleared only by a commit with ``CLEAR``.
 
 .. list-table::

@@ -31,7 +31,8 @@ module dmc_bist (
   localparam logic [2:0] QUIET_CYCLES = 3'd4;
 
   // cycles with BIST_EN still high after the last read, so that every
-  // buffer's compare has reached its bist_fail before the result is taken
+  // buffer's compare has reached its bist_fail before the result is taken.
+  // the buffers compare in two steps and set bist_fail at the end of the fifth
   localparam logic [3:0] DRAIN_CYCLES = 4'd8;
 
   localparam logic [3:0] LEAVE_CYCLES = 4'd2;

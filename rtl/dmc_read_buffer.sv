@@ -38,7 +38,7 @@ module dmc_read_buffer (
   logic        bist_ren_pin;
   logic [7:0]  bist_addr_pin;
   logic        bist_wdata_pin;
-  logic [2:0]  bist_cmp_pipe;
+  logic [3:0]  bist_cmp_pipe;
   logic [2:0]  bist_expect_pipe;
 
   logic [31:0] a_dout_lo;
@@ -49,6 +49,8 @@ module dmc_read_buffer (
   logic [31:0] a_capture_hi;
   logic [31:0] b_capture_lo;
   logic [31:0] b_capture_hi;
+  logic [3:0]  slice_mismatch_lo;
+  logic [3:0]  slice_mismatch_hi;
   logic [1:0]  mismatch;
 
   // port a pins, fill in arrival order; the address steps after each write
@@ -100,7 +102,7 @@ module dmc_read_buffer (
       bist_men_pin <= bist_men;
       bist_wen_pin <= bist_wen;
       bist_ren_pin <= bist_ren;
-      bist_cmp_pipe <= {bist_cmp_pipe[1:0], bist_cmp};
+      bist_cmp_pipe <= {bist_cmp_pipe[2:0], bist_cmp};
     end
   end
 
@@ -187,16 +189,28 @@ module dmc_read_buffer (
 
   assign deliver_data = {b_capture_hi, b_capture_lo};
 
-  // bist compare, sticky while bist is active
-  assign mismatch[0] = a_capture_lo != {32{bist_expect_pipe[2]}} || b_capture_lo != {32{bist_expect_pipe[2]}};
-  assign mismatch[1] = a_capture_hi != {32{bist_expect_pipe[2]}} || b_capture_hi != {32{bist_expect_pipe[2]}};
+  // bist compare per 16-bit slice of each port, one cycle before the sticky result
+  always_ff @(posedge clk) begin
+    slice_mismatch_lo[0] <= a_capture_lo[15:0] != {16{bist_expect_pipe[2]}};
+    slice_mismatch_lo[1] <= a_capture_lo[31:16] != {16{bist_expect_pipe[2]}};
+    slice_mismatch_lo[2] <= b_capture_lo[15:0] != {16{bist_expect_pipe[2]}};
+    slice_mismatch_lo[3] <= b_capture_lo[31:16] != {16{bist_expect_pipe[2]}};
+    slice_mismatch_hi[0] <= a_capture_hi[15:0] != {16{bist_expect_pipe[2]}};
+    slice_mismatch_hi[1] <= a_capture_hi[31:16] != {16{bist_expect_pipe[2]}};
+    slice_mismatch_hi[2] <= b_capture_hi[15:0] != {16{bist_expect_pipe[2]}};
+    slice_mismatch_hi[3] <= b_capture_hi[31:16] != {16{bist_expect_pipe[2]}};
+  end
 
+  assign mismatch[0] = |slice_mismatch_lo;
+  assign mismatch[1] = |slice_mismatch_hi;
+
+  // sticky while bist is active
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bist_fail <= '0;
     end else if (!bist_active) begin
       bist_fail <= '0;
-    end else if (bist_cmp_pipe[2]) begin
+    end else if (bist_cmp_pipe[3]) begin
       bist_fail <= bist_fail | mismatch;
     end
   end
