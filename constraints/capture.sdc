@@ -44,19 +44,19 @@ set_input_delay {*}$outside -min 0.0 $group_in
 set_output_delay {*}$outside -max 8.0 $group_out
 set_output_delay {*}$outside -min 0.0 $group_out
 
-# group 1: the other clients
+# group 1: safety, adas and camera clients
 set outside [at_mean_arrival scan_clk1]
-set group_in [get_ports {saf_* adas_* cam_* disp_*} -filter "direction == input"]
-set group_out [get_ports {saf_* adas_* cam_* disp_*} -filter "direction == output"]
+set group_in [get_ports {saf_* adas_* cam_*} -filter "direction == input"]
+set group_out [get_ports {saf_* adas_* cam_*} -filter "direction == output"]
 set_input_delay {*}$outside -max 8.0 $group_in
 set_input_delay {*}$outside -min 0.0 $group_in
 set_output_delay {*}$outside -max 8.0 $group_out
 set_output_delay {*}$outside -min 0.0 $group_out
 
-# group 3: dfi
+# group 3: display client, dfi
 set outside [at_mean_arrival scan_clk3]
-set group_in [get_ports dfi_* -filter "direction == input"]
-set group_out [get_ports dfi_* -filter "direction == output"]
+set group_in [get_ports {disp_* dfi_*} -filter "direction == input"]
+set group_out [get_ports {disp_* dfi_*} -filter "direction == output"]
 set_input_delay {*}$outside -max 8.0 $group_in
 set_input_delay {*}$outside -min 0.0 $group_in
 set_output_delay {*}$outside -max 8.0 $group_out

@@ -83,10 +83,15 @@ Units
      - west
      - 0
    * - ``dmc_port``
-     - ``u_port_saf``, ``u_port_adas``, ``u_port_cam``, ``u_port_disp``
+     - ``u_port_saf``, ``u_port_adas``, ``u_port_cam``
      - as above
      - west
      - 1
+   * - ``dmc_port``
+     - ``u_port_disp``
+     - as above
+     - west
+     - 3
    * - ``dmc_write_buffer``
      - ``u_wbuf_cpu``, ``u_wbuf_adas``
      - write macros, fetch, capture registers, BIST compare
@@ -137,7 +142,7 @@ Units
      - ``u_bist``
      - March C- controller and broadcast
      - north
-     - 0
+     - 1
 
 The wrappers are ``dmc_sram_256x32``, ``dmc_sram_256x16``, ``dmc_clock_gate``
 (sg13g2_slgcp_1), ``dmc_clock_mux`` (sg13g2_mux2_1), ``dmc_sync`` (two
@@ -1120,14 +1125,54 @@ Scan
 ----
 
 Every flip-flop is a scan flip-flop of the kit (such as sg13g2_sdfrbpq_1)
-and belongs to the group of its clock. The first synthesis count sets the group
-sizes, and instances move between groups if a group holds far more than a
-quarter (the safety buffers alone are 2,176 flip-flops of about 6,000, an
-estimate). The macros are not in any chain, since the BIST tests them.
+and belongs to the group of its clock. Each unit takes one group clock, and
+the largest group may hold at most 10% more flip-flops than the smallest, so
+that the four shift edges switch similar loads. The floorplan and scan check
+counts the scan flip-flops on each group's clock tree in the placed layout and
+fails above that. The macros are not in any chain, since the BIST tests them.
 
-There are 16 chains, balanced to within one flip-flop (about 375 each,
-estimate). Chain n runs from ``scan_in[n]`` to ``scan_out[n]``, is shifted by
-``scan_clk{n/4}`` and starts in group n/4. A chain may continue into the
+.. list-table:: Groups, counted by the floorplan and scan check on the CI placement (``make ci-place``) of this grouping
+   :header-rows: 1
+   :widths: 8 12 56 12 12
+
+   * - group
+     - clock
+     - units
+     - flip-flops
+     - clock gates
+   * - 0
+     - ``scan_clk0``
+     - ``u_port_cpu``, ``u_wbuf_cpu``, ``u_wbuf_adas``, ``u_rbuf_cpu``,
+       ``u_rbuf_adas``, ``u_regs`` (both sides), reset synchronizers
+     - 2,159
+     - 24
+   * - 1
+     - ``scan_clk1``
+     - ``u_port_saf``, ``u_port_adas``, ``u_port_cam``, ``u_bist``
+     - 2,137
+     - 36
+   * - 2
+     - ``scan_clk2``
+     - ``u_flop_buffer``
+     - 2,327
+     - 32
+   * - 3
+     - ``scan_clk3``
+     - ``u_port_disp``, ``u_wbuf_cam``, ``u_rbuf_disp``, ``u_arbiter``,
+       ``u_sequencer``, ``u_write_select``, ``u_read_fanout``
+     - 2,247
+     - 13
+
+The safety buffers fix the largest group at 2,327 flip-flops, so every other
+group needs at least 2,116. The display port (557 flip-flops) is in group 3,
+next to the camera and display band. Group 1 would then hold 2,082, so the
+BIST controller (55 flip-flops) shifts with group 1 although it is placed in
+the north band. The largest group is 8.9% above the smallest.
+
+There are 16 chains, balanced to within one flip-flop (554 and 555
+flip-flops, with 8 lockup latches, in the placement above). Chain n runs from
+``scan_in[n]`` to ``scan_out[n]``, is shifted by ``scan_clk{n/4}`` and starts
+in group n/4. A chain may continue into the
 next or previous group (k to k+1 or k-1, never between 0 and 3), and each
 such step has a lockup latch, sg13g2_dllrq_1 with its reset tied inactive,
 clocked by the launching group's clock and transparent while that clock is

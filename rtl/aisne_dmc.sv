@@ -335,7 +335,7 @@ module aisne_dmc #(
     .HAS_WRITE   (1'b0),
     .FLOP_BUFFER (1'b0)
   ) u_port_disp (
-    .clk           (clk_g1),
+    .clk           (clk_g3),
     .rst_n         (core_rst_n),
     .scan_en       (scan_en),
     .cfg_enable    (cfg_enable),
@@ -786,8 +786,9 @@ module aisne_dmc #(
     .cmd_clear            (cmd_clear)
   );
 
+  // on group 1's clock, which keeps the four scan groups within 10% of each other
   dmc_bist u_bist (
-    .clk             (clk_g0),
+    .clk             (clk_g1),
     .rst_n           (core_rst_n),
     .cmd_bist        (cmd_bist),
     .cmd_clear       (cmd_clear),
