@@ -18,6 +18,12 @@ SCAN_DATA_PINS = {"SCD"}
 LATCH_MASTERS = ("sg13g2_dllrq",)
 FILL_MASTERS = ("sg13g2_fill_", "sg13g2_decap_")
 BUFFER_MASTERS = ("sg13g2_buf_", "sg13g2_dlygate", "sg13g2_inv_")
+FLOP_MASTERS = ("sg13g2_sdf",)
+GATE_MASTERS = ("sg13g2_slgcp",)
+# the register bank's APB side shifts on scan_clk0, so its tree counts with group 0
+GROUP_MUXES = {"u_clk_mux_g0.u_cell": 0, "u_clk_mux_apb.u_cell": 0, "u_clk_mux_g1.u_cell": 1,
+               "u_clk_mux_g2.u_cell": 2, "u_clk_mux_g3.u_cell": 3}
+GROUP_SPREAD_LIMIT = 10.0
 
 
 def read_lef_sizes(paths):
@@ -163,6 +169,38 @@ def net_loads(design):
         return pins
 
     return pin_nets, {net: reach(net) for net in design["nets"]}
+
+
+def clock_groups(design):
+    """Scan flip-flops and clock gates on each shift clock group's tree, from its clock mux through
+    buffers, inverters and clock gates."""
+    components = design["components"]
+    pin_nets = {}
+    for net, pins in design["nets"].items():
+        for instance, pin in pins:
+            pin_nets[(instance, pin)] = net
+    flops = [0, 0, 0, 0]
+    gates = [0, 0, 0, 0]
+    for mux, group in GROUP_MUXES.items():
+        if (mux, "X") not in pin_nets:
+            return None, None, f"no clock mux {mux}"
+        nets = [pin_nets[(mux, "X")]]
+        while nets:
+            for instance, pin in design["nets"].get(nets.pop(), []):
+                if instance == "PIN":
+                    continue
+                master = components[instance]["master"]
+                if master.startswith(FLOP_MASTERS) and pin == "CLK":
+                    flops[group] += 1
+                elif master.startswith(GATE_MASTERS) and pin == "CLK":
+                    gates[group] += 1
+                    nets.append(pin_nets.get((instance, "GCLK")))
+                elif master.startswith(BUFFER_MASTERS) and pin == "A":
+                    nets.append(pin_nets.get((instance, "Y" if master.startswith("sg13g2_inv_") else "X")))
+    total = sum(1 for component in components.values() if component["master"].startswith(FLOP_MASTERS))
+    if sum(flops) != total:
+        return None, None, f"{total - sum(flops)} of {total} scan flip-flops are on no group's clock tree"
+    return flops, gates, None
 
 
 def trace_chains(design):
@@ -345,6 +383,17 @@ def main():
             spread = max(chains) - min(chains)
             report("PASS" if spread <= 1 else "FAIL", "scan chains",
                    f"{len(chains)} chains of {min(chains)} to {max(chains)} flops")
+
+    # shift clock groups
+    flops, gates, problem = clock_groups(design)
+    if problem:
+        report("FAIL", "clock groups", problem)
+    else:
+        spread = 100.0 * (max(flops) / min(flops) - 1.0) if min(flops) else float("inf")
+        report("PASS" if spread <= GROUP_SPREAD_LIMIT else "FAIL", "clock groups",
+               ", ".join(f"g{group} {flops[group]}" for group in range(4)) +
+               f" scan flip-flops ({', '.join(str(count) for count in gates)} clock gates), largest {spread:.1f}% "
+               f"above smallest (limit {GROUP_SPREAD_LIMIT:.0f}%)")
 
     # layers
     layer_faults = []
