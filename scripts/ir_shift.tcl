@@ -36,8 +36,57 @@ report_power
 set total_mw [expr {[lindex [sta::design_power [sta::cmd_scene]] 3] * 1e3}]
 if {!($total_mw > 0.0)} { fail "no power computed" }
 
-# analyze_power_grid feeds each net at its block pins, which must all lie on TopMetal1
+# each group's share: the cells of its clock tree from the clock mux, with the registers, clock
+# gates, lockup latches and macros that it clocks. the APB tree shifts on scan_clk0 and counts with
+# group 0. the logic between registers is left to no group, since its toggles follow several groups' edges
 set block [ord::get_db_block]
+set group_of [dict create]
+foreach {mux group} {u_clk_mux_g0.u_cell g0 u_clk_mux_apb.u_cell g0 u_clk_mux_g1.u_cell g1 u_clk_mux_g2.u_cell g2 u_clk_mux_g3.u_cell g3} {
+  set inst [$block findInst $mux]
+  if {$inst eq "NULL"} { fail "no clock mux $mux" }
+  dict set group_of $mux $group
+  set nets [list [[$inst findITerm X] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    foreach iterm [$net getITerms] {
+      set sink [$iterm getInst]
+      if {![$iterm isInputSignal] || [dict exists $group_of [$sink getName]]} { continue }
+      dict set group_of [$sink getName] $group
+      set master [[$sink getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {[regexp {^sg13g2_(buf|inv)_} $master] || ([string match sg13g2_slgcp* $master] && $pin eq "CLK")} {
+        foreach output [$sink getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+        }
+      }
+    }
+  }
+}
+set shares [dict create g0 0.0 g1 0.0 g2 0.0 g3 0.0 none 0.0]
+set cells [dict create g0 0 g1 0 g2 0 g3 0 none 0]
+set macros [dict create g0 0 g1 0 g2 0 g3 0 none 0]
+set macro_shares [dict create g0 0.0 g1 0.0 g2 0.0 g3 0.0 none 0.0]
+foreach inst [sta::network_leaf_instances] {
+  set db_inst [sta::sta_to_db_inst $inst]
+  set group [expr {[dict exists $group_of [$db_inst getName]] ? [dict get $group_of [$db_inst getName]] : "none"}]
+  set power_mw [expr {[lindex [sta::instance_power $inst [sta::cmd_scene]] 3] * 1e3}]
+  dict set shares $group [expr {[dict get $shares $group] + $power_mw}]
+  dict incr cells $group
+  if {[[$db_inst getMaster] getType] eq "BLOCK"} {
+    dict incr macros $group
+    dict set macro_shares $group [expr {[dict get $macro_shares $group] + $power_mw}]
+  }
+}
+foreach group {g0 g1 g2 g3 none} {
+  if {[dict get $cells $group] == 0} { fail "no cells in $group" }
+  set share_mw [dict get $shares $group]
+  set name [expr {$group eq "none" ? "no group" : "group $group"}]
+  puts [format "%s: %.2f mW, %.1f%% of the shift power, %d cells, %d macros with %.2f mW" $name $share_mw \
+    [expr {100.0 * $share_mw / $total_mw}] [dict get $cells $group] [dict get $macros $group] [dict get $macro_shares $group]]
+}
+
+# analyze_power_grid feeds each net at its block pins, which must all lie on TopMetal1
 foreach net_name {VDD VSS} {
   set bterm [$block findBTerm $net_name]
   if {$bterm eq "NULL"} { fail "no block pin for $net_name" }
