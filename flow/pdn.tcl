@@ -17,7 +17,10 @@ set field_left [tcl::mathfunc::min {*}[lmap inst [$block getInsts] {
   expr { [[$inst getMaster] getType] eq "BLOCK" ? [[$inst getBBox] xMin] : [continue] } }]]
 set strap_offset [expr { fmod([ord::dbu_to_microns [expr { $field_left - [[$block getCoreArea] xMin] }]], 75.6) }]
 add_pdn_stripe -grid core -layer TopMetal1 -width 8.0 -pitch 151.2 -offset $strap_offset -extend_to_boundary
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+# stacks of six cuts a level, not the nineteen that fill the strap's width. a stack that wide at every
+# rail closes the Metal2 and Metal4 tracks of the strap's 8 um column, which beside the ADAS write row
+# carry the buses between the channel mouths and the east band
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 6
 
 # macros: Metal5 across their upright Metal4 supply pins
 define_pdn_grid -name sram -macro -cells {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist} \

@@ -131,7 +131,10 @@ foreach inst [$block getInsts] {
 }
 
 # unnamed cells follow the groups of the cells that they share nets with, over nets of a few pins.
-# cells of units without a region vote for none
+# cells of units without a region vote for none. a cell whose votes name a mouth and another region
+# links the band to the write select or the read fanout, so it goes to the east band with them.
+# otherwise a tie falls to the first group by name, which held the gates that merge the ADAS and CPU
+# mouths in the ADAS channel, whose corner both buses then had to round
 set widest_net 16
 for { set pass 1 } { $pass <= 30 } { incr pass } {
   set moves {}
@@ -157,8 +160,13 @@ for { set pass 1 } { $pass <= 30 } { incr pass } {
     }
     if { [dict size $votes] } {
       set ranked [lsort -stride 2 -index 1 -integer -decreasing [lsort -stride 2 $votes]]
-      if { [lindex $ranked 0] ne "" } {
-        lappend moves $inst [lindex $ranked 0]
+      set winner [lindex $ranked 0]
+      set regions [lsearch -all -inline -not -exact [dict keys $votes] ""]
+      if { [string match mouth_* $winner] && [llength $regions] > 1 } {
+        set winner east_band
+      }
+      if { $winner ne "" } {
+        lappend moves $inst $winner
       }
     }
   }
