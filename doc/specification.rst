@@ -1406,10 +1406,14 @@ the macros' Metal4 supply pins (VDDARRAY joined to VDD), which the TopMetal1
 straps cross. The plan also had Metal5 stripes over the standard-cell rows,
 but with them in the core grid the grid generator left the rails' via stacks
 to TopMetal1 unbuilt (PDN-0179), so the rows are fed from TopMetal1 alone.
-The shift-load and sign-off IR figures in the run records are measured on
-this grid. The rows stop at the keep-out and the straps above it end at its
-top edge, so no cell, wire or supply shape enters it, which the floorplan
-check measures on the final layout. Each rail has six pins on
+A stack between a rail and a strap has six cuts a level (2.34 um), so that
+the Metal2 and Metal4 tracks of the strap's column stay open to the buses
+beside the ADAS write row (run route-04 gives the figures). Run signoff-05
+read the static drop on this grid as 0.72% of the supply at the workload's
+load, against 0.56% with stacks as wide as the strap. The rows stop at the
+keep-out and the straps above it end at its top edge, so no cell, wire or
+supply shape enters it, which the floorplan check measures on the final
+layout. Each rail has six pins on
 TopMetal1, three at the north edge and three at the south edge, at the
 straps nearest a sixth, a half and five sixths of the width. TopMetal2 is
 left to the chip.
@@ -1419,6 +1423,16 @@ loads, full traffic on all five ports (the workload run's activity) and shift
 at 50% toggle on the staggered clocks. It is checked as 1.6% at the measured
 load, 17.3 mV at 1.08 V. The drop was estimated at about 8 mV before layout
 (estimate). In a chip hierarchy this share covers the block alone.
+
+Decoupling cells (``sg13g2_decap_8`` and ``sg13g2_decap_4``) fill part of the
+free row space. They are placed after global routing and before detailed
+routing, which routes clean beside them, and are locked so that the ECO keeps
+them. Room is kept free for the ECO's delay cells and resized drivers: a 20 um
+square around each register with less than 0.15 ns of hold slack at the fast
+corner at that point, a 15 um strip along each macro's pin edge, and 40% of
+every other gap. Run route-06 placed 65,991 ``sg13g2_decap_8`` and 4,243
+``sg13g2_decap_4`` cells, 2.42 nF between VDD and VSS, from 35.5 fF and
+17.9 fF a cell as the kit's typical transistor models give them at 1.2 V.
 
 Reference model
 ---------------
