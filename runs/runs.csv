@@ -24,3 +24,4 @@ signoff-04,2577fdc,sign-off (make signoff from a clean clone; route-03b layout; 
 route-05,eafc85a + probe,GDS after the ECO (probe on its own build: hard corridors of 150 um east and 30 um west of the field; shared macro tie cells; not adopted; no sign-off),0.070,0.000,0.030,0,0,,
 signoff-05,eafc85a,sign-off (make signoff from a clean clone of the route-04 change; FAIL on the record alone: setup and excepted endpoints moved; own checks pass; change not in the flow),0.082,0.000,0.023,3,0,792641,33178
 timing-01,006f93d,GDS after the ECO (ECO and its timing reports timed as sign-off times them; figures from sign-off's slack group only),0.294,0.000,0.011,10,0,790864,32587
+route-06,94653dc,GDS after the ECO (route-04 change in the flow; decaps before detailed routing: 70234 cells and 2.42 nF; sign-off checks slack electrical routing antenna placement grid macros only; DRC on four windows; no whole sign-off),0.005,0.000,0.027,3,0,792426,33162
