@@ -505,7 +505,7 @@ module aisne_dmc #(
   dmc_write_buffer u_wbuf_cam (
     .clk          (clk_g3),
     .rst_n        (core_rst_n),
-    .scan_en      (scan_en),
+    .test_mode    (test_mode),
     .intake_valid (intake_valid_cam),
     .intake_slot  (intake_slot_cam),
     .intake_beat  (intake_beat_cam),
@@ -529,7 +529,7 @@ module aisne_dmc #(
   dmc_write_buffer u_wbuf_adas (
     .clk          (clk_g0),
     .rst_n        (core_rst_n),
-    .scan_en      (scan_en),
+    .test_mode    (test_mode),
     .intake_valid (intake_valid_adas),
     .intake_slot  (intake_slot_adas),
     .intake_beat  (intake_beat_adas),
@@ -553,7 +553,7 @@ module aisne_dmc #(
   dmc_write_buffer u_wbuf_cpu (
     .clk          (clk_g0),
     .rst_n        (core_rst_n),
-    .scan_en      (scan_en),
+    .test_mode    (test_mode),
     .intake_valid (intake_valid_cpu),
     .intake_slot  (intake_slot_cpu),
     .intake_beat  (intake_beat_cpu),
@@ -578,7 +578,7 @@ module aisne_dmc #(
   dmc_read_buffer u_rbuf_disp (
     .clk           (clk_g3),
     .rst_n         (core_rst_n),
-    .scan_en       (scan_en),
+    .test_mode     (test_mode),
     .fill          (fill[1]),
     .fill_data     (fill_data_disp),
     .fill_done     (fill_done_disp),
@@ -602,7 +602,7 @@ module aisne_dmc #(
   dmc_read_buffer u_rbuf_adas (
     .clk           (clk_g0),
     .rst_n         (core_rst_n),
-    .scan_en       (scan_en),
+    .test_mode     (test_mode),
     .fill          (fill[3]),
     .fill_data     (fill_data_adas),
     .fill_done     (fill_done_adas),
@@ -626,7 +626,7 @@ module aisne_dmc #(
   dmc_read_buffer u_rbuf_cpu (
     .clk           (clk_g0),
     .rst_n         (core_rst_n),
-    .scan_en       (scan_en),
+    .test_mode     (test_mode),
     .fill          (fill[4]),
     .fill_data     (fill_data_cpu),
     .fill_done     (fill_done_cpu),

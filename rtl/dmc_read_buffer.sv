@@ -1,7 +1,7 @@
 module dmc_read_buffer (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        scan_en,
+  input  logic        test_mode,
 
   input  logic        fill,
   input  logic [63:0] fill_data,
@@ -115,7 +115,7 @@ module dmc_read_buffer (
   // macros
   dmc_sram_256x32 u_sram_lo (
     .clk         (clk),
-    .scan_en     (scan_en),
+    .test_mode   (test_mode),
     .a_men       (a_write),
     .a_wen       (a_write),
     .a_ren       (1'b0),
@@ -148,7 +148,7 @@ module dmc_read_buffer (
 
   dmc_sram_256x32 u_sram_hi (
     .clk         (clk),
-    .scan_en     (scan_en),
+    .test_mode   (test_mode),
     .a_men       (a_write),
     .a_wen       (a_write),
     .a_ren       (1'b0),

@@ -1,7 +1,7 @@
 module dmc_write_buffer (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        scan_en,
+  input  logic        test_mode,
 
   input  logic        intake_valid,
   input  logic [3:0]  intake_slot,
@@ -117,7 +117,7 @@ module dmc_write_buffer (
   // macros
   dmc_sram_256x32 u_sram_lo (
     .clk         (clk),
-    .scan_en     (scan_en),
+    .test_mode   (test_mode),
     .a_men       (a_write),
     .a_wen       (a_write),
     .a_ren       (1'b0),
@@ -150,7 +150,7 @@ module dmc_write_buffer (
 
   dmc_sram_256x32 u_sram_hi (
     .clk         (clk),
-    .scan_en     (scan_en),
+    .test_mode   (test_mode),
     .a_men       (a_write),
     .a_wen       (a_write),
     .a_ren       (1'b0),
@@ -184,7 +184,7 @@ module dmc_write_buffer (
   // byte masks in bits 7:0, the upper byte is written as zero
   dmc_sram_256x16 u_sram_mask (
     .clk         (clk),
-    .scan_en     (scan_en),
+    .test_mode   (test_mode),
     .a_men       (a_write),
     .a_wen       (a_write),
     .a_ren       (1'b0),

@@ -1612,13 +1612,14 @@ module tb_aisne_dmc;
     note("capture mode");
     wait_cycles(4);
     apb_expect(REG_STATUS, 32'h1, 32'h1F);
-    apb_write(REG_CLIENT0 + 12'h10, 32'h0004_0100);
-    apb_expect(REG_CLIENT0 + 12'h10, 32'h0004_0100);
+    apb_write(REG_CLIENT0, 32'h0004_0000 + 32'(SAF_RATE_MAX));
+    apb_expect(REG_CLIENT0, 32'h0004_0000 + 32'(SAF_RATE_MAX));
     commit();
-    u_cpu.push(1, 20'h4_0321);
-    u_cpu.push(0, 20'h4_0321);
-    u_cpu.push(0, 20'h4_0123);
-    wait_served(CPU, 1000);
+    // test mode holds the buffer macros off, so traffic in capture goes through the safety client's flop buffers
+    u_saf.push(1, 20'h4_0321);
+    u_saf.push(0, 20'h4_0321);
+    u_saf.push(0, 20'h4_0123);
+    wait_served(SAF, 1000);
 
     // the raw APB reset acts without its synchronizer; a read inside it waits and returns the reset value
     fork
@@ -1630,7 +1631,7 @@ module tb_aisne_dmc;
     join
     if (error || data !== 32'(INIT_WAIT_DEFAULT))
       fail($sformatf("INIT_WAIT read across the APB reset in capture mode: %h, pslverr %b", data, error));
-    apb_expect(REG_CLIENT0 + 12'h10, 32'h0001_0000);
+    apb_expect(REG_CLIENT0, 32'h0001_0000);
     apb_expect(REG_STATUS, 32'h1, 32'h1F);
 
     // the raw core reset acts without its synchronizer, so the ports open two edges earlier than in functional mode
