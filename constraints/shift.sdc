@@ -73,8 +73,8 @@ set_false_path -hold -from [get_ports {rst_n apb_presetn}]
 # high neither captures anything in shift. a functional path from one group into another would be held
 # to the 5 ns steps between the scan clocks, so it gets the crossing bound instead, with no hold check.
 # paths inside a group keep their 20 ns check, and the chains (SCD, lockup latches) are not touched.
-# the macros need no such bound: scan_en holds their MEN and BIST_MEN low, and every input check
-# of the kit's macros is conditioned on those.
+# the macros need no such bound: test_mode holds every control pin low, and every input check
+# of the kit's macros is conditioned on MEN or BIST_MEN.
 set gates [get_cells -hierarchical -filter "ref_name =~ sg13g2_slgcp*" *]
 foreach group {0 1 2 3} {
     set clock [get_clocks scan_clk$group]
