@@ -1143,8 +1143,10 @@ memory BIST and are not in any chain.
 ``rst_n`` and ``apb_presetn`` reach the flip-flops directly instead of through
 the synchronizers. During shift ``scan_en`` holds both resets inactive, and
 during capture the tester holds both ports high unless a pattern tests them.
-While ``scan_en`` is 1 the buffer macros are disabled, and every clock gate
-passes its clock.
+While ``test_mode`` is 1 the buffer macros are disabled, so in capture the
+data that the CPU, ADAS, camera and display ports take or deliver is not
+defined, while the safety port's flop buffers work as in functional mode.
+While ``scan_en`` is 1 every clock gate passes its clock.
 
 Chains
 ~~~~~~

@@ -1021,8 +1021,13 @@ the March reads port A and port B at the same address, and both are compared
 at the buffer, which aligns ``bist_cmp`` to its own read latency. The compare
 takes two register stages. The first registers a mismatch bit for every 16-bit
 slice of each port's captured word, and the second ORs a macro's slices into
-its sticky bit of ``bist_fail``. While
-``scan_en`` is 1 every wrapper forces MEN, BIST_MEN and BIST_EN to 0.
+its sticky bit of ``bist_fail``.
+
+While ``test_mode`` is 1, in shift and in capture, every wrapper holds MEN,
+WEN, REN, BIST_EN, BIST_MEN, BIST_WEN and BIST_REN of both ports at 0. The
+macros are tested by this BIST in functional mode and never by scan capture,
+and shifted data on these pins would cost read and write energy at every shift
+edge and could change BIST_EN with MEN at 1 in the capture cycle.
 
 A run takes one setup cycle, BIST_EN rising with MEN low, 2,560 March
 cycles, 8 drain cycles, BIST_EN falling and at least 3 more cycles until every
@@ -1129,7 +1134,8 @@ and belongs to the group of its clock. Each unit takes one group clock, and
 the largest group may hold at most 10% more flip-flops than the smallest, so
 that the four shift edges switch similar loads. The floorplan and scan check
 counts the scan flip-flops on each group's clock tree in the placed layout and
-fails above that. The macros are not in any chain, since the BIST tests them.
+fails above that. The macros are not in any chain, since the BIST tests them,
+and ``test_mode`` holds all their control pins at 0 in shift and capture.
 
 .. list-table:: Groups, counted by the floorplan and scan check on the CI placement (``make ci-place``) of this grouping
    :header-rows: 1
@@ -1183,13 +1189,15 @@ the four clocks at their real stagger and checks the length and contents of
 every chain. Each scan port is timed against the clock of the flip-flop that
 it meets, with 8 ns for the tester.
 
-The scan flip-flops' D checks, the clock gates' enable checks and the macros'
-input checks carry no scan-enable condition in the kit's Liberty, so static
-timing would hold functional paths between groups to the 5 ns shift steps.
-They capture nothing in shift, so the shift constraints declare false paths
-to those pins, each with that reason, and keep the chain paths, lockup
-latches and scan ports timed. The scan shift simulation, with the functional
-logic toggling, shows that these paths are false.
+The scan flip-flops' D checks and the clock gates' enable checks carry no
+scan-enable condition in the kit's Liberty, so static timing would hold
+functional paths between groups to the 5 ns shift steps. They capture nothing
+in shift, so the shift constraints declare false paths to those pins, each
+with that reason, and keep the chain paths, lockup latches and scan ports
+timed. The macros' input checks are conditioned on MEN or BIST_MEN, which
+``test_mode`` holds at 0, so they need no exception. The scan shift
+simulation, with the functional logic toggling, shows that these paths are
+false.
 
 Shift to capture
 ~~~~~~~~~~~~~~~~
