@@ -80,6 +80,24 @@ puts "SCE pins: [llength $sce_pins] of [llength $expected] cells, reached from s
 foreach name [lrange $missing 0 9] { puts "not reached: $name" }
 puts [format "latest arrival %.3f ns at %s, window %.1f ns, %d pins over" $latest $latest_pin $window $over]
 
-set figure [format "scan_en latest %.3f ns of %.1f ns, %d of %d pins reached" $latest $window $reached [llength $expected]]
-if {[llength $missing] > 0 || $reached != [llength $expected] || $over > 0} { fail $figure }
+# test_mode holds every macro control pin low, so no path from scan_en may reach one
+set control_pins {}
+foreach macro [get_cells -quiet -filter "ref_name =~ RM_*" *] {
+  foreach side {A B} {
+    foreach name {MEN WEN REN BIST_EN BIST_MEN BIST_WEN BIST_REN} {
+      lappend control_pins [get_pins -of_objects $macro -filter "lib_pin_name == ${side}_$name"]
+    }
+  }
+}
+if {[llength $control_pins] != 15 * 14} { fail "[llength $control_pins] macro control pins found, 210 expected" }
+set_max_delay $window -from [get_ports scan_en] -to $control_pins
+set macro_ends [find_timing_paths -from [get_ports scan_en] -to $control_pins -path_delay max \
+  -group_path_count [llength $control_pins] -endpoint_path_count 1]
+set macro_reached [lsort -unique [lmap end $macro_ends { get_full_name [get_property $end endpoint] }]]
+puts "macro control pins: [llength $control_pins], reached from scan_en: [llength $macro_reached]"
+foreach name [lrange $macro_reached 0 9] { puts "reached: $name" }
+
+set figure [format "scan_en latest %.3f ns of %.1f ns, %d of %d pins reached, %d macro control pins reached" \
+  $latest $window $reached [llength $expected] [llength $macro_reached]]
+if {[llength $missing] > 0 || $reached != [llength $expected] || $over > 0 || [llength $macro_reached] > 0} { fail $figure }
 puts "CHECK PASS $figure"
