@@ -28,6 +28,16 @@ set scan_cells [get_cells -quiet -filter "ref_name !~ RM_*" [all_registers -cell
 if {[llength $scan_cells] == 0} { fail "no scan cells found" }
 set scan_outputs [get_pins -of_objects $scan_cells -filter "direction == output"]
 set_power_activity -input -activity 0.0
+# the activity model reads no case analysis and gives constants a duty of 0.5, which let half the
+# macro clock edges count as accesses and halved the clock muxes' output activity. the mode's
+# static inputs and the tie cells are set to their levels instead
+set_power_activity -input_ports [get_ports {test_mode scan_en}] -activity 0.0 -duty 1.0
+foreach {pattern level} {sg13g2_tielo* 0.0 sg13g2_tiehi* 1.0} {
+  set ties [get_cells -quiet -filter "ref_name =~ $pattern" *]
+  if {[llength $ties]} {
+    set_power_activity -pins [get_pins -of_objects $ties -filter "direction == output"] -activity 0.0 -duty $level
+  }
+}
 set_power_activity -input_ports [get_ports scan_in*] -activity 0.5
 set_power_activity -pins $scan_outputs -activity 0.5
 puts "scan cells: [llength $scan_cells] with [llength $scan_outputs] outputs at 0.5"
