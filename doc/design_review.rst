@@ -336,7 +336,10 @@ Fourth review
        and 24.9% of the shift power.
      - medium
      - The wrappers hold every control pin of both ports low while
-       ``test_mode`` is 1.
+       ``test_mode`` is 1. The shift IR check gives ``test_mode``,
+       ``scan_en`` and the tie cells their levels, since its activity model
+       gave every constant a duty of 0.5 and so counted a quarter of the
+       macros' clock edges as full accesses.
      - own check ``check-ir-shift``, with each group's share
      - no sign-off run yet
    * - 27
