@@ -41,6 +41,12 @@ foreach list [glob $::env(ECO_TIMING)/base_*.hold] {
 }
 foreach {name slack} [lsort -stride 2 -index 1 -real $worst] {
   set pin [get_pins -quiet $name]
+  # an output port's end gets its delay cell ahead of the port buffer
+  set port [get_ports -quiet $name]
+  if { [llength $pin] == 0 && [llength $port] == 1 } {
+    set driver [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == output"]
+    set pin [get_pins -of_objects [get_property $driver instance] -filter "direction == input"]
+  }
   if { [llength $pin] != 1 } {
     utl::error FLW 958 "hold end $name names [llength $pin] pins"
   }
