@@ -131,7 +131,8 @@ foreach inst [$block getInsts] {
 }
 
 # unnamed cells follow the groups of the cells that they share nets with, over nets of a few pins.
-# cells of units without a region vote for none. a cell whose votes name a mouth and another region
+# cells of units without a region stay free and vote for none, so the channel logic, the capture
+# registers at the macro pins among it, is placed by its pins rather than pulled to a port or mouth. a cell whose votes name a mouth and another region
 # links the band to the write select or the read fanout, so it goes to the east band with them.
 # otherwise a tie falls to the first group by name, which held the gates that merge the ADAS and CPU
 # mouths in the ADAS channel, whose corner both buses then had to round
@@ -140,6 +141,9 @@ for { set pass 1 } { $pass <= 30 } { incr pass } {
   set moves {}
   foreach inst [$block getInsts] {
     if { [$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] getType] ne "CORE" } {
+      continue
+    }
+    if { [string first . [$inst getName]] > 0 } {
       continue
     }
     set votes [dict create]
