@@ -13,6 +13,9 @@ REPO = Path(__file__).resolve().parent.parent
 CELL_LIBERTY = "ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
 SRAM_MODELS = ["tb_sram_2p.sv", "RM_IHPSG13_2P_256x32_c2_bm_bist.sv", "RM_IHPSG13_2P_256x16_c2_bm_bist.sv"]
 CHAINS = 16
+# what the bench applies: port values of each mode, and each shift clock's edge in its 20 ns cycle
+BENCH_MODES = {"func": (0, 0), "shift": (1, 1), "capture": (1, 0)}
+BENCH_EDGES_NS = [0, 5, 10, 15]
 
 
 class CheckFailure(Exception):
@@ -48,6 +51,19 @@ def read_chains(path):
             raise CheckFailure(f"chain {chain}: the table gives {entry['length']} flops and {entry['latches']} latches, "
                                f"the listing {len(flops)} and {len(latches)}")
         entry["cells"] = flops + latches
+
+    # the modes and the sequence must be the ones the bench applies
+    modes = {match.group(1): (int(match.group(2)), int(match.group(3)))
+             for match in re.finditer(r"^\s+(func|shift|capture)\s+([01])\s+([01])\s+\S", text, re.M)}
+    if modes != BENCH_MODES:
+        raise CheckFailure(f"chain definition gives the modes {modes}, the bench applies {BENCH_MODES}")
+    cycles = {match.group(1): (int(match.group(2)), match.group(3).split())
+              for match in re.finditer(r"^\s+(shift|pause|capture|unload)\s+(\d+)\s+((?:\S+\s+){4})", text, re.M)}
+    longest = max(entry["length"] for entry in table.values())
+    expected = {"shift": (longest, [str(edge) for edge in BENCH_EDGES_NS]), "pause": (1, ["-"] * 4),
+                "capture": (1, ["0"] * 4), "unload": (longest, [str(edge) for edge in BENCH_EDGES_NS])}
+    if cycles != expected:
+        raise CheckFailure(f"chain definition gives the sequence {cycles}, the bench applies {expected}")
     return table
 
 
