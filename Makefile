@@ -17,7 +17,7 @@ CHAIN_FILE ?= $(VIEWS)/aisne_dmc_chains.txt
 CHECK_DIR ?= build/checks
 include tools/checks.mk
 
-.PHONY: test ci model function early signoff views hand-off-views final-floorplan scan-shift
+.PHONY: test ci model function early signoff views hand-off-views views-timing final-floorplan scan-shift
 
 # the README's test command
 test: ci
@@ -97,6 +97,29 @@ hand-off-views:
 		|| { tail -20 $(VIEWS_BUILD)/readback_$$mode.log; exit 1; }; \
 		grep -E "^(lef|liberty):" $(VIEWS_BUILD)/readback_$$mode.log; \
 		if grep -E "WARNING|ERROR" $(VIEWS_BUILD)/readback_$$mode.log; then exit 1; fi; \
+	done
+	$(MAKE) --no-print-directory views-timing
+
+# worst setup and hold paths of each mode at each corner, one session each. a corner's own
+# extraction (6_final_<corner>.spef) is read where the layout has one, else the single 6_final.spef
+VIEW_REPORTS = $(VIEWS)/reports
+REPORT_LEFS = $(LEFS)
+REPORT_LIBS_slow = $(PLATFORM_LIB)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(foreach m,$(SRAMS),$(SRAM_LIB)/lib/$(m)_slow_1p08V_125C.lib)
+REPORT_LIBS_fast = $(PLATFORM_LIB)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(foreach m,$(SRAMS),$(SRAM_LIB)/lib/$(m)_fast_1p32V_m55C.lib)
+
+views-timing:
+	mkdir -p $(VIEW_REPORTS) $(VIEWS_BUILD)
+	for corner in $(TIMING_CORNERS); do \
+		spef=$(FINAL)/6_final_$$corner.spef; [ -f $$spef ] || spef=$(FINAL)/6_final.spef; \
+		case $$corner in slow) libs="$(REPORT_LIBS_slow)" ;; fast) libs="$(REPORT_LIBS_fast)" ;; esac; \
+		for mode in $(TIMING_MODES); do \
+			TIMING_MODE=$$mode TIMING_CORNER=$$corner TIMING_OUT=$(VIEW_REPORTS)/timing_$${mode}_$$corner.txt \
+			TIMING_LEFS="$(REPORT_LEFS)" TIMING_LIBS="$$libs" TIMING_DEF=$(FINAL)/6_final.def TIMING_SPEF=$$spef \
+			TIMING_SDC=constraints/$$mode.sdc \
+			$(OPENROAD) -threads 4 scripts/report_timing.tcl > $(VIEWS_BUILD)/timing_$${mode}_$$corner.log \
+			|| { tail -20 $(VIEWS_BUILD)/timing_$${mode}_$$corner.log; exit 1; }; \
+			grep -E "^(setup|hold) worst" $(VIEW_REPORTS)/timing_$${mode}_$$corner.txt | sed "s/^/$$mode $$corner: /"; \
+		done; \
 	done
 
 final-floorplan:
