@@ -17,7 +17,7 @@ CHAIN_FILE ?= $(VIEWS)/aisne_dmc_chains.txt
 CHECK_DIR ?= build/checks
 include tools/checks.mk
 
-.PHONY: test ci model function early signoff views hand-off-views views-timing final-floorplan scan-shift
+.PHONY: test ci model function early signoff views hand-off-views views-timing views-ir final-floorplan scan-shift
 
 # the README's test command
 test: ci
@@ -98,7 +98,7 @@ hand-off-views:
 		grep -E "^(lef|liberty):" $(VIEWS_BUILD)/readback_$$mode.log; \
 		if grep -E "WARNING|ERROR" $(VIEWS_BUILD)/readback_$$mode.log; then exit 1; fi; \
 	done
-	$(MAKE) --no-print-directory views-timing
+	$(MAKE) --no-print-directory views-timing views-ir
 
 # worst setup and hold paths of each mode at each corner, one session each. a corner's own
 # extraction (6_final_<corner>.spef) is read where the layout has one, else the single 6_final.spef
@@ -120,6 +120,24 @@ views-timing:
 			|| { tail -20 $(VIEWS_BUILD)/timing_$${mode}_$$corner.log; exit 1; }; \
 			grep -E "^(setup|hold) worst" $(VIEW_REPORTS)/timing_$${mode}_$$corner.txt | sed "s/^/$$mode $$corner: /"; \
 		done; \
+	done
+
+# static IR of both loads at the slow corner: full traffic with the bench's workload activity on the
+# final netlist, and shift with half the scan cells toggling each cycle. the workload runs each time,
+# since FINAL can name another layout
+ACTIVITY = $(VIEWS_BUILD)/activity/workload.saif
+
+views-ir:
+	mkdir -p $(VIEW_REPORTS)
+	python3 scripts/workload_activity.py --netlist $(FINAL)/6_final.v --build $(VIEWS_BUILD)/activity --saif $(ACTIVITY)
+	for load in full shift; do \
+		case $$load in full) sdc=constraints/func.sdc ;; shift) sdc=constraints/shift.sdc ;; esac; \
+		IR_LOAD=$$load IR_OUT=$(VIEW_REPORTS)/ir_$$load.txt IR_DATA=$(VIEWS_BUILD)/ir_$$load IR_SUPPLY=1.08 \
+		IR_LEFS="$(REPORT_LEFS)" IR_LIBS="$(REPORT_LIBS_slow)" IR_DEF=$(FINAL)/6_final.def IR_SPEF=$(FINAL)/6_final.spef \
+		IR_SDC=$$sdc IR_SAIF=$(ACTIVITY) IR_SAIF_SCOPE=dut \
+		$(OPENROAD) -threads 4 scripts/ir_report.tcl > $(VIEWS_BUILD)/ir_$$load.log \
+		|| { tail -20 $(VIEWS_BUILD)/ir_$$load.log; exit 1; }; \
+		grep -E "^(power_mw|VDD|VSS) " $(VIEW_REPORTS)/ir_$$load.txt | sed "s/^/$$load: /"; \
 	done
 
 final-floorplan:
