@@ -17,7 +17,7 @@ CHAIN_FILE ?= $(VIEWS)/aisne_dmc_chains.txt
 CHECK_DIR ?= build/checks
 include tools/checks.mk
 
-.PHONY: test ci model function early signoff views hand-off-views views-timing views-ir final-floorplan scan-shift
+.PHONY: test ci model function early signoff views hand-off-views views-timing views-ir ir-picture final-floorplan scan-shift
 
 # the README's test command
 test: ci
@@ -139,6 +139,16 @@ views-ir:
 		|| { tail -20 $(VIEWS_BUILD)/ir_$$load.log; exit 1; }; \
 		grep -E "^(power_mw|VDD|VSS) " $(VIEW_REPORTS)/ir_$$load.txt | sed "s/^/$$load: /"; \
 	done
+
+# the drop of the load with the higher power over the outline, committed as runs/ir.png
+IR_PICTURE_LAYOUT ?= $(FINAL)
+
+ir-picture:
+	QT_QPA_PLATFORM=offscreen $(KLAYOUT_PYTHON) scripts/ir_picture.py --def $(FINAL)/6_final.def \
+		$(foreach m,$(SRAMS),--lef $(SRAM_LIB)/lef/$(m).lef) --supply 1.08 \
+		--load full $(VIEW_REPORTS)/ir_full.txt $(VIEWS_BUILD)/ir_full/VDD.voltage.csv \
+		--load shift $(VIEW_REPORTS)/ir_shift.txt $(VIEWS_BUILD)/ir_shift/VDD.voltage.csv \
+		--layout "$(IR_PICTURE_LAYOUT)" --out runs/ir.png
 
 final-floorplan:
 	python3 scripts/check_floorplan.py --def $(FINAL)/6_final.def --require-chains $(CHECK_ARGS)
