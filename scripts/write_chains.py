@@ -147,8 +147,8 @@ def main():
                  "  0, rises after the edge")
     lines.append(f"  {'unload':<8} {longest:>5}  " + "  ".join(f"{edge:>9}" for edge in SHIFT_EDGES_NS.values()) +
                  "  1, the next load shifts in at once")
-    lines.append(f"  scan_in is driven and scan_out strobed {TESTER_NS} ns either side of the edge of the clock that")
-    lines.append("  a chain's table row names: shifted by for scan_in, ends on for scan_out.")
+    lines.append(f"  scan_in[n] changes at most {TESTER_NS} ns after a rising edge of chain n's shifted by clock, and")
+    lines.append(f"  scan_out[n] is valid from {TESTER_NS} ns before each rising edge of its ends on clock.")
     lines.append("")
     lines.append("chains")
     lines.append(f"  {'chain':>5}  {'scan_in':<12} {'scan_out':<13} {'shifted by':<10} {'length':>6}  {'lockups':>7}  ends on")
