@@ -16,7 +16,11 @@ and SPEF are copies of the final layout's files, and the abstract and the
 timing models are written from its DEF and SPEF. ``make signoff`` runs
 ``make views`` before the sign-off. ``make hand-off-views FINAL=folder``
 writes the same views from a final layout that is already built, without
-running the layout or the ECO, and ``VIEWS=folder`` puts them elsewhere.
+running the layout or the ECO, and ``VIEWS=folder`` puts them elsewhere. It
+ends with ``make views-timing`` and ``make views-ir``, which write the timing
+and IR reports of `Results`_ into ``reports/`` beside the views. The IR
+reports need two runs of the workload on the final netlist, which take
+about 15 minutes together.
 
 .. list-table::
    :header-rows: 1
@@ -48,8 +52,18 @@ running the layout or the ECO, and ``VIEWS=folder`` puts them elsewhere.
      - Constraints the layout was finished with.
    * - chain definition
      - ``aisne_dmc_chains.txt``
-     - Each chain's clock, length, order and lockup latches, for the test
-       team.
+     - Port values of each mode, the test sequence, and each chain's ports,
+       shift clock, length and cells in shift order with the lockup latches,
+       for the test team. See `Chain definition`_.
+   * - timing reports
+     - ``reports/timing_<mode>_<corner>.txt``, six files
+     - Ten worst setup and ten worst hold paths of each mode at the slow and
+       fast corners, and the worst path of each kind in full beside them
+       (``.paths``).
+   * - IR reports
+     - ``reports/ir_full.txt``, ``reports/ir_shift.txt``
+     - Power, worst static drop of each rail and where it lies, for the two
+       loads.
 
 The abstract has the block's full outline. ``VDD`` and ``VSS`` are pins on
 TopMetal1 only, and no pin or obstruction lies on TopMetal2 or in the
@@ -180,6 +194,134 @@ functional mode, and ``scan_out[0]`` from ``scan_clk0`` in shift and
 capture. The GDS, netlist, DEF, SDC and SPEF are copied as they are and not
 checked here.
 
+Results
+-------
+
+The figures below are from the final layout of run signoff-05, which has
+the routed and repaired layout of the route-04 change and is not the
+layout that the flow builds. They were written by ``make hand-off-views``
+with ``FINAL`` naming that layout, and will be replaced by the figures of
+the final run.
+
+Timing
+~~~~~~
+
+Each mode is timed at each corner in an OpenSTA session of its own. The
+session reads the final DEF, the mode's constraints with their 5% derate
+and clock uncertainty, and the corner's cell and SRAM libraries. The clocks
+are propagated through the routed tree. Parasitics are read from the
+layout's SPEF, which is the flow's own extraction, one for both corners.
+Where the layout holds a SPEF for each corner (``6_final_slow.spef`` and
+``6_final_fast.spef``), each corner reads its own. A report lists the ten
+worst paths to distinct endpoints over every path group, with slack,
+launching and capturing clock, startpoint and endpoint, and counts the
+failing endpoints.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - worst setup slack
+     - worst hold slack
+     - failing endpoints
+   * - ``func``
+     - slow
+     - 0.381 ns
+     - 0.068 ns
+     - 0
+   * - ``func``
+     - fast
+     - 2.535 ns
+     - 0.035 ns
+     - 0
+   * - ``shift``
+     - slow
+     - 1.387 ns
+     - 0.109 ns
+     - 0
+   * - ``shift``
+     - fast
+     - 3.722 ns
+     - 0.013 ns
+     - 0
+   * - ``capture``
+     - slow
+     - 1.356 ns
+     - 0.068 ns
+     - 0
+   * - ``capture``
+     - fast
+     - 4.648 ns
+     - 0.013 ns
+     - 0
+
+The worst hold paths in shift and capture at the fast corner run from the
+core's status set to the register bank's copy on ``scan_clk0``. The worst
+setup paths in shift at the fast corner start at lockup latches.
+
+These reports do not take the sign-off's extraction and RC scaling, so
+their slack differs from the sign-off's on the same layout. The sign-off of
+run signoff-05 gives 0.082 ns of setup slack and 0.127 ns of hold slack in
+``func`` at the slow corner, against 0.381 ns and 0.068 ns here.
+
+IR drop
+~~~~~~~
+
+The static drop is found by OpenROAD's power grid analysis at the slow
+corner (1.08 V, 125 C), with each rail fed at its six TopMetal1 pins as
+ideal sources. The full traffic load comes from the testbench's workload run
+(seed 1, ``clk`` at 7.1428 ns) on the final netlist, in
+``scripts/workload_activity.py``. Every pin takes the toggle count of its
+net, which the simulator's toggle coverage counts, and each SRAM pin also
+its time high, from a trace of the same run. Other pins are taken as high
+half the time, which only state-dependent internal power depends on. In the
+shift load the output of every scan flip-flop and lockup latch, and every
+``scan_in``, toggles in half the shift cycles and the clocks run at their
+own rate, as in ``scripts/ir_shift.tcl``. The limit applies at 1.25 times
+the load, and a static drop scales with the current, so the table gives the
+drop at the load and at 1.25 times it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - load
+     - power
+     - worst drop, ``VDD``
+     - worst drop, ``VSS``
+     - worst at 1.25 times the load
+     - limit
+     - worst place
+   * - full traffic
+     - 39.4 mW
+     - 8.69 mV (0.80%)
+     - 9.12 mV (0.84%)
+     - 1.06%
+     - 2%
+     - northeast corner, east of the SRAM field (x 2,206 to 2,482 um, y 1,429
+       to 1,433 um)
+   * - shift
+     - 38.1 mW
+     - 8.59 mV (0.80%)
+     - 7.70 mV (0.71%)
+     - 0.99%
+     - 2%
+     - west edge beside the SRAM field (x 283 to 302 um, y 994 to 1,058 um)
+
+The worst drop lies at the edges beyond the outermost taps: at the east
+edge for full traffic and at the west edge in shift.
+
+The full traffic power here is 6 mW above the sign-off's 33.2 mW for the same
+layout and workload. Here only the SRAMs' pins have their time high counted,
+the three byte enable SRAMs (``u_sram_mask``) were left out of the trace and
+keep half the time high, and the extraction is the flow's. Which of these
+makes the difference was not analysed. With these figures full traffic is
+the higher load, and with the sign-off's power shift would be.
+
+``runs/ir.png`` shows the drop of ``VDD`` under the load with the higher
+power over the block's outline, with the six ``VDD`` taps, the SRAMs and
+the keep-out. It is written by ``make ir-picture`` from the same reports.
+
 Pins
 ----
 
@@ -223,48 +365,72 @@ Power
 The block has one supply pair, ``VDD`` and ``VSS``. The macros' array supply
 is joined to ``VDD`` inside the block. Each rail has six pins on TopMetal1,
 three at the north edge and three at the south edge, at the ends of the
-TopMetal1 straps nearest a sixth, a half and five sixths of the width. The
-chip's grid on TopMetal2 connects to these pins. The block draws
-nothing on TopMetal2, so the chip's straps over it keep the kit's TopMetal2
-spacing rules on their own.
+TopMetal1 straps nearest a sixth, a half and five sixths of the width. Each
+pin is 8 um wide and 10 um long, centred 5 um inside the die edge. The
+positions below are those of the signoff-05 layout, and the LEF gives them
+for the layout that it comes with.
 
-The block's static IR drop, from its supply pins to its cells, is held to 2%
-of the supply at 1.25 times the higher of two loads. The loads are full
-traffic on all five client ports and shift at 50% toggle on the staggered
-scan clocks. In a hierarchy the drops of the levels add, so this share covers
-the block alone, and the chip's grid from its pads to the block's pins needs
-its own share. The measured drop and the currents at the pins are given in
-the run records.
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - x of the pin centres
+     - y of the pin centres
+   * - ``VDD``
+     - 461.3, 1,368.5 and 2,124.5 um
+     - 5.0 um (south) and 1,621.0 um (north)
+   * - ``VSS``
+     - 385.7, 1,292.9 and 2,200.1 um
+     - 5.0 um (south) and 1,621.0 um (north)
+
+TopMetal2 is left to the chip. The chip's grid on TopMetal2 connects to these
+pins. The block draws nothing on TopMetal2, so the chip's straps over it keep
+the kit's TopMetal2 spacing rules on their own.
+
+The block's share of the IR drop limit is 2% of the supply for each rail,
+from its supply pins to its cells, at 1.25 times the higher of two loads. The
+loads are full traffic on all five client ports and shift at 50% toggle on
+the staggered scan clocks. In a hierarchy the drops of the levels add, so
+this share covers the block alone, and the chip's grid from its pads to the
+block's pins needs its own share on top of it. The block's drop was found
+with its pins as ideal sources, and is given in `IR drop`_.
 
 Keep-out
 --------
 
 A square at the southeast corner, with a side of a tenth of the block's
 width, is left for the SoC's process monitor. The block puts no cells and no
-wires on any layer there. The size follows from the final outline and is
-given in the LEF.
+wires on any layer there. With the die of 2,590 by 1,626 um the square has a
+side of 259 um, from x = 2,331 um to the east edge and from the south edge to
+y = 259 um. The abstract shows it as free of obstructions.
 
 Clocks
 ------
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 14 64
+   :widths: 20 12 24 44
 
    * - clock
      - frequency
+     - source
      - use
    * - ``clk``
      - 140 MHz
-     - Core and DFI clock. The PHY takes its DFI signals on the same clock.
+     - the chip's clock generator
+     - Core and DFI clock. The PHY takes its DFI signals on the same clock,
+       so both must come from one source with their skew in the port
+       budgets.
    * - ``apb_pclk``
      - 50 MHz
+     - the chip's APB
      - Register bank. Asynchronous to ``clk``, and the block synchronizes
        every crossing.
    * - ``scan_clk0`` to ``scan_clk3``
      - 50 MHz
-     - Shift and capture, from the SoC's test controller. Rising edges 5 ns
-       apart in shift and aligned in capture.
+     - the SoC's test controller
+     - Shift and capture. Rising edges 5 ns apart in shift and aligned in
+       capture. Each must be a separate port driven on its own.
 
 The block's timing assumes a clock uncertainty of 3% of the period for setup
 and 50 ps for hold. Inside the block a clock multiplexer per group selects
@@ -310,9 +476,10 @@ Resets
 
 ``rst_n`` resets the core and ``apb_presetn`` the register bank. Both are
 active low, asserted asynchronously and released through a synchronizer in
-the block, so the chip needs no synchronizer of its own. Their minimum length
-and the effect of each is given in the Aisne-DMC interface, section Resets.
-``apb_presetn`` may be asserted alone.
+the block, so the chip needs no synchronizer of its own. Each must be held
+low for at least 65 ns, alone or together with the other, with ``clk`` and
+``apb_pclk`` running throughout. The effect of each is given in the
+Aisne-DMC interface, section Resets. ``apb_presetn`` may be asserted alone.
 
 The clients must be reset with ``rst_n``, so every client is in reset
 whenever ``rst_n`` is asserted. A core reset loses the requests that it finds
@@ -332,13 +499,153 @@ Scan
 
 The test ports are on the north edge: ``test_mode``, ``scan_en``,
 ``scan_clk0`` to ``scan_clk3``, ``scan_in[15:0]`` and ``scan_out[15:0]``. The
-16 chains run from ``scan_in[n]`` to ``scan_out[n]``, and chains 4k to 4k+3
-shift on ``scan_clk{k}``. The block buffers ``scan_en`` to every scan
-flip-flop, clock gate and macro itself. The shift and capture protocol,
-including the pause cycle in which ``scan_en`` changes, is given in the
-Aisne-DMC interface, section Test mode. The chain definition file gives each
-chain's clock, length, order and lockup latches, and the flow generates it
-with the final netlist.
+16 chains run from ``scan_in[n]`` to ``scan_out[n]``. The block buffers
+``scan_en`` to every scan flip-flop, clock gate and macro itself. The shift
+and capture protocol is specified in the Aisne-DMC interface, section Test
+mode, and the chain definition gives the values that a tester needs.
 
-The SRAM macros are not in the chains. Their test is the memory BIST, which
-software starts over APB in functional mode as the interface describes.
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+     - clocks
+   * - ``func``
+     - 0
+     - 0
+     - ``clk`` and ``apb_pclk``
+   * - ``shift``
+     - 1
+     - 1
+     - ``scan_clk0`` to ``scan_clk3``, rising at 0, 5, 10 and 15 ns of each
+       20 ns cycle
+   * - ``capture``
+     - 1
+     - 0
+     - ``scan_clk0`` to ``scan_clk3``, rising together at 0 ns
+
+Shift clock groups
+~~~~~~~~~~~~~~~~~~
+
+This subsection is to hold the membership and size of each shift clock's
+group once the groups are final. Until then the chain definition of the
+final layout is the reference for the scan clock of every flip-flop.
+
+Chain definition
+~~~~~~~~~~~~~~~~
+
+``aisne_dmc_chains.txt`` is plain text, written by ``scripts/write_chains.py``
+from the final DEF when the views are written, and it names the cells of the
+netlist that comes with it. Lines that begin with ``#`` are comments, and
+the comment at the top describes the format. The file has four parts.
+
+``modes``
+    One row for each mode with its ``test_mode`` and ``scan_en`` values.
+
+``sequence``
+    One row for each kind of 20 ns cycle in test order (shift, pause,
+    capture, unload), with the number of such cycles in a pattern, the
+    rising edge of each scan clock in ns into the cycle (``-`` for none) and
+    ``scan_en``. The shift and unload counts are the length of the longest
+    chain.
+
+``chains``
+    One row for each chain: its number, ``scan_in`` and ``scan_out`` ports,
+    the clock that shifts its first flip-flop (``shifted by``), its length
+    in flip-flops, its number of lockup latches, and the clock of its last
+    flip-flop (``ends on``).
+
+chain listings
+    For each chain a line ``chain n: ...`` and then every cell in shift
+    order from ``scan_in``. A flip-flop line gives its position, instance
+    name and scan clock. A lockup latch line begins with ``lockup`` and has
+    no position, because the latch adds no shift cycle.
+
+Position 1 is next to ``scan_in``. After a load of L shift cycles the
+flip-flop at position p holds the bit driven in shift cycle L - p + 1, and
+in the unload it is seen at ``scan_out`` in cycle L - p + 1, before that
+cycle's edge. ``scan_in[n]`` changes at most 8 ns after a rising edge of the
+chain's ``shifted by`` clock, and ``scan_out[n]`` is valid from 8 ns before
+each rising edge of its ``ends on`` clock.
+
+``make scan-shift`` reads the same file. It fails unless the file's modes
+and sequence are those that its testbench applies, and then shifts a random
+pattern through every chain of the final netlist, before and after a
+capture, and requires each chain's length and order of bits to match the
+file.
+
+Test procedure
+~~~~~~~~~~~~~~
+
+#. With every clock stopped, set ``test_mode`` to 1 and ``scan_en`` to 1,
+   and hold ``rst_n`` and ``apb_presetn`` high unless a pattern tests them.
+#. Shift: run the shift count of cycles with the staggered edges, driving
+   each chain's next bit on ``scan_in``.
+#. Pause: run one cycle in which no scan clock rises, and lower ``scan_en``
+   within its first 8 ns.
+#. Capture: run one cycle in which the four scan clocks rise together. Raise
+   ``scan_en`` after that edge and before the first edge of the next cycle.
+#. Unload: run the shift count of cycles again, comparing ``scan_out`` with
+   the expected response. The next pattern's load shifts in at the same
+   time.
+
+``test_mode`` changes only while every clock is stopped.
+
+Memory BIST
+~~~~~~~~~~~
+
+The SRAM macros are not in the chains. They are tested by the memory BIST,
+which software runs over APB in functional mode. A register is committed by
+writing it, writing 1 to ``COMMIT`` (0x004) and reading ``COMMIT`` until it
+is 0, as the Aisne-DMC interface, section Commit procedure, describes.
+
+#. Stop the clients, wait until every read has been delivered and make sure
+   that no write data is left without its request.
+#. Commit ``CTRL`` (0x000) with ``ENABLE`` = 0.
+#. Commit ``CTRL`` with ``ENABLE`` = 0 and ``BIST`` = 1.
+#. Read ``STATUS`` (0x040). ``BIST_REFUSED`` = 1 means that the start was
+   refused and nothing else changed. Otherwise read ``STATUS`` until
+   ``BIST_DONE`` = 1.
+#. Read ``BIST_FAIL`` (0x048). Bit m is 1 when macro m failed, as the
+   Aisne-DMC interface, section BIST_FAIL, lists them.
+#. Commit ``CTRL`` with ``BIST`` = 0 and ``ENABLE`` = 1 to open the ports.
+
+A run takes one setup cycle, 2,560 March C- cycles, 8 drain cycles, the cycle
+in which BIST_EN falls and at least 3 more cycles until every buffer is idle,
+about 2,574 cycles of ``clk`` or 18.4 us at 140 MHz, as the specification,
+section Memory BIST, gives it. The result then takes a few cycles of both
+clocks to reach ``STATUS``. This length is to be confirmed, since the BIST
+result is to be delayed by one cycle.
+
+Not analysed
+------------
+
+The following were not analysed for the hand-off, and the chip must cover
+them or accept them.
+
+- Dynamic IR drop. Only the static drop at the slow corner was found, with
+  the block's supply pins as ideal sources.
+- Current density in the grid. No current was checked against the kit's
+  limits.
+- Corners of extraction. The timing models and the timing reports read one
+  SPEF, extracted once by the flow, at every corner. The sign-off extracts
+  and scales for each corner itself, and its slack differs (see `Timing`_).
+- The SRAMs at -40 C. The kit has no SRAM view at -40 C, so the fast corner
+  uses their view at -55 C.
+- The change of ``scan_en``. No mode times ``scan_en`` changing between
+  shift and capture. The pause cycle gives it a whole cycle, and
+  ``make check-scan-enable`` holds the delay of its tree within 10.5 ns, but
+  no timing mode covers it.
+- The typical corner. Timing models are written for it, and no timing or IR
+  report is made there.
+- Crosstalk. No timing includes coupling between wires.
+- The full traffic activity comes from one run of the workload (seed 1).
+  Another mix of client traffic can draw more power. The time high of a pin
+  is counted for the SRAMs' pins only, and the antenna diodes, which the
+  netlist leaves out, take no activity from the run.
+- Antennas across the block's edge. The abstract has no antenna values, so
+  the chip's wires into the block's pins are not checked against them.
+- Transitions of ``test_mode``, and of ``rst_n`` and ``apb_presetn`` in test
+  mode. These change only while the clocks are stopped, and no mode times
+  them.
