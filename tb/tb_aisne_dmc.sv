@@ -1780,13 +1780,14 @@ module tb_aisne_dmc;
     drain();
 
     // the macro models plant a stuck-at bit in every macro in the second run, then in the macros of BIST_FAIL bits
-    // whose index plus one has bit j set in run 3 + j
+    // whose index plus one has bit j set in run 3 + j. run 7 has a coupling fault in every macro that only the last
+    // read element sees, at the last read of the run, so its result must wait for the last compare
     apb_write(REG_CTRL, 32'h0);
     commit();
-    for (int session = 2; session <= 6; session++) begin
+    for (int session = 2; session <= 7; session++) begin
       logic [31:0] expected = '0;
       for (int k = 0; k < 15; k++)
-        expected[k] = session == 2 || ((k + 1) >> (session - 3)) % 2 == 1;
+        expected[k] = session == 2 || session == 7 || ((k + 1) >> (session - 3)) % 2 == 1;
       apb_write(REG_CTRL, CTRL_BIST);
       commit();
       wait_status(STATUS_BIST_BUSY, 1, 500, $sformatf("bist run %0d start", session));

@@ -56,6 +56,14 @@ module tb_sram_2p #(
   wire [WIDTH-1:0] b_data = b_bist_en ? b_bist_din : b_din;
   wire [WIDTH-1:0] b_mask = b_bist_en ? b_bist_bm : b_bm;
 
+  // +sram_coupling=N (7 if not given, 0 for none) plants a coupling fault in every macro for the N-th BIST session:
+  // a write that takes one bit of a lower aggressor address from 1 to 0 sets that bit at address ff. March C- reads
+  // address ff before the aggressor's falling write in every element but the last, so only the final up r0 element
+  // sees it, at the last read of the run
+  int coupling_session = 7;
+  bit coupled = 0;
+  logic [7:0] aggressor_address;
+
   // fault place and sessions: +sram_fault=N plants one stuck-at bit in every macro for the N-th BIST session of a run
   // (2 if not given, 0 for none), at an address and bit taken from the instance path. In the four sessions after it
   // the macro of BIST_FAIL bit k fails when bit j of k + 1 is set in session N + 1 + j, which tells every macro's bit
@@ -102,6 +110,8 @@ module tb_sram_2p #(
     fault_address = hash[7:0];
     fault_bit = int'((hash >> 8) % WIDTH);
     fault_value = hash[16];
+    void'($value$plusargs("sram_coupling=%d", coupling_session));
+    aggressor_address = (hash[7:0] == 8'hff) ? 8'hfe : hash[7:0];
   end
 
   function automatic bit fails_in(int session);
@@ -116,12 +126,14 @@ module tb_sram_2p #(
   always @(posedge a_bist_en) begin
     session_cycles = 0;
     faulty = fails_in(sessions + 1);
+    coupled = coupling_session > 0 && sessions + 1 == coupling_session;
   end
 
   always @(negedge a_bist_en) begin
     if (session_cycles >= 256)
       sessions++;
     faulty = 0;
+    coupled = 0;
   end
 
   always @(posedge a_bist_clk)
@@ -135,9 +147,15 @@ module tb_sram_2p #(
     return result;
   endfunction
 
+  function automatic bit couples(logic [7:0] address, logic [WIDTH-1:0] value);
+    return coupled && address == aggressor_address && memory[address][fault_bit] === 1'b1 && value[fault_bit] === 1'b0;
+  endfunction
+
   // one-cycle read, masked write, write-through
   always @(posedge a_clock)
     if (a_enable === 1'b1 && a_write === 1'b1) begin
+      if (couples(a_address, (memory[a_address] & ~a_mask) | (a_data & a_mask)))
+        memory[8'hff][fault_bit] <= 1'b1;
       memory[a_address] <= stored(a_address, (memory[a_address] & ~a_mask) | (a_data & a_mask));
       if (a_read === 1'b1)
         a_dout <= stored(a_address, (memory[a_address] & ~a_mask) | (a_data & a_mask));
@@ -147,6 +165,8 @@ module tb_sram_2p #(
 
   always @(posedge b_clock)
     if (b_enable === 1'b1 && b_write === 1'b1) begin
+      if (couples(b_address, (memory[b_address] & ~b_mask) | (b_data & b_mask)))
+        memory[8'hff][fault_bit] <= 1'b1;
       memory[b_address] <= stored(b_address, (memory[b_address] & ~b_mask) | (b_data & b_mask));
       if (b_read === 1'b1)
         b_dout <= stored(b_address, (memory[b_address] & ~b_mask) | (b_data & b_mask));
