@@ -9,6 +9,7 @@ include tools/flow.mk
 # own layout checks judge the final layout, after the ECO
 LAYOUT ?= $(ECO_RESULTS)
 include scripts/checks.mk
+include proofs/proofs.mk
 
 # checks on the routed netlist; a frozen copy can be named instead of the flow's results
 CHECK_NETLIST ?= $(ECO_RESULTS)/6_final.v
