@@ -112,16 +112,22 @@ the specification, section Floorplan.
   setup as well (runs/route-05.rst).
 - Mutants: with the default draw every mutant is caught. With `--seed 2` five
   of 50 survive and both bars still pass. The status copy loaded a cycle
-  late is now caught by `+test=apb_reset`. Two flops that lose their reset
-  (the APB side's commit acknowledge synchronizer and the ADAS write intake's
-  valid) still take their reset value from their inputs during a 65 ns reset
-  with both clocks running, as the specification requires, so no allowed
-  sequence shows them. Two BIST mutants (an element code set a cycle earlier
-  and a quiet counter that still reaches its value in four cycles) were
-  shown equal at every output by a scratch proof of the BIST controller
-  alone (not kept in the project), and the third (the sequencer-idle term
-  of the BIST start) needs a grant or an initialization start in the cycle
-  before a start that the four quiet cycles rule out.
+  late is now caught by `+test=apb_reset`. `make proofs`, which runs outside
+  CI, proves three survivors equal to the RTL at every output of their
+  module, for all inputs and across resets of the specification's minimum
+  length with the clock running. These are the APB side's commit
+  acknowledge synchronizer that loses its reset (in `dmc_regs_apb`), and the
+  BIST element code set in IDLE instead of SETUP and the BIST quiet counter
+  that still reaches its value in four cycles (in `dmc_bist`). Each mutation
+  is a patch in tests/cases/mutants applied to a copy of the RTL, and each
+  proof has a nearby observable mutation as a negative case, which must
+  fail. Two claims are argued, not shown. The ADAS write intake's valid that
+  loses its reset takes 0 from its inputs at the first clock edge of a
+  reset, and the write buffer takes it only into a register that the same
+  reset holds at 0. Its proof on the port with its write buffer
+  (`make proofs-port`) was still undecided after 15 minutes. The
+  sequencer-idle term of the BIST start needs a grant or an initialization
+  start in the cycle before a start, which the four quiet cycles rule out.
 - The grid has no Metal5 stripes over the standard-cell rows (the
   specification, section Power grid, gives the reason).
 - Clock groups follow the units, not contiguous regions: group 2 (the
