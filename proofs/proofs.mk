@@ -23,7 +23,7 @@ proof_expect = $(if $(filter %_negative,$(1)),fail,pass)
 
 proofs: $(addprefix proof-,$(PROOF_CASES))
 
-# the port's proof was still undecided after 15 minutes, so it stays out of proofs
+# the port's proof was still undecided after 15 minutes and its negative case after 10, so both stay out of proofs
 proofs-port: proof-port_take_valid proof-port_dropping_negative
 
 $(addprefix proof-,$(PROOF_CASES) port_take_valid port_dropping_negative): proof-%:
