@@ -60,18 +60,23 @@ VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
 hand-off-views:
 	mkdir -p $(VIEWS) $(VIEWS_BUILD)
-	rm -f $(VIEWS)/*.lib
+	rm -f $(VIEWS)/*.lib $(VIEWS)/*.spef
 	python3 scripts/write_chains.py --def $(FINAL)/6_final.def --out $(CHAIN_FILE)
 	cp $(FINAL)/6_final.gds $(VIEWS)/aisne_dmc.gds
 	cp $(FINAL)/6_final.v $(VIEWS)/aisne_dmc.v
 	cp $(FINAL)/6_final.def $(VIEWS)/aisne_dmc.def
 	cp $(FINAL)/6_final.sdc $(VIEWS)/aisne_dmc.sdc
-	cp $(FINAL)/6_final.spef $(VIEWS)/aisne_dmc.spef
+# the parasitics are the sign-off's extraction of each corner. the router's own 6_final.spef is left out
+	for extraction in $(TIMING_CORNERS); do \
+		spef=$(FINAL)/parasitics/$$extraction.spef; \
+		[ -s $$spef ] || { echo "no extraction $$spef"; exit 1; }; \
+		cp $$spef $(VIEWS)/aisne_dmc_$$extraction.spef; \
+	done
 # write_timing_model adds an input's driving cell to every arc, so the views are written without it.
 # each corner and mode has a session of its own, since with several corners loaded every view gets
 # the slow clock-to-output. the SRAMs have no fast view at -40 C: the fast corner takes their -55 C one.
 # the tool writes VDD and VSS as plain input pins, and liberty_supplies.py makes them supply pins
-	export VIEW_LEFS="$(LEFS)" VIEW_DEF=$(FINAL)/6_final.def VIEW_SPEF=$(FINAL)/6_final.spef; \
+	export VIEW_LEFS="$(LEFS)" VIEW_DEF=$(FINAL)/6_final.def; \
 	VIEW_STEP=abstract VIEW_OUT=$(VIEWS)/aisne_dmc.lef $(OPENROAD) -threads 4 flow/write_views.tcl \
 		> $(VIEWS_BUILD)/abstract.log || { tail -20 $(VIEWS_BUILD)/abstract.log; exit 1; }; \
 	for mode in $(TIMING_MODES); do \
@@ -79,12 +84,13 @@ hand-off-views:
 		if grep -n set_driving_cell $(VIEWS_BUILD)/$$mode.sdc; then exit 1; fi; \
 		for corner in $(VIEW_CORNERS); do \
 			case $$corner in \
-				slow_*) macro=$$corner voltage=1.08 ;; \
-				typ_*) macro=$$corner voltage=1.20 ;; \
-				fast_*) macro=fast_1p32V_m55C voltage=1.32 ;; \
+				slow_*) macro=$$corner voltage=1.08 extraction=slow ;; \
+				typ_*) macro=$$corner voltage=1.20 extraction=typical ;; \
+				fast_*) macro=fast_1p32V_m55C voltage=1.32 extraction=fast ;; \
 			esac; \
 			model=aisne_dmc_$${mode}_$$corner; \
 			VIEW_STEP=timing VIEW_SDC=$(VIEWS_BUILD)/$$mode.sdc VIEW_LIBRARY=$$model VIEW_OUT=$(VIEWS_BUILD)/$$model.lib \
+			VIEW_SPEF=$(VIEWS)/aisne_dmc_$$extraction.spef \
 			VIEW_LIBS="$(PLATFORM_LIB)/lib/sg13g2_stdcell_$$corner.lib $(foreach m,$(SRAMS),$(SRAM_LIB)/lib/$(m)_$$macro.lib)" \
 			$(OPENROAD) -threads 4 flow/write_views.tcl > $(VIEWS_BUILD)/$$model.log \
 			|| { tail -20 $(VIEWS_BUILD)/$$model.log; exit 1; }; \
@@ -101,21 +107,26 @@ hand-off-views:
 	done
 	$(MAKE) --no-print-directory views-timing views-ir
 
-# worst setup and hold paths of each mode at each corner, one session each. a corner's own
-# extraction (6_final_<corner>.spef) is read where the layout has one, else the single 6_final.spef
+# worst setup and hold paths of each mode at each corner, one session each, with the corner's
+# extraction from the layout's parasitics folder
 VIEW_REPORTS = $(VIEWS)/reports
 REPORT_LEFS = $(LEFS)
 REPORT_LIBS_slow = $(PLATFORM_LIB)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(foreach m,$(SRAMS),$(SRAM_LIB)/lib/$(m)_slow_1p08V_125C.lib)
+REPORT_LIBS_typical = $(PLATFORM_LIB)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(foreach m,$(SRAMS),$(SRAM_LIB)/lib/$(m)_typ_1p20V_25C.lib)
 REPORT_LIBS_fast = $(PLATFORM_LIB)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(foreach m,$(SRAMS),$(SRAM_LIB)/lib/$(m)_fast_1p32V_m55C.lib)
 
 views-timing:
 	mkdir -p $(VIEW_REPORTS) $(VIEWS_BUILD)
 	for corner in $(TIMING_CORNERS); do \
-		spef=$(FINAL)/6_final_$$corner.spef; [ -f $$spef ] || spef=$(FINAL)/6_final.spef; \
-		case $$corner in slow) libs="$(REPORT_LIBS_slow)" ;; fast) libs="$(REPORT_LIBS_fast)" ;; esac; \
+		case $$corner in \
+			slow) libs="$(REPORT_LIBS_slow)" ;; \
+			typical) libs="$(REPORT_LIBS_typical)" ;; \
+			fast) libs="$(REPORT_LIBS_fast)" ;; \
+			*) echo "no libraries for corner $$corner"; exit 1 ;; \
+		esac; \
 		for mode in $(TIMING_MODES); do \
 			TIMING_MODE=$$mode TIMING_CORNER=$$corner TIMING_OUT=$(VIEW_REPORTS)/timing_$${mode}_$$corner.txt \
-			TIMING_LEFS="$(REPORT_LEFS)" TIMING_LIBS="$$libs" TIMING_DEF=$(FINAL)/6_final.def TIMING_SPEF=$$spef \
+			TIMING_LEFS="$(REPORT_LEFS)" TIMING_LIBS="$$libs" TIMING_DEF=$(FINAL)/6_final.def TIMING_LAYOUT=$(FINAL) \
 			TIMING_SDC=constraints/$$mode.sdc \
 			$(OPENROAD) -threads 4 scripts/report_timing.tcl > $(VIEWS_BUILD)/timing_$${mode}_$$corner.log \
 			|| { tail -20 $(VIEWS_BUILD)/timing_$${mode}_$$corner.log; exit 1; }; \
@@ -134,7 +145,7 @@ views-ir:
 	for load in full shift; do \
 		case $$load in full) sdc=constraints/func.sdc ;; shift) sdc=constraints/shift.sdc ;; esac; \
 		IR_LOAD=$$load IR_OUT=$(VIEW_REPORTS)/ir_$$load.txt IR_DATA=$(VIEWS_BUILD)/ir_$$load IR_SUPPLY=1.08 \
-		IR_LEFS="$(REPORT_LEFS)" IR_LIBS="$(REPORT_LIBS_slow)" IR_DEF=$(FINAL)/6_final.def IR_SPEF=$(FINAL)/6_final.spef \
+		IR_LEFS="$(REPORT_LEFS)" IR_LIBS="$(REPORT_LIBS_slow)" IR_DEF=$(FINAL)/6_final.def IR_SPEF=$(FINAL)/parasitics/slow.spef \
 		IR_SDC=$$sdc IR_SAIF=$(ACTIVITY) IR_SAIF_SCOPE=dut \
 		$(OPENROAD) -threads 4 scripts/ir_report.tcl > $(VIEWS_BUILD)/ir_$$load.log \
 		|| { tail -20 $(VIEWS_BUILD)/ir_$$load.log; exit 1; }; \

@@ -79,14 +79,27 @@ if { $step eq "timing" } {
     read_liberty $lib
   }
   read_def $::env(VIEW_DEF)
-  read_spef $::env(VIEW_SPEF)
+
+  # the corner's own extraction, read again after the constraints as the sign-off does, since the
+  # constraints' port delays count from the tree's mean arrival and their set_load is timed wrongly until then
+  set spef $::env(VIEW_SPEF)
+  if { ![file exists $spef] } {
+    error "no extraction $spef"
+  }
+  read_spef $spef
 
   # the routed tree's latency goes into every arc
   set ::clock_tree_built 1
   read_sdc $::env(VIEW_SDC)
+  foreach clock [all_clocks] {
+    if { ![$clock is_virtual] } {
+      set_propagated_clock $clock
+    }
+  }
+  read_spef $spef
 
   write_timing_model -library_name $::env(VIEW_LIBRARY) -cell_name aisne_dmc $::env(VIEW_OUT)
-  puts "timing model: [file tail $::env(VIEW_OUT)]"
+  puts "timing model: [file tail $::env(VIEW_OUT)] from [file tail $spef]"
 }
 
 # each view read into a fresh session, against the final DEF's outline and ports

@@ -3,6 +3,12 @@ set corner $::env(TIMING_CORNER)
 set out $::env(TIMING_OUT)
 set paths 10
 
+# the corner's extraction, as the sign-off reads it
+set spef $::env(TIMING_LAYOUT)/parasitics/$corner.spef
+if { ![file exists $spef] } {
+  error "no extraction $spef for corner $corner"
+}
+
 foreach lef $::env(TIMING_LEFS) {
   read_lef $lef
 }
@@ -10,11 +16,18 @@ foreach lib $::env(TIMING_LIBS) {
   read_liberty $lib
 }
 read_def $::env(TIMING_DEF)
-read_spef $::env(TIMING_SPEF)
+read_spef $spef
 
-# the routed tree's latency counts, as in the sign-off
+# the routed tree's latency counts, as in the sign-off. the parasitics are read again after the
+# constraints, whose set_load is timed wrongly until then
 set ::clock_tree_built 1
 read_sdc $::env(TIMING_SDC)
+foreach clock [all_clocks] {
+  if { ![$clock is_virtual] } {
+    set_propagated_clock $clock
+  }
+}
+read_spef $spef
 
 proc clock_name { clock } {
   if { $clock eq "NULL" || $clock eq "" } {
@@ -30,7 +43,7 @@ proc point_name { point } {
 
 set stream [open $out w]
 puts $stream "# mode $mode, corner $corner"
-puts $stream "# layout [file tail [file dirname $::env(TIMING_DEF)]]/[file tail $::env(TIMING_DEF)], parasitics [file tail $::env(TIMING_SPEF)]"
+puts $stream "# layout [file tail [file dirname $::env(TIMING_DEF)]]/[file tail $::env(TIMING_DEF)], parasitics [file tail [file dirname $spef]]/[file tail $spef]"
 puts $stream "# constraints [file tail $::env(TIMING_SDC)], libraries [join [lmap lib $::env(TIMING_LIBS) { file tail $lib }] {, }]"
 foreach side {max min} {
   set check [expr { $side eq "max" ? "setup" : "hold" }]
