@@ -25,8 +25,27 @@ checks: check-ir-shift check-topmetal2 check-scan-enable
 check-ir-shift:
 	$(call openroad_check,ir_shift)
 
+# the scan_en tree, each step in a session of its own: its delay within the shift to capture pause at
+# the slow corner, and its rise after the capture edge at the fast and slow corners against the chain
+# definition's bound (SCAN_EN_RISE=ns gives another)
+SCAN_EN_STEPS := window:slow rise:fast rise:slow
+CHAIN_FILE ?= $(or $(VIEWS),build/views)/aisne_dmc_chains.txt
+SCAN_EN_RISE ?=
+
 check-scan-enable:
-	$(call openroad_check,scan_enable_tree)
+	@failed=0; for run in $(SCAN_EN_STEPS); do \
+		step=$${run%:*}; corner=$${run#*:}; out=$(CHECKS_OUT)/scan_enable_tree/$${step}_$$corner; mkdir -p $$out; \
+		echo "openroad scripts/scan_enable_tree.tcl, $$step at the $$corner corner, on $(LAYOUT)"; \
+		LAYOUT=$(LAYOUT) OUT=$$out SCAN_EN_STEP=$$step SCAN_EN_CORNER=$$corner CAPTURE_SDC=constraints/capture.sdc \
+		CHAIN_FILE=$(CHAIN_FILE) SCAN_EN_RISE=$(SCAN_EN_RISE) \
+		openroad -threads $(CHECKS_THREADS) -exit -no_init scripts/scan_enable_tree.tcl > $$out/run.log 2>&1; \
+		status=$$?; grep -v '^\[' $$out/run.log | tail -n +5 | tail -n 20; \
+		if [ $$status -ne 0 ] || ! tail -n 1 $$out/run.log | grep -q '^CHECK PASS'; then \
+			tail -n 1 $$out/run.log | grep -q '^CHECK FAIL' || echo "CHECK FAIL openroad exit $$status, see $$out/run.log"; \
+			failed=1; \
+		fi; \
+	done; \
+	exit $$failed
 
 check-topmetal2:
 	@mkdir -p $(CHECKS_OUT)/topmetal2

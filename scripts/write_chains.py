@@ -17,6 +17,9 @@ TREES = {"g0": "scan_clk0", "g1": "scan_clk1", "g2": "scan_clk2", "g3": "scan_cl
 SHIFT_EDGES_NS = {"scan_clk0": 0, "scan_clk1": 5, "scan_clk2": 10, "scan_clk3": 15}
 PERIOD_NS = 20
 TESTER_NS = 8
+# scan_en must not reach a flip-flop before its capture edge has come through the clock tree.
+# make check-scan-enable holds the layout to this bound at the fast and slow corners
+SCAN_EN_RISE_NS = 4
 
 HEADER = """\
 # aisne_dmc scan chain definition
@@ -144,11 +147,13 @@ def main():
     lines.append(f"  {'pause':<8} {1:>5}  " + "  ".join(f"{'-':>9}" for _ in SHIFT_EDGES_NS) +
                  f"  falls by {TESTER_NS} ns")
     lines.append(f"  {'capture':<8} {1:>5}  " + "  ".join(f"{0:>9}" for _ in SHIFT_EDGES_NS) +
-                 "  0, rises after the edge")
+                 f"  0, rises {SCAN_EN_RISE_NS} to {TESTER_NS} ns after the edge")
     lines.append(f"  {'unload':<8} {longest:>5}  " + "  ".join(f"{edge:>9}" for edge in SHIFT_EDGES_NS.values()) +
                  "  1, the next load shifts in at once")
     lines.append(f"  scan_in[n] changes at most {TESTER_NS} ns after a rising edge of chain n's shifted by clock, and")
     lines.append(f"  scan_out[n] is valid from {TESTER_NS} ns before each rising edge of its ends on clock.")
+    lines.append(f"  scan_en rises no earlier than {SCAN_EN_RISE_NS} ns after the capture edge and at most {TESTER_NS} ns after it,")
+    lines.append("  so that every flip-flop and clock gate takes that edge through its clock tree with scan_en low.")
     lines.append("")
     lines.append("chains")
     lines.append(f"  {'chain':>5}  {'scan_in':<12} {'scan_out':<13} {'shifted by':<10} {'length':>6}  {'lockups':>7}  ends on")
