@@ -11,9 +11,11 @@ Views
 -----
 
 ``make views`` builds the hand-off views into ``build/views/`` from the final
-layout, which is the routed layout after its ECO. The GDS, netlist, DEF, SDC
-and SPEF are copies of the final layout's files, and the abstract and the
-timing models are written from its DEF and SPEF. ``make signoff`` runs
+layout, which is the routed layout after its ECO. The GDS, netlist, DEF and
+SDC are copies of the final layout's files. The SPEFs are copies of its
+extraction at each corner, which the flow makes as the sign-off does, and the
+abstract and the timing models are written from the DEF and these SPEFs. The
+router's own extraction of the layout is not delivered. ``make signoff`` runs
 ``make views`` before the sign-off. ``make hand-off-views FINAL=folder``
 writes the same views from a final layout that is already built, without
 running the layout or the ECO, and ``VIEWS=folder`` puts them elsewhere. It
@@ -45,8 +47,10 @@ about 15 minutes together.
      - ``aisne_dmc.def``
      - Final layout.
    * - SPEF
-     - ``aisne_dmc.spef``
-     - Parasitics of the final layout.
+     - ``aisne_dmc_slow.spef``, ``aisne_dmc_typical.spef``,
+       ``aisne_dmc_fast.spef``
+     - Parasitics of the final layout at the slow, typical and fast
+       corners.
    * - SDC
      - ``aisne_dmc.sdc``
      - Constraints the layout was finished with.
@@ -56,14 +60,21 @@ about 15 minutes together.
        shift clock, length and cells in shift order with the lockup latches,
        for the test team. See `Chain definition`_.
    * - timing reports
-     - ``reports/timing_<mode>_<corner>.txt``, six files
-     - Ten worst setup and ten worst hold paths of each mode at the slow and
-       fast corners, and the worst path of each kind in full beside them
-       (``.paths``).
+     - ``reports/timing_<mode>_<corner>.txt``, nine files
+     - Ten worst setup and ten worst hold paths of each mode at the slow,
+       typical and fast corners, and the worst path of each kind in full
+       beside them (``.paths``).
    * - IR reports
      - ``reports/ir_full.txt``, ``reports/ir_shift.txt``
      - Power, worst static drop of each rail and where it lies, for the two
        loads.
+
+The SPEFs come from one OpenRCX extraction with the platform's rules and the
+technology LEF's cut resistances. It is written once for each corner, with
+the wire capacitance scaled by 1.12 at slow, 1 at typical and 0.88 at fast
+and the same resistance at every corner. The flow's ECO and its timing read
+the same files, and ``make hand-off-views`` fails if the final layout lacks
+one of them.
 
 The abstract has the block's full outline. ``VDD`` and ``VSS`` are pins on
 TopMetal1 only, and no pin or obstruction lies on TopMetal2 or in the
@@ -106,12 +117,16 @@ model times it.
 
 Each timing model is written in an OpenROAD session that holds its corner
 and mode alone, because with several corners loaded every model gets the
-slow corner's clock-to-output. The session reads the DEF, the SPEF and the
-mode's constraints without their ``set_driving_cell`` line, since the model
-would otherwise count the input drive into every arc. Clocks are propagated
-through the routed tree, so the arcs include its latency. The SRAMs have no
-fast view at -40 C, and the fast models use their view at 1.32 V and -55 C,
-the nearest. The SPEF is one extraction, which serves every corner.
+slow corner's clock-to-output. The session reads the DEF, the SPEF of its
+corner (``slow_1p08V_125C`` reads ``aisne_dmc_slow.spef``, ``typ_1p20V_25C``
+reads ``aisne_dmc_typical.spef`` and ``fast_1p32V_m40C`` reads
+``aisne_dmc_fast.spef``) and the mode's constraints without their
+``set_driving_cell`` line, since the model would otherwise count the input
+drive into every arc. Clocks are propagated through the routed tree, so the
+arcs include its latency. The SPEF is read again after the constraints, as
+the sign-off does, because the output loads are timed wrongly until then.
+The SRAMs have no fast view at -40 C, and the fast models use their view at
+1.32 V and -55 C, the nearest.
 
 ``VDD`` and ``VSS`` are ``pg_pin`` groups of the types ``primary_power`` and
 ``primary_ground``. A ``voltage_map`` puts ``VDD`` at the corner's voltage
@@ -143,7 +158,8 @@ The models of one mode have the same arcs.
      - 438
 
 The figures below are read from the models of the final layout of run
-route-03b, as the signoff-03 run built it. The latency is the clock tree's,
+route-03b, as the signoff-03 run built it, when every model was still written
+from the router's single SPEF. The latency is the clock tree's,
 from the port to the registers, and the clock-to-output is at a load of
 1 fF. The capture models give the same figures as the shift models, to
 within 0.1 ps.
@@ -191,7 +207,7 @@ must read ``VDD`` and ``VSS`` as supply pins, with the LEF's types and the
 corner's voltage. The clock-to-output of each mode's probe must fall from the
 slow to the typical to the fast corner: ``dfi_cas_n_p0`` from ``clk`` in
 functional mode, and ``scan_out[0]`` from ``scan_clk0`` in shift and
-capture. The GDS, netlist, DEF, SDC and SPEF are copied as they are and not
+capture. The GDS, netlist, DEF, SDC and SPEFs are copied as they are and not
 checked here.
 
 Results
@@ -210,12 +226,16 @@ Each mode is timed at each corner in an OpenSTA session of its own. The
 session reads the final DEF, the mode's constraints with their 5% derate
 and clock uncertainty, and the corner's cell and SRAM libraries. The clocks
 are propagated through the routed tree. Parasitics are read from the
-layout's SPEF, which is the flow's own extraction, one for both corners.
-Where the layout holds a SPEF for each corner (``6_final_slow.spef`` and
-``6_final_fast.spef``), each corner reads its own. A report lists the ten
+corner's extraction in the layout's ``parasitics`` folder (``slow.spef``,
+``typical.spef`` or ``fast.spef``), before the constraints and again after
+them, and the session fails if that file is missing. A report lists the ten
 worst paths to distinct endpoints over every path group, with slack,
 launching and capturing clock, startpoint and endpoint, and counts the
 failing endpoints.
+
+The table below was written before the reports read the corner's
+extraction. Its reports read the router's single SPEF at both corners, and
+no typical report was made.
 
 .. list-table::
    :header-rows: 1
@@ -260,7 +280,7 @@ The worst hold paths in shift and capture at the fast corner run from the
 core's status set to the register bank's copy on ``scan_clk0``. The worst
 setup paths in shift at the fast corner start at lockup latches.
 
-These reports do not take the sign-off's extraction and RC scaling, so
+These reports did not take the sign-off's extraction and RC scaling, so
 their slack differs from the sign-off's on the same layout. The sign-off of
 run signoff-05 gives 0.082 ns of setup slack and 0.127 ns of hold slack in
 ``func`` at the slow corner, against 0.381 ns and 0.068 ns here.
@@ -270,7 +290,8 @@ IR drop
 
 The static drop is found by OpenROAD's power grid analysis at the slow
 corner (1.08 V, 125 C), with each rail fed at its six TopMetal1 pins as
-ideal sources. The full traffic load comes from the testbench's workload run
+ideal sources. ``make views-ir`` reads the slow corner's extraction. The
+figures below were written from the router's SPEF. The full traffic load comes from the testbench's workload run
 (seed 1, ``clk`` at 7.1428 ns) on the final netlist, in
 ``scripts/workload_activity.py``. Every pin takes the toggle count of its
 net, which the simulator's toggle coverage counts, and each SRAM pin also
@@ -628,17 +649,17 @@ them or accept them.
   the block's supply pins as ideal sources.
 - Current density in the grid. No current was checked against the kit's
   limits.
-- Corners of extraction. The timing models and the timing reports read one
-  SPEF, extracted once by the flow, at every corner. The sign-off extracts
-  and scales for each corner itself, and its slack differs (see `Timing`_).
+- Extraction corners beyond scaling. Each corner's SPEF is the one nominal
+  extraction with its wire capacitance scaled, and the resistance is the
+  same at every corner, as in the sign-off.
 - The SRAMs at -40 C. The kit has no SRAM view at -40 C, so the fast corner
   uses their view at -55 C.
 - The change of ``scan_en``. No mode times ``scan_en`` changing between
   shift and capture. The pause cycle gives it a whole cycle, and
   ``make check-scan-enable`` holds the delay of its tree within 10.5 ns, but
   no timing mode covers it.
-- The typical corner. Timing models are written for it, and no timing or IR
-  report is made there.
+- IR at the typical and fast corners. The IR reports are made at the slow
+  corner only.
 - Crosstalk. No timing includes coupling between wires.
 - The full traffic activity comes from one run of the workload (seed 1).
   Another mix of client traffic can draw more power. The time high of a pin
