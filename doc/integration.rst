@@ -112,8 +112,9 @@ without ``.lib``, and holds the cell ``aisne_dmc``.
 Each model holds the case analysis of its mode, so ``test_mode`` and
 ``scan_en`` have no arcs in any model. The chip must hold them as the table
 gives. The change of ``scan_en`` between shift and capture falls in the pause
-cycle that the Aisne-DMC interface, section Test mode, describes, and no
-model times it.
+cycle that the Aisne-DMC interface, section Test mode, describes, and its
+change back follows the capture edge as the `Test procedure`_ gives. No
+model times either change.
 
 Each timing model is written in an OpenROAD session that holds its corner
 and mode alone, because with several corners loaded every model gets the
@@ -588,7 +589,9 @@ flip-flop at position p holds the bit driven in shift cycle L - p + 1, and
 in the unload it is seen at ``scan_out`` in cycle L - p + 1, before that
 cycle's edge. ``scan_in[n]`` changes at most 8 ns after a rising edge of the
 chain's ``shifted by`` clock, and ``scan_out[n]`` is valid from 8 ns before
-each rising edge of its ``ends on`` clock.
+each rising edge of its ``ends on`` clock. The file also gives the earliest
+and latest rise of ``scan_en`` after the capture edge, as the
+`Test procedure`_ states them.
 
 ``make scan-shift`` reads the same file. It fails unless the file's modes
 and sequence are those that its testbench applies, and then shifts a random
@@ -606,12 +609,50 @@ Test procedure
 #. Pause: run one cycle in which no scan clock rises, and lower ``scan_en``
    within its first 8 ns.
 #. Capture: run one cycle in which the four scan clocks rise together. Raise
-   ``scan_en`` after that edge and before the first edge of the next cycle.
+   ``scan_en`` no earlier than 4 ns and no later than 8 ns after that edge.
 #. Unload: run the shift count of cycles again, comparing ``scan_out`` with
    the expected response. The next pattern's load shifts in at the same
    time.
 
 ``test_mode`` changes only while every clock is stopped.
+
+Each flip-flop and clock gate takes the capture edge through its clock tree,
+later than the edge at the port. If ``scan_en`` reached its SCE pin before
+that, within the pin's hold time, it would capture ``scan_in`` instead of D.
+The earliest rise therefore lies after the latest clock arrival plus hold at
+any scan cell, less the earliest arrival of ``scan_en`` at any SCE pin. The
+latest rise keeps ``scan_en`` within the 10.5 ns that its tree may take
+before the first unload edge, 20 ns after the capture edge, as for its fall
+in the pause.
+
+``make check-scan-enable`` times the rise in capture mode on the final
+layout at the fast and slow corners, each in an OpenSTA session of its own
+with the corner's extraction. ``scan_en`` changes at the bound after the
+capture edge at the ports, and every SCE pin is held to its hold check
+against its own cell's capture edge. The check reads the bound from the chain
+definition and fails if the bound does not exceed the difference above, or
+if any end of ``scan_en`` misses hold. The figures below were measured by it
+on the routed layout whose chain definition gives the counts of
+`Shift clock groups`_.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - earliest ``scan_en`` arrival at an SCE pin
+     - latest clock arrival plus hold
+     - rise needed after the edge
+     - worst SCE hold slack with the rise at 4 ns
+   * - fast, 1.32 V, -40 C
+     - 0.088 ns
+     - 0.996 ns
+     - over 0.908 ns
+     - 3.285 ns
+   * - slow, 1.08 V, 125 C
+     - 0.225 ns
+     - 2.183 ns
+     - over 1.958 ns
+     - 2.525 ns
 
 Memory BIST
 ~~~~~~~~~~~
@@ -654,10 +695,12 @@ them or accept them.
   same at every corner, as in the sign-off.
 - The SRAMs at -40 C. The kit has no SRAM view at -40 C, so the fast corner
   uses their view at -55 C.
-- The change of ``scan_en``. No mode times ``scan_en`` changing between
-  shift and capture. The pause cycle gives it a whole cycle, and
-  ``make check-scan-enable`` holds the delay of its tree within 10.5 ns, but
-  no timing mode covers it.
+- The changes of ``scan_en``. No timing mode covers ``scan_en`` changing
+  between shift and capture or back. ``make check-scan-enable`` holds the
+  delay of its tree within 10.5 ns at the slow corner for the fall in the
+  pause, and times its rise after the capture edge against the hold of
+  every SCE pin at the fast and slow corners, outside the sign-off. The rise
+  check takes either edge of ``scan_en``, and no typical corner.
 - IR at the typical and fast corners. The IR reports are made at the slow
   corner only.
 - Crosstalk. No timing includes coupling between wires.
