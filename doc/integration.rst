@@ -550,9 +550,73 @@ mode, and the chain definition gives the values that a tester needs.
 Shift clock groups
 ~~~~~~~~~~~~~~~~~~
 
-This subsection is to hold the membership and size of each shift clock's
-group once the groups are final. Until then the chain definition of the
-final layout is the reference for the scan clock of every flip-flop.
+Every scan flip-flop belongs to the group of the scan clock that clocks it in
+test mode, and chains 4k to 4k+3 are shifted by ``scan_clk{k}``. The counts
+below were taken by the floorplan and scan check on the CI placement
+(``make ci-place``) of the current RTL. The chain definition that
+``make hand-off-views`` wrote from a routed layout after its ECO gives the
+same counts. That layout was built before the SRAM wrappers took
+``test_mode`` in place of ``scan_en`` for their control pins, a change that
+adds no flip-flop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 12 50 14 16
+
+   * - group
+     - clock
+     - units
+     - scan flip-flops
+     - chains
+   * - 0
+     - ``scan_clk0``
+     - CPU port (``u_port_cpu``), CPU and ADAS write and read buffers
+       (``u_wbuf_cpu``, ``u_wbuf_adas``, ``u_rbuf_cpu``, ``u_rbuf_adas``),
+       register bank (``u_regs``), reset synchronizers
+     - 2,159
+     - 0 to 3
+   * - 1
+     - ``scan_clk1``
+     - safety, ADAS and camera ports (``u_port_saf``, ``u_port_adas``,
+       ``u_port_cam``), BIST controller (``u_bist``)
+     - 2,137
+     - 4 to 7
+   * - 2
+     - ``scan_clk2``
+     - safety flop buffers (``u_flop_buffer``)
+     - 2,327
+     - 8 to 11
+   * - 3
+     - ``scan_clk3``
+     - display port (``u_port_disp``), camera write buffer (``u_wbuf_cam``),
+       display read buffer (``u_rbuf_disp``), arbiter, sequencer, write
+       select, read fanout
+     - 2,247
+     - 12 to 15
+
+The register bank's core side is clocked through the group 0 clock
+multiplexer. Its APB side has a multiplexer of its own, which also takes
+``scan_clk0`` in test mode, and the chain definition marks those flip-flops
+as on the register bus tree. The largest group holds 8.9% more flip-flops
+than the smallest, within the specification's 10%, and the floorplan check
+of the CI placement fails above 10%.
+
+The 16 chains hold 554 or 555 flip-flops each. There are 8 lockup latches,
+two each in chains 0, 3, 7 and 11. Chains 3, 7 and 11 pass into the next
+group and back, with a latch at each step. Chain 0 passes from the core's
+``scan_clk0`` tree into the register bus tree and back, also with a latch at
+each step. Every chain starts and ends in its own group,
+so ``scan_in[n]`` and ``scan_out[n]`` are timed against the chain's own
+clock. The functional ports are timed in shift and capture against the clock
+of the group that they meet: the CPU and APB ports against ``scan_clk0``,
+the safety, ADAS and camera ports against ``scan_clk1``, and the display
+ports and DFI against ``scan_clk3``.
+
+In test mode, in shift and capture, ``test_mode`` holds every control pin of
+the SRAM macros low. The macros are therefore tested by the memory BIST
+alone, and in capture the data that the CPU, ADAS, camera and display ports
+take or deliver through their macro buffers is not defined. The safety
+port's flop buffers work in capture as in functional mode.
 
 Chain definition
 ~~~~~~~~~~~~~~~~
