@@ -683,8 +683,9 @@ Test procedure
 Each flip-flop and clock gate takes the capture edge through its clock tree,
 later than the edge at the port. If ``scan_en`` reached its SCE pin before
 that, within the pin's hold time, it would capture ``scan_in`` instead of D.
-The earliest rise therefore lies after the latest clock arrival plus hold at
-any scan cell, less the earliest arrival of ``scan_en`` at any SCE pin. The
+The rise must therefore follow the capture edge by more than the latest
+clock arrival plus hold at any scan cell, less the earliest arrival of
+``scan_en`` at any SCE pin. The
 latest rise keeps ``scan_en`` within the 10.5 ns that its tree may take
 before the first unload edge, 20 ns after the capture edge, as for its fall
 in the pause.
