@@ -131,11 +131,13 @@ foreach inst [$block getInsts] {
 }
 
 # unnamed cells follow the groups of the cells that they share nets with, over nets of a few pins.
-# cells of units without a region stay free and vote for none, so the channel logic, the capture
-# registers at the macro pins among it, is placed by its pins rather than pulled to a port or mouth. a cell whose votes name a mouth and another region
-# links the band to the write select or the read fanout, so it goes to the east band with them.
-# otherwise a tie falls to the first group by name, which held the gates that merge the ADAS and CPU
-# mouths in the ADAS channel, whose corner both buses then had to round
+# cells of units without a region stay free and vote for none, so the channel logic, with the capture
+# registers at the macro pins, is placed by its pins rather than pulled to a port or mouth. a cell
+# whose votes name a mouth and another region links the band to the write select or the read
+# fanout, so it goes to the east band with them. a cell that a port votes for stays with that port,
+# because a path from the port's pins has what the input budget leaves of the cycle, where one from
+# the east band has the whole cycle. otherwise a tie falls to the first group by name, which held the
+# gates that merge the ADAS and CPU mouths in the ADAS channel, whose corner both buses then had to round
 set widest_net 16
 for { set pass 1 } { $pass <= 30 } { incr pass } {
   set moves {}
@@ -168,6 +170,10 @@ for { set pass 1 } { $pass <= 30 } { incr pass } {
       set regions [lsearch -all -inline -not -exact [dict keys $votes] ""]
       if { [string match mouth_* $winner] && [llength $regions] > 1 } {
         set winner east_band
+      }
+      set ports [lsearch -all -inline -glob $ranked port_*]
+      if { [llength $ports] && ![string match port_* $winner] } {
+        set winner [lindex $ports 0]
       }
       if { $winner ne "" } {
         lappend moves $inst $winner
