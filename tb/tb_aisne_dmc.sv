@@ -333,6 +333,10 @@ module tb_aisne_dmc;
       #10.0;
     end
 
+  // the macro models check their control pins against this
+  always @(test_mode)
+    tb_sram_pkg::test_mode_level = test_mode;
+
   always @(posedge clk)
     edge_count <= edge_count + 1;
 
@@ -747,9 +751,22 @@ module tb_aisne_dmc;
     apb_presetn = 1'b1;
   endtask
 
+  // clock edges at which a macro model saw a control pin high in test mode
+  int pin_errors_seen = 0;
+
+  function automatic void check_macro_pins(string phase);
+    if (tb_sram_pkg::pin_errors == pin_errors_seen)
+      return;
+    fail($sformatf("%0d macro clock edges with a control pin high in %s, first: %s",
+                   tb_sram_pkg::pin_errors - pin_errors_seen, phase, tb_sram_pkg::first_pin_error));
+    pin_errors_seen = tb_sram_pkg::pin_errors;
+  endfunction
+
   // results
   task automatic finish_run();
-    int total = error_count + u_phy.error_count + client_errors();
+    int total;
+    check_macro_pins("test mode");
+    total = error_count + u_phy.error_count + client_errors();
     $display("FIGURE cycles %0d", edge_count);
     if (total == 0) begin
       $display("BENCH PASS");

@@ -1,5 +1,12 @@
 `timescale 1ns / 1ps
 
+// the bench sets test_mode_level while it drives test_mode high, since a macro model sees only its own pins
+package tb_sram_pkg;
+  bit test_mode_level = 0;
+  int pin_errors = 0;
+  string first_pin_error = "";
+endpackage
+
 module tb_sram_2p #(
   parameter int WIDTH = 32
 ) (
@@ -150,6 +157,29 @@ module tb_sram_2p #(
   function automatic bit couples(logic [7:0] address, logic [WIDTH-1:0] value);
     return coupled && address == aggressor_address && memory[address][fault_bit] === 1'b1 && value[fault_bit] === 1'b0;
   endfunction
+
+  // test mode: every control pin of both ports low at each clock edge, each edge counted, the first one printed
+  bit pins_reported = 0;
+
+  function automatic void check_test_mode(string port, logic [6:0] pins);
+    string message;
+    if (!tb_sram_pkg::test_mode_level || pins === 7'b0)
+      return;
+    message = $sformatf("%s port %s: MEN WEN REN BIST_EN BIST_MEN BIST_WEN BIST_REN %b at a clock edge in test mode",
+                        path, port, pins);
+    tb_sram_pkg::pin_errors++;
+    if (tb_sram_pkg::first_pin_error == "")
+      tb_sram_pkg::first_pin_error = message;
+    if (!pins_reported)
+      $error("%s", message);
+    pins_reported = 1;
+  endfunction
+
+  always @(a_clk or a_bist_clk)
+    check_test_mode("A", {a_men, a_wen, a_ren, a_bist_en, a_bist_men, a_bist_wen, a_bist_ren});
+
+  always @(b_clk or b_bist_clk)
+    check_test_mode("B", {b_men, b_wen, b_ren, b_bist_en, b_bist_men, b_bist_wen, b_bist_ren});
 
   // one-cycle read, masked write, write-through
   always @(posedge a_clock)
