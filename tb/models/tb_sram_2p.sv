@@ -159,19 +159,25 @@ module tb_sram_2p #(
   endfunction
 
   // test mode: every control pin of both ports low at each clock edge, each edge counted, the first one printed
+  string instance_path;
   bit pins_reported = 0;
+
+  initial
+    instance_path = $sformatf("%m");
 
   function automatic void check_test_mode(string port, logic [6:0] pins);
     string message;
     if (!tb_sram_pkg::test_mode_level || pins === 7'b0)
       return;
     message = $sformatf("%s port %s: MEN WEN REN BIST_EN BIST_MEN BIST_WEN BIST_REN %b at a clock edge in test mode",
-                        path, port, pins);
+                        instance_path, port, pins);
     tb_sram_pkg::pin_errors++;
     if (tb_sram_pkg::first_pin_error == "")
       tb_sram_pkg::first_pin_error = message;
-    if (!pins_reported)
+    if (!pins_reported) begin
+      $display("BENCH FAIL: %s", message);
       $error("%s", message);
+    end
     pins_reported = 1;
   endfunction
 
