@@ -26,6 +26,7 @@ module tb_aisne_dmc;
   // the bench follows the scan clocks in test mode, which changes only while every clock is low
   bit functional_clocks = 1;
   bit scan_clocks = 0;
+  bit shift_clocks = 0;
   wire clk = test_mode ? scan_clk0 : core_clk;
   wire apb_bench_clk = test_mode ? scan_clk0 : apb_pclk;
 
@@ -331,6 +332,29 @@ module tb_aisne_dmc;
       #10.0;
       {scan_clk0, scan_clk1, scan_clk2, scan_clk3} = 4'h0;
       #10.0;
+    end
+
+  // shift: 20 ns, scan_clk{k} rising at 5k ns; scan_clk2 and scan_clk3 fall in the next cycle or after the last
+  initial
+    forever begin
+      wait (shift_clocks);
+      scan_clk0 = 1'b1;
+      scan_clk2 = 1'b0;
+      #5.0;
+      scan_clk1 = 1'b1;
+      scan_clk3 = 1'b0;
+      #5.0;
+      scan_clk2 = 1'b1;
+      scan_clk0 = 1'b0;
+      #5.0;
+      scan_clk3 = 1'b1;
+      scan_clk1 = 1'b0;
+      #5.0;
+      if (!shift_clocks) begin
+        scan_clk2 = 1'b0;
+        #5.0;
+        scan_clk3 = 1'b0;
+      end
     end
 
   // the macro models check their control pins against this
@@ -1512,6 +1536,9 @@ module tb_aisne_dmc;
     logic error;
     int functional_edges;
     int capture_edges;
+    int traffic_rate[5] = BENCH_RATE;
+    int traffic_burst[5] = BENCH_BURST;
+    int write_data_cycles = 0;
     logic [11:0] unmapped[9] = '{12'h024, 12'h03C, 12'h04C, 12'h100, 12'h800, 12'hFFC, 12'h001, 12'h00A, 12'h013};
 
     // reset values
@@ -1658,6 +1685,81 @@ module tb_aisne_dmc;
       fail($sformatf("core reset release in capture mode: ports open after %0d edges, %0d in functional mode",
                      capture_edges, functional_edges));
     drain();
+
+    // buffer macros in capture: a write and a read through every buffer of the other four ports, whose data is
+    // not defined with the macros held off, so patterns and deliveries go unjudged
+    scoreboard_on = 0;
+    configure(traffic_rate, traffic_burst, REFRESH_DEFAULT, 1);
+    u_disp.push(0, 20'h1_0100);
+    u_cam.push(1, 20'h2_0100);
+    u_adas.push(1, 20'h3_0100);
+    u_adas.push(0, 20'h3_0200);
+    u_cpu.push(1, 20'h4_0100);
+    u_cpu.push(0, 20'h4_0200);
+    begin
+      longint start = edge_count;
+      while (write_data_cycles < 48 || u_disp.rdata_beats < 16 || u_adas.rdata_beats < 16 ||
+             u_cpu.rdata_beats < 16) begin
+        @(posedge clk);
+        if (dfi_wrdata_en_p0 === 1'b1)
+          write_data_cycles++;
+        if (edge_count - start > 3000) begin
+          fail($sformatf("capture traffic: %0d dfi write data cycles of 48, read beats %0d %0d %0d of 16 each",
+                         write_data_cycles, u_disp.rdata_beats, u_adas.rdata_beats, u_cpu.rdata_beats));
+          break;
+        end
+      end
+    end
+    note($sformatf("capture traffic: %0d dfi write data cycles, read beats %0d %0d %0d", write_data_cycles,
+                   u_disp.rdata_beats, u_adas.rdata_beats, u_cpu.rdata_beats));
+    core_reset(RESET_MIN_NS);
+
+    // a BIST run started in capture drives the BIST pins of every macro
+    apb_write(REG_CTRL, CTRL_BIST);
+    commit();
+    wait_status(STATUS_BIST_BUSY, 1, 200, "bist start in capture mode");
+    wait_cycles(300);
+    apb_expect(REG_STATUS, 32'h2, 32'h2);
+    check_macro_pins("capture");
+
+    // shift: scan_en holds both resets off, so the run goes on while the bench's clients and DRAM model stay in
+    // reset and unjudged, since a netlist shifts its chains here
+    scan_clocks = 0;
+    #40.0;
+    scan_en = 1'b1;
+    checks_armed = 0;
+    u_phy.armed = 0;
+    #5.0;
+    rst_n = 1'b0;
+    apb_presetn = 1'b0;
+    u_saf.flush();
+    u_disp.flush();
+    u_cam.flush();
+    u_adas.flush();
+    u_cpu.flush();
+    reference.delete();
+    shift_clocks = 1;
+    note("shift mode");
+    wait_cycles(400);
+    shift_clocks = 0;
+    #40.0;
+    check_macro_pins("shift");
+
+    // pause, then capture cycles with both resets low end the run
+    scan_en = 1'b0;
+    #20.0;
+    scan_clocks = 1;
+    wait_cycles(4);
+    scan_clocks = 0;
+    #40.0;
+    rst_n = 1'b1;
+    apb_presetn = 1'b1;
+    #5.0;
+    scan_clocks = 1;
+    wait_cycles(4);
+    checks_armed = 1;
+    u_phy.armed = 1;
+    apb_expect(REG_STATUS, 32'h0, 32'h1F);
   endtask
 
   // memory bist
