@@ -1242,8 +1242,13 @@ edge follows 20 ns after the pause begins. With 0.6 ns of setup uncertainty
 and up to 0.8 ns of scan-enable setup at a scan flip-flop (slow corner), the
 ``scan_en`` tree may take at most 10.5 ns from its port to the last scan
 flip-flop or clock gate. The change comes 5 ns or more after the last shift
-edge, so the tree has no minimum delay. ``scan_en`` rises again after the
-capture edge and before the next shift. The chain definition file for the
+edge, so its fall needs no minimum delay. ``scan_en`` rises again 4 to 8 ns
+after the capture edge. The rise must not reach a flip-flop's SE pin before
+that flip-flop's own capture edge and hold. On the layout of run route-07
+these take at most 1.02 ns at the fast corner and 2.13 ns at the slow corner,
+against an earliest ``scan_en`` arrival of 0.23 and 0.62 ns, so the rise
+needs 0.79 and 1.51 ns. A rise after 8 ns would let the tree's 10.5 ns pass
+the first unload edge. The chain definition file for the
 SoC's test team lists each chain's clock, length, order and lockup latches,
 and states this pause.
 

@@ -158,7 +158,8 @@ module scan_shift_tb;
     #8.0;
     load(0);
 
-    // pause with no edge and scan_en falling 8 ns in, then the capture edge 20 ns after the pause began
+    // pause with no edge and scan_en falling 8 ns in, then the capture edge 20 ns after the pause began,
+    // and scan_en rising 6 ns after it, inside the chain definition's 4 to 8 ns
     #13.0;
     scan_en = 1'b0;
     #12.0;
@@ -167,7 +168,7 @@ module scan_shift_tb;
       pulse(1);
       pulse(2);
       pulse(3);
-      #15.0 scan_en = 1'b1;
+      #6.0 scan_en = 1'b1;
     join_none
     load(cycles);
     #30.0;
