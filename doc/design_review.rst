@@ -9,8 +9,9 @@ review read the changed plan and found five more cases, which are listed
 after the first eleven. A third review read the floorplan as changed after
 run route-02 (wider west band and column gaps, channels of 160 and 220 um,
 the safety buffers in the east band, placement regions) and found nine. A
-fourth review read the shift clock groups as changed for the 10% balance and
-found two.
+fourth review read the block as signed off by run signoff-04 and found five,
+and a fifth reviewed the shift clock groups as changed for the fourth and
+found five.
 
 The status column gives the run record that shows each cover, as of the
 last sign-off run.
@@ -145,7 +146,7 @@ First review
      - The vertical slack goes below the southern band, so its channel opens
        above the keep-out. Halos are set explicitly at 10 um or less.
      - floorplan run: picture and global-route congestion
-     - open: global route ends 10 tracks over its adjusted capacity, at the ADAS channel's east mouth and beside the CPU write row's pins, down from 1,247 at the column gaps in route-02; detailed route clean (runs/route-03.rst); cause and a change to 3 tracks in runs/route-04.rst
+     - open: global route ends 2 tracks over its adjusted capacity at the ADAS channel's two ends, down from 1,247 at the column gaps in route-02 and 10 in route-03b; detailed route clean (runs/route-07.rst)
 
 The review found no fault in the DDR2 pattern timing, the credit widths and
 saturation, the idle read latency, the stale head after a pick, the read
@@ -292,11 +293,11 @@ Third review
      - The safety buffers alone are 2,176 of about 6,000 flip-flops, 676 more
        than a quarter, and the plan did not say where group 2's excess goes.
      - low
-     - None in the RTL, which is frozen. The chains stay balanced because
+     - None in the RTL, which was frozen. The chains stay balanced because
        the chains of the smaller groups borrow runs of flip-flops across
        lockup latches.
      - chain definition and scan shift simulation
-     - open, listed in the README
+     - fixed by item 26
    * - 24
      - The ADAS channel is in group 0 but touches groups 1 to 3, so group 0
        capture registers feed group 3 mouth registers across two trees from
@@ -317,6 +318,9 @@ Third review
 Fourth review
 -------------
 
+A reading of the block as signed off by run signoff-04 (run records,
+constraints, flow scripts and pictures; nothing was run) found five faults.
+
 .. list-table::
    :header-rows: 1
    :widths: 4 27 8 27 20 14
@@ -328,28 +332,135 @@ Fourth review
      - covered by
      - status
    * - 26
-     - In shift the wrappers force only MEN, BIST_MEN and BIST_EN low. WEN,
-       REN, BIST_WEN and BIST_REN carry shifted data, and the kit's Liberty
-       charges macro clock energy by WEN and REN with MEN low (1.077 pJ a
-       256x32 edge with both high). Group 0 clocks ten macros and group 3
-       five, so the shift IR check gives groups 0 to 3 30.5%, 14.0%, 12.4%
-       and 24.9% of the shift power.
+     - The shift clock groups held 2,174, 2,639, 2,327 and 1,670
+       flip-flops, so the ``scan_clk1`` edge switched 30% of them and the
+       ``scan_clk3`` edge 19%, and four chains shifted partly on a
+       neighbour's clock.
+     - high
+     - The display port moves to group 3 and the BIST controller to group
+       1, which gives 2,159, 2,137, 2,327 and 2,247 (8.9% between the
+       largest and the smallest). The chains are stitched again.
+     - CI floorplan and scan check, which fails above 10% and failed on the
+       old grouping at 58%; own checks ``check-ir-shift`` (each group's
+       share) and ``scan-shift``
+     - passes: 8.9% at the CI placement and the same groups in the route-07 chain definition; ``scan-shift`` passes (runs/signoff-06.rst)
+   * - 27
+     - The flow's timing of the routed layout read +0.355 ns where sign-off
+       read +0.173 ns (eco-01, signoff-02), and +0.376 ns against +0.082 ns
+       (route-04, signoff-05), so the ECO repaired the wrong ends.
+     - high
+     - The ECO and the flow's timing extract the layout as sign-off does
+       (OpenRCX, wire capacitance scaled by 1.12 at slow and 0.88 at fast)
+       and time each mode and corner in a session of its own, with the
+       parasitics read before the constraints. The hold margin of the ECO
+       falls from 50 and 60 ps to 10 ps.
+     - run timing-01, the flow's and sign-off's worst setup and hold of
+       every mode and corner side by side
+     - passes: every mode and corner within 2 ps but func at slow, 14 ps low (runs/timing-01.rst); +0.321 against +0.319 ns on route-07 (runs/signoff-06.rst)
+   * - 28
+     - Global routing ended 10 tracks over. The route-04 change took it to 3,
+       but sign-off setup fell to +0.082 ns on a BIST compare in
+       ``u_rbuf_adas``, 64 bits compared and made sticky in one cycle.
+     - medium
+     - The compare takes two register stages (see the README, section RTL
+       freeze). The route-04 change is in the flow. Route-05's corridors and
+       shared tie cells stay out, because they left hold misses after the
+       ECO in three of four draws. The read buffers' capture registers stay
+       at their macro pins, where the region vote had pulled them to the
+       ports.
+     - bench ``+test=bist`` with planted faults; global route and setup of
+       the final layout
+     - passes: ``+test=bist`` in the bench and gate-level checks; global route 2 tracks over with detailed routing clean, which the README lists; setup +0.319 ns, limited by a client input (runs/signoff-06.rst)
+   * - 29
+     - The rows held filler cells only, so nothing in them held up the
+       supply on the shift edges or the core clock edge.
+     - medium
+     - Decoupling cells fill the free row space before detailed routing,
+       locked, with room kept for the ECO beside the ends that meet hold by
+       little and along the macros' pin edges (runs/route-06.rst). The
+       specification, section Power grid, gives their capacitance.
+     - DRC in sign-off
+     - open: DRC of a layout with the decoupling cells has not yet run over the whole die (runs/signoff-06.rst)
+   * - 30
+     - The README rested two mutant survivors on a proof that was not kept.
+     - medium
+     - ``make proofs`` keeps a proof for three survivors, each with an
+       observable mutant as a negative case. The README says which two
+       claims are argued.
+     - ``make proofs``, outside CI
+     - passes: three proofs and three negative cases; the port's proof
+       (``make proofs-port``) is undecided after 15 minutes
+
+Fifth review
+------------
+
+The changed shift clock groups (item 26) were reviewed on the requirements
+and the changed specification alone, for failing cases only. The review found
+five.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 27 8 27 20 14
+
+   * - item
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+     - status
+   * - 31
+     - The groups meet the 10% balance only at ``QUEUE_DEPTH`` 8 or more.
+       Each step of the depth moves group 1 by at least 62 flip-flops and
+       group 2 by none, so at depth 7 the spread is 12.1%, and at depth 6 or
+       less no grouping by whole units meets it.
+     - medium
+     - None. ``QUEUE_DEPTH`` is 8, set by the sizing syntheses, and is never
+       overridden. A change of depth fails the CI floorplan and scan check,
+       and then needs a new grouping that splits the safety buffers.
+     - CI floorplan and scan check
+     - passes at depth 8 (CI placement)
+   * - 32
+     - In shift the wrappers forced only MEN, BIST_MEN and BIST_EN low. WEN,
+       REN, BIST_WEN and BIST_REN carried shifted data, and the kit's
+       Liberty charges macro clock energy by WEN and REN with MEN low (1.077
+       pJ a 256x32 edge with both high). Group 0 clocks ten macros and group
+       3 five, so the macros made the shift edges uneven.
      - medium
      - The wrappers hold every control pin of both ports low while
        ``test_mode`` is 1. The shift IR check gives ``test_mode``,
        ``scan_en`` and the tie cells their levels, since its activity model
-       gave every constant a duty of 0.5 and so counted a quarter of the
-       macros' clock edges as full accesses.
-     - own check ``check-ir-shift``, with each group's share
-     - no sign-off run yet
-   * - 27
-     - In the pause before capture ``scan_en`` falls and the wrappers release
-       BIST_EN, MEN and BIST_MEN to shifted values, so BIST_EN can change
-       with MEN high in the capture cycle, against the macros' rule.
-     - high
-     - As item 26. The macros are tested by BIST in functional mode, never by
-       scan capture, so ``test_mode`` rather than ``scan_en`` holds them.
-     - ``+test=registers`` in capture mode, and own check
-       ``check-scan-enable``, which fails where ``scan_en`` reaches a macro
-       control pin
-     - no sign-off run yet
+       had given every constant a duty of 0.5.
+     - own check ``check-ir-shift``, with each group's share; bench check
+       that no macro control pin is high in test mode
+     - passes: groups 0 to 3 take 24.0%, 18.9%, 14.5% and 25.9% of the shift power (runs/signoff-06.rst); the bench check runs in ``+test=registers``
+   * - 33
+     - A chain that borrows flip-flops of the next group and ends there has
+       its ``scan_out`` launched 5 ns later than its own clock, which the
+       tester would not expect.
+     - low
+     - None needed. The stitching ends every chain in its own group, back
+       through a second lockup latch, and the chain definition names each
+       chain's clock.
+     - chain definition and ``scan-shift``
+     - passes (CI placement and the final layout)
+   * - 34
+     - In the pause before capture ``scan_en`` falls and the wrappers
+       released BIST_EN, MEN and BIST_MEN to shifted values, so BIST_EN could
+       change with MEN high in the capture cycle, against the macros' rule.
+     - low
+     - As item 32. The macros are tested by BIST in functional mode, never
+       by scan capture, so ``test_mode`` rather than ``scan_en`` holds them.
+     - own check ``check-scan-enable``, which fails where ``scan_en``
+       reaches a macro control pin; bench check as item 32
+     - passes: no macro control pin reached (runs/signoff-06.rst)
+   * - 35
+     - Nothing bounded the rise of ``scan_en`` after the capture edge. A
+       fast ``scan_en`` branch could reach a flip-flop's SE pin before its
+       capture edge arrives through the clock tree, so it would capture SI
+       instead of D.
+     - low
+     - The chain definition and the integration notes state the earliest
+       rise after the capture edge, and the own scan-enable check measures
+       it on the final layout at the fast corner.
+     - own check ``check-scan-enable``
+     - passes: the rise at 4 ns needs more than 0.787 ns at the fast corner (runs/signoff-06.rst)
