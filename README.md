@@ -10,34 +10,40 @@ scan in 16 chains on four staggered 50 MHz shift clocks.
 
 ![routed layout](runs/layout.png)
 
-The block is **signed off**. `make signoff`, run from a clean checkout of
-commit 2577fdc, ended SIGNOFF PASS in every mode at the slow, typical and
-fast corners, DRC and LVS included, and every own check passed
-(runs/signoff-04.rst). One target of the layout is still missed: global
-routing ends 10 tracks over its adjusted capacity, with a clean detailed
-route, and stands in signoff/pending under a key of the project's own.
+The block is **not signed off at this commit**. The last whole sign-off,
+`make signoff` from a clean checkout of commit 2577fdc, ended SIGNOFF PASS
+(runs/signoff-04.rst). Since then three RTL changes (section RTL freeze) and
+a new floorplan, decoupling and ECO flow have given the layout of run
+route-07. On that layout every check of the sign-off command but DRC passed,
+and so did every own check (runs/signoff-06.rst). DRC of a layout with the
+decoupling cells has not yet run over the whole die, and `make signoff` of
+this commit has not been run in one piece. signoff/pending is empty.
 
 ## Targets and results
 
-Figures from the sign-off run recorded in runs/signoff-04.rst (layout of run
-route-03b, RTL frozen at commit db9e8e2) unless the row names another run.
+Figures from runs/signoff-06.rst (every sign-off check but DRC, on the layout
+of run route-07) unless the row names another run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| DFI data bus busy, sustained mixed load | at least 75% | 79.4% | bench `+test=workload` |
-| idle read, handshake to first DFI command | at most 6 cycles | 5 cycles | bench `+test=workload` |
-| core clock 140 MHz, setup at the slow corner, 5% OCV, 3% uncertainty | slack 0 or better | +0.294 ns (slow), +2.341 ns (fast) | signoff-04 |
-| hold, slow and fast corners, func, shift and capture | slack 0 or better | +0.014 ns worst (shift and capture, fast); func +0.033 | signoff-04 |
-| shift mode, four clocks 5 ns apart | setup and hold met | setup +1.114 ns, hold +0.014 ns | signoff-04 |
-| static IR drop, full traffic | at most 1.6% at the load | 0.56% (6.06 mV) at 33.2 mW | signoff-04 |
-| static IR drop, shift at 50% toggle | at most 1.6% at the load | 0.65% (7.05 mV) at 38.4 mW, the higher load | own check `check-ir-shift`, signoff-04 |
-| utilization, cells and macros over the core | 52% | 51.3% | own check `final-floorplan`, signoff-04 |
-| outline | near 1.6:1 | core 2,570 x 1,603 um (1.60:1), die 2,590 x 1,626 um | signoff-04 |
-| instances | about 32,000 | 32,588 (18,213 at synthesis) | signoff-04 |
-| scan | 16 balanced chains, four per shift clock | 16 chains of 550 and 551 flip-flops, 8 lockup latches | signoff-04 |
-| global route | no overflow | 10 tracks over the adjusted capacity, all with free tracks (1,247 in route-02) | route-03b |
-| DRC, LVS, antennas | clean | clean, the kit deck's extra rules included | signoff-04 |
-| TopMetal2 | none (the chip's) | 0 shapes | own check `check-topmetal2`, signoff-04 |
+| DFI data bus busy, sustained mixed load | at least 75% | 79.4% | bench `+test=workload`, signoff-06 |
+| idle read, handshake to first DFI command | at most 6 cycles | 5 cycles | bench `+test=workload`, signoff-06 |
+| core clock 140 MHz, setup at the slow corner, 5% OCV, 3% uncertainty | slack 0 or better | +0.319 ns (slow), +2.519 ns (fast) | signoff-06 |
+| hold, slow and fast corners, func, shift and capture | slack 0 or better | +0.014 ns worst (shift and capture, fast); func +0.018 | signoff-06 |
+| shift mode, four clocks 5 ns apart | setup and hold met | setup +1.032 ns, hold +0.014 ns | signoff-06 |
+| static IR drop, full traffic | at most 1.6% at the load | 0.84% (9.06 mV) at 33.95 mW | signoff-06 |
+| static IR drop, shift at 50% toggle | at most 1.6% at the load | 1.02% (11.06 mV) at 40.13 mW, the higher load | own check `check-ir-shift`, signoff-06 |
+| utilization, cells and macros over the core | 52% | 51.7% | own check `final-floorplan`, signoff-06 |
+| outline | near 1.6:1, die 4,096,000 to 4,264,000 um2 | core 2,570 x 1,606 um (1.60:1), die 2,590 x 1,626 um (4,211,340 um2) | signoff-06 |
+| instances | about 32,000 | 33,382 (18,265 at synthesis) | signoff-06 |
+| scan | 16 balanced chains, four per shift clock | 16 chains of 554 and 555 flip-flops, 8 lockup latches; groups of 2,159, 2,137, 2,327 and 2,247 (8.9% apart) | signoff-06 |
+| DRC | clean | not run on this layout; clean on the layout of signoff-04 | signoff-04 |
+| LVS, antennas | clean | clean | signoff-06 |
+| TopMetal2 | none (the chip's) | 0 shapes | own check `check-topmetal2`, signoff-06 |
+
+Global routing of route-07 ends 2 tracks over its adjusted capacity, with a
+clean detailed route. Overflow is a figure of the floorplan, not a target of
+the specification, and the open items give its cause.
 
 ## Build and test
 
@@ -55,7 +61,9 @@ design. It took about 3 minutes on a clean clone.
 | `make test` | the CI run above |
 | `make bench-verilator` | the twelve testbench runs in Verilator; the simulator's targets are listed in tools/README.rst |
 | `make place`, `make layout`, `make eco` | placement; the whole flow to GDS; the timing ECO on the routed layout |
-| `make views` | layout, ECO and the hand-off views in build/views (GDS, LEF, Liberty per mode and corner, netlist, SPEF, SDC, scan chain definition); `make hand-off-views FINAL=folder` writes the views alone from a final layout already built |
+| `make views` | layout, ECO and the hand-off views in build/views (GDS, LEF, Liberty per mode and corner, netlist, SPEF per corner, SDC, scan chain definition, timing and IR reports); `make hand-off-views FINAL=folder` writes the views alone from a final layout already built |
+| `make ir-picture` | runs/ir.png, the static drop of the higher load over the outline, from the views' IR reports |
+| `make proofs` | outside CI: the equivalence proofs of three mutant survivors, each with a negative case that must fail |
 | `make signoff` | from a clean checkout: `make views`, then `signoff run signoff/aisne_dmc.toml` on the final layout, then every own check below |
 
 The project needs the installed `signoff` command, which is its sign-off:
@@ -73,20 +81,28 @@ fail once on a bad input.
 |---|---|
 | `scan-shift` | scan shift simulation through all 16 chains of the final netlist at the real clock stagger, with a capture cycle after the pause, each chain's length and contents against the chain definition |
 | `reset-x`, `reset-x-rtl` | four-state simulation from all-X: no control output unknown after the resets |
-| `check-ir-shift` | static IR drop at the shift load (50% toggle, slow corner, fed at the TopMetal1 pins) |
-| `check-scan-enable` | the scan_en tree reaches every scan flip-flop and clock gate within the shift-to-capture pause |
+| `check-ir-shift` | static IR drop at the shift load (50% toggle, slow corner, fed at the TopMetal1 pins), with each shift clock group's share of the power |
+| `check-scan-enable` | the scan_en tree reaches every scan flip-flop and clock gate within the shift-to-capture pause and no macro control pin, and its rise 4 ns after the capture edge comes after every flip-flop's capture edge and hold, at the fast and slow corners |
 | `check-topmetal2`, `check-topmetal2-case` | TopMetal2 spacing (the kit's TM2.bR) and shape count; the case must fail |
-| `final-floorplan` | utilization, keep-out, pin sides, macro orientation, chains and routing layers of the final layout |
-| BIST fault detection | inside bench run `+test=bist`, with macro models that plant a fault in every macro |
+| `final-floorplan` | utilization, keep-out, pin sides, macro orientation, chains, shift clock group sizes (at most 10% apart) and routing layers of the final layout; CI runs it on the placement |
+| BIST fault detection | inside bench run `+test=bist`, with macro models that plant a fault in every macro, one of them seen only by the last read of March C- |
+| macros off in test mode | inside the bench: every macro model fails the run at a clock edge with a control pin high while `test_mode` is high (`+test=registers` runs capture and shift) |
 
 The SDCs set no clock-path slew limit, so no clock-slew measurement of the
 project's own is needed.
 
 ## RTL freeze
 
-The RTL is frozen at commit db9e8e2. Later RTL changes need a reason from a
-report, a review or a failing test. The outline and cell area at freeze are in
-the specification, section Floorplan.
+The RTL was frozen at commit db9e8e2. Later RTL changes need a reason from a
+report, a review or a failing test. Three were made, each in the table below.
+The outline and cell area at freeze are in the specification, section
+Floorplan.
+
+| change | reason | covered by |
+|---|---|---|
+| The read and write buffers compare BIST data in two register stages, a mismatch bit for each 16-bit slice and then the sticky fail bit. The last compare lands in the fifth of the controller's 8 drain cycles, so the run length and the register timing are unchanged. | The compare in one cycle limited setup to +0.082 ns in run signoff-05. | bench `+test=bist`, with a coupling fault that only the last read of March C- finds |
+| The display port shifts with group 3 and the BIST controller with group 1. | The groups held 2,174, 2,639, 2,327 and 1,670 flip-flops, so one shift edge switched 58% more flip-flops than another. | CI floorplan and scan check, which fails above 10% between the largest and smallest group |
+| The SRAM wrappers hold every control pin of both ports low while `test_mode` is high, where before `scan_en` held only MEN, BIST_MEN and BIST_EN. | The review of the new groups found that shifted WEN and REN values drew macro clock energy in groups 0 and 3 only, and that BIST_EN could change with MEN high in the capture cycle. | own checks `check-ir-shift` (each group's share) and `check-scan-enable` (no path from `scan_en` to a macro control pin) |
 
 ## Documents
 
@@ -96,20 +112,23 @@ the specification, section Floorplan.
 - doc/integration.rst: notes for chip integration and the hand-off views
 - doc/design_review.rst: the review findings and what covers each
 - runs/: the table of runs (runs.csv) and a record of each run that decided
-  something
+  something; runs/layout.png and runs/ir.png are written by `make
+  layout-picture` and `make ir-picture` from the layout of route-07
 
 ## Open items and known weaknesses
 
-- Global route ends 10 tracks over its adjusted capacity at the ADAS
-  channel's east mouth and beside the CPU write row's pins, each with free
-  tracks; detailed routing is clean (runs/route-03.rst). The cause is known
-  (runs/route-04.rst): the write select's gates that merge the ADAS and CPU
-  mouths are held in the ADAS mouth, and the TopMetal1 straps' via stacks
-  close the upright tracks of their columns. A change for both gave 3 tracks,
-  but its whole sign-off (runs/signoff-05.rst) read setup at +0.082 ns on a
-  BIST compare path and failed the record, so it is not in the flow. A
-  further step that reached 0 and 1 tracks over four placement draws cost
-  setup as well (runs/route-05.rst).
+- `make signoff` has not been run on this commit, so DRC has not read the
+  layout of route-07. Its decoupling cells (65,969 `sg13g2_decap_8` and
+  4,290 `sg13g2_decap_4`, placed before detailed routing) are new since the
+  last DRC-clean sign-off. The kit's deck passed four windows of 150 um
+  that hold them (runs/route-06.rst).
+- Global route ends 2 tracks over its adjusted capacity, at the ADAS
+  channel's west end (x 302.4 um, y 907.2 um) and beside the ADAS write row's
+  southeast corner (x 2203.2 um, y 907.2 um), each edge with free tracks;
+  detailed routing is clean. The write select's mouth bits and the
+  broadcasts to the three mouths fill the upright tracks beside that corner.
+  Other placement draws of the same flow end 12 and 9 tracks over
+  (runs/route-07.rst).
 - Mutants: with the default draw every mutant is caught. With `--seed 2` five
   of 50 survive and both bars still pass. The status copy loaded a cycle
   late is now caught by `+test=apb_reset`. `make proofs`, which runs outside
@@ -130,15 +149,25 @@ the specification, section Floorplan.
   start in the cycle before a start, which the four quiet cycles rule out.
 - The grid has no Metal5 stripes over the standard-cell rows (the
   specification, section Power grid, gives the reason).
-- Clock groups follow the units, not contiguous regions: group 2 (the
-  safety buffers) shares the east band with group 3 (arbiter, sequencer,
-  select, fanout), and group 0 holds the CPU and ADAS channels and the north
-  band, which meet only through the column gaps and the bands. The groups
-  hold 2,174, 2,639, 2,327 and 1,670 flip-flops rather than a quarter each,
-  so four chains (0, 3, 8 and 12 in the chain definition of route-03b) borrow
-  a run of flip-flops from a neighbouring group, entered and left through
-  lockup latches.
-- The timing models written by `make views`, one per mode and corner, are
-  all written from one parasitic extraction, and the fast ones use the SRAMs'
-  view at -55 C, since the kit has none at -40 C. No model times the change of
+- The shift clock groups hold even flip-flop counts (8.9% apart) but not
+  even power: groups 0 to 3 take 24.0%, 18.9%, 14.5% and 25.9% of the shift
+  power (own check `check-ir-shift`, signoff-06), because the trees of groups
+  0 and 3 are the longest and clock the macros. They are not contiguous
+  regions either. Group 1 holds the west band's safety, ADAS and camera
+  ports and the BIST controller in the north band, group 3 the display port
+  in the west band's south end, the camera and display band and the east
+  band, and group 0 the CPU port, the CPU and ADAS channels and the north
+  band. The 10% balance holds only at `QUEUE_DEPTH` 8 or more
+  (doc/design_review.rst, item 31).
+- The core reset reaches its far registers through a string of about 45
+  buffers that the repair inserted, not a tree, and meets recovery at the
+  slow corner by 0.375 ns (u_core_rst_sync to u_wbuf_cam.b_read,
+  signoff-06).
+- The timing models written by `make views`, one per mode and corner, read
+  the corner's extraction, which scales the wire capacitance of one
+  extraction and keeps its resistance. The fast ones use the SRAMs' view at
+  -55 C, since the kit has none at -40 C. No model times the change of
   scan_en between shift and capture, which each mode holds constant.
+- The hand-off IR report of full traffic counts its own activity from the
+  workload on the final netlist and reads about 6 mW more power than the
+  sign-off's (doc/integration.rst, section IR drop).
