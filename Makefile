@@ -44,10 +44,13 @@ early:
 FINAL := $(ECO_RESULTS)
 OWN_CHECKS := scan-shift reset-x reset-x-rtl checks check-topmetal2-case final-floorplan
 
+# with nothing listed in signoff/pending the run holds the release bars, which allow nothing open
+RELEASE_FLAG := $(if $(strip $(shell cat signoff/pending)),,--release)
+
 signoff: views
 	mkdir -p $(SIGNOFF_OUT)
-	-signoff run $(CONFIG) -D layout=$(FINAL) --out $(SIGNOFF_OUT)/aisne_dmc | tee $(SIGNOFF_OUT)/aisne_dmc.log
-	@python3 scripts/ci_steps.py --keep-going $(foreach check,$(OWN_CHECKS),"$(check)" "$(MAKE) --no-print-directory $(check)")
+	-signoff run $(CONFIG) -D layout=$(FINAL) $(RELEASE_FLAG) --out $(SIGNOFF_OUT)/aisne_dmc | tee $(SIGNOFF_OUT)/aisne_dmc.log
+	@python3 scripts/ci_steps.py --keep-going $(foreach check,$(OWN_CHECKS) ir-picture,"$(check)" "$(MAKE) --no-print-directory $(check)")
 	@tail -1 $(SIGNOFF_OUT)/aisne_dmc.log; grep -q "^SIGNOFF PASS" $(SIGNOFF_OUT)/aisne_dmc.log
 
 views: layout
