@@ -38,6 +38,15 @@ if { $load eq "shift" } {
     error "no scan cells found"
   }
   set_power_activity -input -activity 0.0
+  # the activity model reads no case analysis, so the mode's static inputs and the tie cells get
+  # their levels, as in the own shift check
+  set_power_activity -input_ports [get_ports {test_mode scan_en}] -activity 0.0 -duty 1.0
+  foreach {pattern level} {sg13g2_tielo* 0.0 sg13g2_tiehi* 1.0} {
+    set ties [get_cells -quiet -filter "ref_name =~ $pattern" *]
+    if { [llength $ties] } {
+      set_power_activity -pins [get_pins -of_objects $ties -filter "direction == output"] -activity 0.0 -duty $level
+    }
+  }
   set_power_activity -input_ports [get_ports scan_in*] -activity 0.5
   set_power_activity -pins [get_pins -of_objects $scan_cells -filter "direction == output"] -activity 0.5
   set activity "[llength $scan_cells] scan cells' outputs and scan_in at 0.5 a cycle"
