@@ -156,7 +156,7 @@ views-ir:
 	done
 
 # the drop of the load with the higher power over the outline, committed as runs/ir.png
-IR_PICTURE_LAYOUT ?= $(FINAL)
+IR_PICTURE_LAYOUT ?= layout of commit $(shell git rev-parse --short HEAD)
 
 ir-picture:
 	QT_QPA_PLATFORM=offscreen $(KLAYOUT_PYTHON) scripts/ir_picture.py --def $(FINAL)/6_final.def \
