@@ -214,11 +214,9 @@ checked here.
 Results
 -------
 
-The figures below are from the final layout of run signoff-05, which has
-the routed and repaired layout of the route-04 change and is not the
-layout that the flow builds. They were written by ``make hand-off-views``
-with ``FINAL`` naming that layout, and will be replaced by the figures of
-the final run.
+The figures below are from the layout of run route-07, written by
+``make hand-off-views``. The sign-off command's run on the same layout
+(runs/signoff-06.rst) read the same worst slack in every mode and corner.
 
 Timing
 ~~~~~~
@@ -234,10 +232,6 @@ worst paths to distinct endpoints over every path group, with slack,
 launching and capturing clock, startpoint and endpoint, and counts the
 failing endpoints.
 
-The table below was written before the reports read the corner's
-extraction. Its reports read the router's single SPEF at both corners, and
-no typical report was made.
-
 .. list-table::
    :header-rows: 1
 
@@ -248,61 +242,73 @@ no typical report was made.
      - failing endpoints
    * - ``func``
      - slow
-     - 0.381 ns
-     - 0.068 ns
+     - 0.319 ns
+     - 0.138 ns
+     - 0
+   * - ``func``
+     - typical
+     - 1.726 ns
+     - 0.082 ns
      - 0
    * - ``func``
      - fast
-     - 2.535 ns
-     - 0.035 ns
+     - 2.519 ns
+     - 0.018 ns
      - 0
    * - ``shift``
      - slow
-     - 1.387 ns
-     - 0.109 ns
+     - 1.032 ns
+     - 0.159 ns
+     - 0
+   * - ``shift``
+     - typical
+     - 3.043 ns
+     - 0.062 ns
      - 0
    * - ``shift``
      - fast
-     - 3.722 ns
-     - 0.013 ns
+     - 3.539 ns
+     - 0.014 ns
      - 0
    * - ``capture``
      - slow
-     - 1.356 ns
-     - 0.068 ns
+     - 0.678 ns
+     - 0.159 ns
+     - 0
+   * - ``capture``
+     - typical
+     - 3.095 ns
+     - 0.062 ns
      - 0
    * - ``capture``
      - fast
-     - 4.648 ns
-     - 0.013 ns
+     - 4.408 ns
+     - 0.014 ns
      - 0
 
-The worst hold paths in shift and capture at the fast corner run from the
-core's status set to the register bank's copy on ``scan_clk0``. The worst
-setup paths in shift at the fast corner start at lockup latches.
-
-These reports did not take the sign-off's extraction and RC scaling, so
-their slack differs from the sign-off's on the same layout. The sign-off of
-run signoff-05 gives 0.082 ns of setup slack and 0.127 ns of hold slack in
-``func`` at the slow corner, against 0.381 ns and 0.068 ns here.
+In ``func`` at the slow corner the worst setup paths start at client inputs
+(``adas_rdata_ready`` to the ADAS port's delivery counter) and at the core
+reset's recovery. The worst hold paths in shift and capture at the fast
+corner run from the register bank's rate settings to the core's staging
+copy.
 
 IR drop
 ~~~~~~~
 
 The static drop is found by OpenROAD's power grid analysis at the slow
 corner (1.08 V, 125 C), with each rail fed at its six TopMetal1 pins as
-ideal sources. ``make views-ir`` reads the slow corner's extraction. The
-figures below were written from the router's SPEF. The full traffic load comes from the testbench's workload run
-(seed 1, ``clk`` at 7.1428 ns) on the final netlist, in
-``scripts/workload_activity.py``. Every pin takes the toggle count of its
-net, which the simulator's toggle coverage counts, and each SRAM pin also
-its time high, from a trace of the same run. Other pins are taken as high
-half the time, which only state-dependent internal power depends on. In the
-shift load the output of every scan flip-flop and lockup latch, and every
-``scan_in``, toggles in half the shift cycles and the clocks run at their
-own rate, as in ``scripts/ir_shift.tcl``. The limit applies at 1.25 times
-the load, and a static drop scales with the current, so the table gives the
-drop at the load and at 1.25 times it.
+ideal sources, on the slow corner's extraction. The full traffic load comes
+from the testbench's workload run (seed 1, ``clk`` at 7.1428 ns) on the
+final netlist, in ``scripts/workload_activity.py``. Every pin takes the
+toggle count of its net, which the simulator's toggle coverage counts, and
+each SRAM pin also its time high, from a trace of the same run. Other pins
+are taken as high half the time, which only state-dependent internal power
+depends on. In the shift load the output of every scan flip-flop and lockup
+latch, and every ``scan_in``, toggles in half the shift cycles, the clocks
+run at their own rate, and ``test_mode``, ``scan_en`` and the tie cells hold
+their levels, as in the own check ``check-ir-shift``. The limit applies at
+1.25 times the load, and a static drop scales with the current, so the table
+gives the drop at the load and at 1.25 times it.
 
 .. list-table::
    :header-rows: 1
@@ -315,30 +321,32 @@ drop at the load and at 1.25 times it.
      - limit
      - worst place
    * - full traffic
-     - 39.4 mW
-     - 8.69 mV (0.80%)
-     - 9.12 mV (0.84%)
-     - 1.06%
+     - 40.56 mW
+     - 8.41 mV (0.78%)
+     - 9.94 mV (0.92%)
+     - 1.15%
      - 2%
-     - northeast corner, east of the SRAM field (x 2,206 to 2,482 um, y 1,429
-       to 1,433 um)
+     - the north band's east end, by the ``VSS`` strap at the field's east
+       edge (x 2,206 um, y 1,463 um)
    * - shift
-     - 38.1 mW
-     - 8.59 mV (0.80%)
-     - 7.70 mV (0.71%)
-     - 0.99%
+     - 40.58 mW
+     - 11.10 mV (1.03%)
+     - 9.43 mV (0.87%)
+     - 1.29%
      - 2%
-     - west edge beside the SRAM field (x 283 to 302 um, y 994 to 1,058 um)
+     - the north band's west end, by the ``VDD`` strap at the field's west
+       edge (x 304 um, y 1,474 um)
 
-The worst drop lies at the edges beyond the outermost taps: at the east
-edge for full traffic and at the west edge in shift.
+The worst drop lies by the straps at the field's edges, which feed no rail
+inside the field's height, and beyond the outermost taps.
 
-The full traffic power here is 6 mW above the sign-off's 33.2 mW for the same
-layout and workload. Here only the SRAMs' pins have their time high counted,
-the three byte enable SRAMs (``u_sram_mask``) were left out of the trace and
-keep half the time high, and the extraction is the flow's. Which of these
-makes the difference was not analysed. With these figures full traffic is
-the higher load, and with the sign-off's power shift would be.
+The full traffic power here is 6.6 mW above the sign-off's 33.95 mW for the
+same layout and workload (runs/signoff-06.rst). Here only the SRAMs' pins
+have their time high counted, and the three byte enable SRAMs
+(``u_sram_mask``) were left out of the trace and keep half the time high.
+Which of these makes the difference was not analysed. The two loads are
+within 0.1% of each other here, and with the sign-off's power shift is the
+higher load.
 
 ``runs/ir.png`` shows the drop of ``VDD`` under the load with the higher
 power over the block's outline, with the six ``VDD`` taps, the SRAMs and
@@ -389,8 +397,8 @@ is joined to ``VDD`` inside the block. Each rail has six pins on TopMetal1,
 three at the north edge and three at the south edge, at the ends of the
 TopMetal1 straps nearest a sixth, a half and five sixths of the width. Each
 pin is 8 um wide and 10 um long, centred 5 um inside the die edge. The
-positions below are those of the signoff-05 layout, and the LEF gives them
-for the layout that it comes with.
+positions below are those of the layout of run route-07, and the LEF gives
+them for the layout that it comes with.
 
 .. list-table::
    :header-rows: 1
@@ -742,8 +750,9 @@ A run takes one setup cycle, 2,560 March C- cycles, 8 drain cycles, the cycle
 in which BIST_EN falls and at least 3 more cycles until every buffer is idle,
 about 2,574 cycles of ``clk`` or 18.4 us at 140 MHz, as the specification,
 section Memory BIST, gives it. The result then takes a few cycles of both
-clocks to reach ``STATUS``. This length is to be confirmed, since the BIST
-result is to be delayed by one cycle.
+clocks to reach ``STATUS``. The buffers' compare takes two register stages,
+and its last result reaches the fail bit in the fifth drain cycle, so the
+length is the same as with a compare of one stage.
 
 Not analysed
 ------------
