@@ -136,7 +136,8 @@ two as its related power and ground pins. The timing tool writes them as
 plain input pins, so ``scripts/liberty_supplies.py`` rewrites each model
 after it is written, and the model's first line names that script.
 
-The models of one mode have the same arcs.
+The models of one mode have the same arcs, and those of run route-07 have
+the counts below.
 
 .. list-table::
    :header-rows: 1
@@ -159,11 +160,12 @@ The models of one mode have the same arcs.
      - 438
 
 The figures below are read from the models of the final layout of run
-route-03b, as the signoff-03 run built it, when every model was still written
-from the router's single SPEF. The latency is the clock tree's,
-from the port to the registers, and the clock-to-output is at a load of
-1 fF. The capture models give the same figures as the shift models, to
-within 0.1 ps.
+route-07, each of which reads its own corner's extraction. The latency is
+the clock tree's, from the port to the registers, and the clock-to-output is
+at a load of 1 fF. Both are given for a rising edge at the clock port
+(``cell_rise``), the latency from the clock pin's ``min_clock_tree_path``
+and ``max_clock_tree_path`` arcs. The capture models give the same figures
+as the shift models, to within 0.1 ps.
 
 .. list-table::
    :header-rows: 1
@@ -174,20 +176,20 @@ within 0.1 ps.
      - ``scan_clk0`` latency, shift
      - ``scan_clk0`` to ``scan_out[0]``, shift
    * - slow, 1.08 V, 125 C
-     - 1.54 to 1.86 ns
-     - 2.26 ns
-     - 1.69 to 2.20 ns
-     - 3.22 ns
+     - 1.82 to 2.15 ns
+     - 2.70 ns
+     - 1.69 to 2.02 ns
+     - 3.63 ns
    * - typical, 1.20 V, 25 C
-     - 1.01 to 1.20 ns
-     - 1.45 ns
-     - 1.10 to 1.39 ns
-     - 2.07 ns
+     - 1.16 to 1.38 ns
+     - 1.71 ns
+     - 1.08 to 1.29 ns
+     - 2.26 ns
    * - fast, 1.32 V, -40 C
-     - 0.70 to 0.82 ns
-     - 0.99 ns
-     - 0.75 to 0.94 ns
-     - 1.41 ns
+     - 0.79 to 0.97 ns
+     - 1.16 ns
+     - 0.73 to 0.88 ns
+     - 1.49 ns
 
 Checks
 ~~~~~~
