@@ -1421,9 +1421,14 @@ but with them in the core grid the grid generator left the rails' via stacks
 to TopMetal1 unbuilt (PDN-0179), so the rows are fed from TopMetal1 alone.
 A stack between a rail and a strap has six cuts a level (2.34 um), so that
 the Metal2 and Metal4 tracks of the strap's column stay open to the buses
-beside the ADAS write row (run route-04 gives the figures). Run signoff-05
-read the static drop on this grid as 0.72% of the supply at the workload's
-load, against 0.56% with stacks as wide as the strap. The rows stop at the
+beside the ADAS write row (run route-04 gives the figures). The straps along
+the field's west and east edges stand over the halo, but every channel's rails
+pass under them, so within the field's height they take no stack, which would
+close the tracks where the buses enter the channels (run route-07). The
+channels' rails are fed by the other straps. Run signoff-06 read the static
+drop on this grid as 0.84% of the supply at the workload's load, against
+0.72% in signoff-05 with stacks under the edge straps and 0.56% in signoff-04
+with stacks as wide as the strap. The rows stop at the
 keep-out and the straps above it end at its top edge, so no cell, wire or
 supply shape enters it, which the floorplan check measures on the final
 layout. Each rail has six pins on
@@ -1443,9 +1448,10 @@ routing, which routes clean beside them, and are locked so that the ECO keeps
 them. Room is kept free for the ECO's delay cells and resized drivers: a 20 um
 square around each register with less than 0.15 ns of hold slack at the fast
 corner at that point, a 15 um strip along each macro's pin edge, and 40% of
-every other gap. Run route-06 placed 65,991 ``sg13g2_decap_8`` and 4,243
-``sg13g2_decap_4`` cells, 2.42 nF between VDD and VSS, from 35.5 fF and
-17.9 fF a cell as the kit's typical transistor models give them at 1.2 V.
+every other gap. The layout of run route-07 holds 65,969 ``sg13g2_decap_8``
+and 4,290 ``sg13g2_decap_4`` cells, 2.42 nF between VDD and VSS, from 35.5 fF
+and 17.9 fF a cell as the kit's typical transistor models give them at 1.2 V
+(run route-06 gives the method).
 
 Reference model
 ---------------
