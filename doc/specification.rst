@@ -1402,9 +1402,16 @@ The placer closes a region to every cell outside its group, so the cells
 without a unit's name (synthesis names them by number) and the port buffers
 join the group of the cells that they share nets with, over nets of at most
 16 pins, and the port buffers are put on in the floorplan step for that
-reason. The channel logic has no region and follows its macro pins. The read
-rows' free slots and the space below the field are left to cells of no
-region.
+reason. Three rules settle a cell that several groups claim. A cell that a
+port claims stays with that port, because a path from the port's pins has
+only what the 2.9 ns input budget leaves of the cycle. A cell that a mouth
+and another region claim goes to the east band, with the write select and
+the read fanout that it joins to the band. Otherwise the group with the most
+nets wins. Registers of units without a region (the channel logic, with the
+capture registers at the macro pins) join no group and follow their macro
+pins. Run route-07 gives the cases behind the first and the last rule, and
+run route-04 the second. The read rows' free slots and the space below the
+field are left to cells of no region.
 
 Pins. The client ports are on the west edge on Metal3, the DFI on the east
 edge above the keep-out on Metal3, and APB, ``clk``, ``rst_n`` and the test
