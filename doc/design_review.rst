@@ -13,8 +13,10 @@ fourth review read the block as signed off by run signoff-04 and found five,
 and a fifth reviewed the shift clock groups as changed for the fourth and
 found five.
 
-The status column gives the run record that shows each cover, as of the
-last sign-off run.
+The status column gives the run record that shows each cover, as of the run
+in which it was last read. The release run (runs/release-1.0.rst) ran every
+sign-off check and every own check again on the released layout, and all
+passed; its figures differ from older ones where the layout changed.
 
 First review
 ------------

@@ -217,8 +217,9 @@ Results
 -------
 
 The figures below are from the layout of run route-07, written by
-``make hand-off-views``. The sign-off command's run on the same layout
-(runs/signoff-06.rst) read the same worst slack in every mode and corner.
+``make hand-off-views``, and the release run (runs/release-1.0.rst) wrote the
+same reports. The sign-off command read the same worst slack in every mode
+and corner on that layout.
 
 Timing
 ~~~~~~

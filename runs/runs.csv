@@ -28,3 +28,4 @@ route-06,94653dc,GDS after the ECO (route-04 change in the flow; decaps before d
 route-07,f577a88,GDS after the ECO (closing layout: capture registers at their macros; port-voted gates at their port; no rail stacks under the field's edge straps; flow timing after the ECO; draws 2 and 3 measured noise only),0.321,0.000,0.015,2,0,801518,33382
 signoff-06,f577a88,sign-off of the route-07 layout with every check but DRC (--record; every check that ran passed; own checks pass; no make signoff),0.319,0.000,0.014,2,,801518,33382
 drc-01,94653dc,DRC alone (--only drc on route-06's final layout with 70234 decoupling cells; main and extra rules; PASS in 3818 s; density not checked),,,,,0,,
+release-1.0,3645a21,make signoff from a clean checkout with --release (SIGNOFF PASS; extra DRC rules left out above 10000 cells; own checks pass; 59 min 39 s),0.319,0.000,0.014,2,0,801518,33382
