@@ -382,7 +382,7 @@ constraints, flow scripts and pictures; nothing was run) found five faults.
        little and along the macros' pin edges (runs/route-06.rst). The
        specification, section Power grid, gives their capacitance.
      - DRC in sign-off
-     - open: DRC of a layout with the decoupling cells has not yet run over the whole die (runs/signoff-06.rst)
+     - passes: DRC clean with the kit's extra rules on route-06's layout (runs/drc-01.rst) and on the released layout (runs/signoff-07.rst)
    * - 30
      - The README rested two mutant survivors on a proof that was not kept.
      - medium

@@ -10,40 +10,66 @@ scan in 16 chains on four staggered 50 MHz shift clocks.
 
 ![routed layout](runs/layout.png)
 
-The block is **not signed off at this commit**. The last whole sign-off,
-`make signoff` from a clean checkout of commit 2577fdc, ended SIGNOFF PASS
-(runs/signoff-04.rst). Since then three RTL changes (section RTL freeze) and
-a new floorplan, decoupling and ECO flow have given the layout of run
-route-07. On that layout every check of the sign-off command but DRC passed,
-and so did every own check (runs/signoff-06.rst). DRC of a layout with the
-decoupling cells has not yet run over the whole die, and `make signoff` of
-this commit has not been run in one piece. signoff/pending is empty.
+Release 1.0 is cut from commit 3645a21. `make signoff`, run from a clean
+checkout of that commit, rebuilt the layout, its ECO and the hand-off views,
+ran the sign-off command with its release bars and then every own check:
+SIGNOFF PASS, and every own check passed (runs/release-1.0.rst). A second
+`make signoff` of the same commit without the release bars, with the kit's
+extra DRC rules, also ended SIGNOFF PASS (runs/signoff-07.rst). The block is
+**signed off** at that commit. signoff/pending is empty.
 
 ## Targets and results
 
-Figures from runs/signoff-06.rst (every sign-off check but DRC, on the layout
-of run route-07) unless the row names another run.
+Figures from the release run (runs/release-1.0.rst), on the layout of run
+route-07 as `make signoff` rebuilt it from commit 3645a21, unless the row
+names another run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| DFI data bus busy, sustained mixed load | at least 75% | 79.4% | bench `+test=workload`, signoff-06 |
-| idle read, handshake to first DFI command | at most 6 cycles | 5 cycles | bench `+test=workload`, signoff-06 |
-| core clock 140 MHz, setup at the slow corner, 5% OCV, 3% uncertainty | slack 0 or better | +0.319 ns (slow), +2.519 ns (fast) | signoff-06 |
-| hold, slow and fast corners, func, shift and capture | slack 0 or better | +0.014 ns worst (shift and capture, fast); func +0.018 | signoff-06 |
-| shift mode, four clocks 5 ns apart | setup and hold met | setup +1.032 ns, hold +0.014 ns | signoff-06 |
-| static IR drop, full traffic | at most 1.6% at the load | 0.84% (9.06 mV) at 33.95 mW | signoff-06 |
-| static IR drop, shift at 50% toggle | at most 1.6% at the load | 1.02% (11.06 mV) at 40.13 mW, the higher load | own check `check-ir-shift`, signoff-06 |
-| utilization, cells and macros over the core | 52% | 51.7% | own check `final-floorplan`, signoff-06 |
-| outline | near 1.6:1, die 4,096,000 to 4,264,000 um2 | core 2,570 x 1,606 um (1.60:1), die 2,590 x 1,626 um (4,211,340 um2) | signoff-06 |
-| instances | about 32,000 | 33,382 (18,265 at synthesis) | signoff-06 |
-| scan | 16 balanced chains, four per shift clock | 16 chains of 554 and 555 flip-flops, 8 lockup latches; groups of 2,159, 2,137, 2,327 and 2,247 (8.9% apart) | signoff-06 |
-| DRC | clean | not run on this layout; clean on the layout of signoff-04 | signoff-04 |
-| LVS, antennas | clean | clean | signoff-06 |
-| TopMetal2 | none (the chip's) | 0 shapes | own check `check-topmetal2`, signoff-06 |
+| DFI data bus busy, sustained mixed load | at least 75% | 79.4% | bench `+test=workload`, release-1.0 |
+| idle read, handshake to first DFI command | at most 6 cycles | 5 cycles | bench `+test=workload`, release-1.0 |
+| core clock 140 MHz, setup at the slow corner, 5% OCV, 3% uncertainty | slack 0 or better | +0.319 ns (slow), +2.519 ns (fast) | release-1.0 |
+| hold, slow and fast corners, func, shift and capture | slack 0 or better | +0.014 ns worst (shift and capture, fast); func +0.018 | release-1.0 |
+| shift mode, four clocks 5 ns apart | setup and hold met | setup +1.032 ns, hold +0.014 ns | release-1.0 |
+| static IR drop, full traffic | at most 1.6% at the load | 0.84% (9.06 mV) at 33.95 mW | release-1.0 |
+| static IR drop, shift at 50% toggle | at most 1.6% at the load | 1.02% (11.06 mV) at 40.13 mW, the higher load | own check `check-ir-shift`, release-1.0 |
+| utilization, cells and macros over the core | 52% | 51.7% | own check `final-floorplan`, release-1.0 |
+| outline | near 1.6:1, die 4,096,000 to 4,264,000 um2 | core 2,570 x 1,606 um (1.60:1), die 2,590 x 1,626 um (4,211,340 um2) | release-1.0 |
+| instances | about 32,000 | 33,382 (18,265 at synthesis) | release-1.0 |
+| scan | 16 balanced chains, four per shift clock | 16 chains of 554 and 555 flip-flops, 8 lockup latches; groups of 2,159, 2,137, 2,327 and 2,247 (8.9% apart) | release-1.0 |
+| DRC | clean | clean, main rules (release-1.0) and the kit's extra rules (signoff-07) | release-1.0, signoff-07 |
+| LVS, antennas | clean | clean | release-1.0 |
+| TopMetal2 | none (the chip's) | 0 shapes | own check `check-topmetal2`, release-1.0 |
 
 Global routing of route-07 ends 2 tracks over its adjusted capacity, with a
 clean detailed route. Overflow is a figure of the floorplan, not a target of
 the specification, and the open items give its cause.
+
+## Release 1.0
+
+The release is the database that `make layout` and `make eco` build from
+commit 3645a21 at 4 threads. A rebuild gives it bit for bit (run route-07),
+so a later ECO starts from it. `make views` writes the hand-off for chip
+integration and the SoC's test team into build/views, and
+doc/integration.rst describes each file.
+
+| file | content |
+|---|---|
+| `aisne_dmc.gds`, `aisne_dmc.def`, `aisne_dmc.lef` | layout, its DEF and its abstract |
+| `aisne_dmc.v`, `aisne_dmc.sdc` | final netlist and the functional constraints |
+| `aisne_dmc_slow.spef`, `_typical.spef`, `_fast.spef` | parasitics of each corner, extracted as the sign-off extracts them |
+| `aisne_dmc_MODE_CORNER.lib` | timing models of func, shift and capture at the slow, typical and fast corners |
+| `aisne_dmc_chains.txt` | chain definition: each chain's ports, clock, length and cells in shift order, lockup latches, mode settings and the test sequence |
+| `reports/timing_MODE_CORNER.txt` | ten worst setup and hold paths of each mode and corner |
+| `reports/ir_full.txt`, `reports/ir_shift.txt` | static IR drop of both loads, with power and the worst place; runs/ir.png draws the higher load |
+
+Closed since the sign-off of run signoff-04: the shift
+clock groups hold 8.9% apart, the flow's and the ECO's timing read the
+sign-off's within 2 ps, the BIST compare has two stages, the SRAMs are held
+off in test mode, the rows hold 2.42 nF of decoupling, `scan_en`'s rise after
+capture is bounded and checked, three mutant claims are proved, and global
+routing ends 2 tracks over, from 10. doc/design_review.rst, items 26 to 35,
+gives each with its cover. What stays open is listed below.
 
 ## Build and test
 
@@ -117,11 +143,6 @@ Floorplan.
 
 ## Open items and known weaknesses
 
-- `make signoff` has not been run on this commit, so DRC has not read the
-  layout of route-07. Its decoupling cells (65,969 `sg13g2_decap_8` and
-  4,290 `sg13g2_decap_4`, placed before detailed routing) are new since the
-  last DRC-clean sign-off. The kit's deck passed four windows of 150 um
-  that hold them (runs/route-06.rst).
 - Global route ends 2 tracks over its adjusted capacity, at the ADAS
   channel's west end (x 302.4 um, y 907.2 um) and beside the ADAS write row's
   southeast corner (x 2203.2 um, y 907.2 um), each edge with free tracks;
