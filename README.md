@@ -63,9 +63,9 @@ doc/integration.rst describes each file.
 | `reports/timing_MODE_CORNER.txt` | ten worst setup and hold paths of each mode and corner |
 | `reports/ir_full.txt`, `reports/ir_shift.txt` | static IR drop of both loads, with power and the worst place; runs/ir.png draws the higher load |
 
-Closed since the sign-off of run signoff-04: the shift
-clock groups hold 8.9% apart, the flow's and the ECO's timing read the
-sign-off's within 2 ps, the BIST compare has two stages, the SRAMs are held
+Closed since the sign-off of run signoff-04: the shift clock groups hold 8.9% apart, the flow's and the ECO's timing extract and
+time the layout as the sign-off does (2 ps apart in func at the slow corner on
+the released layout), the BIST compare has two stages, the SRAMs are held
 off in test mode, the rows hold 2.42 nF of decoupling, `scan_en`'s rise after
 capture is bounded and checked, three mutant claims are proved, and global
 routing ends 2 tracks over, from 10. doc/design_review.rst, items 26 to 35,
