@@ -22,6 +22,16 @@ model = ["tb/models/RM_IHPSG13_2P_256x16_c2_bm_bist.sv", "tb/models/tb_sram_2p.s
 [power]
 workload = "test=workload,seed=1"
 
+# release 1.1: standard-cell area and power at full traffic, each 5% below release 1.0
+# (801,518 um2 and 33.95 mW)
+[[goal]]
+figure = "cell_area_um2"
+max = 761400.0
+
+[[goal]]
+figure = "power_mw"
+max = 32.25
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
