@@ -678,7 +678,10 @@ Test procedure
 ~~~~~~~~~~~~~~
 
 #. With every clock stopped, set ``test_mode`` to 1 and ``scan_en`` to 1,
-   and hold ``rst_n`` and ``apb_presetn`` high unless a pattern tests them.
+   and hold ``rst_n`` and ``apb_presetn`` high. They stay high through every
+   shift and unload cycle, since the reset synchronizers' flip-flops are on
+   the chains and take their reset from the ports directly. A pattern may
+   lower them only around the capture cycle.
 #. Shift: run the shift count of cycles with the staggered edges, driving
    each chain's next bit on ``scan_in``.
 #. Pause: run one cycle in which no scan clock rises, and lower ``scan_en``

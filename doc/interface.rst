@@ -1141,8 +1141,11 @@ memory BIST and are not in any chain.
 
 ``test_mode`` changes only while the clocks are stopped. In test mode
 ``rst_n`` and ``apb_presetn`` reach the flip-flops directly instead of through
-the synchronizers. During shift ``scan_en`` holds both resets inactive, and
-during capture the tester holds both ports high unless a pattern tests them.
+the synchronizers. During shift ``scan_en`` holds both resets inactive at
+every other flip-flop, and during capture the tester holds both ports high
+unless a pattern tests them. The two flip-flops of each reset synchronizer
+take their reset from the port itself and sit on the chains, so both ports
+must be high in every shift cycle, or those bits read 0.
 While ``test_mode`` is 1 the buffer macros are disabled, so in capture the
 data that the CPU, ADAS, camera and display ports take or deliver is not
 defined, while the safety port's flop buffers work as in functional mode.

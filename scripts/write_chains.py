@@ -154,6 +154,8 @@ def main():
     lines.append(f"  scan_out[n] is valid from {TESTER_NS} ns before each rising edge of its ends on clock.")
     lines.append(f"  scan_en rises no earlier than {SCAN_EN_RISE_NS} ns after the capture edge and at most {TESTER_NS} ns after it,")
     lines.append("  so that every flip-flop and clock gate takes that edge through its clock tree with scan_en low.")
+    lines.append("  rst_n and apb_presetn are 1 in every shift and unload cycle: the reset synchronizers' flip-flops")
+    lines.append("  are on the chains and take their reset from the ports directly.")
     lines.append("")
     lines.append("chains")
     lines.append(f"  {'chain':>5}  {'scan_in':<12} {'scan_out':<13} {'shifted by':<10} {'length':>6}  {'lockups':>7}  ends on")
