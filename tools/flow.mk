@@ -216,3 +216,43 @@ eco-timing:
 	$(call time_layout,base)
 	$(call time_layout,$(ECO_VARIANT))
 	cat $(ECO_TIMING)/*.txt
+
+# cell classes of a build by stage, with the power of each class where the build holds the sign-off's
+# power table. the floorplan, global placement, clock tree and global route are kept only as laypnr's
+# database, so they are written out as DEF first. the design repair at global route numbers its buffers
+# ahead of the setup repair's, with the same names, so its count is read from the log
+CLASS_BUILD ?= $(REPO)/build
+CLASS_OUT ?= $(REPO)/build/cell_classes
+CLASS_RESULTS = $(CLASS_BUILD)/flow/results/ihp-sg13g2/aisne_dmc
+CLASS_LOGS = $(CLASS_BUILD)/flow/logs/ihp-sg13g2/aisne_dmc/base
+CLASS_POWER = $(CLASS_BUILD)/signoff/aisne_dmc
+CLASS_DATABASES := 2_floorplan 3_3_place_gp 4_cts 5_1_grt
+CLASS_LIBS = $(PLATFORM_LIB)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(foreach m,$(SRAMS),$(SRAM_LIB)/lib/$(m)_slow_1p08V_125C.lib)
+
+.PHONY: cell-classes
+
+cell-classes:
+	mkdir -p $(CLASS_OUT)
+	for stage in $(CLASS_DATABASES); do \
+		printf 'read_db %s\nwrite_def %s\n' $(CLASS_RESULTS)/base/$$stage.odb $(CLASS_OUT)/$$stage.def > $(CLASS_OUT)/$$stage.tcl; \
+		laypnr -exit -no_init $(CLASS_OUT)/$$stage.tcl > $(CLASS_OUT)/$$stage.log 2>&1 \
+			|| { tail -5 $(CLASS_OUT)/$$stage.log; exit 1; }; \
+	done
+	design_repairs() { sed -nE 's/.*RSZ-0038\] Inserted ([0-9]+) buffers.*/\1/p' $$1 | tail -1 | grep . || echo 0; }; \
+	power=""; \
+	if [ -s $(CLASS_POWER)/power/instances.tsv ]; then \
+		power="--power $(CLASS_POWER)/power/instances.tsv --activity $(CLASS_POWER)/activity/activity.tcl $(foreach lib,$(CLASS_LIBS),--liberty $(lib))"; \
+	fi; \
+	python3 $(REPO)/scripts/cell_classes.py $(foreach lef,$(LEFS),--lef $(lef)) \
+		--stage synthesis=$(CLASS_RESULTS)/base/1_2_yosys.v \
+		--stage floorplan=$(CLASS_OUT)/2_floorplan.def \
+		--stage "global placement=$(CLASS_OUT)/3_3_place_gp.def" \
+		--stage placement=$(CLASS_RESULTS)/base/3_place.def \
+		--stage "clock tree=$(CLASS_OUT)/4_cts.def" \
+		--stage "global route=$(CLASS_OUT)/5_1_grt.def" \
+		--stage "detailed route=$(CLASS_RESULTS)/base/6_final.def" \
+		--stage ECO=$(CLASS_RESULTS)/$(ECO_VARIANT)/6_final.def \
+		--design-repairs "clock tree=$$(design_repairs $(CLASS_LOGS)/4_1_cts.log)" \
+		--design-repairs "global route=$$(design_repairs $(CLASS_LOGS)/5_1_grt.log)" \
+		$$power > $(CLASS_OUT)/cell_classes.txt
+	@echo "tables in $(CLASS_OUT)/cell_classes.txt"
