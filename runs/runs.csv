@@ -30,3 +30,4 @@ signoff-06,f577a88,sign-off of the route-07 layout with every check but DRC (--r
 drc-01,94653dc,DRC alone (--only drc on route-06's final layout with 70234 decoupling cells; main and extra rules; PASS in 3818 s; density not checked),,,,,0,,
 release-1.0,3645a21,make signoff from a clean checkout with --release (SIGNOFF PASS; extra DRC rules left out above 10000 cells; own checks pass; 59 min 39 s),0.319,0.000,0.014,2,0,801518,33382
 signoff-07,3645a21,make signoff from a clean checkout without the release bars (SIGNOFF PASS; the kit's extra DRC rules included; own checks pass; 104 min 35 s),0.319,0.000,0.014,2,0,801518,33382
+recovery-01,3645a21,cell classes and power of the release-1.0 layout (no new layout; make cell-classes on the build of make signoff from the release sources; power from the sign-off's per-instance table),0.319,0.000,0.014,2,0,801518,33382
