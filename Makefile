@@ -6,6 +6,7 @@ SIGNOFF_OUT := build/signoff
 include bench.mk
 include tools/sim.mk
 include tools/flow.mk
+include tools/activity.mk
 # own layout checks judge the final layout, after the ECO
 LAYOUT ?= $(ECO_RESULTS)
 include scripts/checks.mk
@@ -144,7 +145,9 @@ ACTIVITY = $(VIEWS_BUILD)/activity/workload.saif
 
 views-ir:
 	mkdir -p $(VIEW_REPORTS)
-	python3 scripts/workload_activity.py --netlist $(FINAL)/6_final.v --build $(VIEWS_BUILD)/activity --saif $(ACTIVITY)
+	$(MAKE) --no-print-directory workload-activity ACTIVITY_NETLIST=$(FINAL)/6_final.v ACTIVITY_BUILD=$(VIEWS_BUILD)/activity
+	python3 scripts/workload_activity.py --netlist $(FINAL)/6_final.v --nets $(VIEWS_BUILD)/activity/nets.saif \
+		--log $(VIEWS_BUILD)/activity/run.log --saif $(ACTIVITY)
 	for load in full shift; do \
 		case $$load in full) sdc=constraints/func.sdc ;; shift) sdc=constraints/shift.sdc ;; esac; \
 		IR_LOAD=$$load IR_OUT=$(VIEW_REPORTS)/ir_$$load.txt IR_DATA=$(VIEWS_BUILD)/ir_$$load IR_SUPPLY=1.08 \
