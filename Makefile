@@ -51,7 +51,8 @@ RELEASE_FLAG := $(if $(strip $(shell cat signoff/pending)),,--release)
 signoff: views
 	mkdir -p $(SIGNOFF_OUT)
 	-signoff run $(CONFIG) -D layout=$(FINAL) $(RELEASE_FLAG) --out $(SIGNOFF_OUT)/aisne_dmc | tee $(SIGNOFF_OUT)/aisne_dmc.log
-	@python3 scripts/ci_steps.py --keep-going $(foreach check,$(OWN_CHECKS) ir-picture,"$(check)" "$(MAKE) --no-print-directory $(check)")
+	@python3 scripts/ci_steps.py --keep-going $(foreach check,$(OWN_CHECKS),"$(check)" "$(MAKE) --no-print-directory $(check)") \
+		"ir-picture" "$(MAKE) --no-print-directory ir-picture IR_PICTURE=$(CHECK_DIR)/ir.png"
 	@tail -1 $(SIGNOFF_OUT)/aisne_dmc.log; grep -q "^SIGNOFF PASS" $(SIGNOFF_OUT)/aisne_dmc.log
 
 views: layout
@@ -158,15 +159,18 @@ views-ir:
 		grep -E "^(power_mw|VDD|VSS) " $(VIEW_REPORTS)/ir_$$load.txt | sed "s/^/$$load: /"; \
 	done
 
-# the drop of the load with the higher power over the outline, committed as runs/ir.png
+# the drop of the load with the higher power over the outline, committed as runs/ir.png. make signoff
+# draws it into the build folder, so that a run leaves the checkout as it was
 IR_PICTURE_LAYOUT ?= layout of commit $(shell git rev-parse --short HEAD)
+IR_PICTURE ?= runs/ir.png
 
 ir-picture:
+	mkdir -p $(dir $(IR_PICTURE))
 	QT_QPA_PLATFORM=offscreen $(KLAYOUT_PYTHON) scripts/ir_picture.py --def $(FINAL)/6_final.def \
 		$(foreach m,$(SRAMS),--lef $(SRAM_LIB)/lef/$(m).lef) --supply 1.08 \
 		--load full $(VIEW_REPORTS)/ir_full.txt $(VIEWS_BUILD)/ir_full/VDD.voltage.csv \
 		--load shift $(VIEW_REPORTS)/ir_shift.txt $(VIEWS_BUILD)/ir_shift/VDD.voltage.csv \
-		--layout "$(IR_PICTURE_LAYOUT)" --out runs/ir.png
+		--layout "$(IR_PICTURE_LAYOUT)" --out $(IR_PICTURE)
 
 final-floorplan:
 	python3 scripts/check_floorplan.py --def $(FINAL)/6_final.def --require-chains $(CHECK_ARGS)
