@@ -88,7 +88,7 @@ design. It took about 3 minutes on a clean clone.
 | `make bench-verilator` | the twelve testbench runs in Verilator; the simulator's targets are listed in tools/README.rst |
 | `make place`, `make layout`, `make eco` | placement; the whole flow to GDS; the timing ECO on the routed layout |
 | `make views` | layout, ECO and the hand-off views in build/views (GDS, LEF, Liberty per mode and corner, netlist, SPEF per corner, SDC, scan chain definition, timing and IR reports); `make hand-off-views FINAL=folder` writes the views alone from a final layout already built |
-| `make ir-picture` | runs/ir.png, the static drop of the higher load over the outline, from the views' IR reports |
+| `make ir-picture` | runs/ir.png, the static drop of the higher load over the outline, from the views' IR reports (`make signoff` draws it into build/checks/ir.png) |
 | `make proofs` | outside CI: the equivalence proofs of three mutant survivors, each with a negative case that must fail |
 | `make signoff` | from a clean checkout: `make views`, then `signoff run signoff/aisne_dmc.toml` on the final layout, then every own check below |
 
