@@ -21,8 +21,9 @@ writes the same views from a final layout that is already built, without
 running the layout or the ECO, and ``VIEWS=folder`` puts them elsewhere. It
 ends with ``make views-timing`` and ``make views-ir``, which write the timing
 and IR reports of `Results`_ into ``reports/`` beside the views. The IR
-reports need two runs of the workload on the final netlist, which take
-about 15 minutes together.
+reports need one run of the workload on the final netlist, which takes
+under a minute, and a power grid analysis of each load, about 3 minutes
+each.
 
 .. list-table::
    :header-rows: 1
@@ -302,16 +303,18 @@ The static drop is found by OpenROAD's power grid analysis at the slow
 corner (1.08 V, 125 C), with each rail fed at its six TopMetal1 pins as
 ideal sources, on the slow corner's extraction. The full traffic load comes
 from the testbench's workload run (seed 1, ``clk`` at 7.1428 ns) on the
-final netlist, in ``scripts/workload_activity.py``. Every pin takes the
-toggle count of its net, which the simulator's toggle coverage counts, and
-each SRAM pin also its time high, from a trace of the same run. Other pins
-are taken as high half the time, which only state-dependent internal power
-depends on. In the shift load the output of every scan flip-flop and lockup
-latch, and every ``scan_in``, toggles in half the shift cycles, the clocks
-run at their own rate, and ``test_mode``, ``scan_en`` and the tie cells hold
-their levels, as in the own check ``check-ir-shift``. The limit applies at
-1.25 times the load, and a static drop scales with the current, so the table
-gives the drop at the load and at 1.25 times it.
+final netlist, four-state and without cell delays (``make
+workload-activity``). The simulator counts the toggles and the time high of
+every net and every SRAM pin over the whole run, reset included, and
+``scripts/workload_activity.py`` gives each cell pin the figures of its net
+and each SRAM pin its own. Both counts matter, because a flip-flop's clock
+energy depends on the state of D, Q, SCE and ``RESET_B`` at the edge, and an
+SRAM's on MEN, WEN and REN. In the shift load the output of every scan
+flip-flop and lockup latch, and every ``scan_in``, toggles in half the shift
+cycles, the clocks run at their own rate, and ``test_mode``, ``scan_en`` and
+the tie cells hold their levels, as in the own check ``check-ir-shift``. The
+limit applies at 1.25 times the load, and a static drop scales with the
+current, so the table gives the drop at the load and at 1.25 times it.
 
 .. list-table::
    :header-rows: 1
@@ -324,13 +327,13 @@ gives the drop at the load and at 1.25 times it.
      - limit
      - worst place
    * - full traffic
-     - 40.56 mW
-     - 8.41 mV (0.78%)
-     - 9.94 mV (0.92%)
-     - 1.15%
+     - 33.87 mW
+     - 9.05 mV (0.84%)
+     - 8.97 mV (0.83%)
+     - 1.05%
      - 2%
-     - the north band's east end, by the ``VSS`` strap at the field's east
-       edge (x 2,206 um, y 1,463 um)
+     - the north band's west end, by the ``VDD`` strap at the field's west
+       edge (x 304 um, y 1,474 um)
    * - shift
      - 40.58 mW
      - 11.10 mV (1.03%)
@@ -343,13 +346,23 @@ gives the drop at the load and at 1.25 times it.
 The worst drop lies by the straps at the field's edges, which feed no rail
 inside the field's height, and beyond the outermost taps.
 
-The full traffic power here is 6.6 mW above the sign-off's 33.95 mW for the
-same layout and workload (runs/signoff-06.rst). Here only the SRAMs' pins
-have their time high counted, and the three byte enable SRAMs
-(``u_sram_mask``) were left out of the trace and keep half the time high.
-Which of these makes the difference was not analysed. The two loads are
-within 0.1% of each other here, and with the sign-off's power shift is the
-higher load.
+The table gives the final layout of release 1.0 (run handoff-01). Its full
+traffic power is 0.24% below the sign-off's 33.95 mW for the same layout and
+workload, and every cell class but the SRAMs and the flip-flops agrees with
+the sign-off's to 0.002 mW. The remaining 0.08 mW lies at the SRAMs' read
+data outputs, which the kit's SRAM views give as clocked outputs. The power
+analysis gives such an output no activity, so its switching power (0.011
+mW in all) and the state of the capture register that it feeds (0.067 mW in
+all) are left out. The sign-off's power run reads these arcs as
+combinational, and with its SRAM views this report reads 33.95 mW.
+
+Until run handoff-01 this report read 40.56 mW for the same layout. Pins
+other than the SRAMs' were taken as high half the time, so the flip-flops'
+clock edges were costed in states they seldom hold, reset and scan shift
+among them, 2.61 mW below the sign-off. The three byte enable SRAMs
+(``u_sram_mask``) were missing from the trace of the SRAM pins and kept MEN,
+WEN and REN high half the time, 9.29 mW above it. Shift is the higher load,
+20% above full traffic.
 
 ``runs/ir.png`` shows the drop of ``VDD`` under the load with the higher
 power over the block's outline, with the six ``VDD`` taps, the SRAMs and
@@ -785,8 +798,8 @@ them or accept them.
   corner only.
 - Crosstalk. No timing includes coupling between wires.
 - The full traffic activity comes from one run of the workload (seed 1).
-  Another mix of client traffic can draw more power. The time high of a pin
-  is counted for the SRAMs' pins only, and the antenna diodes, which the
+  Another mix of client traffic can draw more power. The run has no cell
+  delays, so glitch power is left out, and the antenna diodes, which the
   netlist leaves out, take no activity from the run.
 - Antennas across the block's edge. The abstract has no antenna values, so
   the chip's wires into the block's pins are not checked against them.
