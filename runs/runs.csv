@@ -31,4 +31,4 @@ drc-01,94653dc,DRC alone (--only drc on route-06's final layout with 70234 decou
 release-1.0,3645a21,make signoff from a clean checkout with --release (SIGNOFF PASS; extra DRC rules left out above 10000 cells; own checks pass; 59 min 39 s),0.319,0.000,0.014,2,0,801518,33382
 signoff-07,3645a21,make signoff from a clean checkout without the release bars (SIGNOFF PASS; the kit's extra DRC rules included; own checks pass; 104 min 35 s),0.319,0.000,0.014,2,0,801518,33382
 recovery-01,3645a21,cell classes and power of the release-1.0 layout (no new layout; make cell-classes on the build of make signoff from the release sources; power from the sign-off's per-instance table),0.319,0.000,0.014,2,0,801518,33382
-handoff-01,d1fdd76,hand-off IR report of the release 1.0 layout (full traffic 33.87 mW from the measured activity of every pin; was 40.56; sign-off 33.95; shift 40.58 unchanged; views-ir only),,,,,,,
+handoff-01,e67696a,hand-off IR report of the release 1.0 layout (full traffic 33.87 mW from the measured activity of every pin; was 40.56; sign-off 33.95; shift 40.58 unchanged; views-ir only),,,,,,,
