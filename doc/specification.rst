@@ -248,6 +248,10 @@ DOUT shares its cycle with nothing else. The flop buffer presents the safety
 beat at E0+3 too, so ``dmc_write_select`` treats every source alike. Beat 15's
 fetch frees the atom's slot.
 
+Each band mouth register loads only at the edge E0+4 of a beat of its own
+band, and the select and ``dfi_wrdata`` registers load during a write and at
+one edge after it, which returns them to 0 (section Datapath gating).
+
 The first fetch needs the claim, which is registered at P+1, so S-2 >= P+1
 and a WRITE starts at S = P+3 at the earliest. A READ needs only the decode
 cycle and starts at S = P+2. The sequencer requests the next pick so that
@@ -288,6 +292,12 @@ RTL takes data whenever ``dfi_rddata_valid`` is 1 and depends on no fixed
 return latency. A macro client's beat is then read through port B, captured
 at DOUT and registered in the port's output register. The safety beat crosses
 the field through two registers to the port, as in `Safety processor`_.
+
+The input register loads only with ``dfi_rddata_valid``, and each band mouth
+only at an edge that gives its client a beat. In a read or write buffer the
+port A data and address registers load only with a write, and the capture
+registers at DOUT only at the edge after a read of their port (section
+Datapath gating).
 
 Patterns
 --------
@@ -1125,6 +1135,172 @@ asynchronous inputs carry a ``set_max_delay`` of at most 7.0 ns.
 ``dmc_clock_gate`` gates register banks that share one enable, such as the
 safety buffer beats, queue entries and configuration copies. Its test enable
 is ``scan_en``, so every gate passes its clock in shift.
+
+Datapath gating
+~~~~~~~~~~~~~~~
+
+In release 1.0 about 4,400 flip-flops took every edge of ``clk`` at 3.6 to
+5 uW each at full traffic, while those behind gates drew under 0.5 uW. Most
+are datapath registers that carry a beat in a small share of the cycles. The
+banks below load only in the cycles whose value is used, each behind one
+``dmc_clock_gate`` in its unit. Every gate takes the unit's clock, so it
+belongs to the unit's scan group and sits on that group's tree between the
+clock mux and its registers.
+
+A gated bank never changes what a port or another unit sees. Either its D
+input equals its output whenever the enable is 0, or every reader of the bank
+uses it only under a valid bit that the enable implies. The capture registers
+rely on the macro holding DOUT from one read to the next, which the macro's
+data sheet (no-operation cycle) and the testbench's model both give. Each
+gated unit is proved equal at every output to its ungated form, for all
+inputs and across resets of the minimum length (``make proofs``).
+
+.. list-table:: Gated banks, flip-flops and power at full traffic of release 1.0 (run release-1.0, sign-off per-instance power) and the share of cycles with the enable at 1 (its activity in the same run)
+   :header-rows: 1
+   :widths: 18 22 8 26 6 8 12
+
+   * - unit
+     - registers
+     - flip-flops
+     - enable
+     - group
+     - power, mW
+     - enable at 1
+   * - ``u_write_select``
+     - ``mouth_saf``, ``mouth_cam``, ``mouth_adas``, ``mouth_cpu``, a gate each
+     - 4 x 72
+     - ``steer[3]`` bit of the band
+     - 3
+     - 1.372
+     - 4.0 to 17.3%
+   * - ``u_write_select``
+     - ``selected``
+     - 72
+     - any ``steer[4]`` bit, or ``selected_valid``
+     - 3
+     - 0.425
+     - about 37%
+   * - ``u_write_select``
+     - ``dfi_wrdata``, ``dfi_wrdata_mask``
+     - 72
+     - ``selected_valid`` or ``output_valid``
+     - 3
+     - 0.416
+     - about 39%
+   * - ``u_read_fanout``
+     - ``beat_data``
+     - 64
+     - ``dfi_rddata_valid``
+     - 3
+     - 0.600
+     - 38.2%
+   * - ``u_read_fanout``
+     - ``fill_data_saf``, ``_disp``, ``_adas``, ``_cpu``, a gate each
+     - 4 x 64
+     - ``fill_next`` bit of the client
+     - 3
+     - 1.037
+     - 3.8 to 20.1%
+   * - ``dmc_write_buffer`` (3)
+     - ``a_addr``, ``a_data``
+     - 80 each
+     - ``intake_valid``
+     - 0, 0, 3
+     - 1.041
+     - 4.0 to 17.3%
+   * - ``dmc_write_buffer`` (3)
+     - ``a_capture_lo``, ``_hi``, ``_mask``
+     - 80 each
+     - ``bist_reading``
+     - 0, 0, 3
+     - 1.164
+     - 0 in traffic
+   * - ``dmc_write_buffer`` (3)
+     - ``b_capture_lo``, ``_hi``, ``_mask``
+     - 80 each
+     - ``b_reading`` or ``bist_reading``
+     - 0, 0, 3
+     - 1.075
+     - 4.0 to 17.3%
+   * - ``dmc_read_buffer`` (3)
+     - ``a_data``
+     - 64 each
+     - ``fill``
+     - 0, 0, 3
+     - 0.771
+     - 3.8 to 20.1%
+   * - ``dmc_read_buffer`` (3)
+     - ``a_capture_lo``, ``_hi``
+     - 64 each
+     - ``bist_reading``
+     - 0, 0, 3
+     - 0.926
+     - 0 in traffic
+   * - ``dmc_read_buffer`` (3)
+     - ``b_capture_lo``, ``_hi``
+     - 64 each
+     - ``b_reading`` or ``bist_reading``
+     - 0, 0, 3
+     - 0.783
+     - 3.8 to 20.1%
+
+The buffers are ``u_wbuf_cpu``, ``u_wbuf_adas`` and ``u_wbuf_cam``, and
+``u_rbuf_cpu``, ``u_rbuf_adas`` and ``u_rbuf_disp``, in groups 0, 0 and 3.
+Why each bank's value is not needed while its enable is 0:
+
+- Band mouth. ``selected`` takes ``mouth_c`` only when ``steer[4][c]`` is 1,
+  and ``steer[4]`` is ``steer[3]`` one edge later, so the mouth was loaded at
+  that edge. ``steer`` resets to 0.
+- ``selected`` and the DFI write data registers read 0 between writes, as in
+  release 1.0, so they cannot simply hold. ``selected_valid`` is any
+  ``steer[4]`` bit one edge later and ``output_valid`` is ``selected_valid``
+  one edge later. Each is 0 only when its register already holds 0, so with
+  both enables at 0 the register's D (0) equals its output. Both reset to 1,
+  so the registers load in reset and at the first edge after it, as before.
+- Fanout input register. ``fill_next`` is 0 unless ``beat_valid``, which is
+  ``dfi_rddata_valid`` registered at the same edge as ``beat_data``.
+- Fanout mouths. ``fill_next[c]`` is already the register's load condition,
+  so D equals the output while it is 0.
+- Port A pins of a buffer. A macro takes DIN and ADDR only at an edge with MEN
+  at 1, and MEN is ``a_write``, which is ``intake_valid`` (write buffer) or
+  ``fill`` (read buffer) registered at the same edge as the data.
+- Capture registers. DOUT of a port changes only after an edge with a read at
+  that port's pins. ``b_reading`` is the port B read pin registered (it exists
+  in the read buffer, and the write buffer gains it) and ``bist_reading`` is
+  ``bist_ren_pin`` registered, which covers the BIST reads of both ports.
+  Port A reads only in BIST, since its REN is tied to 0. With the enable at 0,
+  DOUT still holds the word that the register captured, so D equals the
+  output. ``bist_reading`` resets to 1, so the captures follow DOUT through a
+  reset as before.
+
+The gating adds 29 gates and 11 flip-flops: ``selected_valid`` and
+``output_valid`` in the write select, ``b_reading`` and ``bist_reading`` in
+each write buffer, and ``bist_reading`` in each read buffer. Group 0 gains 12
+gates and 6 flip-flops (24 to 36 gates), group 3 17 gates and 5 flip-flops
+(13 to 30 gates). Groups 1 and 2 do not change, so the flip-flop balance
+stays at 8.9%.
+
+A gate checks its enable against the edge at its own CLK pin, which comes
+earlier than its registers' edge by the branch below it. Every enable is a
+register output or a few gates from registers, but for the fanout's input gate,
+whose enable is the input ``dfi_rddata_valid`` with 3.6 ns of input delay.
+If that path fails at placement, ``beat_data`` stays ungated.
+
+The banks above drew 9.61 mW in release 1.0. With each gated in the cycles
+whose enable is 0, their flip-flops are expected to save up to 8.5 mW, less
+what a gated flip-flop still draws (0.14 to 0.27 uW in the safety buffer's
+banks) and the gates' own power (about 1.6 uW each). The leaf buffers below
+each gate stop with it, which lowers the clock tree's share as well. A saving
+of at least 2 mW is needed for the release target of 32.25 mW.
+
+Left ungated: the arbiter's head mirror, whose valid bit is 1 in 77 to 96% of
+the cycles, and its credits, which change in every cycle until they reach
+their cap. The sequencer holds control state, counters and the DFI output
+registers, which load under their own conditions. The safety port's
+crossing pipeline is outside this change. The shift power of groups 0 and 3
+grows by the new gates, which pass the clock in shift, and the own check
+``check-ir-shift`` must still show no group above 25.9% and at most
+40.13 mW in all.
 
 Scan
 ----
