@@ -729,6 +729,7 @@ module aisne_dmc #(
   dmc_write_select u_write_select (
     .clk             (clk_g3),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .fetch           (fetch),
     .wbuf_data_saf   (wbuf_data_saf),
     .wbuf_data_cam   (wbuf_data_cam),
