@@ -742,6 +742,7 @@ module aisne_dmc #(
   dmc_read_fanout u_read_fanout (
     .clk              (clk_g3),
     .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
     .dfi_rddata       (dfi_rddata),
     .dfi_rddata_valid (dfi_rddata_valid),
     .tag_push         (tag_push),

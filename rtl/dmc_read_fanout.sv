@@ -1,6 +1,7 @@
 module dmc_read_fanout (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic [63:0] dfi_rddata,
   input  logic        dfi_rddata_valid,
@@ -31,6 +32,11 @@ module dmc_read_fanout (
   logic [4:0]  fill_next;
   logic [2:0]  tag_write_next;
   logic [2:0]  tag_read_next;
+  logic        beat_clk;
+  logic        mouth_clk_saf;
+  logic        mouth_clk_disp;
+  logic        mouth_clk_adas;
+  logic        mouth_clk_cpu;
 
   // input register
   always_ff @(posedge clk or negedge rst_n) begin
@@ -41,7 +47,15 @@ module dmc_read_fanout (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // beat_data is read only under beat_valid
+  dmc_clock_gate u_beat_gate (
+    .clk     (clk),
+    .enable  (dfi_rddata_valid),
+    .scan_en (scan_en),
+    .gclk    (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
     beat_data <= dfi_rddata;
   end
 
@@ -85,19 +99,48 @@ module dmc_read_fanout (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (fill_next[0]) begin
-      fill_data_saf <= beat_data;
-    end
-    if (fill_next[1]) begin
-      fill_data_disp <= beat_data;
-    end
-    if (fill_next[3]) begin
-      fill_data_adas <= beat_data;
-    end
-    if (fill_next[4]) begin
-      fill_data_cpu <= beat_data;
-    end
+  dmc_clock_gate u_mouth_gate_saf (
+    .clk     (clk),
+    .enable  (fill_next[0]),
+    .scan_en (scan_en),
+    .gclk    (mouth_clk_saf)
+  );
+
+  dmc_clock_gate u_mouth_gate_disp (
+    .clk     (clk),
+    .enable  (fill_next[1]),
+    .scan_en (scan_en),
+    .gclk    (mouth_clk_disp)
+  );
+
+  dmc_clock_gate u_mouth_gate_adas (
+    .clk     (clk),
+    .enable  (fill_next[3]),
+    .scan_en (scan_en),
+    .gclk    (mouth_clk_adas)
+  );
+
+  dmc_clock_gate u_mouth_gate_cpu (
+    .clk     (clk),
+    .enable  (fill_next[4]),
+    .scan_en (scan_en),
+    .gclk    (mouth_clk_cpu)
+  );
+
+  always_ff @(posedge mouth_clk_saf) begin
+    fill_data_saf <= beat_data;
+  end
+
+  always_ff @(posedge mouth_clk_disp) begin
+    fill_data_disp <= beat_data;
+  end
+
+  always_ff @(posedge mouth_clk_adas) begin
+    fill_data_adas <= beat_data;
+  end
+
+  always_ff @(posedge mouth_clk_cpu) begin
+    fill_data_cpu <= beat_data;
   end
 
   // at most two reads are in flight
