@@ -2,6 +2,7 @@ module dmc_read_buffer (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_mode,
+  input  logic        scan_en,
 
   input  logic        fill,
   input  logic [63:0] fill_data,
@@ -31,6 +32,10 @@ module dmc_read_buffer (
   logic        b_read;
   logic [7:0]  b_addr;
   logic        b_reading;
+  logic        bist_reading;
+  logic        fill_clk;
+  logic        capture_clk_a;
+  logic        capture_clk_b;
 
   logic        bist_en_pin;
   logic        bist_men_pin;
@@ -66,7 +71,14 @@ module dmc_read_buffer (
     end
   end
 
-  always_ff @(posedge clk) begin
+  dmc_clock_gate u_fill_gate (
+    .clk     (clk),
+    .enable  (fill),
+    .scan_en (scan_en),
+    .gclk    (fill_clk)
+  );
+
+  always_ff @(posedge fill_clk) begin
     a_data <= fill_data;
   end
 
@@ -179,10 +191,37 @@ module dmc_read_buffer (
     .b_bist_bm   ('0)
   );
 
-  // capture at every dout pin, nothing else in that cycle
-  always_ff @(posedge clk) begin
+  // capture at every dout pin, nothing else in that cycle. DOUT changes only after a read of its
+  // port, so each capture loads at the edge after one. bist_reading resets to 1, so that the
+  // captures follow DOUT through a reset
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_reading <= 1'b1;
+    end else begin
+      bist_reading <= bist_ren_pin;
+    end
+  end
+
+  dmc_clock_gate u_capture_gate_a (
+    .clk     (clk),
+    .enable  (bist_reading),
+    .scan_en (scan_en),
+    .gclk    (capture_clk_a)
+  );
+
+  dmc_clock_gate u_capture_gate_b (
+    .clk     (clk),
+    .enable  (b_reading || bist_reading),
+    .scan_en (scan_en),
+    .gclk    (capture_clk_b)
+  );
+
+  always_ff @(posedge capture_clk_a) begin
     a_capture_lo <= a_dout_lo;
     a_capture_hi <= a_dout_hi;
+  end
+
+  always_ff @(posedge capture_clk_b) begin
     b_capture_lo <= b_dout_lo;
     b_capture_hi <= b_dout_hi;
   end
