@@ -70,10 +70,12 @@ foreach band $bands {
   set field_right [expr { max($field_right, $write_x2, $read_x2) }]
   set field_top [expr { max($field_top, $write_y2) }]
 
-  # mouth registers at the channel's east end; the channel logic itself follows its macro pins
+  # mouth registers and their clock gates at the channel's east end; the channel logic itself
+  # follows its macro pins
   set mouths {}
   foreach client $clients {
-    lappend mouths "^u_write_select\\.mouth_${client}\\M" "^u_read_fanout\\.fill_data_${client}\\M"
+    lappend mouths "^u_write_select\\.mouth_${client}\\M" "^u_read_fanout\\.fill_data_${client}\\M" \
+      "^u_(write_select|read_fanout)\\.u_mouth_gate_${client}\\M"
   }
   add_region $block mouth_$name \
     [list [expr { $write_x2 - $mouth_width }] [expr { $read_y2 + $halo }] $write_x2 [expr { $write_y1 - $halo }]] $mouths
