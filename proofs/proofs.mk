@@ -19,9 +19,28 @@ PROOF_CASES := apb_commit_ack apb_commit_ack_negative bist_element bist_element_
 proof_options = $(if $(filter apb_%,$(1)),$(PROOF_APB),$(if $(filter port_%,$(1)),$(PROOF_PORT),$(PROOF_BIST)))
 proof_expect = $(if $(filter %_negative,$(1)),fail,pass)
 
-.PHONY: proofs proofs-port $(addprefix proof-,$(PROOF_CASES) port_take_valid port_dropping_negative)
+# each gated unit against its ungated form of release 1.0, which a patch in tests/cases/gating restores.
+# the buffers' macros are the proof model, whose DOUT holds between reads as the macro's does. scan_en
+# is held at 0, as in the equivalence check: in shift every flip-flop loads its scan input, which the
+# RTL does not show, so the D of neither form is taken
+PROOF_GATE_CELL := dmc_clock_gate.sv --hold-low scan_en --extra tests/checks/sg13g2_slgcp_1.v
+PROOF_write_select := --top dmc_write_select --files dmc_write_select.sv $(PROOF_GATE_CELL) --edges 9
+PROOF_read_fanout := --top dmc_read_fanout --files dmc_read_fanout.sv $(PROOF_GATE_CELL) --edges 9
+PROOF_write_buffer := --top dmc_write_buffer --files dmc_write_buffer.sv dmc_sram_256x32.sv dmc_sram_256x16.sv \
+	$(PROOF_GATE_CELL) proofs/sram_model.sv --edges 9
+PROOF_read_buffer := --top dmc_read_buffer --files dmc_read_buffer.sv dmc_sram_256x32.sv \
+	$(PROOF_GATE_CELL) proofs/sram_model.sv --edges 9
+GATED_UNITS := write_select read_fanout write_buffer read_buffer
+GATING_CASES := $(foreach unit,$(GATED_UNITS),gating_$(unit) gating_$(unit)_negative)
 
-proofs: $(addprefix proof-,$(PROOF_CASES))
+.PHONY: proofs proofs-port $(addprefix proof-,$(PROOF_CASES) $(GATING_CASES) port_take_valid port_dropping_negative)
+
+proofs: $(addprefix proof-,$(PROOF_CASES) $(GATING_CASES))
+
+$(addprefix proof-,$(GATING_CASES)): proof-gating_%:
+	python3 proofs/run_proof.py --name gating_$* $(PROOF_$(patsubst %_negative,%,$*)) \
+		--patch tests/cases/gating/$*.patch --expect $(call proof_expect,$*) --timeout $(PROOF_TIMEOUT) \
+		--out $(PROOF_BUILD)/gating_$*
 
 # the port's proof was still undecided after 15 minutes and its negative case after 10, so both stay out of proofs
 proofs-port: proof-port_take_valid proof-port_dropping_negative

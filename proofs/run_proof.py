@@ -24,6 +24,12 @@ def read_design(name, folder, args):
     # inputs that both designs share
     if args.macros:
         lines.append("expose -evert t:RM_IHPSG13_*")
+    # an input held at 0 stops being a port of either design
+    for port in args.hold_low:
+        lines += [
+            f"delete -input {args.top}/{port}",
+            f"connect -set {port} 1'b0 {args.top}",
+        ]
     lines += [
         f"rename {args.top} {name}",
         f"design -stash {name}",
@@ -38,6 +44,7 @@ def main():
     parser.add_argument("--files", nargs="+", required=True, help="RTL files, from rtl/")
     parser.add_argument("--extra", nargs="*", default=[], help="other files, from the repository root")
     parser.add_argument("--macros", action="store_true")
+    parser.add_argument("--hold-low", nargs="*", default=[], help="inputs held at 0 in both designs")
     parser.add_argument("--patch", required=True)
     parser.add_argument("--edges", type=int, required=True, help="rising clock edges in a minimum reset")
     parser.add_argument("--expect", choices=["pass", "fail"], required=True)
