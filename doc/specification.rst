@@ -1276,9 +1276,8 @@ Why each bank's value is not needed while its enable is 0:
 The gating adds 29 gates and 11 flip-flops: ``selected_valid`` and
 ``output_valid`` in the write select, ``b_reading`` and ``bist_reading`` in
 each write buffer, and ``bist_reading`` in each read buffer. Group 0 gains 12
-gates and 6 flip-flops (24 to 36 gates), group 3 17 gates and 5 flip-flops
-(13 to 30 gates). Groups 1 and 2 do not change, so the flip-flop balance
-stays at 8.9%.
+gates and 6 flip-flops, group 3 17 gates and 5 flip-flops (section Scan).
+Groups 1 and 2 do not change, so the flip-flop balance stays at 8.9%.
 
 A gate checks its enable against the edge at its own CLK pin, which comes
 earlier than its registers' edge by the branch below it. Every enable is a
@@ -1287,20 +1286,52 @@ whose enable is the input ``dfi_rddata_valid`` with 3.6 ns of input delay.
 If that path fails at placement, ``beat_data`` stays ungated.
 
 The banks above drew 9.61 mW in release 1.0. With each gated in the cycles
-whose enable is 0, their flip-flops are expected to save up to 8.5 mW, less
+whose enable is 0, their flip-flops were expected to save up to 8.5 mW, less
 what a gated flip-flop still draws (0.14 to 0.27 uW in the safety buffer's
 banks) and the gates' own power (about 1.6 uW each). The leaf buffers below
-each gate stop with it, which lowers the clock tree's share as well. A saving
-of at least 2 mW is needed for the release target of 32.25 mW.
+each gate stop with it, which lowers the clock tree's share as well.
+
+.. list-table:: Power at full traffic, sign-off's power check at the slow corner, release 1.0 against run gating-01
+   :header-rows: 1
+   :widths: 46 18 18
+
+   * - part
+     - release 1.0, mW
+     - gating-01, mW
+   * - ``u_write_select``, flip-flops and gates
+     - 2.287
+     - 0.948
+   * - ``u_read_fanout``, flip-flops and gates
+     - 1.758
+     - 0.666
+   * - three write buffers, flip-flops and gates
+     - 3.950
+     - 1.243
+   * - three read buffers, flip-flops and gates
+     - 3.177
+     - 1.016
+   * - clock class
+     - 11.07
+     - 8.07
+   * - sequential class
+     - 19.70
+     - 12.32
+   * - total (``power_mw``)
+     - 33.95
+     - 23.22
+
+The release target of 32.25 mW is met with 9 mW to spare.
 
 Left ungated: the arbiter's head mirror, whose valid bit is 1 in 77 to 96% of
 the cycles, and its credits, which change in every cycle until they reach
 their cap. The sequencer holds control state, counters and the DFI output
 registers, which load under their own conditions. The safety port's
-crossing pipeline is outside this change. The shift power of groups 0 and 3
-grows by the new gates, which pass the clock in shift, and the own check
-``check-ir-shift`` must still show no group above 25.9% and at most
-40.13 mW in all.
+crossing pipeline is outside this change.
+
+The new gates pass the clock in shift, so the shift load keeps every
+flip-flop. The own check ``check-ir-shift`` read 39.26 mW in all on the
+layout of run gating-01, with groups 0 to 3 at 24.2%, 19.3%, 14.9% and 24.5%
+(40.13 mW and at most 25.9% in release 1.0).
 
 Scan
 ----
@@ -1326,8 +1357,8 @@ and ``test_mode`` holds all their control pins at 0 in shift and capture.
      - ``scan_clk0``
      - ``u_port_cpu``, ``u_wbuf_cpu``, ``u_wbuf_adas``, ``u_rbuf_cpu``,
        ``u_rbuf_adas``, ``u_regs`` (both sides), reset synchronizers
-     - 2,159
-     - 24
+     - 2,165
+     - 36
    * - 1
      - ``scan_clk1``
      - ``u_port_saf``, ``u_port_adas``, ``u_port_cam``, ``u_bist``
@@ -1342,8 +1373,8 @@ and ``test_mode`` holds all their control pins at 0 in shift and capture.
      - ``scan_clk3``
      - ``u_port_disp``, ``u_wbuf_cam``, ``u_rbuf_disp``, ``u_arbiter``,
        ``u_sequencer``, ``u_write_select``, ``u_read_fanout``
-     - 2,247
-     - 13
+     - 2,252
+     - 30
 
 The safety buffers fix the largest group at 2,327 flip-flops, so every other
 group needs at least 2,116. The display port (557 flip-flops) is in group 3,
@@ -1351,7 +1382,7 @@ next to the camera and display band. Group 1 would then hold 2,082, so the
 BIST controller (55 flip-flops) shifts with group 1 although it is placed in
 the north band. The largest group is 8.9% above the smallest.
 
-There are 16 chains, balanced to within one flip-flop (554 and 555
+There are 16 chains, balanced to within one flip-flop (555 and 556
 flip-flops, with 8 lockup latches, in the placement above). Chain n runs from
 ``scan_in[n]`` to ``scan_out[n]``, is shifted by ``scan_clk{n/4}`` and starts
 in group n/4. A chain may continue into the

@@ -89,7 +89,7 @@ design. It took about 3 minutes on a clean clone.
 | `make place`, `make layout`, `make eco` | placement; the whole flow to GDS; the timing ECO on the routed layout |
 | `make views` | layout, ECO and the hand-off views in build/views (GDS, LEF, Liberty per mode and corner, netlist, SPEF per corner, SDC, scan chain definition, timing and IR reports); `make hand-off-views FINAL=folder` writes the views alone from a final layout already built |
 | `make ir-picture` | runs/ir.png, the static drop of the higher load over the outline, from the views' IR reports (`make signoff` draws it into build/checks/ir.png) |
-| `make proofs` | outside CI: the equivalence proofs of three mutant survivors, each with a negative case that must fail |
+| `make proofs` | outside CI: the equivalence proofs of three mutant survivors and of the four gated units against their ungated form, each with a negative case that must fail |
 | `make signoff` | from a clean checkout: `make views`, then `signoff run signoff/aisne_dmc.toml` on the final layout, then every own check below |
 
 The project needs the installed `signoff` command, which is its sign-off:
@@ -120,7 +120,7 @@ project's own is needed.
 ## RTL freeze
 
 The RTL was frozen at commit db9e8e2. Later RTL changes need a reason from a
-report, a review or a failing test. Three were made, each in the table below.
+report, a review or a failing test. Seven were made, each in the table below.
 The outline and cell area at freeze are in the specification, section
 Floorplan.
 
@@ -129,6 +129,10 @@ Floorplan.
 | The read and write buffers compare BIST data in two register stages, a mismatch bit for each 16-bit slice and then the sticky fail bit. The last compare lands in the fifth of the controller's 8 drain cycles, so the run length and the register timing are unchanged. | The compare in one cycle limited setup to +0.082 ns in run signoff-05. | bench `+test=bist`, with a coupling fault that only the last read of March C- finds |
 | The display port shifts with group 3 and the BIST controller with group 1. | The groups held 2,174, 2,639, 2,327 and 1,670 flip-flops, so one shift edge switched 58% more flip-flops than another. | CI floorplan and scan check, which fails above 10% between the largest and smallest group |
 | The SRAM wrappers hold every control pin of both ports low while `test_mode` is high, where before `scan_en` held only MEN, BIST_MEN and BIST_EN. | The review of the new groups found that shifted WEN and REN values drew macro clock energy in groups 0 and 3 only, and that BIST_EN could change with MEN high in the capture cycle. | own checks `check-ir-shift` (each group's share) and `check-scan-enable` (no path from `scan_en` to a macro control pin) |
+| The write select loads each band mouth only at a beat of its own band, and the select and `dfi_wrdata` registers only during a write and at one edge after it, which returns them to 0, behind six clock gates. | Its 448 flip-flops took every clock edge and drew 2.29 mW at full traffic in release 1.0 (the sign-off's power per instance, run release-1.0). | proof `gating_write_select` against the ungated form (`make proofs`), bench, equivalence check of the placed netlist |
+| The read fanout loads its input register only with `dfi_rddata_valid` and each band mouth only with its `fill_next` bit, behind five clock gates. | 348 flip-flops, 1.76 mW, as above. | proof `gating_read_fanout`, bench, equivalence check |
+| Each write buffer loads its port A pin registers only with `intake_valid`, and its DOUT captures only at the edge after a read of their port, behind three clock gates. | 288 flip-flops and about 1.3 mW in each, as above. | proof `gating_write_buffer`, with a macro model that holds DOUT between reads; bench `+test=bist` for the captures |
+| Each read buffer loads its port A data register only with `fill`, and its DOUT captures only at the edge after a read of their port, behind three clock gates. | 242 flip-flops and about 1.05 mW in each, as above. | proof `gating_read_buffer`, as for the write buffers; bench |
 
 ## Documents
 
@@ -150,9 +154,9 @@ Floorplan.
   broadcasts to the three mouths fill the upright tracks beside that corner.
   Other placement draws of the same flow end 12 and 9 tracks over
   (runs/route-07.rst).
-- Mutants: with the default draw every mutant is caught. With `--seed 2` five
-  of 50 survive and both bars still pass. The status copy loaded a cycle
-  late is now caught by `+test=apb_reset`. `make proofs`, which runs outside
+- Mutants: with the default draw every mutant is caught. With `--seed 2` six
+  of 50 survive and both bars still pass (run gating-01). The status copy
+  loaded a cycle late is now caught by `+test=apb_reset`. `make proofs`, which runs outside
   CI, proves three survivors equal to the RTL at every output of their
   module, for all inputs and across resets of the specification's minimum
   length with the clock running. These are the APB side's commit
@@ -168,6 +172,22 @@ Floorplan.
   (`make proofs-port`) was still undecided after 15 minutes. The
   sequencer-idle term of the BIST start needs a grant or an initialization
   start in the cycle before a start, which the four quiet cycles rule out.
+  The sixth survivor came with the datapath gating. It drives the BIST read
+  enable with its RUN value in every state of `dmc_bist`, while BIST_MEN is
+  low. In release 1.0 that reached only the macros' BIST_REN pins, and the
+  sign-off set it aside as a change of a RAM's idle pins. It now also reaches
+  `bist_reading`, the enable of each buffer's capture gates, so it is no
+  longer set aside. Argument, not a proof of the mutant itself: the proofs
+  `gating_write_buffer` and `gating_read_buffer` show every output of each
+  buffer equal to its ungated form for all inputs, the BIST read enable
+  included, so the mutant changes no more than it did in release 1.0. No test
+  can catch it, since no output changes.
+- The proofs of the gated buffers use a macro model (proofs/sram_model.sv)
+  with the kit model's pins, BIST multiplexer, write-through and DOUT held
+  between reads, which stores only the last word written. They show that
+  every write and read reaches the macro pins as before, and they hold
+  `scan_en` at 0, as the equivalence check does, since in shift every
+  flip-flop loads its scan input.
 - The grid has no Metal5 stripes over the standard-cell rows (the
   specification, section Power grid, gives the reason).
 - The shift clock groups hold even flip-flop counts (8.9% apart) but not
