@@ -1007,6 +1007,110 @@ request, which the three-cycle staging check then rejects. 65 ns covers the
 three ``apb_pclk`` cycles and at least nine core cycles (64.3 ns). The
 testbench uses 65 ns.
 
+Reset trees
+~~~~~~~~~~~
+
+Each reset reaches its registers from the test-mode multiplexer behind its
+synchronizer (``rst_n_out`` of ``u_core_rst_sync`` and ``u_apb_rst_sync``)
+through a buffer tree of its own. The tree is behind that multiplexer, so the
+synchronized reset in functional mode, the raw port in capture and the
+constant 1 that ``scan_en`` forces in shift all use it. Its loads are every
+pin on the multiplexer's output, which are the RESET_B pins of the domain's
+flip-flops. The synchronizers' own flip-flops are reset from the port through
+its input buffer and are no part of a tree. The figures below are estimates
+from the loads' places in the global placement of release 1.0, until a run
+measures them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 12 12 42
+
+   * - tree
+     - loads
+     - levels
+     - buffers
+     - buffers per level, root first (estimate)
+   * - core
+     - 914 RESET_B
+     - 4
+     - 168
+     - 1 root, 3 top, 22 middle, 142 leaf
+   * - APB
+     - 165 RESET_B
+     - 3
+     - 25
+     - 1 root, 3 middle, 21 leaf
+
+A level is one buffer between the multiplexer and a load, and no load is more
+than 8 levels away. Every tree is built with ``sg13g2_buf_1`` to
+``sg13g2_buf_16`` alone, so no load sees an inverted reset.
+
+Loads are grouped by place from the leaves up. The loads of a level are split
+in two across the longer side of their bounding box, each half taking loads
+in proportion to the number of 8-load groups that it needs, and each half is
+split again until a group holds at most 8 loads, the library's
+``default_max_fanout``, and spans at most a half-perimeter of 200 um. Each
+group gets a buffer at the mean place of its loads. These buffers are the
+loads of the next level up, whose span limit is four times that of the level
+below (800 um, then 3,200 um), until one group is left. Its driver is the
+root, and it stands beside the multiplexer, so that the multiplexer drives a
+net of a few microns and the root drives the long one. A group that spans
+more than 200 um at the leaves is split even when it holds 8 loads or fewer,
+so a lone register far from the others gets a leaf of its own.
+
+The span limit sizes the leaves. Eight RESET_B pins take 39 fF, and 200 um of
+wire with its Steiner detours about 45 fF at 0.17 fF/um, so a leaf drives at
+most about 85 fF. A buffer's output transition at the slow corner rises about
+6.2 ns/pF divided by its drive strength, which puts a ``sg13g2_buf_2`` at
+0.26 ns there. Each buffer, leaves first, is the smallest of the five whose
+output transition at the slow corner, with the placement's wire estimate, is
+at most 0.3 ns. Above the leaves the nets are long and take
+``sg13g2_buf_8`` or ``sg13g2_buf_16``. At 0.3 ns of transition the recovery
+time of ``sg13g2_sdfrbpq_1`` is about 0.3 ns at the slow corner.
+
+Insertion delay, from the multiplexer's output to the RESET_B pins, and the
+resulting recovery and removal slack in ``func`` are estimated below. Recovery
+at the slow corner is the period less the launch (clock to Q of
+``sync_out``, its wire to the multiplexer and the multiplexer, about
+1.05 ns), the tree, the recovery time (0.3 ns), the setup uncertainty
+(0.215 ns), the 5% OCV on about 2.2 ns of clock latency and the data path
+(about 0.35 ns) and up to 0.25 ns of skew between the group trees. Removal at
+the fast corner is the launch (about 0.35 ns) and the tree's shortest branch,
+less the hold uncertainty (50 ps), OCV and skew (about 0.15 ns). The APB
+tree's paths are on ``apb_pclk`` (20 ns) in ``func``, so its recovery is far
+larger.
+
+.. list-table:: Reset tree budget in ``func`` (estimates)
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - tree
+     - insertion delay, slow
+     - insertion delay, fast
+     - recovery, slow
+     - removal, fast
+   * - core
+     - 1.5 ns
+     - 0.6 ns
+     - +3.5 ns
+     - +0.6 ns
+   * - APB
+     - 0.8 ns
+     - 0.35 ns
+     - +17 ns
+     - +0.5 ns
+
+Release 1.0 met recovery in ``func`` at the slow corner by 0.375 ns (run
+signoff-06), through about 45 repair buffers in series, so the tree must give
+at least that, and hold must still be met at both corners. Removal at the
+slow corner and recovery at the fast corner follow from the same paths with
+more margin (about +1.5 ns and +5.5 ns for the core tree, estimates). In
+shift ``scan_en`` holds the tree at 1, so no reset path is timed beyond the
+synchronizers. In capture the raw port drives the tree through the
+multiplexer's other input, under the constraints' bound of 7.0 ns from the
+port, which the tree's 1.5 ns and about 0.5 ns from the port to the
+multiplexer meet with about 5 ns to spare (estimate).
+
 Memory BIST
 -----------
 
@@ -1623,6 +1727,34 @@ field are left to cells of no region.
 Pins. The client ports are on the west edge on Metal3, the DFI on the east
 edge above the keep-out on Metal3, and APB, ``clk``, ``rst_n`` and the test
 ports on the north edge on Metal2.
+
+Reset tree placement
+~~~~~~~~~~~~~~~~~~~~
+
+The reset trees of section `Resets`_ are built in the placement step, after
+global placement has placed the registers and the placement regions are
+removed, and before the placement's repair, in the same step as the scan
+chains. Earlier there are no places to group the loads by. Later, the repair
+would first have buffered each reset net for its fanout in its own way: in
+release 1.0 the placement's repair put 544 buffers on the core reset, up to 45
+of them between the multiplexer and a register. Any buffers that synthesis
+left on a reset net are taken out before the tree is built.
+
+Each buffer is put at the mean place of its group, and the root beside its
+multiplexer in the north band. A place inside a macro row's blockage, with its
+halo, or inside the keep-out is moved to the nearest edge of that box, within
+the core, and the detailed placement legalizes the buffers with every other
+cell. The buffers join no region.
+
+The trees' nets and buffers are marked dont_touch, so that the placement's
+repair, the clock tree stage's timing repair and the global route's repair and
+power recovery neither buffer, resize nor remove them. The detailed placement
+can still move a buffer by a few sites. The ECO pads only hold ends within
+10 ps and resizes only drivers loaded past 90% of their capacitance limit,
+which would keep a tree's shape, and the removal slack at the reset pins is
+far above 10 ps. The floorplan check fails a placement or a final layout in
+which a reset pin is more than 8 buffers from its tree's root or a buffer on a
+reset net drives more than 8 pins.
 
 Power grid
 ~~~~~~~~~~
