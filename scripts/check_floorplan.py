@@ -24,6 +24,11 @@ GATE_MASTERS = ("sg13g2_slgcp",)
 GROUP_MUXES = {"u_clk_mux_g0.u_cell": 0, "u_clk_mux_apb.u_cell": 0, "u_clk_mux_g1.u_cell": 1,
                "u_clk_mux_g2.u_cell": 2, "u_clk_mux_g3.u_cell": 3}
 GROUP_SPREAD_LIMIT = 10.0
+RESET_PINS = {"RESET_B", "SET_B"}
+RESET_LEVEL_LIMIT = 8
+FANOUT_LIMIT = 8
+TIE_MASTERS = ("sg13g2_tie",)
+SYNCHRONIZERS = {"u_core_rst_sync": "core", "u_apb_rst_sync": "APB"}
 
 
 def read_lef_sizes(paths):
@@ -37,6 +42,21 @@ def read_lef_sizes(paths):
             elif name and len(words) >= 4 and words[0] == "SIZE":
                 sizes[name] = (float(words[1]), float(words[3]))
     return sizes
+
+
+def read_lef_outputs(paths):
+    outputs = set()
+    for path in paths:
+        name = pin = None
+        for line in Path(path).read_text(errors="replace").splitlines():
+            words = line.split()
+            if len(words) >= 2 and words[0] == "MACRO":
+                name = words[1]
+            elif len(words) >= 2 and words[0] == "PIN":
+                pin = words[1]
+            elif name and pin and len(words) >= 2 and words[0] == "DIRECTION" and words[1] == "OUTPUT":
+                outputs.add((name, pin))
+    return outputs
 
 
 def statements(text, section):
@@ -201,6 +221,74 @@ def clock_groups(design):
     if sum(flops) != total:
         return None, None, f"{total - sum(flops)} of {total} scan flip-flops are on no group's clock tree"
     return flops, gates, None
+
+
+def reset_trees(design, outputs):
+    """Each reset pin traced back through buffers and inverters to the cell or port that roots its
+    tree: the levels on the way and the fanout of every driver in the tree, by root. Tie cells are
+    roots of no tree."""
+    components = design["components"]
+    pin_nets, drivers, instance_pins = {}, {}, {}
+    for net, pins in design["nets"].items():
+        for instance, pin in pins:
+            pin_nets[(instance, pin)] = net
+            instance_pins.setdefault(instance, []).append(pin)
+            if instance != "PIN" and (components[instance]["master"], pin) in outputs:
+                drivers[net] = (instance, pin)
+            elif instance == "PIN":
+                drivers.setdefault(net, (instance, pin))
+    trees = {}
+    for (instance, pin), net in pin_nets.items():
+        if instance == "PIN" or pin not in RESET_PINS:
+            continue
+        depth, nets, root = 0, [net], None
+        while root is None:
+            driver = drivers.get(net)
+            if driver is None:
+                root = ("undriven", net)
+            elif driver[0] != "PIN" and components[driver[0]]["master"].startswith(BUFFER_MASTERS):
+                depth += 1
+                net = pin_nets.get((driver[0], "A"))
+                nets.append(net)
+                if net is None or depth > 100:
+                    root = ("broken", driver[0])
+            else:
+                root = driver
+        if root[0] in components and components[root[0]]["master"].startswith(TIE_MASTERS):
+            continue
+        tree = trees.setdefault(root, {"pins": 0, "levels": 0, "nets": set()})
+        tree["pins"] += 1
+        tree["levels"] = max(tree["levels"], depth)
+        tree["nets"].update(nets)
+    for root, tree in trees.items():
+        tree["fanout"] = max(len(design["nets"][net]) - 1 for net in tree["nets"] if net)
+        tree["name"] = root_name(design, root, pin_nets, drivers, instance_pins)
+    return trees
+
+
+def root_name(design, root, pin_nets, drivers, instance_pins):
+    """The synchronizer behind a root cell's inputs, through buffers, else the root itself."""
+    instance, pin = root
+    components = design["components"]
+    if instance == "PIN":
+        return f"port {pin}"
+    if instance not in components:
+        return f"{instance} {pin}"
+    for input_pin in instance_pins.get(instance, []):
+        if input_pin == pin:
+            continue
+        net = pin_nets[(instance, input_pin)]
+        for _ in range(100):
+            driver = drivers.get(net)
+            if driver is None or driver[0] == "PIN":
+                break
+            for synchronizer, label in SYNCHRONIZERS.items():
+                if driver[0].startswith(synchronizer + ".sync_out"):
+                    return label
+            if not components[driver[0]]["master"].startswith(BUFFER_MASTERS):
+                break
+            net = pin_nets.get((driver[0], "A"))
+    return f"{instance} ({components[instance]['master']})"
 
 
 def trace_chains(design):
@@ -394,6 +482,25 @@ def main():
                ", ".join(f"g{group} {flops[group]}" for group in range(4)) +
                f" scan flip-flops ({', '.join(str(count) for count in gates)} clock gates), largest {spread:.1f}% "
                f"above smallest (limit {GROUP_SPREAD_LIMIT:.0f}%)")
+
+    # reset trees behind the synchronizers: every reset pin within the level limit of the tree's root
+    # and no driver over the fanout limit. the ports' own nets to the synchronizers are listed alone
+    faults, passed, others = [], [], []
+    trees = reset_trees(design, read_lef_outputs(args.lef))
+    for root, tree in sorted(trees.items(), key=lambda item: -item[1]["pins"]):
+        summary = f"{tree['name']} {tree['pins']} pins, {tree['levels']} levels, fanout {tree['fanout']}"
+        if root[0] in ("undriven", "broken"):
+            faults.append(f"{root[0]} reset net at {root[1]}")
+        elif tree["name"] not in SYNCHRONIZERS.values():
+            others.append(f"{tree['name']} {tree['levels']} levels")
+        elif tree["levels"] > RESET_LEVEL_LIMIT or tree["fanout"] > FANOUT_LIMIT:
+            faults.append(summary)
+        else:
+            passed.append(summary)
+    names = {tree["name"] for tree in trees.values()}
+    faults += [f"no {label} reset tree behind its synchronizer" for label in SYNCHRONIZERS.values() if label not in names]
+    report("FAIL" if faults else "PASS", "reset trees", "; ".join(faults or passed) +
+           f" (limits {RESET_LEVEL_LIMIT} levels, fanout {FANOUT_LIMIT}); not judged: " + ", ".join(others[:4]))
 
     # layers
     layer_faults = []
