@@ -19,7 +19,7 @@ CHAIN_FILE ?= $(VIEWS)/aisne_dmc_chains.txt
 CHECK_DIR ?= build/checks
 include tools/checks.mk
 
-.PHONY: test ci model function early signoff views hand-off-views views-timing views-ir ir-picture final-floorplan scan-shift
+.PHONY: test ci model function early signoff views hand-off-views views-timing views-ir ir-picture final-floorplan scan-shift reset-report
 
 # the README's test command
 test: ci
@@ -178,3 +178,22 @@ final-floorplan:
 scan-shift:
 	python3 scripts/scan_shift.py --netlist $(CHECK_NETLIST) --chains $(CHAIN_FILE) \
 		--build $(CHECK_DIR)/scan_shift --log $(CHECK_DIR)/scan_shift.log
+
+# the reset trees of a layout in each mode at both corners: levels, buffers, insertion delay, and
+# recovery and removal at the reset pins, with the layout's own extraction
+RESET_LAYOUT ?= $(FINAL)
+RESET_REPORTS ?= $(CHECK_DIR)/reset
+
+reset-report:
+	mkdir -p $(RESET_REPORTS)
+	for corner in slow fast; do \
+		case $$corner in slow) libs="$(REPORT_LIBS_slow)" ;; fast) libs="$(REPORT_LIBS_fast)" ;; esac; \
+		for mode in $(TIMING_MODES); do \
+			report=$(RESET_REPORTS)/reset_$${mode}_$$corner; \
+			REPORT_MODE=$$mode REPORT_CORNER=$$corner REPORT_OUT=$$report.txt REPORT_LEFS="$(REPORT_LEFS)" \
+			REPORT_LIBS="$$libs" REPORT_DEF=$(RESET_LAYOUT)/6_final.def REPORT_LAYOUT=$(RESET_LAYOUT) \
+			REPORT_SDC=constraints/$$mode.sdc \
+			$(OPENROAD) -threads 4 scripts/reset_report.tcl > $$report.log || { tail -20 $$report.log; exit 1; }; \
+			tail -n +2 $$report.txt | sed "s/^/$$mode $$corner: /"; \
+		done; \
+	done
