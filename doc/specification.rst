@@ -1016,100 +1016,142 @@ through a buffer tree of its own. The tree is behind that multiplexer, so the
 synchronized reset in functional mode, the raw port in capture and the
 constant 1 that ``scan_en`` forces in shift all use it. Its loads are every
 pin on the multiplexer's output, which are the RESET_B pins of the domain's
-flip-flops. The synchronizers' own flip-flops are reset from the port through
-its input buffer and are no part of a tree. The figures below are estimates
-from the loads' places in the global placement of release 1.0, until a run
-measures them.
+flip-flops. The synchronizers' own flip-flops are reset from the port and are
+no part of a tree. Run reset-01 built the trees below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 18 12 12 42
+   :widths: 12 14 10 10 54
 
    * - tree
      - loads
      - levels
      - buffers
-     - buffers per level, root first (estimate)
+     - buffers by kind
    * - core
      - 914 RESET_B
-     - 4
-     - 168
-     - 1 root, 3 top, 22 middle, 142 leaf
+     - 7
+     - 180
+     - 1 root, 11 repeaters, 3 at the third level and 22 at the second
+       (``sg13g2_buf_16``), 143 leaves (97 ``sg13g2_buf_2``, 46
+       ``sg13g2_buf_1``)
    * - APB
      - 165 RESET_B
      - 3
      - 25
-     - 1 root, 3 middle, 21 leaf
+     - 1 root and 3 at the second level (``sg13g2_buf_16``), 21 leaves
+       (``sg13g2_buf_2``)
 
-A level is one buffer between the multiplexer and a load, and no load is more
-than 8 levels away. Every tree is built with ``sg13g2_buf_1`` to
+A level is one buffer between the multiplexer and a load, and no load may be
+more than 8 levels away. Every tree is built with ``sg13g2_buf_1`` to
 ``sg13g2_buf_16`` alone, so no load sees an inverted reset.
 
 Loads are grouped by place from the leaves up. The loads of a level are split
 in two across the longer side of their bounding box, each half taking loads
 in proportion to the number of 8-load groups that it needs, and each half is
 split again until a group holds at most 8 loads, the library's
-``default_max_fanout``, and spans at most a half-perimeter of 200 um. Each
-group gets a buffer at the mean place of its loads. These buffers are the
-loads of the next level up, whose span limit is four times that of the level
-below (800 um, then 3,200 um), until one group is left. Its driver is the
-root, and it stands beside the multiplexer, so that the multiplexer drives a
-net of a few microns and the root drives the long one. A group that spans
-more than 200 um at the leaves is split even when it holds 8 loads or fewer,
-so a lone register far from the others gets a leaf of its own.
+``default_max_fanout``, and spans at most a half-perimeter of 200 um. A group
+of few loads that spans more than that is cut at its widest gap, so a lone
+register far from the others gets a leaf of its own. Each group gets a buffer
+at the mean place of its loads. These buffers are the loads of the next level
+up, whose span limit is four times that of the level below (800 um, then
+3,200 um), until 8 or fewer are left. The root drives those, and it stands
+beside the multiplexer, so that the multiplexer drives a net of a few
+microns.
 
 The span limit sizes the leaves. Eight RESET_B pins take 39 fF, and 200 um of
 wire with its Steiner detours about 45 fF at 0.17 fF/um, so a leaf drives at
 most about 85 fF. A buffer's output transition at the slow corner rises about
 6.2 ns/pF divided by its drive strength, which puts a ``sg13g2_buf_2`` at
-0.26 ns there. Each buffer, leaves first, is the smallest of the five whose
-output transition at the slow corner, with the placement's wire estimate, is
-at most 0.3 ns. Above the leaves the nets are long and take
-``sg13g2_buf_8`` or ``sg13g2_buf_16``. At 0.3 ns of transition the recovery
-time of ``sg13g2_sdfrbpq_1`` is about 0.3 ns at the slow corner.
+0.26 ns there. Each leaf is the smallest buffer whose output transition at
+the slow corner, with the placement's wire estimate, is at most 0.3 ns. At
+that transition the recovery time of ``sg13g2_sdfrbpq_1`` is about 0.3 ns at
+the slow corner (0.28 ns in reset-01's worst path).
 
-Insertion delay, from the multiplexer's output to the RESET_B pins, and the
-resulting recovery and removal slack in ``func`` are estimated below. Recovery
-at the slow corner is the period less the launch (clock to Q of
-``sync_out``, its wire to the multiplexer and the multiplexer, about
-1.05 ns), the tree, the recovery time (0.3 ns), the setup uncertainty
-(0.215 ns), the 5% OCV on about 2.2 ns of clock latency and the data path
-(about 0.35 ns) and up to 0.25 ns of skew between the group trees. Removal at
-the fast corner is the launch (about 0.35 ns) and the tree's shortest branch,
-less the hold uncertainty (50 ps), OCV and skew (about 0.15 ns). The APB
-tree's paths are on ``apb_pclk`` (20 ns) in ``func``, so its recovery is far
-larger.
+Every buffer above the leaves is ``sg13g2_buf_16``, and the root and the
+third level reach a load more than 500 um away through repeaters. The tree is
+kept from the repair, which would otherwise mend nets that a switching
+neighbour could pull far enough to reset a register, so the tree must resist
+that itself. The repair's estimate of that pull rose with a net's length and
+fell with its driver's strength: on the first layout of the tree, which was
+sized by transition throughout, it flagged 13 nets of 390 to 2,700 um (run
+reset-01 gives the trials). With ``sg13g2_buf_16`` throughout it passed
+second-level nets up to about 800 um, and still flagged the root's and the
+third level's nets of 1,300 to 2,700 um. The repeaters stand on a straight
+line from the driver to the load, the first within 500 um of the driver and
+the others at most 1,000 um apart, so that neither the driver's net nor a
+repeater's spans much more than 1,000 um. Repeaters every 800 um or less put
+the longest branch at 8 levels, the limit. A buffer that falls on a macro row or the keep-out is moved
+off it (section `Reset tree placement`_), which can lengthen a segment: the
+longest repeater net of reset-01 has 1,368 um of wire.
 
-.. list-table:: Reset tree budget in ``func`` (estimates)
+The repair's estimate still flags 5 to 7 of the trees' nets (0.63 to 0.73 of
+the supply), mostly second-level nets of 600 to 800 um in the macro field and
+the root's repeaters. Release 1.0's placement repair found 148 nets at risk
+ahead of reset pins or into macros and mended them, leaving one flagged after
+the clock tree, at the cost of the strings of buffers below.
+Sign-off measures no crosstalk, and the flagged nets stay an open item.
+
+Insertion delay is measured from the multiplexer's output to the RESET_B
+pins, and the slack at those pins in ``func``. Recovery at the slow corner is
+the period less the launch (clock to Q of ``sync_out``, its wire to the
+multiplexer and the multiplexer, about 1.05 ns), the tree, the recovery time,
+the setup uncertainty (0.215 ns), the 5% OCV on the clock latency and the data
+path, and the skew between the group trees. Removal at the fast corner is the
+launch and the tree's shortest branch, less the hold uncertainty (50 ps), OCV
+and skew. The APB tree's paths are on ``apb_pclk`` (20 ns) in ``func``, so its
+recovery is far larger. The planned figures were estimates from release 1.0's
+placement. Run reset-01 measured the others on its ECO layout with the
+sign-off's extraction (``make reset-report``), and the sign-off's slack check
+read the same recovery and removal there.
+
+.. list-table:: Reset trees in ``func``, ns
    :header-rows: 1
-   :widths: 16 21 21 21 21
+   :widths: 28 18 18 18 18
 
-   * - tree
-     - insertion delay, slow
-     - insertion delay, fast
-     - recovery, slow
-     - removal, fast
-   * - core
-     - 1.5 ns
-     - 0.6 ns
-     - +3.5 ns
-     - +0.6 ns
-   * - APB
-     - 0.8 ns
-     - 0.35 ns
-     - +17 ns
-     - +0.5 ns
+   * - figure
+     - core, plan
+     - core, reset-01
+     - APB, plan
+     - APB, reset-01
+   * - insertion delay, slow
+     - 1.5
+     - 0.898 to 1.518
+     - 0.8
+     - 0.492 to 0.592
+   * - insertion delay, fast
+     - 0.6
+     - 0.419 to 0.720
+     - 0.35
+     - 0.210 to 0.254
+   * - recovery, slow
+     - +3.5
+     - +3.871
+     - +17
+     - +17.627
+   * - recovery, fast
+     - +5.5
+     - +5.660
+     -
+     - +18.667
+   * - removal, slow
+     - +1.5
+     - +1.728
+     -
+     - +1.357
+   * - removal, fast
+     - +0.6
+     - +0.698
+     - +0.5
+     - +0.532
 
 Release 1.0 met recovery in ``func`` at the slow corner by 0.375 ns (run
-signoff-06), through about 45 repair buffers in series, so the tree must give
-at least that, and hold must still be met at both corners. Removal at the
-slow corner and recovery at the fast corner follow from the same paths with
-more margin (about +1.5 ns and +5.5 ns for the core tree, estimates). In
-shift ``scan_en`` holds the tree at 1, so no reset path is timed beyond the
-synchronizers. In capture the raw port drives the tree through the
-multiplexer's other input, under the constraints' bound of 7.0 ns from the
-port, which the tree's 1.5 ns and about 0.5 ns from the port to the
-multiplexer meet with about 5 ns to spare (estimate).
+signoff-06), through up to 41 repair buffers in series, and the tree must
+give at least that. In shift ``scan_en`` holds the tree at 1, so no reset path
+is timed beyond the synchronizers. In capture the raw port drives the tree
+through the multiplexer's other input, under the constraints' bound of 7.0 ns
+from the port, with no hold check. Run reset-01 meets that bound by 4.309 ns
+(core) and 3.880 ns (APB) at the slow corner.
 
 Memory BIST
 -----------
@@ -1734,27 +1776,34 @@ Reset tree placement
 The reset trees of section `Resets`_ are built in the placement step, after
 global placement has placed the registers and the placement regions are
 removed, and before the placement's repair, in the same step as the scan
-chains. Earlier there are no places to group the loads by. Later, the repair
-would first have buffered each reset net for its fanout in its own way: in
-release 1.0 the placement's repair put 544 buffers on the core reset, up to 45
-of them between the multiplexer and a register. Any buffers that synthesis
-left on a reset net are taken out before the tree is built.
+chains (``flow/reset_tree.tcl``, sourced at the end of the stitching script).
+Earlier there are no places to group the loads by. Later, the repair would
+first have buffered each reset net for its fanout and crosstalk in its own
+way: in release 1.0 the placement's repair put 544 buffers on the core reset,
+up to 45 of them between the multiplexer and a register. The buffers that
+synthesis left on the reset nets (210 on the core reset and 27 on the APB
+reset in run reset-01) are taken out before the tree is built.
 
-Each buffer is put at the mean place of its group, and the root beside its
-multiplexer in the north band. A place inside a macro row's blockage, with its
-halo, or inside the keep-out is moved to the nearest edge of that box, within
-the core, and the detailed placement legalizes the buffers with every other
-cell. The buffers join no region.
+Each buffer is put at the mean place of its group, each repeater on its
+straight line, and the root beside its multiplexer in the north band. A place
+inside a macro row's blockage, with its halo, or inside the keep-out is moved
+to the nearest edge of that box, within the core, and the detailed placement
+legalizes the buffers with every other cell. In reset-01 it moved them by
+10 um at the median and 149 um at most, where a group's mean place fell among
+full rows. The buffers join no region.
 
 The trees' nets and buffers are marked dont_touch, so that the placement's
 repair, the clock tree stage's timing repair and the global route's repair and
-power recovery neither buffer, resize nor remove them. The detailed placement
-can still move a buffer by a few sites. The ECO pads only hold ends within
-10 ps and resizes only drivers loaded past 90% of their capacitance limit,
-which would keep a tree's shape, and the removal slack at the reset pins is
-far above 10 ps. The floorplan check fails a placement or a final layout in
-which a reset pin is more than 8 buffers from its tree's root or a buffer on a
-reset net drives more than 8 pins.
+power recovery neither buffer, resize nor remove them. The ECO pads only hold
+ends within 10 ps and resizes only drivers loaded past 90% of their
+capacitance limit, which would keep a tree's shape. In reset-01 it changed no
+tree cell, and the removal slack at the reset pins was 0.532 ns or more. The
+stage stops if a tree would have more than 8 levels. The floorplan check
+fails a placement or a final layout in which a pin of either tree is more
+than 8 buffers from the multiplexer or a driver in a tree has more than 8
+loads. The ports' own nets to the synchronizers are outside the trees and
+are left to the repair (``apb_presetn`` reaches its synchronizer through 10
+buffers in reset-01, as in release 1.0).
 
 Power grid
 ~~~~~~~~~~
