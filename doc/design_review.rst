@@ -10,8 +10,9 @@ after the first eleven. A third review read the floorplan as changed after
 run route-02 (wider west band and column gaps, channels of 160 and 220 um,
 the safety buffers in the east band, placement regions) and found nine. A
 fourth review read the block as signed off by run signoff-04 and found five,
-and a fifth reviewed the shift clock groups as changed for the fourth and
-found five.
+a fifth reviewed the shift clock groups as changed for the fourth and
+found five, and a sixth reviewed the plan of the reset trees and the datapath
+clock gates of release 1.1 and found four.
 
 The status column gives the run record that shows each cover, as of the run
 in which it was last read. The release run (runs/release-1.0.rst) ran every
@@ -466,3 +467,70 @@ five.
        it on the final layout at the fast corner.
      - own check ``check-scan-enable``
      - passes: the rise at 4 ns needs more than 0.787 ns at the fast corner (runs/signoff-06.rst)
+
+Sixth review
+------------
+
+The reviewer read the requirements and the plan of the reset trees (sections
+Resets and Floorplan) and of the datapath gating (section Clocks and modes),
+and worked each gated bank cycle by cycle through resets, BIST, back-to-back
+atoms, shift and capture and a four-state start. Every such case held at the
+ports. The faults below were shown with a failing case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 27 8 27 20 14
+
+   * - item
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+     - status
+   * - 36
+     - The reset synchronizers' own flip-flops take their reset from the port
+       and are on the chains. A tester that holds ``rst_n`` or
+       ``apb_presetn`` low during a load makes those bits read 0 at every
+       shift edge, while the interface said that ``scan_en`` held both
+       resets inactive in shift.
+     - medium
+     - The interface, the integration notes' test procedure and the chain
+       definition require both reset ports high in every shift and unload
+       cycle, and say why.
+     - chain definition and ``scan-shift``, whose sequence holds both ports
+       high
+     - documented; the scan shift simulation holds the ports high as
+       required
+   * - 37
+     - The planned tree sized every buffer to a 0.3 ns transition, which no
+       buffer meets on the root's net of about 2.4 mm or on the top level's
+       1.2 mm spans. Insertion delay was about 2.6 ns, not the planned
+       1.5 ns.
+     - medium
+     - Every buffer above the leaves is ``sg13g2_buf_16``, and the root and
+       the third level reach loads more than 500 um away through repeaters.
+       The specification gives the measured insertion delay and slacks.
+     - ``make reset-report``; sign-off's slack and electrical checks
+     - measured: core tree 7 levels, insertion delay 0.90 to 1.52 ns at
+       slow, recovery +3.871 ns at slow (runs/reset-01.rst)
+   * - 38
+     - The macros' behavioural model cannot be read by the proof tool, so
+       with the macros as black boxes DOUT is a free input and the gated
+       capture registers differ from the ungated form.
+     - medium
+     - The proofs use a macro model that keeps the pins' behaviour and holds
+       DOUT between reads, stated as the proofs' assumption. The testbench's
+       models of the kit macros keep checking the hold of DOUT.
+     - ``make proofs``, with a negative case for each gated unit
+     - passes (runs/gating-01.rst)
+   * - 39
+     - A group's mean place can fall inside a macro row or its halo, and the
+       nearest edge of that box can lie inside the next row's halo, so the
+       legalizer moves the buffer by up to about 350 um, not a few sites.
+     - low
+     - None in the placement rule. The detailed placement legalizes the
+       buffers, and the distance moved is measured and timed with the rest
+       of the tree.
+     - ``make reset-report``; the floorplan check's tree levels and fanout
+     - measured: buffers moved 10 um at the median and 149 um at most, with
+       recovery met by 3.871 ns (runs/reset-01.rst)
