@@ -1,3 +1,6 @@
+# ties that the legaliser moved out of reach
+source [file join $::env(FLOW_DIR) ties_placed.tcl]
+
 # placed timing at the slow corner, worst paths by unit
 estimate_parasitics -placement
 set reports $::env(REPORTS_DIR)

@@ -2,6 +2,10 @@
 # its group, and the tree, repair and hold buffers join none
 set block [ord::get_db_block]
 foreach group [$block getGroups] {
+  # the tie sharing keeps the pins of one tie in one group
+  foreach inst [$group getInsts] {
+    odb::dbStringProperty_create $inst placement_group [$group getName]
+  }
   odb::dbGroup_destroy $group
 }
 foreach region [$block getRegions] {

@@ -252,5 +252,8 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
 global_connect
 utl::info FLW 936 "$flop_count flops in $chain_count chains of [lindex $lengths end] to [lindex $lengths 0], $latch_count lockup latches, [format %.0f [expr { $link_length / 1000.0 }]] um between neighbours"
 
+# tie sharing
+source [file join $::env(FLOW_DIR) ties.tcl]
+
 # reset trees
 source [file join $::env(FLOW_DIR) reset_tree.tcl]
