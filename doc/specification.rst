@@ -1770,6 +1770,28 @@ Pins. The client ports are on the west edge on Metal3, the DFI on the east
 edge above the keep-out on Metal3, and APB, ``clk``, ``rst_n`` and the test
 ports on the north edge on Metal2.
 
+Tie cells. Each constant pin is driven by a tie cell (``sg13g2_tiehi`` or
+``sg13g2_tielo``), never by a rail. A tie drives at most 8 pins, the
+library's fanout limit, which the sign-off's electrical check also applies to
+tie nets, and only pins of one level and one placement group. On the placed
+layout every pin lies within 40 um of its tie (Manhattan, from the pin to the
+tie's centre). The figure comes from the macros' pin edges, where most
+constant pins are. Each data bit there has two high pins (``A_BM``,
+``A_BIST_BM``) and four low pins (``B_DIN``, ``B_BIST_DIN``, ``B_BIST_BM``,
+``B_BM``) at a pitch of 17.68 um, and the first row outside the 5 um halo has
+its centre 8.7 um (read rows) or 9.6 um (write rows) from the pin line. A tie
+in that row reaches the six high pins of three bits within 28.0 um and the
+eight low pins of two bits within 22.7 um, while eight high pins would take
+36.8 um. Ties are therefore shared after global placement within 30 um, and
+the other 10 um, between two and three row pitches, is left for detailed
+placement, which moved 9 in 10 tied pins of release 1.0 by 10.6 um or less. A
+pin that detailed placement leaves farther away gets a tie of its own. At
+40 um a tie net is a short local wire, which cannot reach across a channel
+(160 um at least) to the facing row and adds little metal to the antenna area
+of its gates. Run ties-01 placed 1,612 tie cells (11,699 um2) for 10,503
+constant pins and outputs, where release 1.0 placed 3,860 (28,014 um2). Its
+tie nets hold 99.5 mm of wire on Metal2 and Metal3, the longest 114 um.
+
 Reset tree placement
 ~~~~~~~~~~~~~~~~~~~~
 
