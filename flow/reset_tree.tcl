@@ -29,8 +29,9 @@ proc reset_driver { net } {
   return NULL
 }
 
-# buffers behind a net and the input pins beyond them
-proc reset_fanout { net } {
+# buffers behind a net and the input pins beyond them. an inverter is a load where other logic
+# reads the synchronizer, and an error inside a tree
+proc reset_fanout { net {inverters error} } {
   set buffers {}
   set loads {}
   set nets [list $net]
@@ -46,7 +47,7 @@ proc reset_fanout { net } {
       if { [string match sg13g2_buf_* $master] } {
         lappend buffers $inst
         lappend nets [reset_output $inst]
-      } elseif { [string match sg13g2_inv_* $master] } {
+      } elseif { [string match sg13g2_inv_* $master] && $inverters eq "error" } {
         utl::error FLW 971 "reset net [$net getName] passes inverter [$inst getName]"
       } else {
         lappend loads $iterm
@@ -172,7 +173,7 @@ foreach {tree synchronizer} {core u_core_rst_sync apb u_apb_rst_sync} {
   }
   set sync_out [reset_output [$block findInst [lindex $flops 0]]]
   set roots {}
-  foreach iterm [lindex [reset_fanout $sync_out] 1] {
+  foreach iterm [lindex [reset_fanout $sync_out load] 1] {
     set inst [$iterm getInst]
     set net [reset_output $inst]
     if { $net eq "NULL" } {
