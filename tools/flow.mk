@@ -28,6 +28,7 @@ CHECK_ARGS = --config $(REPO)/flow/config.mk $(foreach lef,$(LEFS),--lef $(lef))
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_BUILD) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(REPO)/flow/config.mk WORK_HOME=$(FLOW_BUILD) \
 	OPENROAD_EXE=$(shell command -v laypnr) NUM_CORES=$(FLOW_THREADS) SDC_FILE=$(LAYOUT_SDC) \
+	RESET_LAYERS_TCL=$(REPO)/tools/reset_layers.tcl \
 	-o $(NETLIST) -o $(RESULTS)/1_2_yosys.sdc $(addprefix -o ,$(LAYOUT_INPUTS))
 
 # laypnr draws no picture, and openroad reads its layouts only as DEF
@@ -44,7 +45,7 @@ LAYOUT_STAMP := $(FLOW_BUILD)/layout.sha256
 # the view writer and the ECO's scripts read the finished layout and are no input of it
 AFTER_LAYOUT = $(addprefix $(REPO)/flow/,write_views.tcl eco.tcl eco_timing.tcl extract.tcl cut_resistance.tcl)
 LAYOUT_INPUTS = $(FLOW_SDC) $(REPO)/constraints/layout.sdc $(REPO)/flow/config.mk \
-	$(filter-out $(AFTER_LAYOUT),$(sort $(wildcard $(REPO)/flow/*.tcl)))
+	$(filter-out $(AFTER_LAYOUT),$(sort $(wildcard $(REPO)/flow/*.tcl))) $(REPO)/tools/reset_layers.tcl
 
 define write_stamp
 	@mkdir -p $(@D)
