@@ -10,6 +10,7 @@ set span_growth 4
 set segment_length [ord::microns_to_dbu 1000.0]
 set transition_target 0.3
 set buffer_sizes {1 2 4 8 16}
+set reset_upper_layers Metal4-Metal5
 
 proc reset_output { inst } {
   foreach iterm [$inst getITerms] {
@@ -297,6 +298,20 @@ dict for {tree data} $built {
     }
     dict incr cells [[$buffer getMaster] getName]
   }
+
+  # the nets above the leaves on Metal4 and Metal5, away from the data buses and clock nets that fill
+  # Metal2 and Metal3 in the macro channels, and over the macros rather than round them. the
+  # router's own command for a net's layers is in the hook that RESET_LAYERS_TCL names
+  set reset_upper_nets {}
+  foreach buffer [dict get $data buffers] {
+    if { ![string match ${tree}_reset_buffer_1_* [$buffer getName]] } {
+      lappend reset_upper_nets [[reset_output $buffer] getName]
+    }
+  }
+  if { ![info exists ::env(RESET_LAYERS_TCL)] } {
+    utl::error FLW 976 "RESET_LAYERS_TCL is not set, so the $tree reset tree's nets would take any layer"
+  }
+  source $::env(RESET_LAYERS_TCL)
 
   # kept as built through every later repair
   foreach buffer [dict get $data buffers] {
