@@ -1017,7 +1017,8 @@ synchronized reset in functional mode, the raw port in capture and the
 constant 1 that ``scan_en`` forces in shift all use it. Its loads are every
 pin on the multiplexer's output, which are the RESET_B pins of the domain's
 flip-flops. The synchronizers' own flip-flops are reset from the port and are
-no part of a tree. Run reset-01 built the trees below.
+no part of a tree. Run reset-02 built the trees below, on the RTL with the
+datapath gating.
 
 .. list-table::
    :header-rows: 1
@@ -1029,11 +1030,11 @@ no part of a tree. Run reset-01 built the trees below.
      - buffers
      - buffers by kind
    * - core
-     - 914 RESET_B
+     - 925 RESET_B
      - 7
-     - 180
-     - 1 root, 11 repeaters, 3 at the third level and 22 at the second
-       (``sg13g2_buf_16``), 143 leaves (97 ``sg13g2_buf_2``, 46
+     - 191
+     - 47 ``sg13g2_buf_16`` (the root, the third and second levels and
+       their repeaters), 144 leaves (103 ``sg13g2_buf_2``, 41
        ``sg13g2_buf_1``)
    * - APB
      - 165 RESET_B
@@ -1085,12 +1086,19 @@ the longest branch at 8 levels, the limit. A buffer that falls on a macro row or
 off it (section `Reset tree placement`_), which can lengthen a segment: the
 longest repeater net of reset-01 has 1,368 um of wire.
 
-The repair's estimate still flags 5 to 7 of the trees' nets (0.63 to 0.73 of
-the supply), mostly second-level nets of 600 to 800 um in the macro field and
-the root's repeaters. Release 1.0's placement repair found 148 nets at risk
-ahead of reset pins or into macros and mended them, leaving one flagged after
-the clock tree, at the cost of the strings of buffers below.
-Sign-off measures no crosstalk, and the flagged nets stay an open item.
+The nets above the leaves are routed on Metal4 and Metal5. Sized and
+repeated as above but free to use every layer, 3 to 5 of them were still
+flagged at 0.63 to 0.71 of the supply (run reset-02): root repeater nets of
+700 to 900 um and second-level nets in the macro channels, whose routes ran
+mostly on Metal3 and Metal2 beside the write buffers' capture buses, clock
+nets and repair buffers, and round the macros. The estimate takes a net's
+layers into account. On Metal4 and Metal5 the same nets have 15 to 30% less
+wire capacitance, since they cross the macros instead of going round them,
+and none of them is flagged after placement, the clock tree or global route.
+Release 1.0's placement repair had reached the same by cutting the core
+reset's nets into strings of up to 41 buffers. The leaves stay on any layer,
+since their nets are short and reach Metal1 pins. Sign-off measures no
+crosstalk.
 
 Insertion delay is measured from the multiplexer's output to the RESET_B
 pins, and the slack at those pins in ``func``. Recovery at the slow corner is
@@ -1101,7 +1109,7 @@ path, and the skew between the group trees. Removal at the fast corner is the
 launch and the tree's shortest branch, less the hold uncertainty (50 ps), OCV
 and skew. The APB tree's paths are on ``apb_pclk`` (20 ns) in ``func``, so its
 recovery is far larger. The planned figures were estimates from release 1.0's
-placement. Run reset-01 measured the others on its ECO layout with the
+placement. Run reset-02 measured the others on its ECO layout with the
 sign-off's extraction (``make reset-report``), and the sign-off's slack check
 read the same recovery and removal there.
 
@@ -1111,37 +1119,37 @@ read the same recovery and removal there.
 
    * - figure
      - core, plan
-     - core, reset-01
+     - core, reset-02
      - APB, plan
-     - APB, reset-01
+     - APB, reset-02
    * - insertion delay, slow
      - 1.5
-     - 0.898 to 1.518
+     - 0.837 to 1.547
      - 0.8
-     - 0.492 to 0.592
+     - 0.491 to 0.586
    * - insertion delay, fast
      - 0.6
-     - 0.419 to 0.720
+     - 0.380 to 0.721
      - 0.35
-     - 0.210 to 0.254
+     - 0.210 to 0.253
    * - recovery, slow
      - +3.5
-     - +3.871
+     - +4.145
      - +17
-     - +17.627
+     - +17.612
    * - recovery, fast
      - +5.5
-     - +5.660
+     - +5.723
      -
-     - +18.667
+     - +18.673
    * - removal, slow
      - +1.5
-     - +1.728
+     - +1.421
      -
-     - +1.357
+     - +1.387
    * - removal, fast
      - +0.6
-     - +0.698
+     - +0.568
      - +0.5
      - +0.532
 
@@ -1150,8 +1158,8 @@ signoff-06), through up to 41 repair buffers in series, and the tree must
 give at least that. In shift ``scan_en`` holds the tree at 1, so no reset path
 is timed beyond the synchronizers. In capture the raw port drives the tree
 through the multiplexer's other input, under the constraints' bound of 7.0 ns
-from the port, with no hold check. Run reset-01 meets that bound by 4.309 ns
-(core) and 3.880 ns (APB) at the slow corner.
+from the port, with no hold check. Run reset-02 meets that bound by 4.369 ns
+(core) and 3.995 ns (APB) at the slow corner.
 
 Memory BIST
 -----------
@@ -1813,6 +1821,13 @@ to the nearest edge of that box, within the core, and the detailed placement
 legalizes the buffers with every other cell. In reset-01 it moved them by
 10 um at the median and 149 um at most, where a group's mean place fell among
 full rows. The buffers join no region.
+
+The same stage gives every tree net above the leaves the routing layers
+Metal4 and Metal5 (section `Reset trees`_ gives the reason), which both
+routers keep to but for the ways into pins. In reset-02 global route put
+2 of the 51 such nets off those layers, for 0.6 and 1.9 um, the detailed
+routing none, and global route overflow was 1 track, against 10 with the
+trees on every layer.
 
 The trees' nets and buffers are marked dont_touch, so that the placement's
 repair, the clock tree stage's timing repair and the global route's repair and
