@@ -49,5 +49,139 @@ if { $delay_cells } {
   set_dont_touch [get_cells scan_clk_apb_delay*]
 }
 
+# worst hold slack over some pins at each corner
+proc worst_hold { pins } {
+  set worst {}
+  foreach corner {slow fast} {
+    set slack 1.0
+    foreach path [find_timing_paths -corner $corner -path_delay min -to $pins -group_path_count 1 -endpoint_path_count 1] {
+      set slack [expr { min($slack, [get_property $path slack]) }]
+    }
+    lappend worst $slack
+  }
+  return $worst
+}
+
+proc worst_setup { pins } {
+  set slack none
+  foreach path [find_timing_paths -corner slow -path_delay max -to $pins -group_path_count 1 -endpoint_path_count 1] {
+    set slack [format %.3f [get_property $path slack]]
+  }
+  return $slack
+}
+
+proc net_driver { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+proc net_loads { net } {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      incr loads
+    }
+  }
+  return $loads
+}
+
+# macro clocks ahead of the registers
+# an SRAM input needs 0.9 to 1.4 ns of hold at the slow corner and 0.35 to 0.65 ns at the fast one,
+# more than its registers' clock to output gives. so each macro's leaf buffer is hung one level
+# higher up its tree at a time, until both corners meet the hold margin, in place of delay cells on
+# its inputs. the inputs pay setup that they have to spare, and the read data gains as much
+set hold_margin $::env(HOLD_SLACK_MARGIN)
+set block [ord::get_db_block]
+foreach macro [$block getInsts] {
+  if { [[$macro getMaster] getType] ne "BLOCK" } {
+    continue
+  }
+  set name [$macro getName]
+
+  # all its clock pins on one leaf of its own, so that no register moves with it
+  set clock_pins {}
+  foreach pin {A_CLK B_CLK A_BIST_CLK B_BIST_CLK} {
+    lappend clock_pins [$macro findITerm $pin]
+  }
+  set leaf_net NULL
+  foreach iterm $clock_pins {
+    set net [$iterm getNet]
+    set own 1
+    foreach load [$net getITerms] {
+      if { [$load isInputSignal] && [$load getInst] ne $macro } {
+        set own 0
+      }
+    }
+    if { $own } {
+      set leaf_net $net
+      break
+    }
+  }
+  if { $leaf_net eq "NULL" } {
+    set net [[lindex $clock_pins 0] getNet]
+    set shared {}
+    foreach iterm $clock_pins {
+      if { [$iterm getNet] eq $net } {
+        lappend shared $name/[[$iterm getMTerm] getName]
+      }
+    }
+    insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins $shared] -buffer_name macro_clock -net_name macro_clock
+    set leaf_net [[lindex $clock_pins 0] getNet]
+  }
+  foreach iterm $clock_pins {
+    set net [$iterm getNet]
+    if { $net ne $leaf_net } {
+      $iterm disconnect
+      $iterm connect $leaf_net
+      if { [net_loads $net] == 0 } {
+        odb::dbInst_destroy [net_driver $net]
+        odb::dbNet_destroy $net
+      }
+    }
+  }
+  set leaf [net_driver $leaf_net]
+  estimate_parasitics -placement
+  set leaf_input [$leaf findITerm A]
+  set inputs [get_pins -of_objects [get_cells $name] -filter "direction == input"]
+  lassign [worst_hold $inputs] slow fast
+  set before [format "%.3f and %.3f" $slow $fast]
+  set setup_before [worst_setup $inputs]
+  set levels 0
+  while { min($slow, $fast) < $hold_margin } {
+    # the next net up the tree with a load to spare under the fanout limit of 8. no leaf goes on a
+    # trunk net, whose wide spacing rule its leg would share: such legs crowded the east band's
+    # upright tracks beside the ADAS write row, and global routing ended 18 tracks over
+    set net [$leaf_input getNet]
+    set target NULL
+    while { $target eq "NULL" } {
+      set driver [net_driver $net]
+      if { ![string match sg13g2_buf_* [[$driver getMaster] getName]] } {
+        break
+      }
+      set net [[$driver findITerm A] getNet]
+      set above [net_driver $net]
+      if { $above eq "NULL" || ![string match sg13g2_buf_* [[$above getMaster] getName]] || [$net getNonDefaultRule] ne "NULL" } {
+        break
+      }
+      incr levels
+      if { [net_loads $net] < 8 } {
+        set target $net
+      }
+    }
+    if { $target eq "NULL" } {
+      break
+    }
+    $leaf_input disconnect
+    $leaf_input connect $target
+    estimate_parasitics -placement
+    lassign [worst_hold $inputs] slow fast
+  }
+  utl::info FLW 981 "$name clocked $levels levels higher: hold at slow and fast $before now [format "%.3f and %.3f" $slow $fast] ns, setup at its inputs $setup_before now [worst_setup $inputs] ns"
+}
+
 repair_timing_helper
 detailed_placement
