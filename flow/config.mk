@@ -53,7 +53,9 @@ export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.25 -no_gate_clones
 export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
-export HOLD_SLACK_MARGIN = 0.1
+# hold margin: the ECO's 10 ps and 30 ps of estimate error. after routing, 95% of the ends that hold
+# repair had padded read at most 30 ps below global routing's estimate, and the ECO pads the others
+export HOLD_SLACK_MARGIN = 0.04
 
 # routing: signals on Metal2 to Metal5, the grid alone above
 export MIN_ROUTING_LAYER = Metal2
