@@ -96,10 +96,13 @@ proc net_loads { net } {
 # its inputs. the inputs pay setup that they have to spare, and the read data gains as much
 set hold_margin $::env(HOLD_SLACK_MARGIN)
 set block [ord::get_db_block]
-foreach macro [$block getInsts] {
-  if { [[$macro getMaster] getType] ne "BLOCK" } {
-    continue
+set macros {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getType] eq "BLOCK" } {
+    lappend macros $inst
   }
+}
+foreach macro $macros {
   set name [$macro getName]
 
   # all its clock pins on one leaf of its own, so that no register moves with it
