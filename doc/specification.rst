@@ -1487,6 +1487,38 @@ flip-flop. The own check ``check-ir-shift`` read 39.26 mW in all on the
 layout of run gating-01, with groups 0 to 3 at 24.2%, 19.3%, 14.9% and 24.5%
 (40.13 mW and at most 25.9% in release 1.0).
 
+Hold
+~~~~
+
+Most registers meet hold through their own clock to output and wire. The
+SRAM inputs do not. By their Liberty models the macros need 0.9 to 1.4 ns of
+hold at the slow corner and 0.35 to 0.65 ns at the fast corner, and the
+registers in front of them give about 0.5 ns at the slow corner. With the
+macros clocked at the registers' latency, as the tree builder balances them,
+about 800 delay cells and buffers went on the macro inputs in release 1.0.
+The macros are therefore clocked earlier. After the tree, each macro's clock
+pins get a leaf buffer of their own, which is moved up the tree one level at
+a time until the macro's inputs meet the hold margin below at both corners.
+A leaf takes a net only where the fanout limit of 8 leaves room, and never a
+trunk net, which keeps its wide spacing rule. Legs from trunk nets to the
+macros crossed the east band beside the ADAS write row, where global routing
+then ended 18 tracks over. The macros' inputs give up setup for this, and
+their read data gains the same time. In run repair-01 every macro moved 2 or
+3 levels, its hold at the slow corner grew by 0.25 to 0.50 ns, and the worst
+setup at a macro input became +0.76 ns on placement estimates. The hold
+repair pads what the move leaves, at 8 of the 15 macros.
+
+The hold repair after the tree and after global routing pads every end to
+40 ps above its requirement on estimated wires. The ECO then times the routed
+layout in each mode at both corners, as sign-off does, and pads every end
+under 10 ps with one delay cell. The 40 ps are those 10 ps and 30 ps of
+estimate error. On the layout of route-07, the extraction read 95% of the
+ends that the repair had padded at most 30 ps below the global routing
+estimate at the fast corner, and 99% at most 74 ps, which one delay cell
+covers. With 40 ps the ECO padded 19 ends in run repair-01. The margin was
+100 ps while the flow's timing differed from sign-off's by up to 0.3 ns
+(Aisne-DMC design review, item 27).
+
 Scan
 ----
 
