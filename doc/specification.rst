@@ -1519,6 +1519,69 @@ covers. With 40 ps the ECO padded 19 ends in run repair-01. The margin was
 100 ps while the flow's timing differed from sign-off's by up to 0.3 ns
 (Aisne-DMC design review, item 27).
 
+Clock tree
+~~~~~~~~~~
+
+Below each clock mux the tree builder builds one tree on the functional
+clock, with a branch below each clock gate. The muxes are locked beside the
+clock ports where placement puts them, since the builder otherwise moved them
+into the field and copied them. Each leaf drives at most 8 clock pins, the
+kit's fanout limit, and the skew is bounded to 0.25 ns over the four group
+trees. No buffer distance is set, because the builder's floor of 40 rows
+stacked levels on this die (run cts-01). After the tree, delay cells on the
+register bank's scan clock input make up for its shorter tree against group
+0, so that shift and capture see one tree from ``scan_clk0``.
+
+The tree's power is the internal power of its buffers, which follows their
+drive strength and hardly their load, and the switching of its wires and
+clock pins. At the slow corner a cycle takes about 16 fJ in an
+``sg13g2_buf_2``, 29 fJ in an ``sg13g2_buf_4`` and 57 fJ in an
+``sg13g2_buf_8``. At full traffic only the branches that are not gated count.
+In release 1.0 the tree drew 11.07 mW of the 33.95 mW: 5.89 mW in its 621
+leaves that are not gated, 502 of them ``sg13g2_buf_4``, 5.07 mW in the
+levels above them with the muxes and gates, and 0.10 mW in the gated branches
+(run clocktree-01). The builder had sized each cell for a slew of 84 ps at
+the registers at the slow corner, which it takes from the library.
+
+The flow therefore sets a slew limit of 0.19 ns on the clock paths before the
+tree is built. The builder then aims at 146 ps at the registers at the slow
+corner, and one ``sg13g2_buf_2`` drives a leaf of eight flip-flops. At the
+typical corner, where sign-off allows 150 ps at a clock pin, the tree reaches
+93 ps. The limit stays in the constraints that the layout is finished with,
+and so in the hand-off's ``aisne_dmc.sdc``.
+
+.. list-table:: Clock tree at full traffic, sign-off's power and clock checks, release 1.0 against run clocktree-01
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - figure
+     - release 1.0
+     - clocktree-01
+   * - leaves not gated (``sg13g2_buf_2``, ``_4``, other)
+     - 621 (48, 502, 71)
+     - 567 (395, 109, 63)
+   * - cells of the trees, with muxes and gates
+     - 1,908
+     - 1,856
+   * - leaves not gated, levels above them, gated branches, mW
+     - 5.89, 5.07, 0.10
+     - 5.09, 4.33, 0.10
+   * - clock class (``clock_power_mw``)
+     - 11.07 mW
+     - 9.53 mW
+   * - total (``power_mw``)
+     - 33.95 mW
+     - 32.16 mW
+   * - mean arrival of ``clk`` at the registers, slow corner
+     - 2.120 ns
+     - 2.107 ns
+   * - skew, port skew (``clock_skew_ns``, ``port_skew_ns``)
+     - 0.306 ns, 0.191 ns
+     - 0.314 ns, 0.182 ns
+   * - slew at a clock pin, typical corner
+     - 63 ps
+     - 93 ps
+
 Scan
 ----
 
