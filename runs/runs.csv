@@ -37,3 +37,4 @@ reset-01,82b48c7,ECO layout with planned reset trees; sign-off --only slack elec
 ties-01,5fa4362,GDS after the ECO (tie cells shared by place: 1612 ties where release 1.0 had 3860; sign-off placement structure electrical routing and antenna passed; draws 2 and 3 to global route only),0.343,0.000,0.006,11,,778597,30639
 reset-02,dc2d67c,ECO layout with the reset trees' upper nets on Metal4 and Metal5; sign-off --only slack electrical structure (all pass; no reset net flagged by the repair's crosstalk estimate at placement clock tree or global route against 5 4 3; recovery +4.145 ns in func at slow; DRC and the rest not run),0.761,0.000,0.010,1,,793214,32116
 repair-01,9fff423,GDS after the ECO (SRAMs clocked from higher up their trees; hold margin 40 ps; sign-off placement slack clocks and electrical only: all pass; draws 2 and 3 measured noise only),0.384,0.000,0.009,2,,786412,32136
+clocktree-01,5ad7db5,GDS after the ECO (clock slew limit of 0.19 ns before the tree; sign-off power 32.16 mW and clock class 9.53 mW against 33.95 and 11.07; sign-off slack clocks and electrical passed; check-ir-shift 39.58 mW and check-scan-enable pass; DRC LVS and the rest not run),0.349,0.000,0.010,7,,791058,32681
