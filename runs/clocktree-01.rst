@@ -32,13 +32,13 @@ inner cells, gated       226     0.013        0.017         63.0     3.67
 
 The gated branches hold more than half of the leaves and wire, but their
 clocks stop in most cycles and they drew 0.10 mW. Of the 10.96 mW in the
-branches that are not gated, 4.95 mW was the buffers' internal power. That
-follows the drive strength and hardly the load: at the slow corner a cycle
-takes about 9 fJ in an ``sg13g2_buf_1``, 16 fJ in an ``sg13g2_buf_2``, 29 fJ in
-an ``sg13g2_buf_4``, 57 fJ in an ``sg13g2_buf_8`` and 113 fJ in an
-``sg13g2_buf_16``, from 10 to 200 fF of load. The clock pins of the
-flip-flops draw the same internal power from 50 to 200 ps of clock slew, so
-slower edges cost the registers nothing.
+branches that are not gated, 4.95 mW was the internal power of their cells.
+The internal power of a buffer follows its drive strength and hardly its load:
+at the slow corner a cycle takes about 9 fJ in an ``sg13g2_buf_1``, 16 fJ in
+an ``sg13g2_buf_2``, 29 fJ in an ``sg13g2_buf_4``, 57 fJ in an
+``sg13g2_buf_8`` and 113 fJ in an ``sg13g2_buf_16``, from 10 to 200 fF of
+load. The clock pins of the flip-flops draw the same internal power from 50 to
+200 ps of clock slew, so slower edges cost the registers nothing.
 
 Cause
 -----
@@ -112,31 +112,31 @@ The tree's own latency, skew and slew are the builder's report after the tree
 on ``clk``, with placement parasitics. Setup is the sign-off's figure, which is
 the least of setup and recovery in func at the slow corner.
 
-=============================================  ==================  ==================
-figure                                         release 1.0         clocktree-01
-=============================================  ==================  ==================
-clock class (``clock_power_mw``)               11.07 mW            9.53 mW
-total at full traffic (``power_mw``)           33.95 mW            32.16 mW
-sequential, combinational class                19.70, 1.64 mW      19.49, 1.60 mW
-shift load (own check ``check-ir-shift``)      40.13 mW            39.58 mW
-shift shares of groups 0 to 3                  24.0/18.9/14.5/25.9 23.9/18.8/14.6/25.8
-static IR drop in shift                        1.02%               1.03%
-cells of the trees, with muxes and gates       1,908               1,856
-tree latency on ``clk``, skew, slew            1.92-2.18 ns, 262   1.91-2.17 ns, 262
-(builder, slow corner)                         ps, 100 ps          ps, 148 ps
-mean arrival of ``clk``, slow corner           2.120 ns            2.107 ns
-``clock_latency_ns``                           2.148 ns            2.193 ns
-``clock_skew_ns``, ``port_skew_ns``            0.306, 0.191 ns     0.314, 0.182 ns
-port skew on ``clk``, func, slow corner        0.075 ns            0.182 ns
-slew at a clock pin, typical (limit 150 ps)    63 ps               93 ps
-setup path, func, slow corner                  +0.319 ns           +0.603 ns
-recovery, func, slow corner                    +0.375 ns           +0.349 ns
-``setup_slack_ns``, ``hold_slack_ns``          +0.319, +0.014 ns   +0.349, +0.010 ns
-hold cells (``hold*`` in the final netlist)    2,216               1,724
-sign-off-equivalent cell area (6_report)       801,518 um2         791,058 um2
-standard cells, final                          33,382              32,681
-overflow at global route                       2 tracks            7 tracks
-=============================================  ==================  ==================
+=============================================  ========================  ========================
+figure                                         release 1.0               clocktree-01
+=============================================  ========================  ========================
+clock class (``clock_power_mw``)               11.07 mW                  9.53 mW
+total at full traffic (``power_mw``)           33.95 mW                  32.16 mW
+sequential, combinational class                19.70, 1.64 mW            19.49, 1.60 mW
+shift load (own check ``check-ir-shift``)      40.13 mW                  39.58 mW
+shift shares of groups 0 to 3                  24.0/18.9/14.5/25.9%      23.9/18.8/14.6/25.8%
+static IR drop in shift                        1.02%                     1.03%
+cells of the trees, with muxes and gates       1,908                     1,856
+tree latency on ``clk`` (builder, slow)        1.92-2.18 ns              1.91-2.17 ns
+tree skew, largest slew at a register          262 ps, 100 ps            262 ps, 148 ps
+mean arrival of ``clk``, slow corner           2.120 ns                  2.107 ns
+``clock_latency_ns``                           2.148 ns                  2.193 ns
+``clock_skew_ns``, ``port_skew_ns``            0.306, 0.191 ns           0.314, 0.182 ns
+port skew on ``clk``, func, slow corner        0.075 ns                  0.182 ns
+slew at a clock pin, typical (limit 150 ps)    63 ps                     93 ps
+setup path, func, slow corner                  +0.319 ns                 +0.603 ns
+recovery, func, slow corner                    +0.375 ns                 +0.349 ns
+``setup_slack_ns``, ``hold_slack_ns``          +0.319, +0.014 ns         +0.349, +0.010 ns
+hold cells (``hold*`` in the final netlist)    2,216                     1,724
+sign-off-equivalent cell area (6_report)       801,518 um2               791,058 um2
+standard cells, final                          33,382                    32,681
+overflow at global route                       2 tracks                  7 tracks
+=============================================  ========================  ========================
 
 The setup path from ``adas_rdata_ready`` gained 0.28 ns in the timing repair
 of its data path, which made its register an ``sg13g2_sdfrbpq_2``, although
@@ -189,6 +189,30 @@ layout above, 9.53 mW at sign-off. Inverters named in the cell list with the
 0.19 ns limit gave 9.98 mW, inverters with a 125 ps aim 10.18 mW, and
 ``sg13g2_buf_2`` leaves with a 125 ps aim 9.75 mW with 3,212 cells.
 
+With the datapath gating
+------------------------
+
+The same commit was applied to the main line's 2a79416, which holds the
+datapath clock gating of run gating-01, and both that commit and the pair
+were built with ``make layout`` and ``make eco`` and judged by the sign-off's
+power check and ``check-ir-shift``. With the gating fewer leaves switch in
+every cycle, and the limit takes about 1.1 mW off those that remain. Setup is the
+flow's timing after the ECO, func at the slow corner. The main line's 3982a83,
+with the reset trees and shared ties, stopped in both builds at the
+placement repair (FLW-0971, the APB reset net passes an inverter), so the
+limit was not tried with them.
+
+=============================================  ==================  ==================
+figure                                         2a79416             2a79416 with 0.19
+=============================================  ==================  ==================
+``power_mw``, ``clock_power_mw``               23.22, 8.07 mW      22.01, 6.93 mW
+leaves not gated (``sg13g2_buf_2``, ``_4``)    371 (93, 204)       353 (251, 28)
+shift load, largest group share                39.26 mW, 24.5%     38.66 mW, 24.2%
+setup, worst hold after the ECO                +0.483, +0.015 ns   +0.403, +0.010 ns
+cell area (6_report), standard cells           793,444 um2,        786,551 um2,
+                                               32,453              32,271
+=============================================  ==================  ==================
+
 Not checked
 -----------
 
@@ -196,8 +220,7 @@ DRC, LVS, antennas, the gate-level and scan simulations, the equivalence of
 the final netlist, the static IR drop at full traffic and the rest of the
 sign-off were not run on this layout. The router's own check of the detailed
 route was clean. The global routing ends 7 tracks over its adjusted capacity,
-against 2 in release 1.0, and the overflow was not traced. The clock tree was
-not tried together with the tie sharing, the planned reset trees or the
-datapath clock gating of release 1.1, each of which changes the tree's loads.
-The trials' power is an estimate, and only trial 7 was judged by the
-sign-off.
+against 2 in release 1.0, and the overflow was not traced. The limit was
+tried with the datapath gating for power, the shift load and the flow's
+timing only, and not with the tie sharing or the reset trees. The trials'
+power is an estimate, and only trial 7 was judged by the sign-off.
