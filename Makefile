@@ -43,7 +43,7 @@ early:
 
 # from a clean checkout: the layout, its ECO, the chain definition, the sign-off and the project's own checks
 FINAL := $(ECO_RESULTS)
-OWN_CHECKS := scan-shift reset-x reset-x-rtl checks check-topmetal2-case final-floorplan
+OWN_CHECKS := scan-shift reset-x reset-x-rtl checks check-clock-slew check-topmetal2-case final-floorplan
 
 # with nothing listed in signoff/pending the run holds the release bars, which allow nothing open
 RELEASE_FLAG := $(if $(strip $(shell cat signoff/pending)),,--release)

@@ -18,7 +18,7 @@ define openroad_check
 	fi
 endef
 
-.PHONY: checks check-ir-shift check-topmetal2 check-topmetal2-case check-scan-enable
+.PHONY: checks check-ir-shift check-topmetal2 check-topmetal2-case check-scan-enable check-clock-slew
 
 checks: check-ir-shift check-topmetal2 check-scan-enable
 
@@ -55,3 +55,33 @@ check-topmetal2:
 check-topmetal2-case:
 	@mkdir -p $(CHECKS_OUT)/topmetal2
 	! $(KLAYOUT_PYTHON) scripts/topmetal2_spacing.py tests/cases/topmetal2_pair.gds $(CHECKS_OUT)/topmetal2/case.tsv
+
+# slew at every pin of the clock network of the final layout, in each mode at each corner, against the
+# final constraints' clock-path limit (CLOCK_SLEW_LIMIT=ns gives another). the corners of a mode run
+# side by side, each in a session of its own
+CLOCK_SLEW_MODES := func shift capture
+CLOCK_SLEW_CORNERS := slow typical fast
+CLOCK_SLEW_SDC ?= $(LAYOUT)/6_final.sdc
+CLOCK_SLEW_LIMIT ?=
+
+check-clock-slew:
+	@failed=0; for mode in $(CLOCK_SLEW_MODES); do \
+		for corner in $(CLOCK_SLEW_CORNERS); do \
+			out=$(CHECKS_OUT)/clock_slew/$${mode}_$$corner; rm -rf $$out; mkdir -p $$out; \
+			( LAYOUT=$(LAYOUT) OUT=$$out CLOCK_SLEW_MODE=$$mode CLOCK_SLEW_CORNER=$$corner \
+			CLOCK_SLEW_SDC=$(CLOCK_SLEW_SDC) CLOCK_SLEW_CONSTRAINTS=constraints CLOCK_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) \
+			openroad -threads 1 -exit -no_init scripts/clock_slew.tcl > $$out/run.log 2>&1; echo $$? > $$out/status ) & \
+		done; \
+		wait; \
+		for corner in $(CLOCK_SLEW_CORNERS); do \
+			out=$(CHECKS_OUT)/clock_slew/$${mode}_$$corner; \
+			echo "openroad scripts/clock_slew.tcl, $$mode at the $$corner corner, on $(LAYOUT)"; \
+			grep -v '^\[' $$out/run.log | tail -n +5 | tail -n 25; \
+			status=$$(cat $$out/status 2>/dev/null); \
+			if [ "$$status" != 0 ] || ! tail -n 1 $$out/run.log | grep -q '^CHECK PASS'; then \
+				tail -n 1 $$out/run.log | grep -q '^CHECK FAIL' || echo "CHECK FAIL openroad exit $$status, see $$out/run.log"; \
+				failed=1; \
+			fi; \
+		done; \
+	done; \
+	exit $$failed
