@@ -109,13 +109,11 @@ fail once on a bad input.
 | `reset-x`, `reset-x-rtl` | four-state simulation from all-X: no control output unknown after the resets |
 | `check-ir-shift` | static IR drop at the shift load (50% toggle, slow corner, fed at the TopMetal1 pins), with each shift clock group's share of the power |
 | `check-scan-enable` | the scan_en tree reaches every scan flip-flop and clock gate within the shift-to-capture pause and no macro control pin, and its rise 4 ns after the capture edge comes after every flip-flop's capture edge and hold, at the fast and slow corners |
+| `check-clock-slew` | slew at every pin of the clock network (clock ports, buffers, muxes, clock gates, delay cells and the register, latch and macro clock pins) of the final layout in func, shift and capture at the slow, typical and fast corners, with each corner's extraction, against the clock-path limit of the final constraints (0.19 ns) |
 | `check-topmetal2`, `check-topmetal2-case` | TopMetal2 spacing (the kit's TM2.bR) and shape count; the case must fail |
 | `final-floorplan` | utilization, keep-out, pin sides, macro orientation, chains, shift clock group sizes (at most 10% apart) and routing layers of the final layout; CI runs it on the placement |
 | BIST fault detection | inside bench run `+test=bist`, with macro models that plant a fault in every macro, one of them seen only by the last read of March C- |
 | macros off in test mode | inside the bench: every macro model fails the run at a clock edge with a control pin high while `test_mode` is high (`+test=registers` runs capture and shift) |
-
-The SDCs set no clock-path slew limit, so no clock-slew measurement of the
-project's own is needed.
 
 ## RTL freeze
 
