@@ -38,3 +38,4 @@ ties-01,5fa4362,GDS after the ECO (tie cells shared by place: 1612 ties where re
 reset-02,dc2d67c,ECO layout with the reset trees' upper nets on Metal4 and Metal5; sign-off --only slack electrical structure (all pass; no reset net flagged by the repair's crosstalk estimate at placement clock tree or global route against 5 4 3; recovery +4.145 ns in func at slow; DRC and the rest not run),0.761,0.000,0.010,1,,793214,32116
 repair-01,9fff423,GDS after the ECO (SRAMs clocked from higher up their trees; hold margin 40 ps; sign-off placement slack clocks and electrical only: all pass; draws 2 and 3 measured noise only),0.384,0.000,0.009,2,,786412,32136
 clocktree-01,5ad7db5,GDS after the ECO (clock slew limit of 0.19 ns before the tree; sign-off power 32.16 mW and clock class 9.53 mW against 33.95 and 11.07; sign-off slack clocks and electrical passed; check-ir-shift 39.58 mW and check-scan-enable pass; DRC LVS and the rest not run),0.349,0.000,0.010,7,,791058,32681
+clkslew-01,90177d4,own check check-clock-slew on the ECO layouts of clocktree-01 and of 90177d4 (fail at the slow corner in every mode: worst clock slew 0.198 and 0.219 ns against 0.19; typical 0.158 and 0.179 ns; fast 0.132 and 0.150 ns; seen to fail on a leaf made sg13g2_buf_1 and on a missing or unparsed limit),,,,,,,
