@@ -1550,6 +1550,17 @@ typical corner, where sign-off allows 150 ps at a clock pin, the tree reaches
 93 ps. The limit stays in the constraints that the layout is finished with,
 and so in the hand-off's ``aisne_dmc.sdc``.
 
+The limit holds at every pin of the clock network, the muxes, buffers and
+clock gates included, in each mode at each corner. The own check
+``check-clock-slew`` reads every such pin on the final layout with the
+corner's extraction and fails above the limit of the final constraints. The
+timing tool's own slew report counted none of the clock pins over a
+``-clock_path`` limit (run clkslew-01). The builder holds the registers to
+its aim, but not the nets above the leaves. In run clkslew-01 a long trunk
+net of clocktree-01 read 0.198 ns at the slow corner, and the build of
+90177d4 read 0.219 ns at a leaf's input and 0.193 ns behind the clock mux of
+group 2, so both fail the check.
+
 .. list-table:: Clock tree at full traffic, sign-off's power and clock checks, release 1.0 against run clocktree-01
    :header-rows: 1
    :widths: 52 24 24
