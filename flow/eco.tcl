@@ -54,8 +54,19 @@ foreach {name slack} [lsort -stride 2 -index 1 -real $worst] {
   foreach path [find_timing_paths -to $pin -path_delay max] {
     set setup [format %.3f [get_property $path slack]]
   }
-  utl::info FLW 951 "hold [format %.3f $slack] ns, setup at slow $setup ns at $name"
-  set delay_cell [insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins $pin -buffer_name eco_hold -net_name eco_hold]
+  # one sg13g2_dlygate4sd1_1 gave 75 to 80 ps at the fast corner ahead of an output port's buffer
+  # (apb_prdata, shift, from -0.082 to -0.004 ns), so a larger shortfall takes a longer cell, as
+  # long as the setup slack at slow covers its extra delay there (0.08 and 0.36 ns)
+  set shortfall [expr { $hold_margin - $slack }]
+  set delay_master sg13g2_dlygate4sd1_1
+  if { $shortfall > 0.06 && ($setup eq "none" || $setup > 0.4) } {
+    set delay_master sg13g2_dlygate4sd2_1
+  }
+  if { $shortfall > 0.1 && ($setup eq "none" || $setup > 0.7) } {
+    set delay_master sg13g2_dlygate4sd3_1
+  }
+  utl::info FLW 951 "hold [format %.3f $slack] ns, setup at slow $setup ns at $name, $delay_master"
+  set delay_cell [insert_buffer -buffer_cell $delay_master -load_pins $pin -buffer_name eco_hold -net_name eco_hold]
   lappend changed [get_full_name $delay_cell]
 }
 utl::info FLW 952 "[dict size $worst] delay cells for hold"
