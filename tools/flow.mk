@@ -25,10 +25,14 @@ SYNTH_DONT_USE = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
 LEFS := $(PLATFORM_LIB)/lef/sg13g2_tech.lef $(PLATFORM_LIB)/lef/sg13g2_stdcell.lef $(foreach m,$(SRAMS),$(SRAM_LIB)/lef/$(m).lef)
 CHECK_ARGS = --config $(REPO)/flow/config.mk $(foreach lef,$(LEFS),--lef $(lef))
 
+# laypnr's own options of clock_tree_synthesis: skew bounded across the four group trees, and no
+# clones of the clock gates
+TREE_OPTIONS := -max_skew 0.15 -no_gate_clones
+
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_BUILD) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(REPO)/flow/config.mk WORK_HOME=$(FLOW_BUILD) \
 	OPENROAD_EXE=$(shell command -v laypnr) NUM_CORES=$(FLOW_THREADS) SDC_FILE=$(LAYOUT_SDC) \
-	RESET_LAYERS_TCL=$(REPO)/tools/reset_layers.tcl \
+	RESET_LAYERS_TCL=$(REPO)/tools/reset_layers.tcl TREE_OPTIONS="$(TREE_OPTIONS)" \
 	-o $(NETLIST) -o $(RESULTS)/1_2_yosys.sdc $(addprefix -o ,$(LAYOUT_INPUTS))
 
 # laypnr draws no picture, and openroad reads its layouts only as DEF
@@ -57,7 +61,7 @@ $(SYNTH_STAMP): FORCE
 	$(call write_stamp,$(SYNTH_INPUTS),$(SYNTH_LIB_FILES) $(SYNTH_DONT_USE))
 
 $(LAYOUT_STAMP): FORCE
-	$(call write_stamp,$(LAYOUT_INPUTS),$(FLOW_HOME))
+	$(call write_stamp,$(LAYOUT_INPUTS),$(FLOW_HOME) $(TREE_OPTIONS))
 
 synth: $(NETLIST)
 
