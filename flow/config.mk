@@ -49,13 +49,16 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_report.tcl
 # clock tree: leaves drive 8 pins at most, the library's fanout limit, and skew is bounded across all
 # four group trees. no buffer distance: the builder's floor of 40 rows (151 um) gave 26 to 45 levels
 # and 3.6 ns of latency, against 13 to 17 levels and 2.2 ns without it
-export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.25 -no_gate_clones
+# the tree builder's own options come from TREE_OPTIONS. its skew bound of 0.15 ns, with the hold margin
+# below, left 18,900 um2 of hold cells on the integrated layout where 0.25 ns left 22,500, and 0.10 ns
+# added more tree and repair cells than it saved (run area-01)
+export CTS_ARGS = -sink_clustering_size 8 $(TREE_OPTIONS)
 export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
-# hold margin: the ECO's 10 ps and 30 ps of estimate error. after routing, 95% of the ends that hold
-# repair had padded read at most 30 ps below global routing's estimate, and the ECO pads the others
-export HOLD_SLACK_MARGIN = 0.04
+# hold margin: the ECO's 10 ps and 10 ps of estimate error. the ECO pads every end that extraction reads
+# under 10 ps with a delay cell sized to the shortfall, 12 ends on the integrated layout (run area-01)
+export HOLD_SLACK_MARGIN = 0.02
 
 # routing: signals on Metal2 to Metal5, the grid alone above
 export MIN_ROUTING_LAYER = Metal2
