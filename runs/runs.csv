@@ -39,3 +39,4 @@ reset-02,dc2d67c,ECO layout with the reset trees' upper nets on Metal4 and Metal
 repair-01,9fff423,GDS after the ECO (SRAMs clocked from higher up their trees; hold margin 40 ps; sign-off placement slack clocks and electrical only: all pass; draws 2 and 3 measured noise only),0.384,0.000,0.009,2,,786412,32136
 clocktree-01,5ad7db5,GDS after the ECO (clock slew limit of 0.19 ns before the tree; sign-off power 32.16 mW and clock class 9.53 mW against 33.95 and 11.07; sign-off slack clocks and electrical passed; check-ir-shift 39.58 mW and check-scan-enable pass; DRC LVS and the rest not run),0.349,0.000,0.010,7,,791058,32681
 clkslew-01,90177d4,own check check-clock-slew on the ECO layouts of clocktree-01 and of 90177d4 (fail at the slow corner in every mode: worst clock slew 0.198 and 0.219 ns against 0.19; typical 0.158 and 0.179 ns; fast 0.132 and 0.150 ns; seen to fail on a leaf made sg13g2_buf_1 and on a missing or unparsed limit),,,,,,,
+area-01,35d2da1,GDS after the ECO of the integrated layout with skew bounds 0.25 0.15 0.10 ns and hold margins 40 and 20 ps (kept 0.15 ns and 20 ps: 758936 um2 setup +0.534 hold +0.010; power check 21.58 mW; own clock slew check fails at slow 0.224 ns; DRC LVS IR not run),0.534,0.000,0.010,5,,758936,29562
