@@ -1509,15 +1509,19 @@ setup at a macro input became +0.76 ns on placement estimates. The hold
 repair pads what the move leaves, at 8 of the 15 macros.
 
 The hold repair after the tree and after global routing pads every end to
-40 ps above its requirement on estimated wires. The ECO then times the routed
+20 ps above its requirement on estimated wires. The ECO then times the routed
 layout in each mode at both corners, as sign-off does, and pads every end
-under 10 ps with one delay cell. The 40 ps are those 10 ps and 30 ps of
-estimate error. On the layout of route-07, the extraction read 95% of the
-ends that the repair had padded at most 30 ps below the global routing
-estimate at the fast corner, and 99% at most 74 ps, which one delay cell
-covers. With 40 ps the ECO padded 19 ends in run repair-01. The margin was
-100 ps while the flow's timing differed from sign-off's by up to 0.3 ns
-(Aisne-DMC design review, item 27).
+under 10 ps with a delay cell sized to the shortfall: ``sg13g2_dlygate4sd1_1``
+up to 60 ps, ``sg13g2_dlygate4sd2_1`` up to 100 ps and ``sg13g2_dlygate4sd3_1``
+beyond, where the setup slack covers the longer cell. The 20 ps are those
+10 ps and 10 ps of estimate error. On the layout of route-07, the extraction
+read 95% of the ends that the repair had padded at most 30 ps below the global
+routing estimate at the fast corner, and 99% at most 74 ps, which the ECO's
+cells cover. With 40 ps the ECO padded 19 ends in run repair-01, and with
+20 ps and the skew bound of 0.15 ns below it padded 12 in run area-01, where
+the hold cells took 18,900 um2 against 22,500 um2 at 40 ps and 0.25 ns. The
+margin was 100 ps while the flow's timing differed from sign-off's by up to
+0.3 ns (Aisne-DMC design review, item 27).
 
 Clock tree
 ~~~~~~~~~~
@@ -1526,8 +1530,9 @@ Below each clock mux the tree builder builds one tree on the functional
 clock, with a branch below each clock gate. The muxes are locked beside the
 clock ports where placement puts them, since the builder otherwise moved them
 into the field and copied them. Each leaf drives at most 8 clock pins, the
-kit's fanout limit, and the skew is bounded to 0.25 ns over the four group
-trees. No buffer distance is set, because the builder's floor of 40 rows
+kit's fanout limit, and the skew is bounded to 0.15 ns over the four group
+trees, which left fewer hold cells than 0.25 ns and fewer tree and repair
+cells than 0.10 ns (run area-01). No buffer distance is set, because the builder's floor of 40 rows
 stacked levels on this die (run cts-01). After the tree, delay cells on the
 register bank's scan clock input make up for its shorter tree against group
 0, so that shift and capture see one tree from ``scan_clk0``.
