@@ -33,7 +33,7 @@ layout                                 slow            typical         fast     
 =====================================  ==============  ==============  ==============  ========
 release 1.0, limit given as 0.19       0.173 (0.120)   0.128 (0.075)   0.101 (0.049)   pass
 gating-01, limit given as 0.19         0.179 (0.119)   0.133 (0.075)   0.107 (0.049)   pass
-clocktree-01 (5ad7db5)                 0.198 (0.143)   0.158 (0.093)   0.132 (0.061)   fail
+clocktree-01 (3f8ac54)                 0.198 (0.143)   0.158 (0.093)   0.132 (0.061)   fail
 build of 90177d4                       0.219 (0.147)   0.179 (0.095)   0.150 (0.062)   fail
 =====================================  ==============  ==============  ==============  ========
 

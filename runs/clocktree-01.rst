@@ -4,7 +4,7 @@ clocktree-01: clock tree leaves sized to their load
 The clock tree was the largest power item of release 1.0, 11.07 mW of the
 33.95 mW at full traffic. This run sets a slew limit on the clock paths before
 the tree is built, so that the tree builder sizes its leaves and the levels
-above them for their load. The layout was built from commit 5ad7db5 at 4
+above them for their load. The layout was built from commit 3f8ac54 at 4
 threads with ``make layout`` and ``make eco``, then judged by ``signoff run
 signoff/aisne_dmc.toml -D layout=.../eco`` with ``--only power`` and with
 ``--only slack,clocks,electrical``, and by the own checks ``check-ir-shift``

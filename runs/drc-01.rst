@@ -8,7 +8,7 @@ windows of 150 um only. This run gives the whole die to the deck.
 
 The sign-off command's DRC check (``--only drc``, the kit's main and extra
 rules) ran on a copy of route-06's final layout, the default draw of commit
-94653dc, with 65,991 ``sg13g2_decap_8`` and 4,243 ``sg13g2_decap_4`` cells::
+4660f68, with 65,991 ``sg13g2_decap_8`` and 4,243 ``sg13g2_decap_4`` cells::
 
   PASS  drc          3 of 3 items passed, 3818 s
           note: black boxes, not checked inside: RM_IHPSG13_2P_256x16_c2_bm_bist, RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)

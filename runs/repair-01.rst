@@ -87,7 +87,7 @@ ends beyond it. It padded 19 here::
 Before and after
 ----------------
 
-The default draw, commit 9fff423, after the ECO. Setup and hold are the ECO's
+The default draw, commit 6c3dbc4, after the ECO. Setup and hold are the ECO's
 timing, which reads sign-off's extraction, and overflow is in tracks over the
 adjusted capacity at the end of global routing.
 

@@ -4,7 +4,7 @@ reset-01: planned reset trees
 The core and APB resets reach their registers through buffer trees that a
 flow stage of their own builds from the registers' places, in place of the
 buffers that placement repair put on them. The run is the layout and ECO of
-commit 82b48c7 (``make layout``, ``make eco`` at 4 threads), its reset
+commit 56873c0 (``make layout``, ``make eco`` at 4 threads), its reset
 figures from ``make reset-report`` and the sign-off command with ``--only
 slack,electrical,structure`` on the ECO layout.
 

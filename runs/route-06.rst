@@ -6,7 +6,7 @@ parts of runs/route-05.rst one at a time, and places decoupling cells before
 detailed routing. It ran on builds of its own, with the flow at 4 threads.
 The baseline, rebuilt there from commit b8e1d71, gave route-03b's global
 route (10 tracks over on 9 edges) and its layout cell for cell (32,588 cells,
-790,879 um2). The decisive layout is the default draw of commit 94653dc.
+790,879 um2). The decisive layout is the default draw of commit 4660f68.
 
 The route-04 change
 -------------------

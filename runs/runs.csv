@@ -24,19 +24,19 @@ signoff-04,2577fdc,sign-off (make signoff from a clean clone; route-03b layout; 
 route-05,eafc85a + probe,GDS after the ECO (probe on its own build: hard corridors of 150 um east and 30 um west of the field; shared macro tie cells; not adopted; no sign-off),0.070,0.000,0.030,0,0,,
 signoff-05,eafc85a,sign-off (make signoff from a clean clone of the route-04 change; FAIL on the record alone: setup and excepted endpoints moved; own checks pass; change not in the flow),0.082,0.000,0.023,3,0,792641,33178
 timing-01,006f93d,GDS after the ECO (ECO and its timing reports timed as sign-off times them; figures from sign-off's slack group only),0.294,0.000,0.011,10,0,790864,32587
-route-06,94653dc,GDS after the ECO (route-04 change in the flow; decaps before detailed routing: 70234 cells and 2.42 nF; sign-off checks slack electrical routing antenna placement grid macros only; DRC on four windows; no whole sign-off),0.005,0.000,0.027,3,0,792426,33162
+route-06,4660f68,GDS after the ECO (route-04 change in the flow; decaps before detailed routing: 70234 cells and 2.42 nF; sign-off checks slack electrical routing antenna placement grid macros only; DRC on four windows; no whole sign-off),0.005,0.000,0.027,3,0,792426,33162
 route-07,f577a88,GDS after the ECO (closing layout: capture registers at their macros; port-voted gates at their port; no rail stacks under the field's edge straps; flow timing after the ECO; draws 2 and 3 measured noise only),0.321,0.000,0.015,2,0,801518,33382
 signoff-06,f577a88,sign-off of the route-07 layout with every check but DRC (--record; every check that ran passed; own checks pass; no make signoff),0.319,0.000,0.014,2,,801518,33382
-drc-01,94653dc,DRC alone (--only drc on route-06's final layout with 70234 decoupling cells; main and extra rules; PASS in 3818 s; density not checked),,,,,0,,
+drc-01,4660f68,DRC alone (--only drc on route-06's final layout with 70234 decoupling cells; main and extra rules; PASS in 3818 s; density not checked),,,,,0,,
 release-1.0,3645a21,make signoff from a clean checkout with --release (SIGNOFF PASS; extra DRC rules left out above 10000 cells; own checks pass; 59 min 39 s),0.319,0.000,0.014,2,0,801518,33382
 signoff-07,3645a21,make signoff from a clean checkout without the release bars (SIGNOFF PASS; the kit's extra DRC rules included; own checks pass; 104 min 35 s),0.319,0.000,0.014,2,0,801518,33382
 recovery-01,3645a21,cell classes and power of the release-1.0 layout (no new layout; make cell-classes on the build of make signoff from the release sources; power from the sign-off's per-instance table),0.319,0.000,0.014,2,0,801518,33382
 handoff-01,e67696a,hand-off IR report of the release 1.0 layout (full traffic 33.87 mW from the measured activity of every pin; was 40.56; sign-off 33.95; shift 40.58 unchanged; views-ir only),,,,,,,
-gating-01,2d9dc7c,"ECO; sign-off power alone (power_mw 23.217 from 33.951, PASS), slack and electrical (PASS), gatesim (PASS); own checks pass; the write select, read fanout and buffers load their datapath registers behind 29 new clock gates",0.482,0.000,0.009,1,0,793444,32453
-reset-01,82b48c7,ECO layout with planned reset trees; sign-off --only slack electrical structure (all pass; core tree 7 levels and recovery +3.871 ns in func at slow; DRC and the rest not run),0.399,0.000,0.010,9,,795039,
-ties-01,5fa4362,GDS after the ECO (tie cells shared by place: 1612 ties where release 1.0 had 3860; sign-off placement structure electrical routing and antenna passed; draws 2 and 3 to global route only),0.343,0.000,0.006,11,,778597,30639
-reset-02,dc2d67c,ECO layout with the reset trees' upper nets on Metal4 and Metal5; sign-off --only slack electrical structure (all pass; no reset net flagged by the repair's crosstalk estimate at placement clock tree or global route against 5 4 3; recovery +4.145 ns in func at slow; DRC and the rest not run),0.761,0.000,0.010,1,,793214,32116
-repair-01,9fff423,GDS after the ECO (SRAMs clocked from higher up their trees; hold margin 40 ps; sign-off placement slack clocks and electrical only: all pass; draws 2 and 3 measured noise only),0.384,0.000,0.009,2,,786412,32136
-clocktree-01,5ad7db5,GDS after the ECO (clock slew limit of 0.19 ns before the tree; sign-off power 32.16 mW and clock class 9.53 mW against 33.95 and 11.07; sign-off slack clocks and electrical passed; check-ir-shift 39.58 mW and check-scan-enable pass; DRC LVS and the rest not run),0.349,0.000,0.010,7,,791058,32681
+gating-01,83c4f64,"ECO; sign-off power alone (power_mw 23.217 from 33.951, PASS), slack and electrical (PASS), gatesim (PASS); own checks pass; the write select, read fanout and buffers load their datapath registers behind 29 new clock gates",0.482,0.000,0.009,1,0,793444,32453
+reset-01,56873c0,ECO layout with planned reset trees; sign-off --only slack electrical structure (all pass; core tree 7 levels and recovery +3.871 ns in func at slow; DRC and the rest not run),0.399,0.000,0.010,9,,795039,
+ties-01,247d50a,GDS after the ECO (tie cells shared by place: 1612 ties where release 1.0 had 3860; sign-off placement structure electrical routing and antenna passed; draws 2 and 3 to global route only),0.343,0.000,0.006,11,,778597,30639
+reset-02,8b314d8,ECO layout with the reset trees' upper nets on Metal4 and Metal5; sign-off --only slack electrical structure (all pass; no reset net flagged by the repair's crosstalk estimate at placement clock tree or global route against 5 4 3; recovery +4.145 ns in func at slow; DRC and the rest not run),0.761,0.000,0.010,1,,793214,32116
+repair-01,6c3dbc4,GDS after the ECO (SRAMs clocked from higher up their trees; hold margin 40 ps; sign-off placement slack clocks and electrical only: all pass; draws 2 and 3 measured noise only),0.384,0.000,0.009,2,,786412,32136
+clocktree-01,3f8ac54,GDS after the ECO (clock slew limit of 0.19 ns before the tree; sign-off power 32.16 mW and clock class 9.53 mW against 33.95 and 11.07; sign-off slack clocks and electrical passed; check-ir-shift 39.58 mW and check-scan-enable pass; DRC LVS and the rest not run),0.349,0.000,0.010,7,,791058,32681
 clkslew-01,90177d4,own check check-clock-slew on the ECO layouts of clocktree-01 and of 90177d4 (fail at the slow corner in every mode: worst clock slew 0.198 and 0.219 ns against 0.19; typical 0.158 and 0.179 ns; fast 0.132 and 0.150 ns; seen to fail on a leaf made sg13g2_buf_1 and on a missing or unparsed limit),,,,,,,
 area-01,35d2da1,GDS after the ECO of the integrated layout with skew bounds 0.25 0.15 0.10 ns and hold margins 40 and 20 ps (kept 0.15 ns and 20 ps: 758936 um2 setup +0.534 hold +0.010; power check 21.58 mW; own clock slew check fails at slow 0.224 ns; DRC LVS IR not run),0.534,0.000,0.010,5,,758936,29562

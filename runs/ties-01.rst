@@ -5,7 +5,7 @@ Release 1.0 placed 3,860 tie cells (28,014 um2, 3.5% of the standard-cell
 area), about one for each constant pin. This run shares them by the rule of
 the specification (section Floorplan, tie cells): at most 8 pins of one level
 and one placement group for each tie, within 40 um of it on the placed
-layout. It ran on a build of its own from commit 5fa4362 at 4 threads:
+layout. It ran on a build of its own from commit 247d50a at 4 threads:
 ``make ci-place``, ``make global-route``, ``make layout`` and ``make eco``,
 then ``signoff run signoff/aisne_dmc.toml -D layout=.../eco --only
 placement,structure,electrical,routing,antenna`` on the ECO layout.
