@@ -186,5 +186,79 @@ foreach macro $macros {
   utl::info FLW 981 "$name clocked $levels levels higher: hold at slow and fast $before now [format "%.3f and %.3f" $slow $fast] ns, setup at its inputs $setup_before now [worst_setup $inputs] ns"
 }
 
+# clock slew at the slow corner
+# the final constraints limit the transition of every clock pin to 0.19 ns, and the repairs leave the
+# clock nets alone. on run area-01's layout extraction read up to 55 ps above this estimate on nets
+# off the trunks driven by a cell with a larger size, and up to 21 ps on trunks and under the largest
+# cells. each such net gets the next size of its driver until its pins meet the limit less that gap
+set slew_limit 0.19
+set next_size {
+  sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16
+  sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_8 sg13g2_inv_16
+  sg13g2_mux2_1 sg13g2_mux2_2
+}
+set resized 0
+set split 0
+for { set pass 1 } { $pass <= 4 } { incr pass } {
+  set changed 0
+  foreach pin [get_pins -hierarchical *] {
+    if { [get_property $pin direction] ne "output" || ![sta::is_clock $pin] } {
+      continue
+    }
+    set cell [get_cells -of_objects $pin]
+    set inst [$block findInst [get_full_name $cell]]
+    set net [[$inst findITerm [get_property $pin lib_pin_name]] getNet]
+    set master [[$inst getMaster] getName]
+    if { [dict exists $next_size $master] && [$net getNonDefaultRule] eq "NULL" } {
+      set gap 0.055
+    } else {
+      set gap 0.021
+    }
+    set worst [get_property $pin slew_max]
+    set loads {}
+    foreach load [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
+      set worst [expr { max($worst, [get_property $load slew_max]) }]
+      lappend loads $load
+    }
+    if { $worst <= $slew_limit - $gap || [$inst isDoNotTouch] } {
+      continue
+    }
+    if { [dict exists $next_size $master] } {
+      replace_cell $cell [dict get $next_size $master]
+      incr resized
+      incr changed
+    } elseif { [llength $loads] > 1 } {
+      # the far half of the loads, by distance from the driver, on a buffer halfway to their centre
+      lassign [[$inst findITerm [get_property $pin lib_pin_name]] getAvgXY] found x y
+      set distances {}
+      foreach load $loads {
+        set iterm [[$block findInst [get_full_name [get_cells -of_objects $load]]] findITerm [get_property $load lib_pin_name]]
+        lassign [$iterm getAvgXY] found load_x load_y
+        lappend distances [list $load [expr { abs($load_x - $x) + abs($load_y - $y) }] $load_x $load_y]
+      }
+      set far [lrange [lsort -real -decreasing -index 1 $distances] 0 [expr { [llength $distances] / 2 - 1 }]]
+      set sum_x 0
+      set sum_y 0
+      foreach row $far {
+        set sum_x [expr { $sum_x + [lindex $row 2] }]
+        set sum_y [expr { $sum_y + [lindex $row 3] }]
+      }
+      set units [$block getDbUnitsPerMicron]
+      set location [list [expr { ($x + $sum_x / [llength $far]) / 2.0 / $units }] [expr { ($y + $sum_y / [llength $far]) / 2.0 / $units }]]
+      insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [lmap row $far { lindex $row 0 }] -location $location \
+        -buffer_name clock_slew -net_name clock_slew
+      incr split
+      incr changed
+    } else {
+      utl::warn FLW 991 "clock net of [$inst getName] ($master) reads [format %.3f $worst] ns at the slow corner, with no larger driver"
+    }
+  }
+  if { $changed == 0 } {
+    break
+  }
+  estimate_parasitics -placement
+}
+utl::info FLW 992 "clock nets over [format %.3f [expr { $slew_limit - 0.055 }]] ns (trunks and largest drivers [format %.3f [expr { $slew_limit - 0.021 }]] ns) at the slow corner: $resized drivers resized, $split nets split"
+
 repair_timing_helper
 detailed_placement
