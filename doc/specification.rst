@@ -1566,6 +1566,23 @@ net of clocktree-01 read 0.198 ns at the slow corner, and the build of
 90177d4 read 0.219 ns at a leaf's input and 0.193 ns behind the clock mux of
 group 2, so both fail the check.
 
+The tree stage therefore sizes the tree to the limit itself, after the SRAM
+clocks are moved and before its setup and hold repair. It times the tree at
+the slow corner with the placement's wire estimate and gives the driver of
+every clock net whose worst pin reads over a threshold the next size of its
+family (``sg13g2_buf``, ``sg13g2_inv``, ``sg13g2_mux2``), until none does. On
+the layout of 35d2da1 the extraction read up to 55 ps more than this estimate
+on nets off the trunks, on long wires behind small drivers, and up to 21 ps
+more on the trunks and under the largest cells. So the threshold is 0.135 ns
+off the trunks and 0.169 ns on them and for the largest cells. A net whose driver is already the largest
+size and more than one load is split, its far half of loads going to an
+``sg13g2_buf_8`` halfway from the driver to their centre, and one with a
+single load is reported. In
+run clkslew-02 the stage resized 95 drivers (51 of them from
+``sg13g2_buf_2`` to ``_4``) and split no net, and the final layout read
+0.178 ns at the slow corner, against 0.224 ns before, at 791 um2 more cell
+area.
+
 .. list-table:: Clock tree at full traffic, sign-off's power and clock checks, release 1.0 against run clocktree-01
    :header-rows: 1
    :widths: 52 24 24
