@@ -250,7 +250,7 @@ for { set pass 1 } { $pass <= 4 } { incr pass } {
       incr split
       incr changed
     } else {
-      utl::warn FLW 991 "clock net of [$inst getName] ($master) reads [format %.3f $worst] ns at the slow corner, with no larger driver"
+      utl::warn FLW 996 "clock net of [$inst getName] ($master) reads [format %.3f $worst] ns at the slow corner, with no larger driver"
     }
   }
   if { $changed == 0 } {
@@ -258,7 +258,7 @@ for { set pass 1 } { $pass <= 4 } { incr pass } {
   }
   estimate_parasitics -placement
 }
-utl::info FLW 992 "clock nets over [format %.3f [expr { $slew_limit - 0.055 }]] ns (trunks and largest drivers [format %.3f [expr { $slew_limit - 0.021 }]] ns) at the slow corner: $resized drivers resized, $split nets split"
+utl::info FLW 997 "clock nets over [format %.3f [expr { $slew_limit - 0.055 }]] ns (trunks and largest drivers [format %.3f [expr { $slew_limit - 0.021 }]] ns) at the slow corner: $resized drivers resized, $split nets split"
 
 repair_timing_helper
 detailed_placement

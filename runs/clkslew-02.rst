@@ -37,8 +37,8 @@ pass. A net of several loads under a largest cell would be split, its far
 half of loads on an ``sg13g2_buf_8`` halfway from the driver to their centre.
 In this run none was, and one trunk net with a single load was reported::
 
-  [WARNING FLW-0991] clock net of clkbuf_2_0_0__00945_ (sg13g2_inv_16) reads 0.171 ns at the slow corner, with no larger driver
-  [INFO FLW-0992] clock nets over 0.135 ns (trunks and largest drivers 0.169 ns) at the slow corner: 95 drivers resized, 0 nets split
+  [WARNING FLW-0996] clock net of clkbuf_2_0_0__00945_ (sg13g2_inv_16) reads 0.171 ns at the slow corner, with no larger driver
+  [INFO FLW-0997] clock nets over 0.135 ns (trunks and largest drivers 0.169 ns) at the slow corner: 95 drivers resized, 0 nets split
 
 That net's load read 0.133 ns after extraction. The 95 drivers (45 leaves and
 2 macro clock leaves among them) went 51 from ``sg13g2_buf_2`` to ``_4``, 19
