@@ -2,10 +2,20 @@ Aisne-DMC integration notes
 ===========================
 
 Aisne-DMC is hardened as one flat block, ``aisne_dmc``, on IHP SG13G2. It
-holds 15 two-port SRAM macros and a planned 32,000 cell instances. It uses
+holds 15 two-port SRAM macros and, in release 1.1, 29,682 standard cells of
+759,727 um2 (run release-1.1), where about 32,000 were planned. It uses
 Metal1 to Metal5 for signals and Metal5 and TopMetal1 for its power grid, and
 leaves TopMetal2 to the chip. Its ports and registers are specified in the
 Aisne-DMC interface, and its floorplan and clocking in the specification.
+
+The figures in these notes are those of the release 1.1 layout unless a
+section names another run. Release 1.0 held 33,382 cells of 801,518 um2.
+Release 1.1 gates the clock of the datapath registers that hold valid data
+in only part of the cycles, distributes both resets through planned buffer
+trees, lets one tie cell drive up to 8 nearby constant pins (1,342
+``sg13g2_tiehi`` and 251 ``sg13g2_tielo`` where release 1.0 had 3,860 tie
+cells), and clocks the SRAMs earlier than the registers around them. The
+function and the ports are unchanged.
 
 Views
 -----
@@ -54,7 +64,8 @@ each.
        corners.
    * - SDC
      - ``aisne_dmc.sdc``
-     - Constraints the layout was finished with.
+     - Constraints the layout was finished with, the clock-path slew limit
+       included.
    * - chain definition
      - ``aisne_dmc_chains.txt``
      - Port values of each mode, the test sequence, and each chain's ports,
@@ -137,8 +148,8 @@ two as its related power and ground pins. The timing tool writes them as
 plain input pins, so ``scripts/liberty_supplies.py`` rewrites each model
 after it is written, and the model's first line names that script.
 
-The models of one mode have the same arcs, and those of run route-07 have
-the counts below.
+The models of one mode have the same arcs, and those of release 1.1 (run
+release-1.1) have the counts below, the same as release 1.0's.
 
 .. list-table::
    :header-rows: 1
@@ -160,13 +171,14 @@ the counts below.
      - 525
      - 438
 
-The figures below are read from the models of the final layout of run
-route-07, each of which reads its own corner's extraction. The latency is
-the clock tree's, from the port to the registers, and the clock-to-output is
-at a load of 1 fF. Both are given for a rising edge at the clock port
-(``cell_rise``), the latency from the clock pin's ``min_clock_tree_path``
-and ``max_clock_tree_path`` arcs. The capture models give the same figures
-as the shift models, to within 0.1 ps.
+The figures below are read from the models of the release 1.1 layout (run
+release-1.1), each of which reads its own corner's extraction. The latency
+is the clock tree's, from the port to the registers and the SRAMs' clock
+pins, and the clock-to-output is at a load of 1 fF. Both are given for a
+rising edge at the clock port (``cell_rise``), the latency from the clock
+pin's ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs. The capture
+models give the same latency as the shift models and the same
+clock-to-output to within 0.4 ps.
 
 .. list-table::
    :header-rows: 1
@@ -177,20 +189,25 @@ as the shift models, to within 0.1 ps.
      - ``scan_clk0`` latency, shift
      - ``scan_clk0`` to ``scan_out[0]``, shift
    * - slow, 1.08 V, 125 C
-     - 1.82 to 2.15 ns
-     - 2.70 ns
-     - 1.69 to 2.02 ns
-     - 3.63 ns
+     - 1.23 to 1.80 ns
+     - 2.08 ns
+     - 1.46 to 1.93 ns
+     - 3.45 ns
    * - typical, 1.20 V, 25 C
-     - 1.16 to 1.38 ns
-     - 1.71 ns
-     - 1.08 to 1.29 ns
-     - 2.26 ns
+     - 0.82 to 1.15 ns
+     - 1.34 ns
+     - 0.94 to 1.23 ns
+     - 2.16 ns
    * - fast, 1.32 V, -40 C
-     - 0.79 to 0.97 ns
-     - 1.16 ns
-     - 0.73 to 0.88 ns
-     - 1.49 ns
+     - 0.59 to 0.79 ns
+     - 0.92 ns
+     - 0.64 to 0.82 ns
+     - 1.43 ns
+
+The range of the latency is wider than release 1.0's (1.82 to 2.15 ns for
+``clk`` at the slow corner), because the SRAMs take their clock from higher
+up their trees than the registers, as `Clocks`_ describes. Its lower end is
+at an SRAM's clock pin.
 
 Checks
 ~~~~~~
@@ -217,10 +234,9 @@ checked here.
 Results
 -------
 
-The figures below are from the layout of run route-07, written by
-``make hand-off-views``, and the release run (runs/release-1.0.rst) wrote the
-same reports. The sign-off command read the same worst slack in every mode
-and corner on that layout.
+The figures below are from the release 1.1 layout, written by
+``make hand-off-views`` (run release-1.1). The sign-off command read the
+same worst slack in every mode and corner on that layout.
 
 Timing
 ~~~~~~
@@ -246,55 +262,61 @@ failing endpoints.
      - failing endpoints
    * - ``func``
      - slow
-     - 0.319 ns
-     - 0.138 ns
+     - 0.620 ns
+     - 0.094 ns
      - 0
    * - ``func``
      - typical
-     - 1.726 ns
-     - 0.082 ns
+     - 1.875 ns
+     - 0.070 ns
      - 0
    * - ``func``
      - fast
-     - 2.519 ns
-     - 0.018 ns
+     - 2.589 ns
+     - 0.017 ns
      - 0
    * - ``shift``
      - slow
-     - 1.032 ns
-     - 0.159 ns
+     - 1.330 ns
+     - 0.156 ns
      - 0
    * - ``shift``
      - typical
-     - 3.043 ns
-     - 0.062 ns
+     - 3.312 ns
+     - 0.083 ns
      - 0
    * - ``shift``
      - fast
-     - 3.539 ns
-     - 0.014 ns
+     - 3.663 ns
+     - 0.032 ns
      - 0
    * - ``capture``
      - slow
-     - 0.678 ns
-     - 0.159 ns
+     - 4.142 ns
+     - 0.156 ns
      - 0
    * - ``capture``
      - typical
-     - 3.095 ns
-     - 0.062 ns
+     - 5.246 ns
+     - 0.083 ns
      - 0
    * - ``capture``
      - fast
-     - 4.408 ns
-     - 0.014 ns
+     - 5.846 ns
+     - 0.032 ns
      - 0
 
 In ``func`` at the slow corner the worst setup paths start at client inputs
-(``adas_rdata_ready`` to the ADAS port's delivery counter) and at the core
-reset's recovery. The worst hold paths in shift and capture at the fast
-corner run from the register bank's rate settings to the core's staging
-copy.
+(``cpu_rdata_ready`` to the CPU port's delivery counter). The core reset's
+recovery, among them in release 1.0 at +0.375 ns, is now +3.995 ns behind
+its planned tree (`Resets`_). The worst hold paths in ``func`` end at SRAM
+inputs (``u_rbuf_cpu.a_data[63]`` to ``A_DIN[31]`` of its upper SRAM,
++0.017 ns at the fast corner), since the SRAMs are clocked earlier than the
+registers that feed them. In shift and capture the worst hold paths end at
+the core's staging copy in the register bank, from ``scan_in[3]`` and from
+the bank's rate settings. The worst setup check in capture is the recovery
+of the register bank's APB side from ``apb_presetn``, which reaches its
+registers straight from the port in capture.
 
 IR drop
 ~~~~~~~
@@ -312,7 +334,9 @@ energy depends on the state of D, Q, SCE and ``RESET_B`` at the edge, and an
 SRAM's on MEN, WEN and REN. In the shift load the output of every scan
 flip-flop and lockup latch, and every ``scan_in``, toggles in half the shift
 cycles, the clocks run at their own rate, and ``test_mode``, ``scan_en`` and
-the tie cells hold their levels, as in the own check ``check-ir-shift``. The
+the tie cells hold their levels, as in the own check ``check-ir-shift``.
+Every clock gate passes its clock in shift, so the shift load clocks every
+scan flip-flop, the datapath gates' banks included. The
 limit applies at 1.25 times the load, and a static drop scales with the
 current, so the table gives the drop at the load and at 1.25 times it.
 
@@ -327,42 +351,43 @@ current, so the table gives the drop at the load and at 1.25 times it.
      - limit
      - worst place
    * - full traffic
-     - 33.87 mW
-     - 9.05 mV (0.84%)
-     - 8.97 mV (0.83%)
-     - 1.05%
+     - 21.67 mW
+     - 6.19 mV (0.57%)
+     - 6.10 mV (0.56%)
+     - 0.72%
      - 2%
-     - the north band's west end, by the ``VDD`` strap at the field's west
-       edge (x 304 um, y 1,474 um)
+     - the north band's west end, at a leaf clock buffer of group 0
+       (x 294 um, y 1,444 um)
    * - shift
-     - 40.58 mW
-     - 11.10 mV (1.03%)
-     - 9.43 mV (0.87%)
-     - 1.29%
+     - 38.63 mW
+     - 10.99 mV (1.02%)
+     - 8.78 mV (0.81%)
+     - 1.27%
      - 2%
-     - the north band's west end, by the ``VDD`` strap at the field's west
-       edge (x 304 um, y 1,474 um)
+     - the west edge of the core, halfway up (x 11 um, y 1,058 um)
 
-The worst drop lies by the straps at the field's edges, which feed no rail
-inside the field's height, and beyond the outermost taps.
+The worst ``VDD`` drop of each load lies west of the outermost taps.
 
-The table gives the final layout of release 1.0 (run handoff-01). Its full
-traffic power is 0.24% below the sign-off's 33.95 mW for the same layout and
-workload, and every cell class but the SRAMs and the flip-flops agrees with
-the sign-off's to 0.002 mW. The remaining 0.08 mW lies at the SRAMs' read
-data outputs, which the kit's SRAM views give as clocked outputs. The power
-analysis gives such an output no activity, so its switching power (0.011
-mW in all) and the state of the capture register that it feeds (0.067 mW in
-all) are left out. The sign-off's power run reads these arcs as
-combinational, and with its SRAM views this report reads 33.95 mW.
+The table gives the release 1.1 layout (run release-1.1). Its full traffic
+power is 0.09 mW or 0.4% below the sign-off's 21.76 mW for the same layout
+and workload. On release 1.0's layout the two differed by 0.08 mW (run
+handoff-01), all of it at the SRAMs' read data outputs, which the kit's SRAM
+views give as clocked outputs. The power analysis gives such an output no
+activity, so its switching power and the state of the capture register that
+it feeds are left out. The sign-off's power run reads these arcs as
+combinational. The difference on the release 1.1 layout was not broken down
+by cell class.
 
-Until run handoff-01 this report read 40.56 mW for the same layout. Pins
-other than the SRAMs' were taken as high half the time, so the flip-flops'
-clock edges were costed in states they seldom hold, reset and scan shift
-among them, 2.61 mW below the sign-off. The three byte enable SRAMs
-(``u_sram_mask``) were missing from the trace of the SRAM pins and kept MEN,
-WEN and REN high half the time, 9.29 mW above it. Shift is the higher load,
-20% above full traffic.
+Until run handoff-01 this report read 40.56 mW for release 1.0's layout,
+against the sign-off's 33.95 mW. Pins other than the SRAMs' were taken as
+high half the time, and the three byte enable SRAMs (``u_sram_mask``) were
+missing from the trace of the SRAM pins. The full traffic load now takes
+the measured activity of every pin.
+
+Shift is the higher load, 78% above full traffic. Full traffic fell from
+33.87 mW in release 1.0, mostly through the datapath gates and the clock
+tree sized to its load, while shift, in which every gate passes its clock,
+fell only from 40.58 mW.
 
 ``runs/ir.png`` shows the drop of ``VDD`` under the load with the higher
 power over the block's outline, with the six ``VDD`` taps, the SRAMs and
@@ -413,8 +438,8 @@ is joined to ``VDD`` inside the block. Each rail has six pins on TopMetal1,
 three at the north edge and three at the south edge, at the ends of the
 TopMetal1 straps nearest a sixth, a half and five sixths of the width. Each
 pin is 8 um wide and 10 um long, centred 5 um inside the die edge. The
-positions below are those of the layout of run route-07, and the LEF gives
-them for the layout that it comes with.
+positions below are those of the release 1.1 layout, the same as release
+1.0's, and the LEF gives them for the layout that it comes with.
 
 .. list-table::
    :header-rows: 1
@@ -483,6 +508,49 @@ and 50 ps for hold. Inside the block a clock multiplexer per group selects
 ``clk`` or the group's scan clock under ``test_mode``, and a further one
 selects ``apb_pclk`` or ``scan_clk0`` for the register bank.
 
+Below each multiplexer one tree is built on the functional clock, with a
+gated branch below each of the block's 134 clock gates (36, 36, 32 and 30 in
+groups 0 to 3). Release 1.1 added 29 of them, which load the write select,
+the read fanout and the six macro buffers only in the cycles whose data is
+used (specification, section Datapath gating). Every gate passes its clock
+while ``scan_en`` is high. The tree builder bounds the skew to 0.15 ns over
+the four group trees. The sign-off's clock skew and mean clock arrival at
+the registers were not measured for release 1.1.
+
+The SRAMs are clocked earlier than the registers around them, from a leaf
+buffer of their own hung higher up their tree, so that their inputs meet
+hold with fewer delay cells. The read data gains the time that the inputs
+give up. On the worst hold path of ``func`` at the slow corner, the upper
+SRAM of ``u_rbuf_cpu`` takes the clock edge at 1.475 ns and the register that
+feeds it at 1.655 ns (``reports/timing_func_slow.paths``). The hold repair
+before routing leaves 20 ps of margin, and the ECO pads every end left under
+10 ps. The worst hold slack is +0.017 ns (`Timing`_).
+
+The hand-off constraints limit the slew on the clock paths to 0.19 ns
+(``set_max_transition -clock_path`` on ``clk`` and ``apb_pclk``). The tree's
+leaves and the nets above them are sized to it, and it holds at every pin of
+the clock network, multiplexers, buffers and clock gates included. The own check
+``check-clock-slew`` reads every such pin of the final layout in each mode at
+each corner with the corner's extraction, and on the release 1.1 layout it
+read the worst slews below, with no pin over the limit. The figures are the
+same in ``func``, shift and capture.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - worst slew at a clock pin
+     - worst slew at a register, latch or SRAM clock pin
+   * - slow, 1.08 V, 125 C
+     - 0.178 ns
+     - 0.136 ns
+   * - typical, 1.20 V, 25 C
+     - 0.123 ns
+     - 0.087 ns
+   * - fast, 1.32 V, -40 C
+     - 0.109 ns
+     - 0.059 ns
+
 Port budgets
 ------------
 
@@ -540,13 +608,61 @@ malformed atom.
 In test mode ``rst_n`` and ``apb_presetn`` bypass the synchronizers. The chip
 routes them to the tester or holds them high during test.
 
+Each reset reaches the reset pins of its domain from the test-mode
+multiplexer behind its synchronizer through a planned buffer tree, built
+from the registers' places (specification, section Reset trees). The
+synchronizers' own flip-flops take their reset from the port. In release
+1.0 the core reset passed through repair buffers, up to 41 in series. The
+figures below were measured by ``make reset-report`` on the release 1.1
+layout, in ``func`` with its own extraction, slack in ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - core (``rst_n``)
+     - APB (``apb_presetn``)
+   * - reset pins
+     - 925
+     - 165
+   * - levels, largest fanout
+     - 7, 8
+     - 3, 8
+   * - buffers
+     - 191 (41 ``sg13g2_buf_1``, 103 ``sg13g2_buf_2``, 47
+       ``sg13g2_buf_16``)
+     - 25 (21 ``sg13g2_buf_2``, 4 ``sg13g2_buf_16``)
+   * - insertion delay, slow corner
+     - 0.854 to 1.562 ns
+     - 0.473 to 0.561 ns
+   * - insertion delay, fast corner
+     - 0.377 to 0.735 ns
+     - 0.202 to 0.242 ns
+   * - recovery, slow corner
+     - +3.995
+     - +17.506
+   * - recovery, fast corner
+     - +5.700
+     - +18.628
+   * - removal, slow corner
+     - +1.520
+     - +1.430
+   * - removal, fast corner
+     - +0.624
+     - +0.537
+
+The insertion delay runs from the multiplexer's output to the reset pins.
+Recovery in ``func`` at the slow corner was +0.375 ns in release 1.0. In
+capture the ports reach the trees directly, and recovery there is +4.336 ns
+(core) and +4.142 ns (APB) at the slow corner.
+
 Scan
 ----
 
 The test ports are on the north edge: ``test_mode``, ``scan_en``,
 ``scan_clk0`` to ``scan_clk3``, ``scan_in[15:0]`` and ``scan_out[15:0]``. The
 16 chains run from ``scan_in[n]`` to ``scan_out[n]``. The block buffers
-``scan_en`` to every scan flip-flop, clock gate and macro itself. The shift
+``scan_en`` to every scan flip-flop and clock gate itself (9,015 pins). The shift
 and capture protocol is specified in the Aisne-DMC interface, section Test
 mode, and the chain definition gives the values that a tester needs.
 
@@ -576,12 +692,9 @@ Shift clock groups
 
 Every scan flip-flop belongs to the group of the scan clock that clocks it in
 test mode, and chains 4k to 4k+3 are shifted by ``scan_clk{k}``. The counts
-below were taken by the floorplan and scan check on the CI placement
-(``make ci-place``) of the current RTL. The chain definition that
-``make hand-off-views`` wrote from a routed layout after its ECO gives the
-same counts. That layout was built before the SRAM wrappers took
-``test_mode`` in place of ``scan_en`` for their control pins, a change that
-adds no flip-flop.
+below are those of the chain definition of the release 1.1 layout (run
+release-1.1), and the floorplan check of the same layout gives the same. The
+datapath gating added 11 flip-flops for its enables, 8,881 in all.
 
 .. list-table::
    :header-rows: 1
@@ -597,7 +710,7 @@ adds no flip-flop.
      - CPU port (``u_port_cpu``), CPU and ADAS write and read buffers
        (``u_wbuf_cpu``, ``u_wbuf_adas``, ``u_rbuf_cpu``, ``u_rbuf_adas``),
        register bank (``u_regs``), reset synchronizers
-     - 2,159
+     - 2,165
      - 0 to 3
    * - 1
      - ``scan_clk1``
@@ -615,7 +728,7 @@ adds no flip-flop.
      - display port (``u_port_disp``), camera write buffer (``u_wbuf_cam``),
        display read buffer (``u_rbuf_disp``), arbiter, sequencer, write
        select, read fanout
-     - 2,247
+     - 2,252
      - 12 to 15
 
 The register bank's core side is clocked through the group 0 clock
@@ -625,7 +738,7 @@ as on the register bus tree. The largest group holds 8.9% more flip-flops
 than the smallest, within the specification's 10%, and the floorplan check
 of the CI placement fails above 10%.
 
-The 16 chains hold 554 or 555 flip-flops each. There are 8 lockup latches,
+The 16 chains hold 555 flip-flops each, and chain 0 holds 556. There are 8 lockup latches,
 two each in chains 0, 3, 7 and 11. Chains 3, 7 and 11 pass into the next
 group and back, with a latch at each step. Chain 0 passes from the core's
 ``scan_clk0`` tree into the register bus tree and back, also with a latch at
@@ -724,8 +837,9 @@ capture edge at the ports, and every SCE pin is held to its hold check
 against its own cell's capture edge. The check reads the bound from the chain
 definition and fails if the bound does not exceed the difference above, or
 if any end of ``scan_en`` misses hold. The figures below were measured by it
-on the routed layout whose chain definition gives the counts of
-`Shift clock groups`_.
+on the release 1.1 layout, with all 9,015 SCE pins checked. The fall in the
+pause reaches its last pin 5.10 ns after the port at the slow corner, within
+the 10.5 ns.
 
 .. list-table::
    :header-rows: 1
@@ -736,15 +850,15 @@ on the routed layout whose chain definition gives the counts of
      - rise needed after the edge
      - worst SCE hold slack with the rise at 4 ns
    * - fast, 1.32 V, -40 C
-     - 0.088 ns
-     - 0.996 ns
-     - over 0.908 ns
-     - 3.285 ns
+     - 0.093 ns
+     - 0.835 ns
+     - over 0.742 ns
+     - 3.393 ns
    * - slow, 1.08 V, 125 C
-     - 0.225 ns
-     - 2.183 ns
-     - over 1.958 ns
-     - 2.525 ns
+     - 0.234 ns
+     - 1.874 ns
+     - over 1.641 ns
+     - 2.660 ns
 
 Memory BIST
 ~~~~~~~~~~~
@@ -796,7 +910,10 @@ them or accept them.
   check takes either edge of ``scan_en``, and no typical corner.
 - IR at the typical and fast corners. The IR reports are made at the slow
   corner only.
-- Crosstalk. No timing includes coupling between wires.
+- Crosstalk. No timing includes coupling between wires. The reset trees'
+  nets above the leaves are routed on Metal4 and Metal5, where the layout
+  tool's estimate of a neighbour's pull flagged none of them (specification,
+  section Reset trees).
 - The full traffic activity comes from one run of the workload (seed 1).
   Another mix of client traffic can draw more power. The run has no cell
   delays, so glitch power is left out, and the antenna diodes, which the
