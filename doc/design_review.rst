@@ -15,9 +15,10 @@ found five, and a sixth reviewed the plan of the reset trees and the datapath
 clock gates of release 1.1 and found four.
 
 The status column gives the run record that shows each cover, as of the run
-in which it was last read. The release run (runs/release-1.0.rst) ran every
-sign-off check and every own check again on the released layout, and all
-passed; its figures differ from older ones where the layout changed.
+in which it was last read. The release runs (runs/release-1.0.rst and
+runs/release-1.1.rst) ran every sign-off check and every own check again on
+each released layout; their figures differ from older ones where the layout
+changed.
 
 First review
 ------------
@@ -511,8 +512,9 @@ ports. The faults below were shown with a failing case.
        the third level reach loads more than 500 um away through repeaters.
        The specification gives the measured insertion delay and slacks.
      - ``make reset-report``; sign-off's slack and electrical checks
-     - measured: core tree 7 levels, insertion delay 0.90 to 1.52 ns at
-       slow, recovery +3.871 ns at slow (runs/reset-01.rst)
+     - measured on the release 1.1 layout: core tree 7 levels, insertion
+       delay 0.85 to 1.56 ns at slow, recovery +3.995 ns at slow
+       (``make reset-report``; runs/reset-02.rst for the trees' layers)
    * - 38
      - The macros' behavioural model cannot be read by the proof tool, so
        with the macros as black boxes DOUT is a free input and the gated

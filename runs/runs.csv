@@ -41,3 +41,5 @@ clocktree-01,3f8ac54,GDS after the ECO (clock slew limit of 0.19 ns before the t
 clkslew-01,90177d4,own check check-clock-slew on the ECO layouts of clocktree-01 and of 90177d4 (fail at the slow corner in every mode: worst clock slew 0.198 and 0.219 ns against 0.19; typical 0.158 and 0.179 ns; fast 0.132 and 0.150 ns; seen to fail on a leaf made sg13g2_buf_1 and on a missing or unparsed limit),,,,,,,
 area-01,35d2da1,GDS after the ECO of the integrated layout with skew bounds 0.25 0.15 0.10 ns and hold margins 40 and 20 ps (kept 0.15 ns and 20 ps: 758936 um2 setup +0.534 hold +0.010; power check 21.58 mW; own clock slew check fails at slow 0.224 ns; DRC LVS IR not run),0.534,0.000,0.010,5,,758936,29562
 clkslew-02,6851c88,GDS after the ECO (clock nets sized to the clock-path slew limit in the tree stage; check-clock-slew passes in all nine sessions with 0.178 ns worst at slow against 0.224; 95 drivers resized; sign-off not run),0.621,0.000,0.012,,,759727,
+signoff-08,de721df,sign-off with --record and --only bench size placement routing power slack constrained exceptions on the layout of de721df (the layout of d72438e): 8 of 8 pass; SIGNOFF PARTIAL; renews runs/signoff.csv,0.620,0.000,0.017,5,,759727,29682
+release-1.1,d72438e,make signoff from a clean checkout with --release (SIGNOFF PASS; goals pass; extra DRC rules left out above 10000 cells; own checks pass; 42 min 56 s),0.620,0.000,0.017,5,0,759727,29682
