@@ -43,3 +43,4 @@ area-01,35d2da1,GDS after the ECO of the integrated layout with skew bounds 0.25
 clkslew-02,6851c88,GDS after the ECO (clock nets sized to the clock-path slew limit in the tree stage; check-clock-slew passes in all nine sessions with 0.178 ns worst at slow against 0.224; 95 drivers resized; sign-off not run),0.621,0.000,0.012,,,759727,
 signoff-08,de721df,sign-off with --record and --only bench size placement routing power slack constrained exceptions on the layout of de721df (the layout of d72438e): 8 of 8 pass; SIGNOFF PARTIAL; renews runs/signoff.csv,0.620,0.000,0.017,5,,759727,29682
 release-1.1,d72438e,make signoff from a clean checkout with --release (SIGNOFF PASS; goals pass; extra DRC rules left out above 10000 cells; own checks pass; 42 min 56 s),0.620,0.000,0.017,5,0,759727,29682
+drc-02,de721df,sign-off drc lvs and antenna without the release bars on the release 1.1 layout (the kit's extra DRC rules included: clean; LVS and antennas clean; 70 min 35 s),0.620,0.000,0.017,5,0,759727,29682

@@ -10,66 +10,91 @@ scan in 16 chains on four staggered 50 MHz shift clocks.
 
 ![routed layout](runs/layout.png)
 
-Release 1.0 is cut from commit 3645a21. `make signoff`, run from a clean
+Release 1.1 is cut from commit d72438e. `make signoff`, run from a clean
 checkout of that commit, rebuilt the layout, its ECO and the hand-off views,
 ran the sign-off command with its release bars and then every own check:
-SIGNOFF PASS, and every own check passed (runs/release-1.0.rst). A second
-`make signoff` of the same commit without the release bars, with the kit's
-extra DRC rules, also ended SIGNOFF PASS (runs/signoff-07.rst). The block is
-**signed off** at that commit. signoff/pending is empty.
+SIGNOFF PASS, its goals on area and power among the checks, and every own
+check passed, in 42 min 56 s (runs/release-1.1.rst). Release 1.1 keeps the function and
+outline of release 1.0 and recovers area and power: 5.2% less standard-cell
+area and 35.9% less power at full traffic, with every margin kept. Release
+1.0 is cut from commit 3645a21, whose Makefile rebuilds it
+(runs/release-1.0.rst). signoff/pending is empty.
 
 ## Targets and results
 
-Figures from the release run (runs/release-1.0.rst), on the layout of run
-route-07 as `make signoff` rebuilt it from commit 3645a21, unless the row
-names another run.
+Figures from the release run (runs/release-1.1.rst) unless the row names
+another run. The last column gives release 1.0's figure from its release run.
 
-| target | specification | measured | run |
+| target | specification | measured, release 1.1 | release 1.0 |
 |---|---|---|---|
-| DFI data bus busy, sustained mixed load | at least 75% | 79.4% | bench `+test=workload`, release-1.0 |
-| idle read, handshake to first DFI command | at most 6 cycles | 5 cycles | bench `+test=workload`, release-1.0 |
-| core clock 140 MHz, setup at the slow corner, 5% OCV, 3% uncertainty | slack 0 or better | +0.319 ns (slow), +2.519 ns (fast) | release-1.0 |
-| hold, slow and fast corners, func, shift and capture | slack 0 or better | +0.014 ns worst (shift and capture, fast); func +0.018 | release-1.0 |
-| shift mode, four clocks 5 ns apart | setup and hold met | setup +1.032 ns, hold +0.014 ns | release-1.0 |
-| static IR drop, full traffic | at most 1.6% at the load | 0.84% (9.06 mV) at 33.95 mW | release-1.0 |
-| static IR drop, shift at 50% toggle | at most 1.6% at the load | 1.02% (11.06 mV) at 40.13 mW, the higher load | own check `check-ir-shift`, release-1.0 |
-| utilization, cells and macros over the core | 52% | 51.7% | own check `final-floorplan`, release-1.0 |
-| outline | near 1.6:1, die 4,096,000 to 4,264,000 um2 | core 2,570 x 1,606 um (1.60:1), die 2,590 x 1,626 um (4,211,340 um2) | release-1.0 |
-| instances | about 32,000 | 33,382 (18,265 at synthesis) | release-1.0 |
-| scan | 16 balanced chains, four per shift clock | 16 chains of 554 and 555 flip-flops, 8 lockup latches; groups of 2,159, 2,137, 2,327 and 2,247 (8.9% apart) | release-1.0 |
-| DRC | clean | clean, main rules (release-1.0) and the kit's extra rules (signoff-07) | release-1.0, signoff-07 |
-| LVS, antennas | clean | clean | release-1.0 |
-| TopMetal2 | none (the chip's) | 0 shapes | own check `check-topmetal2`, release-1.0 |
+| DFI data bus busy, sustained mixed load | at least 75% | 79.4% (bench `+test=workload`) | 79.4% |
+| idle read, handshake to first DFI command | at most 6 cycles | 5 cycles (bench `+test=workload`) | 5 cycles |
+| core clock 140 MHz, setup at the slow corner, 5% OCV, 3% uncertainty | slack 0 or better | +0.620 ns (slow), +2.589 ns (fast) | +0.319 ns |
+| hold, slow and fast corners, func, shift and capture | slack 0 or better | +0.017 ns worst (func, fast); shift and capture +0.032 ns | +0.014 ns |
+| shift mode, four clocks 5 ns apart | setup and hold met | setup +1.330 ns, hold +0.032 ns | +1.032 ns, +0.014 ns |
+| static IR drop, full traffic | at most 1.6% at the load | 0.57% (6.20 mV) at 21.76 mW | 0.84% at 33.95 mW |
+| static IR drop, shift at 50% toggle | at most 1.6% at the load | 1.01% (10.95 mV) at 38.18 mW, the higher load (own check `check-ir-shift`) | 1.02% at 40.13 mW |
+| shift power by clock group | no group above release 1.0's largest share (25.9%) | 24.0%, 19.3%, 15.0% and 24.4% of the shift power (`check-ir-shift`) | 24.0, 18.9, 14.5, 25.9% |
+| standard-cell area (sign-off goal) | at most 761,400 um2, 5% below release 1.0 | 759,727 um2 | 801,518 um2 |
+| power at full traffic, slow corner (sign-off goal) | at most 32.25 mW, 5% below release 1.0 | 21.76 mW (clock 6.74, sequential 12.22) | 33.95 mW |
+| hand-off IR report of full traffic against the sign-off's power | within 5% | 21.67 mW against 21.76 mW, 0.4% below (doc/integration.rst) | 40.56 against 33.95 mW |
+| reset distribution | a planned tree of at most 8 levels; recovery in func at slow no worse than +0.375 ns | core 7 levels (191 buffers), APB 3 levels (25); recovery +3.995 ns at slow, removal +0.537 ns at fast (`make reset-report`) | up to 41 repair buffers in series, +0.375 ns |
+| constant pins | one tie cell for several nearby pins, as the specification states | 1,593 tie cells, at most 8 pins each within 40 um | 3,860 |
+| utilization, cells and macros over the core | 52% | 50.7% | 51.7% |
+| outline | near 1.6:1, die 4,096,000 to 4,264,000 um2 | core 2,570 x 1,606 um (1.60:1), die 2,590 x 1,626 um (4,211,340 um2), as released | the same |
+| instances | about 32,000 | 29,682 (17,726 at synthesis) | 33,382 |
+| scan | 16 balanced chains, four per shift clock | 16 chains of 555 and 556 flip-flops, 8 lockup latches; groups of 2,165, 2,137, 2,327 and 2,252 (8.9% apart) | 554 and 555, 8.9% |
+| DRC | clean | clean, main rules (release-1.1) and the kit's extra rules (drc-02) | clean |
+| LVS, antennas | clean | clean | clean |
+| clock-path slew limit of the final constraints, 0.19 ns | met at every clock pin, each mode and corner | 0.178 ns worst at slow (own check `check-clock-slew`) | no limit set |
+| TopMetal2 | none (the chip's) | 0 shapes (own check `check-topmetal2`) | 0 |
 
-Global routing of route-07 ends 2 tracks over its adjusted capacity, with a
-clean detailed route. Overflow is a figure of the floorplan, not a target of
-the specification, and the open items give its cause.
+The instance count follows the function at `QUEUE_DEPTH` 8, the planned
+depth. Synthesis gives 17,726 cells, and scan, the clock trees, the port
+buffers and the repairs bring the layout to 29,682, about 7% under the
+statement of work's estimate of about 32,000. Release 1.0 came to 33,382
+because the flow spent more cells than the function needs: one tie cell a
+constant pin, hold padding to 100 ps before an ECO that needs 10 ps, and
+buffer strings on the core reset (runs/recovery-01.rst). No cell was added
+or function cut to move the count.
 
-## Release 1.0
+Global routing ends 5 tracks over its adjusted capacity, with a clean
+detailed route. Overflow is a figure of the floorplan, not a target of the
+specification, and the open items give its place.
+
+## Release 1.1
 
 The release is the database that `make layout` and `make eco` build from
-commit 3645a21 at 4 threads. A rebuild gives it bit for bit (run route-07),
-so a later ECO starts from it. `make views` writes the hand-off for chip
+commit d72438e at 4 threads. `make views` writes the hand-off for chip
 integration and the SoC's test team into build/views, and
 doc/integration.rst describes each file.
 
 | file | content |
 |---|---|
 | `aisne_dmc.gds`, `aisne_dmc.def`, `aisne_dmc.lef` | layout, its DEF and its abstract |
-| `aisne_dmc.v`, `aisne_dmc.sdc` | final netlist and the functional constraints |
+| `aisne_dmc.v`, `aisne_dmc.sdc` | final netlist and the functional constraints, with the clock-path slew limit of 0.19 ns |
 | `aisne_dmc_slow.spef`, `_typical.spef`, `_fast.spef` | parasitics of each corner, extracted as the sign-off extracts them |
 | `aisne_dmc_MODE_CORNER.lib` | timing models of func, shift and capture at the slow, typical and fast corners |
 | `aisne_dmc_chains.txt` | chain definition: each chain's ports, clock, length and cells in shift order, lockup latches, mode settings and the test sequence |
 | `reports/timing_MODE_CORNER.txt` | ten worst setup and hold paths of each mode and corner |
-| `reports/ir_full.txt`, `reports/ir_shift.txt` | static IR drop of both loads, with power and the worst place; runs/ir.png draws the higher load |
+| `reports/ir_full.txt`, `reports/ir_shift.txt` | static IR drop of both loads, with power and the worst place; the full traffic load comes from the measured activity of every pin; runs/ir.png draws the higher load |
 
-Closed since the sign-off of run signoff-04: the shift clock groups hold 8.9% apart, the flow's and the ECO's timing extract and
-time the layout as the sign-off does (2 ps apart in func at the slow corner on
-the released layout), the BIST compare has two stages, the SRAMs are held
-off in test mode, the rows hold 2.42 nF of decoupling, `scan_en`'s rise after
-capture is bounded and checked, three mutant claims are proved, and global
-routing ends 2 tracks over, from 10. doc/design_review.rst, items 26 to 35,
-gives each with its cover. What stays open is listed below.
+Closed in release 1.1, each with its run record: the flow's added cells and
+power traced by class and unit (recovery-01); 29 clock gates that load the
+write select, read fanout and buffer registers only with valid data, each
+unit proved equal to its ungated form (gating-01); planned reset trees built
+from the registers' places, with their upper nets on Metal4 and Metal5 so
+that the router's crosstalk estimate flags none (reset-01, reset-02); tie
+cells shared by up to 8 pins within 40 um (ties-01); the SRAMs clocked from
+higher up their trees in place of delay cells on their inputs (repair-01);
+clock tree leaves sized by a 0.19 ns clock slew limit, which the tree stage
+then holds at every clock pin and an own check measures (clocktree-01,
+clkslew-01, clkslew-02); a skew bound of 0.15 ns and a hold margin of 20 ps
+with ECO delay cells sized to the shortfall (area-01); the hand-off power
+from measured activity (handoff-01); and `make signoff` leaves the checkout
+clean, drawing its IR picture into build/checks. doc/design_review.rst,
+items 36 to 39, gives the sixth review's findings on the reset trees and the
+gating with their covers.
 
 ## Build and test
 
@@ -141,17 +166,24 @@ Floorplan.
 - doc/design_review.rst: the review findings and what covers each
 - runs/: the table of runs (runs.csv) and a record of each run that decided
   something; runs/layout.png and runs/ir.png are written by `make
-  layout-picture` and `make ir-picture` from the layout of route-07
+  layout-picture` and `make ir-picture` from the layout of release 1.1
 
 ## Open items and known weaknesses
 
-- Global route ends 2 tracks over its adjusted capacity, at the ADAS
-  channel's west end (x 302.4 um, y 907.2 um) and beside the ADAS write row's
-  southeast corner (x 2203.2 um, y 907.2 um), each edge with free tracks;
-  detailed routing is clean. The write select's mouth bits and the
-  broadcasts to the three mouths fill the upright tracks beside that corner.
-  Other placement draws of the same flow end 12 and 9 tracks over
-  (runs/route-07.rst).
+- Global route ends 5 tracks over its adjusted capacity, each edge with
+  free tracks, and detailed routing is clean. The edges are at the ADAS
+  channel's west end (x 302.4 um, y 907.2 um), beside the ADAS write row's
+  southeast corner (x 1958 to 2218 um, y 907 to 929 um), where the write
+  select's ADAS mouth bits and the safety write beats turn north, and once
+  by the read fanout (x 2217.6 um, y 410.4 um). Release 1.0's draw ended 2
+  tracks over, and other draws of its flow 12 and 9 (runs/route-07.rst).
+- The area goal is met by 1,673 um2 in one placement draw. Draws of the
+  same flow differed by about 8,000 um2 of cell area in run repair-01, so
+  another draw, such as one at a different thread count, can miss it.
+- Utilization is 50.7% of the released outline against the statement of
+  work's 52%, since the outline was set from release 1.0's cell area. The
+  floorplan check's bounds are 49.5% to 54.5%, and CI's check on the
+  placement reads 49.7%, before the clock tree and hold repair.
 - Mutants: with the default draw every mutant is caught. With `--seed 2` six
   of 50 survive and both bars still pass (run gating-01). The status copy
   loaded a cycle late is now caught by `+test=apb_reset`. `make proofs`, which runs outside
@@ -189,24 +221,37 @@ Floorplan.
 - The grid has no Metal5 stripes over the standard-cell rows (the
   specification, section Power grid, gives the reason).
 - The shift clock groups hold even flip-flop counts (8.9% apart) but not
-  even power: groups 0 to 3 take 24.0%, 18.9%, 14.5% and 25.9% of the shift
-  power (own check `check-ir-shift`, signoff-06), because the trees of groups
-  0 and 3 are the longest and clock the macros. They are not contiguous
-  regions either. Group 1 holds the west band's safety, ADAS and camera
-  ports and the BIST controller in the north band, group 3 the display port
-  in the west band's south end, the camera and display band and the east
-  band, and group 0 the CPU port, the CPU and ADAS channels and the north
-  band. The 10% balance holds only at `QUEUE_DEPTH` 8 or more
+  even power: groups 0 to 3 take 24.0%, 19.3%, 15.0% and 24.4% of the shift
+  power (own check `check-ir-shift`, release-1.1), because the trees of
+  groups 0 and 3 are the longest and clock the macros. They are not
+  contiguous regions either. Group 1 holds the west band's safety, ADAS and
+  camera ports and the BIST controller in the north band, group 3 the
+  display port in the west band's south end, the camera and display band
+  and the east band, and group 0 the CPU port, the CPU and ADAS channels and
+  the north band. The 10% balance holds only at `QUEUE_DEPTH` 8 or more
   (doc/design_review.rst, item 31).
-- The core reset reaches its far registers through a string of about 45
-  buffers that the repair inserted, not a tree, and meets recovery at the
-  slow corner by 0.375 ns (u_core_rst_sync to u_wbuf_cam.b_read,
-  signoff-06).
+- Crosstalk is not measured by the sign-off. The router's own estimate
+  flags no reset tree net since the trees' upper nets run on Metal4 and
+  Metal5 (run reset-02). It warns that about 450 shared tie nets into the
+  macros hold many pins or much wire, which was not analysed (run ties-01).
+  The port nets from `rst_n` and `apb_presetn` to the synchronizers are
+  outside the trees and left to the repair.
+- The sign-off reads a clock skew of 0.402 ns and a port register skew of
+  0.250 ns, against 0.306 and 0.191 ns in release 1.0, since the SRAMs are
+  clocked earlier on purpose and the gated branches sit beside free ones.
+  Its clocks check passes, and hold is met with the padding counted in the
+  area.
+- The timing tool's slew report does not hold clock pins to the
+  constraints' clock-path limit, so only the own check `check-clock-slew`
+  measures it. The tightest pin reads 0.178 ns against 0.19 ns at the slow
+  corner, and the tree stage sizes the clock nets from placement estimates
+  with a margin taken from one layout (run clkslew-02).
 - The timing models written by `make views`, one per mode and corner, read
   the corner's extraction, which scales the wire capacitance of one
   extraction and keeps its resistance. The fast ones use the SRAMs' view at
   -55 C, since the kit has none at -40 C. No model times the change of
   scan_en between shift and capture, which each mode holds constant.
-- The hand-off IR report of full traffic counts its own activity from the
-  workload on the final netlist and reads about 6 mW more power than the
-  sign-off's (doc/integration.rst, section IR drop).
+- The hand-off IR report of full traffic reads 0.4% less power than the
+  sign-off (21.67 against 21.76 mW): the power tool gives the SRAMs' read
+  data outputs no activity, as run handoff-01 measured on release 1.0. The
+  1.1 difference was not broken down by class.
