@@ -59,6 +59,27 @@ views: layout
 	$(MAKE) --no-print-directory eco
 	$(MAKE) --no-print-directory hand-off-views
 
+# the change made as an ECO on the base layout: the patches in eco/ applied in name order to a copy of
+# the RTL and the bench, which keeps rtl/ and tb/ as the base's, and that copy synthesized on its own
+# as the reference of the ECO's equivalence check
+ECO_BUILD := build/eco
+ECO_SOURCE := $(ECO_BUILD)/source
+ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+
+.PHONY: eco-source eco-synth
+
+eco-source:
+	rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)
+	cp -r rtl tb $(ECO_SOURCE)/
+	for change in $(ECO_PATCHES); do \
+		patch -d $(ECO_SOURCE) -p1 --fuzz=0 --no-backup-if-mismatch < $$change || exit 1; \
+	done
+	sed -E 's#"(rtl|tb)/#"$(ECO_SOURCE)/\1/#' design.json > $(ECO_SOURCE)/design.json
+
+eco-synth: eco-source
+	$(MAKE) --no-print-directory synth FLOW_BUILD=$(ECO_BUILD)/flow \
+		RTL_FILES="$(addprefix $(abspath $(ECO_SOURCE))/rtl/,$(notdir $(wildcard rtl/*.sv)))"
+
 # the views of a final layout, FINAL=folder for one other than the flow's own
 VIEWS_BUILD ?= build/views_build
 VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
