@@ -122,13 +122,18 @@ def clamp_rate(client, rate):
     return rate
 
 
+# the register bank stores at most the reset interval, tREFI
+def clamp_refresh(interval):
+    return min(interval, REFRESH_INTERVAL)
+
+
 class Controller:
     def __init__(self, rates, bursts, refresh_interval=REFRESH_INTERVAL, refresh_phase=0, credits=None):
         self.rates = [clamp_rate(c, rates[c]) for c in range(len(CLIENTS))]
         self.bursts = list(bursts)
         self.credit = list(credits) if credits else [0] * len(CLIENTS)
-        self.refresh_interval = refresh_interval
-        self.next_due = refresh_interval - 1 - refresh_phase
+        self.refresh_interval = clamp_refresh(refresh_interval)
+        self.next_due = self.refresh_interval - 1 - refresh_phase
         self.pending_due = None
         self.last = None
         self.refresh_end = NEVER

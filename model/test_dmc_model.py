@@ -67,6 +67,18 @@ class PatternTiming(unittest.TestCase):
         self.assertEqual(controller.patterns[0].pick, 4096 // 64)
 
 
+class RegisterWrites(unittest.TestCase):
+    def test_refresh_interval_is_clamped(self):
+        for written, stored in ((500, 500), (1091, 1091), (1092, 1092), (1093, 1092), (0x7FFF, 1092), (0xFFFF, 1092)):
+            controller = dmc_model.Controller([0] * 5, [1] * 5, written)
+            self.assertEqual(controller.refresh_interval, stored, f"REFRESH written {written:#06x}")
+
+    def test_clamped_interval_spaces_refreshes(self):
+        controller = run(clients_with(), [0] * 5, [1] * 5, 0xFFFF, cycles=3300)
+        starts = [refresh.start for refresh in controller.refreshes]
+        self.assertEqual(starts, [1094, 2186, 3278])
+
+
 class Ddr2Rules(unittest.TestCase):
     def errors(self, *patterns, refreshes=()):
         items = [Pattern(start, kind, 1, 0x00100 * (i + 1), start - 2) for i, (start, kind) in enumerate(patterns)]
