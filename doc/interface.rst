@@ -764,7 +764,8 @@ listed read 0.
      - read only
      - 0x0000_0000
 
-Committed registers hold what software wrote. The core works with its own
+Committed registers hold what software wrote, with ``REFRESH`` and
+``CLIENT0.RATE`` clamped as their sections give. The core works with its own
 applied copy of them, which changes only when a commit is applied, so a read
 of a committed register shows the next set and not necessarily the applied
 one. Writes to the read-only registers change nothing and complete without
@@ -836,7 +837,12 @@ REFRESH (0x008)
      - ``INTERVAL``
      - 1092
      - Core cycles between refreshes. The default is tREFI (7.8 us) at
-       140 MHz, and a larger value breaks the DRAM's refresh requirement.
+       140 MHz, and a larger value would break the DRAM's refresh
+       requirement.
+
+A write to ``REFRESH`` stores ``INTERVAL`` as the lower of the written value
+and 1092. Reads and commits return the stored value. Release 1.2 clamps the
+field in this way, and releases 1.0 and 1.1 stored any 16-bit value.
 
 INIT_WAIT (0x00C)
 ~~~~~~~~~~~~~~~~~

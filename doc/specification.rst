@@ -541,7 +541,9 @@ safe. A refresh absorbs any turnaround, since 28 cycles exceed both.
 
 A refresh falls due at edges D = d + ``REFRESH`` - 1 + k x ``REFRESH``,
 where d is the edge at which ``INIT_DONE`` rises (``REFRESH`` default 1092,
-tREFI, and 0 acts as 1). A new ``REFRESH`` takes effect at the next due edge.
+tREFI, and 0 acts as 1). The register bank stores a written ``REFRESH``
+above 1092 as 1092, so the interval never exceeds tREFI. A new ``REFRESH``
+takes effect at the next due edge.
 The sequencer stops requesting picks two edges before D, so the refresh is
 taken at the next pattern boundary before any pick, and it starts at the later
 of the running pattern's slot end and D+3. The timer runs on whether or not a
@@ -919,7 +921,10 @@ Configuration commit
 
 Software writes the committed registers (``CTRL``, ``REFRESH``,
 ``INIT_WAIT``, ``CLIENT0`` to ``CLIENT4``) on the APB side and starts a
-commit by writing 1 to ``COMMIT``. The APB side raises a request that crosses
+commit by writing 1 to ``COMMIT``. The register bank clamps two fields as it
+stores them: ``REFRESH`` to 1092 (`REFRESH`_) and ``CLIENT0.RATE`` to
+``SAF_RATE_MAX`` (`Safety processor`_). Reads and the commit carry the
+stored values. The APB side raises a request that crosses
 to the core through ``dmc_sync``, in a four-phase handshake with the
 acknowledge coming back the same way.
 
@@ -2018,7 +2023,9 @@ Reference model
 
 ``model/dmc_model.py`` steps the arbiter and sequencer cycle by cycle with
 exactly the rules of `Patterns`_ and `Arbitration`_, expands each pattern to
-its DFI commands and checks them against the DDR2 rules above.
+its DFI commands and checks them against the DDR2 rules above. It applies
+``RATE`` and ``REFRESH`` as the register bank stores them, clamped to
+``SAF_RATE_MAX`` and 1092.
 ``python3 model/dmc_model.py CASE`` prints the pattern list of a traffic
 case, ``--dfi`` adds the DFI commands and their check, ``--expect FILE``
 writes the expected file, and ``--figures`` prints every figure of this
@@ -2033,7 +2040,9 @@ the case's ``RATE`` and ``BURST``. Credits are 0 until then and all start
 together. The expected file has one line ``S KIND CLIENT ADDRHEX`` per
 pattern, with S counted from the first pattern's S. The replay of
 ``tests/cases/model_case.txt`` (48 patterns of all five clients) must
-reproduce ``tests/cases/model_expect.txt`` exactly. Its ``refresh`` of 65535
-keeps refresh out of the replay once it is in force, so the testbench
-commits it and lets one refresh of the old interval pass before the commit
-that starts the case.
+reproduce ``tests/cases/model_expect.txt`` exactly. A ``refresh`` line gives
+the value written, so the case's 65535 is applied as 1092. The model's run
+of the case starts its last pattern 873 cycles after the commit and takes no
+refresh, since the first falls due at cycle 1091. The testbench therefore
+starts the case right after a refresh, so that none falls inside the
+replay.
