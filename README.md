@@ -143,7 +143,9 @@ fail once on a bad input.
 ## RTL freeze
 
 The RTL was frozen at commit db9e8e2. Later RTL changes need a reason from a
-report, a review or a failing test. Seven were made, each in the table below.
+report, a review or a failing test. Eight were made, each in the table below.
+The last is made as an ECO on the base layout, so rtl/ keeps the base's RTL
+and make applies the change, a patch in eco/, to a copy of it.
 The outline and cell area at freeze are in the specification, section
 Floorplan.
 
@@ -156,6 +158,7 @@ Floorplan.
 | The read fanout loads its input register only with `dfi_rddata_valid` and each band mouth only with its `fill_next` bit, behind five clock gates. | 348 flip-flops, 1.76 mW, as above. | proof `gating_read_fanout`, bench, equivalence check |
 | Each write buffer loads its port A pin registers only with `intake_valid`, and its DOUT captures only at the edge after a read of their port, behind three clock gates. | 288 flip-flops and about 1.3 mW in each, as above. | proof `gating_write_buffer`, with a macro model that holds DOUT between reads; bench `+test=bist` for the captures |
 | Each read buffer loads its port A data register only with `fill`, and its DOUT captures only at the edge after a read of their port, behind three clock gates. | 242 flip-flops and about 1.05 mW in each, as above. | proof `gating_read_buffer`, as for the write buffers; bench |
+| A write to `REFRESH` stores the lower of the written `INTERVAL` and 1092, as a write to `CLIENT0` stores the lower of `RATE` and `SAF_RATE_MAX`. Made as an ECO patch on the base layout (eco/refresh_clamp_rtl.patch). | The interface gives an `INTERVAL` above 1092 as breaking the DRAM's refresh requirement, yet the register stored any 16-bit value, so one wrong write could let refreshes lapse and corrupt every client's data. | the bench's new `REFRESH` checks (eco/refresh_clamp_bench.patch); the reference model's unit tests; the sign-off's equivalence and rtl checks on the release netlist |
 
 ## Documents
 
