@@ -14,15 +14,6 @@
    // no transfer while the core is in reset or the ports are closed; a reset or a close that starts on a rising
    // edge is judged from the next edge on
    bit reset_held = 0;
-@@ -720,7 +727,7 @@
-     u_phy.init_wait_expect = init_wait;
-     expect_closed = 0;
-     commit();
--    u_phy.expect_refresh(refresh);
-+    u_phy.expect_refresh(refresh < REFRESH_DEFAULT ? refresh : REFRESH_DEFAULT);
-     if (init)
-       wait_status(STATUS_INIT_DONE, 1, init_wait + 3000, "initialisation");
-   endtask
 @@ -729,6 +736,29 @@
      repeat (n) @(posedge clk);
    endtask
