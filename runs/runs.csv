@@ -44,4 +44,4 @@ clkslew-02,6851c88,GDS after the ECO (clock nets sized to the clock-path slew li
 signoff-08,de721df,sign-off with --record and --only bench size placement routing power slack constrained exceptions on the layout of de721df (the layout of d72438e): 8 of 8 pass; SIGNOFF PARTIAL; renews runs/signoff.csv,0.620,0.000,0.017,5,,759727,29682
 release-1.1,d72438e,make signoff from a clean checkout with --release (SIGNOFF PASS; goals pass; extra DRC rules left out above 10000 cells; own checks pass; 42 min 56 s),0.620,0.000,0.017,5,0,759727,29682
 drc-02,de721df,sign-off drc lvs and antenna without the release bars on the release 1.1 layout (the kit's extra DRC rules included: clean; LVS and antennas clean; 70 min 35 s),0.620,0.000,0.017,5,0,759727,29682
-bench-clamp-01,0fe5ecf,sign-off with --only bench coverage mutants (and design) on the ECO copy in build/eco/source with both REFRESH clamp patches: 12 of 12 runs pass; lines 99.769% and branches 99.045%; mutants 30 of 30 and 20 of 20; clamp mutants of seeds 3 7 and 8 caught; the patched bench fails the registers run on the release 1.1 RTL (6 errors),,,,,,,
+bench-clamp-01,0bcd887,sign-off with --only bench coverage mutants (and design) on the ECO copy in build/eco/source with both REFRESH clamp patches: 12 of 12 runs pass; lines 99.769% and branches 99.045%; mutants 30 of 30 and 20 of 20; clamp mutants of seeds 3 7 and 8 caught; the patched bench fails the registers run on the release 1.1 RTL (6 errors),,,,,,,
