@@ -175,6 +175,10 @@ foreach {tree synchronizer} {core u_core_rst_sync apb u_apb_rst_sync} {
   set sync_out [reset_output [$block findInst [lindex $flops 0]]]
   set roots {}
   foreach iterm [lindex [reset_fanout $sync_out load] 1] {
+    # the next flip-flop of its scan chain reads the synchronizer at SCD, and may drive anything
+    if { [[$iterm getMTerm] getName] eq "SCD" } {
+      continue
+    }
     set inst [$iterm getInst]
     set net [reset_output $inst]
     if { $net eq "NULL" } {
