@@ -35,6 +35,13 @@ export POST_PDN_TCL = $(FLOW_DIR)/supply_pins.tcl
 # halos are the floorplan's own blockages
 export MACRO_PLACE_HALO = 0 0
 
+# spare cells: clusters fixed in every standard-cell region before global placement, in the step
+# that places no cell once every pin is placed. the distances are the specification's, in um: from
+# any register to its nearest cluster, and from the pins of an ECO's new gate to the spare it takes
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/spares.tcl
+export SPARE_REGISTER_DISTANCE = 350
+export SPARE_ECO_DISTANCE = 450
+
 # placement
 export PLACE_DENSITY = 0.65
 export GPL_TIMING_DRIVEN = 1

@@ -7,10 +7,22 @@ sta::redirect_string_begin
 check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops
 set setup_report [sta::redirect_string_end]
 puts [join [lrange [split $setup_report "\n"] 0 20] "\n"]
-foreach line [split $setup_report "\n"] {
-  if { [regexp {^Warning: There (?:are|is) \d+} $line] } {
-    lappend failures [string range $line 9 end]
+# the spare flip-flops' clock pins are tied low, so they are the unclocked pins that pass
+set warning ""
+set spare_clocks 0
+foreach line [concat [split $setup_report "\n"] {{Warning: There is 0 more}}] {
+  if { [regexp {^Warning: There (?:are|is) (\d+)} $line -> count] } {
+    if { $warning ne "" && [lindex $warning 1] > 0 } {
+      lappend failures [lindex $warning 0]
+    }
+    set warning [list [string range $line 9 end] $count]
+  } elseif { [string match "*unclocked*" [lindex $warning 0]] && [regexp {^\s+spare_[^/ ]+/CLK$} $line] } {
+    lset warning 1 [expr { [lindex $warning 1] - 1 }]
+    incr spare_clocks
   }
+}
+if { $spare_clocks } {
+  puts "$spare_clocks unclocked pins are spare flip-flop clocks, tied low"
 }
 
 # macros inside the core, on the manufacturing grid, apart from each other and from the keep-out

@@ -73,10 +73,10 @@ proc distance { a b } {
   return [expr { abs($ax - $bx) + abs($ay - $by) }]
 }
 
-# flops by clock tree, each tree in curve order
+# flops by clock tree, each tree in curve order; the spare flops, on ties, join no chain
 set trees [dict create g0 {} g1 {} g2 {} g3 {} apb {}]
 foreach inst [$block getInsts] {
-  if { ![string match sg13g2_sdf* [[$inst getMaster] getName]] } {
+  if { ![string match sg13g2_sdf* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]] } {
     continue
   }
   set tree [clock_tree [[$inst findITerm CLK] getNet]]
