@@ -88,6 +88,7 @@ hand-off-views:
 	mkdir -p $(VIEWS) $(VIEWS_BUILD)
 	rm -f $(VIEWS)/*.lib $(VIEWS)/*.spef
 	python3 scripts/write_chains.py --def $(FINAL)/6_final.def --out $(CHAIN_FILE)
+	python3 scripts/spare_list.py --def $(FINAL)/6_final.def $(CHECK_ARGS) --out $(VIEWS)/aisne_dmc_spares.txt
 	cp $(FINAL)/6_final.gds $(VIEWS)/aisne_dmc.gds
 	cp $(FINAL)/6_final.v $(VIEWS)/aisne_dmc.v
 	cp $(FINAL)/6_final.def $(VIEWS)/aisne_dmc.def
@@ -193,8 +194,11 @@ ir-picture:
 		--load shift $(VIEW_REPORTS)/ir_shift.txt $(VIEWS_BUILD)/ir_shift/VDD.voltage.csv \
 		--layout "$(IR_PICTURE_LAYOUT)" --out $(IR_PICTURE)
 
+# a layout whose ECO took spare cells is checked with SPARE_CHECK=--allow-used-spares
+SPARE_CHECK ?=
+
 final-floorplan:
-	python3 scripts/check_floorplan.py --def $(FINAL)/6_final.def --require-chains $(CHECK_ARGS)
+	python3 scripts/check_floorplan.py --def $(FINAL)/6_final.def --require-chains $(CHECK_ARGS) $(SPARE_CHECK)
 
 scan-shift:
 	python3 scripts/scan_shift.py --netlist $(CHECK_NETLIST) --chains $(CHAIN_FILE) \

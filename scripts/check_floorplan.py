@@ -29,6 +29,9 @@ RESET_LEVEL_LIMIT = 8
 FANOUT_LIMIT = 8
 TIE_MASTERS = ("sg13g2_tie",)
 SYNCHRONIZERS = {"u_core_rst_sync": "core", "u_apb_rst_sync": "APB"}
+SPARE_NAME = re.compile(r"^spare_([a-z]+[0-9]*)_([a-z0-9]+)_([0-9]+)$")
+TIE_OUTPUTS = {"sg13g2_tielo": "L_LO", "sg13g2_tiehi": "L_HI"}
+TIE_REACH_UM = 40.0
 
 
 def read_lef_sizes(paths):
@@ -57,6 +60,25 @@ def read_lef_outputs(paths):
             elif name and pin and len(words) >= 2 and words[0] == "DIRECTION" and words[1] == "OUTPUT":
                 outputs.add((name, pin))
     return outputs
+
+
+def read_lef_inputs(paths):
+    """Signal input pins of each cell, supplies left out."""
+    inputs = {}
+    for path in paths:
+        name = pin = direction = None
+        for line in Path(path).read_text(errors="replace").splitlines():
+            words = line.split()
+            if len(words) >= 2 and words[0] == "MACRO":
+                name = words[1]
+                inputs.setdefault(name, [])
+            elif len(words) >= 2 and words[0] == "PIN":
+                pin, direction = words[1], None
+            elif pin and len(words) >= 2 and words[0] == "DIRECTION":
+                direction = words[1]
+            elif pin and len(words) >= 2 and words[0] == "USE" and words[1] == "SIGNAL" and direction == "INPUT":
+                inputs[name].append(pin)
+    return inputs
 
 
 def statements(text, section):
@@ -191,9 +213,9 @@ def net_loads(design):
     return pin_nets, {net: reach(net) for net in design["nets"]}
 
 
-def clock_groups(design):
+def clock_groups(design, free_spares=()):
     """Scan flip-flops and clock gates on each shift clock group's tree, from its clock mux through
-    buffers, inverters and clock gates."""
+    buffers, inverters and clock gates, and the nets of the trees. Free spare flip-flops are on no tree."""
     components = design["components"]
     pin_nets = {}
     for net, pins in design["nets"].items():
@@ -201,12 +223,15 @@ def clock_groups(design):
             pin_nets[(instance, pin)] = net
     flops = [0, 0, 0, 0]
     gates = [0, 0, 0, 0]
+    clock_nets = set()
     for mux, group in GROUP_MUXES.items():
         if (mux, "X") not in pin_nets:
             return None, None, f"no clock mux {mux}"
         nets = [pin_nets[(mux, "X")]]
         while nets:
-            for instance, pin in design["nets"].get(nets.pop(), []):
+            net = nets.pop()
+            clock_nets.add(net)
+            for instance, pin in design["nets"].get(net, []):
                 if instance == "PIN":
                     continue
                 master = components[instance]["master"]
@@ -217,7 +242,9 @@ def clock_groups(design):
                     nets.append(pin_nets.get((instance, "GCLK")))
                 elif master.startswith(BUFFER_MASTERS) and pin == "A":
                     nets.append(pin_nets.get((instance, "Y" if master.startswith("sg13g2_inv_") else "X")))
-    total = sum(1 for component in components.values() if component["master"].startswith(FLOP_MASTERS))
+    design["clock_nets"] = clock_nets
+    total = sum(1 for name, component in components.items()
+                if component["master"].startswith(FLOP_MASTERS) and name not in free_spares)
     if sum(flops) != total:
         return None, None, f"{total - sum(flops)} of {total} scan flip-flops are on no group's clock tree"
     return flops, gates, None
@@ -291,7 +318,46 @@ def root_name(design, root, pin_nets, drivers, instance_pins):
     return f"{instance} ({components[instance]['master']})"
 
 
-def trace_chains(design):
+def spare_cells(design, inputs, sizes):
+    """Spare cells by name, with their cluster, function and the pins that put them in use: an input
+    that is open or off the spares' tie nets, or an output (a diode's pin too) on a net."""
+    components = design["components"]
+    pin_nets, tie_nets = {}, {}
+    for net, pins in design["nets"].items():
+        for instance, pin in pins:
+            pin_nets[(instance, pin)] = net
+            if instance.startswith("spare_") and TIE_OUTPUTS.get(components[instance]["master"]) == pin:
+                tie_nets[net] = instance
+    spares = {}
+    for name, component in components.items():
+        match = SPARE_NAME.match(name)
+        if not match:
+            continue
+        cluster, function = match.group(1), match.group(2)
+        master = component["master"]
+        uses = []
+        if function not in ("tielo", "tiehi", "diode"):
+            for pin in inputs.get(master, []):
+                net = pin_nets.get((name, pin))
+                if net is None:
+                    uses.append(f"{pin} open")
+                elif net not in tie_nets:
+                    uses.append(f"{pin} on {net}")
+        if function not in ("tielo", "tiehi"):
+            for (instance, pin), net in pin_nets.items():
+                if instance == name and pin not in inputs.get(master, []) and len(design["nets"][net]) > 1:
+                    uses.append(f"{pin} drives {net}")
+                elif instance == name and function == "diode":
+                    uses.append(f"{pin} on {net}")
+        width, height = sizes.get(master, (0.0, 0.0))
+        x, y = component["xy"] if component["xy"] else (None, None)
+        spares[name] = {"cluster": cluster, "function": function, "master": master, "uses": uses,
+                        "area": width * height, "box": None if x is None else
+                        (x, y, x + round(width * design["units"]), y + round(height * design["units"]))}
+    return spares, pin_nets, tie_nets
+
+
+def trace_chains(design, members=None):
     components = design["components"]
     pin_nets, loads = net_loads(design)
     chains = []
@@ -310,6 +376,8 @@ def trace_chains(design):
                 return None, f"chain {index} breaks after {length} flops at net {net}"
             instance = steps[0][0]
             seen.add(instance)
+            if members is not None:
+                members.add(instance)
             if not components[instance]["master"].startswith(LATCH_MASTERS):
                 length += 1
             net = pin_nets.get((instance, "Q"))
@@ -325,6 +393,8 @@ def main():
     parser.add_argument("--config", required=True, help="the flow's config.mk; pdn.tcl is read beside it")
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--require-chains", action="store_true", help="unstitched chains fail")
+    parser.add_argument("--allow-used-spares", action="store_true",
+                        help="the layout is an ECO's: spare cells may be in use")
     args = parser.parse_args()
 
     design = read_def(args.def_file)
@@ -457,6 +527,77 @@ def main():
     report("FAIL" if bad else "PASS", "macro orientation", "; ".join(bad[:6]) if bad else
            f"{sum(len(v) for v in rows.values())} macros, write rows' pins down and read rows' pins up across each channel")
 
+    # spare cells: count, area and use
+    spares, pin_nets, tie_nets = spare_cells(design, read_lef_inputs(args.lef), sizes)
+    used = sorted(name for name, spare in spares.items() if spare["uses"])
+    free = {name for name in spares if name not in used}
+    clusters = {}
+    for name, spare in spares.items():
+        clusters.setdefault(spare["cluster"], []).append(spare)
+    functions = {}
+    for spare in spares.values():
+        functions[spare["function"]] = functions.get(spare["function"], 0) + 1
+    summary = (f"{len(spares)} cells in {len(clusters)} clusters, {sum(s['area'] for s in spares.values()):.1f} um2 "
+               f"with ties and diodes ({', '.join(f'{count} {function}' for function, count in sorted(functions.items()))})")
+    if not spares:
+        report("FAIL", "spare cells", "no cell named spare_<cluster>_<function>_<n>")
+    elif any(spare["box"] is None for spare in spares.values()):
+        report("FAIL", "spare cells", "unplaced: " + ", ".join(n for n, s in spares.items() if s["box"] is None)[:200])
+    elif used and not args.allow_used_spares:
+        report("FAIL", "spare cells", f"{len(used)} in use in the base: " +
+               "; ".join(f"{name} {', '.join(spares[name]['uses'][:2])}" for name in used[:4]))
+    else:
+        unfixed = [name for name, spare in spares.items() if design["components"][name]["status"] != "FIXED"]
+        state = "FAIL" if unfixed else "PASS"
+        report(state, "spare cells", summary + f", {len(used)} in use" +
+               (f"; not fixed: {', '.join(unfixed[:4])}" if unfixed else ""))
+
+    # every register within reach of a cluster
+    limit = settings.get("SPARE_REGISTER_DISTANCE")
+    centres = {}
+    for cluster, members in clusters.items():
+        boxes = [spare["box"] for spare in members if spare["box"]]
+        if boxes:
+            centres[cluster] = ((min(b[0] for b in boxes) + max(b[2] for b in boxes)) / 2,
+                                (min(b[1] for b in boxes) + max(b[3] for b in boxes)) / 2)
+    worst = None
+    for name, component in design["components"].items():
+        if not component["master"].startswith(FLOP_MASTERS) or name in spares or not component["xy"]:
+            continue
+        width, height = sizes.get(component["master"], (0.0, 0.0))
+        x = component["xy"][0] + width * units / 2
+        y = component["xy"][1] + height * units / 2
+        nearest = min(((abs(x - cx) + abs(y - cy)) / units, cluster) for cluster, (cx, cy) in centres.items()) \
+            if centres else (float("inf"), "none")
+        if worst is None or nearest[0] > worst[0]:
+            worst = (nearest[0], nearest[1], name)
+    if limit is None or worst is None:
+        report("FAIL", "spare distance", "no SPARE_REGISTER_DISTANCE in the settings" if limit is None else "no registers")
+    else:
+        report("PASS" if worst[0] <= float(limit) else "FAIL", "spare distance",
+               f"{worst[0]:.1f} um from {worst[2]} to cluster {worst[1]}, the farthest register from its nearest "
+               f"cluster (limit {float(limit):.0f} um)")
+
+    # the spares' own ties: the specification's tie rule
+    tie_faults = []
+    for net, tie in tie_nets.items():
+        loads = [(instance, pin) for instance, pin in design["nets"][net] if instance != tie]
+        tie_box = spares[tie]["box"] if tie in spares else None
+        if len(loads) > FANOUT_LIMIT:
+            tie_faults.append(f"{tie} drives {len(loads)} pins")
+        for instance, pin in loads:
+            if instance == "PIN" or instance not in spares:
+                tie_faults.append(f"{tie} drives {instance} {pin}, not a spare")
+            elif tie_box and spares[instance]["box"]:
+                box = spares[instance]["box"]
+                reach = (abs((box[0] + box[2]) - (tie_box[0] + tie_box[2])) +
+                         abs((box[1] + box[3]) - (tie_box[1] + tie_box[3]))) / 2 / units
+                if reach > TIE_REACH_UM:
+                    tie_faults.append(f"{instance} {reach:.1f} um from {tie}")
+    report("FAIL" if tie_faults or not tie_nets else "PASS", "spare ties", "; ".join(tie_faults[:4]) if tie_faults else
+           f"{len(tie_nets)} tie nets of at most {max((len(design['nets'][n]) - 1 for n in tie_nets), default=0)} pins, "
+           f"each cell within {TIE_REACH_UM:.0f} um of its tie (cell centres)")
+
     # chains
     first = design["pins"].get("scan_in[0]", {}).get("net")
     connected = any(pin in SCAN_DATA_PINS for instance, pin in net_loads(design)[1].get(first, []))
@@ -464,16 +605,21 @@ def main():
         report("FAIL" if args.require_chains else "NOT STITCHED YET", "scan chains",
                "scan_in[0] reaches no scan flop, so the 16 chains are not judged")
     else:
-        chains, problem = trace_chains(design)
+        members = set()
+        chains, problem = trace_chains(design, members)
         if problem:
             report("FAIL", "scan chains", problem)
         else:
             spread = max(chains) - min(chains)
             report("PASS" if spread <= 1 else "FAIL", "scan chains",
                    f"{len(chains)} chains of {min(chains)} to {max(chains)} flops")
+        on_chain = sorted(members & set(spares))
+        report("FAIL" if on_chain or problem else "PASS", "spares off chains",
+               ("on a chain: " + ", ".join(on_chain[:4])) if on_chain else
+               ("chains not traced" if problem else "no spare cell on a scan chain"))
 
     # shift clock groups
-    flops, gates, problem = clock_groups(design)
+    flops, gates, problem = clock_groups(design, free)
     if problem:
         report("FAIL", "clock groups", problem)
     else:
@@ -482,6 +628,14 @@ def main():
                ", ".join(f"g{group} {flops[group]}" for group in range(4)) +
                f" scan flip-flops ({', '.join(str(count) for count in gates)} clock gates), largest {spread:.1f}% "
                f"above smallest (limit {GROUP_SPREAD_LIMIT:.0f}%)")
+
+    # free spare flip-flops and clock gates load no clock tree
+    if not problem:
+        clocked = [f"{name} {pin}" for name in sorted(free) for pin in ("CLK",)
+                   if pin_nets.get((name, pin)) in design["clock_nets"]]
+        report("FAIL" if clocked else "PASS", "spare clocks", ("on a clock net: " + ", ".join(clocked[:4])) if clocked else
+               f"{sum(1 for n in free if spares[n]['function'] in ('sdfrbpq', 'slgcp'))} free spare flip-flops and "
+               "clock gates, none on a clock net")
 
     # reset trees behind the synchronizers: every reset pin within the level limit of the tree's root
     # and no driver over the fanout limit. the ports' own nets to the synchronizers are listed alone
