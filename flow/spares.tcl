@@ -24,8 +24,10 @@ set general {
   buf {sg13g2_buf_2 1}
   diode {sg13g2_antennanp 2}
 }
-# the register bank's clusters take eight more AND2s, for a clamp or a mask on a register field
-set register_bank [dict replace $general and2 {sg13g2_and2_1 10}]
+# the register bank's clusters hold a clamp or a mask on a register field: a comparison of the
+# written value and an AND2 on each bit, with buffers for the fanout
+set register_bank [dict replace $general and2 {sg13g2_and2_1 10} nor3 {sg13g2_nor3_1 3} nand2 {sg13g2_nand2_1 4} \
+  inv {sg13g2_inv_1 2} buf {sg13g2_buf_2 2}]
 
 proc bounds { boxes } {
   return [list [tcl::mathfunc::min {*}[lmap box $boxes { lindex $box 0 }]] \
