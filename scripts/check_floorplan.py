@@ -326,7 +326,7 @@ def spare_cells(design, inputs, sizes):
     for net, pins in design["nets"].items():
         for instance, pin in pins:
             pin_nets[(instance, pin)] = net
-            if instance.startswith("spare_") and TIE_OUTPUTS.get(components[instance]["master"]) == pin:
+            if instance.startswith("spare_") and TIE_OUTPUTS.get(components.get(instance, {}).get("master")) == pin:
                 tie_nets[net] = instance
     spares = {}
     for name, component in components.items():
@@ -629,13 +629,13 @@ def main():
                f" scan flip-flops ({', '.join(str(count) for count in gates)} clock gates), largest {spread:.1f}% "
                f"above smallest (limit {GROUP_SPREAD_LIMIT:.0f}%)")
 
-    # free spare flip-flops and clock gates load no clock tree
+    # spare flip-flops and clock gates load no clock tree, in an ECO's layout only the used ones may
     if not problem:
-        clocked = [f"{name} {pin}" for name in sorted(free) for pin in ("CLK",)
-                   if pin_nets.get((name, pin)) in design["clock_nets"]]
+        judged = free if args.allow_used_spares else set(spares)
+        clocked = sorted(name for name in judged if pin_nets.get((name, "CLK")) in design["clock_nets"])
         report("FAIL" if clocked else "PASS", "spare clocks", ("on a clock net: " + ", ".join(clocked[:4])) if clocked else
-               f"{sum(1 for n in free if spares[n]['function'] in ('sdfrbpq', 'slgcp'))} free spare flip-flops and "
-               "clock gates, none on a clock net")
+               f"{sum(1 for n in judged if spares[n]['function'] in ('sdfrbpq', 'slgcp'))} "
+               f"{'free ' if args.allow_used_spares else ''}spare flip-flops and clock gates, none on a clock net")
 
     # reset trees behind the synchronizers: every reset pin within the level limit of the tree's root
     # and no driver over the fanout limit. the ports' own nets to the synchronizers are listed alone
