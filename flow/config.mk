@@ -66,6 +66,10 @@ export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 # hold margin: the ECO's 10 ps and 10 ps of estimate error. the ECO pads every end that extraction reads
 # under 10 ps with a delay cell sized to the shortfall, 12 ends on the integrated layout (run area-01)
 export HOLD_SLACK_MARGIN = 0.02
+# setup margin of the repairs: the release's floor in func at slow. hold padding then never takes an
+# input's shared port buffer below it: with no margin the global route's hold repair made the buffer
+# of adas_rdata_ready a 0.66 ns delay cell, which left 0.322 ns on its path to g_read.avail (run spares-01)
+export SETUP_SLACK_MARGIN = 0.5
 
 # routing: signals on Metal2 to Metal5, the grid alone above
 export MIN_ROUTING_LAYER = Metal2
