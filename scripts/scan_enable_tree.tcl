@@ -49,9 +49,9 @@ foreach macro $macros { read_liberty $sram/lib/${macro}_$macro_view.lib }
 read_def $layout/6_final.def
 read_spef $spef
 
-# every scan flip-flop and clock gate takes scan_en at its SCE pin
-set flops [get_cells -quiet -filter "ref_name !~ RM_*" [all_registers -cells -edge_triggered]]
-set gates [get_cells -quiet -filter "ref_name =~ sg13g2_*lgcp*" *]
+# every scan flip-flop and clock gate takes scan_en at its SCE pin, but the spare cells, whose SCE is tied
+set flops [get_cells -quiet -filter "ref_name !~ RM_* && full_name !~ spare_*" [all_registers -cells -edge_triggered]]
+set gates [get_cells -quiet -filter "ref_name =~ sg13g2_*lgcp* && full_name !~ spare_*" *]
 set expected [concat $flops $gates]
 puts "corner $corner, scan flip-flops: [llength $flops], clock gates: [llength $gates]"
 if {[llength $flops] == 0} { fail "no scan flip-flops found" }
