@@ -175,7 +175,7 @@ foreach region $regions {
     set packed {}
     foreach group $groups {
       set tie [odb::dbInst_create $block $tie_master spare_${cluster}_tielo_$ties]
-      set net [odb::dbNet_create $block spare_${cluster}_tielo_$ties]
+      set net [odb::dbNet_create $block spare_${cluster}_tielo_${ties}_net]
       [$tie findITerm L_LO] connect $net
       foreach inst $group {
         if { [string match *_diode_* [$inst getName]] } {
