@@ -1975,6 +1975,237 @@ loads. The ports' own nets to the synchronizers are outside the trees and
 are left to the repair (``apb_presetn`` reaches its synchronizer through 10
 buffers in reset-01, as in release 1.0).
 
+Spare cells
+~~~~~~~~~~~
+
+The base layers hold spare cells, so that a change of function found after
+they are committed can be made in the metal layers alone. The spares stand
+in 30 clusters over every standard-cell region. ``flow/spares.tcl`` creates
+them after the power grid and before global placement, in the placement step
+that places nothing else once every pin is placed, puts each cluster on the
+rows nearest its place and fixes it there. Placement, the clock tree,
+routing, timing, IR and the sign-off of the base therefore include them.
+
+Mix. The changes that this block can expect are of the kind and size of a
+clamp on a register field, as ``CLIENT0.RATE`` is clamped: a comparison of the
+written value (about 12 gates), an AND2 on each bit of the field and one or
+two buffers, since one net then drives more than 8 inputs. Beside that a
+change may add a condition to a port or sequencer term, a few registers, and
+a clock gate for a new group of them. Each cluster holds the set below. The
+five clusters of the north band, where the register bank lies, hold enough
+for a clamp of a 16-bit field with some to spare. The flip-flops are the
+kit's scan flip-flop with reset, as every register of the block, and the
+clock gate is the one the block uses, with its test enable.
+
+.. list-table:: Cells of a cluster
+   :header-rows: 1
+   :widths: 12 22 10 12 44
+
+   * - function
+     - cell
+     - cluster
+     - north band
+     - use
+   * - ``sdfrbpq``
+     - ``sg13g2_sdfrbpq_1``
+     - 2
+     - 2
+     - a new register with reset
+   * - ``slgcp``
+     - ``sg13g2_slgcp_1``
+     - 1
+     - 1
+     - the clock gate of a new register group
+   * - ``mux2``
+     - ``sg13g2_mux2_1``
+     - 1
+     - 1
+     - a load enable or a select
+   * - ``a21oi``, ``o21ai``
+     - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - 1 each
+     - 1 each
+     - a term of a condition
+   * - ``nand3``, ``nor3``
+     - ``sg13g2_nand3_1``, ``sg13g2_nor3_1``
+     - 1 each
+     - 1, 3
+     - decodes and comparisons
+   * - ``nand2``, ``nor2``
+     - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 3 each
+     - 4, 3
+     - any logic
+   * - ``and2``
+     - ``sg13g2_and2_1``
+     - 2
+     - 10
+     - a clamp or a mask, one per bit
+   * - ``or2``
+     - ``sg13g2_or2_1``
+     - 1
+     - 1
+     - any logic
+   * - ``inv``
+     - ``sg13g2_inv_1``
+     - 1
+     - 2
+     - any logic
+   * - ``buf``
+     - ``sg13g2_buf_2``
+     - 1
+     - 2
+     - a long ECO net, or a fanout above 8
+   * - ``diode``
+     - ``sg13g2_antennanp``
+     - 2
+     - 2
+     - the antenna rule on an ECO net
+   * - ``tielo``
+     - ``sg13g2_tielo``
+     - 6
+     - 10
+     - the ties of the cluster's inputs
+
+A cluster holds 27 cells (352.0 um2) and one of the north band 44 cells
+(493.5 um2), on three rows, 32 um and 51 um wide.
+
+Distribution. Each region gets clusters evenly spaced along its centre line,
+the line of its longer side, so that the farthest point of the region from a
+cluster is half the spacing plus half the region's width. The regions are
+found from the placed macro rows, the core and the keep-out, as the placement
+regions are.
+
+.. list-table:: Clusters by region
+   :header-rows: 1
+   :widths: 30 22 12 12 24
+
+   * - region
+     - extent
+     - clusters
+     - spacing
+     - farthest point
+   * - west band
+     - 295 x 1,606 um
+     - 5
+     - 321 um
+     - 147.5 + 160.6 = 308.1 um
+   * - north band, from the west band's edge
+     - 2,275 x 117 um
+     - 5
+     - 455 um
+     - 227.5 + 58.5 = 286.0 um
+   * - east band, above the keep-out
+     - 375 x 1,240 um
+     - 5
+     - 248 um
+     - 187.6 + 124.0 = 311.6 um
+   * - CPU and camera and display channels
+     - 1,890 x 152 um
+     - 4 each
+     - 472 um
+     - 236.2 + 75.8 = 312.0 um
+   * - ADAS channel
+     - 1,890 x 208 um
+     - 4
+     - 472 um
+     - 236.2 + 104.2 = 340.4 um
+   * - free slot of each read row
+     - 447 x 137 um
+     - 1 each
+     -
+     - 223.5 + 68.5 = 292.0 um
+
+The largest distance from any register to its nearest cluster
+(``SPARE_REGISTER_DISTANCE``) is 350 um: the ADAS channel's 340.4 um and
+10 um for the rows on which a cluster stands, about its planned place. The
+floorplan check measures it from each scan flip-flop's centre to the centre
+of the nearest cluster and fails beyond, on the CI placement and on the
+final layout. Run spares-01 read 328.2 um at both, from
+``u_wbuf_adas.a_capture_hi[10]`` to cluster ``adas1``. The strip below the
+southern read row and the corner between the field and the keep-out hold no
+unit's region and no register in spares-01, and get no cluster. A register
+placed there beyond 350 um would fail the check.
+
+Each channel's clusters stand 236 um from its ends, so none is at the ADAS
+channel's west end or in a channel's mouth (the east 150 um), where global
+route is tightest. The read rows' slots take the clusters for the mouths'
+registers instead, and the east band's clusters stand on its centre line,
+more than 170 um east of the field's edge, where the write select's buses
+turn north.
+
+An ECO may take a spare up to 450 um from the centre of the pins that its
+new gate joins (``SPARE_ECO_DISTANCE``). That is the register distance and
+100 um more, so that a register's nearest cluster stays in reach of a gate
+whose pins spread up to 100 um around the register. It also keeps the new
+nets short for the x1 spares: a gate at 450 um has at most about 900 um of
+new net on its output, 156 fF at the 0.173 fF/um of the placement's wire
+estimate, half the 0.3 pF limit of the x1 cells, and a longer net takes the
+spare buffer. In spares-01 each of the 16 bits of ``refresh_interval`` in
+``u_regs.u_apb`` has 18 to 22 AND2s within 450 um, and within 450 um of
+the bits' centre lie 20 AND2s, 6 NOR3s, 8 NAND2s, 6 NOR2s, 2 OR2s, 2 NAND3s,
+4 inverters and 4 buffers.
+
+Area. The spares take at most 1.5% of release 1.1's cell area (759,727 um2),
+11,400 um2, ties and diodes included. The 25 clusters and the 5 of the north
+band take 25 x 352.0 + 5 x 493.5 = 11,267.4 um2 (1.48%) in 895 cells, 695
+spares and 200 ties.
+
+Connections. Every input of a spare is on a ``sg13g2_tielo`` of its own
+cluster, within the tie rule of section Floorplan: 8 pins at most, one level
+and no placement group, the farthest cell 17.5 um from its tie in spares-01.
+The outputs and the diodes' pins are open. One level serves every pin. Each
+spare flip-flop has ``RESET_B`` low, so it is held in reset and its ``Q`` is 0
+from the start of a four-state simulation, and ``CLK``, ``D``, ``SCD`` and
+``SCE`` low as well. The clock gate has ``CLK``, ``GATE`` and ``SCE`` low, so
+``GCLK`` is low. No spare switches or loads a clock tree or the ``scan_en``
+tree. The spare flip-flops belong to no clock group and no chain: the
+stitching leaves out every cell named ``spare_*``, and the timing flags their
+clock pins as unclocked, which the placement check accepts for them alone.
+
+.. list-table:: Names
+   :header-rows: 1
+   :widths: 45 55
+
+   * - name
+     - cell
+   * - ``spare_<cluster>_<function>_<n>``
+     - a spare gate or flip-flop, with the function of the table above
+   * - ``spare_<cluster>_diode_<n>``
+     - a spare diode
+   * - ``spare_<cluster>_tielo_<n>``
+     - a tie of the cluster, whose net is ``spare_<cluster>_tielo_<n>_net``
+   * - clusters ``west0`` to ``west4``, ``north0`` to ``north4``,
+       ``east0`` to ``east4``, ``cpu0`` to ``cpu3``, ``adas0`` to
+       ``adas3``, ``cam0`` to ``cam3``, ``cpuslot``, ``adasslot``,
+       ``camslot``
+     - numbered from west to east, or from south to north in the west and
+       east bands
+
+The spares are placed FIRM, the database's fixed state, which DEF writes as
+FIXED: global and detailed placement, the legalizing after the tree and the
+repairs, and the ECO, which locks and frees only placed cells, leave them
+where they are. The gates, diodes, ties and tie nets are marked dont_touch,
+so that no repair removes, resizes, buffers or ties them anew. The
+flip-flops and clock gates are left free of it, since the clock tree builder
+stops on a dont_touch register. No step removes or sizes them, since no
+timing path reaches them. Run spares-01 counted 895 spares in the placement,
+after the clock tree, in the routed layout and after the ECO. The floorplan
+check fails a base in which a spare is unplaced or not fixed, has an input off
+its cluster's ties or an output on a net, stands on a chain, or has its clock
+pin on a clock net. For the layout after an ECO its option
+``--allow-used-spares`` allows spares in use, and holds the others to the
+same rules.
+
+Antennas. A net that an ECO routes into a spare gate meets the antenna rule
+by its routing where the router can change layer near the gate. Otherwise
+it takes one of its cluster's two spare diodes, which stand within the
+cluster's 51 um and need no new cell.
+
+The hand-off view ``aisne_dmc_spares.txt`` (``make hand-off-views``) lists each
+spare of the final layout with its cell, place, whether it is free or used,
+and the units of the registers nearest its cluster.
+
 Power grid
 ~~~~~~~~~~
 
