@@ -172,5 +172,6 @@ Not run
 The sign-off's timing, power, IR, DRC, LVS and equivalence checks, the whole
 sign-off and the own checks other than ``check-scan-enable`` and
 ``final-floorplan`` were not run. IR was not run on plans 1 and 2. Each plan
-was built in one placement draw. The views and the IR of the kept layout were
-written before the tie nets were renamed, on the same cells, places and wires.
+was built in one placement draw. The views and the IR were written on both
+layouts of the kept plan, before and after the tie nets were renamed, with the
+same figures.
