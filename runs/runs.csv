@@ -45,6 +45,6 @@ signoff-08,de721df,sign-off with --record and --only bench size placement routin
 release-1.1,d72438e,make signoff from a clean checkout with --release (SIGNOFF PASS; goals pass; extra DRC rules left out above 10000 cells; own checks pass; 42 min 56 s),0.620,0.000,0.017,5,0,759727,29682
 drc-02,de721df,sign-off drc lvs and antenna without the release bars on the release 1.1 layout (the kit's extra DRC rules included: clean; LVS and antennas clean; 70 min 35 s),0.620,0.000,0.017,5,0,759727,29682
 bench-clamp-01,0bcd887,sign-off with --only bench coverage mutants (and design) on the ECO copy in build/eco/source with both REFRESH clamp patches: 12 of 12 runs pass; lines 99.769% and branches 99.045%; mutants 30 of 30 and 20 of 20; clamp mutants of seeds 3 7 and 8 caught; the patched bench fails the registers run on the release 1.1 RTL (6 errors),,,,,,,
-spares-01a,5612988,GDS after the ECO (spare plan 1: 30 clusters of 860 cells and 10995 um2; as few as 12 AND2s and 2 NOR3s within 450 um of the REFRESH register for a 16-bit clamp),0.707,0.000,0.015,8,0,765443,30408
-spares-01b,73a175c,GDS after the ECO (spare plan 2: north band clusters with 10 AND2s and 3 NOR3s; 895 cells and 11267 um2; setup below 0.50 ns since the global route's hold repair made the port buffer of adas_rdata_ready a 0.66 ns delay cell),0.322,0.000,0.012,9,0,769830,30374
-spares-01,0f2617c,GDS after the ECO (spare plan 2 with a 0.5 ns setup margin in the repairs; farthest register 328.2 um from a cluster; IR 0.605% full and 1.036% shift; sign-off structure crossings placement routing antenna pass),0.609,0.000,0.010,3,0,768974,30371
+spares-01a,9611aad,GDS after the ECO (spare plan 1: 30 clusters of 860 cells and 10995 um2; as few as 12 AND2s and 2 NOR3s within 450 um of the REFRESH register for a 16-bit clamp),0.707,0.000,0.015,8,0,765443,30408
+spares-01b,764f3cb,GDS after the ECO (spare plan 2: north band clusters with 10 AND2s and 3 NOR3s; 895 cells and 11267 um2; setup below 0.50 ns since the global route's hold repair made the port buffer of adas_rdata_ready a 0.66 ns delay cell),0.322,0.000,0.012,9,0,769830,30374
+spares-01,dae2cb0,GDS after the ECO (spare plan 2 with a 0.5 ns setup margin in the repairs; farthest register 328.2 um from a cluster; IR 0.605% full and 1.036% shift; sign-off structure crossings placement routing antenna pass),0.609,0.000,0.010,3,0,768974,30371

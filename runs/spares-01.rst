@@ -14,7 +14,7 @@ structure,crossings,placement,routing,antenna`` into a folder of its own.
 Plans
 -----
 
-Plan 1 (commit 5612988) placed 30 clusters of the general mix, two AND2s in
+Plan 1 (commit 9611aad) placed 30 clusters of the general mix, two AND2s in
 each, 860 cells and 10,995.3 um2 with ties and diodes. It met every figure of
 release 1.1 or better (table below). On its placement, though, the clusters
 within the ECO distance (450 um) of the 16 bits of
@@ -24,7 +24,7 @@ clamp on that field::
 
   AND2 within 450 of each bit: min 12 max 22
 
-Plan 2 (commit 73a175c) gives the five clusters of the north band, where the
+Plan 2 (commit 764f3cb) gives the five clusters of the north band, where the
 register bank lies, ten AND2s, three NOR3s, four NAND2s, two inverters and two
 buffers, 895 cells and 11,267.4 um2. Each bit then has 18 to 22 AND2s in
 reach. Its layout, however, ended at +0.322 ns of setup in func at the slow
@@ -48,7 +48,7 @@ holds no spare, and plan 1's draw had left the same buffer alone. The spares
 changed the draw, not the path.
 
 The repairs now keep 0.5 ns of setup, the release's floor in func at the slow
-corner (``SETUP_SLACK_MARGIN`` in flow/config.mk, commit aac2e5d), so that hold
+corner (``SETUP_SLACK_MARGIN`` in flow/config.mk, commit e7b6703), so that hold
 padding never takes a path below it. With the margin the tree stage's setup
 repair took the ports' paths from +0.341 to +0.588 ns, the buffer stayed an
 ``sg13g2_buf_1``, and the layout ends at +0.609 ns. Placement is unchanged,
@@ -59,7 +59,7 @@ The sign-off's netlist reader then stopped on the first layout of the fix
 
   ERROR: Cannot add cell `\spare_adas0_tielo_0' because a signal with the same name was already created
 
-The nets are now ``spare_<cluster>_tielo_<n>_net`` (commit 0f2617c). The
+The nets are now ``spare_<cluster>_tielo_<n>_net`` (commit dae2cb0). The
 layout is the same cell for cell and place for place, with the same timing
 in all nine reports.
 
@@ -143,7 +143,7 @@ the sign-off does not count the spare flip-flops' tied clocks as unclocked
 registers, while the placement check's ``check_setup`` does and accepts them
 by name. ``check-scan-enable`` failed on the kept layout (9,015 of 9,105 SCE
 pins reached) until it left out the spares, whose SCE is tied (commit
-c19a62d), and then passed in its three sessions. The reset tree stage
+eaadd35), and then passed in its three sessions. The reset tree stage
 stopped on plan 1's first placement, since the core synchronizer's next
 flip-flop on its chain drives an inverter, and now skips that SCD load
 (commit 674236f).
@@ -151,7 +151,7 @@ flip-flop on its chain drives an inverter, and now skips that SCD load
 Sign-off
 --------
 
-On the layout of commit 0f2617c, ``--only
+On the layout of commit dae2cb0, ``--only
 structure,crossings,placement,routing,antenna``::
 
   PASS  structure    7 of 7 items passed, 11 s
