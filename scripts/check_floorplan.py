@@ -32,6 +32,13 @@ SYNCHRONIZERS = {"u_core_rst_sync": "core", "u_apb_rst_sync": "APB"}
 SPARE_NAME = re.compile(r"^spare_([a-z]+[0-9]*)_([a-z0-9]+)_([0-9]+)$")
 TIE_OUTPUTS = {"sg13g2_tielo": "L_LO", "sg13g2_tiehi": "L_HI"}
 TIE_REACH_UM = 40.0
+# the change that every register must have within the ECO distance, in free spares, and the register
+# bank's clamps: an AND2 on each of 16 bits and one in the comparison
+LOGIC_FUNCTIONS = ("a21oi", "o21ai", "nand3", "nor3", "nand2", "nor2", "and2", "or2", "inv")
+EXPECTED_CHANGE = {"sdfrbpq": 3, "slgcp": 1, "mux2": 1, "buf": 1, "logic": 24}
+CLAMP_AND2 = 17
+REGISTER_BANK_CLAMPS = 2
+REGISTER_BANK_FIELDS = re.compile(r"^u_regs\.u_apb\.(refresh_interval|init_wait|ctrl|g_client\[\d+\]\.(rate|burst)_value)\[")
 
 
 def read_lef_sizes(paths):
@@ -577,6 +584,68 @@ def main():
         report("PASS" if worst[0] <= float(limit) else "FAIL", "spare distance",
                f"{worst[0]:.1f} um from {worst[2]} to cluster {worst[1]}, the farthest register from its nearest "
                f"cluster (limit {float(limit):.0f} um)")
+
+    # free spares of each type within the ECO distance of every register, against the expected change,
+    # and the AND2s within reach of the register bank's fields, for two clamps in the base and one more
+    # after an ECO
+    reach_limit = settings.get("SPARE_ECO_DISTANCE")
+    if reach_limit is None or worst is None:
+        report("FAIL", "spare reach", "no SPARE_ECO_DISTANCE in the settings" if reach_limit is None else "no registers")
+    else:
+        reach = float(reach_limit) * units
+        kinds = {}
+        for name in free:
+            function = spares[name]["function"]
+            kind = "logic" if function in LOGIC_FUNCTIONS else function
+            box = spares[name]["box"]
+            if box is None:
+                continue
+            kinds.setdefault(spares[name]["cluster"], []).append(
+                (kind, function, (box[0] + box[2]) / 2, (box[1] + box[3]) / 2))
+        extents = {}
+        for cluster, cells in kinds.items():
+            cx, cy = centres[cluster]
+            extents[cluster] = max(abs(x - cx) + abs(y - cy) for kind, function, x, y in cells)
+        fewest = {kind: None for kind in EXPECTED_CHANGE}
+        below = dict.fromkeys(EXPECTED_CHANGE, 0)
+        bank_fewest = None
+        for name, component in design["components"].items():
+            if not component["master"].startswith(FLOP_MASTERS) or name in spares or not component["xy"]:
+                continue
+            width, height = sizes.get(component["master"], (0.0, 0.0))
+            x = component["xy"][0] + width * units / 2
+            y = component["xy"][1] + height * units / 2
+            counts = dict.fromkeys(EXPECTED_CHANGE, 0)
+            and2 = 0
+            for cluster, cells in kinds.items():
+                cx, cy = centres[cluster]
+                if abs(x - cx) + abs(y - cy) > reach + extents[cluster]:
+                    continue
+                for kind, function, sx, sy in cells:
+                    if abs(x - sx) + abs(y - sy) <= reach:
+                        if kind in counts:
+                            counts[kind] += 1
+                        and2 += function == "and2"
+            for kind, count in counts.items():
+                below[kind] += count < EXPECTED_CHANGE[kind]
+                if fewest[kind] is None or count < fewest[kind][0]:
+                    fewest[kind] = (count, name)
+            if REGISTER_BANK_FIELDS.match(name.replace("\\", "")) and (bank_fewest is None or and2 < bank_fewest[0]):
+                bank_fewest = (and2, name)
+        state = "free " if args.allow_used_spares else ""
+        for kind, need in EXPECTED_CHANGE.items():
+            count, name = fewest[kind]
+            report("PASS" if count >= need else "FAIL", f"reach {kind}",
+                   f"{count} {state}{kind} within {float(reach_limit):.0f} um of {name}, the fewest of any register "
+                   f"(expected change {need}" + (f", {below[kind]} registers below it)" if below[kind] else ")"))
+        clamps = REGISTER_BANK_CLAMPS - 1 if args.allow_used_spares else REGISTER_BANK_CLAMPS
+        if bank_fewest is None:
+            report("FAIL", "reach bank and2", "no register of the register bank's fields")
+        else:
+            report("PASS" if bank_fewest[0] >= clamps * CLAMP_AND2 else "FAIL", "reach bank and2",
+                   f"{bank_fewest[0]} {state}and2 within {float(reach_limit):.0f} um of {bank_fewest[1]}, the fewest of "
+                   f"the register bank's fields (limit {clamps * CLAMP_AND2} for {clamps} clamp{'s' if clamps > 1 else ''} "
+                   f"of a 16-bit field)")
 
     # the spares' own ties: the specification's tie rule
     tie_faults = []
