@@ -7,27 +7,46 @@ set halo [ord::microns_to_dbu 5.0]
 set tie_fanout 8
 set tie_master [$db findMaster sg13g2_tielo]
 
-# cluster contents: function, cell and count
-set general {
-  sdfrbpq {sg13g2_sdfrbpq_1 2}
+# cluster contents: function, cell and count. a full cluster holds the change that every register must
+# have within the ECO distance, a light one a few gates and diodes between full ones
+set full {
+  sdfrbpq {sg13g2_sdfrbpq_1 3}
+  slgcp {sg13g2_slgcp_1 1}
+  mux2 {sg13g2_mux2_1 1}
+  a21oi {sg13g2_a21oi_1 2}
+  o21ai {sg13g2_o21ai_1 2}
+  nand3 {sg13g2_nand3_1 2}
+  nor3 {sg13g2_nor3_1 2}
+  nand2 {sg13g2_nand2_1 5}
+  nor2 {sg13g2_nor2_1 5}
+  and2 {sg13g2_and2_1 3}
+  or2 {sg13g2_or2_1 2}
+  inv {sg13g2_inv_1 1}
+  buf {sg13g2_buf_2 1}
+  diode {sg13g2_antennanp 2}
+}
+set light {
+  nand2 {sg13g2_nand2_1 2}
+  nor2 {sg13g2_nor2_1 2}
+  diode {sg13g2_antennanp 2}
+}
+# the register bank's cluster holds two clamps on 16-bit fields: an AND2 on each bit and the comparisons
+set register_bank {
+  sdfrbpq {sg13g2_sdfrbpq_1 3}
   slgcp {sg13g2_slgcp_1 1}
   mux2 {sg13g2_mux2_1 1}
   a21oi {sg13g2_a21oi_1 1}
   o21ai {sg13g2_o21ai_1 1}
   nand3 {sg13g2_nand3_1 1}
-  nor3 {sg13g2_nor3_1 1}
-  nand2 {sg13g2_nand2_1 3}
-  nor2 {sg13g2_nor2_1 3}
-  and2 {sg13g2_and2_1 2}
+  nor3 {sg13g2_nor3_1 4}
+  nand2 {sg13g2_nand2_1 2}
+  nor2 {sg13g2_nor2_1 2}
+  and2 {sg13g2_and2_1 34}
   or2 {sg13g2_or2_1 1}
   inv {sg13g2_inv_1 1}
-  buf {sg13g2_buf_2 1}
+  buf {sg13g2_buf_2 3}
   diode {sg13g2_antennanp 2}
 }
-# the register bank's clusters hold a clamp or a mask on a register field: a comparison of the
-# written value and an AND2 on each bit, with buffers for the fanout
-set register_bank [dict replace $general and2 {sg13g2_and2_1 10} nor3 {sg13g2_nor3_1 3} nand2 {sg13g2_nand2_1 4} \
-  inv {sg13g2_inv_1 2} buf {sg13g2_buf_2 2}]
 
 proc bounds { boxes } {
   return [list [tcl::mathfunc::min {*}[lmap box $boxes { lindex $box 0 }]] \
@@ -50,12 +69,17 @@ foreach buffer [dict keys $rows_of] {
 lassign [bounds [dict values $rows_of]] field_left field_bottom field_right field_top
 set keepout_top [expr { [$die yMin] + [$die dx] / 10 }]
 
-# regions: name, box, clusters along the longer side, contents
+# regions: name, box, and each cluster's place along the centre line of the longer side, as a fraction
+# of its length, with its contents
 set regions {}
-lappend regions [list west [list [$core xMin] [$core yMin] [expr { $field_left - $halo }] [$core yMax]] 5 $general]
-lappend regions [list north [list [expr { $field_left - $halo }] [expr { $field_top + $halo }] [$core xMax] [$core yMax]] 5 $register_bank]
-lappend regions [list east [list [expr { $field_right + $halo }] $keepout_top [$core xMax] [expr { $field_top + $halo }]] 5 $general]
-foreach {name write_row read_row} {cpu u_wbuf_cpu u_rbuf_cpu adas u_wbuf_adas u_rbuf_adas cam u_wbuf_cam u_rbuf_disp} {
+lappend regions [list west [list [$core xMin] [$core yMin] [expr { $field_left - $halo }] [$core yMax]] \
+  [list 0.13 $full 0.375 $full 0.625 $full 0.875 $full]]
+lappend regions [list north [list [expr { $field_left - $halo }] [expr { $field_top + $halo }] [$core xMax] [$core yMax]] \
+  [list 0.125 $light 0.375 $full 0.525 $light 0.675 $register_bank 0.875 $full]]
+lappend regions [list east [list [expr { $field_right + $halo }] $keepout_top [$core xMax] [expr { $field_top + $halo }]] \
+  [list 0.13 $full 0.315 $light 0.5 $full 0.685 $light 0.87 $full]]
+set channel [list [expr { 1.0 / 6 }] $full [expr { 2.0 / 6 }] $light 0.5 $full [expr { 4.0 / 6 }] $light [expr { 5.0 / 6 }] $full]
+foreach {name write_row read_row slot} {cpu u_wbuf_cpu u_rbuf_cpu {} adas u_wbuf_adas u_rbuf_adas full cam u_wbuf_cam u_rbuf_disp light} {
   foreach buffer [list $write_row $read_row] {
     if { ![dict exists $rows_of $buffer] } {
       utl::error FLW 1001 "no macros under $buffer"
@@ -63,10 +87,10 @@ foreach {name write_row read_row} {cpu u_wbuf_cpu u_rbuf_cpu adas u_wbuf_adas u_
   }
   lassign [dict get $rows_of $write_row] write_x1 write_y1 write_x2 write_y2
   lassign [dict get $rows_of $read_row] read_x1 read_y1 read_x2 read_y2
-  lappend regions [list $name [list $field_left [expr { $read_y2 + $halo }] $field_right [expr { $write_y1 - $halo }]] 4 $general]
-  # the read row's free slot, where the write row holds its third macro
-  if { $field_right - $read_x2 > 4 * $halo } {
-    lappend regions [list ${name}slot [list [expr { $read_x2 + $halo }] $read_y1 $field_right $read_y2] 1 $general]
+  lappend regions [list $name [list $field_left [expr { $read_y2 + $halo }] $field_right [expr { $write_y1 - $halo }]] $channel]
+  # the read row's free slot, where the write row holds its third macro. the CPU row's slot holds no register
+  if { $slot ne "" && $field_right - $read_x2 > 4 * $halo } {
+    lappend regions [list ${name}slot [list [expr { $read_x2 + $halo }] $read_y1 $field_right $read_y2] [list 0.5 [set $slot]]]
   }
 }
 
@@ -121,16 +145,19 @@ set spare_count 0
 set spare_area 0.0
 set clusters 0
 foreach region $regions {
-  lassign $region region_name region_box count contents
+  lassign $region region_name region_box places
   lassign $region_box x1 y1 x2 y2
-  for { set index 0 } { $index < $count } { incr index } {
+  set count [expr { [llength $places] / 2 }]
+  set index 0
+  foreach {fraction contents} $places {
     set cluster $region_name[expr { $count > 1 ? $index : "" }]
+    incr index
     if { $x2 - $x1 >= $y2 - $y1 } {
-      set center_x [expr { $x1 + ($x2 - $x1) * (2 * $index + 1) / (2 * $count) }]
+      set center_x [expr { round($x1 + ($x2 - $x1) * $fraction) }]
       set center_y [expr { ($y1 + $y2) / 2 }]
     } else {
       set center_x [expr { ($x1 + $x2) / 2 }]
-      set center_y [expr { $y1 + ($y2 - $y1) * (2 * $index + 1) / (2 * $count) }]
+      set center_y [expr { round($y1 + ($y2 - $y1) * $fraction) }]
     }
 
     # cells, and their tie groups filled largest first
