@@ -1980,159 +1980,235 @@ Spare cells
 
 The base layers hold spare cells, so that a change of function found after
 they are committed can be made in the metal layers alone. The spares stand
-in 30 clusters over every standard-cell region. ``flow/spares.tcl`` creates
+in 31 clusters over every standard-cell region. ``flow/spares.tcl`` creates
 them after the power grid and before global placement, in the placement step
 that places nothing else once every pin is placed, puts each cluster on the
 rows nearest its place and fixes it there. Placement, the clock tree,
 routing, timing, IR and the sign-off of the base therefore include them.
 
-Mix. The changes that this block can expect are of the kind and size of a
-clamp on a register field, as ``CLIENT0.RATE`` is clamped: a comparison of the
-written value (about 12 gates), an AND2 on each bit of the field and one or
-two buffers, since one net then drives more than 8 inputs. Beside that a
-change may add a condition to a port or sequencer term, a few registers, and
-a clock gate for a new group of them. Each cluster holds the set below. The
-five clusters of the north band, where the register bank lies, hold enough
-for a clamp of a 16-bit field with some to spare. The flip-flops are the
-kit's scan flip-flop with reset, as every register of the block, and the
-clock gate is the one the block uses, with its test enable.
+Expected change. The spares are sized for the change that this block can
+expect anywhere: a few registers with a clock gate of their own, a select,
+a buffer for a long ECO net, and a few dozen gates of logic, of the kind and
+size of a clamp on a register field, as ``CLIENT0.RATE`` is clamped. Every
+register must have, in free spares within ``SPARE_ECO_DISTANCE`` of it, the
+cells below. The 24 logic gates are any of the nine functions of the mix
+other than the mux2 and the buffer.
+
+.. list-table:: Expected change, in reach of every register
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - spares
+     - count
+     - use
+   * - ``sdfrbpq``
+     - 3
+     - a new register group
+   * - ``slgcp``
+     - 1
+     - its clock gate
+   * - ``mux2``
+     - 1
+     - a load enable or a select
+   * - ``buf``
+     - 1
+     - a long ECO net, or a fanout above 8
+   * - logic gates
+     - 24
+     - the group's conditions, or a clamp's comparison (about 12 gates)
+
+The register bank must take two clamps on 16-bit fields, one after the
+other. A clamp takes an AND2 on each bit of the field and one in its
+comparison, 17 in all, with about 10 other gates and two buffers, since the
+comparison's output then drives 16 inputs. So 34 AND2s must lie within
+``SPARE_ECO_DISTANCE`` of each register of the bank's fields
+(``refresh_interval``, ``init_wait``, ``ctrl`` and each client's
+``rate_value`` and ``burst_value`` in ``u_regs.u_apb``), and after the first
+clamp, 17 free ones.
+
+The plan meets the AND2s of the second clamp but not its whole comparison.
+After the REFRESH clamp, a clamp of the same form on ``init_wait`` found its
+first two NOR3s and stopped at the third, the nearest free one 484.7 um from
+its pins (run spares-02). The register bank's cluster would need 2 NOR3s,
+2 NOR2s, an OR2, an O21AI, an A21OI, an inverter and a buffer more. With
+them both clamps fit, but the two layouts built with that cluster in
+spares-02 took 2,068 and 2,145 hold buffers, against 1,546 in the kept one,
+and ended above the cell area goal of 772,800 um2, so it was not kept. A
+second clamp of that form is therefore a shortfall of this base.
+
+Mix. Clusters are of three kinds. A full cluster holds the expected change.
+A light cluster holds two NAND2s, two NOR2s and two diodes, and stands
+between full ones, where it keeps the register distance below. The
+register bank's cluster holds the flip-flops, clock gate and mux2 of the
+expected change, the 34 AND2s of two clamps, 13 other gates, among them the
+comparison of one clamp, and three buffers. The flip-flops are the kit's
+scan flip-flop with reset, as every register of the block, and the clock
+gate is the one the block uses, with its test enable.
 
 .. list-table:: Cells of a cluster
    :header-rows: 1
-   :widths: 12 22 10 12 44
+   :widths: 12 22 8 8 10 40
 
    * - function
      - cell
-     - cluster
-     - north band
+     - full
+     - light
+     - register bank
      - use
    * - ``sdfrbpq``
      - ``sg13g2_sdfrbpq_1``
-     - 2
-     - 2
+     - 3
+     -
+     - 3
      - a new register with reset
    * - ``slgcp``
      - ``sg13g2_slgcp_1``
      - 1
+     -
      - 1
      - the clock gate of a new register group
    * - ``mux2``
      - ``sg13g2_mux2_1``
      - 1
+     -
      - 1
      - a load enable or a select
    * - ``a21oi``, ``o21ai``
      - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
-     - 1 each
+     - 2 each
+     -
      - 1 each
      - a term of a condition
    * - ``nand3``, ``nor3``
      - ``sg13g2_nand3_1``, ``sg13g2_nor3_1``
-     - 1 each
-     - 1, 3
+     - 2 each
+     -
+     - 1, 4
      - decodes and comparisons
    * - ``nand2``, ``nor2``
      - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
-     - 3 each
-     - 4, 3
+     - 5 each
+     - 2 each
+     - 2 each
      - any logic
    * - ``and2``
      - ``sg13g2_and2_1``
-     - 2
-     - 10
+     - 3
+     -
+     - 34
      - a clamp or a mask, one per bit
    * - ``or2``
      - ``sg13g2_or2_1``
-     - 1
+     - 2
+     -
      - 1
      - any logic
    * - ``inv``
      - ``sg13g2_inv_1``
      - 1
-     - 2
+     -
+     - 1
      - any logic
    * - ``buf``
      - ``sg13g2_buf_2``
      - 1
-     - 2
+     -
+     - 3
      - a long ECO net, or a fanout above 8
    * - ``diode``
      - ``sg13g2_antennanp``
      - 2
      - 2
+     - 2
      - the antenna rule on an ECO net
    * - ``tielo``
      - ``sg13g2_tielo``
-     - 6
      - 10
+     - 1
+     - 16
      - the ties of the cluster's inputs
 
-A cluster holds 27 cells (352.0 um2) and one of the north band 44 cells
-(493.5 um2), on three rows, 32 um and 51 um wide.
+A full cluster holds 42 cells (528.0 um2) on three rows 53 um wide, a light
+one 7 cells (47.2 um2) on one row 13 um wide, and the register bank's 73
+cells (809.2 um2) on three rows 74 um wide.
 
-Distribution. Each region gets clusters evenly spaced along its centre line,
-the line of its longer side, so that the farthest point of the region from a
-cluster is half the spacing plus half the region's width. The regions are
-found from the placed macro rows, the core and the keep-out, as the placement
-regions are.
+Distribution. Each region gets its clusters on its centre line, the line of
+its longer side, at the fractions of its length in the table below. Full
+clusters stand so that every point of a region lies within 420 um of one,
+the ECO distance less 30 um for the width of a cluster and the offset of a
+spare within it. Light clusters fill the gaps that this leaves in the
+register distance. The regions are found from the placed macro rows, the
+core and the keep-out, as the placement regions are.
 
 .. list-table:: Clusters by region
    :header-rows: 1
-   :widths: 30 22 12 12 24
+   :widths: 24 18 22 20 16
 
    * - region
      - extent
      - clusters
-     - spacing
-     - farthest point
+     - places along the centre line
+     - farthest point from a full cluster
    * - west band
      - 295 x 1,606 um
-     - 5
-     - 321 um
-     - 147.5 + 160.6 = 308.1 um
+     - 4 full
+     - 0.13, 0.375, 0.625, 0.875
+     - 209 + 147.5 = 356.5 um
    * - north band, from the west band's edge
      - 2,275 x 117 um
-     - 5
-     - 455 um
-     - 227.5 + 58.5 = 286.0 um
+     - 2 full, the register bank's, 2 light
+     - light 0.125, full 0.375, light 0.525, register bank 0.675, full 0.875
+     - 342.5 + 58.5 = 401.0 um
    * - east band, above the keep-out
      - 375 x 1,240 um
-     - 5
-     - 248 um
-     - 187.6 + 124.0 = 311.6 um
+     - 3 full, 2 light
+     - full 0.13, 0.5 and 0.87, light between
+     - 229.4 + 187.5 = 416.9 um
    * - CPU and camera and display channels
      - 1,890 x 152 um
-     - 4 each
-     - 472 um
-     - 236.2 + 75.8 = 312.0 um
+     - 3 full, 2 light each
+     - full 1/6, 1/2 and 5/6, light between
+     - 315.0 + 75.8 = 390.8 um
    * - ADAS channel
      - 1,890 x 208 um
-     - 4
-     - 472 um
-     - 236.2 + 104.2 = 340.4 um
-   * - free slot of each read row
+     - 3 full, 2 light
+     - full 1/6, 1/2 and 5/6, light between
+     - 315.0 + 104.2 = 419.2 um
+   * - free slot of the ADAS read row
      - 447 x 137 um
-     - 1 each
-     -
+     - 1 full
+     - 1/2
      - 223.5 + 68.5 = 292.0 um
+   * - free slot of the display read row
+     - 447 x 137 um
+     - 1 light
+     - 1/2
+     -
+
+The north band's full clusters leave its west 856 um out of reach. Its
+registers there stand at its west end, within reach of the west band's
+northern cluster. The register bank's cluster stands at x 1,838 um, within
+400 um of every register of the bank's fields whether they are placed
+between x 1,544 and 2,020 um, as in spares-01, or between 1,828 and
+2,141 um, as in spares-02. The CPU read row's slot holds no register and
+gets no cluster.
 
 The largest distance from any register to its nearest cluster
-(``SPARE_REGISTER_DISTANCE``) is 350 um: the ADAS channel's 340.4 um and
-10 um for the rows on which a cluster stands, about its planned place. The
-floorplan check measures it from each scan flip-flop's centre to the centre
-of the nearest cluster and fails beyond, on the CI placement and on the
-final layout. Run spares-01 read 328.2 um at both, from
-``u_wbuf_adas.a_capture_hi[10]`` to cluster ``adas1``. The strip below the
-southern read row and the corner between the field and the keep-out hold no
-unit's region and no register in spares-01, and get no cluster. A register
-placed there beyond 350 um would fail the check.
+(``SPARE_REGISTER_DISTANCE``) is 350 um. The floorplan check measures it
+from each scan flip-flop's centre to the centre of the nearest cluster and
+fails beyond, on the CI placement and on the final layout. Run spares-02 read
+341.5 um at both, from ``u_port_disp.g_read.g_prefetch[2].value[55]`` to
+cluster ``west0``. The strip below the southern read row and the corner
+between the field and the keep-out hold no unit's region and no register,
+and get no cluster. A register placed there beyond 350 um would fail the
+check.
 
-Each channel's clusters stand 236 um from its ends, so none is at the ADAS
-channel's west end or in a channel's mouth (the east 150 um), where global
-route is tightest. The read rows' slots take the clusters for the mouths'
-registers instead, and the east band's clusters stand on its centre line,
-more than 170 um east of the field's edge, where the write select's buses
-turn north.
+The channels' clusters stand at least 315 um from their ends, so none is at
+the ADAS channel's west end or in a channel's mouth (the east 150 um), where
+global route is tightest. The bands' and the slots' clusters take the
+registers of the channels' ends, and the east band's clusters stand on its
+centre line, more than 170 um east of the field's edge, where the write
+select's buses turn north.
 
 An ECO may take a spare up to 450 um from the centre of the pins that its
 new gate joins (``SPARE_ECO_DISTANCE``). That is the register distance and
@@ -2141,19 +2217,52 @@ whose pins spread up to 100 um around the register. It also keeps the new
 nets short for the x1 spares: a gate at 450 um has at most about 900 um of
 new net on its output, 156 fF at the 0.173 fF/um of the placement's wire
 estimate, half the 0.3 pF limit of the x1 cells, and a longer net takes the
-spare buffer. In spares-01 each of the 16 bits of ``refresh_interval`` in
-``u_regs.u_apb`` has 18 to 22 AND2s within 450 um, and within 450 um of
-the bits' centre lie 20 AND2s, 6 NOR3s, 8 NAND2s, 6 NOR2s, 2 OR2s, 2 NAND3s,
-4 inverters and 4 buffers.
+spare buffer.
+
+The floorplan check counts, for every register, the free spares of each
+type of the expected change within ``SPARE_ECO_DISTANCE`` of its centre,
+measured to each spare's centre, and fails when the fewest of any register
+is below the count of the table. It counts the AND2s within reach of the
+bank's fields in the same way and fails below 34, or below 17 free ones
+with ``--allow-used-spares`` on a layout after an ECO. Run spares-02 read
+the figures below on the base, and after the REFRESH clamp's 29 gates were
+put on their spares, 28 of them in ``north3``.
+
+.. list-table:: Fewest free spares in reach of a register
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - spares
+     - expected
+     - base
+     - after the REFRESH clamp
+   * - ``sdfrbpq``
+     - 3
+     - 3
+     - 3
+   * - ``slgcp``, ``mux2``, ``buf``
+     - 1 each
+     - 1 each
+     - 1 each
+   * - logic gates
+     - 24
+     - 24
+     - 24
+   * - AND2s, register bank's fields
+     - 34, or 17 after an ECO
+     - 34
+     - 17
 
 Area. The spares take at most 1.5% of release 1.1's cell area (759,727 um2),
-11,400 um2, ties and diodes included. The 25 clusters and the 5 of the north
-band take 25 x 352.0 + 5 x 493.5 = 11,267.4 um2 (1.48%) in 895 cells, 695
-spares and 200 ties.
+11,400 um2, ties and diodes included. The 19 full clusters, the register
+bank's and the 11 light ones take 19 x 528.0 + 809.2 + 11 x 47.2 =
+11,360.0 um2 (1.495%) in 948 cells, 731 spares and 217 ties. The budget does
+not allow a full cluster at every place of the register distance, so light
+clusters take those between full ones.
 
 Connections. Every input of a spare is on a ``sg13g2_tielo`` of its own
 cluster, within the tie rule of section Floorplan: 8 pins at most, one level
-and no placement group, the farthest cell 17.5 um from its tie in spares-01.
+and no placement group, the farthest cell 17.5 um from its tie in spares-02.
 The outputs and the diodes' pins are open. One level serves every pin. Each
 spare flip-flop has ``RESET_B`` low, so it is held in reset and its ``Q`` is 0
 from the start of a four-state simulation, and ``CLK``, ``D``, ``SCD`` and
@@ -2175,12 +2284,13 @@ clock pins as unclocked, which the placement check accepts for them alone.
      - a spare diode
    * - ``spare_<cluster>_tielo_<n>``
      - a tie of the cluster, whose net is ``spare_<cluster>_tielo_<n>_net``
-   * - clusters ``west0`` to ``west4``, ``north0`` to ``north4``,
-       ``east0`` to ``east4``, ``cpu0`` to ``cpu3``, ``adas0`` to
-       ``adas3``, ``cam0`` to ``cam3``, ``cpuslot``, ``adasslot``,
-       ``camslot``
+   * - clusters ``west0`` to ``west3``, ``north0`` to ``north4``,
+       ``east0`` to ``east4``, ``cpu0`` to ``cpu4``, ``adas0`` to
+       ``adas4``, ``cam0`` to ``cam4``, ``adasslot``, ``camslot``
      - numbered from west to east, or from south to north in the west and
-       east bands
+       east bands. ``north3`` is the register bank's cluster, and
+       ``north0``, ``north2``, ``east1``, ``east3``, the channels' ``1``
+       and ``3`` and ``camslot`` are light
 
 The spares are placed FIRM, the database's fixed state, which DEF writes as
 FIXED: global and detailed placement, the legalizing after the tree and the
@@ -2189,7 +2299,7 @@ where they are. The gates, diodes, ties and tie nets are marked dont_touch,
 so that no repair removes, resizes, buffers or ties them anew. The
 flip-flops and clock gates are left free of it, since the clock tree builder
 stops on a dont_touch register. No step removes or sizes them, since no
-timing path reaches them. Run spares-01 counted 895 spares in the placement,
+timing path reaches them. Run spares-02 counted 948 spares in the placement,
 after the clock tree, in the routed layout and after the ECO. The floorplan
 check fails a base in which a spare is unplaced or not fixed, has an input off
 its cluster's ties or an output on a net, stands on a chain, or has its clock
@@ -2200,7 +2310,7 @@ same rules.
 Antennas. A net that an ECO routes into a spare gate meets the antenna rule
 by its routing where the router can change layer near the gate. Otherwise
 it takes one of its cluster's two spare diodes, which stand within the
-cluster's 51 um and need no new cell.
+cluster's 74 um at most and need no new cell.
 
 The hand-off view ``aisne_dmc_spares.txt`` (``make hand-off-views``) lists each
 spare of the final layout with its cell, place, whether it is free or used,
