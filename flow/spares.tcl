@@ -30,7 +30,8 @@ set light {
   nor2 {sg13g2_nor2_1 2}
   diode {sg13g2_antennanp 2}
 }
-# the register bank's cluster holds two clamps on 16-bit fields: an AND2 on each bit and the comparisons
+# the register bank's cluster holds the AND2s of two clamps on 16-bit fields, one on each bit, and the
+# comparison of one
 set register_bank {
   sdfrbpq {sg13g2_sdfrbpq_1 3}
   slgcp {sg13g2_slgcp_1 1}
