@@ -48,7 +48,7 @@ bench-clamp-01,0bcd887,sign-off with --only bench coverage mutants (and design) 
 spares-01a,9611aad,GDS after the ECO (spare plan 1: 30 clusters of 860 cells and 10995 um2; as few as 12 AND2s and 2 NOR3s within 450 um of the REFRESH register for a 16-bit clamp),0.707,0.000,0.015,8,0,765443,30408
 spares-01b,764f3cb,GDS after the ECO (spare plan 2: north band clusters with 10 AND2s and 3 NOR3s; 895 cells and 11267 um2; setup below 0.50 ns since the global route's hold repair made the port buffer of adas_rdata_ready a 0.66 ns delay cell),0.322,0.000,0.012,9,0,769830,30374
 spares-01,dae2cb0,GDS after the ECO (spare plan 2 with a 0.5 ns setup margin in the repairs; farthest register 328.2 um from a cluster; IR 0.605% full and 1.036% shift; sign-off structure crossings placement routing antenna pass),0.609,0.000,0.010,3,0,768974,30371
-spares-02a,a459841,global route (spare plan 3a built on a459841: full clusters with the expected change and light ones between; the register bank's fields placed east of its cluster at x 1724 um had only 17 AND2s in reach),0.699,0.000,0.056,4,,,
-spares-02,f8e0e2a,GDS after the ECO (spare plan 3b: 31 clusters of 948 cells and 11360 um2; every register has 3 flip-flops a clock gate a mux2 a buffer and 24 logic gates within 450 um and the bank's fields 34 AND2s; after the REFRESH clamp a second clamp stops at its third NOR3 485 um away; IR 0.594% full and 1.025% shift),0.707,0.000,0.010,1,0,771389,30458
-spares-02c,f8e0e2a,GDS after the ECO (spare plan 3c built on f8e0e2a with the register bank's cluster holding two clamps' comparisons and light clusters of three gates: both clamps fit but the tree's 191 ps of skew brought 2068 hold buffers and the cell area above 772800 um2),0.759,0.000,0.014,10,0,776721,30923
-spares-02d,f8e0e2a,GDS after the ECO (spare plan 3d built on f8e0e2a with 3c's register bank cluster and 3b's light clusters less the one at x 1498 um: 2145 hold buffers and two on the port path of cpu_rdata_ready),0.264,0.000,0.010,1,0,780270,31190
+spares-02a,f7c2524,global route (spare plan 3a built on a459841: full clusters with the expected change and light ones between; the register bank's fields placed east of its cluster at x 1724 um had only 17 AND2s in reach),0.699,0.000,0.056,4,,,
+spares-02,baafb39,GDS after the ECO (spare plan 3b: 31 clusters of 948 cells and 11360 um2; every register has 3 flip-flops a clock gate a mux2 a buffer and 24 logic gates within 450 um and the bank's fields 34 AND2s; after the REFRESH clamp a second clamp stops at its third NOR3 485 um away; IR 0.594% full and 1.025% shift),0.707,0.000,0.010,1,0,771389,30458
+spares-02c,baafb39,GDS after the ECO (spare plan 3c built on f8e0e2a with the register bank's cluster holding two clamps' comparisons and light clusters of three gates: both clamps fit but the tree's 191 ps of skew brought 2068 hold buffers and the cell area above 772800 um2),0.759,0.000,0.014,10,0,776721,30923
+spares-02d,baafb39,GDS after the ECO (spare plan 3d built on f8e0e2a with 3c's register bank cluster and 3b's light clusters less the one at x 1498 um: 2145 hold buffers and two on the port path of cpu_rdata_ready),0.264,0.000,0.010,1,0,780270,31190

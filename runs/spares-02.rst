@@ -33,7 +33,7 @@ that every register must have in free spares within 450 um: 3 flip-flops, a
 clock gate, a mux2, a buffer and 24 logic gates, and for the register bank's
 fields 34 AND2s, the AND2s of two clamps (17 after an ECO). The floorplan
 check counts them for every register and prints the register with the
-fewest of each type (commit a459841). On plan 2's final layout it fails, as
+fewest of each type (commit f7c2524). On plan 2's final layout it fails, as
 the review found (exit 1)::
 
   FAIL  reach sdfrbpq    2 sdfrbpq within 450 um of u_flop_buffer.g_read_beat\[0\].value\[47\]$_DFF_P_, the fewest of any register (expected change 3, 451 registers below it)
