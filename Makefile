@@ -80,6 +80,18 @@ eco-synth: eco-source
 	$(MAKE) --no-print-directory synth FLOW_BUILD=$(ECO_BUILD)/flow \
 		RTL_FILES="$(addprefix $(abspath $(ECO_SOURCE))/rtl/,$(notdir $(wildcard rtl/*.sv)))"
 
+# the base that the ECO is made on, known by a sha256 of the cells and places of its final layout,
+# recorded when the base was signed off. base-check stops where the flow has built another base
+BASE_SUM := eco/base_layout.sha256
+
+.PHONY: base-checksum base-check
+
+base-checksum:
+	python3 scripts/layout_checksum.py --def $(SPARE_ECO_BASE)/6_final.def --write $(BASE_SUM)
+
+base-check:
+	python3 scripts/layout_checksum.py --def $(SPARE_ECO_BASE)/6_final.def --check $(BASE_SUM)
+
 # the views of a final layout, FINAL=folder for one other than the flow's own
 VIEWS_BUILD ?= build/views_build
 VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C

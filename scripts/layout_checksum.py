@@ -1,0 +1,66 @@
+#!/usr/bin/env python3
+import argparse
+import hashlib
+import re
+import sys
+
+
+def components(path):
+    with open(path) as handle:
+        text = handle.read()
+    section = re.search(r"^\s*COMPONENTS\s+(\d+)\s*;(.*?)^\s*END\s+COMPONENTS", text, re.S | re.M)
+    if not section:
+        sys.exit(f"{path}: no COMPONENTS section")
+    count = int(section.group(1))
+    cells = []
+    for statement in section.group(2).split(";"):
+        words = statement.split()
+        if not words:
+            continue
+        if words[0] != "-" or len(words) < 3:
+            sys.exit(f"{path}: cannot read the component statement '{statement.strip()[:80]}'")
+        name, master = words[1], words[2]
+        place = re.search(r"\+\s*(PLACED|FIXED|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\S+)", statement)
+        if place:
+            status, x, y, orientation = place.groups()
+        elif re.search(r"\+\s*UNPLACED", statement):
+            status, x, y, orientation = "UNPLACED", "", "", ""
+        else:
+            sys.exit(f"{path}: component {name} has no placement")
+        cells.append(f"{name} {master} {x} {y} {orientation} {status}")
+    if len(cells) != count:
+        sys.exit(f"{path}: COMPONENTS gives {count} cells, the section holds {len(cells)}")
+    return sorted(cells)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="sha256 of a layout's cells and their places")
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--write", help="file that gets the sum")
+    parser.add_argument("--check", help="file whose sum the layout must give")
+    arguments = parser.parse_args()
+
+    cells = components(arguments.def_file)
+    digest = hashlib.sha256("".join(cell + "\n" for cell in cells).encode()).hexdigest()
+    line = f"{digest}  {len(cells)} cells"
+    print(line)
+    if arguments.write:
+        with open(arguments.write, "w") as handle:
+            handle.write(line + "\n")
+    if arguments.check:
+        try:
+            with open(arguments.check) as handle:
+                expected = handle.read().split()
+        except OSError:
+            sys.exit(f"BASE NOT RECORDED: {arguments.check} cannot be read, so the base cannot be shown to be the one signed off")
+        if not expected or expected[0] != digest:
+            recorded = expected[0] if expected else "nothing"
+            print(f"BASE CHANGED: the cells and places of {arguments.def_file} give {digest}, "
+                  f"and the base that was signed off gave {recorded} ({arguments.check}). "
+                  "This is not the base that was signed off, so the ECO is not applied to it.")
+            sys.exit(1)
+        print("base as signed off")
+
+
+if __name__ == "__main__":
+    main()
