@@ -1,0 +1,449 @@
+set release $::env(RESULTS_DIR)
+set reports $::env(REPORTS_DIR)
+set base $::env(SPARE_ECO_BASE)
+
+read_db $base/6_final.odb
+set block [ord::get_db_block]
+set reach [ord::microns_to_dbu $::env(SPARE_ECO_DISTANCE)]
+
+# the base pin INSTANCE/PIN of the description
+proc base_pin { block path } {
+  set cut [string last / $path]
+  set name [string range $path 0 [expr { $cut - 1 }]]
+  set inst [$block findInst $name]
+  if { $inst eq "NULL" } {
+    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+  }
+  if { $inst eq "NULL" } {
+    utl::error FLW 971 "no instance $name in the base"
+  }
+  set iterm [$inst findITerm [string range $path [expr { $cut + 1 }] end]]
+  if { $iterm eq "NULL" } {
+    utl::error FLW 971 "no pin $path in the base"
+  }
+  return $iterm
+}
+
+proc point { iterm } {
+  lassign [$iterm getAvgXY] found x y
+  if { !$found } {
+    set box [[$iterm getInst] getBBox]
+    return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+  }
+  return [list $x $y]
+}
+
+proc centre { points } {
+  set xs [lmap place $points { lindex $place 0 }]
+  set ys [lmap place $points { lindex $place 1 }]
+  return [list [expr { round([tcl::mathfunc::double [::tcl::mathop::+ {*}$xs]] / [llength $xs]) }] \
+    [expr { round([tcl::mathfunc::double [::tcl::mathop::+ {*}$ys]] / [llength $ys]) }]]
+}
+
+proc distance { from to } {
+  return [expr { abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1]) }]
+}
+
+proc is_tie_net { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]] } {
+      return 1
+    }
+  }
+  return 0
+}
+
+# free: every input on a tie net or open, the output open
+proc is_free { inst } {
+  foreach iterm [$inst getITerms] {
+    if { [$iterm getSigType] in {POWER GROUND} } {
+      continue
+    }
+    set net [$iterm getNet]
+    if { [$iterm isOutputSignal] && $net ne "NULL" } {
+      return 0
+    }
+    if { [$iterm isInputSignal] && $net ne "NULL" && ![is_tie_net $net] } {
+      return 0
+    }
+  }
+  return 1
+}
+
+# dont_touch, which the spares and tie nets carry, is lifted for an edit and put back after it
+proc lift_dont_touch { objects } {
+  set held {}
+  foreach object [lsort -unique $objects] {
+    if { [$object isDoNotTouch] } {
+      $object setDoNotTouch 0
+      lappend held $object
+    }
+  }
+  return $held
+}
+
+# the description, with every base net resolved before any edit
+set file [open $::env(SPARE_ECO_GATES)]
+set lines [split [read $file] \n]
+close $file
+set nets [dict create]
+set named [dict create]
+set gates [dict create]
+set moves {}
+set line_number 0
+foreach line $lines {
+  incr line_number
+  set words [regexp -all -inline {\S+} [regsub {#.*} $line {}]]
+  if { [llength $words] == 0 } {
+    continue
+  }
+  set rest [lassign $words kind name]
+  if { $kind ne "move" && ([dict exists $nets $name] || [dict exists $gates $name]) } {
+    utl::error FLW 972 "line $line_number: $name is named twice"
+  }
+  if { $kind eq "net" && [llength $rest] == 1 } {
+    set net [[base_pin $block [lindex $rest 0]] getNet]
+    if { $net eq "NULL" } {
+      utl::error FLW 972 "line $line_number: no net on [lindex $rest 0] in the base"
+    }
+    dict set nets $name $net
+    dict set named $name [point [base_pin $block [lindex $rest 0]]]
+  } elseif { $kind eq "gate" && [llength $rest] >= 2 } {
+    set inputs [dict create]
+    foreach connection [lrange $rest 1 end] {
+      if { ![regexp {^([^=]+)=(\S+)$} $connection -> pin source] } {
+        utl::error FLW 972 "line $line_number: $connection is not PIN=NET"
+      }
+      dict set inputs $pin $source
+    }
+    dict set gates $name [dict create master [lindex $rest 0] inputs $inputs line $line_number]
+  } elseif { $kind eq "move" && [llength $rest] == 1 } {
+    lappend moves [list [base_pin $block $name] [lindex $rest 0] $line_number]
+  } else {
+    utl::error FLW 972 "line $line_number: not a net, gate or move line"
+  }
+}
+dict for {name gate} $gates {
+  dict for {pin source} [dict get $gate inputs] {
+    if { ![dict exists $nets $source] && ![dict exists $gates $source] } {
+      utl::error FLW 972 "line [dict get $gate line]: gate $name, $pin: no net or gate $source"
+    }
+  }
+}
+foreach move $moves {
+  if { ![dict exists $gates [lindex $move 1]] } {
+    utl::error FLW 972 "line [lindex $move 2]: no gate [lindex $move 1]"
+  }
+}
+
+# the base as it is: cells and places, and the wiring of every net
+set cells {}
+foreach inst [$block getInsts] {
+  lappend cells [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
+}
+set wiring [dict create]
+set wire_before 0
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if { $wire eq "NULL" } {
+    continue
+  }
+  set shapes {}
+  for {set index 0} {$index < [$wire length]} {incr index} {
+    lappend shapes [$wire getOpcode $index] [$wire getData $index]
+  }
+  dict set wiring [$net getName] [join $shapes]
+  incr wire_before [$wire getLength]
+}
+
+# free spares by type
+set spares [dict create]
+foreach inst [$block getInsts] {
+  if { [string match spare_* [$inst getName]] && [is_free $inst] } {
+    set box [$inst getBBox]
+    dict lappend spares [[$inst getMaster] getName] \
+      [list $inst [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+  }
+}
+
+# the pins a gate connects to: the base pin that names each input net, the output of each gate that
+# drives one, the pins moved onto its output and the inputs of the gates on it. a gate's place is first
+# guessed from the base pins alone, or from its neighbours' guesses
+set pins [dict create]
+set neighbours [dict create]
+dict for {name gate} $gates {
+  dict set pins $name {}
+  dict set neighbours $name {}
+}
+dict for {name gate} $gates {
+  dict for {pin source} [dict get $gate inputs] {
+    if { [dict exists $nets $source] } {
+      dict lappend pins $name [dict get $named $source]
+    } else {
+      dict lappend neighbours $name $source
+      dict lappend neighbours $source $name
+    }
+  }
+}
+foreach move $moves {
+  dict lappend pins [lindex $move 1] [point [lindex $move 0]]
+}
+set guess [dict create]
+dict for {name points} $pins {
+  if { [llength $points] > 0 } {
+    dict set guess $name [centre $points]
+  }
+}
+for {set round 0} {$round < [dict size $gates]} {incr round} {
+  dict for {name others} $neighbours {
+    set points {}
+    foreach other $others {
+      if { [dict exists $guess $other] } {
+        lappend points [dict get $guess $other]
+      }
+    }
+    if { [llength [dict get $pins $name]] == 0 && [llength $points] > 0 } {
+      dict set guess $name [centre $points]
+    }
+  }
+}
+dict for {name gate} $gates {
+  if { ![dict exists $guess $name] } {
+    utl::error FLW 972 "line [dict get $gate line]: gate $name reaches no base pin"
+  }
+}
+
+# then, in the order of the description, the nearest free spare of its type to the centre of the
+# pins it connects to, with the places of the gates picked before it
+set picked [dict create]
+dict for {name gate} $gates {
+  set master [dict get $gate master]
+  set points [dict get $pins $name]
+  foreach other [dict get $neighbours $name] {
+    lappend points [expr { [dict exists $picked $other] ? [lrange [dict get $picked $other] 1 2] : [dict get $guess $other] }]
+  }
+  set target [centre $points]
+  set best {}
+  set nearest Inf
+  foreach spare [expr { [dict exists $spares $master] ? [dict get $spares $master] : {} }] {
+    set span [distance $target [lrange $spare 1 2]]
+    if { $span < $nearest } {
+      set best $spare
+      set nearest $span
+    }
+  }
+  if { $best eq "" || $nearest > $reach } {
+    set seen [expr { $best eq "" ? "none is free" : "the nearest free one is [ord::dbu_to_microns $nearest] um away" }]
+    utl::error FLW 973 "gate $name: no free $master within $::env(SPARE_ECO_DISTANCE) um of\
+      ([ord::dbu_to_microns [lindex $target 0]], [ord::dbu_to_microns [lindex $target 1]]), $seen"
+  }
+  dict set spares $master [lsearch -all -inline -not -exact [dict get $spares $master] $best]
+  dict set picked $name [list [lindex $best 0] {*}[lrange $best 1 2] $nearest]
+  utl::info FLW 974 "gate $name: [[lindex $best 0] getName] ($master), [ord::dbu_to_microns $nearest] um"
+}
+
+# edits: spares off their ties, new nets, sinks moved
+set touched {}
+set involved [dict values $nets]
+dict for {name choice} $picked {
+  set spare [lindex $choice 0]
+  lappend involved $spare
+  foreach iterm [$spare getITerms] {
+    if { [$iterm getNet] ne "NULL" } {
+      lappend involved [$iterm getNet]
+    }
+  }
+}
+foreach move $moves {
+  lappend involved [[lindex $move 0] getInst] [[lindex $move 0] getNet]
+}
+set held [lift_dont_touch $involved]
+global_route -start_incremental
+dict for {name choice} $picked {
+  set spare [lindex $choice 0]
+  if { [$block findNet $name] ne "NULL" } {
+    utl::error FLW 975 "the base already has a net $name"
+  }
+  set net [odb::dbNet_create $block $name]
+  $net setSigType SIGNAL
+  foreach iterm [$spare getITerms] {
+    if { [$iterm getSigType] in {POWER GROUND} } {
+      continue
+    }
+    if { [$iterm isInputSignal] } {
+      if { [$iterm getNet] ne "NULL" } {
+        lappend touched [$iterm getNet]
+        $iterm disconnect
+      }
+    } else {
+      $iterm connect $net
+      lappend touched $net
+    }
+  }
+}
+dict for {name choice} $picked {
+  set spare [lindex $choice 0]
+  set inputs [dict get $gates $name inputs]
+  foreach iterm [$spare getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if { [$iterm isInputSignal] && [$iterm getSigType] ni {POWER GROUND} && ![dict exists $inputs $pin] } {
+      utl::error FLW 976 "gate $name: input $pin of [[$spare getMaster] getName] is not connected"
+    }
+  }
+  dict for {pin source} $inputs {
+    set iterm [$spare findITerm $pin]
+    if { $iterm eq "NULL" || ![$iterm isInputSignal] } {
+      utl::error FLW 976 "gate $name: [[$spare getMaster] getName] has no input $pin"
+    }
+    set net [expr { [dict exists $nets $source] ? [dict get $nets $source] : [$block findNet $source] }]
+    $iterm connect $net
+    lappend touched $net
+  }
+}
+foreach move $moves {
+  lassign $move iterm name
+  lappend touched [$iterm getNet]
+  $iterm disconnect
+  $iterm connect [$block findNet $name]
+}
+foreach object $held {
+  $object setDoNotTouch 1
+}
+set touched [lsort -unique $touched]
+foreach net $touched {
+  if { [$net getWire] ne "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+utl::info FLW 977 "[dict size $picked] spares connected, [llength $moves] pins moved, [llength $touched] nets touched"
+write_db $release/spare_eco_1_edit.odb
+
+# the touched nets routed again, incrementally. SPARE_ECO_ROUTE_OPTIONS holds the router's own options,
+# which keep its antenna cures to metal, because its other cures add cells
+set_routing_layers -signal Metal2-Metal5
+global_route -end_incremental
+detailed_route {*}$::env(SPARE_ECO_ROUTE_OPTIONS) -output_drc $reports/spare_eco_route_drc.rpt -droute_end_iter 64 -verbose 1
+if { [file size $reports/spare_eco_route_drc.rpt] > 0 } {
+  utl::error FLW 978 "routing violations remain, see $reports/spare_eco_route_drc.rpt"
+}
+write_db $release/spare_eco_2_route.odb
+
+# a net that breaks the antenna rule gets a free spare diode of the cluster nearest its gate, and is
+# routed again
+if { [check_antennas -report_file $reports/spare_eco_antennas.rpt] > 0 } {
+  set diodes {}
+  foreach inst [$block getInsts] {
+    if { [string match spare_*_diode_* [$inst getName]] && [is_free $inst] } {
+      lappend diodes $inst
+    }
+  }
+  set rerouted {}
+  global_route -start_incremental
+  foreach net [$block getNets] {
+    if { [$net isSpecial] || [$net getWire] eq "NULL" || [check_antennas -net [$net getName] -report_file $reports/spare_eco_net.rpt] == 0 } {
+      continue
+    }
+    set file [open $reports/spare_eco_net.rpt]
+    set gate_pins {}
+    foreach {match path} [regexp -all -inline -line {^\s*Pin:\s+(\S+)} [read $file]] {
+      lappend gate_pins [point [base_pin $block $path]]
+    }
+    close $file
+    set target [centre $gate_pins]
+    set best {}
+    set nearest Inf
+    foreach diode $diodes {
+      set box [$diode getBBox]
+      set span [distance $target [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]]
+      if { $span < $nearest } {
+        set best $diode
+        set nearest $span
+      }
+    }
+    if { $best eq "" } {
+      utl::error FLW 979 "net [$net getName] breaks the antenna rule and no spare diode is free"
+    }
+    set diodes [lsearch -all -inline -not -exact $diodes $best]
+    set held [lift_dont_touch [concat $best $net [lmap iterm [$best getITerms] { expr { [$iterm getNet] eq "NULL" ? [continue] : [$iterm getNet] } }]]]
+    foreach iterm [$best getITerms] {
+      if { [$iterm getSigType] ni {POWER GROUND} } {
+        if { [$iterm getNet] ne "NULL" } {
+          lappend rerouted [$iterm getNet]
+          $iterm disconnect
+        }
+        $iterm connect $net
+      }
+    }
+    foreach object $held {
+      $object setDoNotTouch 1
+    }
+    lappend rerouted $net
+    utl::info FLW 980 "net [$net getName]: diode [$best getName], [ord::dbu_to_microns $nearest] um from its gates"
+  }
+  foreach net [lsort -unique $rerouted] {
+    if { [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+    lappend touched $net
+  }
+  set touched [lsort -unique $touched]
+  global_route -end_incremental
+  detailed_route {*}$::env(SPARE_ECO_ROUTE_OPTIONS) -output_drc $reports/spare_eco_route_drc.rpt -droute_end_iter 64 -verbose 1
+  if { [file size $reports/spare_eco_route_drc.rpt] > 0 } {
+    utl::error FLW 978 "routing violations remain, see $reports/spare_eco_route_drc.rpt"
+  }
+  if { [check_antennas -report_file $reports/spare_eco_antennas.rpt] > 0 } {
+    utl::error FLW 981 "antenna violations remain with spare diodes, see $reports/spare_eco_antennas.rpt"
+  }
+}
+
+# no cell added, removed, moved or resized
+set after {}
+foreach inst [$block getInsts] {
+  lappend after [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
+}
+if { [lsort $after] ne [lsort $cells] } {
+  utl::error FLW 982 "the cells or their places changed"
+}
+
+# figures: spares by type, nets touched and nets whose wiring changed, wire added
+set changed {}
+set wire_after 0
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  set shapes {}
+  if { $wire ne "NULL" } {
+    for {set index 0} {$index < [$wire length]} {incr index} {
+      lappend shapes [$wire getOpcode $index] [$wire getData $index]
+    }
+    incr wire_after [$wire getLength]
+  }
+  set name [$net getName]
+  if { ![dict exists $wiring $name] && $wire ne "NULL" || [dict exists $wiring $name] && [dict get $wiring $name] ne [join $shapes] } {
+    lappend changed $name
+  }
+}
+set summary [open $reports/spare_eco.txt w]
+dict for {name choice} $picked {
+  lassign $choice spare x y span
+  puts $summary "gate $name [$spare getName] [[$spare getMaster] getName] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] [ord::dbu_to_microns $span]"
+}
+set types [dict create]
+dict for {name choice} $picked {
+  dict incr types [[[lindex $choice 0] getMaster] getName]
+}
+dict for {master count} $types {
+  puts $summary "spares $master $count"
+}
+puts $summary "nets_touched [llength $touched]"
+puts $summary "nets_rewired [llength $changed]"
+puts $summary "wire_added_um [ord::dbu_to_microns [expr { $wire_after - $wire_before }]]"
+foreach name [lsort $changed] {
+  puts $summary "rewired $name [expr { [lsearch -exact [lmap net $touched { $net getName }] $name] >= 0 ? "touched" : "neighbour" }]"
+}
+close $summary
+utl::info FLW 983 "[llength $touched] nets touched, [llength $changed] nets with new wiring,\
+  [ord::dbu_to_microns [expr { $wire_after - $wire_before }]] um of wire added"
+
+write_db $release/6_1_fill.odb
+file copy -force $base/6_final.sdc $release/6_1_fill.sdc
