@@ -47,7 +47,7 @@ SYNTH_STAMP := $(SYNTH_DIR)/inputs.sha256
 SYNTH_INPUTS = $(RTL_FILES) $(FLOW_SDC) $(REPO)/tools/synth.tcl
 LAYOUT_STAMP := $(FLOW_BUILD)/layout.sha256
 # the view writer and the ECO's scripts read the finished layout and are no input of it
-AFTER_LAYOUT = $(addprefix $(REPO)/flow/,write_views.tcl eco.tcl eco_timing.tcl extract.tcl cut_resistance.tcl)
+AFTER_LAYOUT = $(addprefix $(REPO)/flow/,write_views.tcl eco.tcl spare_eco.tcl eco_timing.tcl extract.tcl cut_resistance.tcl)
 LAYOUT_INPUTS = $(FLOW_SDC) $(REPO)/constraints/layout.sdc $(REPO)/flow/config.mk \
 	$(filter-out $(AFTER_LAYOUT),$(sort $(wildcard $(REPO)/flow/*.tcl))) $(REPO)/tools/reset_layers.tcl
 
@@ -187,11 +187,12 @@ define extract
 	test -s $(1)/parasitics/slow.spef -a -s $(1)/parasitics/typical.spef -a -s $(1)/parasitics/fast.spef
 endef
 
-# setup, hold and limits of each mode at each corner, one session each
+# setup, hold and limits of each mode at each corner, one session each, into the ECO's timing folder
+# or the one given
 define time_layout
-	mkdir -p $(ECO_TIMING)
+	mkdir -p $(or $(2),$(ECO_TIMING))
 	for mode in $(TIMING_MODES); do for corner in $(TIMING_CORNERS); do \
-		report=$(ECO_TIMING)/$(1)_$${mode}_$$corner; rm -f $$report.txt; \
+		report=$(or $(2),$(ECO_TIMING))/$(1)_$${mode}_$$corner; rm -f $$report.txt; \
 		TIMING_LAYOUT=$(FLOW_BUILD)/results/ihp-sg13g2/aisne_dmc/$(1) TIMING_MODE=$$mode TIMING_CORNER=$$corner TIMING_REPORT=$$report \
 		$(ECO_ORFS) run RUN_SCRIPT=$(REPO)/flow/eco_timing.tcl RUN_LOG_NAME_STEM=timing_$(1)_$${mode}_$$corner >/dev/null; \
 		test -s $$report.txt || exit 1; \
@@ -261,3 +262,35 @@ cell-classes:
 		--design-repairs "global route=$$(design_repairs $(CLASS_LOGS)/5_1_grt.log)" \
 		$$power > $(CLASS_OUT)/cell_classes.txt
 	@echo "tables in $(CLASS_OUT)/cell_classes.txt"
+
+# a change of function made on the base's final layout with its spare cells and its metal layers
+# alone, as a flow variant of its own: the gates of the description take the nearest free spares,
+# and only the nets they touch are routed again. the release folder holds the changed RTL's
+# synthesis, the reference of its equivalence check
+SPARE_ECO_VARIANT := release
+SPARE_ECO_BASE ?= $(ECO_RESULTS)
+SPARE_ECO_GATES ?= $(REPO)/eco/refresh_clamp.gates
+SPARE_ECO_RESULTS := $(FLOW_BUILD)/results/ihp-sg13g2/aisne_dmc/$(SPARE_ECO_VARIANT)
+SPARE_ECO_REPORTS := $(FLOW_BUILD)/reports/ihp-sg13g2/aisne_dmc/$(SPARE_ECO_VARIANT)
+SPARE_ECO_ORFS = $(ORFS) FLOW_VARIANT=$(SPARE_ECO_VARIANT)
+# laypnr's detailed_route cures antennas with repeaters and load gates too, which are new cells;
+# -bridge_antennas keeps it to metal bridges
+SPARE_ECO_ROUTE_OPTIONS := -bridge_antennas
+
+.PHONY: spare-eco
+
+spare-eco: eco-synth
+	rm -rf $(SPARE_ECO_RESULTS) $(SPARE_ECO_REPORTS) $(FLOW_BUILD)/logs/ihp-sg13g2/aisne_dmc/$(SPARE_ECO_VARIANT) \
+		$(FLOW_BUILD)/objects/ihp-sg13g2/aisne_dmc/$(SPARE_ECO_VARIANT)
+	mkdir -p $(SPARE_ECO_RESULTS)
+	$(SPARE_ECO_ORFS) run RUN_SCRIPT=$(REPO)/flow/spare_eco.tcl RUN_LOG_NAME_STEM=6_0_spare_eco \
+		SPARE_ECO_BASE=$(abspath $(SPARE_ECO_BASE)) SPARE_ECO_GATES=$(abspath $(SPARE_ECO_GATES)) \
+		SPARE_ECO_ROUTE_OPTIONS="$(SPARE_ECO_ROUTE_OPTIONS)"
+	cp $(SPARE_ECO_RESULTS)/6_1_fill.sdc $(SPARE_ECO_RESULTS)/6_final.sdc
+	$(SPARE_ECO_ORFS) do-6_report do-gds
+	cp $(ECO_BUILD)/flow/results/ihp-sg13g2/aisne_dmc/base/1_2_yosys.v $(SPARE_ECO_RESULTS)/
+	mkdir -p $(SPARE_ECO_RESULTS)/constraints && cp $(foreach mode,$(TIMING_MODES),$(REPO)/constraints/$(mode).sdc) $(SPARE_ECO_RESULTS)/constraints/
+	$(call extract,$(SPARE_ECO_RESULTS))
+	$(call time_layout,$(SPARE_ECO_VARIANT),$(SPARE_ECO_REPORTS)/timing)
+	grep -E "^(gate|spares|nets_|wire_)" $(SPARE_ECO_REPORTS)/spare_eco.txt
+	cat $(SPARE_ECO_REPORTS)/timing/*.txt
