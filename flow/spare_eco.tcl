@@ -330,6 +330,7 @@ write_db $release/spare_eco_2_route.odb
 
 # a net that breaks the antenna rule gets a free spare diode of the cluster nearest its gate, and is
 # routed again
+set diodes_used {}
 if { [check_antennas -report_file $reports/spare_eco_antennas.rpt] > 0 } {
   set diodes {}
   foreach inst [$block getInsts] {
@@ -378,6 +379,7 @@ if { [check_antennas -report_file $reports/spare_eco_antennas.rpt] > 0 } {
       $object setDoNotTouch 1
     }
     lappend rerouted $net
+    lappend diodes_used [list [$net getName] $best $nearest]
     utl::info FLW 980 "net [$net getName]: diode [$best getName], [ord::dbu_to_microns $nearest] um from its gates"
   }
   foreach net [lsort -unique $rerouted] {
@@ -428,9 +430,16 @@ dict for {name choice} $picked {
   lassign $choice spare x y span
   puts $summary "gate $name [$spare getName] [[$spare getMaster] getName] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] [ord::dbu_to_microns $span]"
 }
+foreach diode $diodes_used {
+  lassign $diode name spare span
+  puts $summary "diode $name [$spare getName] [[$spare getMaster] getName] [ord::dbu_to_microns $span]"
+}
 set types [dict create]
 dict for {name choice} $picked {
   dict incr types [[[lindex $choice 0] getMaster] getName]
+}
+foreach diode $diodes_used {
+  dict incr types [[[lindex $diode 1] getMaster] getName]
 }
 dict for {master count} $types {
   puts $summary "spares $master $count"
