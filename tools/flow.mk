@@ -292,5 +292,5 @@ spare-eco: eco-synth
 	mkdir -p $(SPARE_ECO_RESULTS)/constraints && cp $(foreach mode,$(TIMING_MODES),$(REPO)/constraints/$(mode).sdc) $(SPARE_ECO_RESULTS)/constraints/
 	$(call extract,$(SPARE_ECO_RESULTS))
 	$(call time_layout,$(SPARE_ECO_VARIANT),$(SPARE_ECO_REPORTS)/timing)
-	grep -E "^(gate|spares|nets_|wire_)" $(SPARE_ECO_REPORTS)/spare_eco.txt
+	grep -E "^(gate|diode|spares|nets_|wire_)" $(SPARE_ECO_REPORTS)/spare_eco.txt
 	cat $(SPARE_ECO_REPORTS)/timing/*.txt
