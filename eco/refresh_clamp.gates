@@ -16,19 +16,18 @@ net refresh_bit13          u_regs.u_apb.refresh_interval[13]$_DFF_PN0_/D
 net refresh_bit14          u_regs.u_apb.refresh_interval[14]$_DFF_PN0_/D
 net refresh_bit15          u_regs.u_apb.refresh_interval[15]$_DFF_PN0_/D
 
-# written value above 1092 (0b0000_0100_0100_0100)
+# written value at most 1092 (0b0000_0100_0100_0100)
 gate clamp_bits1to0_low     sg13g2_nor2_1  A=refresh_bit1 B=refresh_bit0
 gate clamp_bits2to0_within  sg13g2_or2_1   A=refresh_bit2_inverted B=clamp_bits1to0_low
 gate clamp_bits5to3_low     sg13g2_nor3_1  A=refresh_bit5 B=refresh_bit4 C=refresh_bit3
 gate clamp_bits5to0_within  sg13g2_and2_1  A=clamp_bits5to3_low B=clamp_bits2to0_within
-gate clamp_bits6to0_within  sg13g2_or2_1   A=refresh_bit6_inverted B=clamp_bits5to0_within
 gate clamp_bits9to7_low     sg13g2_nor3_1  A=refresh_bit9 B=refresh_bit8 C=refresh_bit7
-gate clamp_bits9to0_within  sg13g2_and2_1  A=clamp_bits9to7_low B=clamp_bits6to0_within
+gate clamp_bits9to0_above   sg13g2_o21ai_1 A1=refresh_bit6_inverted A2=clamp_bits5to0_within B1=clamp_bits9to7_low
 gate clamp_bits15to13_low   sg13g2_nor3_1  A=refresh_bit15 B=refresh_bit14 C=refresh_bit13
 gate clamp_bits12to11_low   sg13g2_nor2_1  A=refresh_bit12 B=refresh_bit11
-gate clamp_bits15to11_low   sg13g2_and2_1  A=clamp_bits15to13_low B=clamp_bits12to11_low
-gate clamp_above            sg13g2_o21ai_1 A1=refresh_bit10_inverted A2=clamp_bits9to0_within B1=clamp_bits15to11_low
-gate clamp_within           sg13g2_inv_1   A=clamp_above
+gate clamp_bits15to11_high  sg13g2_nand2_1 A=clamp_bits15to13_low B=clamp_bits12to11_low
+gate clamp_bit10_set        sg13g2_inv_1   A=refresh_bit10_inverted
+gate clamp_within           sg13g2_a21oi_1 A1=clamp_bit10_set A2=clamp_bits9to0_above B1=clamp_bits15to11_high
 
 # two buffers of eight loads each, west and east
 gate clamp_within_west      sg13g2_buf_2   A=clamp_within
