@@ -2359,6 +2359,123 @@ and 4,290 ``sg13g2_decap_4`` cells, 2.42 nF between VDD and VSS, from 35.5 fF
 and 17.9 fF a cell as the kit's typical transistor models give them at 1.2 V
 (run route-06 gives the method).
 
+Engineering changes
+-------------------
+
+A change of function after the base layers are committed is made on the
+base's final layout with the spare cells alone. It changes signal wires and
+vias and nothing else: no cell is added, removed, moved or resized, and the
+outline, ports, pin shapes, clock tree and power grid stay as in the base.
+
+.. list-table:: Layers in an engineering change
+   :header-rows: 1
+   :widths: 40 60
+
+   * - layers
+     - in an engineering change
+   * - device layers to ``Cont``, and the cells' own shapes
+     - kept, with every cell, fill included, in its place
+   * - ``Metal1`` to ``Metal5``, ``Via1`` to ``Via4``
+     - may change: signal wires and vias
+   * - ``TopVia1``, ``TopMetal1``
+     - kept: the power grid
+   * - ``TopMetal2``
+     - kept, unused (the chip's)
+
+Wires and vias are all that a change of wiring needs, and the layers below
+them hold the cells, so a change costs the metal and via masks from Metal1
+to Metal5 and no others. Signals are routed on Metal2 to Metal5, and Metal1
+changes only where a new Via1 lands on a cell pin, since every cell pin is on
+Metal1. The grid is left as it is, so the supply pins and the static drop of
+the base still hold. The release's sign-off configuration holds the change
+to this with a ``[frozen]`` table whose start is the base's final layout. It
+keeps the base layers (every cell in its place), the ports, the pin shapes,
+the outline and the clock tree, and it names ``TopVia1``, ``TopMetal1`` and
+``TopMetal2`` as the layers whose shapes must not change. The frozen check
+then reports the cells added, removed, moved and resized, which must all be
+0, and the nets rerouted.
+
+A change is made in these steps.
+
+#. The change of the RTL, and of the testbench where a check changes, is a
+   patch in ``eco/``. ``make eco-source`` applies the patches in name order
+   to a copy of ``rtl/`` and ``tb/``, which stay those of the base, so that
+   make still rebuilds the base. ``make eco-synth`` synthesizes the copy, and
+   that netlist is the reference of the release's equivalence check.
+#. The change is written at gate level as a description in ``eco/`` (format
+   below), in the cell types of the spare clusters near the logic that it
+   changes.
+#. ``make base-check`` compares the base's final layout with the checksum
+   recorded when the base was signed off (``eco/base_layout.sha256``, a
+   sha256 over every cell's name, cell type, place, orientation and placement
+   status) and stops on any other base.
+#. ``make spare-eco`` makes the change on the base's final database as flow
+   variant ``release`` (``flow/spare_eco.tcl``), then writes its GDS and
+   netlist, extracts it and times every mode at each corner.
+#. The release is signed off with ``[frozen]`` as above and the equivalence
+   check against the netlist of step 1. The new nets must meet setup and
+   hold in every mode at both corners, the slew and capacitance limits and
+   the antenna rule, and the own checks, the scan shift among them, run on
+   the release netlist.
+
+The ECO stage takes the gates in the order of the description. Each gate
+gets the nearest free spare of its cell type, measured (Manhattan) from the
+centre of the pins that the gate connects to: the base pin that names each
+input net, the pins moved onto its output and the gates on its nets, at the
+spares they took or, before that, at the centre of their own base pins. A
+spare is free while every input is on a tie net and its output is open. If
+no free spare of the type lies within ``SPARE_ECO_DISTANCE`` of that centre,
+the stage stops and names the gate. Earlier gates take the nearer spares, so
+a description lists its gates from the inputs to the outputs.
+
+Each spare taken leaves its tie nets, its output gets a new net named after
+the gate, and its inputs join the nets of the description. The named pins
+leave their nets for the new ones. Every net whose pins changed (the tie
+nets, the base nets that gain or lose a pin and the new nets) loses its
+wires and is routed again, first globally and incrementally, then in
+detail. The router cures an antenna violation with metal alone. A net that
+still breaks the rule gets the free spare diode (``sg13g2_antennanp``)
+nearest the gates that it charges and is routed again, and a violation
+after that stops the stage. The router may also move wires of untouched
+nets beside the new ones. The stage counts those apart from the touched
+nets, checks that every cell is as in the base, and reports the spares taken
+by type and the wire added.
+
+A description is a text file of lines, with ``#`` starting a comment. Names
+are unique within the file. A base net is named by a pin that it reaches in
+the base, as ``INSTANCE/PIN`` with the instance name as in the netlist,
+because the router's own net names (``netNNNN``) change from one layout to
+the next while register and pin names do not. All base pins are read before
+any change is made.
+
+.. list-table:: Gate description
+   :header-rows: 1
+   :widths: 40 60
+
+   * - line
+     - meaning
+   * - ``net NAME INSTANCE/PIN``
+     - ``NAME`` stands for the base's net on that pin
+   * - ``gate NAME CELL PIN=SOURCE ...``
+     - a spare of cell type ``CELL`` whose output drives a new net
+       ``NAME``. Every input pin of the cell is given once, and ``SOURCE``
+       is a ``net`` or a ``gate`` name
+   * - ``move INSTANCE/PIN NAME``
+     - the base pin leaves its net for the output of gate ``NAME``
+
+The REFRESH clamp of release 1.2 is made in this way
+(``eco/refresh_clamp.gates``). Its comparison reads the D nets of the 16
+``u_regs.u_apb.refresh_interval`` registers, of which bits 2, 6 and 10 carry
+the inverted bit, and drives ``clamp_within`` high when the written value is
+at most 1092. Two BUF2 spares split that net into two loads of 8, west and
+east, and an AND2 on each D pin passes the bit, or 0 when the value is above
+1092, which stores 1092 because bits 2, 6 and 10 are stored inverted. The
+comparison of bits 9 to 0 ends in one O21AI, so that it fits the cluster
+east of the registers, and bits 15 to 10 join it in the cluster west of
+them. In run eco-02 these two clusters, the nearest to the register bank,
+gave all 29 spares, at most 207 um from their pins, and two of the new nets
+cross between them.
+
 Reference model
 ---------------
 
