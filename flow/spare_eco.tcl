@@ -264,6 +264,10 @@ dict for {name choice} $picked {
   if { [$block findNet $name] ne "NULL" } {
     utl::error FLW 975 "the base already has a net $name"
   }
+  set outputs [lmap iterm [$spare getITerms] { expr { [$iterm isOutputSignal] ? $iterm : [continue] } }]
+  if { [llength $outputs] != 1 } {
+    utl::error FLW 976 "gate $name: [[$spare getMaster] getName] has [llength $outputs] outputs, and a gate takes a cell of one"
+  }
   set net [odb::dbNet_create $block $name]
   $net setSigType SIGNAL
   foreach iterm [$spare getITerms] {
