@@ -49,7 +49,8 @@ OWN_CHECKS := scan-shift reset-x reset-x-rtl checks check-clock-slew check-topme
 RELEASE_FLAG := $(if $(strip $(shell cat signoff/pending)),,--release)
 
 signoff: views
-	mkdir -p $(SIGNOFF_OUT)
+	mkdir -p $(SIGNOFF_OUT) $(CHECK_DIR)
+	python3 scripts/layout_checksum.py --def $(FINAL)/6_final.def --write $(CHECK_DIR)/layout.sha256
 	-signoff run $(CONFIG) -D layout=$(FINAL) $(RELEASE_FLAG) --out $(SIGNOFF_OUT)/aisne_dmc | tee $(SIGNOFF_OUT)/aisne_dmc.log
 	@python3 scripts/ci_steps.py --keep-going $(foreach check,$(OWN_CHECKS),"$(check)" "$(MAKE) --no-print-directory $(check)") \
 		"ir-picture" "$(MAKE) --no-print-directory ir-picture IR_PICTURE=$(CHECK_DIR)/ir.png"

@@ -1,1 +1,1 @@
-d9cd9413e2e1a399b13568311b7332af6a641e8cfef986ec23695d79c4ae6514  359235 cells
+7d9a3de0619da69bed829046d04a82ff33479679a15e303205014b259651e582  359759 cells, 30981 nets

@@ -33,16 +33,39 @@ def components(path):
     return sorted(cells)
 
 
+def statements(path, section_name):
+    with open(path) as handle:
+        text = handle.read()
+    section = re.search(rf"^\s*{section_name}\s+(\d+)\s*;(.*?)^\s*END\s+{section_name}", text, re.S | re.M)
+    if not section:
+        sys.exit(f"{path}: no {section_name} section")
+    found = [" ".join(statement.split()) for statement in section.group(2).split(";")]
+    found = [statement for statement in found if statement]
+    if len(found) != int(section.group(1)):
+        sys.exit(f"{path}: {section_name} gives {section.group(1)} entries, the section holds {len(found)}")
+    return sorted(found)
+
+
 def main():
-    parser = argparse.ArgumentParser(description="sha256 of a layout's cells and their places")
+    parser = argparse.ArgumentParser(description="sha256 of a layout's cells and places, ports, nets and grid")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--write", help="file that gets the sum")
     parser.add_argument("--check", help="file whose sum the layout must give")
     arguments = parser.parse_args()
 
+    # cells and places, then the ports, the signal nets with their pins and wires, and the grid, so
+    # that a base rewired or rerouted on the same places gives another sum
     cells = components(arguments.def_file)
-    digest = hashlib.sha256("".join(cell + "\n" for cell in cells).encode()).hexdigest()
-    line = f"{digest}  {len(cells)} cells"
+    sections = {name: statements(arguments.def_file, name) for name in ("PINS", "NETS", "SPECIALNETS")}
+    digest = hashlib.sha256()
+    for entry in cells:
+        digest.update((entry + "\n").encode())
+    for name, entries in sections.items():
+        digest.update(f"{name}\n".encode())
+        for entry in entries:
+            digest.update((entry + "\n").encode())
+    digest = digest.hexdigest()
+    line = f"{digest}  {len(cells)} cells, {len(sections['NETS'])} nets"
     print(line)
     if arguments.write:
         with open(arguments.write, "w") as handle:
@@ -55,7 +78,7 @@ def main():
             sys.exit(f"BASE NOT RECORDED: {arguments.check} cannot be read, so the base cannot be shown to be the one signed off")
         if not expected or expected[0] != digest:
             recorded = expected[0] if expected else "nothing"
-            print(f"BASE CHANGED: the cells and places of {arguments.def_file} give {digest}, "
+            print(f"BASE CHANGED: the cells, places and wiring of {arguments.def_file} give {digest}, "
                   f"and the base that was signed off gave {recorded} ({arguments.check}). "
                   "This is not the base that was signed off, so the ECO is not applied to it.")
             sys.exit(1)
