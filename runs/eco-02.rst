@@ -116,8 +116,12 @@ in 13 minutes::
 
   figures: wire_length_um=4.1124e+06 period_ns=7.1428 setup_slack_ns=0.6053 hold_slack_ns=0.009153
 
-The scan chains written from the release DEF equal the base's, and ``make
-scan-shift`` on the release netlist ended CHECK PASS.
+``--only drc,lvs`` passed both in 66 minutes: the kit's DRC deck with its
+extra rules ran 862 rules with no marker (density not checked), and LVS
+compared 359,235 instances, 31,602 nets and 995 ports with no open or
+short, the SRAMs as black boxes. The scan chains written from the release
+DEF equal the base's, and ``make scan-shift`` on the release netlist ended
+CHECK PASS.
 
 Checks seen failing
 -------------------
@@ -140,7 +144,7 @@ Checks seen failing
 Not run
 -------
 
-On the release layout: the kit's DRC and LVS, IR, power, clocks, rtl and
-the other sign-off groups, and the own checks but scan-shift. The sign-off
+On the release layout: IR, power, clocks, rtl, the metal density and the
+other sign-off groups, and the own checks but scan-shift. The sign-off
 checks ran on the copy with renamed tie nets, and frozen and equivalence
 did not run on the base as built.
