@@ -2,7 +2,7 @@ eco-02: the REFRESH clamp on spare cells
 ========================================
 
 ``make spare-eco`` makes the REFRESH clamp of release 1.2 on the final layout
-of the base with spare plan 2 (the eco variant of commit 0f2617c, built at 4
+of the base with spare plan 2 (the eco variant of commit dae2cb0, built at 4
 threads). ``flow/spare_eco.tcl`` reads the gate description
 ``eco/refresh_clamp.gates``, gives each gate the nearest free spare of its
 type within ``SPARE_ECO_DISTANCE`` (450 um), reroutes only the nets whose
@@ -86,17 +86,17 @@ load 101.6 fF on ``clamp_within`` against its driver's 300 fF (0.451 ns and
 Sign-off
 --------
 
-The base of commit c19a62d named each spare tie net as its tie cell
+The base of commit eaadd35 named each spare tie net as its tie cell
 (``spare_adas0_tielo_0``), and the sign-off's netlist reader stopped on it,
 so on that base both checks ended in ERROR::
 
   ERROR frozen       0 of 1 items passed, 40 s
           error run: yosys exited with 1: .../frozen/start.v:412062: ERROR: Cannot add cell `\spare_adas0_tielo_0' because a signal with the same name was already created at .../frozen/start.v:21367.7-21367.26!
 
-Commit 0f2617c names the tie nets ``..._net`` and changes no cell or place
+Commit dae2cb0 names the tie nets ``..._net`` and changes no cell or place
 (``make base-check`` against d9cd9413...6514, 359,235 cells, passes on both
 bases). The stage took the same spares and gave the same nets, wire and
-timing on both. On the base of 0f2617c ``signoff run`` with the release
+timing on both. On the base of dae2cb0 ``signoff run`` with the release
 configuration's draft ``[frozen]`` table and ``--only frozen,equiv``
 passed both checks:
 
@@ -111,8 +111,8 @@ figures         cells_added 0, cells_removed 0, cells_moved 0,
                 cells_resized 0, nets_rerouted 61
 ==============  =====================================================
 
-The groups below ran on the same release made on a base of c19a62d built
-with the tie nets named as 0f2617c names them, which has the same cells,
+The groups below ran on the same release made on a base of eaadd35 built
+with the tie nets named as dae2cb0 names them, which has the same cells,
 places, spares, nets and wire.
 ``--only slack,electrical,antenna,routing,structure`` on the same release
 passed all five (slack 57 of 57 items, electrical 28 of 28, routing 6 of 6)
@@ -152,4 +152,4 @@ On the release layout: IR, power, clocks, rtl, the metal density and the
 other sign-off groups, and the own checks but scan-shift. Slack,
 electrical, routing, antenna, structure, DRC, LVS and the scan shift ran
 on the copy of the base with renamed tie nets, not on the base of
-0f2617c.
+dae2cb0.

@@ -52,4 +52,4 @@ spares-02a,f7c2524,global route (spare plan 3a built on a459841: full clusters w
 spares-02,baafb39,GDS after the ECO (spare plan 3b: 31 clusters of 948 cells and 11360 um2; every register has 3 flip-flops a clock gate a mux2 a buffer and 24 logic gates within 450 um and the bank's fields 34 AND2s; after the REFRESH clamp a second clamp stops at its third NOR3 485 um away; IR 0.594% full and 1.025% shift),0.707,0.000,0.010,1,0,771389,30458
 spares-02c,baafb39,GDS after the ECO (spare plan 3c built on f8e0e2a with the register bank's cluster holding two clamps' comparisons and light clusters of three gates: both clamps fit but the tree's 191 ps of skew brought 2068 hold buffers and the cell area above 772800 um2),0.759,0.000,0.014,10,0,776721,30923
 spares-02d,baafb39,GDS after the ECO (spare plan 3d built on f8e0e2a with 3c's register bank cluster and 3b's light clusters less the one at x 1498 um: 2145 hold buffers and two on the port path of cpu_rdata_ready),0.264,0.000,0.010,1,0,780270,31190
-eco-02,380ec9c,GDS of flow variant release (REFRESH clamp on 29 spares of the spare base of 0f2617c: 60 nets touched and 61 rewired; 6737 um of wire; sign-off frozen and equiv pass; slack electrical routing antenna structure drc and lvs pass on a copy of the base with the same cells; IR and power not run),0.609,0.000,0.010,,0,,
+eco-02,253a024,GDS of flow variant release (REFRESH clamp on 29 spares of the spare base of dae2cb0: 60 nets touched and 61 rewired; 6737 um of wire; sign-off frozen and equiv pass; slack electrical routing antenna structure drc and lvs pass on a copy of the base with the same cells; IR and power not run),0.609,0.000,0.010,,0,,
