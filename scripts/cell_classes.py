@@ -9,7 +9,8 @@ from pathlib import Path
 
 BANK_ROWS = 30
 CLASSES = ("flip-flops", "lockup latches", "clock gates", "buffers", "tie cells", "inverters", "delay cells",
-           "other logic", "antenna diodes", "SRAM macros")
+           "other logic", "antenna diodes", "spare cells", "SRAM macros")
+SPARE_USES = ("in use", "free")
 PHYSICAL = ("decaps", "fill")
 BUFFER_LIKE = ("buffers", "inverters", "delay cells")
 REGISTER_CLOCK_PINS = {"CLK", "GATE_N", "A_CLK", "B_CLK"}
@@ -26,12 +27,15 @@ NAMED_STEPS = (
     (r"^eco_hold", "hold"),
     (r"^hold\d+$", "hold"),
     (r"^ANTENNA_", "antenna"),
+    (r"^spare_", "spares"),
 )
 REPAIR_NAMES = {"load_slew": "slew", "max_cap": "capacitance", "fanout": "fanout",
                 "rebuffer": "slew, capacitance, fanout"}
 
 
-def cell_class(master):
+def cell_class(master, name=""):
+    if name.startswith("spare_"):
+        return "spare cells"
     if master.startswith("RM_"):
         return "SRAM macros"
     cell = master.removeprefix("sg13g2_")
@@ -191,7 +195,32 @@ class Netlist:
         return self.cells[inst][0]
 
     def kind(self, inst):
-        return cell_class(self.cells[inst][0])
+        return cell_class(self.cells[inst][0], inst)
+
+    def spare_uses(self):
+        """In use or free, for every spare of a layout read with its nets."""
+        spares = [inst for inst in self.cells if self.kind(inst) == "spare cells"]
+        ties = {inst for inst in spares if self.master(inst).removeprefix("sg13g2_").startswith("tie")}
+        tie_nets = {self.output_net[tie] for tie in ties if tie in self.output_net}
+        uses = {}
+        for inst in spares:
+            if inst in ties:
+                continue
+            busy = False
+            for pin, info in self.masters[self.master(inst)]["pins"].items():
+                net = self.pin_net.get((inst, pin))
+                if net is None or info["direction"] == "SUPPLY":
+                    continue
+                if info["direction"] == "OUTPUT" or net not in tie_nets:
+                    busy = True
+            uses[inst] = "in use" if busy else "free"
+
+        # a tie is in use while it holds a pin of a cell in use
+        for tie in ties:
+            loads = self.loads.get(self.output_net.get(tie), [])
+            busy = any(inst is None or uses.get(inst, "in use") == "in use" for inst, _ in loads)
+            uses[tie] = "in use" if busy else "free"
+        return uses
 
     def input_nets(self, inst):
         return [self.pin_net[inst, pin] for pin, info in self.masters[self.master(inst)]["pins"].items()
@@ -288,35 +317,43 @@ def insertions(stages, design_repairs):
                 match = re.match(r"^(load_slew|max_cap|fanout|rebuffer)\d+$", name)
                 if match:
                     reason = REPAIR_NAMES[match.group(1)] if name in by_design else "setup"
-            if reason is None and cell_class(cells[name][0]) == "tie cells":
+            if reason is None and cell_class(cells[name][0], name) == "tie cells":
                 reason = "constant pin"
             if reason is None:
-                reason = "physical" if cell_class(cells[name][0]) in PHYSICAL else "other"
-            first[name] = (label, reason, cell_class(cells[name][0]))
+                reason = "physical" if cell_class(cells[name][0], name) in PHYSICAL else "other"
+            first[name] = (label, reason, cell_class(cells[name][0], name))
     return first
 
 
-def class_by_stage(stages, masters):
-    print("Cells of each class at each stage (count, then area in um2)\n")
+def class_by_stage(stages, masters, uses):
+    print("Cells of each class at each stage (count, then area in um2); the spares of the final layout "
+          "in use and free\n")
     labels = [label for label, _ in stages]
     rows = []
     totals = [[0, 0.0] for _ in stages]
     for kind in CLASSES + PHYSICAL:
         row = [kind]
         for index, (_, cells) in enumerate(stages):
-            members = [master for master, *_ in cells.values() if cell_class(master) == kind]
+            members = [master for name, (master, *_) in cells.items() if cell_class(master, name) == kind]
             cell_area = sum(area(masters, master) for master in members)
             row.append(f"{len(members):,} / {number(cell_area)}")
             if kind not in PHYSICAL and kind != "SRAM macros":
                 totals[index][0] += len(members)
                 totals[index][1] += cell_area
         rows.append(row)
+        if kind == "spare cells" and uses:
+            for use in SPARE_USES:
+                members = [master for name, (master, *_) in stages[-1][1].items()
+                           if uses.get(name) == use]
+                cell_area = sum(area(masters, master) for master in members)
+                rows.append([f"spare cells, {use}"] + ["-"] * (len(stages) - 1) +
+                            [f"{len(members):,} / {number(cell_area)}"])
     rows.append(["placed cells, macros and physical cells aside"] +
                 [f"{count:,} / {number(cell_area, 1)}" for count, cell_area in totals])
     rst_table(["class"] + labels, rows)
 
 
-def added_cells(netlist, first, stages):
+def added_cells(netlist, first, stages, uses):
     print("Cells of the final layout by class, the stage that added them and the reason\n")
     counts = collections.Counter()
     areas = collections.Counter()
@@ -332,6 +369,12 @@ def added_cells(netlist, first, stages):
         keys = sorted((key for key in counts if key[0] == kind), key=lambda key: (order[key[1]], key[2]))
         for key in keys:
             rows.append([kind, key[1], key[2], f"{counts[key]:,}", number(areas[key])])
+            if kind == "spare cells" and uses:
+                for use in SPARE_USES:
+                    members = [name for name, (label, reason, _) in first.items()
+                               if (label, reason) == key[1:] and uses.get(name) == use]
+                    rows.append([f"spare cells, {use}", key[1], key[2], f"{len(members):,}",
+                                 number(sum(area(netlist.masters, netlist.master(name)) for name in members))])
     rst_table(["class", "stage added", "reason", "cells", "area, um2"], rows)
     stage_totals = collections.defaultdict(lambda: [0, 0.0])
     reason_totals = collections.defaultdict(lambda: [0, 0.0])
@@ -356,12 +399,33 @@ def added_cells(netlist, first, stages):
         if kind != netlist.kind(name):
             changed = label
             for stage_label, cells in stages[order[label]:]:
-                if name in cells and cell_class(cells[name][0]) == netlist.kind(name):
+                if name in cells and cell_class(cells[name][0], name) == netlist.kind(name):
                     changed = stage_label
                     break
             changes[kind, netlist.kind(name), label, reason, changed] += 1
     rows = [[*key, f"{count:,}"] for key, count in sorted(changes.items(), key=lambda item: -item[1])]
     rst_table(["added as", "now", "stage added", "reason", "sized at", "cells"], rows)
+
+
+def spare_cells(netlist, uses, power):
+    if not uses:
+        return
+    print("Spare cells of the final layout by cell, in use and free, with their power (uW)\n")
+    groups = collections.defaultdict(lambda: [0, 0.0, 0, 0.0])
+    for inst, use in uses.items():
+        group = groups[netlist.master(inst)]
+        group[0] += 1
+        group[1] += area(netlist.masters, netlist.master(inst))
+        group[2] += use == "in use"
+        group[3] += power.get(inst, (0.0,) * 4)[3] if power else 0.0
+    rows = []
+    for master, (count, cell_area, used, watts) in sorted(groups.items()):
+        rows.append([master.removeprefix("sg13g2_"), f"{count:,}", number(cell_area, 1), f"{used:,}",
+                     f"{count - used:,}", f"{watts * 1e6:.2f}" if power else "-"])
+    count, cell_area, used, watts = (sum(group[index] for group in groups.values()) for index in range(4))
+    rows.append(["spare cells", f"{count:,}", number(cell_area, 1), f"{used:,}", f"{count - used:,}",
+                 f"{watts * 1e6:.2f}" if power else "-"])
+    rst_table(["cell", "spares", "area, um2", "in use", "free", "uW"], rows)
 
 
 def tie_loads(netlist, tie):
@@ -549,7 +613,7 @@ def hold_cells(netlist, first, stages):
         elif netlist.kind(name) == "delay cells" and reason != "clock tree":
             how = f"sized from {kind} ({reason})" if kind != "delay cells" else f"added for {reason}"
             stage = next(stage_label for stage_label, cells in stages[order[label]:]
-                         if name in cells and cell_class(cells[name][0]) == "delay cells")
+                         if name in cells and cell_class(cells[name][0], name) == "delay cells")
         else:
             continue
         ends = collections.Counter(endpoint_of(netlist, name))
@@ -749,7 +813,7 @@ def read_pin_capacitance(paths):
     return capacitance, voltage
 
 
-def power_tables(netlist, first, power, activity, capacitance, voltage, gated_registers):
+def power_tables(netlist, first, power, activity, capacitance, voltage, gated_registers, uses):
     total = [0.0] * 4
     print("Power at full traffic, slow corner, by class (mW)\n")
     sums = collections.defaultdict(lambda: [0.0] * 4)
@@ -768,6 +832,11 @@ def power_tables(netlist, first, power, activity, capacitance, voltage, gated_re
         internal, switching, leakage, whole = sums[kind]
         rows.append([kind, f"{counts[kind]:,}", f"{internal * 1e3:.3f}", f"{switching * 1e3:.3f}",
                      f"{leakage * 1e3:.3f}", f"{whole * 1e3:.3f}"])
+        if kind == "spare cells" and uses:
+            for use in SPARE_USES:
+                members = [inst for inst in netlist.cells if uses.get(inst) == use and inst in power]
+                values = [sum(power[inst][index] for inst in members) for index in range(4)]
+                rows.append([f"spare cells, {use}", f"{len(members):,}"] + [f"{value * 1e3:.3f}" for value in values])
     rows.append(["total", f"{sum(counts.values()):,}"] + [f"{value * 1e3:.3f}" for value in total])
     rst_table(["class", "cells", "internal", "switching", "leakage", "total"], rows)
     missing = [inst for inst in netlist.cells if inst not in power]
@@ -938,19 +1007,21 @@ def main():
     design_repairs = {label: int(count) for label, count in (item.split("=", 1) for item in args.design_repairs)}
     first = insertions(stages, design_repairs)
 
-    class_by_stage(stages, masters)
-    added_cells(netlist, first, stages)
+    uses = netlist.spare_uses()
+    power = read_power(args.power) if args.power else {}
+    class_by_stage(stages, masters, uses)
+    added_cells(netlist, first, stages, uses)
+    spare_cells(netlist, uses, power)
     tie_breakdown(netlist, first)
     reset_trees(netlist, first)
     hold_cells(netlist, first, stages)
     buffer_strings(netlist, first)
     if args.power:
-        power = read_power(args.power)
         activity = read_activity(args.activity) if args.activity else {}
         capacitance, voltage = read_pin_capacitance(args.liberty) if args.liberty else ({}, None)
         table = registers(netlist, power, activity)
         gated_registers = {inst for inst, (gate, *_) in table.items() if gate}
-        power_tables(netlist, first, power, activity, capacitance, voltage, gated_registers)
+        power_tables(netlist, first, power, activity, capacitance, voltage, gated_registers, uses)
         unit_tables(netlist, table, activity, power)
 
 
