@@ -233,6 +233,8 @@ CLASS_RESULTS = $(CLASS_BUILD)/flow/results/ihp-sg13g2/aisne_dmc
 CLASS_LOGS = $(CLASS_BUILD)/flow/logs/ihp-sg13g2/aisne_dmc/base
 CLASS_POWER = $(CLASS_BUILD)/signoff/aisne_dmc
 CLASS_DATABASES := 2_floorplan 3_3_place_gp 4_cts 5_1_grt
+# the change of function on the spares is the last stage where the build holds it
+CLASS_SPARE_ECO = $(CLASS_RESULTS)/$(SPARE_ECO_VARIANT)/6_final.def
 CLASS_LIBS = $(PLATFORM_LIB)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(foreach m,$(SRAMS),$(SRAM_LIB)/lib/$(m)_slow_1p08V_125C.lib)
 
 .PHONY: cell-classes
@@ -258,6 +260,7 @@ cell-classes:
 		--stage "global route=$(CLASS_OUT)/5_1_grt.def" \
 		--stage "detailed route=$(CLASS_RESULTS)/base/6_final.def" \
 		--stage ECO=$(CLASS_RESULTS)/$(ECO_VARIANT)/6_final.def \
+		$(if $(wildcard $(CLASS_SPARE_ECO)),--stage "spare-cell ECO=$(CLASS_SPARE_ECO)") \
 		--design-repairs "clock tree=$$(design_repairs $(CLASS_LOGS)/4_1_cts.log)" \
 		--design-repairs "global route=$$(design_repairs $(CLASS_LOGS)/5_1_grt.log)" \
 		$$power > $(CLASS_OUT)/cell_classes.txt
