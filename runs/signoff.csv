@@ -30,16 +30,16 @@ aisne_dmc,bench_saf_read_turnaround_idle,35
 aisne_dmc,bench_saf_read_turnaround_loaded,78
 aisne_dmc,bench_shared_writes_cpu,5
 aisne_dmc,bench_shared_writes_saf,31
-aisne_dmc,cell_area_um2,759727
+aisne_dmc,cell_area_um2,771389
 aisne_dmc,core_area_um2,4.11886e+06
 aisne_dmc,die_area_um2,4.21134e+06
 aisne_dmc,excepted_endpoints,9910
 aisne_dmc,exceptions,21
-aisne_dmc,hold_slack_ns,0.017459
+aisne_dmc,hold_slack_ns,0.00937
 aisne_dmc,max_delays_ns,7
 aisne_dmc,period_ns,7.1428
-aisne_dmc,power_mw,21.7643
-aisne_dmc,setup_slack_ns,0.61979
+aisne_dmc,power_mw,21.6573
+aisne_dmc,setup_slack_ns,0.70451
 aisne_dmc,synth_cells,17726
 aisne_dmc,timed_endpoints,58638
-aisne_dmc,wire_length_um,4.05311e+06
+aisne_dmc,wire_length_um,4.07917e+06
