@@ -83,11 +83,18 @@ foreach pin [get_pins -hierarchical *] {
 }
 if {[llength $network] == 0} { fail "$mode $corner: no pin on the clock network" }
 
-# each register's clock pin must be on the network, or the network was cut short
+# each register's clock pin must be on the network, or the network was cut short. free spare
+# flip-flops and clock gates have their clock pin tied low, and the floorplan check holds them to that
 set register_pins [all_registers -clock_pins]
 set unreached {}
+set spare_pins 0
 foreach pin $register_pins {
-  if {![sta::is_clock $pin]} { lappend unreached [get_full_name $pin] }
+  if {[sta::is_clock $pin]} { continue }
+  if {[string match spare_* [get_full_name [get_cells -of_objects $pin]]]} {
+    incr spare_pins
+    continue
+  }
+  lappend unreached [get_full_name $pin]
 }
 if {[llength $register_pins] == 0} { fail "$mode $corner: no register clock pin" }
 
@@ -123,7 +130,7 @@ foreach row $rows {
 close $report
 
 puts "$mode $corner: clocks [join [lsort [lmap clock [all_clocks] { get_name $clock }]] {, }], pins on the network [llength $network], end pins $ends, tree cells [dict size $drivers]"
-puts "$mode $corner: register, latch and macro clock pins [llength $register_pins], not on the network [llength $unreached]"
+puts "$mode $corner: register, latch and macro clock pins [llength $register_pins], not on the network [llength $unreached], free spares left out $spare_pins"
 foreach name [lrange $unreached 0 9] { puts "not on the network: $name" }
 puts [format "%s %s: worst slew at an end pin %.3f ns at %s" $mode $corner $end_worst $end_pin]
 foreach row [lrange $over 0 19] {
