@@ -25,5 +25,8 @@ endef
 reset-x:
 	$(call reset_x,netlist,$(CHECK_NETLIST),$(CHECK_NETLIST))
 
+# the RTL of the layout checked: the release's patched copy, or rtl/ for the base
+CHECK_RTL ?= $(CHECK_REPO)/rtl
+
 reset-x-rtl:
-	$(call reset_x,rtl,$(sort $(wildcard $(CHECK_REPO)/rtl/*.sv)),rtl/*.sv)
+	$(call reset_x,rtl,$(sort $(wildcard $(CHECK_RTL)/*.sv)),$(CHECK_RTL)/*.sv)

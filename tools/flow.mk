@@ -99,7 +99,7 @@ picture:
 		$(OPENROAD) $(REPO)/flow/picture.tcl
 
 layout-picture:
-	cd $(FLOW_BUILD) && QT_QPA_PLATFORM=offscreen DEF_FILE=$(ECO_RESULTS)/6_final.def PICTURE=$(REPO)/runs/layout.png \
+	cd $(FLOW_BUILD) && QT_QPA_PLATFORM=offscreen DEF_FILE=$(FINAL)/6_final.def PICTURE=$(REPO)/runs/layout.png \
 		LEF_FILES="$(LEFS)" \
 		$(OPENROAD) $(REPO)/flow/picture.tcl
 
