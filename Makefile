@@ -1,25 +1,28 @@
 # aisne_dmc: bench, model, layout and sign-off from a clean checkout
 SHELL := /bin/bash
+# the release is the base with the ECO of eco/ made on its spare cells; the base has its own configuration
 CONFIG := signoff/aisne_dmc.toml
+BASE_CONFIG := signoff/aisne_dmc_base.toml
 SIGNOFF_OUT := build/signoff
 
 include bench.mk
 include tools/sim.mk
 include tools/flow.mk
 include tools/activity.mk
-# own layout checks judge the final layout, after the ECO
-LAYOUT ?= $(ECO_RESULTS)
+# own layout checks judge the release, after the spare-cell ECO
+LAYOUT ?= $(SPARE_ECO_RESULTS)
 include scripts/checks.mk
 include proofs/proofs.mk
 
 # checks on the routed netlist; a frozen copy can be named instead of the flow's results
-CHECK_NETLIST ?= $(ECO_RESULTS)/6_final.v
+CHECK_NETLIST ?= $(SPARE_ECO_RESULTS)/6_final.v
 VIEWS ?= build/views
 CHAIN_FILE ?= $(VIEWS)/aisne_dmc_chains.txt
 CHECK_DIR ?= build/checks
+CHECK_RTL ?= $(abspath build/eco/source/rtl)
 include tools/checks.mk
 
-.PHONY: test ci model function early signoff views hand-off-views views-timing views-ir ir-picture final-floorplan scan-shift reset-report
+.PHONY: test ci model function early signoff signoff-base signed-layout grid-check views hand-off-views views-timing views-ir ir-picture final-floorplan scan-shift reset-report
 
 # the README's test command
 test: ci
@@ -34,31 +37,57 @@ ci:
 model:
 	python3 -m unittest discover -s model -p 'test_*.py'
 
-# lock, design, bench, coverage and mutants on the RTL
-function:
+# lock, design, bench, coverage and mutants on the release's RTL and bench, the patched copy
+function: eco-source
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
 
+# the base's constraints and taps on its placement
 early:
-	signoff run $(CONFIG) --early $(RESULTS)/3_place.def --out $(SIGNOFF_OUT)/early
+	signoff run $(BASE_CONFIG) --early $(RESULTS)/3_place.def --out $(SIGNOFF_OUT)/early
 
-# from a clean checkout: the layout, its ECO, the chain definition, the sign-off and the project's own checks
-FINAL := $(ECO_RESULTS)
+# from a clean checkout: the base layout with its timing ECO, the check that it is the base signed off,
+# the spare-cell ECO, the chain definition and views, the sign-off and the project's own checks.
+# make signoff-base signs the base alone
+FINAL := $(SPARE_ECO_RESULTS)
+SIGNOFF_NAME := aisne_dmc
 OWN_CHECKS := scan-shift reset-x reset-x-rtl checks check-clock-slew check-topmetal2-case final-floorplan
 
 # with nothing listed in signoff/pending the run holds the release bars, which allow nothing open
 RELEASE_FLAG := $(if $(strip $(shell cat signoff/pending)),,--release)
 
 signoff: views
-	mkdir -p $(SIGNOFF_OUT) $(CHECK_DIR)
-	python3 scripts/layout_checksum.py --def $(FINAL)/6_final.def --write $(CHECK_DIR)/layout.sha256
-	-signoff run $(CONFIG) -D layout=$(FINAL) $(RELEASE_FLAG) --out $(SIGNOFF_OUT)/aisne_dmc | tee $(SIGNOFF_OUT)/aisne_dmc.log
-	@python3 scripts/ci_steps.py --keep-going $(foreach check,$(OWN_CHECKS),"$(check)" "$(MAKE) --no-print-directory $(check)") \
-		"ir-picture" "$(MAKE) --no-print-directory ir-picture IR_PICTURE=$(CHECK_DIR)/ir.png"
-	@tail -1 $(SIGNOFF_OUT)/aisne_dmc.log; grep -q "^SIGNOFF PASS" $(SIGNOFF_OUT)/aisne_dmc.log
+	$(MAKE) --no-print-directory signed-layout
 
 views: layout
 	$(MAKE) --no-print-directory eco
+	$(MAKE) --no-print-directory base-check
+	$(MAKE) --no-print-directory spare-eco
+	$(MAKE) --no-print-directory grid-check
 	$(MAKE) --no-print-directory hand-off-views
+
+BASE_SETTINGS = CONFIG=$(BASE_CONFIG) SIGNOFF_NAME=aisne_dmc_base FINAL=$(ECO_RESULTS) LAYOUT=$(ECO_RESULTS) \
+	CHECK_NETLIST=$(ECO_RESULTS)/6_final.v CHECK_RTL=$(abspath rtl) VIEWS=build/views_base VIEWS_BUILD=build/views_base_build \
+	CHECK_DIR=build/checks_base CHECKS_OUT=build/checks_base SIGNOFF_REPORT=$(SIGNOFF_OUT)/aisne_dmc_base/report.json \
+	SPARE_CHECK=
+
+signoff-base: layout
+	$(MAKE) --no-print-directory eco
+	$(MAKE) --no-print-directory hand-off-views $(BASE_SETTINGS)
+	$(MAKE) --no-print-directory signed-layout $(BASE_SETTINGS)
+
+# the sign-off of one layout (FINAL) with its configuration, and every own check on it
+signed-layout:
+	mkdir -p $(SIGNOFF_OUT) $(CHECK_DIR)
+	python3 scripts/layout_checksum.py --def $(FINAL)/6_final.def --write $(CHECK_DIR)/layout.sha256
+	-signoff run $(CONFIG) -D layout=$(FINAL) $(RELEASE_FLAG) --out $(SIGNOFF_OUT)/$(SIGNOFF_NAME) | tee $(SIGNOFF_OUT)/$(SIGNOFF_NAME).log
+	@python3 scripts/ci_steps.py --keep-going $(foreach check,$(OWN_CHECKS),"$(check)" "$(MAKE) --no-print-directory $(check)") \
+		"ir-picture" "$(MAKE) --no-print-directory ir-picture IR_PICTURE=$(CHECK_DIR)/ir.png"
+	@tail -1 $(SIGNOFF_OUT)/$(SIGNOFF_NAME).log; grep -q "^SIGNOFF PASS" $(SIGNOFF_OUT)/$(SIGNOFF_NAME).log
+
+# the release keeps the base's grid: its rails, straps and their vias lie on layers that the ECO may
+# route on too, which the frozen check's layers do not hold
+grid-check:
+	python3 scripts/layout_checksum.py --def $(SPARE_ECO_RESULTS)/6_final.def --same-grid $(ECO_RESULTS)/6_final.def
 
 # the change made as an ECO on the base layout: the patches in eco/ applied in name order to a copy of
 # the RTL and the bench, which keeps rtl/ and tb/ as the base's, and that copy synthesized on its own
@@ -207,8 +236,8 @@ ir-picture:
 		--load shift $(VIEW_REPORTS)/ir_shift.txt $(VIEWS_BUILD)/ir_shift/VDD.voltage.csv \
 		--layout "$(IR_PICTURE_LAYOUT)" --out $(IR_PICTURE)
 
-# a layout whose ECO took spare cells is checked with SPARE_CHECK=--allow-used-spares
-SPARE_CHECK ?=
+# the release's ECO took spare cells; the base is checked with SPARE_CHECK= (none in use)
+SPARE_CHECK ?= --allow-used-spares
 
 final-floorplan:
 	python3 scripts/check_floorplan.py --def $(FINAL)/6_final.def --require-chains $(CHECK_ARGS) $(SPARE_CHECK)

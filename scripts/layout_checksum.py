@@ -51,7 +51,20 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--write", help="file that gets the sum")
     parser.add_argument("--check", help="file whose sum the layout must give")
+    parser.add_argument("--same-grid", help="a DEF whose supply nets, with every wire and via, the layout must hold unchanged")
     arguments = parser.parse_args()
+
+    if arguments.same_grid:
+        grid = statements(arguments.def_file, "SPECIALNETS")
+        base_grid = statements(arguments.same_grid, "SPECIALNETS")
+        if grid != base_grid:
+            changed = sorted(set(grid) ^ set(base_grid))
+            names = sorted({entry.split()[1] for entry in changed if len(entry.split()) > 1})
+            print(f"GRID CHANGED: the supply nets {', '.join(names)} of {arguments.def_file} differ from "
+                  f"{arguments.same_grid} ({len(changed)} statements)")
+            sys.exit(1)
+        print(f"grid as in the base: {len(grid)} supply nets, every wire and via the same")
+        return
 
     # cells and places, then the ports, the signal nets with their pins and wires, and the grid, so
     # that a base rewired or rerouted on the same places gives another sum
