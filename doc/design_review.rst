@@ -11,8 +11,9 @@ run route-02 (wider west band and column gaps, channels of 160 and 220 um,
 the safety buffers in the east band, placement regions) and found nine. A
 fourth review read the block as signed off by run signoff-04 and found five,
 a fifth reviewed the shift clock groups as changed for the fourth and
-found five, and a sixth reviewed the plan of the reset trees and the datapath
-clock gates of release 1.1 and found four.
+found five, a sixth reviewed the plan of the reset trees and the datapath
+clock gates of release 1.1 and found four, and a seventh reviewed the spare
+cells and the engineering change of release 1.2 and found eight.
 
 The status column gives the run record that shows each cover, as of the run
 in which it was last read. The release runs (runs/release-1.0.rst and
@@ -536,3 +537,116 @@ ports. The faults below were shown with a failing case.
      - ``make reset-report``; the floorplan check's tree levels and fanout
      - measured: buffers moved 10 um at the median and 149 um at most, with
        recovery met by 3.871 ns (runs/reset-01.rst)
+
+Seventh review
+--------------
+
+The reviewer read the requirements and the plan of the spare cells and of
+the engineering change (sections Spare cells and Engineering changes, with
+the spare stage, the ECO stage, the REFRESH clamp's gate description and the
+draft ``[frozen]`` table), on spare plan 2 of run spares-01 and the trial
+ECO of run eco-02. The clamp's description stored min(INTERVAL, 1092) for
+all 65,536 written values, bits 2, 6 and 10 inverted included. Its nets met
+the fanout, capacitance and slew limits, and the ECO stage added, removed,
+moved and resized no cell. The faults below were shown with a failing case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 27 8 27 20 14
+
+   * - item
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+     - status
+   * - 40
+     - Each spare tie cell and its net had one name, so the final netlist
+       declared a cell and a wire of one name. The sign-off's netlist reader
+       refused it, and the equivalence and frozen checks ended in an error
+       on the base and the release.
+     - high
+     - The tie nets are named ``spare_<cluster>_tielo_<n>_net``.
+     - the sign-off's structure, equivalence and frozen checks on the base
+       and the release
+     - fixed; equivalence and frozen pass on the release of run eco-02
+   * - 41
+     - At the block's corners only one cluster lay within the ECO distance
+       of 450 um. A register beside ``u_port_disp.rdata[60]`` found two
+       spare flip-flops in reach and the third at 585 um, so a change of
+       three registers stopped. Of 8,881 registers, 487 had one cluster in
+       reach, with 16 logic gates.
+     - high
+     - The specification states the change that every register must have
+       in reach (3 flip-flops, a clock gate, a mux2, a buffer and 24 logic
+       gates). Spare plan 3 places full clusters so that every register has
+       one in reach and light clusters between them, within the same area
+       budget.
+     - the floorplan check's reach figures, which fail below the expected
+       change, on the CI placement and the final layout; seen failing on
+       plan 2
+     - fixed (runs/spares-02.rst): 3 flip-flops, a clock gate, a mux2, a
+       buffer and 24 logic gates in reach of every register
+   * - 42
+     - The register bank had 20 AND2s in reach, and the REFRESH clamp took
+       17, so a second clamp of a 16-bit field (INIT_WAIT) found 3.
+     - medium
+     - The register bank's cluster holds 34 AND2s, the AND2s of two clamps,
+       and the comparison of one. A second clamp's comparison stops at its
+       third NOR3, 485 um away. Making room for it took over 2,000 hold
+       buffers and missed the cell area goal in two plans, so it stays
+       short, as the specification says.
+     - the floorplan check's AND2 count at the register bank (34 in the
+       base, 17 free after an ECO)
+     - partly fixed (runs/spares-02.rst); the second comparison is short
+   * - 43
+     - The base checksum covered cells and places only, so a base rewired
+       or rerouted on the same places, and the release itself, gave the
+       base's sum.
+     - medium
+     - The sum covers the ports, the signal nets with their pins and wires
+       and the grid as well.
+     - ``make base-check``; the release of run eco-02 now gives another sum
+       than its base
+     - fixed
+   * - 44
+     - The ``[frozen]`` table keeps the clock tree with no exception, so a
+       change that puts a spare flip-flop or clock gate to use adds a clock
+       sink and fails the frozen check. 729 of 1,354 clock leaf nets already
+       drive 8 pins, the fanout limit.
+     - medium
+     - The steps of a change say that such a change lists the cells under
+       the table's ``except`` with its reason and joins a leaf with fewer
+       than 8 sinks. The REFRESH clamp uses no flip-flop.
+     - specification, section Engineering changes
+     - documented
+   * - 45
+     - The frozen figures of a trial ECO on a stand-in base read 14 cells
+       added where the start and final cell lists were the same.
+     - medium
+     - The stand-in's 14 were spares with no pin on any net in the start
+       layout, which the frozen check counts as added once they are wired.
+       Every spare gate and flip-flop of the base has its inputs on tie nets,
+       so the REFRESH clamp reads 0 cells added, removed, moved and resized.
+       The spare diodes have their pin open, so a diode taken by a later
+       change for the antenna rule would count as one added cell. None is
+       made for that in release 1.2 and the README lists it.
+     - the frozen check's figures in every release run
+     - 0, 0, 0, 0 in run eco-02 and in the release run
+   * - 46
+     - The layer table put the grid on TopVia1 and TopMetal1 alone, but the
+       rails are on Metal1 and the SRAM straps on Metal5. The frozen table
+       holds only TopVia1, TopMetal1 and TopMetal2, so a change to a rail,
+       a strap or a grid via below TopVia1 would pass it.
+     - low
+     - The table gives the grid's layers, and the release run compares the
+       release's grid with the base's and stops on any difference.
+     - ``make grid-check`` in ``make signoff``
+     - fixed
+   * - 47
+     - A commit message counted 30 spares where the description took 29.
+     - low
+     - Figures come from the ECO stage's own report.
+     - runs/eco-02.rst, runs/release-1.2.rst
+     - the later commit and the records give 29
+

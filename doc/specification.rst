@@ -2376,10 +2376,12 @@ outline, ports, pin shapes, clock tree and power grid stay as in the base.
    * - device layers to ``Cont``, and the cells' own shapes
      - kept, with every cell, fill included, in its place
    * - ``Metal1`` to ``Metal5``, ``Via1`` to ``Via4``
-     - may change: signal wires and vias
+     - may change: signal wires and vias. The grid's shapes on them (the
+       rails on ``Metal1``, the SRAM straps on ``Metal5`` and their vias)
+       are kept
    * - ``TopVia1``, ``TopMetal1``
-     - kept: the power grid
-   * - ``TopMetal2``
+     - kept: the power grid's straps
+   * - ``TopVia2``, ``TopMetal2``
      - kept, unused (the chip's)
 
 Wires and vias are all that a change of wiring needs, and the layers below
@@ -2390,10 +2392,13 @@ Metal1. The grid is left as it is, so the supply pins and the static drop of
 the base still hold. The release's sign-off configuration holds the change
 to this with a ``[frozen]`` table whose start is the base's final layout. It
 keeps the base layers (every cell in its place), the ports, the pin shapes,
-the outline and the clock tree, and it names ``TopVia1``, ``TopMetal1`` and
-``TopMetal2`` as the layers whose shapes must not change. The frozen check
-then reports the cells added, removed, moved and resized, which must all be
-0, and the nets rerouted.
+the outline and the clock tree, and it names ``TopVia1``, ``TopMetal1``,
+``TopVia2`` and ``TopMetal2`` as the layers whose shapes must not change. The
+frozen check then reports the cells added, removed, moved and resized, which
+must all be 0, and the nets rerouted. The grid's shapes on the layers that
+the change may use are not held by that table, so ``make grid-check``
+compares the release's supply nets, every wire and via, with the base's and
+fails on any difference.
 
 A change is made in these steps.
 
@@ -2408,15 +2413,25 @@ A change is made in these steps.
 #. ``make base-check`` compares the base's final layout with the checksum
    recorded when the base was signed off (``eco/base_layout.sha256``, a
    sha256 over every cell's name, cell type, place, orientation and placement
-   status) and stops on any other base.
+   status, and over the ports, the signal nets with their pins and wires and
+   the supply nets) and stops on any other base, a base rewired or rerouted
+   on the same places included.
 #. ``make spare-eco`` makes the change on the base's final database as flow
    variant ``release`` (``flow/spare_eco.tcl``), then writes its GDS and
-   netlist, extracts it and times every mode at each corner.
+   netlist, extracts it and times every mode at each corner. ``make
+   grid-check`` then holds the release's grid to the base's.
 #. The release is signed off with ``[frozen]`` as above and the equivalence
    check against the netlist of step 1. The new nets must meet setup and
    hold in every mode at both corners, the slew and capacitance limits and
    the antenna rule, and the own checks, the scan shift among them, run on
    the release netlist.
+
+A change that puts a spare flip-flop or clock gate to use connects its clock
+pin to a clock net, which adds a sink to the clock tree that the frozen table
+keeps. Such a change names those cells under the table's ``except`` with its
+reason, and joins each to a leaf net that drives fewer than 8 pins, the
+library's fanout limit (on the base of run spares-01, 729 of 1,354 leaf nets
+drove 8). The REFRESH clamp uses none.
 
 The ECO stage takes the gates in the order of the description. Each gate
 gets the nearest free spare of its cell type, measured (Manhattan) from the
