@@ -53,4 +53,4 @@ spares-02,baafb39,GDS after the ECO (spare plan 3b: 31 clusters of 948 cells and
 spares-02c,baafb39,GDS after the ECO (spare plan 3c built on f8e0e2a with the register bank's cluster holding two clamps' comparisons and light clusters of three gates: both clamps fit but the tree's 191 ps of skew brought 2068 hold buffers and the cell area above 772800 um2),0.759,0.000,0.014,10,0,776721,30923
 spares-02d,baafb39,GDS after the ECO (spare plan 3d built on f8e0e2a with 3c's register bank cluster and 3b's light clusters less the one at x 1498 um: 2145 hold buffers and two on the port path of cpu_rdata_ready),0.264,0.000,0.010,1,0,780270,31190
 eco-02,253a024,GDS of flow variant release (REFRESH clamp on 29 spares of the spare base of dae2cb0: 60 nets touched and 61 rewired; 6737 um of wire; sign-off frozen and equiv pass; slack electrical routing antenna structure drc and lvs pass on a copy of the base with the same cells; IR and power not run),0.609,0.000,0.010,,0,,
-mutants-02,7e66cab,sign-off with --only bench coverage mutants on the ECO copy in build/eco/source with eco/survivor_tests.patch after both REFRESH clamp patches: 12 of 12 runs pass; lines 99.769% and branches 99.045%; mutants default 30 of 30 and 20 of 20; --seed 4 29 of 30 (24 before) and 20 of 20 (19 before) with survivor 22 argued; --seed 2 29 of 30 and 15 of 20 as before; RTL picks reads at D - 2 and D - 1 where the reference model holds them for the refresh,,,,,,,
+mutants-02,c4457fb,sign-off with --only bench coverage mutants on the ECO copy in build/eco/source with eco/survivor_tests.patch after both REFRESH clamp patches: 12 of 12 runs pass; lines 99.769% and branches 99.045%; mutants default 30 of 30 and 20 of 20; --seed 4 29 of 30 (24 before) and 20 of 20 (19 before) with survivor 22 argued; --seed 2 29 of 30 and 15 of 20 as before; RTL picks reads at D - 2 and D - 1 where the reference model holds them for the refresh,,,,,,,
