@@ -35,11 +35,11 @@ aisne_dmc,core_area_um2,4.11886e+06
 aisne_dmc,die_area_um2,4.21134e+06
 aisne_dmc,excepted_endpoints,9910
 aisne_dmc,exceptions,21
-aisne_dmc,hold_slack_ns,0.00937
+aisne_dmc,hold_slack_ns,0.011376
 aisne_dmc,max_delays_ns,7
 aisne_dmc,period_ns,7.1428
-aisne_dmc,power_mw,21.6573
-aisne_dmc,setup_slack_ns,0.70451
-aisne_dmc,synth_cells,17726
+aisne_dmc,power_mw,21.6587
+aisne_dmc,setup_slack_ns,0.702185
+aisne_dmc,synth_cells,17722
 aisne_dmc,timed_endpoints,58638
-aisne_dmc,wire_length_um,4.07917e+06
+aisne_dmc,wire_length_um,4.08542e+06
