@@ -2,20 +2,30 @@ Aisne-DMC integration notes
 ===========================
 
 Aisne-DMC is hardened as one flat block, ``aisne_dmc``, on IHP SG13G2. It
-holds 15 two-port SRAM macros and, in release 1.1, 29,682 standard cells of
-759,727 um2 (run release-1.1), where about 32,000 were planned. It uses
-Metal1 to Metal5 for signals and Metal5 and TopMetal1 for its power grid, and
-leaves TopMetal2 to the chip. Its ports and registers are specified in the
-Aisne-DMC interface, and its floorplan and clocking in the specification.
+holds 15 two-port SRAM macros and, in release 1.2, 30,458 standard cells of
+771,389 um2, where about 32,000 were planned. Of these, 948 cells of
+11,360 um2 are spare cells. It uses Metal1 to Metal5 for signals and Metal5
+and TopMetal1 for its power grid, and leaves TopMetal2 to the chip. Its
+ports and registers are specified in the Aisne-DMC interface, and its
+floorplan and clocking in the specification.
 
-The figures in these notes are those of the release 1.1 layout unless a
-section names another run. Release 1.0 held 33,382 cells of 801,518 um2.
-Release 1.1 gates the clock of the datapath registers that hold valid data
-in only part of the cycles, distributes both resets through planned buffer
-trees, lets one tie cell drive up to 8 nearby constant pins (1,342
-``sg13g2_tiehi`` and 251 ``sg13g2_tielo`` where release 1.0 had 3,860 tie
-cells), and clocks the SRAMs earlier than the registers around them. The
-function and the ports are unchanged.
+The figures in these notes are those of the release 1.2 layout unless a
+section names another run. That layout is made by ``make spare-eco`` on the
+base with spare plan 3 (run spares-02), and the views were written from it
+by ``make hand-off-views``. Release 1.2 puts spare cells into the base
+layers and makes one change of function on that base in the metal layers
+alone: a write to ``REFRESH`` stores at most 1092 (`Spare cells and
+engineering changes`_). The ports are unchanged.
+
+Release 1.0 held 33,382 cells of 801,518 um2 and release 1.1 29,682 cells of
+759,727 um2 (run release-1.1). Release 1.1 gates the clock of the datapath
+registers that hold valid data in only part of the cycles, distributes both
+resets through planned buffer trees, lets one tie cell drive up to 8 nearby
+constant pins (release 1.0 had 3,860 tie cells), and clocks the SRAMs
+earlier than the registers around them. Release 1.2 keeps all of these. Its
+logic has 1,610 tie cells (1,353 ``sg13g2_tiehi`` and 257 ``sg13g2_tielo``)
+with at most 8 pins each, and the spare cells have 217 ``sg13g2_tielo`` of
+their own.
 
 Views
 -----
@@ -28,9 +38,12 @@ abstract and the timing models are written from the DEF and these SPEFs. The
 router's own extraction of the layout is not delivered. ``make signoff`` runs
 ``make views`` before the sign-off. ``make hand-off-views FINAL=folder``
 writes the same views from a final layout that is already built, without
-running the layout or the ECO, and ``VIEWS=folder`` puts them elsewhere. It
-ends with ``make views-timing`` and ``make views-ir``, which write the timing
-and IR reports of `Results`_ into ``reports/`` beside the views. The IR
+running the layout or the ECO, and ``VIEWS=folder`` puts them elsewhere.
+The views of release 1.2 were written in this way from flow variant
+``release`` of ``make spare-eco``, the base's final layout after the
+engineering change, in 18 minutes. ``make hand-off-views`` ends with
+``make views-timing`` and ``make views-ir``, which write the timing and IR
+reports of `Results`_ into ``reports/`` beside the views. The IR
 reports need one run of the workload on the final netlist, which takes
 under a minute, and a power grid analysis of each load, about 3 minutes
 each.
@@ -71,6 +84,11 @@ each.
      - Port values of each mode, the test sequence, and each chain's ports,
        shift clock, length and cells in shift order with the lockup latches,
        for the test team. See `Chain definition`_.
+   * - spare list
+     - ``aisne_dmc_spares.txt``
+     - Every spare cell with its cell type, place, state (free, used or tie)
+       and the units nearest its cluster. See `Spare cells and engineering
+       changes`_.
    * - timing reports
      - ``reports/timing_<mode>_<corner>.txt``, nine files
      - Ten worst setup and ten worst hold paths of each mode at the slow,
@@ -148,8 +166,8 @@ two as its related power and ground pins. The timing tool writes them as
 plain input pins, so ``scripts/liberty_supplies.py`` rewrites each model
 after it is written, and the model's first line names that script.
 
-The models of one mode have the same arcs, and those of release 1.1 (run
-release-1.1) have the counts below, the same as release 1.0's.
+The models of one mode have the same arcs, and those of release 1.2 have the
+counts below, the same as those of releases 1.0 and 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -171,14 +189,14 @@ release-1.1) have the counts below, the same as release 1.0's.
      - 525
      - 438
 
-The figures below are read from the models of the release 1.1 layout (run
-release-1.1), each of which reads its own corner's extraction. The latency
+The figures below are read from the models of the release 1.2 layout, each
+of which reads its own corner's extraction. The latency
 is the clock tree's, from the port to the registers and the SRAMs' clock
 pins, and the clock-to-output is at a load of 1 fF. Both are given for a
 rising edge at the clock port (``cell_rise``), the latency from the clock
 pin's ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs. The capture
 models give the same latency as the shift models and the same
-clock-to-output to within 0.4 ps.
+clock-to-output to within 0.2 ps.
 
 .. list-table::
    :header-rows: 1
@@ -189,25 +207,26 @@ clock-to-output to within 0.4 ps.
      - ``scan_clk0`` latency, shift
      - ``scan_clk0`` to ``scan_out[0]``, shift
    * - slow, 1.08 V, 125 C
-     - 1.23 to 1.80 ns
-     - 2.08 ns
-     - 1.46 to 1.93 ns
-     - 3.45 ns
+     - 1.29 to 1.85 ns
+     - 2.26 ns
+     - 1.44 to 2.00 ns
+     - 3.70 ns
    * - typical, 1.20 V, 25 C
-     - 0.82 to 1.15 ns
-     - 1.34 ns
-     - 0.94 to 1.23 ns
-     - 2.16 ns
+     - 0.85 to 1.20 ns
+     - 1.46 ns
+     - 0.93 to 1.29 ns
+     - 2.32 ns
    * - fast, 1.32 V, -40 C
-     - 0.59 to 0.79 ns
-     - 0.92 ns
-     - 0.64 to 0.82 ns
-     - 1.43 ns
+     - 0.57 to 0.84 ns
+     - 1.00 ns
+     - 0.62 to 0.88 ns
+     - 1.54 ns
 
 The range of the latency is wider than release 1.0's (1.82 to 2.15 ns for
 ``clk`` at the slow corner), because the SRAMs take their clock from higher
-up their trees than the registers, as `Clocks`_ describes. Its lower end is
-at an SRAM's clock pin.
+up their trees than the registers, as `Clocks`_ describes. Release 1.1's
+models gave 1.23 to 1.80 ns for ``clk`` and 2.08 ns to ``dfi_cas_n_p0`` at
+the slow corner (run release-1.1).
 
 Checks
 ~~~~~~
@@ -234,9 +253,10 @@ checked here.
 Results
 -------
 
-The figures below are from the release 1.1 layout, written by
-``make hand-off-views`` (run release-1.1). The sign-off command read the
-same worst slack in every mode and corner on that layout.
+The figures below are from the release 1.2 layout, written by
+``make hand-off-views``. The sign-off command's timing of the same layout,
+run for its clocks check, read the same worst slack in every mode and
+corner.
 
 Timing
 ~~~~~~
@@ -262,60 +282,67 @@ failing endpoints.
      - failing endpoints
    * - ``func``
      - slow
-     - 0.620 ns
-     - 0.094 ns
+     - 0.702 ns
+     - 0.064 ns
      - 0
    * - ``func``
      - typical
-     - 1.875 ns
-     - 0.070 ns
+     - 1.962 ns
+     - 0.045 ns
      - 0
    * - ``func``
      - fast
-     - 2.589 ns
-     - 0.017 ns
+     - 2.603 ns
+     - 0.014 ns
      - 0
    * - ``shift``
      - slow
-     - 1.330 ns
+     - 1.466 ns
      - 0.156 ns
      - 0
    * - ``shift``
      - typical
-     - 3.312 ns
-     - 0.083 ns
+     - 3.322 ns
+     - 0.079 ns
      - 0
    * - ``shift``
      - fast
-     - 3.663 ns
-     - 0.032 ns
+     - 3.662 ns
+     - 0.013 ns
      - 0
    * - ``capture``
      - slow
-     - 4.142 ns
+     - 4.456 ns
      - 0.156 ns
      - 0
    * - ``capture``
      - typical
-     - 5.246 ns
-     - 0.083 ns
+     - 5.393 ns
+     - 0.079 ns
      - 0
    * - ``capture``
      - fast
-     - 5.846 ns
-     - 0.032 ns
+     - 5.898 ns
+     - 0.011 ns
      - 0
 
+Release 1.1 read +0.620 ns of setup in ``func`` at the slow corner and
++0.017 ns of hold at worst (run release-1.1).
+
 In ``func`` at the slow corner the worst setup paths start at client inputs
-(``cpu_rdata_ready`` to the CPU port's delivery counter). The core reset's
-recovery, among them in release 1.0 at +0.375 ns, is now +3.995 ns behind
-its planned tree (`Resets`_). The worst hold paths in ``func`` end at SRAM
-inputs (``u_rbuf_cpu.a_data[63]`` to ``A_DIN[31]`` of its upper SRAM,
-+0.017 ns at the fast corner), since the SRAMs are clocked earlier than the
-registers that feed them. In shift and capture the worst hold paths end at
-the core's staging copy in the register bank, from ``scan_in[3]`` and from
-the bank's rate settings. The worst setup check in capture is the recovery
-of the register bank's APB side from ``apb_presetn``, which reaches its
+(``disp_rdata_ready`` to the display port's read counter
+``u_port_disp.g_read.avail``). The core reset's recovery, among them in
+release 1.0 at +0.375 ns, is +4.025 ns behind its planned tree
+(`Resets`_). The worst hold paths in ``func`` end at SRAM inputs
+(``u_rbuf_cpu.bist_addr_pin[4]`` to ``B_BIST_ADDR[4]`` of its upper SRAM,
++0.014 ns at the fast corner), since the SRAMs are clocked earlier than the
+registers that feed them. In shift and capture at the slow corner the worst
+hold paths end at the core's staging copy in the register bank, from the
+bank's rate settings. At the fast corner they end at the core's
+synchronizer of the status acknowledge in shift (+0.013 ns), and in capture
+at the write select's ``mouth_saf`` register, from the safety flop buffers
+of group 2 (+0.011 ns). The worst setup check in capture is the recovery of
+the register bank's APB side from ``apb_presetn``, which reaches its
 registers straight from the port in capture.
 
 IR drop
@@ -351,32 +378,36 @@ current, so the table gives the drop at the load and at 1.25 times it.
      - limit
      - worst place
    * - full traffic
-     - 21.67 mW
-     - 6.19 mV (0.57%)
-     - 6.10 mV (0.56%)
-     - 0.72%
+     - 21.57 mW
+     - 6.10 mV (0.565%)
+     - 6.41 mV (0.594%)
+     - 0.742%
      - 2%
-     - the north band's west end, at a leaf clock buffer of group 0
-       (x 294 um, y 1,444 um)
+     - ``VDD``: the west band (x 298 um, y 461 um). ``VSS``: the east band's
+       west edge (x 2,206 um, y 1,470 um)
    * - shift
-     - 38.63 mW
-     - 10.99 mV (1.02%)
-     - 8.78 mV (0.81%)
-     - 1.27%
+     - 38.50 mW
+     - 11.07 mV (1.025%)
+     - 8.76 mV (0.811%)
+     - 1.281%
      - 2%
-     - the west edge of the core, halfway up (x 11 um, y 1,058 um)
+     - ``VDD``: the west edge of the core (x 11 um, y 960 um). ``VSS``: the
+       east band (x 2,222 um, y 533 um)
 
-The worst ``VDD`` drop of each load lies west of the outermost taps.
+The worst ``VDD`` drop of each load lies west of the outermost taps. The
+loads include every spare cell, the free ones with their inputs tied and the
+29 that the engineering change connects.
 
-The table gives the release 1.1 layout (run release-1.1). Its full traffic
-power is 0.09 mW or 0.4% below the sign-off's 21.76 mW for the same layout
-and workload. On release 1.0's layout the two differed by 0.08 mW (run
-handoff-01), all of it at the SRAMs' read data outputs, which the kit's SRAM
-views give as clocked outputs. The power analysis gives such an output no
-activity, so its switching power and the state of the capture register that
-it feeds are left out. The sign-off's power run reads these arcs as
-combinational. The difference on the release 1.1 layout was not broken down
-by cell class.
+The table gives the release 1.2 layout. Its full traffic power is 0.09 mW
+or 0.4% below the 21.66 mW that the sign-off's power check read on the same
+layout and workload, and 0.19 mW or 0.9% below release 1.1's sign-off figure
+of 21.76 mW (run release-1.1). On release 1.0's layout the two differed by
+0.08 mW (run handoff-01), all of it at the SRAMs' read data outputs, which
+the kit's SRAM views give as clocked outputs. The power analysis gives such
+an output no activity, so its switching power and the state of the capture
+register that it feeds are left out. The sign-off's power run reads these
+arcs as combinational. The difference on the release 1.2 layout was not
+broken down by cell class.
 
 Until run handoff-01 this report read 40.56 mW for release 1.0's layout,
 against the sign-off's 33.95 mW. Pins other than the SRAMs' were taken as
@@ -384,14 +415,16 @@ high half the time, and the three byte enable SRAMs (``u_sram_mask``) were
 missing from the trace of the SRAM pins. The full traffic load now takes
 the measured activity of every pin.
 
-Shift is the higher load, 78% above full traffic. Full traffic fell from
-33.87 mW in release 1.0, mostly through the datapath gates and the clock
-tree sized to its load, while shift, in which every gate passes its clock,
-fell only from 40.58 mW.
+Shift is the higher load, 78% above full traffic. In release 1.1 full
+traffic fell from 33.87 mW in release 1.0, mostly through the datapath
+gates and the clock tree sized to its load, while shift, in which every
+gate passes its clock, fell only from 40.58 mW. Release 1.1's reports read
+21.67 mW and 38.63 mW (run release-1.1).
 
-``runs/ir.png`` shows the drop of ``VDD`` under the load with the higher
-power over the block's outline, with the six ``VDD`` taps, the SRAMs and
-the keep-out. It is written by ``make ir-picture`` from the same reports.
+``make ir-picture`` draws the drop of ``VDD`` under the load with the higher
+power over the block's outline, with the six ``VDD`` taps, the SRAMs and the
+keep-out, from the same reports into ``runs/ir.png``. The picture's title
+names the layout that it was drawn from.
 
 Pins
 ----
@@ -438,8 +471,9 @@ is joined to ``VDD`` inside the block. Each rail has six pins on TopMetal1,
 three at the north edge and three at the south edge, at the ends of the
 TopMetal1 straps nearest a sixth, a half and five sixths of the width. Each
 pin is 8 um wide and 10 um long, centred 5 um inside the die edge. The
-positions below are those of the release 1.1 layout, the same as release
-1.0's, and the LEF gives them for the layout that it comes with.
+positions below are those of the release 1.2 abstract, the same as in
+releases 1.0 and 1.1, and the LEF gives them for the layout that it comes
+with.
 
 .. list-table::
    :header-rows: 1
@@ -510,34 +544,38 @@ selects ``apb_pclk`` or ``scan_clk0`` for the register bank.
 
 Below each multiplexer one tree is built on the functional clock, with a
 gated branch below each of the block's 134 clock gates (36, 36, 32 and 30 in
-groups 0 to 3). Release 1.1 added 29 of them, which load the write select,
-the read fanout and the six macro buffers only in the cycles whose data is
-used (specification, section Datapath gating). Every gate passes its clock
-while ``scan_en`` is high. The tree builder bounds the skew to 0.15 ns over
-the four group trees. In the release run the sign-off read a mean clock
-arrival at the port registers of 1.69 ns for ``clk`` and 1.20 ns for
-``apb_pclk`` in func at the slow corner (1.52 to 1.82 ns for the four scan
-clocks), a clock skew of 0.402 ns over all registers with the SRAMs' earlier
-clock pins, and 0.250 ns between port registers and their mean arrival
-(release 1.0: 2.12 ns, 0.306 ns and 0.191 ns).
+groups 0 to 3, as the floorplan check counts them on the release 1.2
+layout). Release 1.1 added 29 of them, which load the write select, the
+read fanout and the six macro buffers only in the cycles whose data is used
+(specification, section Datapath gating). Every gate passes its clock while
+``scan_en`` is high. The 20 spare clock gates and 60 spare flip-flops have
+their clock pins tied low and are on no tree. The tree builder bounds the
+skew to 0.15 ns over the four group trees. On the release 1.2 layout the
+sign-off's clocks check read a mean clock arrival at the port registers of
+1.76 ns for ``clk`` and 1.11 ns for ``apb_pclk`` in func at the slow corner
+(1.49 to 1.93 ns for the four scan clocks), a clock skew of 0.334 ns over all
+registers with the SRAMs' earlier clock pins, and 0.229 ns between port
+registers and their mean arrival (release 1.1: 1.69 ns, 0.402 ns and
+0.250 ns, run release-1.1; release 1.0: 2.12 ns, 0.306 ns and 0.191 ns).
 
 The SRAMs are clocked earlier than the registers around them, from a leaf
 buffer of their own hung higher up their tree, so that their inputs meet
 hold with fewer delay cells. The read data gains the time that the inputs
-give up. On the worst hold path of ``func`` at the slow corner, the upper
-SRAM of ``u_rbuf_cpu`` takes the clock edge at 1.475 ns and the register that
-feeds it at 1.655 ns (``reports/timing_func_slow.paths``). The hold repair
+give up. On the worst hold path of ``func`` at the slow corner, the lower
+SRAM of ``u_wbuf_cam`` takes the clock edge at 1.603 ns and the register that
+feeds it at 1.652 ns (``reports/timing_func_slow.paths``). The hold repair
 before routing leaves 20 ps of margin, and the ECO pads every end left under
-10 ps. The worst hold slack is +0.017 ns (`Timing`_).
+10 ps. The worst hold slack is +0.011 ns, in capture at the fast corner
+(`Timing`_).
 
 The hand-off constraints limit the slew on the clock paths to 0.19 ns
 (``set_max_transition -clock_path`` on ``clk`` and ``apb_pclk``). The tree's
 leaves and the nets above them are sized to it, and it holds at every pin of
 the clock network, multiplexers, buffers and clock gates included. The own check
 ``check-clock-slew`` reads every such pin of the final layout in each mode at
-each corner with the corner's extraction, and on the release 1.1 layout it
-read the worst slews below, with no pin over the limit. The figures are the
-same in ``func``, shift and capture.
+each corner with the corner's extraction, and on the release 1.2 layout it
+read the worst slews below, with none of the 13,351 pins of the network over
+the limit. The figures are the same in ``func``, shift and capture.
 
 .. list-table::
    :header-rows: 1
@@ -546,14 +584,20 @@ same in ``func``, shift and capture.
      - worst slew at a clock pin
      - worst slew at a register, latch or SRAM clock pin
    * - slow, 1.08 V, 125 C
-     - 0.178 ns
-     - 0.136 ns
+     - 0.181 ns
+     - 0.134 ns
    * - typical, 1.20 V, 25 C
-     - 0.123 ns
-     - 0.087 ns
+     - 0.138 ns
+     - 0.088 ns
    * - fast, 1.32 V, -40 C
-     - 0.109 ns
-     - 0.059 ns
+     - 0.121 ns
+     - 0.061 ns
+
+On this layout the check nevertheless ends in CHECK FAIL in every mode and
+corner, because it requires every register, latch and SRAM clock pin on the
+clock network, and the clock pins of the 60 spare flip-flops are tied off
+it, as the specification, section Spare cells, requires. Release 1.1 read
+0.178 ns and 0.136 ns at the slow corner (run release-1.1).
 
 Port budgets
 ------------
@@ -617,7 +661,7 @@ multiplexer behind its synchronizer through a planned buffer tree, built
 from the registers' places (specification, section Reset trees). The
 synchronizers' own flip-flops take their reset from the port. In release
 1.0 the core reset passed through repair buffers, up to 41 in series. The
-figures below were measured by ``make reset-report`` on the release 1.1
+figures below were measured by ``make reset-report`` on the release 1.2
 layout, in ``func`` with its own extraction, slack in ns.
 
 .. list-table::
@@ -633,32 +677,34 @@ layout, in ``func`` with its own extraction, slack in ns.
      - 7, 8
      - 3, 8
    * - buffers
-     - 191 (41 ``sg13g2_buf_1``, 103 ``sg13g2_buf_2``, 47
+     - 197 (50 ``sg13g2_buf_1``, 99 ``sg13g2_buf_2``, 48
        ``sg13g2_buf_16``)
      - 25 (21 ``sg13g2_buf_2``, 4 ``sg13g2_buf_16``)
    * - insertion delay, slow corner
-     - 0.854 to 1.562 ns
-     - 0.473 to 0.561 ns
+     - 0.803 to 1.551 ns
+     - 0.461 to 0.548 ns
    * - insertion delay, fast corner
-     - 0.377 to 0.735 ns
-     - 0.202 to 0.242 ns
+     - 0.353 to 0.737 ns
+     - 0.198 to 0.236 ns
    * - recovery, slow corner
-     - +3.995
-     - +17.506
+     - +4.025
+     - +17.611
    * - recovery, fast corner
-     - +5.700
-     - +18.628
+     - +5.611
+     - +18.682
    * - removal, slow corner
-     - +1.520
-     - +1.430
+     - +1.604
+     - +1.384
    * - removal, fast corner
-     - +0.624
-     - +0.537
+     - +0.641
+     - +0.505
 
 The insertion delay runs from the multiplexer's output to the reset pins.
-Recovery in ``func`` at the slow corner was +0.375 ns in release 1.0. In
-capture the ports reach the trees directly, and recovery there is +4.336 ns
-(core) and +4.142 ns (APB) at the slow corner.
+Recovery in ``func`` at the slow corner was +0.375 ns in release 1.0 and
++3.995 ns in release 1.1, whose core tree had 191 buffers (run
+release-1.1). In capture the ports reach the trees directly, and recovery
+there is +4.515 ns (core) and +4.456 ns (APB) at the slow corner. The spare
+flip-flops have ``RESET_B`` tied low and take no reset from either tree.
 
 Scan
 ----
@@ -666,9 +712,10 @@ Scan
 The test ports are on the north edge: ``test_mode``, ``scan_en``,
 ``scan_clk0`` to ``scan_clk3``, ``scan_in[15:0]`` and ``scan_out[15:0]``. The
 16 chains run from ``scan_in[n]`` to ``scan_out[n]``. The block buffers
-``scan_en`` to every scan flip-flop and clock gate itself (9,015 pins). The shift
-and capture protocol is specified in the Aisne-DMC interface, section Test
-mode, and the chain definition gives the values that a tester needs.
+``scan_en`` to every scan flip-flop and clock gate itself (9,015 pins), and
+the spare flip-flops and clock gates have their ``SCE`` pins tied low. The
+shift and capture protocol is specified in the Aisne-DMC interface, section
+Test mode, and the chain definition gives the values that a tester needs.
 
 .. list-table::
    :header-rows: 1
@@ -696,9 +743,11 @@ Shift clock groups
 
 Every scan flip-flop belongs to the group of the scan clock that clocks it in
 test mode, and chains 4k to 4k+3 are shifted by ``scan_clk{k}``. The counts
-below are those of the chain definition of the release 1.1 layout (run
-release-1.1), and the floorplan check of the same layout gives the same. The
-datapath gating added 11 flip-flops for its enables, 8,881 in all.
+below are those of the chain definition of the release 1.2 layout, and the
+floorplan check of the same layout gives the same. They are those of
+release 1.1, since the spare flip-flops belong to no group and no chain and
+the engineering change moves no flip-flop. The datapath gating of release
+1.1 added 11 flip-flops for its enables, 8,881 in all.
 
 .. list-table::
    :header-rows: 1
@@ -841,9 +890,9 @@ capture edge at the ports, and every SCE pin is held to its hold check
 against its own cell's capture edge. The check reads the bound from the chain
 definition and fails if the bound does not exceed the difference above, or
 if any end of ``scan_en`` misses hold. The figures below were measured by it
-on the release 1.1 layout, with all 9,015 SCE pins checked. The fall in the
-pause reaches its last pin 5.10 ns after the port at the slow corner, within
-the 10.5 ns.
+on the release 1.2 layout, with all 9,015 SCE pins checked. The fall in the
+pause reaches its last pin 4.46 ns after the port at the slow corner, within
+the 10.5 ns, and no macro control pin.
 
 .. list-table::
    :header-rows: 1
@@ -854,15 +903,15 @@ the 10.5 ns.
      - rise needed after the edge
      - worst SCE hold slack with the rise at 4 ns
    * - fast, 1.32 V, -40 C
-     - 0.093 ns
-     - 0.835 ns
-     - over 0.742 ns
-     - 3.393 ns
+     - 0.129 ns
+     - 0.881 ns
+     - over 0.752 ns
+     - 3.389 ns
    * - slow, 1.08 V, 125 C
-     - 0.234 ns
-     - 1.874 ns
-     - over 1.641 ns
-     - 2.660 ns
+     - 0.297 ns
+     - 1.939 ns
+     - over 1.642 ns
+     - 2.663 ns
 
 Memory BIST
 ~~~~~~~~~~~
@@ -891,6 +940,141 @@ clocks to reach ``STATUS``. The buffers' compare takes two register stages,
 and its last result reaches the fail bit in the fifth drain cycle, so the
 length is the same as with a compare of one stage.
 
+Spare cells and engineering changes
+-----------------------------------
+
+The base layers hold 948 spare cells in 31 clusters over every standard-cell
+region, 11,360 um2 with their ties and diodes, so that a change of function
+found after the base layers are committed can be made in the metal layers
+alone (specification, section Spare cells). Every register lies within
+350 um of a cluster, and within 341.5 um in release 1.2. A free spare has
+every input, its clock and reset pins included, on a ``sg13g2_tielo`` of its
+own cluster and its output open, so it switches nothing and loads no net,
+clock tree or ``scan_en`` tree. Spares are named
+``spare_<cluster>_<function>_<n>`` and their ties
+``spare_<cluster>_tielo_<n>``.
+
+``aisne_dmc_spares.txt`` is plain text, written by ``scripts/spare_list.py``
+from the final DEF when the views are written. Lines that begin with ``#``
+are comments. The header lists each cluster with its centre, its count of
+spares and of used ones, and the three units whose registers lie nearest
+it, with the distance to the nearest register of each. Then a line for each
+cell gives its name, cell type, the centre of its place in um, its state and
+its cluster's nearest units. A free spare can take a change, a used one has
+been connected by an engineering change, and a tie cell has the state
+``tie``. The list of release 1.2 holds 731 spares, 29 used and 702 free, and
+217 ties.
+
+.. list-table::
+   :header-rows: 1
+
+   * - function
+     - cell
+     - spares
+     - used in release 1.2
+     - free
+   * - ``sdfrbpq``
+     - ``sg13g2_sdfrbpq_1``
+     - 60
+     - 0
+     - 60
+   * - ``slgcp``
+     - ``sg13g2_slgcp_1``
+     - 20
+     - 0
+     - 20
+   * - ``mux2``
+     - ``sg13g2_mux2_1``
+     - 20
+     - 0
+     - 20
+   * - ``a21oi``
+     - ``sg13g2_a21oi_1``
+     - 39
+     - 1
+     - 38
+   * - ``o21ai``
+     - ``sg13g2_o21ai_1``
+     - 39
+     - 1
+     - 38
+   * - ``nand3``
+     - ``sg13g2_nand3_1``
+     - 39
+     - 0
+     - 39
+   * - ``nor3``
+     - ``sg13g2_nor3_1``
+     - 42
+     - 3
+     - 39
+   * - ``nand2``
+     - ``sg13g2_nand2_1``
+     - 119
+     - 1
+     - 118
+   * - ``nor2``
+     - ``sg13g2_nor2_1``
+     - 119
+     - 2
+     - 117
+   * - ``and2``
+     - ``sg13g2_and2_1``
+     - 91
+     - 17
+     - 74
+   * - ``or2``
+     - ``sg13g2_or2_1``
+     - 39
+     - 1
+     - 38
+   * - ``inv``
+     - ``sg13g2_inv_1``
+     - 20
+     - 1
+     - 19
+   * - ``buf``
+     - ``sg13g2_buf_2``
+     - 22
+     - 2
+     - 20
+   * - ``diode``
+     - ``sg13g2_antennanp``
+     - 62
+     - 0
+     - 62
+   * - all
+     -
+     - 731
+     - 29
+     - 702
+
+Release 1.2 makes one change of function in this way. A write to
+``REFRESH`` stores the lower of the written ``INTERVAL`` and 1092, the reset
+value and tREFI at 140 MHz, and reads and commits return the stored value
+(Aisne-DMC interface, section REFRESH). Software that writes a larger
+interval reads back 1092, and refreshes stay 1092 cycles apart after its
+commit. Releases 1.0 and 1.1 stored any 16-bit value. The change takes 29
+spares, 28 in the register bank's cluster ``north3`` and a NOR2 in the light
+cluster ``north2`` west of it, each at most 284 um from the pins that its
+gate joins. The ECO stage touched 57 nets, routed 58 again and added
+6,255 um of wire, and no net needed a spare diode.
+
+A later change can be made on the release 1.2 layout in the same way. It
+may change signal wires and vias on Metal1 to Metal5 and Via1 to Via4
+alone. It keeps the device layers and every cell in its place, the ports,
+the pin shapes, the outline, the clock tree and the power grid on TopVia1
+and TopMetal1, and TopMetal2 stays unused. The outline, the signal pins and
+the supply pins therefore stay as this document gives them, and the GDS,
+netlist, DEF, SPEFs, timing models and reports are delivered again. The
+specification, section Engineering changes, gives the steps. On the release
+1.2 layout every register still has the specification's expected change in
+free spares within 450 um (3 flip-flops with reset, a clock gate, a mux2, a
+buffer and 24 logic gates), and the register bank's fields have 17 free
+AND2s, enough for the AND2s of one more clamp on a 16-bit field. The
+comparison of a second clamp of the ``REFRESH`` clamp's form does not fit in
+the clusters near the register bank (specification, section Spare cells).
+
 Not analysed
 ------------
 
@@ -916,8 +1100,9 @@ them or accept them.
   corner only.
 - Crosstalk. No timing includes coupling between wires. The reset trees'
   nets above the leaves are routed on Metal4 and Metal5, where the layout
-  tool's estimate of a neighbour's pull flagged none of them (specification,
-  section Reset trees).
+  tool's estimate of a neighbour's pull flagged none of them in run
+  reset-02 (specification, section Reset trees). The estimate was not made
+  again on the release 1.2 layout.
 - The full traffic activity comes from one run of the workload (seed 1).
   Another mix of client traffic can draw more power. The run has no cell
   delays, so glitch power is left out, and the antenna diodes, which the
