@@ -264,3 +264,20 @@ reset-report:
 			tail -n +2 $$report.txt | sed "s/^/$$mode $$corner: /"; \
 		done; \
 	done
+
+# setup and hold at the pins that the spare-cell ECO moved, and slew on its new nets, in each
+# mode at the slow and fast corners
+eco-paths:
+	mkdir -p $(VIEW_REPORTS) $(VIEWS_BUILD)
+	for corner in slow fast; do \
+		case $$corner in slow) libs="$(REPORT_LIBS_slow)" ;; fast) libs="$(REPORT_LIBS_fast)" ;; esac; \
+		for mode in $(TIMING_MODES); do \
+			report=$(VIEW_REPORTS)/eco_paths_$${mode}_$$corner.txt; \
+			TIMING_MODE=$$mode TIMING_CORNER=$$corner TIMING_OUT=$$report TIMING_LEFS="$(REPORT_LEFS)" \
+			TIMING_LIBS="$$libs" TIMING_DEF=$(SPARE_ECO_RESULTS)/6_final.def TIMING_LAYOUT=$(SPARE_ECO_RESULTS) \
+			TIMING_SDC=constraints/$$mode.sdc ECO_SUMMARY=$(SPARE_ECO_REPORTS)/spare_eco.txt ECO_GATES=$(SPARE_ECO_GATES) \
+			$(OPENROAD) -threads 4 scripts/eco_paths.tcl > $(VIEWS_BUILD)/eco_paths_$${mode}_$$corner.log \
+			|| { tail -20 $(VIEWS_BUILD)/eco_paths_$${mode}_$$corner.log; exit 1; }; \
+			cat $$report; \
+		done; \
+	done

@@ -1,0 +1,89 @@
+set mode $::env(TIMING_MODE)
+set corner $::env(TIMING_CORNER)
+set out $::env(TIMING_OUT)
+
+set spef $::env(TIMING_LAYOUT)/parasitics/$corner.spef
+if { ![file exists $spef] } {
+  error "no extraction $spef for corner $corner"
+}
+foreach lef $::env(TIMING_LEFS) {
+  read_lef $lef
+}
+foreach lib $::env(TIMING_LIBS) {
+  read_liberty $lib
+}
+read_def $::env(TIMING_DEF)
+read_spef $spef
+set ::clock_tree_built 1
+read_sdc $::env(TIMING_SDC)
+foreach clock [all_clocks] {
+  if { ![$clock is_virtual] } {
+    set_propagated_clock $clock
+  }
+}
+read_spef $spef
+
+# the pins that the change moved, from the stage's report
+set moved {}
+set nets {}
+set summary [open $::env(ECO_SUMMARY)]
+while { [gets $summary line] >= 0 } {
+  if { [lindex $line 0] eq "gate" } {
+    lappend nets [lindex $line 1]
+  }
+}
+close $summary
+set gates [open $::env(ECO_GATES)]
+while { [gets $gates line] >= 0 } {
+  if { [lindex $line 0] eq "move" } {
+    lappend moved [lindex $line 1]
+  }
+}
+close $gates
+if { [llength $moved] == 0 || [llength $nets] == 0 } {
+  error "no moved pin or new net read"
+}
+
+# worst setup and hold at the moved pins
+set report [open $out w]
+foreach side {max min} {
+  set worst ""
+  set at ""
+  foreach name $moved {
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if { $pin eq "" } {
+      error "no pin $name in the layout"
+    }
+    foreach path [find_timing_paths -to $pin -path_delay $side] {
+      set slack [get_property $path slack]
+      if { $worst eq "" || $slack < $worst } {
+        set worst $slack
+        set at $name
+      }
+    }
+  }
+  if { $worst eq "" } {
+    error "no $side path to the moved pins"
+  }
+  set kind [expr { $side eq "max" ? "setup" : "hold" }]
+  puts $report [format "%s %s %s worst %.3f ns at %s, %d pins" $mode $corner $kind $worst $at [llength $moved]]
+}
+
+# slew on the new nets; their limit violations are counted with the whole layout's by make spare-eco
+set worst_slew 0
+set slew_at ""
+foreach name $nets {
+  set net [get_nets $name]
+  if { $net eq "" } {
+    error "no net $name in the layout"
+  }
+  foreach pin [get_pins -of_objects $net] {
+    set slew [get_property $pin slew_max]
+    if { $slew > $worst_slew } {
+      set worst_slew $slew
+      set slew_at [get_full_name $pin]
+    }
+  }
+}
+puts $report [format "%s %s new nets %d, worst slew %.3f ns at %s" $mode $corner [llength $nets] $worst_slew $slew_at]
+close $report
