@@ -54,3 +54,6 @@ spares-02c,baafb39,GDS after the ECO (spare plan 3c built on f8e0e2a with the re
 spares-02d,baafb39,GDS after the ECO (spare plan 3d built on f8e0e2a with 3c's register bank cluster and 3b's light clusters less the one at x 1498 um: 2145 hold buffers and two on the port path of cpu_rdata_ready),0.264,0.000,0.010,1,0,780270,31190
 eco-02,253a024,GDS of flow variant release (REFRESH clamp on 29 spares of the spare base of dae2cb0: 60 nets touched and 61 rewired; 6737 um of wire; sign-off frozen and equiv pass; slack electrical routing antenna structure drc and lvs pass on a copy of the base with the same cells; IR and power not run),0.609,0.000,0.010,,0,,
 mutants-02,c4457fb,sign-off with --only bench coverage mutants on the ECO copy in build/eco/source with eco/survivor_tests.patch after both REFRESH clamp patches: 12 of 12 runs pass; lines 99.769% and branches 99.045%; mutants default 30 of 30 and 20 of 20; --seed 4 29 of 30 (24 before) and 20 of 20 (19 before) with survivor 22 argued; --seed 2 29 of 30 and 15 of 20 as before; RTL picks reads at D - 2 and D - 1 where the reference model holds them for the refresh,,,,,,,
+signoff-09,29d5881,sign-off with --record and --only bench size placement routing power slack constrained exceptions on the base with spare plan 3 (the layout of 29d5881): 8 of 8 pass; SIGNOFF PARTIAL; renews runs/signoff.csv,0.705,0.000,0.009,1,,771389,30458
+signoff-10,78acf10,sign-off with --record and the same checks on release 1.2 (the REFRESH clamp by make spare-eco on the base of 2993dbd) with the release configuration: 8 of 8 pass; SIGNOFF PARTIAL; renews runs/signoff.csv,0.702,0.000,0.011,1,,771389,30458
+base-01a,29d5881,make signoff of the base from a clean checkout: stopped in its own checks after check-clock-slew was seen failing on the 60 spare flip-flops' tied clock pins in the same layout (fixed in 2993dbd); the sign-off's checks that had ended passed,0.705,0.000,0.009,1,,771389,30458
