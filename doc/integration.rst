@@ -593,11 +593,11 @@ the limit. The figures are the same in ``func``, shift and capture.
      - 0.121 ns
      - 0.061 ns
 
-On this layout the check nevertheless ends in CHECK FAIL in every mode and
-corner, because it requires every register, latch and SRAM clock pin on the
-clock network, and the clock pins of the 60 spare flip-flops are tied off
-it, as the specification, section Spare cells, requires. Release 1.1 read
-0.178 ns and 0.136 ns at the slow corner (run release-1.1).
+The check requires every register, latch and SRAM clock pin on the clock
+network but the free spare flip-flops, whose 60 clock pins are tied off it,
+as the specification, section Spare cells, requires, and which it counts
+apart. Release 1.1 read 0.178 ns and 0.136 ns at the slow corner (run
+release-1.1).
 
 Port budgets
 ------------
