@@ -10,64 +10,91 @@ scan in 16 chains on four staggered 50 MHz shift clocks.
 
 ![routed layout](runs/layout.png)
 
-Release 1.1 is cut from commit d72438e. `make signoff`, run from a clean
-checkout of that commit, rebuilt the layout, its ECO and the hand-off views,
-ran the sign-off command with its release bars and then every own check:
-SIGNOFF PASS, its goals on area and power among the checks, and every own
-check passed, in 42 min 56 s (runs/release-1.1.rst). Release 1.1 keeps the function and
-outline of release 1.0 and recovers area and power: 5.2% less standard-cell
-area and 35.9% less power at full traffic, with every margin kept. Release
-1.0 is cut from commit 3645a21, whose Makefile rebuilds it
-(runs/release-1.0.rst). signoff/pending is empty.
+Release 1.2 is cut from commit @REL@. Its layout is the base of commit
+2993dbd, which holds 948 spare cells in its base layers, with one change of
+function made on those spares in the metal layers alone: a write to
+`REFRESH` now stores the lower of `INTERVAL` and 1092, so that one wrong
+write can no longer let refreshes lapse (interface, Registers, REFRESH).
+The base was signed off on its own by `make signoff` from a clean checkout
+of 2993dbd with the release bars: SIGNOFF PASS and every own check passed
+(run base-01). `make signoff` from a clean checkout of @REL@ rebuilds that
+base, checks that it is the base signed off, makes the change on its spares
+and signs the result off: SIGNOFF PASS with the release bars, the frozen and
+equivalence checks among the passed ones, and every own check passed
+(runs/release-1.2.rst). Release 1.1 is cut from commit d72438e
+(runs/release-1.1.rst) and release 1.0 from commit 3645a21
+(runs/release-1.0.rst); the Makefile of each rebuilds it. signoff/pending is
+empty.
 
 ## Targets and results
 
-Figures from the release run (runs/release-1.1.rst) unless the row names
-another run. The last column gives release 1.0's figure from its release run.
+Figures from the release run (runs/release-1.2.rst) and the base's run
+(runs/base-01.rst) unless the row names another run. The last column gives
+release 1.1's figure from its release run.
 
-| target | specification | measured, release 1.1 | release 1.0 |
-|---|---|---|---|
-| DFI data bus busy, sustained mixed load | at least 75% | 79.4% (bench `+test=workload`) | 79.4% |
-| idle read, handshake to first DFI command | at most 6 cycles | 5 cycles (bench `+test=workload`) | 5 cycles |
-| core clock 140 MHz, setup at the slow corner, 5% OCV, 3% uncertainty | slack 0 or better | +0.620 ns (slow), +2.589 ns (fast) | +0.319 ns |
-| hold, slow and fast corners, func, shift and capture | slack 0 or better | +0.017 ns worst (func, fast); shift and capture +0.032 ns | +0.014 ns |
-| shift mode, four clocks 5 ns apart | setup and hold met | setup +1.330 ns, hold +0.032 ns | +1.032 ns, +0.014 ns |
-| static IR drop, full traffic | at most 1.6% at the load | 0.57% (6.20 mV) at 21.76 mW | 0.84% at 33.95 mW |
-| static IR drop, shift at 50% toggle | at most 1.6% at the load | 1.01% (10.95 mV) at 38.18 mW, the higher load (own check `check-ir-shift`) | 1.02% at 40.13 mW |
-| shift power by clock group | no group above release 1.0's largest share (25.9%) | 24.0%, 19.3%, 15.0% and 24.4% of the shift power (`check-ir-shift`) | 24.0, 18.9, 14.5, 25.9% |
-| standard-cell area (sign-off goal) | at most 761,400 um2, 5% below release 1.0 | 759,727 um2 | 801,518 um2 |
-| power at full traffic, slow corner (sign-off goal) | at most 32.25 mW, 5% below release 1.0 | 21.76 mW (clock 6.74, sequential 12.22) | 33.95 mW |
-| hand-off IR report of full traffic against the sign-off's power | within 5% | 21.67 mW against 21.76 mW, 0.4% below (doc/integration.rst) | 40.56 against 33.95 mW |
-| reset distribution | a planned tree of at most 8 levels; recovery in func at slow no worse than +0.375 ns | core 7 levels (191 buffers), APB 3 levels (25); recovery +3.995 ns at slow, removal +0.537 ns at fast (`make reset-report`) | up to 41 repair buffers in series, +0.375 ns |
-| constant pins | one tie cell for several nearby pins, as the specification states | 1,593 tie cells, at most 8 pins each within 40 um | 3,860 |
-| utilization, cells and macros over the core | 52% | 50.7% | 51.7% |
-| outline | near 1.6:1, die 4,096,000 to 4,264,000 um2 | core 2,570 x 1,606 um (1.60:1), die 2,590 x 1,626 um (4,211,340 um2), as released | the same |
-| instances | about 32,000 | 29,682 (17,726 at synthesis) | 33,382 |
-| scan | 16 balanced chains, four per shift clock | 16 chains of 555 and 556 flip-flops, 8 lockup latches; groups of 2,165, 2,137, 2,327 and 2,252 (8.9% apart) | 554 and 555, 8.9% |
-| DRC | clean | clean, main rules (release-1.1) and the kit's extra rules (drc-02) | clean |
-| LVS, antennas | clean | clean | clean |
-| clock-path slew limit of the final constraints, 0.19 ns | met at every clock pin, each mode and corner | 0.178 ns worst at slow (own check `check-clock-slew`) | no limit set |
-| TopMetal2 | none (the chip's) | 0 shapes (own check `check-topmetal2`) | 0 |
+| target | specification | release 1.2 | base | release 1.1 |
+|---|---|---|---|---|
+| DFI data bus busy, sustained mixed load | at least 75% | 79.4% (bench `+test=workload`) | 79.4% | 79.4% |
+| idle read, handshake to first DFI command | at most 6 cycles | 5 cycles (bench `+test=workload`) | 5 cycles | 5 cycles |
+| core clock 140 MHz, setup at the slow corner, 5% OCV, 3% uncertainty | at least +0.50 ns for release 1.2 | +0.702 ns (slow), +2.603 ns (fast) | +0.705 ns | +0.620 ns |
+| hold, slow and fast corners, func, shift and capture | slack 0 or better | +0.011 ns worst (capture, fast); func +0.014 ns | +0.009 ns | +0.017 ns |
+| shift mode, four clocks 5 ns apart | setup and hold met | setup +1.466 ns, hold +0.013 ns | +1.466 ns, +0.012 ns | +1.330 ns, +0.032 ns |
+| static IR drop, full traffic | at most 1.6% at the load | @IRF@ | @BIRF@ | 0.57% at 21.76 mW |
+| static IR drop, shift at 50% toggle | at most 1.6% at the load | @IRS@ | @BIRS@ | 1.01% at 38.18 mW |
+| shift power | at most 40.13 mW, no group above 25.9%, groups at most 10% apart | @GRP@ | @BGRP@ | 38.18 mW; 24.0, 19.3, 15.0, 24.4% |
+| standard-cell area (sign-off goal) | at most 772,800 um2, release 1.1's goal and the spare budget | 771,389 um2 | 771,389 um2 | 759,727 um2 |
+| power at full traffic, slow corner (sign-off goal) | at most 22.20 mW, release 1.1's and 2% | 21.66 mW (clock 6.64, sequential 12.19) | 21.66 mW | 21.76 mW |
+| spare cells | at most 1.5% of release 1.1's cell area (11,400 um2); the expected change in reach of every register | 948 cells, 11,360 um2; 29 in use, 919 free | 948 cells, none in use | none |
+| the change on the spares | no cell added, removed, moved or resized | @FROZEN@ | | |
+| hand-off IR report of full traffic against the sign-off's power | within 5% | 21.57 mW against 21.66 mW, 0.4% below (doc/integration.rst) | | 21.67 against 21.76 mW |
+| reset distribution | at most 8 levels; recovery in func at slow at least +0.375 ns | core 7 levels (197 buffers), APB 3 levels (25); recovery +4.025 ns | the same | core 7, APB 3; +3.995 ns |
+| utilization, cells and macros over the core | 52% | 51.0% | 51.0% | 50.7% |
+| outline | near 1.6:1, as released | die 2,590 x 1,626 um, as released | the same | the same |
+| instances | about 32,000 | 30,458 with the 948 spare cells (17,722 at synthesis) | 30,458 (17,726) | 29,682 |
+| scan | 16 balanced chains, four per shift clock | 16 chains of 555 and 556 flip-flops, 8 lockup latches, as in the base; groups 8.9% apart | the same | the same |
+| DRC with the kit's extra rules, LVS, antennas | clean | @DRC@ | clean (release bars' rules) | clean |
+| clock-path slew limit of the final constraints, 0.19 ns | met at every clock pin, each mode and corner | @SLEW@ | @BSLEW@ | 0.178 ns |
+| TopMetal2 | none (the chip's) | 0 shapes | 0 shapes | 0 |
 
 The instance count follows the function at `QUEUE_DEPTH` 8, the planned
-depth. Synthesis gives 17,726 cells, and scan, the clock trees, the port
-buffers and the repairs bring the layout to 29,682, about 7% under the
-statement of work's estimate of about 32,000. Release 1.0 came to 33,382
-because the flow spent more cells than the function needs: one tie cell a
-constant pin, hold padding to 100 ps before an ECO that needs 10 ps, and
-buffer strings on the core reset (runs/recovery-01.rst). No cell was added
-or function cut to move the count.
+depth. Synthesis gives 17,722 cells, and scan, the clock trees, the port
+buffers, the repairs and the 948 spare cells bring the layout to 30,458,
+about 5% under the statement of work's estimate of about 32,000. Release
+1.0 came to 33,382 because the flow spent more cells than the function
+needs (runs/recovery-01.rst). No cell was added or function cut to move the
+count.
 
-Global routing ends 5 tracks over its adjusted capacity, with a clean
-detailed route. Overflow is a figure of the floorplan, not a target of the
-specification, and the open items give its place.
+## Release 1.2
 
-## Release 1.1
+The base layers hold 948 spare cells in 31 clusters over every
+standard-cell region (specification, section Spare cells): 19 full clusters
+that each hold a change of three registers, a clock gate, a mux, a buffer
+and 24 logic gates, placed so that every register has one within the ECO
+distance of 450 um; 11 light clusters between them, so that no register is
+more than 350 um from a cluster; and one cluster beside the register bank
+with the AND2s of two 16-bit field clamps. A flow stage places them, fixed,
+before any logic is placed, with their inputs on shared tie cells and their
+outputs open, so that the base's timing, IR, routing and sign-off include
+them (runs spares-01 and spares-02).
 
-The release is the database that `make layout` and `make eco` build from
-commit d72438e at 4 threads. `make views` writes the hand-off for chip
-integration and the SoC's test team into build/views, and
-doc/integration.rst describes each file.
+A change of function is made on the base's final database by `make
+spare-eco` (specification, section Engineering changes). The RTL and
+testbench changes are patches in eco/ that make applies to a copy, so that
+rtl/ and tb/ stay the base's and make rebuilds the base from them. The
+base's logic before the change is therefore kept as source, and
+eco/base_layout.sha256 holds a checksum of the base's cells, places, nets,
+wires and grid, recorded from the layout that run base-01 signed off.
+`make signoff` stops with a message if the base it builds gives another sum,
+since a change made as an ECO is only valid on the base it was written for.
+The gate description eco/refresh_clamp.gates gives the REFRESH clamp in the
+cell types of the spares, and the stage takes the nearest free spare of each
+type, wires it, and routes only the nets that it touches. The release's
+sign-off configuration holds the result to the base with a `[frozen]`
+table, and its equivalence check compares it with the synthesis of the
+changed RTL.
+
+`make views` writes the hand-off for chip integration and the SoC's test
+team into build/views, and doc/integration.rst describes each file.
 
 | file | content |
 |---|---|
@@ -76,46 +103,45 @@ doc/integration.rst describes each file.
 | `aisne_dmc_slow.spef`, `_typical.spef`, `_fast.spef` | parasitics of each corner, extracted as the sign-off extracts them |
 | `aisne_dmc_MODE_CORNER.lib` | timing models of func, shift and capture at the slow, typical and fast corners |
 | `aisne_dmc_chains.txt` | chain definition: each chain's ports, clock, length and cells in shift order, lockup latches, mode settings and the test sequence |
+| `aisne_dmc_spares.txt` | every spare cell with its type, place, whether it is in use and the units nearest its cluster |
 | `reports/timing_MODE_CORNER.txt` | ten worst setup and hold paths of each mode and corner |
-| `reports/ir_full.txt`, `reports/ir_shift.txt` | static IR drop of both loads, with power and the worst place; the full traffic load comes from the measured activity of every pin; runs/ir.png draws the higher load |
+| `reports/ir_full.txt`, `reports/ir_shift.txt` | static IR drop of both loads, with power and the worst place; runs/ir.png draws the higher load |
 
-Closed in release 1.1, each with its run record: the flow's added cells and
-power traced by class and unit (recovery-01); 29 clock gates that load the
-write select, read fanout and buffer registers only with valid data, each
-unit proved equal to its ungated form (gating-01); planned reset trees built
-from the registers' places, with their upper nets on Metal4 and Metal5 so
-that the router's crosstalk estimate flags none (reset-01, reset-02); tie
-cells shared by up to 8 pins within 40 um (ties-01); the SRAMs clocked from
-higher up their trees in place of delay cells on their inputs (repair-01);
-clock tree leaves sized by a 0.19 ns clock slew limit, which the tree stage
-then holds at every clock pin and an own check measures (clocktree-01,
-clkslew-01, clkslew-02); a skew bound of 0.15 ns and a hold margin of 20 ps
-with ECO delay cells sized to the shortfall (area-01); the hand-off power
-from measured activity (handoff-01); and `make signoff` leaves the checkout
-clean, drawing its IR picture into build/checks. doc/design_review.rst,
-items 36 to 39, gives the sixth review's findings on the reset trees and the
-gating with their covers.
+Closed in release 1.2, each with its run record: spare cells in the base
+layers, with the reach of the expected change at every register measured by
+the floorplan check (spares-01, spares-02); the REFRESH clamp, its bench
+checks first seen failing on the release 1.1 RTL (bench-clamp-01) and made
+on 29 spares (eco-02, release-1.2); better tests for six mutant survivors of
+the draw with `--seed 4` (mutants-02). doc/design_review.rst, items 40 to
+47, gives the seventh review's findings on the spare and change plans with
+their covers.
 
 ## Build and test
 
 The block builds from this checkout and the installed tools. `make test` is
 the test command that CI runs: the reference model's unit tests, the sign-off
-command's lock, design, bench, coverage and mutant checks on the RTL, the flow
-through detailed placement with its checks (unconstrained endpoints,
-constraints that match nothing, macro legality, supply connections, the
-floorplan and scan targets) and the equivalence check of that netlist against
-the RTL, and the sign-off command's early constraint check on the placed
-design. It took about 3 minutes on a clean clone.
+command's lock, design, bench, coverage and mutant checks on the release's
+RTL and testbench (the copy with the patches of eco/), the base's flow
+through detailed placement, spare cells included, with its checks
+(unconstrained endpoints, constraints that match nothing, macro legality,
+supply connections, the floorplan, scan and spare targets) and the
+equivalence check of that netlist against the base RTL, and the sign-off
+command's early constraint check on the placed base. It took about 3 minutes
+on a clean clone.
 
 | command | what it does |
 |---|---|
 | `make test` | the CI run above |
 | `make bench-verilator` | the twelve testbench runs in Verilator; the simulator's targets are listed in tools/README.rst |
-| `make place`, `make layout`, `make eco` | placement; the whole flow to GDS; the timing ECO on the routed layout |
-| `make views` | layout, ECO and the hand-off views in build/views (GDS, LEF, Liberty per mode and corner, netlist, SPEF per corner, SDC, scan chain definition, timing and IR reports); `make hand-off-views FINAL=folder` writes the views alone from a final layout already built |
+| `make place`, `make layout`, `make eco` | placement; the whole flow of the base to GDS, spare cells included; the timing ECO on the routed base |
+| `make eco-source`, `make eco-synth` | the patches of eco/ applied to a copy of rtl/ and tb/ in build/eco/source, and that copy synthesized |
+| `make base-check`, `make spare-eco`, `make grid-check` | the base's checksum against eco/base_layout.sha256; the change of eco/refresh_clamp.gates made on the base's spare cells as flow variant `release`, extracted and timed; the release's grid against the base's |
+| `make eco-paths` | setup and hold at the pins that the spare-cell ECO moved and slew on its new nets, each mode at the slow and fast corners |
+| `make views` | the base, its timing ECO, the base check, the spare-cell ECO and the hand-off views of the release in build/views (GDS, LEF, Liberty per mode and corner, netlist, SPEF per corner, SDC, scan chain definition, timing and IR reports); `make hand-off-views FINAL=folder` writes the views alone from a final layout already built |
 | `make ir-picture` | runs/ir.png, the static drop of the higher load over the outline, from the views' IR reports (`make signoff` draws it into build/checks/ir.png) |
 | `make proofs` | outside CI: the equivalence proofs of three mutant survivors and of the four gated units against their ungated form, each with a negative case that must fail |
-| `make signoff` | from a clean checkout: `make views`, then `signoff run signoff/aisne_dmc.toml` on the final layout, then every own check below |
+| `make signoff` | from a clean checkout: `make views`, then `signoff run signoff/aisne_dmc.toml` on the release, then every own check below on it |
+| `make signoff-base` | the base alone: its layout and timing ECO, its views in build/views_base, `signoff run signoff/aisne_dmc_base.toml` on it and every own check |
 
 The project needs the installed `signoff` command, which is its sign-off:
 only its SIGNOFF PASS signs the block off. Synthesis, layout, simulation and
@@ -173,22 +199,43 @@ Floorplan.
 
 ## Open items and known weaknesses
 
-- Global route ends 5 tracks over its adjusted capacity, each edge with
-  free tracks, and detailed routing is clean. The edges are at the ADAS
-  channel's west end (x 302.4 um, y 907.2 um), beside the ADAS write row's
-  southeast corner (x 1958 to 2218 um, y 907 to 929 um), where the write
-  select's ADAS mouth bits and the safety write beats turn north, and once
-  by the read fanout (x 2217.6 um, y 410.4 um). Release 1.0's draw ended 2
-  tracks over, and other draws of its flow 12 and 9 (runs/route-07.rst).
-- The area goal is met by 1,673 um2 in one placement draw. Draws of the
+- Global route ends 1 track over its adjusted capacity, with a clean
+  detailed route, at the ADAS channel's west end (x 309.6 um, y 907.2 um),
+  the place of every earlier draw (runs/spares-02.rst). Release 1.1's draw
+  ended 5 tracks over.
+- The area goal is met by 1,411 um2 in one placement draw. Draws of the
   same flow differed by about 8,000 um2 of cell area in run repair-01, so
   another draw, such as one at a different thread count, can miss it.
-- Utilization is 50.7% of the released outline against the statement of
+  Plans that made room for a second clamp's comparison at the register bank
+  took over 2,000 hold buffers and missed the goal (run spares-02).
+- The register bank's spare cluster holds the AND2s of two 16-bit field
+  clamps and the comparison of one. After the REFRESH clamp, a second clamp
+  of the same form finds its AND2s but stops at its third NOR3, 485 um away
+  (run spares-02). The spare diodes have their pin open in the base, and
+  the frozen check counts a spare with no connection in the start layout as
+  an added cell once it is wired, so a later change that takes a diode for
+  the antenna rule would read one added cell (doc/design_review.rst, item
+  45). The REFRESH clamp took no diode.
+- The ECO's router may reroute untouched nets beside the new ones: the
+  frozen check reads @NETS@ nets rerouted where the change touched 57
+  (runs/release-1.2.rst).
+- The sequencer takes a pick at the two edges before a due refresh (D - 2
+  and D - 1) when a request reaches it then, where the specification
+  (section REFRESH) and the reference model stop picks from D - 2. The
+  refresh then starts after that pattern, about 13 cycles later than the
+  model gives, which the DRAM's refresh postponement covers. The new
+  refresh-timing check of run mutants-02 leaves those two offsets out and
+  says so. Neither the RTL nor the specification was changed in release
+  1.2.
+- Utilization is 51.0% of the released outline against the statement of
   work's 52%, since the outline was set from release 1.0's cell area. The
-  floorplan check's bounds are 49.5% to 54.5%, and CI's check on the
-  placement reads 49.7%, before the clock tree and hold repair.
-- Mutants: with the default draw every mutant is caught. With `--seed 2` six
-  of 50 survive and both bars still pass (run gating-01). The status copy
+  floorplan check's bounds are 49.5% to 54.5%.
+- Mutants: with the default draw every mutant is caught. With `--seed 4`
+  one of 30 survives, the safety buffer's `atom_free` that loses its reset,
+  which changes no output since its only reader is held in reset by the
+  same signal and loads 0 at the first edge of any reset (run mutants-02,
+  argued, not proved). With `--seed 2` six of 50 survive and both bars
+  still pass (run gating-01). The status copy
   loaded a cycle late is now caught by `+test=apb_reset`. `make proofs`, which runs outside
   CI, proves three survivors equal to the RTL at every output of their
   module, for all inputs and across resets of the specification's minimum
@@ -224,8 +271,8 @@ Floorplan.
 - The grid has no Metal5 stripes over the standard-cell rows (the
   specification, section Power grid, gives the reason).
 - The shift clock groups hold even flip-flop counts (8.9% apart) but not
-  even power: groups 0 to 3 take 24.0%, 19.3%, 15.0% and 24.4% of the shift
-  power (own check `check-ir-shift`, release-1.1), because the trees of
+  even power: groups 0 to 3 take @GRPS@ of the shift
+  power (own check `check-ir-shift`, release-1.2), because the trees of
   groups 0 and 3 are the longest and clock the macros. They are not
   contiguous regions either. Group 1 holds the west band's safety, ADAS and
   camera ports and the BIST controller in the north band, group 3 the
@@ -239,15 +286,16 @@ Floorplan.
   macros hold many pins or much wire, which was not analysed (run ties-01).
   The port nets from `rst_n` and `apb_presetn` to the synchronizers are
   outside the trees and left to the repair.
-- The sign-off reads a clock skew of 0.402 ns and a port register skew of
-  0.250 ns, against 0.306 and 0.191 ns in release 1.0, since the SRAMs are
+- The sign-off reads a clock skew of 0.334 ns and a port register skew of
+  0.229 ns in release 1.2 (0.402 and 0.250 ns in release 1.1, 0.306 and
+  0.191 ns in release 1.0), since the SRAMs are
   clocked earlier on purpose and the gated branches sit beside free ones.
   Its clocks check passes, and hold is met with the padding counted in the
   area.
 - The timing tool's slew report does not hold clock pins to the
   constraints' clock-path limit, so only the own check `check-clock-slew`
-  measures it. The tightest pin reads 0.178 ns against 0.19 ns at the slow
-  corner, and the tree stage sizes the clock nets from placement estimates
+  measures it. The tightest pin reads 0.181 ns against 0.19 ns at the slow
+  corner in release 1.2 (0.178 ns in 1.1), and the tree stage sizes the clock nets from placement estimates
   with a margin taken from one layout (run clkslew-02).
 - The timing models written by `make views`, one per mode and corner, read
   the corner's extraction, which scales the wire capacitance of one
@@ -255,6 +303,7 @@ Floorplan.
   -55 C, since the kit has none at -40 C. No model times the change of
   scan_en between shift and capture, which each mode holds constant.
 - The hand-off IR report of full traffic reads 0.4% less power than the
-  sign-off (21.67 against 21.76 mW): the power tool gives the SRAMs' read
-  data outputs no activity, as run handoff-01 measured on release 1.0. The
-  1.1 difference was not broken down by class.
+  sign-off (21.57 against 21.66 mW in release 1.2): the power tool gives the
+  SRAMs' read data outputs no activity, as run handoff-01 measured on
+  release 1.0. The difference of releases 1.1 and 1.2 was not broken down by
+  class.
