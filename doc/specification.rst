@@ -2485,11 +2485,12 @@ the inverted bit, and drives ``clamp_within`` high when the written value is
 at most 1092. Two BUF2 spares split that net into two loads of 8, west and
 east, and an AND2 on each D pin passes the bit, or 0 when the value is above
 1092, which stores 1092 because bits 2, 6 and 10 are stored inverted. The
-comparison of bits 9 to 0 ends in one O21AI, so that it fits the cluster
-east of the registers, and bits 15 to 10 join it in the cluster west of
-them. In run eco-02 these two clusters, the nearest to the register bank,
-gave all 29 spares, at most 207 um from their pins, and two of the new nets
-cross between them.
+comparison of bits 9 to 0 ends in one O21AI and bits 15 to 10 join it
+through an A21OI, so that each half fits one cluster. On spare plan 2 (run
+eco-02) the two clusters nearest the register bank gave all 29 spares. On
+the base of release 1.2 the register bank's cluster ``north3`` gave 28 and
+the light cluster ``north2`` one NOR2, at most 284 um from the centre of
+their pins (runs/release-1.2.rst).
 
 Reference model
 ---------------
