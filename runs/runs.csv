@@ -58,3 +58,4 @@ signoff-09,29d5881,sign-off with --record and --only bench size placement routin
 signoff-10,78acf10,sign-off with --record and the same checks on release 1.2 (the REFRESH clamp by make spare-eco on the base of 2993dbd) with the release configuration: 8 of 8 pass; SIGNOFF PARTIAL; renews runs/signoff.csv,0.702,0.000,0.011,1,,771389,30458
 base-01a,29d5881,make signoff of the base from a clean checkout: stopped in its own checks after check-clock-slew was seen failing on the 60 spare flip-flops' tied clock pins in the same layout (fixed in 2993dbd); the sign-off's checks that had ended passed,0.705,0.000,0.009,1,,771389,30458
 base-01,2993dbd,make signoff from a clean checkout with --release on the base with spare plan 3 (SIGNOFF PASS; goals pass; extra DRC rules left out above 10000 cells; own checks 8 of 8 pass; 43 min 34 s),0.705,0.000,0.009,1,0,771389,30458
+drc-03,e998a4d,sign-off drc lvs and antenna without the release bars on the release 1.2 layout (the kit's extra DRC rules included: clean; LVS and antennas clean; 75 min 27 s),0.702,0.000,0.011,1,0,771389,30458
