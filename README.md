@@ -10,14 +10,14 @@ scan in 16 chains on four staggered 50 MHz shift clocks.
 
 ![routed layout](runs/layout.png)
 
-Release 1.2 is cut from commit @REL@. Its layout is the base of commit
+Release 1.2 is cut from commit e998a4d. Its layout is the base of commit
 2993dbd, which holds 948 spare cells in its base layers, with one change of
 function made on those spares in the metal layers alone: a write to
 `REFRESH` now stores the lower of `INTERVAL` and 1092, so that one wrong
 write can no longer let refreshes lapse (interface, Registers, REFRESH).
 The base was signed off on its own by `make signoff` from a clean checkout
 of 2993dbd with the release bars: SIGNOFF PASS and every own check passed
-(run base-01). `make signoff` from a clean checkout of @REL@ rebuilds that
+(run base-01). `make signoff` from a clean checkout of e998a4d rebuilds that
 base, checks that it is the base signed off, makes the change on its spares
 and signs the result off: SIGNOFF PASS with the release bars, the frozen and
 equivalence checks among the passed ones, and every own check passed
@@ -39,21 +39,21 @@ release 1.1's figure from its release run.
 | core clock 140 MHz, setup at the slow corner, 5% OCV, 3% uncertainty | at least +0.50 ns for release 1.2 | +0.702 ns (slow), +2.603 ns (fast) | +0.705 ns | +0.620 ns |
 | hold, slow and fast corners, func, shift and capture | slack 0 or better | +0.011 ns worst (capture, fast); func +0.014 ns | +0.009 ns | +0.017 ns |
 | shift mode, four clocks 5 ns apart | setup and hold met | setup +1.466 ns, hold +0.013 ns | +1.466 ns, +0.012 ns | +1.330 ns, +0.032 ns |
-| static IR drop, full traffic | at most 1.6% at the load | @IRF@ | @BIRF@ | 0.57% at 21.76 mW |
-| static IR drop, shift at 50% toggle | at most 1.6% at the load | @IRS@ | @BIRS@ | 1.01% at 38.18 mW |
-| shift power | at most 40.13 mW, no group above 25.9%, groups at most 10% apart | @GRP@ | @BGRP@ | 38.18 mW; 24.0, 19.3, 15.0, 24.4% |
+| static IR drop, full traffic | at most 1.6% at the load | 0.59% (6.42 mV) at 21.66 mW | 0.59% (6.42 mV) | 0.57% at 21.76 mW |
+| static IR drop, shift at 50% toggle | at most 1.6% at the load | 1.02% (11.03 mV) at 38.05 mW, the higher load (own check `check-ir-shift`) | 1.02% at 38.05 mW | 1.01% at 38.18 mW |
+| shift power | at most 40.13 mW, no group above 25.9%, groups at most 10% apart | 38.05 mW; groups 24.1, 19.5, 15.1 and 24.1%; 2,165 to 2,327 flip-flops, 8.9% apart | the same | 38.18 mW; 24.0, 19.3, 15.0, 24.4% |
 | standard-cell area (sign-off goal) | at most 772,800 um2, release 1.1's goal and the spare budget | 771,389 um2 | 771,389 um2 | 759,727 um2 |
 | power at full traffic, slow corner (sign-off goal) | at most 22.20 mW, release 1.1's and 2% | 21.66 mW (clock 6.64, sequential 12.19) | 21.66 mW | 21.76 mW |
 | spare cells | at most 1.5% of release 1.1's cell area (11,400 um2); the expected change in reach of every register | 948 cells, 11,360 um2; 29 in use, 919 free | 948 cells, none in use | none |
-| the change on the spares | no cell added, removed, moved or resized | @FROZEN@ | | |
+| the change on the spares | no cell added, removed, moved or resized | 0 cells added, removed, moved and resized; 58 nets rerouted, 57 of them the change's (frozen check) | | |
 | hand-off IR report of full traffic against the sign-off's power | within 5% | 21.57 mW against 21.66 mW, 0.4% below (doc/integration.rst) | | 21.67 against 21.76 mW |
 | reset distribution | at most 8 levels; recovery in func at slow at least +0.375 ns | core 7 levels (197 buffers), APB 3 levels (25); recovery +4.025 ns | the same | core 7, APB 3; +3.995 ns |
 | utilization, cells and macros over the core | 52% | 51.0% | 51.0% | 50.7% |
 | outline | near 1.6:1, as released | die 2,590 x 1,626 um, as released | the same | the same |
 | instances | about 32,000 | 30,458 with the 948 spare cells (17,722 at synthesis) | 30,458 (17,726) | 29,682 |
 | scan | 16 balanced chains, four per shift clock | 16 chains of 555 and 556 flip-flops, 8 lockup latches, as in the base; groups 8.9% apart | the same | the same |
-| DRC with the kit's extra rules, LVS, antennas | clean | @DRC@ | clean (release bars' rules) | clean |
-| clock-path slew limit of the final constraints, 0.19 ns | met at every clock pin, each mode and corner | @SLEW@ | @BSLEW@ | 0.178 ns |
+| DRC with the kit's extra rules, LVS, antennas | clean | clean, the kit's extra rules included (run drc-03) | clean (release bars' rules) | clean |
+| clock-path slew limit of the final constraints, 0.19 ns | met at every clock pin, each mode and corner | 0.181 ns worst at slow (own check `check-clock-slew`) | 0.181 ns | 0.178 ns |
 | TopMetal2 | none (the chip's) | 0 shapes | 0 shapes | 0 |
 
 The instance count follows the function at `QUEUE_DEPTH` 8, the planned
@@ -195,7 +195,7 @@ Floorplan.
 - doc/design_review.rst: the review findings and what covers each
 - runs/: the table of runs (runs.csv) and a record of each run that decided
   something; runs/layout.png and runs/ir.png are written by `make
-  layout-picture` and `make ir-picture` from the layout of release 1.1
+  layout-picture` and `make ir-picture` from the layout of release 1.2
 
 ## Open items and known weaknesses
 
@@ -217,7 +217,7 @@ Floorplan.
   the antenna rule would read one added cell (doc/design_review.rst, item
   45). The REFRESH clamp took no diode.
 - The ECO's router may reroute untouched nets beside the new ones: the
-  frozen check reads @NETS@ nets rerouted where the change touched 57
+  frozen check reads 58 nets rerouted where the change touched 57
   (runs/release-1.2.rst).
 - The sequencer takes a pick at the two edges before a due refresh (D - 2
   and D - 1) when a request reaches it then, where the specification
@@ -271,7 +271,7 @@ Floorplan.
 - The grid has no Metal5 stripes over the standard-cell rows (the
   specification, section Power grid, gives the reason).
 - The shift clock groups hold even flip-flop counts (8.9% apart) but not
-  even power: groups 0 to 3 take @GRPS@ of the shift
+  even power: groups 0 to 3 take 24.1%, 19.5%, 15.1% and 24.1% of the shift
   power (own check `check-ir-shift`, release-1.2), because the trees of
   groups 0 and 3 are the longest and clock the macros. They are not
   contiguous regions either. Group 1 holds the west band's safety, ADAS and
