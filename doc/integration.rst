@@ -9,9 +9,10 @@ and TopMetal1 for its power grid, and leaves TopMetal2 to the chip. Its
 ports and registers are specified in the Aisne-DMC interface, and its
 floorplan and clocking in the specification.
 
-The figures in these notes are those of the release 1.2 layout unless a
-section names another run. That layout is made by ``make spare-eco`` on the
-base with spare plan 3 (run spares-02), and the views were written from it
+The figures in these notes are those of the release 1.2 layout (commit
+e998a4d, run release-1.2) unless a section names another run. That layout is
+made by ``make spare-eco`` on the base with spare plan 3 (run spares-02,
+signed off by run base-01), and the views were written from it
 by ``make hand-off-views``. Release 1.2 puts spare cells into the base
 layers and makes one change of function on that base in the metal layers
 alone: a write to ``REFRESH`` stores at most 1092 (`Spare cells and

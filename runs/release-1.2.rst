@@ -152,8 +152,8 @@ every own check                                 passes                   8 of 8 
 mutant and coverage bars                        hold                     pass                pass                pass
 ==============================================  =======================  ==================  ==================  ==================
 
-Recovery is from ``make reset-report`` on the release views of the lead's
-build (doc/integration.rst), and the base's was not measured apart. The
+Recovery is from ``make reset-report`` on the same release layout
+(doc/integration.rst), and the base's was not measured apart. The
 base's hand-off power was not written, since its views were written only to
 sign it. The sign-off's clock figures: clock skew 0.334 ns (release 1.1:
 0.402 ns), port register skew 0.229 ns (0.250 ns).

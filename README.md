@@ -36,7 +36,7 @@ release 1.1's figure from its release run.
 |---|---|---|---|---|
 | DFI data bus busy, sustained mixed load | at least 75% | 79.4% (bench `+test=workload`) | 79.4% | 79.4% |
 | idle read, handshake to first DFI command | at most 6 cycles | 5 cycles (bench `+test=workload`) | 5 cycles | 5 cycles |
-| core clock 140 MHz, setup at the slow corner, 5% OCV, 3% uncertainty | at least +0.50 ns for release 1.2 | +0.702 ns (slow), +2.603 ns (fast) | +0.705 ns | +0.620 ns |
+| core clock 140 MHz, setup at the slow corner, 5% OCV, 3% uncertainty | slack 0 or better; at least +0.50 ns kept in release 1.2 | +0.702 ns (slow), +2.603 ns (fast) | +0.705 ns | +0.620 ns |
 | hold, slow and fast corners, func, shift and capture | slack 0 or better | +0.011 ns worst (capture, fast); func +0.014 ns | +0.009 ns | +0.017 ns |
 | shift mode, four clocks 5 ns apart | setup and hold met | setup +1.466 ns, hold +0.013 ns | +1.466 ns, +0.012 ns | +1.330 ns, +0.032 ns |
 | static IR drop, full traffic | at most 1.6% at the load | 0.59% (6.42 mV) at 21.66 mW | 0.59% (6.42 mV) | 0.57% at 21.76 mW |
