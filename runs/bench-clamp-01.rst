@@ -183,6 +183,8 @@ applies to the default draw.
 Not run
 -------
 
-Gate-level simulation of the patched copy was not run, because it needs the
-synthesized netlist of the change. The simulator's four-state runs
-(``make bench-poppy``) of the patched testbench were not run either.
+Gate-level simulation of the patched copy was not run here, because it needs
+the synthesized netlist of the change; the release run's gate-level check ran
+every bench run on the release netlist (runs/release-1.2.rst). The
+simulator's four-state runs of the patched testbench (tools/README.rst) were
+not run.
