@@ -186,5 +186,7 @@ Not run
 Gate-level simulation of the patched copy was not run here, because it needs
 the synthesized netlist of the change; the release run's gate-level check ran
 every bench run on the release netlist (runs/release-1.2.rst). The
-simulator's four-state runs of the patched testbench (tools/README.rst) were
-not run.
+simulator's four-state runs (tools/README.rst), with the patched RTL and
+testbench of ``make eco-source`` at the release 1.2 commit, survivor tests
+included, passed all twelve runs (``BENCH PASS``); the registers run read
+REFs 1092 cycles apart there as well.
