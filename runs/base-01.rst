@@ -91,6 +91,19 @@ utilization                                   52%                     51.0%
 cells                                         about 32,000            30,458 (948 spares)
 ============================================  ======================  ==================
 
+The base's own target
+---------------------
+
+At commit cf5da1b, where ``make signoff`` signs the release, ``make
+signoff-base`` signs the base alone with its own configuration
+(``signoff/aisne_dmc_base.toml``, name ``aisne_dmc_base``, compared with its
+own record, run signoff-11). From a clean checkout it rebuilt the same base,
+wrote its views into build/views_base and ended SIGNOFF PASS
+(``aisne_dmc_base: 30 passed; not applicable: frozen, rebuilt, levels,
+faults``) with every own check passing on the base and the base RTL (``ci:
+8 passed, 0 failed``), in 40 min 50 s, and left the checkout clean (run
+base-02).
+
 Not run
 -------
 
