@@ -89,17 +89,18 @@ signed-layout:
 grid-check:
 	python3 scripts/layout_checksum.py --def $(SPARE_ECO_RESULTS)/6_final.def --same-grid $(ECO_RESULTS)/6_final.def
 
-# the change made as an ECO on the base layout: the patches in eco/ applied in name order to a copy of
-# the RTL and the bench, which keeps rtl/ and tb/ as the base's, and that copy synthesized on its own
-# as the reference of the ECO's equivalence check
+# the changes made as ECOs on the base layout: the patches that eco/series lists, applied in its order
+# to a copy of the RTL and the bench, which keeps rtl/ and tb/ as the base's, and that copy synthesized
+# on its own as the reference of the ECO's equivalence check
 ECO_BUILD := build/eco
 ECO_SOURCE := $(ECO_BUILD)/source
-ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+ECO_PATCHES = $(addprefix eco/,$(shell grep -v '^\#' eco/series))
 
 .PHONY: eco-source eco-synth
 
 eco-source:
 	rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)
+	test -n "$(ECO_PATCHES)"
 	cp -r rtl tb $(ECO_SOURCE)/
 	for change in $(ECO_PATCHES); do \
 		patch -d $(ECO_SOURCE) -p1 --fuzz=0 --no-backup-if-mismatch < $$change || exit 1; \

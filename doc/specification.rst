@@ -2403,8 +2403,8 @@ fails on any difference.
 A change is made in these steps.
 
 #. The change of the RTL, and of the testbench where a check changes, is a
-   patch in ``eco/``. ``make eco-source`` applies the patches in name order
-   to a copy of ``rtl/`` and ``tb/``, which stay those of the base, so that
+   patch in ``eco/``. ``make eco-source`` applies the patches in the order
+   that ``eco/series`` lists them to a copy of ``rtl/`` and ``tb/``, which stay those of the base, so that
    make still rebuilds the base. ``make eco-synth`` synthesizes the copy, and
    that netlist is the reference of the release's equivalence check.
 #. The change is written at gate level as a description in ``eco/`` (format
