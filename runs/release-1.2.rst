@@ -70,8 +70,9 @@ checkout was clean (``git status`` printed nothing).
 
 The kit's extra DRC rules, which the release bars leave out above 10,000
 cells, ran with the LVS and antenna checks on the release made by ``make
-spare-eco`` in the lead's build of the same commit, whose cells, places,
-nets, wires and grid give the same checksum as this run's release (run
+spare-eco`` in the working checkout's build of the same commit, made
+before the release run and apart from its clean checkout, whose cells,
+places, nets, wires and grid give the same checksum as this run's release (run
 drc-03, ``--only drc,lvs,antenna`` without the release bars, 75 min 27 s)::
 
   PASS  antenna      1 of 1 items passed, 38 s
