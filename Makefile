@@ -129,7 +129,7 @@ VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
 hand-off-views:
 	mkdir -p $(VIEWS) $(VIEWS_BUILD)
-	rm -f $(VIEWS)/*.lib $(VIEWS)/*.spef
+	rm -f $(VIEWS)/*.lib $(VIEWS)/*.spef $(VIEWS)/aisne_dmc_*.sdc
 	python3 scripts/write_chains.py --def $(FINAL)/6_final.def --out $(CHAIN_FILE)
 	python3 scripts/spare_list.py --def $(FINAL)/6_final.def $(CHECK_ARGS) --out $(VIEWS)/aisne_dmc_spares.txt
 	cp $(FINAL)/6_final.gds $(VIEWS)/aisne_dmc.gds
@@ -174,6 +174,25 @@ hand-off-views:
 		|| { tail -20 $(VIEWS_BUILD)/readback_$$mode.log; exit 1; }; \
 		grep -E "^(lef|liberty):" $(VIEWS_BUILD)/readback_$$mode.log; \
 		if grep -E "WARNING|ERROR" $(VIEWS_BUILD)/readback_$$mode.log; then exit 1; fi; \
+	done
+# each mode's constraints as its session at the slow corner resolves them, with the reference pins that
+# the port budgets' helper picked there, so that the chip reads them without it. each file is then read
+# alone in a fresh session and must give the worst setup and hold of the mode's own constraints
+	export VIEW_LEFS="$(LEFS)" VIEW_DEF=$(FINAL)/6_final.def VIEW_SPEF=$(VIEWS)/aisne_dmc_slow.spef VIEW_CORNER=slow \
+		VIEW_LIBS="$(REPORT_LIBS_slow)"; \
+	for mode in $(TIMING_MODES); do \
+		sdc=$(VIEWS)/aisne_dmc_$$mode.sdc; log=$(VIEWS_BUILD)/constraints_$$mode; \
+		( VIEW_STEP=constraints VIEW_SDC=constraints/$$mode.sdc VIEW_OUT=$$sdc VIEW_SLACK=$$log.slack \
+			$(OPENROAD) -threads 1 flow/write_views.tcl > $$log.log 2>&1 \
+		&& VIEW_STEP=constraints_readback VIEW_SDC=$$sdc VIEW_SLACK=$$log.slack \
+			$(OPENROAD) -threads 1 flow/write_views.tcl > $$log.readback.log 2>&1; \
+		echo $$? > $$log.status ) & \
+	done; \
+	wait; \
+	for mode in $(TIMING_MODES); do \
+		log=$(VIEWS_BUILD)/constraints_$$mode; \
+		grep -h "^constraints:" $$log.log $$log.readback.log; \
+		[ "$$(cat $$log.status)" = 0 ] || { tail -5 $$log.log $$log.readback.log; exit 1; }; \
 	done
 	$(MAKE) --no-print-directory views-timing views-ir
 

@@ -222,3 +222,65 @@ if { $step eq "readback" } {
     puts "liberty: $name, all [llength $signal_pins] signal pins, $supply_pins at $voltage V, $clock to $probe $delay ns"
   }
 }
+
+# one mode's constraints as the timing tool resolves them on the final layout, in the session that
+# times the mode at one corner: the helper's calls become the reference pins it picked there
+if { $step in {constraints constraints_readback} } {
+  foreach lef $::env(VIEW_LEFS) {
+    read_lef $lef
+  }
+  foreach lib $::env(VIEW_LIBS) {
+    read_liberty $lib
+  }
+  read_def $::env(VIEW_DEF)
+  set spef $::env(VIEW_SPEF)
+  if { ![file exists $spef] } {
+    error "no extraction $spef"
+  }
+  read_spef $spef
+  set ::clock_tree_built 1
+  read_sdc $::env(VIEW_SDC)
+  foreach clock [all_clocks] {
+    if { ![$clock is_virtual] } {
+      set_propagated_clock $clock
+    }
+  }
+  read_spef $spef
+  set setup [worst_slack -max]
+  set hold [worst_slack -min]
+  set label "[file tail $::env(VIEW_SDC)] at $::env(VIEW_CORNER)"
+}
+
+if { $step eq "constraints" } {
+  set written $::env(VIEW_OUT).written
+  write_sdc -no_timestamp $written
+  set stream [open $::env(VIEW_OUT) w]
+  puts $stream "# constraints/[file tail $::env(VIEW_SDC)] as resolved on the final layout at the $::env(VIEW_CORNER) corner by flow/write_views.tcl"
+  puts $stream [read_text $written]
+  close $stream
+  file delete $written
+  set stream [open $::env(VIEW_SLACK) w]
+  puts $stream "$setup $hold"
+  close $stream
+  puts "constraints: [file tail $::env(VIEW_OUT)] from $label, setup [format %.3f $setup] ns, hold [format %.3f $hold] ns"
+}
+
+# the written constraints alone in a fresh session: no source, no helper, the same worst slack
+if { $step eq "constraints_readback" } {
+  set text [read_text $::env(VIEW_SDC)]
+  if { [regexp -line {^\s*source\s} $text] || [string first at_mean_arrival $text] >= 0 } {
+    error "$label still sources a file or calls the helper"
+  }
+  if { [info commands at_mean_arrival] ne "" || [info commands mean_clock_arrival] ne "" } {
+    error "$label defined the helper's procs"
+  }
+  lassign [read_text $::env(VIEW_SLACK)] own_setup own_hold
+  foreach check {setup hold} {
+    set own [set own_$check]
+    set read [set $check]
+    puts "constraints: $label, $check [format %.3f $read] ns, the mode's own [format %.3f $own] ns"
+    if { abs($read - $own) > 0.0005 } {
+      error "$label gives $check [format %.4f $read] ns, the mode's own constraints [format %.4f $own] ns"
+    }
+  }
+}
