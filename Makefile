@@ -89,6 +89,18 @@ signed-layout:
 grid-check:
 	python3 scripts/layout_checksum.py --def $(SPARE_ECO_RESULTS)/6_final.def --same-grid $(ECO_RESULTS)/6_final.def
 
+# nets whose wiring differs and GDS layers whose shapes differ between two final layouts, the base and
+# the release unless DIFF_BEFORE and DIFF_AFTER name other folders, so that a revision's masks are known
+DIFF_BEFORE ?= $(ECO_RESULTS)
+DIFF_AFTER ?= $(SPARE_ECO_RESULTS)
+DIFF_OUT ?= build/layout_diff/report.txt
+
+.PHONY: layout-diff
+
+layout-diff:
+	$(KLAYOUT_PYTHON) scripts/layout_diff.py --before $(DIFF_BEFORE) --after $(DIFF_AFTER) $(foreach lef,$(LEFS),--lef $(lef)) \
+		--layers $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp --out $(DIFF_OUT)
+
 # the changes made as ECOs on the base layout: the patches that eco/series lists, applied in its order
 # to a copy of the RTL and the bench, which keeps rtl/ and tb/ as the base's, and that copy synthesized
 # on its own as the reference of the ECO's equivalence check
