@@ -22,7 +22,7 @@ CHECK_DIR ?= build/checks
 CHECK_RTL ?= $(abspath build/eco/source/rtl)
 include tools/checks.mk
 
-.PHONY: test ci model function early signoff signoff-base signed-layout grid-check views hand-off-views views-timing views-ir ir-picture final-floorplan scan-shift reset-report
+.PHONY: test ci model function early signoff signoff-base signed-layout grid-check views hand-off-views views-timing views-ir ir-picture final-floorplan spare-reach-case scan-shift reset-report
 
 # the README's test command
 test: ci
@@ -271,8 +271,29 @@ ir-picture:
 # the release's ECO took spare cells; the base is checked with SPARE_CHECK= (none in use)
 SPARE_CHECK ?= --allow-used-spares
 
+# the free spares in reach of each register go to spare_reach.tsv. after a revision, registers left
+# short of the expected change are named and pass as open items; the base must give every register all of it
 final-floorplan:
-	python3 scripts/check_floorplan.py --def $(FINAL)/6_final.def --require-chains $(CHECK_ARGS) $(SPARE_CHECK)
+	mkdir -p $(CHECK_DIR)
+	python3 scripts/check_floorplan.py --def $(FINAL)/6_final.def --require-chains $(CHECK_ARGS) $(SPARE_CHECK) \
+		--reach-out $(CHECK_DIR)/spare_reach.tsv
+
+# a copy of the final layout with every free spare of one cluster put to use: the release mode must pass
+# and name the registers left short, and the base mode must fail on it
+REACH_CASE_CLUSTER ?= west1
+REACH_CASE = $(CHECK_DIR)/spare_reach_case
+
+spare-reach-case:
+	mkdir -p $(REACH_CASE)
+	python3 tests/cases/spare_cluster_used.py --def $(FINAL)/6_final.def --cluster $(REACH_CASE_CLUSTER) \
+		--out $(REACH_CASE)/6_final.def
+	python3 scripts/check_floorplan.py --def $(REACH_CASE)/6_final.def --require-chains $(CHECK_ARGS) --allow-used-spares \
+		> $(REACH_CASE)/release.txt || { cat $(REACH_CASE)/release.txt; exit 1; }
+	grep -E "reach short|^[0-9]+ items" $(REACH_CASE)/release.txt
+	grep -q "^short " $(REACH_CASE)/release.txt
+	! python3 scripts/check_floorplan.py --def $(REACH_CASE)/6_final.def --require-chains $(CHECK_ARGS) \
+		> $(REACH_CASE)/base.txt
+	grep -E "reach short|^[0-9]+ items" $(REACH_CASE)/base.txt
 
 scan-shift:
 	python3 scripts/scan_shift.py --netlist $(CHECK_NETLIST) --chains $(CHAIN_FILE) \

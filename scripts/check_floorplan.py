@@ -237,6 +237,9 @@ def clock_groups(design, free_spares=()):
         nets = [pin_nets[(mux, "X")]]
         while nets:
             net = nets.pop()
+            # a clock gate or buffer with its output open, such as a spare in use, drives no net
+            if net is None:
+                continue
             clock_nets.add(net)
             for instance, pin in design["nets"].get(net, []):
                 if instance == "PIN":
@@ -402,6 +405,7 @@ def main():
     parser.add_argument("--require-chains", action="store_true", help="unstitched chains fail")
     parser.add_argument("--allow-used-spares", action="store_true",
                         help="the layout is an ECO's: spare cells may be in use")
+    parser.add_argument("--reach-out", help="file that gets the free spares in reach of each register")
     args = parser.parse_args()
 
     design = read_def(args.def_file)
@@ -587,8 +591,10 @@ def main():
 
     # free spares of each type within the ECO distance of every register, against the expected change,
     # and the AND2s within reach of the register bank's fields, for two clamps in the base and one more
-    # after an ECO
+    # after an ECO. the base must give every register the whole change. after a revision a register may
+    # be left short of it: the check then names each such register with what it lacks, as an open item
     reach_limit = settings.get("SPARE_ECO_DISTANCE")
+    short = []
     if reach_limit is None or worst is None:
         report("FAIL", "spare reach", "no SPARE_ECO_DISTANCE in the settings" if reach_limit is None else "no registers")
     else:
@@ -609,6 +615,7 @@ def main():
         fewest = {kind: None for kind in EXPECTED_CHANGE}
         below = dict.fromkeys(EXPECTED_CHANGE, 0)
         bank_fewest = None
+        table = []
         for name, component in design["components"].items():
             if not component["master"].startswith(FLOP_MASTERS) or name in spares or not component["xy"]:
                 continue
@@ -626,18 +633,41 @@ def main():
                         if kind in counts:
                             counts[kind] += 1
                         and2 += function == "and2"
+            lacks = {kind: need - counts[kind] for kind, need in EXPECTED_CHANGE.items() if counts[kind] < need}
+            table.append((name, counts, lacks))
+            if lacks:
+                short.append((name, counts, lacks))
             for kind, count in counts.items():
                 below[kind] += count < EXPECTED_CHANGE[kind]
                 if fewest[kind] is None or count < fewest[kind][0]:
                     fewest[kind] = (count, name)
             if REGISTER_BANK_FIELDS.match(name.replace("\\", "")) and (bank_fewest is None or and2 < bank_fewest[0]):
                 bank_fewest = (and2, name)
+        if args.reach_out:
+            with open(args.reach_out, "w") as stream:
+                stream.write("# free spares within " + f"{float(reach_limit):.0f} um of each register, against the "
+                             "expected change (" + ", ".join(f"{need} {kind}" for kind, need in EXPECTED_CHANGE.items())
+                             + ")\n")
+                stream.write("register\t" + "\t".join(EXPECTED_CHANGE) + "\tlacks\n")
+                for name, counts, lacks in sorted(table):
+                    stream.write(name + "\t" + "\t".join(str(counts[kind]) for kind in EXPECTED_CHANGE) + "\t" +
+                                 (", ".join(f"{count} {kind}" for kind, count in lacks.items()) or "-") + "\n")
         state = "free " if args.allow_used_spares else ""
+        # a revision's shortfall passes as open, the base's fails
+        short_state = "PASS" if args.allow_used_spares else "FAIL"
         for kind, need in EXPECTED_CHANGE.items():
             count, name = fewest[kind]
-            report("PASS" if count >= need else "FAIL", f"reach {kind}",
+            report("PASS" if count >= need else short_state, f"reach {kind}",
                    f"{count} {state}{kind} within {float(reach_limit):.0f} um of {name}, the fewest of any register "
-                   f"(expected change {need}" + (f", {below[kind]} registers below it)" if below[kind] else ")"))
+                   f"(expected change {need}" + (f", {below[kind]} registers below it, named below)" if below[kind]
+                                                 else ")"))
+        if short:
+            report(short_state, "reach short", f"{len(short)} of {len(table)} registers short of the expected change "
+                   f"in {state}spares within {float(reach_limit):.0f} um, each named below" +
+                   (", open after this revision" if args.allow_used_spares else ""))
+        else:
+            report("PASS", "reach short", f"none of {len(table)} registers short of the expected change in {state}spares "
+                   f"within {float(reach_limit):.0f} um")
         clamps = REGISTER_BANK_CLAMPS - 1 if args.allow_used_spares else REGISTER_BANK_CLAMPS
         if bank_fewest is None:
             report("FAIL", "reach bank and2", "no register of the register bank's fields")
@@ -753,6 +783,9 @@ def main():
 
     for state, item, detail in results:
         print(f"{state:16s} {item:18s} {detail}")
+    for name, counts, lacks in sorted(short):
+        print(f"short {name}: lacks " + ", ".join(f"{count} {kind}" for kind, count in lacks.items()) +
+              "; finds " + ", ".join(f"{counts[kind]} {kind}" for kind in EXPECTED_CHANGE))
     failed = [r for r in results if r[0] == "FAIL"]
     pending = [r for r in results if r[0] not in ("PASS", "FAIL")]
     print(f"{len(results)} items: {len(results) - len(failed) - len(pending)} pass, {len(pending)} not judged yet, "
