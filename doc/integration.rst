@@ -33,7 +33,7 @@ Views
 
 ``make views`` builds the hand-off views into ``build/views/`` from the final
 layout, which is the routed layout after its ECO. The GDS, netlist, DEF and
-SDC are copies of the final layout's files. The SPEFs are copies of its
+``aisne_dmc.sdc`` are copies of the final layout's files. The SPEFs are copies of its
 extraction at each corner, which the flow makes as the sign-off does, and the
 abstract and the timing models are written from the DEF and these SPEFs. The
 router's own extraction of the layout is not delivered. ``make signoff`` runs
@@ -76,10 +76,15 @@ each.
        ``aisne_dmc_fast.spef``
      - Parasitics of the final layout at the slow, typical and fast
        corners.
-   * - SDC
+   * - SDC of each mode
+     - ``aisne_dmc_func.sdc``, ``aisne_dmc_shift.sdc``,
+       ``aisne_dmc_capture.sdc``
+     - Constraints of each mode as the timing tool resolves them on the
+       final layout, each read on its own. See `Constraints`_.
+   * - layout SDC
      - ``aisne_dmc.sdc``
      - Constraints the layout was finished with, the clock-path slew limit
-       included.
+       included. It times no mode of the chip.
    * - chain definition
      - ``aisne_dmc_chains.txt``
      - Port values of each mode, the test sequence, and each chain's ports,
@@ -229,6 +234,161 @@ up their trees than the registers, as `Clocks`_ describes. Release 1.1's
 models gave 1.23 to 1.80 ns for ``clk`` and 2.08 ns to ``dfi_cas_n_p0`` at
 the slow corner (run release-1.1).
 
+Constraints
+~~~~~~~~~~~
+
+``aisne_dmc_func.sdc``, ``aisne_dmc_shift.sdc`` and ``aisne_dmc_capture.sdc``
+hold the constraints of the three modes of the timing models, and the chip
+times the block in test mode with them. The committed constraints
+(``constraints/func.sdc``, ``shift.sdc`` and ``capture.sdc``) set each port
+budget from the mean clock arrival at the block's registers, through a
+helper of the sign-off command, so they do not read at chip level without
+it. Each file is therefore written by ``write_sdc`` in an OpenROAD session
+that times its mode on the final layout at the slow corner, as the timing
+reports do. In it every budget is an input or output delay against the
+mode's clock with a ``-reference_pin``, the clock pin of the register whose
+arrival lies nearest the clock's mean arrival at that corner. The delays
+then follow the block's routed tree at every corner. A chip that times the
+block by its timing models needs only the clocks, the mode settings and the
+port budgets of these files, since the models hold the block's arcs.
+
+.. list-table:: Reference pins of the port budgets, release 1.2 (each the register's ``CLK`` pin)
+   :header-rows: 1
+   :widths: 16 16 68
+
+   * - mode
+     - clock
+     - register
+   * - ``func``
+     - ``clk``
+     - ``u_flop_buffer.g_write_beat[12].value[26]$_DFF_P_``
+   * - ``func``
+     - ``apb_pclk``
+     - ``u_regs.u_apb.status_copy[7]$_DFF_PN0_``
+   * - ``shift``, ``capture``
+     - ``scan_clk0``
+     - ``u_port_cpu.g_write.result_bad[3]$_DFFE_PN0P_``
+   * - ``shift``, ``capture``
+     - ``scan_clk1``
+     - ``u_port_saf.g_entry[4].value[7]$_DFF_P_``
+   * - ``shift``
+     - ``scan_clk2``
+     - ``u_flop_buffer.g_read_beat[9].value[31]$_DFF_P_``
+   * - ``capture``
+     - ``scan_clk2``
+     - ``u_flop_buffer.g_read_beat[6].value[54]$_DFF_P_``
+   * - ``shift``, ``capture``
+     - ``scan_clk3``
+     - ``u_port_disp.g_read.g_prefetch[1].value[39]$_DFF_P_``
+
+``make hand-off-views`` reads each written file back in a fresh session of
+its own, with no helper, and fails unless the file sources nothing, names no
+helper and gives the same worst setup and hold slack at the slow corner as
+the mode's own constraints, to 0.5 ps. On the release 1.2 layout all three
+gave the same slack at the fast corner too (run handoff-02), although the
+helper picks other reference pins there.
+
+.. list-table:: Settings and clocks of each mode
+   :header-rows: 1
+   :widths: 12 30 58
+
+   * - mode
+     - case analysis
+     - clocks
+   * - ``func``
+     - ``test_mode`` 0, ``scan_en`` 0, ``scan_in[15:0]`` 0
+     - ``clk`` 7.1428 ns (140 MHz) and ``apb_pclk`` 20 ns, setup
+       uncertainty 0.215 ns and 0.6 ns
+   * - ``shift``
+     - ``test_mode`` 1, ``scan_en`` 1
+     - ``scan_clk0`` to ``scan_clk3``, 20 ns, rising at 0, 5, 10 and 15 ns
+   * - ``capture``
+     - ``test_mode`` 1, ``scan_en`` 0
+     - ``scan_clk0`` to ``scan_clk3``, 20 ns, all rising at 0 ns
+
+Every mode has a hold uncertainty of 0.05 ns on each clock, propagated
+clocks, derates of 0.95 early and 1.05 late on cells and nets, an
+``sg13g2_buf_4`` driving every input and 10 fF on every output. The budgets
+below are the outside delays, the maximum first and the minimum second.
+
+.. list-table:: Port budgets
+   :header-rows: 1
+   :widths: 12 48 22 18
+
+   * - mode
+     - ports
+     - clock
+     - input and output
+   * - ``func``
+     - clients (``saf_*``, ``cpu_*``, ``adas_*``, ``cam_*``, ``disp_*``)
+     - ``clk``
+     - 2.9 and 0 ns
+   * - ``func``
+     - DFI (``dfi_*``)
+     - ``clk``
+     - 3.6 and 0 ns
+   * - ``func``
+     - APB (``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr``,
+       ``apb_pwdata``, ``apb_prdata``, ``apb_pready``, ``apb_pslverr``)
+     - ``apb_pclk``
+     - 9.0 and 0 ns
+   * - ``shift``, ``capture``
+     - ``scan_in[4k]`` to ``scan_in[4k+3]`` and the same ``scan_out``
+     - ``scan_clk<k>``
+     - 8.0 and 0 ns
+   * - ``shift``, ``capture``
+     - CPU client and APB
+     - ``scan_clk0``
+     - 8.0 and 0 ns
+   * - ``shift``, ``capture``
+     - safety, ADAS and camera clients
+     - ``scan_clk1``
+     - 8.0 and 0 ns
+   * - ``shift``, ``capture``
+     - display client and DFI
+     - ``scan_clk3``
+     - 8.0 and 0 ns
+
+Each exception bounds its paths with ``set_max_delay 7.0
+-ignore_clock_latency`` and removes their hold check with ``set_false_path
+-hold``.
+
+.. list-table:: Exceptions
+   :header-rows: 1
+   :widths: 14 36 50
+
+   * - mode
+     - paths
+     - reason
+   * - every mode
+     - from ``rst_n`` and ``apb_presetn``
+     - In ``func`` the resets assert at any time and are released through
+       a synchronizer in their own domain. In shift and capture the tester
+       changes them only while the scan clocks are stopped.
+   * - ``func``
+     - to ``scan_out[15:0]``
+     - No scan clock runs in functional mode, so the scan outputs are
+       static.
+   * - ``func``
+     - between ``clk`` and ``apb_pclk``, both ways
+     - The clocks are asynchronous. Their handshakes pass two-flop
+       synchronizers, and the data they qualify is held from request to
+       acknowledge.
+   * - ``shift``
+     - from each scan clock to the ``D`` pins of the flip-flops and the
+       ``GATE`` pins of the clock gates of every other group
+     - With ``scan_en`` high neither captures anything in shift, and a
+       functional path between groups would otherwise be held to the
+       5 ns between their edges. The file lists the pins one by one, which
+       makes it about 1.7 MB.
+
+The layout SDC ``aisne_dmc.sdc`` is the one the layout was finished with:
+the functional constraints with ``test_mode`` and ``scan_en`` left free and
+given a zero delay on ``clk``, so that shift paths got hold repair, and the
+clock-path slew limit of 0.19 ns. It stays in the hand-off as in earlier
+releases, for the limit and for flows that read it, but it describes no
+mode of the chip.
+
 Checks
 ~~~~~~
 
@@ -248,8 +408,9 @@ must read ``VDD`` and ``VSS`` as supply pins, with the LEF's types and the
 corner's voltage. The clock-to-output of each mode's probe must fall from the
 slow to the typical to the fast corner: ``dfi_cas_n_p0`` from ``clk`` in
 functional mode, and ``scan_out[0]`` from ``scan_clk0`` in shift and
-capture. The GDS, netlist, DEF, SDC and SPEFs are copied as they are and not
-checked here.
+capture. The SDC of each mode is read back as `Constraints`_ gives. The GDS,
+netlist, DEF, layout SDC and SPEFs are copied as they are and not checked
+here.
 
 Results
 -------
