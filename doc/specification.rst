@@ -2221,12 +2221,17 @@ spare buffer.
 
 The floorplan check counts, for every register, the free spares of each
 type of the expected change within ``SPARE_ECO_DISTANCE`` of its centre,
-measured to each spare's centre, and fails when the fewest of any register
-is below the count of the table. It counts the AND2s within reach of the
-bank's fields in the same way and fails below 34, or below 17 free ones
-with ``--allow-used-spares`` on a layout after an ECO. Run spares-02 read
-the figures below on the base, and after the REFRESH clamp's 29 gates were
-put on their spares, 28 of them in ``north3``.
+measured to each spare's centre, writes the counts of every register to
+``spare_reach.tsv`` and names each register that is short of the table with
+what it lacks. On the base it fails when any register is short. Each
+engineering change takes spares, so after one (``--allow-used-spares``) a
+register may be left short of the whole change: the check then passes and
+names those registers, which the README lists as open, since a later change
+near them must take spares from farther away or a new base. It counts the
+AND2s within reach of the bank's fields in the same way and fails below 34,
+or below 17 free ones after an ECO. Run spares-02 read the figures below on
+the base, and after the REFRESH clamp's 29 gates were put on their spares,
+28 of them in ``north3``, no register was short (run handoff-02).
 
 .. list-table:: Fewest free spares in reach of a register
    :header-rows: 1
@@ -2399,6 +2404,15 @@ must all be 0, and the nets rerouted. The grid's shapes on the layers that
 the change may use are not held by that table, so ``make grid-check``
 compares the release's supply nets, every wire and via, with the base's and
 fails on any difference.
+
+``make layout-diff`` measures which masks a change costs. It compares two
+final layouts and lists each net whose pins or wiring differ, with the
+layers of its changed wires and vias, and each GDS layer whose shapes
+differ, by the kit's layer name, with the area of their XOR. Between the
+base and release 1.2 it found 58 nets changed and a nonzero XOR on Metal2
+to Metal5 and Via1 to Via4 alone. The new Via1s changed Metal1's shapes, but
+their pads lie inside the cell pins, so Metal1's XOR area was 0 (run
+handoff-02).
 
 A change is made in these steps.
 
