@@ -1,5 +1,5 @@
 handoff-02: SDC of each mode, the layout diff of release 1.2 and the spare reach after a revision
-===============================================================================================
+=================================================================================================
 
 This run adds three things that release 1.3 needs and tries each on the
 layouts that exist: the base's final layout (``eco``, checksum as in
