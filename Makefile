@@ -188,7 +188,7 @@ hand-off-views:
 		if grep -E "WARNING|ERROR" $(VIEWS_BUILD)/readback_$$mode.log; then exit 1; fi; \
 	done
 # each mode's constraints as its session at the slow corner resolves them, with the reference pins that
-# the port budgets' helper picked there, so that the chip reads them without it. each file is then read
+# the port budgets' sign-off procedure picked there, so that the chip reads them without it. each file is then read
 # alone in a fresh session and must give the worst setup and hold of the mode's own constraints
 	export VIEW_LEFS="$(LEFS)" VIEW_DEF=$(FINAL)/6_final.def VIEW_SPEF=$(VIEWS)/aisne_dmc_slow.spef VIEW_CORNER=slow \
 		VIEW_LIBS="$(REPORT_LIBS_slow)"; \

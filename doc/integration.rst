@@ -241,8 +241,8 @@ Constraints
 hold the constraints of the three modes of the timing models, and the chip
 times the block in test mode with them. The committed constraints
 (``constraints/func.sdc``, ``shift.sdc`` and ``capture.sdc``) set each port
-budget from the mean clock arrival at the block's registers, through a
-helper of the sign-off command, so they do not read at chip level without
+budget from the mean clock arrival at the block's registers, through an SDC
+procedure of the sign-off command, so they do not read at chip level without
 it. Each file is therefore written by ``write_sdc`` in an OpenROAD session
 that times its mode on the final layout at the slow corner, as the timing
 reports do. In it every budget is an input or output delay against the
@@ -282,11 +282,11 @@ port budgets of these files, since the models hold the block's arcs.
      - ``u_port_disp.g_read.g_prefetch[1].value[39]$_DFF_P_``
 
 ``make hand-off-views`` reads each written file back in a fresh session of
-its own, with no helper, and fails unless the file sources nothing, names no
-helper and gives the same worst setup and hold slack at the slow corner as
+its own, without the sign-off's procedures, and fails unless the file
+sources nothing, calls none of them and gives the same worst setup and hold slack at the slow corner as
 the mode's own constraints, to 0.5 ps. On the release 1.2 layout all three
 gave the same slack at the fast corner too (run handoff-02), although the
-helper picks other reference pins there.
+procedure picks other reference pins there.
 
 .. list-table:: Settings and clocks of each mode
    :header-rows: 1

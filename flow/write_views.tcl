@@ -224,7 +224,7 @@ if { $step eq "readback" } {
 }
 
 # one mode's constraints as the timing tool resolves them on the final layout, in the session that
-# times the mode at one corner: the helper's calls become the reference pins it picked there
+# times the mode at one corner: the calls of the sign-off's SDC procedures become the reference pins it picked there
 if { $step in {constraints constraints_readback} } {
   foreach lef $::env(VIEW_LEFS) {
     read_lef $lef
@@ -265,14 +265,14 @@ if { $step eq "constraints" } {
   puts "constraints: [file tail $::env(VIEW_OUT)] from $label, setup [format %.3f $setup] ns, hold [format %.3f $hold] ns"
 }
 
-# the written constraints alone in a fresh session: no source, no helper, the same worst slack
+# the written constraints alone in a fresh session: no source, no sign-off procedure, the same worst slack
 if { $step eq "constraints_readback" } {
   set text [read_text $::env(VIEW_SDC)]
   if { [regexp -line {^\s*source\s} $text] || [string first at_mean_arrival $text] >= 0 } {
-    error "$label still sources a file or calls the helper"
+    error "$label still sources a file or calls a sign-off SDC procedure"
   }
   if { [info commands at_mean_arrival] ne "" || [info commands mean_clock_arrival] ne "" } {
-    error "$label defined the helper's procs"
+    error "$label defined the sign-off's SDC procedures"
   }
   lassign [read_text $::env(VIEW_SLACK)] own_setup own_hold
   foreach check {setup hold} {
