@@ -17,12 +17,12 @@ The hand-off held one SDC, ``aisne_dmc.sdc``, the constraints the layout was
 finished with, which leave ``test_mode`` and ``scan_en`` free. The chip's
 test-mode timing needs the constraints of shift and capture beside their
 timing models. The committed ones count every port budget from the mean
-clock arrival through the sign-off command's helper (``source
+clock arrival through the sign-off command's SDC procedure (``source
 /opt/signoff/sdc.tcl``, ``at_mean_arrival``), so a copy would not read at
 chip level. ``make hand-off-views`` now times each mode at the slow corner
 in an OpenROAD session of its own and writes what the session resolved with
 ``write_sdc``. Each budget then names its clock and the reference pin that
-the helper picked. A fresh session reads the written file alone and fails
+the procedure picked. A fresh session reads the written file alone and fails
 unless it sources nothing and gives the mode's own worst slack to 0.5 ps::
 
   constraints: aisne_dmc_func.sdc at slow, setup 0.702 ns, the mode's own 0.702 ns
@@ -33,7 +33,7 @@ unless it sources nothing and gives the mode's own worst slack to 0.5 ps::
   constraints: aisne_dmc_capture.sdc at slow, hold 0.156 ns, the mode's own 0.156 ns
 
 The same files were read at the fast corner against each mode's own
-constraints timed there, where the helper picks other reference pins (about
+constraints timed there, where the procedure picks other reference pins (about
 1,900 budget lines name another pin in each mode). The slack was the same to
 the picosecond:
 
@@ -58,7 +58,8 @@ clock period changed from 7.1428 to 7.0 ns::
 
   Error: write_views.tcl, 286 aisne_dmc_func.sdc at slow gives setup 0.5594 ns, the mode's own constraints 0.7022 ns
 
-and ``constraints/func.sdc`` itself, which sources the helper::
+and ``constraints/func.sdc`` itself, which sources the sign-off's procedures (the message of that
+version of the script)::
 
   Error: write_views.tcl, 286 func.sdc at slow still sources a file or calls the helper
 
