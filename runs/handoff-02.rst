@@ -8,7 +8,7 @@ layouts that exist: the base's final layout (``eco``, checksum as in
 layout was rebuilt. ``make hand-off-views FINAL=`` that release folder wrote
 the views, ``make layout-diff`` compared the two layouts, and ``make
 final-floorplan`` and ``make spare-reach-case`` ran the floorplan check. The
-scripts are those of commits 4e992f5, fad48af and c894d62.
+scripts are those of commits 8bd6be2, ac9ff93 and 28f0ece.
 
 SDC of each mode
 ----------------

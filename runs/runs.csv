@@ -62,6 +62,6 @@ drc-03,e998a4d,sign-off drc lvs and antenna without the release bars on the rele
 release-1.2,e998a4d,make signoff from a clean checkout with --release: base checked against base-01 then the REFRESH clamp on 29 spares (SIGNOFF PASS with frozen and equiv; goals pass; frozen cells added removed moved resized 0 and 58 nets rerouted; own checks 8 of 8 pass; 46 min 36 s),0.702,0.000,0.011,1,0,771389,30458
 signoff-11,b4b9d51,sign-off with --record and --only bench size placement routing power slack constrained exceptions on the base layout of base-01 with the base's configuration (aisne_dmc_base): 8 of 8 pass; SIGNOFF PARTIAL; adds its rows to runs/signoff.csv,0.705,0.000,0.009,1,,771389,30458
 base-02,cf5da1b,make signoff-base from a clean checkout: the base alone with signoff/aisne_dmc_base.toml and the release bars (SIGNOFF PASS; own checks 8 of 8 pass on the base; 40 min 50 s; checkout clean),0.705,0.000,0.009,1,0,771389,30458
-handoff-02,c894d62,hand-off SDC of func shift and capture written at the slow corner and read back alone with the same worst slack (slow and fast); make layout-diff base against release 1.2: 58 nets and Metal2 to Metal5 and Via1 to Via4 changed in 30 s; floorplan check on release 1.2: no register short of the expected change (views and checks only),,,,,,,
-bench-stop-01,2635987,bench in Verilator and sign-off with --only bench on the ECO copy in build/eco/source with eco/refresh_stop_bench.patch after the three patches of release 1.2 (the refresh check at handshakes D - 7 to D): 11 of 12 runs pass; registers fails at D - 5 and D - 4 on the release 1.2 RTL as expected and passes the other six offsets; sign-off bench 15 of 20 items (registers and the four scan clocks that only its capture section toggles); 20 of 20 without the patch,,,,,,,
-rtl-stop-01,66c6cc5,bench in Verilator on the ECO copy with eco/refresh_stop_rtl.patch after eco/refresh_stop_bench.patch (refresh_near at a count of 5 or less): 12 of 12 runs pass with the refresh check at every offset D - 7 to D; make function design bench coverage mutants pass (99.769% lines 99.045% branches 30 of 30 and 20 of 20 mutants); model tests 14 pass; reset-x-rtl CHECK PASS; every latency figure within its bound; eco/refresh_stop.gates on the release 1.2 netlist proved equivalent to the synthesis of the patched copy,,,,,,,
+handoff-02,28f0ece,hand-off SDC of func shift and capture written at the slow corner and read back alone with the same worst slack (slow and fast); make layout-diff base against release 1.2: 58 nets and Metal2 to Metal5 and Via1 to Via4 changed in 30 s; floorplan check on release 1.2: no register short of the expected change (views and checks only),,,,,,,
+bench-stop-01,ee2c551,bench in Verilator and sign-off with --only bench on the ECO copy in build/eco/source with eco/refresh_stop_bench.patch after the three patches of release 1.2 (the refresh check at handshakes D - 7 to D): 11 of 12 runs pass; registers fails at D - 5 and D - 4 on the release 1.2 RTL as expected and passes the other six offsets; sign-off bench 15 of 20 items (registers and the four scan clocks that only its capture section toggles); 20 of 20 without the patch,,,,,,,
+rtl-stop-01,397e4bf,bench in Verilator on the ECO copy with eco/refresh_stop_rtl.patch after eco/refresh_stop_bench.patch (refresh_near at a count of 5 or less): 12 of 12 runs pass with the refresh check at every offset D - 7 to D; make function design bench coverage mutants pass (99.769% lines 99.045% branches 30 of 30 and 20 of 20 mutants); model tests 14 pass; reset-x-rtl CHECK PASS; every latency figure within its bound; eco/refresh_stop.gates on the release 1.2 netlist proved equivalent to the synthesis of the patched copy,,,,,,,
