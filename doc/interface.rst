@@ -836,13 +836,19 @@ REFRESH (0x008)
    * - 15:0
      - ``INTERVAL``
      - 1092
-     - Core cycles between refreshes. The default is tREFI (7.8 us) at
-       140 MHz, and a larger value would break the DRAM's refresh
-       requirement.
+     - Core cycles between refreshes, with 0 acting as 1. The default is
+       tREFI (7.8 us) at 140 MHz, and a larger value would break the DRAM's
+       refresh requirement.
 
 A write to ``REFRESH`` stores ``INTERVAL`` as the lower of the written value
 and 1092. Reads and commits return the stored value. Release 1.2 clamps the
 field in this way, and releases 1.0 and 1.1 stored any 16-bit value.
+
+Picks stop two edges before each due refresh, and a refresh occupies 28
+cycles, so an ``INTERVAL`` of 30 or less leaves no edge for a pick. The
+refreshes then follow each other and no request is served until a larger
+value is committed. Releases 1.0 to 1.2 took picks up to the edge before a
+due refresh and still served requests at 29 and 30.
 
 INIT_WAIT (0x00C)
 ~~~~~~~~~~~~~~~~~

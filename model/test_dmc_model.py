@@ -78,6 +78,13 @@ class RegisterWrites(unittest.TestCase):
         starts = [refresh.start for refresh in controller.refreshes]
         self.assertEqual(starts, [1094, 2186, 3278])
 
+    def test_short_interval_leaves_no_pick(self):
+        reads = [("R", 0x00100 * (i + 1), 200 + i) for i in range(20)]
+        for interval, served in ((0, False), (5, False), (29, False), (30, False), (31, True)):
+            controller = run(clients_with(disp=reads), [0, 256, 0, 0, 0], [4] * 5, interval, cycles=3000)
+            self.assertEqual(len(controller.patterns) > 0, served, f"REFRESH {interval}")
+            self.assertGreater(len(controller.refreshes), 90, f"REFRESH {interval}")
+
 
 class Ddr2Rules(unittest.TestCase):
     def errors(self, *patterns, refreshes=()):
