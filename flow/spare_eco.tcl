@@ -6,81 +6,7 @@ read_db $base/6_final.odb
 set block [ord::get_db_block]
 set reach [ord::microns_to_dbu $::env(SPARE_ECO_DISTANCE)]
 
-# the base pin INSTANCE/PIN of the description
-proc base_pin { block path } {
-  set cut [string last / $path]
-  set name [string range $path 0 [expr { $cut - 1 }]]
-  set inst [$block findInst $name]
-  if { $inst eq "NULL" } {
-    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
-  }
-  if { $inst eq "NULL" } {
-    utl::error FLW 971 "no instance $name in the base"
-  }
-  set iterm [$inst findITerm [string range $path [expr { $cut + 1 }] end]]
-  if { $iterm eq "NULL" } {
-    utl::error FLW 971 "no pin $path in the base"
-  }
-  return $iterm
-}
-
-proc point { iterm } {
-  lassign [$iterm getAvgXY] found x y
-  if { !$found } {
-    set box [[$iterm getInst] getBBox]
-    return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
-  }
-  return [list $x $y]
-}
-
-proc centre { points } {
-  set xs [lmap place $points { lindex $place 0 }]
-  set ys [lmap place $points { lindex $place 1 }]
-  return [list [expr { round([tcl::mathfunc::double [::tcl::mathop::+ {*}$xs]] / [llength $xs]) }] \
-    [expr { round([tcl::mathfunc::double [::tcl::mathop::+ {*}$ys]] / [llength $ys]) }]]
-}
-
-proc distance { from to } {
-  return [expr { abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1]) }]
-}
-
-proc is_tie_net { net } {
-  foreach iterm [$net getITerms] {
-    if { [$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]] } {
-      return 1
-    }
-  }
-  return 0
-}
-
-# free: every input on a tie net or open, the output open
-proc is_free { inst } {
-  foreach iterm [$inst getITerms] {
-    if { [$iterm getSigType] in {POWER GROUND} } {
-      continue
-    }
-    set net [$iterm getNet]
-    if { [$iterm isOutputSignal] && $net ne "NULL" } {
-      return 0
-    }
-    if { [$iterm isInputSignal] && $net ne "NULL" && ![is_tie_net $net] } {
-      return 0
-    }
-  }
-  return 1
-}
-
-# dont_touch, which the spares and tie nets carry, is lifted for an edit and put back after it
-proc lift_dont_touch { objects } {
-  set held {}
-  foreach object [lsort -unique $objects] {
-    if { [$object isDoNotTouch] } {
-      $object setDoNotTouch 0
-      lappend held $object
-    }
-  }
-  return $held
-}
+source [file join [file dirname [info script]] spare_eco_procs.tcl]
 
 # the description, with every base net resolved before any edit
 set file [open $::env(SPARE_ECO_GATES)]
@@ -90,6 +16,7 @@ set nets [dict create]
 set named [dict create]
 set gates [dict create]
 set moves {}
+set retied {}
 set line_number 0
 foreach line $lines {
   incr line_number
@@ -98,7 +25,7 @@ foreach line $lines {
     continue
   }
   set rest [lassign $words kind name]
-  if { $kind ne "move" && ([dict exists $nets $name] || [dict exists $gates $name]) } {
+  if { $kind ni {move tie} && ([dict exists $nets $name] || [dict exists $gates $name]) } {
     utl::error FLW 972 "line $line_number: $name is named twice"
   }
   if { $kind eq "net" && [llength $rest] == 1 } {
@@ -119,8 +46,14 @@ foreach line $lines {
     dict set gates $name [dict create master [lindex $rest 0] inputs $inputs line $line_number]
   } elseif { $kind eq "move" && [llength $rest] == 1 } {
     lappend moves [list [base_pin $block $name] [lindex $rest 0] $line_number]
+  } elseif { $kind eq "tie" && [lindex $rest 0] in {low high} && [llength $rest] == 1 } {
+    set iterm [base_pin $block $name]
+    if { ![$iterm isInputSignal] } {
+      utl::error FLW 972 "line $line_number: $name is not an input"
+    }
+    lappend retied [list $iterm [lindex $rest 0] $line_number]
   } else {
-    utl::error FLW 972 "line $line_number: not a net, gate or move line"
+    utl::error FLW 972 "line $line_number: not a net, gate, move or tie line"
   }
 }
 dict for {name gate} $gates {
@@ -137,24 +70,9 @@ foreach move $moves {
 }
 
 # the base as it is: cells and places, and the wiring of every net
-set cells {}
-foreach inst [$block getInsts] {
-  lappend cells [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
-}
-set wiring [dict create]
-set wire_before 0
-foreach net [$block getNets] {
-  set wire [$net getWire]
-  if { $wire eq "NULL" } {
-    continue
-  }
-  set shapes {}
-  for {set index 0} {$index < [$wire length]} {incr index} {
-    lappend shapes [$wire getOpcode $index] [$wire getData $index]
-  }
-  dict set wiring [$net getName] [join $shapes]
-  incr wire_before [$wire getLength]
-}
+set cells [cell_list $block]
+set wiring [wiring $block]
+set wire_before [wire_length $block]
 
 # free spares by type
 set spares [dict create]
@@ -242,7 +160,54 @@ dict for {name gate} $gates {
   utl::info FLW 974 "gate $name: [[lindex $best 0] getName] ($master), [ord::dbu_to_microns $nearest] um"
 }
 
-# edits: spares off their ties, new nets, sinks moved
+# a re-tied input takes the nearest tie cell of its level in the base's logic that drives fewer than
+# 8 pins, within the 40 um of the tie rule. the spares' own ties are left to their clusters
+set tie_reach [ord::microns_to_dbu 40]
+set tie_cells [dict create tielo {} tiehi {}]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if { $master in {sg13g2_tielo sg13g2_tiehi} && ![string match spare_* [$inst getName]] } {
+    foreach iterm [$inst getITerms] {
+      if { [$iterm isOutputSignal] && [$iterm getNet] ne "NULL" } {
+        dict lappend tie_cells [string range $master 7 end] [list $inst [$iterm getNet]]
+      }
+    }
+  }
+}
+set loads [dict create]
+set tied {}
+foreach retie $retied {
+  lassign $retie iterm level line_number
+  set kind [expr { $level eq "low" ? "tielo" : "tiehi" }]
+  set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  set net [$iterm getNet]
+  if { $net ne "NULL" && [lsearch -exact -index 1 [dict get $tie_cells $kind] $net] >= 0 } {
+    utl::error FLW 984 "line $line_number: $pin is already tied $level"
+  }
+  set target [point $iterm]
+  set best {}
+  set nearest Inf
+  foreach tie [dict get $tie_cells $kind] {
+    lassign $tie inst tie_net
+    if { ![dict exists $loads $tie_net] } {
+      dict set loads $tie_net [expr { [llength [$tie_net getITerms]] - 1 }]
+    }
+    set span [distance $target [box_centre $inst]]
+    if { [dict get $loads $tie_net] < 8 && $span < $nearest } {
+      set best $tie
+      set nearest $span
+    }
+  }
+  if { $best eq "" || $nearest > $tie_reach } {
+    set seen [expr { $best eq "" ? "none has a free pin" : "the nearest with a free pin is [ord::dbu_to_microns $nearest] um away" }]
+    utl::error FLW 984 "line $line_number: no sg13g2_$kind with a free pin within 40 um of $pin, $seen"
+  }
+  dict incr loads [lindex $best 1]
+  lappend tied [list $iterm {*}$best $nearest]
+  utl::info FLW 985 "tie $pin: [[lindex $best 0] getName], [ord::dbu_to_microns $nearest] um"
+}
+
+# edits: spares off their ties, new nets, sinks moved, inputs tied anew
 set touched {}
 set involved [dict values $nets]
 dict for {name choice} $picked {
@@ -256,6 +221,13 @@ dict for {name choice} $picked {
 }
 foreach move $moves {
   lappend involved [[lindex $move 0] getInst] [[lindex $move 0] getNet]
+}
+foreach tie $tied {
+  lassign $tie iterm inst net
+  lappend involved [$iterm getInst] $net
+  if { [$iterm getNet] ne "NULL" } {
+    lappend involved [$iterm getNet]
+  }
 }
 set held [lift_dont_touch $involved]
 global_route -start_incremental
@@ -310,6 +282,15 @@ foreach move $moves {
   $iterm disconnect
   $iterm connect [$block findNet $name]
 }
+foreach tie $tied {
+  lassign $tie iterm inst net
+  if { [$iterm getNet] ne "NULL" } {
+    lappend touched [$iterm getNet]
+    $iterm disconnect
+  }
+  $iterm connect $net
+  lappend touched $net
+}
 foreach object $held {
   $object setDoNotTouch 1
 }
@@ -319,8 +300,37 @@ foreach net $touched {
     odb::dbWire_destroy [$net getWire]
   }
 }
-utl::info FLW 977 "[dict size $picked] spares connected, [llength $moves] pins moved, [llength $touched] nets touched"
+utl::info FLW 977 "[dict size $picked] spares connected, [llength $moves] pins moved, [llength $tied] pins tied,\
+  [llength $touched] nets touched"
 write_db $release/spare_eco_1_edit.odb
+set picks {}
+dict for {name choice} $picked {
+  lassign $choice spare x y span
+  lappend picks [list $name [$spare getName] [[$spare getMaster] getName] $x $y $span]
+}
+set ties {}
+foreach tie $tied {
+  lassign $tie iterm inst net span
+  lappend ties [list [[$iterm getInst] getName]/[[$iterm getMTerm] getName] [$inst getName] [[$inst getMaster] getName] $span]
+}
+
+# with SPARE_ECO_WIRING held, the touched nets are routed in a session of their own in which every
+# other net is held (flow/spare_eco_held.tcl), and flow/spare_eco_splice.tcl puts their wiring into
+# this database. the edits and their figures are handed over in a file
+if { $::env(SPARE_ECO_WIRING) eq "held" } {
+  write_def $release/spare_eco_1_edit.def
+  set state [open $release/spare_eco_1_edit.tcl w]
+  set names [lmap net $touched { $net getName }]
+  puts $state [list set touched $names]
+  puts $state [list set base_wiring [dict filter $wiring script {name shapes} { expr { $name in $names } }]]
+  puts $state [list set picks $picks]
+  puts $state [list set ties $ties]
+  puts $state [list set wire_before $wire_before]
+  close $state
+  exit
+} elseif { $::env(SPARE_ECO_WIRING) ne "router" } {
+  utl::error FLW 986 "SPARE_ECO_WIRING is $::env(SPARE_ECO_WIRING), not router or held"
+}
 
 # the touched nets routed again, incrementally. SPARE_ECO_ROUTE_OPTIONS holds the router's own options,
 # which keep its antenna cures to metal, because its other cures add cells
@@ -348,23 +358,7 @@ if { [check_antennas -report_file $reports/spare_eco_antennas.rpt] > 0 } {
     if { [$net isSpecial] || [$net getWire] eq "NULL" || [check_antennas -net [$net getName] -report_file $reports/spare_eco_net.rpt] == 0 } {
       continue
     }
-    set file [open $reports/spare_eco_net.rpt]
-    set gate_pins {}
-    foreach {match path} [regexp -all -inline -line {^\s*Pin:\s+(\S+)} [read $file]] {
-      lappend gate_pins [point [base_pin $block $path]]
-    }
-    close $file
-    set target [centre $gate_pins]
-    set best {}
-    set nearest Inf
-    foreach diode $diodes {
-      set box [$diode getBBox]
-      set span [distance $target [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]]
-      if { $span < $nearest } {
-        set best $diode
-        set nearest $span
-      }
-    }
+    lassign [nearest_diode $block $diodes $reports/spare_eco_net.rpt] best nearest
     if { $best eq "" } {
       utl::error FLW 979 "net [$net getName] breaks the antenna rule and no spare diode is free"
     }
@@ -404,59 +398,22 @@ if { [check_antennas -report_file $reports/spare_eco_antennas.rpt] > 0 } {
 }
 
 # no cell added, removed, moved or resized
-set after {}
-foreach inst [$block getInsts] {
-  lappend after [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
-}
-if { [lsort $after] ne [lsort $cells] } {
+if { [cell_list $block] ne $cells } {
   utl::error FLW 982 "the cells or their places changed"
 }
 
 # figures: spares by type, nets touched and nets whose wiring changed, wire added
-set changed {}
-set wire_after 0
-foreach net [$block getNets] {
-  set wire [$net getWire]
-  set shapes {}
-  if { $wire ne "NULL" } {
-    for {set index 0} {$index < [$wire length]} {incr index} {
-      lappend shapes [$wire getOpcode $index] [$wire getData $index]
-    }
-    incr wire_after [$wire getLength]
-  }
-  set name [$net getName]
-  if { ![dict exists $wiring $name] && $wire ne "NULL" || [dict exists $wiring $name] && [dict get $wiring $name] ne [join $shapes] } {
-    lappend changed $name
-  }
-}
-set summary [open $reports/spare_eco.txt w]
-dict for {name choice} $picked {
-  lassign $choice spare x y span
-  puts $summary "gate $name [$spare getName] [[$spare getMaster] getName] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] [ord::dbu_to_microns $span]"
-}
+set changed [rewired $wiring [wiring $block]]
+set wire_added [expr { [wire_length $block] - $wire_before }]
+set diodes {}
 foreach diode $diodes_used {
   lassign $diode name spare span
-  puts $summary "diode $name [$spare getName] [[$spare getMaster] getName] [ord::dbu_to_microns $span]"
+  lappend diodes [list $name [$spare getName] [[$spare getMaster] getName] $span]
 }
-set types [dict create]
-dict for {name choice} $picked {
-  dict incr types [[[lindex $choice 0] getMaster] getName]
-}
-foreach diode $diodes_used {
-  dict incr types [[[lindex $diode 1] getMaster] getName]
-}
-dict for {master count} $types {
-  puts $summary "spares $master $count"
-}
-puts $summary "nets_touched [llength $touched]"
-puts $summary "nets_rewired [llength $changed]"
-puts $summary "wire_added_um [ord::dbu_to_microns [expr { $wire_after - $wire_before }]]"
-foreach name [lsort $changed] {
-  puts $summary "rewired $name [expr { [lsearch -exact [lmap net $touched { $net getName }] $name] >= 0 ? "touched" : "neighbour" }]"
-}
-close $summary
+set touched [lmap net $touched { $net getName }]
+write_summary $block $reports/spare_eco.txt $picks $diodes $ties $touched $changed $wire_added
 utl::info FLW 983 "[llength $touched] nets touched, [llength $changed] nets with new wiring,\
-  [ord::dbu_to_microns [expr { $wire_after - $wire_before }]] um of wire added"
+  [ord::dbu_to_microns $wire_added] um of wire added"
 
 write_db $release/6_1_fill.odb
 file copy -force $base/6_final.sdc $release/6_1_fill.sdc

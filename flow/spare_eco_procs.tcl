@@ -1,0 +1,329 @@
+# the base pin INSTANCE/PIN of a description
+proc base_pin { block path } {
+  set cut [string last / $path]
+  set name [string range $path 0 [expr { $cut - 1 }]]
+  set inst [$block findInst $name]
+  if { $inst eq "NULL" } {
+    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+  }
+  if { $inst eq "NULL" } {
+    utl::error FLW 971 "no instance $name in the base"
+  }
+  set iterm [$inst findITerm [string range $path [expr { $cut + 1 }] end]]
+  if { $iterm eq "NULL" } {
+    utl::error FLW 971 "no pin $path in the base"
+  }
+  return $iterm
+}
+
+proc point { iterm } {
+  lassign [$iterm getAvgXY] found x y
+  if { !$found } {
+    set box [[$iterm getInst] getBBox]
+    return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+  }
+  return [list $x $y]
+}
+
+proc centre { points } {
+  set xs [lmap place $points { lindex $place 0 }]
+  set ys [lmap place $points { lindex $place 1 }]
+  return [list [expr { round([tcl::mathfunc::double [::tcl::mathop::+ {*}$xs]] / [llength $xs]) }] \
+    [expr { round([tcl::mathfunc::double [::tcl::mathop::+ {*}$ys]] / [llength $ys]) }]]
+}
+
+proc box_centre { inst } {
+  set box [$inst getBBox]
+  return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+}
+
+proc distance { from to } {
+  return [expr { abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1]) }]
+}
+
+proc is_tie_net { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]] } {
+      return 1
+    }
+  }
+  return 0
+}
+
+# free: every input on a tie net or open, the output open
+proc is_free { inst } {
+  foreach iterm [$inst getITerms] {
+    if { [$iterm getSigType] in {POWER GROUND} } {
+      continue
+    }
+    set net [$iterm getNet]
+    if { [$iterm isOutputSignal] && $net ne "NULL" } {
+      return 0
+    }
+    if { [$iterm isInputSignal] && $net ne "NULL" && ![is_tie_net $net] } {
+      return 0
+    }
+  }
+  return 1
+}
+
+# dont_touch, which the spares and tie nets carry, is lifted for an edit and put back after it
+proc lift_dont_touch { objects } {
+  set held {}
+  foreach object [lsort -unique $objects] {
+    if { [$object isDoNotTouch] } {
+      $object setDoNotTouch 0
+      lappend held $object
+    }
+  }
+  return $held
+}
+
+# every cell with its type and place, and the wiring of every net as the database encodes it
+proc cell_list { block } {
+  set cells {}
+  foreach inst [$block getInsts] {
+    lappend cells [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
+  }
+  return [lsort $cells]
+}
+
+proc wiring { block } {
+  set found [dict create]
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if { $wire eq "NULL" } {
+      continue
+    }
+    set shapes {}
+    for {set index 0} {$index < [$wire length]} {incr index} {
+      lappend shapes [$wire getOpcode $index] [$wire getData $index]
+    }
+    dict set found [$net getName] [join $shapes]
+  }
+  return $found
+}
+
+proc wire_length { block } {
+  set length 0
+  foreach net [$block getNets] {
+    if { [$net getWire] ne "NULL" } {
+      incr length [[$net getWire] getLength]
+    }
+  }
+  return $length
+}
+
+# nets whose wiring differs between two snapshots
+proc rewired { before after } {
+  set changed {}
+  foreach name [lsort -unique [concat [dict keys $before] [dict keys $after]]] {
+    if { ![dict exists $before $name] || ![dict exists $after $name] || [dict get $before $name] ne [dict get $after $name] } {
+      lappend changed $name
+    }
+  }
+  return $changed
+}
+
+# the free spare diode nearest the gates that a net charges, from check_antennas' report of the net
+proc nearest_diode { block diodes report } {
+  set file [open $report]
+  set gate_pins {}
+  foreach {match path} [regexp -all -inline -line {^\s*Pin:\s+(\S+)} [read $file]] {
+    lappend gate_pins [point [base_pin $block $path]]
+  }
+  close $file
+  set target [centre $gate_pins]
+  set best {}
+  set nearest Inf
+  foreach diode $diodes {
+    set span [distance $target [box_centre $diode]]
+    if { $span < $nearest } {
+      set best $diode
+      set nearest $span
+    }
+  }
+  return [list $best $nearest]
+}
+
+# a wire as a list of the encoder's steps, with layers, vias and pins by name, so that it can be
+# written out of one database and built again in another
+proc wire_steps { wire } {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set steps {}
+  while { [set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE } {
+    switch $opcode \
+      $::odb::dbWireDecoder_PATH {
+        lappend steps [list path [[$decoder getLayer] getName] [$decoder getWireType] {}]
+      } $::odb::dbWireDecoder_JUNCTION {
+        lappend steps [list junction [$decoder getJunctionValue] [$decoder getWireType] {}]
+      } $::odb::dbWireDecoder_SHORT {
+        lappend steps [list short [$decoder getJunctionValue] [[$decoder getLayer] getName] [$decoder getWireType]]
+      } $::odb::dbWireDecoder_VWIRE {
+        lappend steps [list vwire [$decoder getJunctionValue] [[$decoder getLayer] getName] [$decoder getWireType]]
+      } $::odb::dbWireDecoder_POINT {
+        lappend steps [list point {*}[$decoder getPoint] [$decoder getJunctionId]]
+      } $::odb::dbWireDecoder_POINT_EXT {
+        lappend steps [list point_ext {*}[$decoder getPoint_ext] [$decoder getJunctionId]]
+      } $::odb::dbWireDecoder_VIA {
+        lappend steps [list via [[$decoder getVia] getName] [$decoder getJunctionId]]
+      } $::odb::dbWireDecoder_TECH_VIA {
+        lappend steps [list tech_via [[$decoder getTechVia] getName] [$decoder getJunctionId]]
+      } $::odb::dbWireDecoder_RECT {
+        lappend steps [list rect {*}[$decoder getRect]]
+      } $::odb::dbWireDecoder_ITERM {
+        set iterm [$decoder getITerm]
+        lappend steps [list iterm [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+      } $::odb::dbWireDecoder_BTERM {
+        lappend steps [list bterm [[$decoder getBTerm] getName]]
+      } $::odb::dbWireDecoder_RULE {
+        # the rule of the path or junction just read
+        set rule [$decoder getRule]
+        set last [lindex $steps end]
+        lset last 3 [list [[$rule getNonDefaultRule] getName] [[$rule getLayer] getName]]
+        lset steps end $last
+      }
+  }
+  return $steps
+}
+
+proc build_wire { block net steps } {
+  set tech [[$block getDb] getTech]
+  set encoder [odb::dbWireEncoder]
+  $encoder begin [odb::dbWire_create $net]
+  set junctions [dict create]
+  foreach step $steps {
+    set rest [lassign $step kind]
+    switch $kind {
+      path {
+        lassign $rest layer type rule
+        if { $rule eq "" } {
+          $encoder newPath [$tech findLayer $layer] $type
+        } else {
+          $encoder newPath [$tech findLayer $layer] $type [layer_rule $block $rule]
+        }
+      }
+      junction {
+        lassign $rest junction type rule
+        if { $rule eq "" } {
+          $encoder newPath [dict get $junctions $junction] $type
+        } else {
+          $encoder newPath [dict get $junctions $junction] $type [layer_rule $block $rule]
+        }
+      }
+      short {
+        lassign $rest junction layer type
+        $encoder newPathShort [dict get $junctions $junction] [$tech findLayer $layer] $type
+      }
+      vwire {
+        lassign $rest junction layer type
+        $encoder newPathVirtualWire [dict get $junctions $junction] [$tech findLayer $layer] $type
+      }
+      point {
+        lassign $rest x y junction
+        dict set junctions $junction [$encoder addPoint $x $y]
+      }
+      point_ext {
+        lassign $rest x y extension junction
+        dict set junctions $junction [$encoder addPoint $x $y $extension]
+      }
+      via {
+        lassign $rest name junction
+        dict set junctions $junction [$encoder addVia [$block findVia $name]]
+      }
+      tech_via {
+        lassign $rest name junction
+        dict set junctions $junction [$encoder addTechVia [$tech findVia $name]]
+      }
+      rect {
+        $encoder addRect {*}$rest
+      }
+      iterm {
+        lassign $rest inst pin
+        $encoder addITerm [[$block findInst $inst] findITerm $pin]
+      }
+      bterm {
+        $encoder addBTerm [$block findBTerm [lindex $rest 0]]
+      }
+    }
+  }
+  $encoder end
+}
+
+proc layer_rule { block rule } {
+  lassign $rule name layer
+  return [[$block findNonDefaultRule $name] getLayerRule [[[$block getDb] getTech] findLayer $layer]]
+}
+
+# wire length and via count by layer of the named nets
+proc layer_use { block names } {
+  set use [dict create]
+  set shape [odb::dbShape]
+  foreach name $names {
+    set net [$block findNet $name]
+    if { $net eq "NULL" || [$net getWire] eq "NULL" } {
+      continue
+    }
+    set shapes [odb::dbWireShapeItr]
+    $shapes begin [$net getWire]
+    while { [$shapes next $shape] } {
+      if { [$shape isVia] } {
+        set via [expr { [$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia] }]
+        foreach box [$via getBoxes] {
+          set layer [$box getTechLayer]
+          if { [$layer getType] eq "CUT" } {
+            dict incr use "[$layer getName] vias"
+          }
+        }
+      } else {
+        dict incr use "[[$shape getTechLayer] getName] wire" [$shape getLength]
+      }
+    }
+  }
+  return $use
+}
+
+# the stage's summary: spares taken, ties, nets touched and rewired, wire added, the layers of the
+# touched nets' wiring, and the names of the nets rewired and touched
+proc write_summary { block path picks diodes ties touched changed wire_added } {
+  set summary [open $path w]
+  foreach pick $picks {
+    lassign $pick name spare master x y span
+    puts $summary "gate $name $spare $master [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] [ord::dbu_to_microns $span]"
+  }
+  foreach diode $diodes {
+    lassign $diode name spare master span
+    puts $summary "diode $name $spare $master [ord::dbu_to_microns $span]"
+  }
+  foreach tie $ties {
+    lassign $tie pin cell master span
+    puts $summary "tie $pin $cell $master [ord::dbu_to_microns $span]"
+  }
+  set types [dict create]
+  foreach pick $picks {
+    dict incr types [lindex $pick 2]
+  }
+  foreach diode $diodes {
+    dict incr types [lindex $diode 2]
+  }
+  dict for {master count} $types {
+    puts $summary "spares $master $count"
+  }
+  puts $summary "nets_touched [llength $touched]"
+  puts $summary "nets_rewired [llength $changed]"
+  puts $summary "wire_added_um [ord::dbu_to_microns $wire_added]"
+  set use [layer_use $block $touched]
+  foreach key [lsort [dict keys $use]] {
+    set amount [dict get $use $key]
+    lassign $key layer kind
+    puts $summary [expr { $kind eq "wire" ? "layer_wire_um $layer [ord::dbu_to_microns $amount]" : "layer_vias $layer $amount" }]
+  }
+  foreach name [lsort $changed] {
+    puts $summary "rewired $name [expr { $name in $touched ? "touched" : "neighbour" }]"
+  }
+  foreach name [lsort $touched] {
+    puts $summary "touched $name"
+  }
+  close $summary
+}
