@@ -123,6 +123,18 @@ eco-synth: eco-source
 	$(MAKE) --no-print-directory synth FLOW_BUILD=$(ECO_BUILD)/flow \
 		RTL_FILES="$(addprefix $(abspath $(ECO_SOURCE))/rtl/,$(notdir $(wildcard rtl/*.sv)))"
 
+# the metal revisions, made by make spare-eco in this order, each on the final layout of the one before:
+# its flow variant, gate description and way of wiring. release 1.2's layout is checked against its
+# checksum before release 1.3's change is made on it, and release 1.3's change is routed with every
+# other wire held, on Metal2 and Metal3 alone
+SPARE_ECO_REVISIONS := release_1_2 release
+REVISION_GATES_release_1_2 := eco/refresh_clamp.gates
+REVISION_WIRING_release_1_2 := router
+REVISION_SUM_release_1_2 := eco/release_1_2_layout.sha256
+REVISION_GATES_release := eco/refresh_stop.gates
+REVISION_WIRING_release := held
+REVISION_LAYERS_release := Metal2-Metal3
+
 # the base that the ECO is made on, known by a sha256 of the cells and places of its final layout,
 # recorded when the base was signed off. base-check stops where the flow has built another base
 BASE_SUM := eco/base_layout.sha256
