@@ -2430,10 +2430,17 @@ A change is made in these steps.
    status, and over the ports, the signal nets with their pins and wires and
    the supply nets) and stops on any other base, a base rewired or rerouted
    on the same places included.
-#. ``make spare-eco`` makes the change on the base's final database as flow
-   variant ``release`` (``flow/spare_eco.tcl``), then writes its GDS and
-   netlist, extracts it and times every mode at each corner. ``make
-   grid-check`` then holds the release's grid to the base's.
+#. ``make spare-eco`` makes the revisions that ``SPARE_ECO_REVISIONS`` lists
+   (Makefile) in their order, each on the final database of the one before
+   and as a flow variant of its own (``flow/spare_eco.tcl``), and writes the
+   GDS and netlist of each. Flow variant ``release_1_2`` is the REFRESH clamp
+   on the base, and flow variant ``release``, the last, is release 1.3's
+   change on release 1.2's layout. A revision with a recorded checksum is
+   compared with it as the base is, and on another sum the stage stops before
+   the next revision. ``eco/release_1_2_layout.sha256`` holds the sum of
+   release 1.2's final layout. The stage then extracts the last revision and
+   times every mode at each corner, and ``make grid-check`` holds its grid to
+   the base's.
 #. The release is signed off with ``[frozen]`` as above and the equivalence
    check against the netlist of step 1. The new nets must meet setup and
    hold in every mode at both corners, the slew and capacitance limits and
@@ -2468,7 +2475,23 @@ nearest the gates that it charges and is routed again, and a violation
 after that stops the stage. The router may also move wires of untouched
 nets beside the new ones. The stage counts those apart from the touched
 nets, checks that every cell is as in the base, and reports the spares taken
-by type and the wire added.
+by type, the wire added and the layers of the touched nets' wiring.
+
+A revision made on a layout that has been released keeps every wire that
+its change does not touch, so that its masks hold the change alone. Its
+touched nets are routed with the other wiring held
+(``REVISION_WIRING_<variant>`` is ``held``). A scratch design is read from
+the edited layout's DEF, every untouched net's wires and vias become special
+wiring there, which the router routes around and never moves, and the
+touched nets are routed on the layers that the revision names
+(``REVISION_LAYERS_<variant>``). Their wiring is then built into the edited
+database. The stage stops on a routing or antenna violation anywhere in the
+layout, on a cell that is not as before, and on an untouched net whose
+wiring differs from the layout that the revision was made on, which it
+checks on the final DEF as well. The REFRESH clamp keeps the router's way in
+which release 1.2 was made, so that its revision gives release 1.2's layout
+exactly, with the one untouched net that the router moved there
+(``apb_reset_buffer_1_14_net``).
 
 A description is a text file of lines, with ``#`` starting a comment. Names
 are unique within the file. A base net is named by a pin that it reaches in
@@ -2491,6 +2514,11 @@ any change is made.
        is a ``net`` or a ``gate`` name
    * - ``move INSTANCE/PIN NAME``
      - the base pin leaves its net for the output of gate ``NAME``
+   * - ``tie INSTANCE/PIN low|high``
+     - the base input leaves its net for the nearest tie cell of that level
+       in the base's logic that drives fewer than 8 pins, within 40 um of
+       the pin (the tie rule of section `Floorplan`_). The spares' own ties
+       are left to their clusters
 
 The REFRESH clamp of release 1.2 is made in this way
 (``eco/refresh_clamp.gates``). Its comparison reads the D nets of the 16
