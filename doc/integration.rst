@@ -40,9 +40,10 @@ router's own extraction of the layout is not delivered. ``make signoff`` runs
 ``make views`` before the sign-off. ``make hand-off-views FINAL=folder``
 writes the same views from a final layout that is already built, without
 running the layout or the ECO, and ``VIEWS=folder`` puts them elsewhere.
-The views of release 1.2 were written in this way from flow variant
-``release`` of ``make spare-eco``, the base's final layout after the
-engineering change, in 18 minutes. ``make hand-off-views`` ends with
+The views of release 1.2 were written in this way from the base's final
+layout after the engineering change, flow variant ``release`` of ``make
+spare-eco`` at commit e998a4d (``release_1_2`` since release 1.3), in 18
+minutes. ``make hand-off-views`` ends with
 ``make views-timing`` and ``make views-ir``, which write the timing and IR
 reports of `Results`_ into ``reports/`` beside the views. The IR
 reports need one run of the workload on the final netlist, which takes

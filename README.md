@@ -135,7 +135,7 @@ on a clean clone.
 | `make bench-verilator` | the twelve testbench runs in Verilator; the simulator's targets are listed in tools/README.rst |
 | `make place`, `make layout`, `make eco` | placement; the whole flow of the base to GDS, spare cells included; the timing ECO on the routed base |
 | `make eco-source`, `make eco-synth` | the patches of eco/ applied to a copy of rtl/ and tb/ in build/eco/source, and that copy synthesized |
-| `make base-check`, `make spare-eco`, `make grid-check` | the base's checksum against eco/base_layout.sha256; the change of eco/refresh_clamp.gates made on the base's spare cells as flow variant `release`, extracted and timed; the release's grid against the base's |
+| `make base-check`, `make spare-eco`, `make grid-check` | the base's checksum against eco/base_layout.sha256; the metal revisions made in order on the base's spare cells, release 1.2's change of eco/refresh_clamp.gates as flow variant `release_1_2`, checked against eco/release_1_2_layout.sha256, then release 1.3's change of eco/refresh_stop.gates on that layout as flow variant `release`, extracted and timed; the release's grid against the base's |
 | `make eco-paths` | setup and hold at the pins that the spare-cell ECO moved and slew on its new nets, each mode at the slow and fast corners |
 | `make views` | the base, its timing ECO, the base check, the spare-cell ECO and the hand-off views of the release in build/views (GDS, LEF, Liberty per mode and corner, netlist, SPEF per corner, SDC, scan chain definition, timing and IR reports); `make hand-off-views FINAL=folder` writes the views alone from a final layout already built |
 | `make ir-picture` | runs/ir.png, the static drop of the higher load over the outline, from the views' IR reports (`make signoff` draws it into build/checks/ir.png) |
