@@ -207,8 +207,11 @@ foreach retie $retied {
   utl::info FLW 985 "tie $pin: [[lindex $best 0] getName], [ord::dbu_to_microns $nearest] um"
 }
 
-# edits: spares off their ties, new nets, sinks moved, inputs tied anew
+# edits: spares off their ties, new nets, sinks moved, inputs tied anew. a net that loses a pin is
+# routed anew. with held wiring, a base net that only gains pins and whose wiring lies on the
+# revision's layers keeps its wires and gets a branch
 set touched {}
+set losing {}
 set involved [dict values $nets]
 dict for {name choice} $picked {
   set spare [lindex $choice 0]
@@ -249,6 +252,7 @@ dict for {name choice} $picked {
     if { [$iterm isInputSignal] } {
       if { [$iterm getNet] ne "NULL" } {
         lappend touched [$iterm getNet]
+        lappend losing [$iterm getNet]
         $iterm disconnect
       }
     } else {
@@ -279,6 +283,7 @@ dict for {name choice} $picked {
 foreach move $moves {
   lassign $move iterm name
   lappend touched [$iterm getNet]
+  lappend losing [$iterm getNet]
   $iterm disconnect
   $iterm connect [$block findNet $name]
 }
@@ -286,6 +291,7 @@ foreach tie $tied {
   lassign $tie iterm inst net
   if { [$iterm getNet] ne "NULL" } {
     lappend touched [$iterm getNet]
+    lappend losing [$iterm getNet]
     $iterm disconnect
   }
   $iterm connect $net
@@ -295,8 +301,16 @@ foreach object $held {
   $object setDoNotTouch 1
 }
 set touched [lsort -unique $touched]
+set extended {}
+if { $::env(SPARE_ECO_WIRING) eq "held" } {
+  set layers [revision_layers [[$block getDb] getTech] $::env(SPARE_ECO_LAYERS)]
+}
 foreach net $touched {
-  if { [$net getWire] ne "NULL" } {
+  if { $::env(SPARE_ECO_WIRING) eq "held" && [$net getWire] ne "NULL" && $net ni $losing
+    && [llength [lmap key [dict keys [layer_use $block [list [$net getName]]]] {
+      expr { [lindex $key 0] in $layers ? [continue] : $key } }]] == 0 } {
+    lappend extended [$net getName]
+  } elseif { [$net getWire] ne "NULL" } {
     odb::dbWire_destroy [$net getWire]
   }
 }
@@ -322,6 +336,7 @@ if { $::env(SPARE_ECO_WIRING) eq "held" } {
   set state [open $release/spare_eco_1_edit.tcl w]
   set names [lmap net $touched { $net getName }]
   puts $state [list set touched $names]
+  puts $state [list set extended $extended]
   puts $state [list set base_wiring [dict filter $wiring script {name shapes} { expr { $name in $names } }]]
   puts $state [list set picks $picks]
   puts $state [list set ties $ties]

@@ -42,7 +42,12 @@ foreach net [$block getNets] {
 }
 utl::info FLW 990 "$held nets held, [llength $touched] nets to route on $::env(SPARE_ECO_LAYERS)"
 
-# the touched nets, on the layers of SPARE_ECO_LAYERS alone
+# the touched nets, on the layers of SPARE_ECO_LAYERS alone. a base net that only gains pins keeps its
+# wiring and gets a branch, which the router adds to the wires that it loads
+set kept [dict create]
+foreach name $extended {
+  dict set kept $name [wire_shapes [[$block findNet $name] getWire]]
+}
 lassign [split $::env(SPARE_ECO_LAYERS) -] bottom top
 set_routing_layers -signal $::env(SPARE_ECO_LAYERS)
 global_route
@@ -99,6 +104,20 @@ if { [check_antennas -report_file $reports/spare_eco_antennas.rpt] > 0 } {
   if { [check_antennas -report_file $reports/spare_eco_antennas.rpt] > 0 } {
     utl::error FLW 981 "antenna violations remain with spare diodes, see $reports/spare_eco_antennas.rpt"
   }
+}
+
+# the kept wiring still in place, and every touched net on the revision's layers
+dict for {name shapes} $kept {
+  set lost [lost_shapes $shapes [wire_shapes [[$block findNet $name] getWire]]]
+  if { [llength $lost] > 0 } {
+    utl::error FLW 991 "net $name gains pins and keeps its wiring, but the router moved [llength $lost] of its\
+      [llength $shapes] shapes, such as [lindex $lost 0]"
+  }
+}
+set layers [revision_layers [[$block getDb] getTech] $::env(SPARE_ECO_LAYERS)]
+set outside [lmap key [dict keys [layer_use $block $touched]] { expr { [lindex $key 0] in $layers ? [continue] : [lindex $key 0] } }]
+if { [llength $outside] > 0 } {
+  utl::error FLW 992 "the touched nets' wiring uses [lsort -unique $outside], outside $layers"
 }
 
 # the touched nets' wiring and the diodes, for the edited database

@@ -256,6 +256,88 @@ proc layer_rule { block rule } {
   return [[$block findNonDefaultRule $name] getLayerRule [[[$block getDb] getTech] findLayer $layer]]
 }
 
+# the shapes of a wire, each as its layer or via and its box
+proc wire_shapes { wire } {
+  set found {}
+  set shape [odb::dbShape]
+  set shapes [odb::dbWireShapeItr]
+  $shapes begin $wire
+  while { [$shapes next $shape] } {
+    set box [$shape getBox]
+    set name [expr { [$shape isVia] ? [[expr { [$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia] }] getName] : [[$shape getTechLayer] getName] }]
+    lappend found [list $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  return [lsort -unique $found]
+}
+
+# the layers that a revision on the routing layers bottom-top may change: Metal1 for the pins, the
+# routing layers up to top and the cut layers between them
+proc revision_layers { tech range } {
+  set top [[$tech findLayer [lindex [split $range -] 1]] getRoutingLevel]
+  set layers {}
+  foreach layer [$tech getLayers] {
+    if { [$layer getType] eq "ROUTING" && [$layer getRoutingLevel] <= $top } {
+      lappend layers [$layer getName]
+    } elseif { [$layer getType] eq "CUT" && [$layer getUpperLayer] ne "NULL" && [[$layer getUpperLayer] getRoutingLevel] <= $top
+      && [$layer getLowerLayer] ne "NULL" && [[$layer getLowerLayer] getType] eq "ROUTING" } {
+      lappend layers [$layer getName]
+    }
+  }
+  return $layers
+}
+
+# whether the rectangles of a layer cover a box: each strip between their x edges is covered across
+proc covered { box rects } {
+  lassign $box x0 y0 x1 y1
+  set edges [list $x0 $x1]
+  foreach rect $rects {
+    foreach x [list [lindex $rect 0] [lindex $rect 2]] {
+      if { $x > $x0 && $x < $x1 } {
+        lappend edges $x
+      }
+    }
+  }
+  set edges [lsort -integer -unique $edges]
+  for {set index 1} {$index < [llength $edges]} {incr index} {
+    set middle [expr { ([lindex $edges $index-1] + [lindex $edges $index]) / 2.0 }]
+    set spans [lsort -real -index 0 [lmap rect $rects {
+      expr { [lindex $rect 0] <= $middle && [lindex $rect 2] >= $middle ? [list [lindex $rect 1] [lindex $rect 3]] : [continue] }
+    }]]
+    set reach $y0
+    foreach span $spans {
+      if { [lindex $span 0] > $reach } {
+        break
+      }
+      set reach [expr { max($reach, [lindex $span 1]) }]
+    }
+    if { $reach < $y1 } {
+      return 0
+    }
+  }
+  return 1
+}
+
+# shapes of a wire as wire_shapes gives them that other shapes do not hold: a via must stay as it
+# was, and a wire's box may be split among boxes of its layer
+proc lost_shapes { before after } {
+  set by_layer [dict create]
+  foreach shape $after {
+    dict lappend by_layer [lindex $shape 0] [lrange $shape 1 4]
+  }
+  set lost {}
+  foreach shape $before {
+    if { $shape in $after } {
+      continue
+    }
+    set layer [lindex $shape 0]
+    if { [string match Via* $layer] || ![dict exists $by_layer $layer]
+      || ![covered [lrange $shape 1 4] [dict get $by_layer $layer]] } {
+      lappend lost $shape
+    }
+  }
+  return $lost
+}
+
 # wire length and via count by layer of the named nets
 proc layer_use { block names } {
   set use [dict create]
@@ -284,9 +366,9 @@ proc layer_use { block names } {
   return $use
 }
 
-# the stage's summary: spares taken, ties, nets touched and rewired, wire added, the layers of the
-# touched nets' wiring, and the names of the nets rewired and touched
-proc write_summary { block path picks diodes ties touched changed wire_added } {
+# the stage's summary: spares taken, ties, nets touched, rewired and extended by a branch, wire added,
+# the layers of the touched nets' wiring, and the names of the nets rewired, touched and extended
+proc write_summary { block path picks diodes ties touched changed wire_added {extended {}} } {
   set summary [open $path w]
   foreach pick $picks {
     lassign $pick name spare master x y span
@@ -312,6 +394,7 @@ proc write_summary { block path picks diodes ties touched changed wire_added } {
   }
   puts $summary "nets_touched [llength $touched]"
   puts $summary "nets_rewired [llength $changed]"
+  puts $summary "nets_extended [llength $extended]"
   puts $summary "wire_added_um [ord::dbu_to_microns $wire_added]"
   set use [layer_use $block $touched]
   foreach key [lsort [dict keys $use]] {
@@ -324,6 +407,9 @@ proc write_summary { block path picks diodes ties touched changed wire_added } {
   }
   foreach name [lsort $touched] {
     puts $summary "touched $name"
+  }
+  foreach name [lsort $extended] {
+    puts $summary "extended $name"
   }
   close $summary
 }

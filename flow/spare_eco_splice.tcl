@@ -27,7 +27,9 @@ foreach diode $diodes {
 }
 dict for {name steps} $routed_wiring {
   set net [$block findNet $name]
-  if { [$net getWire] ne "NULL" } {
+  if { $name in $extended } {
+    odb::dbWire_destroy [$net getWire]
+  } elseif { [$net getWire] ne "NULL" } {
     utl::error FLW 987 "touched net $name has wiring in the edited layout"
   }
   if { [llength $steps] > 0 } {
@@ -68,9 +70,9 @@ foreach name $touched {
   }
 }
 set wire_added [expr { [wire_length $block] - $wire_before }]
-write_summary $block $reports/spare_eco.txt $picks $diodes $ties $touched $changed $wire_added
+write_summary $block $reports/spare_eco.txt $picks $diodes $ties $touched $changed $wire_added $extended
 utl::info FLW 983 "[llength $touched] nets touched, [llength $changed] nets with new wiring, none other,\
-  [ord::dbu_to_microns $wire_added] um of wire added"
+  [llength $extended] of them extended by a branch, [ord::dbu_to_microns $wire_added] um of wire added"
 
 write_db $release/6_1_fill.odb
 file copy -force $::env(SPARE_ECO_BASE)/6_final.sdc $release/6_1_fill.sdc
