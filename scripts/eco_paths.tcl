@@ -23,13 +23,16 @@ foreach clock [all_clocks] {
 }
 read_spef $spef
 
-# the pins that the change moved, from the stage's report
+# the pins that the change moved and the nets it touched, from the stage's report
 set moved {}
 set nets {}
+set touched {}
 set summary [open $::env(ECO_SUMMARY)]
 while { [gets $summary line] >= 0 } {
   if { [lindex $line 0] eq "gate" } {
     lappend nets [lindex $line 1]
+  } elseif { [lindex $line 0] eq "touched" } {
+    lappend touched [lindex $line 1]
   }
 }
 close $summary
@@ -44,7 +47,7 @@ if { [llength $moved] == 0 || [llength $nets] == 0 } {
   error "no moved pin or new net read"
 }
 
-# worst setup and hold at the moved pins
+# worst setup and hold at the moved pins, or through those that are no timing end
 set report [open $out w]
 foreach side {max min} {
   set worst ""
@@ -54,7 +57,11 @@ foreach side {max min} {
     if { $pin eq "" } {
       error "no pin $name in the layout"
     }
-    foreach path [find_timing_paths -to $pin -path_delay $side] {
+    set paths [find_timing_paths -to $pin -path_delay $side]
+    if { [llength $paths] == 0 } {
+      set paths [find_timing_paths -through $pin -path_delay $side]
+    }
+    foreach path $paths {
       set slack [get_property $path slack]
       if { $worst eq "" || $slack < $worst } {
         set worst $slack
@@ -67,6 +74,38 @@ foreach side {max min} {
   }
   set kind [expr { $side eq "max" ? "setup" : "hold" }]
   puts $report [format "%s %s %s worst %.3f ns at %s, %d pins" $mode $corner $kind $worst $at [llength $moved]]
+}
+
+# worst setup and hold of the paths through the base nets that the change rewired, which reach
+# their other loads too
+foreach side {max min} {
+  set worst ""
+  set at ""
+  foreach name $touched {
+    if { $name in $nets } {
+      continue
+    }
+    # the stage writes names as the database holds them, with brackets already escaped
+    set net [get_nets -quiet $name]
+    if { $net eq "" } {
+      error "no net $name in the layout"
+    }
+    foreach pin [get_pins -of_objects $net -filter "direction == output"] {
+      foreach path [find_timing_paths -through $pin -path_delay $side] {
+        set slack [get_property $path slack]
+        if { $slack ne "INF" && ($worst eq "" || $slack < $worst) } {
+          set worst $slack
+          set at "[get_full_name [get_property $path endpoint]] through $name"
+        }
+      }
+    }
+  }
+  set kind [expr { $side eq "max" ? "setup" : "hold" }]
+  if { $worst eq "" } {
+    puts $report [format "%s %s %s of the touched base nets: no path" $mode $corner $kind]
+  } else {
+    puts $report [format "%s %s %s of the touched base nets worst %.3f ns at %s" $mode $corner $kind $worst $at]
+  }
 }
 
 # slew on the new nets; their limit violations are counted with the whole layout's by make spare-eco
