@@ -48,7 +48,7 @@ early:
 # from a clean checkout: the base layout with its timing ECO, the check that it is the base signed off,
 # the spare-cell ECO, the chain definition and views, the sign-off and the project's own checks.
 # make signoff-base signs the base alone
-FINAL := $(SPARE_ECO_RESULTS)
+FINAL = $(SPARE_ECO_RESULTS)
 SIGNOFF_NAME := aisne_dmc
 OWN_CHECKS := scan-shift reset-x reset-x-rtl checks check-clock-slew check-topmetal2-case final-floorplan
 
