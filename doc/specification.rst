@@ -2484,11 +2484,15 @@ touched nets are routed with the other wiring held
 the edited layout's DEF, every untouched net's wires and vias become special
 wiring there, which the router routes around and never moves, and the
 touched nets are routed on the layers that the revision names
-(``REVISION_LAYERS_<variant>``). Their wiring is then built into the edited
-database. The stage stops on a routing or antenna violation anywhere in the
-layout, on a cell that is not as before, and on an untouched net whose
-wiring differs from the layout that the revision was made on, which it
-checks on the final DEF as well. The REFRESH clamp keeps the router's way in
+(``REVISION_LAYERS_<variant>``). A base net that only gains pins, and
+whose wiring lies on those layers, keeps its wires and gets a branch to the
+new pins, while a net that loses a pin is routed anew. The touched nets'
+wiring is then built into the edited database. The stage stops on a routing
+or antenna violation anywhere in the layout, on a cell that is not as
+before, on kept wiring that the router moved, on a touched net's wire
+outside the revision's layers, and on an untouched net whose wiring differs
+from the layout that the revision was made on, which it checks on the final
+DEF as well. The REFRESH clamp keeps the router's way in
 which release 1.2 was made, so that its revision gives release 1.2's layout
 exactly, with the one untouched net that the router moved there
 (``apb_reset_buffer_1_14_net``).
@@ -2533,6 +2537,20 @@ eco-02) the two clusters nearest the register bank gave all 29 spares. On
 the base of release 1.2 the register bank's cluster ``north3`` gave 28 and
 the light cluster ``north2`` one NOR2, at most 284 um from the centre of
 their pins (runs/release-1.2.rst).
+
+Release 1.3's change (``eco/refresh_stop.gates``) builds a new
+``refresh_near`` for the pick request alone from three spares of the full
+cluster ``north4``, a NAND3, an OR2 and an A21OI, 98 to 159 um from the
+centres of their pins, and moves the input of the pick request's NOR4 to
+it (run eco-03). It is routed on Metal2 and Metal3 alone. Release 1.2's
+clamp needed Metal4 and Metal5 for its runs of up to 450 um across the
+register bank to sixteen D pins, and its touched nets hold 4,793 um of
+Metal5. The three new gates stand within 200 um of the pins they join, and
+the six base nets that gain a pin lie on Metal1 to Metal3 already, so one
+vertical and one horizontal layer, the fewest that route any net, route the
+change clean. Its masks differ from release 1.2's in Metal1 to Metal3 and
+Via1 and Via2, where its wires are, and in Metal4, Metal5, Via3 and Via4
+only by the removal of the old branch of ``_07164_`` to the moved pin.
 
 Reference model
 ---------------
