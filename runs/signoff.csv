@@ -9,7 +9,7 @@ aisne_dmc,bench_atoms_saf,231
 aisne_dmc,bench_bist_cycles_seen,2529
 aisne_dmc,bench_cam_atoms_in_window,364
 aisne_dmc,bench_cam_credit_chain_atoms,29
-aisne_dmc,bench_core_reset_read_beats_in_flight,6
+aisne_dmc,bench_core_reset_read_beats_in_flight,4
 aisne_dmc,bench_cpu_credit_chain_atoms,29
 aisne_dmc,bench_cpu_read_chain_atoms,8
 aisne_dmc,bench_cpu_write_chain_atoms,8
@@ -18,8 +18,8 @@ aisne_dmc,bench_dfi_busy_pct,79.4
 aisne_dmc,bench_head_wait_max_adas,269
 aisne_dmc,bench_head_wait_max_cam,94
 aisne_dmc,bench_head_wait_max_cpu,689
-aisne_dmc,bench_head_wait_max_disp,59
-aisne_dmc,bench_head_wait_max_saf,31
+aisne_dmc,bench_head_wait_max_disp,56
+aisne_dmc,bench_head_wait_max_saf,44
 aisne_dmc,bench_load_cycles,20000
 aisne_dmc,bench_model_mismatches,0
 aisne_dmc,bench_model_patterns,48
@@ -38,11 +38,11 @@ aisne_dmc,exceptions,21
 aisne_dmc,hold_slack_ns,0.011376
 aisne_dmc,max_delays_ns,7
 aisne_dmc,period_ns,7.1428
-aisne_dmc,power_mw,21.6587
+aisne_dmc,power_mw,21.6618
 aisne_dmc,setup_slack_ns,0.702185
-aisne_dmc,synth_cells,17722
+aisne_dmc,synth_cells,17743
 aisne_dmc,timed_endpoints,58638
-aisne_dmc,wire_length_um,4.08542e+06
+aisne_dmc,wire_length_um,4.08649e+06
 aisne_dmc_base,bench_apb_reset_new_sets,44
 aisne_dmc_base,bench_apb_reset_old_sets,4
 aisne_dmc_base,bench_atoms_adas,164
