@@ -232,10 +232,26 @@ Checks seen failing
 - ``make final-floorplan`` read an empty layout folder (``aisne_dmc//``),
   since ``FINAL`` was set before the revisions were. It now follows them.
 
+The chain of ``make signoff`` up to the views
+---------------------------------------------
+
+After the sign-off, ``make views`` ran in the same build in 21 min 49 s: the
+timing ECO of the base, ``base as signed off``, the two revisions
+(``revision as released``, then the same 13 nets, 1,074.935 um and
+``wiring held``), ``grid as in the base`` and the hand-off views. The
+release gave the same checksum as the run above,
+``74e382c9e7264e22deb3bced7dc9da28fbf4887751dd65a27540136c9877cd80  359759
+cells, 31013 nets``. The views' reports read setup +0.702 ns in func at the
+slow corner, hold +0.011 ns at worst (capture, fast), 21.57 mW at full
+traffic with 0.595% of static drop, and 38.50 mW in shift with 1.025%.
+
 Not run
 -------
 
-The whole sign-off and its own checks, the hand-off views, the bench, the
-mutants and the gate-level runs were not run on this release here. ``make
-views`` was started and stopped in the timing ECO, so that it would not
-rewrite the release while the sign-off above read it.
+The whole sign-off with the release bars and the own checks other than
+``final-floorplan`` were not run on this release here, nor the bench, the
+mutants and the gate-level runs. An earlier ``make views`` was stopped in
+the base's timing ECO so that it would not rewrite the release while the
+sign-off read it. The description of release 1.3 was taken into the
+build only after its review had ended; before that only the patched RTL
+was synthesized (``make eco-synth``).
