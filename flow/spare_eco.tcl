@@ -209,9 +209,11 @@ foreach retie $retied {
 
 # edits: spares off their ties, new nets, sinks moved, inputs tied anew. a net that loses a pin is
 # routed anew. with held wiring, a base net that only gains pins and whose wiring lies on the
-# revision's layers keeps its wires and gets a branch
+# revision's layers keeps its wires and gets a branch, and a net that only loses pins and has wiring
+# above those layers keeps that wiring as a stub and is cut on the revision's layers
 set touched {}
-set losing {}
+set losing [dict create]
+set gaining {}
 set involved [dict values $nets]
 dict for {name choice} $picked {
   set spare [lindex $choice 0]
@@ -252,7 +254,7 @@ dict for {name choice} $picked {
     if { [$iterm isInputSignal] } {
       if { [$iterm getNet] ne "NULL" } {
         lappend touched [$iterm getNet]
-        lappend losing [$iterm getNet]
+        dict lappend losing [$iterm getNet] $iterm
         $iterm disconnect
       }
     } else {
@@ -278,12 +280,13 @@ dict for {name choice} $picked {
     set net [expr { [dict exists $nets $source] ? [dict get $nets $source] : [$block findNet $source] }]
     $iterm connect $net
     lappend touched $net
+    lappend gaining $net
   }
 }
 foreach move $moves {
   lassign $move iterm name
   lappend touched [$iterm getNet]
-  lappend losing [$iterm getNet]
+  dict lappend losing [$iterm getNet] $iterm
   $iterm disconnect
   $iterm connect [$block findNet $name]
 }
@@ -291,28 +294,60 @@ foreach tie $tied {
   lassign $tie iterm inst net
   if { [$iterm getNet] ne "NULL" } {
     lappend touched [$iterm getNet]
-    lappend losing [$iterm getNet]
+    dict lappend losing [$iterm getNet] $iterm
     $iterm disconnect
   }
   $iterm connect $net
   lappend touched $net
+  lappend gaining $net
 }
 foreach object $held {
   $object setDoNotTouch 1
 }
 set touched [lsort -unique $touched]
 set extended {}
-if { $::env(SPARE_ECO_WIRING) eq "held" } {
+set cut {}
+set held_wiring [expr { $::env(SPARE_ECO_WIRING) eq "held" }]
+if { $held_wiring } {
   set layers [revision_layers [[$block getDb] getTech] $::env(SPARE_ECO_LAYERS)]
 }
 foreach net $touched {
-  if { $::env(SPARE_ECO_WIRING) eq "held" && [$net getWire] ne "NULL" && $net ni $losing
-    && [llength [lmap key [dict keys [layer_use $block [list [$net getName]]]] {
-      expr { [lindex $key 0] in $layers ? [continue] : $key } }]] == 0 } {
-    lappend extended [$net getName]
-  } elseif { [$net getWire] ne "NULL" } {
-    odb::dbWire_destroy [$net getWire]
+  if { [$net getWire] eq "NULL" } {
+    continue
   }
+  set outside {}
+  if { $held_wiring } {
+    set outside [lsort -unique [lmap key [dict keys [layer_use $block [list [$net getName]]]] {
+      expr { [lindex $key 0] in $layers ? [continue] : [lindex $key 0] } }]]
+  }
+  if { $held_wiring && ![dict exists $losing $net] && [llength $outside] == 0 } {
+    lappend extended [$net getName]
+    continue
+  }
+  if { $held_wiring && [dict exists $losing $net] && $net ni $gaining && [llength $outside] > 0 } {
+    set result [cut_branches $block $net [dict get $losing $net] $layers]
+    if { [llength $result] > 0 } {
+      lassign $result paths count
+      set before [wire_shapes [$net getWire]]
+      odb::dbWire_destroy [$net getWire]
+      build_wire $block $net [concat {*}$paths]
+      set after [wire_shapes [$net getWire]]
+      foreach shape [concat [lmap shape $before { expr { $shape in $after ? [continue] : $shape } }] \
+        [lmap shape $after { expr { $shape in $before ? [continue] : $shape } }]] {
+        if { $shape ni $before || [llength [lmap layer [shape_layers $block [lindex $shape 0]] { expr { $layer in $layers ? [continue] : $layer } }]] > 0 } {
+          utl::error FLW 995 "net [$net getName]: the cut changed its [lindex $shape 0] shape at [lrange $shape 1 4],\
+            and a cut may only take away shapes on $::env(SPARE_ECO_LAYERS) and below"
+        }
+      }
+      lappend cut [$net getName]
+      utl::info FLW 993 "net [$net getName] loses [llength [dict get $losing $net]] pins and keeps its wiring on\
+        [join $outside {, }] as a stub: $count of [expr { [llength $paths] + $count }] paths cut on $::env(SPARE_ECO_LAYERS) and below"
+      continue
+    }
+    utl::warn FLW 994 "net [$net getName]: cut at the pins it loses, its wiring would not join its other pins or would still\
+      reach a lost one, so it is routed anew"
+  }
+  odb::dbWire_destroy [$net getWire]
 }
 utl::info FLW 977 "[dict size $picked] spares connected, [llength $moves] pins moved, [llength $tied] pins tied,\
   [llength $touched] nets touched"
@@ -337,6 +372,7 @@ if { $::env(SPARE_ECO_WIRING) eq "held" } {
   set names [lmap net $touched { $net getName }]
   puts $state [list set touched $names]
   puts $state [list set extended $extended]
+  puts $state [list set cut $cut]
   puts $state [list set base_wiring [dict filter $wiring script {name shapes} { expr { $name in $names } }]]
   puts $state [list set picks $picks]
   puts $state [list set ties $ties]

@@ -10,13 +10,16 @@ foreach lef [list $::env(TECH_LEF) $::env(SC_LEF) {*}$::env(ADDITIONAL_LEFS)] {
 read_def $release/spare_eco_1_edit.def
 set block [ord::get_db_block]
 source $release/spare_eco_1_edit.tcl
+
+# a net cut back to a stub is not routed here: its wiring is held with the untouched nets'
+set touched [lmap name $touched { expr { $name in $cut ? [continue] : $name } }]
 set routed [dict create]
 foreach name $touched {
   dict set routed $name 1
 }
 
-# every net that the change does not touch is held: its wires and vias become special wires, which
-# the router neither routes nor moves, and routes around
+# every net that the change does not touch, or has cut back to a stub, is held: its wires and vias
+# become special wires, which the router neither routes nor moves, and routes around
 set shape [odb::dbShape]
 set held 0
 foreach net [$block getNets] {

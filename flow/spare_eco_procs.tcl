@@ -366,9 +366,10 @@ proc layer_use { block names } {
   return $use
 }
 
-# the stage's summary: spares taken, ties, nets touched, rewired and extended by a branch, wire added,
-# the layers of the touched nets' wiring, and the names of the nets rewired, touched and extended
-proc write_summary { block path picks diodes ties touched changed wire_added {extended {}} } {
+# the stage's summary: spares taken, ties, nets touched, rewired, extended by a branch and cut back to
+# a stub, wire added, the layers of the touched nets' wiring, and the names of the nets rewired,
+# touched, extended and cut
+proc write_summary { block path picks diodes ties touched changed wire_added {extended {}} {cut {}} } {
   set summary [open $path w]
   foreach pick $picks {
     lassign $pick name spare master x y span
@@ -395,6 +396,7 @@ proc write_summary { block path picks diodes ties touched changed wire_added {ex
   puts $summary "nets_touched [llength $touched]"
   puts $summary "nets_rewired [llength $changed]"
   puts $summary "nets_extended [llength $extended]"
+  puts $summary "nets_cut [llength $cut]"
   puts $summary "wire_added_um [ord::dbu_to_microns $wire_added]"
   set use [layer_use $block $touched]
   foreach key [lsort [dict keys $use]] {
@@ -411,5 +413,291 @@ proc write_summary { block path picks diodes ties touched changed wire_added {ex
   foreach name [lsort $extended] {
     puts $summary "extended $name"
   }
+  foreach name [lsort $cut] {
+    puts $summary "cut $name"
+  }
   close $summary
+}
+
+# a wire's steps as paths that each start with a layer and a point, so that one can be left out
+# without breaking the others. a path that starts on a junction starts at the junction's place and
+# layer. a wire with a short or virtual path gives {}
+proc wire_paths { block steps } {
+  set tech [[$block getDb] getTech]
+  set paths {}
+  set path {}
+  set places [dict create]
+  set layer {}
+  foreach step $steps {
+    set rest [lassign $step kind]
+    switch $kind {
+      path {
+        if { [llength $path] > 0 } {
+          lappend paths $path
+        }
+        set layer [lindex $rest 0]
+        set path [list $step]
+      }
+      junction {
+        if { [llength $path] > 0 } {
+          lappend paths $path
+        }
+        lassign $rest junction type rule
+        lassign [dict get $places $junction] x y layer
+        set path [list [list path $layer $type $rule] [list point $x $y start_$junction]]
+      }
+      point - point_ext {
+        set junction [lindex $rest end]
+        lappend path $step
+        dict set places $junction [list {*}[lrange $rest 0 1] $layer]
+        set last [lrange $rest 0 1]
+      }
+      via - tech_via {
+        lassign $rest name junction
+        set object [expr { $kind eq "tech_via" ? [$tech findVia $name] : [$block findVia $name] }]
+        set bottom [[$object getBottomLayer] getName]
+        set layer [expr { $layer eq $bottom ? [[$object getTopLayer] getName] : $bottom }]
+        lappend path $step
+        dict set places $junction [list {*}$last $layer]
+      }
+      rect - iterm - bterm {
+        lappend path $step
+      }
+      default {
+        return {}
+      }
+    }
+  }
+  if { [llength $path] > 0 } {
+    lappend paths $path
+  }
+  return $paths
+}
+
+# the boxes of a path, each as its layer's name and corners: wires with their width and end
+# extensions, vias with their metal and cut boxes, and patches
+proc path_boxes { block path } {
+  set tech [[$block getDb] getTech]
+  set boxes {}
+  set last {}
+  foreach step $path {
+    set rest [lassign $step kind]
+    switch $kind {
+      path {
+        lassign $rest layer type rule
+        set width [expr { $rule eq "" ? [[$tech findLayer $layer] getWidth] : [[layer_rule $block $rule] getWidth] }]
+        set last {}
+      }
+      point - point_ext {
+        set x [lindex $rest 0]
+        set y [lindex $rest 1]
+        set extension [expr { $kind eq "point_ext" ? [lindex $rest 2] : $width / 2 }]
+        if { [llength $last] > 0 } {
+          lassign $last x0 y0 extension0
+          if { $y0 == $y } {
+            lassign [expr { $x0 < $x ? [list $x0 $extension0 $x $extension] : [list $x $extension $x0 $extension0] }] low low_extension high high_extension
+            lappend boxes [list $layer [expr { $low - $low_extension }] [expr { $y - $width / 2 }] \
+              [expr { $high + $high_extension }] [expr { $y + $width / 2 }]]
+          } else {
+            lassign [expr { $y0 < $y ? [list $y0 $extension0 $y $extension] : [list $y $extension $y0 $extension0] }] low low_extension high high_extension
+            lappend boxes [list $layer [expr { $x - $width / 2 }] [expr { $low - $low_extension }] \
+              [expr { $x + $width / 2 }] [expr { $high + $high_extension }]]
+          }
+        }
+        set last [list $x $y $extension]
+      }
+      via - tech_via {
+        set object [expr { $kind eq "tech_via" ? [$tech findVia [lindex $rest 0]] : [$block findVia [lindex $rest 0]] }]
+        lassign $last x y
+        foreach box [$object getBoxes] {
+          lappend boxes [list [[$box getTechLayer] getName] [expr { $x + [$box xMin] }] [expr { $y + [$box yMin] }] \
+            [expr { $x + [$box xMax] }] [expr { $y + [$box yMax] }]]
+        }
+        set bottom [[$object getBottomLayer] getName]
+        set layer [expr { $layer eq $bottom ? [[$object getTopLayer] getName] : $bottom }]
+        set width [[$tech findLayer $layer] getWidth]
+        set last [list $x $y [expr { $width / 2 }]]
+      }
+      rect {
+        lassign $rest x0 y0 x1 y1
+        lassign $last x y
+        lappend boxes [list $layer [expr { $x + $x0 }] [expr { $y + $y0 }] [expr { $x + $x1 }] [expr { $y + $y1 }]]
+      }
+    }
+  }
+  return $boxes
+}
+
+# the shapes of pins, as path_boxes gives boxes
+proc pin_boxes { iterm } {
+  return [lmap geometry [$iterm getGeometries] {
+    lassign $geometry layer rect
+    list [$layer getName] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]
+  }]
+}
+
+proc port_boxes { bterm } {
+  set boxes {}
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return $boxes
+}
+
+# whether two lists of boxes touch on a layer
+proc touching { boxes others } {
+  foreach box $boxes {
+    lassign $box layer x0 y0 x1 y1
+    foreach other $others {
+      lassign $other other_layer u0 v0 u1 v1
+      if { $layer eq $other_layer && $x0 <= $u1 && $u0 <= $x1 && $y0 <= $v1 && $v0 <= $y1 } {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+# nodes of a graph given by adjacency lists that reach start, with the nodes of skip left out
+proc reached { adjacent start skip } {
+  set seen [dict create $start 1]
+  set queue [list $start]
+  while { [llength $queue] > 0 } {
+    set queue [lassign $queue node]
+    foreach other [dict get $adjacent $node] {
+      if { ![dict exists $seen $other] && ![dict exists $skip $other] } {
+        dict set seen $other 1
+        lappend queue $other
+      }
+    }
+  }
+  return $seen
+}
+
+# a net that only loses pins keeps its wiring above the revision's layers: from each lost pin the
+# wiring is cut back on the revision's layers, path by path, as long as what is cut off leads to
+# nothing else, up to the first via above those layers. a wire or patch on which such a via lands
+# stays, since the via needs its enclosure. the paths above are marked FIXED, since they are the
+# released layout's, and the router's check then leaves the stub's dead ends out of its count.
+# gives the paths kept and the count cut, or {} where the wiring would not join the net's other
+# pins once cut, or would still reach a lost pin
+proc cut_branches { block net lost layers } {
+  set tech [[$block getDb] getTech]
+  set paths [wire_paths $block [wire_steps [$net getWire]]]
+  if { [llength $paths] == 0 } {
+    return {}
+  }
+  set nodes [dict create]
+  set above [dict create]
+  set metal_only [dict create]
+  set index 0
+  foreach path $paths {
+    set boxes [path_boxes $block $path]
+    dict set nodes $index $boxes
+    dict set metal_only $index 1
+    foreach box $boxes {
+      set layer [$tech findLayer [lindex $box 0]]
+      if { [lindex $box 0] ni $layers } {
+        dict set above $index 1
+      }
+      if { [$layer getType] eq "CUT" } {
+        dict set metal_only $index 0
+      }
+    }
+    incr index
+  }
+  set pins {}
+  foreach iterm [$net getITerms] {
+    dict set nodes pin[llength $pins] [pin_boxes $iterm]
+    lappend pins pin[llength $pins]
+  }
+  foreach bterm [$net getBTerms] {
+    dict set nodes pin[llength $pins] [port_boxes $bterm]
+    lappend pins pin[llength $pins]
+  }
+  set lost_boxes [concat {*}[lmap iterm $lost { pin_boxes $iterm }]]
+
+  set adjacent [dict create]
+  dict for {node boxes} $nodes {
+    dict set adjacent $node {}
+  }
+  set names [dict keys $nodes]
+  for {set first 0} {$first < [llength $names]} {incr first} {
+    set node [lindex $names $first]
+    for {set second [expr { $first + 1 }]} {$second < [llength $names]} {incr second} {
+      set other [lindex $names $second]
+      if { [touching [dict get $nodes $node] [dict get $nodes $other]] } {
+        dict lappend adjacent $node $other
+        dict lappend adjacent $other $node
+      }
+    }
+  }
+  set landing [dict create]
+  dict for {node boxes} $nodes {
+    if { [string is integer $node] && [dict get $metal_only $node] } {
+      foreach other [dict get $adjacent $node] {
+        if { [dict exists $above $other] } {
+          dict set landing $node 1
+        }
+      }
+    }
+  }
+
+  # a path goes if the paths and pins it touches stay joined without it
+  set removed [dict create]
+  set queue [lmap node [dict keys $nodes] { expr { [string is integer $node] && [touching [dict get $nodes $node] $lost_boxes] ? $node : [continue] } }]
+  while { [llength $queue] > 0 } {
+    set queue [lassign $queue node]
+    if { [dict exists $removed $node] || [dict exists $above $node] || [dict exists $landing $node] } {
+      continue
+    }
+    set others [lmap other [dict get $adjacent $node] { expr { [dict exists $removed $other] ? [continue] : $other } }]
+    if { [llength $others] > 1 } {
+      set seen [reached $adjacent [lindex $others 0] [dict merge $removed [dict create $node 1]]]
+      if { [llength [lmap other $others { expr { [dict exists $seen $other] ? [continue] : $other } }]] > 0 } {
+        continue
+      }
+    }
+    dict set removed $node 1
+    lappend queue {*}[lmap other $others { expr { [string is integer $other] ? $other : [continue] } }]
+  }
+
+  # what stays must reach no lost pin and join every other pin, with nothing left apart
+  set kept [lmap node [dict keys $nodes] { expr { [string is integer $node] && ![dict exists $removed $node] ? $node : [continue] } }]
+  if { [llength $kept] == 0 } {
+    return {}
+  }
+  foreach node $kept {
+    if { [touching [dict get $nodes $node] $lost_boxes] } {
+      return {}
+    }
+  }
+  set seen [reached $adjacent [lindex $kept 0] $removed]
+  foreach node [concat $kept $pins] {
+    if { ![dict exists $seen $node] } {
+      return {}
+    }
+  }
+  return [list [lmap node $kept {
+    set path [lindex $paths $node]
+    if { [dict exists $above $node] } {
+      lset path 0 2 FIXED
+    }
+    set path
+  }] [dict size $removed]]
+}
+
+# the layers of a shape as wire_shapes names it: a wire's layer, or each layer of a via
+proc shape_layers { block name } {
+  set tech [[$block getDb] getTech]
+  if { [$tech findLayer $name] ne "NULL" } {
+    return [list $name]
+  }
+  set via [$tech findVia $name]
+  if { $via eq "NULL" } {
+    set via [$block findVia $name]
+  }
+  return [lsort -unique [lmap box [$via getBoxes] { [$box getTechLayer] getName }]]
 }

@@ -70,9 +70,9 @@ foreach name $touched {
   }
 }
 set wire_added [expr { [wire_length $block] - $wire_before }]
-write_summary $block $reports/spare_eco.txt $picks $diodes $ties $touched $changed $wire_added $extended
+write_summary $block $reports/spare_eco.txt $picks $diodes $ties $touched $changed $wire_added $extended $cut
 utl::info FLW 983 "[llength $touched] nets touched, [llength $changed] nets with new wiring, none other,\
-  [llength $extended] of them extended by a branch, [ord::dbu_to_microns $wire_added] um of wire added"
+  [llength $extended] of them extended by a branch, [llength $cut] cut back to a stub, [ord::dbu_to_microns $wire_added] um of wire added"
 
 write_db $release/6_1_fill.odb
 file copy -force $::env(SPARE_ECO_BASE)/6_final.sdc $release/6_1_fill.sdc
