@@ -2486,11 +2486,22 @@ wiring there, which the router routes around and never moves, and the
 touched nets are routed on the layers that the revision names
 (``REVISION_LAYERS_<variant>``). A base net that only gains pins, and
 whose wiring lies on those layers, keeps its wires and gets a branch to the
-new pins, while a net that loses a pin is routed anew. The touched nets'
-wiring is then built into the edited database. The stage stops on a routing
-or antenna violation anywhere in the layout, on a cell that is not as
-before, on kept wiring that the router moved, on a touched net's wire
-outside the revision's layers, and on an untouched net whose wiring differs
+new pins. A net that only loses pins, and has wiring above the revision's
+top layer, keeps that wiring as a stub on the net: from each pin that it
+loses, its wiring is cut back on the revision's layers, wire by wire and via
+by via, up to the first via that leads above them. The wire or patch on
+which that via lands stays, since a via needs its enclosure, but it no
+longer reaches the pin. The stub still hangs from the rest of the net, the
+wiring kept above the revision's layers is marked fixed, and the net is held
+with the untouched nets while the others are routed. Where the cut wiring
+would not join the net's other pins, or would still reach a lost pin, the
+net is routed anew on the revision's layers, as is every other net that
+loses a pin. So a revision adds no mask above its top layer only to take a
+wire away. The touched nets' wiring is then built into the edited database.
+The stage stops on a routing or antenna violation anywhere in the layout,
+on a cell that is not as before, on kept wiring that the router moved, on a
+touched net's wire outside the revision's layers, on a cut that would
+change a shape above them, and on an untouched net whose wiring differs
 from the layout that the revision was made on, which it checks on the final
 DEF as well. The REFRESH clamp keeps the router's way in
 which release 1.2 was made, so that its revision gives release 1.2's layout
@@ -2548,9 +2559,11 @@ register bank to sixteen D pins, and its touched nets hold 4,793 um of
 Metal5. The three new gates stand within 200 um of the pins they join, and
 the six base nets that gain a pin lie on Metal1 to Metal3 already, so one
 vertical and one horizontal layer, the fewest that route any net, route the
-change clean. Its masks differ from release 1.2's in Metal1 to Metal3 and
-Via1 and Via2, where its wires are, and in Metal4, Metal5, Via3 and Via4
-only by the removal of the old branch of ``_07164_`` to the moved pin.
+change clean. ``_07164_``, which loses the moved pin, keeps its 115 um
+Metal5 run and the via stacks at both ends as a stub, cut at the pin below
+Via3. The masks of release 1.3 therefore differ from release 1.2's in Via1,
+Metal2, Via2 and Metal3 alone, and Metal1's shapes change only over the same
+area (an XOR of 0, run eco-04).
 
 Reference model
 ---------------
