@@ -67,3 +67,5 @@ bench-stop-01,ee2c551,bench in Verilator and sign-off with --only bench on the E
 rtl-stop-01,397e4bf,bench in Verilator on the ECO copy with eco/refresh_stop_rtl.patch after eco/refresh_stop_bench.patch (refresh_near at a count of 5 or less): 12 of 12 runs pass with the refresh check at every offset D - 7 to D; make function design bench coverage mutants pass (99.769% lines 99.045% branches 30 of 30 and 20 of 20 mutants); model tests 14 pass; reset-x-rtl CHECK PASS; every latency figure within its bound; eco/refresh_stop.gates on the release 1.2 netlist proved equivalent to the synthesis of the patched copy,,,,,,,
 eco-03,325b89b,GDS of flow variant release (release 1.3's pick stop on 3 spares of north4 made on release 1.2's layout with every other wire held: 13 nets touched and 13 rewired of which 6 kept their wiring and got a branch; 1075 um of wire on Metal2 and Metal3 alone; flow variant release_1_2 gives release 1.2's checksum; sign-off frozen equiv slack power ir drc with the extra rules lvs and antenna pass; frozen 0 cells added removed moved resized and 71 nets rerouted),0.702,0.000,0.011,,0,771389,30458
 eco-04,28797fa,GDS of flow variant release (release 1.3's pick stop on release 1.2's layout with held wiring; _07164_ which loses _15842_/D keeps its Metal5 run and both via stacks as a stub and is cut at the pin on Via1 Metal2 and Via2 (3 of its 20 paths); make layout-diff release 1.2 against release: 13 nets and GDS layers Via1 Metal2 Via2 Metal3 alone changed (Via3 Metal4 Via4 Metal5 before); router check 0 violations; 0 antenna violations; flow variant release_1_2 gives release 1.2's checksum; sign-off frozen equiv lvs antenna routing pass (0 cells added removed moved resized; 71 nets rerouted; 0 opens 0 shorts); reload path through _07164_ +1.335 ns (+1.445 before)),0.704,,0.012,,0,,
+signoff-12,0e81ee1,sign-off with --record and --only bench size placement routing power slack constrained exceptions on release 1.3 as made in run eco-03 with the release configuration: 8 of 8 pass; SIGNOFF PARTIAL; renews runs/signoff.csv,0.702,0.000,0.011,1,,771390,30458
+release-1.3a,0e81ee1,make signoff from a clean checkout with --release: base checked against base-01; release 1.2's clamp checked against its checksum; release 1.3's pick stop on 3 spares with every other wire held (SIGNOFF PASS with frozen and equiv; goals pass; frozen 0 0 0 0 and 71 nets rerouted; own checks 8 of 8 pass; 50 min 43 s); its masks changed Via3 to Metal5 by a removed branch (run eco-04 followed),0.702,0.000,0.011,1,0,771389,30458
