@@ -69,3 +69,4 @@ eco-03,325b89b,GDS of flow variant release (release 1.3's pick stop on 3 spares 
 eco-04,28797fa,GDS of flow variant release (release 1.3's pick stop on release 1.2's layout with held wiring; _07164_ which loses _15842_/D keeps its Metal5 run and both via stacks as a stub and is cut at the pin on Via1 Metal2 and Via2 (3 of its 20 paths); make layout-diff release 1.2 against release: 13 nets and GDS layers Via1 Metal2 Via2 Metal3 alone changed (Via3 Metal4 Via4 Metal5 before); router check 0 violations; 0 antenna violations; flow variant release_1_2 gives release 1.2's checksum; sign-off frozen equiv lvs antenna routing pass (0 cells added removed moved resized; 71 nets rerouted; 0 opens 0 shorts); reload path through _07164_ +1.335 ns (+1.445 before)),0.704,,0.012,,0,,
 signoff-12,0e81ee1,sign-off with --record and --only bench size placement routing power slack constrained exceptions on release 1.3 as made in run eco-03 with the release configuration: 8 of 8 pass; SIGNOFF PARTIAL; renews runs/signoff.csv,0.702,0.000,0.011,1,,771390,30458
 release-1.3a,0e81ee1,make signoff from a clean checkout with --release: base checked against base-01; release 1.2's clamp checked against its checksum; release 1.3's pick stop on 3 spares with every other wire held (SIGNOFF PASS with frozen and equiv; goals pass; frozen 0 0 0 0 and 71 nets rerouted; own checks 8 of 8 pass; 50 min 43 s); its masks changed Via3 to Metal5 by a removed branch (run eco-04 followed),0.702,0.000,0.011,1,0,771389,30458
+signoff-13,8c09db1,sign-off with --record and --only bench size placement routing power slack constrained exceptions on release 1.3 with the stub rule of run eco-04 with the release configuration: 8 of 8 pass; SIGNOFF PARTIAL; renews runs/signoff.csv,0.702,0.000,0.011,1,,771390,30458

@@ -38,11 +38,11 @@ aisne_dmc,exceptions,21
 aisne_dmc,hold_slack_ns,0.011376
 aisne_dmc,max_delays_ns,7
 aisne_dmc,period_ns,7.1428
-aisne_dmc,power_mw,21.6618
+aisne_dmc,power_mw,21.6619
 aisne_dmc,setup_slack_ns,0.702185
 aisne_dmc,synth_cells,17743
 aisne_dmc,timed_endpoints,58638
-aisne_dmc,wire_length_um,4.08649e+06
+aisne_dmc,wire_length_um,4.08661e+06
 aisne_dmc_base,bench_apb_reset_new_sets,44
 aisne_dmc_base,bench_apb_reset_old_sets,4
 aisne_dmc_base,bench_atoms_adas,164
