@@ -70,3 +70,5 @@ eco-04,28797fa,GDS of flow variant release (release 1.3's pick stop on release 1
 signoff-12,0e81ee1,sign-off with --record and --only bench size placement routing power slack constrained exceptions on release 1.3 as made in run eco-03 with the release configuration: 8 of 8 pass; SIGNOFF PARTIAL; renews runs/signoff.csv,0.702,0.000,0.011,1,,771390,30458
 release-1.3a,0e81ee1,make signoff from a clean checkout with --release: base checked against base-01; release 1.2's clamp checked against its checksum; release 1.3's pick stop on 3 spares with every other wire held (SIGNOFF PASS with frozen and equiv; goals pass; frozen 0 0 0 0 and 71 nets rerouted; own checks 8 of 8 pass; 50 min 43 s); its masks changed Via3 to Metal5 by a removed branch (run eco-04 followed),0.702,0.000,0.011,1,0,771389,30458
 signoff-13,8c09db1,sign-off with --record and --only bench size placement routing power slack constrained exceptions on release 1.3 with the stub rule of run eco-04 with the release configuration: 8 of 8 pass; SIGNOFF PARTIAL; renews runs/signoff.csv,0.702,0.000,0.011,1,,771390,30458
+drc-04,8c09db1,sign-off drc lvs and antenna without the release bars on the release 1.3 layout with the stub rule (the checksum of run release-1.3; the kit's extra DRC rules included: clean; LVS and antennas clean; 69 min 58 s),0.702,0.000,0.011,1,0,771389,30458
+release-1.3,c70a0ef,make signoff from a clean checkout with --release: base checked against base-01; release 1.2's clamp checked against its checksum; release 1.3's pick stop on 3 spares with every other wire held and the cut net kept as a stub above Metal3 (SIGNOFF PASS with frozen and equiv; goals pass; frozen 0 0 0 0 and 71 nets rerouted; own checks 8 of 8 pass; 44 min 10 s; masks Via1 Metal2 Via2 Metal3),0.702,0.000,0.011,1,0,771389,30458
