@@ -13,7 +13,9 @@ fourth review read the block as signed off by run signoff-04 and found five,
 a fifth reviewed the shift clock groups as changed for the fourth and
 found five, a sixth reviewed the plan of the reset trees and the datapath
 clock gates of release 1.1 and found four, and a seventh reviewed the spare
-cells and the engineering change of release 1.2 and found eight.
+cells and the engineering change of release 1.2 and found eight. An
+eighth reviewed the pick stop of release 1.3, its gate description and the
+plan for making it on release 1.2's layout, and found three.
 
 The status column gives the run record that shows each cover, as of the run
 in which it was last read. The release runs (runs/release-1.0.rst and
@@ -650,3 +652,67 @@ moved and resized no cell. The faults below were shown with a failing case.
      - runs/eco-02.rst, runs/release-1.2.rst
      - the later commit and the records give 29
 
+Eighth review
+-------------
+
+The reviewer read the RTL change of release 1.3 (``refresh_near`` at a
+count of 5 or less), its gate description and the plan for making it on
+release 1.2's layout, and worked cases through them with a simulation of
+the patched sequencer and arbiter against the reference model, a truth
+table of the description's gates over every count, and release 1.2's
+netlist. Every pick and REF edge matched the model at ``INTERVAL`` 0 to
+140, 300, 1091 and 1092 with a client always requesting, and for single
+reads with handshakes from D - 9 to D + 2 at the first and second due
+edges. No grant fell at D - 2 or D - 1, and none was lost before D - 3.
+The description gives ``st_init_done`` and a count of 5 or less, and
+leaves ``refresh_expire`` and the reload on their base gates. BIST's quiet
+condition and the scan chains do not reach the changed logic. The faults
+below were shown with a failing case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 27 8 27 20 14
+
+   * - item
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+     - status
+   * - 48
+     - The plan expected a new branch on each base net that gains a pin,
+       about 1.0 mm of wire, and Metal1 shapes only at the new pins, but the
+       ECO stage destroyed and routed again the whole wiring of every
+       touched net. Via1 and Metal1 shapes could then change at every pin
+       of the seven base nets, and the other loads of those nets (the reload
+       into the 16 count registers, and the scan inputs of count bits 0, 3
+       and 14) were not among the paths that ``make eco-paths`` times.
+     - low
+     - The revision keeps the wiring of a base net that only gains pins
+       and routes a branch to the new pin, keeps the wiring of a net that
+       only loses pins above the revision's layers as a stub, and holds
+       every other wire. ``make eco-paths`` reports the worst setup and
+       hold through the base nets that gain a pin.
+     - ``make layout-diff`` of release 1.2 and 1.3; ``make eco-paths``
+     - fixed: 13 nets changed from release 1.2, six of them kept with a
+       branch, on Via1, Metal2, Via2 and Metal3 alone; the reload path
+       +1.335 ns (runs eco-03, eco-04, release-1.3)
+   * - 49
+     - At an ``INTERVAL`` of 30 or less no pick is taken after the first
+       pattern, since picks stop two edges before each due refresh and a
+       refresh takes 28 cycles. Release 1.2 still served requests at 29 and
+       30 (7 and 12 picks in 3,000 cycles), so the change is visible there,
+       and the interface did not say it, nor that 0 acts as 1.
+     - low
+     - The interface (Registers, ``REFRESH``) states both. The
+       specification's rules give the behaviour and stay as they are.
+     - the reference model's unit test of short intervals (0, 5, 29, 30
+       and 31); the review's simulation above
+     - documented; the unit test passes in CI
+   * - 50
+     - The plan cited a run record for its equivalence probe and traces
+       that was not yet committed when the review read it.
+     - low
+     - The record was committed with the change.
+     - runs/rtl-stop-01.rst
+     - committed

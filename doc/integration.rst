@@ -18,6 +18,16 @@ layers and makes one change of function on that base in the metal layers
 alone: a write to ``REFRESH`` stores at most 1092 (`Spare cells and
 engineering changes`_). The ports are unchanged.
 
+Release 1.3 (commit c70a0ef, run release-1.3) makes a second change on
+release 1.2's layout, on three spare cells and in Via1, Metal2, Via2 and
+Metal3 alone: the sequencer takes no pick at the two edges before a due
+refresh, as the specification gives. The change touches no path to or
+from a port, and the sign-off's figures of release 1.3 equal those of
+release 1.2 to their last digit but for shift setup at the slow corner
+(+1.458 ns against +1.466 ns) and the full-traffic IR drop (6.43 mV against
+6.42 mV), so the figures of release 1.2 below stand for release 1.3. Its
+views are written in the same way from flow variant ``release``.
+
 Release 1.0 held 33,382 cells of 801,518 um2 and release 1.1 29,682 cells of
 759,727 um2 (run release-1.1). Release 1.1 gates the clock of the datapath
 registers that hold valid data in only part of the cycles, distributes both

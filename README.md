@@ -10,59 +10,95 @@ scan in 16 chains on four staggered 50 MHz shift clocks.
 
 ![routed layout](runs/layout.png)
 
-Release 1.2 is cut from commit e998a4d. Its layout is the base of commit
-2993dbd, which holds 948 spare cells in its base layers, with one change of
-function made on those spares in the metal layers alone: a write to
-`REFRESH` now stores the lower of `INTERVAL` and 1092, so that one wrong
-write can no longer let refreshes lapse (interface, Registers, REFRESH).
-The base was signed off on its own by `make signoff` from a clean checkout
-of 2993dbd with the release bars: SIGNOFF PASS and every own check passed
-(run base-01). `make signoff` from a clean checkout of e998a4d rebuilds that
-base, checks that it is the base signed off, makes the change on its spares
-and signs the result off: SIGNOFF PASS with the release bars, the frozen and
-equivalence checks among the passed ones, and every own check passed
-(runs/release-1.2.rst). Release 1.1 is cut from commit d72438e
-(runs/release-1.1.rst) and release 1.0 from commit 3645a21
-(runs/release-1.0.rst); the Makefile of each rebuilds it. signoff/pending is
-empty.
+Release 1.3 is cut from commit c70a0ef. Its layout is release 1.2's with a
+second change of function made on the base's spare cells in the metal
+layers alone: the sequencer now takes no pick at the two edges before a due
+refresh, as the specification (section REFRESH) and the reference model
+give. `make signoff` from a clean checkout of c70a0ef rebuilds the base,
+checks it against the base signed off in run base-01, makes release 1.2's
+change and checks the result against release 1.2's layout, makes release
+1.3's change on it and signs the result off: SIGNOFF PASS with the release
+bars, the frozen check against the base and the equivalence check against
+the twice-patched RTL among the passed ones, and every own check passed
+(runs/release-1.3.rst). Release 1.2 is cut from commit e998a4d
+(runs/release-1.2.rst), with the base of commit 2993dbd, release 1.1 from
+commit d72438e (runs/release-1.1.rst) and release 1.0 from commit 3645a21
+(runs/release-1.0.rst); the Makefile of each rebuilds it. signoff/pending
+is empty.
 
 ## Targets and results
 
-Figures from the release run (runs/release-1.2.rst) and the base's run
-(runs/base-01.rst) unless the row names another run. The last column gives
-release 1.1's figure from its release run.
+Figures from release 1.3's release run (runs/release-1.3.rst) unless the
+row names another run. The other columns give release 1.2's and 1.1's
+figures from their release runs. The base of release 1.2 and 1.3 has its
+own run (runs/base-01.rst).
 
-| target | specification | release 1.2 | base | release 1.1 |
+| target | specification | release 1.3 | release 1.2 | release 1.1 |
 |---|---|---|---|---|
 | DFI data bus busy, sustained mixed load | at least 75% | 79.4% (bench `+test=workload`) | 79.4% | 79.4% |
 | idle read, handshake to first DFI command | at most 6 cycles | 5 cycles (bench `+test=workload`) | 5 cycles | 5 cycles |
-| core clock 140 MHz, setup at the slow corner, 5% OCV, 3% uncertainty | slack 0 or better; at least +0.50 ns kept in release 1.2 | +0.702 ns (slow), +2.603 ns (fast) | +0.705 ns | +0.620 ns |
-| hold, slow and fast corners, func, shift and capture | slack 0 or better | +0.011 ns worst (capture, fast); func +0.014 ns | +0.009 ns | +0.017 ns |
-| shift mode, four clocks 5 ns apart | setup and hold met | setup +1.466 ns, hold +0.013 ns | +1.466 ns, +0.012 ns | +1.330 ns, +0.032 ns |
-| static IR drop, full traffic | at most 1.6% at the load | 0.59% (6.42 mV) at 21.66 mW | 0.59% (6.42 mV) | 0.57% at 21.76 mW |
-| static IR drop, shift at 50% toggle | at most 1.6% at the load | 1.02% (11.03 mV) at 38.05 mW, the higher load (own check `check-ir-shift`) | 1.02% at 38.05 mW | 1.01% at 38.18 mW |
-| shift power | at most 40.13 mW, no group above 25.9%, groups at most 10% apart | 38.05 mW; groups 24.1, 19.5, 15.1 and 24.1%; 2,165 to 2,327 flip-flops, 8.9% apart | the same | 38.18 mW; 24.0, 19.3, 15.0, 24.4% |
+| no pick at D - 2 or D - 1 before a due refresh | specification, section REFRESH | none: the refresh check at every handshake offset from D - 7 to D passes (bench `+test=registers`) | picks at D - 2 and D - 1 (run bench-stop-01) | not checked; the sequencer is the same as 1.2's |
+| core clock 140 MHz, setup at the slow corner, 5% OCV, 3% uncertainty | slack 0 or better; at least +0.50 ns kept since release 1.2 | +0.702 ns (slow), +2.603 ns (fast) | +0.702 ns | +0.620 ns |
+| hold, slow and fast corners, func, shift and capture | slack 0 or better | +0.011 ns worst (capture, fast); func +0.014 ns | +0.011 ns | +0.017 ns |
+| shift mode, four clocks 5 ns apart | setup and hold met | setup +1.458 ns, hold +0.013 ns | +1.466 ns, +0.013 ns | +1.330 ns, +0.032 ns |
+| static IR drop, full traffic | at most 1.6% at the load | 0.60% (6.43 mV) at 21.66 mW | 0.59% (6.42 mV) | 0.57% at 21.76 mW |
+| static IR drop, shift at 50% toggle | at most 1.6% at the load | 1.02% (11.03 mV) at 38.06 mW, the higher load (own check `check-ir-shift`) | 1.02% at 38.05 mW | 1.01% at 38.18 mW |
+| shift power | at most 40.13 mW, no group above 25.9%, groups at most 10% apart | 38.06 mW; groups 24.1, 19.5, 15.1 and 24.1%; 2,137 to 2,327 flip-flops, 8.9% apart | 38.05 mW; the same shares | 38.18 mW; 24.0, 19.3, 15.0, 24.4% |
 | standard-cell area (sign-off goal) | at most 772,800 um2, release 1.1's goal and the spare budget | 771,389 um2 | 771,389 um2 | 759,727 um2 |
 | power at full traffic, slow corner (sign-off goal) | at most 22.20 mW, release 1.1's and 2% | 21.66 mW (clock 6.64, sequential 12.19) | 21.66 mW | 21.76 mW |
-| spare cells | at most 1.5% of release 1.1's cell area (11,400 um2); the expected change in reach of every register | 948 cells, 11,360 um2; 29 in use, 919 free | 948 cells, none in use | none |
-| the change on the spares | no cell added, removed, moved or resized | 0 cells added, removed, moved and resized; 58 nets rerouted, 57 of them the change's (frozen check) | | |
-| hand-off IR report of full traffic against the sign-off's power | within 5% | 21.57 mW against 21.66 mW, 0.4% below (doc/integration.rst) | | 21.67 against 21.76 mW |
-| reset distribution | at most 8 levels; recovery in func at slow at least +0.375 ns | core 7 levels (197 buffers), APB 3 levels (25); recovery +4.025 ns | the same | core 7, APB 3; +3.995 ns |
+| spare cells | at most 1.5% of release 1.1's cell area (11,400 um2); the expected change in reach of every register | 948 cells, 11,360 um2; 32 in use, 916 free; the expected change still in reach of every register, the 24 logic gates at `u_flop_buffer` with none to spare (`final-floorplan`) | 29 in use | none |
+| the changes on the spares | no cell added, removed, moved or resized against the base | 0 cells added, removed, moved and resized; 71 nets rerouted, the 58 of release 1.2 and the 13 that release 1.3's change touches (frozen check) | 0; 58 nets | |
+| hand-off IR report of full traffic against the sign-off's power | within 5% | 21.57 mW against 21.66 mW, 0.4% below (doc/integration.rst) | the same | 21.67 against 21.76 mW |
+| reset distribution | at most 8 levels; recovery in func at slow at least +0.375 ns | core 7 levels (197 buffers), APB 3 levels (25); recovery +4.025 ns (`make reset-report`) | the same | core 7, APB 3; +3.995 ns |
 | utilization, cells and macros over the core | 52% | 51.0% | 51.0% | 50.7% |
 | outline | near 1.6:1, as released | die 2,590 x 1,626 um, as released | the same | the same |
-| instances | about 32,000 | 30,458 with the 948 spare cells (17,722 at synthesis) | 30,458 (17,726) | 29,682 |
+| instances | about 32,000 | 30,458 with the 948 spare cells (17,743 at synthesis) | 30,458 (17,722) | 29,682 |
 | scan | 16 balanced chains, four per shift clock | 16 chains of 555 and 556 flip-flops, 8 lockup latches, as in the base; groups 8.9% apart | the same | the same |
-| DRC with the kit's extra rules, LVS, antennas | clean | clean, the kit's extra rules included (run drc-03) | clean (release bars' rules) | clean |
+| DRC with the kit's extra rules, LVS, antennas | clean | clean, the kit's extra rules included (run drc-04) | clean (drc-03) | clean |
 | clock-path slew limit of the final constraints, 0.19 ns | met at every clock pin, each mode and corner | 0.181 ns worst at slow (own check `check-clock-slew`) | 0.181 ns | 0.178 ns |
 | TopMetal2 | none (the chip's) | 0 shapes | 0 shapes | 0 |
 
 The instance count follows the function at `QUEUE_DEPTH` 8, the planned
-depth. Synthesis gives 17,722 cells, and scan, the clock trees, the port
+depth. Synthesis of release 1.3's RTL gives 17,743 cells, and scan, the clock trees, the port
 buffers, the repairs and the 948 spare cells bring the layout to 30,458,
 about 5% under the statement of work's estimate of about 32,000. Release
 1.0 came to 33,382 because the flow spent more cells than the function
 needs (runs/recovery-01.rst). No cell was added or function cut to move the
 count.
+
+## Release 1.3
+
+Release 1.3 is release 1.2's layout with a second change of function made
+on the base's spare cells in the metal layers alone: the sequencer stops
+requesting picks when the refresh count is 5 or less, where it stopped at 3
+or less, so that no pick is taken at the two edges before a due refresh
+(D - 2 and D - 1), as the specification (section REFRESH) and the reference
+model give. Before the change, a read whose handshake fell at D - 5 or D - 4
+was picked there and the refresh started 13 or 14 cycles after the model's
+cycle. The refresh check of the testbench now covers every handshake offset
+from D - 7 to D, and it was seen failing on release 1.2's RTL at D - 5 and
+D - 4 (run bench-stop-01). The cause, the RTL patch and the runs of the
+patched copy are in run rtl-stop-01, and doc/design_review.rst, items 48 to
+50, gives the eighth review's findings with their covers.
+
+`make spare-eco` makes the two metal revisions in order, each in a flow
+variant of its own: `release_1_2`, the REFRESH clamp made on the base as in
+release 1.2 and checked against the checksum of release 1.2's layout
+(eco/release_1_2_layout.sha256), and `release`, the pick stop of
+eco/refresh_stop.gates made on that layout. The second revision takes three
+spares of the cluster beside the sequencer's timer and routes only the nets
+that it touches, with every other wire held as in release 1.2, on Metal2
+and Metal3 (run eco-03). `make layout-diff` states the nets and the mask
+layers that differ between two layouts. Release 1.3 differs from release
+1.2 in 13 nets, and its masks in Via1, Metal2, Via2 and Metal3 alone, since
+the net that lost the moved pin keeps its wiring above Metal3 as a stub
+(runs eco-03 and eco-04).
+
+Closed in release 1.3, each with its run record: the pick stop before a
+due refresh (bench-stop-01, rtl-stop-01, eco-03, release-1.3), the
+constraints of every mode in the hand-off views, and the floorplan check's
+statement of the expected change still in reach of each register after a
+revision (handoff-02).
 
 ## Release 1.2
 
@@ -93,20 +129,6 @@ sign-off configuration holds the result to the base with a `[frozen]`
 table, and its equivalence check compares it with the synthesis of the
 changed RTL.
 
-`make views` writes the hand-off for chip integration and the SoC's test
-team into build/views, and doc/integration.rst describes each file.
-
-| file | content |
-|---|---|
-| `aisne_dmc.gds`, `aisne_dmc.def`, `aisne_dmc.lef` | layout, its DEF and its abstract |
-| `aisne_dmc.v`, `aisne_dmc.sdc` | final netlist and the functional constraints, with the clock-path slew limit of 0.19 ns |
-| `aisne_dmc_slow.spef`, `_typical.spef`, `_fast.spef` | parasitics of each corner, extracted as the sign-off extracts them |
-| `aisne_dmc_MODE_CORNER.lib` | timing models of func, shift and capture at the slow, typical and fast corners |
-| `aisne_dmc_chains.txt` | chain definition: each chain's ports, clock, length and cells in shift order, lockup latches, mode settings and the test sequence |
-| `aisne_dmc_spares.txt` | every spare cell with its type, place, whether it is in use and the units nearest its cluster |
-| `reports/timing_MODE_CORNER.txt` | ten worst setup and hold paths of each mode and corner |
-| `reports/ir_full.txt`, `reports/ir_shift.txt` | static IR drop of both loads, with power and the worst place; runs/ir.png draws the higher load |
-
 Closed in release 1.2, each with its run record: spare cells in the base
 layers, with the reach of the expected change at every register measured by
 the floorplan check (spares-01, spares-02); the REFRESH clamp, its bench
@@ -115,6 +137,24 @@ on 29 spares (eco-02, release-1.2); better tests for six mutant survivors of
 the draw with `--seed 4` (mutants-02). doc/design_review.rst, items 40 to
 47, gives the seventh review's findings on the spare and change plans with
 their covers.
+
+## Hand-off views
+
+`make views` writes the hand-off for chip integration and the SoC's test
+team into build/views, and doc/integration.rst describes each file.
+
+| file | content |
+|---|---|
+| `aisne_dmc.gds`, `aisne_dmc.def`, `aisne_dmc.lef` | layout, its DEF and its abstract |
+| `aisne_dmc.v` | final netlist |
+| `aisne_dmc_func.sdc`, `aisne_dmc_shift.sdc`, `aisne_dmc_capture.sdc` | constraints of each mode as timed on the final layout, which read alone at chip level (port budgets against resolved reference pins) |
+| `aisne_dmc.sdc` | constraints that the layout was finished with (scan controls free, clock-path slew limit of 0.19 ns); it times no mode of the chip |
+| `aisne_dmc_slow.spef`, `_typical.spef`, `_fast.spef` | parasitics of each corner, extracted as the sign-off extracts them |
+| `aisne_dmc_MODE_CORNER.lib` | timing models of func, shift and capture at the slow, typical and fast corners |
+| `aisne_dmc_chains.txt` | chain definition: each chain's ports, clock, length and cells in shift order, lockup latches, mode settings and the test sequence |
+| `aisne_dmc_spares.txt` | every spare cell with its type, place, whether it is in use and the units nearest its cluster |
+| `reports/timing_MODE_CORNER.txt` | ten worst setup and hold paths of each mode and corner |
+| `reports/ir_full.txt`, `reports/ir_shift.txt` | static IR drop of both loads, with power and the worst place; runs/ir.png draws the higher load |
 
 ## Build and test
 
@@ -136,7 +176,8 @@ on a clean clone.
 | `make place`, `make layout`, `make eco` | placement; the whole flow of the base to GDS, spare cells included; the timing ECO on the routed base |
 | `make eco-source`, `make eco-synth` | the patches of eco/ applied to a copy of rtl/ and tb/ in build/eco/source, and that copy synthesized |
 | `make base-check`, `make spare-eco`, `make grid-check` | the base's checksum against eco/base_layout.sha256; the metal revisions made in order on the base's spare cells, release 1.2's change of eco/refresh_clamp.gates as flow variant `release_1_2`, checked against eco/release_1_2_layout.sha256, then release 1.3's change of eco/refresh_stop.gates on that layout as flow variant `release`, extracted and timed; the release's grid against the base's |
-| `make eco-paths` | setup and hold at the pins that the spare-cell ECO moved and slew on its new nets, each mode at the slow and fast corners |
+| `make eco-paths` | setup and hold at the pins that the last revision moved and through the base nets that gained a pin, and slew on its new nets, each mode at the slow and fast corners |
+| `make layout-diff` | the nets whose wiring or pins differ between two final layouts with the layers of their changed shapes, and the GDS layers whose shapes differ (`DIFF_BEFORE=`, `DIFF_AFTER=`; the base and the release by default) |
 | `make views` | the base, its timing ECO, the base check, the spare-cell ECO and the hand-off views of the release in build/views (GDS, LEF, Liberty per mode and corner, netlist, SPEF per corner, SDC, scan chain definition, timing and IR reports); `make hand-off-views FINAL=folder` writes the views alone from a final layout already built |
 | `make ir-picture` | runs/ir.png, the static drop of the higher load over the outline, from the views' IR reports (`make signoff` draws it into build/checks/ir.png) |
 | `make proofs` | outside CI: the equivalence proofs of three mutant survivors and of the four gated units against their ungated form, each with a negative case that must fail |
@@ -162,16 +203,16 @@ fail once on a bad input.
 | `check-scan-enable` | the scan_en tree reaches every scan flip-flop and clock gate within the shift-to-capture pause and no macro control pin, and its rise 4 ns after the capture edge comes after every flip-flop's capture edge and hold, at the fast and slow corners |
 | `check-clock-slew` | slew at every pin of the clock network (clock ports, buffers, muxes, clock gates, delay cells and the register, latch and macro clock pins) of the final layout in func, shift and capture at the slow, typical and fast corners, with each corner's extraction, against the clock-path limit of the final constraints (0.19 ns) |
 | `check-topmetal2`, `check-topmetal2-case` | TopMetal2 spacing (the kit's TM2.bR) and shape count; the case must fail |
-| `final-floorplan` | utilization, keep-out, pin sides, macro orientation, chains, shift clock group sizes (at most 10% apart) and routing layers of the final layout; CI runs it on the placement |
+| `final-floorplan` | utilization, keep-out, pin sides, macro orientation, chains, shift clock group sizes (at most 10% apart), routing layers and the spare cells of the final layout, with the free spares in reach of each register; after a revision it names every register left short of the expected change, and the base must give every register all of it; CI runs it on the placement. `make spare-reach-case` is its case with one cluster's spares put to use |
 | BIST fault detection | inside bench run `+test=bist`, with macro models that plant a fault in every macro, one of them seen only by the last read of March C- |
 | macros off in test mode | inside the bench: every macro model fails the run at a clock edge with a control pin high while `test_mode` is high (`+test=registers` runs capture and shift) |
 
 ## RTL freeze
 
 The RTL was frozen at commit db9e8e2. Later RTL changes need a reason from a
-report, a review or a failing test. Eight were made, each in the table below.
-The last is made as an ECO on the base layout, so rtl/ keeps the base's RTL
-and make applies the change, a patch in eco/, to a copy of it.
+report, a review or a failing test. Nine were made, each in the table below.
+The last two are made as ECOs on the base layout, so rtl/ keeps the base's
+RTL and make applies the changes, patches in eco/, to a copy of it.
 The outline and cell area at freeze are in the specification, section
 Floorplan.
 
@@ -185,6 +226,7 @@ Floorplan.
 | Each write buffer loads its port A pin registers only with `intake_valid`, and its DOUT captures only at the edge after a read of their port, behind three clock gates. | 288 flip-flops and about 1.3 mW in each, as above. | proof `gating_write_buffer`, with a macro model that holds DOUT between reads; bench `+test=bist` for the captures |
 | Each read buffer loads its port A data register only with `fill`, and its DOUT captures only at the edge after a read of their port, behind three clock gates. | 242 flip-flops and about 1.05 mW in each, as above. | proof `gating_read_buffer`, as for the write buffers; bench |
 | A write to `REFRESH` stores the lower of the written `INTERVAL` and 1092, as a write to `CLIENT0` stores the lower of `RATE` and `SAF_RATE_MAX`. Made as an ECO patch on the base layout (eco/refresh_clamp_rtl.patch). | The interface gives an `INTERVAL` above 1092 as breaking the DRAM's refresh requirement, yet the register stored any 16-bit value, so one wrong write could let refreshes lapse and corrupt every client's data. | the bench's new `REFRESH` checks (eco/refresh_clamp_bench.patch); the reference model's unit tests; the sign-off's equivalence and rtl checks on the release netlist |
+| The pick request stops when the refresh count is 5 or less, where it stopped at 3 or less, so that no pick is taken at D - 2 or D - 1 before a due refresh. Made as an ECO on release 1.2's layout (eco/refresh_stop_rtl.patch, eco/refresh_stop.gates). | The refresh check at every handshake offset (eco/refresh_stop_bench.patch) failed at D - 5 and D - 4 on release 1.2's RTL (run bench-stop-01): the sequencer let the arbiter pick at D - 2 and D - 1, where the specification and the reference model take no pick from D - 2, so the refresh started 13 or 14 cycles late. | the bench's refresh check from D - 7 to D and the latency, chains and workload runs within their bounds (run rtl-stop-01); the reference model's unit tests; the sign-off's equivalence and rtl checks on the release netlist |
 
 ## Documents
 
@@ -194,8 +236,9 @@ Floorplan.
 - doc/integration.rst: notes for chip integration and the hand-off views
 - doc/design_review.rst: the review findings and what covers each
 - runs/: the table of runs (runs.csv) and a record of each run that decided
-  something; runs/layout.png and runs/ir.png are written by `make
-  layout-picture` and `make ir-picture` from the layout of release 1.2
+  something; runs/layout.png is written by `make layout-picture` from the
+  layout of release 1.3, and runs/ir.png by `make ir-picture` from that of
+  release 1.2, whose worst drop at the higher load is the same (11.03 mV)
 
 ## Open items and known weaknesses
 
@@ -216,17 +259,35 @@ Floorplan.
   an added cell once it is wired, so a later change that takes a diode for
   the antenna rule would read one added cell (doc/design_review.rst, item
   45). The REFRESH clamp took no diode.
-- The ECO's router may reroute untouched nets beside the new ones: the
-  frozen check reads 58 nets rerouted where the change touched 57
-  (runs/release-1.2.rst).
-- The sequencer takes a pick at the two edges before a due refresh (D - 2
-  and D - 1) when a request reaches it then, where the specification
-  (section REFRESH) and the reference model stop picks from D - 2. The
-  refresh then starts after that pattern, about 13 cycles later than the
-  model gives, which the DRAM's refresh postponement covers. The new
-  refresh-timing check of run mutants-02 leaves those two offsets out and
-  says so. Neither the RTL nor the specification was changed in release
-  1.2.
+- Release 1.2's revision, which release 1.3 keeps, let the router
+  reroute one untouched net beside its own (58 nets rerouted where the
+  change touched 57, runs/release-1.2.rst). Release 1.3's revision holds
+  every other wire and rerouted only the 13 nets that it touches (run
+  eco-03).
+- The net `_07164_`, which lost the moved pin in release 1.3, keeps 115 um
+  of Metal5 with two via stacks as a stub that ends open where the branch
+  was cut, so that the revision changes no mask above Metal3. The router's
+  check lists the stub's seven dead ends apart, as faults on fixed wire,
+  and does not count them (tools/README.rst). The sign-off's routing, LVS,
+  antenna and DRC checks pass with it (runs eco-04 and drc-04).
+- After release 1.3 the expected change of the specification's section
+  Spare cells is still in reach of every register, but with none to spare
+  at the fewest, as in the base: 24 free logic gates within 450 um of
+  `u_flop_buffer.deliver_data[52]`, the expected change's figure (own check
+  `final-floorplan`). A later change that takes a logic gate near the
+  safety buffers may leave registers there short, and the check will name
+  them.
+- An `INTERVAL` of 30 or less now leaves no pick at all, since picks stop
+  two edges before each due refresh and a refresh takes 28 cycles. Release
+  1.2 still served requests at 29 and 30. The interface states it
+  (Registers, `REFRESH`), and the specification's rules are unchanged
+  (doc/design_review.rst, item 49).
+- The gate description of release 1.3 was proved equivalent to the
+  synthesis of the patched RTL before layout, applied to release 1.2's
+  netlist (run rtl-stop-01), but that probe's negative case, release 1.2's
+  netlist against the same reference, ended undecided after 508 s, so the
+  probe was not seen to fail. The sign-off's equivalence check on the
+  release, which passed, is the cover.
 - Utilization is 51.0% of the released outline against the statement of
   work's 52%, since the outline was set from release 1.0's cell area. The
   floorplan check's bounds are 49.5% to 54.5%.
