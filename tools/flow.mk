@@ -3,6 +3,9 @@ REPO := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_BUILD ?= $(REPO)/build/flow
 override FLOW_BUILD := $(abspath $(FLOW_BUILD))
 FLOW_SDC ?= $(REPO)/constraints/func.sdc
+# the layout's settings, flow/config.mk or a variant's that includes it
+FLOW_CONFIG ?= $(REPO)/flow/config.mk
+override FLOW_CONFIG := $(abspath $(FLOW_CONFIG))
 # pinned, since placement and routing results follow the thread count
 FLOW_THREADS ?= 4
 SDC_HELPER_DIR ?= /opt/signoff
@@ -23,14 +26,14 @@ LAYOUT_SDC := $(FLOW_BUILD)/layout.sdc
 SYNTH_LIB_FILES = $(PLATFORM_LIB)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(foreach m,$(SRAMS),$(SRAM_LIB)/lib/$(m)_slow_1p08V_125C.lib)
 SYNTH_DONT_USE = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
 LEFS := $(PLATFORM_LIB)/lef/sg13g2_tech.lef $(PLATFORM_LIB)/lef/sg13g2_stdcell.lef $(foreach m,$(SRAMS),$(SRAM_LIB)/lef/$(m).lef)
-CHECK_ARGS = --config $(REPO)/flow/config.mk $(foreach lef,$(LEFS),--lef $(lef))
+CHECK_ARGS = --config $(FLOW_CONFIG) $(foreach lef,$(LEFS),--lef $(lef))
 
 # laypnr's own options of clock_tree_synthesis: skew bounded across the four group trees, and no
 # clones of the clock gates
 TREE_OPTIONS := -max_skew 0.15 -no_gate_clones
 
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_BUILD) -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(REPO)/flow/config.mk WORK_HOME=$(FLOW_BUILD) \
+	DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_BUILD) \
 	OPENROAD_EXE=$(shell command -v laypnr) NUM_CORES=$(FLOW_THREADS) SDC_FILE=$(LAYOUT_SDC) \
 	RESET_LAYERS_TCL=$(REPO)/tools/reset_layers.tcl TREE_OPTIONS="$(TREE_OPTIONS)" \
 	-o $(NETLIST) -o $(RESULTS)/1_2_yosys.sdc $(addprefix -o ,$(LAYOUT_INPUTS))
@@ -49,7 +52,7 @@ LAYOUT_STAMP := $(FLOW_BUILD)/layout.sha256
 # the view writer and the ECO's scripts read the finished layout and are no input of it
 AFTER_LAYOUT = $(addprefix $(REPO)/flow/,write_views.tcl eco.tcl spare_eco.tcl spare_eco_procs.tcl spare_eco_held.tcl \
 	spare_eco_splice.tcl eco_timing.tcl extract.tcl cut_resistance.tcl)
-LAYOUT_INPUTS = $(FLOW_SDC) $(REPO)/constraints/layout.sdc $(REPO)/flow/config.mk \
+LAYOUT_INPUTS = $(FLOW_SDC) $(REPO)/constraints/layout.sdc $(sort $(REPO)/flow/config.mk $(FLOW_CONFIG)) \
 	$(filter-out $(AFTER_LAYOUT),$(sort $(wildcard $(REPO)/flow/*.tcl))) $(REPO)/tools/reset_layers.tcl
 
 define write_stamp
