@@ -25,6 +25,22 @@ export GDS_FILES = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds \
 # floorplan: core 2,570 x 1,606 um, 10 um to the die edge
 export CORE_AREA = 10 10 2580 1616
 export DIE_AREA = 0 0 2590 1626
+export OUTLINE_ASPECT = 1.6
+export OUTLINE_ASPECT_TOLERANCE = 0.1
+export UTILIZATION_TOLERANCE = 2.5
+# the process monitor's square at the southeast corner, in um
+export KEEPOUT_SIDE = 259
+# macro rows north to south, as orientation, gap below in um, spacing and the macros west to east.
+# a packed row takes the column gap of the widest row, a spread row spans the field
+export WEST_BAND = 300
+export NORTH_BAND = 120
+export MACRO_ROWS = \
+  R0 160 packed u_wbuf_cpu.u_sram_lo,u_wbuf_cpu.u_sram_hi,u_wbuf_cpu.u_sram_mask \
+  MX 8 packed u_rbuf_cpu.u_sram_lo,u_rbuf_cpu.u_sram_hi \
+  R0 220 packed u_wbuf_adas.u_sram_lo,u_wbuf_adas.u_sram_hi,u_wbuf_adas.u_sram_mask \
+  MX 8 packed u_rbuf_adas.u_sram_lo,u_rbuf_adas.u_sram_hi \
+  R0 160 packed u_wbuf_cam.u_sram_lo,u_wbuf_cam.u_sram_hi,u_wbuf_cam.u_sram_mask \
+  MX 8 packed u_rbuf_disp.u_sram_lo,u_rbuf_disp.u_sram_hi
 export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
 export REMOVE_ABC_BUFFERS = 1

@@ -43,7 +43,6 @@ set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set die [$block getDieArea]
 set core [$block getCoreArea]
-set die_width [ord::dbu_to_microns [$die dx]]
 set core_left [ord::dbu_to_microns [$core xMin]]
 set core_bottom [ord::dbu_to_microns [$core yMin]]
 set core_right [ord::dbu_to_microns [$core xMax]]
@@ -51,89 +50,75 @@ set core_top [ord::dbu_to_microns [$core yMax]]
 set site_width 0.48
 set row_height 3.78
 
-# macros by buffer, 256x32 pair west to east, then the 256x16
-set buffers [dict create]
-foreach inst [$block getInsts] {
-  if { [[$inst getMaster] getType] ne "BLOCK" } {
-    continue
-  }
-  set buffer [lindex [split [$inst getName] "./"] 0]
-  dict lappend buffers $buffer $inst
-}
-foreach buffer [dict keys $buffers] {
-  set pair {}
-  set enables {}
-  foreach inst [dict get $buffers $buffer] {
-    if { [string match *256x16* [[$inst getMaster] getName]] } {
-      lappend enables $inst
-    } else {
-      lappend pair $inst
+# macro rows north to south, each as orientation, gap below, spacing and its macros west to east.
+# a write row's pins face down (R0) and a read row's face up (MX)
+set rows {}
+foreach {orientation gap spacing names} $::env(MACRO_ROWS) {
+  set insts {}
+  foreach name [split $names ,] {
+    set inst [$block findInst $name.u_macro]
+    if { $inst eq "NULL" } {
+      utl::error FLW 901 "no macro $name.u_macro"
     }
+    lappend insts $inst
   }
-  # low word west of the high word
-  set pair [lsort -command { apply {{a b} { expr { [string match *hi* [$a getName]] - [string match *hi* [$b getName]] } }} } $pair]
-  dict set buffers $buffer [concat $pair $enables]
+  lappend rows [list $orientation $gap $spacing $insts]
 }
 
-# three bands of facing rows: the write row's pins face down, the read row's face up
-set west_band 300.0
-set north_band 120.0
-set back_gap 8.0
-set halo 5.0
-# the ADAS channel also carries the safety port's data to and from the east band, so it is the tallest
-set bands {
-  {u_wbuf_cpu u_rbuf_cpu 160.0}
-  {u_wbuf_adas u_rbuf_adas 220.0}
-  {u_wbuf_cam u_rbuf_disp 160.0}
+proc macro_width { insts } {
+  return [tcl::mathop::+ 0.0 {*}[lmap inst $insts { ord::dbu_to_microns [[$inst getMaster] getWidth] }]]
 }
+
+set west_band $::env(WEST_BAND)
+set north_band $::env(NORTH_BAND)
+set halo 5.0
 set field_left [snap [expr { $core_left + $west_band }] $site_width $core_left]
 
-# column gaps of at least 30 um, widened so that a write row spans a whole number of TopMetal1 strap
-# pitches (75.6 um). a strap then runs along each edge of the field over the halo, where there are no
-# rails to stack vias onto, and the field's edges keep all their upright tracks
+# column gaps of at least 30 um in the widest row, widened so that it spans a whole number of
+# TopMetal1 strap pitches (75.6 um). a strap then runs along each edge of the field over the halo,
+# where there are no rails to stack vias onto, and the field's edges keep all their upright tracks
 set strap_pitch 75.6
-set row_width 0.0
-foreach inst [dict get $buffers u_wbuf_cpu] {
-  set row_width [expr { $row_width + [ord::dbu_to_microns [[$inst getMaster] getWidth]] }]
+set widest 0.0
+foreach row $rows {
+  set insts [lindex $row 3]
+  set span [expr { [macro_width $insts] + 30.0 * ([llength $insts] - 1) }]
+  if { $span > $widest } {
+    set widest $span
+    set widest_insts $insts
+  }
 }
-set gap_count [expr { [llength [dict get $buffers u_wbuf_cpu]] - 1 }]
-set field_width [expr { ceil(($row_width + 30.0 * $gap_count) / $strap_pitch) * $strap_pitch }]
-set column_gap [expr { ($field_width - $row_width) / $gap_count }]
+set field_width [expr { ceil($widest / $strap_pitch) * $strap_pitch }]
+set column_gap [expr { ($field_width - [macro_width $widest_insts]) / ([llength $widest_insts] - 1) }]
 set row_top [expr { $core_top - $north_band }]
 set field_right $field_left
 
-foreach band $bands {
-  lassign $band upper lower channel
-  foreach buffer [list $upper $lower] orientation {R0 MX} {
-    if { ![dict exists $buffers $buffer] } {
-      utl::error FLW 901 "no macros found under $buffer"
-    }
-    set height [ord::dbu_to_microns [[[lindex [dict get $buffers $buffer] 0] getMaster] getHeight]]
-    set y [snap [expr { $row_top - $height }] $row_height $core_bottom]
-    set x $field_left
-    foreach inst [dict get $buffers $buffer] {
-      set width [ord::dbu_to_microns [[$inst getMaster] getWidth]]
-      place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
-      $inst setPlacementStatus FIRM
-      set x [snap [expr { $x + $width + $column_gap }] $site_width $core_left]
-    }
-    set row_right [expr { $x - $column_gap }]
-    set field_right [expr { max($field_right, $row_right) }]
-
-    # the halo joins the row into one blockage, column gaps included
-    odb::dbBlockage_create $block [um [expr { $field_left - $halo }]] [um [expr { $y - $halo }]] \
-      [um [expr { $row_right + $halo }]] [um [expr { $y + $height + $halo }]]
-    if { $orientation eq "R0" } {
-      set row_top [expr { $y - $channel }]
-    } else {
-      set row_top [expr { $y - $back_gap }]
-    }
+foreach row $rows {
+  lassign $row orientation gap spacing insts
+  set gap_here $column_gap
+  if { $spacing eq "spread" } {
+    set gap_here [expr { ($field_width - [macro_width $insts]) / ([llength $insts] - 1) }]
   }
+  set height [ord::dbu_to_microns [[[lindex $insts 0] getMaster] getHeight]]
+  set y [snap [expr { $row_top - $height }] $row_height $core_bottom]
+  set x $field_left
+  foreach inst $insts {
+    set width [ord::dbu_to_microns [[$inst getMaster] getWidth]]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+    $inst setPlacementStatus FIRM
+    set x [snap [expr { $x + $width + $gap_here }] $site_width $core_left]
+  }
+  set row_right [expr { $x - $gap_here }]
+  set field_right [expr { max($field_right, $row_right) }]
+
+  # the halo joins the row into one blockage, column gaps included
+  odb::dbBlockage_create $block [um [expr { $field_left - $halo }]] [um [expr { $y - $halo }]] \
+    [um [expr { $row_right + $halo }]] [um [expr { $y + $height + $halo }]]
+  set row_top [expr { $y - $gap }]
 }
 utl::info FLW 902 "macro field x [format %.2f $field_left] to [format %.2f $field_right], lowest row at [format %.2f $y]"
 
 # southeast keep-out: no cells and no wires on any layer
-set keepout_side [expr { $die_width / 10.0 }]
+set keepout_side $::env(KEEPOUT_SIDE)
 set keepout [list [expr { [ord::dbu_to_microns [$die xMax]] - $keepout_side }] [ord::dbu_to_microns [$die yMin]] \
   [ord::dbu_to_microns [$die xMax]] [expr { [ord::dbu_to_microns [$die yMin]] + $keepout_side }]]
 lassign [lmap value $keepout { um $value }] keepout_x1 keepout_y1 keepout_x2 keepout_y2

@@ -29,7 +29,7 @@ if { $spare_clocks } {
 set grid [[[ord::get_db] getTech] getManufacturingGrid]
 set core [$block getCoreArea]
 set die [$block getDieArea]
-set keepout_side [expr { [$die dx] / 10 }]
+set keepout_side [ord::microns_to_dbu $::env(KEEPOUT_SIDE)]
 set macros {}
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] getType] eq "BLOCK" } {

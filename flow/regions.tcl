@@ -10,10 +10,16 @@ set die [$block getDieArea]
 set halo [ord::microns_to_dbu 5.0]
 set mouth_width [ord::microns_to_dbu 150.0]
 
+# the buffer's macros in the row of its low word. an enable macro can stand in a row of its own
 proc row_box { block prefix } {
   set boxes {}
+  set low [$block findInst $prefix.u_sram_lo.u_macro]
+  if { $low eq "NULL" } {
+    utl::error FLW 941 "no macros under $prefix"
+  }
   foreach inst [$block getInsts] {
-    if { [[$inst getMaster] getType] eq "BLOCK" && [string match ${prefix}.* [$inst getName]] } {
+    if { [[$inst getMaster] getType] eq "BLOCK" && [string match ${prefix}.* [$inst getName]] \
+      && [[$inst getBBox] yMin] == [[$low getBBox] yMin] } {
       set box [$inst getBBox]
       lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
@@ -117,7 +123,7 @@ add_region $block north_band \
 
 # arbiter, sequencer, select, fanout and the safety buffers east of the field, above the keep-out.
 # the rows beside the keep-out and in the read rows' free slots stay open to the cells of no region
-set keepout_top [expr { [$die yMin] + [$die dx] / 10 }]
+set keepout_top [expr { [$die yMin] + [ord::microns_to_dbu $::env(KEEPOUT_SIDE)] }]
 add_region $block east_band \
   [list [expr { $field_right + $halo }] $keepout_top [$core xMax] $north_bottom] \
   [list {^u_arbiter\.} {^u_sequencer\.} {^u_write_select\.} {^u_read_fanout\.} {^u_flop_buffer\.}]

@@ -184,7 +184,8 @@ foreach {tree synchronizer} {core u_core_rst_sync apb u_apb_rst_sync} {
     if { $net eq "NULL" } {
       continue
     }
-    foreach load [lindex [reset_fanout $net] 1] {
+    # other logic that reads the reset may invert it, which ends the search there
+    foreach load [lindex [reset_fanout $net load] 1] {
       if { [[$load getMTerm] getName] eq "RESET_B" } {
         lappend roots $inst
         break

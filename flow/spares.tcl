@@ -56,19 +56,26 @@ proc bounds { boxes } {
     [tcl::mathfunc::max {*}[lmap box $boxes { lindex $box 3 }]]]
 }
 
-# macro rows by buffer
+# macro rows by buffer, each the row of its low word; enable macros in a row of their own by themselves
 set rows_of [dict create]
+set enable_row {}
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] getType] eq "BLOCK" } {
     set box [$inst getBBox]
-    dict lappend rows_of [lindex [split [$inst getName] .] 0] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    set buffer [lindex [split [$inst getName] .] 0]
+    set low [$block findInst $buffer.u_sram_lo.u_macro]
+    if { [$box yMin] == [[$low getBBox] yMin] } {
+      dict lappend rows_of $buffer [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    } else {
+      lappend enable_row [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
   }
 }
 foreach buffer [dict keys $rows_of] {
   dict set rows_of $buffer [bounds [dict get $rows_of $buffer]]
 }
 lassign [bounds [dict values $rows_of]] field_left field_bottom field_right field_top
-set keepout_top [expr { [$die yMin] + [$die dx] / 10 }]
+set keepout_top [expr { [$die yMin] + [ord::microns_to_dbu $::env(KEEPOUT_SIDE)] }]
 
 # regions: name, box, and each cluster's place along the centre line of the longer side, as a fraction
 # of its length, with its contents
@@ -92,6 +99,20 @@ foreach {name write_row read_row slot} {cpu u_wbuf_cpu u_rbuf_cpu {} adas u_wbuf
   # the read row's free slot, where the write row holds its third macro. the CPU row's slot holds no register
   if { $slot ne "" && $field_right - $read_x2 > 4 * $halo } {
     lappend regions [list ${name}slot [list [expr { $read_x2 + $halo }] $read_y1 $field_right $read_y2] [list 0.5 [set $slot]]]
+  }
+}
+
+# a floorplan of another outline can give each cluster's kind and centre in um instead, as the
+# specification's plan for it lists them
+if { [info exists ::env(SPARE_CLUSTERS)] } {
+  set regions {}
+  set counts [dict create]
+  foreach {kind x y} $::env(SPARE_CLUSTERS) {
+    set index [expr { [dict exists $counts $kind] ? [dict get $counts $kind] : 0 }]
+    dict set counts $kind [expr { $index + 1 }]
+    set point [list [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]]
+    set contents [expr { $kind eq "bank" ? $register_bank : [set $kind] }]
+    lappend regions [list $kind$index [concat $point $point] [list 0.5 $contents]]
   }
 }
 

@@ -6,9 +6,6 @@ import sys
 from pathlib import Path
 
 UTILIZATION_TARGET = 52.0
-UTILIZATION_TOLERANCE = 2.5
-ASPECT_TARGET = 1.6
-ASPECT_TOLERANCE = 0.1
 CHAINS = 16
 CLIENT_PREFIXES = ("saf_", "disp_", "cam_", "adas_", "cpu_")
 NORTH_NAMES = ("apb_", "clk", "rst_n", "test_mode", "scan_")
@@ -188,10 +185,14 @@ def overlaps(a, b):
 
 
 def read_settings(config):
+    """Exported settings of a config.mk, with those of the files it includes first."""
     settings = {}
     for line in Path(config).read_text().splitlines():
+        include = re.match(r"\s*include\s+.*\)(\S+)\s*$", line)
         match = re.match(r"\s*export\s+(\w+)\s*\??=\s*(.*)", line)
-        if match:
+        if include:
+            settings.update(read_settings(Path(config).with_name(include.group(1))))
+        elif match:
             settings[match.group(1)] = match.group(2).strip()
     return settings
 
@@ -421,9 +422,12 @@ def main():
     core = [float(v) for v in settings["CORE_AREA"].split()]
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     aspect = (core[2] - core[0]) / (core[3] - core[1])
-    report("PASS" if abs(aspect - ASPECT_TARGET) <= ASPECT_TOLERANCE else "FAIL", "aspect",
-           f"core {core[2] - core[0]:.0f} x {core[3] - core[1]:.0f} um, {aspect:.2f}:1 "
-           f"(target {ASPECT_TARGET} +- {ASPECT_TOLERANCE})")
+    aspect_target = float(settings["OUTLINE_ASPECT"])
+    aspect_tolerance = float(settings["OUTLINE_ASPECT_TOLERANCE"])
+    utilization_tolerance = float(settings["UTILIZATION_TOLERANCE"])
+    report("PASS" if abs(aspect - aspect_target) <= aspect_tolerance else "FAIL", "aspect",
+           f"core {core[2] - core[0]:.0f} x {core[3] - core[1]:.0f} um, {aspect:.3f}:1 "
+           f"(target {aspect_target} +- {aspect_tolerance})")
     cell_area = macro_area = 0.0
     missing = set()
     for component in design["components"].values():
@@ -442,13 +446,13 @@ def main():
         report("FAIL", "utilization", f"no LEF size for {sorted(missing)[:5]}")
     else:
         utilization = 100.0 * (cell_area + macro_area) / core_area
-        state = "PASS" if abs(utilization - UTILIZATION_TARGET) <= UTILIZATION_TOLERANCE else "FAIL"
+        state = "PASS" if abs(utilization - UTILIZATION_TARGET) <= utilization_tolerance else "FAIL"
         report(state, "utilization", f"{utilization:.1f}% (cells {cell_area:.0f} um2, macros {macro_area:.0f} um2, "
-               f"core {core_area:.0f} um2; target {UTILIZATION_TARGET} +- {UTILIZATION_TOLERANCE})")
+               f"core {core_area:.0f} um2; target {UTILIZATION_TARGET} +- {utilization_tolerance})")
 
     # southeast keep-out
     die = design["die"]
-    side = (die[2] - die[0]) // 10
+    side = round(float(settings["KEEPOUT_SIDE"]) * units)
     keepout = (die[2] - side, die[1], die[2], die[1] + side)
     inside = []
     for name, component in design["components"].items():
@@ -514,8 +518,9 @@ def main():
            f"{len(design['pins'])} pins: clients west, DFI east above the keep-out, APB, clock, reset and test north, "
            "supplies three north and three south")
 
-    # macros face their channel
-    rows = {}
+    # macros face their channel: every pin edge looks onto at least 150 um of free core before the
+    # next macro or the core's edge
+    macros = []
     bad = []
     for name, component in design["components"].items():
         if not component["master"].startswith("RM_IHPSG13"):
@@ -526,17 +531,25 @@ def main():
             bad.append(f"{name} not fixed")
         if component["orient"] != wanted:
             bad.append(f"{name} is {component['orient']}, wanted {wanted}")
-        height = round(sizes[component["master"]][1] * units)
-        rows.setdefault(buffer, []).append((component["xy"][1], component["xy"][1] + height))
-    for writer, reader in (("u_wbuf_cpu", "u_rbuf_cpu"), ("u_wbuf_adas", "u_rbuf_adas"), ("u_wbuf_cam", "u_rbuf_disp")):
-        if writer not in rows or reader not in rows:
-            bad.append(f"{writer} or {reader} has no macros")
-            continue
-        channel = (min(y for y, top in rows[writer]) - max(top for y, top in rows[reader])) / units
-        if not 150.0 <= channel <= 250.0:
-            bad.append(f"channel between {writer} and {reader} is {channel:.1f} um")
-    report("FAIL" if bad else "PASS", "macro orientation", "; ".join(bad[:6]) if bad else
-           f"{sum(len(v) for v in rows.values())} macros, write rows' pins down and read rows' pins up across each channel")
+        width, height = (round(v * units) for v in sizes[component["master"]])
+        x, y = component["xy"]
+        macros.append((name, component["orient"], x, y, x + width, y + height))
+    core_box = [round(v * units) for v in core]
+    channels = []
+    for name, orient, x1, y1, x2, y2 in macros:
+        columns = [m for m in macros if m[2] < x2 and x1 < m[4] and m[0] != name]
+        if orient == "N":
+            facing = [m[5] for m in columns if m[5] <= y1]
+            channel = (y1 - max(facing, default=core_box[1])) / units
+        else:
+            facing = [m[3] for m in columns if m[3] >= y2]
+            channel = (min(facing, default=core_box[3]) - y2) / units
+        channels.append(channel)
+        if channel < 150.0:
+            bad.append(f"{name} faces {channel:.1f} um")
+    report("FAIL" if bad or not macros else "PASS", "macro orientation", "; ".join(bad[:6]) if bad else
+           f"{len(macros)} macros, write rows' pins down and read rows' pins up, each facing "
+           f"{min(channels):.1f} to {max(channels):.1f} um of channel")
 
     # spare cells: count, area and use
     spares, pin_nets, tie_nets = spare_cells(design, read_lef_inputs(args.lef), sizes)

@@ -75,6 +75,7 @@ def main():
                         help="a load's report from ir_report.tcl and its rail's voltage file")
     parser.add_argument("--rail", default="VDD")
     parser.add_argument("--supply", type=float, required=True)
+    parser.add_argument("--keepout-side", type=float, required=True, help="side of the southeast keep-out in um")
     parser.add_argument("--layout", required=True, help="the layout's name for the title")
     parser.add_argument("--width", type=int, default=900)
     parser.add_argument("--out", required=True)
@@ -142,7 +143,7 @@ def main():
     width, height = x1 - x0, y1 - y0
     cell.shapes(outline).insert(db.DPath([db.DPoint(x0, y0), db.DPoint(x1, y0), db.DPoint(x1, y1), db.DPoint(x0, y1),
                                           db.DPoint(x0, y0)], 4.0))
-    side = width / 10
+    side = args.keepout_side
     cell.shapes(outline).insert(db.DPath([db.DPoint(x1 - side, y0), db.DPoint(x1 - side, y0 + side),
                                           db.DPoint(x1, y0 + side)], 3.0))
     cell.shapes(label).insert(db.DText("keep-out", db.DTrans(x1 - side + 20, y0 + side / 2)))
