@@ -126,7 +126,7 @@ eco-synth: eco-source
 # the metal revisions, made by make spare-eco in this order, each on the final layout of the one before:
 # its flow variant, gate description and way of wiring. release 1.2's layout is checked against its
 # checksum before release 1.3's change is made on it, and release 1.3's change is routed with every
-# other wire held, on Metal2 and Metal3 alone
+# other wire held, on Metal2 and Metal3 alone, and checked against release 1.3's checksum
 SPARE_ECO_REVISIONS := release_1_2 release
 REVISION_GATES_release_1_2 := eco/refresh_clamp.gates
 REVISION_WIRING_release_1_2 := router
@@ -134,6 +134,7 @@ REVISION_SUM_release_1_2 := eco/release_1_2_layout.sha256
 REVISION_GATES_release := eco/refresh_stop.gates
 REVISION_WIRING_release := held
 REVISION_LAYERS_release := Metal2-Metal3
+REVISION_SUM_release := eco/release_1_3_layout.sha256
 
 # the base that the ECO is made on, known by a sha256 of the cells and places of its final layout,
 # recorded when the base was signed off. base-check stops where the flow has built another base
@@ -271,11 +272,12 @@ views-ir:
 # draws it into the build folder, so that a run leaves the checkout as it was
 IR_PICTURE_LAYOUT ?= layout of commit $(shell git rev-parse --short HEAD)
 IR_PICTURE ?= runs/ir.png
+KEEPOUT_SIDE = $(shell sed -n 's/^export KEEPOUT_SIDE = //p' flow/config.mk)
 
 ir-picture:
 	mkdir -p $(dir $(IR_PICTURE))
 	QT_QPA_PLATFORM=offscreen $(KLAYOUT_PYTHON) scripts/ir_picture.py --def $(FINAL)/6_final.def \
-		$(foreach m,$(SRAMS),--lef $(SRAM_LIB)/lef/$(m).lef) --supply 1.08 \
+		$(foreach m,$(SRAMS),--lef $(SRAM_LIB)/lef/$(m).lef) --supply 1.08 --keepout-side $(KEEPOUT_SIDE) \
 		--load full $(VIEW_REPORTS)/ir_full.txt $(VIEWS_BUILD)/ir_full/VDD.voltage.csv \
 		--load shift $(VIEW_REPORTS)/ir_shift.txt $(VIEWS_BUILD)/ir_shift/VDD.voltage.csv \
 		--layout "$(IR_PICTURE_LAYOUT)" --out $(IR_PICTURE)
@@ -346,3 +348,14 @@ eco-paths:
 			cat $$report; \
 		done; \
 	done
+
+# derivative B: release 1.3's function, the copy of the RTL with the patches of eco/, laid out in an
+# outline of its own from flow/config_b.mk, in a build folder of its own
+B_BUILD := build/flow_b
+B_RTL = $(addprefix $(abspath $(ECO_SOURCE))/rtl/,$(notdir $(wildcard rtl/*.sv)))
+B_FLOW = FLOW_BUILD=$(B_BUILD) FLOW_CONFIG=flow/config_b.mk RTL_FILES="$(B_RTL)"
+
+.PHONY: place-b global-route-b layout-b
+
+place-b global-route-b layout-b: eco-source
+	$(MAKE) --no-print-directory $(@:-b=) $(B_FLOW)
