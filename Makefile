@@ -32,7 +32,9 @@ ci:
 		"model" "$(MAKE) --no-print-directory model" \
 		"function" "$(MAKE) --no-print-directory function" \
 		"placement" "$(MAKE) --no-print-directory ci-place" \
-		"early" "$(MAKE) --no-print-directory early"
+		"early" "$(MAKE) --no-print-directory early" \
+		"placement of derivative B" "$(MAKE) --no-print-directory ci-place-b" \
+		"early of derivative B" "$(MAKE) --no-print-directory early-b"
 
 model:
 	python3 -m unittest discover -s model -p 'test_*.py'
@@ -52,11 +54,16 @@ FINAL = $(SPARE_ECO_RESULTS)
 SIGNOFF_NAME := aisne_dmc
 OWN_CHECKS := scan-shift reset-x reset-x-rtl checks check-clock-slew check-topmetal2-case final-floorplan
 
-# with nothing listed in signoff/pending the run holds the release bars, which allow nothing open
-RELEASE_FLAG := $(if $(strip $(shell cat signoff/pending)),,--release)
+# with nothing listed in signoff/pending for the level the run holds the release bars, which allow
+# nothing open
+RELEASE_FLAG := $(if $(strip $(shell grep -v '^aisne_dmc_b:' signoff/pending)),,--release)
 
+# both levels, each signed off and checked on its own layout; the run fails if either does
 signoff: views
-	$(MAKE) --no-print-directory signed-layout
+	status=0; \
+	$(MAKE) --no-print-directory signed-layout || status=1; \
+	$(MAKE) --no-print-directory signoff-b || status=1; \
+	exit $$status
 
 views: layout
 	$(MAKE) --no-print-directory eco
@@ -350,12 +357,47 @@ eco-paths:
 	done
 
 # derivative B: release 1.3's function, the copy of the RTL with the patches of eco/, laid out in an
-# outline of its own from flow/config_b.mk, in a build folder of its own
+# outline of its own from flow/config_b.mk, in a build folder of its own. its timing ECO is the base's,
+# and its final layout is that ECO's
 B_BUILD := build/flow_b
-B_RTL = $(addprefix $(abspath $(ECO_SOURCE))/rtl/,$(notdir $(wildcard rtl/*.sv)))
+B_RTL = $(addprefix $(abspath $(ECO_SOURCE))/rtl/,$(sort $(notdir $(wildcard rtl/*.sv))))
 B_FLOW = FLOW_BUILD=$(B_BUILD) FLOW_CONFIG=flow/config_b.mk RTL_FILES="$(B_RTL)"
+B_FINAL = $(B_BUILD)/results/ihp-sg13g2/aisne_dmc/eco
+B_CONFIG := signoff/aisne_dmc_b.toml
+B_SUM := eco/aisne_dmc_b_layout.sha256
+B_SETTINGS = $(B_FLOW) CONFIG=$(B_CONFIG) SIGNOFF_NAME=aisne_dmc_b FINAL=$(B_FINAL) LAYOUT=$(B_FINAL) \
+	CHECK_NETLIST=$(B_FINAL)/6_final.v CHECK_RTL=$(abspath $(ECO_SOURCE)/rtl) VIEWS=build/views_b VIEWS_BUILD=build/views_b_build \
+	CHECK_DIR=build/checks_b CHECKS_OUT=build/checks_b SIGNOFF_REPORT=$(SIGNOFF_OUT)/aisne_dmc_b/report.json \
+	SPARE_CHECK= RELEASE_FLAG="$(B_RELEASE_FLAG)" IR_PICTURE_LAYOUT="derivative B, layout of commit $(shell git rev-parse --short HEAD)"
+# derivative B runs with the release bars unless signoff/pending holds a row of its own
+B_RELEASE_FLAG := $(if $(shell grep '^aisne_dmc_b:' signoff/pending),,--release)
 
-.PHONY: place-b global-route-b layout-b
+.PHONY: place-b global-route-b layout-b ci-place-b early-b eco-b views-b signoff-b b-checksum b-check layout-picture-b
 
-place-b global-route-b layout-b: eco-source
+place-b global-route-b layout-b ci-place-b eco-b: eco-source
 	$(MAKE) --no-print-directory $(@:-b=) $(B_FLOW)
+
+# the derivative's constraints and taps on its placement
+early-b: eco-source
+	signoff run $(B_CONFIG) --early $(B_BUILD)/results/ihp-sg13g2/aisne_dmc/base/3_place.def --out $(SIGNOFF_OUT)/early_b
+
+# the derivative's layout known by a sha256 of its cells, places, nets, wires and grid, recorded from
+# the layout that its release run signed off, as the base of a later change on it
+b-checksum:
+	python3 scripts/layout_checksum.py --def $(B_FINAL)/6_final.def --write $(B_SUM)
+
+b-check:
+	if [ -s $(B_SUM) ]; then python3 scripts/layout_checksum.py --def $(B_FINAL)/6_final.def --check $(B_SUM); \
+	else echo "no $(B_SUM) recorded yet"; fi
+
+views-b: layout-b
+	$(MAKE) --no-print-directory eco-b
+	$(MAKE) --no-print-directory b-check
+	$(MAKE) --no-print-directory hand-off-views $(B_SETTINGS)
+
+signoff-b: views-b
+	$(MAKE) --no-print-directory signed-layout $(B_SETTINGS)
+
+layout-picture-b:
+	cd $(B_BUILD) && QT_QPA_PLATFORM=offscreen DEF_FILE=$(abspath $(B_FINAL))/6_final.def PICTURE=$(REPO)/runs/layout_b.png \
+		LEF_FILES="$(LEFS)" $(OPENROAD) $(REPO)/flow/picture.tcl

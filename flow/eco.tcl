@@ -123,7 +123,52 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
-check_placement -verbose
+if { [catch { check_placement -verbose }] } {
+  # a wider cell that finds no gap among locked neighbours is legalized again with the cells within
+  # 20 um of each changed cell free to move
+  set reach [ord::microns_to_dbu 20.0]
+  set near {}
+  foreach name $changed {
+    set box [[$block findInst $name] getBBox]
+    lappend near [list [expr { [$box xMin] - $reach }] [expr { [$box yMin] - $reach }] \
+      [expr { [$box xMax] + $reach }] [expr { [$box yMax] + $reach }]]
+  }
+  set locked {}
+  set freed {}
+  foreach inst [$block getInsts] {
+    if { [$inst getPlacementStatus] ne "PLACED" || [lsearch -exact $changed [$inst getName]] >= 0 } {
+      continue
+    }
+    set box [$inst getBBox]
+    set free 0
+    foreach area $near {
+      lassign $area x1 y1 x2 y2
+      if { [$box xMax] > $x1 && [$box xMin] < $x2 && [$box yMax] > $y1 && [$box yMin] < $y2 } {
+        set free 1
+        break
+      }
+    }
+    if { $free } {
+      lappend freed [list $inst {*}[$inst getLocation]]
+    } else {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  # a neighbour that moved has its nets routed again with the changed cells'
+  foreach item $freed {
+    lassign $item inst x y
+    if { [list $x $y] ne [$inst getLocation] } {
+      lappend changed [$inst getName]
+      utl::info FLW 955 "[$inst getName] moved to legalize a changed cell"
+    }
+  }
+}
 write_db $eco/eco_2_place.odb
 
 # reroute every net on a changed cell

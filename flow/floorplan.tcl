@@ -113,6 +113,17 @@ foreach row $rows {
   # the halo joins the row into one blockage, column gaps included
   odb::dbBlockage_create $block [um [expr { $field_left - $halo }]] [um [expr { $y - $halo }]] \
     [um [expr { $row_right + $halo }]] [um [expr { $y + $height + $halo }]]
+
+  # a gap between two rows' backs that is wider than their halos is blocked too, since cells in it
+  # could reach their nets only along it
+  if { [info exists back_gap_above] && $back_gap_above - $y - $height > 2 * $halo } {
+    odb::dbBlockage_create $block [um [expr { $field_left - $halo }]] [um [expr { $y + $height + $halo }]] \
+      [um [expr { $field_right + $halo }]] [um [expr { $back_gap_above - $halo }]]
+  }
+  unset -nocomplain back_gap_above
+  if { $gap < 50.0 } {
+    set back_gap_above $y
+  }
   set row_top [expr { $y - $gap }]
 }
 utl::info FLW 902 "macro field x [format %.2f $field_left] to [format %.2f $field_right], lowest row at [format %.2f $y]"

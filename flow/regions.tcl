@@ -128,6 +128,54 @@ add_region $block east_band \
   [list [expr { $field_right + $halo }] $keepout_top [$core xMax] $north_bottom] \
   [list {^u_arbiter\.} {^u_sequencer\.} {^u_write_select\.} {^u_read_fanout\.} {^u_flop_buffer\.}]
 
+# the enable macros' own logic in the channel below their row, which is closed to every other cell,
+# since it is the only open way along the south edge and would otherwise draw logic from the field
+if { [info exists ::env(ENABLE_REGION)] } {
+  set enable_boxes {}
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getType] eq "BLOCK" && [string match *.u_sram_mask.u_macro [$inst getName]] } {
+      lappend enable_boxes [$inst getBBox]
+    }
+  }
+  set enable_x1 [tcl::mathfunc::min {*}[lmap box $enable_boxes { $box xMin }]]
+  set enable_x2 [tcl::mathfunc::max {*}[lmap box $enable_boxes { $box xMax }]]
+  set enable_y1 [tcl::mathfunc::min {*}[lmap box $enable_boxes { $box yMin }]]
+  add_region $block enable_channel [list $enable_x1 [$core yMin] $enable_x2 [expr { $enable_y1 - $halo }]] \
+    $::env(ENABLE_REGION)
+}
+
+# the buffers that FACING_REGIONS lists keep their logic in the channel that their pins face, west
+# of the mouth, one region for each channel, where an open channel nearer their ports would otherwise
+# draw that logic away from its pins
+if { [info exists ::env(FACING_REGIONS)] } {
+  set channels [dict create]
+  foreach buffer $::env(FACING_REGIONS) {
+    lassign [row_box $block $buffer] row_x1 row_y1 row_x2 row_y2
+    set up [expr { [[$block findInst $buffer.u_sram_lo.u_macro] getOrient] in {MX FS} }]
+    set facing [expr { $up ? [$core yMax] : [$core yMin] }]
+    foreach inst [$block getInsts] {
+      set box [$inst getBBox]
+      if { [[$inst getMaster] getType] ne "BLOCK" || [$box xMax] <= $row_x1 || [$box xMin] >= $row_x2 } {
+        continue
+      }
+      if { $up && [$box yMin] >= $row_y2 } {
+        set facing [expr { min($facing, [$box yMin]) }]
+      } elseif { !$up && [$box yMax] <= $row_y1 } {
+        set facing [expr { max($facing, [$box yMax]) }]
+      }
+    }
+    set channel [expr { $up ? [list $row_y2 $facing] : [list $facing $row_y1] }]
+    set box [list $row_x1 [expr { [lindex $channel 0] + $halo }] [expr { $row_x2 - $mouth_width }] \
+      [expr { [lindex $channel 1] - $halo }]]
+    dict lappend channels $box "^${buffer}\\."
+  }
+  set index 0
+  dict for {box patterns} $channels {
+    add_region $block channel_$index $box $patterns
+    incr index
+  }
+}
+
 # port buffers now rather than in global placement, so that they join their port's region. they are
 # kept through the placement's buffer removal as dont_touch, which is lifted after it
 set before [lmap inst [$block getInsts] { $inst getName }]

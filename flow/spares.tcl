@@ -161,6 +161,43 @@ proc overlaps { box boxes } {
   return 0
 }
 
+# each cell of a cluster with its place, its groups packed into rows from the given first row, or
+# nothing where a row is missing or a cell would cover a placed cell or blockage
+proc cluster_places { packed first left row_width bottoms pieces site_width taken } {
+  if { $first < 0 } {
+    return {}
+  }
+  set places {}
+  set row $first
+  set x 0
+  foreach group $packed {
+    set group_width [tcl::mathop::+ {*}[lmap inst $group { [$inst getMaster] getWidth }]]
+    if { $x > 0 && $x + $group_width > $row_width } {
+      incr row
+      set x 0
+    }
+    if { $row >= [llength $bottoms] } {
+      return {}
+    }
+    set bottom [lindex $bottoms $row]
+    set piece [piece_at $pieces $bottom $left [expr { $left + $row_width }]]
+    if { $piece eq "" } {
+      return {}
+    }
+    lassign $piece piece_left piece_right orientation
+    foreach inst $group {
+      set master [$inst getMaster]
+      set place_x [expr { $piece_left + (($left + $x - $piece_left + $site_width - 1) / $site_width) * $site_width }]
+      if { [overlaps [list $place_x $bottom [expr { $place_x + [$master getWidth] }] [expr { $bottom + [$master getHeight] }]] $taken] } {
+        return {}
+      }
+      lappend places $inst $place_x $bottom $orientation
+      incr x [$master getWidth]
+    }
+  }
+  return $places
+}
+
 # one cluster: its cells in tie groups of at most tie_fanout input pins, the tie in the middle of its
 # group, the groups packed into rows
 set spare_count 0
@@ -254,40 +291,32 @@ foreach region $regions {
     set first [lsearch -integer -bisect $bottoms [expr { $center_y - $row_count * $row_height / 2 }]]
     set first [expr { max($first, 0) }]
     set left [expr { $center_x - $row_width / 2 }]
+
+    # the rows nearest the place first; where a macro row or a placed cell is in the way, the next rows
+    # above and below it
+    set places {}
+    foreach shift {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 7 -7 8 -8 9 -9 10 -10 11 -11 12 -12} {
+      set places [cluster_places $packed [expr { $first + $shift }] $left $row_width $bottoms $pieces $site_width $taken]
+      if { $places ne "" } {
+        break
+      }
+    }
+    if { $places eq "" } {
+      utl::error FLW 1003 "cluster $cluster: no free rows across its width near [ord::dbu_to_microns $center_x] [ord::dbu_to_microns $center_y] um"
+    }
     set placed {}
-    set row $first
-    set x 0
-    foreach group $packed {
-      set group_width [tcl::mathop::+ {*}[lmap inst $group { [$inst getMaster] getWidth }]]
-      if { $x > 0 && $x + $group_width > $row_width } {
-        incr row
-        set x 0
+    foreach {inst place_x bottom orientation} $places {
+      $inst setOrient $orientation
+      $inst setLocation $place_x $bottom
+      $inst setPlacementStatus FIRM
+      set box [$inst getBBox]
+      lappend placed [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      # the sequential spares stay free of dont_touch, which stops the tree builder on a register
+      if { ![regexp {_(sdfrbpq|slgcp)_} [$inst getName]] } {
+        $inst setDoNotTouch 1
       }
-      set bottom [lindex $bottoms $row]
-      set piece [piece_at $pieces $bottom $left [expr { $left + $row_width }]]
-      if { $piece eq "" } {
-        utl::error FLW 1003 "cluster $cluster: no row at [ord::dbu_to_microns $bottom] um across its width"
-      }
-      lassign $piece piece_left piece_right orientation
-      foreach inst $group {
-        set place_x [expr { $piece_left + (($left + $x - $piece_left + $site_width - 1) / $site_width) * $site_width }]
-        $inst setOrient $orientation
-        $inst setLocation $place_x $bottom
-        $inst setPlacementStatus FIRM
-        set box [$inst getBBox]
-        set box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-        if { [overlaps $box $taken] } {
-          utl::error FLW 1004 "cluster $cluster: [$inst getName] covers a placed cell or blockage"
-        }
-        lappend placed $box
-        incr x [[$inst getMaster] getWidth]
-        # the sequential spares stay free of dont_touch, which stops the tree builder on a register
-        if { ![regexp {_(sdfrbpq|slgcp)_} [$inst getName]] } {
-          $inst setDoNotTouch 1
-        }
-        incr spare_count
-        set spare_area [expr { $spare_area + [ord::dbu_to_microns [[$inst getMaster] getWidth]] * [ord::dbu_to_microns [[$inst getMaster] getHeight]] }]
-      }
+      incr spare_count
+      set spare_area [expr { $spare_area + [ord::dbu_to_microns [[$inst getMaster] getWidth]] * [ord::dbu_to_microns [[$inst getMaster] getHeight]] }]
     }
     lappend taken {*}$placed
     lassign [bounds $placed] box_x1 box_y1 box_x2 box_y2
