@@ -165,7 +165,7 @@ if { [catch { check_placement -verbose }] } {
     lassign $item inst x y
     if { [list $x $y] ne [$inst getLocation] } {
       lappend changed [$inst getName]
-      utl::info FLW 955 "[$inst getName] moved to legalize a changed cell"
+      utl::info FLW 959 "[$inst getName] moved to legalize a changed cell"
     }
   }
 }

@@ -62,7 +62,7 @@ if { [info exists ::env(ENABLE_REGION)] } {
     }
     $copy setLocation [expr { $x / [llength $sinks] }] [expr { $y / [llength $sinks] }]
     $copy setPlacementStatus PLACED
-    utl::info FLW 985 "$name copied into the enable channel for [llength $sinks] of its $registers registers"
+    utl::info FLW 989 "$name copied into the enable channel for [llength $sinks] of its $registers registers"
   }
   detailed_placement
 }
