@@ -200,7 +200,7 @@ hand-off-views:
 		done; \
 	done; \
 	for mode in $(TIMING_MODES); do \
-		VIEW_STEP=readback VIEW_LEF=$(VIEWS)/aisne_dmc.lef \
+		VIEW_STEP=readback VIEW_LEF=$(VIEWS)/aisne_dmc.lef VIEW_KEEPOUT=$(KEEPOUT_SIDE) \
 		VIEW_LIBS="$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/aisne_dmc_$${mode}_$(corner).lib)" \
 		$(OPENROAD) -threads 4 flow/write_views.tcl > $(VIEWS_BUILD)/readback_$$mode.log \
 		|| { tail -20 $(VIEWS_BUILD)/readback_$$mode.log; exit 1; }; \

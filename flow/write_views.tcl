@@ -120,8 +120,8 @@ if { $step eq "readback" } {
   set supply_pins [lmap mterm [$master getMTerms] { expr { [$mterm getSigType] in {POWER GROUND} ? [$mterm getName] : [continue] } }]
   puts "lef: [file tail $::env(VIEW_LEF)] SIZE $width BY $height, [llength $signal_pins] signal pins, supply pins $supply_pins"
 
-  # keep-out: a square at the southeast corner, a tenth of the width, free of obstructions and pins
-  set side [expr { [$master getWidth] / 10 }]
+  # keep-out: the square at the southeast corner, free of obstructions and pins
+  set side [ord::microns_to_dbu $::env(VIEW_KEEPOUT)]
   set shapes [$master getObstructions]
   foreach mterm [$master getMTerms] {
     foreach mpin [$mterm getMPins] {
