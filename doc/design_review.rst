@@ -15,7 +15,9 @@ found five, a sixth reviewed the plan of the reset trees and the datapath
 clock gates of release 1.1 and found four, and a seventh reviewed the spare
 cells and the engineering change of release 1.2 and found eight. An
 eighth reviewed the pick stop of release 1.3, its gate description and the
-plan for making it on release 1.2's layout, and found three.
+plan for making it on release 1.2's layout, and found three. A ninth
+reviewed the plan of derivative B, the same block in a 1.25:1 outline,
+and found nine.
 
 The status column gives the run record that shows each cover, as of the run
 in which it was last read. The release runs (runs/release-1.0.rst and
@@ -716,3 +718,148 @@ below were shown with a failing case.
      - The record was committed with the change.
      - runs/rtl-stop-01.rst
      - committed
+
+Ninth review
+------------
+
+Three reviewers read the requirements, the job of derivative B, its locked
+limits and the plan of section Derivative B of the specification (the
+outline, the macro field with the enable macros in a row of their own, the
+regions, pins, grid, taps, clock groups and spare clusters), each hunting one
+kind of failure: ordinary operation, limits and mode changes, and budgets.
+They recomputed the plan's figures from the kit's LEF and Liberty files and
+the RTL, and one of them ran the project's own floorplan, clock slew and
+scan enable checks on the derivative's first routed layout (run
+floorplan-b01). They found no misaligned beat and no path that the new field
+breaks within one cycle. The outline and utilization arithmetic, the static
+IR estimate (a resistor model of the rails gave 0.51% at full traffic and
+0.90% in shift), the reset trees, the scan enable tree and the port budgets
+were found sound. The faults below were shown with a failing case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 27 8 27 20 14
+
+   * - item
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+     - status
+   * - 51
+     - The display buffer's capture registers, its capture gate and its
+       address registers were placed in the enable channel, below the enable
+       row, near the display port, while their DOUT pins face up into the
+       camera and display channel on the other side of two macro rows.
+       ``u_rbuf_disp.b_capture_hi[9]`` was reached through a max-capacitance
+       buffer over 1,771 um of route and missed setup by 0.013 ns in func at
+       the slow corner. 32 bits of the camera buffer's intake and 15 of the
+       safety port's crossing registers went there too.
+     - high
+     - The enable channel is a placement region that holds the enable
+       macros' captures, compare and intake bits alone, and the camera and
+       display channel a region for the camera and display buffers' logic.
+     - setup in func at the slow corner; the placement of every capture
+       register beside its pins
+     - fixed (run route-b01)
+   * - 52
+     - Clock nets that cross a macro row, such as the camera write
+       buffer's capture gate branch into the enable channel, are routed
+       round the rows and read up to 0.298 ns of slew at the slow corner,
+       where the tree stage's slew pass estimated them within the limit of
+       0.19 ns from placement.
+     - high
+     - Each write buffer's intake and capture gates get a copy in the enable
+       channel before the tree, for the registers there, so that no gated
+       branch crosses the rows. A wider slew margin for nets that cross a
+       row was tried first and dropped: it split nets with buffers that
+       landed across the rows again (0.346 ns).
+     - own check ``check-clock-slew`` on the final layout, every mode and
+       corner
+     - fixed: 0.178 ns at the slow corner (runs route-b01, area-b01)
+   * - 53
+     - The scan clocks' port buffers are of size 1 and drive their clock
+       multiplexers over about 180 um, which read 0.234 ns in shift and
+       capture at the slow corner. The tree stage's slew pass sees only the
+       layout's clocks, ``clk`` and ``apb_pclk``.
+     - medium
+     - The derivative's settings give the scan clocks' port buffers size 4
+       (``CLOCK_PORT_BUFFER``).
+     - ``check-clock-slew`` in shift and capture
+     - fixed (run route-b01)
+   * - 54
+     - With the enable row 6.7 um from the display row, nets from the
+       enable channel turn along that back gap to the field's column gap,
+       and global route ran 10 tracks over there. At 21.8 um it still left
+       overflow in the plan as written, where routing is to start with
+       none.
+     - medium
+     - The back gap is 21.8 um and blocked to cells, and with the regions
+       of item 51 the display buffer's nets no longer pass it. Global route
+       ends with no overflow.
+     - global route of the derivative's layout
+     - fixed: no overflow (run route-b01)
+   * - 55
+     - With 340 um of west band the last TopMetal1 strap stood 16 um from
+       the core's east edge, where its rail stacks closed the upright tracks
+       on which the DFI pins' wires turn, and global route ran over along
+       that edge.
+     - medium
+     - The west band is 367 um, so that the straps nearest both core edges
+       stand 64.6 um inside them, as in release 1.3 they stand well inside.
+     - global route of the derivative's layout
+     - fixed (run floorplan-b01)
+   * - 56
+     - The plan's figures were wrong in several places: the capture to
+       mouth paths are up to about 1.7 mm between centres (1.9 mm routed),
+       not 1.5 mm; a write buffer's shared nets between its pair and its
+       enable macro are 1,890 um between centres for the CPU, not 1,400,
+       and release 1.3's ran about 1,400 um along its write row, not none;
+       the column gap is 30.61 um as snapped to the site grid; the core is
+       4,036,062 um2; the east band's lower fill was credited to the read
+       rows' free slots, although the safety buffers are in the east band
+       in both.
+     - low
+     - Corrected in the plan.
+     - the plan's tables; the routed layout's net lengths (run route-b01)
+     - fixed
+   * - 57
+     - An enable bit of the CPU and ADAS buffers runs north to south twice,
+       from the port down to the enable macro's A_DIN (about 1,460 um for
+       the CPU) and from its capture register up to the band's mouth (about
+       1,320 um), about 4.4 mm from port to mouth against about 2 mm in
+       release 1.3. The plan said that the data crosses the field once.
+     - medium
+     - Accepted and stated in the plan: each leg is one register to the
+       next with over 4 ns of slack at the slow corner. The fix would move
+       the enable macros back into the bands, which the width does not
+       allow.
+     - setup in func at the slow corner of the intake, address and
+       capture to mouth paths
+     - accepted (run route-b01 gives their slack)
+   * - 58
+     - The intake clock gate of each write buffer, ``u_intake_gate``,
+       clocks the pair's pin registers and the enable macro's intake bits,
+       so its gated branch also crosses the field, which the plan did not
+       list beside the capture gates.
+     - low
+     - Listed in the plan. The RTL does not change for the derivative, so
+       the gate stays shared.
+     - the sign-off's gating check; ``check-clock-slew``
+     - documented
+   * - 59
+     - Section Spare cells keeps channel clusters at least 315 um from the
+       channel ends and east band clusters more than 170 um east of the
+       field, where global route is tightest. Three of the derivative's full
+       clusters stand within those zones.
+     - medium
+     - None. With those zones kept, ``scripts/spare_plan.py`` found no
+       placement of the 19 full and 11 light clusters that the area budget
+       allows in which every register has the expected change within 450 um
+       (431 to 462 um with the clusters' extent) and a cluster within 350 um
+       (349 to 378 um). The reach and the budget are targets, the zones a
+       routing rule, so the clusters stay where the reach needs them, and
+       global route at those places is the cover.
+     - global route of the derivative's layout; the floorplan check's
+       spare distance and reach
+     - not kept: no overflow at those places (run route-b01)

@@ -1248,6 +1248,59 @@ AND2s, enough for the AND2s of one more clamp on a 16-bit field. The
 comparison of a second clamp of the ``REFRESH`` clamp's form does not fit in
 the clusters near the register bank (specification, section Spare cells).
 
+Derivative B
+------------
+
+Derivative B is the same block for a second SoC whose slot is near 1.25:1:
+release 1.3's function, ports, clocks, modes, port budgets, pin edges,
+layers, supply taps and scan, laid out in an outline of its own
+(specification, section Derivative B). Its top module is ``aisne_dmc``, as
+in release 1.3, so the two cannot stand in one netlist under one name. ``make
+views-b`` writes its views into build/views_b under the same file names as
+release 1.3's, each described in `Views`_. What differs at the boundary is
+below.
+
+.. list-table:: Derivative B against release 1.3 at the boundary
+   :header-rows: 1
+   :widths: 25 40 35
+
+   * - item
+     - derivative B
+     - release 1.3
+   * - die
+     - 2,266 x 1,817 um, core 10 um inside it
+     - 2,590 x 1,626 um
+   * - keep-out
+     - 259 x 259 um at the southeast corner, no cell, wire or pin shape
+     - the same
+   * - client pins, west edge, Metal3
+     - spread from y 30 um to 1,787 um, in the same order
+     - y 30 to 1,596 um
+   * - DFI pins, east edge, Metal3
+     - spread from y 289 um to 1,787 um, in the same order
+     - y 289 to 1,596 um
+   * - APB, clock, reset and test pins, north edge, Metal2
+     - spread from x 459 um to 1,807 um, in the same order
+     - x 524 to 2,066 um
+   * - supply pins, TopMetal1, three at each of the north and south edges
+     - VDD at x 452.9, 1,057.7 and 1,813.7 um, VSS at x 377.3, 1,133.3 and
+       1,889.3 um, 8 um wide and 10 um deep
+     - at the straps nearest a sixth, a half and five sixths of the width
+   * - scan chains
+     - 16 chains of 555 and 556 flip-flops with 8 lockup latches, each on
+       the clock and from the group of release 1.3. The chains are stitched
+       by location, so the order of the cells within a chain differs, and
+       the test team must take build/views_b/aisne_dmc_chains.txt
+     - build/views/aisne_dmc_chains.txt
+   * - layout checksum
+     - eco/aisne_dmc_b_layout.sha256, the base of any later change on
+       derivative B
+     - eco/release_1_3_layout.sha256
+
+The block's timing and power at the boundary are in its own views and
+reports. Its results are in the README's table for derivative B, with the
+run that gave each.
+
 Not analysed
 ------------
 

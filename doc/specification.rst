@@ -2364,6 +2364,288 @@ and 4,290 ``sg13g2_decap_4`` cells, 2.42 nF between VDD and VSS, from 35.5 fF
 and 17.9 fF a cell as the kit's typical transistor models give them at 1.2 V
 (run route-06 gives the method).
 
+Derivative B
+------------
+
+Derivative B is this block for a second SoC whose memory channel slot is
+near 1.25:1. It has release 1.3's function exactly: the RTL of ``rtl/`` with
+the patches of ``eco/series`` applied (``make eco-source``), at
+``QUEUE_DEPTH`` 8. Its clocks, modes, port budgets, pin edges, layers,
+supply taps, scan and spare-cell plan are those of this specification, and
+its keep-out is the same 259 x 259 um square, since the second SoC places
+the same process monitor there. It is laid out from its own floorplan
+(``flow/config_b.mk``, which includes ``flow/config.mk``) in a build folder
+of its own, as the level ``aisne_dmc_b`` with the top module ``aisne_dmc``.
+Release 1.3 is kept as released beside it, and ``make spare-eco`` checks
+release 1.3's layout against its recorded checksum.
+
+Outline
+~~~~~~~
+
+The outline holds release 1.3's cell area of 771,389 um2 (spare cells
+included) and the macros' 1,327,761 um2 at 52% of a 1.25:1 core with 10 um
+to the die edge. The core is 2,246 x 1,797 um, 4,036,062 um2.
+
+.. list-table:: Outline of derivative B
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - item
+     - derivative B
+     - release 1.3
+   * - core
+     - 2,246 x 1,797 um, 4,036,062 um2, 1.250:1
+     - 2,570 x 1,606 um, 4,127,420 um2, 1.600:1
+   * - die
+     - 2,266 x 1,817 um, 4,117,322 um2
+     - 2,590 x 1,626 um
+   * - rows
+     - 475 rows of 3.78 um from 11.34 um
+     - 424 rows
+   * - utilization at release 1.3's cell area
+     - 52.0%
+     - 50.9%
+   * - keep-out
+     - 259 x 259 um at the southeast corner
+     - the same
+
+The floorplan check holds the core to 1.25:1 within 2% (0.025) and the
+utilization, cells and macros over the core, to 52% within one point.
+
+Macro field
+~~~~~~~~~~~
+
+Release 1.3's field does not fit. Its write rows hold two 256x32 and the
+256x16 of enables, 1,825.6 um of macros and 1,890 um with their column gaps,
+and with its 300 um west band and 380 um east band it is 2,570 um wide,
+against a core of 2,246 um. The derivative therefore keeps two 256x32 in
+every row, the pair of each buffer, and puts the three 256x16 enable macros
+into a seventh row of their own at the south edge of the field, with their
+pins down into a channel along the core's south edge.
+
+A pair row is 2 x 702.83 um of macros and one column gap of at least 30 um,
+widened to 30.74 um so that the field is 1,436.4 um, 19 pitches of the
+TopMetal1 straps (75.6 um), with a strap along each edge of the field as in
+release 1.3. Snapped to the site grid the gap is 30.61 um and the pair rows
+end at x 1,813.96 um. The west band is 367 um and the east band the
+remaining 442.6 um to the core's east edge. With that split the straps
+nearest the two core edges stand 64.6 um inside them. With a west band of
+340 um the last strap stood 16 um from the core's east edge, and its rail
+stacks closed the upright tracks on which the DFI pins' wires turn, so
+global route ran over along that edge (run floorplan-b01). The north band
+stays 120 um.
+
+.. list-table:: Macro rows of derivative B, north to south (die coordinates)
+   :header-rows: 1
+   :widths: 26 22 12 14 26
+
+   * - row
+     - macros, west to east
+     - pins
+     - bottom
+     - below it
+   * - CPU write
+     - ``u_wbuf_cpu`` low, high
+     - down
+     - 1,549.80 um
+     - CPU channel, 154.1 um
+   * - CPU read
+     - ``u_rbuf_cpu`` low, high
+     - up
+     - 1,258.74 um
+     - 6.7 um back to back
+   * - ADAS write
+     - ``u_wbuf_adas`` low, high
+     - down
+     - 1,115.10 um
+     - ADAS channel, 218.4 um
+   * - ADAS read
+     - ``u_rbuf_adas`` low, high
+     - up
+     - 759.78 um
+     - 6.7 um back to back
+   * - camera write
+     - ``u_wbuf_cam`` low, high
+     - down
+     - 616.14 um
+     - camera and display channel, 154.1 um
+   * - display read
+     - ``u_rbuf_disp`` low, high
+     - up
+     - 325.08 um
+     - 21.8 um back to back, blocked to cells
+   * - enables
+     - the 256x16 of ``u_wbuf_cam``, ``u_wbuf_adas``, ``u_wbuf_cpu``
+     - down
+     - 166.32 um
+     - enable channel, 156.3 um, to the core's south edge
+
+Each pair row starts at x 377.28 um with its column gap at 1,080.11 to
+1,110.72 um. The enable row spreads its three macros over the field's width,
+at x 377.28, 885.60 and 1,393.92 um, with two gaps of 88.4 um. Halos are 5 um and join each row into one
+placement blockage, gaps included. The ADAS channel stays the tallest,
+since the safety port's data crosses the field in it as in release 1.3.
+
+The enable row and the display row stand 21.8 um apart, not 6.7 um. Nets
+that join the enable channel to the field above it leave through the enable
+row's gaps and turn along that back gap to the display row's column gap and
+the field's edges. With 6.7 um, global route ran 10 tracks over there (run
+floorplan-b01). The gap is blocked to cells, since a cell in it could reach
+its nets only along it.
+
+Each buffer's capture, staging and BIST compare logic stands beside its
+own macros. The pair's lies in its band's channel, as in release 1.3. The
+enable macro's capture registers, its BIST compare and its intake bits
+(``a_data[71:64]``) lie in the enable channel, at its pins, so the path from
+DOUT (5.3 ns clock-to-output at the slow corner) to its capture register is
+as short as at any other macro. What the enable macro shares with its pair
+(port A and B addresses and controls, the BIST address and data, and the
+clocks of the intake gate and both capture gates) crosses the field between
+the two rows through the column gaps and along the bands.
+
+The enable macros stand west to east in the order camera, ADAS, CPU, so
+that the enable macro of the band farthest north lies nearest the east
+band. Write data and enables flow west to east once: from the port's
+intake register in the west band into port A, and from the capture
+register through the band mouth, the write select and the DFI register to
+the east edge. North to south the enables of the CPU and ADAS buffers cross
+the field twice, down from the port to the enable channel and up from
+their capture registers to their band's mouth, about 4.4 mm from port to
+mouth for the CPU against about 2 mm in release 1.3. Each leg runs from one
+register to the next with the whole cycle, and is accepted for that reason.
+The capture-to-mouth paths are up to about 1.7 mm between centres.
+
+.. list-table:: Longest nets of the plan, between the centres of their ends (Manhattan)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - net
+     - derivative B
+     - release 1.3
+   * - a write buffer's shared nets, pair to enable macro (CPU)
+     - about 1,890 um, 1,380 of them north to south
+     - about 1,400 um, along the write row
+   * - BIST controller in the north band to the southmost macro pins
+     - about 1,650 um (to the enable channel)
+     - about 1,350 um (to the camera and display channel)
+   * - the CPU port's enables to the CPU enable macro's A_DIN
+     - about 2,900 um, 1,460 of them north to south
+     - about 1,900 um, along the CPU channel
+   * - the CPU enable macro's capture register to the CPU mouth
+     - about 1,600 um
+     - about 400 um
+   * - a client port to the DFI registers
+     - about 2,000 um
+     - about 2,400 um
+
+Regions and pins
+~~~~~~~~~~~~~~~~
+
+The placement regions are those of section `Placement regions`_, set from
+the macro rows as placed, and two more. The ports fill the west band from
+the core's north edge to its south edge in the order of their pins. The
+mouths are the east 150 um of the three band channels. The north band runs
+from the halo above the CPU write row to the core's north edge. The east
+band runs from the field's east halo to the core's east edge and from the
+keep-out's top to the north band, 437.6 x 1,428 um, and holds the same
+units as in release 1.3, the safety buffers among them, at 32% of its area
+before the clock tree, where release 1.3's held 44%.
+
+The enable channel is a region of its own, below the enable row and as
+wide as it, and holds the enable macros' capture registers, their BIST
+compare and the intake bits ``a_data[71:64]`` alone. The camera and display
+channel west of its mouth is a region for ``u_wbuf_cam`` and
+``u_rbuf_disp``. Without them the enable channel, the only open way along
+the south edge and next to the display port, drew the display buffer's
+capture registers away from their DOUT pins on the other side of two macro
+rows, and a DOUT path then missed setup (run floorplan-b01). A region closes
+its area to every cell outside its group, so the two buffers that face the
+camera and display channel share one. The space east of the enable row
+beside the keep-out joins no region.
+
+The pins keep their edges and their order. The client ports spread over the
+west edge from 20 um above the core's south edge to 20 um below its north
+edge, the DFI pins over the east edge from 20 um above the keep-out to
+20 um below the core's north edge, and APB, clock, reset and test over the
+middle three fifths of the north edge, as in section `Floorplan`_.
+
+Grid and taps
+~~~~~~~~~~~~~
+
+The grid is that of section `Power grid`_: Metal1 rails, TopMetal1 straps
+8 um wide at a pitch of 75.6 um between VDD and VSS, with one strap along
+each edge of the field, and Metal5 stripes over the macros. Each rail has
+three TopMetal1 pins at the north edge and three at the south edge, on the
+straps nearest a sixth, a half and five sixths of the die's width: VDD at
+x 452.9, 1,057.7 and 1,813.7 um and VSS at x 377.3, 1,133.3 and 1,889.3 um.
+The VSS pin nearest a sixth is the strap along the field's west edge, which
+has no rail stacks within the field's height, so VSS reaches the west band
+and the channels through its other straps.
+The straps east of the keep-out's west edge end at its top. The die is
+191 um taller than release 1.3's, so a rail's farthest point lies 909 um
+from its taps against 813 um. The static drop of a grid fed at both ends
+grows about with the square of that distance, 1.25 times, which would take
+release 1.3's 0.60% at full traffic and 1.02% in shift to about 0.75% and
+1.28% (estimate), within the 1.6% of section `Power grid`_.
+
+Clock groups, resets and spares
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The shift clock groups are those of section `Scan`_, unit by unit, so their
+flip-flop counts and chains are release 1.3's. Group 0's tree also reaches
+the enable channel, for the CPU and ADAS enable macros and their capture
+registers, and group 3's for the camera's. The scan clocks' port buffers
+are of size 4, since they drive their multiplexers over about 180 um. The reset trees are built by
+location from the placed registers as in section `Reset tree placement`_.
+
+The spare clusters keep release 1.3's contents and count, 19 full clusters,
+11 light ones and the register bank's, 948 cells and 11,360 um2, since the
+budget of section `Spare cells`_ (11,400 um2) leaves no room for more.
+Placed along the regions' centre lines, as in release 1.3, they left 230
+registers without the expected change within 450 um, since the taller west
+band, the wider east band and the enable channel are farther from a centre
+line. Each cluster is therefore given its own centre in
+``flow/config_b.mk``. ``scripts/spare_plan.py`` moved them, from the
+registers of two placements of this floorplan, until every register had a
+full cluster within 419.5 um with the cluster's half extent (27 um) and
+some cluster within 326.4 um, and the floorplan check on the placement that
+followed read 329.9 um to the nearest cluster and no register short of the
+expected change. The register bank's cluster stands at the middle of the
+bank's field registers.
+
+The rule of section `Spare cells`_ that keeps channel clusters 315 um from
+the channels' ends and east band clusters 170 um east of the field is not
+kept. With it, the search found no placement of these clusters that gives
+every register the expected change within 450 um and a cluster within
+350 um (Aisne-DMC design review, item 59), and the reach and the budget are targets
+where the rule serves routing. Global route ends with no overflow at those
+places.
+
+.. list-table:: Spare cluster centres of derivative B (um)
+   :header-rows: 1
+   :widths: 20 80
+
+   * - kind
+     - centres, x y
+   * - full
+     - 90 261, 107 1103, 133 1636, 277 663, 298 1386, 379 137, 601 944,
+       738 1725, 761 493, 1145 147, 1194 1068, 1205 1414, 1464 594, 1771
+       1447, 1783 149, 1838 955, 2082 1661, 2181 527, 2200 1222
+   * - light
+     - 147 655, 512 1723, 826 1053, 830 1489, 943 119, 974 491, 1061
+       1725, 1591 990, 1904 1743, 1913 405, 2009 844
+   * - register bank
+     - 1420 1750
+
+The enable channel's registers take their clocks from copies of their
+write buffer's intake and capture gates, made before the clock tree and
+placed among them (``flow/pre_cts.tcl``), nine in all. Each copy has the
+same clock, enable and test enable as its gate, so the function is the
+RTL's. Without them each gate's branch crossed the macro rows between its
+band's channel and the enable channel and read up to 0.35 ns of slew at
+the slow corner on the routed layout, and with them no clock pin is over
+0.19 ns (run route-b01).
+
 Engineering changes
 -------------------
 

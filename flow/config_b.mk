@@ -22,15 +22,13 @@ export MACRO_ROWS = \
   MX 20 packed u_rbuf_disp.u_sram_lo,u_rbuf_disp.u_sram_hi \
   R0 0 spread u_wbuf_cam.u_sram_mask,u_wbuf_adas.u_sram_mask,u_wbuf_cpu.u_sram_mask
 
-# clock nets that cross a macro row are routed round it, and on the first layout of this floorplan
-# read up to 0.08 ns more at extraction than the placement's estimate (run route-b01), so the tree's
-# slew pass keeps them 0.10 ns under the limit. the scan clocks' port buffers drive their
-# multiplexers over about 180 um, farther than in release 1.3, so they are of size 4
-export CLOCK_SLEW_ROW_GAP = 0.10
+# the scan clocks' port buffers drive their multiplexers over about 180 um, farther than in
+# release 1.3, so they are of size 4
 export CLOCK_PORT_BUFFER = scan_clk* sg13g2_buf_4
 
 # spare clusters: kind and centre in um, placed so that every register of the placed floorplan has
-# the expected change within the ECO distance and a cluster within the register distance
+# the expected change within the ECO distance and a cluster within the register distance. the list
+# was written by scripts/spare_plan.py --registers from two placements of this floorplan
 export SPARE_CLUSTERS = \
   full 90 261 \
   full 107 1103 \

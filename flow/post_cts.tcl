@@ -200,17 +200,7 @@ set next_size {
 set resized 0
 set split 0
 
-# a floorplan can give the clock nets that cross a macro row a gap of its own, since their routes go
-# round the rows through the column gaps and the back gaps.
 # the scan clocks' port buffers, which the layout's constraints leave unclocked, can be given a size
-set row_gap [expr { [info exists ::env(CLOCK_SLEW_ROW_GAP)] ? $::env(CLOCK_SLEW_ROW_GAP) : 0.0 }]
-set macro_boxes {}
-foreach inst [$block getInsts] {
-  if { [[$inst getMaster] getType] eq "BLOCK" } {
-    set box [$inst getBBox]
-    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-}
 if { [info exists ::env(CLOCK_PORT_BUFFER)] } {
   lassign $::env(CLOCK_PORT_BUFFER) port_pattern port_master
   foreach port [get_ports $port_pattern] {
@@ -229,22 +219,6 @@ if { [info exists ::env(CLOCK_PORT_BUFFER)] } {
   estimate_parasitics -placement
 }
 
-proc crosses_row { iterms boxes } {
-  set xs [lmap iterm $iterms { lindex [$iterm getAvgXY] 1 }]
-  set ys [lmap iterm $iterms { lindex [$iterm getAvgXY] 2 }]
-  set x1 [tcl::mathfunc::min {*}$xs]
-  set x2 [tcl::mathfunc::max {*}$xs]
-  set y1 [tcl::mathfunc::min {*}$ys]
-  set y2 [tcl::mathfunc::max {*}$ys]
-  foreach box $boxes {
-    lassign $box bx1 by1 bx2 by2
-    if { $by1 >= $y1 && $by2 <= $y2 && $bx1 < $x2 && $bx2 > $x1 } {
-      return 1
-    }
-  }
-  return 0
-}
-
 for { set pass 1 } { $pass <= 4 } { incr pass } {
   set changed 0
   foreach pin [get_pins -hierarchical *] {
@@ -259,9 +233,6 @@ for { set pass 1 } { $pass <= 4 } { incr pass } {
       set gap 0.055
     } else {
       set gap 0.021
-    }
-    if { $row_gap > 0 && [crosses_row [$net getITerms] $macro_boxes] } {
-      set gap $row_gap
     }
     set worst [get_property $pin slew_max]
     set loads {}
