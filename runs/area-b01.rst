@@ -29,11 +29,10 @@ logic              7,271  76,573 um2   7,320  77,259 um2   7,319  77,199 um2
 The sign-off splits the power the same way: the clock takes 7.71 mW in
 attempt A against 6.64 mW in release 1.3, and the sequential and
 combinational power are within 0.02 mW of release 1.3's. The excess is the
-clock tree's. Its tree builder keeps to buffers on this floorplan (``CTS-0934
-Sign-off wants the ways from a clock to its registers alike, so the tree
-keeps to the families of sg13g2_buf_1``, with 722 ``sg13g2_buf_8`` in
-attempt B), where on release 1.3's floorplan it built its tree of
-``sg13g2_inv_4`` (1,011 of them), and the taller die and the enable
+clock tree's. The tree builder keeps to buffers on this floorplan, with 722
+``sg13g2_buf_8`` in attempt B, where on release 1.3's floorplan it built its
+tree of ``sg13g2_inv_4`` (1,011 of them) with the same options
+(tools/README.rst, section Clock tree), and the taller die and the enable
 channel's branches lengthen it.
 
 Three attempts were made, each with its cause:
@@ -46,8 +45,8 @@ Three attempts were made, each with its cause:
   gated branches that crossed the rows. The pass resized 133 drivers and
   split 2 nets, and the worst clock pin still reads 0.178 ns at the slow
   corner.
-- C. As B, with the tree builder given inverters as well as buffers
-  (``-buf_list``), as release 1.3's tree used. It built an inverter tree of
+- C. As B, with the tree builder's cell list naming inverters as well as
+  buffers, of which release 1.3's tree was built. It built an inverter tree of
   2,114 cells and 28,036 um2, but the layout took 2,172 um2 more hold cells,
   and six clock pins read up to 0.240 ns at the slow corner and 0.186 ns at
   the typical one, over the limits of 0.19 ns and of the sign-off's clocks
