@@ -419,7 +419,12 @@ def main():
         results.append((state, item, detail))
 
     # outline and utilization
-    core = [float(v) for v in settings["CORE_AREA"].split()]
+    # the core as laid out: the DEF's die, inset by the settings' margins between die and core
+    planned_core = [float(v) for v in settings["CORE_AREA"].split()]
+    planned_die = [float(v) for v in settings["DIE_AREA"].split()]
+    die_um = [v / units for v in design["die"]]
+    core = [die_um[0] + planned_core[0] - planned_die[0], die_um[1] + planned_core[1] - planned_die[1],
+            die_um[2] - (planned_die[2] - planned_core[2]), die_um[3] - (planned_die[3] - planned_core[3])]
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     aspect = (core[2] - core[0]) / (core[3] - core[1])
     aspect_target = float(settings["OUTLINE_ASPECT"])
