@@ -77,3 +77,14 @@ of 11,360 um2, 16 chains of 555 and 556 flip-flops with 8 lockup latches,
 shift clock groups 8.9% apart, reset trees of 7 and 3 levels. Region fill:
 the east band 203,158 um2 of cells in 626,765 um2, the enable channel 8,165
 in 215,460, the camera and display channel 36,821 in 185,339.
+
+The floorplan check with derivative B's bounds was seen to fail on a bad
+outline: on release 1.3's final layout it reads ``FAIL aspect core 2570 x
+1606 um, 1.600:1 (target 1.25 +- 0.025)`` and ``FAIL utilization 50.9% ...
+(target 52.0 +- 1.0)``. Before that run it had taken the core from the
+settings alone and passed there, so it now takes the die from the layout
+and the core as the die less the settings' margins. With a keep-out of
+300 um in a copy of the settings it fails on derivative B's layout, with
+filler cells and two DFI pins inside the square. The checks of pin sides,
+supply pins and layers are those of release 1.3, and were seen to fail in
+its runs.
