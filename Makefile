@@ -401,3 +401,14 @@ signoff-b: views-b
 layout-picture-b:
 	cd $(B_BUILD) && QT_QPA_PLATFORM=offscreen DEF_FILE=$(abspath $(B_FINAL))/6_final.def PICTURE=$(REPO)/runs/layout_b.png \
 		LEF_FILES="$(LEFS)" $(OPENROAD) $(REPO)/flow/picture.tcl
+
+# clock arrival at the macros' and the registers' clock pins of a final layout, in func at the slow corner
+.PHONY: macro-clock
+
+macro-clock:
+	mkdir -p $(VIEW_REPORTS) $(VIEWS_BUILD)
+	TIMING_CORNER=slow TIMING_OUT=$(VIEW_REPORTS)/macro_clock.txt TIMING_LEFS="$(REPORT_LEFS)" \
+		TIMING_LIBS="$(REPORT_LIBS_slow)" TIMING_DEF=$(FINAL)/6_final.def TIMING_LAYOUT=$(FINAL) \
+		TIMING_SDC=constraints/func.sdc $(OPENROAD) -threads 4 scripts/macro_clock.tcl > $(VIEWS_BUILD)/macro_clock.log \
+		|| { tail -20 $(VIEWS_BUILD)/macro_clock.log; exit 1; }
+	grep -E "^(registers|macros):" $(VIEW_REPORTS)/macro_clock.txt
