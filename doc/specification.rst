@@ -2643,8 +2643,8 @@ placed among them (``flow/pre_cts.tcl``), nine in all. Each copy has the
 same clock, enable and test enable as its gate, so the function is the
 RTL's. Without them each gate's branch crossed the macro rows between its
 band's channel and the enable channel and read up to 0.35 ns of slew at
-the slow corner on the routed layout, and with them no clock pin is over
-0.19 ns (run route-b01).
+the slow corner on the routed layout, and with them the worst clock pin
+reads 0.178 ns (runs route-b01 and area-b01).
 
 Engineering changes
 -------------------

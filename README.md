@@ -10,6 +10,17 @@ scan in 16 chains on four staggered 50 MHz shift clocks.
 
 ![routed layout](runs/layout.png)
 
+Release 1.4 is release 1.3, unchanged, and derivative B, the same block
+laid out for a second SoC in an outline near 1.25:1 (specification,
+section Derivative B). `make signoff` builds and signs off both levels in
+one run from a clean checkout, and checks release 1.3's layout against its
+recorded checksum beside those of the base and release 1.2. Release 1.3 is
+signed off. Derivative B is not signed off: its sign-off ends SIGNOFF OPEN,
+without the release bars, with its cell area and its power at full traffic
+over the goals that it takes from release 1.3 (signoff/pending, run
+area-b01), and every other check and target met (runs/release-1.4.rst).
+runs/layout_b.png shows its routed layout.
+
 Release 1.3 is cut from commit c70a0ef. Its layout is release 1.2's with a
 second change of function made on the base's spare cells in the metal
 layers alone: the sequencer now takes no pick at the two edges before a due
@@ -24,7 +35,7 @@ the twice-patched RTL among the passed ones, and every own check passed
 (runs/release-1.2.rst), with the base of commit 2993dbd, release 1.1 from
 commit d72438e (runs/release-1.1.rst) and release 1.0 from commit 3645a21
 (runs/release-1.0.rst); the Makefile of each rebuilds it. signoff/pending
-is empty.
+holds derivative B's two goals alone.
 
 ## Targets and results
 
@@ -50,7 +61,7 @@ own run (runs/base-01.rst).
 | the changes on the spares | no cell added, removed, moved or resized against the base | 0 cells added, removed, moved and resized; 71 nets rerouted, the 58 of release 1.2 and the 13 that release 1.3's change touches (frozen check) | 0; 58 nets | |
 | hand-off IR report of full traffic against the sign-off's power | within 5% | 21.57 mW against 21.66 mW, 0.4% below (doc/integration.rst) | the same | 21.67 against 21.76 mW |
 | reset distribution | at most 8 levels; recovery in func at slow at least +0.375 ns | core 7 levels (197 buffers), APB 3 levels (25); recovery +4.025 ns (`make reset-report`) | the same | core 7, APB 3; +3.995 ns |
-| utilization, cells and macros over the core | 52% | 51.0% | 51.0% | 50.7% |
+| utilization, cells and macros over the core | 52% | 50.9% (own check `final-floorplan`, run release-1.3) | 50.9% | 50.7% |
 | outline | near 1.6:1, as released | die 2,590 x 1,626 um, as released | the same | the same |
 | instances | about 32,000 | 30,458 with the 948 spare cells (17,743 at synthesis) | 30,458 (17,722) | 29,682 |
 | scan | 16 balanced chains, four per shift clock | 16 chains of 555 and 556 flip-flops, 8 lockup latches, as in the base; groups 8.9% apart | the same | the same |
@@ -65,6 +76,60 @@ about 5% under the statement of work's estimate of about 32,000. Release
 1.0 came to 33,382 because the flow spent more cells than the function
 needs (runs/recovery-01.rst). No cell was added or function cut to move the
 count.
+
+## Derivative B
+
+Derivative B is the level `aisne_dmc_b`, top module `aisne_dmc`: release
+1.3's function exactly (the RTL with the patches of eco/series, at
+`QUEUE_DEPTH` 8) in a core of 2,246 x 1,797 um, signed off by
+`signoff run signoff/aisne_dmc_b.toml`, whose locked limits are release
+1.3's with the outline goal of a 1.25:1 die. Release 1.3's field does not
+fit that width, so the three enable macros stand in a row of their own at
+the south of the field (specification, section Derivative B). Its layout is
+recorded in eco/aisne_dmc_b_layout.sha256.
+
+Figures from derivative B's run in the release run of release 1.4
+(runs/release-1.4.rst) unless the row names another run, against release
+1.3's from the same run.
+
+| target | specification | derivative B | release 1.3 |
+|---|---|---|---|
+| die area (locked goal) | 4,036,000 to 4,200,000 um2 | 4,117,322 um2, die 2,266 x 1,817 um | 4,211,340 um2 (its own goal) |
+| core aspect | 1.25:1 within 2% | 1.250:1 (own check `final-floorplan`) | 1.600:1 |
+| utilization, cells and macros over the core | 52% within one point | 52.2% (own check `final-floorplan`) | 50.9% |
+| keep-out | 259 x 259 um at the southeast corner | empty (own check `final-floorplan`) | empty |
+| pin sides, supply taps, TopMetal2 | as release 1.3 | clients west, DFI east, APB and test north; three TopMetal1 taps a rail north and three south; 0 TopMetal2 shapes | the same |
+| DFI data bus busy, sustained mixed load | at least 75% | 79.4% (bench `+test=workload`) | 79.4% |
+| idle read, handshake to first DFI command | at most 6 cycles | 5 cycles | 5 cycles |
+| setup in func at the slow corner | at least +0.50 ns | +0.625 ns | +0.702 ns |
+| hold, slow and fast corners, every mode | slack 0 or better | +0.010 ns worst (shift and capture, fast) | +0.011 ns |
+| shift mode | setup and hold met | setup +1.392 ns, hold +0.010 ns | +1.458 ns, +0.013 ns |
+| static IR drop, full traffic | at most 1.6% | 0.77% (8.26 mV) at 22.45 mW | 0.60% (6.43 mV) |
+| static IR drop, shift at 50% toggle | at most 1.6% | 0.98% (10.56 mV) at 38.43 mW (own check `check-ir-shift`) | 1.02% |
+| shift power | at most 40.13 mW, no group above 25.9%, groups at most 10% apart | 38.43 mW; groups 23.8, 19.4, 15.2 and 24.0%; 2,137 to 2,327 flip-flops, 8.9% apart (own check `check-ir-shift`) | 38.06 mW; 24.1, 19.5, 15.1 and 24.1%; 8.9% apart |
+| standard-cell area (goal) | at most 772,800 um2 | 780,506 um2, missed (signoff/pending, run area-b01) | 771,389 um2 |
+| power at full traffic (goal) | at most 22.20 mW | 22.45 mW, missed (clock 7.26 mW; signoff/pending, run area-b01) | 21.66 mW (clock 6.64) |
+| hand-off IR report's power against the sign-off's | within 5% | 22.34 against 22.45 mW, 0.5% below | 21.57 against 21.66 mW |
+| reset trees | at most 8 levels; recovery in func at slow at least +0.375 ns | core 7 levels (197 buffers), APB 3 (25); recovery +3.604 ns (`make reset-report`) | 7 and 3; +4.025 ns |
+| clock-path slew | at most 0.19 ns at every clock pin, each mode and corner | 0.178 ns worst at slow (own check `check-clock-slew`) | 0.181 ns |
+| DRC with the kit's extra rules, LVS, antennas | clean | clean, the kit's extra rules included; LVS and antennas clean | clean (run drc-04) |
+| global route, detailed route | no overflow, clean | no overflow; no router fault | 1 track over; clean |
+| spare cells | at most 11,400 um2; the expected change in reach of every register | 948 cells, 11,360 um2, all free; every register in reach, 329.9 um to the nearest cluster (`final-floorplan`) | the same cells, 32 in use |
+| scan | 16 balanced chains, lockup latches | 16 chains of 555 and 556, 8 lockup latches; groups 8.9% apart; scan shift simulation passes | the same |
+| wire length | against release 1.3, reason above 10% | 4,077,620 um, 0.2% less | 4,086,610 um |
+| clock skew (sign-off) | against release 1.3, reason above 10% | 0.508 ns, 52% more | 0.334 ns |
+| port register skew (sign-off) | against release 1.3, reason above 10% | 0.204 ns, 11% less | 0.229 ns |
+| macro clock insertion, func at slow | against release 1.3, reason above 10% | 1.637 to 2.346 ns, 0.011 to 0.719 ns before the registers' mean of 2.357 ns (`make macro-clock`) | 1.405 to 1.814 ns; 0.022 to 0.432 ns before 1.836 ns |
+
+The clock tree explains each difference over 10%. On derivative B's
+floorplan the tree builder keeps to buffers, the die is 191 um taller, and
+the branches of the enable channel run 1.4 mm south of the CPU band. The
+registers' mean clock arrival is therefore 0.52 ns later and their spread,
+the sign-off's clock skew, wider, and the macros, clocked earlier on purpose
+by the same rule as in release 1.3, lie further ahead of that mean. The port
+registers' skew is 11% smaller. Its cause was not broken down, and it is
+within the sign-off's bound, which the clocks check passes. The tree's area and power make the two goals missed (run
+area-b01).
 
 ## Release 1.3
 
@@ -166,8 +231,11 @@ through detailed placement, spare cells included, with its checks
 (unconstrained endpoints, constraints that match nothing, macro legality,
 supply connections, the floorplan, scan and spare targets) and the
 equivalence check of that netlist against the base RTL, and the sign-off
-command's early constraint check on the placed base. It took about 3 minutes
-on a clean clone.
+command's early constraint check on the placed base; then derivative B's
+flow through detailed placement with its floorplan check, the equivalence
+check of that netlist against the patched RTL, and the early check on the
+placed derivative. It took 4.5 minutes on a clean clone of commit 9d621ed
+with an empty HOME.
 
 | command | what it does |
 |---|---|
@@ -181,8 +249,11 @@ on a clean clone.
 | `make views` | the base, its timing ECO, the base check, the spare-cell ECO and the hand-off views of the release in build/views (GDS, LEF, Liberty per mode and corner, netlist, SPEF per corner, SDC, scan chain definition, timing and IR reports); `make hand-off-views FINAL=folder` writes the views alone from a final layout already built |
 | `make ir-picture` | runs/ir.png, the static drop of the higher load over the outline, from the views' IR reports (`make signoff` draws it into build/checks/ir.png) |
 | `make proofs` | outside CI: the equivalence proofs of three mutant survivors and of the four gated units against their ungated form, each with a negative case that must fail |
-| `make signoff` | from a clean checkout: `make views`, then `signoff run signoff/aisne_dmc.toml` on the release, then every own check below on it |
+| `make signoff` | from a clean checkout: `make views`, then `signoff run signoff/aisne_dmc.toml` on the release and every own check below on it, then `make signoff-b`; it fails if either level fails |
 | `make signoff-base` | the base alone: its layout and timing ECO, its views in build/views_base, `signoff run signoff/aisne_dmc_base.toml` on it and every own check |
+| `make place-b`, `make global-route-b`, `make layout-b`, `make eco-b` | derivative B from the patched copy of the RTL in build/flow_b with flow/config_b.mk: placement, the clock tree and global route, the whole flow to GDS, and its timing ECO |
+| `make views-b`, `make signoff-b` | derivative B's layout, timing ECO, check against eco/aisne_dmc_b_layout.sha256 and hand-off views in build/views_b; then `signoff run signoff/aisne_dmc_b.toml` on it and every own check, into build/checks_b |
+| `make layout-picture-b` | runs/layout_b.png from derivative B's final layout |
 
 The project needs the installed `signoff` command, which is its sign-off:
 only its SIGNOFF PASS signs the block off. Synthesis, layout, simulation and
@@ -242,6 +313,30 @@ Floorplan.
 
 ## Open items and known weaknesses
 
+- Derivative B is not signed off. Its cell area is 780,506 um2 against the
+  goal of 772,800 um2 and its power at full traffic 22.45 mW against
+  22.20 mW, both release 1.3's goals, after three attempts (run area-b01).
+  The excess is the clock tree's: on this floorplan the tree builder keeps
+  to buffers and the tree takes 32,251 um2 and 7.26 mW against release
+  1.3's 24,694 um2 and 6.64 mW. Both rows stand in signoff/pending, and its
+  sign-off runs without the release bars. A tree of inverters met neither
+  the slew limit nor less area.
+- Derivative B's spare clusters break the rule of the specification's
+  section Spare cells that keeps them 315 um from the channels' ends and
+  170 um east of the field, since with it no placement of the budgeted
+  clusters reaches every register (Aisne-DMC design review, item 59).
+  Global route has no overflow there, and the register distance is 329.9 um
+  against 350 um, the margin that the clusters' places leave.
+- Derivative B's netlist holds nine clock gates more than its RTL, copies of
+  the write buffers' intake and capture gates placed in the enable channel.
+  The sign-off's equivalence check proves the netlist against the RTL with
+  them.
+- The enables of the CPU and ADAS buffers cross derivative B's field north
+  to south twice, about 4.4 mm from port to mouth for the CPU, each leg from
+  one register to the next (Aisne-DMC design review, item 57).
+- Derivative B's chains hold the same cells on the same clocks as release
+  1.3's, in another order, so its chain definition is its own
+  (build/views_b/aisne_dmc_chains.txt).
 - Global route ends 1 track over its adjusted capacity, with a clean
   detailed route, at the ADAS channel's west end (x 309.6 um, y 907.2 um),
   the place of every earlier draw (runs/spares-02.rst). Release 1.1's draw
