@@ -10,9 +10,9 @@ scan in 16 chains on four staggered 50 MHz shift clocks.
 
 ![routed layout](runs/layout.png)
 
-Release 1.4 is release 1.3, unchanged, and derivative B, the same block
-laid out for a second SoC in an outline near 1.25:1 (specification,
-section Derivative B). `make signoff` builds and signs off both levels in
+Release 1.4 is cut from commit 9d621ed. It is release 1.3, unchanged, and
+derivative B, the same block laid out for a second SoC in an outline near
+1.25:1 (specification, section Derivative B). `make signoff` builds and signs off both levels in
 one run from a clean checkout, and checks release 1.3's layout against its
 recorded checksum beside those of the base and release 1.2. Release 1.3 is
 signed off. Derivative B is not signed off: its sign-off ends SIGNOFF OPEN,
@@ -302,14 +302,16 @@ Floorplan.
 ## Documents
 
 - doc/specification.rst: the plan, with the patterns, arbitration figures,
-  resets, scan, floorplan and grid
+  resets, scan, floorplan and grid, and derivative B's floorplan
 - doc/interface.rst: ports, registers and what is seen at them
 - doc/integration.rst: notes for chip integration and the hand-off views
 - doc/design_review.rst: the review findings and what covers each
 - runs/: the table of runs (runs.csv) and a record of each run that decided
   something; runs/layout.png is written by `make layout-picture` from the
   layout of release 1.3, and runs/ir.png by `make ir-picture` from that of
-  release 1.2, whose worst drop at the higher load is the same (11.03 mV)
+  release 1.2, whose worst drop at the higher load is the same (11.03 mV);
+  runs/layout_b.png by `make layout-picture-b` from derivative B's layout of
+  commit 9d621ed (its recorded checksum)
 
 ## Open items and known weaknesses
 
