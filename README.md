@@ -131,6 +131,15 @@ registers' skew is 11% smaller. Its cause was not broken down, and it is
 within the sign-off's bound, which the clocks check passes. The tree's area and power make the two goals missed (run
 area-b01).
 
+Closed in release 1.4, each with its run record: derivative B's plan and
+its review (specification, section Derivative B; Aisne-DMC design review,
+items 51 to 59), its floorplan judged at placement and global route
+(floorplan-b01), its routing closed for setup, hold and clock slew
+(route-b01), release 1.3's layout checksum checked by make signoff, and
+both levels in one make signoff (release-1.4). Open for derivative B: its
+cell area and power goals (area-b01), and the items of its own below. Open
+for release 1.3: nothing beyond the weaknesses listed below.
+
 ## Release 1.3
 
 Release 1.3 is release 1.2's layout with a second change of function made
