@@ -722,7 +722,7 @@ below were shown with a failing case.
 Ninth review
 ------------
 
-Three reviewers read the requirements, the job of derivative B, its locked
+Three reviewers read the requirements of derivative B, its locked
 limits and the plan of section Derivative B of the specification (the
 outline, the macro field with the enable macros in a row of their own, the
 regions, pins, grid, taps, clock groups and spare clusters), each hunting one

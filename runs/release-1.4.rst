@@ -36,7 +36,7 @@ checksum, setup +0.702 ns, hold +0.011 ns, power 21.66 mW, cell area
 771,389 um2, full-traffic IR 0.60%, shift IR 1.02% (11.03 mV) and clock slew
 0.181 ns, all as before.
 
-Derivative B against release 1.3, every target of its job:
+Derivative B against release 1.3, target by target:
 
 ========================================  =============================  ==========================
 target                                    derivative B                   release 1.3
