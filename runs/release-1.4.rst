@@ -2,7 +2,8 @@ release-1.4: release 1.3 unchanged and derivative B in one make signoff
 =========================================================================
 
 ``make signoff`` was run in one piece on a clean clone of commit 9d621ed,
-with build/ empty, on 4 flow threads. It built the base and checked it
+with build/ empty, on 4 flow threads, and took 2 h 14 min 5 s, 64 min of it
+in the kit's extra DRC rules on derivative B. It built the base and checked it
 against run base-01's checksum (``base as signed off``), made release 1.2's
 clamp and checked it against release 1.2's checksum (``revision as
 released``), made release 1.3's pick stop with every other wire held and
@@ -26,7 +27,8 @@ was not applicable in it. It passes in the working checkout (``LOCK PASS``,
 layout, and so did derivative B's: scan shift through all 16 chains, the
 four-state reset checks on the netlist and the RTL, shift IR, TopMetal2,
 the scan enable tree, clock slew in every mode and corner, the TopMetal2
-case and the floorplan check. make signoff ends with a failure, since
+case and the floorplan check, 8 of 8 at each level. make signoff ends with
+a failure (exit 2), since
 derivative B's verdict is not SIGNOFF PASS. ``make signoff-b`` alone on
 another clean clone of the same commit gave the same verdict and the same
 figures in 88 min 36 s, the kit's extra DRC rules taking 64 min of them.

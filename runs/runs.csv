@@ -75,3 +75,4 @@ release-1.3,c70a0ef,make signoff from a clean checkout with --release: base chec
 floorplan-b01,4938797,derivative B at placement and global route (4 threads): back gap above the enable row 6.7 to 21.8 um (global route 645 to 7 over); enable row packed to the west (782 over; dropped); spare clusters at centres of their own; the display buffer's logic and the enable channel as regions; west band 340 to 367 um for the east edge's straps (0 over),-0.498,,,0,,738657,
 route-b01,4938797,derivative B routed and through the timing ECO in six layouts (4 threads): layout 1 setup -0.013 at the display buffer's captures; layouts 2 and 3 global route over 5000 from a region closing the camera channel; layout 4 clock slew 0.219 ns; layout 5 slew margin split nets across rows (0.346 ns); layout 6 clock gates copied into the enable channel (0.166 ns),0.731,0.000,0.012,1,0,781894,31002
 area-b01,9d621ed,derivative B's cell area and power goals in three attempts (4 threads): A slew margin 0.10 ns on row-crossing clock nets (782618 um2; 22.90 mW); B without it (780506 um2; 22.45 mW; kept); C inverter tree by the cell list (780615 um2 own count; 22.29 mW; clock slew 0.240 ns); both goals open,0.625,0.000,0.010,0,0,780506,30882
+release-1.4,9d621ed,make signoff from a clean checkout (4 threads; 2 h 14 min): release 1.3 SIGNOFF PASS with --release (base; release 1.2 and 1.3 checked against their checksums; own checks 8 of 8) and derivative B SIGNOFF OPEN without the release bars (checked against its checksum; 28 passed; cell area and power goals open; the kit's extra DRC rules; LVS and antennas clean; own checks 8 of 8),0.625,0.000,0.010,0,0,780506,30882
