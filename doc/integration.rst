@@ -822,9 +822,10 @@ in the block and the data of reads not yet delivered, and a client that kept
 its state across it would pair its later write atoms and reads wrongly. After
 a core reset software must commit the configuration and start the DRAM
 initialization again. A client that is reset alone does not change the
-block's view of it. Its accepted requests are still served, its read data is
-still delivered, and a write atom that it cut short is handled as a
-malformed atom.
+block's view of it. Its accepted requests are still served and its read data
+is still delivered. A client must not be reset alone while it has a write
+atom in progress, since the block counts the beats that follow as the rest of
+that atom.
 
 In test mode ``rst_n`` and ``apb_presetn`` bypass the synchronizers. The chip
 routes them to the tester or holds them high during test.

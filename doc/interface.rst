@@ -545,7 +545,10 @@ set. The write request paired with the atom is retired in its place in the
 client's order, without any DRAM write, and it uses its queue entry as any
 other request does. A later read of its address returns the earlier content.
 Later atoms pair with later write requests in the normal way. Every beat,
-dropped or not, is taken with a normal handshake.
+dropped or not, is taken with a normal handshake. A malformed atom holds its
+place in the write buffer until its request is retired, and its dropped beats
+wait for room as other beats do, so a client presents its write request
+without waiting for its beats to be taken.
 
 Read delivery
 ~~~~~~~~~~~~~
@@ -555,7 +558,9 @@ requests, with ``P_rlast`` = 1 on beat 15 of each atom. Beat ``k`` holds bytes
 ``8k`` to ``8k+7`` of the atom, which are the bytes written by beat ``k`` of a
 write. Reads return all eight bytes of every beat. The client may hold
 ``P_rdata_ready`` at 0 for any time. The beat then waits, and once the read
-buffer is full the client's next read is not picked.
+buffer is full the client's next read is not picked. An atom of a macro read
+buffer is free again once the port has read its beat 15 from the macros into
+its output stage, which holds up to five beats.
 
 Addresses
 ---------
@@ -846,8 +851,10 @@ field in this way, and releases 1.0 and 1.1 stored any 16-bit value.
 
 Picks stop two edges before each due refresh, and a refresh occupies 28
 cycles, so an ``INTERVAL`` of 30 or less leaves no edge for a pick. The
-refreshes then follow each other and no request is served until a larger
-value is committed. Releases 1.0 to 1.2 took picks up to the edge before a
+refreshes then follow each other, and below 28 they run back to back, each
+from the end of the one before, with the due edges that come while one is
+pending taken as one. No request is served until a larger value is
+committed. Releases 1.0 to 1.2 took picks up to the edge before a
 due refresh and still served requests at 29 and 30.
 
 INIT_WAIT (0x00C)
@@ -893,7 +900,8 @@ CLIENT0 to CLIENT4 (0x010 to 0x020)
 In every core cycle a client's credit becomes the lower of credit + ``RATE``
 (less 4096 in the cycle in which it is picked) and ``BURST`` x 4096. Credits
 are 0 after a core reset. A client is picked only with at least 4096 of
-credit, so a client with ``RATE`` = 0 or ``BURST`` = 0 is never picked. Among
+credit, so a client with ``BURST`` = 0 is never picked, and one with
+``RATE`` = 0 only until the credit that it holds is spent. Among
 the eligible clients the lowest index is picked.
 
 A write to ``CLIENT0`` stores ``RATE`` as the lower of the written value and
@@ -1031,10 +1039,11 @@ these steps:
    ``BIST_FAIL``.
 #. Commit ``CTRL`` with ``BIST`` = 0 and ``ENABLE`` = 1 to open the ports.
 
-A start is refused unless the applied ``ENABLE`` was already 0, every queue,
-write buffer, read buffer and read delivery is empty, and no READ, WRITE or
-initialization pattern runs or waits. A commit that clears ``ENABLE`` and sets
-``BIST`` together therefore has its start refused. Because a closed port keeps
+A start is refused unless the applied ``ENABLE`` was already 0 and the
+commit leaves it 0, every queue, write buffer, read buffer and read delivery
+is empty, and no READ, WRITE or initialization pattern runs or waits. A
+commit that changes ``ENABLE`` and sets ``BIST`` together therefore has its
+start refused. Because a closed port keeps
 its queued requests, the clients must be drained before ``ENABLE`` is cleared,
 or every start is refused until the ports are opened again.
 

@@ -545,9 +545,11 @@ tREFI, and 0 acts as 1). The register bank stores a written ``REFRESH``
 above 1092 as 1092, so the interval never exceeds tREFI. A new ``REFRESH``
 takes effect at the next due edge.
 The sequencer stops requesting picks two edges before D, so the refresh is
-taken at the next pattern boundary before any pick, and it starts at the later
-of the running pattern's slot end and D+3. The timer runs on whether or not a
-refresh has been taken, so one refresh is taken for every interval.
+taken at the next pattern boundary before any pick. With ``REFRESH`` at 28 or
+more it starts at the later of the running pattern's slot end and D+3, and
+the timer runs on whether or not a refresh has been taken, so one refresh is
+taken for every interval. Below 28 the refreshes run back to back, as the
+Aisne-DMC interface gives in section REFRESH (0x008).
 
 A refresh can therefore hold the next pattern up to 30 cycles past the slot
 end, but it absorbs the turnaround of at least 2 cycles that would otherwise
@@ -1172,11 +1174,11 @@ Memory BIST
 ``dmc_bist`` runs March C- on all 15 macros at once through their BIST ports,
 on ``clk``, when a commit with ``CTRL.BIST`` is applied. The start is refused,
 setting ``BIST_REFUSED`` and changing nothing else, unless the applied
-``ENABLE`` was already 0 before that commit and every ``port_idle``,
+``ENABLE`` was 0 before that commit and stays 0 in it, and every ``port_idle``,
 ``fanout_idle`` and ``seq_idle`` is 1 in the start cycle and the four cycles
 before it. ``seq_idle`` means no pick pending, no
 INIT running and no command, data enable or ODT activity left, and it stays 1
-through refreshes. A commit that clears ``ENABLE`` and
+through refreshes. A commit that changes ``ENABLE`` and
 sets ``BIST`` together is therefore refused. Refresh goes on during a run.
 
 ``bist_active`` is 1 from the start until every buffer is empty again after
