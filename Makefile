@@ -1,28 +1,26 @@
 # aisne_dmc: bench, model, layout and sign-off from a clean checkout
 SHELL := /bin/bash
-# the release is the base with the ECO of eco/ made on its spare cells; the base has its own configuration
 CONFIG := signoff/aisne_dmc.toml
-BASE_CONFIG := signoff/aisne_dmc_base.toml
 SIGNOFF_OUT := build/signoff
 
 include bench.mk
 include tools/sim.mk
 include tools/flow.mk
 include tools/activity.mk
-# own layout checks judge the release, after the spare-cell ECO
-LAYOUT ?= $(SPARE_ECO_RESULTS)
+# own layout checks judge the final layout, after the timing ECO
+LAYOUT ?= $(ECO_RESULTS)
 include scripts/checks.mk
 include proofs/proofs.mk
 
 # checks on the routed netlist; a frozen copy can be named instead of the flow's results
-CHECK_NETLIST ?= $(SPARE_ECO_RESULTS)/6_final.v
+CHECK_NETLIST ?= $(ECO_RESULTS)/6_final.v
 VIEWS ?= build/views
 CHAIN_FILE ?= $(VIEWS)/aisne_dmc_chains.txt
 CHECK_DIR ?= build/checks
-CHECK_RTL ?= $(abspath build/eco/source/rtl)
+CHECK_RTL ?= $(abspath rtl)
 include tools/checks.mk
 
-.PHONY: test ci model function early signoff signoff-base signed-layout grid-check views hand-off-views views-timing views-ir ir-picture final-floorplan spare-reach-case scan-shift reset-report
+.PHONY: test ci model function early signoff signed-layout layout-check layout-checksum views hand-off-views views-timing views-ir ir-picture final-floorplan spare-reach-case scan-shift reset-report
 
 # the README's test command
 test: ci
@@ -39,18 +37,17 @@ ci:
 model:
 	python3 -m unittest discover -s model -p 'test_*.py'
 
-# lock, design, bench, coverage and mutants on the release's RTL and bench, the patched copy
-function: eco-source
+# lock, design, bench, coverage and mutants on the RTL and bench
+function:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
 
-# the base's constraints and taps on its placement
+# the constraints and taps on the placement
 early:
-	signoff run $(BASE_CONFIG) --early $(RESULTS)/3_place.def --out $(SIGNOFF_OUT)/early
+	signoff run $(CONFIG) --early $(RESULTS)/3_place.def --out $(SIGNOFF_OUT)/early
 
-# from a clean checkout: the base layout with its timing ECO, the check that it is the base signed off,
-# the spare-cell ECO, the chain definition and views, the sign-off and the project's own checks.
-# make signoff-base signs the base alone
-FINAL = $(SPARE_ECO_RESULTS)
+# from a clean checkout: the layout with its timing ECO, the check against the recorded layout, the
+# chain definition and views, the sign-off and the project's own checks, then the same for derivative B
+FINAL = $(ECO_RESULTS)
 SIGNOFF_NAME := aisne_dmc
 OWN_CHECKS := scan-shift reset-x reset-x-rtl checks check-clock-slew check-topmetal2-case final-floorplan
 
@@ -67,20 +64,19 @@ signoff: views
 
 views: layout
 	$(MAKE) --no-print-directory eco
-	$(MAKE) --no-print-directory base-check
-	$(MAKE) --no-print-directory spare-eco
-	$(MAKE) --no-print-directory grid-check
+	$(MAKE) --no-print-directory layout-check
 	$(MAKE) --no-print-directory hand-off-views
 
-BASE_SETTINGS = CONFIG=$(BASE_CONFIG) SIGNOFF_NAME=aisne_dmc_base FINAL=$(ECO_RESULTS) LAYOUT=$(ECO_RESULTS) \
-	CHECK_NETLIST=$(ECO_RESULTS)/6_final.v CHECK_RTL=$(abspath rtl) VIEWS=build/views_base VIEWS_BUILD=build/views_base_build \
-	CHECK_DIR=build/checks_base CHECKS_OUT=build/checks_base SIGNOFF_REPORT=$(SIGNOFF_OUT)/aisne_dmc_base/report.json \
-	SPARE_CHECK=
+# the final layout known by a sha256 of its cells, places, nets, wires and grid, recorded from the
+# layout that the release run signed off, as the base of a later change on it
+LAYOUT_SUM := eco/aisne_dmc_layout.sha256
 
-signoff-base: layout
-	$(MAKE) --no-print-directory eco
-	$(MAKE) --no-print-directory hand-off-views $(BASE_SETTINGS)
-	$(MAKE) --no-print-directory signed-layout $(BASE_SETTINGS)
+layout-checksum:
+	python3 scripts/layout_checksum.py --def $(ECO_RESULTS)/6_final.def --write $(LAYOUT_SUM)
+
+layout-check:
+	if [ -s $(LAYOUT_SUM) ]; then python3 scripts/layout_checksum.py --def $(ECO_RESULTS)/6_final.def --check $(LAYOUT_SUM); \
+	else echo "no $(LAYOUT_SUM) recorded yet"; fi
 
 # the sign-off of one layout (FINAL) with its configuration, and every own check on it
 signed-layout:
@@ -91,69 +87,16 @@ signed-layout:
 		"ir-picture" "$(MAKE) --no-print-directory ir-picture IR_PICTURE=$(CHECK_DIR)/ir.png"
 	@tail -1 $(SIGNOFF_OUT)/$(SIGNOFF_NAME).log; grep -q "^SIGNOFF PASS" $(SIGNOFF_OUT)/$(SIGNOFF_NAME).log
 
-# the release keeps the base's grid: its rails, straps and their vias lie on layers that the ECO may
-# route on too, which the frozen check's layers do not hold
-grid-check:
-	python3 scripts/layout_checksum.py --def $(SPARE_ECO_RESULTS)/6_final.def --same-grid $(ECO_RESULTS)/6_final.def
-
-# nets whose wiring differs and GDS layers whose shapes differ between two final layouts, the base and
-# the release unless DIFF_BEFORE and DIFF_AFTER name other folders, so that a revision's masks are known
-DIFF_BEFORE ?= $(ECO_RESULTS)
-DIFF_AFTER ?= $(SPARE_ECO_RESULTS)
+# nets whose wiring differs and GDS layers whose shapes differ between two final layouts, named by
+# DIFF_BEFORE and DIFF_AFTER, so that a revision's masks are known
 DIFF_OUT ?= build/layout_diff/report.txt
 
 .PHONY: layout-diff
 
 layout-diff:
+	test -n "$(DIFF_BEFORE)" -a -n "$(DIFF_AFTER)"
 	$(KLAYOUT_PYTHON) scripts/layout_diff.py --before $(DIFF_BEFORE) --after $(DIFF_AFTER) $(foreach lef,$(LEFS),--lef $(lef)) \
 		--layers $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp --out $(DIFF_OUT)
-
-# the changes made as ECOs on the base layout: the patches that eco/series lists, applied in its order
-# to a copy of the RTL and the bench, which keeps rtl/ and tb/ as the base's, and that copy synthesized
-# on its own as the reference of the ECO's equivalence check
-ECO_BUILD := build/eco
-ECO_SOURCE := $(ECO_BUILD)/source
-ECO_PATCHES = $(addprefix eco/,$(shell grep -v '^\#' eco/series))
-
-.PHONY: eco-source eco-synth
-
-eco-source:
-	rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)
-	test -n "$(ECO_PATCHES)"
-	cp -r rtl tb $(ECO_SOURCE)/
-	for change in $(ECO_PATCHES); do \
-		patch -d $(ECO_SOURCE) -p1 --fuzz=0 --no-backup-if-mismatch < $$change || exit 1; \
-	done
-	sed -E 's#"(rtl|tb)/#"$(ECO_SOURCE)/\1/#' design.json > $(ECO_SOURCE)/design.json
-
-eco-synth: eco-source
-	$(MAKE) --no-print-directory synth FLOW_BUILD=$(ECO_BUILD)/flow \
-		RTL_FILES="$(addprefix $(abspath $(ECO_SOURCE))/rtl/,$(notdir $(wildcard rtl/*.sv)))"
-
-# the metal revisions, made by make spare-eco in this order, each on the final layout of the one before:
-# its flow variant, gate description and way of wiring. release 1.2's layout is checked against its
-# checksum before release 1.3's change is made on it, and release 1.3's change is routed with every
-# other wire held, on Metal2 and Metal3 alone, and checked against release 1.3's checksum
-SPARE_ECO_REVISIONS := release_1_2 release
-REVISION_GATES_release_1_2 := eco/refresh_clamp.gates
-REVISION_WIRING_release_1_2 := router
-REVISION_SUM_release_1_2 := eco/release_1_2_layout.sha256
-REVISION_GATES_release := eco/refresh_stop.gates
-REVISION_WIRING_release := held
-REVISION_LAYERS_release := Metal2-Metal3
-REVISION_SUM_release := eco/release_1_3_layout.sha256
-
-# the base that the ECO is made on, known by a sha256 of the cells and places of its final layout,
-# recorded when the base was signed off. base-check stops where the flow has built another base
-BASE_SUM := eco/base_layout.sha256
-
-.PHONY: base-checksum base-check
-
-base-checksum:
-	python3 scripts/layout_checksum.py --def $(SPARE_ECO_BASE)/6_final.def --write $(BASE_SUM)
-
-base-check:
-	python3 scripts/layout_checksum.py --def $(SPARE_ECO_BASE)/6_final.def --check $(BASE_SUM)
 
 # the views of a final layout, FINAL=folder for one other than the flow's own
 VIEWS_BUILD ?= build/views_build
@@ -289,18 +232,20 @@ ir-picture:
 		--load shift $(VIEW_REPORTS)/ir_shift.txt $(VIEWS_BUILD)/ir_shift/VDD.voltage.csv \
 		--layout "$(IR_PICTURE_LAYOUT)" --out $(IR_PICTURE)
 
-# the release's ECO took spare cells; the base is checked with SPARE_CHECK= (none in use)
-SPARE_CHECK ?= --allow-used-spares
+# every spare is free, so every register must have the whole expected change in reach;
+# SPARE_CHECK=--allow-used-spares judges a layout after a revision on its spares
+SPARE_CHECK ?=
 
 # the free spares in reach of each register go to spare_reach.tsv. after a revision, registers left
-# short of the expected change are named and pass as open items; the base must give every register all of it
+# short of the expected change are named and pass as open items; with every spare free, each register
+# must have all of it
 final-floorplan:
 	mkdir -p $(CHECK_DIR)
 	python3 scripts/check_floorplan.py --def $(FINAL)/6_final.def --require-chains $(CHECK_ARGS) $(SPARE_CHECK) \
 		--reach-out $(CHECK_DIR)/spare_reach.tsv
 
-# a copy of the final layout with every free spare of one cluster put to use: the release mode must pass
-# and name the registers left short, and the base mode must fail on it
+# a copy of the final layout with every free spare of one cluster put to use: the check of a revision
+# must pass and name the registers left short, and the check of a layout with every spare free must fail on it
 REACH_CASE_CLUSTER ?= west1
 REACH_CASE = $(CHECK_DIR)/spare_reach_case
 
@@ -309,12 +254,12 @@ spare-reach-case:
 	python3 tests/cases/spare_cluster_used.py --def $(FINAL)/6_final.def --cluster $(REACH_CASE_CLUSTER) \
 		--out $(REACH_CASE)/6_final.def
 	python3 scripts/check_floorplan.py --def $(REACH_CASE)/6_final.def --require-chains $(CHECK_ARGS) --allow-used-spares \
-		> $(REACH_CASE)/release.txt || { cat $(REACH_CASE)/release.txt; exit 1; }
-	grep -E "reach short|^[0-9]+ items" $(REACH_CASE)/release.txt
-	grep -q "^short " $(REACH_CASE)/release.txt
+		> $(REACH_CASE)/revision.txt || { cat $(REACH_CASE)/revision.txt; exit 1; }
+	grep -E "reach short|^[0-9]+ items" $(REACH_CASE)/revision.txt
+	grep -q "^short " $(REACH_CASE)/revision.txt
 	! python3 scripts/check_floorplan.py --def $(REACH_CASE)/6_final.def --require-chains $(CHECK_ARGS) \
-		> $(REACH_CASE)/base.txt
-	grep -E "reach short|^[0-9]+ items" $(REACH_CASE)/base.txt
+		> $(REACH_CASE)/all_free.txt
+	grep -E "reach short|^[0-9]+ items" $(REACH_CASE)/all_free.txt
 
 scan-shift:
 	python3 scripts/scan_shift.py --netlist $(CHECK_NETLIST) --chains $(CHAIN_FILE) \
@@ -339,34 +284,15 @@ reset-report:
 		done; \
 	done
 
-# setup and hold at the pins that the spare-cell ECO moved, and slew on its new nets, in each
-# mode at the slow and fast corners
-eco-paths:
-	mkdir -p $(VIEW_REPORTS) $(VIEWS_BUILD)
-	for corner in slow fast; do \
-		case $$corner in slow) libs="$(REPORT_LIBS_slow)" ;; fast) libs="$(REPORT_LIBS_fast)" ;; esac; \
-		for mode in $(TIMING_MODES); do \
-			report=$(VIEW_REPORTS)/eco_paths_$${mode}_$$corner.txt; \
-			TIMING_MODE=$$mode TIMING_CORNER=$$corner TIMING_OUT=$$report TIMING_LEFS="$(REPORT_LEFS)" \
-			TIMING_LIBS="$$libs" TIMING_DEF=$(SPARE_ECO_RESULTS)/6_final.def TIMING_LAYOUT=$(SPARE_ECO_RESULTS) \
-			TIMING_SDC=constraints/$$mode.sdc ECO_SUMMARY=$(SPARE_ECO_REPORTS)/spare_eco.txt ECO_GATES=$(SPARE_ECO_GATES) \
-			$(OPENROAD) -threads 4 scripts/eco_paths.tcl > $(VIEWS_BUILD)/eco_paths_$${mode}_$$corner.log \
-			|| { tail -20 $(VIEWS_BUILD)/eco_paths_$${mode}_$$corner.log; exit 1; }; \
-			cat $$report; \
-		done; \
-	done
-
-# derivative B: release 1.3's function, the copy of the RTL with the patches of eco/, laid out in an
-# outline of its own from flow/config_b.mk, in a build folder of its own. its timing ECO is the base's,
-# and its final layout is that ECO's
+# derivative B: the same RTL laid out in an outline of its own from flow/config_b.mk, in a build folder
+# of its own. its timing ECO is the level aisne_dmc's, and its final layout is that ECO's
 B_BUILD := build/flow_b
-B_RTL = $(addprefix $(abspath $(ECO_SOURCE))/rtl/,$(sort $(notdir $(wildcard rtl/*.sv))))
-B_FLOW = FLOW_BUILD=$(B_BUILD) FLOW_CONFIG=flow/config_b.mk RTL_FILES="$(B_RTL)"
+B_FLOW = FLOW_BUILD=$(B_BUILD) FLOW_CONFIG=flow/config_b.mk
 B_FINAL = $(B_BUILD)/results/ihp-sg13g2/aisne_dmc/eco
 B_CONFIG := signoff/aisne_dmc_b.toml
 B_SUM := eco/aisne_dmc_b_layout.sha256
 B_SETTINGS = $(B_FLOW) CONFIG=$(B_CONFIG) SIGNOFF_NAME=aisne_dmc_b FINAL=$(B_FINAL) LAYOUT=$(B_FINAL) \
-	CHECK_NETLIST=$(B_FINAL)/6_final.v CHECK_RTL=$(abspath $(ECO_SOURCE)/rtl) VIEWS=build/views_b VIEWS_BUILD=build/views_b_build \
+	CHECK_NETLIST=$(B_FINAL)/6_final.v CHECK_RTL=$(abspath rtl) VIEWS=build/views_b VIEWS_BUILD=build/views_b_build \
 	CHECK_DIR=build/checks_b CHECKS_OUT=build/checks_b SIGNOFF_REPORT=$(SIGNOFF_OUT)/aisne_dmc_b/report.json \
 	SPARE_CHECK= RELEASE_FLAG="$(B_RELEASE_FLAG)" IR_PICTURE_LAYOUT="derivative B, layout of commit $(shell git rev-parse --short HEAD)"
 # derivative B runs with the release bars unless signoff/pending holds a row of its own
@@ -374,11 +300,11 @@ B_RELEASE_FLAG := $(if $(shell grep '^aisne_dmc_b:' signoff/pending),,--release)
 
 .PHONY: place-b global-route-b layout-b ci-place-b early-b eco-b views-b signoff-b b-checksum b-check layout-picture-b
 
-place-b global-route-b layout-b ci-place-b eco-b: eco-source
+place-b global-route-b layout-b ci-place-b eco-b:
 	$(MAKE) --no-print-directory $(@:-b=) $(B_FLOW)
 
 # the derivative's constraints and taps on its placement
-early-b: eco-source
+early-b:
 	signoff run $(B_CONFIG) --early $(B_BUILD)/results/ihp-sg13g2/aisne_dmc/base/3_place.def --out $(SIGNOFF_OUT)/early_b
 
 # the derivative's layout known by a sha256 of its cells, places, nets, wires and grid, recorded from

@@ -593,6 +593,13 @@ module tb_aisne_dmc;
     if (log_bus)
       bus_busy[edge_count - 1] = dfi_wrdata_en_p0 | dfi_rddata_en_p0;
 
+  // REF commands at the dfi
+  longint refresh_edges[$];
+
+  always @(posedge clk)
+    if (dfi_cs_n_p0 === 1'b0 && dfi_ras_n_p0 === 1'b0 && dfi_cas_n_p0 === 1'b0 && dfi_we_n_p0 === 1'b1)
+      refresh_edges.push_back(edge_count);
+
   // no transfer while the core is in reset or the ports are closed; a reset or a close that starts on a rising
   // edge is judged from the next edge on
   bit reset_held = 0;
@@ -727,6 +734,90 @@ module tb_aisne_dmc;
 
   task automatic wait_cycles(int n);
     repeat (n) @(posedge clk);
+  endtask
+
+  // On an idle bus each REF follows the one before by exactly the applied interval. The first two REFs after a
+  // commit are skipped, since a new interval takes effect only at the next due edge.
+  task automatic check_refresh_spacing(int interval);
+    int first = refresh_edges.size();
+    longint last = edge_count;
+    longint gap;
+    while (refresh_edges.size() < first + 4) begin
+      @(posedge clk);
+      if (refresh_edges.size() > first)
+        last = refresh_edges[$];
+      if (edge_count - last > REFRESH_DEFAULT + 64) begin
+        fail($sformatf("refresh interval %0d: no REF at the dfi for %0d cycles", interval, edge_count - last));
+        return;
+      end
+    end
+    for (int i = first + 2; i < first + 4; i++) begin
+      gap = refresh_edges[i] - refresh_edges[i - 1];
+      note($sformatf("refresh interval %0d: REF %0d cycles after the one before", interval, gap));
+      if (gap != interval)
+        fail($sformatf("refresh interval %0d: REF at the dfi %0d cycles after the one before", interval, gap));
+    end
+  endtask
+
+  // A read handshake at edge n on an idle bus is picked at n + 3 and starts at n + 5, unless that pick would fall at
+  // D - 2 or later, where D is the edge at which a refresh falls due. The refresh then starts at D + 3 with its REF
+  // at D + 13, and the read starts at D + 31. A read picked in time delays the refresh to the end of its slot.
+  // Handshakes at D - 7 and D - 6 are picked in time, with REF at D + 24 and D + 25, and those from D - 5 to D wait.
+  task automatic check_refresh_meets_read(int interval);
+    int offsets[8] = '{7, 6, 5, 4, 3, 2, 1, 0};
+    int refs;
+    longint due;
+    longint handshake;
+    longint start;
+    longint ref_cycle;
+    longint expected_start;
+    longint expected_ref;
+    request_t list[$];
+    apb_write(REG_REFRESH, 32'(interval));
+    commit();
+    u_phy.expect_refresh(interval);
+    set_backpressure(CPU, 0, 0, 0, 0, 1);
+
+    // the new interval holds from the second REF after the commit, and the last REF sets the due edges
+    refs = u_phy.ref_count;
+    wait (u_phy.ref_count >= refs + 3);
+    if (u_phy.ref_edges[$] - u_phy.ref_edges[$ - 1] != interval) begin
+      fail($sformatf("refresh meets read: REFs %0d cycles apart, interval %0d", u_phy.ref_edges[$] -
+                     u_phy.ref_edges[$ - 1], interval));
+      return;
+    end
+    due = u_phy.ref_edges[$] - 13 + interval;
+    foreach (offsets[i]) begin
+      // the client raises valid at the first edge after the push, and the handshake is at the next one
+      while (edge_count + 1 < due - offsets[i]) begin
+        @(posedge clk);
+        #1;
+      end
+      u_cpu.push(0, 20'h4_0500 + 20'(i));
+      wait_served(CPU, 500);
+      client_requests(CPU, list);
+      handshake = list[$].accept_edge;
+      start = list[$].start_edge;
+      ref_cycle = -1;
+      foreach (u_phy.ref_edges[j])
+        if (u_phy.ref_edges[j] >= due && u_phy.ref_edges[j] < due + 60)
+          ref_cycle = u_phy.ref_edges[j];
+      if (handshake + 3 <= due - 3) begin
+        expected_start = handshake + 5;
+        expected_ref = (expected_start + 16 > due + 3 ? expected_start + 16 : due + 3) + 10;
+      end else begin
+        expected_start = due + 31;
+        expected_ref = due + 13;
+      end
+      note($sformatf("refresh meets read: handshake at D - %0d, ACT at D + %0d, REF at D + %0d", due - handshake,
+                     start - due, ref_cycle - due));
+      if (handshake != due - offsets[i])
+        fail($sformatf("refresh meets read: handshake at D - %0d, D - %0d intended", due - handshake, offsets[i]));
+      if (start != expected_start || ref_cycle != expected_ref)
+        fail($sformatf("refresh meets read: handshake at D - %0d, ACT at D + %0d and REF at D + %0d, expected D + %0d and D + %0d",
+                       due - handshake, start - due, ref_cycle - due, expected_start - due, expected_ref - due));
+      due += interval;
+    end
   endtask
 
   // all accepted work done, then every pattern owned and the memory as the picks left it
@@ -959,6 +1050,46 @@ module tb_aisne_dmc;
       if (judged < 10)
         fail($sformatf("only %0d requests of %s judged", judged, client_name(c)));
     end
+    check_first_picks();
+  endtask
+
+  // BURST 0 holds every credit at 0 while one request of each client waits. A commit of BURST 1 lets every credit
+  // grow by its RATE from the same edge, and a client whose credit first holds 4096 in cycle t is picked at edge
+  // t + 1, so its READ starts at t + 3 and its WRITE at t + 4. The rates are 2 mod 4, so that the low bits of every
+  // credit count, the picks lie far apart, and the commit follows a refresh, so that none falls among them.
+  task automatic check_first_picks();
+    int rate[5] = '{46, 10, 6, 14, 22};
+    int no_burst[5] = '{0, 0, 0, 0, 0};
+    int refs;
+    longint apply_edge[5];
+    request_t list[$];
+    configure(rate, no_burst, REFRESH_DEFAULT, 0);
+    for (int c = 0; c < CLIENTS; c++)
+      set_backpressure(c, 0, 0, 0, 0, 1);
+    u_saf.push(0, 20'h0_0700);
+    u_disp.push(0, 20'h1_0700);
+    u_cam.push(1, 20'h2_0700);
+    u_adas.push(1, 20'h3_0700);
+    u_cpu.push(0, 20'h4_0700);
+    wait_cycles(100);
+    for (int c = 0; c < CLIENTS; c++)
+      apb_write(REG_CLIENT0 + 12'(4 * c), {12'h0, 4'd1, 7'h0, 9'(rate[c])});
+    refs = u_phy.ref_count;
+    wait (u_phy.ref_count > refs);
+    commit();
+    for (int c = 0; c < CLIENTS; c++)
+      wait_served(c, 1500);
+    for (int c = 0; c < CLIENTS; c++) begin
+      int cycles = (4096 + rate[c] - 1) / rate[c];
+      client_requests(c, list);
+      apply_edge[c] = list[$].start_edge - cycles - (list[$].write ? 4 : 3);
+      note($sformatf("first pick: %s at RATE %0d starts %0d cycles after the commit, credit from edge %0d",
+                     client_name(c), rate[c], list[$].start_edge - commit_edge, apply_edge[c] - commit_edge));
+    end
+    for (int c = 0; c < CLIENTS; c++)
+      if (apply_edge[c] != apply_edge[CPU] || apply_edge[c] < commit_edge || apply_edge[c] > commit_edge + 16)
+        fail($sformatf("first pick: %s at RATE %0d implies credit from edge %0d after the commit, cpu from edge %0d",
+                       client_name(c), rate[c], apply_edge[c] - commit_edge, apply_edge[CPU] - commit_edge));
   endtask
 
   // every cycle from the first to the last data beat of a chain carries data
@@ -1223,6 +1354,22 @@ module tb_aisne_dmc;
                          client_name(writers[i]), free_cycle[i] - first_write));
       end
     end
+
+    // malformed atoms of the other writers: each sets its own bit, which stays until a clear
+    u_saf.push(1, 20'h0_0060, ATOM_EARLY_LAST);
+    u_saf.push(0, 20'h0_0060);
+    u_cam.push(1, 20'h2_0060, ATOM_MISSING_LAST);
+    u_cam.push(1, 20'h2_0061);
+    u_cpu.push(1, 20'h4_0060, ATOM_EARLY_LAST);
+    u_cpu.push(0, 20'h4_0060);
+    drain();
+    apb_expect(REG_ERROR, 32'h0000_0015);
+    wait_cycles(500);
+    apb_expect(REG_ERROR, 32'h0000_0015);
+    apb_write(REG_CTRL, CTRL_ENABLE | CTRL_CLEAR);
+    commit();
+    wait_cycles(20);
+    apb_expect(REG_ERROR, 32'h0);
   endtask
 
   // core reset alone, mid-atom and mid-traffic
@@ -1540,6 +1687,8 @@ module tb_aisne_dmc;
     int traffic_burst[5] = BENCH_BURST;
     int write_data_cycles = 0;
     logic [11:0] unmapped[9] = '{12'h024, 12'h03C, 12'h04C, 12'h100, 12'h800, 12'hFFC, 12'h001, 12'h00A, 12'h013};
+    logic [31:0] refresh_written[5] = '{32'd1091, 32'd1092, 32'd1093, 32'h0000_7FFF, 32'h0000_FFFF};
+    logic [31:0] refresh_stored[5] = '{32'd1091, 32'd1092, 32'd1092, 32'd1092, 32'd1092};
 
     // reset values
     apb_expect(REG_CTRL, 32'h0);
@@ -1552,11 +1701,18 @@ module tb_aisne_dmc;
     apb_expect(REG_ERROR, 32'h0);
     apb_expect(REG_BIST_FAIL, 32'h0);
 
+    // refresh interval clamp, each write after a smaller interval so that a dropped write shows
+    foreach (refresh_written[i]) begin
+      apb_write(REG_REFRESH, 32'd100);
+      apb_write(REG_REFRESH, refresh_written[i]);
+      apb_expect(REG_REFRESH, refresh_stored[i]);
+    end
+
     // read and write, read-only bits
     apb_write(REG_REFRESH, 32'hFFFF_FFFF);
-    apb_expect(REG_REFRESH, 32'h0000_FFFF);
-    apb_write(REG_REFRESH, 32'h0000_1234);
-    apb_expect(REG_REFRESH, 32'h0000_1234);
+    apb_expect(REG_REFRESH, 32'd1092);
+    apb_write(REG_REFRESH, 32'h0000_0434);
+    apb_expect(REG_REFRESH, 32'h0000_0434);
     apb_write(REG_INIT_WAIT, 32'hFFFF_FFFF);
     apb_expect(REG_INIT_WAIT, 32'h0000_FFFF);
     apb_write(REG_INIT_WAIT, 32'h0000_A5C3);
@@ -1588,7 +1744,7 @@ module tb_aisne_dmc;
       apb_write(unmapped[i], 32'hFFFF_FFFF, 0);
       apb_expect(unmapped[i], 32'h0);
     end
-    apb_expect(REG_REFRESH, 32'h0000_1234);
+    apb_expect(REG_REFRESH, 32'h0000_0434);
     apb_write(REG_STATUS, 32'hFFFF_FFFF, 0);
     apb_write(REG_ERROR, 32'hFFFF_FFFF, 0);
     apb_write(REG_BIST_FAIL, 32'hFFFF_FFFF, 0);
@@ -1617,7 +1773,7 @@ module tb_aisne_dmc;
       apb_write(REG_CLIENT0 + 12'(4 * c), 32'h0007_0007, 1);
     apb_write(12'h100, 32'h1, 0);
     apb_expect(REG_CTRL, 32'h0);
-    apb_expect(REG_REFRESH, 32'h0000_1234);
+    apb_expect(REG_REFRESH, 32'h0000_0434);
     apb_expect(REG_INIT_WAIT, 32'h0000_A5C3);
     apb_expect(REG_CLIENT0 + 12'h4, 32'h0005_00A1);
     wait_cycles(9);
@@ -1645,6 +1801,21 @@ module tb_aisne_dmc;
     apb_expect(REG_CTRL, 32'h0);
     release_to_ready(functional_edges);
     note($sformatf("functional mode: cpu_req_ready %0d edges after the core reset release", functional_edges));
+
+    // refresh intervals at the dfi, one below the clamp and one clamped, then a core reset before the next INIT
+    configure(rate, burst, REFRESH_DEFAULT, 1);
+    apb_write(REG_REFRESH, 32'd1091);
+    apb_expect(REG_REFRESH, 32'd1091);
+    commit();
+    u_phy.expect_refresh(1091);
+    check_refresh_spacing(1091);
+    apb_write(REG_REFRESH, 32'h0000_FFFF);
+    apb_expect(REG_REFRESH, 32'd1092);
+    commit();
+    u_phy.expect_refresh(1092);
+    check_refresh_spacing(1092);
+    check_refresh_meets_read(300);
+    core_reset(RESET_MIN_NS);
 
     // capture mode: with clk and apb_pclk stopped, the four aligned scan clocks run every group and the APB side
     configure(rate, burst, REFRESH_DEFAULT, 1);
@@ -1898,6 +2069,33 @@ module tb_aisne_dmc;
     wait_cycles(1500);
     drain();
 
+    // refused with camera write data ahead of its request
+    u_cam.hold_requests = 1;
+    u_cam.push(1, 20'h2_0400);
+    wait (u_cam.beats.size() == 0);
+    apb_write(REG_CTRL, 32'h0);
+    commit();
+    apb_write(REG_CTRL, CTRL_BIST);
+    commit();
+    wait_status(STATUS_BIST_REFUSED, 1, 500, "bist refused with camera write data held");
+    apb_expect(REG_STATUS, 32'h4, 32'h6);
+    apb_write(REG_CTRL, CTRL_ENABLE | CTRL_CLEAR);
+    commit();
+    u_cam.hold_requests = 0;
+    drain();
+
+    // The fanout keeps four read tags on pointers that count to eight. Reads up to a count of 4 mod 8 since the
+    // reset leave the pointers half way round, and every start below must still be accepted.
+    begin
+      int reads = 0;
+      foreach (seen[i])
+        if (!seen[i].write)
+          reads++;
+      for (int i = 0; i < (12 - reads % 8) % 8; i++)
+        u_cpu.push(0, 20'h4_0410 + 20'(i));
+      drain();
+    end
+
     // the macro models plant a stuck-at bit in every macro in the second run, then in the macros of BIST_FAIL bits
     // whose index plus one has bit j set in run 3 + j. run 7 has a coupling fault in every macro that only the last
     // read element sees, at the last read of the run, so its result must wait for the last compare
@@ -1999,6 +2197,7 @@ module tb_aisne_dmc;
     int value;
     logic [19:0] addr;
     int c;
+    int refs;
 
     case_file = $fopen(case_path, "r");
     expect_file = $fopen(expect_path, "r");
@@ -2066,6 +2265,10 @@ module tb_aisne_dmc;
     foreach (request_client[i])
       push_request(request_client[i], request_write[i], request_addr[i]);
     wait_cycles(400);
+
+    // the register keeps the interval at 1092 or less, so the replay starts right after a refresh
+    refs = u_phy.ref_count;
+    wait (u_phy.ref_count > refs);
     from = edge_count;
     for (c = 0; c < CLIENTS; c++)
       apb_write(REG_CLIENT0 + 12'(4 * c), {12'h0, 4'(burst[c]), 7'h0, 9'(rate[c])});

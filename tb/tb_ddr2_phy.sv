@@ -139,6 +139,7 @@ module tb_ddr2_phy
   int init_kind[11];
   logic [2:0] init_bank[11];
   logic [13:0] init_addr[11];
+  int init_wait_after[10];
 
   // read return pipeline
   longint return_edge[$];
@@ -148,6 +149,7 @@ module tb_ddr2_phy
     init_kind = '{CMD_PREA, CMD_MRS, CMD_MRS, CMD_MRS, CMD_MRS, CMD_PREA, CMD_REF, CMD_REF, CMD_MRS, CMD_MRS, CMD_MRS};
     init_bank = '{3'd0, 3'd2, 3'd3, 3'd1, 3'd0, 3'd0, 3'd0, 3'd0, 3'd0, 3'd1, 3'd1};
     init_addr = '{14'h0400, 14'h0000, 14'h0000, 14'h0004, 14'h0953, 14'h0400, 14'h0000, 14'h0000, 14'h0853, 14'h0384, 14'h0004};
+    init_wait_after = '{4, 4, 4, 4, 4, 4, 19, 19, 4, 4};
     dfi_init_complete = 1'b0;
     dfi_rddata_valid = 1'b0;
     dfi_rddata = '0;
@@ -278,6 +280,10 @@ module tb_ddr2_phy
       if (tick - last_cmd_tick < gap)
         fail($sformatf("init step %0d %0d dram clocks after %s, minimum %0d", init_step, tick - last_cmd_tick,
                        kind_name(last_cmd_kind), gap));
+      // each wait is exact, in core cycles
+      if (tick - last_cmd_tick != 2 * init_wait_after[init_step - 1])
+        fail($sformatf("init step %0d %0d dram clocks after %s, the specification's wait is %0d", init_step,
+                       tick - last_cmd_tick, kind_name(last_cmd_kind), 2 * init_wait_after[init_step - 1]));
     end
     if (kind == CMD_MRS && bank == 0 && address[8])
       dll_reset_tick = tick;
