@@ -237,8 +237,6 @@ CLASS_RESULTS = $(CLASS_BUILD)/flow/results/ihp-sg13g2/aisne_dmc
 CLASS_LOGS = $(CLASS_BUILD)/flow/logs/ihp-sg13g2/aisne_dmc/base
 CLASS_POWER = $(CLASS_BUILD)/signoff/aisne_dmc
 CLASS_DATABASES := 2_floorplan 3_3_place_gp 4_cts 5_1_grt
-# the change of function on the spares is the last stage where the build holds it
-CLASS_SPARE_ECO = $(CLASS_RESULTS)/$(SPARE_ECO_VARIANT)/6_final.def
 CLASS_LIBS = $(PLATFORM_LIB)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(foreach m,$(SRAMS),$(SRAM_LIB)/lib/$(m)_slow_1p08V_125C.lib)
 
 .PHONY: cell-classes
@@ -264,63 +262,7 @@ cell-classes:
 		--stage "global route=$(CLASS_OUT)/5_1_grt.def" \
 		--stage "detailed route=$(CLASS_RESULTS)/base/6_final.def" \
 		--stage ECO=$(CLASS_RESULTS)/$(ECO_VARIANT)/6_final.def \
-		$(if $(wildcard $(CLASS_SPARE_ECO)),--stage "spare-cell ECO=$(CLASS_SPARE_ECO)") \
 		--design-repairs "clock tree=$$(design_repairs $(CLASS_LOGS)/4_1_cts.log)" \
 		--design-repairs "global route=$$(design_repairs $(CLASS_LOGS)/5_1_grt.log)" \
 		$$power > $(CLASS_OUT)/cell_classes.txt
 	@echo "tables in $(CLASS_OUT)/cell_classes.txt"
-
-# changes of function made on the base's final layout with its spare cells and its metal layers
-# alone, each a revision in a flow variant of its own, made in the order of SPARE_ECO_REVISIONS on
-# the final layout of the one before: the gates of its description take the nearest free spares,
-# and only the nets they touch are routed again. the last variant is the release, whose folder also
-# holds the changed RTL's synthesis, the reference of its equivalence check
-SPARE_ECO_BASE ?= $(ECO_RESULTS)
-SPARE_ECO_ROOT = $(FLOW_BUILD)/results/ihp-sg13g2/aisne_dmc
-SPARE_ECO_VARIANT = $(lastword $(SPARE_ECO_REVISIONS))
-SPARE_ECO_GATES = $(REPO)/$(REVISION_GATES_$(SPARE_ECO_VARIANT))
-SPARE_ECO_RESULTS = $(SPARE_ECO_ROOT)/$(SPARE_ECO_VARIANT)
-SPARE_ECO_REPORTS = $(FLOW_BUILD)/reports/ihp-sg13g2/aisne_dmc/$(SPARE_ECO_VARIANT)
-# each revision with the layout it is made on, as VARIANT@FOLDER
-SPARE_ECO_STEPS = $(filter-out @%,$(join $(SPARE_ECO_REVISIONS),\
-	$(addprefix @,$(abspath $(SPARE_ECO_BASE)) $(addprefix $(SPARE_ECO_ROOT)/,$(SPARE_ECO_REVISIONS)))))
-# laypnr's detailed_route cures antennas with repeaters and load gates too, which are new cells;
-# -bridge_antennas keeps it to metal bridges
-SPARE_ECO_ROUTE_OPTIONS := -bridge_antennas
-
-# one revision, variant $(1) on the final layout in $(2). the router's way (SPARE_ECO_WIRING router)
-# routes the touched nets incrementally in the edited database, and may move other wires. the held
-# way routes them in a scratch design in which every other net's wiring is special, on the layers
-# of REVISION_LAYERS alone, puts their wiring back into the edited database, and checks the final
-# DEF against the one it was made on. a revision with a recorded checksum is checked against it
-define spare_eco_revision
-	rm -rf $(SPARE_ECO_ROOT)/$(1) $(FLOW_BUILD)/reports/ihp-sg13g2/aisne_dmc/$(1) \
-		$(FLOW_BUILD)/logs/ihp-sg13g2/aisne_dmc/$(1) $(FLOW_BUILD)/objects/ihp-sg13g2/aisne_dmc/$(1)
-	mkdir -p $(SPARE_ECO_ROOT)/$(1)
-	$(ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(REPO)/flow/spare_eco.tcl RUN_LOG_NAME_STEM=6_0_spare_eco \
-		SPARE_ECO_BASE=$(2) SPARE_ECO_GATES=$(REPO)/$(REVISION_GATES_$(1)) SPARE_ECO_WIRING=$(REVISION_WIRING_$(1)) \
-		SPARE_ECO_LAYERS=$(REVISION_LAYERS_$(1)) SPARE_ECO_ROUTE_OPTIONS="$(SPARE_ECO_ROUTE_OPTIONS)"
-	$(if $(filter held,$(REVISION_WIRING_$(1))),$(ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(REPO)/flow/spare_eco_held.tcl \
-		RUN_LOG_NAME_STEM=6_0_spare_eco_held SPARE_ECO_LAYERS=$(REVISION_LAYERS_$(1)) \
-		SPARE_ECO_ROUTE_OPTIONS="$(SPARE_ECO_ROUTE_OPTIONS)")
-	$(if $(filter held,$(REVISION_WIRING_$(1))),$(ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(REPO)/flow/spare_eco_splice.tcl \
-		RUN_LOG_NAME_STEM=6_0_spare_eco_splice SPARE_ECO_BASE=$(2))
-	cp $(SPARE_ECO_ROOT)/$(1)/6_1_fill.sdc $(SPARE_ECO_ROOT)/$(1)/6_final.sdc
-	$(ORFS) FLOW_VARIANT=$(1) do-6_report do-gds
-	$(if $(filter held,$(REVISION_WIRING_$(1))),python3 $(REPO)/scripts/layout_checksum.py --def $(SPARE_ECO_ROOT)/$(1)/6_final.def \
-		--held-wiring $(2)/6_final.def --touched $(FLOW_BUILD)/reports/ihp-sg13g2/aisne_dmc/$(1)/spare_eco.txt)
-	$(if $(REVISION_SUM_$(1)),python3 $(REPO)/scripts/layout_checksum.py --def $(SPARE_ECO_ROOT)/$(1)/6_final.def \
-		--check $(REPO)/$(REVISION_SUM_$(1)) --revision)
-	grep -E "^(gate|diode|tie|spares|nets_|wire_|layer_)" $(FLOW_BUILD)/reports/ihp-sg13g2/aisne_dmc/$(1)/spare_eco.txt
-
-endef
-
-.PHONY: spare-eco
-
-spare-eco: eco-synth
-	$(foreach step,$(SPARE_ECO_STEPS),$(call spare_eco_revision,$(firstword $(subst @, ,$(step))),$(lastword $(subst @, ,$(step)))))
-	cp $(ECO_BUILD)/flow/results/ihp-sg13g2/aisne_dmc/base/1_2_yosys.v $(SPARE_ECO_RESULTS)/
-	mkdir -p $(SPARE_ECO_RESULTS)/constraints && cp $(foreach mode,$(TIMING_MODES),$(REPO)/constraints/$(mode).sdc) $(SPARE_ECO_RESULTS)/constraints/
-	$(call extract,$(SPARE_ECO_RESULTS))
-	$(call time_layout,$(SPARE_ECO_VARIANT),$(SPARE_ECO_REPORTS)/timing)
-	cat $(SPARE_ECO_REPORTS)/timing/*.txt
