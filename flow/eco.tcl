@@ -71,6 +71,40 @@ foreach {name slack} [lsort -stride 2 -index 1 -real $worst] {
 }
 utl::info FLW 952 "[dict size $worst] delay cells for hold"
 
+# the next drive strength of a cell's family, or none
+proc larger_cell { master } {
+  if { [regexp {^(.*_)([0-9]+)$} $master -> family size] } {
+    return [get_lib_cells -quiet */${family}[expr { 2 * $size }]]
+  }
+  return {}
+}
+
+# setup in func at slow, the session's own timing: on a path under the release's floor, a driver whose
+# output slew exceeds 1 ns, a small cell at the end of a long net, moves to the next drive strength of
+# its family. the repair before routing sized such drivers down from estimates (run release-1.5)
+set setup_floor $::env(SETUP_SLACK_MARGIN)
+set slow_drivers {}
+foreach path [find_timing_paths -path_delay max -slack_max $setup_floor -group_path_count 1000 -endpoint_path_count 1] {
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if { [get_property $pin direction] eq "output" && [get_property $pin slew_max] > 1.0 } {
+      set inst [get_property $pin instance]
+      if { [lsearch -exact $slow_drivers [get_full_name $inst]] < 0 } {
+        lappend slow_drivers [get_full_name $inst]
+        set master [get_property $inst ref_name]
+        set larger [larger_cell $master]
+        if { [llength $larger] == 0 } {
+          utl::warn FLW 960 "[get_full_name $pin] ($master) on a path of [format %.3f [get_property $path slack]] ns has no larger cell"
+          continue
+        }
+        utl::info FLW 961 "[get_full_name $inst] $master drives a slew of [format %.3f [get_property $pin slew_max]] ns on a path of [format %.3f [get_property $path slack]] ns, now [get_name [lindex $larger 0]]"
+        replace_cell $inst [lindex $larger 0]
+        lappend changed [get_full_name $inst]
+      }
+    }
+  }
+}
+
 # capacitance in every mode at both corners, from the same sessions' lists
 # a driver loaded past 90% of its limit moves to the next drive strength of its family, because
 # rerouting the changed nets beside a net raised its capacitance by 9% in eco-01 (206 to 224 fF)
@@ -92,10 +126,7 @@ dict for {name check} $loaded {
   set pin [get_pins $name]
   set inst [get_property $pin instance]
   set master [get_property $inst ref_name]
-  set larger {}
-  if { [regexp {^(.*_)([0-9]+)$} $master -> family size] } {
-    set larger [get_lib_cells -quiet */${family}[expr { 2 * $size }]]
-  }
+  set larger [larger_cell $master]
   if { [llength $larger] == 0 } {
     utl::warn FLW 953 "$name ($master) loaded to $load of $limit pF has no larger cell"
     continue

@@ -80,8 +80,10 @@ set keepout_top [expr { [$die yMin] + [ord::microns_to_dbu $::env(KEEPOUT_SIDE)]
 # regions: name, box, and each cluster's place along the centre line of the longer side, as a fraction
 # of its length, with its contents
 set regions {}
+# the northern west cluster stands between the CPU port's registers at the band's north end and the
+# CPU channel's west end, which no channel cluster reaches
 lappend regions [list west [list [$core xMin] [$core yMin] [expr { $field_left - $halo }] [$core yMax]] \
-  [list 0.13 $full 0.375 $full 0.625 $full 0.875 $full]]
+  [list 0.13 $full 0.375 $full 0.625 $full 0.8675 $full]]
 lappend regions [list north [list [expr { $field_left - $halo }] [expr { $field_top + $halo }] [$core xMax] [$core yMax]] \
   [list 0.125 $light 0.375 $full 0.525 $light 0.675 $register_bank 0.875 $full]]
 lappend regions [list east [list [expr { $field_right + $halo }] $keepout_top [$core xMax] [expr { $field_top + $halo }]] \
