@@ -163,6 +163,7 @@ module aisne_dmc #(
   // read data path
   logic        tag_push;
   logic [2:0]  tag_client;
+  logic        tag_pop;
   logic [4:0]  fill;
   logic [63:0] fill_data_saf;
   logic [63:0] fill_data_disp;
@@ -174,11 +175,9 @@ module aisne_dmc #(
   logic [3:0]  intake_beat_saf;
   logic [71:0] intake_data_saf;
   logic        atom_free_saf;
-  logic        deliver_read_saf;
-  logic [3:0]  deliver_beat_saf;
+  logic        credit_return_saf;
   logic        deliver_valid_saf;
   logic [63:0] deliver_data_saf;
-  logic        fill_done_saf;
 
   logic        deliver_read_disp;
   logic [3:0]  deliver_slot_disp;
@@ -321,12 +320,13 @@ module aisne_dmc #(
     .intake_beat   (intake_beat_saf),
     .intake_data   (intake_data_saf),
     .atom_free     (atom_free_saf),
-    .deliver_read  (deliver_read_saf),
+    .deliver_read  (),
     .deliver_slot  (),
-    .deliver_beat  (deliver_beat_saf),
+    .deliver_beat  (),
     .deliver_valid (deliver_valid_saf),
     .deliver_data  (deliver_data_saf),
-    .fill_done     (fill_done_saf)
+    .fill_done     (1'b0),
+    .credit_return (credit_return_saf)
   );
 
   dmc_port #(
@@ -369,7 +369,8 @@ module aisne_dmc #(
     .deliver_beat  (deliver_beat_disp),
     .deliver_valid (deliver_valid_disp),
     .deliver_data  (deliver_data_disp),
-    .fill_done     (fill_done_disp)
+    .fill_done     (fill_done_disp),
+    .credit_return ()
   );
 
   dmc_port #(
@@ -412,7 +413,8 @@ module aisne_dmc #(
     .deliver_beat  (),
     .deliver_valid (1'b0),
     .deliver_data  (64'b0),
-    .fill_done     (1'b0)
+    .fill_done     (1'b0),
+    .credit_return ()
   );
 
   dmc_port #(
@@ -455,7 +457,8 @@ module aisne_dmc #(
     .deliver_beat  (deliver_beat_adas),
     .deliver_valid (deliver_valid_adas),
     .deliver_data  (deliver_data_adas),
-    .fill_done     (fill_done_adas)
+    .fill_done     (fill_done_adas),
+    .credit_return ()
   );
 
   dmc_port #(
@@ -498,7 +501,8 @@ module aisne_dmc #(
     .deliver_beat  (deliver_beat_cpu),
     .deliver_valid (deliver_valid_cpu),
     .deliver_data  (deliver_data_cpu),
-    .fill_done     (fill_done_cpu)
+    .fill_done     (fill_done_cpu),
+    .credit_return ()
   );
 
   // write buffers
@@ -667,16 +671,14 @@ module aisne_dmc #(
     .wbuf_data     (wbuf_data_saf),
     .fill          (fill[0]),
     .fill_data     (fill_data_saf),
-    .fill_done     (fill_done_saf),
-    .deliver_read  (deliver_read_saf),
-    .deliver_beat  (deliver_beat_saf),
+    .credit_return (credit_return_saf),
     .deliver_valid (deliver_valid_saf),
     .deliver_data  (deliver_data_saf)
   );
 
   // east band
   dmc_arbiter u_arbiter (
-    .clk         (clk_g3),
+    .clk         (clk_g2),
     .rst_n       (core_rst_n),
     .head_valid  (head_valid),
     .head_write  (head_write),
@@ -684,6 +686,7 @@ module aisne_dmc #(
     .cfg_rate    (cfg_rate),
     .cfg_burst   (cfg_burst),
     .pick_req    (pick_req),
+    .tag_pop     (tag_pop),
     .grant       (grant),
     .pick_client (pick_client),
     .pick_write  (pick_write),
@@ -753,6 +756,7 @@ module aisne_dmc #(
     .dfi_rddata_valid (dfi_rddata_valid),
     .tag_push         (tag_push),
     .tag_client       (tag_client),
+    .tag_pop          (tag_pop),
     .fill             (fill),
     .fill_data_saf    (fill_data_saf),
     .fill_data_disp   (fill_data_disp),

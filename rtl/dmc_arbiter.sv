@@ -10,6 +10,7 @@ module dmc_arbiter (
   input  logic [19:0] cfg_burst,
 
   input  logic        pick_req,
+  input  logic        tag_pop,
   output logic [4:0]  grant,
   output logic [2:0]  pick_client,
   output logic        pick_write,
@@ -22,6 +23,8 @@ module dmc_arbiter (
   logic [4:0]  mirror_write;
   logic [19:0] mirror_addr [5];
   logic [15:0] credit [5];
+  logic [2:0]  read_count;
+  logic        read_full;
 
   logic [4:0]  eligible;
   logic [4:0]  winner;
@@ -32,6 +35,7 @@ module dmc_arbiter (
   logic [15:0] credit_next [5];
   logic        winner_write;
   logic [19:0] winner_addr;
+  logic [2:0]  read_count_next;
 
   // head mirror
   always_ff @(posedge clk or negedge rst_n) begin
@@ -49,10 +53,25 @@ module dmc_arbiter (
     end
   end
 
+  // reads picked and not yet popped at the fanout, which holds four tags. the
+  // count takes the registered grant rather than the winner, to keep the pick
+  // path short, which is exact since no pick follows its own grant
+  assign read_count_next = read_count + 3'(grant != 5'd0 && !pick_write) - 3'(tag_pop);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_count <= '0;
+      read_full <= 1'b0;
+    end else begin
+      read_count <= read_count_next;
+      read_full <= read_count_next == 3'd4;
+    end
+  end
+
   // eligibility and priority pick
   always_comb begin
     for (int c = 0; c < 5; c++) begin
-      eligible[c] = mirror_valid[c] && (credit[c][15:12] != 4'd0);
+      eligible[c] = mirror_valid[c] && (mirror_write[c] || !read_full) && (credit[c][15:12] != 4'd0);
     end
   end
 
@@ -140,5 +159,11 @@ module dmc_arbiter (
 
   a_grant_onehot: assert property (@(posedge clk) disable iff (!rst_n)
     $onehot0(grant));
+
+  a_read_count: assert property (@(posedge clk) disable iff (!rst_n)
+    read_count <= 3'd4);
+
+  a_pop_counted: assert property (@(posedge clk) disable iff (!rst_n)
+    !tag_pop || read_count != '0);
 
 endmodule

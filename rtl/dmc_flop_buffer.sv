@@ -14,18 +14,26 @@ module dmc_flop_buffer (
 
   input  logic        fill,
   input  logic [63:0] fill_data,
-  output logic        fill_done,
 
-  input  logic        deliver_read,
-  input  logic [3:0]  deliver_beat,
+  input  logic        credit_return,
   output logic        deliver_valid,
   output logic [63:0] deliver_data
 );
 
+  // the port's six prefetch registers and its output register. they are all
+  // free when an atom starts, so beats 0 to 6 leave in their fill cycle and
+  // only beats 7 to 15 can wait here
+  localparam logic [2:0] OUTPUT_SLOTS = 3'd7;
+  localparam int KEPT_BEATS = 16 - OUTPUT_SLOTS;
+
   logic [71:0] write_atom [16];
-  logic [63:0] read_atom [16];
+  logic [63:0] read_atom [KEPT_BEATS];
   logic [3:0]  fetch_beat_pipe [2];
   logic [3:0]  fill_beat;
+  logic [3:0]  send_beat;
+  logic [3:0]  kept_beat;
+  logic [2:0]  outstanding;
+  logic        waiting;
 
   // write atom, one gated bank per beat
   for (genvar k = 0; k < 16; k++) begin : g_write_beat
@@ -68,22 +76,18 @@ module dmc_flop_buffer (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fill_beat <= '0;
-      fill_done <= 1'b0;
-    end else begin
-      if (fill) begin
-        fill_beat <= fill_beat + 4'd1;
-      end
-      fill_done <= fill;
+    end else if (fill) begin
+      fill_beat <= fill_beat + 4'd1;
     end
   end
 
-  for (genvar k = 0; k < 16; k++) begin : g_read_beat
+  for (genvar k = 0; k < KEPT_BEATS; k++) begin : g_read_beat
     logic beat_clk;
     logic [63:0] value;
 
     dmc_clock_gate u_gate (
       .clk     (clk),
-      .enable  (fill && fill_beat == 4'(k)),
+      .enable  (fill && fill_beat == 4'(k) + 4'(OUTPUT_SLOTS)),
       .scan_en (scan_en),
       .gclk    (beat_clk)
     );
@@ -95,17 +99,23 @@ module dmc_flop_buffer (
     assign read_atom[k] = value;
   end
 
-  // delivery, same latency as a macro capture
+  // delivery in arrival order while the port has a free output slot. a beat
+  // goes out in its fill cycle, or waits here until the client takes one
+  assign waiting = send_beat != fill_beat;
+  assign deliver_valid = outstanding != OUTPUT_SLOTS && (waiting || fill);
+  assign kept_beat = send_beat - 4'(OUTPUT_SLOTS);
+  assign deliver_data = waiting ? read_atom[kept_beat] : fill_data;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      deliver_valid <= 1'b0;
+      send_beat <= '0;
+      outstanding <= '0;
     end else begin
-      deliver_valid <= deliver_read;
+      if (deliver_valid) begin
+        send_beat <= send_beat + 4'd1;
+      end
+      outstanding <= outstanding + 3'(deliver_valid) - 3'(credit_return);
     end
-  end
-
-  always_ff @(posedge clk) begin
-    deliver_data <= read_atom[deliver_beat];
   end
 
   a_fetch_in_order: assert property (@(posedge clk) disable iff (!rst_n)
@@ -116,5 +126,15 @@ module dmc_flop_buffer (
 
   a_intake_behind_fetch: assert property (@(posedge clk) disable iff (!rst_n)
     !intake_valid || !$past(fetch, 2) || $past(fetch_beat, 2) >= intake_beat);
+
+  // sixteen beats waiting would read as none
+  a_fill_behind_send: assert property (@(posedge clk) disable iff (!rst_n)
+    !fill || deliver_valid || fill_beat + 4'd1 != send_beat);
+
+  a_early_beat_sent: assert property (@(posedge clk) disable iff (!rst_n)
+    !fill || fill_beat >= 4'(OUTPUT_SLOTS) || (deliver_valid && !waiting));
+
+  a_credit_returned: assert property (@(posedge clk) disable iff (!rst_n)
+    !credit_return || outstanding != '0);
 
 endmodule

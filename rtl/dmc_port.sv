@@ -45,14 +45,15 @@ module dmc_port #(
   output logic [3:0]  deliver_beat,
   input  logic        deliver_valid,
   input  logic [63:0] deliver_data,
-  input  logic        fill_done
+  input  logic        fill_done,
+  output logic        credit_return
 );
 
   // buffer sizes
   localparam int SLOTS = FLOP_BUFFER ? 1 : 16;
   localparam int SLOT_BITS = FLOP_BUFFER ? 1 : 4;
   localparam int HELD_BITS = FLOP_BUFFER ? 1 : 5;
-  localparam int AVAIL_BITS = FLOP_BUFFER ? 5 : 9;
+  localparam int AVAIL_BITS = 9;
   localparam int PREFETCH = FLOP_BUFFER ? 6 : 4;
   localparam int PREFETCH_BITS = FLOP_BUFFER ? 3 : 2;
   localparam int OCCUPANCY_BITS = 3;
@@ -312,14 +313,7 @@ module dmc_port #(
   if (HAS_READ) begin : g_read
     logic reserve;
     logic [HELD_BITS-1:0] reserved;
-    logic [AVAIL_BITS-1:0] avail;
-    logic [OCCUPANCY_BITS-1:0] occupancy;
-    logic issue_now;
-    logic issue_read;
-    logic [3:0] read_beat;
-    logic [3:0] issue_beat;
     logic release_atom;
-    logic fill_seen;
     logic return_valid;
     logic [63:0] return_data;
     logic [3:0] return_beat;
@@ -335,13 +329,8 @@ module dmc_port #(
 
     assign reserve = grant & ~head_entry_write;
     assign read_ready = reserved != HELD_BITS'(SLOTS);
-    // read_beat steps a cycle after each issue, so the beat issued now is one further
-    assign issue_beat = read_beat + 4'(issue_read);
-    assign release_atom = issue_now & (issue_beat == 4'd15);
 
-    // occupancy counts beats read from the buffer and not yet in the output register
     assign out_load = (!rdata_valid || rdata_ready) && (prefetch_count != '0 || return_valid);
-    assign issue_now = avail != '0 && (occupancy != OCCUPANCY_BITS'(PREFETCH) || out_load);
     assign prefetch_push = return_valid & ~(out_load & (prefetch_count == '0));
     assign prefetch_pop = out_load & (prefetch_count != '0);
     assign out_next = (prefetch_count != '0) ? prefetch[prefetch_read_ptr] : {return_beat == 4'd15, return_data};
@@ -349,10 +338,6 @@ module dmc_port #(
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         reserved <= '0;
-        avail <= '0;
-        occupancy <= '0;
-        issue_read <= 1'b0;
-        read_beat <= '0;
         return_beat <= '0;
         prefetch_write_ptr <= '0;
         prefetch_read_ptr <= '0;
@@ -361,12 +346,6 @@ module dmc_port #(
         rlast <= 1'b0;
       end else begin
         reserved <= reserved + HELD_BITS'(reserve) - HELD_BITS'(release_atom);
-        issue_read <= issue_now;
-        avail <= avail + AVAIL_BITS'(fill_seen) - AVAIL_BITS'(issue_now);
-        occupancy <= occupancy + OCCUPANCY_BITS'(issue_now) - OCCUPANCY_BITS'(out_load);
-        if (issue_read) begin
-          read_beat <= read_beat + 4'd1;
-        end
         if (return_valid) begin
           return_beat <= return_beat + 4'd1;
         end
@@ -414,69 +393,100 @@ module dmc_port #(
     end
 
     if (FLOP_BUFFER) begin : g_cross
-      logic [1:0] read_pipe;
-      logic [1:0] fill_pipe;
-      logic [1:0] return_pipe;
-      logic [3:0] beat_pipe [2];
-      logic [63:0] data_pipe [2];
+      logic handshake;
+      logic [2:0] return_pipe;
+      logic [1:0] credit_pipe;
+      logic [63:0] data_pipe [3];
+
+      // the flop buffer sends a beat only into a free slot of the output stage,
+      // and each handshake returns one. the atom is free once beat 15 is taken
+      assign handshake = rdata_valid & rdata_ready;
+      assign release_atom = handshake & rlast;
 
       always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-          read_pipe <= '0;
-          fill_pipe <= '0;
           return_pipe <= '0;
+          credit_pipe <= '0;
         end else begin
-          read_pipe <= {read_pipe[0], issue_read};
-          fill_pipe <= {fill_pipe[0], fill_done};
-          return_pipe <= {return_pipe[0], deliver_valid};
+          return_pipe <= {return_pipe[1:0], deliver_valid};
+          credit_pipe <= {credit_pipe[0], handshake};
         end
       end
 
+      // the first stage takes the beat from the flop buffer, the other two
+      // cross the field
       always_ff @(posedge clk) begin
-        beat_pipe[0] <= read_beat;
-        beat_pipe[1] <= beat_pipe[0];
         data_pipe[0] <= deliver_data;
         data_pipe[1] <= data_pipe[0];
+        data_pipe[2] <= data_pipe[1];
       end
 
-      assign deliver_read = read_pipe[1];
+      assign deliver_read = 1'b0;
       assign deliver_slot = '0;
-      assign deliver_beat = beat_pipe[1];
-      assign fill_seen = fill_pipe[1];
-      assign return_valid = return_pipe[1];
-      assign return_data = data_pipe[1];
+      assign deliver_beat = '0;
+      assign credit_return = credit_pipe[1];
+      assign return_valid = return_pipe[2];
+      assign return_data = data_pipe[2];
+      assign read_idle = reserved == '0;
+
+      a_return_reserved: assert property (@(posedge clk) disable iff (!rst_n)
+        !return_valid || reserved != '0);
     end else begin : g_direct
+      logic [AVAIL_BITS-1:0] avail;
+      logic [OCCUPANCY_BITS-1:0] occupancy;
+      logic issue_now;
+      logic issue_read;
+      logic [3:0] read_beat;
+      logic [3:0] issue_beat;
       logic [3:0] read_slot;
+
+      // read_beat steps a cycle after each issue, so the beat issued now is one further
+      assign issue_beat = read_beat + 4'(issue_read);
+      assign release_atom = issue_now & (issue_beat == 4'd15);
+
+      // occupancy counts beats read from the buffer and not yet in the output register
+      assign issue_now = avail != '0 && (occupancy != OCCUPANCY_BITS'(PREFETCH) || out_load);
 
       always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+          avail <= '0;
+          occupancy <= '0;
+          issue_read <= 1'b0;
+          read_beat <= '0;
           read_slot <= '0;
-        end else if (issue_read && read_beat == 4'd15) begin
-          read_slot <= read_slot + 4'd1;
+        end else begin
+          issue_read <= issue_now;
+          avail <= avail + AVAIL_BITS'(fill_done) - AVAIL_BITS'(issue_now);
+          occupancy <= occupancy + OCCUPANCY_BITS'(issue_now) - OCCUPANCY_BITS'(out_load);
+          if (issue_read) begin
+            read_beat <= read_beat + 4'd1;
+          end
+          if (issue_read && read_beat == 4'd15) begin
+            read_slot <= read_slot + 4'd1;
+          end
         end
       end
 
       assign deliver_read = issue_read;
       assign deliver_slot = read_slot;
       assign deliver_beat = read_beat;
-      assign fill_seen = fill_done;
+      assign credit_return = 1'b0;
       assign return_valid = deliver_valid;
       assign return_data = deliver_data;
-    end
+      assign read_idle = reserved == '0 && occupancy == '0 && !rdata_valid;
 
-    assign read_idle = reserved == '0 && occupancy == '0 && !rdata_valid;
+      a_fill_reserved_atom: assert property (@(posedge clk) disable iff (!rst_n)
+        !fill_done || 32'(avail) + 32'(issue_beat) < 32'(reserved) * 16);
+
+      a_read_reserved: assert property (@(posedge clk) disable iff (!rst_n)
+        !issue_now || reserved != '0);
+    end
 
     a_reserve_room: assert property (@(posedge clk) disable iff (!rst_n)
       !reserve || reserved != HELD_BITS'(SLOTS));
 
-    a_fill_reserved_atom: assert property (@(posedge clk) disable iff (!rst_n)
-      !fill_seen || 32'(avail) + 32'(issue_beat) < 32'(reserved) * 16);
-
     a_prefetch_room: assert property (@(posedge clk) disable iff (!rst_n)
       !prefetch_push || prefetch_pop || prefetch_count != OCCUPANCY_BITS'(PREFETCH));
-
-    a_read_reserved: assert property (@(posedge clk) disable iff (!rst_n)
-      !issue_now || reserved != '0);
   end else begin : g_no_read
     assign rdata_valid = 1'b0;
     assign rdata = '0;
@@ -484,6 +494,7 @@ module dmc_port #(
     assign deliver_read = 1'b0;
     assign deliver_slot = '0;
     assign deliver_beat = '0;
+    assign credit_return = 1'b0;
     assign read_ready = 1'b0;
     assign read_idle = 1'b1;
   end

@@ -8,6 +8,7 @@ module dmc_read_fanout (
 
   input  logic        tag_push,
   input  logic [2:0]  tag_client,
+  output logic        tag_pop,
 
   output logic [4:0]  fill,
   output logic [63:0] fill_data_saf,
@@ -28,7 +29,6 @@ module dmc_read_fanout (
 
   logic        tag_empty;
   logic        deliver;
-  logic        pop;
   logic [4:0]  fill_next;
   logic [2:0]  tag_write_next;
   logic [2:0]  tag_read_next;
@@ -63,10 +63,10 @@ module dmc_read_fanout (
   // A beat that finds the fifo empty is dropped, as after a core reset.
   assign tag_empty = tag_write == tag_read;
   assign deliver = beat_valid && !tag_empty;
-  assign pop = deliver && beat_count == 4'd15;
+  assign tag_pop = deliver && beat_count == 4'd15;
   assign fill_next = deliver ? 5'(1 << tag[tag_read[1:0]]) & READ_CLIENTS : 5'd0;
   assign tag_write_next = tag_push ? tag_write + 3'd1 : tag_write;
-  assign tag_read_next = pop ? tag_read + 3'd1 : tag_read;
+  assign tag_read_next = tag_pop ? tag_read + 3'd1 : tag_read;
 
   always_ff @(posedge clk) begin
     if (tag_push) begin
@@ -143,7 +143,7 @@ module dmc_read_fanout (
     fill_data_cpu <= beat_data;
   end
 
-  // at most two reads are in flight
+  // the arbiter picks no read while four are picked and not yet popped
   a_tag_room: assert property (@(posedge clk) disable iff (!rst_n)
     tag_push |-> tag_write - tag_read != 3'd4);
 

@@ -281,6 +281,14 @@ module dmc_regs_apb #(
   a_req_rises_idle: assert property (@(posedge clk) disable iff (!rst_n)
     $rose(commit_req) |-> !$past(commit_ack_sync));
 
+  // the core's set is stable for an apb_pclk cycle either side of a capture,
+  // a core reset included
+  a_status_set_held: assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+    status_load |-> $stable(status_set));
+
+  a_status_set_kept: assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+    status_load |=> $stable(status_set));
+
   a_refused_no_write: assert property (@(posedge clk) disable iff (!rst_n)
     access & apb_pslverr |-> !write_now);
 

@@ -170,9 +170,11 @@ module dmc_regs_core (
     end
   end
 
+  // no snapshot in reset: the reset drops the request, and the apb side can
+  // still capture for up to three apb_pclk edges, which a reset outlasts
   dmc_clock_gate u_status_gate (
     .clk     (clk),
-    .enable  (status_load),
+    .enable  (status_load & rst_n),
     .scan_en (scan_en),
     .gclk    (status_clk)
   );
@@ -201,5 +203,8 @@ module dmc_regs_core (
 
   a_status_held: assert property (@(posedge clk) disable iff (!rst_n)
     status_req && $past(status_req) |-> $stable(status_set));
+
+  a_status_reset_held: assert property (@(posedge clk)
+    !rst_n |=> $stable(status_set));
 
 endmodule
