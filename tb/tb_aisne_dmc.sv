@@ -600,6 +600,21 @@ module tb_aisne_dmc;
     if (dfi_cs_n_p0 === 1'b0 && dfi_ras_n_p0 === 1'b0 && dfi_cas_n_p0 === 1'b0 && dfi_we_n_p0 === 1'b1)
       refresh_edges.push_back(edge_count);
 
+  // saf_rdata in every cycle with saf_rdata_valid, while a test logs it
+  bit saf_log = 0;
+  longint saf_cycles[$];
+  bit saf_taken[$];
+  logic [63:0] saf_data[$];
+  bit saf_last[$];
+
+  always @(posedge clk)
+    if (saf_log && saf_rdata_valid === 1'b1) begin
+      saf_cycles.push_back(edge_count - 1);
+      saf_taken.push_back(saf_rdata_ready === 1'b1);
+      saf_data.push_back(saf_rdata);
+      saf_last.push_back(saf_rlast === 1'b1);
+    end
+
   // no transfer while the core is in reset or the ports are closed; a reset or a close that starts on a rising
   // edge is judged from the next edge on
   bit reset_held = 0;
@@ -631,6 +646,7 @@ module tb_aisne_dmc;
   int apb_unsure_edges = 4;
   realtime apb_reset_changed = 0.0;
   realtime apb_edge_time = 0.0;
+  longint apb_edge_count = 0;
 
   always @(apb_presetn) begin
     apb_edges_released = 0;
@@ -641,6 +657,7 @@ module tb_aisne_dmc;
 
   always @(posedge apb_bench_clk) begin
     apb_edge_time = $realtime;
+    apb_edge_count++;
     if ($realtime - apb_reset_changed < 0.5)
       apb_unsure_edges = 4;
     else if (apb_unsure_edges > 0)
@@ -1165,6 +1182,62 @@ module tb_aisne_dmc;
     drain();
   endtask
 
+  // Read chains at PHY read return latencies from 43 to 100 cycles: twenty cpu reads presented back to back chain
+  // their READs, and adas reads among them are picked first whenever adas holds credit, so a beat given to the wrong
+  // client or dropped fails its read. +read_return=N takes the one latency N.
+  task automatic read_latency_chains();
+    int rate[5] = '{0, 0, 0, 64, 300};
+    int burst[5] = '{1, 1, 1, 2, 15};
+    int latencies[$] = '{48, 43, 64, 100};
+    int given;
+    if ($value$plusargs("read_return=%d", given))
+      latencies = '{given};
+    configure(rate, burst, REFRESH_DEFAULT, 0);
+    apb_expect(REG_CLIENT0 + 12'h10, 32'h000F_012C);
+    apb_expect(REG_CLIENT0 + 12'h0C, 32'h0002_0040);
+    for (int c = 0; c < CLIENTS; c++)
+      set_backpressure(c, 0, 0, 0, 0, 1);
+    foreach (latencies[i]) begin
+      longint from;
+      longint previous = -1;
+      int cpu_reads = 0;
+      int adas_reads = 0;
+      int chained = 0;
+      u_phy.read_return = latencies[i];
+
+      // BURST 15 at RATE 300 fills in 205 cycles
+      wait_cycles(300);
+      from = edge_count;
+      for (int j = 0; j < 20; j++) begin
+        u_cpu.push(0, 20'h4_0800 + 20'(32 * i + j));
+        if (j % 3 == 0)
+          u_adas.push(0, 20'h3_0800 + 20'(32 * i + j));
+      end
+      wait_served(CPU, 5000);
+      wait_served(ADAS, 5000);
+      if (client_outstanding(CPU) + client_outstanding(ADAS) > 0)
+        return;
+      drain();
+      foreach (seen[k])
+        if (!seen[k].write && seen[k].start >= from) begin
+          if (seen[k].client == CPU)
+            cpu_reads++;
+          else if (seen[k].client == ADAS)
+            adas_reads++;
+          if (previous >= 0 && seen[k].start - previous == 16)
+            chained++;
+          previous = seen[k].start;
+        end
+      note($sformatf("read return latency %0d: %0d cpu and %0d adas reads delivered, %0d READs chained to the one before",
+                     latencies[i], cpu_reads, adas_reads, chained));
+      $display("FIGURE read_latency_%0d_chained %0d", latencies[i], chained);
+      if (cpu_reads != 20 || adas_reads != 7)
+        fail($sformatf("read return latency %0d: %0d cpu and %0d adas READs, 20 and 7 expected", latencies[i],
+                       cpu_reads, adas_reads));
+    end
+    u_phy.read_return = 4;
+  endtask
+
   task automatic test_chains();
     int rate[5] = '{SAF_RATE_MAX, 0, 0, 0, 511};
     int burst[5] = '{15, 1, 1, 1, 15};
@@ -1239,6 +1312,7 @@ module tb_aisne_dmc;
     credit_chain(CPU, 0, 20'h4_0200);
     credit_chain(CAM, 1, 20'h2_0200);
     drain();
+    read_latency_chains();
   endtask
 
   // ordering, shared addresses and backpressure on every channel
@@ -1435,6 +1509,126 @@ module tb_aisne_dmc;
     $display("FIGURE core_reset_read_beats_in_flight %0d", in_flight);
     if (in_flight == 0)
       fail("no core reset met read data in flight");
+    check_status_across_reset();
+  endtask
+
+  // A core reset at the given offset after apb_pclk edge reference, with STATUS, ERROR and BIST_FAIL read over and
+  // over from its start until the copy is cleared. Each read shows its part of the old snapshot or the cleared value.
+  // One capture replaces the whole copy, so once a read has shown a cleared value that differs from the old one, no
+  // later read may show an old value. The release's apb_pclk edge count is returned.
+  task automatic status_reset(longint reference, real offset, logic [3:0] old_status, logic [4:0] old_error,
+                              logic [14:0] old_fail, output longint released);
+    logic [11:0] registers[3] = '{REG_STATUS, REG_ERROR, REG_BIST_FAIL};
+    logic [31:0] masks[3] = '{32'hF, 32'h1F, 32'h7FFF};
+    string names[3] = '{"STATUS", "ERROR", "BIST_FAIL"};
+    logic [31:0] old[3];
+    bit cleared_seen = 0;
+    int cleared = 0;
+    int rounds = 0;
+    longint release_edge = -1;
+    old = '{32'(old_status), 32'(old_error), 32'(old_fail)};
+    if (apb_edge_count >= reference)
+      fail($sformatf("status snapshot before a core reset ready only at apb_pclk edge %0d, the reset is timed from edge %0d",
+                     apb_edge_count, reference));
+    wait (apb_edge_count >= reference);
+    #(offset);
+    note($sformatf("core reset %.1f ns after apb_pclk edge %0d, STATUS %h ERROR %h BIST_FAIL %h", offset, reference,
+                   old_status, old_error, old_fail));
+    fork
+      begin
+        core_reset(RESET_MIN_NS);
+        release_edge = apb_edge_count;
+      end
+      while (cleared < 3 && rounds < 8) begin
+        cleared = 0;
+        rounds++;
+        foreach (registers[k]) begin
+          logic [31:0] data;
+          apb_read(registers[k], data);
+          data &= masks[k];
+          if (data != old[k] && data != 32'h0)
+            fail($sformatf("%s reads %h across a core reset, the old snapshot's %h or a cleared one expected", names[k],
+                           data, old[k]));
+          else if (data == old[k] && data != 32'h0 && cleared_seen)
+            fail($sformatf("%s reads the old snapshot's %h across a core reset after a cleared value was read",
+                           names[k], data));
+          if (data == 32'h0)
+            cleared++;
+          if (data == 32'h0 && old[k] != 32'h0)
+            cleared_seen = 1;
+        end
+      end
+    join
+    if (cleared < 3)
+      fail($sformatf("status copy not cleared %0d reads after a core reset", 3 * rounds));
+    released = release_edge;
+  endtask
+
+  // Core resets against the status transfer. The core reloads its snapshot and hands it over a four-phase handshake
+  // again and again, some 120 to 160 ns a transfer at the bench's clocks. The first seven resets carry INIT_DONE,
+  // BIST_DONE, ERROR bits and, from the second BIST run on, the models' planted faults, at offsets spread over a
+  // transfer. The sweep that follows times a reset from the 70th apb_pclk edge after the release of the one before,
+  // 1 ns later each time over 260 ns, so that resets fall while the APB side captures. Its snapshot is BIST_REFUSED,
+  // from a commit that opens the ports and asks for a BIST, and the ERROR bits of malformed saf and cpu atoms, which
+  // need no initialization.
+  task automatic check_status_across_reset();
+    int rate[5] = '{64, 64, 64, 64, 64};
+    int burst[5] = '{4, 4, 4, 4, 4};
+    logic [31:0] status;
+    logic [31:0] error;
+    logic [31:0] fail_bits;
+    longint released;
+    for (int i = 0; i < 7; i++) begin
+      configure(rate, burst, REFRESH_DEFAULT, 0, 200, 0);
+      apb_write(REG_CTRL, CTRL_BIST);
+      commit();
+      wait_status(STATUS_BIST_BUSY, 1, 500, "bist start before a core reset");
+      begin
+        longint start = edge_count;
+        do begin
+          apb_read(REG_STATUS, status);
+          if (edge_count - start > 6000) begin
+            fail("bist run before a core reset did not finish");
+            break;
+          end
+        end while (!status[STATUS_BIST_DONE] || status[STATUS_BIST_BUSY]);
+      end
+      configure(rate, burst, REFRESH_DEFAULT, 1);
+      u_saf.push(1, 20'h0_0070, ATOM_EARLY_LAST);
+      u_saf.push(0, 20'h0_0070);
+      u_cpu.push(1, 20'h4_0070, ATOM_MISSING_LAST);
+      u_cpu.push(1, 20'h4_0071);
+      drain();
+      wait_cycles(40);
+      apb_read(REG_STATUS, status);
+      apb_read(REG_ERROR, error);
+      apb_read(REG_BIST_FAIL, fail_bits);
+      if (status[3:0] != 4'b0101 || error[4:0] != 5'b10001)
+        fail($sformatf("snapshot before a core reset: STATUS %h and ERROR %h, expected INIT_DONE, BIST_DONE and 11",
+                       status, error));
+      status_reset(apb_edge_count + 10, 0.5 + 37.0 * i, status[3:0], error[4:0], fail_bits[14:0], released);
+    end
+
+    // the sweep
+    committed_ctrl = CTRL_ENABLE | CTRL_BIST;
+    apb_write(REG_CTRL, committed_ctrl);
+    for (int i = 0; i < 260; i++) begin
+      longint start = edge_count;
+      expect_closed = 0;
+      commit();
+      u_saf.push(1, 20'h0_0080 + 20'(i), ATOM_EARLY_LAST);
+      u_cpu.push(1, 20'h4_0080 + 20'(i), ATOM_MISSING_LAST);
+      do begin
+        apb_read(REG_STATUS, status);
+        apb_read(REG_ERROR, error);
+        if (edge_count - start > 500) begin
+          fail($sformatf("snapshot before a core reset: STATUS %h and ERROR %h, expected BIST_REFUSED and 11", status,
+                         error));
+          break;
+        end
+      end while (status[3:0] != 4'b1000 || error[4:0] != 5'b10001);
+      status_reset(released + 70, 0.5 + 1.0 * i, 4'b1000, 5'b10001, 15'h0, released);
+    end
   endtask
 
   // classify the applied set from the cpu pick spacing and the refresh gaps
@@ -2127,6 +2321,145 @@ module tb_aisne_dmc;
     end
   endtask
 
+  // wait until no refresh can fall due within the next span cycles
+  task automatic clear_of_refresh(int span);
+    int refs = refresh_edges.size();
+    if (refs > 0 && edge_count + span < refresh_edges[$] + REFRESH_DEFAULT - 40)
+      return;
+    wait (refresh_edges.size() > refs);
+    wait_cycles(30);
+  endtask
+
+  // Two safety reads presented together at an idle port, the client pausing before the beats given, counted over both
+  // atoms. Every beat reaches saf_rdata once, in order and with its READ's data, and the second READ starts 5 cycles
+  // after the handshake of the first atom's beat 15, which frees the buffer. With no pause, beat k of a READ at S is on
+  // saf_rdata in cycle S + 14 + k and the second READ starts at S + 35.
+  task automatic safety_read_pair(logic [19:0] addr, int pause_beat[$], int pause_length[$]);
+    string what = "safety read pair";
+    longint from;
+    longint first;
+    longint next;
+    int reads[$];
+    longint taken_edge[$];
+    int beats = 0;
+    foreach (pause_beat[i])
+      if (i == 0)
+        what = $sformatf("%s, pause %0d cycles before beat %0d", what, pause_length[i], pause_beat[i]);
+      else
+        what = $sformatf("%s and %0d cycles before beat %0d", what, pause_length[i], pause_beat[i]);
+    clear_of_refresh(400);
+    foreach (pause_beat[i]) begin
+      u_saf.pause_after.push_back(u_saf.rdata_beats + pause_beat[i]);
+      u_saf.pause_cycles.push_back(pause_length[i]);
+    end
+    saf_cycles.delete();
+    saf_taken.delete();
+    saf_data.delete();
+    saf_last.delete();
+    from = edge_count;
+    saf_log = 1;
+    u_saf.push(0, addr);
+    u_saf.push(0, addr + 20'h1);
+    wait_served(SAF, 1500);
+    wait_cycles(8);
+    saf_log = 0;
+    foreach (seen[i])
+      if (seen[i].client == SAF && !seen[i].write && seen[i].start >= from)
+        reads.push_back(i);
+    if (reads.size() != 2) begin
+      fail($sformatf("%s: %0d safety READs seen, 2 expected", what, reads.size()));
+      return;
+    end
+
+    // each beat once, in order
+    foreach (saf_cycles[i]) begin
+      int atom;
+      int k;
+      if (!saf_taken[i])
+        continue;
+      if (beats == 32) begin
+        fail($sformatf("%s: a beat taken in cycle %0d after both atoms", what, saf_cycles[i]));
+        break;
+      end
+      atom = beats / 16;
+      k = beats % 16;
+      if (saf_data[i] !== seen[reads[atom]].data[64 * k +: 64])
+        fail($sformatf("%s: atom %0d beat %0d on saf_rdata is %h, its READ returned %h", what, atom, k, saf_data[i],
+                       seen[reads[atom]].data[64 * k +: 64]));
+      if (saf_last[i] != (k == 15))
+        fail($sformatf("%s: saf_rlast %b on atom %0d beat %0d", what, saf_last[i], atom, k));
+      taken_edge.push_back(saf_cycles[i] + 1);
+      beats++;
+    end
+    if (beats != 32) begin
+      fail($sformatf("%s: %0d beats taken, 32 expected", what, beats));
+      return;
+    end
+
+    first = seen[reads[0]].start;
+    next = seen[reads[1]].start;
+    note($sformatf("%s: beat 0 on saf_rdata in cycle S + %0d, beat 15 taken at S + %0d, next READ at S + %0d", what,
+                   taken_edge[0] - 1 - first, taken_edge[15] - first, next - first));
+
+    // timing with the client always ready
+    if (pause_beat.size() == 0) begin
+      for (int atom = 0; atom < 2; atom++)
+        for (int k = 0; k < 16; k++)
+          if (taken_edge[16 * atom + k] - 1 != seen[reads[atom]].start + 14 + k) begin
+            fail($sformatf("%s: atom %0d beat %0d on saf_rdata in cycle S + %0d of its READ, the specification's table gives S + %0d",
+                           what, atom, k, taken_edge[16 * atom + k] - 1 - seen[reads[atom]].start, 14 + k));
+            break;
+          end
+      if (saf_cycles.size() != 32)
+        fail($sformatf("%s: saf_rdata_valid in %0d cycles, 32 expected", what, saf_cycles.size()));
+      if (next != first + 35)
+        fail($sformatf("%s: next READ at S + %0d, the specification's table gives S + 35", what, next - first));
+    end
+
+    // the buffer frees at the handshake of beat 15
+    if (next != taken_edge[15] + 5)
+      fail($sformatf("%s: handshake of beat 15 at S + %0d and next READ at S + %0d, which must follow it by 5 cycles",
+                     what, taken_edge[15] - first, next - first));
+  endtask
+
+  // the pair above at an idle port, without pauses, then with a pause before every beat of the first atom at four
+  // lengths, and a few pauses in the second atom or two in one pair; -1 marks no second pause
+  task automatic check_safety_reads();
+    int rate[5] = '{SAF_RATE_MAX, 0, 0, 0, 0};
+    int burst[5] = '{15, 1, 1, 1, 1};
+    int lengths[4] = '{1, 4, 12, 35};
+    int pauses[$][4];
+    int more[8][4] = '{'{16, 6, -1, 0}, '{21, 20, -1, 0}, '{31, 3, -1, 0}, '{3, 4, 12, 10}, '{15, 20, 16, 20},
+                       '{9, 50, 30, 8}, '{2, 1, 3, 1}, '{14, 2, 15, 2}};
+    int pause_beat[$];
+    int pause_length[$];
+    configure(rate, burst, REFRESH_DEFAULT, 0);
+    apb_expect(REG_CLIENT0, {12'h0, 4'd15, 7'h0, 9'(SAF_RATE_MAX)});
+    set_backpressure(SAF, 0, 0, 0, 0, 1);
+    for (int k = 0; k < 16; k++)
+      foreach (lengths[j])
+        pauses.push_back('{k, lengths[j], -1, 0});
+    foreach (more[i])
+      pauses.push_back(more[i]);
+
+    // two atoms of credit take 179 cycles at RATE 46, and a pair with the wait before it takes more
+    wait_cycles(200);
+    safety_read_pair(20'h0_0900, pause_beat, pause_length);
+    foreach (pauses[i]) begin
+      pause_beat.delete();
+      pause_length.delete();
+      pause_beat.push_back(pauses[i][0]);
+      pause_length.push_back(pauses[i][1]);
+      if (pauses[i][2] >= 0) begin
+        pause_beat.push_back(pauses[i][2]);
+        pause_length.push_back(pauses[i][3]);
+      end
+      wait_cycles(150);
+      safety_read_pair(20'h0_0a00 + 20'(2 * i), pause_beat, pause_length);
+    end
+    drain();
+  endtask
+
   // safety rate at the clamp against the saturated camera
   task automatic test_safety();
     int rate[5] = '{511, 0, 448, 0, 0};
@@ -2155,6 +2488,7 @@ module tb_aisne_dmc;
       fail($sformatf("safety reads got %0d atoms in %0d cycles, more than its clamped rate allows (%0d)", atoms,
                      window, expected));
     drain();
+    check_safety_reads();
   endtask
 
   // comparison with the reference model's pattern sequence

@@ -43,6 +43,12 @@ module tb_client
   bit hold_requests = 0;
   bit hold_wdata = 0;
 
+  // read pauses: once pause_after[0] beats have been taken in all, the next beat is left waiting with rdata_valid
+  // for pause_cycles[0] cycles
+  longint pause_after[$];
+  int pause_cycles[$];
+  int pause_waited = 0;
+
   request_t to_send[$];
   beat_t beats[$];
   request_t accepted[$];
@@ -159,6 +165,9 @@ module tb_client
     delivered_data.delete();
     delivered_edge.delete();
     read_beat = 0;
+    pause_after.delete();
+    pause_cycles.delete();
+    pause_waited = 0;
     auto_mode = 0;
     wdata_beats = 0;
     rdata_beats = 0;
@@ -377,8 +386,26 @@ module tb_client
       end
 
       // read data channel
-      if (HAS_READ)
+      if (HAS_READ && pause_after.size() > 0 && rdata_beats > pause_after[0]) begin
+        fail($sformatf("read pause after beat %0d missed, %0d beats taken", pause_after[0], rdata_beats));
+        void'(pause_after.pop_front());
+        void'(pause_cycles.pop_front());
+        pause_waited = 0;
+      end
+      if (HAS_READ && pause_after.size() > 0 && rdata_beats == pause_after[0]) begin
+        if (rdata_valid && !rdata_ready)
+          pause_waited++;
+        if (pause_waited >= pause_cycles[0]) begin
+          void'(pause_after.pop_front());
+          void'(pause_cycles.pop_front());
+          pause_waited = 0;
+          rdata_ready <= 1'b1;
+        end else begin
+          rdata_ready <= 1'b0;
+        end
+      end else if (HAS_READ) begin
         rdata_ready <= !stall_roll(rdata_stall, rready_idle_pct);
+      end
     end
   end
 

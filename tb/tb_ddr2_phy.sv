@@ -50,10 +50,9 @@ module tb_ddr2_phy
   localparam int BL = 8;
   localparam int T_DLL = 200;
 
-  // dfi parameters in dram clocks, return latency in core cycles
+  // dfi parameters in dram clocks
   localparam int TPHY_WRLAT = 2;
   localparam int TRDDATA_EN = 3;
-  localparam int RDDATA_RETURN = 4;
 
   localparam int CMD_NONE = 0;
   localparam int CMD_ACT = 1;
@@ -66,6 +65,9 @@ module tb_ddr2_phy
 
   // bench controls
   bit armed = 0;
+  // read return latency in core cycles, from a cycle with dfi_rddata_en to the cycle with its dfi_rddata_valid, set
+  // by +read_return=N or by a test while no read is in flight
+  int read_return = 4;
   int init_wait_expect = INIT_WAIT_DEFAULT;
   int refresh_expect = REFRESH_DEFAULT;
   int error_count = 0;
@@ -153,6 +155,7 @@ module tb_ddr2_phy
     dfi_init_complete = 1'b0;
     dfi_rddata_valid = 1'b0;
     dfi_rddata = '0;
+    void'($value$plusargs("read_return=%d", read_return));
     clear_state();
   end
 
@@ -688,7 +691,9 @@ module tb_ddr2_phy
       if (dfi_wrdata_en_p0 !== dfi_wrdata_en_p1)
         fail("dfi_wrdata_en differs between phases");
       if (dfi_rddata_en_p0 && dfi_rddata_en_p1) begin
-        return_edge.push_back(edge_count + RDDATA_RETURN - 1);
+        if (read_return < 1)
+          fail($sformatf("read return latency %0d, at least 1 cycle", read_return));
+        return_edge.push_back(edge_count + read_return - 1);
         return_data.push_back({high_half, low_half});
       end
       if (dfi_wrdata_en_p0 || dfi_rddata_en_p0)
