@@ -63,7 +63,8 @@ set_false_path -hold -to [get_ports scan_out*]
 
 # apb_pclk and clk crossings
 # clk and apb_pclk are asynchronous. the commit and status handshakes pass through two-flop
-# synchronizers and the data they qualify is held from request to acknowledge, so every path between
+# synchronizers and the data they qualify is held from request to acknowledge, the status set also
+# through a core reset, which drops the request while the core loads nothing. so every path between
 # the clocks is bounded against skew and has no hold check
 set_max_delay 7.0 -ignore_clock_latency -from [get_clocks apb_pclk] -to [get_clocks clk]
 set_max_delay 7.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks apb_pclk]

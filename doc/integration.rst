@@ -384,7 +384,9 @@ Each exception bounds its paths with ``set_max_delay 7.0
      - between ``clk`` and ``apb_pclk``, both ways
      - The clocks are asynchronous. Their handshakes pass two-flop
        synchronizers, and the data they qualify is held from request to
-       acknowledge.
+       acknowledge. The core does not load its status set while it is in
+       reset, so a core reset, which drops the status request, cannot change
+       the set while the APB side may still capture it.
    * - ``shift``
      - from each scan clock to the ``D`` pins of the flip-flops and the
        ``GATE`` pins of the clock gates of every other group

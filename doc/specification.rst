@@ -116,7 +116,7 @@ Units
      - ``u_arbiter``
      - credits, eligibility, pick
      - east
-     - 3
+     - 2
    * - ``dmc_sequencer``
      - ``u_sequencer``
      - patterns, chaining, turnarounds, refresh timer, initialization,
@@ -286,8 +286,9 @@ Read data path
 
 The fanout gives each valid beat to the client at the head of its tag FIFO,
 16 beats to a tag, and drops a beat that finds the FIFO empty, as after a core
-reset. The sequencer pushes one tag for every READ pick, in pick order. The
-The tag is registered in cycle S-1 of the READ. The
+reset. The sequencer pushes one tag for every READ pick, in pick order, in
+cycle S-1 of the READ. The FIFO holds four tags, and the arbiter picks no
+READ while four are outstanding (section Credits and picks). The
 RTL takes data whenever ``dfi_rddata_valid`` is 1 and depends on no fixed
 return latency. A macro client's beat is then read through port B, captured
 at DOUT and registered in the port's output register. The safety beat crosses
@@ -648,7 +649,15 @@ every cycle
    credit <= min(credit + RATE - (picked ? 4096 : 0), BURST x 4096)
 
 and credits are 0 after a core reset. A client is eligible when its mirrored
-``head_valid`` is 1 and its credit is at least 4096. When the sequencer
+``head_valid`` is 1 and its credit is at least 4096, and for a READ only
+while fewer than four READs are outstanding, the depth of the read fanout's
+tag FIFO. A READ is outstanding from its grant until the fanout's input
+register has taken its beat 15, and a pick at P no longer counts a READ whose
+beat 15 was taken at P-2 or earlier (``dfi_rddata_valid`` in cycle P-3).
+With the PHY of the interface at most two READs are outstanding at a pick, so
+no pick waits for the FIFO and the figures below hold. A PHY with a longer
+read return latency holds back the fifth READ of a chain, which the latency
+bounds and rates below do not include. When the sequencer
 requests a pick and no refresh is due, the lowest eligible index is picked,
 and the pick and the winner's credit update are registered at the same edge,
 so the next pick sees the spent credit. The credit fits 16 bits because it
@@ -717,8 +726,8 @@ share and that turnaround. The register bank clamps its ``RATE`` to
 ``SAF_RATE_MAX`` = 46, a localparam of ``dmc_regs``, and ``CLIENT0.RATE``
 reads back clamped.
 
-The read buffer is free for the next reservation once all 16 beats of the
-atom have been delivered to a client that is always ready:
+The read buffer is free for the next reservation at the handshake of beat
+15. With a client that is always ready:
 
 .. list-table:: Safety READ at S, then the next READ
    :header-rows: 1
@@ -740,6 +749,20 @@ atom have been delivered to a client that is always ready:
      - arbiter mirror
    * - S+33
      - first possible pick, READ at S+35 on an idle bus
+
+At S+11+k the port's first register takes beat k from the flop buffer in the
+cycle in which it is filled, while the port's output stage has a free slot.
+The output stage holds seven beats, its six prefetch registers and its output
+register, and the flop buffer counts the beats that it has sent and the client
+has not yet taken. Each handshake on ``saf_rdata`` returns a slot over two
+registers, which is the length of the loop, so a client that is always ready
+takes a beat in every cycle. A beat that finds no free slot stays in the flop
+buffer and is sent from there, in order, once a slot returns. All seven slots
+are free when an atom starts, because the atom before it was freed only at the
+handshake of its beat 15, so beats 0 to 6 always leave in their fill cycle and
+the flop buffer keeps beats 7 to 15 alone. A client that stalls delays the
+handshake of beat 15, and the next READ then starts 5 cycles after it on an
+idle bus.
 
 The write buffer is free once beat 15 has been fetched:
 
@@ -952,7 +975,13 @@ commit during a BIST run stays pending until ``bist_active`` falls.
 
 Status returns continuously the other way: the core takes a snapshot and
 hands it to the APB side over its own four-phase handshake, so a status read
-is at most about 250 ns old.
+is at most about 250 ns old. The core loads its snapshot register
+``status_set`` only while neither its request nor the synchronized
+acknowledge is high, and never while it is in reset. A core reset drops the
+request, and the APB side can still capture on it for up to three
+``apb_pclk`` edges after the drop, which the reset's minimum length outlasts.
+The APB side's copy is therefore the snapshot from before the reset, whole,
+until the first transfer after the release.
 
 Resets
 ------
@@ -1651,27 +1680,29 @@ and ``test_mode`` holds all their control pins at 0 in shift and capture.
    * - 1
      - ``scan_clk1``
      - ``u_port_saf``, ``u_port_adas``, ``u_port_cam``, ``u_bist``
-     - 2,137
+     - 2,179
      - 36
    * - 2
      - ``scan_clk2``
-     - ``u_flop_buffer``
-     - 2,327
-     - 32
+     - ``u_flop_buffer``, ``u_arbiter``
+     - 2,043
+     - 25
    * - 3
      - ``scan_clk3``
-     - ``u_port_disp``, ``u_wbuf_cam``, ``u_rbuf_disp``, ``u_arbiter``,
-       ``u_sequencer``, ``u_write_select``, ``u_read_fanout``
-     - 2,252
+     - ``u_port_disp``, ``u_wbuf_cam``, ``u_rbuf_disp``, ``u_sequencer``,
+       ``u_write_select``, ``u_read_fanout``
+     - 2,033
      - 30
 
-The safety buffers fix the largest group at 2,327 flip-flops, so every other
-group needs at least 2,116. The display port (557 flip-flops) is in group 3,
-next to the camera and display band. Group 1 would then hold 2,082, so the
-BIST controller (55 flip-flops) shifts with group 1 although it is placed in
-the north band. The largest group is 8.9% above the smallest.
+The safety buffers hold 1,820 flip-flops, the write atom and beats 7 to 15 of
+the read atom, and the arbiter (223) shifts with them, since both stand in
+the east band. The display port (557 flip-flops) is in group 3, next to the
+camera and display band. The BIST controller (55 flip-flops) shifts with
+group 1 although it is placed in the north band, and the safety port with
+its 1,113 flip-flops, among them the seven output slots of its read path,
+makes group 1 the largest. The largest group is 7.2% above the smallest.
 
-There are 16 chains, balanced to within one flip-flop (555 and 556
+There are 16 chains, balanced to within one flip-flop (526 and 527
 flip-flops, with 8 lockup latches, in the placement above). Chain n runs from
 ``scan_in[n]`` to ``scan_out[n]``, is shifted by ``scan_clk{n/4}`` and starts
 in group n/4. A chain may continue into the
@@ -2154,8 +2185,8 @@ core and the keep-out, as the placement regions are.
    * - west band
      - 295 x 1,606 um
      - 4 full
-     - 0.13, 0.375, 0.625, 0.875
-     - 209 + 147.5 = 356.5 um
+     - 0.13, 0.375, 0.625, 0.8675
+     - 213 + 147.5 = 360.5 um
    * - north band, from the west band's edge
      - 2,275 x 117 um
      - 2 full, the register bank's, 2 light
@@ -2189,7 +2220,12 @@ core and the keep-out, as the placement regions are.
 
 The north band's full clusters leave its west 856 um out of reach. Its
 registers there stand at its west end, within reach of the west band's
-northern cluster. The register bank's cluster stands at x 1,838 um, within
+northern cluster. That cluster stands at 0.8675 rather than 0.875, so that it
+also reaches the capture registers at the CPU channel's west end, which lie
+about equally far from it and from the channel's first cluster. At 0.875 one
+of them stood 350.1 um from its nearest cluster, and moving the cluster 12 um
+south gives the CPU port's northern registers and those capture registers
+about the same margin. The register bank's cluster stands at x 1,838 um, within
 400 um of every register of the bank's fields whether they are placed
 between x 1,544 and 2,020 um, as in spares-01, or between 1,828 and
 2,141 um, as in spares-02. The CPU read row's slot holds no register and

@@ -79,7 +79,7 @@ reason = "four-phase commit and status handshakes between apb_pclk and clk, each
 scheme = "qualified"
 from = ["u_regs.u_apb.ctrl*", "u_regs.u_apb.refresh_interval*", "u_regs.u_apb.init_wait*", "u_regs.u_apb.g_client*", "u_regs.u_core.status_set*"]
 modes = ["func"]
-reason = "configuration and status sets, held from request to acknowledge and loaded through a clock gate that the synchronized request enables"
+reason = "configuration and status sets, held from request to acknowledge and loaded through a clock gate that the synchronized request enables; the core loads no status set while in reset, so the set is also held when a core reset drops the status request"
 
 [[allow]]
 what = "latch"
