@@ -20,7 +20,7 @@ CHECK_DIR ?= build/checks
 CHECK_RTL ?= $(abspath rtl)
 include tools/checks.mk
 
-.PHONY: test ci model function early signoff signed-layout layout-check layout-checksum views hand-off-views views-timing views-ir ir-picture final-floorplan spare-reach-case scan-shift reset-report
+.PHONY: test ci model function early signoff signoff-a signed-layout layout-check layout-checksum views hand-off-views views-timing views-ir ir-picture final-floorplan spare-reach-case scan-shift reset-report
 
 # the README's test command
 test: ci
@@ -55,12 +55,22 @@ OWN_CHECKS := scan-shift reset-x reset-x-rtl checks check-clock-slew check-topme
 # nothing open
 RELEASE_FLAG := $(if $(strip $(shell grep -v '^aisne_dmc_b:' signoff/pending)),,--release)
 
-# both levels, each signed off and checked on its own layout; the run fails if either does
-signoff: views
+# both levels side by side, each built, signed off and checked on its own layout at its pinned thread
+# count, with its own log; the run fails if either does
+signoff:
+	mkdir -p $(SIGNOFF_OUT)
 	status=0; \
-	$(MAKE) --no-print-directory signed-layout || status=1; \
-	$(MAKE) --no-print-directory signoff-b || status=1; \
+	$(MAKE) --no-print-directory signoff-a > $(SIGNOFF_OUT)/make_aisne_dmc.log 2>&1 & level_a=$$!; \
+	$(MAKE) --no-print-directory signoff-b > $(SIGNOFF_OUT)/make_aisne_dmc_b.log 2>&1 & level_b=$$!; \
+	wait $$level_a || status=1; \
+	wait $$level_b || status=1; \
+	for level in aisne_dmc aisne_dmc_b; do \
+		echo "== $$level"; grep -h -E "^(CHECK|SIGNOFF|== )" $(SIGNOFF_OUT)/make_$$level.log | tail -n 14; \
+	done; \
 	exit $$status
+
+signoff-a: views
+	$(MAKE) --no-print-directory signed-layout
 
 views: layout
 	$(MAKE) --no-print-directory eco
