@@ -25,7 +25,7 @@ endef
 reset-x:
 	$(call reset_x,netlist,$(CHECK_NETLIST),$(CHECK_NETLIST))
 
-# the RTL of the layout checked: the release's patched copy, or rtl/ for the base
+# the RTL of the layout checked
 CHECK_RTL ?= $(CHECK_REPO)/rtl
 
 reset-x-rtl:
