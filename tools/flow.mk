@@ -108,13 +108,17 @@ layout-picture:
 		$(OPENROAD) $(REPO)/flow/picture.tcl
 
 # CI: synthesis and placement with the chains stitched, then the netlist against the RTL and the floorplan
-# targets. the early sign-off reads 3_place.def, since the constraints name the scan ports' paths
+# targets. the early sign-off reads 3_place.def, since the constraints name the scan ports' paths. the
+# placement's utilization stays open while signoff/pending holds the level's row for it
+PLACEMENT_PENDING_KEY ?= placement-utilization
+
 ci-place: $(NETLIST) $(RESULTS)/1_2_yosys.sdc
 	$(ORFS) $(RESULTS)/3_place.odb
 	! grep -h -E "nothing is named|STA-0(363|366|367|368|473)" $(SYNTH_DIR)/synth.log $(LOGS)/1_synth.log $(LOGS)/2_1_floorplan.log
 	head -25 $(REPORTS)/3_place_worst.txt
 	$(MAKE) -f $(REPO)/tools/flow.mk equivalence EQ_NETLIST=$(RESULTS)/3_place.v
-	python3 $(REPO)/scripts/check_floorplan.py --def $(RESULTS)/3_place.def $(CHECK_ARGS)
+	python3 $(REPO)/scripts/check_floorplan.py --def $(RESULTS)/3_place.def $(CHECK_ARGS) \
+		--pending $(REPO)/signoff/pending --pending-key $(PLACEMENT_PENDING_KEY)=utilization
 
 # eqcheck refuses links and inputs in its own folder, so it runs in the real build folder with inputs below it
 EQ_DIR = $(shell mkdir -p $(FLOW_BUILD) && cd $(FLOW_BUILD) && pwd -P)/equivalence
