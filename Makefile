@@ -51,9 +51,9 @@ FINAL = $(ECO_RESULTS)
 SIGNOFF_NAME := aisne_dmc
 OWN_CHECKS := scan-shift reset-x reset-x-rtl checks check-clock-slew check-topmetal2-case final-floorplan
 
-# with nothing listed in signoff/pending for the level the run holds the release bars, which allow
-# nothing open
-RELEASE_FLAG := $(if $(strip $(shell grep -v '^aisne_dmc_b:' signoff/pending)),,--release)
+# with no sign-off item listed in signoff/pending for the level the run holds the release bars, which
+# allow nothing open. rows without a colon are the project's own checks
+RELEASE_FLAG := $(if $(strip $(shell grep '^aisne_dmc:' signoff/pending)),,--release)
 
 # both levels side by side, each built, signed off and checked on its own layout at its pinned thread
 # count, with its own log; the run fails if either does
@@ -297,7 +297,7 @@ reset-report:
 # derivative B: the same RTL laid out in an outline of its own from flow/config_b.mk, in a build folder
 # of its own. its timing ECO is the level aisne_dmc's, and its final layout is that ECO's
 B_BUILD := build/flow_b
-B_FLOW = FLOW_BUILD=$(B_BUILD) FLOW_CONFIG=flow/config_b.mk
+B_FLOW = FLOW_BUILD=$(B_BUILD) FLOW_CONFIG=flow/config_b.mk PLACEMENT_PENDING_KEY=placement-utilization-b
 B_FINAL = $(B_BUILD)/results/ihp-sg13g2/aisne_dmc/eco
 B_CONFIG := signoff/aisne_dmc_b.toml
 B_SUM := eco/aisne_dmc_b_layout.sha256

@@ -1,1 +1,1 @@
-b3a553f709909db65a54e6290dd90da19788e18489fee60ec3bbfb11c6e3099a  366597 cells, 31434 nets
+544918e79b8e3b318b03df3d1ab20a281f6912a2a866406151c4cc02047aeaf7  360895 cells, 30253 nets

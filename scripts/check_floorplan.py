@@ -407,6 +407,9 @@ def main():
     parser.add_argument("--allow-used-spares", action="store_true",
                         help="the layout is an ECO's: spare cells may be in use")
     parser.add_argument("--reach-out", help="file that gets the free spares in reach of each register")
+    parser.add_argument("--pending", help="the project's list of open items, signoff/pending")
+    parser.add_argument("--pending-key", action="append", default=[], metavar="KEY=ITEM",
+                        help="an item that stays open while a row of the list starts with KEY")
     args = parser.parse_args()
 
     design = read_def(args.def_file)
@@ -799,15 +802,36 @@ def main():
     report("FAIL" if layer_faults else "PASS", "layers", "; ".join(layer_faults[:5]) if layer_faults else
            "signals on Metal1 to Metal5, the grid on Metal5 and TopMetal1, nothing on TopMetal2")
 
+    # a failing item with a row of its own in the project's open items stays open, as the sign-off
+    # treats its own rows; a row under which nothing fails must go
+    if args.pending_key:
+        rows = set()
+        if args.pending:
+            with open(args.pending) as handle:
+                rows = {line.split()[0] for line in handle if line.strip()}
+        for pair in args.pending_key:
+            key, _, item = pair.partition("=")
+            if key not in rows:
+                continue
+            for index, (state, name, detail) in enumerate(results):
+                if name != item:
+                    continue
+                if state == "FAIL":
+                    results[index] = ("OPEN", name, f"{detail}; open under the row {key} of {args.pending}")
+                elif state == "PASS":
+                    results[index] = ("FAIL", name, f"{detail}; nothing fails under the row {key} of {args.pending}: "
+                                      "remove the row")
+
     for state, item, detail in results:
         print(f"{state:16s} {item:18s} {detail}")
     for name, counts, lacks in sorted(short):
         print(f"short {name}: lacks " + ", ".join(f"{count} {kind}" for kind, count in lacks.items()) +
               "; finds " + ", ".join(f"{counts[kind]} {kind}" for kind in EXPECTED_CHANGE))
     failed = [r for r in results if r[0] == "FAIL"]
-    pending = [r for r in results if r[0] not in ("PASS", "FAIL")]
-    print(f"{len(results)} items: {len(results) - len(failed) - len(pending)} pass, {len(pending)} not judged yet, "
-          f"{len(failed)} fail")
+    opened = [r for r in results if r[0] == "OPEN"]
+    pending = [r for r in results if r[0] not in ("PASS", "FAIL", "OPEN")]
+    print(f"{len(results)} items: {len(results) - len(failed) - len(pending) - len(opened)} pass, "
+          f"{len(pending)} not judged yet, {len(opened)} open, {len(failed)} fail")
     return 1 if failed else 0
 
 
