@@ -17,7 +17,8 @@ cells and the engineering change of release 1.2 and found eight. An
 eighth reviewed the pick stop of release 1.3, its gate description and the
 plan for making it on release 1.2's layout, and found three. A ninth
 reviewed the plan of derivative B, the same block in a 1.25:1 outline,
-and found nine.
+and found nine. A tenth reviewed the RTL change of release 1.5 and found
+three.
 
 The status column gives the run record that shows each cover, as of the run
 in which it was last read. The release runs (runs/release-1.0.rst and
@@ -863,3 +864,74 @@ were found sound. The faults below were shown with a failing case.
      - global route of the derivative's layout; the floorplan check's
        spare distance and reach
      - not kept: no overflow at those places (run route-b01)
+
+Tenth review
+------------
+
+The reviewer read the RTL change of release 1.5 (the safety read path's
+output slots and kept beats, the READ count against the tag FIFO, the status
+gate held in a core reset, and the arbiter on scan group 2's clock) against
+the specification, and worked every case cycle by cycle: the credit loop
+under every stall pattern and after each reset, beats 0 to 6 against the
+slots, the release at beat 15's handshake against the next fill, the count
+across a core reset with reads in flight, its bound against the FIFO's four
+entries and the push at S-1, starvation and order, the latency bounds at the
+interface's PHY, the status gate's enable at reset assertion, release, test
+mode and shift, the reset's minimum length, the pick path's timing and the
+scan groups. A testbench of its own ran the port and the flop buffer for
+nine runs of 200,000 cycles with random fill gaps and stalls up to 40
+cycles, and a synthesis and unplaced timing of the change gave the arbiter's
+credit path 1.91 ns of slack against 2.04 ns before. It found no fault in
+the RTL. The faults below were shown with a failing case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 27 8 27 20 14
+
+   * - item
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+     - status
+   * - 60
+     - The bench did not check when a READ is held. An arbiter that holds
+       READs at three outstanding instead of four, and holds WRITEs too,
+       passed all twelve runs; only the unchecked figures of the chains at
+       long read latency changed (17, 17, 18 and 18 READs chained against
+       19, 20, 20 and 20).
+     - medium
+     - The long-latency part of ``+test=chains`` checks every READ start
+       against the rule of section Credits and picks, the fifth READ of a
+       CPU chain at return latency 48 at the first cycle that the rule
+       allows, none held at 40, and a waiting WRITE taking the held slot.
+     - ``+test=chains``, failing on both mutants
+     - @@R60@@
+   * - 61
+     - The scan groups in the specification's section Scan, the integration
+       notes and the README still gave the arbiter in group 3 and the counts
+       2,165, 2,137, 2,327 and 2,252 (8.9%, chains of 555 and 556), and the
+       read data path's row S+11+k had safety beats 0 to 6 written into the
+       flop buffer.
+     - low
+     - The documents give the groups of the new RTL, 2,165, 2,179, 2,043 and
+       2,033 flip-flops (7.2%), chains of 526 and 527, and the row says that
+       the flop buffer keeps beats 7 to 15.
+     - the floorplan and scan check on the CI placement
+     - fixed (run route-08)
+   * - 62
+     - The status gate's reset term must fall before the reset tree clears
+       ``status_req``, or the gate could pass one edge with the request
+       cleared. In the synthesized netlist the term comes from the
+       synchronizer's output and the ``rst_n`` port through two gates, ahead
+       of the tree, but no timing check guards that order if another
+       synthesis maps the term onto the tree.
+     - low
+     - None in the RTL: the reset asserts asynchronously at both ends, and
+       the order holds in the netlist that was laid out, as the reviewer
+       read it. The assertions ``a_status_set_held`` and
+       ``a_status_set_kept`` catch a reload in the capture window in
+       simulation of the RTL only; the netlist has no assertions.
+     - the bench's core reset sweep on the RTL
+     - accepted (run rtl-defects-01)
+

@@ -281,7 +281,8 @@ Read data path
      - band mouth register (``fill[c]``, ``fill_data``)
      - ``dmc_read_fanout``
    * - S+11+k
-     - written into the reserved atom
+     - written into the reserved atom (safety: beats 7 to 15 alone, and
+       every beat into the port's first register, section Safety processor)
      - read buffer, flop buffer
 
 The fanout gives each valid beat to the client at the head of its tag FIFO,
@@ -1467,7 +1468,7 @@ The gating adds 29 gates and 11 flip-flops: ``selected_valid`` and
 ``output_valid`` in the write select, ``b_reading`` and ``bist_reading`` in
 each write buffer, and ``bist_reading`` in each read buffer. Group 0 gains 12
 gates and 6 flip-flops, group 3 17 gates and 5 flip-flops (section Scan).
-Groups 1 and 2 do not change, so the flip-flop balance stays at 8.9%.
+Groups 1 and 2 did not change, so the flip-flop balance stayed at 8.9% (section Scan gives the present groups).
 
 A gate checks its enable against the edge at its own CLK pin, which comes
 earlier than its registers' edge by the branch below it. Every enable is a
@@ -2406,16 +2407,14 @@ Derivative B
 ------------
 
 Derivative B is this block for a second SoC whose memory channel slot is
-near 1.25:1. It has release 1.3's function exactly: the RTL of ``rtl/`` with
-the patches of ``eco/series`` applied (``make eco-source``), at
-``QUEUE_DEPTH`` 8. Its clocks, modes, port budgets, pin edges, layers,
+near 1.25:1. It has the function of the level ``aisne_dmc`` exactly, the RTL
+of ``rtl/`` at ``QUEUE_DEPTH`` 8. Its clocks, modes, port budgets, pin edges, layers,
 supply taps, scan and spare-cell plan are those of this specification, and
 its keep-out is the same 259 x 259 um square, since the second SoC places
 the same process monitor there. It is laid out from its own floorplan
 (``flow/config_b.mk``, which includes ``flow/config.mk``) in a build folder
 of its own, as the level ``aisne_dmc_b`` with the top module ``aisne_dmc``.
-Release 1.3 is kept as released beside it, and ``make spare-eco`` checks
-release 1.3's layout against its recorded checksum.
+``make signoff`` builds and signs off both levels from one checkout.
 
 Outline
 ~~~~~~~
@@ -2692,6 +2691,14 @@ A change of function after the base layers are committed is made on the
 base's final layout with the spare cells alone. It changes signal wires and
 vias and nothing else: no cell is added, removed, moved or resized, and the
 outline, ports, pin shapes, clock tree and power grid stay as in the base.
+
+Releases 1.2 and 1.3 were made in this way on the base of run base-01. Their
+patches, gate descriptions and checksums stay in ``eco/``, and the revision
+scripts in ``flow/`` (``spare_eco.tcl`` and the scripts that it sources), but
+the make targets named below run them only at commit 9d621ed. Release 1.5 is
+laid out afresh from its RTL with every spare free, and the checksum of its
+final layout, ``eco/aisne_dmc_layout.sha256``, is the base of a later change
+of this kind, which would bring the targets back with it.
 
 .. list-table:: Layers in an engineering change
    :header-rows: 1
