@@ -600,6 +600,62 @@ module tb_aisne_dmc;
     if (dfi_cs_n_p0 === 1'b0 && dfi_ras_n_p0 === 1'b0 && dfi_cas_n_p0 === 1'b0 && dfi_we_n_p0 === 1'b1)
       refresh_edges.push_back(edge_count);
 
+  // patterns at the dfi in start order, while a test logs them. An ACT to bank 0 in p0 starts a pattern and the
+  // data enable four cycles later gives its direction. Beats return in READ order, so every sixteenth
+  // dfi_rddata_valid is beat 15 of the oldest READ in flight.
+  typedef struct {
+    longint start;
+    bit write;
+    longint last_beat;
+  } dfi_pattern_t;
+
+  bit dfi_log_on = 0;
+  dfi_pattern_t dfi_log[$];
+  longint act_cycles[$];
+  int reads_in_flight[$];
+  int beats_returned = 0;
+
+  // A READ at S was picked at S-2 at the latest. That pick still counts every earlier READ whose beat 15 was not on
+  // dfi_rddata_valid by cycle S-5, and the tag FIFO holds four.
+  function automatic void check_read_room(int index);
+    longint start = dfi_log[index].start;
+    int outstanding = 0;
+    for (int i = 0; i < index; i++)
+      if (!dfi_log[i].write && (dfi_log[i].last_beat < 0 || dfi_log[i].last_beat > start - 5))
+        outstanding++;
+    if (outstanding >= 4)
+      fail($sformatf("READ at cycle %0d: %0d earlier READs outstanding at its pick, the tag FIFO holds 4", start,
+                     outstanding));
+  endfunction
+
+  always @(posedge clk)
+    if (dfi_log_on) begin
+      longint cycle;
+      cycle = edge_count - 1;
+      if (dfi_cs_n_p0 === 1'b0 && dfi_ras_n_p0 === 1'b0 && dfi_cas_n_p0 === 1'b1 && dfi_we_n_p0 === 1'b1 &&
+          dfi_bank_p0 === 3'd0)
+        act_cycles.push_back(cycle);
+      if (act_cycles.size() > 0 && act_cycles[0] + 4 == cycle) begin
+        dfi_pattern_t p;
+        p.start = act_cycles.pop_front();
+        p.write = dfi_wrdata_en_p0 === 1'b1;
+        p.last_beat = -1;
+        dfi_log.push_back(p);
+        if (!p.write) begin
+          reads_in_flight.push_back(dfi_log.size() - 1);
+          check_read_room(dfi_log.size() - 1);
+        end
+      end
+      if (dfi_rddata_valid === 1'b1) begin
+        beats_returned++;
+        if (beats_returned == 16) begin
+          beats_returned = 0;
+          if (reads_in_flight.size() > 0)
+            dfi_log[reads_in_flight.pop_front()].last_beat = cycle;
+        end
+      end
+    end
+
   // saf_rdata in every cycle with saf_rdata_valid, while a test logs it
   bit saf_log = 0;
   longint saf_cycles[$];
@@ -1182,9 +1238,109 @@ module tb_aisne_dmc;
     drain();
   endtask
 
+  // Each pattern of a backlogged sequence from dfi_log[first] on starts at the slot or turnaround after the one
+  // before, and a READ no earlier than five cycles after beat 15 of the fourth READ before it returned (its pick
+  // three cycles after that dfi_rddata_valid, its ACT two after the pick).
+  function automatic void check_earliest_starts(int first, string what);
+    int reads[$];
+    longint origin = dfi_log[first].start;
+    for (int i = first; i < dfi_log.size(); i++) begin
+      if (i > first) begin
+        longint earliest;
+        earliest = dfi_log[i - 1].start + (dfi_log[i].write == dfi_log[i - 1].write ? 16 : dfi_log[i].write ? 18 : 20);
+        if (!dfi_log[i].write && reads.size() >= 4 && dfi_log[reads[reads.size() - 4]].last_beat + 5 > earliest)
+          earliest = dfi_log[reads[reads.size() - 4]].last_beat + 5;
+        if (dfi_log[i].start != earliest) begin
+          string kind = "READ";
+          if (dfi_log[i].write)
+            kind = "WRITE";
+          fail($sformatf("%s: pattern %0d (%s) at S0+%0d, earliest S0+%0d", what, i - first, kind,
+                         dfi_log[i].start - origin, earliest - origin));
+        end
+      end
+      if (!dfi_log[i].write)
+        reads.push_back(i);
+    end
+  endfunction
+
+  // Eight cpu reads after a refresh. The first four chain, and beat 15 of the first returns in S0+19+latency, so the
+  // fifth is picked at S0+22+latency at the earliest and starts at the later of S0+24+latency and its slot S0+64.
+  task automatic read_room_chain(int latency, logic [19:0] base);
+    string what = $sformatf("cpu reads at return latency %0d", latency);
+    int first;
+    int refs;
+    int reads = 0;
+    int fifth = latency + 24 > 64 ? latency + 24 : 64;
+    u_phy.read_return = latency;
+    refs = u_phy.ref_count;
+    wait (u_phy.ref_count > refs);
+    wait_cycles(20);
+    first = dfi_log.size();
+    for (int j = 0; j < 8; j++)
+      u_cpu.push(0, base + 20'(j));
+    wait_served(CPU, 3000);
+    drain();
+    for (int i = first; i < dfi_log.size(); i++)
+      if (!dfi_log[i].write)
+        reads++;
+    if (reads != 8 || dfi_log.size() - first != 8) begin
+      fail($sformatf("%s: %0d patterns, %0d of them READs, expected 8 READs", what, dfi_log.size() - first, reads));
+      return;
+    end
+    check_earliest_starts(first, what);
+    $display("FIGURE read_latency_%0d_fifth_start %0d", latency, dfi_log[first + 4].start - dfi_log[first].start);
+    if (dfi_log[first + 4].start - dfi_log[first].start != fifth)
+      fail($sformatf("%s: fifth READ at S0+%0d, S0+%0d expected", what,
+                     dfi_log[first + 4].start - dfi_log[first].start, fifth));
+  endtask
+
+  // Display reads with a camera write waiting behind them. The write, of lower priority, takes the slot after the
+  // fourth READ at S0+66 (R2W) while the fifth is held, and the fifth follows it at S0+86 (W2R).
+  task automatic write_in_read_hold(int latency);
+    string what = $sformatf("display reads and a camera write at return latency %0d", latency);
+    int rate[5] = '{0, 300, 64, 0, 0};
+    int burst[5] = '{1, 15, 2, 1, 1};
+    int first;
+    int refs;
+    int reads_before = -1;
+    longint write_start = -1;
+    configure(rate, burst, REFRESH_DEFAULT, 0);
+    u_phy.read_return = latency;
+
+    // two atoms of camera credit, then a refresh
+    wait_cycles(150);
+    refs = u_phy.ref_count;
+    wait (u_phy.ref_count > refs);
+    wait_cycles(20);
+    first = dfi_log.size();
+    for (int j = 0; j < 6; j++)
+      u_disp.push(0, 20'h1_0900 + 20'(j));
+    wait (dfi_log.size() > first);
+    u_cam.push(1, 20'h2_0900);
+    wait_served(DISP, 3000);
+    wait_served(CAM, 3000);
+    drain();
+
+    for (int i = first; i < dfi_log.size(); i++)
+      if (dfi_log[i].write) begin
+        reads_before = i - first;
+        write_start = dfi_log[i].start - dfi_log[first].start;
+      end
+    $display("FIGURE read_hold_write_start %0d", write_start);
+    if (reads_before != 4 || write_start != 3 * 16 + 18)
+      fail($sformatf("%s: WRITE at S0+%0d after %0d READs, expected at S0+66 after 4, ahead of the held fifth READ",
+                     what, write_start, reads_before));
+    if (dfi_log.size() - first != 7) begin
+      fail($sformatf("%s: %0d patterns, expected 7", what, dfi_log.size() - first));
+      return;
+    end
+    check_earliest_starts(first, what);
+  endtask
+
   // Read chains at PHY read return latencies from 43 to 100 cycles: twenty cpu reads presented back to back chain
   // their READs, and adas reads among them are picked first whenever adas holds credit, so a beat given to the wrong
-  // client or dropped fails its read. +read_return=N takes the one latency N.
+  // client or dropped fails its read. +read_return=N takes the one latency N. Every READ from here on is checked
+  // for tag room at its pick.
   task automatic read_latency_chains();
     int rate[5] = '{0, 0, 0, 64, 300};
     int burst[5] = '{1, 1, 1, 2, 15};
@@ -1192,6 +1348,7 @@ module tb_aisne_dmc;
     int given;
     if ($value$plusargs("read_return=%d", given))
       latencies = '{given};
+    dfi_log_on = 1;
     configure(rate, burst, REFRESH_DEFAULT, 0);
     apb_expect(REG_CLIENT0 + 12'h10, 32'h000F_012C);
     apb_expect(REG_CLIENT0 + 12'h0C, 32'h0002_0040);
@@ -1235,6 +1392,11 @@ module tb_aisne_dmc;
         fail($sformatf("read return latency %0d: %0d cpu and %0d adas READs, 20 and 7 expected", latencies[i],
                        cpu_reads, adas_reads));
     end
+
+    // 48 holds the fifth READ of a chain and 40 is the longest latency that holds none
+    read_room_chain(48, 20'h4_0900);
+    read_room_chain(40, 20'h4_0980);
+    write_in_read_hold(48);
     u_phy.read_return = 4;
   endtask
 
