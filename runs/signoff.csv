@@ -23,9 +23,12 @@ aisne_dmc,bench_head_wait_max_saf,44
 aisne_dmc,bench_load_cycles,20000
 aisne_dmc,bench_model_mismatches,0
 aisne_dmc,bench_model_patterns,48
+aisne_dmc,bench_read_hold_write_start,66
 aisne_dmc,bench_read_latency_100_chained,20
+aisne_dmc,bench_read_latency_40_fifth_start,64
 aisne_dmc,bench_read_latency_43_chained,20
 aisne_dmc,bench_read_latency_48_chained,19
+aisne_dmc,bench_read_latency_48_fifth_start,72
 aisne_dmc,bench_read_latency_64_chained,20
 aisne_dmc,bench_read_latency_cycles,5
 aisne_dmc,bench_saf_atoms_per_4096_cycles,46
@@ -71,9 +74,12 @@ aisne_dmc_b,bench_head_wait_max_saf,44
 aisne_dmc_b,bench_load_cycles,20000
 aisne_dmc_b,bench_model_mismatches,0
 aisne_dmc_b,bench_model_patterns,48
+aisne_dmc_b,bench_read_hold_write_start,66
 aisne_dmc_b,bench_read_latency_100_chained,20
+aisne_dmc_b,bench_read_latency_40_fifth_start,64
 aisne_dmc_b,bench_read_latency_43_chained,20
 aisne_dmc_b,bench_read_latency_48_chained,19
+aisne_dmc_b,bench_read_latency_48_fifth_start,72
 aisne_dmc_b,bench_read_latency_64_chained,20
 aisne_dmc_b,bench_read_latency_cycles,5
 aisne_dmc_b,bench_saf_atoms_per_4096_cycles,46
