@@ -906,7 +906,7 @@ the RTL. The faults below were shown with a failing case.
        CPU chain at return latency 48 at the first cycle that the rule
        allows, none held at 40, and a waiting WRITE taking the held slot.
      - ``+test=chains``, failing on both mutants
-     - @@R60@@
+     - fixed (commit 182890d); both mutants fail
    * - 61
      - The scan groups in the specification's section Scan, the integration
        notes and the README still gave the arbiter in group 3 and the counts

@@ -2,41 +2,28 @@ Aisne-DMC integration notes
 ===========================
 
 Aisne-DMC is hardened as one flat block, ``aisne_dmc``, on IHP SG13G2. It
-holds 15 two-port SRAM macros and, in release 1.2, 30,458 standard cells of
-771,389 um2, where about 32,000 were planned. Of these, 948 cells of
-11,360 um2 are spare cells. It uses Metal1 to Metal5 for signals and Metal5
-and TopMetal1 for its power grid, and leaves TopMetal2 to the chip. Its
-ports and registers are specified in the Aisne-DMC interface, and its
-floorplan and clocking in the specification.
+holds 15 two-port SRAM macros and, in release 1.5, 29,817 standard cells of
+739,582 um2, where about 32,000 were planned. Of these, 948 cells of
+11,360 um2 are spare cells, all of them free. It uses Metal1 to Metal5 for
+signals and Metal5 and TopMetal1 for its power grid, and leaves TopMetal2 to
+the chip. Its ports and registers are specified in the Aisne-DMC interface,
+and its floorplan and clocking in the specification.
 
-The figures in these notes are those of the release 1.2 layout (commit
-e998a4d, run release-1.2) unless a section names another run. That layout is
-made by ``make spare-eco`` on the base with spare plan 3 (run spares-02,
-signed off by run base-01), and the views were written from it
-by ``make hand-off-views``. Release 1.2 puts spare cells into the base
-layers and makes one change of function on that base in the metal layers
-alone: a write to ``REFRESH`` stores at most 1092 (`Spare cells and
-engineering changes`_). The ports are unchanged.
+The figures in these notes are those of the release 1.5 layout (run
+release-1.5) unless a section names another run. ``make signoff`` lays the
+block out from its RTL and writes the views from that layout. Release 1.5
+mends three defects of release 1.3's RTL, in the safety processor's read
+path, the READ pick's room in the tag FIFO and the status snapshot in a core
+reset (run rtl-defects-01), and is laid out afresh with every spare cell
+free. Its ports, outline and supply pins are those of release 1.3. The
+earlier releases are described in their run records.
 
-Release 1.3 (commit c70a0ef, run release-1.3) makes a second change on
-release 1.2's layout, on three spare cells and in Via1, Metal2, Via2 and
-Metal3 alone: the sequencer takes no pick at the two edges before a due
-refresh, as the specification gives. The change touches no path to or
-from a port, and the sign-off's figures of release 1.3 equal those of
-release 1.2 to their last digit but for shift setup at the slow corner
-(+1.458 ns against +1.466 ns) and the full-traffic IR drop (6.43 mV against
-6.42 mV), so the figures of release 1.2 below stand for release 1.3. Its
-views are written in the same way from flow variant ``release``.
-
-Release 1.0 held 33,382 cells of 801,518 um2 and release 1.1 29,682 cells of
-759,727 um2 (run release-1.1). Release 1.1 gates the clock of the datapath
-registers that hold valid data in only part of the cycles, distributes both
-resets through planned buffer trees, lets one tie cell drive up to 8 nearby
-constant pins (release 1.0 had 3,860 tie cells), and clocks the SRAMs
-earlier than the registers around them. Release 1.2 keeps all of these. Its
-logic has 1,610 tie cells (1,353 ``sg13g2_tiehi`` and 257 ``sg13g2_tielo``)
-with at most 8 pins each, and the spare cells have 217 ``sg13g2_tielo`` of
-their own.
+The block gates the clock of the datapath registers that hold valid data in
+only part of the cycles, distributes both resets through planned buffer
+trees, lets one tie cell drive up to 8 nearby constant pins, and clocks the
+SRAMs earlier than the registers around them. Its logic has 1,541 tie cells
+(1,283 ``sg13g2_tiehi`` and 258 ``sg13g2_tielo``) with at most 8 pins each,
+and the spare cells have 217 ``sg13g2_tielo`` of their own.
 
 Views
 -----
@@ -50,15 +37,12 @@ router's own extraction of the layout is not delivered. ``make signoff`` runs
 ``make views`` before the sign-off. ``make hand-off-views FINAL=folder``
 writes the same views from a final layout that is already built, without
 running the layout or the ECO, and ``VIEWS=folder`` puts them elsewhere.
-The views of release 1.2 were written in this way from the base's final
-layout after the engineering change, flow variant ``release`` of ``make
-spare-eco`` at commit e998a4d (``release_1_2`` since release 1.3), in 18
-minutes. ``make hand-off-views`` ends with
-``make views-timing`` and ``make views-ir``, which write the timing and IR
-reports of `Results`_ into ``reports/`` beside the views. The IR
-reports need one run of the workload on the final netlist, which takes
-under a minute, and a power grid analysis of each load, about 3 minutes
-each.
+The views of release 1.5 were written by ``make views`` in run release-1.5,
+from the final layout of its own flow, in 16 minutes. ``make hand-off-views``
+ends with ``make views-timing`` and ``make views-ir``, which write the timing
+and IR reports of `Results`_ into ``reports/`` beside the views. The IR
+reports need one run of the workload on the final netlist, which takes under
+a minute, and a power grid analysis of each load, about 3 minutes each.
 
 .. list-table::
    :header-rows: 1
@@ -183,8 +167,8 @@ two as its related power and ground pins. The timing tool writes them as
 plain input pins, so ``scripts/liberty_supplies.py`` rewrites each model
 after it is written, and the model's first line names that script.
 
-The models of one mode have the same arcs, and those of release 1.2 have the
-counts below, the same as those of releases 1.0 and 1.1.
+The models of one mode have the same arcs, and those of release 1.5 have the
+counts below.
 
 .. list-table::
    :header-rows: 1
@@ -206,14 +190,14 @@ counts below, the same as those of releases 1.0 and 1.1.
      - 525
      - 438
 
-The figures below are read from the models of the release 1.2 layout, each
-of which reads its own corner's extraction. The latency
+The figures below are read from the models of the release 1.5 layout (run
+release-1.5), each of which reads its own corner's extraction. The latency
 is the clock tree's, from the port to the registers and the SRAMs' clock
 pins, and the clock-to-output is at a load of 1 fF. Both are given for a
 rising edge at the clock port (``cell_rise``), the latency from the clock
 pin's ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs. The capture
 models give the same latency as the shift models and the same
-clock-to-output to within 0.2 ps.
+clock-to-output to within 0.31 ps.
 
 .. list-table::
    :header-rows: 1
@@ -224,26 +208,24 @@ clock-to-output to within 0.2 ps.
      - ``scan_clk0`` latency, shift
      - ``scan_clk0`` to ``scan_out[0]``, shift
    * - slow, 1.08 V, 125 C
-     - 1.29 to 1.85 ns
-     - 2.26 ns
-     - 1.44 to 2.00 ns
-     - 3.70 ns
+     - 1.52 to 2.19 ns
+     - 2.44 ns
+     - 1.69 to 2.35 ns
+     - 3.92 ns
    * - typical, 1.20 V, 25 C
-     - 0.85 to 1.20 ns
-     - 1.46 ns
-     - 0.93 to 1.29 ns
-     - 2.32 ns
+     - 0.98 to 1.41 ns
+     - 1.58 ns
+     - 1.08 to 1.51 ns
+     - 2.46 ns
    * - fast, 1.32 V, -40 C
-     - 0.57 to 0.84 ns
-     - 1.00 ns
-     - 0.62 to 0.88 ns
-     - 1.54 ns
+     - 0.68 to 0.97 ns
+     - 1.10 ns
+     - 0.74 to 1.03 ns
+     - 1.63 ns
 
-The range of the latency is wider than release 1.0's (1.82 to 2.15 ns for
-``clk`` at the slow corner), because the SRAMs take their clock from higher
-up their trees than the registers, as `Clocks`_ describes. Release 1.1's
-models gave 1.23 to 1.80 ns for ``clk`` and 2.08 ns to ``dfi_cas_n_p0`` at
-the slow corner (run release-1.1).
+The latency covers every register and SRAM clock pin of the clock's trees,
+the gated branches included, and `Clocks`_ gives the SRAMs' place in that
+range.
 
 Constraints
 ~~~~~~~~~~~
@@ -263,7 +245,7 @@ then follow the block's routed tree at every corner. A chip that times the
 block by its timing models needs only the clocks, the mode settings and the
 port budgets of these files, since the models hold the block's arcs.
 
-.. list-table:: Reference pins of the port budgets, release 1.2 (each the register's ``CLK`` pin)
+.. list-table:: Reference pins of the port budgets, release 1.5 (each the register's ``CLK`` pin)
    :header-rows: 1
    :widths: 16 16 68
 
@@ -272,32 +254,33 @@ port budgets of these files, since the models hold the block's arcs.
      - register
    * - ``func``
      - ``clk``
-     - ``u_flop_buffer.g_write_beat[12].value[26]$_DFF_P_``
+     - ``u_port_disp.g_entry[4].value[7]$_DFF_P_``
    * - ``func``
      - ``apb_pclk``
-     - ``u_regs.u_apb.status_copy[7]$_DFF_PN0_``
+     - ``u_regs.u_apb.g_client[4].rate_value[3]$_DFF_PN0_``
    * - ``shift``, ``capture``
      - ``scan_clk0``
-     - ``u_port_cpu.g_write.result_bad[3]$_DFFE_PN0P_``
+     - ``u_rbuf_cpu.b_capture_lo[22]$_DFF_P_``
    * - ``shift``, ``capture``
      - ``scan_clk1``
-     - ``u_port_saf.g_entry[4].value[7]$_DFF_P_``
-   * - ``shift``
+     - ``u_port_saf.g_entry[0].value[6]$_DFF_P_``
+   * - ``shift``, ``capture``
      - ``scan_clk2``
-     - ``u_flop_buffer.g_read_beat[9].value[31]$_DFF_P_``
-   * - ``capture``
-     - ``scan_clk2``
-     - ``u_flop_buffer.g_read_beat[6].value[54]$_DFF_P_``
+     - ``u_arbiter.mirror_addr[0][10]$_DFF_P_``
    * - ``shift``, ``capture``
      - ``scan_clk3``
-     - ``u_port_disp.g_read.g_prefetch[1].value[39]$_DFF_P_``
+     - ``u_write_select.mouth_cpu[53]$_DFF_P_``
 
 ``make hand-off-views`` reads each written file back in a fresh session of
 its own, without the sign-off's procedures, and fails unless the file
 sources nothing, calls none of them and gives the same worst setup and hold slack at the slow corner as
-the mode's own constraints, to 0.5 ps. On the release 1.2 layout all three
-gave the same slack at the fast corner too (run handoff-02), although the
-procedure picks other reference pins there.
+the mode's own constraints, to 0.5 ps. In run release-1.5 all three gave
+the same slack as their own constraints: setup and hold of +0.734 and
++0.072 ns in ``func``, +1.072 and +0.202 ns in ``shift`` and +4.071 and
++0.202 ns in ``capture``. Read back in the same way at the fast corner,
+where the procedure picks other reference pins, they gave the mode's own
+slack there too (+2.618 and +0.022 ns, +3.600 and +0.032 ns, +5.834 and
++0.032 ns), a check that ``make hand-off-views`` does not make.
 
 .. list-table:: Settings and clocks of each mode
    :header-rows: 1
@@ -428,10 +411,9 @@ here.
 Results
 -------
 
-The figures below are from the release 1.2 layout, written by
-``make hand-off-views``. The sign-off command's timing of the same layout,
-run for its clocks check, read the same worst slack in every mode and
-corner.
+The figures below are from the release 1.5 layout, written by ``make
+hand-off-views`` in run release-1.5. The sign-off's timing of the same
+layout in that run read the same worst slack in every mode and corner.
 
 Timing
 ~~~~~~
@@ -457,68 +439,69 @@ failing endpoints.
      - failing endpoints
    * - ``func``
      - slow
-     - 0.702 ns
-     - 0.064 ns
+     - 0.734 ns
+     - 0.072 ns
      - 0
    * - ``func``
      - typical
-     - 1.962 ns
-     - 0.045 ns
+     - 1.950 ns
+     - 0.075 ns
      - 0
    * - ``func``
      - fast
-     - 2.603 ns
-     - 0.014 ns
+     - 2.618 ns
+     - 0.022 ns
      - 0
    * - ``shift``
      - slow
-     - 1.466 ns
-     - 0.156 ns
+     - 1.072 ns
+     - 0.202 ns
      - 0
    * - ``shift``
      - typical
-     - 3.322 ns
-     - 0.079 ns
+     - 3.239 ns
+     - 0.114 ns
      - 0
    * - ``shift``
      - fast
-     - 3.662 ns
-     - 0.013 ns
+     - 3.600 ns
+     - 0.032 ns
      - 0
    * - ``capture``
      - slow
-     - 4.456 ns
-     - 0.156 ns
+     - 4.071 ns
+     - 0.202 ns
      - 0
    * - ``capture``
      - typical
-     - 5.393 ns
-     - 0.079 ns
+     - 5.206 ns
+     - 0.114 ns
      - 0
    * - ``capture``
      - fast
-     - 5.898 ns
-     - 0.011 ns
+     - 5.834 ns
+     - 0.032 ns
      - 0
-
-Release 1.1 read +0.620 ns of setup in ``func`` at the slow corner and
-+0.017 ns of hold at worst (run release-1.1).
 
 In ``func`` at the slow corner the worst setup paths start at client inputs
-(``disp_rdata_ready`` to the display port's read counter
-``u_port_disp.g_read.avail``). The core reset's recovery, among them in
-release 1.0 at +0.375 ns, is +4.025 ns behind its planned tree
-(`Resets`_). The worst hold paths in ``func`` end at SRAM inputs
-(``u_rbuf_cpu.bist_addr_pin[4]`` to ``B_BIST_ADDR[4]`` of its upper SRAM,
-+0.014 ns at the fast corner), since the SRAMs are clocked earlier than the
-registers that feed them. In shift and capture at the slow corner the worst
-hold paths end at the core's staging copy in the register bank, from the
-bank's rate settings. At the fast corner they end at the core's
-synchronizer of the status acknowledge in shift (+0.013 ns), and in capture
-at the write select's ``mouth_saf`` register, from the safety flop buffers
-of group 2 (+0.011 ns). The worst setup check in capture is the recovery of
-the register bank's APB side from ``apb_presetn``, which reaches its
-registers straight from the port in capture.
+(``adas_rdata_ready`` to the ADAS port's read counter
+``u_port_adas.g_read.g_direct.avail[8]``). The core reset's recovery is
++4.102 ns behind its planned tree (`Resets`_). The worst hold paths in
+``func`` end at SRAM inputs, at the slow corner at the lower SRAM of
+``u_wbuf_cam`` from its write data register (``u_wbuf_cam.a_data[1]`` to
+``A_DIN[1]``, +0.072 ns) and at the fast corner at the lower SRAM of
+``u_rbuf_cpu`` from its address register (``u_rbuf_cpu.b_addr[5]`` to
+``B_ADDR[5]``, +0.022 ns). In shift and capture at the slow corner the worst
+hold path runs from the port ``apb_pwdata[12]`` to the register bank's
+``u_regs.u_apb.init_wait[12]`` (+0.202 ns). At the fast corner it ends at the
+core's synchronizer of the status acknowledge in both modes (+0.032 ns), and
+the next in capture ends at the write select's ``mouth_saf`` register, from
+the safety flop buffers of group 2 (+0.037 ns). The worst setup path in
+shift runs from the flop buffer's ``send_beat[0]`` in group 2 to the safety
+port's read data pipe in group 1 (+1.072 ns at the slow corner), and the
+worst setup check in capture is the recovery of the register bank's APB side
+from ``apb_presetn``, which reaches its registers straight from the port in
+capture.
 
 IR drop
 ~~~~~~~
@@ -554,47 +537,35 @@ current, so the table gives the drop at the load and at 1.25 times it.
      - worst place
    * - full traffic
      - 21.57 mW
-     - 6.10 mV (0.565%)
-     - 6.41 mV (0.594%)
-     - 0.742%
+     - 7.06 mV (0.653%)
+     - 6.48 mV (0.600%)
+     - 0.817%
      - 2%
-     - ``VDD``: the west band (x 298 um, y 461 um). ``VSS``: the east band's
-       west edge (x 2,206 um, y 1,470 um)
+     - ``VDD``: the west band (x 305 um, y 423 um). ``VSS``: the east band's
+       west edge (x 2,206 um, y 1,402 um)
    * - shift
-     - 38.50 mW
-     - 11.07 mV (1.025%)
-     - 8.76 mV (0.811%)
-     - 1.281%
+     - 37.45 mW
+     - 10.89 mV (1.008%)
+     - 8.36 mV (0.774%)
+     - 1.261%
      - 2%
-     - ``VDD``: the west edge of the core (x 11 um, y 960 um). ``VSS``: the
-       east band (x 2,222 um, y 533 um)
+     - ``VDD``: the west edge of the core (x 10 um, y 1,421 um). ``VSS``: the
+       east band's west edge (x 2,206 um, y 503 um)
 
 The worst ``VDD`` drop of each load lies west of the outermost taps. The
-loads include every spare cell, the free ones with their inputs tied and the
-29 that the engineering change connects.
+loads include every spare cell, each free with its inputs tied.
 
-The table gives the release 1.2 layout. Its full traffic power is 0.09 mW
-or 0.4% below the 21.66 mW that the sign-off's power check read on the same
-layout and workload, and 0.19 mW or 0.9% below release 1.1's sign-off figure
-of 21.76 mW (run release-1.1). On release 1.0's layout the two differed by
-0.08 mW (run handoff-01), all of it at the SRAMs' read data outputs, which
-the kit's SRAM views give as clocked outputs. The power analysis gives such
-an output no activity, so its switching power and the state of the capture
-register that it feeds are left out. The sign-off's power run reads these
-arcs as combinational. The difference on the release 1.2 layout was not
-broken down by cell class.
+The table gives the release 1.5 layout (run release-1.5). Its full traffic
+power is 0.09 mW or 0.4% below the 21.66 mW that the sign-off's power check
+read on the same layout and workload. On release 1.0's layout the two differed
+by 0.08 mW (run handoff-01), all of it at the SRAMs' read data outputs, which
+the kit's SRAM views give as clocked outputs. The power analysis gives such an
+output no activity, so its switching power and the state of the capture
+register that it feeds are left out. The sign-off's power run reads these arcs
+as combinational. The difference on the release 1.5 layout was not broken down
+by cell class.
 
-Until run handoff-01 this report read 40.56 mW for release 1.0's layout,
-against the sign-off's 33.95 mW. Pins other than the SRAMs' were taken as
-high half the time, and the three byte enable SRAMs (``u_sram_mask``) were
-missing from the trace of the SRAM pins. The full traffic load now takes
-the measured activity of every pin.
-
-Shift is the higher load, 78% above full traffic. In release 1.1 full
-traffic fell from 33.87 mW in release 1.0, mostly through the datapath
-gates and the clock tree sized to its load, while shift, in which every
-gate passes its clock, fell only from 40.58 mW. Release 1.1's reports read
-21.67 mW and 38.63 mW (run release-1.1).
+Shift is the higher load, 74% above full traffic.
 
 ``make ir-picture`` draws the drop of ``VDD`` under the load with the higher
 power over the block's outline, with the six ``VDD`` taps, the SRAMs and the
@@ -646,8 +617,8 @@ is joined to ``VDD`` inside the block. Each rail has six pins on TopMetal1,
 three at the north edge and three at the south edge, at the ends of the
 TopMetal1 straps nearest a sixth, a half and five sixths of the width. Each
 pin is 8 um wide and 10 um long, centred 5 um inside the die edge. The
-positions below are those of the release 1.2 abstract, the same as in
-releases 1.0 and 1.1, and the LEF gives them for the layout that it comes
+positions below are those of the release 1.5 abstract, the same as in
+earlier releases, and the LEF gives them for the layout that it comes
 with.
 
 .. list-table::
@@ -718,39 +689,43 @@ and 50 ps for hold. Inside the block a clock multiplexer per group selects
 selects ``apb_pclk`` or ``scan_clk0`` for the register bank.
 
 Below each multiplexer one tree is built on the functional clock, with a
-gated branch below each of the block's 134 clock gates (36, 36, 32 and 30 in
-groups 0 to 3, as the floorplan check counts them on the release 1.2
-layout). Release 1.1 added 29 of them, which load the write select, the
-read fanout and the six macro buffers only in the cycles whose data is used
+gated branch below each of the block's 127 clock gates (36, 36, 25 and 30 in
+groups 0 to 3, as the floorplan check counts them on the release 1.5
+layout). Among them are the gates that load the write select, the read
+fanout and the six macro buffers only in the cycles whose data is used
 (specification, section Datapath gating). Every gate passes its clock while
 ``scan_en`` is high. The 20 spare clock gates and 60 spare flip-flops have
 their clock pins tied low and are on no tree. The tree builder bounds the
-skew to 0.15 ns over the four group trees. On the release 1.2 layout the
-sign-off's clocks check read a mean clock arrival at the port registers of
-1.76 ns for ``clk`` and 1.11 ns for ``apb_pclk`` in func at the slow corner
-(1.49 to 1.93 ns for the four scan clocks), a clock skew of 0.334 ns over all
-registers with the SRAMs' earlier clock pins, and 0.229 ns between port
-registers and their mean arrival (release 1.1: 1.69 ns, 0.402 ns and
-0.250 ns, run release-1.1; release 1.0: 2.12 ns, 0.306 ns and 0.191 ns).
+skew to 0.15 ns over the four group trees. On the release 1.5 layout the
+sign-off's clocks check (run release-1.5) read a mean clock arrival at the
+port registers of 2.01 ns for ``clk`` and 1.21 ns for ``apb_pclk`` in func
+at the slow corner (1.64 to 2.19 ns for the four scan clocks), a clock skew
+of 0.423 ns over all registers with the SRAMs' earlier clock pins, and
+0.154 ns between port registers and their mean arrival.
 
 The SRAMs are clocked earlier than the registers around them, from a leaf
 buffer of their own hung higher up their tree, so that their inputs meet
 hold with fewer delay cells. The read data gains the time that the inputs
-give up. On the worst hold path of ``func`` at the slow corner, the lower
-SRAM of ``u_wbuf_cam`` takes the clock edge at 1.603 ns and the register that
-feeds it at 1.652 ns (``reports/timing_func_slow.paths``). The hold repair
-before routing leaves 20 ps of margin, and the ECO pads every end left under
-10 ps. The worst hold slack is +0.011 ns, in capture at the fast corner
-(`Timing`_).
+give up. On the release 1.5 layout ``make macro-clock`` reads the SRAMs'
+clock pins at 1.694 to 2.137 ns in ``func`` at the slow corner, against a
+mean of 2.095 ns over the registers' clock pins, so every SRAM but the upper
+one of ``u_wbuf_cpu`` takes the edge before that mean. On the worst hold
+path of ``func`` at the slow corner, the lower SRAM of ``u_wbuf_cam`` takes
+the clock edge at 1.983 ns and the register that feeds it, below the
+buffer's intake gate, at 1.947 ns (``reports/timing_func_slow.paths``). The
+hold repair before routing leaves 20 ps of margin, and the ECO pads every
+end left under 10 ps. The worst hold slack is +0.022 ns, in ``func`` at the
+fast corner (`Timing`_).
 
 The hand-off constraints limit the slew on the clock paths to 0.19 ns
 (``set_max_transition -clock_path`` on ``clk`` and ``apb_pclk``). The tree's
 leaves and the nets above them are sized to it, and it holds at every pin of
 the clock network, multiplexers, buffers and clock gates included. The own check
 ``check-clock-slew`` reads every such pin of the final layout in each mode at
-each corner with the corner's extraction, and on the release 1.2 layout it
-read the worst slews below, with none of the 13,351 pins of the network over
-the limit. The figures are the same in ``func``, shift and capture.
+each corner with the corner's extraction, and on the release 1.5 layout it
+read the worst slews below, with none of the 12,616 pins of the network in
+``func`` (12,618 in shift and capture) over the limit. The figures are the
+same in ``func``, shift and capture.
 
 .. list-table::
    :header-rows: 1
@@ -759,20 +734,19 @@ the limit. The figures are the same in ``func``, shift and capture.
      - worst slew at a clock pin
      - worst slew at a register, latch or SRAM clock pin
    * - slow, 1.08 V, 125 C
-     - 0.181 ns
-     - 0.134 ns
+     - 0.177 ns
+     - 0.135 ns
    * - typical, 1.20 V, 25 C
-     - 0.138 ns
-     - 0.088 ns
+     - 0.137 ns
+     - 0.087 ns
    * - fast, 1.32 V, -40 C
-     - 0.121 ns
-     - 0.061 ns
+     - 0.117 ns
+     - 0.059 ns
 
 The check requires every register, latch and SRAM clock pin on the clock
 network but the free spare flip-flops, whose 60 clock pins are tied off it,
 as the specification, section Spare cells, requires, and which it counts
-apart. Release 1.1 read 0.178 ns and 0.136 ns at the slow corner (run
-release-1.1).
+apart.
 
 Port budgets
 ------------
@@ -835,10 +809,9 @@ routes them to the tester or holds them high during test.
 Each reset reaches the reset pins of its domain from the test-mode
 multiplexer behind its synchronizer through a planned buffer tree, built
 from the registers' places (specification, section Reset trees). The
-synchronizers' own flip-flops take their reset from the port. In release
-1.0 the core reset passed through repair buffers, up to 41 in series. The
-figures below were measured by ``make reset-report`` on the release 1.2
-layout, in ``func`` with its own extraction, slack in ns.
+synchronizers' own flip-flops take their reset from the port. The figures
+below were measured by ``make reset-report`` on the release 1.5 layout, in
+``func`` with its own extraction, slack in ns.
 
 .. list-table::
    :header-rows: 1
@@ -847,39 +820,37 @@ layout, in ``func`` with its own extraction, slack in ns.
      - core (``rst_n``)
      - APB (``apb_presetn``)
    * - reset pins
-     - 925
+     - 920
      - 165
    * - levels, largest fanout
      - 7, 8
      - 3, 8
    * - buffers
-     - 197 (50 ``sg13g2_buf_1``, 99 ``sg13g2_buf_2``, 48
-       ``sg13g2_buf_16``)
-     - 25 (21 ``sg13g2_buf_2``, 4 ``sg13g2_buf_16``)
+     - 206 (58 ``sg13g2_buf_1``, 95 ``sg13g2_buf_2``, 1 ``sg13g2_buf_4``,
+       52 ``sg13g2_buf_16``)
+     - 25 (2 ``sg13g2_buf_1``, 19 ``sg13g2_buf_2``, 4 ``sg13g2_buf_16``)
    * - insertion delay, slow corner
-     - 0.803 to 1.551 ns
-     - 0.461 to 0.548 ns
+     - 0.709 to 1.527 ns
+     - 0.502 to 0.636 ns
    * - insertion delay, fast corner
-     - 0.353 to 0.737 ns
-     - 0.198 to 0.236 ns
+     - 0.319 to 0.704 ns
+     - 0.215 to 0.272 ns
    * - recovery, slow corner
-     - +4.025
-     - +17.611
+     - +4.102
+     - +17.528
    * - recovery, fast corner
-     - +5.611
-     - +18.682
+     - +5.724
+     - +18.651
    * - removal, slow corner
-     - +1.604
-     - +1.384
+     - +1.162
+     - +1.413
    * - removal, fast corner
-     - +0.641
-     - +0.505
+     - +0.506
+     - +0.536
 
 The insertion delay runs from the multiplexer's output to the reset pins.
-Recovery in ``func`` at the slow corner was +0.375 ns in release 1.0 and
-+3.995 ns in release 1.1, whose core tree had 191 buffers (run
-release-1.1). In capture the ports reach the trees directly, and recovery
-there is +4.515 ns (core) and +4.456 ns (APB) at the slow corner. The spare
+In capture the ports reach the trees directly, and recovery there is
++4.500 ns (core) and +4.071 ns (APB) at the slow corner. The spare
 flip-flops have ``RESET_B`` tied low and take no reset from either tree.
 
 Scan
@@ -888,7 +859,7 @@ Scan
 The test ports are on the north edge: ``test_mode``, ``scan_en``,
 ``scan_clk0`` to ``scan_clk3``, ``scan_in[15:0]`` and ``scan_out[15:0]``. The
 16 chains run from ``scan_in[n]`` to ``scan_out[n]``. The block buffers
-``scan_en`` to every scan flip-flop and clock gate itself (9,015 pins), and
+``scan_en`` to every scan flip-flop and clock gate itself (8,547 pins), and
 the spare flip-flops and clock gates have their ``SCE`` pins tied low. The
 shift and capture protocol is specified in the Aisne-DMC interface, section
 Test mode, and the chain definition gives the values that a tester needs.
@@ -919,11 +890,11 @@ Shift clock groups
 
 Every scan flip-flop belongs to the group of the scan clock that clocks it in
 test mode, and chains 4k to 4k+3 are shifted by ``scan_clk{k}``. The counts
-below are those of the chain definition of the release 1.2 layout, and the
-floorplan check of the same layout gives the same. They are those of
-release 1.1, since the spare flip-flops belong to no group and no chain and
-the engineering change moves no flip-flop. The datapath gating of release
-1.1 added 11 flip-flops for its enables, 8,881 in all.
+below are those of the chain definition of the release 1.5 layout, and the
+floorplan check of the same layout gives the same, 8,420 in all. The spare
+flip-flops belong to no group and no chain. Release 1.5 moved the arbiter
+from group 3 to group 2, so the chain definitions of earlier releases do not
+apply to it.
 
 .. list-table::
    :header-rows: 1
@@ -945,38 +916,38 @@ the engineering change moves no flip-flop. The datapath gating of release
      - ``scan_clk1``
      - safety, ADAS and camera ports (``u_port_saf``, ``u_port_adas``,
        ``u_port_cam``), BIST controller (``u_bist``)
-     - 2,137
+     - 2,179
      - 4 to 7
    * - 2
      - ``scan_clk2``
-     - safety flop buffers (``u_flop_buffer``)
-     - 2,327
+     - safety flop buffers (``u_flop_buffer``), arbiter (``u_arbiter``)
+     - 2,043
      - 8 to 11
    * - 3
      - ``scan_clk3``
      - display port (``u_port_disp``), camera write buffer (``u_wbuf_cam``),
-       display read buffer (``u_rbuf_disp``), arbiter, sequencer, write
-       select, read fanout
-     - 2,252
+       display read buffer (``u_rbuf_disp``), sequencer, write select, read
+       fanout
+     - 2,033
      - 12 to 15
 
 The register bank's core side is clocked through the group 0 clock
 multiplexer. Its APB side has a multiplexer of its own, which also takes
 ``scan_clk0`` in test mode, and the chain definition marks those flip-flops
-as on the register bus tree. The largest group holds 8.9% more flip-flops
+as on the register bus tree. The largest group holds 7.2% more flip-flops
 than the smallest, within the specification's 10%, and the floorplan check
 of the CI placement fails above 10%.
 
-The 16 chains hold 555 flip-flops each, and chain 0 holds 556. There are 8 lockup latches,
-two each in chains 0, 3, 7 and 11. Chains 3, 7 and 11 pass into the next
-group and back, with a latch at each step. Chain 0 passes from the core's
-``scan_clk0`` tree into the register bus tree and back, also with a latch at
-each step. Every chain starts and ends in its own group,
-so ``scan_in[n]`` and ``scan_out[n]`` are timed against the chain's own
-clock. The functional ports are timed in shift and capture against the clock
-of the group that they meet: the CPU and APB ports against ``scan_clk0``,
-the safety, ADAS and camera ports against ``scan_clk1``, and the display
-ports and DFI against ``scan_clk3``.
+Chains 0 to 3 hold 527 flip-flops each and chains 4 to 15 hold 526. There are
+8 lockup latches, two each in chains 0, 4, 8 and 12. Chains 4, 8 and 12 pass
+into the previous group and back, with a latch at each step. Chain 0 passes
+from the core's ``scan_clk0`` tree into the register bus tree and back, also
+with a latch at each step. Every chain starts and ends in its own group, so
+``scan_in[n]`` and ``scan_out[n]`` are timed against the chain's own clock.
+The functional ports are timed in shift and capture against the clock of the
+group that they meet: the CPU and APB ports against ``scan_clk0``, the safety,
+ADAS and camera ports against ``scan_clk1``, and the display ports and DFI
+against ``scan_clk3``.
 
 In test mode, in shift and capture, ``test_mode`` holds every control pin of
 the SRAM macros low. The macros are therefore tested by the memory BIST
@@ -1066,8 +1037,8 @@ capture edge at the ports, and every SCE pin is held to its hold check
 against its own cell's capture edge. The check reads the bound from the chain
 definition and fails if the bound does not exceed the difference above, or
 if any end of ``scan_en`` misses hold. The figures below were measured by it
-on the release 1.2 layout, with all 9,015 SCE pins checked. The fall in the
-pause reaches its last pin 4.46 ns after the port at the slow corner, within
+on the release 1.5 layout, with all 8,547 SCE pins checked. The fall in the
+pause reaches its last pin 4.96 ns after the port at the slow corner, within
 the 10.5 ns, and no macro control pin.
 
 .. list-table::
@@ -1079,15 +1050,15 @@ the 10.5 ns, and no macro control pin.
      - rise needed after the edge
      - worst SCE hold slack with the rise at 4 ns
    * - fast, 1.32 V, -40 C
-     - 0.129 ns
-     - 0.881 ns
-     - over 0.752 ns
-     - 3.389 ns
+     - 0.375 ns
+     - 1.037 ns
+     - over 0.662 ns
+     - 3.456 ns
    * - slow, 1.08 V, 125 C
-     - 0.297 ns
-     - 1.939 ns
-     - over 1.642 ns
-     - 2.663 ns
+     - 0.921 ns
+     - 2.303 ns
+     - over 1.381 ns
+     - 2.858 ns
 
 Memory BIST
 ~~~~~~~~~~~
@@ -1123,10 +1094,10 @@ The base layers hold 948 spare cells in 31 clusters over every standard-cell
 region, 11,360 um2 with their ties and diodes, so that a change of function
 found after the base layers are committed can be made in the metal layers
 alone (specification, section Spare cells). Every register lies within
-350 um of a cluster, and within 341.5 um in release 1.2. A free spare has
-every input, its clock and reset pins included, on a ``sg13g2_tielo`` of its
-own cluster and its output open, so it switches nothing and loads no net,
-clock tree or ``scan_en`` tree. Spares are named
+350 um of a cluster, and within 339.5 um in release 1.5 (floorplan check).
+A free spare has every input, its clock and reset pins included, on a
+``sg13g2_tielo`` of its own cluster and its output open, so it switches
+nothing and loads no net, clock tree or ``scan_en`` tree. Spares are named
 ``spare_<cluster>_<function>_<n>`` and their ties
 ``spare_<cluster>_tielo_<n>``.
 
@@ -1138,7 +1109,7 @@ it, with the distance to the nearest register of each. Then a line for each
 cell gives its name, cell type, the centre of its place in um, its state and
 its cluster's nearest units. A free spare can take a change, a used one has
 been connected by an engineering change, and a tie cell has the state
-``tie``. The list of release 1.2 holds 731 spares, 29 used and 702 free, and
+``tie``. The list of release 1.5 holds 731 spares, all of them free, and
 217 ties.
 
 .. list-table::
@@ -1147,7 +1118,7 @@ been connected by an engineering change, and a tie cell has the state
    * - function
      - cell
      - spares
-     - used in release 1.2
+     - used in release 1.5
      - free
    * - ``sdfrbpq``
      - ``sg13g2_sdfrbpq_1``
@@ -1167,13 +1138,13 @@ been connected by an engineering change, and a tie cell has the state
    * - ``a21oi``
      - ``sg13g2_a21oi_1``
      - 39
-     - 1
-     - 38
+     - 0
+     - 39
    * - ``o21ai``
      - ``sg13g2_o21ai_1``
      - 39
-     - 1
-     - 38
+     - 0
+     - 39
    * - ``nand3``
      - ``sg13g2_nand3_1``
      - 39
@@ -1182,38 +1153,38 @@ been connected by an engineering change, and a tie cell has the state
    * - ``nor3``
      - ``sg13g2_nor3_1``
      - 42
-     - 3
-     - 39
+     - 0
+     - 42
    * - ``nand2``
      - ``sg13g2_nand2_1``
      - 119
-     - 1
-     - 118
+     - 0
+     - 119
    * - ``nor2``
      - ``sg13g2_nor2_1``
      - 119
-     - 2
-     - 117
+     - 0
+     - 119
    * - ``and2``
      - ``sg13g2_and2_1``
      - 91
-     - 17
-     - 74
+     - 0
+     - 91
    * - ``or2``
      - ``sg13g2_or2_1``
      - 39
-     - 1
-     - 38
+     - 0
+     - 39
    * - ``inv``
      - ``sg13g2_inv_1``
      - 20
-     - 1
-     - 19
+     - 0
+     - 20
    * - ``buf``
      - ``sg13g2_buf_2``
      - 22
-     - 2
-     - 20
+     - 0
+     - 22
    * - ``diode``
      - ``sg13g2_antennanp``
      - 62
@@ -1222,54 +1193,58 @@ been connected by an engineering change, and a tie cell has the state
    * - all
      -
      - 731
-     - 29
-     - 702
+     - 0
+     - 731
 
-Release 1.2 makes one change of function in this way. A write to
-``REFRESH`` stores the lower of the written ``INTERVAL`` and 1092, the reset
-value and tREFI at 140 MHz, and reads and commits return the stored value
-(Aisne-DMC interface, section REFRESH). Software that writes a larger
-interval reads back 1092, and refreshes stay 1092 cycles apart after its
-commit. Releases 1.0 and 1.1 stored any 16-bit value. The change takes 29
-spares, 28 in the register bank's cluster ``north3`` and a NOR2 in the light
-cluster ``north2`` west of it, each at most 284 um from the pins that its
-gate joins. The ECO stage touched 57 nets, routed 58 again and added
-6,255 um of wire, and no net needed a spare diode.
+Releases 1.2 and 1.3 made two changes of function in this way, on the spares
+of the base of run base-01: a clamp of ``REFRESH.INTERVAL`` at 1092 on 29
+spares, and a stop of picks at the two edges before a due refresh on three
+spares. Release 1.5 holds both in its RTL and was laid out afresh, and the
+revisions of releases 1.2 and 1.3, with their patches and gate descriptions in
+``eco/``, run only at commit 9d621ed (specification, section Engineering
+changes).
 
-A later change can be made on the release 1.2 layout in the same way. It
-may change signal wires and vias on Metal1 to Metal5 and Via1 to Via4
-alone. It keeps the device layers and every cell in its place, the ports,
-the pin shapes, the outline, the clock tree and the power grid on TopVia1
-and TopMetal1, and TopMetal2 stays unused. The outline, the signal pins and
-the supply pins therefore stay as this document gives them, and the GDS,
-netlist, DEF, SPEFs, timing models and reports are delivered again. The
-specification, section Engineering changes, gives the steps. On the release
-1.2 layout every register still has the specification's expected change in
-free spares within 450 um (3 flip-flops with reset, a clock gate, a mux2, a
-buffer and 24 logic gates), and the register bank's fields have 17 free
-AND2s, enough for the AND2s of one more clamp on a 16-bit field. The
-comparison of a second clamp of the ``REFRESH`` clamp's form does not fit in
-the clusters near the register bank (specification, section Spare cells).
+A later change of function on release 1.5's spare cells would be made in the
+same way, with ``flow/spare_eco.tcl``, at a commit of its own, on the final
+layout whose checksum ``eco/aisne_dmc_layout.sha256`` holds. It may change
+signal wires and vias on Metal1 to Metal5 and Via1 to Via4 alone. It keeps the
+device layers and every cell in its place, the ports, the pin shapes, the
+outline, the clock tree and the power grid on TopVia1 and TopMetal1, and
+TopMetal2 stays unused. The outline, the signal pins and the supply pins
+therefore stay as this document gives them, and the GDS, netlist, DEF, SPEFs,
+timing models and reports are delivered again. The specification, section
+Engineering changes, gives the steps. On the release 1.5 layout every register
+has the specification's expected change in free spares within 450 um (3
+flip-flops with reset, a clock gate, a mux2, a buffer and 24 logic gates),
+with none to spare at the fewest: 24 logic gates within reach of
+``u_flop_buffer.g_read_beat[0].value[55]`` and 3 flip-flops within reach of
+``u_arbiter.mirror_addr[1][17]`` (floorplan check). Every register of the
+register bank's fields has at least 37 AND2s in reach, enough for the 34 AND2s
+of two clamps on a 16-bit field. Whether the comparison of a second clamp of
+the ``REFRESH`` clamp's form fits the clusters near the register bank was not
+measured for release 1.5. On the base of releases 1.2 and 1.3 it did not
+(specification, section Spare cells).
 
 Derivative B
 ------------
 
 Derivative B is the same block for a second SoC whose slot is near 1.25:1:
-release 1.3's function, ports, clocks, modes, port budgets, pin edges,
-layers, supply taps and scan, laid out in an outline of its own
+release 1.5's function, ports, clocks, modes, port budgets, pin edges,
+layers, supply taps and scan groups, laid out in an outline of its own
 (specification, section Derivative B). Its top module is ``aisne_dmc``, as
-in release 1.3, so the two cannot stand in one netlist under one name. ``make
+in release 1.5, so the two cannot stand in one netlist under one name. ``make
 views-b`` writes its views into build/views_b under the same file names as
-release 1.3's, each described in `Views`_. What differs at the boundary is
-below.
+release 1.5's, each described in `Views`_. What differs at the boundary is
+below, from the abstracts and chain definitions of both levels written in
+run release-1.5 (pin positions are pin centres).
 
-.. list-table:: Derivative B against release 1.3 at the boundary
+.. list-table:: Derivative B against release 1.5 at the boundary
    :header-rows: 1
    :widths: 25 40 35
 
    * - item
      - derivative B
-     - release 1.3
+     - release 1.5
    * - die
      - 2,266 x 1,817 um, core 10 um inside it
      - 2,590 x 1,626 um
@@ -1277,28 +1252,29 @@ below.
      - 259 x 259 um at the southeast corner, no cell, wire or pin shape
      - the same
    * - client pins, west edge, Metal3
-     - spread from y 30 um to 1,787 um, in the same order
-     - y 30 to 1,596 um
+     - y 31.5 to 1,786.7 um, in the same order
+     - y 31.5 to 1,593.9 um
    * - DFI pins, east edge, Metal3
-     - spread from y 289 um to 1,787 um, in the same order
-     - y 289 to 1,596 um
+     - y 290.2 to 1,786.7 um, in the same order
+     - y 290.2 to 1,593.9 um
    * - APB, clock, reset and test pins, north edge, Metal2
-     - spread from x 459 um to 1,807 um, in the same order
-     - x 524 to 2,066 um
+     - x 459.4 to 1,806.7 um, in the same order
+     - x 524.2 to 2,065.9 um
    * - supply pins, TopMetal1, three at each of the north and south edges
      - VDD at x 452.9, 1,057.7 and 1,813.7 um, VSS at x 377.3, 1,133.3 and
        1,889.3 um, 8 um wide and 10 um deep
      - at the straps nearest a sixth, a half and five sixths of the width
+       (`Power`_)
    * - scan chains
-     - 16 chains of 555 and 556 flip-flops with 8 lockup latches, each on
-       the clock and from the group of release 1.3. The chains are stitched
+     - 16 chains of 526 and 527 flip-flops with 8 lockup latches, each on
+       the clock and from the group of release 1.5. The chains are stitched
        by location, so the order of the cells within a chain differs, and
        the test team must take build/views_b/aisne_dmc_chains.txt
      - build/views/aisne_dmc_chains.txt
    * - layout checksum
      - eco/aisne_dmc_b_layout.sha256, the base of any later change on
        derivative B
-     - eco/release_1_3_layout.sha256
+     - eco/aisne_dmc_layout.sha256
 
 The block's timing and power at the boundary are in its own views and
 reports. Its results are in the README's table for derivative B, with the
@@ -1331,7 +1307,7 @@ them or accept them.
   nets above the leaves are routed on Metal4 and Metal5, where the layout
   tool's estimate of a neighbour's pull flagged none of them in run
   reset-02 (specification, section Reset trees). The estimate was not made
-  again on the release 1.2 layout.
+  on the release 1.5 layout.
 - The full traffic activity comes from one run of the workload (seed 1).
   Another mix of client traffic can draw more power. The run has no cell
   delays, so glitch power is left out, and the antenna diodes, which the

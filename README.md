@@ -6,211 +6,121 @@ accelerator, CPUs) on valid/ready ports, credit-controlled static-priority
 arbitration that gives each client a rate and a latency bound, and a pattern
 sequencer that drives a x16 DDR2 PHY over DFI at 1:2. It is one flat block,
 `aisne_dmc`, on IHP SG13G2 at 140 MHz, with 15 two-port SRAM macros and full
-scan in 16 chains on four staggered 50 MHz shift clocks.
+scan in 16 chains on four staggered 50 MHz shift clocks. Derivative B,
+level `aisne_dmc_b`, is the same block in an outline near 1.25:1 for a
+second SoC.
 
 ![routed layout](runs/layout.png)
 
-Release 1.4 is cut from commit 9d621ed. It is release 1.3, unchanged, and
-derivative B, the same block laid out for a second SoC in an outline near
-1.25:1 (specification, section Derivative B). `make signoff` builds and signs off both levels in
-one run from a clean checkout, and checks release 1.3's layout against its
-recorded checksum beside those of the base and release 1.2. Release 1.3 is
-signed off. Derivative B is not signed off: its sign-off ends SIGNOFF OPEN,
-without the release bars, with its cell area and its power at full traffic
-over the goals that it takes from release 1.3 (signoff/pending, run
-area-b01), and every other check and target met (runs/release-1.4.rst).
-runs/layout_b.png shows its routed layout.
+Release 1.5 is cut from commit a196875. It mends three defects of the RTL of
+release 1.3 and derivative B: the safety processor's read beats reached
+`saf_rdata` seven cycles after the specification's table, a PHY read return
+latency above about 42 cycles overflowed the read fanout's tag FIFO, and a
+core reset could tear the APB side's copy of the status (run
+rtl-defects-01). Both levels are laid out afresh from that RTL. `make
+signoff` from a clean checkout of that commit built both and gave SIGNOFF
+PASS with the release bars at each (runs/release-1.5.rst). The level
+`aisne_dmc` passed every own check and is signed off. Derivative B is not
+signed off: its own clock slew check read 0.194 ns at one pin of its clock
+tree at the slow corner, against 0.19 ns (signoff/pending). The bench's
+check of when a READ is held (commit 182890d) and the documents landed after
+the cut. runs/layout_b.png shows derivative B's routed layout.
 
-Release 1.3 is cut from commit c70a0ef. Its layout is release 1.2's with a
-second change of function made on the base's spare cells in the metal
-layers alone: the sequencer now takes no pick at the two edges before a due
-refresh, as the specification (section REFRESH) and the reference model
-give. `make signoff` from a clean checkout of c70a0ef rebuilds the base,
-checks it against the base signed off in run base-01, makes release 1.2's
-change and checks the result against release 1.2's layout, makes release
-1.3's change on it and signs the result off: SIGNOFF PASS with the release
-bars, the frozen check against the base and the equivalence check against
-the twice-patched RTL among the passed ones, and every own check passed
-(runs/release-1.3.rst). Release 1.2 is cut from commit e998a4d
-(runs/release-1.2.rst), with the base of commit 2993dbd, release 1.1 from
-commit d72438e (runs/release-1.1.rst) and release 1.0 from commit 3645a21
-(runs/release-1.0.rst); the Makefile of each rebuilds it. signoff/pending
-holds derivative B's two goals alone.
+Earlier releases: 1.4 (commit 9d621ed, run release-1.4) added derivative B
+to release 1.3 (commit c70a0ef, run release-1.3), whose layout was release
+1.2's (commit e998a4d, run release-1.2) with a second change of function on
+the base's spare cells; release 1.2 made the first such change on the base
+of run base-01. Releases 1.1 (commit d72438e) and 1.0 (commit 3645a21) have
+their runs too. The Makefile of each commit rebuilds it. The metal revisions
+of releases 1.2 and 1.3, their patches and gate descriptions in eco/, the
+revision scripts in flow/ (`spare_eco.tcl` and the scripts that it sources)
+and scripts/eco_paths.tcl are outside the build and CI from release 1.5 on;
+they run at commit 9d621ed with its `make spare-eco`.
 
 ## Targets and results
 
-Figures from release 1.3's release run (runs/release-1.3.rst) unless the
-row names another run. The other columns give release 1.2's and 1.1's
-figures from their release runs. The base of release 1.2 and 1.3 has its
-own run (runs/base-01.rst).
+Figures of the level `aisne_dmc` from release 1.5's release run
+(runs/release-1.5.rst) unless the row names another run, against release
+1.3's from its own release run.
 
-| target | specification | release 1.3 | release 1.2 | release 1.1 |
-|---|---|---|---|---|
-| DFI data bus busy, sustained mixed load | at least 75% | 79.4% (bench `+test=workload`) | 79.4% | 79.4% |
-| idle read, handshake to first DFI command | at most 6 cycles | 5 cycles (bench `+test=workload`) | 5 cycles | 5 cycles |
-| no pick at D - 2 or D - 1 before a due refresh | specification, section REFRESH | none: the refresh check at every handshake offset from D - 7 to D passes (bench `+test=registers`) | picks at D - 2 and D - 1 (run bench-stop-01) | not checked; the sequencer is the same as 1.2's |
-| core clock 140 MHz, setup at the slow corner, 5% OCV, 3% uncertainty | slack 0 or better; at least +0.50 ns kept since release 1.2 | +0.702 ns (slow), +2.603 ns (fast) | +0.702 ns | +0.620 ns |
-| hold, slow and fast corners, func, shift and capture | slack 0 or better | +0.011 ns worst (capture, fast); func +0.014 ns | +0.011 ns | +0.017 ns |
-| shift mode, four clocks 5 ns apart | setup and hold met | setup +1.458 ns, hold +0.013 ns | +1.466 ns, +0.013 ns | +1.330 ns, +0.032 ns |
-| static IR drop, full traffic | at most 1.6% at the load | 0.60% (6.43 mV) at 21.66 mW | 0.59% (6.42 mV) | 0.57% at 21.76 mW |
-| static IR drop, shift at 50% toggle | at most 1.6% at the load | 1.02% (11.03 mV) at 38.06 mW, the higher load (own check `check-ir-shift`) | 1.02% at 38.05 mW | 1.01% at 38.18 mW |
-| shift power | at most 40.13 mW, no group above 25.9%, groups at most 10% apart | 38.06 mW; groups 24.1, 19.5, 15.1 and 24.1%; 2,137 to 2,327 flip-flops, 8.9% apart | 38.05 mW; the same shares | 38.18 mW; 24.0, 19.3, 15.0, 24.4% |
-| standard-cell area (sign-off goal) | at most 772,800 um2, release 1.1's goal and the spare budget | 771,389 um2 | 771,389 um2 | 759,727 um2 |
-| power at full traffic, slow corner (sign-off goal) | at most 22.20 mW, release 1.1's and 2% | 21.66 mW (clock 6.64, sequential 12.19) | 21.66 mW | 21.76 mW |
-| spare cells | at most 1.5% of release 1.1's cell area (11,400 um2); the expected change in reach of every register | 948 cells, 11,360 um2; 32 in use, 916 free; the expected change still in reach of every register, the 24 logic gates at `u_flop_buffer` with none to spare (`final-floorplan`) | 29 in use | none |
-| the changes on the spares | no cell added, removed, moved or resized against the base | 0 cells added, removed, moved and resized; 71 nets rerouted, the 58 of release 1.2 and the 13 that release 1.3's change touches (frozen check) | 0; 58 nets | |
-| hand-off IR report of full traffic against the sign-off's power | within 5% | 21.57 mW against 21.66 mW, 0.4% below (doc/integration.rst) | the same | 21.67 against 21.76 mW |
-| reset distribution | at most 8 levels; recovery in func at slow at least +0.375 ns | core 7 levels (197 buffers), APB 3 levels (25); recovery +4.025 ns (`make reset-report`) | the same | core 7, APB 3; +3.995 ns |
-| utilization, cells and macros over the core | 52% | 50.9% (own check `final-floorplan`, run release-1.3) | 50.9% | 50.7% |
-| outline | near 1.6:1, as released | die 2,590 x 1,626 um, as released | the same | the same |
-| instances | about 32,000 | 30,458 with the 948 spare cells (17,743 at synthesis) | 30,458 (17,722) | 29,682 |
-| scan | 16 balanced chains, four per shift clock | 16 chains of 555 and 556 flip-flops, 8 lockup latches, as in the base; groups 8.9% apart | the same | the same |
-| DRC with the kit's extra rules, LVS, antennas | clean | clean, the kit's extra rules included (run drc-04) | clean (drc-03) | clean |
-| clock-path slew limit of the final constraints, 0.19 ns | met at every clock pin, each mode and corner | 0.181 ns worst at slow (own check `check-clock-slew`) | 0.181 ns | 0.178 ns |
-| TopMetal2 | none (the chip's) | 0 shapes | 0 shapes | 0 |
+| target | specification | release 1.5 | release 1.3 |
+|---|---|---|---|
+| DFI data bus busy, sustained mixed load | at least 75% | 79.4% (bench `+test=workload`) | 79.4% |
+| idle read, handshake to first DFI command | at most 6 cycles | 5 cycles (bench `+test=workload`) | 5 cycles |
+| safety read beat k on `saf_rdata`, READ at S | cycle S+14+k (specification, section Safety processor) | S+14+k (bench `+test=safety`) | S+21+k |
+| reads at a PHY read return latency of 48 cycles | every read to its own client in order | delivered (bench `+test=chains`) | tag FIFO overflow |
+| core clock 140 MHz, setup at the slow corner, 5% OCV, 3% uncertainty | slack 0 or better; at least +0.50 ns kept since release 1.2 | +0.734 ns (slow), +2.618 ns (fast) | +0.702 ns |
+| hold, slow and fast corners, func, shift and capture | slack 0 or better | +0.022 ns worst (func, fast); shift and capture +0.032 ns | +0.011 ns |
+| shift mode, four clocks 5 ns apart | setup and hold met | setup +1.072 ns, hold +0.032 ns | +1.458 ns, +0.013 ns |
+| static IR drop, full traffic | at most 1.6% at the load | 0.65% (7.07 mV) at 21.66 mW | 0.60% (6.43 mV) at 21.66 mW |
+| static IR drop, shift at 50% toggle | at most 1.6% at the load | 1.01% (10.86 mV) at 37.00 mW, the higher load (own check `check-ir-shift`) | 1.02% (11.03 mV) at 38.06 mW |
+| shift power | at most 40.13 mW, no group above 25.9%, groups at most 10% apart | 37.00 mW; groups 24.4, 20.7, 14.7 and 22.1%; 2,033 to 2,179 flip-flops, 7.2% apart | 38.06 mW; 24.1, 19.5, 15.1 and 24.1%; 8.9% apart |
+| standard-cell area (sign-off goal) | at most 772,800 um2, release 1.1's goal and the spare budget | 739,582 um2 | 771,389 um2 |
+| power at full traffic, slow corner (sign-off goal) | at most 22.20 mW, release 1.1's and 2% | 21.66 mW (clock 6.82, sequential 12.07) | 21.66 mW (clock 6.64) |
+| spare cells | at most 1.5% of release 1.1's cell area (11,400 um2); the expected change in reach of every register | 948 cells, 11,360 um2, all free; the expected change in reach of every register, 24 logic gates at the fewest; every register within 339.5 um of a cluster (`final-floorplan`) | 32 in use |
+| hand-off IR report of full traffic against the sign-off's power | within 5% | 21.57 against 21.66 mW, 0.4% below (doc/integration.rst) | 21.57 against 21.66 mW |
+| reset distribution | at most 8 levels; recovery in func at slow at least +0.375 ns | core 7 levels (206 buffers), APB 3 levels (25); recovery +4.102 ns (`make reset-report` on the layout of the recorded checksum) | core 7 levels (197 buffers), APB 3 (25); +4.025 ns |
+| utilization, cells and macros over the core | 52% | 50.1% (own check `final-floorplan`) | 50.9% |
+| outline | near 1.6:1, as released | die 2,590 x 1,626 um, as released | the same |
+| instances | about 32,000 | 29,817 with the 948 spare cells (16,990 at synthesis) | 30,458 (17,743 at synthesis) |
+| scan | 16 balanced chains, four per shift clock | 16 chains of 526 and 527 flip-flops, 8 lockup latches; groups 2,165, 2,179, 2,043 and 2,033 flip-flops, 7.2% apart; scan shift simulation passes | 555 and 556; 8.9% apart |
+| DRC, LVS, antennas | clean, the kit's extra rules included | clean with the kit's deck; its extra rules and density not run, since the sign-off leaves them out of a release run above 10,000 cells; LVS and antennas clean | clean, the extra rules included (run drc-04) |
+| clock-path slew limit of the final constraints, 0.19 ns | met at every clock pin, each mode and corner | 0.177 ns worst at slow (own check `check-clock-slew`) | 0.181 ns |
+| TopMetal2 | none (the chip's) | 0 shapes | 0 shapes |
 
 The instance count follows the function at `QUEUE_DEPTH` 8, the planned
-depth. Synthesis of release 1.3's RTL gives 17,743 cells, and scan, the clock trees, the port
-buffers, the repairs and the 948 spare cells bring the layout to 30,458,
-about 5% under the statement of work's estimate of about 32,000. Release
-1.0 came to 33,382 because the flow spent more cells than the function
-needs (runs/recovery-01.rst). No cell was added or function cut to move the
-count.
+depth. Synthesis of release 1.5's RTL gives 16,990 cells, 753 fewer than
+release 1.3's, since the flop buffer keeps 9 read beats where it kept 16.
+Scan, the clock trees, the port buffers, the repairs and the 948 spare
+cells bring the layout to 29,817. No cell was added or function cut to
+move the count.
 
 ## Derivative B
 
-Derivative B is the level `aisne_dmc_b`, top module `aisne_dmc`: release
-1.3's function exactly (the RTL with the patches of eco/series, at
-`QUEUE_DEPTH` 8) in a core of 2,246 x 1,797 um, signed off by
-`signoff run signoff/aisne_dmc_b.toml`, whose locked limits are release
-1.3's with the outline goal of a 1.25:1 die. Release 1.3's field does not
-fit that width, so the three enable macros stand in a row of their own at
-the south of the field (specification, section Derivative B). Its layout is
-recorded in eco/aisne_dmc_b_layout.sha256.
+Derivative B is the level `aisne_dmc_b`, top module `aisne_dmc`: the RTL of
+rtl/ at `QUEUE_DEPTH` 8 in a core of 2,246 x 1,797 um, signed off by
+`signoff run signoff/aisne_dmc_b.toml`, whose locked limits are the level
+`aisne_dmc`'s with the outline goal of a 1.25:1 die. The field of the level
+`aisne_dmc` does not fit that width, so the three enable macros stand in a
+row of their own at the south of the field (specification, section
+Derivative B).
 
-Figures from derivative B's run in the release run of release 1.4
-(runs/release-1.4.rst) unless the row names another run, against release
-1.3's from the same run.
-
-| target | specification | derivative B | release 1.3 |
+| target | specification | derivative B | level `aisne_dmc` |
 |---|---|---|---|
 | die area (locked goal) | 4,036,000 to 4,200,000 um2 | 4,117,322 um2, die 2,266 x 1,817 um | 4,211,340 um2 (its own goal) |
 | core aspect | 1.25:1 within 2% | 1.250:1 (own check `final-floorplan`) | 1.600:1 |
-| utilization, cells and macros over the core | 52% within one point | 52.2% (own check `final-floorplan`) | 50.9% |
+| utilization, cells and macros over the core | 52% within one point | 51.2% (own check `final-floorplan`) | 50.1% |
 | keep-out | 259 x 259 um at the southeast corner | empty (own check `final-floorplan`) | empty |
-| pin sides, supply taps, TopMetal2 | as release 1.3 | clients west, DFI east, APB and test north; three TopMetal1 taps a rail north and three south; 0 TopMetal2 shapes | the same |
-| DFI data bus busy, sustained mixed load | at least 75% | 79.4% (bench `+test=workload`) | 79.4% |
-| idle read, handshake to first DFI command | at most 6 cycles | 5 cycles | 5 cycles |
-| setup in func at the slow corner | at least +0.50 ns | +0.625 ns | +0.702 ns |
-| hold, slow and fast corners, every mode | slack 0 or better | +0.010 ns worst (shift and capture, fast) | +0.011 ns |
-| shift mode | setup and hold met | setup +1.392 ns, hold +0.010 ns | +1.458 ns, +0.013 ns |
-| static IR drop, full traffic | at most 1.6% | 0.77% (8.26 mV) at 22.45 mW | 0.60% (6.43 mV) |
-| static IR drop, shift at 50% toggle | at most 1.6% | 0.98% (10.56 mV) at 38.43 mW (own check `check-ir-shift`) | 1.02% |
-| shift power | at most 40.13 mW, no group above 25.9%, groups at most 10% apart | 38.43 mW; groups 23.8, 19.4, 15.2 and 24.0%; 2,137 to 2,327 flip-flops, 8.9% apart (own check `check-ir-shift`) | 38.06 mW; 24.1, 19.5, 15.1 and 24.1%; 8.9% apart |
-| standard-cell area (goal) | at most 772,800 um2 | 780,506 um2, missed (signoff/pending, run area-b01) | 771,389 um2 |
-| power at full traffic (goal) | at most 22.20 mW | 22.45 mW, missed (clock 7.26 mW; signoff/pending, run area-b01) | 21.66 mW (clock 6.64) |
-| hand-off IR report's power against the sign-off's | within 5% | 22.34 against 22.45 mW, 0.5% below | 21.57 against 21.66 mW |
-| reset trees | at most 8 levels; recovery in func at slow at least +0.375 ns | core 7 levels (197 buffers), APB 3 (25); recovery +3.604 ns (`make reset-report`) | 7 and 3; +4.025 ns |
-| clock-path slew | at most 0.19 ns at every clock pin, each mode and corner | 0.178 ns worst at slow (own check `check-clock-slew`) | 0.181 ns |
-| DRC with the kit's extra rules, LVS, antennas | clean | clean, the kit's extra rules included; LVS and antennas clean | clean (run drc-04) |
-| global route, detailed route | no overflow, clean | no overflow; no router fault | 1 track over; clean |
-| spare cells | at most 11,400 um2; the expected change in reach of every register | 948 cells, 11,360 um2, all free; every register in reach, 329.9 um to the nearest cluster (`final-floorplan`) | the same cells, 32 in use |
-| scan | 16 balanced chains, lockup latches | 16 chains of 555 and 556, 8 lockup latches; groups 8.9% apart; scan shift simulation passes | the same |
-| wire length | against release 1.3, reason above 10% | 4,077,620 um, 0.2% less | 4,086,610 um |
-| clock skew (sign-off) | against release 1.3, reason above 10% | 0.508 ns, 52% more | 0.334 ns |
-| port register skew (sign-off) | against release 1.3, reason above 10% | 0.204 ns, 11% less | 0.229 ns |
-| macro clock insertion, func at slow | against release 1.3, reason above 10% | 1.637 to 2.346 ns, 0.011 to 0.719 ns before the registers' mean of 2.357 ns (`make macro-clock`) | 1.405 to 1.814 ns; 0.022 to 0.432 ns before 1.836 ns |
+| pin sides, supply taps, TopMetal2 | as the level `aisne_dmc` | clients west, DFI east, APB and test north; three TopMetal1 taps a rail north and three south; 0 TopMetal2 shapes | the same |
+| DFI data bus busy, idle read | at least 75%; at most 6 cycles | 79.4%; 5 cycles | the same |
+| setup in func at the slow corner | at least +0.50 ns | +0.691 ns | +0.734 ns |
+| hold, slow and fast corners, every mode | slack 0 or better | +0.010 ns worst (capture, fast) | +0.022 ns |
+| shift mode | setup and hold met | setup +1.331 ns, hold +0.014 ns | +1.072 ns, +0.032 ns |
+| static IR drop, full traffic | at most 1.6% | 0.72% (7.81 mV) at 22.13 mW | 0.65% (7.07 mV) |
+| static IR drop, shift at 50% toggle | at most 1.6% | 0.92% (9.97 mV) at 37.12 mW (own check `check-ir-shift`) | 1.01% (10.86 mV) |
+| shift power | at most 40.13 mW, no group above 25.9%, groups at most 10% apart | 37.12 mW; groups 24.4, 20.5, 14.8 and 21.9%; 7.2% apart (own check `check-ir-shift`) | 37.00 mW; 24.4, 20.7, 14.7 and 22.1% |
+| standard-cell area (goal) | at most 772,800 um2 | 739,415 um2 | 739,582 um2 |
+| power at full traffic (goal) | at most 22.20 mW | 22.13 mW (clock 7.22) | 21.66 mW (clock 6.82) |
+| hand-off IR report's power against the sign-off's | within 5% | 22.03 against 22.13 mW, 0.5% below | 21.57 against 21.66 mW |
+| reset trees | at most 8 levels; recovery in func at slow at least +0.375 ns | core 7 levels (183 buffers), APB 3 (25); recovery +3.664 ns (`make reset-report`) | 7 and 3; +4.102 ns |
+| clock-path slew | at most 0.19 ns at every clock pin, each mode and corner | 0.194 ns at one pin at slow, over (own check `check-clock-slew`; signoff/pending) | 0.177 ns |
+| DRC, LVS, antennas | clean, the kit's extra rules included | clean with the kit's deck, its extra rules not run; LVS and antennas clean | the same |
+| spare cells | at most 11,400 um2; the expected change in reach of every register | 948 cells, 11,360 um2, all free; every register within 328.1 um of a cluster (`final-floorplan`) | the same cells; 339.5 um |
+| scan | 16 balanced chains, lockup latches | 16 chains of 526 and 527, 8 lockup latches; groups 7.2% apart; scan shift simulation passes | the same |
+| wire length (sign-off) | against the level `aisne_dmc`, reason above 10% | 4,000,308 um, 3.1% more | 3,881,049 um |
+| clock skew (sign-off) | against the level `aisne_dmc`, reason above 10% | 0.391 ns, 7.5% less; port registers 0.233 ns, 51% more | 0.423 ns; port registers 0.154 ns |
+| macro clock insertion, func at slow | against the level `aisne_dmc`, reason above 10% | 1.466 to 2.117 ns, 0.066 to 0.717 ns before the registers' mean of 2.183 ns (`make macro-clock`) | 1.694 to 2.137 ns; -0.043 to 0.400 ns before 2.095 ns |
 
-The clock tree explains each difference over 10%. On derivative B's
-floorplan the tree builder keeps to buffers, the die is 191 um taller, and
-the branches of the enable channel run 1.4 mm south of the CPU band. The
-registers' mean clock arrival is therefore 0.52 ns later and their spread,
-the sign-off's clock skew, wider, and the macros, clocked earlier on purpose
-by the same rule as in release 1.3, lie further ahead of that mean. The port
-registers' skew is 11% smaller. Its cause was not broken down, and it is
-within the sign-off's bound, which the clocks check passes. The tree's area and power make the two goals missed (run
-area-b01).
-
-Closed in release 1.4, each with its run record: derivative B's plan and
-its review (specification, section Derivative B; Aisne-DMC design review,
-items 51 to 59), its floorplan judged at placement and global route
-(floorplan-b01), its routing closed for setup, hold and clock slew
-(route-b01), release 1.3's layout checksum checked by make signoff, and
-both levels in one make signoff (release-1.4). Open for derivative B: its
-cell area and power goals (area-b01), and the items of its own below. Open
-for release 1.3: nothing beyond the weaknesses listed below.
-
-## Release 1.3
-
-Release 1.3 is release 1.2's layout with a second change of function made
-on the base's spare cells in the metal layers alone: the sequencer stops
-requesting picks when the refresh count is 5 or less, where it stopped at 3
-or less, so that no pick is taken at the two edges before a due refresh
-(D - 2 and D - 1), as the specification (section REFRESH) and the reference
-model give. Before the change, a read whose handshake fell at D - 5 or D - 4
-was picked there and the refresh started 13 or 14 cycles after the model's
-cycle. The refresh check of the testbench now covers every handshake offset
-from D - 7 to D, and it was seen failing on release 1.2's RTL at D - 5 and
-D - 4 (run bench-stop-01). The cause, the RTL patch and the runs of the
-patched copy are in run rtl-stop-01, and doc/design_review.rst, items 48 to
-50, gives the eighth review's findings with their covers.
-
-`make spare-eco` makes the two metal revisions in order, each in a flow
-variant of its own: `release_1_2`, the REFRESH clamp made on the base as in
-release 1.2 and checked against the checksum of release 1.2's layout
-(eco/release_1_2_layout.sha256), and `release`, the pick stop of
-eco/refresh_stop.gates made on that layout. The second revision takes three
-spares of the cluster beside the sequencer's timer and routes only the nets
-that it touches, with every other wire held as in release 1.2, on Metal2
-and Metal3 (run eco-03). `make layout-diff` states the nets and the mask
-layers that differ between two layouts. Release 1.3 differs from release
-1.2 in 13 nets, and its masks in Via1, Metal2, Via2 and Metal3 alone, since
-the net that lost the moved pin keeps its wiring above Metal3 as a stub
-(runs eco-03 and eco-04).
-
-Closed in release 1.3, each with its run record: the pick stop before a
-due refresh (bench-stop-01, rtl-stop-01, eco-03, release-1.3), the
-constraints of every mode in the hand-off views, and the floorplan check's
-statement of the expected change still in reach of each register after a
-revision (handoff-02).
-
-## Release 1.2
-
-The base layers hold 948 spare cells in 31 clusters over every
-standard-cell region (specification, section Spare cells): 19 full clusters
-that each hold a change of three registers, a clock gate, a mux, a buffer
-and 24 logic gates, placed so that every register has one within the ECO
-distance of 450 um; 11 light clusters between them, so that no register is
-more than 350 um from a cluster; and one cluster beside the register bank
-with the AND2s of two 16-bit field clamps. A flow stage places them, fixed,
-before any logic is placed, with their inputs on shared tie cells and their
-outputs open, so that the base's timing, IR, routing and sign-off include
-them (runs spares-01 and spares-02).
-
-A change of function is made on the base's final database by `make
-spare-eco` (specification, section Engineering changes). The RTL and
-testbench changes are patches in eco/ that make applies to a copy, so that
-rtl/ and tb/ stay the base's and make rebuilds the base from them. The
-base's logic before the change is therefore kept as source, and
-eco/base_layout.sha256 holds a checksum of the base's cells, places, nets,
-wires and grid, recorded from the layout that run base-01 signed off.
-`make signoff` stops with a message if the base it builds gives another sum,
-since a change made as an ECO is only valid on the base it was written for.
-The gate description eco/refresh_clamp.gates gives the REFRESH clamp in the
-cell types of the spares, and the stage takes the nearest free spare of each
-type, wires it, and routes only the nets that it touches. The release's
-sign-off configuration holds the result to the base with a `[frozen]`
-table, and its equivalence check compares it with the synthesis of the
-changed RTL.
-
-Closed in release 1.2, each with its run record: spare cells in the base
-layers, with the reach of the expected change at every register measured by
-the floorplan check (spares-01, spares-02); the REFRESH clamp, its bench
-checks first seen failing on the release 1.1 RTL (bench-clamp-01) and made
-on 29 spares (eco-02, release-1.2); better tests for six mutant survivors of
-the draw with `--seed 4` (mutants-02). doc/design_review.rst, items 40 to
-47, gives the seventh review's findings on the spare and change plans with
-their covers.
+Two differences exceed 10%. The latest port register of derivative B is the
+display port's (`u_port_disp`), at the south end of the west band and 0.233
+ns after the port registers' mean, against the camera port's 0.154 ns
+before it in the level `aisne_dmc`: the display port is a sink of group 3's
+tree, whose other sinks stand in the east band and the camera and display
+band, and derivative B's die is 191 um taller. That is within the
+sign-off's bound of 0.5 ns, which the clocks check passes, and the cause was
+not broken down further. The macros are clocked earlier than the registers
+by the same rule at both levels, and derivative B's registers' mean arrival
+is 0.09 ns later, so its earliest macro stands 0.717 ns ahead of it.
 
 ## Hand-off views
 
@@ -234,35 +144,28 @@ team into build/views, and doc/integration.rst describes each file.
 
 The block builds from this checkout and the installed tools. `make test` is
 the test command that CI runs: the reference model's unit tests, the sign-off
-command's lock, design, bench, coverage and mutant checks on the release's
-RTL and testbench (the copy with the patches of eco/), the base's flow
-through detailed placement, spare cells included, with its checks
-(unconstrained endpoints, constraints that match nothing, macro legality,
-supply connections, the floorplan, scan and spare targets) and the
-equivalence check of that netlist against the base RTL, and the sign-off
-command's early constraint check on the placed base; then derivative B's
-flow through detailed placement with its floorplan check, the equivalence
-check of that netlist against the patched RTL, and the early check on the
-placed derivative. It took 4.5 minutes on a clean clone of commit 9d621ed
-with an empty HOME.
+command's lock, design, bench, coverage and mutant checks on the RTL and
+testbench, the flow of the level `aisne_dmc` through detailed placement,
+spare cells included, with its checks (unconstrained endpoints, constraints
+that match nothing, macro legality, supply connections, the floorplan, scan
+and spare targets) and the equivalence check of that netlist against the
+RTL, and the sign-off command's early constraint check on the placement;
+then the same for derivative B. It took 5.8 minutes on a clean clone of commit a196875 with an empty HOME.
 
 | command | what it does |
 |---|---|
 | `make test` | the CI run above |
 | `make bench-verilator` | the twelve testbench runs in Verilator; the simulator's targets are listed in tools/README.rst |
-| `make place`, `make layout`, `make eco` | placement; the whole flow of the base to GDS, spare cells included; the timing ECO on the routed base |
-| `make eco-source`, `make eco-synth` | the patches of eco/ applied to a copy of rtl/ and tb/ in build/eco/source, and that copy synthesized |
-| `make base-check`, `make spare-eco`, `make grid-check` | the base's checksum against eco/base_layout.sha256; the metal revisions made in order on the base's spare cells, release 1.2's change of eco/refresh_clamp.gates as flow variant `release_1_2`, checked against eco/release_1_2_layout.sha256, then release 1.3's change of eco/refresh_stop.gates on that layout as flow variant `release`, extracted and timed; the release's grid against the base's |
-| `make eco-paths` | setup and hold at the pins that the last revision moved and through the base nets that gained a pin, and slew on its new nets, each mode at the slow and fast corners |
-| `make layout-diff` | the nets whose wiring or pins differ between two final layouts with the layers of their changed shapes, and the GDS layers whose shapes differ (`DIFF_BEFORE=`, `DIFF_AFTER=`; the base and the release by default) |
-| `make views` | the base, its timing ECO, the base check, the spare-cell ECO and the hand-off views of the release in build/views (GDS, LEF, Liberty per mode and corner, netlist, SPEF per corner, SDC, scan chain definition, timing and IR reports); `make hand-off-views FINAL=folder` writes the views alone from a final layout already built |
+| `make place`, `make global-route`, `make layout`, `make eco` | placement; the clock tree and global route; the whole flow to GDS, spare cells included; the timing ECO on the routed layout |
+| `make views` | the layout, its timing ECO, the check against eco/aisne_dmc_layout.sha256 and the hand-off views in build/views (GDS, LEF, Liberty per mode and corner, netlist, SPEF per corner, SDC, scan chain definition, timing and IR reports); `make hand-off-views FINAL=folder` writes the views alone from a final layout already built |
+| `make layout-diff` | the nets whose wiring or pins differ between two final layouts (`DIFF_BEFORE=`, `DIFF_AFTER=`) with the layers of their changed shapes, and the GDS layers whose shapes differ |
 | `make ir-picture` | runs/ir.png, the static drop of the higher load over the outline, from the views' IR reports (`make signoff` draws it into build/checks/ir.png) |
+| `make reset-report`, `make macro-clock` | the reset trees' levels, buffers and recovery in each mode at both corners; the clock arrival at the macros and the registers in func at slow |
 | `make proofs` | outside CI: the equivalence proofs of three mutant survivors and of the four gated units against their ungated form, each with a negative case that must fail |
-| `make signoff` | from a clean checkout: `make views`, then `signoff run signoff/aisne_dmc.toml` on the release and every own check below on it, then `make signoff-b`; it fails if either level fails |
-| `make signoff-base` | the base alone: its layout and timing ECO, its views in build/views_base, `signoff run signoff/aisne_dmc_base.toml` on it and every own check |
-| `make place-b`, `make global-route-b`, `make layout-b`, `make eco-b` | derivative B from the patched copy of the RTL in build/flow_b with flow/config_b.mk: placement, the clock tree and global route, the whole flow to GDS, and its timing ECO |
+| `make signoff` | from a clean checkout, both levels side by side, each in a make of its own with its log in build/signoff: the views, then `signoff run` on the layout with its configuration and every own check below on it; it fails if either level fails |
+| `make place-b`, `make global-route-b`, `make layout-b`, `make eco-b` | derivative B in build/flow_b with flow/config_b.mk: placement, the clock tree and global route, the whole flow to GDS, and its timing ECO |
 | `make views-b`, `make signoff-b` | derivative B's layout, timing ECO, check against eco/aisne_dmc_b_layout.sha256 and hand-off views in build/views_b; then `signoff run signoff/aisne_dmc_b.toml` on it and every own check, into build/checks_b |
-| `make layout-picture-b` | runs/layout_b.png from derivative B's final layout |
+| `make layout-picture`, `make layout-picture-b` | runs/layout.png and runs/layout_b.png from each level's final layout |
 
 The project needs the installed `signoff` command, which is its sign-off:
 only its SIGNOFF PASS signs the block off. Synthesis, layout, simulation and
@@ -283,18 +186,17 @@ fail once on a bad input.
 | `check-scan-enable` | the scan_en tree reaches every scan flip-flop and clock gate within the shift-to-capture pause and no macro control pin, and its rise 4 ns after the capture edge comes after every flip-flop's capture edge and hold, at the fast and slow corners |
 | `check-clock-slew` | slew at every pin of the clock network (clock ports, buffers, muxes, clock gates, delay cells and the register, latch and macro clock pins) of the final layout in func, shift and capture at the slow, typical and fast corners, with each corner's extraction, against the clock-path limit of the final constraints (0.19 ns) |
 | `check-topmetal2`, `check-topmetal2-case` | TopMetal2 spacing (the kit's TM2.bR) and shape count; the case must fail |
-| `final-floorplan` | utilization, keep-out, pin sides, macro orientation, chains, shift clock group sizes (at most 10% apart), routing layers and the spare cells of the final layout, with the free spares in reach of each register; after a revision it names every register left short of the expected change, and the base must give every register all of it; CI runs it on the placement. `make spare-reach-case` is its case with one cluster's spares put to use |
+| `final-floorplan` | utilization, keep-out, pin sides, macro orientation, chains, shift clock group sizes (at most 10% apart), routing layers and the spare cells of the final layout, with the free spares in reach of each register; after a revision on the spares it names every register left short of the expected change, and with every spare free each register must have all of it; CI runs it on the placement. `make spare-reach-case` is its case with one cluster's spares put to use |
 | BIST fault detection | inside bench run `+test=bist`, with macro models that plant a fault in every macro, one of them seen only by the last read of March C- |
 | macros off in test mode | inside the bench: every macro model fails the run at a clock edge with a control pin high while `test_mode` is high (`+test=registers` runs capture and shift) |
 
 ## RTL freeze
 
 The RTL was frozen at commit db9e8e2. Later RTL changes need a reason from a
-report, a review or a failing test. Nine were made, each in the table below.
-The last two are made as ECOs on the base layout, so rtl/ keeps the base's
-RTL and make applies the changes, patches in eco/, to a copy of it.
-The outline and cell area at freeze are in the specification, section
-Floorplan.
+report, a review or a failing test. Twelve were made, each in the table
+below. Releases 1.2 and 1.3 made theirs as ECOs on the base layout, and
+since release 1.5 rtl/ holds them. The outline and cell area at freeze are
+in the specification, section Floorplan.
 
 | change | reason | covered by |
 |---|---|---|
@@ -305,8 +207,11 @@ Floorplan.
 | The read fanout loads its input register only with `dfi_rddata_valid` and each band mouth only with its `fill_next` bit, behind five clock gates. | 348 flip-flops, 1.76 mW, as above. | proof `gating_read_fanout`, bench, equivalence check |
 | Each write buffer loads its port A pin registers only with `intake_valid`, and its DOUT captures only at the edge after a read of their port, behind three clock gates. | 288 flip-flops and about 1.3 mW in each, as above. | proof `gating_write_buffer`, with a macro model that holds DOUT between reads; bench `+test=bist` for the captures |
 | Each read buffer loads its port A data register only with `fill`, and its DOUT captures only at the edge after a read of their port, behind three clock gates. | 242 flip-flops and about 1.05 mW in each, as above. | proof `gating_read_buffer`, as for the write buffers; bench |
-| A write to `REFRESH` stores the lower of the written `INTERVAL` and 1092, as a write to `CLIENT0` stores the lower of `RATE` and `SAF_RATE_MAX`. Made as an ECO patch on the base layout (eco/refresh_clamp_rtl.patch). | The interface gives an `INTERVAL` above 1092 as breaking the DRAM's refresh requirement, yet the register stored any 16-bit value, so one wrong write could let refreshes lapse and corrupt every client's data. | the bench's new `REFRESH` checks (eco/refresh_clamp_bench.patch); the reference model's unit tests; the sign-off's equivalence and rtl checks on the release netlist |
-| The pick request stops when the refresh count is 5 or less, where it stopped at 3 or less, so that no pick is taken at D - 2 or D - 1 before a due refresh. Made as an ECO on release 1.2's layout (eco/refresh_stop_rtl.patch, eco/refresh_stop.gates). | The refresh check at every handshake offset (eco/refresh_stop_bench.patch) failed at D - 5 and D - 4 on release 1.2's RTL (run bench-stop-01): the sequencer let the arbiter pick at D - 2 and D - 1, where the specification and the reference model take no pick from D - 2, so the refresh started 13 or 14 cycles late. | the bench's refresh check from D - 7 to D and the latency, chains and workload runs within their bounds (run rtl-stop-01); the reference model's unit tests; the sign-off's equivalence and rtl checks on the release netlist |
+| A write to `REFRESH` stores the lower of the written `INTERVAL` and 1092, as a write to `CLIENT0` stores the lower of `RATE` and `SAF_RATE_MAX`. Made as an ECO on the base layout in release 1.2 (eco/refresh_clamp_rtl.patch), in rtl/ since release 1.5. | The interface gives an `INTERVAL` above 1092 as breaking the DRAM's refresh requirement, yet the register stored any 16-bit value, so one wrong write could let refreshes lapse and corrupt every client's data. | the bench's new `REFRESH` checks (eco/refresh_clamp_bench.patch); the reference model's unit tests; the sign-off's equivalence and rtl checks on the release netlist |
+| The pick request stops when the refresh count is 5 or less, where it stopped at 3 or less, so that no pick is taken at D - 2 or D - 1 before a due refresh. Made as an ECO on release 1.2's layout in release 1.3 (eco/refresh_stop_rtl.patch, eco/refresh_stop.gates), in rtl/ since release 1.5. | The refresh check at every handshake offset (eco/refresh_stop_bench.patch) failed at D - 5 and D - 4 on release 1.2's RTL (run bench-stop-01): the sequencer let the arbiter pick at D - 2 and D - 1, where the specification and the reference model take no pick from D - 2, so the refresh started 13 or 14 cycles late. | the bench's refresh check from D - 7 to D and the latency, chains and workload runs within their bounds (run rtl-stop-01); the reference model's unit tests; the sign-off's equivalence and rtl checks on the release netlist |
+| The safety processor's read beats go from the flop buffer into a free slot of the port's seven-beat output stage in their fill cycle, each handshake returns a slot over two registers, the atom is freed at the handshake of beat 15, and the flop buffer keeps beats 7 to 15 alone. The arbiter shifts with scan group 2. | Beat k reached `saf_rdata` at S+21+k, seven cycles after the specification's table, because the port read each beat back across the field (run rtl-defects-01). Beats 0 to 6 always find a slot, so their storage could never be read. | bench `+test=safety` (beat timing and pauses before every beat), `a_early_beat_sent`; the floorplan check's group balance |
+| No READ is eligible while four READs are outstanding, counted from the grant to the fanout's pop of their tag. | At a PHY read return latency above about 42 cycles the fifth tag overwrote the first in the four-entry FIFO (run rtl-defects-01). | bench `+test=chains` at latencies 43, 48, 64 and 100; `a_tag_room`, `a_read_count` |
+| The core loads no status snapshot while it is in reset. | A core reset could reload `status_set` inside the APB side's capture window and tear the status copy (run rtl-defects-01). | `a_status_set_held` and `a_status_set_kept`, fired by the core reset sweep of `+test=core_reset` on the released RTL |
 
 ## Documents
 
@@ -316,161 +221,129 @@ Floorplan.
 - doc/integration.rst: notes for chip integration and the hand-off views
 - doc/design_review.rst: the review findings and what covers each
 - runs/: the table of runs (runs.csv) and a record of each run that decided
-  something; runs/layout.png is written by `make layout-picture` from the
-  layout of release 1.3, and runs/ir.png by `make ir-picture` from that of
-  release 1.2, whose worst drop at the higher load is the same (11.03 mV);
-  runs/layout_b.png by `make layout-picture-b` from derivative B's layout of
-  commit 9d621ed (its recorded checksum)
+  something; runs/layout.png, runs/layout_b.png and runs/ir.png are drawn by
+  `make layout-picture`, `make layout-picture-b` and `make ir-picture` from
+  the layouts of release 1.5's release run
 
 ## Open items and known weaknesses
 
-- Derivative B is not signed off. Its cell area is 780,506 um2 against the
-  goal of 772,800 um2 and its power at full traffic 22.45 mW against
-  22.20 mW, both release 1.3's goals, after three attempts (run area-b01).
-  The excess is the clock tree's: on this floorplan the tree builder keeps
-  to buffers and the tree takes 32,251 um2 and 7.26 mW against release
-  1.3's 24,694 um2 and 6.64 mW. Both rows stand in signoff/pending, and its
-  sign-off runs without the release bars. A tree of inverters met neither
-  the slew limit nor less area.
-- Derivative B's spare clusters break the rule of the specification's
-  section Spare cells that keeps them 315 um from the channels' ends and
-  170 um east of the field, since with it no placement of the budgeted
-  clusters reaches every register (Aisne-DMC design review, item 59).
-  Global route has no overflow there, and the register distance is 329.9 um
-  against 350 um, the margin that the clusters' places leave.
-- Derivative B's netlist holds nine clock gates more than its RTL, copies of
-  the write buffers' intake and capture gates placed in the enable channel.
-  The sign-off's equivalence check proves the netlist against the RTL with
-  them.
-- The enables of the CPU and ADAS buffers cross derivative B's field north
-  to south twice, about 4.4 mm from port to mouth for the CPU, each leg from
-  one register to the next (Aisne-DMC design review, item 57).
-- Derivative B's chains hold the same cells on the same clocks as release
-  1.3's, in another order, so its chain definition is its own
-  (build/views_b/aisne_dmc_chains.txt).
-- Global route ends 1 track over its adjusted capacity, with a clean
-  detailed route, at the ADAS channel's west end (x 309.6 um, y 907.2 um),
-  the place of every earlier draw (runs/spares-02.rst). Release 1.1's draw
-  ended 5 tracks over.
-- The area goal is met by 1,411 um2 in one placement draw. Draws of the
-  same flow differed by about 8,000 um2 of cell area in run repair-01, so
-  another draw, such as one at a different thread count, can miss it.
-  Plans that made room for a second clamp's comparison at the register bank
-  took over 2,000 hold buffers and missed the goal (run spares-02).
-- The register bank's spare cluster holds the AND2s of two 16-bit field
-  clamps and the comparison of one. After the REFRESH clamp, a second clamp
-  of the same form finds its AND2s but stops at its third NOR3, 485 um away
-  (run spares-02). The spare diodes have their pin open in the base, and
-  the frozen check counts a spare with no connection in the start layout as
-  an added cell once it is wired, so a later change that takes a diode for
-  the antenna rule would read one added cell (doc/design_review.rst, item
-  45). The REFRESH clamp took no diode.
-- Release 1.2's revision, which release 1.3 keeps, let the router
-  reroute one untouched net beside its own (58 nets rerouted where the
-  change touched 57, runs/release-1.2.rst). Release 1.3's revision holds
-  every other wire and rerouted only the 13 nets that it touches (run
-  eco-03).
-- The net `_07164_`, which lost the moved pin in release 1.3, keeps 115 um
-  of Metal5 with two via stacks as a stub that ends open where the branch
-  was cut, so that the revision changes no mask above Metal3. The router's
-  check lists the stub's seven dead ends apart, as faults on fixed wire,
-  and does not count them (tools/README.rst). The sign-off's routing, LVS,
-  antenna and DRC checks pass with it (runs eco-04 and drc-04).
-- After release 1.3 the expected change of the specification's section
-  Spare cells is still in reach of every register, but with none to spare
-  at the fewest, as in the base: 24 free logic gates within 450 um of
-  `u_flop_buffer.deliver_data[52]`, the expected change's figure (own check
-  `final-floorplan`). A later change that takes a logic gate near the
-  safety buffers may leave registers there short, and the check will name
-  them.
-- An `INTERVAL` of 30 or less now leaves no pick at all, since picks stop
-  two edges before each due refresh and a refresh takes 28 cycles. Release
-  1.2 still served requests at 29 and 30. The interface states it
-  (Registers, `REFRESH`), and the specification's rules are unchanged
-  (doc/design_review.rst, item 49).
-- The gate description of release 1.3 was proved equivalent to the
-  synthesis of the patched RTL before layout, applied to release 1.2's
-  netlist (run rtl-stop-01), but that probe's negative case, release 1.2's
-  netlist against the same reference, ended undecided after 508 s, so the
-  probe was not seen to fail. The sign-off's equivalence check on the
-  release, which passed, is the cover.
-- Utilization is 51.0% of the released outline against the statement of
-  work's 52%, since the outline was set from release 1.0's cell area. The
-  floorplan check's bounds are 49.5% to 54.5%.
-- Mutants: with the default draw every mutant is caught. With `--seed 4`
-  one of 30 survives, the safety buffer's `atom_free` that loses its reset,
-  which changes no output since its only reader is held in reset by the
-  same signal and loads 0 at the first edge of any reset (run mutants-02,
-  argued, not proved). With `--seed 2` six of 50 survive and both bars
-  still pass (run gating-01). The status copy
-  loaded a cycle late is now caught by `+test=apb_reset`. `make proofs`, which runs outside
-  CI, proves three survivors equal to the RTL at every output of their
-  module, for all inputs and across resets of the specification's minimum
-  length with the clock running. These are the APB side's commit
-  acknowledge synchronizer that loses its reset (in `dmc_regs_apb`), and the
+- Derivative B is not signed off. Its own check `check-clock-slew` reads
+  0.194 ns at the slow corner, against the final constraints' limit of
+  0.19 ns, at one input of its clock tree, 330 um from an `sg13g2_buf_16`
+  that has no larger size (run release-1.5). A buffer halfway along that
+  wire, put in by the ECO, read 0.313 ns at its own input and was not kept.
+  The row stands in signoff/pending.
+- The kit's extra DRC rules and density were not run on release 1.5's
+  layouts: the sign-off leaves them out of a release run above 10,000
+  cells, and no separate run of them was made.
+- The placements of both levels read utilization under the floorplan
+  targets, 49.0% against 52% +- 2.5 and derivative B's 50.4% against 52% +-
+  1.0, so CI's floorplan check holds both open under their rows in
+  signoff/pending (run route-08). The final layouts read 50.1% and 51.2% and
+  pass. Release 1.5's RTL needs about 36,000 um2 less cell area than release
+  1.3's, and the outlines were set from earlier cell areas. The locked die
+  areas allow the level `aisne_dmc` about 51.5% and derivative B about 52%
+  at the final layout, and neither smaller outline was laid out.
+- A PHY whose read return latency exceeds about 40 cycles holds back the
+  fifth READ of a chain until a tag returns, so READs no longer chain back
+  to back and the specification's latency bounds and rates, derived for the
+  interface's PHY, do not cover it. The hold starts at 41 cycles, two cycles
+  before the four-entry FIFO would overflow (Aisne-DMC design review, item
+  60 and the tenth review).
+- The status copy is whole across a core reset only because the reset's
+  minimum length, 65 ns, outlasts the APB side's last capture on a dropped
+  request, at most 60 ns after the drop. No timing check guards the order
+  of the status gate's reset term against the reset tree in another
+  synthesis (design review, item 62). The assertions that catch a reload
+  in the capture window run on the RTL only.
+- The bench's `+test=ordering` fails at seeds 6 and 8 of 1 to 40, on the
+  RTL before and after release 1.5's change, because its scoreboard gives a
+  shared-address READ to the safety client where the RTL's tag gives it to
+  the CPUs, which is correct. The sign-off runs seed 1, which passes.
+- Mutants: with the default draw 29 of 30 are caught. The survivor, the
+  ADAS read path's `issue_read` that loses its reset, takes 0 at the first
+  edge of any reset from `issue_now`, which the same reset holds at 0, and
+  reaches before that edge only inputs held in reset (argued, not proved;
+  the sign-off's proof stopped at its 8-frame limit). With `--seed 2`
+  survivors stand in `dmc_sync` (the commit acknowledge synchronizer that
+  loses its reset), in the ADAS port's `take_valid` and in four lines of
+  `dmc_bist`, none in release 1.5's change and none given a new test.
+  `make proofs`, which runs outside CI, proves three earlier survivors equal
+  to the RTL at every output of their module, for all inputs and across
+  resets of the specification's minimum length with the clock running: the
+  APB side's commit acknowledge synchronizer that loses its reset, and the
   BIST element code set in IDLE instead of SETUP and the BIST quiet counter
   that still reaches its value in four cycles (in `dmc_bist`). Each mutation
   is a patch in tests/cases/mutants applied to a copy of the RTL, and each
   proof has a nearby observable mutation as a negative case, which must
-  fail. Two claims are argued, not shown. The ADAS write intake's valid that
-  loses its reset takes 0 from its inputs at the first clock edge of a
-  reset, and the write buffer takes it only into a register that the same
-  reset holds at 0. Its proof on the port with its write buffer
-  (`make proofs-port`) was still undecided after 15 minutes. The
-  sequencer-idle term of the BIST start needs a grant or an initialization
-  start in the cycle before a start, which the four quiet cycles rule out.
-  The sixth survivor came with the datapath gating. It drives the BIST read
-  enable with its RUN value in every state of `dmc_bist`, while BIST_MEN is
-  low. In release 1.0 that reached only the macros' BIST_REN pins, and the
-  sign-off set it aside as a change of a RAM's idle pins. It now also reaches
-  `bist_reading`, the enable of each buffer's capture gates, so it is no
-  longer set aside. Argument, not a proof of the mutant itself: the proofs
-  `gating_write_buffer` and `gating_read_buffer` show every output of each
-  buffer equal to its ungated form for all inputs, the BIST read enable
-  included, so the mutant changes no more than it did in release 1.0. No test
-  can catch it, since no output changes.
+  fail. The BIST read enable driven with its RUN value in every state
+  changes no output, as the proofs `gating_write_buffer` and
+  `gating_read_buffer` show for the buffers' outputs (argued for the
+  mutant itself).
 - The proofs of the gated buffers use a macro model (proofs/sram_model.sv)
   with the kit model's pins, BIST multiplexer, write-through and DOUT held
-  between reads, which stores only the last word written. They show that
-  every write and read reaches the macro pins as before, and they hold
-  `scan_en` at 0, as the equivalence check does, since in shift every
-  flip-flop loads its scan input.
+  between reads, which stores only the last word written. They hold
+  `scan_en` at 0, as the equivalence check does.
+- Derivative B's spare clusters break the rule of the specification's
+  section Spare cells that keeps them 315 um from the channels' ends and
+  170 um east of the field, since with it no placement of the budgeted
+  clusters reaches every register (design review, item 59). Global route
+  has no overflow there.
+- Derivative B's netlist holds nine clock gates more than its RTL, copies of
+  the write buffers' intake and capture gates placed in the enable channel,
+  which the sign-off's equivalence check proves with them.
+- The enables of the CPU and ADAS buffers cross derivative B's field north
+  to south twice, about 4.4 mm from port to mouth for the CPU, each leg from
+  one register to the next (design review, item 57).
+- Each level has its own chain definition (build/views/aisne_dmc_chains.txt
+  and build/views_b/aisne_dmc_chains.txt): the same cells on the same
+  clocks in another order.
+- Global route of the level `aisne_dmc` ends with 7 gcell edges 1 track over
+  their adjusted capacity and derivative B's with 1, each with free tracks,
+  and both detailed routes are clean.
+- The register bank's spare cluster holds the AND2s of two 16-bit field
+  clamps and the comparison of one, so a second clamp's comparison is short
+  of about nine gates there (specification, section Spare cells). The spare
+  diodes have their pin open, and the sign-off's frozen check would count a
+  spare with no connection in the start layout as an added cell once it is
+  wired (design review, item 45).
+- The expected change of the specification's section Spare cells is in
+  reach of every register with none to spare at the fewest: 24 free logic
+  gates within 450 um of `u_flop_buffer.g_read_beat[0].value[51]` (own check
+  `final-floorplan`).
+- The ECO's setup step has no larger cell for a `sg13g2_nand3_1` with a
+  1.80 ns output slew on two BIST paths of the level `aisne_dmc`; the paths
+  met the floor after the step sized the driver before it (run route-08).
+- An `INTERVAL` of 30 or less leaves no pick at all, since picks stop two
+  edges before each due refresh and a refresh takes 28 cycles. The
+  interface states it (section REFRESH).
 - The grid has no Metal5 stripes over the standard-cell rows (the
   specification, section Power grid, gives the reason).
-- The shift clock groups hold even flip-flop counts (8.9% apart) but not
-  even power: groups 0 to 3 take 24.1%, 19.5%, 15.1% and 24.1% of the shift
-  power (own check `check-ir-shift`, release-1.2), because the trees of
-  groups 0 and 3 are the longest and clock the macros. They are not
-  contiguous regions either. Group 1 holds the west band's safety, ADAS and
-  camera ports and the BIST controller in the north band, group 3 the
-  display port in the west band's south end, the camera and display band
-  and the east band, and group 0 the CPU port, the CPU and ADAS channels and
-  the north band. The 10% balance holds only at `QUEUE_DEPTH` 8 or more
-  (doc/design_review.rst, item 31).
-- Crosstalk is not measured by the sign-off. The router's own estimate
-  flags no reset tree net since the trees' upper nets run on Metal4 and
-  Metal5 (run reset-02). It warns that about 450 shared tie nets into the
-  macros hold many pins or much wire, which was not analysed (run ties-01).
-  The port nets from `rst_n` and `apb_presetn` to the synchronizers are
-  outside the trees and left to the repair.
-- The sign-off reads a clock skew of 0.334 ns and a port register skew of
-  0.229 ns in release 1.2 (0.402 and 0.250 ns in release 1.1, 0.306 and
-  0.191 ns in release 1.0), since the SRAMs are
-  clocked earlier on purpose and the gated branches sit beside free ones.
-  Its clocks check passes, and hold is met with the padding counted in the
-  area.
+- The shift clock groups hold even flip-flop counts (7.2% apart) but not
+  even power (groups 0 to 3 take 24.4%, 20.7%, 14.7% and 22.1% of the shift power, own check `check-ir-shift`), because the trees
+  of groups 0 and 3 are the longest and clock the macros. They are not
+  contiguous regions either: group 1 holds the west band's safety, ADAS and
+  camera ports and the BIST controller in the north band, group 2 the
+  safety buffers and the arbiter in the east band, group 3 the display port,
+  the camera and display band and the rest of the east band, and group 0 the
+  CPU port, the CPU and ADAS channels and the north band. The 10% balance
+  holds only at `QUEUE_DEPTH` 8 or more (design review, item 31).
+- Crosstalk is not measured by the sign-off. The router warns that about
+  450 shared tie nets into the macros hold many pins or much wire, which was
+  not analysed (run ties-01).
+- The sign-off reads a clock skew of 0.423 ns and a port register skew of
+  0.154 ns, since the SRAMs are clocked earlier on purpose and the gated
+  branches sit beside free ones. Its clocks check passes, and hold is met
+  with the padding counted in the area.
 - The timing tool's slew report does not hold clock pins to the
   constraints' clock-path limit, so only the own check `check-clock-slew`
-  measures it. The tightest pin reads 0.181 ns against 0.19 ns at the slow
-  corner in release 1.2 (0.178 ns in 1.1), and the tree stage sizes the clock nets from placement estimates
-  with a margin taken from one layout (run clkslew-02).
+  measures it, and the tree stage sizes the clock nets from placement
+  estimates with a margin taken from one layout (run clkslew-02).
 - The timing models written by `make views`, one per mode and corner, read
   the corner's extraction, which scales the wire capacitance of one
   extraction and keeps its resistance. The fast ones use the SRAMs' view at
   -55 C, since the kit has none at -40 C. No model times the change of
   scan_en between shift and capture, which each mode holds constant.
-- The hand-off IR report of full traffic reads 0.4% less power than the
-  sign-off (21.57 against 21.66 mW in release 1.2): the power tool gives the
-  SRAMs' read data outputs no activity, as run handoff-01 measured on
-  release 1.0. The difference of releases 1.1 and 1.2 was not broken down by
-  class.
+- The hand-off IR report of full traffic reads less power than the
+  sign-off, since the power tool gives the SRAMs' read data outputs no
+  activity (run handoff-01).
