@@ -30,8 +30,9 @@ Earlier releases: 1.4 (commit 9d621ed, run release-1.4) added derivative B
 to release 1.3 (commit c70a0ef, run release-1.3), whose layout was release
 1.2's (commit e998a4d, run release-1.2) with a second change of function on
 the base's spare cells; release 1.2 made the first such change on the base
-of run base-01. Releases 1.1 (commit d72438e) and 1.0 (commit 3645a21) have
-their runs too. The Makefile of each commit rebuilds it. The metal revisions
+of run base-01. Releases 1.1 (commit d72438e, run release-1.1) and 1.0
+(commit 3645a21, run release-1.0) came before. The Makefile of each commit
+rebuilds it. The metal revisions
 of releases 1.2 and 1.3, their patches and gate descriptions in eco/, the
 revision scripts in flow/ (`spare_eco.tcl` and the scripts that it sources)
 and scripts/eco_paths.tcl are outside the build and CI from release 1.5 on;
