@@ -2623,8 +2623,8 @@ The straps east of the keep-out's west edge end at its top. The die is
 from its taps against 813 um. The static drop of a grid fed at both ends
 grows about with the square of that distance, 1.25 times, which would take
 release 1.3's 0.60% at full traffic and 1.02% in shift to about 0.75% and
-1.28% (estimate), within the 1.6% of section `Power grid`_. Run release-1.4 measured 0.77% at
-full traffic and 0.98% in shift on the routed layout.
+1.28% (estimate), within the 1.6% of section `Power grid`_. Run release-1.5 measured 0.72% at
+full traffic and 0.92% in shift on the routed layout.
 
 Clock groups, resets and spares
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -2682,7 +2682,9 @@ same clock, enable and test enable as its gate, so the function is the
 RTL's. Without them each gate's branch crossed the macro rows between its
 band's channel and the enable channel and read up to 0.35 ns of slew at
 the slow corner on the routed layout, and with them the worst clock pin
-reads 0.178 ns (runs route-b01 and area-b01).
+read 0.178 ns (runs route-b01 and area-b01). On the layout of release 1.5
+one tree buffer's input, 330 um from an ``sg13g2_buf_16``, reads 0.194 ns
+at the slow corner, over the limit (run release-1.5).
 
 Engineering changes
 -------------------
