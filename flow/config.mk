@@ -95,4 +95,5 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl
 # decaps before detailed routing, which routes clean beside them; placed at the finishing stage they
 # broke M1.b, so the finishing stage fills with fill cells alone
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/decaps.tcl
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/post_route.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

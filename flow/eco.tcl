@@ -28,12 +28,23 @@ set changed {}
 # margin covers an end that shares its input net with a padded one: init_wait[9] lost 9 ps at slow and
 # 3 ps at fast when refresh_interval[9] got its delay cell
 set hold_margin 0.01
+# an output port's delay counts from the register nearest the tree's mean arrival, which the ECO's
+# own cells can move to another register. on derivative B's layout of the routed clock repair the
+# new reference pin arrived 45 ps later at the fast corner, and 31 dfi_wrdata ends lost that much
+set port_hold_margin 0.06
 set worst {}
 foreach list [glob $::env(ECO_TIMING)/base_*.hold] {
   set file [open $list]
   foreach line [split [string trim [read $file]] \n] {
     lassign $line pin slack
-    if { $pin ne "" && $slack < $hold_margin && (![dict exists $worst $pin] || $slack < [dict get $worst $pin]) } {
+    if { $pin eq "" } {
+      continue
+    }
+    set margin $hold_margin
+    if { [llength [get_ports -quiet $pin]] } {
+      set margin $port_hold_margin
+    }
+    if { $slack < $margin && (![dict exists $worst $pin] || $slack < [dict get $worst $pin]) } {
       dict set worst $pin $slack
     }
   }
@@ -57,7 +68,7 @@ foreach {name slack} [lsort -stride 2 -index 1 -real $worst] {
   # one sg13g2_dlygate4sd1_1 gave 75 to 80 ps at the fast corner ahead of an output port's buffer
   # (apb_prdata, shift, from -0.082 to -0.004 ns), so a larger shortfall takes a longer cell, as
   # long as the setup slack at slow covers its extra delay there (0.08 and 0.36 ns)
-  set shortfall [expr { $hold_margin - $slack }]
+  set shortfall [expr { ([llength $port] ? $port_hold_margin : $hold_margin) - $slack }]
   set delay_master sg13g2_dlygate4sd1_1
   if { $shortfall > 0.06 && ($setup eq "none" || $setup > 0.4) } {
     set delay_master sg13g2_dlygate4sd2_1

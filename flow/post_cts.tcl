@@ -280,5 +280,75 @@ for { set pass 1 } { $pass <= 4 } { incr pass } {
 }
 utl::info FLW 997 "clock nets over [format %.3f [expr { $slew_limit - 0.055 }]] ns (trunks and largest drivers [format %.3f [expr { $slew_limit - 0.021 }]] ns) at the slow corner: $resized drivers resized, $split nets split"
 
+# clock slew along the global routes
+# the macros close every upright layer over the field, so a clock net between two channels runs
+# round a row through a column gap or the field's edge, up to three times its length by placement.
+# the estimate from placement missed such a net by 0.05 ns on release 1.5's derivative B. on the
+# 3,837 clock nets off the trunks of release 1.5's two layouts, extraction read at most 0.037 ns
+# above the larger of the estimates from placement and from the global routes, so each such net is
+# held to the limit less 0.045 ns by both. a largest driver gets a buffer halfway along the route to
+# its worst load. nets whose pins span less than 100 um stay with the margins above, since on those
+# extraction read at most 0.023 ns above the estimate from placement. the trunks, whose wide rule
+# the global routes do not price, are judged after detailed routing (flow/post_route.tcl)
+source [file join [file dirname [info script]] clock_route.tcl]
+
+set routed_resized 0
+set routed_split 0
+set routed_limit [expr { $slew_limit - 0.045 }]
+set short_span [ord::microns_to_dbu 100.0]
+for { set pass 1 } { $pass <= 8 } { incr pass } {
+  detailed_placement
+  global_route -allow_congestion
+  set drivers {}
+  foreach pin [get_pins -hierarchical *] {
+    if { [get_property $pin direction] eq "output" && [sta::is_clock $pin] } {
+      lappend drivers $pin
+    }
+  }
+  set worst [dict create]
+  foreach estimate {placement global_routing} {
+    estimate_parasitics -$estimate
+    foreach pin $drivers {
+      set slew [get_property $pin slew_max]
+      foreach load [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
+        set slew [expr { max($slew, [get_property $load slew_max]) }]
+      }
+      if { ![dict exists $worst $pin] || $slew > [dict get $worst $pin] } {
+        dict set worst $pin $slew
+      }
+    }
+  }
+  set changed 0
+  foreach pin $drivers {
+    set cell [get_cells -of_objects $pin]
+    set inst [$block findInst [get_full_name $cell]]
+    set net [[$inst findITerm [get_property $pin lib_pin_name]] getNet]
+    set span [$net getTermBBox]
+    if { [dict get $worst $pin] <= $routed_limit || [$inst isDoNotTouch] || [$net getNonDefaultRule] ne "NULL"
+         || [$span dx] + [$span dy] < $short_span } {
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    if { [dict exists $next_size $master] && [dict get $next_size $master] ne $master } {
+      replace_cell $cell [dict get $next_size $master]
+      incr routed_resized
+      incr changed
+    } elseif { [llength [split_on_route $pin clock_route]] } {
+      incr routed_split
+      incr changed
+    } else {
+      utl::warn FLW 995 "clock net [$net getName] reads [format %.3f [dict get $worst $pin]] ns at the slow corner, with no free place in the middle of its route"
+    }
+  }
+  if { $changed == 0 } {
+    break
+  }
+}
+if { $changed } {
+  utl::warn FLW 992 "clock nets still changed in the last pass along the global routes"
+}
+utl::info FLW 993 "clock nets over [format %.3f $routed_limit] ns at the slow corner by placement or global routes: $routed_resized drivers resized, $routed_split nets split"
+estimate_parasitics -placement
+
 repair_timing_helper
 detailed_placement
