@@ -1,1 +1,1 @@
-544918e79b8e3b318b03df3d1ab20a281f6912a2a866406151c4cc02047aeaf7  360895 cells, 30253 nets
+f68e5237c7110314bfb712f063370d283fd693426ddc51b230d97897451dc1c3  358321 cells, 30450 nets

@@ -1,1 +1,1 @@
-b3eb8c253056dca2ba20b86cd3598c7c778d14836f4c9fc4a26c47507cbcf31e  366490 cells, 30320 nets
+ac4142f4c208c688928f9acff9186e9e1a2c07bfd725e8c14b772449791829c1  366311 cells, 30643 nets

@@ -111,18 +111,14 @@ proc path_middle { path } {
   return {}
 }
 
-# a clock net's loads behind the middle of the route to its worst load go onto a new buffer there,
-# an sg13g2_buf_16 behind a driver of size 16 and an sg13g2_buf_8 behind any other, and the new net
-# keeps the net's routing rule. returns the buffer, or nothing where the route has no free place near
-# its middle
+# a clock net's loads behind the middle of the route to its worst load go onto a new sg13g2_buf_8
+# there. an sg13g2_buf_16 drew 16 uW at full traffic for its own switching, twice as much, and the
+# trunks' wide rule on the new net sent its route round the field's edge. returns the buffer, or
+# nothing where the route has no free place near its middle
 proc split_on_route { pin name } {
   set block [ord::get_db_block]
   set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
   set net [[$inst findITerm [get_property $pin lib_pin_name]] getNet]
-  set buffer_master sg13g2_buf_8
-  if { [string match *_16 [[$inst getMaster] getName]] } {
-    set buffer_master sg13g2_buf_16
-  }
   lassign [[$inst findITerm [get_property $pin lib_pin_name]] getAvgXY] found x y
   set loads {}
   set far_load {}
@@ -151,12 +147,8 @@ proc split_on_route { pin name } {
   }
   set grid [$block getGCellGrid]
   set step [expr { [lindex [$grid getGridX] 1] - [lindex [$grid getGridX] 0] }]
-  set buffer [insert_buffer -buffer_cell $buffer_master -load_pins $behind \
+  set buffer [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $behind \
     -location [list [ord::dbu_to_microns $middle_x] [ord::dbu_to_microns $middle_y]] -buffer_name $name -net_name $name]
-  set rule [$net getNonDefaultRule]
-  if { $rule ne "NULL" } {
-    [[[$block findInst [get_full_name $buffer]] findITerm X] getNet] setNonDefaultRule $rule
-  }
   utl::info FLW 994 "clock net [$net getName] ([format %.0f [ord::dbu_to_microns [expr { [llength $path] * $step }]]] um of route): [llength $behind] of [llength $loads] loads on [get_full_name $buffer] at ([ord::dbu_to_microns $middle_x], [ord::dbu_to_microns $middle_y])"
   return $buffer
 }

@@ -31,7 +31,7 @@ set hold_margin 0.01
 # an output port's delay counts from the register nearest the tree's mean arrival, which the ECO's
 # own cells can move to another register. on derivative B's layout of the routed clock repair the
 # new reference pin arrived 45 ps later at the fast corner, and 31 dfi_wrdata ends lost that much
-set port_hold_margin 0.06
+set port_hold_margin 0.05
 set worst {}
 foreach list [glob $::env(ECO_TIMING)/base_*.hold] {
   set file [open $list]

@@ -190,7 +190,10 @@ foreach macro $macros {
 # the final constraints limit the transition of every clock pin to 0.19 ns, and the repairs leave the
 # clock nets alone. on run area-01's layout extraction read up to 55 ps above this estimate on nets
 # off the trunks driven by a cell with a larger size, and up to 21 ps on trunks and under the largest
-# cells. each such net gets the next size of its driver until its pins meet the limit less that gap
+# cells. each such net gets the next size of its driver until its pins meet the limit less a gap:
+# 21 ps on trunks and under the largest cells, and 37 ps elsewhere, where the long nets that missed
+# by more are judged again along their global routes below and every net after routing. a gap of
+# 55 ps enlarged about 50 more drivers, and derivative B's power rose over its goal
 set slew_limit 0.19
 set next_size {
   sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16
@@ -230,7 +233,7 @@ for { set pass 1 } { $pass <= 4 } { incr pass } {
     set net [[$inst findITerm [get_property $pin lib_pin_name]] getNet]
     set master [[$inst getMaster] getName]
     if { [dict exists $next_size $master] && [$net getNonDefaultRule] eq "NULL" } {
-      set gap 0.055
+      set gap 0.037
     } else {
       set gap 0.021
     }
@@ -278,7 +281,7 @@ for { set pass 1 } { $pass <= 4 } { incr pass } {
   }
   estimate_parasitics -placement
 }
-utl::info FLW 997 "clock nets over [format %.3f [expr { $slew_limit - 0.055 }]] ns (trunks and largest drivers [format %.3f [expr { $slew_limit - 0.021 }]] ns) at the slow corner: $resized drivers resized, $split nets split"
+utl::info FLW 997 "clock nets over [format %.3f [expr { $slew_limit - 0.037 }]] ns (trunks and largest drivers [format %.3f [expr { $slew_limit - 0.021 }]] ns) at the slow corner: $resized drivers resized, $split nets split"
 
 # clock slew along the global routes
 # the macros close every upright layer over the field, so a clock net between two channels runs
@@ -286,15 +289,15 @@ utl::info FLW 997 "clock nets over [format %.3f [expr { $slew_limit - 0.055 }]] 
 # the estimate from placement missed such a net by 0.05 ns on release 1.5's derivative B. on the
 # 3,837 clock nets off the trunks of release 1.5's two layouts, extraction read at most 0.037 ns
 # above the larger of the estimates from placement and from the global routes, so each such net is
-# held to the limit less 0.045 ns by both. a largest driver gets a buffer halfway along the route to
-# its worst load. nets whose pins span less than 100 um stay with the margins above, since on those
+# held to the limit less that by both. a largest driver gets a buffer halfway along the route to
+# its worst load, at the price of its power and of the delay that it adds to its branch. nets whose pins span less than 100 um stay with the margins above, since on those
 # extraction read at most 0.023 ns above the estimate from placement. the trunks, whose wide rule
 # the global routes do not price, are judged after detailed routing (flow/post_route.tcl)
 source [file join [file dirname [info script]] clock_route.tcl]
 
 set routed_resized 0
 set routed_split 0
-set routed_limit [expr { $slew_limit - 0.045 }]
+set routed_limit [expr { $slew_limit - 0.037 }]
 set short_span [ord::microns_to_dbu 100.0]
 for { set pass 1 } { $pass <= 8 } { incr pass } {
   detailed_placement

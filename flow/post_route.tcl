@@ -3,14 +3,14 @@
 # extraction and up to 0.10 ns over it, since the global routes do not price the trunks' wide rule
 # and their detailed routes differ. so the trunks are judged here, and every other clock net again,
 # by an extraction of the routed metal at the slow corner. a net over the final constraints' limit
-# less 15 ps gets the next size of its driver, or a buffer halfway along its route, and is routed
+# less 10 ps gets the next size of its driver, or a buffer halfway along its route, and is routed
 # again. the margin covers the timing ECO's rerouting and this extraction's difference from the
 # sign-off's, which was within 3 ps on every trunk of release 1.5's derivative B
 source [file join [file dirname [info script]] clock_route.tcl]
 
 set block [ord::get_db_block]
 set slew_limit 0.19
-set routed_limit [expr { $slew_limit - 0.015 }]
+set routed_limit [expr { $slew_limit - 0.010 }]
 set next_size {
   sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16
   sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_8 sg13g2_inv_16
