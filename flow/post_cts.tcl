@@ -193,7 +193,7 @@ foreach macro $macros {
 # cells. each such net gets the next size of its driver until its pins meet the limit less a gap:
 # 21 ps on trunks and under the largest cells, and 37 ps elsewhere, where the long nets that missed
 # by more are judged again along their global routes below and every net after routing. a gap of
-# 55 ps enlarged about 50 more drivers, and derivative B's power rose over its goal
+# 55 ps enlarged 62 and 88 more drivers on the two levels, and derivative B's power rose over its goal
 set slew_limit 0.19
 set next_size {
   sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16
