@@ -1548,7 +1548,7 @@ repair pads what the move leaves, at 8 of the 15 macros.
 The hold repair after the tree and after global routing pads every end to
 20 ps above its requirement on estimated wires. The ECO then times the routed
 layout in each mode at both corners, as sign-off does, and pads every end
-under 10 ps, and every output port under 60 ps, with a delay cell sized to
+under 10 ps, and every output port under 50 ps, with a delay cell sized to
 the shortfall: ``sg13g2_dlygate4sd1_1``
 up to 60 ps, ``sg13g2_dlygate4sd2_1`` up to 100 ps and ``sg13g2_dlygate4sd3_1``
 beyond, where the setup slack covers the longer cell. The 20 ps are those
@@ -1563,7 +1563,7 @@ margin was 100 ps while the flow's timing differed from sign-off's by up to
 from the register nearest the tree's mean arrival, and the ECO's own cells
 can move that reference to another register. On derivative B the new
 reference arrived 45 ps later at the fast corner, and 31 ``dfi_wrdata`` ends
-lost that much hold (run clkslew-03), hence the ports' 60 ps.
+lost that much hold (run clkslew-03), hence the ports' 50 ps.
 
 Clock tree
 ~~~~~~~~~~
@@ -1615,15 +1615,16 @@ every clock net whose worst pin reads over a threshold the next size of its
 family (``sg13g2_buf``, ``sg13g2_inv``, ``sg13g2_mux2``), until none does. On
 the layout of 35d2da1 the extraction read up to 55 ps more than this estimate
 on nets off the trunks, on long wires behind small drivers, and up to 21 ps
-more on the trunks and under the largest cells. So the threshold is 0.135 ns
-off the trunks and 0.169 ns on them and for the largest cells. A net whose driver is already the largest
-size and more than one load is split, its far half of loads going to an
-``sg13g2_buf_8`` halfway from the driver to their centre, and one with a
-single load is reported. In
-run clkslew-02 the stage resized 95 drivers (51 of them from
-``sg13g2_buf_2`` to ``_4``) and split no net, and the final layout read
-0.178 ns at the slow corner, against 0.224 ns before, at 791 um2 more cell
-area.
+more on the trunks and under the largest cells. So the threshold is
+0.169 ns on the trunks and for the largest cells, and 0.153 ns off the
+trunks, where the long nets that the estimate misses by more are judged
+again below. A net whose driver is already the largest size and more than
+one load is split, its far half of loads going to an ``sg13g2_buf_8``
+halfway from the driver to their centre, and one with a single load is
+reported. In run clkslew-02, with a threshold of 0.135 ns off the trunks,
+the stage resized 95 drivers (51 of them from ``sg13g2_buf_2`` to ``_4``)
+and split no net, and the final layout read 0.178 ns at the slow corner,
+against 0.224 ns before, at 791 um2 more cell area.
 
 The placement's estimate does not see that the macros close Metal2 and
 Metal4, the only upright signal layers, over the whole field. A clock net
@@ -1631,21 +1632,24 @@ between two channels runs round the rows through a column gap or past the
 field's edge. On release 1.5's derivative B one such net of about 1,500 um
 read 0.194 ns at the slow corner where the estimate had put it at 0.145 ns
 (run clkslew-03). So the stage then routes the design globally and holds every
-clock net off the trunks whose pins span 100 um or more to 0.145 ns by the
+clock net off the trunks whose pins span 100 um or more to 0.153 ns by the
 larger of the placement and global route estimates, which the extraction
 exceeded by at most 37 ps on release 1.5's layouts. The driver gets its next
 size, or, under a largest cell, the loads behind the middle of the global
-route to the worst load go onto a new buffer there. Neither estimate judges a
-trunk within 50 ps, since the global routes do not price the trunks' wide
-rule. So every clock net, the trunks included, is judged again after detailed
-routing, by an extraction of the routed metal with the final extraction's
-capacitance scale at the slow corner, and held to 0.175 ns in the same way.
-The changed nets are routed again before the timing ECO, which then pads hold
-on the final tree. A buffer put into a trunk delays the registers behind it,
-so each pass takes only the nets that need it. On the layouts of release 1.6
-the stage changed 11 nets of derivative B and 9 of the level ``aisne_dmc``
-by the global routes, the pass after routing split 5 and 1, and the worst
-clock pin read 0.167 and 0.170 ns at the slow corner (run clkslew-03).
+route to the worst load go onto a new ``sg13g2_buf_8`` there. Neither
+estimate judges a trunk within 50 ps, since the global routes do not price
+the trunks' wide rule. So every clock net, the trunks included, is judged
+again after detailed routing, by an extraction of the routed metal with the
+final extraction's capacitance scale at the slow corner, and held to
+0.180 ns in the same way. The changed nets are routed again before the
+timing ECO, which then pads hold on the final tree. With both passes behind
+it, the sizing by placement enlarges 22 and 31 drivers of derivative B and
+the level ``aisne_dmc``, where at 0.135 ns it enlarged 110 and 93 and took
+derivative B's power over its goal. Each added buffer draws about
+8 uW of its own at full traffic and delays its branch, so each pass takes only the nets
+that need it. On the layouts of release 1.6 the passes changed 21 nets of
+derivative B and 11 of the level ``aisne_dmc``, and the worst clock pin read
+0.177 and 0.173 ns at the slow corner (run clkslew-03).
 
 .. list-table:: Clock tree at full traffic, sign-off's power and clock checks, release 1.0 against run clocktree-01
    :header-rows: 1
@@ -2026,7 +2030,7 @@ trees on every layer.
 The trees' nets and buffers are marked dont_touch, so that the placement's
 repair, the clock tree stage's timing repair and the global route's repair and
 power recovery neither buffer, resize nor remove them. The ECO pads only hold
-ends within 10 ps (60 ps at an output port) and resizes only drivers loaded past 90% of their
+ends within 10 ps (50 ps at an output port) and resizes only drivers loaded past 90% of their
 capacitance limit, which would keep a tree's shape. In reset-01 it changed no
 tree cell, and the removal slack at the reset pins was 0.532 ns or more. The
 stage stops if a tree would have more than 8 levels. The floorplan check

@@ -37,19 +37,19 @@ aisne_dmc,bench_saf_read_turnaround_idle,35
 aisne_dmc,bench_saf_read_turnaround_loaded,54
 aisne_dmc,bench_shared_writes_cpu,5
 aisne_dmc,bench_shared_writes_saf,38
-aisne_dmc,cell_area_um2,739582
+aisne_dmc,cell_area_um2,741837
 aisne_dmc,core_area_um2,4.11886e+06
 aisne_dmc,die_area_um2,4.21134e+06
 aisne_dmc,excepted_endpoints,9090
 aisne_dmc,exceptions,21
-aisne_dmc,hold_slack_ns,0.021906
+aisne_dmc,hold_slack_ns,0.015938
 aisne_dmc,max_delays_ns,7
 aisne_dmc,period_ns,7.1428
-aisne_dmc,power_mw,21.6638
-aisne_dmc,setup_slack_ns,0.734242
+aisne_dmc,power_mw,21.6108
+aisne_dmc,setup_slack_ns,0.756294
 aisne_dmc,synth_cells,16990
 aisne_dmc,timed_endpoints,55826
-aisne_dmc,wire_length_um,3.88105e+06
+aisne_dmc,wire_length_um,3.92878e+06
 aisne_dmc_b,bench_apb_reset_new_sets,44
 aisne_dmc_b,bench_apb_reset_old_sets,4
 aisne_dmc_b,bench_atoms_adas,164
@@ -88,16 +88,16 @@ aisne_dmc_b,bench_saf_read_turnaround_idle,35
 aisne_dmc_b,bench_saf_read_turnaround_loaded,54
 aisne_dmc_b,bench_shared_writes_cpu,5
 aisne_dmc_b,bench_shared_writes_saf,38
-aisne_dmc_b,cell_area_um2,739415
+aisne_dmc_b,cell_area_um2,741162
 aisne_dmc_b,core_area_um2,4.03255e+06
 aisne_dmc_b,die_area_um2,4.11732e+06
 aisne_dmc_b,excepted_endpoints,9094
 aisne_dmc_b,exceptions,21
-aisne_dmc_b,hold_slack_ns,0.009773
+aisne_dmc_b,hold_slack_ns,0.015549
 aisne_dmc_b,max_delays_ns,7
 aisne_dmc_b,period_ns,7.1428
-aisne_dmc_b,power_mw,22.1314
-aisne_dmc_b,setup_slack_ns,0.691466
+aisne_dmc_b,power_mw,22.1524
+aisne_dmc_b,setup_slack_ns,0.705822
 aisne_dmc_b,synth_cells,16990
 aisne_dmc_b,timed_endpoints,55853
-aisne_dmc_b,wire_length_um,4.00031e+06
+aisne_dmc_b,wire_length_um,3.98683e+06
