@@ -2654,7 +2654,7 @@ The straps east of the keep-out's west edge end at its top. The die is
 from its taps against 813 um. The static drop of a grid fed at both ends
 grows about with the square of that distance, 1.25 times, which would take
 release 1.3's 0.60% at full traffic and 1.02% in shift to about 0.75% and
-1.28% (estimate), within the 1.6% of section `Power grid`_. Run release-1.5 measured 0.72% at
+1.28% (estimate), within the 1.6% of section `Power grid`_. Run release-1.6 measured 0.72% at
 full traffic and 0.92% in shift on the routed layout.
 
 Clock groups, resets and spares

@@ -76,7 +76,10 @@ floorplan-b01,4938797,derivative B at placement and global route (4 threads): ba
 route-b01,4938797,derivative B routed and through the timing ECO in six layouts (4 threads): layout 1 setup -0.013 at the display buffer's captures; layouts 2 and 3 global route over 5000 from a region closing the camera channel; layout 4 clock slew 0.219 ns; layout 5 slew margin split nets across rows (0.346 ns); layout 6 clock gates copied into the enable channel (0.166 ns),0.731,0.000,0.012,1,0,781894,31002
 area-b01,9d621ed,derivative B's cell area and power goals in three attempts (4 threads): A slew margin 0.10 ns on row-crossing clock nets (782618 um2; 22.90 mW); B without it (780506 um2; 22.45 mW; kept); C inverter tree by the cell list (780615 um2 own count; 22.29 mW; clock slew 0.240 ns); both goals open,0.625,0.000,0.010,0,0,780506,30882
 release-1.4,9d621ed,make signoff from a clean checkout (4 threads; 2 h 14 min): release 1.3 SIGNOFF PASS with --release (base; release 1.2 and 1.3 checked against their checksums; own checks 8 of 8) and derivative B SIGNOFF OPEN without the release bars (checked against its checksum; 28 passed; cell area and power goals open; the kit's extra DRC rules; LVS and antennas clean; own checks 8 of 8),0.625,0.000,0.010,0,0,780506,30882
-rtl-defects-01,335b31f,bench on the released and the mended RTL (Verilator and the four-state simulator): safety beat 0 at S+21 then S+14; a_tag_room fails at PHY read latency 48 then all reads delivered; 89 core resets fire the status assertions then none; workload 79.4% and 5 cycles on both,,,,,,
+rtl-defects-01,335b31f,bench on the released and the mended RTL (Verilator and the four-state simulator): safety beat 0 at S+21 then S+14; a_tag_room fails at PHY read latency 48 then all reads delivered; 89 core resets fire the status assertions then none; workload 79.4% and 5 cycles on both,,,,,,,
 route-08,66de776,both levels laid out from the mended RTL (4 threads): release 1.3's RTL 775903 um2; draw 1 spare distance 350.1 um; draw 2 setup +0.257 ns before the ECO's new sizing step and +0.734 ns after (kept); derivative B's first draw kept,0.734,0.000,0.022,7,0,739582,29817
 release-1.5,a196875,make signoff from a clean checkout (4 threads; both levels side by side; 57 min 31 s): SIGNOFF PASS with --release at both levels (30 passed each); own checks 8 of 8 for aisne_dmc; derivative B 7 of 8 (check-clock-slew 0.194 ns at one pin at slow),0.734,0.000,0.022,7,0,739582,29817
 release-1.5-b,a196875,derivative B in the same run: SIGNOFF PASS with --release; check-clock-slew failed at one pin (0.194 ns against 0.19 at slow); a halfway buffer by the ECO read 0.313 ns and was not kept,0.691,0.000,0.010,1,0,739415,29724
+clkslew-03,d37ccd8,both levels laid out (4 threads) with the clock tree passes along the global routes and after routing: worst clock pin 0.173 and 0.177 ns (aisne_dmc and derivative B; release 1.5 0.177 and 0.194); the first form (73e0aaa) drew 22.41 mW at derivative B and all-net splits doubled its skew,0.756,0.000,0.016,9,0,741837,30129
+release-1.6,81fecda,make signoff from a clean checkout (4 threads; both levels side by side): derivative B SIGNOFF PASS with --release; aisne_dmc's sign-off killed for memory by two separate DRC runs and run again by make signed-layout in the same clone: SIGNOFF PASS with --release (30 passed); own checks 8 of 8,0.756,0.000,0.016,9,0,741837,30129
+release-1.6-b,81fecda,derivative B in the same run: SIGNOFF PASS with --release (30 passed); own checks 8 of 8; check-clock-slew 0.177 ns at slow,0.706,0.000,0.016,3,0,741162,29913

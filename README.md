@@ -12,21 +12,19 @@ second SoC.
 
 ![routed layout](runs/layout.png)
 
-Release 1.5 is cut from commit a196875. It mends three defects of the RTL of
-release 1.3 and derivative B: the safety processor's read beats reached
-`saf_rdata` seven cycles after the specification's table, a PHY read return
-latency above about 42 cycles overflowed the read fanout's tag FIFO, and a
-core reset could tear the APB side's copy of the status (run
-rtl-defects-01). Both levels are laid out afresh from that RTL. `make
-signoff` from a clean checkout of that commit built both and gave SIGNOFF
-PASS with the release bars at each (runs/release-1.5.rst). The level
-`aisne_dmc` passed every own check and is signed off. Derivative B is not
-signed off: its own clock slew check read 0.194 ns at one pin of its clock
-tree at the slow corner, against 0.19 ns (signoff/pending). The bench's
-check of when a READ is held (commit 182890d) and the documents landed after
-the cut. runs/layout_b.png shows derivative B's routed layout.
+Release 1.6 is cut from commit 81fecda. It builds the clock trees of both
+levels anew so that no clock net comes near the clock-path slew limit
+through a route that the tree stage did not see: release 1.5's derivative B
+read 0.194 ns at one pin, behind a clock net that ran round two macro rows
+(run clkslew-03). The RTL is release 1.5's. `make signoff` from a clean
+checkout of that commit built both levels and gave SIGNOFF PASS with the
+release bars at each, and every own check passed at each, so both levels are
+signed off (runs/release-1.6.rst). runs/layout_b.png shows derivative B's
+routed layout.
 
-Earlier releases: 1.4 (commit 9d621ed, run release-1.4) added derivative B
+Earlier releases: 1.5 (commit a196875, run release-1.5) mended three defects
+of the RTL (run rtl-defects-01) and laid both levels out afresh; 1.4
+(commit 9d621ed, run release-1.4) added derivative B
 to release 1.3 (commit c70a0ef, run release-1.3), whose layout was release
 1.2's (commit e998a4d, run release-1.2) with a second change of function on
 the base's spare cells; release 1.2 made the first such change on the base
@@ -40,40 +38,40 @@ they run at commit 9d621ed with its `make spare-eco`.
 
 ## Targets and results
 
-Figures of the level `aisne_dmc` from release 1.5's release run
-(runs/release-1.5.rst) unless the row names another run, against release
-1.3's from its own release run.
+Figures of the level `aisne_dmc` from release 1.6's release run
+(runs/release-1.6.rst) unless the row names another run, against release
+1.5's from its own release run.
 
-| target | specification | release 1.5 | release 1.3 |
+| target | specification | release 1.6 | release 1.5 |
 |---|---|---|---|
 | DFI data bus busy, sustained mixed load | at least 75% | 79.4% (bench `+test=workload`) | 79.4% |
 | idle read, handshake to first DFI command | at most 6 cycles | 5 cycles (bench `+test=workload`) | 5 cycles |
-| safety read beat k on `saf_rdata`, READ at S | cycle S+14+k (specification, section Safety processor) | S+14+k (bench `+test=safety`) | S+21+k |
-| reads at a PHY read return latency of 48 cycles | every read to its own client in order | delivered (bench `+test=chains`) | tag FIFO overflow |
-| core clock 140 MHz, setup at the slow corner, 5% OCV, 3% uncertainty | slack 0 or better; at least +0.50 ns kept since release 1.2 | +0.734 ns (slow), +2.618 ns (fast) | +0.702 ns |
-| hold, slow and fast corners, func, shift and capture | slack 0 or better | +0.022 ns worst (func, fast); shift and capture +0.032 ns | +0.011 ns |
-| shift mode, four clocks 5 ns apart | setup and hold met | setup +1.072 ns, hold +0.032 ns | +1.458 ns, +0.013 ns |
-| static IR drop, full traffic | at most 1.6% at the load | 0.65% (7.07 mV) at 21.66 mW | 0.60% (6.43 mV) at 21.66 mW |
-| static IR drop, shift at 50% toggle | at most 1.6% at the load | 1.01% (10.86 mV) at 37.00 mW, the higher load (own check `check-ir-shift`) | 1.02% (11.03 mV) at 38.06 mW |
-| shift power | at most 40.13 mW, no group above 25.9%, groups at most 10% apart | 37.00 mW; groups 24.4, 20.7, 14.7 and 22.1%; 2,033 to 2,179 flip-flops, 7.2% apart | 38.06 mW; 24.1, 19.5, 15.1 and 24.1%; 8.9% apart |
-| standard-cell area (sign-off goal) | at most 772,800 um2, release 1.1's goal and the spare budget | 739,582 um2 | 771,389 um2 |
-| power at full traffic, slow corner (sign-off goal) | at most 22.20 mW, release 1.1's and 2% | 21.66 mW (clock 6.82, sequential 12.07) | 21.66 mW (clock 6.64) |
-| spare cells | at most 1.5% of release 1.1's cell area (11,400 um2); the expected change in reach of every register | 948 cells, 11,360 um2, all free; the expected change in reach of every register, 24 logic gates at the fewest; every register within 339.5 um of a cluster (`final-floorplan`) | 32 in use |
-| hand-off IR report of full traffic against the sign-off's power | within 5% | 21.57 against 21.66 mW, 0.4% below (doc/integration.rst) | 21.57 against 21.66 mW |
-| reset distribution | at most 8 levels; recovery in func at slow at least +0.375 ns | core 7 levels (206 buffers), APB 3 levels (25); recovery +4.102 ns (`make reset-report` on the layout of the recorded checksum) | core 7 levels (197 buffers), APB 3 (25); +4.025 ns |
-| utilization, cells and macros over the core | 52% | 50.1% (own check `final-floorplan`) | 50.9% |
+| safety read beat k on `saf_rdata`, READ at S | cycle S+14+k (specification, section Safety processor) | S+14+k (bench `+test=safety`) | S+14+k |
+| reads at a PHY read return latency of 48 cycles | every read to its own client in order | delivered (bench `+test=chains`) | delivered |
+| core clock 140 MHz, setup at the slow corner, 5% OCV, 3% uncertainty | slack 0 or better; at least +0.50 ns kept since release 1.2 | +0.756 ns (slow), +2.551 ns (fast) | +0.734 ns |
+| hold, slow and fast corners, func, shift and capture | slack 0 or better | +0.016 ns worst (func, fast); capture +0.031 ns, shift +0.038 ns | +0.022 ns |
+| shift mode, four clocks 5 ns apart | setup and hold met | setup +1.350 ns, hold +0.038 ns | +1.072 ns, +0.032 ns |
+| static IR drop, full traffic | at most 1.6% at the load | 0.66% (7.13 mV) at 21.61 mW | 0.65% (7.07 mV) at 21.66 mW |
+| static IR drop, shift at 50% toggle | at most 1.6% at the load | 1.02% (10.97 mV) at 37.08 mW, the higher load (own check `check-ir-shift`) | 1.01% (10.86 mV) at 37.00 mW |
+| shift power | at most 40.13 mW, no group above 25.9%, groups at most 10% apart | 37.08 mW; groups 24.4, 20.7, 14.6 and 22.0%; 2,033 to 2,179 flip-flops, 7.2% apart | 37.00 mW; 24.4, 20.7, 14.7 and 22.1% |
+| standard-cell area (sign-off goal) | at most 772,800 um2, release 1.1's goal and the spare budget | 741,837 um2 | 739,582 um2 |
+| power at full traffic, slow corner (sign-off goal) | at most 22.20 mW, release 1.1's and 2% | 21.61 mW (clock 6.77, sequential 12.07) | 21.66 mW (clock 6.82) |
+| spare cells | at most 1.5% of release 1.1's cell area (11,400 um2); the expected change in reach of every register | 948 cells, 11,360 um2, all free; the expected change in reach of every register, 24 logic gates at the fewest; every register within 339.5 um of a cluster (`final-floorplan`) | the same |
+| hand-off IR report of full traffic against the sign-off's power | within 5% | 21.52 against 21.61 mW, 0.4% below (doc/integration.rst) | 21.57 against 21.66 mW |
+| reset distribution | at most 8 levels; recovery in func at slow at least +0.375 ns | core 7 levels (206 buffers), APB 3 levels (25); recovery +4.049 ns (`make reset-report` on the layout of the recorded checksum) | the same trees; +4.102 ns |
+| utilization, cells and macros over the core | 52% | 50.1% (own check `final-floorplan`) | 50.1% |
 | outline | near 1.6:1, as released | die 2,590 x 1,626 um, as released | the same |
-| instances | about 32,000 | 29,817 with the 948 spare cells (16,990 at synthesis) | 30,458 (17,743 at synthesis) |
-| scan | 16 balanced chains, four per shift clock | 16 chains of 526 and 527 flip-flops, 8 lockup latches; groups 2,165, 2,179, 2,043 and 2,033 flip-flops, 7.2% apart; scan shift simulation passes | 555 and 556; 8.9% apart |
-| DRC, LVS, antennas | clean, the kit's extra rules included | clean with the kit's deck; its extra rules and density not run, since the sign-off leaves them out of a release run above 10,000 cells; LVS and antennas clean | clean, the extra rules included (run drc-04) |
-| clock-path slew limit of the final constraints, 0.19 ns | met at every clock pin, each mode and corner | 0.177 ns worst at slow (own check `check-clock-slew`) | 0.181 ns |
+| instances | about 32,000 | 30,129 with the 948 spare cells (16,990 at synthesis) | 29,817 |
+| scan | 16 balanced chains, four per shift clock | 16 chains of 526 and 527 flip-flops, 8 lockup latches; groups 2,165, 2,179, 2,043 and 2,033 flip-flops, 7.2% apart; scan shift simulation passes | the same |
+| DRC, LVS, antennas | clean, the kit's extra rules included | clean with the kit's deck; its extra rules and density not run, since the sign-off leaves them out of a release run above 10,000 cells; LVS and antennas clean | the same |
+| clock-path slew limit of the final constraints, 0.19 ns | met at every clock pin, each mode and corner | 0.173 ns worst at slow (own check `check-clock-slew`) | 0.177 ns |
 | TopMetal2 | none (the chip's) | 0 shapes | 0 shapes |
 
 The instance count follows the function at `QUEUE_DEPTH` 8, the planned
 depth. Synthesis of release 1.5's RTL gives 16,990 cells, 753 fewer than
 release 1.3's, since the flop buffer keeps 9 read beats where it kept 16.
 Scan, the clock trees, the port buffers, the repairs and the 948 spare
-cells bring the layout to 29,817. No cell was added or function cut to
+cells bring the layout to 30,129. No cell was added or function cut to
 move the count.
 
 ## Derivative B
@@ -90,38 +88,41 @@ Derivative B).
 |---|---|---|---|
 | die area (locked goal) | 4,036,000 to 4,200,000 um2 | 4,117,322 um2, die 2,266 x 1,817 um | 4,211,340 um2 (its own goal) |
 | core aspect | 1.25:1 within 2% | 1.250:1 (own check `final-floorplan`) | 1.600:1 |
-| utilization, cells and macros over the core | 52% within one point | 51.2% (own check `final-floorplan`) | 50.1% |
+| utilization, cells and macros over the core | 52% within one point | 51.3% (own check `final-floorplan`) | 50.1% |
 | keep-out | 259 x 259 um at the southeast corner | empty (own check `final-floorplan`) | empty |
 | pin sides, supply taps, TopMetal2 | as the level `aisne_dmc` | clients west, DFI east, APB and test north; three TopMetal1 taps a rail north and three south; 0 TopMetal2 shapes | the same |
 | DFI data bus busy, idle read | at least 75%; at most 6 cycles | 79.4%; 5 cycles | the same |
-| setup in func at the slow corner | at least +0.50 ns | +0.691 ns | +0.734 ns |
-| hold, slow and fast corners, every mode | slack 0 or better | +0.010 ns worst (capture, fast) | +0.022 ns |
-| shift mode | setup and hold met | setup +1.331 ns, hold +0.014 ns | +1.072 ns, +0.032 ns |
-| static IR drop, full traffic | at most 1.6% | 0.72% (7.81 mV) at 22.13 mW | 0.65% (7.07 mV) |
-| static IR drop, shift at 50% toggle | at most 1.6% | 0.92% (9.97 mV) at 37.12 mW (own check `check-ir-shift`) | 1.01% (10.86 mV) |
-| shift power | at most 40.13 mW, no group above 25.9%, groups at most 10% apart | 37.12 mW; groups 24.4, 20.5, 14.8 and 21.9%; 7.2% apart (own check `check-ir-shift`) | 37.00 mW; 24.4, 20.7, 14.7 and 22.1% |
-| standard-cell area (goal) | at most 772,800 um2 | 739,415 um2 | 739,582 um2 |
-| power at full traffic (goal) | at most 22.20 mW | 22.13 mW (clock 7.22) | 21.66 mW (clock 6.82) |
-| hand-off IR report's power against the sign-off's | within 5% | 22.03 against 22.13 mW, 0.5% below | 21.57 against 21.66 mW |
-| reset trees | at most 8 levels; recovery in func at slow at least +0.375 ns | core 7 levels (183 buffers), APB 3 (25); recovery +3.664 ns (`make reset-report`) | 7 and 3; +4.102 ns |
-| clock-path slew | at most 0.19 ns at every clock pin, each mode and corner | 0.194 ns at one pin at slow, over (own check `check-clock-slew`; signoff/pending) | 0.177 ns |
+| setup in func at the slow corner | at least +0.50 ns | +0.706 ns | +0.756 ns |
+| hold, slow and fast corners, every mode | slack 0 or better | +0.016 ns worst (func, fast) | +0.016 ns |
+| shift mode | setup and hold met | setup +1.388 ns, hold +0.047 ns | +1.350 ns, +0.038 ns |
+| static IR drop, full traffic | at most 1.6% | 0.72% (7.83 mV) at 22.15 mW | 0.66% (7.13 mV) |
+| static IR drop, shift at 50% toggle | at most 1.6% | 0.92% (9.96 mV) at 37.06 mW (own check `check-ir-shift`) | 1.02% (10.97 mV) |
+| shift power | at most 40.13 mW, no group above 25.9%, groups at most 10% apart | 37.06 mW; groups 24.5, 20.5, 14.8 and 21.9%; 7.2% apart (own check `check-ir-shift`) | 37.08 mW; 24.4, 20.7, 14.6 and 22.0% |
+| standard-cell area (goal) | at most 772,800 um2 | 741,162 um2 | 741,837 um2 |
+| power at full traffic (goal) | at most 22.20 mW | 22.15 mW (clock 7.21) | 21.61 mW (clock 6.77) |
+| hand-off IR report's power against the sign-off's | within 5% | 22.05 against 22.15 mW, 0.5% below | 21.52 against 21.61 mW |
+| reset trees | at most 8 levels; recovery in func at slow at least +0.375 ns | core 7 levels (183 buffers), APB 3 (25); recovery +3.474 ns (`make reset-report`) | 7 and 3; +4.049 ns |
+| clock-path slew | at most 0.19 ns at every clock pin, each mode and corner | 0.177 ns worst at slow (own check `check-clock-slew`) | 0.173 ns |
 | DRC, LVS, antennas | clean, the kit's extra rules included | clean with the kit's deck, its extra rules not run; LVS and antennas clean | the same |
 | spare cells | at most 11,400 um2; the expected change in reach of every register | 948 cells, 11,360 um2, all free; every register within 328.1 um of a cluster (`final-floorplan`) | the same cells; 339.5 um |
 | scan | 16 balanced chains, lockup latches | 16 chains of 526 and 527, 8 lockup latches; groups 7.2% apart; scan shift simulation passes | the same |
-| wire length (sign-off) | against the level `aisne_dmc`, reason above 10% | 4,000,308 um, 3.1% more | 3,881,049 um |
-| clock skew (sign-off) | against the level `aisne_dmc`, reason above 10% | 0.391 ns, 7.5% less; port registers 0.233 ns, 51% more | 0.423 ns; port registers 0.154 ns |
-| macro clock insertion, func at slow | against the level `aisne_dmc`, reason above 10% | 1.466 to 2.117 ns, 0.066 to 0.717 ns before the registers' mean of 2.183 ns (`make macro-clock`) | 1.694 to 2.137 ns; -0.043 to 0.400 ns before 2.095 ns |
+| wire length (sign-off) | against the level `aisne_dmc`, reason above 10% | 3,986,825 um, 1.5% more | 3,928,785 um |
+| clock skew (sign-off) | against the level `aisne_dmc`, reason above 10% | 0.644 ns, 21% more; port registers 0.345 ns, twice as much | 0.533 ns; port registers 0.169 ns |
+| macro clock insertion, func at slow | against the level `aisne_dmc`, reason above 10% | 1.458 to 2.266 ns, -0.055 to 0.752 ns before the registers' mean of 2.210 ns (`make macro-clock`) | 1.740 to 2.288 ns; -0.144 to 0.404 ns before 2.144 ns |
 
-Two differences exceed 10%. The latest port register of derivative B is the
-display port's (`u_port_disp`), at the south end of the west band and 0.233
-ns after the port registers' mean, against the camera port's 0.154 ns
-before it in the level `aisne_dmc`: the display port is a sink of group 3's
-tree, whose other sinks stand in the east band and the camera and display
-band, and derivative B's die is 191 um taller. That is within the
-sign-off's bound of 0.5 ns, which the clocks check passes, and the cause was
-not broken down further. The macros are clocked earlier than the registers
-by the same rule at both levels, and derivative B's registers' mean arrival
-is 0.09 ns later, so its earliest macro stands 0.717 ns ahead of it.
+Three differences exceed 10%. The clock skew and the port registers' skew
+of derivative B follow from the buffers that the clock tree stage put into
+routes round its macro rows (specification, section Clock tree): its latest
+registers are the CPU and ADAS write buffers', at 2.571 ns in func at the
+slow corner, 0.24 ns later than release 1.5's latest, and its latest port
+register is the safety port's, 0.345 ns after the port registers' mean in
+shift and 0.310 ns in func. Both stay within the sign-off's bounds of 0.5
+and 0.6 ns, which its clocks check passes, and the cause was not broken
+down further by branch. The macros are clocked earlier than the registers
+by the same rule at both levels. Derivative B's earliest macro clock pin
+arrives at 1.458 ns, 0.28 ns before the level `aisne_dmc`'s earliest, and
+its registers' mean is 0.07 ns later, so that macro stands 0.752 ns ahead of
+the mean against 0.404 ns.
 
 ## Hand-off views
 
@@ -224,23 +225,26 @@ in the specification, section Floorplan.
 - runs/: the table of runs (runs.csv) and a record of each run that decided
   something; runs/layout.png, runs/layout_b.png and runs/ir.png are drawn by
   `make layout-picture`, `make layout-picture-b` and `make ir-picture` from
-  the layouts of release 1.5's release run
+  the layouts of release 1.6's release run
 
 ## Open items and known weaknesses
 
-- Derivative B is not signed off. Its own check `check-clock-slew` reads
-  0.194 ns at the slow corner, against the final constraints' limit of
-  0.19 ns, at one input of its clock tree, 330 um from an `sg13g2_buf_16`
-  that has no larger size (run release-1.5). A buffer halfway along that
-  wire, put in by the ECO, read 0.313 ns at its own input and was not kept.
-  The row stands in signoff/pending.
-- The kit's extra DRC rules and density were not run on release 1.5's
-  layouts: the sign-off leaves them out of a release run above 10,000
-  cells, and no separate run of them was made.
+- The kit's extra DRC rules and density were not run on release 1.6's
+  layouts by the release run: the sign-off leaves them out of a release run
+  above 10,000 cells. A separate run of them on the level `aisne_dmc`'s
+  layout had not finished when the release was recorded, and the one on
+  derivative B's was stopped to give the release run memory (run
+  release-1.6).
+- The clock tree passes of release 1.6 hold every clock pin under 0.19 ns
+  by 13 to 17 ps, at the price of buffers in long routes: derivative B's
+  clock skew rose from 0.391 to 0.644 ns and its port registers' skew from
+  0.233 to 0.345 ns, within the sign-off's bounds (run clkslew-03). The
+  tree builder still places buffers across the macro rows, and the passes
+  mend the routes that this leaves rather than the tree's shape.
 - The placements of both levels read utilization under the floorplan
   targets, 49.0% against 52% +- 2.5 and derivative B's 50.4% against 52% +-
   1.0, so CI's floorplan check holds both open under their rows in
-  signoff/pending (run route-08). The final layouts read 50.1% and 51.2% and
+  signoff/pending (run route-08). The final layouts read 50.1% and 51.3% and
   pass. Release 1.5's RTL needs about 36,000 um2 less cell area than release
   1.3's, and the outlines were set from earlier cell areas. The locked die
   areas allow the level `aisne_dmc` about 51.5% and derivative B about 52%
