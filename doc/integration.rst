@@ -2,20 +2,27 @@ Aisne-DMC integration notes
 ===========================
 
 Aisne-DMC is hardened as one flat block, ``aisne_dmc``, on IHP SG13G2. It
-holds 15 two-port SRAM macros and, in release 1.5, 29,817 standard cells of
-739,582 um2, where about 32,000 were planned. Of these, 948 cells of
+holds 15 two-port SRAM macros and, in release 1.6, 30,129 standard cells of
+741,837 um2, where about 32,000 were planned. Of these, 948 cells of
 11,360 um2 are spare cells, all of them free. It uses Metal1 to Metal5 for
 signals and Metal5 and TopMetal1 for its power grid, and leaves TopMetal2 to
 the chip. Its ports and registers are specified in the Aisne-DMC interface,
 and its floorplan and clocking in the specification.
 
-The figures in these notes are those of the release 1.5 layout (run
-release-1.5) unless a section names another run. ``make signoff`` lays the
+The figures in these notes are those of the release 1.6 layout (run
+release-1.6) unless a section names another run. ``make signoff`` lays the
 block out from its RTL and writes the views from that layout. Release 1.5
 mends three defects of release 1.3's RTL, in the safety processor's read
 path, the READ pick's room in the tag FIFO and the status snapshot in a core
-reset (run rtl-defects-01), and is laid out afresh with every spare cell
-free. Its ports, outline and supply pins are those of release 1.3. The
+reset (run rtl-defects-01). Its ports, outline and supply pins are those of
+release 1.3. Release 1.6 rebuilds the clock trees of release 1.5's RTL (run clkslew-03). Its
+clock tree stage also judges the clock nets along their global routes and,
+after detailed routing, on an extraction of the routed metal, and adds
+buffers halfway along long routes or enlarges their drivers (specification,
+section Clock tree). Its timing ECO pads the hold ends at output ports to
+50 ps and the other ends to 10 ps. The block is laid out afresh with every
+spare cell free, and its ports, outline, supply pins, scan chains, spare
+cells and the structure of its reset trees are those of release 1.5. The
 earlier releases are described in their run records.
 
 The block gates the clock of the datapath registers that hold valid data in
@@ -37,8 +44,8 @@ router's own extraction of the layout is not delivered. ``make signoff`` runs
 ``make views`` before the sign-off. ``make hand-off-views FINAL=folder``
 writes the same views from a final layout that is already built, without
 running the layout or the ECO, and ``VIEWS=folder`` puts them elsewhere.
-The views of release 1.5 were written by ``make views`` in run release-1.5,
-from the final layout of its own flow, in 16 minutes. ``make hand-off-views``
+The views of release 1.6 were written by ``make views`` in run release-1.6,
+from the final layout of its own flow, in 14 minutes. ``make hand-off-views``
 ends with ``make views-timing`` and ``make views-ir``, which write the timing
 and IR reports of `Results`_ into ``reports/`` beside the views. The IR
 reports need one run of the workload on the final netlist, which takes under
@@ -167,7 +174,7 @@ two as its related power and ground pins. The timing tool writes them as
 plain input pins, so ``scripts/liberty_supplies.py`` rewrites each model
 after it is written, and the model's first line names that script.
 
-The models of one mode have the same arcs, and those of release 1.5 have the
+The models of one mode have the same arcs, and those of release 1.6 have the
 counts below.
 
 .. list-table::
@@ -190,14 +197,14 @@ counts below.
      - 525
      - 438
 
-The figures below are read from the models of the release 1.5 layout (run
-release-1.5), each of which reads its own corner's extraction. The latency
+The figures below are read from the models of the release 1.6 layout (run
+release-1.6), each of which reads its own corner's extraction. The latency
 is the clock tree's, from the port to the registers and the SRAMs' clock
 pins, and the clock-to-output is at a load of 1 fF. Both are given for a
 rising edge at the clock port (``cell_rise``), the latency from the clock
 pin's ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs. The capture
 models give the same latency as the shift models and the same
-clock-to-output to within 0.31 ps.
+clock-to-output to within 0.34 ps.
 
 .. list-table::
    :header-rows: 1
@@ -208,20 +215,20 @@ clock-to-output to within 0.31 ps.
      - ``scan_clk0`` latency, shift
      - ``scan_clk0`` to ``scan_out[0]``, shift
    * - slow, 1.08 V, 125 C
-     - 1.52 to 2.19 ns
-     - 2.44 ns
-     - 1.69 to 2.35 ns
-     - 3.92 ns
+     - 1.56 to 2.33 ns
+     - 2.56 ns
+     - 1.73 to 2.50 ns
+     - 4.02 ns
    * - typical, 1.20 V, 25 C
-     - 0.98 to 1.41 ns
-     - 1.58 ns
-     - 1.08 to 1.51 ns
-     - 2.46 ns
+     - 1.00 to 1.51 ns
+     - 1.65 ns
+     - 1.10 to 1.60 ns
+     - 2.52 ns
    * - fast, 1.32 V, -40 C
-     - 0.68 to 0.97 ns
-     - 1.10 ns
-     - 0.74 to 1.03 ns
-     - 1.63 ns
+     - 0.68 to 1.03 ns
+     - 1.14 ns
+     - 0.74 to 1.09 ns
+     - 1.66 ns
 
 The latency covers every register and SRAM clock pin of the clock's trees,
 the gated branches included, and `Clocks`_ gives the SRAMs' place in that
@@ -245,7 +252,7 @@ then follow the block's routed tree at every corner. A chip that times the
 block by its timing models needs only the clocks, the mode settings and the
 port budgets of these files, since the models hold the block's arcs.
 
-.. list-table:: Reference pins of the port budgets, release 1.5 (each the register's ``CLK`` pin)
+.. list-table:: Reference pins of the port budgets, release 1.6 (each the register's ``CLK`` pin)
    :header-rows: 1
    :widths: 16 16 68
 
@@ -254,33 +261,34 @@ port budgets of these files, since the models hold the block's arcs.
      - register
    * - ``func``
      - ``clk``
-     - ``u_port_disp.g_entry[4].value[7]$_DFF_P_``
+     - ``u_rbuf_disp.a_capture_hi[26]$_DFF_P_``
    * - ``func``
      - ``apb_pclk``
-     - ``u_regs.u_apb.g_client[4].rate_value[3]$_DFF_PN0_``
+     - ``u_regs.u_apb.init_wait[0]$_DFF_PN0_``
    * - ``shift``, ``capture``
      - ``scan_clk0``
-     - ``u_rbuf_cpu.b_capture_lo[22]$_DFF_P_``
+     - ``u_port_cpu.g_read.g_prefetch[3].value[46]$_DFF_P_``
    * - ``shift``, ``capture``
      - ``scan_clk1``
-     - ``u_port_saf.g_entry[0].value[6]$_DFF_P_``
+     - ``u_port_adas.g_read.g_prefetch[0].value[58]$_DFF_P_``
    * - ``shift``, ``capture``
      - ``scan_clk2``
-     - ``u_arbiter.mirror_addr[0][10]$_DFF_P_``
+     - ``u_flop_buffer.g_read_beat[8].value[35]$_DFF_P_``
    * - ``shift``, ``capture``
      - ``scan_clk3``
-     - ``u_write_select.mouth_cpu[53]$_DFF_P_``
+     - ``u_write_select.mouth_adas[10]$_DFF_P_``
 
 ``make hand-off-views`` reads each written file back in a fresh session of
 its own, without the sign-off's procedures, and fails unless the file
 sources nothing, calls none of them and gives the same worst setup and hold slack at the slow corner as
-the mode's own constraints, to 0.5 ps. In run release-1.5 all three gave
-the same slack as their own constraints: setup and hold of +0.734 and
-+0.072 ns in ``func``, +1.072 and +0.202 ns in ``shift`` and +4.071 and
-+0.202 ns in ``capture``. Read back in the same way at the fast corner,
-where the procedure picks other reference pins, they gave the mode's own
-slack there too (+2.618 and +0.022 ns, +3.600 and +0.032 ns, +5.834 and
-+0.032 ns), a check that ``make hand-off-views`` does not make.
+the mode's own constraints, to 0.5 ps. In run release-1.6 all three gave
+the same slack as their own constraints: setup and hold of +0.756 and
++0.095 ns in ``func``, +1.350 and +0.256 ns in ``shift`` and +4.098 and
++0.256 ns in ``capture``. Read back in the same way at the fast corner,
+where the procedure picks other reference pins, the files of release 1.5
+gave the mode's own slack there too (+2.618 and +0.022 ns, +3.600 and
++0.032 ns, +5.834 and +0.032 ns, run release-1.5), a check that ``make
+hand-off-views`` does not make and that was not made on release 1.6.
 
 .. list-table:: Settings and clocks of each mode
    :header-rows: 1
@@ -376,7 +384,7 @@ Each exception bounds its paths with ``set_max_delay 7.0
      - With ``scan_en`` high neither captures anything in shift, and a
        functional path between groups would otherwise be held to the
        5 ns between their edges. The file lists the pins one by one, which
-       makes it about 1.7 MB.
+       makes it about 1.6 MB.
 
 The layout SDC ``aisne_dmc.sdc`` is the one the layout was finished with:
 the functional constraints with ``test_mode`` and ``scan_en`` left free and
@@ -411,8 +419,8 @@ here.
 Results
 -------
 
-The figures below are from the release 1.5 layout, written by ``make
-hand-off-views`` in run release-1.5. The sign-off's timing of the same
+The figures below are from the release 1.6 layout, written by ``make
+hand-off-views`` in run release-1.6. The sign-off's timing of the same
 layout in that run read the same worst slack in every mode and corner.
 
 Timing
@@ -439,68 +447,69 @@ failing endpoints.
      - failing endpoints
    * - ``func``
      - slow
-     - 0.734 ns
-     - 0.072 ns
+     - 0.756 ns
+     - 0.095 ns
      - 0
    * - ``func``
      - typical
-     - 1.950 ns
-     - 0.075 ns
+     - 1.971 ns
+     - 0.080 ns
      - 0
    * - ``func``
      - fast
-     - 2.618 ns
-     - 0.022 ns
+     - 2.551 ns
+     - 0.016 ns
      - 0
    * - ``shift``
      - slow
-     - 1.072 ns
-     - 0.202 ns
+     - 1.350 ns
+     - 0.256 ns
      - 0
    * - ``shift``
      - typical
-     - 3.239 ns
-     - 0.114 ns
+     - 3.173 ns
+     - 0.115 ns
      - 0
    * - ``shift``
      - fast
-     - 3.600 ns
-     - 0.032 ns
+     - 3.532 ns
+     - 0.038 ns
      - 0
    * - ``capture``
      - slow
-     - 4.071 ns
-     - 0.202 ns
+     - 4.098 ns
+     - 0.256 ns
      - 0
    * - ``capture``
      - typical
-     - 5.206 ns
-     - 0.114 ns
+     - 5.220 ns
+     - 0.115 ns
      - 0
    * - ``capture``
      - fast
-     - 5.834 ns
-     - 0.032 ns
+     - 5.840 ns
+     - 0.031 ns
      - 0
 
 In ``func`` at the slow corner the worst setup paths start at client inputs
 (``adas_rdata_ready`` to the ADAS port's read counter
 ``u_port_adas.g_read.g_direct.avail[8]``). The core reset's recovery is
-+4.102 ns behind its planned tree (`Resets`_). The worst hold paths in
++4.049 ns behind its planned tree (`Resets`_). The worst hold paths in
 ``func`` end at SRAM inputs, at the slow corner at the lower SRAM of
-``u_wbuf_cam`` from its write data register (``u_wbuf_cam.a_data[1]`` to
-``A_DIN[1]``, +0.072 ns) and at the fast corner at the lower SRAM of
-``u_rbuf_cpu`` from its address register (``u_rbuf_cpu.b_addr[5]`` to
-``B_ADDR[5]``, +0.022 ns). In shift and capture at the slow corner the worst
-hold path runs from the port ``apb_pwdata[12]`` to the register bank's
-``u_regs.u_apb.init_wait[12]`` (+0.202 ns). At the fast corner it ends at the
-core's synchronizer of the status acknowledge in both modes (+0.032 ns), and
-the next in capture ends at the write select's ``mouth_saf`` register, from
-the safety flop buffers of group 2 (+0.037 ns). The worst setup path in
-shift runs from the flop buffer's ``send_beat[0]`` in group 2 to the safety
-port's read data pipe in group 1 (+1.072 ns at the slow corner), and the
-worst setup check in capture is the recovery of the register bank's APB side
-from ``apb_presetn``, which reaches its registers straight from the port in
+``u_wbuf_cam`` from its write data register (``u_wbuf_cam.a_data[3]`` to
+``A_DIN[3]``, +0.095 ns) and at the fast corner at the mask SRAM of
+``u_wbuf_cam`` from its address register (``u_wbuf_cam.b_addr[1]`` to
+``B_ADDR[1]``, +0.016 ns). In shift and capture at the slow corner the worst
+hold path runs from the port ``scan_in[3]`` to the scan input of the core's
+synchronizer of the commit request,
+``u_regs.u_core.u_commit_req_sync.sync_out`` (+0.256 ns). At the fast corner
+it ends there in shift (+0.038 ns), and in capture it ends at the write
+select's ``mouth_saf`` register, from the safety flop buffers of group 2
+(+0.031 ns). The worst setup path in shift runs from the BIST controller's
+``bist_active`` in group 1 to the ADAS write buffer's ``bist_fail[2]`` in
+group 0 (+1.350 ns at the slow corner), and the worst setup check in
+capture is the recovery of the register bank's APB side from
+``apb_presetn``, which reaches its registers straight from the port in
 capture.
 
 IR drop
@@ -536,33 +545,33 @@ current, so the table gives the drop at the load and at 1.25 times it.
      - limit
      - worst place
    * - full traffic
-     - 21.57 mW
-     - 7.06 mV (0.653%)
-     - 6.48 mV (0.600%)
-     - 0.817%
+     - 21.52 mW
+     - 7.12 mV (0.659%)
+     - 5.85 mV (0.542%)
+     - 0.824%
      - 2%
-     - ``VDD``: the west band (x 305 um, y 423 um). ``VSS``: the east band's
-       west edge (x 2,206 um, y 1,402 um)
+     - ``VDD``: the west band (x 302 um, y 423 um). ``VSS``: the east band's
+       west edge (x 2,206 um, y 1,410 um)
    * - shift
-     - 37.45 mW
-     - 10.89 mV (1.008%)
-     - 8.36 mV (0.774%)
-     - 1.261%
+     - 37.53 mW
+     - 10.98 mV (1.016%)
+     - 8.41 mV (0.779%)
+     - 1.270%
      - 2%
-     - ``VDD``: the west edge of the core (x 10 um, y 1,421 um). ``VSS``: the
-       east band's west edge (x 2,206 um, y 503 um)
+     - ``VDD``: the west band (x 302 um, y 423 um). ``VSS``: the east band
+       (x 2,266 um, y 502 um)
 
 The worst ``VDD`` drop of each load lies west of the outermost taps. The
 loads include every spare cell, each free with its inputs tied.
 
-The table gives the release 1.5 layout (run release-1.5). Its full traffic
-power is 0.09 mW or 0.4% below the 21.66 mW that the sign-off's power check
+The table gives the release 1.6 layout (run release-1.6). Its full traffic
+power is 0.09 mW or 0.4% below the 21.61 mW that the sign-off's power check
 read on the same layout and workload. On release 1.0's layout the two differed
 by 0.08 mW (run handoff-01), all of it at the SRAMs' read data outputs, which
 the kit's SRAM views give as clocked outputs. The power analysis gives such an
 output no activity, so its switching power and the state of the capture
 register that it feeds are left out. The sign-off's power run reads these arcs
-as combinational. The difference on the release 1.5 layout was not broken down
+as combinational. The difference on the release 1.6 layout was not broken down
 by cell class.
 
 Shift is the higher load, 74% above full traffic.
@@ -617,7 +626,7 @@ is joined to ``VDD`` inside the block. Each rail has six pins on TopMetal1,
 three at the north edge and three at the south edge, at the ends of the
 TopMetal1 straps nearest a sixth, a half and five sixths of the width. Each
 pin is 8 um wide and 10 um long, centred 5 um inside the die edge. The
-positions below are those of the release 1.5 abstract, the same as in
+positions below are those of the release 1.6 abstract, the same as in
 earlier releases, and the LEF gives them for the layout that it comes
 with.
 
@@ -690,41 +699,42 @@ selects ``apb_pclk`` or ``scan_clk0`` for the register bank.
 
 Below each multiplexer one tree is built on the functional clock, with a
 gated branch below each of the block's 127 clock gates (36, 36, 25 and 30 in
-groups 0 to 3, as the floorplan check counts them on the release 1.5
+groups 0 to 3, as the floorplan check counts them on the release 1.6
 layout). Among them are the gates that load the write select, the read
 fanout and the six macro buffers only in the cycles whose data is used
 (specification, section Datapath gating). Every gate passes its clock while
 ``scan_en`` is high. The 20 spare clock gates and 60 spare flip-flops have
 their clock pins tied low and are on no tree. The tree builder bounds the
-skew to 0.15 ns over the four group trees. On the release 1.5 layout the
-sign-off's clocks check (run release-1.5) read a mean clock arrival at the
-port registers of 2.01 ns for ``clk`` and 1.21 ns for ``apb_pclk`` in func
-at the slow corner (1.64 to 2.19 ns for the four scan clocks), a clock skew
-of 0.423 ns over all registers with the SRAMs' earlier clock pins, and
-0.154 ns between port registers and their mean arrival.
+skew to 0.15 ns over the four group trees. On the release 1.6 layout the
+sign-off's clocks check (run release-1.6) read a mean clock arrival at the
+port registers of 2.06 ns for ``clk`` and 1.21 ns for ``apb_pclk`` in func
+at the slow corner (1.65 to 2.28 ns for the four scan clocks), a clock skew
+of 0.533 ns over all registers with the SRAMs' earlier clock pins, and
+0.169 ns between port registers and their mean arrival.
 
 The SRAMs are clocked earlier than the registers around them, from a leaf
 buffer of their own hung higher up their tree, so that their inputs meet
 hold with fewer delay cells. The read data gains the time that the inputs
-give up. On the release 1.5 layout ``make macro-clock`` reads the SRAMs'
-clock pins at 1.694 to 2.137 ns in ``func`` at the slow corner, against a
-mean of 2.095 ns over the registers' clock pins, so every SRAM but the upper
+give up. On the release 1.6 layout ``make macro-clock`` reads the SRAMs'
+clock pins at 1.740 to 2.288 ns in ``func`` at the slow corner, against a
+mean of 2.144 ns over the registers' clock pins, so every SRAM but the upper
 one of ``u_wbuf_cpu`` takes the edge before that mean. On the worst hold
 path of ``func`` at the slow corner, the lower SRAM of ``u_wbuf_cam`` takes
-the clock edge at 1.983 ns and the register that feeds it, below the
-buffer's intake gate, at 1.947 ns (``reports/timing_func_slow.paths``). The
+the clock edge at 2.108 ns and the register that feeds it, below the
+buffer's intake gate, at 2.058 ns (``reports/timing_func_slow.paths``). The
 hold repair before routing leaves 20 ps of margin, and the ECO pads every
-end left under 10 ps. The worst hold slack is +0.022 ns, in ``func`` at the
-fast corner (`Timing`_).
+hold end at an output port left under 50 ps and every other end left under
+10 ps. The worst hold slack is +0.016 ns, in ``func`` at the fast corner
+(`Timing`_).
 
 The hand-off constraints limit the slew on the clock paths to 0.19 ns
 (``set_max_transition -clock_path`` on ``clk`` and ``apb_pclk``). The tree's
 leaves and the nets above them are sized to it, and it holds at every pin of
 the clock network, multiplexers, buffers and clock gates included. The own check
 ``check-clock-slew`` reads every such pin of the final layout in each mode at
-each corner with the corner's extraction, and on the release 1.5 layout it
-read the worst slews below, with none of the 12,616 pins of the network in
-``func`` (12,618 in shift and capture) over the limit. The figures are the
+each corner with the corner's extraction, and on the release 1.6 layout it
+read the worst slews below, with none of the 12,622 pins of the network in
+``func`` (12,624 in shift and capture) over the limit. The figures are the
 same in ``func``, shift and capture.
 
 .. list-table::
@@ -734,14 +744,14 @@ same in ``func``, shift and capture.
      - worst slew at a clock pin
      - worst slew at a register, latch or SRAM clock pin
    * - slow, 1.08 V, 125 C
-     - 0.177 ns
-     - 0.135 ns
+     - 0.173 ns
+     - 0.139 ns
    * - typical, 1.20 V, 25 C
-     - 0.137 ns
-     - 0.087 ns
+     - 0.127 ns
+     - 0.090 ns
    * - fast, 1.32 V, -40 C
-     - 0.117 ns
-     - 0.059 ns
+     - 0.112 ns
+     - 0.061 ns
 
 The check requires every register, latch and SRAM clock pin on the clock
 network but the free spare flip-flops, whose 60 clock pins are tied off it,
@@ -810,7 +820,7 @@ Each reset reaches the reset pins of its domain from the test-mode
 multiplexer behind its synchronizer through a planned buffer tree, built
 from the registers' places (specification, section Reset trees). The
 synchronizers' own flip-flops take their reset from the port. The figures
-below were measured by ``make reset-report`` on the release 1.5 layout, in
+below were measured by ``make reset-report`` on the release 1.6 layout, in
 ``func`` with its own extraction, slack in ns.
 
 .. list-table::
@@ -830,27 +840,27 @@ below were measured by ``make reset-report`` on the release 1.5 layout, in
        52 ``sg13g2_buf_16``)
      - 25 (2 ``sg13g2_buf_1``, 19 ``sg13g2_buf_2``, 4 ``sg13g2_buf_16``)
    * - insertion delay, slow corner
-     - 0.709 to 1.527 ns
-     - 0.502 to 0.636 ns
+     - 0.691 to 1.548 ns
+     - 0.495 to 0.634 ns
    * - insertion delay, fast corner
-     - 0.319 to 0.704 ns
-     - 0.215 to 0.272 ns
+     - 0.302 to 0.724 ns
+     - 0.213 to 0.272 ns
    * - recovery, slow corner
-     - +4.102
-     - +17.528
+     - +4.049
+     - +17.537
    * - recovery, fast corner
-     - +5.724
-     - +18.651
+     - +5.715
+     - +18.650
    * - removal, slow corner
-     - +1.162
-     - +1.413
+     - +1.262
+     - +1.394
    * - removal, fast corner
-     - +0.506
-     - +0.536
+     - +0.499
+     - +0.532
 
 The insertion delay runs from the multiplexer's output to the reset pins.
 In capture the ports reach the trees directly, and recovery there is
-+4.500 ns (core) and +4.071 ns (APB) at the slow corner. The spare
++4.486 ns (core) and +4.098 ns (APB) at the slow corner. The spare
 flip-flops have ``RESET_B`` tied low and take no reset from either tree.
 
 Scan
@@ -890,7 +900,7 @@ Shift clock groups
 
 Every scan flip-flop belongs to the group of the scan clock that clocks it in
 test mode, and chains 4k to 4k+3 are shifted by ``scan_clk{k}``. The counts
-below are those of the chain definition of the release 1.5 layout, and the
+below are those of the chain definition of the release 1.6 layout, and the
 floorplan check of the same layout gives the same, 8,420 in all. The spare
 flip-flops belong to no group and no chain. Release 1.5 moved the arbiter
 from group 3 to group 2, so the chain definitions of earlier releases do not
@@ -1037,8 +1047,8 @@ capture edge at the ports, and every SCE pin is held to its hold check
 against its own cell's capture edge. The check reads the bound from the chain
 definition and fails if the bound does not exceed the difference above, or
 if any end of ``scan_en`` misses hold. The figures below were measured by it
-on the release 1.5 layout, with all 8,547 SCE pins checked. The fall in the
-pause reaches its last pin 4.96 ns after the port at the slow corner, within
+on the release 1.6 layout, with all 8,547 SCE pins checked. The fall in the
+pause reaches its last pin 5.12 ns after the port at the slow corner, within
 the 10.5 ns, and no macro control pin.
 
 .. list-table::
@@ -1050,15 +1060,15 @@ the 10.5 ns, and no macro control pin.
      - rise needed after the edge
      - worst SCE hold slack with the rise at 4 ns
    * - fast, 1.32 V, -40 C
-     - 0.375 ns
-     - 1.037 ns
-     - over 0.662 ns
-     - 3.456 ns
+     - 0.325 ns
+     - 1.099 ns
+     - over 0.774 ns
+     - 3.485 ns
    * - slow, 1.08 V, 125 C
-     - 0.921 ns
-     - 2.303 ns
-     - over 1.381 ns
-     - 2.858 ns
+     - 0.790 ns
+     - 2.441 ns
+     - over 1.651 ns
+     - 2.869 ns
 
 Memory BIST
 ~~~~~~~~~~~
@@ -1094,7 +1104,7 @@ The base layers hold 948 spare cells in 31 clusters over every standard-cell
 region, 11,360 um2 with their ties and diodes, so that a change of function
 found after the base layers are committed can be made in the metal layers
 alone (specification, section Spare cells). Every register lies within
-350 um of a cluster, and within 339.5 um in release 1.5 (floorplan check).
+350 um of a cluster, and within 339.5 um in release 1.6 (floorplan check).
 A free spare has every input, its clock and reset pins included, on a
 ``sg13g2_tielo`` of its own cluster and its output open, so it switches
 nothing and loads no net, clock tree or ``scan_en`` tree. Spares are named
@@ -1109,7 +1119,7 @@ it, with the distance to the nearest register of each. Then a line for each
 cell gives its name, cell type, the centre of its place in um, its state and
 its cluster's nearest units. A free spare can take a change, a used one has
 been connected by an engineering change, and a tie cell has the state
-``tie``. The list of release 1.5 holds 731 spares, all of them free, and
+``tie``. The list of release 1.6 holds 731 spares, all of them free, and
 217 ties.
 
 .. list-table::
@@ -1118,7 +1128,7 @@ been connected by an engineering change, and a tie cell has the state
    * - function
      - cell
      - spares
-     - used in release 1.5
+     - used in release 1.6
      - free
    * - ``sdfrbpq``
      - ``sg13g2_sdfrbpq_1``
@@ -1204,7 +1214,7 @@ revisions of releases 1.2 and 1.3, with their patches and gate descriptions in
 ``eco/``, run only at commit 9d621ed (specification, section Engineering
 changes).
 
-A later change of function on release 1.5's spare cells would be made in the
+A later change of function on release 1.6's spare cells would be made in the
 same way, with ``flow/spare_eco.tcl``, at a commit of its own, on the final
 layout whose checksum ``eco/aisne_dmc_layout.sha256`` holds. It may change
 signal wires and vias on Metal1 to Metal5 and Via1 to Via4 alone. It keeps the
@@ -1213,7 +1223,7 @@ outline, the clock tree and the power grid on TopVia1 and TopMetal1, and
 TopMetal2 stays unused. The outline, the signal pins and the supply pins
 therefore stay as this document gives them, and the GDS, netlist, DEF, SPEFs,
 timing models and reports are delivered again. The specification, section
-Engineering changes, gives the steps. On the release 1.5 layout every register
+Engineering changes, gives the steps. On the release 1.6 layout every register
 has the specification's expected change in free spares within 450 um (3
 flip-flops with reset, a clock gate, a mux2, a buffer and 24 logic gates),
 with none to spare at the fewest: 24 logic gates within reach of
@@ -1222,29 +1232,29 @@ with none to spare at the fewest: 24 logic gates within reach of
 register bank's fields has at least 37 AND2s in reach, enough for the 34 AND2s
 of two clamps on a 16-bit field. Whether the comparison of a second clamp of
 the ``REFRESH`` clamp's form fits the clusters near the register bank was not
-measured for release 1.5. On the base of releases 1.2 and 1.3 it did not
-(specification, section Spare cells).
+measured for release 1.5 or 1.6. On the base of releases 1.2 and 1.3 it did
+not (specification, section Spare cells).
 
 Derivative B
 ------------
 
 Derivative B is the same block for a second SoC whose slot is near 1.25:1:
-release 1.5's function, ports, clocks, modes, port budgets, pin edges,
+release 1.6's function, ports, clocks, modes, port budgets, pin edges,
 layers, supply taps and scan groups, laid out in an outline of its own
 (specification, section Derivative B). Its top module is ``aisne_dmc``, as
-in release 1.5, so the two cannot stand in one netlist under one name. ``make
+in release 1.6, so the two cannot stand in one netlist under one name. ``make
 views-b`` writes its views into build/views_b under the same file names as
-release 1.5's, each described in `Views`_. What differs at the boundary is
+release 1.6's, each described in `Views`_. What differs at the boundary is
 below, from the abstracts and chain definitions of both levels written in
-run release-1.5 (pin positions are pin centres).
+run release-1.6 (pin positions are pin centres).
 
-.. list-table:: Derivative B against release 1.5 at the boundary
+.. list-table:: Derivative B against release 1.6 at the boundary
    :header-rows: 1
    :widths: 25 40 35
 
    * - item
      - derivative B
-     - release 1.5
+     - release 1.6
    * - die
      - 2,266 x 1,817 um, core 10 um inside it
      - 2,590 x 1,626 um
@@ -1267,7 +1277,7 @@ run release-1.5 (pin positions are pin centres).
        (`Power`_)
    * - scan chains
      - 16 chains of 526 and 527 flip-flops with 8 lockup latches, each on
-       the clock and from the group of release 1.5. The chains are stitched
+       the clock and from the group of release 1.6. The chains are stitched
        by location, so the order of the cells within a chain differs, and
        the test team must take build/views_b/aisne_dmc_chains.txt
      - build/views/aisne_dmc_chains.txt
@@ -1307,7 +1317,7 @@ them or accept them.
   nets above the leaves are routed on Metal4 and Metal5, where the layout
   tool's estimate of a neighbour's pull flagged none of them in run
   reset-02 (specification, section Reset trees). The estimate was not made
-  on the release 1.5 layout.
+  on the release 1.6 layout.
 - The full traffic activity comes from one run of the workload (seed 1).
   Another mix of client traffic can draw more power. The run has no cell
   delays, so glitch power is left out, and the antenna diodes, which the
