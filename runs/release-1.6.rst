@@ -81,6 +81,6 @@ derivative B by 0.05 mW.
 Not run here: the kit's extra DRC rules and density; ``make reset-report``
 and ``make macro-clock``, which ran on layouts of the same checksums in
 builds of their own (README). The separate run of the extra rules on the
-level ``aisne_dmc``'s layout of the same checksum had not finished two of
-its six rule groups after 85 minutes when this record was written, and the
-one on derivative B's was stopped, so neither gives a result.
+level ``aisne_dmc``'s layout of the same checksum had finished five of its
+six groups of extra rules by 16:36 but not the first, after 95 minutes, and
+the one on derivative B's was stopped, so neither gives a result.
