@@ -83,3 +83,4 @@ release-1.5-b,a196875,derivative B in the same run: SIGNOFF PASS with --release;
 clkslew-03,d37ccd8,both levels laid out (4 threads) with the clock tree passes along the global routes and after routing: worst clock pin 0.173 and 0.177 ns (aisne_dmc and derivative B; release 1.5 0.177 and 0.194); the first form (73e0aaa) drew 22.41 mW at derivative B and all-net splits doubled its skew,0.756,0.000,0.016,9,0,741837,30129
 release-1.6,81fecda,make signoff from a clean checkout (4 threads; both levels side by side): derivative B SIGNOFF PASS with --release; aisne_dmc's sign-off killed for memory by two separate DRC runs and run again by make signed-layout in the same clone: SIGNOFF PASS with --release (30 passed); own checks 8 of 8,0.756,0.000,0.016,9,0,741837,30129
 release-1.6-b,81fecda,derivative B in the same run: SIGNOFF PASS with --release (30 passed); own checks 8 of 8; check-clock-slew 0.177 ns at slow,0.706,0.000,0.016,3,0,741162,29913
+drc-05,d37ccd8,sign-off drc alone without the release bars on the level aisne_dmc's layout of the checksum of run release-1.6 (the kit's extra DRC rules included: 862 rules clean; density not checked; 97 min); the same run on derivative B's layout was stopped to give the release run memory,0.756,0.000,0.016,9,0,741837,30129

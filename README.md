@@ -63,7 +63,7 @@ Figures of the level `aisne_dmc` from release 1.6's release run
 | outline | near 1.6:1, as released | die 2,590 x 1,626 um, as released | the same |
 | instances | about 32,000 | 30,129 with the 948 spare cells (16,990 at synthesis) | 29,817 |
 | scan | 16 balanced chains, four per shift clock | 16 chains of 526 and 527 flip-flops, 8 lockup latches; groups 2,165, 2,179, 2,043 and 2,033 flip-flops, 7.2% apart; scan shift simulation passes | the same |
-| DRC, LVS, antennas | clean, the kit's extra rules included | clean with the kit's deck; its extra rules and density not run, since the sign-off leaves them out of a release run above 10,000 cells; LVS and antennas clean | the same |
+| DRC, LVS, antennas | clean, the kit's extra rules included | clean with the kit's deck in the release run, which leaves the extra rules and density out above 10,000 cells; clean with the extra rules in a run of their own on the same layout (run drc-05), density not checked; LVS and antennas clean | clean with the kit's deck, its extra rules not run |
 | clock-path slew limit of the final constraints, 0.19 ns | met at every clock pin, each mode and corner | 0.173 ns worst at slow (own check `check-clock-slew`) | 0.177 ns |
 | TopMetal2 | none (the chip's) | 0 shapes | 0 shapes |
 
@@ -103,7 +103,7 @@ Derivative B).
 | hand-off IR report's power against the sign-off's | within 5% | 22.05 against 22.15 mW, 0.5% below | 21.52 against 21.61 mW |
 | reset trees | at most 8 levels; recovery in func at slow at least +0.375 ns | core 7 levels (183 buffers), APB 3 (25); recovery +3.474 ns (`make reset-report`) | 7 and 3; +4.049 ns |
 | clock-path slew | at most 0.19 ns at every clock pin, each mode and corner | 0.177 ns worst at slow (own check `check-clock-slew`) | 0.173 ns |
-| DRC, LVS, antennas | clean, the kit's extra rules included | clean with the kit's deck, its extra rules not run; LVS and antennas clean | the same |
+| DRC, LVS, antennas | clean, the kit's extra rules included | clean with the kit's deck, its extra rules not run; LVS and antennas clean | clean, the extra rules included (run drc-05) |
 | spare cells | at most 11,400 um2; the expected change in reach of every register | 948 cells, 11,360 um2, all free; every register within 328.1 um of a cluster (`final-floorplan`) | the same cells; 339.5 um |
 | scan | 16 balanced chains, lockup latches | 16 chains of 526 and 527, 8 lockup latches; groups 7.2% apart; scan shift simulation passes | the same |
 | wire length (sign-off) | against the level `aisne_dmc`, reason above 10% | 3,986,825 um, 1.5% more | 3,928,785 um |
@@ -229,12 +229,11 @@ in the specification, section Floorplan.
 
 ## Open items and known weaknesses
 
-- The kit's extra DRC rules and density were not run on release 1.6's
-  layouts by the release run: the sign-off leaves them out of a release run
-  above 10,000 cells. A separate run of them on the level `aisne_dmc`'s
-  layout had not finished when the release was recorded, and the one on
-  derivative B's was stopped to give the release run memory (run
-  release-1.6).
+- The kit's extra DRC rules were not run on derivative B's layout of
+  release 1.6: the release run leaves them out above 10,000 cells, and the
+  separate run of them was stopped to give the release run memory. On the
+  level `aisne_dmc`'s layout they ran clean in a run of their own (run
+  drc-05). Density was checked on neither.
 - The clock tree passes of release 1.6 hold every clock pin under 0.19 ns
   by 13 to 17 ps, at the price of buffers in long routes: derivative B's
   clock skew rose from 0.391 to 0.644 ns and its port registers' skew from
