@@ -55,15 +55,23 @@ OWN_CHECKS := scan-shift reset-x reset-x-rtl checks check-clock-slew check-topme
 # allow nothing open. rows without a colon are the project's own checks
 RELEASE_FLAG := $(if $(strip $(shell grep '^aisne_dmc:' signoff/pending)),,--release)
 
-# both levels side by side, each built, signed off and checked on its own layout at its pinned thread
-# count, with its own log; the run fails if either does
+# both levels' layouts and views side by side, then the two sign-off runs one after the other, since
+# together they need more than a 24 GB machine holds. each level has its own log, and the run fails if
+# either level fails
 signoff:
 	mkdir -p $(SIGNOFF_OUT)
 	status=0; \
-	$(MAKE) --no-print-directory signoff-a > $(SIGNOFF_OUT)/make_aisne_dmc.log 2>&1 & level_a=$$!; \
-	$(MAKE) --no-print-directory signoff-b > $(SIGNOFF_OUT)/make_aisne_dmc_b.log 2>&1 & level_b=$$!; \
-	wait $$level_a || status=1; \
-	wait $$level_b || status=1; \
+	$(MAKE) --no-print-directory views > $(SIGNOFF_OUT)/make_aisne_dmc.log 2>&1 & level_a=$$!; \
+	$(MAKE) --no-print-directory views-b > $(SIGNOFF_OUT)/make_aisne_dmc_b.log 2>&1 & level_b=$$!; \
+	views_a=0; views_b=0; \
+	wait $$level_a || views_a=1; \
+	wait $$level_b || views_b=1; \
+	if [ $$views_a = 0 ]; then \
+		$(MAKE) --no-print-directory signed-layout >> $(SIGNOFF_OUT)/make_aisne_dmc.log 2>&1 || status=1; \
+	else status=1; fi; \
+	if [ $$views_b = 0 ]; then \
+		$(MAKE) --no-print-directory signed-layout $(B_SETTINGS) >> $(SIGNOFF_OUT)/make_aisne_dmc_b.log 2>&1 || status=1; \
+	else status=1; fi; \
 	for level in aisne_dmc aisne_dmc_b; do \
 		echo "== $$level"; grep -h -E "^(CHECK|SIGNOFF|== )" $(SIGNOFF_OUT)/make_$$level.log | tail -n 14; \
 	done; \
@@ -88,11 +96,14 @@ layout-check:
 	if [ -s $(LAYOUT_SUM) ]; then python3 scripts/layout_checksum.py --def $(ECO_RESULTS)/6_final.def --check $(LAYOUT_SUM); \
 	else echo "no $(LAYOUT_SUM) recorded yet"; fi
 
-# the sign-off of one layout (FINAL) with its configuration, and every own check on it
+# the sign-off of one layout (FINAL) with its configuration, and every own check on it, at a pinned
+# core count
+SIGNOFF_CORES ?= 8
+
 signed-layout:
 	mkdir -p $(SIGNOFF_OUT) $(CHECK_DIR)
 	python3 scripts/layout_checksum.py --def $(FINAL)/6_final.def --write $(CHECK_DIR)/layout.sha256
-	-signoff run $(CONFIG) -D layout=$(FINAL) $(RELEASE_FLAG) --out $(SIGNOFF_OUT)/$(SIGNOFF_NAME) | tee $(SIGNOFF_OUT)/$(SIGNOFF_NAME).log
+	-signoff run $(CONFIG) -j $(SIGNOFF_CORES) -D layout=$(FINAL) $(RELEASE_FLAG) --out $(SIGNOFF_OUT)/$(SIGNOFF_NAME) | tee $(SIGNOFF_OUT)/$(SIGNOFF_NAME).log
 	@python3 scripts/ci_steps.py --keep-going $(foreach check,$(OWN_CHECKS),"$(check)" "$(MAKE) --no-print-directory $(check)") \
 		"ir-picture" "$(MAKE) --no-print-directory ir-picture IR_PICTURE=$(CHECK_DIR)/ir.png"
 	@tail -1 $(SIGNOFF_OUT)/$(SIGNOFF_NAME).log; grep -q "^SIGNOFF PASS" $(SIGNOFF_OUT)/$(SIGNOFF_NAME).log
