@@ -84,3 +84,7 @@ clkslew-03,d37ccd8,both levels laid out (4 threads) with the clock tree passes a
 release-1.6,81fecda,make signoff from a clean checkout (4 threads; both levels side by side): derivative B SIGNOFF PASS with --release; aisne_dmc's sign-off killed for memory by two separate DRC runs and run again by make signed-layout in the same clone: SIGNOFF PASS with --release (30 passed); own checks 8 of 8,0.756,0.000,0.016,9,0,741837,30129
 release-1.6-b,81fecda,derivative B in the same run: SIGNOFF PASS with --release (30 passed); own checks 8 of 8; check-clock-slew 0.177 ns at slow,0.706,0.000,0.016,3,0,741162,29913
 drc-05,d37ccd8,sign-off drc alone without the release bars on the level aisne_dmc's layout of the checksum of run release-1.6 (the kit's extra DRC rules included: 862 rules clean; density not checked; 97 min); the same run on derivative B's layout was stopped to give the release run memory,0.756,0.000,0.016,9,0,741837,30129
+release-1.7,8ba8086,make signoff from a clean checkout (layouts 4 threads each side by side; then the sign-off runs one after the other at -j 8; 60 min on 15 cores): SIGNOFF PASS with --release (30 passed); own checks 8 of 8; layout of release 1.6's checksum,0.756,0.000,0.016,9,0,741837,30129
+release-1.7-b,8ba8086,derivative B in the same run: SIGNOFF PASS with --release (30 passed); own checks 8 of 8; layout of release 1.6's checksum,0.706,0.000,0.016,3,0,741162,29913
+release-1.7-limit,8ba8086,make signoff again from a clean checkout on 8 cores in a memory group of 24101 MB (66 min): both levels SIGNOFF PASS with --release and own checks 8 of 8; 16.9 GB resident at most; the limit never reached,0.756,0.000,0.016,9,0,741837,30129
+drc-06,8ba8086,sign-off drc alone without the release bars on derivative B's layout of release 1.6's checksum (the kit's extra DRC rules included: 862 rules clean; density not checked; 51 min),0.706,0.000,0.016,3,0,741162,29913

@@ -12,15 +12,23 @@ second SoC.
 
 ![routed layout](runs/layout.png)
 
-Release 1.6 is cut from commit 81fecda. It builds the clock trees of both
+Release 1.7 is cut from commit 8ba8086. Its RTL, constraints, flow and
+layouts are release 1.6's, and its Makefile runs the two levels' sign-off
+one after the other, since together they need more memory than a machine of
+24 GB holds. `make signoff` from a clean checkout of that commit built both
+levels to release 1.6's layout checksums and gave SIGNOFF PASS with the
+release bars at each, and every own check passed at each, so both levels are
+signed off (runs/release-1.7.rst). A second such run on 8 cores with its
+memory held to 24,101 MB passed the same way in 66 minutes. runs/layout_b.png
+shows derivative B's routed layout.
+
+Release 1.6 (commit 81fecda, run release-1.6) built the clock trees of both
 levels anew so that no clock net comes near the clock-path slew limit
 through a route that the tree stage did not see: release 1.5's derivative B
 read 0.194 ns at one pin, behind a clock net that ran round two macro rows
-(run clkslew-03). The RTL is release 1.5's. `make signoff` from a clean
-checkout of that commit built both levels and gave SIGNOFF PASS with the
-release bars at each, and every own check passed at each, so both levels are
-signed off (runs/release-1.6.rst). runs/layout_b.png shows derivative B's
-routed layout.
+(run clkslew-03). Its `make signoff` did not complete: derivative B passed,
+and the level `aisne_dmc`'s sign-off process was killed for memory and
+passed when its step `make signed-layout` ran again on the same layout.
 
 Earlier releases: 1.5 (commit a196875, run release-1.5) mended three defects
 of the RTL (run rtl-defects-01) and laid both levels out afresh; 1.4
@@ -40,7 +48,8 @@ they run at commit 9d621ed with its `make spare-eco`.
 
 Figures of the level `aisne_dmc` from release 1.6's release run
 (runs/release-1.6.rst) unless the row names another run, against release
-1.5's from its own release run.
+1.5's from its own release run. Release 1.7's run signed off the same
+layout and gave the same figures (runs/release-1.7.rst).
 
 | target | specification | release 1.6 | release 1.5 |
 |---|---|---|---|
@@ -103,7 +112,7 @@ Derivative B).
 | hand-off IR report's power against the sign-off's | within 5% | 22.05 against 22.15 mW, 0.5% below | 21.52 against 21.61 mW |
 | reset trees | at most 8 levels; recovery in func at slow at least +0.375 ns | core 7 levels (183 buffers), APB 3 (25); recovery +3.474 ns (`make reset-report`) | 7 and 3; +4.049 ns |
 | clock-path slew | at most 0.19 ns at every clock pin, each mode and corner | 0.177 ns worst at slow (own check `check-clock-slew`) | 0.173 ns |
-| DRC, LVS, antennas | clean, the kit's extra rules included | clean with the kit's deck, its extra rules not run; LVS and antennas clean | clean, the extra rules included (run drc-05) |
+| DRC, LVS, antennas | clean, the kit's extra rules included | clean with the kit's deck; clean with the extra rules in a run of their own (run drc-06), density not checked; LVS and antennas clean | clean, the extra rules included (run drc-05) |
 | spare cells | at most 11,400 um2; the expected change in reach of every register | 948 cells, 11,360 um2, all free; every register within 328.1 um of a cluster (`final-floorplan`) | the same cells; 339.5 um |
 | scan | 16 balanced chains, lockup latches | 16 chains of 526 and 527, 8 lockup latches; groups 7.2% apart; scan shift simulation passes | the same |
 | wire length (sign-off) | against the level `aisne_dmc`, reason above 10% | 3,986,825 um, 1.5% more | 3,928,785 um |
@@ -164,7 +173,7 @@ then the same for derivative B. It took 5.4 minutes on a clean clone of commit 4
 | `make ir-picture` | runs/ir.png, the static drop of the higher load over the outline, from the views' IR reports (`make signoff` draws it into build/checks/ir.png) |
 | `make reset-report`, `make macro-clock` | the reset trees' levels, buffers and recovery in each mode at both corners; the clock arrival at the macros and the registers in func at slow |
 | `make proofs` | outside CI: the equivalence proofs of three mutant survivors and of the four gated units against their ungated form, each with a negative case that must fail |
-| `make signoff` | from a clean checkout, both levels side by side, each in a make of its own with its log in build/signoff: the views, then `signoff run` on the layout with its configuration and every own check below on it; it fails if either level fails |
+| `make signoff` | from a clean checkout, both levels' layouts and views side by side, each in a make of its own with its log in build/signoff; then, one level after the other, `signoff run` at 8 cores on the layout with its configuration and every own check below on it; it fails if either level fails |
 | `make place-b`, `make global-route-b`, `make layout-b`, `make eco-b` | derivative B in build/flow_b with flow/config_b.mk: placement, the clock tree and global route, the whole flow to GDS, and its timing ECO |
 | `make views-b`, `make signoff-b` | derivative B's layout, timing ECO, check against eco/aisne_dmc_b_layout.sha256 and hand-off views in build/views_b; then `signoff run signoff/aisne_dmc_b.toml` on it and every own check, into build/checks_b |
 | `make layout-picture`, `make layout-picture-b` | runs/layout.png and runs/layout_b.png from each level's final layout |
@@ -229,11 +238,10 @@ in the specification, section Floorplan.
 
 ## Open items and known weaknesses
 
-- The kit's extra DRC rules were not run on derivative B's layout of
-  release 1.6: the release run leaves them out above 10,000 cells, and the
-  separate run of them was stopped to give the release run memory. On the
-  level `aisne_dmc`'s layout they ran clean in a run of their own (run
-  drc-05). Density was checked on neither.
+- Density was not checked at either level: the release run leaves it out,
+  and the layouts carry no metal fill. The kit's extra DRC rules, which the
+  release run leaves out above 10,000 cells, ran clean on both layouts in
+  runs of their own (runs drc-05 and drc-06).
 - The clock tree passes of release 1.6 hold every clock pin under 0.19 ns
   by 13 to 17 ps, at the price of buffers in long routes: derivative B's
   clock skew rose from 0.391 to 0.644 ns and its port registers' skew from
