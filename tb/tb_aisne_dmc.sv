@@ -189,7 +189,7 @@ module tb_aisne_dmc;
     .scan_out(scan_out)
   );
 
-  tb_client #(.INDEX(SAF), .HAS_READ(1), .HAS_WRITE(1)) u_saf (
+  tb_client #(.INDEX(SAF), .HAS_READ(1), .HAS_WRITE(1), .ONE_ATOM_READ_BUFFER(1)) u_saf (
     .clk(clk), .rst_n(rst_n),
     .req_valid(saf_req_valid), .req_ready(saf_req_ready), .req_write(saf_req_write), .req_addr(saf_req_addr),
     .wdata_valid(saf_wdata_valid), .wdata_ready(saf_wdata_ready), .wdata(saf_wdata), .wstrb(saf_wstrb),
@@ -367,11 +367,11 @@ module tb_aisne_dmc;
   // per-client access, since the client instances differ in parameters
   function automatic bit client_can_take(int c, pattern_t p);
     case (c)
-      SAF: return u_saf.can_take(p.write, p.addr, p.data, p.mask);
-      DISP: return u_disp.can_take(p.write, p.addr, p.data, p.mask);
-      CAM: return u_cam.can_take(p.write, p.addr, p.data, p.mask);
-      ADAS: return u_adas.can_take(p.write, p.addr, p.data, p.mask);
-      default: return u_cpu.can_take(p.write, p.addr, p.data, p.mask);
+      SAF: return u_saf.can_take(p.write, p.addr, p.start, p.data, p.mask);
+      DISP: return u_disp.can_take(p.write, p.addr, p.start, p.data, p.mask);
+      CAM: return u_cam.can_take(p.write, p.addr, p.start, p.data, p.mask);
+      ADAS: return u_adas.can_take(p.write, p.addr, p.start, p.data, p.mask);
+      default: return u_cpu.can_take(p.write, p.addr, p.start, p.data, p.mask);
     endcase
   endfunction
 
@@ -477,16 +477,33 @@ module tb_aisne_dmc;
     return reference[addr];
   endfunction
 
+  // Beat 0 of a safety READ at S reaches saf_rdata six cycles after its dfi_rddata_valid, since the port's output
+  // stage is empty whenever an atom starts. Beat 0 of any other READ cannot appear there in that cycle.
+  function automatic longint safety_offer_cycle(pattern_t p);
+    return p.start + 4 + u_phy.read_return + 6;
+  endfunction
+
+  function automatic bit safety_took(pattern_t p);
+    return !p.write && u_saf.atom_offered_in(safety_offer_cycle(p));
+  endfunction
+
+  // a READ waits until the safety port has shown whether its data went there
+  function automatic bit pattern_settled(pattern_t p);
+    return p.write || edge_count >= safety_offer_cycle(p) + 2;
+  endfunction
+
   function automatic bit try_assign(int id);
     pattern_t p = seen[id];
     int candidates = 0;
     int chosen = -1;
     for (int c = 0; c < CLIENTS; c++)
-      if (client_can_take(c, p)) begin
+      if (client_can_take(c, p))
         candidates |= 1 << c;
-        if (chosen < 0)
-          chosen = c;
-      end
+    if (!p.write)
+      candidates &= safety_took(p) ? 1 << SAF : ~(1 << SAF);
+    for (int c = CLIENTS - 1; c >= 0; c--)
+      if (candidates[c])
+        chosen = c;
     if (chosen < 0)
       return 0;
     client_take(chosen, id, p);
@@ -523,11 +540,15 @@ module tb_aisne_dmc;
   function automatic void process_pattern(pattern_t p);
     int id = seen.size();
     logic [1023:0] expected;
+    string reached = "";
     seen.push_back(p);
     if (!try_assign(id) && !repair_and_assign(id)) begin
-      fail($sformatf("%s pattern at cycle %0d address %h is no client's next request (%s, %s, %s, %s, %s)%s%s%s%s",
+      if (safety_took(p))
+        reached = "; its data reached the safety client";
+      fail($sformatf("%s pattern at cycle %0d address %h is no client's next request (%s, %s, %s, %s, %s)%s%s%s%s%s",
                      p.write ? "WRITE" : "READ", p.start, p.addr, u_saf.describe_next(), u_disp.describe_next(),
                      u_cam.describe_next(), u_adas.describe_next(), u_cpu.describe_next(),
+                     reached,
                      u_saf.write_difference(p.addr, p.data, p.mask), u_cam.write_difference(p.addr, p.data, p.mask),
                      u_adas.write_difference(p.addr, p.data, p.mask), u_cpu.write_difference(p.addr, p.data, p.mask)));
       return;
@@ -575,7 +596,7 @@ module tb_aisne_dmc;
 
   always @(negedge clk) begin
     if (scoreboard_on) begin
-      while (u_phy.done_patterns.size() > 0)
+      while (u_phy.done_patterns.size() > 0 && pattern_settled(u_phy.done_patterns[0]))
         process_pattern(u_phy.done_patterns.pop_front());
       for (int c = 0; c < CLIENTS; c++)
         repair_delivery(c);

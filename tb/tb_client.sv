@@ -3,7 +3,8 @@ module tb_client
 #(
   parameter int INDEX = 0,
   parameter bit HAS_READ = 1,
-  parameter bit HAS_WRITE = 1
+  parameter bit HAS_WRITE = 1,
+  parameter bit ONE_ATOM_READ_BUFFER = 0
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -49,6 +50,8 @@ module tb_client
   int pause_cycles[$];
   int pause_waited = 0;
 
+  localparam longint NEVER = 64'h7FFF_FFFF_FFFF_FFFF;
+
   request_t to_send[$];
   beat_t beats[$];
   request_t accepted[$];
@@ -61,6 +64,9 @@ module tb_client
   logic [1023:0] delivered_data[$];
   longint delivered_edge[$];
   longint last_rdata_edge = 0;
+  longint read_end_edges[$];
+  longint atom_offer_cycles[$];
+  bit atom_offered = 0;
   longint rdata_beats = 0;
   longint wdata_beats = 0;
 
@@ -164,6 +170,9 @@ module tb_client
     atom_done_edge.delete();
     delivered_data.delete();
     delivered_edge.delete();
+    read_end_edges.delete();
+    atom_offer_cycles.delete();
+    atom_offered = 0;
     read_beat = 0;
     pause_after.delete();
     pause_cycles.delete();
@@ -189,12 +198,49 @@ module tb_client
     return -1;
   endfunction
 
+  // A read handshake at edge n can be picked at n + 3 at the earliest. A one-atom read buffer is free again at the
+  // handshake of the previous atom's beat 15, and a pick follows that by three edges too.
+  function automatic longint earliest_read_pick(int i);
+    int earlier_reads = 0;
+    longint earliest = accepted[i].accept_edge + 3;
+    if (!ONE_ATOM_READ_BUFFER)
+      return earliest;
+    for (int j = 0; j < i; j++)
+      if (!accepted[j].write)
+        earlier_reads++;
+    if (earlier_reads == 0)
+      return earliest;
+    if (read_end_edges.size() < earlier_reads)
+      return NEVER;
+    return read_end_edges[earlier_reads - 1] + 3 > earliest ? read_end_edges[earlier_reads - 1] + 3 : earliest;
+  endfunction
+
+  // a write is picked three edges after the later of its handshake and its atom's last beat at the earliest
+  function automatic longint earliest_pick(int i);
+    if (!accepted[i].write)
+      return earliest_read_pick(i);
+    if (accepted[i].data_edge < 0)
+      return NEVER;
+    return (accepted[i].data_edge > accepted[i].accept_edge ? accepted[i].data_edge : accepted[i].accept_edge) + 3;
+  endfunction
+
+  // public: whether beat 0 of an atom was first offered on the read port in the given cycle
+  function automatic bit atom_offered_in(longint cycle);
+    for (int i = atom_offer_cycles.size() - 1; i >= 0; i--)
+      if (atom_offer_cycles[i] <= cycle)
+        return atom_offer_cycles[i] == cycle;
+    return 0;
+  endfunction
+
   // public: whether a pattern seen on the dfi is this client's next request
-  function automatic bit can_take(bit write, logic [19:0] addr, logic [1023:0] data, logic [127:0] mask);
+  function automatic bit can_take(bit write, logic [19:0] addr, longint start, logic [1023:0] data,
+                                  logic [127:0] mask);
     int i = next_pending();
     if (i < 0)
       return 0;
     if (accepted[i].write != write || accepted[i].addr != addr)
+      return 0;
+    if (earliest_pick(i) > start - (write ? 3 : 2))
       return 0;
     if (!write)
       return 1;
@@ -344,6 +390,10 @@ module tb_client
               accepted[i].data_edge = now;
         end
       end
+      if (HAS_READ && rdata_valid && read_beat == 0 && !atom_offered) begin
+        atom_offer_cycles.push_back(now - 1);
+        atom_offered = 1;
+      end
       if (HAS_READ && rdata_valid && rdata_ready) begin
         read_atom[64 * read_beat +: 64] = rdata;
         rdata_beats++;
@@ -353,6 +403,8 @@ module tb_client
         if (read_beat == 15) begin
           delivered_data.push_back(read_atom);
           delivered_edge.push_back(now);
+          read_end_edges.push_back(now);
+          atom_offered = 0;
           read_beat = 0;
         end else begin
           read_beat++;
