@@ -287,6 +287,13 @@ module tb_aisne_dmc;
   logic [31:0] committed_ctrl;
   int unsigned random_state = 1;
   longint commit_edge = 0;
+  longint applied_edge = 0;
+
+  // pick order check of the ordering run
+  bit priority_armed = 0;
+  longint credit_origin = 0;
+  int saf_rate = 0;
+  int saf_burst = 0;
 
   function automatic int random_below(int limit);
     random_state = random_state * 32'd1664525 + 32'd1013904223;
@@ -537,6 +544,54 @@ module tb_aisne_dmc;
     return 0;
   endfunction
 
+  // Safety credit at an edge, counted from 0 at the end of the commit, since nothing is picked before the
+  // initialization that follows it, and with each safety pattern picked at its latest edge. The arbiter's credit
+  // can only be higher, and it is at least RATE after a pick.
+  function automatic longint safety_credit_floor(longint at_edge);
+    longint credit = 0;
+    longint last_pick = credit_origin;
+    longint cap = 4096 * saf_burst;
+    foreach (seen[i]) begin
+      longint pick = seen[i].start - (seen[i].write ? 3 : 2);
+      if (seen[i].client != SAF || pick <= credit_origin || pick > at_edge)
+        continue;
+      credit += saf_rate * (pick - 1 - last_pick);
+      credit = (credit > cap ? cap : credit) + saf_rate - 4096;
+      if (credit < saf_rate)
+        credit = saf_rate;
+      last_pick = pick;
+    end
+    credit += saf_rate * (at_edge - last_pick);
+    return credit > cap ? cap : credit;
+  endfunction
+
+  // The pick of a pattern at S comes 13 edges after the start of the pattern before it at the earliest, and at S - 2
+  // (READ) or S - 3 (WRITE) at the latest. It is the latest one when S is past the slot and turnaround after the
+  // pattern before it and no refresh came between them, since the pattern would otherwise have started earlier. A
+  // safety request that could be picked from the first edge of that span, with an atom of credit, has the lowest
+  // index and must win.
+  function automatic void check_pick_order(int id);
+    pattern_t p = seen[id];
+    int previous = -1;
+    longint latest = p.start - (p.write ? 3 : 2);
+    longint first;
+    longint gap;
+    for (int j = id - 1; j >= 0 && j >= id - 8; j--)
+      if (seen[j].start < p.start && (previous < 0 || seen[j].start > seen[previous].start))
+        previous = j;
+    if (previous < 0)
+      return;
+    gap = seen[previous].write == p.write ? (p.write ? 18 : 16) : (p.write ? 18 : 20);
+    first = p.start - seen[previous].start > gap ? latest : seen[previous].start + 13;
+    foreach (u_phy.ref_edges[k])
+      if (u_phy.ref_edges[k] > seen[previous].start && u_phy.ref_edges[k] < p.start)
+        first = seen[previous].start + 13;
+    if (u_saf.next_pick() <= first && safety_credit_floor(first - 1) >= 4096)
+      fail($sformatf("%s at cycle %0d address %h went to %s, but %s could be picked from edge %0d with %0d of credit",
+                     p.write ? "WRITE" : "READ", p.start, p.addr, client_name(p.client), u_saf.describe_next(), first,
+                     safety_credit_floor(first - 1)));
+  endfunction
+
   function automatic void process_pattern(pattern_t p);
     int id = seen.size();
     logic [1023:0] expected;
@@ -553,6 +608,8 @@ module tb_aisne_dmc;
                      u_adas.write_difference(p.addr, p.data, p.mask), u_cpu.write_difference(p.addr, p.data, p.mask)));
       return;
     end
+    if (priority_armed && seen[id].client != SAF)
+      check_pick_order(id);
     expected = reference_atom(p.addr);
     if (p.write) begin
       for (int k = 0; k < 128; k++)
@@ -795,6 +852,7 @@ module tb_aisne_dmc;
         return;
       end
     end while (data[0]);
+    applied_edge = edge_count;
   endtask
 
   task automatic wait_status(int bit_index, bit value, int timeout, string what);
@@ -1504,6 +1562,13 @@ module tb_aisne_dmc;
     int burst[5] = '{4, 4, 4, 4, 4};
     int shared_writes[2];
     configure(rate, burst, REFRESH_DEFAULT, 1);
+    credit_origin = applied_edge;
+    saf_rate = rate[SAF] < SAF_RATE_MAX ? rate[SAF] : SAF_RATE_MAX;
+    saf_burst = burst[SAF];
+    // at a longer read return a safety READ can wait for a tag, which the pick order check does not count
+    priority_armed = u_phy.read_return == 4;
+    if (!priority_armed)
+      note($sformatf("pick order check off at read return latency %0d", u_phy.read_return));
     for (int c = 0; c < CLIENTS; c++)
       set_backpressure(c, 30, 30, 40, 5, 300);
     set_auto(SAF, 3, 20'h5_5550, 2);
@@ -1513,6 +1578,7 @@ module tb_aisne_dmc;
     set_auto(CPU, 3, 20'h5_5550, 2);
     wait_cycles(6000);
     drain(40000);
+    priority_armed = 0;
     foreach (seen[i])
       if (seen[i].write && seen[i].addr[19:1] == 19'h2_AAA8)
         shared_writes[seen[i].client == SAF ? 0 : 1]++;

@@ -224,6 +224,12 @@ module tb_client
     return (accepted[i].data_edge > accepted[i].accept_edge ? accepted[i].data_edge : accepted[i].accept_edge) + 3;
   endfunction
 
+  // public: the earliest pick edge of the next request
+  function automatic longint next_pick();
+    int i = next_pending();
+    return i < 0 ? NEVER : earliest_pick(i);
+  endfunction
+
   // public: whether beat 0 of an atom was first offered on the read port in the given cycle
   function automatic bit atom_offered_in(longint cycle);
     for (int i = atom_offer_cycles.size() - 1; i >= 0; i--)
