@@ -15,6 +15,8 @@ SIM_MODELS := $(SIM_MACROS) \
 	$(SIM_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
 	$(SIM_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 SIM_RUNS := workload latency chains ordering malformed core_reset apb_reset both_resets registers bist safety model
+# negative cases of the ordering run's scoreboard, each a patch of the RTL
+SIM_NEGATIVE := $(basename $(notdir $(wildcard $(SIM_REPO)/tests/cases/ordering/*.patch)))
 
 SIM_VL_DIR := $(SIM_BUILD)/verilator
 SIM_VL_BIN := $(SIM_VL_DIR)/tb_aisne_dmc
