@@ -189,7 +189,7 @@ module tb_aisne_dmc;
     .scan_out(scan_out)
   );
 
-  tb_client #(.INDEX(SAF), .HAS_READ(1), .HAS_WRITE(1)) u_saf (
+  tb_client #(.INDEX(SAF), .HAS_READ(1), .HAS_WRITE(1), .ONE_ATOM_READ_BUFFER(1)) u_saf (
     .clk(clk), .rst_n(rst_n),
     .req_valid(saf_req_valid), .req_ready(saf_req_ready), .req_write(saf_req_write), .req_addr(saf_req_addr),
     .wdata_valid(saf_wdata_valid), .wdata_ready(saf_wdata_ready), .wdata(saf_wdata), .wstrb(saf_wstrb),
@@ -287,6 +287,13 @@ module tb_aisne_dmc;
   logic [31:0] committed_ctrl;
   int unsigned random_state = 1;
   longint commit_edge = 0;
+  longint applied_edge = 0;
+
+  // pick order check of the ordering run
+  bit priority_armed = 0;
+  longint credit_origin = 0;
+  int saf_rate = 0;
+  int saf_burst = 0;
 
   function automatic int random_below(int limit);
     random_state = random_state * 32'd1664525 + 32'd1013904223;
@@ -367,11 +374,11 @@ module tb_aisne_dmc;
   // per-client access, since the client instances differ in parameters
   function automatic bit client_can_take(int c, pattern_t p);
     case (c)
-      SAF: return u_saf.can_take(p.write, p.addr, p.data, p.mask);
-      DISP: return u_disp.can_take(p.write, p.addr, p.data, p.mask);
-      CAM: return u_cam.can_take(p.write, p.addr, p.data, p.mask);
-      ADAS: return u_adas.can_take(p.write, p.addr, p.data, p.mask);
-      default: return u_cpu.can_take(p.write, p.addr, p.data, p.mask);
+      SAF: return u_saf.can_take(p.write, p.addr, p.start, p.data, p.mask);
+      DISP: return u_disp.can_take(p.write, p.addr, p.start, p.data, p.mask);
+      CAM: return u_cam.can_take(p.write, p.addr, p.start, p.data, p.mask);
+      ADAS: return u_adas.can_take(p.write, p.addr, p.start, p.data, p.mask);
+      default: return u_cpu.can_take(p.write, p.addr, p.start, p.data, p.mask);
     endcase
   endfunction
 
@@ -477,16 +484,33 @@ module tb_aisne_dmc;
     return reference[addr];
   endfunction
 
+  // Beat 0 of a safety READ at S reaches saf_rdata six cycles after its dfi_rddata_valid, since the port's output
+  // stage is empty whenever an atom starts. Beat 0 of any other READ cannot appear there in that cycle.
+  function automatic longint safety_offer_cycle(pattern_t p);
+    return p.start + 4 + u_phy.read_return + 6;
+  endfunction
+
+  function automatic bit safety_took(pattern_t p);
+    return !p.write && u_saf.atom_offered_in(safety_offer_cycle(p));
+  endfunction
+
+  // a READ waits until the safety port has shown whether its data went there
+  function automatic bit pattern_settled(pattern_t p);
+    return p.write || edge_count >= safety_offer_cycle(p) + 2;
+  endfunction
+
   function automatic bit try_assign(int id);
     pattern_t p = seen[id];
     int candidates = 0;
     int chosen = -1;
     for (int c = 0; c < CLIENTS; c++)
-      if (client_can_take(c, p)) begin
+      if (client_can_take(c, p))
         candidates |= 1 << c;
-        if (chosen < 0)
-          chosen = c;
-      end
+    if (!p.write)
+      candidates &= safety_took(p) ? 1 << SAF : ~(1 << SAF);
+    for (int c = CLIENTS - 1; c >= 0; c--)
+      if (candidates[c])
+        chosen = c;
     if (chosen < 0)
       return 0;
     client_take(chosen, id, p);
@@ -520,18 +544,72 @@ module tb_aisne_dmc;
     return 0;
   endfunction
 
+  // Safety credit at an edge, counted from 0 at the end of the commit, since nothing is picked before the
+  // initialization that follows it, and with each safety pattern picked at its latest edge. The arbiter's credit
+  // can only be higher, and it is at least RATE after a pick.
+  function automatic longint safety_credit_floor(longint at_edge);
+    longint credit = 0;
+    longint last_pick = credit_origin;
+    longint cap = 4096 * saf_burst;
+    foreach (seen[i]) begin
+      longint pick = seen[i].start - (seen[i].write ? 3 : 2);
+      if (seen[i].client != SAF || pick <= credit_origin || pick > at_edge)
+        continue;
+      credit += saf_rate * (pick - 1 - last_pick);
+      credit = (credit > cap ? cap : credit) + saf_rate - 4096;
+      if (credit < saf_rate)
+        credit = saf_rate;
+      last_pick = pick;
+    end
+    credit += saf_rate * (at_edge - last_pick);
+    return credit > cap ? cap : credit;
+  endfunction
+
+  // The pick of a pattern at S comes 13 edges after the start of the pattern before it at the earliest, and at S - 2
+  // (READ) or S - 3 (WRITE) at the latest. It is the latest one when S is past the slot and turnaround after the
+  // pattern before it and no refresh came between them, since the pattern would otherwise have started earlier. A
+  // safety request that could be picked from the first edge of that span, with an atom of credit, has the lowest
+  // index and must win.
+  function automatic void check_pick_order(int id);
+    pattern_t p = seen[id];
+    int previous = -1;
+    longint latest = p.start - (p.write ? 3 : 2);
+    longint first;
+    longint gap;
+    for (int j = id - 1; j >= 0 && j >= id - 8; j--)
+      if (seen[j].start < p.start && (previous < 0 || seen[j].start > seen[previous].start))
+        previous = j;
+    if (previous < 0)
+      return;
+    gap = seen[previous].write == p.write ? (p.write ? 18 : 16) : (p.write ? 18 : 20);
+    first = p.start - seen[previous].start > gap ? latest : seen[previous].start + 13;
+    foreach (u_phy.ref_edges[k])
+      if (u_phy.ref_edges[k] > seen[previous].start && u_phy.ref_edges[k] < p.start)
+        first = seen[previous].start + 13;
+    if (u_saf.next_pick() <= first && safety_credit_floor(first - 1) >= 4096)
+      fail($sformatf("%s at cycle %0d address %h went to %s, but %s could be picked from edge %0d with %0d of credit",
+                     p.write ? "WRITE" : "READ", p.start, p.addr, client_name(p.client), u_saf.describe_next(), first,
+                     safety_credit_floor(first - 1)));
+  endfunction
+
   function automatic void process_pattern(pattern_t p);
     int id = seen.size();
     logic [1023:0] expected;
+    string reached = "";
     seen.push_back(p);
     if (!try_assign(id) && !repair_and_assign(id)) begin
-      fail($sformatf("%s pattern at cycle %0d address %h is no client's next request (%s, %s, %s, %s, %s)%s%s%s%s",
+      if (safety_took(p))
+        reached = "; its data reached the safety client";
+      fail($sformatf("%s pattern at cycle %0d address %h is no client's next request (%s, %s, %s, %s, %s)%s%s%s%s%s",
                      p.write ? "WRITE" : "READ", p.start, p.addr, u_saf.describe_next(), u_disp.describe_next(),
                      u_cam.describe_next(), u_adas.describe_next(), u_cpu.describe_next(),
+                     reached,
                      u_saf.write_difference(p.addr, p.data, p.mask), u_cam.write_difference(p.addr, p.data, p.mask),
                      u_adas.write_difference(p.addr, p.data, p.mask), u_cpu.write_difference(p.addr, p.data, p.mask)));
       return;
     end
+    if (priority_armed && seen[id].client != SAF)
+      check_pick_order(id);
     expected = reference_atom(p.addr);
     if (p.write) begin
       for (int k = 0; k < 128; k++)
@@ -575,7 +653,7 @@ module tb_aisne_dmc;
 
   always @(negedge clk) begin
     if (scoreboard_on) begin
-      while (u_phy.done_patterns.size() > 0)
+      while (u_phy.done_patterns.size() > 0 && pattern_settled(u_phy.done_patterns[0]))
         process_pattern(u_phy.done_patterns.pop_front());
       for (int c = 0; c < CLIENTS; c++)
         repair_delivery(c);
@@ -774,6 +852,7 @@ module tb_aisne_dmc;
         return;
       end
     end while (data[0]);
+    applied_edge = edge_count;
   endtask
 
   task automatic wait_status(int bit_index, bit value, int timeout, string what);
@@ -1483,6 +1562,13 @@ module tb_aisne_dmc;
     int burst[5] = '{4, 4, 4, 4, 4};
     int shared_writes[2];
     configure(rate, burst, REFRESH_DEFAULT, 1);
+    credit_origin = applied_edge;
+    saf_rate = rate[SAF] < SAF_RATE_MAX ? rate[SAF] : SAF_RATE_MAX;
+    saf_burst = burst[SAF];
+    // at a longer read return a safety READ can wait for a tag, which the pick order check does not count
+    priority_armed = u_phy.read_return == 4;
+    if (!priority_armed)
+      note($sformatf("pick order check off at read return latency %0d", u_phy.read_return));
     for (int c = 0; c < CLIENTS; c++)
       set_backpressure(c, 30, 30, 40, 5, 300);
     set_auto(SAF, 3, 20'h5_5550, 2);
@@ -1492,6 +1578,7 @@ module tb_aisne_dmc;
     set_auto(CPU, 3, 20'h5_5550, 2);
     wait_cycles(6000);
     drain(40000);
+    priority_armed = 0;
     foreach (seen[i])
       if (seen[i].write && seen[i].addr[19:1] == 19'h2_AAA8)
         shared_writes[seen[i].client == SAF ? 0 : 1]++;
