@@ -88,3 +88,4 @@ release-1.7,8ba8086,make signoff from a clean checkout (layouts 4 threads each s
 release-1.7-b,8ba8086,derivative B in the same run: SIGNOFF PASS with --release (30 passed); own checks 8 of 8; layout of release 1.6's checksum,0.706,0.000,0.016,3,0,741162,29913
 release-1.7-limit,8ba8086,make signoff again from a clean checkout on 8 cores in a memory group of 24101 MB (66 min): both levels SIGNOFF PASS with --release and own checks 8 of 8; 16.9 GB resident at most; the limit never reached,0.756,0.000,0.016,9,0,741837,30129
 drc-06,8ba8086,sign-off drc alone without the release bars on derivative B's layout of release 1.6's checksum (the kit's extra DRC rules included: 862 rules clean; density not checked; 51 min),0.706,0.000,0.016,3,0,741162,29913
+bench-ordering-01,5bbd6a4,bench in Verilator and sign-off with --only design bench: +test=ordering passes at seeds 1 to 40 (seed 6 failed before); 12 of 12 runs pass at seed 1 in 10.5 s; workload 79.4% and 5 cycles; negative cases: read_tag_swap and saf_read_yields_display fail at 40 of 40 seeds and saf_read_yields_cpu at 24 of 40 (every seed at which it changes a pick),,,,,,,

@@ -268,10 +268,20 @@ in the specification, section Floorplan.
   of the status gate's reset term against the reset tree in another
   synthesis (design review, item 62). The assertions that catch a reload
   in the capture window run on the RTL only.
-- The bench's `+test=ordering` fails at seeds 6 and 8 of 1 to 40, on the
-  RTL before and after release 1.5's change, because its scoreboard gives a
-  shared-address READ to the safety client where the RTL's tag gives it to
-  the CPUs, which is correct. The sign-off runs seed 1, which passes.
+- The bench's `+test=ordering` passes at seeds 1 to 40 (run
+  bench-ordering-01). Its scoreboard gives a READ to the safety client only
+  when beat 0 of an atom reaches `saf_rdata` in the cycle that the READ's
+  return sets, and a pick order check fails a pattern of another client
+  picked while the safety client's next request was eligible over the whole
+  span in which that pick may lie, with an atom of credit by a lower bound.
+  A pass-over inside a chained span, or one that only the real credit would
+  show, goes unseen (2 of the 61 picks that the negative case
+  `saf_read_yields_cpu` changes at seeds 1 to 40). The check is off at PHY
+  read return latencies other than 4, and picks among the macro clients are
+  not judged. A READ that two macro clients could own still goes to the
+  lower index first and moves when the other receives the data, which would
+  give a false failure where a write to the atom falls between two such
+  READs; no run shares an address between macro clients.
 - Mutants: with the default draw 29 of 30 are caught. The survivor, the
   ADAS read path's `issue_read` that loses its reset, takes 0 at the first
   edge of any reset from `issue_now`, which the same reset holds at 0, and
