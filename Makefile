@@ -359,3 +359,26 @@ macro-clock:
 		TIMING_SDC=constraints/func.sdc $(OPENROAD) -threads 4 scripts/macro_clock.tcl > $(VIEWS_BUILD)/macro_clock.log \
 		|| { tail -20 $(VIEWS_BUILD)/macro_clock.log; exit 1; }
 	grep -E "^(registers|macros):" $(VIEW_REPORTS)/macro_clock.txt
+
+# the kit's density rules on a final layout as it stands, through the sign-off command with decks.density
+# set in a configuration written here that includes the level's own. the layouts carry no fill and
+# TopMetal2 is the chip's, so the run fails and is no part of make signoff; it gives the chip's fill plan
+# each layer's density over the outline
+DENSITY_OUT ?= build/density
+DENSITY_CORES ?= 4
+
+.PHONY: density-report density-report-b
+
+density-report:
+	mkdir -p $(DENSITY_OUT)
+	printf 'include = ["%s"]\nname = "%s_density"\n\n[decks]\ndensity = true\nextra_rules = false\n' \
+		$(CONFIG) $(SIGNOFF_NAME) > $(DENSITY_OUT)/$(SIGNOFF_NAME).toml
+	-signoff run $(DENSITY_OUT)/$(SIGNOFF_NAME).toml -j $(DENSITY_CORES) -D layout=$(FINAL) --only drc \
+		--out $(DENSITY_OUT)/$(SIGNOFF_NAME) > $(DENSITY_OUT)/$(SIGNOFF_NAME).log
+	grep -E "(Area|Density %) +=" $(DENSITY_OUT)/$(SIGNOFF_NAME)/drc/density.log | sed 's/^.*) : //' \
+		| tee $(DENSITY_OUT)/$(SIGNOFF_NAME)_density.txt
+	test $$(grep -c "Density %" $(DENSITY_OUT)/$(SIGNOFF_NAME)_density.txt) -ge 10
+	grep -E "^ +fail |^SIGNOFF" $(DENSITY_OUT)/$(SIGNOFF_NAME).log | cut -c1-160
+
+density-report-b:
+	$(MAKE) --no-print-directory density-report $(B_SETTINGS)
