@@ -1292,6 +1292,71 @@ The block's timing and power at the boundary are in its own views and
 reports. Its results are in the README's table for derivative B, with the
 run that gave each.
 
+Fill and density
+----------------
+
+Neither level carries fill, and the GDS holds only the cells', macros' and
+wires' shapes. The chip's fill must cover the block's outline, outside the
+keep-out as well, on Activ, Metal1 to Metal5 and TopMetal1, because every
+one of them is under the kit's minimum global density there. The densities
+below were read by the kit's density rules on the layouts of the recorded
+checksums, with the macros' own layout counted (run density-01, ``make
+density-report`` and ``make density-report-b``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 19 19 20
+
+   * - layer
+     - kit's global range
+     - ``aisne_dmc``
+     - derivative B
+     - 800 um windows under 25%
+   * - Activ
+     - 35 to 55%
+     - 34.05%
+     - 33.72%
+     - none
+   * - GatPoly
+     - at least 15%
+     - 22.41%
+     - 21.87%
+     -
+   * - Metal1
+     - 35 to 60%
+     - 31.63%
+     - 31.17%
+     - none
+   * - Metal2
+     - 35 to 60%
+     - 15.23%
+     - 16.13%
+     - 22 and 20
+   * - Metal3
+     - 35 to 60%
+     - 20.55%
+     - 20.22%
+     - 12 and 10
+   * - Metal4
+     - 35 to 60%
+     - 17.46%
+     - 18.47%
+     - 21 and 15
+   * - Metal5
+     - 35 to 60%
+     - 10.81%
+     - 10.93%
+     - 24 and 20
+   * - TopMetal1
+     - 25 to 70%
+     - 10.30%
+     - 10.09%
+     -
+
+No layer is over its maximum. TopMetal2 is the chip's and empty in the
+block. The timing, power and IR figures of these notes were found without
+fill in the extraction.
+
 Not analysed
 ------------
 

@@ -89,3 +89,5 @@ release-1.7-b,8ba8086,derivative B in the same run: SIGNOFF PASS with --release 
 release-1.7-limit,8ba8086,make signoff again from a clean checkout on 8 cores in a memory group of 24101 MB (66 min): both levels SIGNOFF PASS with --release and own checks 8 of 8; 16.9 GB resident at most; the limit never reached,0.756,0.000,0.016,9,0,741837,30129
 drc-06,8ba8086,sign-off drc alone without the release bars on derivative B's layout of release 1.6's checksum (the kit's extra DRC rules included: 862 rules clean; density not checked; 51 min),0.706,0.000,0.016,3,0,741162,29913
 bench-ordering-01,5bbd6a4,bench in Verilator and sign-off with --only design bench: +test=ordering passes at seeds 1 to 40 (seed 6 failed before); 12 of 12 runs pass at seed 1 in 10.5 s; workload 79.4% and 5 cycles; negative cases: read_tag_swap and saf_read_yields_display fail at 40 of 40 seeds and saf_read_yields_cpu at 24 of 40 (every seed at which it changes a pick),,,,,,,
+density-01,445be3f,sign-off drc alone with decks.density on the level aisne_dmc's layout of release 1.6's checksum (extra rules out; 26 min): FAIL on AFil.g M1.j to M5.j M2Fil.h to M5Fil.h TM1.c and TM2.c with no fill; Activ 34.05% Metal1 31.63% Metal2 15.23% Metal3 20.55% Metal4 17.46% Metal5 10.81% TopMetal1 10.30% TopMetal2 0%,0.756,0.000,0.016,9,0,741837,30129
+density-01-b,445be3f,the same on derivative B's layout of release 1.6's checksum (24 min): FAIL on the same rules; Activ 33.72% Metal1 31.17% Metal2 16.13% Metal3 20.22% Metal4 18.47% Metal5 10.93% TopMetal1 10.09% TopMetal2 0%,0.706,0.000,0.016,3,0,741162,29913

@@ -72,7 +72,7 @@ layout and gave the same figures (runs/release-1.7.rst).
 | outline | near 1.6:1, as released | die 2,590 x 1,626 um, as released | the same |
 | instances | about 32,000 | 30,129 with the 948 spare cells (16,990 at synthesis) | 29,817 |
 | scan | 16 balanced chains, four per shift clock | 16 chains of 526 and 527 flip-flops, 8 lockup latches; groups 2,165, 2,179, 2,043 and 2,033 flip-flops, 7.2% apart; scan shift simulation passes | the same |
-| DRC, LVS, antennas | clean, the kit's extra rules included | clean with the kit's deck in the release run, which leaves the extra rules and density out above 10,000 cells; clean with the extra rules in a run of their own on the same layout (run drc-05), density not checked; LVS and antennas clean | clean with the kit's deck, its extra rules not run |
+| DRC, LVS, antennas | clean, the kit's extra rules included | clean with the kit's deck in the release run, which leaves the extra rules out above 10,000 cells and checks no density; clean with the extra rules in a run of their own on the same layout (run drc-05); density under the kit's minimum on Activ, Metal1 to Metal5 and TopMetal1 without fill, left to the chip's fill (run density-01); LVS and antennas clean | clean with the kit's deck, its extra rules not run |
 | clock-path slew limit of the final constraints, 0.19 ns | met at every clock pin, each mode and corner | 0.173 ns worst at slow (own check `check-clock-slew`) | 0.177 ns |
 | TopMetal2 | none (the chip's) | 0 shapes | 0 shapes |
 
@@ -112,7 +112,7 @@ Derivative B).
 | hand-off IR report's power against the sign-off's | within 5% | 22.05 against 22.15 mW, 0.5% below | 21.52 against 21.61 mW |
 | reset trees | at most 8 levels; recovery in func at slow at least +0.375 ns | core 7 levels (183 buffers), APB 3 (25); recovery +3.474 ns (`make reset-report`) | 7 and 3; +4.049 ns |
 | clock-path slew | at most 0.19 ns at every clock pin, each mode and corner | 0.177 ns worst at slow (own check `check-clock-slew`) | 0.173 ns |
-| DRC, LVS, antennas | clean, the kit's extra rules included | clean with the kit's deck; clean with the extra rules in a run of their own (run drc-06), density not checked; LVS and antennas clean | clean, the extra rules included (run drc-05) |
+| DRC, LVS, antennas | clean, the kit's extra rules included | clean with the kit's deck; clean with the extra rules in a run of their own (run drc-06); density as the level `aisne_dmc`'s, left to the chip's fill (run density-01); LVS and antennas clean | clean, the extra rules included (run drc-05) |
 | spare cells | at most 11,400 um2; the expected change in reach of every register | 948 cells, 11,360 um2, all free; every register within 328.1 um of a cluster (`final-floorplan`) | the same cells; 339.5 um |
 | scan | 16 balanced chains, lockup latches | 16 chains of 526 and 527, 8 lockup latches; groups 7.2% apart; scan shift simulation passes | the same |
 | wire length (sign-off) | against the level `aisne_dmc`, reason above 10% | 3,986,825 um, 1.5% more | 3,928,785 um |
@@ -172,6 +172,7 @@ then the same for derivative B. It took 5.4 minutes on a clean clone of commit 4
 | `make layout-diff` | the nets whose wiring or pins differ between two final layouts (`DIFF_BEFORE=`, `DIFF_AFTER=`) with the layers of their changed shapes, and the GDS layers whose shapes differ |
 | `make ir-picture` | runs/ir.png, the static drop of the higher load over the outline, from the views' IR reports (`make signoff` draws it into build/checks/ir.png) |
 | `make reset-report`, `make macro-clock` | the reset trees' levels, buffers and recovery in each mode at both corners; the clock arrival at the macros and the registers in func at slow |
+| `make density-report`, `make density-report-b` | outside CI: the kit's density rules on a level's final layout through the sign-off command, and each layer's density over the outline; it fails while the layouts carry no fill |
 | `make proofs` | outside CI: the equivalence proofs of three mutant survivors and of the four gated units against their ungated form, each with a negative case that must fail |
 | `make signoff` | from a clean checkout, both levels' layouts and views side by side, each in a make of its own with its log in build/signoff; then, one level after the other, `signoff run` at 8 cores on the layout with its configuration and every own check below on it; it fails if either level fails |
 | `make place-b`, `make global-route-b`, `make layout-b`, `make eco-b` | derivative B in build/flow_b with flow/config_b.mk: placement, the clock tree and global route, the whole flow to GDS, and its timing ECO |
@@ -238,8 +239,12 @@ in the specification, section Floorplan.
 
 ## Open items and known weaknesses
 
-- Density was not checked at either level: the release run leaves it out,
-  and the layouts carry no metal fill. The kit's extra DRC rules, which the
+- The layouts carry no fill, so the kit's density rules are left to the
+  chip's fill, which must cover the block's outline. They fail on both
+  layouts (run density-01): Activ reads 34.1% and 33.7% against the kit's
+  minimum of 35%, Metal1 to Metal5 10.8% to 31.6% against 35%, TopMetal1
+  10.3% and 10.1% against 25%, and TopMetal2, which is the chip's, 0%. The
+  release run checks no density. The kit's extra DRC rules, which the
   release run leaves out above 10,000 cells, ran clean on both layouts in
   runs of their own (runs drc-05 and drc-06).
 - The clock tree passes of release 1.6 hold every clock pin under 0.19 ns
