@@ -347,7 +347,9 @@ in the specification, section Floorplan.
 - The grid has no Metal5 stripes over the standard-cell rows (the
   specification, section Power grid, gives the reason).
 - The shift clock groups hold even flip-flop counts (7.2% apart) but not
-  even power (groups 0 to 3 take 24.4%, 20.7%, 14.7% and 22.1% of the shift power, own check `check-ir-shift`), because the trees
+  even power (groups 0 to 3 take 24.4%, 20.7%, 14.6% and 22.0% of the
+  shift power in release 1.6's release run, own check `check-ir-shift`),
+  because the trees
   of groups 0 and 3 are the longest and clock the macros. They are not
   contiguous regions either: group 1 holds the west band's safety, ADAS and
   camera ports and the BIST controller in the north band, group 2 the
@@ -358,8 +360,8 @@ in the specification, section Floorplan.
 - Crosstalk is not measured by the sign-off. The router warns that about
   450 shared tie nets into the macros hold many pins or much wire, which was
   not analysed (run ties-01).
-- The sign-off reads a clock skew of 0.423 ns and a port register skew of
-  0.154 ns, since the SRAMs are clocked earlier on purpose and the gated
+- The sign-off reads a clock skew of 0.533 ns and a port register skew of
+  0.169 ns at the level `aisne_dmc` in release 1.6's release run, since the SRAMs are clocked earlier on purpose and the gated
   branches sit beside free ones. Its clocks check passes, and hold is met
   with the padding counted in the area.
 - The timing tool's slew report does not hold clock pins to the
