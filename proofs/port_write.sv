@@ -3,6 +3,7 @@
 module proof_port_write (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        scan_en,
   input  logic        cfg_enable,
   input  logic        bist_active,
@@ -105,6 +106,7 @@ module proof_port_write (
   dmc_write_buffer u_write_buffer (
     .clk          (clk),
     .rst_n        (rst_n),
+    .test_mode    (test_mode),
     .scan_en      (scan_en),
     .intake_valid (intake_valid),
     .intake_slot  (intake_slot),
