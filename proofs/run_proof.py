@@ -82,6 +82,9 @@ def main():
         f"hierarchy -top proof_harness -chparam RESET_EDGES {args.edges}",
         "proc",
         "flatten",
+        # map memories here, so that their unused read legs become named free inputs that a trace can show
+        "memory_map",
+        "opt_clean",
         "setundef -undriven -anyseq",
         "setundef -init -zero",
         "prep -top proof_harness",
