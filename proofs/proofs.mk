@@ -19,25 +19,30 @@ PROOF_PORT := --top proof_port_write --edges 9 \
 PROOF_BIST_BUFFERS := --top proof_bist_buffers --edges 9 \
 	--files dmc_bist.sv dmc_clock_gate.sv dmc_sram_256x32.sv dmc_sram_256x16.sv dmc_write_buffer.sv \
 	dmc_read_buffer.sv --extra tests/checks/sg13g2_slgcp_1.v proofs/sram_model.sv proofs/bist_buffers.sv
+PROOF_BIST_START := --top proof_bist_start --edges 9 \
+	--files dmc_sync.sv dmc_clock_gate.sv dmc_regs_core.sv dmc_arbiter.sv dmc_sequencer.sv dmc_bist.sv \
+	--extra tests/checks/sg13g2_slgcp_1.v proofs/bist_start.sv
 
 PROOF_CASES := apb_commit_ack apb_commit_ack_negative bist_element bist_element_negative \
 	bist_quiet_count bist_quiet_count_negative port_take_valid port_take_valid_negative \
-	bist_read_enable bist_read_enable_negative
+	bist_read_enable bist_read_enable_negative bist_start_idle bist_start_idle_negative
 
 # harness of each case by its name without _negative, else dmc_bist alone
 PROOF_FOR_apb_commit_ack := $(PROOF_APB)
 PROOF_FOR_port_take_valid := $(PROOF_PORT)
 PROOF_FOR_port_dropping := $(PROOF_PORT)
 PROOF_FOR_bist_read_enable := $(PROOF_BIST_BUFFERS)
+PROOF_FOR_bist_start_idle := $(PROOF_BIST_START)
 proof_options = $(or $(PROOF_FOR_$(patsubst %_negative,%,$(1))),$(PROOF_BIST))
 proof_expect = $(if $(filter %_negative,$(1)),fail,pass)
 
 # the larger harnesses are too much for pdr alone, so signal correspondence first merges every pair
-# of registers that induction over this many steps shows equal, where a clock cycle is two steps. a
-# negative case runs pdr alone, because a trace of the merged design no longer names the merged
-# registers and cannot be read back
+# of registers that induction over this many steps shows equal, where a clock cycle is two steps and
+# a BIST start looks back over four cycles. a negative case runs pdr alone, because a trace of the
+# merged design no longer names the merged registers and cannot be read back
 PROOF_STEPS_port_take_valid := 4
 PROOF_STEPS_bist_read_enable := 4
+PROOF_STEPS_bist_start_idle := 8
 proof_engine = $(if $(PROOF_STEPS_$(1)),--engine "abc scorr -F $(PROOF_STEPS_$(1)); pdr")
 
 # each gated unit against its ungated form of release 1.0, which a patch in tests/cases/gating restores.
