@@ -1,8 +1,8 @@
-# equivalence proofs of the mutants that survive the sign-off's mutant check with seed 2, outside CI.
-# each case applies a patch from tests/cases/mutants to a copy of the RTL and proves every output of
-# the module or harness equal to the RTL's, for all inputs, across resets of the specification's
-# minimum length. a negative case is an observable change nearby, and passes only when its proof
-# finds a counterexample
+# equivalence proofs of the mutants that survive the sign-off's mutant check with seed 2 and with the
+# default draw, outside CI. each case applies a patch from tests/cases/mutants to a copy of the RTL and
+# proves every output of the module or harness equal to the RTL's, for all inputs, across resets of the
+# specification's minimum length. a negative case is an observable change nearby, and passes only when
+# its proof finds a counterexample
 PROOF_BUILD ?= build/proofs
 PROOF_TIMEOUT ?= 1800
 
@@ -16,6 +16,9 @@ PROOF_APB := --top dmc_regs_apb --files dmc_sync.sv dmc_clock_gate.sv dmc_regs_a
 PROOF_PORT := --top proof_port_write --edges 9 \
 	--files dmc_clock_gate.sv dmc_sram_256x32.sv dmc_sram_256x16.sv dmc_port.sv dmc_write_buffer.sv \
 	--extra tests/checks/sg13g2_slgcp_1.v proofs/sram_model.sv proofs/port_write.sv
+PROOF_PORT_READ := --top proof_port_read --edges 9 \
+	--files dmc_clock_gate.sv dmc_sram_256x32.sv dmc_port.sv dmc_read_buffer.sv \
+	--extra tests/checks/sg13g2_slgcp_1.v proofs/sram_model.sv proofs/port_read.sv
 PROOF_BIST_BUFFERS := --top proof_bist_buffers --edges 9 \
 	--files dmc_bist.sv dmc_clock_gate.sv dmc_sram_256x32.sv dmc_sram_256x16.sv dmc_write_buffer.sv \
 	dmc_read_buffer.sv --extra tests/checks/sg13g2_slgcp_1.v proofs/sram_model.sv proofs/bist_buffers.sv
@@ -25,12 +28,14 @@ PROOF_BIST_START := --top proof_bist_start --edges 9 \
 
 PROOF_CASES := apb_commit_ack apb_commit_ack_negative bist_element bist_element_negative \
 	bist_quiet_count bist_quiet_count_negative port_take_valid port_take_valid_negative \
-	bist_read_enable bist_read_enable_negative bist_start_idle bist_start_idle_negative
+	bist_read_enable bist_read_enable_negative bist_start_idle bist_start_idle_negative \
+	port_issue_read port_issue_read_negative
 
 # harness of each case by its name without _negative, else dmc_bist alone
 PROOF_FOR_apb_commit_ack := $(PROOF_APB)
 PROOF_FOR_port_take_valid := $(PROOF_PORT)
 PROOF_FOR_port_dropping := $(PROOF_PORT)
+PROOF_FOR_port_issue_read := $(PROOF_PORT_READ)
 PROOF_FOR_bist_read_enable := $(PROOF_BIST_BUFFERS)
 PROOF_FOR_bist_start_idle := $(PROOF_BIST_START)
 proof_options = $(or $(PROOF_FOR_$(patsubst %_negative,%,$(1))),$(PROOF_BIST))
@@ -41,6 +46,7 @@ proof_expect = $(if $(filter %_negative,$(1)),fail,pass)
 # a BIST start looks back over four cycles. a negative case runs pdr alone, because a trace of the
 # merged design no longer names the merged registers and cannot be read back
 PROOF_STEPS_port_take_valid := 4
+PROOF_STEPS_port_issue_read := 4
 PROOF_STEPS_bist_read_enable := 4
 PROOF_STEPS_bist_start_idle := 8
 proof_engine = $(if $(PROOF_STEPS_$(1)),--engine "abc scorr -F $(PROOF_STEPS_$(1)); pdr")
