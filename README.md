@@ -173,7 +173,7 @@ then the same for derivative B. It took 5.4 minutes on a clean clone of commit 4
 | `make ir-picture` | runs/ir.png, the static drop of the higher load over the outline, from the views' IR reports (`make signoff` draws it into build/checks/ir.png) |
 | `make reset-report`, `make macro-clock` | the reset trees' levels, buffers and recovery in each mode at both corners; the clock arrival at the macros and the registers in func at slow |
 | `make density-report`, `make density-report-b` | outside CI: the kit's density rules on a level's final layout through the sign-off command, and each layer's density over the outline; it fails while the layouts carry no fill |
-| `make proofs` | outside CI: the equivalence proofs of three mutant survivors and of the four gated units against their ungated form, each with a negative case that must fail |
+| `make proofs` | outside CI: the equivalence proofs of the seven mutant survivors and of the four gated units against their ungated form, each with a negative case that must fail |
 | `make signoff` | from a clean checkout, both levels' layouts and views side by side, each in a make of its own with its log in build/signoff; then, one level after the other, `signoff run` at 8 cores on the layout with its configuration and every own check below on it; it fails if either level fails |
 | `make place-b`, `make global-route-b`, `make layout-b`, `make eco-b` | derivative B in build/flow_b with flow/config_b.mk: placement, the clock tree and global route, the whole flow to GDS, and its timing ECO |
 | `make views-b`, `make signoff-b` | derivative B's layout, timing ECO, check against eco/aisne_dmc_b_layout.sha256 and hand-off views in build/views_b; then `signoff run signoff/aisne_dmc_b.toml` on it and every own check, into build/checks_b |
@@ -287,26 +287,28 @@ in the specification, section Floorplan.
   lower index first and moves when the other receives the data, which would
   give a false failure where a write to the atom falls between two such
   READs; no run shares an address between macro clients.
-- Mutants: with the default draw 29 of 30 are caught. The survivor, the
-  ADAS read path's `issue_read` that loses its reset, takes 0 at the first
-  edge of any reset from `issue_now`, which the same reset holds at 0, and
-  reaches before that edge only inputs held in reset (argued, not proved;
-  the sign-off's proof stopped at its 8-frame limit). With `--seed 2`
-  survivors stand in `dmc_sync` (the commit acknowledge synchronizer that
-  loses its reset), in the ADAS port's `take_valid` and in four lines of
-  `dmc_bist`, none in release 1.5's change and none given a new test.
-  `make proofs`, which runs outside CI, proves three earlier survivors equal
-  to the RTL at every output of their module, for all inputs and across
-  resets of the specification's minimum length with the clock running: the
-  APB side's commit acknowledge synchronizer that loses its reset, and the
-  BIST element code set in IDLE instead of SETUP and the BIST quiet counter
-  that still reaches its value in four cycles (in `dmc_bist`). Each mutation
-  is a patch in tests/cases/mutants applied to a copy of the RTL, and each
-  proof has a nearby observable mutation as a negative case, which must
-  fail. The BIST read enable driven with its RUN value in every state
-  changes no output, as the proofs `gating_write_buffer` and
-  `gating_read_buffer` show for the buffers' outputs (argued for the
-  mutant itself).
+- Mutants: the default draw catches 29 of 30 and 20 of 20 in control, and
+  `--seed 2` 29 of 30 and 15 of 20, all above the bars (run mutants-03). No
+  survivor changes an output of the controller, so none has a bench check.
+  `make proofs`, which runs outside CI, proves each of the seven equal to the
+  RTL at every output of its module, or of a harness that joins it to the
+  modules it reaches, for all inputs and across resets of the
+  specification's minimum length with the clock running: from the default
+  draw, the ADAS read path's `issue_read` that loses its reset; from
+  `--seed 2`, the APB side's commit acknowledge synchronizer and the ADAS
+  port's `take_valid` that lose their reset (the latter changes only the
+  write macros' address and data pins while MEN is low), the BIST element
+  code set in IDLE instead of SETUP, the BIST quiet counter that still
+  reaches its value in four cycles, the BIST start that does not check the
+  start cycle's own `seq_idle`, and the BIST read enable driven with its RUN
+  value in every state. Each mutation is a patch in tests/cases/mutants
+  applied to a copy of the RTL, and each proof has a nearby observable
+  mutation as a negative case, which must fail. The harnesses run every
+  module on one clock, and the BIST start's reduces each port to its
+  `head_valid` register. The sign-off still counts the seven as survivors,
+  because its own proof compares one module over eight cycles. The port's
+  older negative case (`dropping` never reset) is undecided after 15
+  minutes and stays in `make proofs-port`.
 - The proofs of the gated buffers use a macro model (proofs/sram_model.sv)
   with the kit model's pins, BIST multiplexer, write-through and DOUT held
   between reads, which stores only the last word written. They hold
