@@ -398,8 +398,9 @@ constraints, flow scripts and pictures; nothing was run) found five faults.
        observable mutant as a negative case. The README says which two
        claims are argued.
      - ``make proofs``, outside CI
-     - passes: three proofs and three negative cases; the port's proof
-       (``make proofs-port``) is undecided after 15 minutes
+     - passes: seven survivors proved, each with its negative case failing
+       (runs/mutants-03.rst); the port's older negative case (``make
+       proofs-port``) is undecided after 15 minutes
 
 Fifth review
 ------------
