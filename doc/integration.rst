@@ -10,10 +10,9 @@ the chip. Its ports and registers are specified in the Aisne-DMC interface,
 and its floorplan and clocking in the specification.
 
 The figures in these notes are those of the release 1.6 layout (run
-release-1.6) unless a section names another run. Release 1.7 signs off the
-same layout, of the same checksums, with the same figures (run
-release-1.7). ``make signoff`` lays the
-block out from its RTL and writes the views from that layout. Release 1.5
+release-1.6) unless a section names another run. Releases 1.7 and 1.8
+sign off the same layout, of the same checksums, with the same figures
+(runs release-1.7 and release-1.8). ``make signoff`` lays the block out from its RTL and writes the views from that layout. Release 1.5
 mends three defects of release 1.3's RTL, in the safety processor's read
 path, the READ pick's room in the tag FIFO and the status snapshot in a core
 reset (run rtl-defects-01). Its ports, outline and supply pins are those of

@@ -92,3 +92,5 @@ bench-ordering-01,5bbd6a4,bench in Verilator and sign-off with --only design ben
 density-01,445be3f,sign-off drc alone with decks.density on the level aisne_dmc's layout of release 1.6's checksum (extra rules out; 26 min): FAIL on AFil.g M1.j to M5.j M2Fil.h to M5Fil.h TM1.c and TM2.c with no fill; Activ 34.05% Metal1 31.63% Metal2 15.23% Metal3 20.55% Metal4 17.46% Metal5 10.81% TopMetal1 10.30% TopMetal2 0%,0.756,0.000,0.016,9,0,741837,30129
 density-01-b,445be3f,the same on derivative B's layout of release 1.6's checksum (24 min): FAIL on the same rules; Activ 33.72% Metal1 31.17% Metal2 16.13% Metal3 20.22% Metal4 18.47% Metal5 10.93% TopMetal1 10.09% TopMetal2 0%,0.706,0.000,0.016,3,0,741162,29913
 mutants-03,2ae861d,sign-off with --only design bench coverage mutants at --seed 2 and at the default draw: 12 of 12 runs pass; lines 99.770% and branches 99.062%; mutants --seed 2 29 of 30 and 15 of 20 and default 29 of 30 and 20 of 20 as before; all seven survivors proved equal at every output of their module or harness by make proofs (22 cases as expected); no bench check added since none changes an output,,,,,,,
+release-1.8,d7c3469,make signoff from a clean checkout on 15 cores (90 min; 18.1 GB in use at most): SIGNOFF PASS with --release (30 passed); own checks 8 of 8; layout of release 1.6's checksum; record 53 of 53 with the mended ordering scoreboard,0.756,0.000,0.016,9,0,741837,30129
+release-1.8-b,d7c3469,derivative B in the same run: SIGNOFF PASS with --release (30 passed); own checks 8 of 8; layout of release 1.6's checksum,0.706,0.000,0.016,3,0,741162,29913

@@ -12,15 +12,19 @@ second SoC.
 
 ![routed layout](runs/layout.png)
 
-Release 1.7 is cut from commit 8ba8086. Its RTL, constraints, flow and
-layouts are release 1.6's, and its Makefile runs the two levels' sign-off
-one after the other, since together they need more memory than a machine of
-24 GB holds. `make signoff` from a clean checkout of that commit built both
-levels to release 1.6's layout checksums and gave SIGNOFF PASS with the
-release bars at each, and every own check passed at each, so both levels are
-signed off (runs/release-1.7.rst). A second such run on 8 cores with its
-memory held to 24,101 MB passed the same way in 66 minutes. runs/layout_b.png
-shows derivative B's routed layout.
+Release 1.8 is cut from commit d7c3469. Its RTL, constraints, flow and
+layouts are release 1.6's. Its testbench's ordering run has a mended
+scoreboard (run bench-ordering-01), and `make proofs` proves every mutant
+survivor equal to the RTL (run mutants-03). `make signoff` from a clean
+checkout of that commit built both levels to the recorded layout checksums
+and gave SIGNOFF PASS with the release bars at each, and every own check
+passed at each, so both levels are signed off (runs/release-1.8.rst).
+runs/layout_b.png shows derivative B's routed layout.
+
+Release 1.7 (commit 8ba8086, run release-1.7) runs the two levels'
+sign-off one after the other, since together they need more memory than a
+machine of 24 GB holds, and its `make signoff` passed both levels also on
+8 cores held to 24,101 MB.
 
 Release 1.6 (commit 81fecda, run release-1.6) built the clock trees of both
 levels anew so that no clock net comes near the clock-path slew limit
@@ -48,8 +52,9 @@ they run at commit 9d621ed with its `make spare-eco`.
 
 Figures of the level `aisne_dmc` from release 1.6's release run
 (runs/release-1.6.rst) unless the row names another run, against release
-1.5's from its own release run. Release 1.7's run signed off the same
-layout and gave the same figures (runs/release-1.7.rst).
+1.5's from its own release run. The release runs of releases 1.7 and 1.8
+signed off the same layout and gave the same figures (runs/release-1.7.rst,
+runs/release-1.8.rst).
 
 | target | specification | release 1.6 | release 1.5 |
 |---|---|---|---|
