@@ -166,7 +166,7 @@ spare cells included, with its checks (unconstrained endpoints, constraints
 that match nothing, macro legality, supply connections, the floorplan, scan
 and spare targets) and the equivalence check of that netlist against the
 RTL, and the sign-off command's early constraint check on the placement;
-then the same for derivative B. It took 5.4 minutes on a clean clone of commit 40e5148 with an empty HOME.
+then the same for derivative B. It took 6.4 minutes on a clean clone of commit 4547e21 with an empty HOME.
 
 | command | what it does |
 |---|---|
